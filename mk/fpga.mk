@@ -11,7 +11,7 @@ FPGA_FLOORPLAN ?= flow/floorplan.py
 FPGA_CLOCKS  := clk_sys clk_sys90 clk_flow clk_bus $(foreach p,0 1 2 3,'rgmii_rxc[$(p)]|event_clk[$(p)]')
 export FPGA_BUILD
 
-.PHONY: synth pack pnr bit fpga-checks FORCE
+.PHONY: synth synth-units pack pnr bit fpga-checks FORCE
 
 # A stamp holds the hash of a step's inputs and tool version, and is
 # rewritten only when that hash changes, so a step reruns on new content
@@ -40,6 +40,19 @@ $(FPGA_BUILD)/hs_top.json: $(FPGA_BUILD)/elab.il
 	  env FPGA_UNIT={} yosys -q -l $(FPGA_BUILD)/units/{}.log -c flow/synth_unit.tcl
 	FPGA_UNITS="$$(cat $(FPGA_BUILD)/units/order.txt)" yosys -q -l $(FPGA_BUILD)/synth.log -c flow/synth_stitch.tcl
 	python3 flow/check_tmr.py $@ --minimum 100
+
+# Units whose instance name matches UNITS (a grep -E pattern), synthesized
+# alone from a fresh elaboration, for area work on one unit
+UNITS ?= arbiter
+synth-units:
+	@mkdir -p $(FPGA_BUILD)/units
+	yosys -q -l $(FPGA_BUILD)/elab.log -c flow/synth_elab.tcl
+	awk '/^module /{name=substr($$2,2)} /^end$$/{if (name ~ /\$$hs_top\./) print name}' $(FPGA_BUILD)/elab.il \
+	  | grep -E '$(UNITS)' > $(FPGA_BUILD)/units/selected.txt
+	rm -f $(FPGA_BUILD)/units/*.stat
+	xargs -a $(FPGA_BUILD)/units/selected.txt -d '\n' -P $(FPGA_JOBS) -I{} \
+	  env FPGA_UNIT={} yosys -q -l $(FPGA_BUILD)/units/{}.log -c flow/synth_unit.tcl
+	python3 flow/unit_table.py $(FPGA_BUILD)/units
 
 synth: $(FPGA_BUILD)/hs_top.json
 	@python3 flow/unit_table.py $(FPGA_BUILD)/units --glue $(FPGA_BUILD)/glue.stat
