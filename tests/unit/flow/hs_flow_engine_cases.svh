@@ -919,16 +919,24 @@
     table_slots.delete();
     writes.delete();
     model_queue.push_back('{kind: EV_RESET_SYS, index: 0, row: 0, slice: 0, closed: 1});
+    table_fresh <= 1'b1;
     nat_used.delete();
     nat_word = 0;
     flow_epoch <= flow_epoch + 2'd1;
     for (int p = 0; p < 4; p++) port_epoch[p] = port_epoch[p] + 2'd1;
     first = accepted.size();
+    wait_cycles(4);
+    @(posedge clk) rst_n <= 1'b1;
+
+    // ports stay closed until the table is ready, which is long after the
+    // engine has taken the fresh table
+    for (int limit = 0; table_fresh && limit < 100000; limit++) @(posedge clk);
+    expect_that("reinit_table_taken", !table_fresh,
+           $sformatf("%s: the engine did not take the fresh table within 100000 cycles", case_name));
+
     // a flow that was in the recent records before the reset, and a new translation
     send(tcp(0, line_rate_ip, line_rate_port, line_rate_remote, 16'd443, 8'h18, line_rate_edge_a, 32'h7000_0001, 100));
     send(udp(0, ip_t, port_t, remote_t, rport_t), 24);
-    wait_cycles(4);
-    @(posedge clk) rst_n <= 1'b1;
     settle();
     index_a = accepted_index(make_desc_key(tcp(0, line_rate_ip, line_rate_port, line_rate_remote, 16'd443, 0, 0, 0, 0)),
                              first);

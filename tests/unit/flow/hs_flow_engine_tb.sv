@@ -73,6 +73,12 @@ module hs_flow_engine_tb;
   logic rebuild_running;
   logic [15:0] events;
 
+  // table generation as the top level keeps it: a sys reset marks the table
+  // fresh until the engine's walk has taken it
+  logic table_fresh = 1'b0;
+  logic table_taken;
+  always @(posedge clk) if (table_taken) table_fresh <= 1'b0;
+
   hs_flow_engine #(.CHANNEL(0)) dut (
     .clk_flow(clk), .rst_flow_n(rst_n),
     .desc_valid, .desc_ready, .desc, .verdict_valid, .verdict_ready, .verdict,
@@ -82,7 +88,7 @@ module hs_flow_engine_tb;
     .pol_resp_nat,
     .guard_req_valid, .guard_req_ingress, .guard_req_kind, .guard_resp_valid, .guard_resp_admit,
     .guard_interval(16'd0),
-    .config_flow, .hash_key(HASH_KEY), .flow_epoch, .rebuild_running, .events
+    .config_flow, .hash_key(HASH_KEY), .flow_epoch, .table_fresh, .table_taken, .rebuild_running, .events
   );
 
   // ------------------------------------------------------------------ packets and descriptors
@@ -824,6 +830,7 @@ module hs_flow_engine_tb;
     outstanding = 0;
     close_walk_events();
     if (clear_table) begin
+      table_fresh <= 1'b1;
       beats.delete();
       model_queue.push_back('{kind: EV_RESET_SYS, index: 0, row: 0, slice: 0, closed: 1});
       nat_used.delete();
