@@ -458,3 +458,14 @@ wrong, and low when a figure changes and the design does not.
        The slot is still invalidated and the alarm raised.
      - not yet covered, planned reference test and ``make unit-flow``
        case with a double error in the alias window
+   * - 44
+     - Comparing all three copies of every triplicated register for the
+       disagreement count costs about one LUT a bit. Measured unit by unit
+       it is about 16,000 LUTs over the design, 19% of the device, at a
+       time when the design does not fit.
+     - medium
+     - Only copies 0 and 1 are compared, which halves the cost. An upset
+       of copy 2 is still masked and rewritten on the next load, but it is
+       not counted, so the count sees two of every three single upsets.
+     - make unit (TMR register testbench checks the flag for an upset of
+       each copy)

@@ -344,7 +344,7 @@ Bit   STATUS                                    Access
 10    sys domain in reset                       R
 11    bus domain in reset (reads 0)             R
 12    policy batch overflow seen                W1C
-13    voter disagreement seen                   W1C
+13    voter disagreement seen (copies 0 and 1)  W1C
 14    corrected error seen                      W1C
 15    hash key locked                           R
 ===== ========================================= ======
@@ -459,7 +459,8 @@ Address  Name                  Counts
 0x0301   POLICY_SCANS          policy scans
 0x0302   RAM_CORRECTED         single errors corrected in on-chip RAMs
 0x0303   RAM_UNCORRECTABLE     double errors in on-chip RAMs
-0x0304   TMR_MISMATCHES        cycles in which a voter's copies disagreed
+0x0304   TMR_MISMATCHES        cycles in which copies 0 and 1 of a voter
+                               disagreed
 0x0305   SCRUB_PASSES          block RAM scrub passes completed
 ======== ===================== ==============================================
 

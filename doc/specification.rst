@@ -608,7 +608,10 @@ triplicated with ``hs_tmr_reg``. Each register feeds its next value from
 the voted output, so a flipped copy is rewritten on the next load. The
 three copies carry a keep attribute, are placed in three separate regions
 of each unit, and the netlist is checked for three copies of each.
-Disagreements are counted.
+Disagreements between copies 0 and 1 are counted. Comparing all three
+copies costs about one LUT a bit, about 16,000 LUTs over the design, and
+the two-copy compare costs half that while still seeing two of every
+three single upsets.
 
 Every RAM word carries SECDED, in block RAM and distributed RAM with the
 (72,64) code and in SDRAM with the beat code, which also covers the beat's

@@ -19,6 +19,9 @@ module hs_tmr_reg #(
 
   hs_vote #(.WIDTH(WIDTH)) vote (.a(q0), .b(q1), .c(q2), .y(q));
 
-  assign mismatch = (q0 != q1) || (q1 != q2);
+  // Only copies 0 and 1 are compared. A full compare of three copies costs
+  // about one LUT a bit, this one half that, and it still sees two of every
+  // three single upsets for the disagreement count.
+  assign mismatch = q0 != q1;
 
 endmodule
