@@ -317,16 +317,11 @@ module hs_flow_arbiter
 
   // ------------------------------------------------------------------ context data
 
-  // Context data stay in flip-flops, kept out of distributed RAM, which
-  // would need SECDED of its own.
+  // Fields with several writers stay in flip-flops. The slot, the
+  // descriptor's verdict fields and the NAT port have one writer each and
+  // live in the context tables further down.
 
-  (* ram_style = "logic" *) slot_t       ctx_slot        [CONTEXTS];    // window start, or the primary slot of a reply
-  (* ram_style = "logic" *) slot_t       ctx_home        [CONTEXTS];    // the descriptor's home slot
   (* ram_style = "logic" *) logic        ctx_may_insert  [CONTEXTS];
-  (* ram_style = "logic" *) epoch_t      ctx_epoch       [CONTEXTS];
-  (* ram_style = "logic" *) port_t       ctx_ingress     [CONTEXTS];
-  (* ram_style = "logic" *) logic [7:0]  ctx_seq         [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_dir         [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_hit         [CONTEXTS];
   (* ram_style = "logic" *) row_slot_t   ctx_hit_slot    [CONTEXTS];
   (* ram_style = "logic" *) logic [3:0]  ctx_hit_bound   [CONTEXTS];
@@ -347,7 +342,6 @@ module hs_flow_arbiter
   (* ram_style = "logic" *) logic [3:0]  ctx_policy      [CONTEXTS];    // full, matched, permit, nat
   (* ram_style = "logic" *) logic        ctx_nat_valid   [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_nat_empty   [CONTEXTS];
-  (* ram_style = "logic" *) logic [15:0] ctx_nat_port    [CONTEXTS];
   (* ram_style = "logic" *) logic [2:0]  ctx_held_on     [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_drop_held   [CONTEXTS];
   (* ram_style = "logic" *) row_slot_t   ctx_read_first  [CONTEXTS];
@@ -393,14 +387,12 @@ module hs_flow_arbiter
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  (* ram_style = "logic" *) logic [15:0] ctx_fold [CONTEXTS];
   (* ram_style = "logic" *) logic [15:0] rrb_fold [CONTEXTS];
 
   always_ff @(posedge clk)
     if (key_write) begin
       key_ram_a[key_write_index] <= key_encode(key_write_slot, key_write_key);
       key_ram_b[key_write_index] <= key_encode(key_write_slot, key_write_key);
-      ctx_fold[key_write_index]  <= key_fold(key_write_key);
     end
 
   // context RAM: words 0-4 the descriptor, 5 a held verdict, 6-7 the reply
@@ -449,6 +441,22 @@ module hs_flow_arbiter
   assign rrb_word = secded72_decode(rrb_ram_read);
 
   // ------------------------------------------------------------------ unit status, declared ahead
+
+  // context table reads
+  typedef struct packed {
+    logic       dir;
+    logic [7:0] seq;
+    port_t      ingress;
+    epoch_t     epoch;
+  } ctx_fields_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_t       op_slot, lookup_slot, issue_slot, scan_slot, result_ctx_slot, handler_slot, nat_slot;
+  logic [15:0] lookup_fold;
+  ctx_fields_t result_fields, handler_fields, verdict_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] feed_nat_port, handler_nat_port;
+  logic        table_corrected, table_uncorrectable;
 
   // word 5 keeps what a verdict adds to the descriptor's epoch, port and arrival number
   typedef struct packed {
@@ -532,8 +540,7 @@ module hs_flow_arbiter
   logic          op_start, op_start_release;
   index_t        op_start_agent;
   row_t          op_row;
-  flow_key_t     op_key, holder_key;
-  logic          op_key_bad, holder_key_bad, op_same_key;
+  logic          op_same_key;
   logic [CONTEXTS-1:0] match_vector, free_vector;
   index_t        match_index, free_index;
   logic [5:0]    free_count;
@@ -593,24 +600,18 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk) begin
     if (op_start)
-      op_row <= (op_start_agent == WALK) ? walk_lock_row : ctx_slot[op_start_agent][SLOT_BITS-1:ROW_SLOT_BITS];
-    if (misc_q.stage == OP_S1) begin
-      op_key     <= op_key_entry.key;
-      op_key_bad <= op_key_entry.uncorrectable;
-    end
-    if (misc_q.stage == OP_S2) begin
-      holder_key     <= holder_key_entry.key;
-      holder_key_bad <= holder_key_entry.uncorrectable;
-    end
+      op_row <= (op_start_agent == WALK) ? walk_lock_row : op_slot[SLOT_BITS-1:ROW_SLOT_BITS];
+    // the agent's key cannot change while it waits in the lock port, so
+    // both keys are read in the second stage
+    if (misc_q.stage == OP_S2)
+      op_same_key <= op_key_entry.key == holder_key_entry.key
+                  && !op_key_entry.uncorrectable && !holder_key_entry.uncorrectable;
   end
-
-  assign op_same_key = op_key == holder_key && !op_key_bad && !holder_key_bad;
 
   // ------------------------------------------------------------------ lookup and recent records
 
   logic          lookup_any;
   index_t        lookup_ctx;
-  slot_t         lookup_slot;
   phase_t        lookup_phase;
   logic [CONTEXTS-1:0] rrb_candidates;
   logic          rrb_found, rrb_start;
@@ -624,7 +625,6 @@ module hs_flow_arbiter
     else        lookup_pick <= lowest(in_state[C_LOOKUP] & ~(32'(lookup_go) << lookup_ctx));
   assign lookup_ctx   = lookup_pick;
   assign lookup_any   = ctx_q[lookup_pick].state == C_LOOKUP;
-  assign lookup_slot  = ctx_slot[lookup_ctx];
   assign lookup_phase = ctx_q[lookup_ctx].phase;
 
   always_comb
@@ -632,7 +632,7 @@ module hs_flow_arbiter
       if (lookup_phase == PH_REPLY)
         rrb_candidates[e] = tag_q[e].valid && tag_q[e].slot == lookup_slot;
       else
-        rrb_candidates[e] = tag_q[e].valid && rrb_fold[e] == ctx_fold[lookup_ctx]
+        rrb_candidates[e] = tag_q[e].valid && rrb_fold[e] == lookup_fold
                          && tag_q[e].slot[SLOT_BITS-1:ROW_SLOT_BITS] == lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS]
                          && distance(tag_q[e].slot[ROW_SLOT_BITS-1:0], lookup_slot[ROW_SLOT_BITS-1:0]) < 6'd16;
     end
@@ -747,7 +747,7 @@ module hs_flow_arbiter
       end
       SRC_READ: begin
         req.op    = MEM_READ;
-        req.row   = ctx_slot[issue_ctx][SLOT_BITS-1:ROW_SLOT_BITS];
+        req.row   = issue_slot[SLOT_BITS-1:ROW_SLOT_BITS];
         req.first = ctx_read_first[issue_ctx];
         req.count = ctx_read_count[issue_ctx];
         req.tag   = issue_ctx;
@@ -835,7 +835,7 @@ module hs_flow_arbiter
   assign scan_record    = scan_resp.data;
   assign scan_alias     = scan_resp.data;
   assign scan_phase     = ctx_q[scan_ctx].phase;
-  assign scan_home      = ctx_slot[scan_ctx][ROW_SLOT_BITS-1:0];
+  assign scan_home      = scan_slot[ROW_SLOT_BITS-1:0];
   assign scan_distance  = distance(scan_resp.slot, scan_home);
   assign scan_is_home   = scan_distance == '0;
   assign scan_empty     = !scan_resp.uncorrectable && scan_record.entry_type == ENTRY_EMPTY;
@@ -906,14 +906,13 @@ module hs_flow_arbiter
 
   // the reply's primary key and slot go to the key RAM before it asks for the primary's row
   index_t    scan_key_ctx;
-  slot_t     scan_key_slot, scan_alias_slot;
+  slot_t     scan_key_slot;
   flow_key_t scan_key_value;
   logic      scan_key_set;
   assign scan_key_set = scan_last && scan_phase == PH_LOCKLESS && next_hit;
 
   always_ff @(posedge clk) begin
     if (scan_store_alias) begin
-      scan_alias_slot <= scan_alias.primary_slot;
       scan_key_slot  <= scan_alias.primary_slot;
       scan_key_value <= {scan_alias.primary_ip_a, scan_alias.primary_ip_b, scan_alias.primary_port_a,
                          scan_alias.primary_port_b, scan_alias.primary_proto};
@@ -1000,7 +999,7 @@ module hs_flow_arbiter
   assign dp_policy_nat     = ctx_policy[feed_ctx][0];
   assign dp_nat_port_valid = ctx_nat_valid[feed_ctx];
   assign dp_nat_port_empty = ctx_nat_empty[feed_ctx];
-  assign dp_nat_port_new   = ctx_nat_port[feed_ctx];
+  assign dp_nat_port_new   = feed_nat_port;
 
   // a reply's alias fields from words 5 to 7
   always_comb begin
@@ -1126,7 +1125,7 @@ module hs_flow_arbiter
   assign handler_done         = handler_state == H_FINISH && handler_job == J_NONE;
 
   // a packet forwarded on a primary whose insert is in progress waits for it
-  assign result_slot = {ctx_slot[result.ctx][SLOT_BITS-1:ROW_SLOT_BITS], ctx_hit_slot[result.ctx]};
+  assign result_slot = {result_ctx_slot[SLOT_BITS-1:ROW_SLOT_BITS], ctx_hit_slot[result.ctx]};
   always_comb
     for (int p = 0; p < PENDING; p++)
       pend_insert_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].slot == result_slot;
@@ -1155,13 +1154,13 @@ module hs_flow_arbiter
     patched = result.record;
     if (result.insert) patched.bound = ctx_empty_bound[result.ctx];
     result_no_room = result.insert && !ctx_empty_found[result.ctx];
-    result_verdict = '{epoch: ctx_epoch[result.ctx], ingress: ctx_ingress[result.ctx], seq: ctx_seq[result.ctx],
+    result_verdict = '{epoch: result_fields.epoch, ingress: result_fields.ingress, seq: result_fields.seq,
                        forward: result.forward, reason: result.reason, nat_op: result.nat_op,
                        nat_ip: result.nat_ip, nat_port: result.nat_port};
     if (result.bad)
-      result_verdict = short_verdict(ctx_epoch[result.ctx], ctx_ingress[result.ctx], ctx_seq[result.ctx], REASON_ECC);
+      result_verdict = short_verdict(result_fields.epoch, result_fields.ingress, result_fields.seq, REASON_ECC);
     else if (result_no_room)
-      result_verdict = short_verdict(ctx_epoch[result.ctx], ctx_ingress[result.ctx], ctx_seq[result.ctx],
+      result_verdict = short_verdict(result_fields.epoch, result_fields.ingress, result_fields.seq,
                                      REASON_TABLE_FULL);
   end
 
@@ -1186,7 +1185,7 @@ module hs_flow_arbiter
     alias_new.bound        = ctx_hit[handler_ctx] ? ctx_hit_bound[handler_ctx] : ctx_empty_bound[handler_ctx];
     alias_new.primary_slot = job_primary_slot;
     {alias_new.ip_a, alias_new.ip_b, alias_new.port_a, alias_new.port_b, alias_new.proto} = job_reply_key;
-    alias_new.nat_port     = ctx_nat_port[handler_ctx];
+    alias_new.nat_port     = handler_nat_port;
     {alias_new.primary_ip_a, alias_new.primary_ip_b, alias_new.primary_port_a, alias_new.primary_port_b,
      alias_new.primary_proto} = job_desc.key;
 
@@ -1207,7 +1206,7 @@ module hs_flow_arbiter
         job_target     = ctx_hit[handler_ctx] ? ctx_hit_slot[handler_ctx] : ctx_empty_slot[handler_ctx];
         job_no_room    = !ctx_hit[handler_ctx] && !ctx_empty_found[handler_ctx];
         job_home_raise = !ctx_hit[handler_ctx]
-                      && distance(ctx_empty_slot[handler_ctx], ctx_slot[handler_ctx][ROW_SLOT_BITS-1:0])
+                      && distance(ctx_empty_slot[handler_ctx], handler_slot[ROW_SLOT_BITS-1:0])
                          > 6'(ctx_home_bound[handler_ctx]);
       end
     endcase
@@ -1300,7 +1299,7 @@ module hs_flow_arbiter
                          && |pend_insert_match;
       handler_hold_entry <= 3'(lowest(32'(pend_insert_match)));
       handler_home_raise <= result.insert
-                         && distance(ctx_empty_slot[result.ctx], ctx_slot[result.ctx][ROW_SLOT_BITS-1:0])
+                         && distance(ctx_empty_slot[result.ctx], result_ctx_slot[ROW_SLOT_BITS-1:0])
                             > 6'(ctx_home_bound[result.ctx]);
       handler_verdict    <= result_verdict;
       handler_was_policy <= result.need_policy && !result.bad;
@@ -1324,10 +1323,10 @@ module hs_flow_arbiter
       handler_home_raise <= job_home_raise;
       handler_insert     <= handler_job != J_UNDO;
       case (handler_job)
-        J_ECC:   handler_verdict <= short_verdict(ctx_epoch[handler_ctx], ctx_ingress[handler_ctx],
-                                                  ctx_seq[handler_ctx], REASON_ECC);
-        default: handler_verdict <= short_verdict(ctx_epoch[handler_ctx], ctx_ingress[handler_ctx],
-                                                  ctx_seq[handler_ctx], REASON_TABLE_FULL);
+        J_ECC:   handler_verdict <= short_verdict(handler_fields.epoch, handler_fields.ingress,
+                                                  handler_fields.seq, REASON_ECC);
+        default: handler_verdict <= short_verdict(handler_fields.epoch, handler_fields.ingress,
+                                                  handler_fields.seq, REASON_TABLE_FULL);
       endcase
     end
     if (handler_home_reading && !feed_gathering && handler_beat != 4'd0)
@@ -1350,19 +1349,19 @@ module hs_flow_arbiter
   // the home slot's raised bound is a second write, after the entry
   row_slot_t  handler_home;
   logic [3:0] handler_distance;
-  assign handler_home     = ctx_slot[handler_ctx][ROW_SLOT_BITS-1:0];
+  assign handler_home     = handler_slot[ROW_SLOT_BITS-1:0];
   assign handler_distance = (handler_job == J_ECC) ? 4'd15 : 4'(distance(handler_target, handler_home));
 
   always_comb begin
     handler_write_valid = 1'b0;
-    handler_write_slot  = {ctx_slot[handler_ctx][SLOT_BITS-1:ROW_SLOT_BITS], handler_target};
+    handler_write_slot  = {handler_slot[SLOT_BITS-1:ROW_SLOT_BITS], handler_target};
     handler_write_data  = handler_record;
     case (handler_state)
       H_WRITE:      handler_write_valid = handler_beat == 4'd0;
       H_JOB_WRITE:  handler_write_valid = handler_beat != 4'd0 && !job_no_room && !handler_write_skip;
       H_HOME_WRITE: begin
         handler_write_valid = 1'b1;
-        handler_write_slot  = ctx_slot[handler_ctx];
+        handler_write_slot  = handler_slot;
         handler_write_data  = {handler_record[255:4], handler_distance};
       end
       default: ;
@@ -1373,10 +1372,10 @@ module hs_flow_arbiter
   assign pol_req_valid     = handler_state == H_POLICY || (handler_start_result && result.need_policy && !result.bad);
   assign pol_req_key       = (handler_state == H_POLICY) ? handler_policy_key : result.key;
   assign pol_req_tag       = (handler_state == H_POLICY) ? handler_ctx : result.ctx;
-  assign pol_req_dir       = ctx_dir[pol_req_tag];
-  assign pol_req_ingress   = ctx_ingress[pol_req_tag];
+  assign pol_req_dir       = (handler_state == H_POLICY) ? handler_fields.dir : result_fields.dir;
+  assign pol_req_ingress   = (handler_state == H_POLICY) ? handler_fields.ingress : result_fields.ingress;
   assign guard_req_valid   = handler_start_result && result.need_policy && !result.bad;
-  assign guard_req_ingress = ctx_ingress[result.ctx];
+  assign guard_req_ingress = result_fields.ingress;
   assign guard_req_kind    = result.guard_kind;
 
   always_ff @(posedge clk)
@@ -1430,7 +1429,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk)
     if (held_store_now) begin
       held_ctx   <= result.ctx;
-      held_words <= {4'd0, ctx_slot[result.ctx][SLOT_BITS-1:ROW_SLOT_BITS], ctx_empty_slot[result.ctx],
+      held_words <= {4'd0, result_ctx_slot[SLOT_BITS-1:ROW_SLOT_BITS], ctx_empty_slot[result.ctx],
                      result.alias_key, held_verdict(result_verdict)};
     end
 
@@ -1615,7 +1614,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk)
     if (undo_key_set) begin
       undo_key_ctx   <= handler_ctx;
-      undo_key_slot  <= ctx_home[handler_ctx];
+      undo_key_slot  <= job_desc.home;
       undo_key_value <= job_desc.key;
     end
 
@@ -1706,7 +1705,7 @@ module hs_flow_arbiter
       verdict_push = 1'b1;
     end else if (verdict_beat == 2'd2) begin
       verdict_push = 1'b1;
-      verdict_in   = '{epoch: ctx_epoch[verdict_ctx], ingress: ctx_ingress[verdict_ctx], seq: ctx_seq[verdict_ctx],
+      verdict_in   = '{epoch: verdict_fields.epoch, ingress: verdict_fields.ingress, seq: verdict_fields.seq,
                        forward: held_word.forward, reason: held_word.reason, nat_op: held_word.nat_op,
                        nat_ip: held_word.nat_ip, nat_port: held_word.nat_port};
       if (ctx_drop_held[verdict_ctx] || ctx_word.uncorrectable) begin
@@ -1742,6 +1741,104 @@ module hs_flow_arbiter
     if (verdict_push)
       verdict_queue[2'(verdict_count - 3'(verdict_pop))] <= verdict_in;
   end
+
+  // ------------------------------------------------------------------ context tables
+
+  // One copy of each table per read port, in distributed RAM. A word holds
+  // the (72,64) check bits over its own field, the other data bits being
+  // zero. A NAT port reads as zero until the pool has answered for the
+  // descriptor, as the intake cannot write the table in the same cycle.
+  (* ram_style = "distributed" *) logic [27:0] slot_table   [CONTEXTS];
+  (* ram_style = "distributed" *) logic [23:0] fold_table   [CONTEXTS];
+  (* ram_style = "distributed" *) logic [20:0] fields_table [CONTEXTS];
+  (* ram_style = "distributed" *) logic [23:0] port_table   [CONTEXTS];
+  logic [CONTEXTS-1:0] port_set;
+  ctx_fields_t         intake_fields;
+
+  assign intake_fields = '{dir: desc.dir, seq: desc.seq, ingress: desc.ingress, epoch: desc.epoch};
+
+  always_ff @(posedge clk) begin
+    if (key_write) begin
+      slot_table[key_write_index] <= {secded72_check(64'(key_write_slot)), key_write_slot};
+      fold_table[key_write_index] <= {secded72_check(64'(key_fold(key_write_key))), key_fold(key_write_key)};
+    end
+    if (intake_take) begin
+      fields_table[intake_new] <= {secded72_check(64'(intake_fields)), intake_fields};
+      port_set[intake_new]     <= 1'b0;
+    end
+    if (alloc_done) begin
+      port_table[nat_ctx] <= {secded72_check(64'(alloc_port)), alloc_port};
+      port_set[nat_ctx]   <= 1'b1;
+    end
+  end
+
+  localparam int SLOT_READS = 7;
+  index_t           slot_index [SLOT_READS];
+  secded72_result_t slot_word  [SLOT_READS];
+  logic [SLOT_READS-1:0] slot_used, slot_corrected, slot_uncorrectable;
+  assign slot_index = '{op_start_agent, lookup_ctx, issue_ctx, scan_ctx, result.ctx, handler_ctx, nat_ctx};
+  assign slot_used  = {alloc_done, handler_write_accepted, handler_start_result, scan_valid, issue_accepted,
+                       lookup_go, op_start && op_start_agent != WALK};
+
+  for (genvar r = 0; r < SLOT_READS; r++) begin : slot_read
+    assign slot_word[r]          = secded72_decode({slot_table[slot_index[r]][27:20], 44'd0,
+                                                    slot_table[slot_index[r]][19:0]});
+    assign slot_corrected[r]     = slot_word[r].corrected;
+    assign slot_uncorrectable[r] = slot_word[r].uncorrectable;
+  end
+
+  assign op_slot         = slot_word[0].data[SLOT_BITS-1:0];
+  assign lookup_slot     = slot_word[1].data[SLOT_BITS-1:0];
+  assign issue_slot      = slot_word[2].data[SLOT_BITS-1:0];
+  assign scan_slot       = slot_word[3].data[SLOT_BITS-1:0];
+  assign result_ctx_slot = slot_word[4].data[SLOT_BITS-1:0];
+  assign handler_slot    = slot_word[5].data[SLOT_BITS-1:0];
+  assign nat_slot        = slot_word[6].data[SLOT_BITS-1:0];
+
+  secded72_result_t fold_word;
+  assign fold_word   = secded72_decode({fold_table[lookup_ctx][23:16], 48'd0, fold_table[lookup_ctx][15:0]});
+  assign lookup_fold = fold_word.data[15:0];
+
+  localparam int FIELDS_READS = 3;
+  index_t           fields_index [FIELDS_READS];
+  secded72_result_t fields_word  [FIELDS_READS];
+  logic [FIELDS_READS-1:0] fields_used, fields_corrected, fields_uncorrectable;
+  assign fields_index = '{result.ctx, handler_ctx, verdict_ctx};
+  assign fields_used  = {verdict_beat == 2'd2, handler_state == H_JOB_WRITE || handler_state == H_POLICY,
+                         handler_start_result};
+
+  for (genvar r = 0; r < FIELDS_READS; r++) begin : fields_read
+    assign fields_word[r]          = secded72_decode({fields_table[fields_index[r]][20:13], 51'd0,
+                                                      fields_table[fields_index[r]][12:0]});
+    assign fields_corrected[r]     = fields_word[r].corrected;
+    assign fields_uncorrectable[r] = fields_word[r].uncorrectable;
+  end
+
+  assign result_fields  = fields_word[0].data[$bits(ctx_fields_t)-1:0];
+  assign handler_fields = fields_word[1].data[$bits(ctx_fields_t)-1:0];
+  assign verdict_fields = fields_word[2].data[$bits(ctx_fields_t)-1:0];
+
+  localparam int PORT_READS = 2;
+  index_t           port_index [PORT_READS];
+  secded72_result_t port_word  [PORT_READS];
+  logic [PORT_READS-1:0] port_used, port_corrected, port_uncorrectable;
+  assign port_index = '{feed_ctx, handler_ctx};
+  assign port_used  = {handler_state == H_FINISH && port_set[handler_ctx], feed_send && port_set[feed_ctx]};
+
+  for (genvar r = 0; r < PORT_READS; r++) begin : port_read
+    assign port_word[r]          = secded72_decode({port_table[port_index[r]][23:16], 48'd0,
+                                                    port_table[port_index[r]][15:0]});
+    assign port_corrected[r]     = port_word[r].corrected;
+    assign port_uncorrectable[r] = port_word[r].uncorrectable;
+  end
+
+  assign feed_nat_port    = port_set[feed_ctx] ? port_word[0].data[15:0] : '0;
+  assign handler_nat_port = port_set[handler_ctx] ? port_word[1].data[15:0] : '0;
+
+  assign table_corrected     = |(slot_corrected & slot_used) || |(fields_corrected & fields_used)
+                            || |(port_corrected & port_used) || (lookup_go && fold_word.corrected);
+  assign table_uncorrectable = |(slot_uncorrectable & slot_used) || |(fields_uncorrectable & fields_used)
+                            || |(port_uncorrectable & port_used) || (lookup_go && fold_word.uncorrectable);
 
   // ------------------------------------------------------------------ control next state
 
@@ -1975,10 +2072,10 @@ module hs_flow_arbiter
   // the in-progress entry of the context's port
   always_comb
     for (int p = 0; p < PENDING; p++)
-      finish_pend_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].port == ctx_nat_port[handler_ctx];
+      finish_pend_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].port == handler_nat_port;
 
   assign free_set      = finish && finish_free;
-  assign free_set_port = ctx_nat_port[handler_ctx];
+  assign free_set_port = handler_nat_port;
 
   // commands of the other units
   index_t feed_next, nat_next;
@@ -2080,7 +2177,7 @@ module hs_flow_arbiter
       pend_d[p] = pend_q[p];
       if (alloc_done && !alloc_empty && pend_first == 3'(p))
         pend_d[p] = '{valid: 1'b1, walk: 1'b0, port: alloc_port,
-                      slot: {ctx_slot[nat_ctx][SLOT_BITS-1:ROW_SLOT_BITS], ctx_empty_slot[nat_ctx]}};
+                      slot: {nat_slot[SLOT_BITS-1:ROW_SLOT_BITS], ctx_empty_slot[nat_ctx]}};
       if (walk_pend_add && pend_second == 3'(p) && pend_free_after[p])
         pend_d[p] = '{valid: 1'b1, walk: 1'b1, slot: walk_pend_slot, port: walk_pend_port};
       if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_d[p] = '0;
@@ -2175,14 +2272,8 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk) begin
     if (intake_take) begin
-      ctx_slot[intake_new]        <= desc.home;
-      ctx_home[intake_new]        <= desc.home;
       ctx_may_insert[intake_new]  <= desc.key.proto != PROTO_TCP
                                   || (desc.tcp_flags[TCP_SYN] && !desc.tcp_flags[TCP_ACK]);
-      ctx_epoch[intake_new]       <= desc.epoch;
-      ctx_ingress[intake_new]     <= desc.ingress;
-      ctx_seq[intake_new]         <= desc.seq;
-      ctx_dir[intake_new]         <= desc.dir;
       ctx_first_done[intake_new]  <= 1'b0;
       ctx_guard_done[intake_new]  <= 1'b0;
       ctx_guard_admit[intake_new] <= 1'b0;
@@ -2190,7 +2281,6 @@ module hs_flow_arbiter
       ctx_policy[intake_new]      <= '0;
       ctx_nat_valid[intake_new]   <= 1'b0;
       ctx_nat_empty[intake_new]   <= 1'b0;
-      ctx_nat_port[intake_new]    <= '0;
       ctx_pass_record[intake_new] <= 1'b1;
       ctx_drop_held[intake_new]   <= 1'b0;
       ctx_held_on[intake_new]     <= '0;
@@ -2251,14 +2341,8 @@ module hs_flow_arbiter
         ctx_rest_done[scan_ctx]  <= 1'b1;
         ctx_read_first[scan_ctx] <= scan_home + 6'(next_home_bound) + 1'b1;
         ctx_read_count[scan_ctx] <= 5'd15 - 5'(next_home_bound);
-      end else if (scan_phase == PH_LOCKLESS && next_hit) begin
-        ctx_slot[scan_ctx] <= scan_store_alias ? scan_alias.primary_slot : scan_alias_slot;
       end
     end
-
-    // the key and slot of the next request
-    if (hash_key_write) ctx_slot[hash_ctx] <= hash_key_slot;
-    if (undo_key_write) ctx_slot[undo_key_ctx] <= undo_key_slot;
 
     // after its write a packet leaves the record where the chain's next packet finds it
     if (handler_state == H_FINISH && handler_job == J_NONE && !handler_was_policy && !handler_was_nat) begin
@@ -2303,7 +2387,6 @@ module hs_flow_arbiter
     if (alloc_done) begin
       ctx_nat_valid[nat_ctx] <= !alloc_empty;
       ctx_nat_empty[nat_ctx] <= alloc_empty;
-      ctx_nat_port[nat_ctx]  <= alloc_port;
     end
     if (nat_any && !pool_open && !nat_busy) ctx_nat_empty[lowest(in_state[C_NATPORT])] <= 1'b1;
 
@@ -2318,7 +2401,7 @@ module hs_flow_arbiter
   // inserts and invalidations report their home and distance for the walk's notes
   assign note_valid    = handler_write_accepted && handler_insert
                       && (handler_state == H_WRITE || handler_state == H_JOB_WRITE);
-  assign note_home     = (handler_job == J_ECC) ? handler_write_slot : ctx_slot[handler_ctx];
+  assign note_home     = (handler_job == J_ECC) ? handler_write_slot : handler_slot;
   assign note_distance = handler_distance;
 
   always_comb begin
@@ -2343,9 +2426,9 @@ module hs_flow_arbiter
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
     events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_word.corrected)
-                || (misc_q.stage == OP_S1 && op_key_entry.corrected);
+                || (misc_q.stage == OP_S1 && op_key_entry.corrected) || table_corrected;
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
-                || (misc_q.stage == OP_S1 && op_key_entry.uncorrectable);
+                || (misc_q.stage == OP_S1 && op_key_entry.uncorrectable) || table_uncorrectable;
     events_d[10] = |tmr_mismatch || hash_upset;
     events_d[11] = resp_take && resp.epoch != epoch;
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
