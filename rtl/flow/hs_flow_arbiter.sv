@@ -322,18 +322,8 @@ module hs_flow_arbiter
   // live in the context tables further down.
 
   (* ram_style = "logic" *) logic        ctx_may_insert  [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_hit         [CONTEXTS];
-  (* ram_style = "logic" *) row_slot_t   ctx_hit_slot    [CONTEXTS];
-  (* ram_style = "logic" *) logic [3:0]  ctx_hit_bound   [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_empty_found [CONTEXTS];
-  (* ram_style = "logic" *) row_slot_t   ctx_empty_slot  [CONTEXTS];
-  (* ram_style = "logic" *) logic [3:0]  ctx_empty_bound [CONTEXTS];
-  (* ram_style = "logic" *) logic [3:0]  ctx_home_bound  [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_ecc_bad     [CONTEXTS];
-  (* ram_style = "logic" *) row_slot_t   ctx_ecc_slot    [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_corrected   [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_probe_done  [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_rest_done   [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_pass_record [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_first_done  [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_guard_done  [CONTEXTS];
@@ -344,8 +334,6 @@ module hs_flow_arbiter
   (* ram_style = "logic" *) logic        ctx_nat_empty   [CONTEXTS];
   (* ram_style = "logic" *) logic [2:0]  ctx_held_on     [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_drop_held   [CONTEXTS];
-  (* ram_style = "logic" *) row_slot_t   ctx_read_first  [CONTEXTS];
-  (* ram_style = "logic" *) logic [4:0]  ctx_read_count  [CONTEXTS];
 
   // ------------------------------------------------------------------ RAMs
 
@@ -451,12 +439,35 @@ module hs_flow_arbiter
   } ctx_fields_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  slot_t       op_slot, lookup_slot, issue_slot, scan_slot, result_ctx_slot, handler_slot, nat_slot;
+  slot_t       op_slot, lookup_slot, issue_slot, scan_slot, take_slot, handler_slot, nat_slot;
   logic [15:0] lookup_fold;
-  ctx_fields_t result_fields, handler_fields, verdict_fields;
+  row_slot_t   issue_first, take_ecc_slot;
+  logic [4:0]  issue_count;
+  ctx_fields_t take_fields, handler_fields, verdict_fields;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0] feed_nat_port, handler_nat_port;
   logic        table_corrected, table_uncorrectable;
+
+  // A lookup's findings belong to its lock entry, so the chain's next packet
+  // finds them in place. A context looking up an alias without a lock has a
+  // record of its own, rows 32 to 63.
+  typedef struct packed {
+    row_slot_t  hit_slot;
+    logic [3:0] hit_bound;
+    logic       empty_found;
+    row_slot_t  empty_slot;
+    logic [3:0] empty_bound;
+    logic [3:0] home_bound;
+    logic       probe_done;
+    logic       rest_done;
+  } lookup_t;
+
+  typedef logic [5:0] record_row_t;
+
+  lookup_t     scan_lookup, take_lookup;
+  row_slot_t   nat_empty_slot;
+  record_row_t scan_row, take_row, feed_row;
+  logic [63:0] row_hit;
 
   // word 5 keeps what a verdict adds to the descriptor's epoch, port and arrival number
   typedef struct packed {
@@ -748,8 +759,8 @@ module hs_flow_arbiter
       SRC_READ: begin
         req.op    = MEM_READ;
         req.row   = issue_slot[SLOT_BITS-1:ROW_SLOT_BITS];
-        req.first = ctx_read_first[issue_ctx];
-        req.count = ctx_read_count[issue_ctx];
+        req.first = issue_first;
+        req.count = issue_count;
         req.tag   = issue_ctx;
       end
       default: ;
@@ -809,11 +820,12 @@ module hs_flow_arbiter
     if (!rst_n) scan_valid <= 1'b0;
     else        scan_valid <= resp_take && !resp_walk && resp.epoch == epoch && ctx_q[resp.tag].state == C_READ;
 
-  always_ff @(posedge clk)
-    if (resp_take) begin
-      scan_resp <= resp;
-      scan_ctx  <= resp.tag;
-    end
+  // the response stays in place while its beats are stored, as no other
+  // packet response is taken meanwhile
+  always_ff @(posedge clk) begin
+    if (resp_take) scan_ctx <= resp.tag;
+    if (resp_take && !resp_walk) scan_resp <= resp;
+  end
 
   // the second key RAM copy serves the scanner, and the recent-record check when the scanner is idle
   index_t hash_next;
@@ -849,10 +861,10 @@ module hs_flow_arbiter
       default:               scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_FLOW;
     endcase
 
-  assign scan_store_hit   = scan_valid && scan_hit_now && !ctx_hit[scan_ctx] && scan_phase != PH_LOCKLESS;
+  assign scan_store_hit   = scan_valid && scan_hit_now && !row_hit[scan_row] && scan_phase != PH_LOCKLESS;
   assign scan_store_home  = scan_valid && scan_is_home && !scan_store_hit
                          && scan_phase != PH_LOCKLESS && scan_phase != PH_REPLY;
-  assign scan_store_alias = scan_valid && scan_hit_now && !ctx_hit[scan_ctx] && scan_phase == PH_LOCKLESS;
+  assign scan_store_alias = scan_valid && scan_hit_now && !row_hit[scan_row] && scan_phase == PH_LOCKLESS;
 
   // record beats follow the scan cycle, into the lock's words or, for a reply's alias, the context's
   logic [255:0] scan_words;
@@ -875,34 +887,35 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk)
     if (scan_store_hit || scan_store_home) begin
-      scan_words  <= scan_resp.data;
       scan_base   <= {ctx_q[scan_ctx].lock, scan_store_home, 2'b00};
       scan_to_ctx <= 1'b0;
     end else if (scan_store_alias) begin
-      scan_words  <= {64'd0, 52'd0, scan_alias.primary_slot, scan_alias.nat_port,
-                      scan_alias.primary_ip_a, scan_alias.primary_ip_b, scan_alias.primary_port_a,
-                      scan_alias.primary_port_b, scan_alias.primary_proto};
       scan_base   <= {scan_ctx, 3'd5};
       scan_to_ctx <= 1'b1;
     end
+
+  assign scan_words = scan_to_ctx ? {64'd0, 52'd0, scan_alias.primary_slot, scan_alias.nat_port,
+                                     scan_alias.primary_ip_a, scan_alias.primary_ip_b, scan_alias.primary_port_a,
+                                     scan_alias.primary_port_b, scan_alias.primary_proto}
+                                  : scan_resp.data;
 
   // the next step of a lookup once its last slot is in
   logic       scan_last, next_hit, next_empty_found, next_ecc_bad, need_empty;
   logic [3:0] next_home_bound;
   assign scan_last        = scan_valid && scan_resp.last;
-  assign next_hit         = ctx_hit[scan_ctx] || scan_hit_now;
-  assign next_empty_found = ctx_empty_found[scan_ctx] || scan_empty;
+  assign next_hit         = row_hit[scan_row] || scan_hit_now;
+  assign next_empty_found = scan_lookup.empty_found || scan_empty;
   assign next_ecc_bad     = ctx_ecc_bad[scan_ctx] || scan_resp.uncorrectable;
   assign next_home_bound  = (scan_is_home && !scan_resp.uncorrectable) ? scan_record.bound
-                                                                        : ctx_home_bound[scan_ctx];
+                                                                        : scan_lookup.home_bound;
   assign need_empty       = scan_phase == PH_ALIAS || (scan_phase == PH_MAIN && ctx_may_insert[scan_ctx]);
 
   // a second read covers slots 1 to the bound, a third the rest of the window when an insert needs room
   logic scan_probe, scan_rest, scan_miss_more;
   assign scan_miss_more = !next_hit && scan_phase != PH_REPLY && !(next_ecc_bad && scan_phase != PH_LOCKLESS);
-  assign scan_probe     = scan_miss_more && !ctx_probe_done[scan_ctx] && next_home_bound != 4'd0;
+  assign scan_probe     = scan_miss_more && !scan_lookup.probe_done && next_home_bound != 4'd0;
   assign scan_rest      = scan_miss_more && !scan_probe && need_empty && !next_empty_found
-                       && !ctx_rest_done[scan_ctx] && next_home_bound != 4'd15;
+                       && !scan_lookup.rest_done && next_home_bound != 4'd15;
 
   // the reply's primary key and slot go to the key RAM before it asks for the primary's row
   index_t    scan_key_ctx;
@@ -988,7 +1001,7 @@ module hs_flow_arbiter
   assign dp_tag            = feed_ctx;
   assign dp_desc           = feed_ctx_words[$bits(descriptor_t)-1:0];
   assign dp_record         = feed_rec_words;
-  assign dp_hit            = ctx_hit[feed_ctx];
+  assign dp_hit            = row_hit[feed_row];
   assign dp_alias_hit      = ctx_q[feed_ctx].phase == PH_REPLY;
   assign dp_now            = now;
   assign dp_first_done     = ctx_first_done[feed_ctx];
@@ -1033,7 +1046,7 @@ module hs_flow_arbiter
 
   (* ram_style = "logic" *) result_t    result_queue [2];
   logic [1:0] result_count;
-  logic       result_pop;
+  logic       result_pop, result_head;
   result_t    result;
   (* ram_style = "logic" *) flow_key_t  flight_key [2];
   (* ram_style = "logic" *) logic       flight_bad [2];
@@ -1043,14 +1056,16 @@ module hs_flow_arbiter
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign feed_desc = feed_ctx_words[$bits(descriptor_t)-1:0];
-  assign result    = result_queue[0];
+  assign result    = result_queue[result_head];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       result_count <= '0;
+      result_head  <= 1'b0;
       flight_head  <= 1'b0;
     end else begin
       result_count <= result_count + 2'(dp_out_valid) - 2'(result_pop);
+      if (result_pop) result_head <= ~result_head;
       if (dp_out_valid) flight_head <= ~flight_head;
     end
 
@@ -1064,9 +1079,8 @@ module hs_flow_arbiter
       flight_key[flight_tail] <= feed_desc.key;
       flight_bad[flight_tail] <= feed_bad;
     end
-    if (result_pop) result_queue[0] <= result_queue[1];
     if (dp_out_valid)
-      result_queue[1'(result_count - 2'(result_pop))] <= '{
+      result_queue[result_head + 1'(result_count)] <= '{
         ctx: dp_out_tag, bad: flight_bad[flight_head], key: flight_key[flight_head], record: dp_new_record,
         write: dp_write_record, insert: dp_insert, need_policy: dp_need_policy, guard_kind: dp_guard_kind,
         need_nat_port: dp_need_nat_port, alias_key: dp_alias_key, forward: dp_forward, reason: dp_reason,
@@ -1117,6 +1131,26 @@ module hs_flow_arbiter
   assign job_any = |in_state[C_JOB];
   assign job_ctx = lowest(in_state[C_JOB]);
 
+  // The handler reads the lookup fields of the context it takes, result or
+  // job, through one port and keeps them, as nothing else writes them while
+  // the context is in the handler.
+  index_t take_ctx;
+  assign take_ctx = (result_count != 2'd0) ? result.ctx : job_ctx;
+
+  logic       handler_hit, handler_nat_valid;
+  lookup_t    handler_lookup;
+  row_slot_t  handler_ecc_slot;
+
+  always_ff @(posedge clk)
+    if (handler_start_result || handler_start_job) begin
+      handler_hit         <= row_hit[take_row];
+      handler_lookup      <= take_lookup;
+      handler_ecc_slot    <= take_ecc_slot;
+      handler_nat_valid   <= ctx_nat_valid[take_ctx];
+      handler_slot        <= take_slot;
+      handler_fields      <= take_fields;
+    end
+
   assign handler_start_result = handler_state == H_IDLE && result_count != 2'd0;
   assign handler_start_job    = handler_state == H_IDLE && result_count == 2'd0 && job_any && ctx_read_free;
   assign job_start            = handler_start_job;
@@ -1125,7 +1159,7 @@ module hs_flow_arbiter
   assign handler_done         = handler_state == H_FINISH && handler_job == J_NONE;
 
   // a packet forwarded on a primary whose insert is in progress waits for it
-  assign result_slot = {result_ctx_slot[SLOT_BITS-1:ROW_SLOT_BITS], ctx_hit_slot[result.ctx]};
+  assign result_slot = {take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.hit_slot};
   always_comb
     for (int p = 0; p < PENDING; p++)
       pend_insert_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].slot == result_slot;
@@ -1152,15 +1186,15 @@ module hs_flow_arbiter
   verdict_t     result_verdict;
   always_comb begin
     patched = result.record;
-    if (result.insert) patched.bound = ctx_empty_bound[result.ctx];
-    result_no_room = result.insert && !ctx_empty_found[result.ctx];
-    result_verdict = '{epoch: result_fields.epoch, ingress: result_fields.ingress, seq: result_fields.seq,
+    if (result.insert) patched.bound = take_lookup.empty_bound;
+    result_no_room = result.insert && !take_lookup.empty_found;
+    result_verdict = '{epoch: take_fields.epoch, ingress: take_fields.ingress, seq: take_fields.seq,
                        forward: result.forward, reason: result.reason, nat_op: result.nat_op,
                        nat_ip: result.nat_ip, nat_port: result.nat_port};
     if (result.bad)
-      result_verdict = short_verdict(result_fields.epoch, result_fields.ingress, result_fields.seq, REASON_ECC);
+      result_verdict = short_verdict(take_fields.epoch, take_fields.ingress, take_fields.seq, REASON_ECC);
     else if (result_no_room)
-      result_verdict = short_verdict(result_fields.epoch, result_fields.ingress, result_fields.seq,
+      result_verdict = short_verdict(take_fields.epoch, take_fields.ingress, take_fields.seq,
                                      REASON_TABLE_FULL);
   end
 
@@ -1182,7 +1216,7 @@ module hs_flow_arbiter
   always_comb begin
     alias_new              = '0;
     alias_new.entry_type   = ENTRY_ALIAS;
-    alias_new.bound        = ctx_hit[handler_ctx] ? ctx_hit_bound[handler_ctx] : ctx_empty_bound[handler_ctx];
+    alias_new.bound        = handler_hit ? handler_lookup.hit_bound : handler_lookup.empty_bound;
     alias_new.primary_slot = job_primary_slot;
     {alias_new.ip_a, alias_new.ip_b, alias_new.port_a, alias_new.port_b, alias_new.proto} = job_reply_key;
     alias_new.nat_port     = handler_nat_port;
@@ -1195,19 +1229,19 @@ module hs_flow_arbiter
     case (handler_job)
       J_ECC: begin
         job_record.bound = 4'd15;
-        job_target       = ctx_ecc_slot[handler_ctx];
+        job_target       = handler_ecc_slot;
       end
       J_UNDO: begin
-        job_record.bound = ctx_hit_bound[handler_ctx];
-        job_target       = ctx_hit_slot[handler_ctx];
+        job_record.bound = handler_lookup.hit_bound;
+        job_target       = handler_lookup.hit_slot;
       end
       default: begin
         job_record     = alias_new;
-        job_target     = ctx_hit[handler_ctx] ? ctx_hit_slot[handler_ctx] : ctx_empty_slot[handler_ctx];
-        job_no_room    = !ctx_hit[handler_ctx] && !ctx_empty_found[handler_ctx];
-        job_home_raise = !ctx_hit[handler_ctx]
-                      && distance(ctx_empty_slot[handler_ctx], handler_slot[ROW_SLOT_BITS-1:0])
-                         > 6'(ctx_home_bound[handler_ctx]);
+        job_target     = handler_hit ? handler_lookup.hit_slot : handler_lookup.empty_slot;
+        job_no_room    = !handler_hit && !handler_lookup.empty_found;
+        job_home_raise = !handler_hit
+                      && distance(handler_lookup.empty_slot, handler_slot[ROW_SLOT_BITS-1:0])
+                         > 6'(handler_lookup.home_bound);
       end
     endcase
   end
@@ -1215,13 +1249,14 @@ module hs_flow_arbiter
   // verdict queue of four
   (* ram_style = "logic" *) verdict_t   verdict_queue [4];
   logic [2:0] verdict_count;
+  logic [1:0] verdict_head;
   logic       verdict_push, verdict_room, verdict_pop;
   verdict_t   verdict_in;
 
   // the handler and a held verdict never push in one cycle, and a held verdict starts with room for both
   assign verdict_room  = verdict_count < 3'd3 && verdict_beat != 2'd2;
   assign verdict_valid = verdict_count != 3'd0;
-  assign verdict       = verdict_queue[0];
+  assign verdict       = verdict_queue[verdict_head];
   assign verdict_pop   = verdict_valid && verdict_ready;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1240,11 +1275,11 @@ module hs_flow_arbiter
             if (result.bad || result_no_room)             handler_state <= H_VERDICT;
             else if (result.need_policy)                  handler_state <= pol_req_ready ? H_FINISH : H_POLICY;
             else if (result.need_nat_port)                handler_state <= H_FINISH;
-            else if (result.insert || result.write || ctx_corrected[result.ctx]) handler_state <= H_WRITE;
+            else if (result.insert || result.write || ctx_corrected[take_ctx]) handler_state <= H_WRITE;
             else                                          handler_state <= H_VERDICT;
           end else if (handler_start_job) begin
             handler_state <= H_JOB_READ;
-            if (ctx_ecc_bad[job_ctx])                 handler_job <= J_ECC;
+            if (ctx_ecc_bad[take_ctx])                handler_job <= J_ECC;
             else if (ctx_q[job_ctx].phase == PH_UNDO) handler_job <= J_UNDO;
             else                                      handler_job <= J_ALIAS;
           end
@@ -1293,14 +1328,14 @@ module hs_flow_arbiter
       handler_ctx        <= result.ctx;
       handler_record     <= patched;
       handler_insert     <= result.insert;
-      handler_target     <= result.insert ? ctx_empty_slot[result.ctx] : ctx_hit_slot[result.ctx];
+      handler_target     <= result.insert ? take_lookup.empty_slot : take_lookup.hit_slot;
       handler_translated <= result.insert && result.record.nat && !result_no_room;
       handler_hold       <= result.forward && result.nat_op == NAT_REWRITE_SRC && !result.insert
                          && |pend_insert_match;
       handler_hold_entry <= 3'(lowest(32'(pend_insert_match)));
       handler_home_raise <= result.insert
-                         && distance(ctx_empty_slot[result.ctx], result_ctx_slot[ROW_SLOT_BITS-1:0])
-                            > 6'(ctx_home_bound[result.ctx]);
+                         && distance(take_lookup.empty_slot, take_slot[ROW_SLOT_BITS-1:0])
+                            > 6'(take_lookup.home_bound);
       handler_verdict    <= result_verdict;
       handler_was_policy <= result.need_policy && !result.bad;
       handler_was_nat    <= result.need_nat_port && !result.need_policy && !result.bad;
@@ -1334,7 +1369,7 @@ module hs_flow_arbiter
   end
 
   // an undo whose primary is already gone has nothing to write
-  assign handler_write_skip = handler_job == J_UNDO && !ctx_hit[handler_ctx];
+  assign handler_write_skip = handler_job == J_UNDO && !handler_hit;
 
   // verdicts: none for a policy or NAT step, a held packet, a new translation or an alias step
   always_comb begin
@@ -1372,10 +1407,10 @@ module hs_flow_arbiter
   assign pol_req_valid     = handler_state == H_POLICY || (handler_start_result && result.need_policy && !result.bad);
   assign pol_req_key       = (handler_state == H_POLICY) ? handler_policy_key : result.key;
   assign pol_req_tag       = (handler_state == H_POLICY) ? handler_ctx : result.ctx;
-  assign pol_req_dir       = (handler_state == H_POLICY) ? handler_fields.dir : result_fields.dir;
-  assign pol_req_ingress   = (handler_state == H_POLICY) ? handler_fields.ingress : result_fields.ingress;
+  assign pol_req_dir       = (handler_state == H_POLICY) ? handler_fields.dir : take_fields.dir;
+  assign pol_req_ingress   = (handler_state == H_POLICY) ? handler_fields.ingress : take_fields.ingress;
   assign guard_req_valid   = handler_start_result && result.need_policy && !result.bad;
-  assign guard_req_ingress = result_fields.ingress;
+  assign guard_req_ingress = take_fields.ingress;
   assign guard_req_kind    = result.guard_kind;
 
   always_ff @(posedge clk)
@@ -1429,7 +1464,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk)
     if (held_store_now) begin
       held_ctx   <= result.ctx;
-      held_words <= {4'd0, result_ctx_slot[SLOT_BITS-1:ROW_SLOT_BITS], ctx_empty_slot[result.ctx],
+      held_words <= {4'd0, take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.empty_slot,
                      result.alias_key, held_verdict(result_verdict)};
     end
 
@@ -1496,7 +1531,7 @@ module hs_flow_arbiter
 
     rec_ram_read_address = '0;
     if (feed_gathering)
-      rec_ram_read_address = {ctx_q[feed_ctx].lock, !ctx_hit[feed_ctx], 2'(feed_beat)};
+      rec_ram_read_address = {ctx_q[feed_ctx].lock, !row_hit[feed_row], 2'(feed_beat)};
     else if (handler_home_reading)
       rec_ram_read_address = {ctx_q[handler_ctx].lock, 1'b1, 2'(handler_beat)};
   end
@@ -1726,9 +1761,11 @@ module hs_flow_arbiter
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       verdict_count <= '0;
+      verdict_head  <= '0;
       verdict_beat  <= '0;
     end else begin
       verdict_count <= verdict_count + 3'(verdict_push) - 3'(verdict_pop);
+      if (verdict_pop) verdict_head <= verdict_head + 1'b1;
       if (verdict_start) verdict_beat <= 2'd1;
       else if (verdict_beat == 2'd1) verdict_beat <= 2'd2;
       else if (verdict_beat == 2'd2) verdict_beat <= 2'd0;
@@ -1736,10 +1773,7 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk) begin
     if (verdict_start) verdict_ctx <= lowest(in_state[C_VERDICT]);
-    if (verdict_pop)
-      for (int i = 0; i < 3; i++) verdict_queue[i] <= verdict_queue[i+1];
-    if (verdict_push)
-      verdict_queue[2'(verdict_count - 3'(verdict_pop))] <= verdict_in;
+    if (verdict_push) verdict_queue[verdict_head + 2'(verdict_count)] <= verdict_in;
   end
 
   // ------------------------------------------------------------------ context tables
@@ -1753,6 +1787,41 @@ module hs_flow_arbiter
   (* ram_style = "distributed" *) logic [20:0] fields_table [CONTEXTS];
   (* ram_style = "distributed" *) logic [23:0] port_table   [CONTEXTS];
   logic [CONTEXTS-1:0] port_set;
+
+  // A fresh window is the home slot alone, and the table holds the probe or
+  // the rest of the window set at the end of a read.
+  (* ram_style = "distributed" *) logic [18:0] window_table [CONTEXTS];
+  (* ram_style = "distributed" *) logic [13:0] ecc_table    [CONTEXTS];
+  logic [CONTEXTS-1:0] window_fresh;
+  row_slot_t           window_first;
+  logic [4:0]          window_count;
+
+  always_comb begin
+    window_first = scan_home + 1'b1;
+    window_count = 5'(next_home_bound);
+    if (!scan_probe) begin
+      window_first = scan_home + 6'(next_home_bound) + 1'b1;
+      window_count = 5'd15 - 5'(next_home_bound);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_take) window_fresh[intake_new] <= 1'b1;
+    if (lookup_go) window_fresh[lookup_ctx] <= 1'b1;
+    if (scan_last && (scan_probe || scan_rest)) begin
+      window_fresh[scan_ctx] <= 1'b0;
+      window_table[scan_ctx] <= {secded72_check(64'({window_count, window_first})), window_count, window_first};
+    end
+    if (scan_valid && scan_resp.uncorrectable && !ctx_ecc_bad[scan_ctx])
+      ecc_table[scan_ctx] <= {secded72_check(64'(scan_resp.slot)), scan_resp.slot};
+  end
+
+  secded72_result_t window_word, ecc_word;
+  assign window_word   = secded72_decode({window_table[issue_ctx][18:11], 53'd0, window_table[issue_ctx][10:0]});
+  assign issue_first   = window_fresh[issue_ctx] ? issue_slot[ROW_SLOT_BITS-1:0] : window_word.data[5:0];
+  assign issue_count   = window_fresh[issue_ctx] ? 5'd1 : window_word.data[10:6];
+  assign ecc_word      = secded72_decode({ecc_table[take_ctx][13:6], 58'd0, ecc_table[take_ctx][5:0]});
+  assign take_ecc_slot = ecc_word.data[5:0];
   ctx_fields_t         intake_fields;
 
   assign intake_fields = '{dir: desc.dir, seq: desc.seq, ingress: desc.ingress, epoch: desc.epoch};
@@ -1772,12 +1841,12 @@ module hs_flow_arbiter
     end
   end
 
-  localparam int SLOT_READS = 7;
+  localparam int SLOT_READS = 6;
   index_t           slot_index [SLOT_READS];
   secded72_result_t slot_word  [SLOT_READS];
   logic [SLOT_READS-1:0] slot_used, slot_corrected, slot_uncorrectable;
-  assign slot_index = '{op_start_agent, lookup_ctx, issue_ctx, scan_ctx, result.ctx, handler_ctx, nat_ctx};
-  assign slot_used  = {alloc_done, handler_write_accepted, handler_start_result, scan_valid, issue_accepted,
+  assign slot_index = '{op_start_agent, lookup_ctx, issue_ctx, scan_ctx, take_ctx, nat_ctx};
+  assign slot_used  = {alloc_done, handler_start_result || handler_start_job, scan_valid, issue_accepted,
                        lookup_go, op_start && op_start_agent != WALK};
 
   for (genvar r = 0; r < SLOT_READS; r++) begin : slot_read
@@ -1791,21 +1860,19 @@ module hs_flow_arbiter
   assign lookup_slot     = slot_word[1].data[SLOT_BITS-1:0];
   assign issue_slot      = slot_word[2].data[SLOT_BITS-1:0];
   assign scan_slot       = slot_word[3].data[SLOT_BITS-1:0];
-  assign result_ctx_slot = slot_word[4].data[SLOT_BITS-1:0];
-  assign handler_slot    = slot_word[5].data[SLOT_BITS-1:0];
-  assign nat_slot        = slot_word[6].data[SLOT_BITS-1:0];
+  assign take_slot       = slot_word[4].data[SLOT_BITS-1:0];
+  assign nat_slot        = slot_word[5].data[SLOT_BITS-1:0];
 
   secded72_result_t fold_word;
   assign fold_word   = secded72_decode({fold_table[lookup_ctx][23:16], 48'd0, fold_table[lookup_ctx][15:0]});
   assign lookup_fold = fold_word.data[15:0];
 
-  localparam int FIELDS_READS = 3;
+  localparam int FIELDS_READS = 2;
   index_t           fields_index [FIELDS_READS];
   secded72_result_t fields_word  [FIELDS_READS];
   logic [FIELDS_READS-1:0] fields_used, fields_corrected, fields_uncorrectable;
-  assign fields_index = '{result.ctx, handler_ctx, verdict_ctx};
-  assign fields_used  = {verdict_beat == 2'd2, handler_state == H_JOB_WRITE || handler_state == H_POLICY,
-                         handler_start_result};
+  assign fields_index = '{take_ctx, verdict_ctx};
+  assign fields_used  = {verdict_beat == 2'd2, handler_start_result || handler_start_job};
 
   for (genvar r = 0; r < FIELDS_READS; r++) begin : fields_read
     assign fields_word[r]          = secded72_decode({fields_table[fields_index[r]][20:13], 51'd0,
@@ -1814,9 +1881,8 @@ module hs_flow_arbiter
     assign fields_uncorrectable[r] = fields_word[r].uncorrectable;
   end
 
-  assign result_fields  = fields_word[0].data[$bits(ctx_fields_t)-1:0];
-  assign handler_fields = fields_word[1].data[$bits(ctx_fields_t)-1:0];
-  assign verdict_fields = fields_word[2].data[$bits(ctx_fields_t)-1:0];
+  assign take_fields    = fields_word[0].data[$bits(ctx_fields_t)-1:0];
+  assign verdict_fields = fields_word[1].data[$bits(ctx_fields_t)-1:0];
 
   localparam int PORT_READS = 2;
   index_t           port_index [PORT_READS];
@@ -1835,10 +1901,142 @@ module hs_flow_arbiter
   assign feed_nat_port    = port_set[feed_ctx] ? port_word[0].data[15:0] : '0;
   assign handler_nat_port = port_set[handler_ctx] ? port_word[1].data[15:0] : '0;
 
+
+  // ------------------------------------------------------------------ lookup records
+
+  // A row is fresh from the start of its lookup until its first write, and
+  // reads back as cleared meanwhile. The scan, a recent-record copy and the
+  // handler write a row, never two in one cycle but for the handler, whose
+  // write then waits a cycle. The port is free in that next cycle, because
+  // the scan needs two cycles a response and a copy blocks responses.
+  (* ram_style = "distributed" *) logic [$bits(lookup_t)+7:0] lookup_table [64];
+  logic [63:0] row_fresh;
+  record_row_t lookup_row, rrb_row, handler_row, nat_row, lookup_write_row, finish_row;
+  lookup_t     scan_lookup_next, lookup_write_data, finish_lookup;
+  logic        lookup_write, finish_write, finish_wait;
+
+  assign scan_row    = (scan_phase == PH_LOCKLESS) ? {1'b1, scan_ctx} : {1'b0, ctx_q[scan_ctx].lock};
+  assign take_row    = {1'b0, ctx_q[take_ctx].lock};
+  assign feed_row    = {1'b0, ctx_q[feed_ctx].lock};
+  assign lookup_row  = {1'b0, ctx_q[lookup_ctx].lock};
+  assign rrb_row     = {1'b0, ctx_q[rrb_copy_ctx].lock};
+  assign handler_row = {1'b0, ctx_q[handler_ctx].lock};
+  assign nat_row     = {1'b0, ctx_q[nat_ctx].lock};
+
+  always_comb begin
+    scan_lookup_next = scan_lookup;
+    if (scan_hit_now && !row_hit[scan_row]) begin
+      scan_lookup_next.hit_slot  = scan_resp.slot;
+      scan_lookup_next.hit_bound = scan_record.bound;
+    end
+    if (scan_empty && !scan_lookup.empty_found) begin
+      scan_lookup_next.empty_found = 1'b1;
+      scan_lookup_next.empty_slot  = scan_resp.slot;
+      scan_lookup_next.empty_bound = scan_record.bound;
+    end
+    if (scan_is_home && !scan_resp.uncorrectable) scan_lookup_next.home_bound = scan_record.bound;
+    if (scan_last && scan_probe) scan_lookup_next.probe_done = 1'b1;
+    if (scan_last && !scan_probe && scan_rest) scan_lookup_next.rest_done = 1'b1;
+  end
+
+  // after its write a packet leaves the record where the chain's next packet finds it
+  assign finish_write = handler_state == H_FINISH && handler_job == J_NONE && !handler_was_policy && !handler_was_nat
+                     && handler_insert && !handler_was_bad && !handler_no_room;
+
+  always_comb begin
+    finish_lookup             = handler_lookup;
+    finish_lookup.hit_slot    = handler_target;
+    finish_lookup.hit_bound   = handler_record[3:0];
+    finish_lookup.empty_found = 1'b0;
+  end
+
+  lookup_t rrb_lookup;
+  always_comb begin
+    rrb_lookup           = '0;
+    rrb_lookup.hit_slot  = rrb_copy_slot[ROW_SLOT_BITS-1:0];
+    rrb_lookup.hit_bound = rrb_copy_data[3:0];
+  end
+
+  lookup_t     finish_held;
+  always_comb begin
+    lookup_write      = 1'b1;
+    lookup_write_row  = scan_row;
+    lookup_write_data = scan_lookup_next;
+    if (scan_valid) begin
+      lookup_write = 1'b1;
+    end else if (rrb_copy_done && rrb_copy_hit) begin
+      lookup_write_row  = rrb_row;
+      lookup_write_data = rrb_lookup;
+    end else if (finish_wait) begin
+      lookup_write_row  = finish_row;
+      lookup_write_data = finish_held;
+    end else if (finish_write) begin
+      lookup_write_row  = handler_row;
+      lookup_write_data = finish_lookup;
+    end else begin
+      lookup_write = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) finish_wait <= 1'b0;
+    else        finish_wait <= finish_write && (scan_valid || (rrb_copy_done && rrb_copy_hit));
+
+  always_ff @(posedge clk) begin
+    if (finish_write) begin
+      finish_row  <= handler_row;
+      finish_held <= finish_lookup;
+    end
+    if (lookup_write)
+      lookup_table[lookup_write_row] <= {secded72_check(64'(lookup_write_data)), lookup_write_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_write) row_fresh[lookup_write_row] <= 1'b0;
+    if (intake_take) begin
+      row_fresh[{1'b1, intake_new}] <= 1'b1;
+      row_hit[{1'b1, intake_new}]   <= 1'b0;
+    end
+    if (lookup_go) begin
+      row_fresh[lookup_row] <= 1'b1;
+      row_hit[lookup_row]   <= 1'b0;
+    end
+    if (rrb_copy_done && rrb_copy_hit) row_hit[rrb_row] <= 1'b1;
+    if (scan_valid && scan_hit_now) row_hit[scan_row] <= 1'b1;
+    if (finish_write) row_hit[handler_row] <= 1'b1;
+  end
+
+  localparam int LOOKUP_READS = 3;
+  record_row_t           lookup_index [LOOKUP_READS];
+  secded72_result_t      lookup_word  [LOOKUP_READS];
+  lookup_t               lookup_read  [LOOKUP_READS];
+  logic [LOOKUP_READS-1:0] lookup_used, lookup_corrected, lookup_uncorrectable;
+  assign lookup_index = '{scan_row, take_row, nat_row};
+  assign lookup_used  = {alloc_done && !row_fresh[nat_row], (handler_start_result || handler_start_job) && !row_fresh[take_row],
+                         scan_valid && !row_fresh[scan_row]};
+
+  for (genvar r = 0; r < LOOKUP_READS; r++) begin : lookup_port
+    assign lookup_word[r] = secded72_decode({lookup_table[lookup_index[r]][$bits(lookup_t) +: 8],
+                                             64'(lookup_table[lookup_index[r]][$bits(lookup_t)-1:0])});
+    assign lookup_read[r] = row_fresh[lookup_index[r]] ? '0 : lookup_word[r].data[$bits(lookup_t)-1:0];
+    assign lookup_corrected[r]     = lookup_word[r].corrected;
+    assign lookup_uncorrectable[r] = lookup_word[r].uncorrectable;
+  end
+
+  assign scan_lookup    = lookup_read[0];
+  assign take_lookup    = lookup_read[1];
+  assign nat_empty_slot = lookup_read[2].empty_slot;
+
   assign table_corrected     = |(slot_corrected & slot_used) || |(fields_corrected & fields_used)
-                            || |(port_corrected & port_used) || (lookup_go && fold_word.corrected);
+                            || |(port_corrected & port_used) || (lookup_go && fold_word.corrected)
+                            || (issue_accepted && !window_fresh[issue_ctx] && window_word.corrected)
+                            || (handler_start_job && ctx_ecc_bad[take_ctx] && ecc_word.corrected)
+                            || |(lookup_corrected & lookup_used);
   assign table_uncorrectable = |(slot_uncorrectable & slot_used) || |(fields_uncorrectable & fields_used)
-                            || |(port_uncorrectable & port_used) || (lookup_go && fold_word.uncorrectable);
+                            || |(port_uncorrectable & port_used) || (lookup_go && fold_word.uncorrectable)
+                            || (issue_accepted && !window_fresh[issue_ctx] && window_word.uncorrectable)
+                            || (handler_start_job && ctx_ecc_bad[take_ctx] && ecc_word.uncorrectable)
+                            || |(lookup_uncorrectable & lookup_used);
 
   // ------------------------------------------------------------------ control next state
 
@@ -2055,7 +2253,7 @@ module hs_flow_arbiter
         if (handler_translated) finish_after = AFTER_ALIAS;
         else if (handler_hold)  finish_after = AFTER_HELD;
         // a taken port whose insert found no room goes back
-        finish_free = handler_no_room && ctx_nat_valid[handler_ctx];
+        finish_free = handler_no_room && handler_nat_valid;
       end
     end else if ((handler_job == J_ECC && (ctx_q[handler_ctx].phase == PH_ALIAS || ctx_q[handler_ctx].phase == PH_UNDO))
                  || (handler_job == J_ALIAS && job_no_room)) begin
@@ -2177,7 +2375,7 @@ module hs_flow_arbiter
       pend_d[p] = pend_q[p];
       if (alloc_done && !alloc_empty && pend_first == 3'(p))
         pend_d[p] = '{valid: 1'b1, walk: 1'b0, port: alloc_port,
-                      slot: {nat_slot[SLOT_BITS-1:ROW_SLOT_BITS], ctx_empty_slot[nat_ctx]}};
+                      slot: {nat_slot[SLOT_BITS-1:ROW_SLOT_BITS], nat_empty_slot}};
       if (walk_pend_add && pend_second == 3'(p) && pend_free_after[p])
         pend_d[p] = '{valid: 1'b1, walk: 1'b1, slot: walk_pend_slot, port: walk_pend_port};
       if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_d[p] = '0;
@@ -2264,10 +2462,9 @@ module hs_flow_arbiter
   // ------------------------------------------------------------------ context data updates
 
   logic hand_over;
-  index_t hand_from, hand_to;
+  index_t hand_to;
   assign hand_over = misc_q.stage == OP_S3 && misc_q.is_release && misc_q.agent != WALK
                   && lock_q[ctx_q[misc_q.agent].lock].chain != '0;
-  assign hand_from = misc_q.agent;
   assign hand_to   = ctx_q[misc_q.agent].next;
 
   always_ff @(posedge clk) begin
@@ -2284,92 +2481,31 @@ module hs_flow_arbiter
       ctx_pass_record[intake_new] <= 1'b1;
       ctx_drop_held[intake_new]   <= 1'b0;
       ctx_held_on[intake_new]     <= '0;
-      ctx_read_first[intake_new]  <= desc.home[ROW_SLOT_BITS-1:0];
-      ctx_read_count[intake_new]  <= 5'd1;
-      ctx_hit[intake_new]         <= 1'b0;
-      ctx_empty_found[intake_new] <= 1'b0;
       ctx_ecc_bad[intake_new]     <= 1'b0;
       ctx_corrected[intake_new]   <= 1'b0;
-      ctx_probe_done[intake_new]  <= 1'b0;
-      ctx_rest_done[intake_new]   <= 1'b0;
-      ctx_home_bound[intake_new]  <= '0;
     end
 
     // a fresh lookup starts at the window's first slot
     if (lookup_any && (!rrb_found || rrb_start)) begin
-      ctx_hit[lookup_ctx]         <= 1'b0;
-      ctx_empty_found[lookup_ctx] <= 1'b0;
       ctx_ecc_bad[lookup_ctx]     <= 1'b0;
       ctx_corrected[lookup_ctx]   <= 1'b0;
-      ctx_probe_done[lookup_ctx]  <= 1'b0;
-      ctx_rest_done[lookup_ctx]   <= 1'b0;
-      ctx_home_bound[lookup_ctx]  <= '0;
-      ctx_read_first[lookup_ctx]  <= lookup_slot[ROW_SLOT_BITS-1:0];
-      ctx_read_count[lookup_ctx]  <= 5'd1;
     end
-    if (rrb_copy_done && rrb_copy_hit) begin
-      ctx_hit[rrb_copy_ctx]       <= 1'b1;
-      ctx_hit_slot[rrb_copy_ctx]  <= rrb_copy_slot[ROW_SLOT_BITS-1:0];
-      ctx_hit_bound[rrb_copy_ctx] <= rrb_copy_data[3:0];
-    end
-
     // scan results
     if (scan_valid) begin
-      if (scan_hit_now && !ctx_hit[scan_ctx]) begin
-        ctx_hit[scan_ctx]       <= 1'b1;
-        ctx_hit_slot[scan_ctx]  <= scan_resp.slot;
-        ctx_hit_bound[scan_ctx] <= scan_record.bound;
-      end
-      if (scan_empty && !ctx_empty_found[scan_ctx]) begin
-        ctx_empty_found[scan_ctx] <= 1'b1;
-        ctx_empty_slot[scan_ctx]  <= scan_resp.slot;
-        ctx_empty_bound[scan_ctx] <= scan_record.bound;
-      end
-      if (scan_is_home && !scan_resp.uncorrectable) ctx_home_bound[scan_ctx] <= scan_record.bound;
-      if (scan_resp.uncorrectable && !ctx_ecc_bad[scan_ctx]) begin
-        ctx_ecc_bad[scan_ctx]  <= 1'b1;
-        ctx_ecc_slot[scan_ctx] <= scan_resp.slot;
-      end
+      if (scan_resp.uncorrectable && !ctx_ecc_bad[scan_ctx]) ctx_ecc_bad[scan_ctx] <= 1'b1;
       if (scan_resp.corrected && scan_hit_now) ctx_corrected[scan_ctx] <= 1'b1;
     end
-    if (scan_last) begin
-      if (scan_probe) begin
-        ctx_probe_done[scan_ctx] <= 1'b1;
-        ctx_read_first[scan_ctx] <= scan_home + 1'b1;
-        ctx_read_count[scan_ctx] <= 5'(next_home_bound);
-      end else if (scan_rest) begin
-        ctx_rest_done[scan_ctx]  <= 1'b1;
-        ctx_read_first[scan_ctx] <= scan_home + 6'(next_home_bound) + 1'b1;
-        ctx_read_count[scan_ctx] <= 5'd15 - 5'(next_home_bound);
-      end
-    end
 
-    // after its write a packet leaves the record where the chain's next packet finds it
     if (handler_state == H_FINISH && handler_job == J_NONE && !handler_was_policy && !handler_was_nat) begin
-      if (handler_insert && !handler_was_bad && !handler_no_room) begin
-        ctx_hit[handler_ctx]         <= 1'b1;
-        ctx_hit_slot[handler_ctx]    <= handler_target;
-        ctx_hit_bound[handler_ctx]   <= handler_record[3:0];
-        ctx_empty_found[handler_ctx] <= 1'b0;
-      end
       ctx_pass_record[handler_ctx] <= !handler_was_bad;
       ctx_held_on[handler_ctx]     <= handler_hold_entry;
     end
     if (handler_state == H_FINISH && handler_job != J_NONE) ctx_pass_record[handler_ctx] <= 1'b0;
 
-    // a chain hand-over passes the lookup state on
+    // the chain's next packet starts with clean error flags
     if (hand_over) begin
-      ctx_hit[hand_to]         <= ctx_hit[hand_from];
-      ctx_hit_slot[hand_to]    <= ctx_hit_slot[hand_from];
-      ctx_hit_bound[hand_to]   <= ctx_hit_bound[hand_from];
-      ctx_empty_found[hand_to] <= ctx_empty_found[hand_from];
-      ctx_empty_slot[hand_to]  <= ctx_empty_slot[hand_from];
-      ctx_empty_bound[hand_to] <= ctx_empty_bound[hand_from];
-      ctx_home_bound[hand_to]  <= ctx_home_bound[hand_from];
       ctx_ecc_bad[hand_to]     <= 1'b0;
       ctx_corrected[hand_to]   <= 1'b0;
-      ctx_probe_done[hand_to]  <= ctx_probe_done[hand_from];
-      ctx_rest_done[hand_to]   <= ctx_rest_done[hand_from];
     end
 
     // first-packet answers
