@@ -469,6 +469,9 @@ module hs_flow_arbiter
   record_row_t scan_row, take_row, feed_row;
   logic [63:0] row_hit;
 
+  // the lock entry the lock port works on
+  lock_t       op_entry;
+
   // word 5 keeps what a verdict adds to the descriptor's epoch, port and arrival number
   typedef struct packed {
     logic [8:0]  zero;
@@ -551,12 +554,13 @@ module hs_flow_arbiter
   logic          op_start, op_start_release;
   index_t        op_start_agent;
   row_t          op_row;
-  logic          op_same_key;
+  logic          op_same_key, op_key_bad;
+  flow_key_t     op_key;
   logic [CONTEXTS-1:0] match_vector, free_vector;
   index_t        match_index, free_index;
   logic [5:0]    free_count;
   /* verilator lint_off UNUSEDSIGNAL */
-  key_entry_t    op_key_entry, holder_key_entry;
+  key_entry_t    lock_key_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // the agent in the update stage is not picked again in the same cycle
@@ -606,17 +610,18 @@ module hs_flow_arbiter
     free_index  = lowest(free_vector);
   end
 
-  assign op_key_entry     = key_decode(key_ram_a[misc_q.agent]);
-  assign holder_key_entry = key_decode(key_ram_a[lock_q[misc_q.match_lock].holder]);
+  // one key port: the agent's key in the first stage, the holder's in the second
+  assign lock_key_entry = key_decode(key_ram_a[(misc_q.stage == OP_S1) ? misc_q.agent : op_entry.holder]);
 
   always_ff @(posedge clk) begin
     if (op_start)
       op_row <= (op_start_agent == WALK) ? walk_lock_row : op_slot[SLOT_BITS-1:ROW_SLOT_BITS];
-    // the agent's key cannot change while it waits in the lock port, so
-    // both keys are read in the second stage
+    if (misc_q.stage == OP_S1) begin
+      op_key     <= lock_key_entry.key;
+      op_key_bad <= lock_key_entry.uncorrectable;
+    end
     if (misc_q.stage == OP_S2)
-      op_same_key <= op_key_entry.key == holder_key_entry.key
-                  && !op_key_entry.uncorrectable && !holder_key_entry.uncorrectable;
+      op_same_key <= op_key == lock_key_entry.key && !op_key_bad && !lock_key_entry.uncorrectable;
   end
 
   // ------------------------------------------------------------------ lookup and recent records
@@ -638,14 +643,16 @@ module hs_flow_arbiter
   assign lookup_any   = ctx_q[lookup_pick].state == C_LOOKUP;
   assign lookup_phase = ctx_q[lookup_ctx].phase;
 
+  // a reply takes its primary's exact slot, others a record of the same fold within the window
   always_comb
     for (int e = 0; e < CONTEXTS; e++) begin
+      rrb_candidates[e] = tag_q[e].valid
+                       && tag_q[e].slot[SLOT_BITS-1:ROW_SLOT_BITS] == lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS];
       if (lookup_phase == PH_REPLY)
-        rrb_candidates[e] = tag_q[e].valid && tag_q[e].slot == lookup_slot;
+        rrb_candidates[e] &= tag_q[e].slot[ROW_SLOT_BITS-1:0] == lookup_slot[ROW_SLOT_BITS-1:0];
       else
-        rrb_candidates[e] = tag_q[e].valid && rrb_fold[e] == lookup_fold
-                         && tag_q[e].slot[SLOT_BITS-1:ROW_SLOT_BITS] == lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS]
-                         && distance(tag_q[e].slot[ROW_SLOT_BITS-1:0], lookup_slot[ROW_SLOT_BITS-1:0]) < 6'd16;
+        rrb_candidates[e] &= rrb_fold[e] == lookup_fold
+                          && distance(tag_q[e].slot[ROW_SLOT_BITS-1:0], lookup_slot[ROW_SLOT_BITS-1:0]) < 6'd16;
     end
 
   assign rrb_found = |rrb_candidates && lookup_phase != PH_ALIAS;
@@ -682,11 +689,12 @@ module hs_flow_arbiter
     if (rrb_start) begin
       rrb_copy_ctx   <= lookup_ctx;
       rrb_copy_entry <= rrb_entry;
-      rrb_copy_slot  <= tag_q[rrb_entry].slot;
+      rrb_copy_slot  <= {lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS], tag_q[rrb_entry].slot[ROW_SLOT_BITS-1:0]};
       rrb_copy_bad   <= 1'b0;
     end
-    if (rrb_busy && rrb_beat != 3'd0 && rrb_beat != 3'd4)
-      rrb_copy_data[{2'(rrb_beat - 3'd1), 6'd0} +: 64] <= rrb_word.data;
+    // beats go to fixed words, which keeps shifters out of the registers
+    for (int w = 0; w < 3; w++)
+      if (rrb_busy && rrb_beat == 3'(w + 1)) rrb_copy_data[64*w +: 64] <= rrb_word.data;
     if (rrb_busy && rrb_beat != 3'd0 && rrb_word.uncorrectable) rrb_copy_bad <= 1'b1;
   end
 
@@ -787,14 +795,8 @@ module hs_flow_arbiter
   // ------------------------------------------------------------------ responses
 
   // a packet takes the row from a walk that is still reading
-  always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    lock_t held;
-    /* verilator lint_on UNUSEDSIGNAL */
-    held        = lock_q[misc_q.match_lock];
-    preempt_now = misc_q.stage == OP_S3 && !misc_q.is_release && misc_q.match && misc_q.agent != WALK
-               && held.holder == WALK && held.walk_reading && held.walk_preempt;
-  end
+  assign preempt_now = misc_q.stage == OP_S3 && !misc_q.is_release && misc_q.match && misc_q.agent != WALK
+                    && op_entry.holder == WALK && op_entry.walk_reading && op_entry.walk_preempt;
 
   // walk responses go straight out, the others are scanned one at a time
   logic          resp_stale_walk, resp_take;
@@ -988,13 +990,13 @@ module hs_flow_arbiter
       feed_ctx_words <= '0;
     end
     if (feed_gathering && feed_beat != 4'd0) begin
-      feed_ctx_words[{3'(feed_beat - 4'd1), 6'd0} +: 64] <= ctx_word.data;
       if (ctx_word.uncorrectable) feed_bad <= 1'b1;
-      if (feed_beat <= 4'd4) begin
-        feed_rec_words[{2'(feed_beat - 4'd1), 6'd0} +: 64] <= rec_word.data;
-        if (rec_word.uncorrectable) feed_bad <= 1'b1;
-      end
+      if (feed_beat <= 4'd4 && rec_word.uncorrectable) feed_bad <= 1'b1;
     end
+    for (int w = 0; w < 8; w++)
+      if (feed_gathering && feed_beat == 4'(w + 1)) feed_ctx_words[64*w +: 64] <= ctx_word.data;
+    for (int w = 0; w < 4; w++)
+      if (feed_gathering && feed_beat == 4'(w + 1)) feed_rec_words[64*w +: 64] <= rec_word.data;
   end
 
   assign dp_valid          = feed_send;
@@ -1350,8 +1352,8 @@ module hs_flow_arbiter
       handler_was_bad    <= 1'b0;
       handler_no_room    <= 1'b0;
     end
-    if (job_reading && handler_beat != 4'd0)
-      job_words[{3'(handler_beat - 4'd1), 6'd0} +: 64] <= ctx_word.data;
+    for (int w = 0; w < 8; w++)
+      if (job_reading && handler_beat == 4'(w + 1)) job_words[64*w +: 64] <= ctx_word.data;
     if (handler_state == H_JOB_WRITE && handler_beat == 4'd0) begin
       handler_record     <= job_record;
       handler_target     <= job_target;
@@ -1364,8 +1366,9 @@ module hs_flow_arbiter
                                                   handler_fields.seq, REASON_TABLE_FULL);
       endcase
     end
-    if (handler_home_reading && !feed_gathering && handler_beat != 4'd0)
-      handler_record[{2'(handler_beat - 4'd1), 6'd0} +: 64] <= rec_word.data;
+    for (int w = 0; w < 4; w++)
+      if (handler_home_reading && !feed_gathering && handler_beat == 4'(w + 1))
+        handler_record[64*w +: 64] <= rec_word.data;
   end
 
   // an undo whose primary is already gone has nothing to write
@@ -1589,7 +1592,6 @@ module hs_flow_arbiter
   slot_t     undo_key_slot;
   flow_key_t undo_key_value;
   slot_t     hash_key_slot;
-  flow_key_t hash_key_value;
   logic      scan_key_write, hash_key_write, undo_key_write;
 
   assign scan_key_write  = scan_key_pending;
@@ -1612,7 +1614,7 @@ module hs_flow_arbiter
       key_write       = 1'b1;
       key_write_index = hash_ctx;
       key_write_slot  = hash_key_slot;
-      key_write_key   = hash_key_value;
+      key_write_key   = hash_input;
     end else if (undo_key_write) begin
       key_write       = 1'b1;
       key_write_index = undo_key_ctx;
@@ -1687,7 +1689,6 @@ module hs_flow_arbiter
     if (hash_beat == 2'd3) hash_input <= {ctx_word.data[39:0], hash_low};
     if (hash_done) begin
       hash_key_slot  <= hash_value[SLOT_BITS-1:0];
-      hash_key_value <= hash_input;
     end
   end
 
@@ -2055,9 +2056,10 @@ module hs_flow_arbiter
   assign release_lock       = (op_agent == WALK) ? misc_q.walk_lock : agent_ctl.lock;
   assign release_next_valid = (op_agent == WALK) ? misc_q.walk_next_valid : agent_ctl.has_next;
   assign release_next       = (op_agent == WALK) ? misc_q.walk_next : agent_ctl.next;
-  assign release_entry      = lock_q[release_lock];
+  assign op_entry           = lock_q[misc_q.is_release ? release_lock : request_lock];
+  assign release_entry      = op_entry;
   assign request_lock       = misc_q.match_lock;
-  assign request_entry      = lock_q[request_lock];
+  assign request_entry      = op_entry;
   assign request_holder     = request_entry.holder;
   assign request_tail       = request_entry.tail;
 
@@ -2464,7 +2466,7 @@ module hs_flow_arbiter
   logic hand_over;
   index_t hand_to;
   assign hand_over = misc_q.stage == OP_S3 && misc_q.is_release && misc_q.agent != WALK
-                  && lock_q[ctx_q[misc_q.agent].lock].chain != '0;
+                  && op_entry.chain != '0;
   assign hand_to   = ctx_q[misc_q.agent].next;
 
   always_ff @(posedge clk) begin
@@ -2562,9 +2564,9 @@ module hs_flow_arbiter
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
     events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_word.corrected)
-                || (misc_q.stage == OP_S1 && op_key_entry.corrected) || table_corrected;
+                || (misc_q.stage == OP_S1 && lock_key_entry.corrected) || table_corrected;
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
-                || (misc_q.stage == OP_S1 && op_key_entry.uncorrectable) || table_uncorrectable;
+                || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable;
     events_d[10] = |tmr_mismatch || hash_upset;
     events_d[11] = resp_take && resp.epoch != epoch;
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
