@@ -9,6 +9,9 @@
 // Contexts, locks, recent-record tags and the in-progress list are
 // triplicated. Descriptors, records and keys live in SECDED RAMs, and each
 // RAM port has one owner at a time, settled by the start conditions below.
+// Context fields with one writer and the lookup findings of each lock entry
+// sit in small SECDED distributed RAMs, a copy for each read port, and a
+// stage keeps in registers only the fields of the context it serves.
 module hs_flow_arbiter
   import hs_pkg::*;
   import hs_ecc_pkg::*;
@@ -278,16 +281,19 @@ module hs_flow_arbiter
         in_state[s][i] = ctx_q[i].state == ctx_state_t'(s);
 
   // lowest set bit of a context mask
-  // The lowest set bit is isolated by the carry chain and then encoded by
-  // OR trees, which keeps the encoder a few levels deep.
+  // Each group of four bits is encoded by itself and the lowest group with a
+  // bit set is picked, which takes a few LUT levels and no carry chain.
   function automatic index_t lowest(logic [CONTEXTS-1:0] mask);
-    logic [CONTEXTS-1:0] first;
-    index_t found;
-    first = mask & (~mask + 1'b1);
+    logic [7:0]      group_any;
+    logic [7:0][1:0] group_low;
+    index_t          found;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |mask[4*g +: 4];
+      group_low[g] = mask[4*g] ? 2'd0 : mask[4*g+1] ? 2'd1 : mask[4*g+2] ? 2'd2 : 2'd3;
+    end
     found = '0;
-    for (int b = 0; b < 5; b++)
-      for (int i = 0; i < CONTEXTS; i++)
-        if (((i >> b) & 1) != 0) found[b] = found[b] | first[i];
+    for (int g = 7; g >= 0; g--)
+      if (group_any[g]) found = {3'(g), group_low[g]};
     return found;
   endfunction
 
@@ -1982,6 +1988,14 @@ module hs_flow_arbiter
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) finish_wait <= 1'b0;
     else        finish_wait <= finish_write && (scan_valid || (rrb_copy_done && rrb_copy_hit));
+
+`ifdef VERILATOR
+  // the simulation stops if two writers ever meet on the port
+  always_ff @(posedge clk)
+    if ((finish_wait && (scan_valid || (rrb_copy_done && rrb_copy_hit)))
+        || (scan_valid && rrb_copy_done && rrb_copy_hit))
+      $error("lookup record port claimed by two writers");
+`endif
 
   always_ff @(posedge clk) begin
     if (finish_write) begin
