@@ -343,38 +343,32 @@ module hs_flow_arbiter
 
   // ------------------------------------------------------------------ RAMs
 
-  // {slot, key} of each context as two SECDED words, one copy for the lock
-  // port and one for the scanner, the hash and the policy request
-  logic [143:0] key_ram_a [CONTEXTS];
-  logic [143:0] key_ram_b [CONTEXTS];
+  // the key of each context as two SECDED words, the upper one holding 40
+  // bits, one copy for the lock port and one for the scanner
+  logic [119:0] key_ram_a [CONTEXTS];
+  logic [119:0] key_ram_b [CONTEXTS];
   logic         key_write;
   index_t       key_write_index;
   slot_t        key_write_slot;
   flow_key_t    key_write_key;
 
   typedef struct packed {
-    slot_t     slot;
     flow_key_t key;
     logic      corrected;
     logic      uncorrectable;
   } key_entry_t;
 
-  function automatic logic [143:0] key_encode(slot_t slot, flow_key_t key);
-    logic [127:0] plain;
-    plain = {4'd0, slot, key};
-    return {secded72_check(plain[127:64]), plain[127:64], secded72_check(plain[63:0]), plain[63:0]};
+  function automatic logic [119:0] key_encode(flow_key_t key);
+    return {secded72_check(64'(key[103:64])), key[103:64], secded72_check(key[63:0]), key[63:0]};
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic key_entry_t key_decode(logic [143:0] word);
+  function automatic key_entry_t key_decode(logic [119:0] word);
     secded72_result_t low, high;
     key_entry_t       entry;
-    logic [127:0]     plain;
     low   = secded72_decode(word[71:0]);
-    high  = secded72_decode(word[143:72]);
-    plain = {high.data, low.data};
-    entry.slot          = plain[123:104];
-    entry.key           = plain[103:0];
+    high  = secded72_decode({word[119:112], 24'd0, word[111:72]});
+    entry.key           = {high.data[39:0], low.data};
     entry.corrected     = low.corrected || high.corrected;
     entry.uncorrectable = low.uncorrectable || high.uncorrectable;
     return entry;
@@ -385,8 +379,8 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk)
     if (key_write) begin
-      key_ram_a[key_write_index] <= key_encode(key_write_slot, key_write_key);
-      key_ram_b[key_write_index] <= key_encode(key_write_slot, key_write_key);
+      key_ram_a[key_write_index] <= key_encode(key_write_key);
+      key_ram_b[key_write_index] <= key_encode(key_write_key);
     end
 
   // context RAM: words 0-4 the descriptor, 5 a held verdict, 6-7 the reply
@@ -670,7 +664,7 @@ module hs_flow_arbiter
                   && !(resp_valid && resp_ready && !resp_walk);
 
   logic [2:0]    rrb_beat;
-  index_t        rrb_copy_ctx, rrb_copy_entry;
+  index_t        rrb_copy_ctx, rrb_copy_entry, rrb_copy_lock;
   slot_t         rrb_copy_slot;
   logic [191:0]  rrb_copy_data;
   logic          rrb_copy_bad, rrb_copy_done, rrb_copy_hit;
@@ -694,6 +688,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (rrb_start) begin
       rrb_copy_ctx   <= lookup_ctx;
+      rrb_copy_lock  <= ctx_q[lookup_ctx].lock;
       rrb_copy_entry <= rrb_entry;
       rrb_copy_slot  <= {lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS], tag_q[rrb_entry].slot[ROW_SLOT_BITS-1:0]};
       rrb_copy_bad   <= 1'b0;
@@ -1530,7 +1525,7 @@ module hs_flow_arbiter
       rec_ram_write_data    = scan_words[64*scan_beat +: 64];
     end else if (rrb_busy && rrb_beat != 3'd0) begin
       rec_ram_write         = 1'b1;
-      rec_ram_write_address = {ctx_q[rrb_copy_ctx].lock, 3'(rrb_beat - 3'd1)};
+      rec_ram_write_address = {rrb_copy_lock, 3'(rrb_beat - 3'd1)};
       rec_ram_write_data    = rrb_word.data;
     end else if (handler_rec_go) begin
       rec_ram_write         = 1'b1;
@@ -1926,7 +1921,7 @@ module hs_flow_arbiter
   assign take_row    = {1'b0, ctx_q[take_ctx].lock};
   assign feed_row    = {1'b0, ctx_q[feed_ctx].lock};
   assign lookup_row  = {1'b0, ctx_q[lookup_ctx].lock};
-  assign rrb_row     = {1'b0, ctx_q[rrb_copy_ctx].lock};
+  assign rrb_row     = {1'b0, rrb_copy_lock};
   assign handler_row = {1'b0, ctx_q[handler_ctx].lock};
   assign nat_row     = {1'b0, ctx_q[nat_ctx].lock};
 
