@@ -946,7 +946,7 @@ module hs_flow_arbiter
 
   feed_state_t  feed_state;
   logic [3:0]   feed_beat, feed_last;
-  index_t       feed_ctx;
+  index_t       feed_ctx, feed_lock;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [511:0] feed_ctx_words;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -987,6 +987,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (feed_start) begin
       feed_ctx       <= lowest(in_state[C_READY]);
+      feed_lock      <= ctx_q[lowest(in_state[C_READY])].lock;
       feed_bad       <= 1'b0;
       feed_ctx_words <= '0;
     end
@@ -1141,6 +1142,7 @@ module hs_flow_arbiter
   assign take_ctx = (result_count != 2'd0) ? result.ctx : job_ctx;
 
   logic       handler_hit, handler_nat_valid;
+  index_t     handler_lock;
   lookup_t    handler_lookup;
   row_slot_t  handler_ecc_slot;
 
@@ -1151,6 +1153,7 @@ module hs_flow_arbiter
       handler_ecc_slot    <= take_ecc_slot;
       handler_nat_valid   <= ctx_nat_valid[take_ctx];
       handler_slot        <= take_slot;
+      handler_lock        <= ctx_q[take_ctx].lock;
       handler_fields      <= take_fields;
     end
 
@@ -1529,15 +1532,15 @@ module hs_flow_arbiter
       rec_ram_write_data    = rrb_word.data;
     end else if (handler_rec_go) begin
       rec_ram_write         = 1'b1;
-      rec_ram_write_address = {ctx_q[handler_ctx].lock, 3'(handler_rec_beat)};
+      rec_ram_write_address = {handler_lock, 3'(handler_rec_beat)};
       rec_ram_write_data    = handler_record[64*handler_rec_beat +: 64];
     end
 
     rec_ram_read_address = '0;
     if (feed_gathering)
-      rec_ram_read_address = {ctx_q[feed_ctx].lock, !row_hit[feed_row], 2'(feed_beat)};
+      rec_ram_read_address = {feed_lock, !row_hit[feed_row], 2'(feed_beat)};
     else if (handler_home_reading)
-      rec_ram_read_address = {ctx_q[handler_ctx].lock, 1'b1, 2'(handler_beat)};
+      rec_ram_read_address = {handler_lock, 1'b1, 2'(handler_beat)};
   end
 
   // recent records: every write replaces the buffered copy of its slot, and
@@ -1789,41 +1792,6 @@ module hs_flow_arbiter
   (* ram_style = "distributed" *) logic [20:0] fields_table [CONTEXTS];
   (* ram_style = "distributed" *) logic [23:0] port_table   [CONTEXTS];
   logic [CONTEXTS-1:0] port_set;
-
-  // A fresh window is the home slot alone, and the table holds the probe or
-  // the rest of the window set at the end of a read.
-  (* ram_style = "distributed" *) logic [18:0] window_table [CONTEXTS];
-  (* ram_style = "distributed" *) logic [13:0] ecc_table    [CONTEXTS];
-  logic [CONTEXTS-1:0] window_fresh;
-  row_slot_t           window_first;
-  logic [4:0]          window_count;
-
-  always_comb begin
-    window_first = scan_home + 1'b1;
-    window_count = 5'(next_home_bound);
-    if (!scan_probe) begin
-      window_first = scan_home + 6'(next_home_bound) + 1'b1;
-      window_count = 5'd15 - 5'(next_home_bound);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (intake_take) window_fresh[intake_new] <= 1'b1;
-    if (lookup_go) window_fresh[lookup_ctx] <= 1'b1;
-    if (scan_last && (scan_probe || scan_rest)) begin
-      window_fresh[scan_ctx] <= 1'b0;
-      window_table[scan_ctx] <= {secded72_check(64'({window_count, window_first})), window_count, window_first};
-    end
-    if (scan_valid && scan_resp.uncorrectable && !ctx_ecc_bad[scan_ctx])
-      ecc_table[scan_ctx] <= {secded72_check(64'(scan_resp.slot)), scan_resp.slot};
-  end
-
-  secded72_result_t window_word, ecc_word;
-  assign window_word   = secded72_decode({window_table[issue_ctx][18:11], 53'd0, window_table[issue_ctx][10:0]});
-  assign issue_first   = window_fresh[issue_ctx] ? issue_slot[ROW_SLOT_BITS-1:0] : window_word.data[5:0];
-  assign issue_count   = window_fresh[issue_ctx] ? 5'd1 : window_word.data[10:6];
-  assign ecc_word      = secded72_decode({ecc_table[take_ctx][13:6], 58'd0, ecc_table[take_ctx][5:0]});
-  assign take_ecc_slot = ecc_word.data[5:0];
   ctx_fields_t         intake_fields;
 
   assign intake_fields = '{dir: desc.dir, seq: desc.seq, ingress: desc.ingress, epoch: desc.epoch};
@@ -1903,6 +1871,40 @@ module hs_flow_arbiter
   assign feed_nat_port    = port_set[feed_ctx] ? port_word[0].data[15:0] : '0;
   assign handler_nat_port = port_set[handler_ctx] ? port_word[1].data[15:0] : '0;
 
+  // A fresh window is the home slot alone, and the table holds the probe or
+  // the rest of the window set at the end of a read.
+  (* ram_style = "distributed" *) logic [18:0] window_table [CONTEXTS];
+  (* ram_style = "distributed" *) logic [13:0] ecc_table    [CONTEXTS];
+  logic [CONTEXTS-1:0] window_fresh;
+  row_slot_t           window_first;
+  logic [4:0]          window_count;
+
+  always_comb begin
+    window_first = scan_home + 1'b1;
+    window_count = 5'(next_home_bound);
+    if (!scan_probe) begin
+      window_first = scan_home + 6'(next_home_bound) + 1'b1;
+      window_count = 5'd15 - 5'(next_home_bound);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_take) window_fresh[intake_new] <= 1'b1;
+    if (lookup_go) window_fresh[lookup_ctx] <= 1'b1;
+    if (scan_last && (scan_probe || scan_rest)) begin
+      window_fresh[scan_ctx] <= 1'b0;
+      window_table[scan_ctx] <= {secded72_check(64'({window_count, window_first})), window_count, window_first};
+    end
+    if (scan_valid && scan_resp.uncorrectable && !ctx_ecc_bad[scan_ctx])
+      ecc_table[scan_ctx] <= {secded72_check(64'(scan_resp.slot)), scan_resp.slot};
+  end
+
+  secded72_result_t window_word, ecc_word;
+  assign window_word   = secded72_decode({window_table[issue_ctx][18:11], 53'd0, window_table[issue_ctx][10:0]});
+  assign issue_first   = window_fresh[issue_ctx] ? issue_slot[ROW_SLOT_BITS-1:0] : window_word.data[5:0];
+  assign issue_count   = window_fresh[issue_ctx] ? 5'd1 : window_word.data[10:6];
+  assign ecc_word      = secded72_decode({ecc_table[take_ctx][13:6], 58'd0, ecc_table[take_ctx][5:0]});
+  assign take_ecc_slot = ecc_word.data[5:0];
 
   // ------------------------------------------------------------------ lookup records
 
@@ -1919,10 +1921,10 @@ module hs_flow_arbiter
 
   assign scan_row    = (scan_phase == PH_LOCKLESS) ? {1'b1, scan_ctx} : {1'b0, ctx_q[scan_ctx].lock};
   assign take_row    = {1'b0, ctx_q[take_ctx].lock};
-  assign feed_row    = {1'b0, ctx_q[feed_ctx].lock};
+  assign feed_row    = {1'b0, feed_lock};
   assign lookup_row  = {1'b0, ctx_q[lookup_ctx].lock};
   assign rrb_row     = {1'b0, rrb_copy_lock};
-  assign handler_row = {1'b0, ctx_q[handler_ctx].lock};
+  assign handler_row = {1'b0, handler_lock};
   assign nat_row     = {1'b0, ctx_q[nat_ctx].lock};
 
   always_comb begin
@@ -1987,7 +1989,7 @@ module hs_flow_arbiter
 `ifdef VERILATOR
   // the simulation stops if two writers ever meet on the port
   always_ff @(posedge clk)
-    if ((finish_wait && (scan_valid || (rrb_copy_done && rrb_copy_hit)))
+    if ((finish_wait && (finish_write || scan_valid || (rrb_copy_done && rrb_copy_hit)))
         || (scan_valid && rrb_copy_done && rrb_copy_hit))
       $error("lookup record port claimed by two writers");
 `endif

@@ -1,0 +1,106 @@
+# Flow arbiter area
+
+The flow arbiter (`rtl/flow/hs_flow_arbiter.sv`) was synthesized alone with
+`make synth-units UNITS='engines.0..engine.arbiter'` (yosys 0.69, `read_slang`, `synth_ecp5
+-nowidelut`). LUT sites count each LUT4 once and each CCU2C and TRELLIS_DPR16X4 twice. The
+figures are for one arbiter, and the device holds two.
+
+## Cause
+
+At commit c39589f the arbiter took 45,901 LUT sites and 19,576 flip-flops against a target of
+12,000 and 9,500. About 150 bits of each of the 32 contexts sat in flip-flop arrays, most of them
+read at several computed indices and written by several units, so every read port was a 32-way
+multiplexer and every write port a decoder and a data multiplexer on each entry. The flip-flop count
+was 8,364 for the triplicated state (context state machines, lock table, recent-record tags,
+in-progress list and the lock port's registers) and about 11,200 for the rest.
+
+We counted the fine gates before LUT mapping by source line (`synth_ecp5 -run begin:map_luts` and
+the `src` attribute of each cell). That count found a second cause: each register loaded one 64-bit
+beat at a computed part-select offset (`words[{beat - 1, 6'd0} +: 64] <= data`), and yosys built a
+shifter for each, about 10,800 fine gates in five registers.
+
+## Fix
+
+Per-context fields now live where one writer serves them, and each stage keeps only the fields of
+the context it serves.
+
+- The window slot of each context, its verdict fields (epoch, ingress, arrival number, direction),
+  its NAT port, its key fold, its read window and its invalidated slot are in distributed RAM
+  (TRELLIS_DPR16X4), a copy for each read port. Every word carries the (72,64) code of
+  `hs_ecc_pkg` over the bits it uses, the other data bits being zero, and corrected or
+  uncorrectable reads of a word in use are counted with the other RAM events.
+- The lookup findings (hit and empty slots, their bounds, the home bound and the probe and rest
+  flags) belong to the lock entry rather than the context, in a 64-row SECDED distributed RAM. A
+  chain's next packet finds them in place, so the hand-over copies nothing. Rows 32 to 63 serve
+  contexts that look up an alias without a lock. A row reads as cleared from the start of its
+  lookup until its first write, so no writer is needed for the clearing. The scan, a recent-record
+  copy and the handler are the only writers. The scan and the copy never write in one cycle, and
+  the handler's write waits one cycle when it meets either. A simulation check stops the run if
+  two writers ever meet on the port.
+- The handler reads a context's fields once, through one port, when it takes a result or a job,
+  and keeps them. The home slot of an undo step comes from the job's descriptor words.
+- The lock port reads one key per stage through one key RAM port and one lock entry in its update
+  stage. The key RAM holds the key alone, as the slot is in its own table. The recent-record copy,
+  the feeder and the handler keep the lock entry of their context from its start.
+- Register beats go to fixed words, the result and verdict queues are circular, the scanned
+  response is held in place instead of copied, and the lowest-set-bit encoder uses groups of four
+  bits instead of the carry chain.
+
+The triplicated state is unchanged, as are the ordering rules of the lock port, the chains, the
+recent records and the NAT alias steps. Timing of a packet can move by a cycle where the handler's
+lookup write meets another writer.
+
+## Results
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
+|---|---|---|---|---|---|---|---|
+| c39589f | before | 44,699 | 391 | 210 | 19,576 | 6 | 45,901 |
+| b11bc79 | slot, verdict fields, NAT port and fold tables | 39,781 | 391 | 374 | 16,679 | 6 | 41,311 |
+| d865075 | lookup findings by lock entry, window and ECC slot tables, circular queues | 36,213 | 391 | 438 | 15,278 | 6 | 37,871 |
+| 7c3f09f | fixed-word beats, one key port, one lock entry read | 33,439 | 381 | 368 | 15,279 | 6 | 34,937 |
+| 092021b | encoder without carry chain, port check | 33,118 | 138 | 368 | 15,274 | 6 | 34,130 |
+| c990499 | key RAM without the slot, copy keeps its lock entry | 32,917 | 138 | 348 | 15,279 | 6 | 33,889 |
+| with this record | feeder and handler keep their lock entry | 32,720 | 138 | 348 | 15,289 | 6 | 33,692 |
+
+A few lines of the report of the last run:
+
+    unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
+    engines[0].engine.arbiter       32720      138      348    15289        6        0     33692      158
+
+Fine gates before mapping fell from 96,189 to 73,602 (commit 7c3f09f). Of these, 25,122 are the
+voters and disagreement compares of the triplicated registers (2,788 bits), 7,600 are SECDED
+encoders and decoders, and the rest is spread over the lock port, the recent-record searches,
+the context state machines and the in-progress list, none above 1,300.
+
+## Tests
+
+| Test | Before (fc9b187) | After |
+|---|---|---|
+| `make lint` | clean | clean |
+| `make unit-flow` | 2,900 passed, 18 failed | 2,900 passed, 18 failed, the same 18 |
+| `make test-short-ci` (two jobs) | 15 passed, age_drop a listed miss | 15 passed, age_drop a listed miss |
+| `make unit`, `make unit-sdram`, `make reftest` | not run | all pass |
+
+The flow engine testbench at fc9b187 already had 18 failing checks in the cases that the README
+lists (line rate, an alias without room, the walk's give-ups, the NAT pool after a reset or table
+initialization) and in home_slot_double_error. The unit, SDRAM and reference tests do not build
+the arbiter. Each commit above passed lint, the flow engine testbench with the same 18 failures and the CI
+set. Two faults were planted to see the testbench reach the new structures. Without the handler's
+write of the lookup row the flow engine testbench fell to 2,868 passed and 22 failed (a second
+policy request for one flow and a chained packet forwarded after its alias found no room). With
+the scanner taking responses in consecutive cycles the port check stopped the simulation.
+
+## Not done
+
+The arbiter is still about three times its LUT target and 60% over its flip-flop target. The
+triplicated state alone takes 8,364 flip-flops and about 5,600 LUTs of voters and compares, so the
+flip-flop target cannot be met while that state stays as it is. The registers that stage 64-bit
+RAM beats (the datapath's descriptor and record, the result queue, job and held words, the
+recent-record update) hold about 4,000 more. No timing run was made, and `make test-four-state`
+was not run.
+
+An uncorrectable word in one of the new context tables is counted with the other RAM events, but
+the arbiter goes on with the data as read. The same fields were plain flip-flops before, where an
+upset went unseen. The specification's table of double-error outcomes does not list these RAMs
+yet. The planted faults show that the testbench reaches the lookup rows, but no case injects an
+error into a context table.
