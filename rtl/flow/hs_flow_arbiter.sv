@@ -9,6 +9,9 @@
 // Contexts, locks, recent-record tags and the in-progress list are
 // triplicated. Descriptors, records and keys live in SECDED RAMs, and each
 // RAM port has one owner at a time, settled by the start conditions below.
+// Context fields with one writer and the lookup findings of each lock entry
+// sit in small SECDED distributed RAMs, a copy for each read port, and a
+// stage keeps in registers only the fields of the context it serves.
 module hs_flow_arbiter
   import hs_pkg::*;
   import hs_ecc_pkg::*;
@@ -278,16 +281,19 @@ module hs_flow_arbiter
         in_state[s][i] = ctx_q[i].state == ctx_state_t'(s);
 
   // lowest set bit of a context mask
-  // The lowest set bit is isolated by the carry chain and then encoded by
-  // OR trees, which keeps the encoder a few levels deep.
+  // Each group of four bits is encoded by itself and the lowest group with a
+  // bit set is picked, which takes a few LUT levels and no carry chain.
   function automatic index_t lowest(logic [CONTEXTS-1:0] mask);
-    logic [CONTEXTS-1:0] first;
-    index_t found;
-    first = mask & (~mask + 1'b1);
+    logic [7:0]      group_any;
+    logic [7:0][1:0] group_low;
+    index_t          found;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |mask[4*g +: 4];
+      group_low[g] = mask[4*g] ? 2'd0 : mask[4*g+1] ? 2'd1 : mask[4*g+2] ? 2'd2 : 2'd3;
+    end
     found = '0;
-    for (int b = 0; b < 5; b++)
-      for (int i = 0; i < CONTEXTS; i++)
-        if (((i >> b) & 1) != 0) found[b] = found[b] | first[i];
+    for (int g = 7; g >= 0; g--)
+      if (group_any[g]) found = {3'(g), group_low[g]};
     return found;
   endfunction
 
@@ -317,28 +323,13 @@ module hs_flow_arbiter
 
   // ------------------------------------------------------------------ context data
 
-  // Context data stay in flip-flops, kept out of distributed RAM, which
-  // would need SECDED of its own.
+  // Fields with several writers stay in flip-flops. The slot, the
+  // descriptor's verdict fields and the NAT port have one writer each and
+  // live in the context tables further down.
 
-  (* ram_style = "logic" *) slot_t       ctx_slot        [CONTEXTS];    // window start, or the primary slot of a reply
-  (* ram_style = "logic" *) slot_t       ctx_home        [CONTEXTS];    // the descriptor's home slot
   (* ram_style = "logic" *) logic        ctx_may_insert  [CONTEXTS];
-  (* ram_style = "logic" *) epoch_t      ctx_epoch       [CONTEXTS];
-  (* ram_style = "logic" *) port_t       ctx_ingress     [CONTEXTS];
-  (* ram_style = "logic" *) logic [7:0]  ctx_seq         [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_dir         [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_hit         [CONTEXTS];
-  (* ram_style = "logic" *) row_slot_t   ctx_hit_slot    [CONTEXTS];
-  (* ram_style = "logic" *) logic [3:0]  ctx_hit_bound   [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_empty_found [CONTEXTS];
-  (* ram_style = "logic" *) row_slot_t   ctx_empty_slot  [CONTEXTS];
-  (* ram_style = "logic" *) logic [3:0]  ctx_empty_bound [CONTEXTS];
-  (* ram_style = "logic" *) logic [3:0]  ctx_home_bound  [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_ecc_bad     [CONTEXTS];
-  (* ram_style = "logic" *) row_slot_t   ctx_ecc_slot    [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_corrected   [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_probe_done  [CONTEXTS];
-  (* ram_style = "logic" *) logic        ctx_rest_done   [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_pass_record [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_first_done  [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_guard_done  [CONTEXTS];
@@ -347,60 +338,49 @@ module hs_flow_arbiter
   (* ram_style = "logic" *) logic [3:0]  ctx_policy      [CONTEXTS];    // full, matched, permit, nat
   (* ram_style = "logic" *) logic        ctx_nat_valid   [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_nat_empty   [CONTEXTS];
-  (* ram_style = "logic" *) logic [15:0] ctx_nat_port    [CONTEXTS];
   (* ram_style = "logic" *) logic [2:0]  ctx_held_on     [CONTEXTS];
   (* ram_style = "logic" *) logic        ctx_drop_held   [CONTEXTS];
-  (* ram_style = "logic" *) row_slot_t   ctx_read_first  [CONTEXTS];
-  (* ram_style = "logic" *) logic [4:0]  ctx_read_count  [CONTEXTS];
 
   // ------------------------------------------------------------------ RAMs
 
-  // {slot, key} of each context as two SECDED words, one copy for the lock
-  // port and one for the scanner, the hash and the policy request
-  logic [143:0] key_ram_a [CONTEXTS];
-  logic [143:0] key_ram_b [CONTEXTS];
+  // the key of each context as two SECDED words, the upper one holding 40
+  // bits, one copy for the lock port and one for the scanner
+  logic [119:0] key_ram_a [CONTEXTS];
+  logic [119:0] key_ram_b [CONTEXTS];
   logic         key_write;
   index_t       key_write_index;
   slot_t        key_write_slot;
   flow_key_t    key_write_key;
 
   typedef struct packed {
-    slot_t     slot;
     flow_key_t key;
     logic      corrected;
     logic      uncorrectable;
   } key_entry_t;
 
-  function automatic logic [143:0] key_encode(slot_t slot, flow_key_t key);
-    logic [127:0] plain;
-    plain = {4'd0, slot, key};
-    return {secded72_check(plain[127:64]), plain[127:64], secded72_check(plain[63:0]), plain[63:0]};
+  function automatic logic [119:0] key_encode(flow_key_t key);
+    return {secded72_check(64'(key[103:64])), key[103:64], secded72_check(key[63:0]), key[63:0]};
   endfunction
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic key_entry_t key_decode(logic [143:0] word);
+  function automatic key_entry_t key_decode(logic [119:0] word);
     secded72_result_t low, high;
     key_entry_t       entry;
-    logic [127:0]     plain;
     low   = secded72_decode(word[71:0]);
-    high  = secded72_decode(word[143:72]);
-    plain = {high.data, low.data};
-    entry.slot          = plain[123:104];
-    entry.key           = plain[103:0];
+    high  = secded72_decode({word[119:112], 24'd0, word[111:72]});
+    entry.key           = {high.data[39:0], low.data};
     entry.corrected     = low.corrected || high.corrected;
     entry.uncorrectable = low.uncorrectable || high.uncorrectable;
     return entry;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  (* ram_style = "logic" *) logic [15:0] ctx_fold [CONTEXTS];
   (* ram_style = "logic" *) logic [15:0] rrb_fold [CONTEXTS];
 
   always_ff @(posedge clk)
     if (key_write) begin
-      key_ram_a[key_write_index] <= key_encode(key_write_slot, key_write_key);
-      key_ram_b[key_write_index] <= key_encode(key_write_slot, key_write_key);
-      ctx_fold[key_write_index]  <= key_fold(key_write_key);
+      key_ram_a[key_write_index] <= key_encode(key_write_key);
+      key_ram_b[key_write_index] <= key_encode(key_write_key);
     end
 
   // context RAM: words 0-4 the descriptor, 5 a held verdict, 6-7 the reply
@@ -449,6 +429,48 @@ module hs_flow_arbiter
   assign rrb_word = secded72_decode(rrb_ram_read);
 
   // ------------------------------------------------------------------ unit status, declared ahead
+
+  // context table reads
+  typedef struct packed {
+    logic       dir;
+    logic [7:0] seq;
+    port_t      ingress;
+    epoch_t     epoch;
+  } ctx_fields_t;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  slot_t       op_slot, lookup_slot, issue_slot, scan_slot, take_slot, handler_slot, nat_slot;
+  logic [15:0] lookup_fold;
+  row_slot_t   issue_first, take_ecc_slot;
+  logic [4:0]  issue_count;
+  ctx_fields_t take_fields, handler_fields, verdict_fields;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] feed_nat_port, handler_nat_port;
+  logic        table_corrected, table_uncorrectable;
+
+  // A lookup's findings belong to its lock entry, so the chain's next packet
+  // finds them in place. A context looking up an alias without a lock has a
+  // record of its own, rows 32 to 63.
+  typedef struct packed {
+    row_slot_t  hit_slot;
+    logic [3:0] hit_bound;
+    logic       empty_found;
+    row_slot_t  empty_slot;
+    logic [3:0] empty_bound;
+    logic [3:0] home_bound;
+    logic       probe_done;
+    logic       rest_done;
+  } lookup_t;
+
+  typedef logic [5:0] record_row_t;
+
+  lookup_t     scan_lookup, take_lookup;
+  row_slot_t   nat_empty_slot;
+  record_row_t scan_row, take_row, feed_row;
+  logic [63:0] row_hit;
+
+  // the lock entry the lock port works on
+  lock_t       op_entry;
 
   // word 5 keeps what a verdict adds to the descriptor's epoch, port and arrival number
   typedef struct packed {
@@ -532,13 +554,13 @@ module hs_flow_arbiter
   logic          op_start, op_start_release;
   index_t        op_start_agent;
   row_t          op_row;
-  flow_key_t     op_key, holder_key;
-  logic          op_key_bad, holder_key_bad, op_same_key;
+  logic          op_same_key, op_key_bad;
+  flow_key_t     op_key;
   logic [CONTEXTS-1:0] match_vector, free_vector;
   index_t        match_index, free_index;
   logic [5:0]    free_count;
   /* verilator lint_off UNUSEDSIGNAL */
-  key_entry_t    op_key_entry, holder_key_entry;
+  key_entry_t    lock_key_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // the agent in the update stage is not picked again in the same cycle
@@ -588,29 +610,24 @@ module hs_flow_arbiter
     free_index  = lowest(free_vector);
   end
 
-  assign op_key_entry     = key_decode(key_ram_a[misc_q.agent]);
-  assign holder_key_entry = key_decode(key_ram_a[lock_q[misc_q.match_lock].holder]);
+  // one key port: the agent's key in the first stage, the holder's in the second
+  assign lock_key_entry = key_decode(key_ram_a[(misc_q.stage == OP_S1) ? misc_q.agent : op_entry.holder]);
 
   always_ff @(posedge clk) begin
     if (op_start)
-      op_row <= (op_start_agent == WALK) ? walk_lock_row : ctx_slot[op_start_agent][SLOT_BITS-1:ROW_SLOT_BITS];
+      op_row <= (op_start_agent == WALK) ? walk_lock_row : op_slot[SLOT_BITS-1:ROW_SLOT_BITS];
     if (misc_q.stage == OP_S1) begin
-      op_key     <= op_key_entry.key;
-      op_key_bad <= op_key_entry.uncorrectable;
+      op_key     <= lock_key_entry.key;
+      op_key_bad <= lock_key_entry.uncorrectable;
     end
-    if (misc_q.stage == OP_S2) begin
-      holder_key     <= holder_key_entry.key;
-      holder_key_bad <= holder_key_entry.uncorrectable;
-    end
+    if (misc_q.stage == OP_S2)
+      op_same_key <= op_key == lock_key_entry.key && !op_key_bad && !lock_key_entry.uncorrectable;
   end
-
-  assign op_same_key = op_key == holder_key && !op_key_bad && !holder_key_bad;
 
   // ------------------------------------------------------------------ lookup and recent records
 
   logic          lookup_any;
   index_t        lookup_ctx;
-  slot_t         lookup_slot;
   phase_t        lookup_phase;
   logic [CONTEXTS-1:0] rrb_candidates;
   logic          rrb_found, rrb_start;
@@ -624,17 +641,18 @@ module hs_flow_arbiter
     else        lookup_pick <= lowest(in_state[C_LOOKUP] & ~(32'(lookup_go) << lookup_ctx));
   assign lookup_ctx   = lookup_pick;
   assign lookup_any   = ctx_q[lookup_pick].state == C_LOOKUP;
-  assign lookup_slot  = ctx_slot[lookup_ctx];
   assign lookup_phase = ctx_q[lookup_ctx].phase;
 
+  // a reply takes its primary's exact slot, others a record of the same fold within the window
   always_comb
     for (int e = 0; e < CONTEXTS; e++) begin
+      rrb_candidates[e] = tag_q[e].valid
+                       && tag_q[e].slot[SLOT_BITS-1:ROW_SLOT_BITS] == lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS];
       if (lookup_phase == PH_REPLY)
-        rrb_candidates[e] = tag_q[e].valid && tag_q[e].slot == lookup_slot;
+        rrb_candidates[e] &= tag_q[e].slot[ROW_SLOT_BITS-1:0] == lookup_slot[ROW_SLOT_BITS-1:0];
       else
-        rrb_candidates[e] = tag_q[e].valid && rrb_fold[e] == ctx_fold[lookup_ctx]
-                         && tag_q[e].slot[SLOT_BITS-1:ROW_SLOT_BITS] == lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS]
-                         && distance(tag_q[e].slot[ROW_SLOT_BITS-1:0], lookup_slot[ROW_SLOT_BITS-1:0]) < 6'd16;
+        rrb_candidates[e] &= rrb_fold[e] == lookup_fold
+                          && distance(tag_q[e].slot[ROW_SLOT_BITS-1:0], lookup_slot[ROW_SLOT_BITS-1:0]) < 6'd16;
     end
 
   assign rrb_found = |rrb_candidates && lookup_phase != PH_ALIAS;
@@ -646,7 +664,7 @@ module hs_flow_arbiter
                   && !(resp_valid && resp_ready && !resp_walk);
 
   logic [2:0]    rrb_beat;
-  index_t        rrb_copy_ctx, rrb_copy_entry;
+  index_t        rrb_copy_ctx, rrb_copy_entry, rrb_copy_lock;
   slot_t         rrb_copy_slot;
   logic [191:0]  rrb_copy_data;
   logic          rrb_copy_bad, rrb_copy_done, rrb_copy_hit;
@@ -670,12 +688,14 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (rrb_start) begin
       rrb_copy_ctx   <= lookup_ctx;
+      rrb_copy_lock  <= ctx_q[lookup_ctx].lock;
       rrb_copy_entry <= rrb_entry;
-      rrb_copy_slot  <= tag_q[rrb_entry].slot;
+      rrb_copy_slot  <= {lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS], tag_q[rrb_entry].slot[ROW_SLOT_BITS-1:0]};
       rrb_copy_bad   <= 1'b0;
     end
-    if (rrb_busy && rrb_beat != 3'd0 && rrb_beat != 3'd4)
-      rrb_copy_data[{2'(rrb_beat - 3'd1), 6'd0} +: 64] <= rrb_word.data;
+    // beats go to fixed words, which keeps shifters out of the registers
+    for (int w = 0; w < 3; w++)
+      if (rrb_busy && rrb_beat == 3'(w + 1)) rrb_copy_data[64*w +: 64] <= rrb_word.data;
     if (rrb_busy && rrb_beat != 3'd0 && rrb_word.uncorrectable) rrb_copy_bad <= 1'b1;
   end
 
@@ -747,9 +767,9 @@ module hs_flow_arbiter
       end
       SRC_READ: begin
         req.op    = MEM_READ;
-        req.row   = ctx_slot[issue_ctx][SLOT_BITS-1:ROW_SLOT_BITS];
-        req.first = ctx_read_first[issue_ctx];
-        req.count = ctx_read_count[issue_ctx];
+        req.row   = issue_slot[SLOT_BITS-1:ROW_SLOT_BITS];
+        req.first = issue_first;
+        req.count = issue_count;
         req.tag   = issue_ctx;
       end
       default: ;
@@ -776,14 +796,8 @@ module hs_flow_arbiter
   // ------------------------------------------------------------------ responses
 
   // a packet takes the row from a walk that is still reading
-  always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    lock_t held;
-    /* verilator lint_on UNUSEDSIGNAL */
-    held        = lock_q[misc_q.match_lock];
-    preempt_now = misc_q.stage == OP_S3 && !misc_q.is_release && misc_q.match && misc_q.agent != WALK
-               && held.holder == WALK && held.walk_reading && held.walk_preempt;
-  end
+  assign preempt_now = misc_q.stage == OP_S3 && !misc_q.is_release && misc_q.match && misc_q.agent != WALK
+                    && op_entry.holder == WALK && op_entry.walk_reading && op_entry.walk_preempt;
 
   // walk responses go straight out, the others are scanned one at a time
   logic          resp_stale_walk, resp_take;
@@ -809,11 +823,12 @@ module hs_flow_arbiter
     if (!rst_n) scan_valid <= 1'b0;
     else        scan_valid <= resp_take && !resp_walk && resp.epoch == epoch && ctx_q[resp.tag].state == C_READ;
 
-  always_ff @(posedge clk)
-    if (resp_take) begin
-      scan_resp <= resp;
-      scan_ctx  <= resp.tag;
-    end
+  // the response stays in place while its beats are stored, as no other
+  // packet response is taken meanwhile
+  always_ff @(posedge clk) begin
+    if (resp_take) scan_ctx <= resp.tag;
+    if (resp_take && !resp_walk) scan_resp <= resp;
+  end
 
   // the second key RAM copy serves the scanner, and the recent-record check when the scanner is idle
   index_t hash_next;
@@ -835,7 +850,7 @@ module hs_flow_arbiter
   assign scan_record    = scan_resp.data;
   assign scan_alias     = scan_resp.data;
   assign scan_phase     = ctx_q[scan_ctx].phase;
-  assign scan_home      = ctx_slot[scan_ctx][ROW_SLOT_BITS-1:0];
+  assign scan_home      = scan_slot[ROW_SLOT_BITS-1:0];
   assign scan_distance  = distance(scan_resp.slot, scan_home);
   assign scan_is_home   = scan_distance == '0;
   assign scan_empty     = !scan_resp.uncorrectable && scan_record.entry_type == ENTRY_EMPTY;
@@ -849,10 +864,10 @@ module hs_flow_arbiter
       default:               scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_FLOW;
     endcase
 
-  assign scan_store_hit   = scan_valid && scan_hit_now && !ctx_hit[scan_ctx] && scan_phase != PH_LOCKLESS;
+  assign scan_store_hit   = scan_valid && scan_hit_now && !row_hit[scan_row] && scan_phase != PH_LOCKLESS;
   assign scan_store_home  = scan_valid && scan_is_home && !scan_store_hit
                          && scan_phase != PH_LOCKLESS && scan_phase != PH_REPLY;
-  assign scan_store_alias = scan_valid && scan_hit_now && !ctx_hit[scan_ctx] && scan_phase == PH_LOCKLESS;
+  assign scan_store_alias = scan_valid && scan_hit_now && !row_hit[scan_row] && scan_phase == PH_LOCKLESS;
 
   // record beats follow the scan cycle, into the lock's words or, for a reply's alias, the context's
   logic [255:0] scan_words;
@@ -875,45 +890,45 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk)
     if (scan_store_hit || scan_store_home) begin
-      scan_words  <= scan_resp.data;
       scan_base   <= {ctx_q[scan_ctx].lock, scan_store_home, 2'b00};
       scan_to_ctx <= 1'b0;
     end else if (scan_store_alias) begin
-      scan_words  <= {64'd0, 52'd0, scan_alias.primary_slot, scan_alias.nat_port,
-                      scan_alias.primary_ip_a, scan_alias.primary_ip_b, scan_alias.primary_port_a,
-                      scan_alias.primary_port_b, scan_alias.primary_proto};
       scan_base   <= {scan_ctx, 3'd5};
       scan_to_ctx <= 1'b1;
     end
+
+  assign scan_words = scan_to_ctx ? {64'd0, 52'd0, scan_alias.primary_slot, scan_alias.nat_port,
+                                     scan_alias.primary_ip_a, scan_alias.primary_ip_b, scan_alias.primary_port_a,
+                                     scan_alias.primary_port_b, scan_alias.primary_proto}
+                                  : scan_resp.data;
 
   // the next step of a lookup once its last slot is in
   logic       scan_last, next_hit, next_empty_found, next_ecc_bad, need_empty;
   logic [3:0] next_home_bound;
   assign scan_last        = scan_valid && scan_resp.last;
-  assign next_hit         = ctx_hit[scan_ctx] || scan_hit_now;
-  assign next_empty_found = ctx_empty_found[scan_ctx] || scan_empty;
+  assign next_hit         = row_hit[scan_row] || scan_hit_now;
+  assign next_empty_found = scan_lookup.empty_found || scan_empty;
   assign next_ecc_bad     = ctx_ecc_bad[scan_ctx] || scan_resp.uncorrectable;
   assign next_home_bound  = (scan_is_home && !scan_resp.uncorrectable) ? scan_record.bound
-                                                                        : ctx_home_bound[scan_ctx];
+                                                                        : scan_lookup.home_bound;
   assign need_empty       = scan_phase == PH_ALIAS || (scan_phase == PH_MAIN && ctx_may_insert[scan_ctx]);
 
   // a second read covers slots 1 to the bound, a third the rest of the window when an insert needs room
   logic scan_probe, scan_rest, scan_miss_more;
   assign scan_miss_more = !next_hit && scan_phase != PH_REPLY && !(next_ecc_bad && scan_phase != PH_LOCKLESS);
-  assign scan_probe     = scan_miss_more && !ctx_probe_done[scan_ctx] && next_home_bound != 4'd0;
+  assign scan_probe     = scan_miss_more && !scan_lookup.probe_done && next_home_bound != 4'd0;
   assign scan_rest      = scan_miss_more && !scan_probe && need_empty && !next_empty_found
-                       && !ctx_rest_done[scan_ctx] && next_home_bound != 4'd15;
+                       && !scan_lookup.rest_done && next_home_bound != 4'd15;
 
   // the reply's primary key and slot go to the key RAM before it asks for the primary's row
   index_t    scan_key_ctx;
-  slot_t     scan_key_slot, scan_alias_slot;
+  slot_t     scan_key_slot;
   flow_key_t scan_key_value;
   logic      scan_key_set;
   assign scan_key_set = scan_last && scan_phase == PH_LOCKLESS && next_hit;
 
   always_ff @(posedge clk) begin
     if (scan_store_alias) begin
-      scan_alias_slot <= scan_alias.primary_slot;
       scan_key_slot  <= scan_alias.primary_slot;
       scan_key_value <= {scan_alias.primary_ip_a, scan_alias.primary_ip_b, scan_alias.primary_port_a,
                          scan_alias.primary_port_b, scan_alias.primary_proto};
@@ -931,7 +946,7 @@ module hs_flow_arbiter
 
   feed_state_t  feed_state;
   logic [3:0]   feed_beat, feed_last;
-  index_t       feed_ctx;
+  index_t       feed_ctx, feed_lock;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [511:0] feed_ctx_words;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -972,24 +987,25 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (feed_start) begin
       feed_ctx       <= lowest(in_state[C_READY]);
+      feed_lock      <= ctx_q[lowest(in_state[C_READY])].lock;
       feed_bad       <= 1'b0;
       feed_ctx_words <= '0;
     end
     if (feed_gathering && feed_beat != 4'd0) begin
-      feed_ctx_words[{3'(feed_beat - 4'd1), 6'd0} +: 64] <= ctx_word.data;
       if (ctx_word.uncorrectable) feed_bad <= 1'b1;
-      if (feed_beat <= 4'd4) begin
-        feed_rec_words[{2'(feed_beat - 4'd1), 6'd0} +: 64] <= rec_word.data;
-        if (rec_word.uncorrectable) feed_bad <= 1'b1;
-      end
+      if (feed_beat <= 4'd4 && rec_word.uncorrectable) feed_bad <= 1'b1;
     end
+    for (int w = 0; w < 8; w++)
+      if (feed_gathering && feed_beat == 4'(w + 1)) feed_ctx_words[64*w +: 64] <= ctx_word.data;
+    for (int w = 0; w < 4; w++)
+      if (feed_gathering && feed_beat == 4'(w + 1)) feed_rec_words[64*w +: 64] <= rec_word.data;
   end
 
   assign dp_valid          = feed_send;
   assign dp_tag            = feed_ctx;
   assign dp_desc           = feed_ctx_words[$bits(descriptor_t)-1:0];
   assign dp_record         = feed_rec_words;
-  assign dp_hit            = ctx_hit[feed_ctx];
+  assign dp_hit            = row_hit[feed_row];
   assign dp_alias_hit      = ctx_q[feed_ctx].phase == PH_REPLY;
   assign dp_now            = now;
   assign dp_first_done     = ctx_first_done[feed_ctx];
@@ -1000,7 +1016,7 @@ module hs_flow_arbiter
   assign dp_policy_nat     = ctx_policy[feed_ctx][0];
   assign dp_nat_port_valid = ctx_nat_valid[feed_ctx];
   assign dp_nat_port_empty = ctx_nat_empty[feed_ctx];
-  assign dp_nat_port_new   = ctx_nat_port[feed_ctx];
+  assign dp_nat_port_new   = feed_nat_port;
 
   // a reply's alias fields from words 5 to 7
   always_comb begin
@@ -1034,7 +1050,7 @@ module hs_flow_arbiter
 
   (* ram_style = "logic" *) result_t    result_queue [2];
   logic [1:0] result_count;
-  logic       result_pop;
+  logic       result_pop, result_head;
   result_t    result;
   (* ram_style = "logic" *) flow_key_t  flight_key [2];
   (* ram_style = "logic" *) logic       flight_bad [2];
@@ -1044,14 +1060,16 @@ module hs_flow_arbiter
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign feed_desc = feed_ctx_words[$bits(descriptor_t)-1:0];
-  assign result    = result_queue[0];
+  assign result    = result_queue[result_head];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       result_count <= '0;
+      result_head  <= 1'b0;
       flight_head  <= 1'b0;
     end else begin
       result_count <= result_count + 2'(dp_out_valid) - 2'(result_pop);
+      if (result_pop) result_head <= ~result_head;
       if (dp_out_valid) flight_head <= ~flight_head;
     end
 
@@ -1065,9 +1083,8 @@ module hs_flow_arbiter
       flight_key[flight_tail] <= feed_desc.key;
       flight_bad[flight_tail] <= feed_bad;
     end
-    if (result_pop) result_queue[0] <= result_queue[1];
     if (dp_out_valid)
-      result_queue[1'(result_count - 2'(result_pop))] <= '{
+      result_queue[result_head + 1'(result_count)] <= '{
         ctx: dp_out_tag, bad: flight_bad[flight_head], key: flight_key[flight_head], record: dp_new_record,
         write: dp_write_record, insert: dp_insert, need_policy: dp_need_policy, guard_kind: dp_guard_kind,
         need_nat_port: dp_need_nat_port, alias_key: dp_alias_key, forward: dp_forward, reason: dp_reason,
@@ -1118,6 +1135,28 @@ module hs_flow_arbiter
   assign job_any = |in_state[C_JOB];
   assign job_ctx = lowest(in_state[C_JOB]);
 
+  // The handler reads the lookup fields of the context it takes, result or
+  // job, through one port and keeps them, as nothing else writes them while
+  // the context is in the handler.
+  index_t take_ctx;
+  assign take_ctx = (result_count != 2'd0) ? result.ctx : job_ctx;
+
+  logic       handler_hit, handler_nat_valid;
+  index_t     handler_lock;
+  lookup_t    handler_lookup;
+  row_slot_t  handler_ecc_slot;
+
+  always_ff @(posedge clk)
+    if (handler_start_result || handler_start_job) begin
+      handler_hit         <= row_hit[take_row];
+      handler_lookup      <= take_lookup;
+      handler_ecc_slot    <= take_ecc_slot;
+      handler_nat_valid   <= ctx_nat_valid[take_ctx];
+      handler_slot        <= take_slot;
+      handler_lock        <= ctx_q[take_ctx].lock;
+      handler_fields      <= take_fields;
+    end
+
   assign handler_start_result = handler_state == H_IDLE && result_count != 2'd0;
   assign handler_start_job    = handler_state == H_IDLE && result_count == 2'd0 && job_any && ctx_read_free;
   assign job_start            = handler_start_job;
@@ -1126,7 +1165,7 @@ module hs_flow_arbiter
   assign handler_done         = handler_state == H_FINISH && handler_job == J_NONE;
 
   // a packet forwarded on a primary whose insert is in progress waits for it
-  assign result_slot = {ctx_slot[result.ctx][SLOT_BITS-1:ROW_SLOT_BITS], ctx_hit_slot[result.ctx]};
+  assign result_slot = {take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.hit_slot};
   always_comb
     for (int p = 0; p < PENDING; p++)
       pend_insert_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].slot == result_slot;
@@ -1153,15 +1192,15 @@ module hs_flow_arbiter
   verdict_t     result_verdict;
   always_comb begin
     patched = result.record;
-    if (result.insert) patched.bound = ctx_empty_bound[result.ctx];
-    result_no_room = result.insert && !ctx_empty_found[result.ctx];
-    result_verdict = '{epoch: ctx_epoch[result.ctx], ingress: ctx_ingress[result.ctx], seq: ctx_seq[result.ctx],
+    if (result.insert) patched.bound = take_lookup.empty_bound;
+    result_no_room = result.insert && !take_lookup.empty_found;
+    result_verdict = '{epoch: take_fields.epoch, ingress: take_fields.ingress, seq: take_fields.seq,
                        forward: result.forward, reason: result.reason, nat_op: result.nat_op,
                        nat_ip: result.nat_ip, nat_port: result.nat_port};
     if (result.bad)
-      result_verdict = short_verdict(ctx_epoch[result.ctx], ctx_ingress[result.ctx], ctx_seq[result.ctx], REASON_ECC);
+      result_verdict = short_verdict(take_fields.epoch, take_fields.ingress, take_fields.seq, REASON_ECC);
     else if (result_no_room)
-      result_verdict = short_verdict(ctx_epoch[result.ctx], ctx_ingress[result.ctx], ctx_seq[result.ctx],
+      result_verdict = short_verdict(take_fields.epoch, take_fields.ingress, take_fields.seq,
                                      REASON_TABLE_FULL);
   end
 
@@ -1183,10 +1222,10 @@ module hs_flow_arbiter
   always_comb begin
     alias_new              = '0;
     alias_new.entry_type   = ENTRY_ALIAS;
-    alias_new.bound        = ctx_hit[handler_ctx] ? ctx_hit_bound[handler_ctx] : ctx_empty_bound[handler_ctx];
+    alias_new.bound        = handler_hit ? handler_lookup.hit_bound : handler_lookup.empty_bound;
     alias_new.primary_slot = job_primary_slot;
     {alias_new.ip_a, alias_new.ip_b, alias_new.port_a, alias_new.port_b, alias_new.proto} = job_reply_key;
-    alias_new.nat_port     = ctx_nat_port[handler_ctx];
+    alias_new.nat_port     = handler_nat_port;
     {alias_new.primary_ip_a, alias_new.primary_ip_b, alias_new.primary_port_a, alias_new.primary_port_b,
      alias_new.primary_proto} = job_desc.key;
 
@@ -1196,19 +1235,19 @@ module hs_flow_arbiter
     case (handler_job)
       J_ECC: begin
         job_record.bound = 4'd15;
-        job_target       = ctx_ecc_slot[handler_ctx];
+        job_target       = handler_ecc_slot;
       end
       J_UNDO: begin
-        job_record.bound = ctx_hit_bound[handler_ctx];
-        job_target       = ctx_hit_slot[handler_ctx];
+        job_record.bound = handler_lookup.hit_bound;
+        job_target       = handler_lookup.hit_slot;
       end
       default: begin
         job_record     = alias_new;
-        job_target     = ctx_hit[handler_ctx] ? ctx_hit_slot[handler_ctx] : ctx_empty_slot[handler_ctx];
-        job_no_room    = !ctx_hit[handler_ctx] && !ctx_empty_found[handler_ctx];
-        job_home_raise = !ctx_hit[handler_ctx]
-                      && distance(ctx_empty_slot[handler_ctx], ctx_slot[handler_ctx][ROW_SLOT_BITS-1:0])
-                         > 6'(ctx_home_bound[handler_ctx]);
+        job_target     = handler_hit ? handler_lookup.hit_slot : handler_lookup.empty_slot;
+        job_no_room    = !handler_hit && !handler_lookup.empty_found;
+        job_home_raise = !handler_hit
+                      && distance(handler_lookup.empty_slot, handler_slot[ROW_SLOT_BITS-1:0])
+                         > 6'(handler_lookup.home_bound);
       end
     endcase
   end
@@ -1216,13 +1255,14 @@ module hs_flow_arbiter
   // verdict queue of four
   (* ram_style = "logic" *) verdict_t   verdict_queue [4];
   logic [2:0] verdict_count;
+  logic [1:0] verdict_head;
   logic       verdict_push, verdict_room, verdict_pop;
   verdict_t   verdict_in;
 
   // the handler and a held verdict never push in one cycle, and a held verdict starts with room for both
   assign verdict_room  = verdict_count < 3'd3 && verdict_beat != 2'd2;
   assign verdict_valid = verdict_count != 3'd0;
-  assign verdict       = verdict_queue[0];
+  assign verdict       = verdict_queue[verdict_head];
   assign verdict_pop   = verdict_valid && verdict_ready;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -1241,11 +1281,11 @@ module hs_flow_arbiter
             if (result.bad || result_no_room)             handler_state <= H_VERDICT;
             else if (result.need_policy)                  handler_state <= pol_req_ready ? H_FINISH : H_POLICY;
             else if (result.need_nat_port)                handler_state <= H_FINISH;
-            else if (result.insert || result.write || ctx_corrected[result.ctx]) handler_state <= H_WRITE;
+            else if (result.insert || result.write || ctx_corrected[take_ctx]) handler_state <= H_WRITE;
             else                                          handler_state <= H_VERDICT;
           end else if (handler_start_job) begin
             handler_state <= H_JOB_READ;
-            if (ctx_ecc_bad[job_ctx])                 handler_job <= J_ECC;
+            if (ctx_ecc_bad[take_ctx])                handler_job <= J_ECC;
             else if (ctx_q[job_ctx].phase == PH_UNDO) handler_job <= J_UNDO;
             else                                      handler_job <= J_ALIAS;
           end
@@ -1294,14 +1334,14 @@ module hs_flow_arbiter
       handler_ctx        <= result.ctx;
       handler_record     <= patched;
       handler_insert     <= result.insert;
-      handler_target     <= result.insert ? ctx_empty_slot[result.ctx] : ctx_hit_slot[result.ctx];
+      handler_target     <= result.insert ? take_lookup.empty_slot : take_lookup.hit_slot;
       handler_translated <= result.insert && result.record.nat && !result_no_room;
       handler_hold       <= result.forward && result.nat_op == NAT_REWRITE_SRC && !result.insert
                          && |pend_insert_match;
       handler_hold_entry <= 3'(lowest(32'(pend_insert_match)));
       handler_home_raise <= result.insert
-                         && distance(ctx_empty_slot[result.ctx], ctx_slot[result.ctx][ROW_SLOT_BITS-1:0])
-                            > 6'(ctx_home_bound[result.ctx]);
+                         && distance(take_lookup.empty_slot, take_slot[ROW_SLOT_BITS-1:0])
+                            > 6'(take_lookup.home_bound);
       handler_verdict    <= result_verdict;
       handler_was_policy <= result.need_policy && !result.bad;
       handler_was_nat    <= result.need_nat_port && !result.need_policy && !result.bad;
@@ -1316,26 +1356,27 @@ module hs_flow_arbiter
       handler_was_bad    <= 1'b0;
       handler_no_room    <= 1'b0;
     end
-    if (job_reading && handler_beat != 4'd0)
-      job_words[{3'(handler_beat - 4'd1), 6'd0} +: 64] <= ctx_word.data;
+    for (int w = 0; w < 8; w++)
+      if (job_reading && handler_beat == 4'(w + 1)) job_words[64*w +: 64] <= ctx_word.data;
     if (handler_state == H_JOB_WRITE && handler_beat == 4'd0) begin
       handler_record     <= job_record;
       handler_target     <= job_target;
       handler_home_raise <= job_home_raise;
       handler_insert     <= handler_job != J_UNDO;
       case (handler_job)
-        J_ECC:   handler_verdict <= short_verdict(ctx_epoch[handler_ctx], ctx_ingress[handler_ctx],
-                                                  ctx_seq[handler_ctx], REASON_ECC);
-        default: handler_verdict <= short_verdict(ctx_epoch[handler_ctx], ctx_ingress[handler_ctx],
-                                                  ctx_seq[handler_ctx], REASON_TABLE_FULL);
+        J_ECC:   handler_verdict <= short_verdict(handler_fields.epoch, handler_fields.ingress,
+                                                  handler_fields.seq, REASON_ECC);
+        default: handler_verdict <= short_verdict(handler_fields.epoch, handler_fields.ingress,
+                                                  handler_fields.seq, REASON_TABLE_FULL);
       endcase
     end
-    if (handler_home_reading && !feed_gathering && handler_beat != 4'd0)
-      handler_record[{2'(handler_beat - 4'd1), 6'd0} +: 64] <= rec_word.data;
+    for (int w = 0; w < 4; w++)
+      if (handler_home_reading && !feed_gathering && handler_beat == 4'(w + 1))
+        handler_record[64*w +: 64] <= rec_word.data;
   end
 
   // an undo whose primary is already gone has nothing to write
-  assign handler_write_skip = handler_job == J_UNDO && !ctx_hit[handler_ctx];
+  assign handler_write_skip = handler_job == J_UNDO && !handler_hit;
 
   // verdicts: none for a policy or NAT step, a held packet, a new translation or an alias step
   always_comb begin
@@ -1350,19 +1391,19 @@ module hs_flow_arbiter
   // the home slot's raised bound is a second write, after the entry
   row_slot_t  handler_home;
   logic [3:0] handler_distance;
-  assign handler_home     = ctx_slot[handler_ctx][ROW_SLOT_BITS-1:0];
+  assign handler_home     = handler_slot[ROW_SLOT_BITS-1:0];
   assign handler_distance = (handler_job == J_ECC) ? 4'd15 : 4'(distance(handler_target, handler_home));
 
   always_comb begin
     handler_write_valid = 1'b0;
-    handler_write_slot  = {ctx_slot[handler_ctx][SLOT_BITS-1:ROW_SLOT_BITS], handler_target};
+    handler_write_slot  = {handler_slot[SLOT_BITS-1:ROW_SLOT_BITS], handler_target};
     handler_write_data  = handler_record;
     case (handler_state)
       H_WRITE:      handler_write_valid = handler_beat == 4'd0;
       H_JOB_WRITE:  handler_write_valid = handler_beat != 4'd0 && !job_no_room && !handler_write_skip;
       H_HOME_WRITE: begin
         handler_write_valid = 1'b1;
-        handler_write_slot  = ctx_slot[handler_ctx];
+        handler_write_slot  = handler_slot;
         handler_write_data  = {handler_record[255:4], handler_distance};
       end
       default: ;
@@ -1373,10 +1414,10 @@ module hs_flow_arbiter
   assign pol_req_valid     = handler_state == H_POLICY || (handler_start_result && result.need_policy && !result.bad);
   assign pol_req_key       = (handler_state == H_POLICY) ? handler_policy_key : result.key;
   assign pol_req_tag       = (handler_state == H_POLICY) ? handler_ctx : result.ctx;
-  assign pol_req_dir       = ctx_dir[pol_req_tag];
-  assign pol_req_ingress   = ctx_ingress[pol_req_tag];
+  assign pol_req_dir       = (handler_state == H_POLICY) ? handler_fields.dir : take_fields.dir;
+  assign pol_req_ingress   = (handler_state == H_POLICY) ? handler_fields.ingress : take_fields.ingress;
   assign guard_req_valid   = handler_start_result && result.need_policy && !result.bad;
-  assign guard_req_ingress = ctx_ingress[result.ctx];
+  assign guard_req_ingress = take_fields.ingress;
   assign guard_req_kind    = result.guard_kind;
 
   always_ff @(posedge clk)
@@ -1430,7 +1471,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk)
     if (held_store_now) begin
       held_ctx   <= result.ctx;
-      held_words <= {4'd0, ctx_slot[result.ctx][SLOT_BITS-1:ROW_SLOT_BITS], ctx_empty_slot[result.ctx],
+      held_words <= {4'd0, take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.empty_slot,
                      result.alias_key, held_verdict(result_verdict)};
     end
 
@@ -1487,19 +1528,19 @@ module hs_flow_arbiter
       rec_ram_write_data    = scan_words[64*scan_beat +: 64];
     end else if (rrb_busy && rrb_beat != 3'd0) begin
       rec_ram_write         = 1'b1;
-      rec_ram_write_address = {ctx_q[rrb_copy_ctx].lock, 3'(rrb_beat - 3'd1)};
+      rec_ram_write_address = {rrb_copy_lock, 3'(rrb_beat - 3'd1)};
       rec_ram_write_data    = rrb_word.data;
     end else if (handler_rec_go) begin
       rec_ram_write         = 1'b1;
-      rec_ram_write_address = {ctx_q[handler_ctx].lock, 3'(handler_rec_beat)};
+      rec_ram_write_address = {handler_lock, 3'(handler_rec_beat)};
       rec_ram_write_data    = handler_record[64*handler_rec_beat +: 64];
     end
 
     rec_ram_read_address = '0;
     if (feed_gathering)
-      rec_ram_read_address = {ctx_q[feed_ctx].lock, !ctx_hit[feed_ctx], 2'(feed_beat)};
+      rec_ram_read_address = {feed_lock, !row_hit[feed_row], 2'(feed_beat)};
     else if (handler_home_reading)
-      rec_ram_read_address = {ctx_q[handler_ctx].lock, 1'b1, 2'(handler_beat)};
+      rec_ram_read_address = {handler_lock, 1'b1, 2'(handler_beat)};
   end
 
   // recent records: every write replaces the buffered copy of its slot, and
@@ -1555,7 +1596,6 @@ module hs_flow_arbiter
   slot_t     undo_key_slot;
   flow_key_t undo_key_value;
   slot_t     hash_key_slot;
-  flow_key_t hash_key_value;
   logic      scan_key_write, hash_key_write, undo_key_write;
 
   assign scan_key_write  = scan_key_pending;
@@ -1578,7 +1618,7 @@ module hs_flow_arbiter
       key_write       = 1'b1;
       key_write_index = hash_ctx;
       key_write_slot  = hash_key_slot;
-      key_write_key   = hash_key_value;
+      key_write_key   = hash_input;
     end else if (undo_key_write) begin
       key_write       = 1'b1;
       key_write_index = undo_key_ctx;
@@ -1615,7 +1655,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk)
     if (undo_key_set) begin
       undo_key_ctx   <= handler_ctx;
-      undo_key_slot  <= ctx_home[handler_ctx];
+      undo_key_slot  <= job_desc.home;
       undo_key_value <= job_desc.key;
     end
 
@@ -1653,7 +1693,6 @@ module hs_flow_arbiter
     if (hash_beat == 2'd3) hash_input <= {ctx_word.data[39:0], hash_low};
     if (hash_done) begin
       hash_key_slot  <= hash_value[SLOT_BITS-1:0];
-      hash_key_value <= hash_input;
     end
   end
 
@@ -1706,7 +1745,7 @@ module hs_flow_arbiter
       verdict_push = 1'b1;
     end else if (verdict_beat == 2'd2) begin
       verdict_push = 1'b1;
-      verdict_in   = '{epoch: ctx_epoch[verdict_ctx], ingress: ctx_ingress[verdict_ctx], seq: ctx_seq[verdict_ctx],
+      verdict_in   = '{epoch: verdict_fields.epoch, ingress: verdict_fields.ingress, seq: verdict_fields.seq,
                        forward: held_word.forward, reason: held_word.reason, nat_op: held_word.nat_op,
                        nat_ip: held_word.nat_ip, nat_port: held_word.nat_port};
       if (ctx_drop_held[verdict_ctx] || ctx_word.uncorrectable) begin
@@ -1727,9 +1766,11 @@ module hs_flow_arbiter
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       verdict_count <= '0;
+      verdict_head  <= '0;
       verdict_beat  <= '0;
     end else begin
       verdict_count <= verdict_count + 3'(verdict_push) - 3'(verdict_pop);
+      if (verdict_pop) verdict_head <= verdict_head + 1'b1;
       if (verdict_start) verdict_beat <= 2'd1;
       else if (verdict_beat == 2'd1) verdict_beat <= 2'd2;
       else if (verdict_beat == 2'd2) verdict_beat <= 2'd0;
@@ -1737,11 +1778,277 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk) begin
     if (verdict_start) verdict_ctx <= lowest(in_state[C_VERDICT]);
-    if (verdict_pop)
-      for (int i = 0; i < 3; i++) verdict_queue[i] <= verdict_queue[i+1];
-    if (verdict_push)
-      verdict_queue[2'(verdict_count - 3'(verdict_pop))] <= verdict_in;
+    if (verdict_push) verdict_queue[verdict_head + 2'(verdict_count)] <= verdict_in;
   end
+
+  // ------------------------------------------------------------------ context tables
+
+  // One copy of each table per read port, in distributed RAM. A word holds
+  // the (72,64) check bits over its own field, the other data bits being
+  // zero. A NAT port reads as zero until the pool has answered for the
+  // descriptor, as the intake cannot write the table in the same cycle.
+  (* ram_style = "distributed" *) logic [27:0] slot_table   [CONTEXTS];
+  (* ram_style = "distributed" *) logic [23:0] fold_table   [CONTEXTS];
+  (* ram_style = "distributed" *) logic [20:0] fields_table [CONTEXTS];
+  (* ram_style = "distributed" *) logic [23:0] port_table   [CONTEXTS];
+  logic [CONTEXTS-1:0] port_set;
+  ctx_fields_t         intake_fields;
+
+  assign intake_fields = '{dir: desc.dir, seq: desc.seq, ingress: desc.ingress, epoch: desc.epoch};
+
+  always_ff @(posedge clk) begin
+    if (key_write) begin
+      slot_table[key_write_index] <= {secded72_check(64'(key_write_slot)), key_write_slot};
+      fold_table[key_write_index] <= {secded72_check(64'(key_fold(key_write_key))), key_fold(key_write_key)};
+    end
+    if (intake_take) begin
+      fields_table[intake_new] <= {secded72_check(64'(intake_fields)), intake_fields};
+      port_set[intake_new]     <= 1'b0;
+    end
+    if (alloc_done) begin
+      port_table[nat_ctx] <= {secded72_check(64'(alloc_port)), alloc_port};
+      port_set[nat_ctx]   <= 1'b1;
+    end
+  end
+
+  localparam int SLOT_READS = 6;
+  index_t           slot_index [SLOT_READS];
+  secded72_result_t slot_word  [SLOT_READS];
+  logic [SLOT_READS-1:0] slot_used, slot_corrected, slot_uncorrectable;
+  assign slot_index = '{op_start_agent, lookup_ctx, issue_ctx, scan_ctx, take_ctx, nat_ctx};
+  assign slot_used  = {alloc_done, handler_start_result || handler_start_job, scan_valid, issue_accepted,
+                       lookup_go, op_start && op_start_agent != WALK};
+
+  for (genvar r = 0; r < SLOT_READS; r++) begin : slot_read
+    assign slot_word[r]          = secded72_decode({slot_table[slot_index[r]][27:20], 44'd0,
+                                                    slot_table[slot_index[r]][19:0]});
+    assign slot_corrected[r]     = slot_word[r].corrected;
+    assign slot_uncorrectable[r] = slot_word[r].uncorrectable;
+  end
+
+  assign op_slot         = slot_word[0].data[SLOT_BITS-1:0];
+  assign lookup_slot     = slot_word[1].data[SLOT_BITS-1:0];
+  assign issue_slot      = slot_word[2].data[SLOT_BITS-1:0];
+  assign scan_slot       = slot_word[3].data[SLOT_BITS-1:0];
+  assign take_slot       = slot_word[4].data[SLOT_BITS-1:0];
+  assign nat_slot        = slot_word[5].data[SLOT_BITS-1:0];
+
+  secded72_result_t fold_word;
+  assign fold_word   = secded72_decode({fold_table[lookup_ctx][23:16], 48'd0, fold_table[lookup_ctx][15:0]});
+  assign lookup_fold = fold_word.data[15:0];
+
+  localparam int FIELDS_READS = 2;
+  index_t           fields_index [FIELDS_READS];
+  secded72_result_t fields_word  [FIELDS_READS];
+  logic [FIELDS_READS-1:0] fields_used, fields_corrected, fields_uncorrectable;
+  assign fields_index = '{take_ctx, verdict_ctx};
+  assign fields_used  = {verdict_beat == 2'd2, handler_start_result || handler_start_job};
+
+  for (genvar r = 0; r < FIELDS_READS; r++) begin : fields_read
+    assign fields_word[r]          = secded72_decode({fields_table[fields_index[r]][20:13], 51'd0,
+                                                      fields_table[fields_index[r]][12:0]});
+    assign fields_corrected[r]     = fields_word[r].corrected;
+    assign fields_uncorrectable[r] = fields_word[r].uncorrectable;
+  end
+
+  assign take_fields    = fields_word[0].data[$bits(ctx_fields_t)-1:0];
+  assign verdict_fields = fields_word[1].data[$bits(ctx_fields_t)-1:0];
+
+  localparam int PORT_READS = 2;
+  index_t           port_index [PORT_READS];
+  secded72_result_t port_word  [PORT_READS];
+  logic [PORT_READS-1:0] port_used, port_corrected, port_uncorrectable;
+  assign port_index = '{feed_ctx, handler_ctx};
+  assign port_used  = {handler_state == H_FINISH && port_set[handler_ctx], feed_send && port_set[feed_ctx]};
+
+  for (genvar r = 0; r < PORT_READS; r++) begin : port_read
+    assign port_word[r]          = secded72_decode({port_table[port_index[r]][23:16], 48'd0,
+                                                    port_table[port_index[r]][15:0]});
+    assign port_corrected[r]     = port_word[r].corrected;
+    assign port_uncorrectable[r] = port_word[r].uncorrectable;
+  end
+
+  assign feed_nat_port    = port_set[feed_ctx] ? port_word[0].data[15:0] : '0;
+  assign handler_nat_port = port_set[handler_ctx] ? port_word[1].data[15:0] : '0;
+
+  // A fresh window is the home slot alone, and the table holds the probe or
+  // the rest of the window set at the end of a read.
+  (* ram_style = "distributed" *) logic [18:0] window_table [CONTEXTS];
+  (* ram_style = "distributed" *) logic [13:0] ecc_table    [CONTEXTS];
+  logic [CONTEXTS-1:0] window_fresh;
+  row_slot_t           window_first;
+  logic [4:0]          window_count;
+
+  always_comb begin
+    window_first = scan_home + 1'b1;
+    window_count = 5'(next_home_bound);
+    if (!scan_probe) begin
+      window_first = scan_home + 6'(next_home_bound) + 1'b1;
+      window_count = 5'd15 - 5'(next_home_bound);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (intake_take) window_fresh[intake_new] <= 1'b1;
+    if (lookup_go) window_fresh[lookup_ctx] <= 1'b1;
+    if (scan_last && (scan_probe || scan_rest)) begin
+      window_fresh[scan_ctx] <= 1'b0;
+      window_table[scan_ctx] <= {secded72_check(64'({window_count, window_first})), window_count, window_first};
+    end
+    if (scan_valid && scan_resp.uncorrectable && !ctx_ecc_bad[scan_ctx])
+      ecc_table[scan_ctx] <= {secded72_check(64'(scan_resp.slot)), scan_resp.slot};
+  end
+
+  secded72_result_t window_word, ecc_word;
+  assign window_word   = secded72_decode({window_table[issue_ctx][18:11], 53'd0, window_table[issue_ctx][10:0]});
+  assign issue_first   = window_fresh[issue_ctx] ? issue_slot[ROW_SLOT_BITS-1:0] : window_word.data[5:0];
+  assign issue_count   = window_fresh[issue_ctx] ? 5'd1 : window_word.data[10:6];
+  assign ecc_word      = secded72_decode({ecc_table[take_ctx][13:6], 58'd0, ecc_table[take_ctx][5:0]});
+  assign take_ecc_slot = ecc_word.data[5:0];
+
+  // ------------------------------------------------------------------ lookup records
+
+  // A row is fresh from the start of its lookup until its first write, and
+  // reads back as cleared meanwhile. The scan, a recent-record copy and the
+  // handler write a row, never two in one cycle but for the handler, whose
+  // write then waits a cycle. The port is free in that next cycle, because
+  // the scan needs two cycles a response and a copy blocks responses.
+  (* ram_style = "distributed" *) logic [$bits(lookup_t)+7:0] lookup_table [64];
+  logic [63:0] row_fresh;
+  record_row_t lookup_row, rrb_row, handler_row, nat_row, lookup_write_row, finish_row;
+  lookup_t     scan_lookup_next, lookup_write_data, finish_lookup;
+  logic        lookup_write, finish_write, finish_wait;
+
+  assign scan_row    = (scan_phase == PH_LOCKLESS) ? {1'b1, scan_ctx} : {1'b0, ctx_q[scan_ctx].lock};
+  assign take_row    = {1'b0, ctx_q[take_ctx].lock};
+  assign feed_row    = {1'b0, feed_lock};
+  assign lookup_row  = {1'b0, ctx_q[lookup_ctx].lock};
+  assign rrb_row     = {1'b0, rrb_copy_lock};
+  assign handler_row = {1'b0, handler_lock};
+  assign nat_row     = {1'b0, ctx_q[nat_ctx].lock};
+
+  always_comb begin
+    scan_lookup_next = scan_lookup;
+    if (scan_hit_now && !row_hit[scan_row]) begin
+      scan_lookup_next.hit_slot  = scan_resp.slot;
+      scan_lookup_next.hit_bound = scan_record.bound;
+    end
+    if (scan_empty && !scan_lookup.empty_found) begin
+      scan_lookup_next.empty_found = 1'b1;
+      scan_lookup_next.empty_slot  = scan_resp.slot;
+      scan_lookup_next.empty_bound = scan_record.bound;
+    end
+    if (scan_is_home && !scan_resp.uncorrectable) scan_lookup_next.home_bound = scan_record.bound;
+    if (scan_last && scan_probe) scan_lookup_next.probe_done = 1'b1;
+    if (scan_last && !scan_probe && scan_rest) scan_lookup_next.rest_done = 1'b1;
+  end
+
+  // after its write a packet leaves the record where the chain's next packet finds it
+  assign finish_write = handler_state == H_FINISH && handler_job == J_NONE && !handler_was_policy && !handler_was_nat
+                     && handler_insert && !handler_was_bad && !handler_no_room;
+
+  always_comb begin
+    finish_lookup             = handler_lookup;
+    finish_lookup.hit_slot    = handler_target;
+    finish_lookup.hit_bound   = handler_record[3:0];
+    finish_lookup.empty_found = 1'b0;
+  end
+
+  lookup_t rrb_lookup;
+  always_comb begin
+    rrb_lookup           = '0;
+    rrb_lookup.hit_slot  = rrb_copy_slot[ROW_SLOT_BITS-1:0];
+    rrb_lookup.hit_bound = rrb_copy_data[3:0];
+  end
+
+  lookup_t     finish_held;
+  always_comb begin
+    lookup_write      = 1'b1;
+    lookup_write_row  = scan_row;
+    lookup_write_data = scan_lookup_next;
+    if (scan_valid) begin
+      lookup_write = 1'b1;
+    end else if (rrb_copy_done && rrb_copy_hit) begin
+      lookup_write_row  = rrb_row;
+      lookup_write_data = rrb_lookup;
+    end else if (finish_wait) begin
+      lookup_write_row  = finish_row;
+      lookup_write_data = finish_held;
+    end else if (finish_write) begin
+      lookup_write_row  = handler_row;
+      lookup_write_data = finish_lookup;
+    end else begin
+      lookup_write = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) finish_wait <= 1'b0;
+    else        finish_wait <= finish_write && (scan_valid || (rrb_copy_done && rrb_copy_hit));
+
+`ifdef VERILATOR
+  // the simulation stops if two writers ever meet on the port
+  always_ff @(posedge clk)
+    if ((finish_wait && (finish_write || scan_valid || (rrb_copy_done && rrb_copy_hit)))
+        || (scan_valid && rrb_copy_done && rrb_copy_hit))
+      $error("lookup record port claimed by two writers");
+`endif
+
+  always_ff @(posedge clk) begin
+    if (finish_write) begin
+      finish_row  <= handler_row;
+      finish_held <= finish_lookup;
+    end
+    if (lookup_write)
+      lookup_table[lookup_write_row] <= {secded72_check(64'(lookup_write_data)), lookup_write_data};
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_write) row_fresh[lookup_write_row] <= 1'b0;
+    if (intake_take) begin
+      row_fresh[{1'b1, intake_new}] <= 1'b1;
+      row_hit[{1'b1, intake_new}]   <= 1'b0;
+    end
+    if (lookup_go) begin
+      row_fresh[lookup_row] <= 1'b1;
+      row_hit[lookup_row]   <= 1'b0;
+    end
+    if (rrb_copy_done && rrb_copy_hit) row_hit[rrb_row] <= 1'b1;
+    if (scan_valid && scan_hit_now) row_hit[scan_row] <= 1'b1;
+    if (finish_write) row_hit[handler_row] <= 1'b1;
+  end
+
+  localparam int LOOKUP_READS = 3;
+  record_row_t           lookup_index [LOOKUP_READS];
+  secded72_result_t      lookup_word  [LOOKUP_READS];
+  lookup_t               lookup_read  [LOOKUP_READS];
+  logic [LOOKUP_READS-1:0] lookup_used, lookup_corrected, lookup_uncorrectable;
+  assign lookup_index = '{scan_row, take_row, nat_row};
+  assign lookup_used  = {alloc_done && !row_fresh[nat_row], (handler_start_result || handler_start_job) && !row_fresh[take_row],
+                         scan_valid && !row_fresh[scan_row]};
+
+  for (genvar r = 0; r < LOOKUP_READS; r++) begin : lookup_port
+    assign lookup_word[r] = secded72_decode({lookup_table[lookup_index[r]][$bits(lookup_t) +: 8],
+                                             64'(lookup_table[lookup_index[r]][$bits(lookup_t)-1:0])});
+    assign lookup_read[r] = row_fresh[lookup_index[r]] ? '0 : lookup_word[r].data[$bits(lookup_t)-1:0];
+    assign lookup_corrected[r]     = lookup_word[r].corrected;
+    assign lookup_uncorrectable[r] = lookup_word[r].uncorrectable;
+  end
+
+  assign scan_lookup    = lookup_read[0];
+  assign take_lookup    = lookup_read[1];
+  assign nat_empty_slot = lookup_read[2].empty_slot;
+
+  assign table_corrected     = |(slot_corrected & slot_used) || |(fields_corrected & fields_used)
+                            || |(port_corrected & port_used) || (lookup_go && fold_word.corrected)
+                            || (issue_accepted && !window_fresh[issue_ctx] && window_word.corrected)
+                            || (handler_start_job && ctx_ecc_bad[take_ctx] && ecc_word.corrected)
+                            || |(lookup_corrected & lookup_used);
+  assign table_uncorrectable = |(slot_uncorrectable & slot_used) || |(fields_uncorrectable & fields_used)
+                            || |(port_uncorrectable & port_used) || (lookup_go && fold_word.uncorrectable)
+                            || (issue_accepted && !window_fresh[issue_ctx] && window_word.uncorrectable)
+                            || (handler_start_job && ctx_ecc_bad[take_ctx] && ecc_word.uncorrectable)
+                            || |(lookup_uncorrectable & lookup_used);
 
   // ------------------------------------------------------------------ control next state
 
@@ -1760,9 +2067,10 @@ module hs_flow_arbiter
   assign release_lock       = (op_agent == WALK) ? misc_q.walk_lock : agent_ctl.lock;
   assign release_next_valid = (op_agent == WALK) ? misc_q.walk_next_valid : agent_ctl.has_next;
   assign release_next       = (op_agent == WALK) ? misc_q.walk_next : agent_ctl.next;
-  assign release_entry      = lock_q[release_lock];
+  assign op_entry           = lock_q[misc_q.is_release ? release_lock : request_lock];
+  assign release_entry      = op_entry;
   assign request_lock       = misc_q.match_lock;
-  assign request_entry      = lock_q[request_lock];
+  assign request_entry      = op_entry;
   assign request_holder     = request_entry.holder;
   assign request_tail       = request_entry.tail;
 
@@ -1958,7 +2266,7 @@ module hs_flow_arbiter
         if (handler_translated) finish_after = AFTER_ALIAS;
         else if (handler_hold)  finish_after = AFTER_HELD;
         // a taken port whose insert found no room goes back
-        finish_free = handler_no_room && ctx_nat_valid[handler_ctx];
+        finish_free = handler_no_room && handler_nat_valid;
       end
     end else if ((handler_job == J_ECC && (ctx_q[handler_ctx].phase == PH_ALIAS || ctx_q[handler_ctx].phase == PH_UNDO))
                  || (handler_job == J_ALIAS && job_no_room)) begin
@@ -1975,10 +2283,10 @@ module hs_flow_arbiter
   // the in-progress entry of the context's port
   always_comb
     for (int p = 0; p < PENDING; p++)
-      finish_pend_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].port == ctx_nat_port[handler_ctx];
+      finish_pend_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].port == handler_nat_port;
 
   assign free_set      = finish && finish_free;
-  assign free_set_port = ctx_nat_port[handler_ctx];
+  assign free_set_port = handler_nat_port;
 
   // commands of the other units
   index_t feed_next, nat_next;
@@ -2080,7 +2388,7 @@ module hs_flow_arbiter
       pend_d[p] = pend_q[p];
       if (alloc_done && !alloc_empty && pend_first == 3'(p))
         pend_d[p] = '{valid: 1'b1, walk: 1'b0, port: alloc_port,
-                      slot: {ctx_slot[nat_ctx][SLOT_BITS-1:ROW_SLOT_BITS], ctx_empty_slot[nat_ctx]}};
+                      slot: {nat_slot[SLOT_BITS-1:ROW_SLOT_BITS], nat_empty_slot}};
       if (walk_pend_add && pend_second == 3'(p) && pend_free_after[p])
         pend_d[p] = '{valid: 1'b1, walk: 1'b1, slot: walk_pend_slot, port: walk_pend_port};
       if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_d[p] = '0;
@@ -2167,22 +2475,15 @@ module hs_flow_arbiter
   // ------------------------------------------------------------------ context data updates
 
   logic hand_over;
-  index_t hand_from, hand_to;
+  index_t hand_to;
   assign hand_over = misc_q.stage == OP_S3 && misc_q.is_release && misc_q.agent != WALK
-                  && lock_q[ctx_q[misc_q.agent].lock].chain != '0;
-  assign hand_from = misc_q.agent;
+                  && op_entry.chain != '0;
   assign hand_to   = ctx_q[misc_q.agent].next;
 
   always_ff @(posedge clk) begin
     if (intake_take) begin
-      ctx_slot[intake_new]        <= desc.home;
-      ctx_home[intake_new]        <= desc.home;
       ctx_may_insert[intake_new]  <= desc.key.proto != PROTO_TCP
                                   || (desc.tcp_flags[TCP_SYN] && !desc.tcp_flags[TCP_ACK]);
-      ctx_epoch[intake_new]       <= desc.epoch;
-      ctx_ingress[intake_new]     <= desc.ingress;
-      ctx_seq[intake_new]         <= desc.seq;
-      ctx_dir[intake_new]         <= desc.dir;
       ctx_first_done[intake_new]  <= 1'b0;
       ctx_guard_done[intake_new]  <= 1'b0;
       ctx_guard_admit[intake_new] <= 1'b0;
@@ -2190,102 +2491,34 @@ module hs_flow_arbiter
       ctx_policy[intake_new]      <= '0;
       ctx_nat_valid[intake_new]   <= 1'b0;
       ctx_nat_empty[intake_new]   <= 1'b0;
-      ctx_nat_port[intake_new]    <= '0;
       ctx_pass_record[intake_new] <= 1'b1;
       ctx_drop_held[intake_new]   <= 1'b0;
       ctx_held_on[intake_new]     <= '0;
-      ctx_read_first[intake_new]  <= desc.home[ROW_SLOT_BITS-1:0];
-      ctx_read_count[intake_new]  <= 5'd1;
-      ctx_hit[intake_new]         <= 1'b0;
-      ctx_empty_found[intake_new] <= 1'b0;
       ctx_ecc_bad[intake_new]     <= 1'b0;
       ctx_corrected[intake_new]   <= 1'b0;
-      ctx_probe_done[intake_new]  <= 1'b0;
-      ctx_rest_done[intake_new]   <= 1'b0;
-      ctx_home_bound[intake_new]  <= '0;
     end
 
     // a fresh lookup starts at the window's first slot
     if (lookup_any && (!rrb_found || rrb_start)) begin
-      ctx_hit[lookup_ctx]         <= 1'b0;
-      ctx_empty_found[lookup_ctx] <= 1'b0;
       ctx_ecc_bad[lookup_ctx]     <= 1'b0;
       ctx_corrected[lookup_ctx]   <= 1'b0;
-      ctx_probe_done[lookup_ctx]  <= 1'b0;
-      ctx_rest_done[lookup_ctx]   <= 1'b0;
-      ctx_home_bound[lookup_ctx]  <= '0;
-      ctx_read_first[lookup_ctx]  <= lookup_slot[ROW_SLOT_BITS-1:0];
-      ctx_read_count[lookup_ctx]  <= 5'd1;
     end
-    if (rrb_copy_done && rrb_copy_hit) begin
-      ctx_hit[rrb_copy_ctx]       <= 1'b1;
-      ctx_hit_slot[rrb_copy_ctx]  <= rrb_copy_slot[ROW_SLOT_BITS-1:0];
-      ctx_hit_bound[rrb_copy_ctx] <= rrb_copy_data[3:0];
-    end
-
     // scan results
     if (scan_valid) begin
-      if (scan_hit_now && !ctx_hit[scan_ctx]) begin
-        ctx_hit[scan_ctx]       <= 1'b1;
-        ctx_hit_slot[scan_ctx]  <= scan_resp.slot;
-        ctx_hit_bound[scan_ctx] <= scan_record.bound;
-      end
-      if (scan_empty && !ctx_empty_found[scan_ctx]) begin
-        ctx_empty_found[scan_ctx] <= 1'b1;
-        ctx_empty_slot[scan_ctx]  <= scan_resp.slot;
-        ctx_empty_bound[scan_ctx] <= scan_record.bound;
-      end
-      if (scan_is_home && !scan_resp.uncorrectable) ctx_home_bound[scan_ctx] <= scan_record.bound;
-      if (scan_resp.uncorrectable && !ctx_ecc_bad[scan_ctx]) begin
-        ctx_ecc_bad[scan_ctx]  <= 1'b1;
-        ctx_ecc_slot[scan_ctx] <= scan_resp.slot;
-      end
+      if (scan_resp.uncorrectable && !ctx_ecc_bad[scan_ctx]) ctx_ecc_bad[scan_ctx] <= 1'b1;
       if (scan_resp.corrected && scan_hit_now) ctx_corrected[scan_ctx] <= 1'b1;
     end
-    if (scan_last) begin
-      if (scan_probe) begin
-        ctx_probe_done[scan_ctx] <= 1'b1;
-        ctx_read_first[scan_ctx] <= scan_home + 1'b1;
-        ctx_read_count[scan_ctx] <= 5'(next_home_bound);
-      end else if (scan_rest) begin
-        ctx_rest_done[scan_ctx]  <= 1'b1;
-        ctx_read_first[scan_ctx] <= scan_home + 6'(next_home_bound) + 1'b1;
-        ctx_read_count[scan_ctx] <= 5'd15 - 5'(next_home_bound);
-      end else if (scan_phase == PH_LOCKLESS && next_hit) begin
-        ctx_slot[scan_ctx] <= scan_store_alias ? scan_alias.primary_slot : scan_alias_slot;
-      end
-    end
 
-    // the key and slot of the next request
-    if (hash_key_write) ctx_slot[hash_ctx] <= hash_key_slot;
-    if (undo_key_write) ctx_slot[undo_key_ctx] <= undo_key_slot;
-
-    // after its write a packet leaves the record where the chain's next packet finds it
     if (handler_state == H_FINISH && handler_job == J_NONE && !handler_was_policy && !handler_was_nat) begin
-      if (handler_insert && !handler_was_bad && !handler_no_room) begin
-        ctx_hit[handler_ctx]         <= 1'b1;
-        ctx_hit_slot[handler_ctx]    <= handler_target;
-        ctx_hit_bound[handler_ctx]   <= handler_record[3:0];
-        ctx_empty_found[handler_ctx] <= 1'b0;
-      end
       ctx_pass_record[handler_ctx] <= !handler_was_bad;
       ctx_held_on[handler_ctx]     <= handler_hold_entry;
     end
     if (handler_state == H_FINISH && handler_job != J_NONE) ctx_pass_record[handler_ctx] <= 1'b0;
 
-    // a chain hand-over passes the lookup state on
+    // the chain's next packet starts with clean error flags
     if (hand_over) begin
-      ctx_hit[hand_to]         <= ctx_hit[hand_from];
-      ctx_hit_slot[hand_to]    <= ctx_hit_slot[hand_from];
-      ctx_hit_bound[hand_to]   <= ctx_hit_bound[hand_from];
-      ctx_empty_found[hand_to] <= ctx_empty_found[hand_from];
-      ctx_empty_slot[hand_to]  <= ctx_empty_slot[hand_from];
-      ctx_empty_bound[hand_to] <= ctx_empty_bound[hand_from];
-      ctx_home_bound[hand_to]  <= ctx_home_bound[hand_from];
       ctx_ecc_bad[hand_to]     <= 1'b0;
       ctx_corrected[hand_to]   <= 1'b0;
-      ctx_probe_done[hand_to]  <= ctx_probe_done[hand_from];
-      ctx_rest_done[hand_to]   <= ctx_rest_done[hand_from];
     end
 
     // first-packet answers
@@ -2303,7 +2536,6 @@ module hs_flow_arbiter
     if (alloc_done) begin
       ctx_nat_valid[nat_ctx] <= !alloc_empty;
       ctx_nat_empty[nat_ctx] <= alloc_empty;
-      ctx_nat_port[nat_ctx]  <= alloc_port;
     end
     if (nat_any && !pool_open && !nat_busy) ctx_nat_empty[lowest(in_state[C_NATPORT])] <= 1'b1;
 
@@ -2318,7 +2550,7 @@ module hs_flow_arbiter
   // inserts and invalidations report their home and distance for the walk's notes
   assign note_valid    = handler_write_accepted && handler_insert
                       && (handler_state == H_WRITE || handler_state == H_JOB_WRITE);
-  assign note_home     = (handler_job == J_ECC) ? handler_write_slot : ctx_slot[handler_ctx];
+  assign note_home     = (handler_job == J_ECC) ? handler_write_slot : handler_slot;
   assign note_distance = handler_distance;
 
   always_comb begin
@@ -2343,9 +2575,9 @@ module hs_flow_arbiter
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
     events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_word.corrected)
-                || (misc_q.stage == OP_S1 && op_key_entry.corrected);
+                || (misc_q.stage == OP_S1 && lock_key_entry.corrected) || table_corrected;
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
-                || (misc_q.stage == OP_S1 && op_key_entry.uncorrectable);
+                || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable;
     events_d[10] = |tmr_mismatch || hash_upset;
     events_d[11] = resp_take && resp.epoch != epoch;
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
