@@ -3,13 +3,14 @@
 // Requests from the two engines wait in up to two batches of eight. Every
 // lane reads one rule a cycle for 128 cycles (rule 8k+l at address k of
 // lane l), so the first cycle and lowest lane to match give the lowest
-// matching rule. The older batch is handed to the lanes five cycles after
-// the reads of its scan begin, so a scan can start while the one before it
-// still drains and scans follow each other every 128 cycles. A scan that
-// met a repairable word is stopped before the next batch is handed over,
-// and repeated after the repair. Between scans the lanes are free for
-// repairs, rule writes and reads, and idle periods get an empty scan so
-// every word is checked well within the scrub period.
+// matching rule. The batches live in three banks that take turns: one is
+// compared by all lanes, the older waiting batch fills the next and the
+// newer one the last. A scan can start while the one before it still
+// drains, so scans follow each other every 128 cycles. A scan that met a
+// repairable word keeps its bank and is repeated after the repair. Between
+// scans the lanes are free for repairs, rule writes and reads, and idle
+// periods get an empty scan so every word is checked well within the scrub
+// period.
 module hs_policy
   import hs_pkg::*;
   import hs_ecc_pkg::*;
@@ -65,6 +66,12 @@ module hs_policy
   } owner_t;
 
   typedef struct packed {
+    flow_key_t   key;
+    logic        dir;
+    port_t       ingress;
+  } request_t;
+
+  typedef struct packed {
     logic        matched;
     logic [9:0]  rule;
     logic        permit;
@@ -76,10 +83,9 @@ module hs_policy
   localparam logic [1:0] OP_WRITE = 2'd2;
   localparam logic [1:0] OP_READ  = 2'd3;
 
-  // stages of a read: memory, stored word, syndromes, flags, handover,
-  // compare, match
-  localparam int STAGES = 7;
-  localparam int FLAGS  = 4;
+  // stages of a read: memory output and compare, then flags and match
+  localparam int STAGES = 2;
+  localparam int FLAGS  = 2;
 
   function automatic packet_t request_packet(flow_key_t key, logic dir, port_t ingress);
     packet_t packet;
@@ -93,36 +99,36 @@ module hs_policy
     return packet;
   endfunction
 
+  // banks take turns: scan, older, newer
+  function automatic logic [1:0] following(logic [1:0] bank);
+    return (bank == 2'd2) ? 2'd0 : bank + 2'd1;
+  endfunction
+
   // ------------------------------------------------------------ control state
   // Everything that sequences the block is voted. Packets, rule words and
   // results are not: they live for one scan or one register access.
 
   typedef struct packed {
     logic       valid;
-    logic       repeat_scan;   // a strict repeat, no batch handed over
-    logic       bank;          // batch bank of the scan
+    logic       repeat_scan;   // a strict repeat, the lanes keep their batch
     logic [6:0] address;
   } stage_t;
 
   typedef struct packed {
     logic                   running;
     logic [1:0]             intake_valid;
-    logic [3:0]             older_count;   // places taken in batch 0 to 7
-    logic [3:0]             newer_count;   // places taken in batch 8 to 15
+    logic [3:0]             older_count;   // places taken in the older batch
+    logic [3:0]             newer_count;   // places taken in the newer batch
     logic [15:0]            target;        // place of the next request, none when full
     logic                   reading;
     logic                   reading_repeat;
-    logic                   reading_bank;
     logic [6:0]             scan_address;
     stage_t [STAGES:1]      stage;
-    logic                   handover;
-    logic                   handover_late;
-    logic                   bank;          // bank of the batch in the lanes
-    logic [1:0][3:0]        bank_count;
+    logic [1:0]             scan_bank;     // bank of the batch scanned last
+    logic                   switched;      // the lanes compare the older bank
+    logic [3:0]             scan_count;
     logic                   taint;
-    logic                   discard;
     logic                   restart;
-    logic                   drain_bank;
     logic [7:0]             out_pending;
     logic [16:0]            scrub_timer;
     logic [1:0]             op;
@@ -141,22 +147,38 @@ module hs_policy
     .clk, .rst_n, .en(1'b1), .d(next), .q(state), .mismatch(state_mismatch)
   );
 
+  logic [1:0] older_bank, newer_bank;
+  assign older_bank = following(state.scan_bank);
+  assign newer_bank = following(older_bank);
+
+  // The bank the lanes compare, one bit a bank, sits in a plain register
+  // next to the select and is rewritten from the voted state every cycle.
+  // Taken from the voters, it puts them in front of every comparator, and
+  // synthesis then copies the select into each lane.
+  logic [2:0] pick;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) pick <= 3'b001;
+    else begin
+      logic [1:0] compared;
+      compared = next.switched ? following(next.scan_bank) : next.scan_bank;
+      pick <= {compared == 2'd2, compared == 2'd1, compared == 2'd0};
+    end
+
   // ------------------------------------------------------------ batches
 
   // Each engine's request is held in an intake register, and one enters the
-  // waiting batches a cycle, so every place there has a single source.
-  packet_t [1:0]  intake;
+  // waiting batches a cycle, so every place there has a single source. The
+  // endpoints are put in packet order once, on the way in.
+  request_t [1:0] intake;
   owner_t [1:0]   intake_owner;
-  logic           entering_engine;
+  logic           entering_engine, entering_now;
   packet_t        entering;
   owner_t         entering_owner;
 
-  // two waiting batches, the older in places 0 to 7
-  packet_t [15:0] fill;
-  owner_t [15:0]  fill_owner;
-
-  // owners of the batches in the lanes and in the drain, by bank
-  owner_t [1:0][7:0] owner;
+  packet_t [2:0][7:0] batch;
+  owner_t [2:0][7:0]  batch_owner;
+  logic [2:0][7:0]    batch_write;
 
   // ------------------------------------------------------------ lanes
 
@@ -168,13 +190,16 @@ module hs_policy
 
   always_comb
     for (int p = 0; p < 8; p++) begin
-      packet_src_ip[p]    = fill[p].src_ip;
-      packet_dst_ip[p]    = fill[p].dst_ip;
-      packet_src_port[p]  = fill[p].src_port;
-      packet_dst_port[p]  = fill[p].dst_port;
-      packet_proto[p]     = fill[p].proto;
-      packet_ingress[p]   = fill[p].ingress;
-      packet_has_ports[p] = fill[p].has_ports;
+      packet_t packet;
+      packet = (batch[0][p] & {$bits(packet_t){pick[0]}}) | (batch[1][p] & {$bits(packet_t){pick[1]}})
+             | (batch[2][p] & {$bits(packet_t){pick[2]}});
+      packet_src_ip[p]    = packet.src_ip;
+      packet_dst_ip[p]    = packet.dst_ip;
+      packet_src_port[p]  = packet.src_port;
+      packet_dst_port[p]  = packet.dst_port;
+      packet_proto[p]     = packet.proto;
+      packet_ingress[p]   = packet.ingress;
+      packet_has_ports[p] = packet.has_ports;
     end
 
   logic [6:0]            read_address;
@@ -186,9 +211,8 @@ module hs_policy
   logic [7:0][7:0]       lane_match;
   logic [7:0]            lane_permit, lane_nat, lane_single, lane_untrusted;
   logic [7:0][1:0]       lane_single_word;
-  logic [7:0]            lane_load_mismatch;
 
-  // write port registered here and again in the lanes
+  // write port registered once, for all lanes
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) lane_write_enable <= '0;
     else        lane_write_enable <= write_enable;
@@ -200,17 +224,15 @@ module hs_policy
 
   for (genvar l = 0; l < 8; l++) begin : lane
     hs_policy_lane rules (
-      .clk, .rst_n,
+      .clk,
       .read_address, .read_keep(read_keep[l]), .strict(state.stage[FLAGS-1].repeat_scan),
       .write_enable(lane_write_enable[l]), .write_address(lane_write_address), .write_word(lane_write_word),
-      .load_next(state.handover),
       .packet_src_ip, .packet_dst_ip, .packet_src_port, .packet_dst_port,
       .packet_proto, .packet_ingress, .packet_has_ports,
       .picked(lane_picked[l]),
       .single_error(lane_single[l]), .single_word(lane_single_word[l]),
       .untrusted(lane_untrusted[l]),
-      .match(lane_match[l]), .permit(lane_permit[l]), .nat(lane_nat[l]),
-      .load_mismatch(lane_load_mismatch[l])
+      .match(lane_match[l]), .permit(lane_permit[l]), .nat(lane_nat[l])
     );
   end
 
@@ -281,7 +303,7 @@ module hs_policy
 
   // ------------------------------------------------------------ upkeep word path
   // The kept word of every lane is ORed together, and decoded over two
-  // cycles. A word read in step n of an operation is decoded in step n + 6.
+  // cycles. A word read in step n of an operation is decoded in step n + 4.
 
   logic [71:0]      gathered, syndrome_word;
   logic [7:0]       syndrome;
@@ -319,11 +341,10 @@ module hs_policy
       pending_index <= rule_index;
     end
 
-  // bit 31-k is set when the prefix is longer than k
+  // Bit 31-k is set when the prefix is longer than k. A shift of a constant
+  // maps onto a few LUTs, where 32 compares would each take a carry chain.
   function automatic logic [31:0] prefix_mask(logic [5:0] length);
-    logic [31:0] mask;
-    for (int k = 0; k < 32; k++) mask[31-k] = length > 6'(k);
-    return mask;
+    return ~(32'hFFFF_FFFF >> length);
   endfunction
 
   // Word 3 of a rule is stored as its two prefix masks, so no lane has to
@@ -341,16 +362,17 @@ module hs_policy
 
   // words 0 to 2 are read in steps 0 to 2
   always_ff @(posedge clk)
-    if (state.op == OP_READ && state.op_step >= 4'd6) begin
-      rule_read_data[64 * 2'(state.op_step - 4'd6) +: 64] <= decoded.data;
+    if (state.op == OP_READ && state.op_step >= 4'd4) begin
+      rule_read_data[64 * 2'(state.op_step - 4'd4) +: 64] <= decoded.data;
       rule_read_data.reserved3 <= '0;
     end
 
   // ------------------------------------------------------------ sequencing
 
   result_t [7:0]   out;
+  owner_t [7:0]    out_owner;
   logic [3:0]      older_base, newer_base;
-  logic            to_older, to_newer;
+  logic            to_older, to_newer, rotate;
   logic            pipe_empty, lanes_free, waiting, upkeep_waiting, scan_start, scan_end;
   logic            flags_tainted, release_scan;
   logic [1:0]      full_now, direct;
@@ -371,10 +393,10 @@ module hs_policy
                       && !state.stage[FLAGS].repeat_scan;
   assign flags_tainted = state.taint || scan_single;
 
-  // a finished scan hands over its results unless it is repeated
-  assign release_scan = match_stage.valid && match_stage.address == 7'd127
-                     && state.bank_count[match_stage.bank] != 4'd0
-                     && !(state.discard && !match_stage.repeat_scan);
+  // A finished scan hands over its results unless it is repeated. Its flags
+  // and its last match arrive together, so the taint is taken as it comes.
+  assign release_scan = match_stage.valid && match_stage.address == 7'd127 && state.scan_count != 4'd0
+                     && !(flags_tainted && !match_stage.repeat_scan);
 
   always_comb
     for (int e = 0; e < 2; e++)
@@ -392,23 +414,27 @@ module hs_policy
     fix_pop       = 1'b0;
 
     // reads move down the stages
-    next.stage[1] = '{valid: state.reading, repeat_scan: state.reading_repeat, bank: state.reading_bank,
-                      address: state.scan_address};
+    next.stage[1] = '{valid: state.reading, repeat_scan: state.reading_repeat, address: state.scan_address};
     for (int s = 2; s <= STAGES; s++) next.stage[s] = state.stage[s-1];
 
     // Taint is gathered over a first scan. When it is known at the last
-    // address, a scan already reading behind it is stopped before it takes
-    // a batch, and the tainted one is repeated after the repair.
+    // address, a scan already reading behind it is stopped and keeps the
+    // older bank waiting, and the tainted one is repeated after the repair.
     if (flag_valid && state.stage[FLAGS].address == 7'd0) next.taint = scan_single && !state.stage[FLAGS].repeat_scan;
     else if (scan_single && !state.stage[FLAGS].repeat_scan) next.taint = 1'b1;
-    if (scan_end) begin
-      next.discard = flags_tainted;
-      if (flags_tainted) begin
-        next.restart = state.bank_count[state.stage[FLAGS].bank] != 4'd0;
-        next.reading = 1'b0;
-        for (int s = 1; s <= FLAGS; s++) next.stage[s].valid = 1'b0;
-      end
+    rotate = state.switched;
+    if (scan_end && flags_tainted) begin
+      next.restart = state.scan_count != 4'd0;
+      next.reading = 1'b0;
+      for (int s = 1; s <= FLAGS; s++) next.stage[s].valid = 1'b0;
+      rotate = 1'b0;
     end
+
+    // The lanes take the older bank at the edge after the first read of a
+    // first scan, in time for its first compare. The banks turn a cycle
+    // later, once the scan before is known to be sound, and no request
+    // enters in between.
+    next.switched = state.reading && state.scan_address == 7'd0 && !state.reading_repeat;
 
     // reads of the scan
     if (state.reading) begin
@@ -420,7 +446,6 @@ module hs_policy
           scan_start = 1'b1;
           next.reading = 1'b1;
           next.reading_repeat = 1'b0;
-          next.reading_bank = !state.bank;
         end
       end
     end
@@ -442,13 +467,11 @@ module hs_policy
         next.restart = 1'b0;
         next.reading = 1'b1;
         next.reading_repeat = 1'b1;
-        next.reading_bank = state.bank;
         next.scan_address = '0;
       end else if (waiting || state.scrub_timer >= 17'(SCRUB_CYCLES - 1)) begin
         scan_start = 1'b1;
         next.reading = 1'b1;
         next.reading_repeat = 1'b0;
-        next.reading_bank = !state.bank;
         next.scan_address = '0;
       end
     end
@@ -456,43 +479,33 @@ module hs_policy
     if (scan_start) next.scrub_timer = '0;
     else if (state.scrub_timer < 17'(SCRUB_CYCLES - 1)) next.scrub_timer = state.scrub_timer + 17'd1;
 
-    // The batch goes to the lanes two cycles after address 0 of a first scan
-    // has its flags, the cycle before the lanes compare it. The lanes keep
-    // their own copy of the enable, so it is decided a cycle ahead.
-    next.handover      = next.stage[FLAGS].valid && next.stage[FLAGS].address == 7'd0 && !next.stage[FLAGS].repeat_scan;
-    next.handover_late = state.handover;
-
     // One held request a cycle, engine 0 first, behind those waiting. The
-    // newer batch fills only once the older is full, so a handover moves it
-    // down whole and the two counts never need adding up.
+    // newer batch fills only once the older is full, so a turn of the banks
+    // moves it down whole and the two counts never need adding up.
     older_base = state.older_count;
     newer_base = state.newer_count;
-    if (state.handover_late) begin
+    if (rotate) begin
       older_base = state.newer_count;
       newer_base = '0;
-      next.bank = !state.bank;
-      next.bank_count[!state.bank] = state.older_count;
+      next.scan_bank  = older_bank;
+      next.scan_count = state.older_count;
     end
     entering_engine = !state.intake_valid[0];
-    to_older = state.intake_valid != 2'b00 && |state.target[7:0];
-    to_newer = state.intake_valid != 2'b00 && |state.target[15:8];
+    entering_now    = state.intake_valid != 2'b00 && !state.switched && state.target != '0;
+    to_older = entering_now && |state.target[7:0];
+    to_newer = entering_now && |state.target[15:8];
     full_now = '0;
-    if (state.intake_valid != 2'b00 && state.target == '0) full_now[entering_engine] = 1'b1;
+    if (state.intake_valid != 2'b00 && !state.switched && state.target == '0) full_now[entering_engine] = 1'b1;
     next.older_count = older_base + 4'(to_older);
     next.newer_count = newer_base + 4'(to_newer);
 
     // the place is picked a cycle ahead, so the batch write enables come
     // straight from the voted state
     next.target = '0;
-    if (next.handover_late) begin
-      if (next.newer_count != 4'd8) next.target[{1'b0, next.newer_count[2:0]}] = 1'b1;
-      else                          next.target[8] = 1'b1;
-    end else begin
-      if (next.older_count != 4'd8)      next.target[{1'b0, next.older_count[2:0]}] = 1'b1;
-      else if (next.newer_count != 4'd8) next.target[8 + next.newer_count[2:0]] = 1'b1;
-    end
+    if (next.older_count != 4'd8)      next.target[{1'b0, next.older_count[2:0]}] = 1'b1;
+    else if (next.newer_count != 4'd8) next.target[8 + next.newer_count[2:0]] = 1'b1;
     next.intake_valid = state.intake_valid;
-    if (state.intake_valid != 2'b00) next.intake_valid[entering_engine] = 1'b0;
+    if (state.intake_valid != 2'b00 && !state.switched) next.intake_valid[entering_engine] = 1'b0;
     for (int e = 0; e < 2; e++)
       if (request_valid[e] && request_ready[e]) next.intake_valid[e] = 1'b1;
 
@@ -504,12 +517,12 @@ module hs_policy
           read_address = fix_address;
           read_keep = '0;
           read_keep[fix_lane][fix_word] = 1'b1;
-          if (state.op_step == 4'd6) begin
+          if (state.op_step == 4'd4) begin
             write_enable[fix_lane][fix_word] = decoded.corrected;
             fix_pop = 1'b1;
           end
           // two more cycles, so whatever reads next reads after this write
-          if (state.op_step == 4'd8) next.op = OP_NONE;
+          if (state.op_step == 4'd6) next.op = OP_NONE;
         end
         OP_WRITE: begin
           if (state.op_step != 4'd0 && state.op_step <= 4'd4)
@@ -525,7 +538,7 @@ module hs_policy
           read_address = pending_index[9:3];
           read_keep = '0;
           if (state.op_step < 4'd3) read_keep[pending_index[2:0]][state.op_step[1:0]] = 1'b1;
-          if (state.op_step == 4'd8) begin
+          if (state.op_step == 4'd6) begin
             next.op = OP_NONE;
             next.read_pending = 1'b0;
           end
@@ -545,7 +558,7 @@ module hs_policy
     drain_slot = '0;
     for (int e = 0; e < 2; e++)
       for (int p = 7; p >= 0; p--)
-        if (state.out_pending[p] && owner[state.drain_bank][p].engine == 1'(e)) begin
+        if (state.out_pending[p] && out_owner[p].engine == 1'(e)) begin
           drain_any[e]  = 1'b1;
           drain_slot[e] = 3'(p);
         end
@@ -559,9 +572,8 @@ module hs_policy
     // carries a full answer. The drain of the scan before has long ended.
     direct = '0;
     if (release_scan) begin
-      next.drain_bank = match_stage.bank;
-      for (int p = 0; p < 8; p++) next.out_pending[p] = 4'(p) < state.bank_count[match_stage.bank];
-      direct[owner[match_stage.bank][0].engine] = !full_now[owner[match_stage.bank][0].engine];
+      for (int p = 0; p < 8; p++) next.out_pending[p] = 4'(p) < state.scan_count;
+      direct[batch_owner[state.scan_bank][0].engine] = !full_now[batch_owner[state.scan_bank][0].engine];
       if (direct != 2'b00) next.out_pending[0] = 1'b0;
       for (int e = 0; e < 2; e++)
         if (direct[e]) drain_any[e] = 1'b0;
@@ -570,26 +582,32 @@ module hs_policy
 
   // ------------------------------------------------------------ batch data
 
-  assign entering       = intake[entering_engine];
+  assign entering       = request_packet(intake[entering_engine].key, intake[entering_engine].dir,
+                                        intake[entering_engine].ingress);
   assign entering_owner = intake_owner[entering_engine];
+
+  always_comb
+    for (int b = 0; b < 3; b++)
+      for (int p = 0; p < 8; p++)
+        batch_write[b][p] = entering_now && ((older_bank == 2'(b) && state.target[p])
+                                          || (newer_bank == 2'(b) && state.target[8 + p]));
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++)
       if (request_valid[e] && request_ready[e]) begin
-        intake[e]       <= request_packet(request_key[e], request_dir[e], request_ingress[e]);
+        intake[e]       <= '{key: request_key[e], dir: request_dir[e], ingress: request_ingress[e]};
         intake_owner[e] <= '{engine: 1'(e), tag: request_tag[e]};
       end
-    if (state.handover_late) begin
-      fill[7:0]       <= fill[15:8];
-      fill_owner[7:0] <= fill_owner[15:8];
-      owner[!state.bank] <= fill_owner[7:0];
+    for (int b = 0; b < 3; b++)
+      for (int p = 0; p < 8; p++)
+        if (batch_write[b][p]) begin
+          batch[b][p]       <= entering;
+          batch_owner[b][p] <= entering_owner;
+        end
+    if (release_scan) begin
+      out       <= merged;
+      out_owner <= batch_owner[state.scan_bank];
     end
-    for (int p = 0; p < 16; p++)
-      if (state.intake_valid != 2'b00 && state.target[p]) begin
-        fill[p]       <= entering;
-        fill_owner[p] <= entering_owner;
-      end
-    if (release_scan) out <= merged;
   end
 
   // ------------------------------------------------------------ responses
@@ -599,10 +617,10 @@ module hs_policy
 
   always_comb
     for (int e = 0; e < 2; e++) begin
-      answer_owner[e] = owner[state.drain_bank][drain_slot[e]];
+      answer_owner[e] = out_owner[drain_slot[e]];
       answer[e]       = out[drain_slot[e]];
       if (direct[e]) begin
-        answer_owner[e] = owner[match_stage.bank][0];
+        answer_owner[e] = batch_owner[state.scan_bank][0];
         answer[e]       = merged[0];
       end
       if (full_now[e]) answer_owner[e] = entering_owner;
@@ -615,10 +633,10 @@ module hs_policy
       events          <= '0;
     end else begin
       response_valid  <= full_now | drain_any | direct;
-      rule_read_valid <= state.op == OP_READ && state.op_step == 4'd8;
-      events <= {state_mismatch || |lane_load_mismatch,
-                 (flag_valid && flag_untrusted) || (state.op == OP_FIX && state.op_step == 4'd6 && decoded.uncorrectable),
-                 state.op == OP_FIX && state.op_step == 4'd6 && decoded.corrected,
+      rule_read_valid <= state.op == OP_READ && state.op_step == 4'd6;
+      events <= {state_mismatch,
+                 (flag_valid && flag_untrusted) || (state.op == OP_FIX && state.op_step == 4'd4 && decoded.uncorrectable),
+                 state.op == OP_FIX && state.op_step == 4'd4 && decoded.corrected,
                  |full_now};
     end
 
