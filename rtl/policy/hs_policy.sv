@@ -133,6 +133,8 @@ module hs_policy
     logic [16:0]            scrub_timer;
     logic [1:0]             op;
     logic [3:0]             op_step;
+    logic                   paired;        // both intakes taken in one cycle
+    logic                   refuse_partner;  // engine 0's of the pair was answered full
     logic                   write_pending;
     logic                   read_pending;
     logic [2:0]             fix_count;
@@ -372,7 +374,7 @@ module hs_policy
   result_t [7:0]   out;
   owner_t [7:0]    out_owner;
   logic [3:0]      older_base, newer_base;
-  logic            to_older, to_newer, rotate;
+  logic            to_older, to_newer, rotate, refused;
   logic            pipe_empty, lanes_free, waiting, upkeep_waiting, scan_start, scan_end;
   logic            flags_tainted, release_scan;
   logic [1:0]      full_now, direct;
@@ -490,12 +492,22 @@ module hs_policy
       next.scan_bank  = older_bank;
       next.scan_count = state.older_count;
     end
+    // When both engines' requests of one cycle are held and engine 0's finds
+    // no place, engine 1's is answered full too, even if a turn of the banks
+    // has made room by the time it is taken.
     entering_engine = !state.intake_valid[0];
-    entering_now    = state.intake_valid != 2'b00 && !state.switched && state.target != '0;
+    refused         = entering_engine && state.refuse_partner;
+    entering_now    = state.intake_valid != 2'b00 && !state.switched && state.target != '0 && !refused;
     to_older = entering_now && |state.target[7:0];
     to_newer = entering_now && |state.target[15:8];
     full_now = '0;
-    if (state.intake_valid != 2'b00 && !state.switched && state.target == '0) full_now[entering_engine] = 1'b1;
+    if (state.intake_valid != 2'b00 && !state.switched && (state.target == '0 || refused))
+      full_now[entering_engine] = 1'b1;
+    if (state.intake_valid != 2'b00 && !state.switched) begin
+      next.paired         = 1'b0;
+      next.refuse_partner = !entering_engine && state.paired && full_now[0];
+    end
+    if (request_valid == 2'b11 && request_ready == 2'b11) next.paired = 1'b1;
     next.older_count = older_base + 4'(to_older);
     next.newer_count = newer_base + 4'(to_newer);
 

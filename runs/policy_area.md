@@ -34,7 +34,7 @@ two endpoints are put in packet order after the intake select instead of before 
 | Policy | LUT4 | CCU2C | FF | EBR | LUT sites |
 |---|---|---|---|---|---|
 | before (fc9b187) | 12,976 | 2,449 | 20,633 | 64 | 17,874 |
-| after | 13,628 | 2,065 | 4,492 | 64 | 17,758 |
+| after | 13,566 | 2,065 | 4,498 | 64 | 17,696 |
 | target | | | 5,000 | 72 | 6,000 |
 
 The flip-flop and block RAM targets are met. The LUT target is not, and cannot be with eight lanes
@@ -65,6 +65,15 @@ Counted the same way, the design before this change reached 388 for a request th
 the other engine's: its lanes took a copy of the older batch at `C`, so the batch held requests
 written up to `C - 1`, and a request taken at `C - 2` behind the other engine's was written at `C`.
 The unit testbench never met that case, and its worst answer was 387 both before and after.
+
+A second copy of the unit testbench (not committed) confirms both counts. It fills the older batch
+and seven places of the newer one, then offers a request from each engine in the same cycle, at
+every offset from 10 cycles before to 10 cycles after the next scan's first read. The design
+before answered after 388 cycles at two offsets, and at one of them answered engine 0's request
+full while engine 1's request of the same cycle was taken, because the turn of the batches had
+made room in between. The new design answers within 387 at every offset. It also had the order
+fault, so engine 1's request now follows engine 0's when both were taken in one cycle and engine
+0's was answered full. With that rule removed, the same copy failed once on the order check.
 
 ## Checks
 
