@@ -97,9 +97,9 @@ requests never answered.
 
 ## Timing
 
-Placed alone with `nextpnr-ecp5 --out-of-context --placer static --seed 1 --no-route` and clk at
-120 MHz, the new build is estimated at 55.2 MHz, against 63.0 and 89.5 MHz (seeds 1 and 2) for the
-build before. The compares now start at the memory outputs, about 4.1 ns into the cycle, and behind the
+Placed alone with `nextpnr-ecp5 --out-of-context --placer static --no-route` and clk at 120 MHz,
+the build of 9a4e05c is estimated at 55.2 and 56.2 MHz (seeds 1 and 2), against 63.0 and 89.5 MHz
+for the build before. The compares now start at the memory outputs, about 4.1 ns into the cycle, and behind the
 bank select. A routing attempt on the same placement still had 48,460 arcs overused after 701 s of
 router1 and was stopped. The earlier build did not route either, and the fixes it named (regions
 for the lanes, compares on CCU2C chains) still apply.
