@@ -492,6 +492,7 @@ module hs_policy
       next.scan_bank  = older_bank;
       next.scan_count = state.older_count;
     end
+
     // When both engines' requests of one cycle are held and engine 0's finds
     // no place, engine 1's is answered full too, even if a turn of the banks
     // has made room by the time it is taken.
