@@ -87,6 +87,7 @@ fault, so engine 1's request now follows engine 0's when both were taken in one 
 | `make reftest` (model only) | not run | 5,586 passed, 0 failed |
 | `make unit-flow` (builds no policy file) | 2,900 passed, 18 failed | the same 18 fail |
 | `make test-short-ci` (JOBS=2) | 15 passed, age_drop a listed miss | 15 passed, age_drop a listed miss |
+| `make test-four-state` | fails, alarm unknown from 6.0 us | fails the same way |
 
 The unit testbench puts its single errors at addresses 0 and 3, so the case where a scan's last
 addresses are found repairable while the next scan is already reading never occurs there. A copy of
@@ -109,5 +110,5 @@ Info: Max frequency for clock 'clk': 55.24 MHz (FAIL at 120.00 MHz)
 Info: [ -9771,  -8910) |+
 ```
 
-Not checked: a routed build, other placement seeds, the four-state reset run and the upset
-campaign.
+Not checked: a routed build, the upset campaign, and the policy's own outputs in the four-state run,
+which fails on the alarm pin both before and after this change.
