@@ -58,14 +58,15 @@ module hs_nat_pool
   // control registers, triplicated
   state_t      state;
   op_t         op;
-  logic [8:0]  word, cursor, scrub_word, scanned;
+  logic [8:0]  word, cursor, scrub_word;
   logic [5:0]  bit_index;
   logic [15:0] taken_count;
   state_t      state_next;
   op_t         op_next;
-  logic [8:0]  word_next, cursor_next, scrub_word_next, scanned_next;
+  logic [8:0]  word_next, cursor_next, scrub_word_next;
   logic [5:0]  bit_index_next;
   logic [15:0] taken_count_next;
+  logic        count_up, count_down, count_clear;
   logic        clear_pending;
   logic [6:0]  mismatch;
 
@@ -80,8 +81,8 @@ module hs_nat_pool
   hs_tmr_reg #(.WIDTH(2)) op_reg (
     .clk, .rst_n, .en(1'b1), .d(op_next), .q(op_bits), .mismatch(mismatch[1])
   );
-  hs_tmr_reg #(.WIDTH(18)) word_reg (
-    .clk, .rst_n, .en(1'b1), .d({word_next, scanned_next}), .q({word, scanned}), .mismatch(mismatch[2])
+  hs_tmr_reg #(.WIDTH(9)) word_reg (
+    .clk, .rst_n, .en(1'b1), .d(word_next), .q(word), .mismatch(mismatch[2])
   );
   hs_tmr_reg #(.WIDTH(18)) cursor_reg (
     .clk, .rst_n, .en(1'b1), .d({cursor_next, scrub_word_next}), .q({cursor, scrub_word}),
@@ -105,26 +106,41 @@ module hs_nat_pool
   logic        ram_write;
   logic [8:0]  ram_address;
   logic [63:0] ram_data;
+  logic [7:0]  ram_check;
   logic [71:0] ram_read;
 
   always_ff @(posedge clk) begin
-    if (ram_write) bitmap[ram_address] <= {secded72_check(ram_data), ram_data};
+    if (ram_write) bitmap[ram_address] <= {ram_check, ram_data};
     ram_read <= bitmap[ram_address];
   end
 
   secded72_result_t decoded;
   assign decoded = secded72_decode(ram_read);
 
-  // lowest free bit of the word read
+  // lowest free bit of the word read, halving the word at each step so the
+  // encoder is six levels deep rather than a 64-step priority chain
   logic [63:0] free_bits;
   logic        word_has_free;
   logic [5:0]  lowest_free;
   always_comb begin
-    free_bits     = decoded.uncorrectable ? 64'd0 : ~decoded.data;
-    word_has_free = |free_bits;
-    lowest_free   = '0;
-    for (int b = 63; b >= 0; b--)
-      if (free_bits[b]) lowest_free = 6'(b);
+    logic [31:0] bits32;
+    logic [15:0] bits16;
+    logic [7:0]  bits8;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0]  bits4;     // the top bit is never the lowest
+    /* verilator lint_on UNUSEDSIGNAL */
+    free_bits      = ~decoded.data;
+    word_has_free  = |free_bits && !decoded.uncorrectable;
+    lowest_free[5] = ~|free_bits[31:0];
+    bits32         = lowest_free[5] ? free_bits[63:32] : free_bits[31:0];
+    lowest_free[4] = ~|bits32[15:0];
+    bits16         = lowest_free[4] ? bits32[31:16] : bits32[15:0];
+    lowest_free[3] = ~|bits16[7:0];
+    bits8          = lowest_free[3] ? bits16[15:8] : bits16[7:0];
+    lowest_free[2] = ~|bits8[3:0];
+    bits4          = lowest_free[2] ? bits8[7:4] : bits8[3:0];
+    lowest_free[1] = ~|bits4[1:0];
+    lowest_free[0] = lowest_free[1] ? !bits4[2] : !bits4[0];
   end
 
   // port index of a port number
@@ -132,26 +148,47 @@ module hs_nat_pool
     return 15'((port - 16'(NAT_PORT_FIRST + CHANNEL)) >> 1);
   endfunction
 
-  logic [14:0] free_index, mark_index;
-  assign free_index = port_index(free_port);
-  assign mark_index = port_index(mark_port);
+  // a free is served before a mark, so one index serves both
+  logic [14:0] port_bit;
+  assign port_bit = port_index(free_valid ? free_port : mark_port);
+
+  // 32,256 taken is 63 x 512
+  logic pool_full;
+  assign pool_full = taken_count[15] || (&taken_count[14:9]);
 
   assign alloc_ready = state == IDLE && !clear_pending;
   assign free_ready  = state == IDLE && !clear_pending && !alloc_valid;
   assign mark_ready  = state == IDLE && !clear_pending && !alloc_valid && !free_valid;
   assign busy        = clear_pending || state == CLEARING;
 
-  logic [63:0] modified;
-  logic        bit_was_set;
+  // The one bit that an operation changes is flipped, and a word with a
+  // double error is rewritten as all taken. The code is linear, so we take
+  // the check bits of the new word from the stored ones (corrected when a
+  // check bit had flipped) plus the column of the flipped bit, instead of a
+  // second parity tree over the written data.
+  localparam logic [7:0] ALL_TAKEN_CHECK = secded72_check('1);
+
+  logic [5:0]  target_bit;
+  logic        bit_was_set, bit_changes;
+  logic [63:0] flip, modified;
+  logic [7:0]  syndrome, read_check;
   always_comb begin
-    modified    = decoded.uncorrectable ? '1 : decoded.data;
+    target_bit  = (op == OP_ALLOC) ? lowest_free : bit_index;
     bit_was_set = decoded.data[bit_index];
     case (op)
-      OP_ALLOC: modified[lowest_free] = 1'b1;
-      OP_FREE:  if (!decoded.uncorrectable) modified[bit_index] = 1'b0;
-      OP_MARK:  modified[bit_index] = 1'b1;
-      default:  ;
+      OP_ALLOC: bit_changes = 1'b1;
+      OP_FREE:  bit_changes = bit_was_set;
+      OP_MARK:  bit_changes = !bit_was_set;
+      default:  bit_changes = 1'b0;
     endcase
+    flip     = 64'(bit_changes) << target_bit;
+    modified = decoded.uncorrectable ? '1 : decoded.data ^ flip;
+
+    syndrome   = ram_read[71:64] ^ secded72_check(ram_read[63:0]);
+    read_check = ($countones(syndrome) == 1) ? ram_read[71:64] ^ syndrome : ram_read[71:64];
+    if (state == CLEARING)          ram_check = 8'h00;
+    else if (decoded.uncorrectable) ram_check = ALL_TAKEN_CHECK;
+    else                            ram_check = read_check ^ (bit_changes ? COLUMN[target_bit] : 8'h00);
   end
 
   always_comb begin
@@ -160,12 +197,12 @@ module hs_nat_pool
     word_next        = word;
     cursor_next      = cursor;
     scrub_word_next  = scrub_word;
-    scanned_next     = scanned;
     bit_index_next   = bit_index;
-    taken_count_next = taken_count;
+    count_up         = 1'b0;
+    count_down       = 1'b0;
+    count_clear      = 1'b0;
     ram_write        = 1'b0;
     ram_address      = word;
-    ram_data         = '0;
     alloc_done       = 1'b0;
     alloc_empty      = 1'b0;
     alloc_port       = '0;
@@ -176,24 +213,23 @@ module hs_nat_pool
           state_next = CLEARING;
           word_next  = '0;
         end else if (alloc_valid) begin
-          if (taken_count >= 16'(WORDS * 64)) begin
+          if (pool_full) begin
             alloc_done  = 1'b1;
             alloc_empty = 1'b1;
           end else begin
             op_next      = OP_ALLOC;
             word_next    = cursor;
-            scanned_next = '0;
             state_next   = READ;
           end
         end else if (free_valid) begin
           op_next        = OP_FREE;
-          word_next      = free_index[14:6];
-          bit_index_next = free_index[5:0];
+          word_next      = port_bit[14:6];
+          bit_index_next = port_bit[5:0];
           state_next     = READ;
         end else if (mark_valid) begin
           op_next        = OP_MARK;
-          word_next      = mark_index[14:6];
-          bit_index_next = mark_index[5:0];
+          word_next      = port_bit[14:6];
+          bit_index_next = port_bit[5:0];
           state_next     = READ;
         end else begin
           op_next         = OP_SCRUB;
@@ -209,9 +245,9 @@ module hs_nat_pool
         ram_address = word;
         word_next   = word + 1'b1;
         if (word == LAST_WORD) begin
-          state_next       = IDLE;
-          cursor_next      = '0;
-          taken_count_next = '0;
+          state_next  = IDLE;
+          cursor_next = '0;
+          count_clear = 1'b1;
         end
       end
 
@@ -220,22 +256,18 @@ module hs_nat_pool
 
       SCAN: begin
         if (word_has_free) begin
-          ram_write        = 1'b1;
-          ram_data         = modified;
-          cursor_next      = word;
-          taken_count_next = taken_count + 1'b1;
-          alloc_done       = 1'b1;
-          alloc_port       = 16'(NAT_PORT_FIRST + CHANNEL) + {word, lowest_free, 1'b0};
-          state_next       = IDLE;
+          ram_write   = 1'b1;
+          cursor_next = word;
+          count_up    = 1'b1;
+          alloc_done  = 1'b1;
+          alloc_port  = {word + 9'(NAT_PORT_FIRST / 128), lowest_free, 1'(CHANNEL)};
+          state_next  = IDLE;
         end else begin
-          if (decoded.uncorrectable) begin
-            ram_write = 1'b1;
-            ram_data  = '1;
-          end
-          // a full word moves the scan on, wrapping after the last word
-          word_next    = (word == LAST_WORD) ? '0 : word + 1'b1;
-          scanned_next = scanned + 1'b1;
-          if (scanned == LAST_WORD) begin
+          // a full word moves the scan on, wrapping after the last word,
+          // and the pool is empty once the scan is back at its first word
+          ram_write = decoded.uncorrectable;
+          word_next = (word == LAST_WORD) ? '0 : word + 1'b1;
+          if (word_next == cursor) begin
             alloc_done  = 1'b1;
             alloc_empty = 1'b1;
             state_next  = IDLE;
@@ -246,18 +278,22 @@ module hs_nat_pool
       end
 
       MODIFY: begin
-        ram_data   = modified;
         ram_write  = decoded.corrected || decoded.uncorrectable || op != OP_SCRUB;
         state_next = IDLE;
-        if (op == OP_FREE && bit_was_set && !decoded.uncorrectable)
-          taken_count_next = taken_count - 1'b1;
-        if (op == OP_MARK && !bit_was_set && !decoded.uncorrectable)
-          taken_count_next = taken_count + 1'b1;
+        count_down = op == OP_FREE && bit_was_set && !decoded.uncorrectable;
+        count_up   = op == OP_MARK && !bit_was_set && !decoded.uncorrectable;
       end
 
       default: state_next = IDLE;
     endcase
   end
+
+  // taken ports, one adder for both directions
+  always_comb
+    if (count_clear) taken_count_next = '0;
+    else             taken_count_next = taken_count + {{15{count_down}}, count_up || count_down};
+
+  assign ram_data = (state == CLEARING) ? '0 : modified;
 
   // corrected, uncorrectable, copies disagree
   logic ram_checked;
