@@ -109,7 +109,9 @@ module hs_aging_walk
     W_FIX_RELEASE   = 5'd21,
     W_FREE          = 5'd22,
     W_NEXT_SLOT     = 5'd23,
-    W_NEXT_SLICE    = 5'd24
+    W_NEXT_SLICE    = 5'd24,
+    W_LOAD_DECIDE   = 5'd25,  // a record into the register, a word a cycle
+    W_LOAD_HASH     = 5'd26
   } walk_state_t;
 
   // a fix deletes the alias after an expiry, or a surviving half after a failed check
@@ -124,6 +126,7 @@ module hs_aging_walk
     row_t        row;
     logic [2:0]  slice;
     logic [2:0]  slot;
+    logic [1:0]  word;
     logic [2:0]  give_ups;
     logic        lowering;       // a second visit to lower bounds
     logic [7:0]  lower_slices;   // slices of the row with a bound to lower
@@ -151,11 +154,16 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ slice buffer
 
-  // eight records as four SECDED words each, with what the read said of them
+  // Eight records as four SECDED words each. A slot is worked on from a
+  // register that takes one word a cycle through a single decoder, so a
+  // record costs four cycles to load and one decoder instead of four.
   logic [287:0] slice_ram [8];
   logic         slice_write;
-  logic [255:0] slice_read;
-  logic         slice_bad;
+  logic         record_load, record_clear, record_bad;
+  logic [255:0] record_q;
+  logic [3:0]   record_bound;
+  logic         bound_set;
+  secded72_result_t slice_word;
 
   function automatic logic [287:0] record_encode(logic [255:0] r);
     logic [287:0] word;
@@ -166,20 +174,19 @@ module hs_aging_walk
   always_ff @(posedge clk)
     if (slice_write) slice_ram[data.slot[2:0]] <= record_encode(data.data);
 
-  always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    secded72_result_t part;
-    /* verilator lint_on UNUSEDSIGNAL */
-    slice_bad = 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      part = secded72_decode(slice_ram[control_q.slot][72*w +: 72]);
-      slice_read[64*w +: 64] = part.data;
-      slice_bad |= part.uncorrectable;
-    end
+  assign slice_word = secded72_decode(slice_ram[control_q.slot][72*control_q.word +: 72]);
+
+  // a word with a double error leaves the record empty with bound 15
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++)
+      if (record_clear || (record_load && slice_word.uncorrectable)) record_q[64*w +: 64] <= '0;
+      else if (record_load && control_q.word == 2'(w)) record_q[64*w +: 64] <= slice_word.data;
+    if (record_load && slice_word.uncorrectable) record_q[3:0] <= 4'd15;
+    else if (bound_set) record_q[3:0] <= record_bound;
+    if (record_load) record_bad <= (record_bad && control_q.word != 2'd0) || slice_word.uncorrectable;
   end
 
   logic [7:0] slot_corrected, slot_bad, slot_changed, slot_expired_nat;
-  (* ram_style = "logic" *) logic [3:0] slot_bound [8];
 
   /* verilator lint_off UNUSEDSIGNAL */
   flow_record_t  record;
@@ -187,8 +194,8 @@ module hs_aging_walk
   flow_record_t  response_record;
   alias_record_t response_alias;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign record          = slice_read;
-  assign alias_entry     = slice_read;
+  assign record          = record_q;
+  assign alias_entry     = record_q;
   assign response_record = data.data;
   assign response_alias  = data.data;
 
@@ -224,11 +231,11 @@ module hs_aging_walk
   end
 
   // a slot that was written in the slice is no longer live for the checks
-  assign live       = !slot_bad[control_q.slot] && !slice_bad && !slot_changed[control_q.slot]
+  assign live       = !slot_bad[control_q.slot] && !record_bad && !slot_changed[control_q.slot]
                    && (record.entry_type == ENTRY_FLOW || record.entry_type == ENTRY_ALIAS);
   assign translated = record.entry_type == ENTRY_FLOW && record.nat;
   assign is_alias   = record.entry_type == ENTRY_ALIAS;
-  assign expired    = !slot_bad[control_q.slot] && !slice_bad && record.entry_type == ENTRY_FLOW && age > timeout;
+  assign expired    = !slot_bad[control_q.slot] && !record_bad && record.entry_type == ENTRY_FLOW && age > timeout;
 
   // ------------------------------------------------------------------ keys
 
@@ -281,8 +288,8 @@ module hs_aging_walk
   // ------------------------------------------------------------------ notes
 
   // farthest distance of a key homed at each slot of the row, and the bounds read
-  (* ram_style = "logic" *) logic [3:0] note [64];
-  (* ram_style = "logic" *) logic [3:0] bound_read [64];
+  logic [3:0] note [64];
+  logic [3:0] bound_read [64];
   logic [7:0] lower_mask;
 
   always_comb
@@ -290,6 +297,41 @@ module hs_aging_walk
       lower_mask[k] = 1'b0;
       for (int s = 0; s < 8; s++)
         if (note[8*k + s] < bound_read[8*k + s]) lower_mask[k] = 1'b1;
+    end
+
+  // One merge a cycle through one read port, which the lowering decision
+  // shares. An insert report goes first, and the key's note waits in a
+  // register until the next free cycle. A decision waits for a merge, though
+  // none should reach a row the walk holds.
+  logic       key_found, key_pending, merge_valid;
+  row_slot_t  key_home, merge_home;
+  logic [3:0] key_gap, merge_distance;
+
+  always_comb begin
+    row_slot_t gap;
+    gap       = {control_q.slice, control_q.slot} - row_slot_t'(hash_value[ROW_SLOT_BITS-1:0]);
+    key_found = state == W_HASH_WAIT && hash_done && !control_q.second_hash
+             && hash_value[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row && gap < 6'd16;
+    if (note_valid && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row) begin
+      merge_valid    = 1'b1;
+      merge_home     = note_home[ROW_SLOT_BITS-1:0];
+      merge_distance = note_distance;
+    end else begin
+      merge_valid    = key_pending;
+      merge_home     = key_home;
+      merge_distance = key_gap;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) key_pending <= 1'b0;
+    else        key_pending <= key_found || (key_pending && note_valid
+                                             && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row);
+
+  always_ff @(posedge clk)
+    if (key_found) begin
+      key_home <= hash_value[ROW_SLOT_BITS-1:0];
+      key_gap  <= 4'({control_q.slice, control_q.slot} - row_slot_t'(hash_value[ROW_SLOT_BITS-1:0]));
     end
 
   function automatic logic [2:0] first_set(logic [7:0] mask);
@@ -302,30 +344,31 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ decisions under the lock
 
-  flow_record_t cleared_record;
-  logic         decide_write, decide_expire_nat;
-  logic [255:0] decide_data, decided_data;
-  logic [3:0]   slot_note;
-  assign slot_note = note[{control_q.slice, control_q.slot}];
+  // the record is changed in place, and the write takes it from there
+  logic         decide_write, decide_clear, decide_expire_nat;
+  logic [3:0]   decide_bound, slot_note, note_read;
+  logic         deciding;
+  assign deciding  = state == W_DECIDE && !merge_valid;
+  assign note_read = note[merge_valid ? merge_home : {control_q.slice, control_q.slot}];
+  assign slot_note = note_read;
 
   always_comb begin
-    cleared_record       = '0;
-    cleared_record.bound = slot_bound[control_q.slot];
-    decide_write         = 1'b0;
-    decide_expire_nat    = 1'b0;
-    decide_data          = slice_read;
+    decide_write      = 1'b0;
+    decide_clear      = 1'b0;
+    decide_expire_nat = 1'b0;
+    decide_bound      = record.bound;
     if (control_q.lowering) begin
-      if (slot_note < slot_bound[control_q.slot] && !slot_bad[control_q.slot] && !slice_bad) begin
+      if (slot_note < record.bound && !slot_bad[control_q.slot] && !record_bad) begin
         decide_write = 1'b1;
-        decide_data  = {slice_read[255:4], slot_note};
+        decide_bound = slot_note;
       end
-    end else if (slot_bad[control_q.slot] || slice_bad) begin
-      decide_write     = 1'b1;
-      decide_data      = '0;
-      decide_data[3:0] = 4'd15;
+    end else if (slot_bad[control_q.slot] || record_bad) begin
+      decide_write = 1'b1;
+      decide_clear = 1'b1;
+      decide_bound = 4'd15;
     end else if (expired && !(translated && (query_pending || !pend_room))) begin
       decide_write      = 1'b1;
-      decide_data       = cleared_record;
+      decide_clear      = 1'b1;
       decide_expire_nat = translated;
     end else if (slot_corrected[control_q.slot]) begin
       decide_write = 1'b1;
@@ -440,21 +483,25 @@ module hs_aging_walk
         end else if (state == W_READ && read_ready) begin
           control_d.state = W_COLLECT;
         end else if (state == W_COLLECT && data_valid && data.last) begin
-          control_d.state = W_DECIDE;
+          control_d.state = W_LOAD_DECIDE;
           control_d.slot  = '0;
         end
       end
 
-      W_DECIDE: control_d.state = decide_write ? W_WRITE : W_NEXT_DECIDE;
+      W_LOAD_DECIDE, W_LOAD_HASH: begin
+        control_d.word = control_q.word + 1'b1;
+        if (control_q.word == 2'd3) control_d.state = (state == W_LOAD_DECIDE) ? W_DECIDE : W_HASH;
+      end
+      W_DECIDE: if (deciding) control_d.state = decide_write ? W_WRITE : W_NEXT_DECIDE;
       W_WRITE: if (write_ready) control_d.state = W_NEXT_DECIDE;
       W_NEXT_DECIDE: begin
         control_d.slot  = control_q.slot + 1'b1;
-        control_d.state = (control_q.slot == 3'd7) ? W_RELEASE : W_DECIDE;
+        control_d.state = (control_q.slot == 3'd7) ? W_RELEASE : W_LOAD_DECIDE;
       end
       W_RELEASE: begin
         control_d.give_ups = '0;
         control_d.slot     = '0;
-        control_d.state    = control_q.lowering ? W_NEXT_SLICE : W_HASH;
+        control_d.state    = control_q.lowering ? W_NEXT_SLICE : W_LOAD_HASH;
       end
 
       // notes, pair checks and the deletes they call for, slot by slot
@@ -505,9 +552,10 @@ module hs_aging_walk
         if (control_q.port_to_free) control_d.port_to_free = 1'b0;
         else control_d.state = W_NEXT_SLOT;
       end
-      W_NEXT_SLOT: begin
+      // a key's note is merged before the next key or the row's end
+      W_NEXT_SLOT: if (!key_pending) begin
         control_d.slot  = control_q.slot + 1'b1;
-        control_d.state = (control_q.slot == 3'd7) ? W_NEXT_SLICE : W_HASH;
+        control_d.state = (control_q.slot == 3'd7) ? W_NEXT_SLICE : W_LOAD_HASH;
       end
 
       W_NEXT_SLICE: begin
@@ -583,15 +631,9 @@ module hs_aging_walk
     endcase
   end
 
-  flow_record_t fix_record;
-  always_comb begin
-    fix_record       = '0;
-    fix_record.bound = found_bound;
-  end
-
   assign write_valid = state == W_WRITE || state == W_FIX_WRITE;
   assign write_slot  = (state == W_FIX_WRITE) ? found_slot : current_slot;
-  assign write_data  = (state == W_FIX_WRITE) ? fix_record : decided_data;
+  assign write_data  = record_q;
 
   assign hash_start = (state == W_HASH && (live || slot_expired_nat[control_q.slot]))
                    || (state == W_HASH_WAIT && hash_done && !control_q.second_hash && translated && !query_pending);
@@ -602,7 +644,7 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ in-progress list and pool
 
-  assign pend_add    = (state == W_DECIDE && decide_write && decide_expire_nat)
+  assign pend_add    = (deciding && decide_write && decide_expire_nat)
                     || (state == W_CHECK_COLLECT && control_d.state == W_FIX_LOCK);
   assign pend_slot   = current_slot;
   assign pend_port   = (state == W_FREE) ? fix_port : slot_port;
@@ -627,11 +669,19 @@ module hs_aging_walk
 
   assign slice_write = state == W_COLLECT && data_valid && !preempted;
 
+  // the record becomes the write data of a decision or of a fix
+  logic fix_ready;
+  assign fix_ready    = state == W_FIX_COLLECT && data_valid && data.last && (found || fix_match);
+  assign record_load  = state == W_LOAD_DECIDE || state == W_LOAD_HASH;
+  assign record_clear = (deciding && decide_clear) || fix_ready;
+  assign bound_set    = deciding || fix_ready;
+  assign record_bound = (state == W_FIX_COLLECT) ? ((fix_match && !found) ? response_record.bound : found_bound)
+                                                 : decide_bound;
+
   always_ff @(posedge clk) begin
     if (slice_write) begin
       slot_corrected[data.slot[2:0]] <= data.corrected;
       slot_bad[data.slot[2:0]]       <= data.uncorrectable;
-      slot_bound[data.slot[2:0]]     <= data.uncorrectable ? 4'd15 : response_record.bound;
       if (!control_q.lowering)
         bound_read[{control_q.slice, data.slot[2:0]}] <= data.uncorrectable ? 4'd15 : response_record.bound;
     end
@@ -640,27 +690,16 @@ module hs_aging_walk
       slot_expired_nat <= '0;
     end
     // the decision is kept, since an expiry puts the port on the list and so changes what decide sees
-    if (state == W_DECIDE) begin
-      decided_data                     <= decide_data;
+    if (deciding) begin
       slot_changed[control_q.slot]     <= decide_write && !slot_corrected[control_q.slot];
       slot_expired_nat[control_q.slot] <= decide_write && decide_expire_nat;
     end
 
-    // notes start afresh with each row; keys found and inserts reported are merged
+    // notes start afresh with each row
     if (row_advance || state == W_CLEAR)
-      for (int s = 0; s < 64; s++) note[s] <= '0;
-    else begin
-      if (state == W_HASH_WAIT && hash_done && !control_q.second_hash
-          && hash_value[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row) begin : key_note
-        row_slot_t home, gap;
-        home = hash_value[ROW_SLOT_BITS-1:0];
-        gap  = {control_q.slice, control_q.slot} - home;
-        if (gap < 6'd16 && 4'(gap) > note[home]) note[home] <= 4'(gap);
-      end
-      if (note_valid && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row
-          && note_distance > note[note_home[ROW_SLOT_BITS-1:0]])
-        note[note_home[ROW_SLOT_BITS-1:0]] <= note_distance;
-    end
+      for (int h = 0; h < 64; h++) note[h] <= '0;
+    else if (merge_valid && merge_distance > note_read)
+      note[merge_home] <= merge_distance;
 
     // what the check and the fix look for
     if (state == W_HASH) begin
@@ -690,8 +729,8 @@ module hs_aging_walk
                                                                           && control_d.state == W_IDLE),
                     control_mismatch || hash_upset,
                     state == W_FIX_WRITE && write_ready && control_q.fix != FIX_EXPIRED_ALIAS,
-                    state == W_DECIDE && decide_write && expired && !control_q.lowering,
-                    slice_write && data.uncorrectable,
-                    slice_write && data.corrected};
+                    deciding && decide_write && expired && !control_q.lowering,
+                    (slice_write && data.uncorrectable) || (record_load && slice_word.uncorrectable),
+                    (slice_write && data.corrected) || (record_load && slice_word.corrected)};
 
 endmodule
