@@ -111,7 +111,8 @@ module hs_aging_walk
     W_NEXT_SLOT     = 5'd23,
     W_NEXT_SLICE    = 5'd24,
     W_LOAD_DECIDE   = 5'd25,  // a record into the register, a word a cycle
-    W_LOAD_HASH     = 5'd26
+    W_LOAD_HASH     = 5'd26,
+    W_SCAN          = 5'd27   // notes against the bounds read
   } walk_state_t;
 
   // a fix deletes the alias after an expiry, or a surviving half after a failed check
@@ -277,27 +278,33 @@ module hs_aging_walk
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] hash_value;
   /* verilator lint_on UNUSEDSIGNAL */
-  flow_key_t   hash_input;
+  flow_key_t   search_key;
   slot_t       reply_home;
 
   hs_toeplitz key_hash (
-    .clk, .rst_n, .start(hash_start), .key(hash_input), .hash_key,
+    .clk, .rst_n, .start(hash_start), .key(search_key), .hash_key,
     .done(hash_done), .hash(hash_value), .upset(hash_upset)
   );
 
   // ------------------------------------------------------------------ notes
 
-  // farthest distance of a key homed at each slot of the row, and the bounds read
+  // farthest distance of a key homed at each slot of the row
   logic [3:0] note [64];
-  logic [3:0] bound_read [64];
-  logic [7:0] lower_mask;
 
-  always_comb
-    for (int k = 0; k < 8; k++) begin
-      lower_mask[k] = 1'b0;
-      for (int s = 0; s < 8; s++)
-        if (note[8*k + s] < bound_read[8*k + s]) lower_mask[k] = 1'b1;
-    end
+  // The bounds read in the row's pass are kept in distributed RAM, one 4-bit
+  // word each with the check bits of the (72,64) code, its other data bits
+  // being zero. After the row's last slice we compare them with the notes
+  // one slot a cycle, to find the slices to visit again.
+  logic [11:0]      bound_ram [64];
+  logic [3:0]       bound_written;
+  secded72_result_t bound_word;
+  logic             scan_step, scan_lower;
+
+  assign bound_written = data.uncorrectable ? 4'd15 : response_record.bound;
+
+  always_ff @(posedge clk)
+    if (slice_write && !control_q.lowering)
+      bound_ram[{control_q.slice, data.slot[2:0]}] <= {secded72_check(64'(bound_written)), bound_written};
 
   // One merge a cycle through one read port, which the lowering decision
   // shares. An insert report goes first, and the key's note waits in a
@@ -352,6 +359,14 @@ module hs_aging_walk
   assign note_read = note[merge_valid ? merge_home : {control_q.slice, control_q.slot}];
   assign slot_note = note_read;
 
+  // a bound that cannot be read is never lowered
+  always_comb begin
+    bound_word = secded72_decode({bound_ram[{control_q.slice, control_q.slot}][11:4], 60'd0,
+                                  bound_ram[{control_q.slice, control_q.slot}][3:0]});
+    scan_step  = state == W_SCAN && !merge_valid;
+    scan_lower = !bound_word.uncorrectable && note_read < bound_word.data[3:0];
+  end
+
   always_comb begin
     decide_write      = 1'b0;
     decide_clear      = 1'b0;
@@ -377,36 +392,44 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ the other half
 
-  logic      found, check_match, fix_match;
-  slot_t     fix_slot, found_slot;
-  flow_key_t fix_key;
+  logic        found, check_match, fix_match;
+  slot_t       fix_slot, found_slot;
   logic [15:0] fix_port;
   logic [3:0]  found_bound;
 
-  always_comb begin
-    if (translated)
-      check_match = !data.uncorrectable && response_alias.entry_type == ENTRY_ALIAS
-                 && {response_alias.ip_a, response_alias.ip_b, response_alias.port_a, response_alias.port_b,
-                     response_alias.proto} == reply_key
-                 && response_alias.nat_port == record.nat_port
-                 && response_alias.primary_slot == current_slot;
-    else
-      check_match = !data.uncorrectable && response_record.entry_type == ENTRY_FLOW && response_record.nat
-                 && {response_record.ip_a, response_record.ip_b, response_record.port_a, response_record.port_b,
-                     response_record.proto} == primary_of_alias
-                 && response_record.nat_port == alias_entry.nat_port;
+  // The key hashed, the key a check looks for and the key of the half to
+  // delete share one register, loaded from the record as each step starts,
+  // and a response is compared with it in one place.
+  logic        expect_alias, key_match, key_load;
+  flow_key_t   response_key, key_source;
 
-    // the slot to delete must still hold what was seen
-    if (control_q.fix == FIX_PRIMARY)
-      fix_match = !data.uncorrectable && response_record.entry_type == ENTRY_FLOW && response_record.nat
-               && {response_record.ip_a, response_record.ip_b, response_record.port_a, response_record.port_b,
-                   response_record.proto} == fix_key
-               && response_record.nat_port == fix_port;
-    else
-      fix_match = !data.uncorrectable && response_alias.entry_type == ENTRY_ALIAS
-               && {response_alias.ip_a, response_alias.ip_b, response_alias.port_a, response_alias.port_b,
-                   response_alias.proto} == fix_key
-               && response_alias.nat_port == fix_port;
+  always_comb begin
+    key_load   = 1'b1;
+    key_source = own_key;
+    if (state == W_HASH) begin
+      if (slot_expired_nat[control_q.slot]) key_source = reply_key;
+    end else if (state == W_HASH_WAIT && hash_done && !control_q.second_hash && !query_pending) begin
+      if (translated) key_source = reply_key;
+      else            key_source = primary_of_alias;
+    end else if (!(state == W_CHECK_COLLECT && control_d.state == W_FIX_LOCK)) begin
+      key_load = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (key_load) search_key <= key_source;
+
+  always_comb begin
+    response_key = {response_record.ip_a, response_record.ip_b, response_record.port_a, response_record.port_b,
+                    response_record.proto};
+    expect_alias = (state == W_FIX_COLLECT) ? control_q.fix != FIX_PRIMARY : translated;
+    key_match    = !data.uncorrectable && response_key == search_key && response_record.nat_port == slot_port
+                && (expect_alias ? response_alias.entry_type == ENTRY_ALIAS
+                                 : response_record.entry_type == ENTRY_FLOW && response_record.nat);
+
+    // a check of a translated primary also wants the alias to point back at it
+    check_match = key_match && !(translated && response_alias.primary_slot != current_slot);
+    fix_match   = key_match;
   end
 
   // ------------------------------------------------------------------ rebuild marks
@@ -572,18 +595,30 @@ module hs_aging_walk
             control_d.slice = first_set(control_q.lower_slices & ~(8'd1 << control_q.slice));
           end
         end else if (control_q.slice == 3'd7) begin
-          // after the row's last slice, the slices with a bound to lower are visited again
-          if (lower_mask != '0) begin
-            control_d.lowering     = 1'b1;
-            control_d.lower_slices = lower_mask;
-            control_d.slice        = first_set(lower_mask);
-          end else begin
-            control_d.slice = '0;
-            control_d.row   = control_q.row + 1'b1;
-            row_advance     = 1'b1;
-          end
+          control_d.state        = W_SCAN;
+          control_d.slice        = '0;
+          control_d.lower_slices = '0;
         end else begin
           control_d.slice = control_q.slice + 1'b1;
+        end
+      end
+
+      // after the row's last slice, the slices with a bound to lower are visited again
+      W_SCAN: if (scan_step) begin
+        if (scan_lower) control_d.lower_slices[control_q.slice] = 1'b1;
+        control_d.slot = control_q.slot + 1'b1;
+        if (control_q.slot == 3'd7) begin
+          control_d.slice = control_q.slice + 1'b1;
+          if (control_q.slice == 3'd7) begin
+            control_d.state = W_IDLE;
+            if (control_d.lower_slices != '0) begin
+              control_d.lowering = 1'b1;
+              control_d.slice    = first_set(control_d.lower_slices);
+            end else begin
+              control_d.row   = control_q.row + 1'b1;
+              row_advance     = 1'b1;
+            end
+          end
         end
       end
       default: control_d.state = W_IDLE;
@@ -637,11 +672,6 @@ module hs_aging_walk
 
   assign hash_start = (state == W_HASH && (live || slot_expired_nat[control_q.slot]))
                    || (state == W_HASH_WAIT && hash_done && !control_q.second_hash && translated && !query_pending);
-  // the key stays in a register while it is hashed
-  always_ff @(posedge clk)
-    if (hash_start)
-      hash_input <= (state == W_HASH && !slot_expired_nat[control_q.slot]) ? own_key : reply_key;
-
   // ------------------------------------------------------------------ in-progress list and pool
 
   assign pend_add    = (deciding && decide_write && decide_expire_nat)
@@ -682,8 +712,6 @@ module hs_aging_walk
     if (slice_write) begin
       slot_corrected[data.slot[2:0]] <= data.corrected;
       slot_bad[data.slot[2:0]]       <= data.uncorrectable;
-      if (!control_q.lowering)
-        bound_read[{control_q.slice, data.slot[2:0]}] <= data.uncorrectable ? 4'd15 : response_record.bound;
     end
     if (state == W_GRANT && granted) begin
       slot_changed     <= '0;
@@ -705,7 +733,6 @@ module hs_aging_walk
     if (state == W_HASH) begin
       found    <= 1'b0;
       fix_port <= slot_port;
-      fix_key  <= slot_expired_nat[control_q.slot] ? reply_key : own_key;
       fix_slot <= current_slot;
     end
     if (state == W_HASH_WAIT && hash_done && control_q.second_hash) begin
@@ -730,7 +757,9 @@ module hs_aging_walk
                     control_mismatch || hash_upset,
                     state == W_FIX_WRITE && write_ready && control_q.fix != FIX_EXPIRED_ALIAS,
                     deciding && decide_write && expired && !control_q.lowering,
-                    (slice_write && data.uncorrectable) || (record_load && slice_word.uncorrectable),
-                    (slice_write && data.corrected) || (record_load && slice_word.corrected)};
+                    (slice_write && data.uncorrectable) || (record_load && slice_word.uncorrectable)
+                      || (scan_step && bound_word.uncorrectable),
+                    (slice_write && data.corrected) || (record_load && slice_word.corrected)
+                      || (scan_step && bound_word.corrected)};
 
 endmodule
