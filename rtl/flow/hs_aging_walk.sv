@@ -87,7 +87,6 @@ module hs_aging_walk
   typedef enum logic [4:0] {
     W_CLEAR         = 5'd0,   // empty the pool before the rebuild pass
     W_REBUILD_READ  = 5'd1,
-    W_REBUILD_WAIT  = 5'd2,
     W_IDLE          = 5'd3,   // waiting for the pace
     W_LOCK          = 5'd4,
     W_GRANT         = 5'd5,
@@ -112,7 +111,9 @@ module hs_aging_walk
     W_NEXT_SLICE    = 5'd24,
     W_LOAD_DECIDE   = 5'd25,  // a record into the register, a word a cycle
     W_LOAD_HASH     = 5'd26,
-    W_SCAN          = 5'd27   // notes against the bounds read
+    W_SCAN          = 5'd27,  // notes against the bounds read
+    W_LOAD_MARK     = 5'd28,  // words 0 and 2 of a record the rebuild read
+    W_MARK          = 5'd29
   } walk_state_t;
 
   // a fix deletes the alias after an expiry, or a surviving half after a failed check
@@ -158,7 +159,8 @@ module hs_aging_walk
   // Eight records as four SECDED words each. A slot is worked on from a
   // register that takes one word a cycle through a single decoder, so a
   // record costs four cycles to load and one decoder instead of four.
-  logic [287:0] slice_ram [8];
+  logic [287:0] slice_ram [16];
+  logic [3:0]   entry;
   logic         slice_write;
   logic         record_load, record_clear, record_bad;
   logic [255:0] record_q;
@@ -173,9 +175,11 @@ module hs_aging_walk
   endfunction
 
   always_ff @(posedge clk)
-    if (slice_write) slice_ram[data.slot[2:0]] <= record_encode(data.data);
+    if (slice_write) slice_ram[data.slot[3:0]] <= record_encode(data.data);
 
-  assign slice_word = secded72_decode(slice_ram[control_q.slot][72*control_q.word +: 72]);
+  // a slice's slots sit in one half, and a rebuild read of 16 slots fills both
+  assign entry      = {control_q.slice[0], control_q.slot};
+  assign slice_word = secded72_decode(slice_ram[entry][72*control_q.word +: 72]);
 
   // a word with a double error leaves the record empty with bound 15
   always_ff @(posedge clk) begin
@@ -187,7 +191,8 @@ module hs_aging_walk
     if (record_load) record_bad <= (record_bad && control_q.word != 2'd0) || slice_word.uncorrectable;
   end
 
-  logic [7:0] slot_corrected, slot_bad, slot_changed, slot_expired_nat;
+  logic [7:0]  slot_corrected, slot_changed, slot_expired_nat;
+  logic [15:0] slot_bad;
 
   /* verilator lint_off UNUSEDSIGNAL */
   flow_record_t  record;
@@ -232,11 +237,11 @@ module hs_aging_walk
   end
 
   // a slot that was written in the slice is no longer live for the checks
-  assign live       = !slot_bad[control_q.slot] && !record_bad && !slot_changed[control_q.slot]
+  assign live       = !slot_bad[entry] && !record_bad && !slot_changed[control_q.slot]
                    && (record.entry_type == ENTRY_FLOW || record.entry_type == ENTRY_ALIAS);
   assign translated = record.entry_type == ENTRY_FLOW && record.nat;
   assign is_alias   = record.entry_type == ENTRY_ALIAS;
-  assign expired    = !slot_bad[control_q.slot] && !record_bad && record.entry_type == ENTRY_FLOW && age > timeout;
+  assign expired    = !slot_bad[entry] && !record_bad && record.entry_type == ENTRY_FLOW && age > timeout;
 
   // ------------------------------------------------------------------ keys
 
@@ -281,7 +286,7 @@ module hs_aging_walk
   flow_key_t   search_key;
   slot_t       reply_home;
 
-  hs_toeplitz key_hash (
+  hs_aging_walk_hash key_hash (
     .clk, .rst_n, .start(hash_start), .key(search_key), .hash_key,
     .done(hash_done), .hash(hash_value), .upset(hash_upset)
   );
@@ -373,11 +378,11 @@ module hs_aging_walk
     decide_expire_nat = 1'b0;
     decide_bound      = record.bound;
     if (control_q.lowering) begin
-      if (slot_note < record.bound && !slot_bad[control_q.slot] && !record_bad) begin
+      if (slot_note < record.bound && !slot_bad[entry] && !record_bad) begin
         decide_write = 1'b1;
         decide_bound = slot_note;
       end
-    end else if (slot_bad[control_q.slot] || record_bad) begin
+    end else if (slot_bad[entry] || record_bad) begin
       decide_write = 1'b1;
       decide_clear = 1'b1;
       decide_bound = 4'd15;
@@ -434,28 +439,18 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ rebuild marks
 
-  // a queue of sixteen, so a whole read of the row's quarter can wait in it
-  (* ram_style = "logic" *) logic [15:0] mark_queue [16];
-  logic [4:0]  mark_count;
-  logic        mark_push, mark_pop;
-  assign mark_push = state == W_REBUILD_WAIT && data_valid && !data.uncorrectable
-                  && ((response_record.entry_type == ENTRY_FLOW && response_record.nat)
-                      || response_record.entry_type == ENTRY_ALIAS);
-  assign mark_pop   = mark_valid && mark_ready;
-  assign mark_valid = mark_count != '0;
-  assign mark_port  = mark_queue[0];
+  // the rebuild marks the port of every translated primary and alias it read
+  logic markable;
+  assign markable   = !slot_bad[entry] && !record_bad
+                   && ((record.entry_type == ENTRY_FLOW && record.nat) || record.entry_type == ENTRY_ALIAS);
+  assign mark_valid = state == W_MARK && markable;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) mark_count <= '0;
-    else        mark_count <= mark_count + 5'(mark_push) - 5'(mark_pop);
-
-  always_ff @(posedge clk) begin
-    if (mark_pop)
-      for (int i = 0; i < 15; i++) mark_queue[i] <= mark_queue[i+1];
-    if (mark_push)
-      mark_queue[4'(mark_count - 5'(mark_pop))] <= (response_record.entry_type == ENTRY_ALIAS)
-                                                  ? response_alias.nat_port : response_record.nat_port;
-  end
+  // slots of the rebuild read that are in the buffer
+  logic [15:0] arrived;
+  always_ff @(posedge clk)
+    if (state == W_REBUILD_READ) arrived <= '0;
+    else if (slice_write)        arrived[data.slot[3:0]] <= 1'b1;
+  assign mark_port  = slot_port;
 
   // ------------------------------------------------------------------ sequence
 
@@ -476,17 +471,25 @@ module hs_aging_walk
         control_d.cleared = 1'b1;
         if (control_q.cleared && !pool_busy) control_d.state = table_fresh ? W_IDLE : W_REBUILD_READ;
       end
-      W_REBUILD_READ: if (read_ready) control_d.state = W_REBUILD_WAIT;
-      W_REBUILD_WAIT: if (data_valid && data.last) begin
-        control_d.quarter = control_q.quarter + 1'b1;
-        control_d.state   = W_REBUILD_READ;
-        if (control_q.quarter == 2'd3) begin
-          control_d.row = control_q.row + 1'b1;
-          if (control_q.row == LAST_ROW) control_d.state = W_IDLE;
+      // the slots are marked as they arrive, and the next read waits for the last mark
+      W_REBUILD_READ: if (read_ready) control_d.state = W_LOAD_MARK;
+      W_MARK: if (mark_ready || !markable) begin
+        control_d.slot  = control_q.slot + 1'b1;
+        control_d.state = W_LOAD_MARK;
+        if (control_q.slot == 3'd7) begin
+          control_d.slice = {2'd0, !control_q.slice[0]};
+          if (control_q.slice[0]) begin
+            control_d.quarter = control_q.quarter + 1'b1;
+            control_d.state   = W_REBUILD_READ;
+            if (control_q.quarter == 2'd3) begin
+              control_d.row = control_q.row + 1'b1;
+              if (control_q.row == LAST_ROW) control_d.state = W_IDLE;
+            end
+          end
         end
       end
 
-      W_IDLE: if ((control_q.credit != '0 || control_q.lowering) && mark_count == '0) begin
+      W_IDLE: if (control_q.credit != '0 || control_q.lowering) begin
         control_d.state = W_LOCK;
         if (!control_q.lowering) control_d.credit = control_d.credit - 1'b1;
       end
@@ -514,6 +517,11 @@ module hs_aging_walk
       W_LOAD_DECIDE, W_LOAD_HASH: begin
         control_d.word = control_q.word + 1'b1;
         if (control_q.word == 2'd3) control_d.state = (state == W_LOAD_DECIDE) ? W_DECIDE : W_HASH;
+      end
+      // entry type and NAT port are all a mark needs
+      W_LOAD_MARK: if (arrived[entry]) begin
+        control_d.word = control_q.word + 2'd2;
+        if (control_q.word == 2'd2) control_d.state = W_MARK;
       end
       W_DECIDE: if (deciding) control_d.state = decide_write ? W_WRITE : W_NEXT_DECIDE;
       W_WRITE: if (write_ready) control_d.state = W_NEXT_DECIDE;
@@ -639,7 +647,7 @@ module hs_aging_walk
     read_count = 5'd8;
     case (state)
       W_REBUILD_READ: begin
-        read_valid = mark_count == '0;
+        read_valid = 1'b1;
         read_first = {control_q.quarter, 4'd0};
         read_count = 5'd16;
       end
@@ -693,16 +701,17 @@ module hs_aging_walk
 
   assign pool_clear      = state == W_CLEAR && !control_q.cleared;
   assign table_taken     = state == W_CLEAR && control_q.cleared && !pool_busy;
-  assign rebuild_running = state == W_CLEAR || state == W_REBUILD_READ || state == W_REBUILD_WAIT;
+  assign rebuild_running = state == W_CLEAR || state == W_REBUILD_READ || state == W_LOAD_MARK || state == W_MARK;
 
   // ------------------------------------------------------------------ data registers
 
-  assign slice_write = state == W_COLLECT && data_valid && !preempted;
+  assign slice_write = (state == W_COLLECT && data_valid && !preempted)
+                    || ((state == W_LOAD_MARK || state == W_MARK) && data_valid);
 
   // the record becomes the write data of a decision or of a fix
   logic fix_ready;
   assign fix_ready    = state == W_FIX_COLLECT && data_valid && data.last && (found || fix_match);
-  assign record_load  = state == W_LOAD_DECIDE || state == W_LOAD_HASH;
+  assign record_load  = state == W_LOAD_DECIDE || state == W_LOAD_HASH || (state == W_LOAD_MARK && arrived[entry]);
   assign record_clear = (deciding && decide_clear) || fix_ready;
   assign bound_set    = deciding || fix_ready;
   assign record_bound = (state == W_FIX_COLLECT) ? ((fix_match && !found) ? response_record.bound : found_bound)
@@ -711,7 +720,7 @@ module hs_aging_walk
   always_ff @(posedge clk) begin
     if (slice_write) begin
       slot_corrected[data.slot[2:0]] <= data.corrected;
-      slot_bad[data.slot[2:0]]       <= data.uncorrectable;
+      slot_bad[data.slot[3:0]]       <= data.uncorrectable;
     end
     if (state == W_GRANT && granted) begin
       slot_changed     <= '0;
@@ -752,7 +761,7 @@ module hs_aging_walk
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) events <= '0;
-    else events <= {2'd0, (row_advance && control_q.row == LAST_ROW) || (state == W_REBUILD_WAIT
+    else events <= {2'd0, (row_advance && control_q.row == LAST_ROW) || (state == W_MARK
                                                                           && control_d.state == W_IDLE),
                     control_mismatch || hash_upset,
                     state == W_FIX_WRITE && write_ready && control_q.fix != FIX_EXPIRED_ALIAS,
