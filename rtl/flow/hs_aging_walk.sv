@@ -140,9 +140,11 @@ module hs_aging_walk
     logic        port_to_free;
     logic [1:0]  quarter;        // a quarter of the row per rebuild read
     logic        cleared;
+    logic [7:0]  sweep;          // the next note to clear, done when bit 7 is set
+    logic        sweep_all;      // both halves of the notes, after a reset
   } control_t;
 
-  localparam control_t CONTROL_INIT = '{state: W_CLEAR, fix: FIX_EXPIRED_ALIAS, default: '0};
+  localparam control_t CONTROL_INIT = '{state: W_CLEAR, fix: FIX_EXPIRED_ALIAS, sweep_all: 1'b1, default: '0};
 
   control_t control_q, control_d;
   logic     control_mismatch;
@@ -293,8 +295,15 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ notes
 
-  // farthest distance of a key homed at each slot of the row
-  logic [3:0] note [64];
+  // The farthest distance of a key homed at each slot of the row is kept in
+  // distributed RAM, with room for two rows. The walk's row uses the half
+  // that row[0] picks, and the half of the row before is cleared behind it,
+  // so the notes of the next row start empty. Each note carries the check
+  // bits of the (72,64) code like the bounds below, and a note that cannot be
+  // read counts as 15 so that its bound is never lowered.
+  logic [11:0]      note_ram [128];
+  secded72_result_t note_word;
+  logic             merge_write, sweep_write;
 
   // The bounds read in the row's pass are kept in distributed RAM, one 4-bit
   // word each with the check bits of the (72,64) code, its other data bits
@@ -319,12 +328,13 @@ module hs_aging_walk
   row_slot_t  key_home, merge_home;
   logic [3:0] key_gap, merge_distance;
 
+  // inserts during the rebuild pass are found when the walk reads their row
   always_comb begin
     row_slot_t gap;
     gap       = {control_q.slice, control_q.slot} - row_slot_t'(hash_value[ROW_SLOT_BITS-1:0]);
     key_found = state == W_HASH_WAIT && hash_done && !control_q.second_hash
              && hash_value[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row && gap < 6'd16;
-    if (note_valid && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row) begin
+    if (note_valid && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row && !rebuild_running) begin
       merge_valid    = 1'b1;
       merge_home     = note_home[ROW_SLOT_BITS-1:0];
       merge_distance = note_distance;
@@ -337,7 +347,7 @@ module hs_aging_walk
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) key_pending <= 1'b0;
-    else        key_pending <= key_found || (key_pending && note_valid
+    else        key_pending <= key_found || (key_pending && note_valid && !rebuild_running
                                              && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row);
 
   always_ff @(posedge clk)
@@ -361,14 +371,28 @@ module hs_aging_walk
   logic [3:0]   decide_bound, slot_note, note_read;
   logic         deciding;
   assign deciding  = state == W_DECIDE && !merge_valid;
-  assign note_read = note[merge_valid ? merge_home : {control_q.slice, control_q.slot}];
   assign slot_note = note_read;
+
+  always_comb begin
+    logic [6:0] address;
+    address     = {control_q.row[0], merge_valid ? merge_home : {control_q.slice, control_q.slot}};
+    note_word   = secded72_decode({note_ram[address][11:4], 60'd0, note_ram[address][3:0]});
+    note_read   = note_word.uncorrectable ? 4'd15 : note_word.data[3:0];
+    merge_write = merge_valid && merge_distance > note_read;
+    sweep_write = !control_q.sweep[7] && !merge_write;
+  end
+
+  always_ff @(posedge clk)
+    if (merge_write)
+      note_ram[{control_q.row[0], merge_home}] <= {secded72_check(64'(merge_distance)), merge_distance};
+    else if (sweep_write)
+      note_ram[control_q.sweep[6:0]] <= '0;
 
   // a bound that cannot be read is never lowered
   always_comb begin
     bound_word = secded72_decode({bound_ram[{control_q.slice, control_q.slot}][11:4], 60'd0,
                                   bound_ram[{control_q.slice, control_q.slot}][3:0]});
-    scan_step  = state == W_SCAN && !merge_valid;
+    scan_step  = state == W_SCAN && !merge_valid && control_q.sweep[7];
     scan_lower = !bound_word.uncorrectable && note_read < bound_word.data[3:0];
   end
 
@@ -465,11 +489,18 @@ module hs_aging_walk
     if (!control_q.credit[7] && pace_tick) control_d.credit = control_q.credit + 1'b1;
     control_d.pace = pace_tick ? '0 : control_q.pace + 1'b1;
 
+    // one note cleared in each cycle that no merge writes
+    if (sweep_write) begin
+      control_d.sweep = control_q.sweep + 1'b1;
+      if (!control_q.sweep_all && control_q.sweep[5:0] == 6'd63) control_d.sweep = 8'h80;
+    end
+
     case (state)
       // the rebuild reads every row without locks and marks every port in use
       W_CLEAR: begin
         control_d.cleared = 1'b1;
-        if (control_q.cleared && !pool_busy) control_d.state = table_fresh ? W_IDLE : W_REBUILD_READ;
+        if (control_q.cleared && !pool_busy && control_q.sweep[7])
+          control_d.state = table_fresh ? W_IDLE : W_REBUILD_READ;
       end
       // the slots are marked as they arrive, and the next read waits for the last mark
       W_REBUILD_READ: if (read_ready) control_d.state = W_LOAD_MARK;
@@ -631,6 +662,12 @@ module hs_aging_walk
       end
       default: control_d.state = W_IDLE;
     endcase
+
+    // the notes of the row just left are cleared for the row after next
+    if (row_advance) begin
+      control_d.sweep     = {1'b0, control_q.row[0], 6'd0};
+      control_d.sweep_all = 1'b0;
+    end
   end
 
   // ------------------------------------------------------------------ requests
@@ -700,7 +737,7 @@ module hs_aging_walk
     end
 
   assign pool_clear      = state == W_CLEAR && !control_q.cleared;
-  assign table_taken     = state == W_CLEAR && control_q.cleared && !pool_busy;
+  assign table_taken     = state == W_CLEAR && control_q.cleared && !pool_busy && control_q.sweep[7];
   assign rebuild_running = state == W_CLEAR || state == W_REBUILD_READ || state == W_LOAD_MARK || state == W_MARK;
 
   // ------------------------------------------------------------------ data registers
@@ -733,10 +770,6 @@ module hs_aging_walk
     end
 
     // notes start afresh with each row
-    if (row_advance || state == W_CLEAR)
-      for (int h = 0; h < 64; h++) note[h] <= '0;
-    else if (merge_valid && merge_distance > note_read)
-      note[merge_home] <= merge_distance;
 
     // what the check and the fix look for
     if (state == W_HASH) begin
@@ -759,6 +792,9 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ events
 
+  logic note_used;
+  assign note_used = merge_valid || scan_step || (deciding && control_q.lowering);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) events <= '0;
     else events <= {2'd0, (row_advance && control_q.row == LAST_ROW) || (state == W_MARK
@@ -767,8 +803,8 @@ module hs_aging_walk
                     state == W_FIX_WRITE && write_ready && control_q.fix != FIX_EXPIRED_ALIAS,
                     deciding && decide_write && expired && !control_q.lowering,
                     (slice_write && data.uncorrectable) || (record_load && slice_word.uncorrectable)
-                      || (scan_step && bound_word.uncorrectable),
+                      || (scan_step && bound_word.uncorrectable) || (note_used && note_word.uncorrectable),
                     (slice_write && data.corrected) || (record_load && slice_word.corrected)
-                      || (scan_step && bound_word.corrected)};
+                      || (scan_step && bound_word.corrected) || (note_used && note_word.corrected)};
 
 endmodule
