@@ -133,7 +133,7 @@ module hs_aging_walk
     logic        lowering;       // a second visit to lower bounds
     logic [7:0]  lower_slices;   // slices of the row with a bound to lower
     logic [7:0]  credit;
-    logic [31:0] pace;
+    logic [31:0] pace;           // cycles left to the next slice's credit
     fix_t        fix;
     logic        second_hash;    // the reply key's hash of a translated primary
     logic        listed;         // this slot's delete is on the in-progress list
@@ -478,8 +478,10 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ sequence
 
+  // The pace counts down and is reloaded with WALK_CYCLES as it runs out,
+  // which takes one adder where counting up to WALK_CYCLES - 1 took three.
   logic pace_tick;
-  assign pace_tick = control_q.pace >= ((walk_cycles == '0) ? 32'd680 : walk_cycles) - 32'd1;
+  assign pace_tick = control_q.pace[31:1] == '0;
 
   logic row_advance;
 
@@ -487,7 +489,7 @@ module hs_aging_walk
     control_d   = control_q;
     row_advance = 1'b0;
     if (!control_q.credit[7] && pace_tick) control_d.credit = control_q.credit + 1'b1;
-    control_d.pace = pace_tick ? '0 : control_q.pace + 1'b1;
+    control_d.pace = pace_tick ? ((walk_cycles == '0) ? 32'd680 : walk_cycles) : control_q.pace - 1'b1;
 
     // one note cleared in each cycle that no merge writes
     if (sweep_write) begin
@@ -674,7 +676,9 @@ module hs_aging_walk
 
   assign lock_valid       = state == W_LOCK || state == W_FIX_LOCK;
   assign lock_row         = (state == W_FIX_LOCK) ? fix_slot[SLOT_BITS-1:ROW_SLOT_BITS] : control_q.row;
-  assign lock_preemptible = state == W_LOCK && control_q.give_ups < GIVE_UPS;
+  // the arbiter looks at this when the request reaches its lock table, by
+  // which time the walk waits in W_GRANT
+  assign lock_preemptible = (state == W_LOCK || state == W_GRANT) && control_q.give_ups < GIVE_UPS;
   assign release_row      = state == W_RELEASE || state == W_FIX_RELEASE;
 
   always_comb begin
