@@ -379,7 +379,7 @@ module hs_aging_walk
     note_word   = secded72_decode({note_ram[address][11:4], 60'd0, note_ram[address][3:0]});
     note_read   = note_word.uncorrectable ? 4'd15 : note_word.data[3:0];
     merge_write = merge_valid && merge_distance > note_read;
-    sweep_write = !control_q.sweep[7] && !merge_write;
+    sweep_write = !control_q.sweep[7] && !merge_valid;
   end
 
   always_ff @(posedge clk)
@@ -491,7 +491,7 @@ module hs_aging_walk
     if (!control_q.credit[7] && pace_tick) control_d.credit = control_q.credit + 1'b1;
     control_d.pace = pace_tick ? ((walk_cycles == '0) ? 32'd680 : walk_cycles) : control_q.pace - 1'b1;
 
-    // one note cleared in each cycle that no merge writes
+    // one note cleared in each cycle without a merge
     if (sweep_write) begin
       control_d.sweep = control_q.sweep + 1'b1;
       if (!control_q.sweep_all && control_q.sweep[5:0] == 6'd63) control_d.sweep = 8'h80;

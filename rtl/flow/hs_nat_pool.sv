@@ -101,21 +101,34 @@ module hs_nat_pool
     .mismatch(mismatch[6])
   );
 
-  // bitmap
+  // Bitmap. The word for the next state is always read, so a word arrives
+  // in READ, where its decoded form is registered for SCAN or MODIFY.
   logic [71:0] bitmap [512];
   logic        ram_write;
-  logic [8:0]  ram_address;
   logic [63:0] ram_data;
   logic [7:0]  ram_check;
   logic [71:0] ram_read;
 
   always_ff @(posedge clk) begin
-    if (ram_write) bitmap[ram_address] <= {ram_check, ram_data};
-    ram_read <= bitmap[ram_address];
+    if (ram_write) bitmap[word] <= {ram_check, ram_data};
+    ram_read <= bitmap[word_next];
   end
 
-  secded72_result_t decoded;
-  assign decoded = secded72_decode(ram_read);
+  // the check bits of the corrected word, which differ from the stored ones
+  // only when a check bit had flipped
+  secded72_result_t read_word, decoded;
+  logic [7:0]       syndrome, read_check, decoded_check;
+  always_comb begin
+    read_word  = secded72_decode(ram_read);
+    syndrome   = ram_read[71:64] ^ secded72_check(ram_read[63:0]);
+    read_check = ($countones(syndrome) == 1) ? ram_read[71:64] ^ syndrome : ram_read[71:64];
+  end
+
+  always_ff @(posedge clk)
+    if (state == READ) begin
+      decoded       <= read_word;
+      decoded_check <= read_check;
+    end
 
   // lowest free bit of the word read, halving the word at each step so the
   // encoder is six levels deep rather than a 64-step priority chain
@@ -171,7 +184,6 @@ module hs_nat_pool
   logic [5:0]  target_bit;
   logic        bit_was_set, bit_changes;
   logic [63:0] flip, modified;
-  logic [7:0]  syndrome, read_check;
   always_comb begin
     target_bit  = (op == OP_ALLOC) ? lowest_free : bit_index;
     bit_was_set = decoded.data[bit_index];
@@ -184,11 +196,9 @@ module hs_nat_pool
     flip     = 64'(bit_changes) << target_bit;
     modified = decoded.uncorrectable ? '1 : decoded.data ^ flip;
 
-    syndrome   = ram_read[71:64] ^ secded72_check(ram_read[63:0]);
-    read_check = ($countones(syndrome) == 1) ? ram_read[71:64] ^ syndrome : ram_read[71:64];
     if (state == CLEARING)          ram_check = 8'h00;
     else if (decoded.uncorrectable) ram_check = ALL_TAKEN_CHECK;
-    else                            ram_check = read_check ^ (bit_changes ? COLUMN[target_bit] : 8'h00);
+    else                            ram_check = decoded_check ^ (bit_changes ? COLUMN[target_bit] : 8'h00);
   end
 
   always_comb begin
@@ -202,7 +212,6 @@ module hs_nat_pool
     count_down       = 1'b0;
     count_clear      = 1'b0;
     ram_write        = 1'b0;
-    ram_address      = word;
     alloc_done       = 1'b0;
     alloc_empty      = 1'b0;
     alloc_port       = '0;
@@ -237,12 +246,10 @@ module hs_nat_pool
           scrub_word_next = (scrub_word == LAST_WORD) ? '0 : scrub_word + 1'b1;
           state_next      = READ;
         end
-        ram_address = word_next;
       end
 
       CLEARING: begin
         ram_write   = 1'b1;
-        ram_address = word;
         word_next   = word + 1'b1;
         if (word == LAST_WORD) begin
           state_next  = IDLE;
