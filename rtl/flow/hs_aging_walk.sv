@@ -111,6 +111,7 @@ module hs_aging_walk
     W_NEXT_SLICE    = 5'd24,
     W_LOAD_DECIDE   = 5'd25,  // a record into the register, a word a cycle
     W_LOAD_HASH     = 5'd26,
+    W_LOAD_REST     = 5'd30,  // words 1 and 3, for a slot written back whole
     W_SCAN          = 5'd27,  // notes against the bounds read
     W_LOAD_MARK     = 5'd28,  // words 0 and 2 of a record the rebuild read
     W_MARK          = 5'd29
@@ -547,16 +548,33 @@ module hs_aging_walk
         end
       end
 
-      W_LOAD_DECIDE, W_LOAD_HASH: begin
+      W_LOAD_HASH: begin
         control_d.word = control_q.word + 1'b1;
-        if (control_q.word == 2'd3) control_d.state = (state == W_LOAD_DECIDE) ? W_DECIDE : W_HASH;
+        if (control_q.word == 2'd3) control_d.state = W_HASH;
       end
-      // entry type and NAT port are all a mark needs
-      W_LOAD_MARK: if (arrived[entry]) begin
+      // Words 0 and 2 hold all that a decision and a mark look at, so words 1
+      // and 3 are loaded only for a slot that is scrubbed or lowered.
+      W_LOAD_DECIDE, W_LOAD_MARK: if (state == W_LOAD_DECIDE || arrived[entry]) begin
         control_d.word = control_q.word + 2'd2;
-        if (control_q.word == 2'd2) control_d.state = W_MARK;
+        if (control_q.word == 2'd2) control_d.state = (state == W_LOAD_DECIDE) ? W_DECIDE : W_MARK;
       end
-      W_DECIDE: if (deciding) control_d.state = decide_write ? W_WRITE : W_NEXT_DECIDE;
+      W_DECIDE: if (deciding) begin
+        if (!decide_write) begin
+          control_d.state = W_NEXT_DECIDE;
+        end else if (decide_clear) begin
+          control_d.state = W_WRITE;
+        end else begin
+          control_d.state = W_LOAD_REST;
+          control_d.word  = 2'd1;
+        end
+      end
+      W_LOAD_REST: begin
+        control_d.word = control_q.word + 2'd2;
+        if (control_q.word == 2'd3) begin
+          control_d.state = W_WRITE;
+          control_d.word  = 2'd0;
+        end
+      end
       W_WRITE: if (write_ready) control_d.state = W_NEXT_DECIDE;
       W_NEXT_DECIDE: begin
         control_d.slot  = control_q.slot + 1'b1;
@@ -752,7 +770,8 @@ module hs_aging_walk
   // the record becomes the write data of a decision or of a fix
   logic fix_ready;
   assign fix_ready    = state == W_FIX_COLLECT && data_valid && data.last && (found || fix_match);
-  assign record_load  = state == W_LOAD_DECIDE || state == W_LOAD_HASH || (state == W_LOAD_MARK && arrived[entry]);
+  assign record_load  = state == W_LOAD_DECIDE || state == W_LOAD_HASH || state == W_LOAD_REST
+                     || (state == W_LOAD_MARK && arrived[entry]);
   assign record_clear = (deciding && decide_clear) || fix_ready;
   assign bound_set    = deciding || fix_ready;
   assign record_bound = (state == W_FIX_COLLECT) ? ((fix_match && !found) ? response_record.bound : found_bound)
