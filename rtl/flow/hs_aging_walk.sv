@@ -109,12 +109,12 @@ module hs_aging_walk
     W_FREE          = 5'd22,
     W_NEXT_SLOT     = 5'd23,
     W_NEXT_SLICE    = 5'd24,
-    W_LOAD_DECIDE   = 5'd25,  // a record into the register, a word a cycle
-    W_LOAD_HASH     = 5'd26,
-    W_LOAD_REST     = 5'd30,  // words 1 and 3, for a slot written back whole
+    W_LOAD_DECIDE   = 5'd25,  // words 0 and 2 of a slot, a word a cycle
+    W_LOAD_HASH     = 5'd26,  // all four words
     W_SCAN          = 5'd27,  // notes against the bounds read
-    W_LOAD_MARK     = 5'd28,  // words 0 and 2 of a record the rebuild read
-    W_MARK          = 5'd29
+    W_LOAD_MARK     = 5'd28,  // words 0 and 2 of a slot the rebuild read
+    W_MARK          = 5'd29,
+    W_LOAD_REST     = 5'd30   // words 1 and 3, for a slot written back whole
   } walk_state_t;
 
   // a fix deletes the alias after an expiry, or a surviving half after a failed check
@@ -159,9 +159,9 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ slice buffer
 
-  // Eight records as four SECDED words each. A slot is worked on from a
-  // register that takes one word a cycle through a single decoder, so a
-  // record costs four cycles to load and one decoder instead of four.
+  // Up to sixteen records as four SECDED words each. A slot is worked on
+  // from a register that takes one word a cycle through a single decoder,
+  // instead of four decoders on the buffer's output.
   logic [287:0] slice_ram [16];
   logic [3:0]   entry;
   logic         slice_write;
@@ -469,13 +469,13 @@ module hs_aging_walk
   assign markable   = !slot_bad[entry] && !record_bad
                    && ((record.entry_type == ENTRY_FLOW && record.nat) || record.entry_type == ENTRY_ALIAS);
   assign mark_valid = state == W_MARK && markable;
+  assign mark_port  = slot_port;
 
   // slots of the rebuild read that are in the buffer
   logic [15:0] arrived;
   always_ff @(posedge clk)
     if (state == W_REBUILD_READ) arrived <= '0;
     else if (slice_write)        arrived[data.slot[3:0]] <= 1'b1;
-  assign mark_port  = slot_port;
 
   // ------------------------------------------------------------------ sequence
 
@@ -739,6 +739,7 @@ module hs_aging_walk
 
   assign hash_start = (state == W_HASH && (live || slot_expired_nat[control_q.slot]))
                    || (state == W_HASH_WAIT && hash_done && !control_q.second_hash && translated && !query_pending);
+
   // ------------------------------------------------------------------ in-progress list and pool
 
   assign pend_add    = (deciding && decide_write && decide_expire_nat)
@@ -791,8 +792,6 @@ module hs_aging_walk
       slot_changed[control_q.slot]     <= decide_write && !slot_corrected[control_q.slot];
       slot_expired_nat[control_q.slot] <= decide_write && decide_expire_nat;
     end
-
-    // notes start afresh with each row
 
     // what the check and the fix look for
     if (state == W_HASH) begin
