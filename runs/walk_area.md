@@ -103,6 +103,13 @@ one-cycle channel the rebuild took 1,178,157 cycles before and 3,340,845 after, 
 slot is now read back from the buffer. On the SDRAM the reads of 16 slots take longer than the
 marks, which overlap them.
 
+The same three RTL files were also run on a copy of b6e5757, whose flow engine testbench drives
+`table_fresh` and whose `hs_tmr_reg` compares copies 0 and 1 only. There `make unit-flow` gave
+3,091 passed and 6 failed against 2,849 and 6 with the old walk and pool, with the same
+failures, and the rebuild took 3,340,845 cycles against 1,178,157. `make test-short-ci` passed
+15 cases with `age_drop` listed, `make lint` had no warning, and the units came to 3,486 (walk)
+and 1,030 (pool) LUT sites.
+
 Two checks were written for the new parts and kept out of the repository:
 - A Verilator testbench compared `hs_aging_walk_hash` with `hs_toeplitz` on 3,000 random keys
   and hash keys and found no mismatch. With the hash key bits fed in one place off, it reported
