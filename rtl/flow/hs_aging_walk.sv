@@ -87,7 +87,6 @@ module hs_aging_walk
   typedef enum logic [4:0] {
     W_CLEAR         = 5'd0,   // empty the pool before the rebuild pass
     W_REBUILD_READ  = 5'd1,
-    W_REBUILD_WAIT  = 5'd2,
     W_IDLE          = 5'd3,   // waiting for the pace
     W_LOCK          = 5'd4,
     W_GRANT         = 5'd5,
@@ -109,7 +108,13 @@ module hs_aging_walk
     W_FIX_RELEASE   = 5'd21,
     W_FREE          = 5'd22,
     W_NEXT_SLOT     = 5'd23,
-    W_NEXT_SLICE    = 5'd24
+    W_NEXT_SLICE    = 5'd24,
+    W_LOAD_DECIDE   = 5'd25,  // words 0 and 2 of a slot, a word a cycle
+    W_LOAD_HASH     = 5'd26,  // all four words
+    W_SCAN          = 5'd27,  // notes against the bounds read
+    W_LOAD_MARK     = 5'd28,  // words 0 and 2 of a slot the rebuild read
+    W_MARK          = 5'd29,
+    W_LOAD_REST     = 5'd30   // words 1 and 3, for a slot written back whole
   } walk_state_t;
 
   // a fix deletes the alias after an expiry, or a surviving half after a failed check
@@ -124,20 +129,23 @@ module hs_aging_walk
     row_t        row;
     logic [2:0]  slice;
     logic [2:0]  slot;
+    logic [1:0]  word;
     logic [2:0]  give_ups;
     logic        lowering;       // a second visit to lower bounds
     logic [7:0]  lower_slices;   // slices of the row with a bound to lower
     logic [7:0]  credit;
-    logic [31:0] pace;
+    logic [31:0] pace;           // cycles left to the next slice's credit
     fix_t        fix;
     logic        second_hash;    // the reply key's hash of a translated primary
     logic        listed;         // this slot's delete is on the in-progress list
     logic        port_to_free;
     logic [1:0]  quarter;        // a quarter of the row per rebuild read
     logic        cleared;
+    logic [7:0]  sweep;          // the next note to clear, done when bit 7 is set
+    logic        sweep_all;      // both halves of the notes, after a reset
   } control_t;
 
-  localparam control_t CONTROL_INIT = '{state: W_CLEAR, fix: FIX_EXPIRED_ALIAS, default: '0};
+  localparam control_t CONTROL_INIT = '{state: W_CLEAR, fix: FIX_EXPIRED_ALIAS, sweep_all: 1'b1, default: '0};
 
   control_t control_q, control_d;
   logic     control_mismatch;
@@ -151,11 +159,17 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ slice buffer
 
-  // eight records as four SECDED words each, with what the read said of them
-  logic [287:0] slice_ram [8];
+  // Up to sixteen records as four SECDED words each. A slot is worked on
+  // from a register that takes one word a cycle through a single decoder,
+  // instead of four decoders on the buffer's output.
+  logic [287:0] slice_ram [16];
+  logic [3:0]   entry;
   logic         slice_write;
-  logic [255:0] slice_read;
-  logic         slice_bad;
+  logic         record_load, record_clear, record_bad;
+  logic [255:0] record_q;
+  logic [3:0]   record_bound;
+  logic         bound_set;
+  secded72_result_t slice_word;
 
   function automatic logic [287:0] record_encode(logic [255:0] r);
     logic [287:0] word;
@@ -164,22 +178,24 @@ module hs_aging_walk
   endfunction
 
   always_ff @(posedge clk)
-    if (slice_write) slice_ram[data.slot[2:0]] <= record_encode(data.data);
+    if (slice_write) slice_ram[data.slot[3:0]] <= record_encode(data.data);
 
-  always_comb begin
-    /* verilator lint_off UNUSEDSIGNAL */
-    secded72_result_t part;
-    /* verilator lint_on UNUSEDSIGNAL */
-    slice_bad = 1'b0;
-    for (int w = 0; w < 4; w++) begin
-      part = secded72_decode(slice_ram[control_q.slot][72*w +: 72]);
-      slice_read[64*w +: 64] = part.data;
-      slice_bad |= part.uncorrectable;
-    end
+  // a slice's slots sit in one half, and a rebuild read of 16 slots fills both
+  assign entry      = {control_q.slice[0], control_q.slot};
+  assign slice_word = secded72_decode(slice_ram[entry][72*control_q.word +: 72]);
+
+  // a word with a double error leaves the record empty with bound 15
+  always_ff @(posedge clk) begin
+    for (int w = 0; w < 4; w++)
+      if (record_clear || (record_load && slice_word.uncorrectable)) record_q[64*w +: 64] <= '0;
+      else if (record_load && control_q.word == 2'(w)) record_q[64*w +: 64] <= slice_word.data;
+    if (record_load && slice_word.uncorrectable) record_q[3:0] <= 4'd15;
+    else if (bound_set) record_q[3:0] <= record_bound;
+    if (record_load) record_bad <= (record_bad && control_q.word != 2'd0) || slice_word.uncorrectable;
   end
 
-  logic [7:0] slot_corrected, slot_bad, slot_changed, slot_expired_nat;
-  (* ram_style = "logic" *) logic [3:0] slot_bound [8];
+  logic [7:0]  slot_corrected, slot_changed, slot_expired_nat;
+  logic [15:0] slot_bad;
 
   /* verilator lint_off UNUSEDSIGNAL */
   flow_record_t  record;
@@ -187,8 +203,8 @@ module hs_aging_walk
   flow_record_t  response_record;
   alias_record_t response_alias;
   /* verilator lint_on UNUSEDSIGNAL */
-  assign record          = slice_read;
-  assign alias_entry     = slice_read;
+  assign record          = record_q;
+  assign alias_entry     = record_q;
   assign response_record = data.data;
   assign response_alias  = data.data;
 
@@ -224,11 +240,11 @@ module hs_aging_walk
   end
 
   // a slot that was written in the slice is no longer live for the checks
-  assign live       = !slot_bad[control_q.slot] && !slice_bad && !slot_changed[control_q.slot]
+  assign live       = !slot_bad[entry] && !record_bad && !slot_changed[control_q.slot]
                    && (record.entry_type == ENTRY_FLOW || record.entry_type == ENTRY_ALIAS);
   assign translated = record.entry_type == ENTRY_FLOW && record.nat;
   assign is_alias   = record.entry_type == ENTRY_ALIAS;
-  assign expired    = !slot_bad[control_q.slot] && !slice_bad && record.entry_type == ENTRY_FLOW && age > timeout;
+  assign expired    = !slot_bad[entry] && !record_bad && record.entry_type == ENTRY_FLOW && age > timeout;
 
   // ------------------------------------------------------------------ keys
 
@@ -270,26 +286,75 @@ module hs_aging_walk
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] hash_value;
   /* verilator lint_on UNUSEDSIGNAL */
-  flow_key_t   hash_input;
+  flow_key_t   search_key;
   slot_t       reply_home;
 
-  hs_toeplitz key_hash (
-    .clk, .rst_n, .start(hash_start), .key(hash_input), .hash_key,
+  hs_aging_walk_hash key_hash (
+    .clk, .rst_n, .start(hash_start), .key(search_key), .hash_key,
     .done(hash_done), .hash(hash_value), .upset(hash_upset)
   );
 
   // ------------------------------------------------------------------ notes
 
-  // farthest distance of a key homed at each slot of the row, and the bounds read
-  (* ram_style = "logic" *) logic [3:0] note [64];
-  (* ram_style = "logic" *) logic [3:0] bound_read [64];
-  logic [7:0] lower_mask;
+  // The farthest distance of a key homed at each slot of the row is kept in
+  // distributed RAM, with room for two rows. The walk's row uses the half
+  // that row[0] picks, and the half of the row before is cleared behind it,
+  // so the notes of the next row start empty. Each note carries the check
+  // bits of the (72,64) code like the bounds below, and a note that cannot be
+  // read counts as 15 so that its bound is never lowered.
+  logic [11:0]      note_ram [128];
+  secded72_result_t note_word;
+  logic             merge_write, sweep_write;
 
-  always_comb
-    for (int k = 0; k < 8; k++) begin
-      lower_mask[k] = 1'b0;
-      for (int s = 0; s < 8; s++)
-        if (note[8*k + s] < bound_read[8*k + s]) lower_mask[k] = 1'b1;
+  // The bounds read in the row's pass are kept in distributed RAM, one 4-bit
+  // word each with the check bits of the (72,64) code, its other data bits
+  // being zero. After the row's last slice we compare them with the notes
+  // one slot a cycle, to find the slices to visit again.
+  logic [11:0]      bound_ram [64];
+  logic [3:0]       bound_written;
+  secded72_result_t bound_word;
+  logic             scan_step, scan_lower;
+
+  assign bound_written = data.uncorrectable ? 4'd15 : response_record.bound;
+
+  always_ff @(posedge clk)
+    if (slice_write && !control_q.lowering)
+      bound_ram[{control_q.slice, data.slot[2:0]}] <= {secded72_check(64'(bound_written)), bound_written};
+
+  // One merge a cycle through one read port, which the lowering decision
+  // shares. An insert report goes first, and the key's note waits in a
+  // register until the next free cycle. A decision waits for a merge, though
+  // none should reach a row the walk holds.
+  logic       key_found, key_pending, merge_valid;
+  row_slot_t  key_home, merge_home;
+  logic [3:0] key_gap, merge_distance;
+
+  // inserts during the rebuild pass are found when the walk reads their row
+  always_comb begin
+    row_slot_t gap;
+    gap       = {control_q.slice, control_q.slot} - row_slot_t'(hash_value[ROW_SLOT_BITS-1:0]);
+    key_found = state == W_HASH_WAIT && hash_done && !control_q.second_hash
+             && hash_value[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row && gap < 6'd16;
+    if (note_valid && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row && !rebuild_running) begin
+      merge_valid    = 1'b1;
+      merge_home     = note_home[ROW_SLOT_BITS-1:0];
+      merge_distance = note_distance;
+    end else begin
+      merge_valid    = key_pending;
+      merge_home     = key_home;
+      merge_distance = key_gap;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) key_pending <= 1'b0;
+    else        key_pending <= key_found || (key_pending && note_valid && !rebuild_running
+                                             && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row);
+
+  always_ff @(posedge clk)
+    if (key_found) begin
+      key_home <= hash_value[ROW_SLOT_BITS-1:0];
+      key_gap  <= 4'({control_q.slice, control_q.slot} - row_slot_t'(hash_value[ROW_SLOT_BITS-1:0]));
     end
 
   function automatic logic [2:0] first_set(logic [7:0] mask);
@@ -302,30 +367,53 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ decisions under the lock
 
-  flow_record_t cleared_record;
-  logic         decide_write, decide_expire_nat;
-  logic [255:0] decide_data, decided_data;
-  logic [3:0]   slot_note;
-  assign slot_note = note[{control_q.slice, control_q.slot}];
+  // the record is changed in place, and the write takes it from there
+  logic         decide_write, decide_clear, decide_expire_nat;
+  logic [3:0]   decide_bound, slot_note, note_read;
+  logic         deciding;
+  assign deciding  = state == W_DECIDE && !merge_valid;
+  assign slot_note = note_read;
 
   always_comb begin
-    cleared_record       = '0;
-    cleared_record.bound = slot_bound[control_q.slot];
-    decide_write         = 1'b0;
-    decide_expire_nat    = 1'b0;
-    decide_data          = slice_read;
+    logic [6:0] address;
+    address     = {control_q.row[0], merge_valid ? merge_home : {control_q.slice, control_q.slot}};
+    note_word   = secded72_decode({note_ram[address][11:4], 60'd0, note_ram[address][3:0]});
+    note_read   = note_word.uncorrectable ? 4'd15 : note_word.data[3:0];
+    merge_write = merge_valid && merge_distance > note_read;
+    sweep_write = !control_q.sweep[7] && !merge_valid;
+  end
+
+  always_ff @(posedge clk)
+    if (merge_write)
+      note_ram[{control_q.row[0], merge_home}] <= {secded72_check(64'(merge_distance)), merge_distance};
+    else if (sweep_write)
+      note_ram[control_q.sweep[6:0]] <= '0;
+
+  // a bound that cannot be read is never lowered
+  always_comb begin
+    bound_word = secded72_decode({bound_ram[{control_q.slice, control_q.slot}][11:4], 60'd0,
+                                  bound_ram[{control_q.slice, control_q.slot}][3:0]});
+    scan_step  = state == W_SCAN && !merge_valid && control_q.sweep[7];
+    scan_lower = !bound_word.uncorrectable && note_read < bound_word.data[3:0];
+  end
+
+  always_comb begin
+    decide_write      = 1'b0;
+    decide_clear      = 1'b0;
+    decide_expire_nat = 1'b0;
+    decide_bound      = record.bound;
     if (control_q.lowering) begin
-      if (slot_note < slot_bound[control_q.slot] && !slot_bad[control_q.slot] && !slice_bad) begin
+      if (slot_note < record.bound && !slot_bad[entry] && !record_bad) begin
         decide_write = 1'b1;
-        decide_data  = {slice_read[255:4], slot_note};
+        decide_bound = slot_note;
       end
-    end else if (slot_bad[control_q.slot] || slice_bad) begin
-      decide_write     = 1'b1;
-      decide_data      = '0;
-      decide_data[3:0] = 4'd15;
+    end else if (slot_bad[entry] || record_bad) begin
+      decide_write = 1'b1;
+      decide_clear = 1'b1;
+      decide_bound = 4'd15;
     end else if (expired && !(translated && (query_pending || !pend_room))) begin
       decide_write      = 1'b1;
-      decide_data       = cleared_record;
+      decide_clear      = 1'b1;
       decide_expire_nat = translated;
     end else if (slot_corrected[control_q.slot]) begin
       decide_write = 1'b1;
@@ -334,67 +422,67 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ the other half
 
-  logic      found, check_match, fix_match;
-  slot_t     fix_slot, found_slot;
-  flow_key_t fix_key;
+  logic        found, check_match, fix_match;
+  slot_t       fix_slot, found_slot;
   logic [15:0] fix_port;
   logic [3:0]  found_bound;
 
-  always_comb begin
-    if (translated)
-      check_match = !data.uncorrectable && response_alias.entry_type == ENTRY_ALIAS
-                 && {response_alias.ip_a, response_alias.ip_b, response_alias.port_a, response_alias.port_b,
-                     response_alias.proto} == reply_key
-                 && response_alias.nat_port == record.nat_port
-                 && response_alias.primary_slot == current_slot;
-    else
-      check_match = !data.uncorrectable && response_record.entry_type == ENTRY_FLOW && response_record.nat
-                 && {response_record.ip_a, response_record.ip_b, response_record.port_a, response_record.port_b,
-                     response_record.proto} == primary_of_alias
-                 && response_record.nat_port == alias_entry.nat_port;
+  // The key hashed, the key a check looks for and the key of the half to
+  // delete share one register, loaded from the record as each step starts,
+  // and a response is compared with it in one place.
+  logic        expect_alias, key_match, key_load;
+  flow_key_t   response_key, key_source;
 
-    // the slot to delete must still hold what was seen
-    if (control_q.fix == FIX_PRIMARY)
-      fix_match = !data.uncorrectable && response_record.entry_type == ENTRY_FLOW && response_record.nat
-               && {response_record.ip_a, response_record.ip_b, response_record.port_a, response_record.port_b,
-                   response_record.proto} == fix_key
-               && response_record.nat_port == fix_port;
-    else
-      fix_match = !data.uncorrectable && response_alias.entry_type == ENTRY_ALIAS
-               && {response_alias.ip_a, response_alias.ip_b, response_alias.port_a, response_alias.port_b,
-                   response_alias.proto} == fix_key
-               && response_alias.nat_port == fix_port;
+  always_comb begin
+    key_load   = 1'b1;
+    key_source = own_key;
+    if (state == W_HASH) begin
+      if (slot_expired_nat[control_q.slot]) key_source = reply_key;
+    end else if (state == W_HASH_WAIT && hash_done && !control_q.second_hash && !query_pending) begin
+      if (translated) key_source = reply_key;
+      else            key_source = primary_of_alias;
+    end else if (!(state == W_CHECK_COLLECT && control_d.state == W_FIX_LOCK)) begin
+      key_load = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk)
+    if (key_load) search_key <= key_source;
+
+  always_comb begin
+    response_key = {response_record.ip_a, response_record.ip_b, response_record.port_a, response_record.port_b,
+                    response_record.proto};
+    expect_alias = (state == W_FIX_COLLECT) ? control_q.fix != FIX_PRIMARY : translated;
+    key_match    = !data.uncorrectable && response_key == search_key && response_record.nat_port == slot_port
+                && (expect_alias ? response_alias.entry_type == ENTRY_ALIAS
+                                 : response_record.entry_type == ENTRY_FLOW && response_record.nat);
+
+    // a check of a translated primary also wants the alias to point back at it
+    check_match = key_match && !(translated && response_alias.primary_slot != current_slot);
+    fix_match   = key_match;
   end
 
   // ------------------------------------------------------------------ rebuild marks
 
-  // a queue of sixteen, so a whole read of the row's quarter can wait in it
-  (* ram_style = "logic" *) logic [15:0] mark_queue [16];
-  logic [4:0]  mark_count;
-  logic        mark_push, mark_pop;
-  assign mark_push = state == W_REBUILD_WAIT && data_valid && !data.uncorrectable
-                  && ((response_record.entry_type == ENTRY_FLOW && response_record.nat)
-                      || response_record.entry_type == ENTRY_ALIAS);
-  assign mark_pop   = mark_valid && mark_ready;
-  assign mark_valid = mark_count != '0;
-  assign mark_port  = mark_queue[0];
+  // the rebuild marks the port of every translated primary and alias it read
+  logic markable;
+  assign markable   = !slot_bad[entry] && !record_bad
+                   && ((record.entry_type == ENTRY_FLOW && record.nat) || record.entry_type == ENTRY_ALIAS);
+  assign mark_valid = state == W_MARK && markable;
+  assign mark_port  = slot_port;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) mark_count <= '0;
-    else        mark_count <= mark_count + 5'(mark_push) - 5'(mark_pop);
-
-  always_ff @(posedge clk) begin
-    if (mark_pop)
-      for (int i = 0; i < 15; i++) mark_queue[i] <= mark_queue[i+1];
-    if (mark_push)
-      mark_queue[4'(mark_count - 5'(mark_pop))] <= (response_record.entry_type == ENTRY_ALIAS)
-                                                  ? response_alias.nat_port : response_record.nat_port;
-  end
+  // slots of the rebuild read that are in the buffer
+  logic [15:0] arrived;
+  always_ff @(posedge clk)
+    if (state == W_REBUILD_READ) arrived <= '0;
+    else if (slice_write)        arrived[data.slot[3:0]] <= 1'b1;
 
   // ------------------------------------------------------------------ sequence
 
+  // The pace counts down and is reloaded with WALK_CYCLES as it runs out,
+  // which takes one adder where counting up to WALK_CYCLES - 1 took three.
   logic pace_tick;
-  assign pace_tick = control_q.pace >= ((walk_cycles == '0) ? 32'd680 : walk_cycles) - 32'd1;
+  assign pace_tick = control_q.pace[31:1] == '0;
 
   logic row_advance;
 
@@ -402,25 +490,40 @@ module hs_aging_walk
     control_d   = control_q;
     row_advance = 1'b0;
     if (!control_q.credit[7] && pace_tick) control_d.credit = control_q.credit + 1'b1;
-    control_d.pace = pace_tick ? '0 : control_q.pace + 1'b1;
+    control_d.pace = pace_tick ? ((walk_cycles == '0) ? 32'd680 : walk_cycles) : control_q.pace - 1'b1;
+
+    // one note cleared in each cycle without a merge
+    if (sweep_write) begin
+      control_d.sweep = control_q.sweep + 1'b1;
+      if (!control_q.sweep_all && control_q.sweep[5:0] == 6'd63) control_d.sweep = 8'h80;
+    end
 
     case (state)
       // the rebuild reads every row without locks and marks every port in use
       W_CLEAR: begin
         control_d.cleared = 1'b1;
-        if (control_q.cleared && !pool_busy) control_d.state = table_fresh ? W_IDLE : W_REBUILD_READ;
+        if (control_q.cleared && !pool_busy && control_q.sweep[7])
+          control_d.state = table_fresh ? W_IDLE : W_REBUILD_READ;
       end
-      W_REBUILD_READ: if (read_ready) control_d.state = W_REBUILD_WAIT;
-      W_REBUILD_WAIT: if (data_valid && data.last) begin
-        control_d.quarter = control_q.quarter + 1'b1;
-        control_d.state   = W_REBUILD_READ;
-        if (control_q.quarter == 2'd3) begin
-          control_d.row = control_q.row + 1'b1;
-          if (control_q.row == LAST_ROW) control_d.state = W_IDLE;
+      // the slots are marked as they arrive, and the next read waits for the last mark
+      W_REBUILD_READ: if (read_ready) control_d.state = W_LOAD_MARK;
+      W_MARK: if (mark_ready || !markable) begin
+        control_d.slot  = control_q.slot + 1'b1;
+        control_d.state = W_LOAD_MARK;
+        if (control_q.slot == 3'd7) begin
+          control_d.slice = {2'd0, !control_q.slice[0]};
+          if (control_q.slice[0]) begin
+            control_d.quarter = control_q.quarter + 1'b1;
+            control_d.state   = W_REBUILD_READ;
+            if (control_q.quarter == 2'd3) begin
+              control_d.row = control_q.row + 1'b1;
+              if (control_q.row == LAST_ROW) control_d.state = W_IDLE;
+            end
+          end
         end
       end
 
-      W_IDLE: if ((control_q.credit != '0 || control_q.lowering) && mark_count == '0) begin
+      W_IDLE: if (control_q.credit != '0 || control_q.lowering) begin
         control_d.state = W_LOCK;
         if (!control_q.lowering) control_d.credit = control_d.credit - 1'b1;
       end
@@ -440,21 +543,47 @@ module hs_aging_walk
         end else if (state == W_READ && read_ready) begin
           control_d.state = W_COLLECT;
         end else if (state == W_COLLECT && data_valid && data.last) begin
-          control_d.state = W_DECIDE;
+          control_d.state = W_LOAD_DECIDE;
           control_d.slot  = '0;
         end
       end
 
-      W_DECIDE: control_d.state = decide_write ? W_WRITE : W_NEXT_DECIDE;
+      W_LOAD_HASH: begin
+        control_d.word = control_q.word + 1'b1;
+        if (control_q.word == 2'd3) control_d.state = W_HASH;
+      end
+      // Words 0 and 2 hold all that a decision and a mark look at, so words 1
+      // and 3 are loaded only for a slot that is scrubbed or lowered.
+      W_LOAD_DECIDE, W_LOAD_MARK: if (state == W_LOAD_DECIDE || arrived[entry]) begin
+        control_d.word = control_q.word + 2'd2;
+        if (control_q.word == 2'd2) control_d.state = (state == W_LOAD_DECIDE) ? W_DECIDE : W_MARK;
+      end
+      W_DECIDE: if (deciding) begin
+        if (!decide_write) begin
+          control_d.state = W_NEXT_DECIDE;
+        end else if (decide_clear) begin
+          control_d.state = W_WRITE;
+        end else begin
+          control_d.state = W_LOAD_REST;
+          control_d.word  = 2'd1;
+        end
+      end
+      W_LOAD_REST: begin
+        control_d.word = control_q.word + 2'd2;
+        if (control_q.word == 2'd3) begin
+          control_d.state = W_WRITE;
+          control_d.word  = 2'd0;
+        end
+      end
       W_WRITE: if (write_ready) control_d.state = W_NEXT_DECIDE;
       W_NEXT_DECIDE: begin
         control_d.slot  = control_q.slot + 1'b1;
-        control_d.state = (control_q.slot == 3'd7) ? W_RELEASE : W_DECIDE;
+        control_d.state = (control_q.slot == 3'd7) ? W_RELEASE : W_LOAD_DECIDE;
       end
       W_RELEASE: begin
         control_d.give_ups = '0;
         control_d.slot     = '0;
-        control_d.state    = control_q.lowering ? W_NEXT_SLICE : W_HASH;
+        control_d.state    = control_q.lowering ? W_NEXT_SLICE : W_LOAD_HASH;
       end
 
       // notes, pair checks and the deletes they call for, slot by slot
@@ -505,9 +634,10 @@ module hs_aging_walk
         if (control_q.port_to_free) control_d.port_to_free = 1'b0;
         else control_d.state = W_NEXT_SLOT;
       end
-      W_NEXT_SLOT: begin
+      // a key's note is merged before the next key or the row's end
+      W_NEXT_SLOT: if (!key_pending) begin
         control_d.slot  = control_q.slot + 1'b1;
-        control_d.state = (control_q.slot == 3'd7) ? W_NEXT_SLICE : W_HASH;
+        control_d.state = (control_q.slot == 3'd7) ? W_NEXT_SLICE : W_LOAD_HASH;
       end
 
       W_NEXT_SLICE: begin
@@ -524,29 +654,49 @@ module hs_aging_walk
             control_d.slice = first_set(control_q.lower_slices & ~(8'd1 << control_q.slice));
           end
         end else if (control_q.slice == 3'd7) begin
-          // after the row's last slice, the slices with a bound to lower are visited again
-          if (lower_mask != '0) begin
-            control_d.lowering     = 1'b1;
-            control_d.lower_slices = lower_mask;
-            control_d.slice        = first_set(lower_mask);
-          end else begin
-            control_d.slice = '0;
-            control_d.row   = control_q.row + 1'b1;
-            row_advance     = 1'b1;
-          end
+          control_d.state        = W_SCAN;
+          control_d.slice        = '0;
+          control_d.lower_slices = '0;
         end else begin
           control_d.slice = control_q.slice + 1'b1;
         end
       end
+
+      // after the row's last slice, the slices with a bound to lower are visited again
+      W_SCAN: if (scan_step) begin
+        if (scan_lower) control_d.lower_slices[control_q.slice] = 1'b1;
+        control_d.slot = control_q.slot + 1'b1;
+        if (control_q.slot == 3'd7) begin
+          control_d.slice = control_q.slice + 1'b1;
+          if (control_q.slice == 3'd7) begin
+            control_d.state = W_IDLE;
+            if (control_d.lower_slices != '0) begin
+              control_d.lowering = 1'b1;
+              control_d.slice    = first_set(control_d.lower_slices);
+            end else begin
+              control_d.row   = control_q.row + 1'b1;
+              row_advance     = 1'b1;
+            end
+          end
+        end
+      end
       default: control_d.state = W_IDLE;
     endcase
+
+    // the notes of the row just left are cleared for the row after next
+    if (row_advance) begin
+      control_d.sweep     = {1'b0, control_q.row[0], 6'd0};
+      control_d.sweep_all = 1'b0;
+    end
   end
 
   // ------------------------------------------------------------------ requests
 
   assign lock_valid       = state == W_LOCK || state == W_FIX_LOCK;
   assign lock_row         = (state == W_FIX_LOCK) ? fix_slot[SLOT_BITS-1:ROW_SLOT_BITS] : control_q.row;
-  assign lock_preemptible = state == W_LOCK && control_q.give_ups < GIVE_UPS;
+  // the arbiter looks at this when the request reaches its lock table, by
+  // which time the walk waits in W_GRANT
+  assign lock_preemptible = (state == W_LOCK || state == W_GRANT) && control_q.give_ups < GIVE_UPS;
   assign release_row      = state == W_RELEASE || state == W_FIX_RELEASE;
 
   always_comb begin
@@ -556,7 +706,7 @@ module hs_aging_walk
     read_count = 5'd8;
     case (state)
       W_REBUILD_READ: begin
-        read_valid = mark_count == '0;
+        read_valid = 1'b1;
         read_first = {control_q.quarter, 4'd0};
         read_count = 5'd16;
       end
@@ -583,26 +733,16 @@ module hs_aging_walk
     endcase
   end
 
-  flow_record_t fix_record;
-  always_comb begin
-    fix_record       = '0;
-    fix_record.bound = found_bound;
-  end
-
   assign write_valid = state == W_WRITE || state == W_FIX_WRITE;
   assign write_slot  = (state == W_FIX_WRITE) ? found_slot : current_slot;
-  assign write_data  = (state == W_FIX_WRITE) ? fix_record : decided_data;
+  assign write_data  = record_q;
 
   assign hash_start = (state == W_HASH && (live || slot_expired_nat[control_q.slot]))
                    || (state == W_HASH_WAIT && hash_done && !control_q.second_hash && translated && !query_pending);
-  // the key stays in a register while it is hashed
-  always_ff @(posedge clk)
-    if (hash_start)
-      hash_input <= (state == W_HASH && !slot_expired_nat[control_q.slot]) ? own_key : reply_key;
 
   // ------------------------------------------------------------------ in-progress list and pool
 
-  assign pend_add    = (state == W_DECIDE && decide_write && decide_expire_nat)
+  assign pend_add    = (deciding && decide_write && decide_expire_nat)
                     || (state == W_CHECK_COLLECT && control_d.state == W_FIX_LOCK);
   assign pend_slot   = current_slot;
   assign pend_port   = (state == W_FREE) ? fix_port : slot_port;
@@ -620,53 +760,43 @@ module hs_aging_walk
     end
 
   assign pool_clear      = state == W_CLEAR && !control_q.cleared;
-  assign table_taken     = state == W_CLEAR && control_q.cleared && !pool_busy;
-  assign rebuild_running = state == W_CLEAR || state == W_REBUILD_READ || state == W_REBUILD_WAIT;
+  assign table_taken     = state == W_CLEAR && control_q.cleared && !pool_busy && control_q.sweep[7];
+  assign rebuild_running = state == W_CLEAR || state == W_REBUILD_READ || state == W_LOAD_MARK || state == W_MARK;
 
   // ------------------------------------------------------------------ data registers
 
-  assign slice_write = state == W_COLLECT && data_valid && !preempted;
+  assign slice_write = (state == W_COLLECT && data_valid && !preempted)
+                    || ((state == W_LOAD_MARK || state == W_MARK) && data_valid);
+
+  // the record becomes the write data of a decision or of a fix
+  logic fix_ready;
+  assign fix_ready    = state == W_FIX_COLLECT && data_valid && data.last && (found || fix_match);
+  assign record_load  = state == W_LOAD_DECIDE || state == W_LOAD_HASH || state == W_LOAD_REST
+                     || (state == W_LOAD_MARK && arrived[entry]);
+  assign record_clear = (deciding && decide_clear) || fix_ready;
+  assign bound_set    = deciding || fix_ready;
+  assign record_bound = (state == W_FIX_COLLECT) ? ((fix_match && !found) ? response_record.bound : found_bound)
+                                                 : decide_bound;
 
   always_ff @(posedge clk) begin
     if (slice_write) begin
       slot_corrected[data.slot[2:0]] <= data.corrected;
-      slot_bad[data.slot[2:0]]       <= data.uncorrectable;
-      slot_bound[data.slot[2:0]]     <= data.uncorrectable ? 4'd15 : response_record.bound;
-      if (!control_q.lowering)
-        bound_read[{control_q.slice, data.slot[2:0]}] <= data.uncorrectable ? 4'd15 : response_record.bound;
+      slot_bad[data.slot[3:0]]       <= data.uncorrectable;
     end
     if (state == W_GRANT && granted) begin
       slot_changed     <= '0;
       slot_expired_nat <= '0;
     end
     // the decision is kept, since an expiry puts the port on the list and so changes what decide sees
-    if (state == W_DECIDE) begin
-      decided_data                     <= decide_data;
+    if (deciding) begin
       slot_changed[control_q.slot]     <= decide_write && !slot_corrected[control_q.slot];
       slot_expired_nat[control_q.slot] <= decide_write && decide_expire_nat;
-    end
-
-    // notes start afresh with each row; keys found and inserts reported are merged
-    if (row_advance || state == W_CLEAR)
-      for (int s = 0; s < 64; s++) note[s] <= '0;
-    else begin
-      if (state == W_HASH_WAIT && hash_done && !control_q.second_hash
-          && hash_value[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row) begin : key_note
-        row_slot_t home, gap;
-        home = hash_value[ROW_SLOT_BITS-1:0];
-        gap  = {control_q.slice, control_q.slot} - home;
-        if (gap < 6'd16 && 4'(gap) > note[home]) note[home] <= 4'(gap);
-      end
-      if (note_valid && note_home[SLOT_BITS-1:ROW_SLOT_BITS] == control_q.row
-          && note_distance > note[note_home[ROW_SLOT_BITS-1:0]])
-        note[note_home[ROW_SLOT_BITS-1:0]] <= note_distance;
     end
 
     // what the check and the fix look for
     if (state == W_HASH) begin
       found    <= 1'b0;
       fix_port <= slot_port;
-      fix_key  <= slot_expired_nat[control_q.slot] ? reply_key : own_key;
       fix_slot <= current_slot;
     end
     if (state == W_HASH_WAIT && hash_done && control_q.second_hash) begin
@@ -684,14 +814,19 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ events
 
+  logic note_used;
+  assign note_used = merge_valid || scan_step || (deciding && control_q.lowering);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) events <= '0;
-    else events <= {2'd0, (row_advance && control_q.row == LAST_ROW) || (state == W_REBUILD_WAIT
+    else events <= {2'd0, (row_advance && control_q.row == LAST_ROW) || (state == W_MARK
                                                                           && control_d.state == W_IDLE),
                     control_mismatch || hash_upset,
                     state == W_FIX_WRITE && write_ready && control_q.fix != FIX_EXPIRED_ALIAS,
-                    state == W_DECIDE && decide_write && expired && !control_q.lowering,
-                    slice_write && data.uncorrectable,
-                    slice_write && data.corrected};
+                    deciding && decide_write && expired && !control_q.lowering,
+                    (slice_write && data.uncorrectable) || (record_load && slice_word.uncorrectable)
+                      || (scan_step && bound_word.uncorrectable) || (note_used && note_word.uncorrectable),
+                    (slice_write && data.corrected) || (record_load && slice_word.corrected)
+                      || (scan_step && bound_word.corrected) || (note_used && note_word.corrected)};
 
 endmodule
