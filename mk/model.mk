@@ -62,7 +62,8 @@ model:
 FLOW_BUILD := $(BUILD)/flow
 FLOW_RTL := rtl/common/hs_pkg.sv rtl/common/hs_ecc_pkg.sv rtl/bus/hs_bus_pkg.sv rtl/common/hs_vote.sv \
   rtl/common/hs_tmr_copy.sv rtl/common/hs_tmr_reg.sv rtl/port/hs_toeplitz.sv \
-  rtl/flow/hs_flow_datapath.sv rtl/flow/hs_nat_pool.sv rtl/flow/hs_aging_walk.sv rtl/flow/hs_flow_arbiter.sv \
+  rtl/flow/hs_flow_datapath.sv rtl/flow/hs_nat_pool.sv rtl/flow/hs_aging_walk_hash.sv rtl/flow/hs_aging_walk.sv \
+  rtl/flow/hs_flow_arbiter.sv \
   rtl/flow/hs_flow_engine.sv
 
 .PHONY: engine-ooc

@@ -104,3 +104,13 @@ the arbiter goes on with the data as read. The same fields were plain flip-flops
 upset went unseen. The specification's table of double-error outcomes does not list these RAMs
 yet. The planted faults show that the testbench reaches the lookup rows, but no case injects an
 error into a context table.
+
+## The other attempt
+
+A second rework of the same file was made from the same start, moving the single-writer fields into
+a SECDED register file (`hs_flow_arbiter_regfile`, a 32-word distributed RAM with a decoder per read
+port) while keeping every stage's timing, so that the flow engine testbench output stayed the same
+line for line. On commit b6e5757 it came to 34,232 LUT sites and 16,121 flip-flops, against 31,900
+for the rework above on the same base, so it was not merged. Its planted faults showed a gap in the
+flow engine testbench: a chain whose stored lookup state is out of date (the handed-over home bound
+off by one, or the chain state stored only after an insert) was not caught by any case.
