@@ -1,6 +1,7 @@
 # horseshoe-fw top-level make
 
 BUILD ?= build
+JOBS ?= 6
 export BUILD
 
 PACKAGES := rtl/common/hs_pkg.sv rtl/common/hs_ecc_pkg.sv \
@@ -39,7 +40,7 @@ mutation:
 
 # Top-level testbench, CI set; cases in the known-miss list still run and are reported
 test-short-ci: tb
-	KNOWN=tests/cases/known_misses.list JOBS=6 tests/tb/run_cases.sh $(TB_BUILD)/top/Vhs_tb_top \
+	KNOWN=tests/cases/known_misses.list JOBS=$(JOBS) tests/tb/run_cases.sh $(TB_BUILD)/top/Vhs_tb_top \
 	  tests/cases/short.list $(TB_BUILD)/short $(TB_CASE_TIMEOUT)
 
 test: lint reftest unit unit-sdram test-short-ci pins mutation pack-ci fpga-checks

@@ -638,6 +638,10 @@ receive ring       an error while the frame is sent ends it with TX_ER and a
 reorder buffer     the frame is dropped with ``ECC``
 recent records     the copy is discarded and the record read from the table
 context RAM        the packet is dropped with ``ECC`` and its lock released
+context tables     the arbiter's per-context and per-lock fields in distributed
+                   RAM are used as read, with the event counted and the alarm
+                   raised
+walk notes, bounds read as 15, so the row's bounds are not lowered in that pass
 policy rule        the rule acts as a deny rule that matches every packet
                    until it is written again, so no flow that it might have
                    denied is let through
