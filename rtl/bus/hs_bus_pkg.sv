@@ -41,6 +41,45 @@ package hs_bus_pkg;
     logic [3:0][16:0] icmp;
   } guard_rates_t;
 
+  // Configuration RAM of the register bus. A group is a run of words that
+  // reaches clk_sys or clk_flow in one transfer, so the words of a group sit
+  // side by side. The shadows of values spread over several registers follow
+  // from word 52. A transfer has four 32-bit slots and a 16-bit fifth, and
+  // word k of a group goes to slot k.
+  localparam int CONFIG_WORDS    = 64;
+  localparam int CONFIG_GROUPS   = 16;
+  localparam int TRANSFER_BITS   = 144;
+
+  localparam int G_CONTROL    = 0;   // egress map, pair inside, ports enabled
+  localparam int G_HASH_KEY   = 1;
+  localparam int G_NAT_ADDR   = 2;
+  localparam int G_INSIDE_MAC = 3;   // 3, 4
+  localparam int G_PORT_MAC   = 5;   // 5 to 8
+  localparam int G_CYCLES     = 9;   // tick, walk and guard cycles
+  localparam int G_TIMEOUT    = 10;  // 10, 11
+  localparam int G_GUARD      = 12;  // 12 to 15
+
+  localparam logic [CONFIG_GROUPS-1:0] SYS_GROUPS  = 16'b0000_0001_1111_1111;
+  localparam logic [CONFIG_GROUPS-1:0] FLOW_GROUPS = 16'b1111_1110_0000_0111;
+
+  // RAM word of a configuration register, with bit 6 set when it has one
+  function automatic logic [6:0] config_address(logic [15:0] address);
+    if (address >= 16'h0010 && address <= 16'h0014) return {1'b1, 6'(address[2:0]) + 6'd3};
+    if (address == 16'h0020 || address == 16'h0021) return {1'b1, 5'd0, address[0]};
+    if (address >= 16'h0022 && address <= 16'h002F) return {1'b1, address[5:0] - 6'd26};
+    if (address == 16'h0030)                         return {1'b1, 6'd22};
+    if (address >= 16'h0031 && address <= 16'h0037) return {1'b1, address[5:0] - 6'd24};
+    if (address == 16'h0038 || address == 16'h0039) return {1'b1, 6'd23 + 6'(address[0])};
+    if (address >= 16'h0040 && address <= 16'h005F && address[2:0] <= 3'd4)
+      case (address[4:3])
+        2'd0:    return {1'b1, 6'd32 + 6'(address[2:0])};
+        2'd1:    return {1'b1, 6'd37 + 6'(address[2:0])};
+        2'd2:    return {1'b1, 6'd42 + 6'(address[2:0])};
+        default: return {1'b1, 6'd47 + 6'(address[2:0])};
+      endcase
+    return '0;
+  endfunction
+
   // Counter RAM index of a register address: port counters and outcomes
   // from 0x00, channel counters from 0x80, global counters from 0xA0
   function automatic logic [7:0] counter_index(logic [15:0] address);

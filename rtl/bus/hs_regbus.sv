@@ -70,76 +70,6 @@ module hs_regbus
   output logic                flow_mismatch
 );
 
-  // configuration words
-  localparam int WORDS = 53;
-
-  localparam int W_CONTROL      = 0;
-  localparam int W_HASH_KEY     = 1;   // 1 to 5
-  localparam int W_EGRESS_MAP   = 6;
-  localparam int W_PAIR_INSIDE  = 7;
-  localparam int W_NAT_ADDR     = 8;   // 8, 9
-  localparam int W_INSIDE_MAC   = 10;  // 10 to 13, high word first
-  localparam int W_PORT_MAC     = 14;  // 14 to 21
-  localparam int W_TICK_CYCLES  = 22;
-  localparam int W_TIMEOUT      = 23;  // 23 to 29
-  localparam int W_WALK_CYCLES  = 30;
-  localparam int W_GUARD_CYCLES = 31;
-  localparam int W_GUARD        = 32;  // 32 + 5p + {alpha, syn, new, icmp, budget}
-  localparam int W_PHY_CONTROL  = 52;
-
-  function automatic int word_of(logic [15:0] address);
-    if (address == 16'h0003)                        return W_CONTROL;
-    if (address >= 16'h0010 && address <= 16'h0014) return W_HASH_KEY + (int'(address) - 'h10);
-    if (address >= 16'h0020 && address <= 16'h002F) return W_EGRESS_MAP + (int'(address) - 'h20);
-    if (address >= 16'h0030 && address <= 16'h0039) return W_TICK_CYCLES + (int'(address) - 'h30);
-    if (address >= 16'h0040 && address <= 16'h005F && address[2:0] <= 3'd4)
-      return W_GUARD + 5 * int'(address[4:3]) + int'(address[2:0]);
-    if (address == 16'h0092)                        return W_PHY_CONTROL;
-    return -1;
-  endfunction
-
-  function automatic logic [31:0] word_mask(int w);
-    if (w == W_CONTROL)                          return 32'h0000_0001;
-    if (w == W_HASH_KEY + 4)                     return 32'h0000_00FF;
-    if (w == W_EGRESS_MAP)                       return 32'h0000_00FF;
-    if (w == W_PAIR_INSIDE)                      return 32'h0000_0003;
-    if (w >= W_INSIDE_MAC && w < W_TICK_CYCLES)  return (w - W_INSIDE_MAC) % 2 == 0 ? 32'h0000_FFFF : 32'hFFFF_FFFF;
-    if (w >= W_TIMEOUT && w < W_WALK_CYCLES)     return 32'h0000_FFFF;
-    if (w >= W_GUARD && w < W_PHY_CONTROL)       return (w - W_GUARD) % 5 == 4 ? 32'h0000_FFFF : 32'h0001_FFFF;
-    if (w == W_PHY_CONTROL)                      return 32'h0000_000F;
-    return 32'hFFFF_FFFF;
-  endfunction
-
-  function automatic logic [31:0] word_default(int w);
-    case (w)
-      W_EGRESS_MAP:    return 32'h0000_00B1;
-      W_TICK_CYCLES:   return 32'd90_000_000;
-      W_TIMEOUT + 0:   return 32'd30;
-      W_TIMEOUT + 1:   return 32'd7440;
-      W_TIMEOUT + 2:   return 32'd120;
-      W_TIMEOUT + 3:   return 32'd10;
-      W_TIMEOUT + 4:   return 32'd30;
-      W_TIMEOUT + 5:   return 32'd180;
-      W_TIMEOUT + 6:   return 32'd30;
-      W_WALK_CYCLES:   return 32'd680;
-      W_GUARD_CYCLES:  return 32'd90_000;
-      default:
-        // guard limits open, so the guards throttle nothing until set
-        if (w >= W_GUARD && w < W_PHY_CONTROL && (w - W_GUARD) % 5 >= 1 && (w - W_GUARD) % 5 <= 3)
-          return 32'h0001_FFFF;
-        else
-          return 32'd0;
-    endcase
-  endfunction
-
-  // A value spread over several registers is held in a shadow until its
-  // last register is written.
-  function automatic int commit_word(int w);
-    if (w >= W_HASH_KEY && w < W_HASH_KEY + 4)        return W_HASH_KEY + 4;
-    if (w >= W_INSIDE_MAC && w < W_TICK_CYCLES && (w - W_INSIDE_MAC) % 2 == 0) return w + 1;
-    return w;
-  endfunction
-
   // SPI slave
   logic        request_valid, request_write;
   logic [15:0] request_address;
@@ -171,28 +101,28 @@ module hs_regbus
   assign rx_in_reset = rx_stopped_seen || |reset_rx_request;
 
   // decode
-  int          word;
-  logic        is_write, is_read, write_accepted, write_refused;
+  logic [6:0]  config_slot;
+  logic        is_config, is_write, is_read, write_accepted, write_refused;
   logic        address_mapped, address_in_reset;
-  logic [31:0] live   [WORDS];
   logic        key_locked, ports_enabled, mdio_busy, rule_busy, clear_running;
-  logic [WORDS-1:0] word_mismatch;
+  logic [3:0]  phy_control;
 
-  assign word     = word_of(request_address);
-  assign is_write = request_valid && request_write;
-  assign is_read  = request_valid && !request_write;
+  assign config_slot = config_address(request_address);
+  assign is_config   = config_slot[6];
+  assign is_write    = request_valid && request_write;
+  assign is_read     = request_valid && !request_write;
 
-  assign ports_enabled = live[W_CONTROL][0];
-
-  logic is_rule_data, is_rule_command, is_rate, is_counter;
+  logic is_control, is_phy_control, is_rule_data, is_rule_command, is_rate, is_counter;
+  assign is_control      = request_address == 16'h0003;
+  assign is_phy_control  = request_address == 16'h0092;
   assign is_rule_data    = request_address >= 16'h0080 && request_address <= 16'h0087;
   assign is_rule_command = request_address == 16'h0088 || request_address == 16'h0089;
   assign is_rate         = request_address >= 16'h0040 && request_address <= 16'h005F &&
                            request_address[2:0] >= 3'd5;
   assign is_counter      = counter_mapped(request_address);
 
-  assign address_mapped = request_address <= 16'h0003 || word >= 0 || is_rate || is_rule_data ||
-                          is_rule_command || request_address == 16'h0090 ||
+  assign address_mapped = request_address <= 16'h0003 || is_config || is_phy_control || is_rate ||
+                          is_rule_data || is_rule_command || request_address == 16'h0090 ||
                           request_address == 16'h0091 || is_counter;
   assign address_in_reset = flow_in_reset && (is_rate || is_rule_command);
 
@@ -200,11 +130,12 @@ module hs_regbus
   logic value_refused;
   always_comb begin
     value_refused = 1'b0;
-    if (word >= W_HASH_KEY && word <= W_HASH_KEY + 4 && key_locked)                      value_refused = 1'b1;
-    if ((word == W_PAIR_INSIDE || word == W_NAT_ADDR || word == W_NAT_ADDR + 1) && ports_enabled) value_refused = 1'b1;
-    if (word >= W_GUARD && word < W_PHY_CONTROL && (word - W_GUARD) % 5 == 0 && request_data > 32'd65536)
+    if (request_address >= 16'h0010 && request_address <= 16'h0014 && key_locked)        value_refused = 1'b1;
+    if (request_address >= 16'h0021 && request_address <= 16'h0023 && ports_enabled)     value_refused = 1'b1;
+    if (is_config && config_slot[5:0] >= 6'd32 && request_address[2:0] == 3'd0 && request_data > 32'd65536)
       value_refused = 1'b1;
-    if ((word == W_TICK_CYCLES || word == W_WALK_CYCLES || word == W_GUARD_CYCLES) && request_data == 32'd0)
+    if ((request_address == 16'h0030 || request_address == 16'h0038 || request_address == 16'h0039) &&
+        request_data == 32'd0)
       value_refused = 1'b1;
     if (request_address == 16'h0090 && mdio_busy)                      value_refused = 1'b1;
     if ((is_rule_command || is_rule_data) && rule_busy)                value_refused = 1'b1;
@@ -215,40 +146,36 @@ module hs_regbus
   assign write_refused  = is_write && (!address_mapped || address_in_reset || value_refused);
   assign write_accepted = is_write && !write_refused;
 
-  // configuration registers
-  for (genvar w = 0; w < WORDS; w++) begin : config_word
-    localparam int          COMMIT  = commit_word(w);
-    localparam logic [31:0] MASK    = word_mask(w);
-    localparam logic [31:0] INITIAL = word_default(w);
-    // only the bits a register has are stored, the low bits of its word
-    localparam int BITS = $countones(MASK);
-    logic            load;
-    logic [BITS-1:0] value, stored;
-    logic [1:0]      copies_differ;
+  // Ports enabled and the PHY resets act in this domain, so they are kept
+  // in triplicated registers here. The rest of the configuration lives in
+  // the store.
+  logic [1:0] control_copies_differ;
 
-    if (COMMIT != w) begin : held
-      logic [BITS-1:0] staged;
-      assign load = write_accepted && word == COMMIT;
-      hs_tmr_reg #(.WIDTH(BITS)) shadow_word (
-        .clk(clk_bus), .rst_n(rst_cfg_n), .en(write_accepted && word == w), .d(request_data[BITS-1:0]),
-        .q(staged), .mismatch(copies_differ[1])
-      );
-      assign value = staged;
-    end else begin : direct
-      assign load             = write_accepted && word == w;
-      assign copies_differ[1] = 1'b0;
-      assign value            = request_data[BITS-1:0];
-    end
+  hs_tmr_reg #(.WIDTH(1)) ports_enable (
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(write_accepted && is_control), .d(request_data[0]),
+    .q(ports_enabled), .mismatch(control_copies_differ[0])
+  );
 
-    hs_tmr_reg #(.WIDTH(BITS), .INIT(INITIAL[BITS-1:0])) live_word (
-      .clk(clk_bus), .rst_n(rst_cfg_n), .en(load), .d(value), .q(stored),
-      .mismatch(copies_differ[0])
-    );
+  hs_tmr_reg #(.WIDTH(4)) phy_hold (
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(write_accepted && is_phy_control), .d(request_data[3:0]),
+    .q(phy_control), .mismatch(control_copies_differ[1])
+  );
 
-    assign live[w] = 32'(stored);
+  logic [TRANSFER_BITS-1:0] transfer;
+  logic [3:0]               transfer_group;
+  logic                     transfer_parity;
+  logic [1:0]               config_request, config_acknowledge;
+  logic [31:0]              config_value;
+  logic                     config_corrected, config_uncorrectable, config_mismatch;
 
-    assign word_mismatch[w] = |copies_differ;
-  end
+  hs_config_store store (
+    .clk(clk_bus), .rst_n(rst_cfg_n),
+    .write_valid(write_accepted && is_config), .write_address(config_slot[5:0]), .write_data(request_data),
+    .control_written(write_accepted && is_control), .ports_enabled,
+    .read_valid(is_read && is_config), .read_address(config_slot[5:0]), .read_data(config_value),
+    .transfer, .transfer_group, .transfer_parity, .request(config_request), .acknowledge(config_acknowledge),
+    .corrected(config_corrected), .uncorrectable(config_uncorrectable), .mismatch(config_mismatch)
+  );
 
   // hash key lock, set once ports open on an initialized table
   logic lock_next;
@@ -259,61 +186,176 @@ module hs_regbus
     .mismatch(bus_mismatch[1])
   );
 
-  // configuration records
-  sys_config_t  sys_source;
-  flow_config_t flow_source;
+  // Each using domain has one triplicated copy, loaded from the transfer
+  // register. The copies and their links run on the power-on reset brought
+  // into that domain, so a reset of the domain itself keeps them.
+  logic rst_sys_cfg_n, rst_flow_cfg_n;
 
-  always_comb begin
-    sys_source.ports_enabled = ports_enabled;
-    sys_source.hash_key      = {live[W_HASH_KEY], live[W_HASH_KEY + 1], live[W_HASH_KEY + 2],
-                                live[W_HASH_KEY + 3], live[W_HASH_KEY + 4][7:0]};
-    sys_source.nat_addr      = {live[W_NAT_ADDR + 1], live[W_NAT_ADDR]};
-    sys_source.pair_inside   = live[W_PAIR_INSIDE][1:0];
-    sys_source.egress_map    = live[W_EGRESS_MAP][7:0];
-    for (int i = 0; i < 2; i++)
-      sys_source.inside_mac[i] = {live[W_INSIDE_MAC + 2 * i][15:0], live[W_INSIDE_MAC + 2 * i + 1]};
-    for (int p = 0; p < PORTS; p++)
-      sys_source.port_mac[p] = {live[W_PORT_MAC + 2 * p][15:0], live[W_PORT_MAC + 2 * p + 1]};
+  hs_reset_sync sys_config_reset  (.clk(clk_sys),  .rst_in_n(rst_cfg_n), .rst_n(rst_sys_cfg_n));
+  hs_reset_sync flow_config_reset (.clk(clk_flow), .rst_in_n(rst_cfg_n), .rst_n(rst_flow_cfg_n));
 
-    flow_source.ports_enabled     = ports_enabled;
-    flow_source.hash_key          = sys_source.hash_key;
-    flow_source.nat_addr          = sys_source.nat_addr;
-    flow_source.pair_inside       = sys_source.pair_inside;
-    flow_source.tick_cycles       = live[W_TICK_CYCLES];
-    flow_source.timeout_tcp_syn   = live[W_TIMEOUT + 0][15:0];
-    flow_source.timeout_tcp_est   = live[W_TIMEOUT + 1][15:0];
-    flow_source.timeout_tcp_fin   = live[W_TIMEOUT + 2][15:0];
-    flow_source.timeout_tcp_close = live[W_TIMEOUT + 3][15:0];
-    flow_source.timeout_udp_one   = live[W_TIMEOUT + 4][15:0];
-    flow_source.timeout_udp_both  = live[W_TIMEOUT + 5][15:0];
-    flow_source.timeout_icmp      = live[W_TIMEOUT + 6][15:0];
-    flow_source.walk_cycles       = live[W_WALK_CYCLES];
-    flow_source.guard_cycles      = live[W_GUARD_CYCLES];
-    for (int p = 0; p < PORTS; p++) begin
-      flow_source.alpha[p]            = live[W_GUARD + 5 * p + 0][16:0];
-      flow_source.syn_limit[p]        = live[W_GUARD + 5 * p + 1][16:0];
-      flow_source.new_limit[p]        = live[W_GUARD + 5 * p + 2][16:0];
-      flow_source.icmp_limit[p]       = live[W_GUARD + 5 * p + 3][16:0];
-      flow_source.half_open_budget[p] = live[W_GUARD + 5 * p + 4][15:0];
+  logic                     sys_load, flow_load, sys_link_mismatch, flow_link_mismatch;
+  logic [CONFIG_GROUPS-1:0] sys_takes, flow_takes;
+
+  hs_config_link #(.WIDTH(TRANSFER_BITS + 5)) sys_link (
+    .clk(clk_sys), .rst_n(rst_sys_cfg_n), .request(config_request[0]),
+    .sealed({transfer_parity, transfer_group, transfer}), .acknowledge(config_acknowledge[0]),
+    .load(sys_load), .mismatch(sys_link_mismatch)
+  );
+
+  hs_config_link #(.WIDTH(TRANSFER_BITS + 5)) flow_link (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .request(config_request[1]),
+    .sealed({transfer_parity, transfer_group, transfer}), .acknowledge(config_acknowledge[1]),
+    .load(flow_load), .mismatch(flow_link_mismatch)
+  );
+
+  always_comb
+    for (int g = 0; g < CONFIG_GROUPS; g++) begin
+      sys_takes[g]  = sys_load && transfer_group == 4'(g);
+      flow_takes[g] = flow_load && transfer_group == 4'(g);
     end
+
+  // slots of a transfer as each group fills them
+  logic [135:0] transfer_key;
+  logic [63:0]  transfer_pair;
+  logic [47:0]  transfer_mac;
+
+  assign transfer_key  = {transfer[31:0], transfer[63:32], transfer[95:64], transfer[127:96], transfer[135:128]};
+  assign transfer_pair = transfer[63:0];
+  assign transfer_mac  = {transfer[15:0], transfer[63:32]};
+
+  // clk_sys copy
+  logic [8:0] sys_copies_differ;
+
+  hs_tmr_reg #(.WIDTH(11), .INIT(11'h0B1)) sys_control (
+    .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_CONTROL]),
+    .d({transfer[64], transfer[33:32], transfer[7:0]}),
+    .q({sys_config.ports_enabled, sys_config.pair_inside, sys_config.egress_map}),
+    .mismatch(sys_copies_differ[0])
+  );
+
+  hs_tmr_reg #(.WIDTH(136)) sys_hash_key (
+    .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_HASH_KEY]), .d(transfer_key),
+    .q(sys_config.hash_key), .mismatch(sys_copies_differ[1])
+  );
+
+  hs_tmr_reg #(.WIDTH(64)) sys_nat_addr (
+    .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_NAT_ADDR]), .d(transfer_pair),
+    .q(sys_config.nat_addr), .mismatch(sys_copies_differ[2])
+  );
+
+  for (genvar i = 0; i < 2; i++) begin : sys_inside_mac
+    hs_tmr_reg #(.WIDTH(48)) mac (
+      .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_INSIDE_MAC + i]), .d(transfer_mac),
+      .q(sys_config.inside_mac[i]), .mismatch(sys_copies_differ[3 + i])
+    );
   end
 
-  hs_cfg_sync #(.WIDTH($bits(sys_config_t))) sys_copy (
-    .src_clk(clk_bus), .src_rst_n(rst_cfg_n), .src_data(sys_source),
-    .dst_clk(clk_sys), .dst_rst_n(rst_sys_n), .dst_data(sys_config)
+  for (genvar p = 0; p < PORTS; p++) begin : sys_port_mac
+    hs_tmr_reg #(.WIDTH(48)) mac (
+      .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_PORT_MAC + p]), .d(transfer_mac),
+      .q(sys_config.port_mac[p]), .mismatch(sys_copies_differ[5 + p])
+    );
+  end
+
+  // clk_flow copy
+  logic [9:0] flow_copies_differ_config;
+
+  hs_tmr_reg #(.WIDTH(3)) flow_control (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_CONTROL]), .d({transfer[64], transfer[33:32]}),
+    .q({flow_config.ports_enabled, flow_config.pair_inside}), .mismatch(flow_copies_differ_config[0])
   );
 
-  hs_cfg_sync #(.WIDTH($bits(flow_config_t))) flow_copy (
-    .src_clk(clk_bus), .src_rst_n(rst_cfg_n), .src_data(flow_source),
-    .dst_clk(clk_flow), .dst_rst_n(rst_flow_n), .dst_data(flow_config)
+  hs_tmr_reg #(.WIDTH(136)) flow_hash_key (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_HASH_KEY]), .d(transfer_key),
+    .q(flow_config.hash_key), .mismatch(flow_copies_differ_config[1])
   );
 
-  guard_rates_t rates;
-
-  hs_cfg_sync #(.WIDTH($bits(guard_rates_t))) rate_copy (
-    .src_clk(clk_flow), .src_rst_n(rst_flow_n), .src_data(guard_rates),
-    .dst_clk(clk_bus), .dst_rst_n(rst_bus_n), .dst_data(rates)
+  hs_tmr_reg #(.WIDTH(64)) flow_nat_addr (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_NAT_ADDR]), .d(transfer_pair),
+    .q(flow_config.nat_addr), .mismatch(flow_copies_differ_config[2])
   );
+
+  hs_tmr_reg #(.WIDTH(96), .INIT({32'd90_000, 32'd680, 32'd90_000_000})) flow_cycles (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_CYCLES]), .d(transfer[95:0]),
+    .q({flow_config.guard_cycles, flow_config.walk_cycles, flow_config.tick_cycles}),
+    .mismatch(flow_copies_differ_config[3])
+  );
+
+  hs_tmr_reg #(.WIDTH(64), .INIT({16'd10, 16'd120, 16'd7440, 16'd30})) flow_tcp_timeouts (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_TIMEOUT]),
+    .d({transfer[111:96], transfer[79:64], transfer[47:32], transfer[15:0]}),
+    .q({flow_config.timeout_tcp_close, flow_config.timeout_tcp_fin, flow_config.timeout_tcp_est,
+        flow_config.timeout_tcp_syn}),
+    .mismatch(flow_copies_differ_config[4])
+  );
+
+  hs_tmr_reg #(.WIDTH(48), .INIT({16'd30, 16'd180, 16'd30})) flow_other_timeouts (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_TIMEOUT + 1]),
+    .d({transfer[79:64], transfer[47:32], transfer[15:0]}),
+    .q({flow_config.timeout_icmp, flow_config.timeout_udp_both, flow_config.timeout_udp_one}),
+    .mismatch(flow_copies_differ_config[5])
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : flow_guard
+    hs_tmr_reg #(.WIDTH(84), .INIT({16'd0, 17'h1FFFF, 17'h1FFFF, 17'h1FFFF, 17'd0})) limits (
+      .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_GUARD + p]),
+      .d({transfer[143:128], transfer[112:96], transfer[80:64], transfer[48:32], transfer[16:0]}),
+      .q({flow_config.half_open_budget[p], flow_config.icmp_limit[p], flow_config.new_limit[p],
+          flow_config.syn_limit[p], flow_config.alpha[p]}),
+      .mismatch(flow_copies_differ_config[6 + p])
+    );
+  end
+
+  // Upsets of the copies are repaired by the next transfer and not counted,
+  // as the voter outputs are what the units use. The sys domain's own reset
+  // has nothing to clear here.
+  logic unused_copies;
+  assign unused_copies = |sys_copies_differ || |flow_copies_differ_config || sys_link_mismatch || rst_sys_n;
+
+  // Guard rates are fetched from clk_flow when read. The address stays in
+  // the SPI slave until the next transfer, so the flow side can pick the
+  // rate from it.
+  logic        rate_start, rate_request, rate_acknowledge, rate_acknowledge_seen, rate_request_seen;
+  logic        rate_waiting, rate_done;
+  logic [16:0] rate_value, rate_selected;
+  logic [2:0]  rate_copies_differ;
+
+  assign rate_start = is_read && is_rate && !flow_in_reset;
+  assign rate_done  = rate_waiting && rate_request == rate_acknowledge_seen;
+
+  hs_tmr_reg #(.WIDTH(1)) rate_request_toggle (
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(rate_start), .d(!rate_request), .q(rate_request),
+    .mismatch(rate_copies_differ[0])
+  );
+
+  hs_tmr_reg #(.WIDTH(1)) rate_wait (
+    .clk(clk_bus), .rst_n(rst_bus_n), .en(rate_start || rate_done), .d(rate_start), .q(rate_waiting),
+    .mismatch(rate_copies_differ[1])
+  );
+
+  hs_sync #(.WIDTH(1)) rate_acknowledge_sync (
+    .clk(clk_bus), .rst_n(rst_cfg_n), .d(rate_acknowledge), .q(rate_acknowledge_seen)
+  );
+
+  hs_sync #(.WIDTH(1)) rate_request_sync (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .d(rate_request), .q(rate_request_seen)
+  );
+
+  hs_tmr_reg #(.WIDTH(1)) rate_echo (
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(1'b1), .d(rate_request_seen), .q(rate_acknowledge),
+    .mismatch(rate_copies_differ[2])
+  );
+
+  always_comb
+    case (request_address[2:0])
+      3'd5:    rate_selected = guard_rates.syn[request_address[4:3]];
+      3'd6:    rate_selected = guard_rates.first[request_address[4:3]];
+      default: rate_selected = guard_rates.icmp[request_address[4:3]];
+    endcase
+
+  always_ff @(posedge clk_flow)
+    if (rate_request_seen != rate_acknowledge) rate_value <= rate_selected;
 
   // rule staging
   logic [7:0][31:0] rule_data;
@@ -382,7 +424,7 @@ module hs_regbus
     .d(rule_request_seen), .q(rule_acknowledge), .mismatch(flow_copies_differ[1])
   );
 
-  assign flow_mismatch = |flow_copies_differ;
+  assign flow_mismatch = |flow_copies_differ || flow_link_mismatch || rate_copies_differ[2];
 
   assign rule_write_valid  = rule_offer && !rule_reading;
   assign rule_read_request = rule_offer && rule_reading;
@@ -419,7 +461,7 @@ module hs_regbus
 
   always_ff @(posedge clk_bus or negedge rst_cfg_n)
     if (!rst_cfg_n) phy_reset_n <= '0;
-    else            phy_reset_n <= FALLBACK ? '0 : {PORTS{phy_released}} & ~live[W_PHY_CONTROL][PORTS-1:0];
+    else            phy_reset_n <= FALLBACK ? '0 : {PORTS{phy_released}} & ~phy_control[PORTS-1:0];
 
   // domain reset requests, 1 us each; the bus waits for CS_N to rise
   logic       cs_n_seen;
@@ -434,7 +476,7 @@ module hs_regbus
 
   always_comb begin
     reset_started = '0;
-    if (write_accepted && word == W_CONTROL) begin
+    if (write_accepted && is_control) begin
       reset_started[RESET_FLOW] = request_data[8];
       reset_started[RESET_SYS]  = request_data[9];
       reset_started[RESET_BUS]  = request_data[10];
@@ -476,10 +518,12 @@ module hs_regbus
   // Counters, with the bus domain's own events in a group and domain of
   // their own. They run on the power-on reset, so a bus reset keeps them.
   localparam logic [15:0][7:0] BUS_ADDRESSES = {
-    {13{8'hFF}}, counter_index(TMR_MISMATCHES), counter_index(RAM_UNCORRECTABLE), counter_index(RAM_CORRECTED)
+    {11{8'hFF}}, counter_index(RAM_UNCORRECTABLE), counter_index(RAM_CORRECTED),
+    counter_index(TMR_MISMATCHES), counter_index(RAM_UNCORRECTABLE), counter_index(RAM_CORRECTED)
   };
-  localparam logic [15:0][3:0] BUS_FLAGS  = {{13{FLAG_NONE}}, FLAG_MISMATCH, FLAG_UNCORRECTABLE, FLAG_CORRECTED};
-  localparam logic [15:0][3:0] BUS_WIDTHS = {{13{4'd0}}, 4'd6, 4'd6, 4'd6};
+  localparam logic [15:0][3:0] BUS_FLAGS  = {{11{FLAG_NONE}}, FLAG_UNCORRECTABLE, FLAG_CORRECTED,
+                                             FLAG_MISMATCH, FLAG_UNCORRECTABLE, FLAG_CORRECTED};
+  localparam logic [15:0][3:0] BUS_WIDTHS = {{11{4'd0}}, 4'd6, 4'd6, 4'd6, 4'd6, 4'd6};
 
   logic        counter_read, counter_done, counters_corrected, counters_uncorrectable;
   logic        counters_mismatch;
@@ -497,13 +541,17 @@ module hs_regbus
     .events({bus_events, events}),
     .read_valid(counter_read), .read_address(counter_index(request_address)),
     .read_done(counter_done), .read_data(counter_value),
-    .clear(write_accepted && word == W_CONTROL && request_data[1]),
+    .clear(write_accepted && is_control && request_data[1]),
     .clearing_any(clear_running), .flagged,
     .corrected(counters_corrected), .uncorrectable(counters_uncorrectable),
     .mismatch(counters_mismatch)
   );
 
-  assign bus_events = {13'd0, |bus_mismatch || |word_mismatch || |reset_mismatch || counters_mismatch,
+  // The configuration RAM has events of its own, so they are never merged
+  // with those of the counter RAM.
+  assign bus_events = {11'd0, config_uncorrectable, config_corrected,
+                       |bus_mismatch || |control_copies_differ || |reset_mismatch || counters_mismatch ||
+                       config_mismatch || |rate_copies_differ[1:0],
                        counters_uncorrectable, counters_corrected};
 
   // sticky status bits, cleared by writing 1
@@ -545,13 +593,8 @@ module hs_regbus
     else if (request_address == 16'h0001) read_value = VERSION;
     else if (request_address == 16'h0002) read_value = status_word;
     else if (request_address == 16'h0003) read_value = control_word;
-    else if (word >= 0)                   read_value = live[word];
-    else if (is_rate)
-      case (request_address[2:0])
-        3'd5:    read_value = 32'(rates.syn[request_address[4:3]]);
-        3'd6:    read_value = 32'(rates.first[request_address[4:3]]);
-        default: read_value = 32'(rates.icmp[request_address[4:3]]);
-      endcase
+    else if (is_config)                   read_value = config_value;
+    else if (is_phy_control)              read_value = 32'(phy_control);
     else if (is_rule_data)                read_value = rule_data[request_address[2:0]];
     else if (request_address == 16'h0091) read_value = {15'd0, mdio_busy, mdio_data};
   end
@@ -567,19 +610,30 @@ module hs_regbus
     .mismatch(bus_mismatch[7])
   );
 
+  // Counters and guard rates answer a few cycles later, after the flag has
+  // been taken, so the flag of their transfer is kept aside.
+  logic immediate, slow_refused;
+
+  assign immediate = is_read && !is_counter && !rate_start;
+
   always_ff @(posedge clk_bus or negedge rst_bus_n)
     if (!rst_bus_n) begin
       response_valid  <= 1'b0;
       response_status <= '0;
       response_data   <= '0;
+      slow_refused    <= 1'b0;
     end else begin
-      response_valid  <= (is_read && !is_counter) || counter_done || is_write;
-      if (is_read && !is_counter) begin
+      response_valid  <= immediate || counter_done || rate_done || is_write;
+      if (request_valid) slow_refused <= refused;
+      if (immediate) begin
         response_status <= {6'd0, refused, read_error};
         response_data   <= read_error ? 32'd0 : read_value;
       end else if (counter_done) begin
-        response_status <= {6'd0, refused, 1'b0};
+        response_status <= {6'd0, slow_refused, 1'b0};
         response_data   <= counter_value;
+      end else if (rate_done) begin
+        response_status <= {6'd0, slow_refused, 1'b0};
+        response_data   <= 32'(rate_value);
       end
     end
 

@@ -1,0 +1,29 @@
+// Receiving end of a configuration transfer in the domain that uses it
+module hs_config_link #(
+  parameter int WIDTH = 149
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             request,
+  input  logic [WIDTH-1:0] sealed,
+  output logic             acknowledge,
+  output logic             load,
+  output logic             mismatch
+);
+
+  logic request_seen;
+
+  hs_sync #(.WIDTH(1)) request_sync (.clk, .rst_n, .d(request), .q(request_seen));
+
+  hs_tmr_reg #(.WIDTH(1)) echo (
+    .clk, .rst_n, .en(1'b1), .d(request_seen), .q(acknowledge), .mismatch
+  );
+
+  // The transfer register stands still from before the request toggles
+  // until the echo returns. A transfer whose parity fails is echoed but not
+  // loaded, so an upset there leaves the previous value in place until the
+  // group comes round again.
+  assign load = request_seen != acknowledge && !(^sealed);
+
+endmodule

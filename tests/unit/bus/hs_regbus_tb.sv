@@ -1,0 +1,443 @@
+// hs_regbus: configuration registers over SPI, their copies in clk_sys and clk_flow, guard rates,
+// refused writes, upsets of the configuration RAM and of a transfer, domain resets
+`timescale 1ns/1ps
+module hs_regbus_tb;
+  import hs_unit_pkg::*;
+  import hs_pkg::*;
+  import hs_bus_pkg::*;
+
+  logic clk_bus = 0, clk_sys = 0, clk_flow = 0;
+  logic rst_cfg_n = 0, rst_bus_n = 0, rst_sys_n = 0, rst_flow_n = 0;
+  logic spi_sck = 0, spi_mosi = 0, spi_cs_n = 1, spi_miso;
+  logic mdc, mdio_out, mdio_enable;
+  logic [PORTS-1:0] phy_reset_n, reset_rx_request;
+  sys_config_t  sys_config;
+  flow_config_t flow_config;
+  guard_rates_t guard_rates = '0;
+  logic rule_write_valid, rule_read_request;
+  logic [9:0] rule_index;
+  policy_rule_t rule;
+  logic reset_flow_request, reset_sys_request, reset_bus_request, alarm, flow_mismatch;
+  logic table_ready = 0;
+
+  hs_regbus #(.GROUPS(1), .DOMAINS(1), .ADDRESSES({16{8'hFF}})) dut (
+    .clk_bus, .rst_bus_n, .rst_cfg_n, .clk_sys, .rst_sys_n, .clk_flow, .rst_flow_n,
+    .sys_running(rst_sys_n), .flow_running(rst_flow_n), .rx_running(1'b1),
+    .spi_sck, .spi_mosi, .spi_cs_n, .spi_miso,
+    .mdc, .mdio_out, .mdio_enable, .mdio_in(1'b1), .phy_reset_n,
+    .sys_config, .flow_config, .guard_rates,
+    .rule_write_valid, .rule_read_request, .rule_ready(1'b1), .rule_index, .rule,
+    .rule_read_valid(1'b0), .rule_read_data('0),
+    .table_ready, .rx_alive('1), .rebuild_running(1'b0),
+    .event_clk(clk_bus), .event_rst_n(rst_cfg_n), .events('0),
+    .reset_flow_request, .reset_sys_request, .reset_bus_request, .reset_rx_request,
+    .alarm, .flow_mismatch
+  );
+
+  always #10.0   clk_bus  = ~clk_bus;
+  always #4.0    clk_sys  = ~clk_sys;
+  always #5.555  clk_flow = ~clk_flow;
+
+  // ---------------------------------------------------------------- SPI
+
+  realtime last_rise;
+
+  task automatic spi_transfer(input logic [7:0] out [], output logic [7:0] in []);
+    in = new[out.size()];
+    spi_cs_n = 0;
+    #50;
+    foreach (out[i])
+      for (int b = 7; b >= 0; b--) begin
+        spi_mosi = out[i][b];
+        #50;
+        spi_sck = 1;
+        last_rise = $realtime;
+        in[i][b] = spi_miso;
+        #50;
+        spi_sck = 0;
+      end
+    #50;
+    spi_cs_n = 1;
+    #200;
+  endtask
+
+  logic [7:0] status_seen;
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] data);
+    logic [7:0] in [];
+    spi_transfer('{8'h02, address[15:8], address[7:0], data[31:24], data[23:16], data[15:8], data[7:0]}, in);
+    status_seen = in[6];
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] data);
+    logic [7:0] in [];
+    spi_transfer('{8'h03, address[15:8], address[7:0], 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, in);
+    status_seen = in[3];
+    data = {in[4], in[5], in[6], in[7]};
+  endtask
+
+  // ---------------------------------------------------------------- expected registers
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] mask;
+    logic [31:0] initial_value;
+  } register_t;
+
+  register_t registers [$];
+  logic [31:0] live [logic [15:0]];
+  logic [31:0] staged [logic [15:0]];
+
+  function automatic void add(logic [15:0] address, logic [31:0] mask, logic [31:0] initial_value);
+    registers.push_back('{address, mask, initial_value});
+    live[address] = initial_value;
+    staged[address] = initial_value;
+  endfunction
+
+  function automatic void build_map();
+    logic [15:0] timeouts [7] = '{30, 7440, 120, 10, 30, 180, 30};
+    for (int i = 0; i < 4; i++) add(16'h0010 + 16'(i), '1, 0);
+    add(16'h0014, 32'hFF, 0);
+    add(16'h0020, 32'hFF, 32'hB1);
+    add(16'h0021, 32'h3, 0);
+    add(16'h0022, '1, 0);
+    add(16'h0023, '1, 0);
+    for (int i = 0; i < 6; i++) begin
+      add(16'h0024 + 16'(2 * i), 32'hFFFF, 0);
+      add(16'h0025 + 16'(2 * i), '1, 0);
+    end
+    add(16'h0030, '1, 90_000_000);
+    for (int i = 0; i < 7; i++) add(16'h0031 + 16'(i), 32'hFFFF, 32'(timeouts[i]));
+    add(16'h0038, '1, 680);
+    add(16'h0039, '1, 90_000);
+    for (int p = 0; p < 4; p++) begin
+      add(16'h0040 + 16'(8 * p), 32'h1FFFF, 0);
+      for (int r = 1; r <= 3; r++) add(16'h0040 + 16'(8 * p + r), 32'h1FFFF, 32'h1FFFF);
+      add(16'h0044 + 16'(8 * p), 32'hFFFF, 0);
+    end
+    add(16'h0092, 32'hF, 0);
+  endfunction
+
+  // earlier registers of a value are held until its last one is written
+  function automatic bit held(logic [15:0] address);
+    return (address >= 16'h0010 && address <= 16'h0013) || (address >= 16'h0024 && address <= 16'h002F && !address[0]);
+  endfunction
+
+  logic ports_enabled = 0;
+
+  function automatic void written(logic [15:0] address, logic [31:0] data);
+    if (address == 16'h0003) begin
+      ports_enabled = data[0];
+      return;
+    end
+    staged[address] = data & mask_of(address);
+    if (held(address)) return;
+    live[address] = staged[address];
+    if (address == 16'h0014)
+      for (int i = 0; i < 4; i++) live[16'h0010 + 16'(i)] = staged[16'h0010 + 16'(i)];
+    if (address >= 16'h0025 && address <= 16'h002F) live[address - 1] = staged[address - 1];
+  endfunction
+
+  function automatic logic [31:0] mask_of(logic [15:0] address);
+    foreach (registers[i]) if (registers[i].address == address) return registers[i].mask;
+    return 0;
+  endfunction
+
+  function automatic sys_config_t expected_sys();
+    sys_config_t c;
+    c.ports_enabled = ports_enabled;
+    c.hash_key      = {live[16'h10], live[16'h11], live[16'h12], live[16'h13], live[16'h14][7:0]};
+    c.nat_addr      = {live[16'h23], live[16'h22]};
+    c.pair_inside   = live[16'h21][1:0];
+    c.egress_map    = live[16'h20][7:0];
+    for (int i = 0; i < 2; i++) c.inside_mac[i] = {live[16'h24 + 16'(2 * i)][15:0], live[16'h25 + 16'(2 * i)]};
+    for (int p = 0; p < 4; p++) c.port_mac[p] = {live[16'h28 + 16'(2 * p)][15:0], live[16'h29 + 16'(2 * p)]};
+    return c;
+  endfunction
+
+  function automatic flow_config_t expected_flow();
+    flow_config_t c;
+    sys_config_t s;
+    s = expected_sys();
+    c.ports_enabled     = s.ports_enabled;
+    c.hash_key          = s.hash_key;
+    c.nat_addr          = s.nat_addr;
+    c.pair_inside       = s.pair_inside;
+    c.tick_cycles       = live[16'h30];
+    c.timeout_tcp_syn   = live[16'h31][15:0];
+    c.timeout_tcp_est   = live[16'h32][15:0];
+    c.timeout_tcp_fin   = live[16'h33][15:0];
+    c.timeout_tcp_close = live[16'h34][15:0];
+    c.timeout_udp_one   = live[16'h35][15:0];
+    c.timeout_udp_both  = live[16'h36][15:0];
+    c.timeout_icmp      = live[16'h37][15:0];
+    c.walk_cycles       = live[16'h38];
+    c.guard_cycles      = live[16'h39];
+    for (int p = 0; p < 4; p++) begin
+      c.alpha[p]            = live[16'h40 + 16'(8 * p)][16:0];
+      c.syn_limit[p]        = live[16'h41 + 16'(8 * p)][16:0];
+      c.new_limit[p]        = live[16'h42 + 16'(8 * p)][16:0];
+      c.icmp_limit[p]       = live[16'h43 + 16'(8 * p)][16:0];
+      c.half_open_budget[p] = live[16'h44 + 16'(8 * p)][15:0];
+    end
+    return c;
+  endfunction
+
+  // ---------------------------------------------------------------- whole values only
+
+  // Every value a copy shows must have been the expected value of its
+  // field at some time, so a torn hash key or MAC address fails here.
+  bit seen [string][logic [135:0]];
+  bit watching = 0;
+
+  function automatic void note(string field, logic [135:0] value);
+    seen[field][value] = 1;
+  endfunction
+
+  function automatic void note_all();
+    sys_config_t s;
+    flow_config_t f;
+    s = expected_sys();
+    f = expected_flow();
+    note("sys control", 136'({s.ports_enabled, s.pair_inside, s.egress_map}));
+    note("hash key", s.hash_key);
+    for (int i = 0; i < 2; i++) note($sformatf("nat %0d", i), 136'(s.nat_addr[i]));
+    for (int i = 0; i < 2; i++) note($sformatf("inside mac %0d", i), 136'(s.inside_mac[i]));
+    for (int p = 0; p < 4; p++) note($sformatf("port mac %0d", p), 136'(s.port_mac[p]));
+    note("flow control", 136'({f.ports_enabled, f.pair_inside}));
+    note("cycles", 136'({f.tick_cycles, f.walk_cycles, f.guard_cycles}));
+    note("timeouts", 136'({f.timeout_tcp_syn, f.timeout_tcp_est, f.timeout_tcp_fin, f.timeout_tcp_close,
+                           f.timeout_udp_one, f.timeout_udp_both, f.timeout_icmp}));
+    for (int p = 0; p < 4; p++)
+      note($sformatf("guard %0d", p), 136'({f.alpha[p], f.syn_limit[p], f.new_limit[p], f.icmp_limit[p],
+                                             f.half_open_budget[p]}));
+  endfunction
+
+  function automatic void judge(string field, logic [135:0] value);
+    if (planted("torn")) value[0] = ~value[0];
+    check(seen[field].exists(value), $sformatf("%s shows %h, never a whole value", field, value));
+  endfunction
+
+  always @(posedge clk_sys)
+    if (watching) begin
+      judge("sys control", 136'({sys_config.ports_enabled, sys_config.pair_inside, sys_config.egress_map}));
+      judge("hash key", sys_config.hash_key);
+      for (int i = 0; i < 2; i++) judge($sformatf("nat %0d", i), 136'(sys_config.nat_addr[i]));
+      for (int i = 0; i < 2; i++) judge($sformatf("inside mac %0d", i), 136'(sys_config.inside_mac[i]));
+      for (int p = 0; p < 4; p++) judge($sformatf("port mac %0d", p), 136'(sys_config.port_mac[p]));
+    end
+
+  always @(posedge clk_flow)
+    if (watching) begin
+      judge("flow control", 136'({flow_config.ports_enabled, flow_config.pair_inside}));
+      judge("hash key", flow_config.hash_key);
+      for (int i = 0; i < 2; i++) judge($sformatf("nat %0d", i), 136'(flow_config.nat_addr[i]));
+      judge("cycles", 136'({flow_config.tick_cycles, flow_config.walk_cycles, flow_config.guard_cycles}));
+      judge("timeouts", 136'({flow_config.timeout_tcp_syn, flow_config.timeout_tcp_est, flow_config.timeout_tcp_fin,
+                              flow_config.timeout_tcp_close, flow_config.timeout_udp_one,
+                              flow_config.timeout_udp_both, flow_config.timeout_icmp}));
+      for (int p = 0; p < 4; p++)
+        judge($sformatf("guard %0d", p), 136'({flow_config.alpha[p], flow_config.syn_limit[p],
+                                                flow_config.new_limit[p], flow_config.icmp_limit[p],
+                                                flow_config.half_open_budget[p]}));
+    end
+
+  // ---------------------------------------------------------------- checks
+
+  realtime worst = 0;
+
+  // both copies equal the expected records within 1 us of the last data bit
+  task automatic expect_copies(string what);
+    sys_config_t s;
+    flow_config_t f;
+    s = expected_sys();
+    f = expected_flow();
+    if (planted("delivery")) s.egress_map = ~s.egress_map;
+    while ((sys_config !== s || flow_config !== f) && $realtime - last_rise < 1000.0) #5;
+    check(sys_config === s, $sformatf("%s: sys copy %h, expected %h", what, sys_config, s));
+    check(flow_config === f, $sformatf("%s: flow copy %h, expected %h", what, flow_config, f));
+    if ($realtime - last_rise > worst) worst = $realtime - last_rise;
+  endtask
+
+  task automatic write_and_check(logic [15:0] address, logic [31:0] data, string what);
+    written(address, data);
+    note_all();
+    reg_write(address, data);
+    expect_copies(what);
+  endtask
+
+  task automatic read_all(string what);
+    logic [31:0] data;
+    foreach (registers[i]) begin
+      reg_read(registers[i].address, data);
+      check(status_seen[0] == 1'b0, $sformatf("%s: %h answered status %h", what, registers[i].address, status_seen));
+      check_value(256'(data), 256'(live[registers[i].address]), $sformatf("%s: read %h", what, registers[i].address));
+    end
+  endtask
+
+  task automatic read_counter(logic [15:0] address, output logic [31:0] data);
+    reg_read(address, data);
+  endtask
+
+  function automatic logic [31:0] random_value(logic [15:0] address);
+    logic [31:0] value;
+    value = $urandom;
+    if (address >= 16'h0040 && address <= 16'h005F && address[2:0] == 3'd0) value = $urandom_range(0, 65536);
+    if ((address == 16'h0030 || address == 16'h0038 || address == 16'h0039) && value == 0) value = 1;
+    return value;
+  endfunction
+
+  // the RAM word of a register, for planting upsets
+  function automatic int ram_word(logic [15:0] address);
+    logic [6:0] slot;
+    slot = config_address(address);
+    return int'(slot[5:0]);
+  endfunction
+
+  initial begin
+    logic [31:0] data, earlier, later;
+    build_map();
+    note_all();
+
+    // power-on: defaults in the copies from the reset on
+    #200;
+    check(sys_config === expected_sys(), "sys copy holds the defaults during the power-on reset");
+    check(flow_config === expected_flow(), "flow copy holds the defaults during the power-on reset");
+    @(posedge clk_bus) #1 rst_cfg_n = 1;
+    rst_bus_n = 1;
+    @(posedge clk_sys) #1 rst_sys_n = 1;
+    @(posedge clk_flow) #1 rst_flow_n = 1;
+    watching = 1;
+    #3000;
+    read_all("defaults");
+    last_rise = $realtime;
+    expect_copies("defaults");
+
+    // every register, random values, one at a time
+    for (int n = 0; n < 3; n++)
+      foreach (registers[i]) begin
+        logic [15:0] address;
+        address = registers[i].address;
+        write_and_check(address, random_value(address), $sformatf("pass %0d write %h", n, address));
+      end
+    read_all("after random writes");
+
+    // A held register reads its live value and changes no copy until the
+    // last register of its value is written.
+    earlier = live[16'h0010];
+    reg_write(16'h0010, 32'hDEAD_BEEF);
+    written(16'h0010, 32'hDEAD_BEEF);
+    reg_read(16'h0010, data);
+    check_value(256'(data), 256'(earlier), "HASH_KEY0 reads its live value while held");
+    #2000;
+    check(sys_config.hash_key[135:104] === earlier, "hash key unchanged before HASH_KEY4");
+    write_and_check(16'h0014, 32'h5A, "HASH_KEY4 commits");
+    check(sys_config.hash_key[135:104] === 32'hDEAD_BEEF, "HASH_KEY0 taken at the commit");
+    reg_write(16'h002C, 32'h1234);
+    written(16'h002C, 32'h1234);
+    #2000;
+    check(sys_config.port_mac[2][47:32] !== 16'h1234 || live[16'h002C][15:0] == 16'h1234, "PORT_MAC2 held");
+    write_and_check(16'h002D, 32'h89AB_CDEF, "PORT_MAC2 commits");
+    check(sys_config.port_mac[2] === 48'h1234_89AB_CDEF, "PORT_MAC2 whole value");
+
+    // refused writes change nothing and flag the next transfer
+    write_and_check(16'h0003, 32'h1, "ports enabled");
+    earlier = live[16'h0022];
+    reg_write(16'h0022, ~earlier);
+    reg_read(16'h0022, data);
+    check(status_seen[1], "NAT_ADDR0 write refused while ports are enabled");
+    check_value(256'(data), 256'(earlier), "NAT_ADDR0 unchanged by a refused write");
+    reg_write(16'h0040, 32'd65537);
+    reg_read(16'h0001, data);
+    check(status_seen[1], "ALPHA above 65536 refused");
+    reg_write(16'h0038, 32'd0);
+    reg_read(16'h0001, data);
+    check(status_seen[1], "WALK_CYCLES of 0 refused");
+    reg_read(16'h0001, data);
+    check(!status_seen[1], "refusal flag lasts one transfer");
+    table_ready = 1;
+    #1000;
+    reg_write(16'h0012, 32'h1);
+    reg_read(16'h0001, data);
+    check(status_seen[1], "hash key refused once locked");
+    write_and_check(16'h0003, 32'h0, "ports disabled");
+    expect_copies("after refusals");
+
+    // guard rates, fetched from clk_flow
+    for (int n = 0; n < 24; n++) begin
+      int p, r;
+      guard_rates_t rates;
+      rates = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      @(posedge clk_flow) guard_rates <= rates;
+      p = $urandom_range(0, 3);
+      r = $urandom_range(5, 7);
+      reg_read(16'h0040 + 16'(8 * p + r), data);
+      check(status_seen == 8'h00, $sformatf("rate %0d.%0d status %h", p, r, status_seen));
+      check_value(256'(data), 256'(r == 5 ? rates.syn[p] : r == 6 ? rates.first[p] : rates.icmp[p]),
+                  $sformatf("rate %0d.%0d", p, r));
+    end
+
+    // A single error in a configuration word is corrected, scrubbed and
+    // counted, and the copies never see it.
+    read_counter(16'h0302, earlier);
+    dut.store.ram[ram_word(16'h0031)][3] = ~dut.store.ram[ram_word(16'h0031)][3];
+    reg_read(16'h0031, data);
+    check_value(256'(data), 256'(live[16'h0031]), "TIMEOUT_TCP_SYN read through a single error");
+    #40000;
+    check(dut.store.ram[ram_word(16'h0031)][31:0] === live[16'h0031], "single error scrubbed");
+    read_counter(16'h0302, later);
+    check(later > earlier, $sformatf("RAM_CORRECTED rose from %0d to %0d", earlier, later));
+    expect_copies("after a single error");
+
+    // A double error is counted and raises the alarm, and the copies keep
+    // their value.
+    read_counter(16'h0303, earlier);
+    dut.store.ram[ram_word(16'h0029)][0] = ~dut.store.ram[ram_word(16'h0029)][0];
+    dut.store.ram[ram_word(16'h0029)][9] = ~dut.store.ram[ram_word(16'h0029)][9];
+    #20000;
+    read_counter(16'h0303, later);
+    check(later > earlier, $sformatf("RAM_UNCORRECTABLE rose from %0d to %0d", earlier, later));
+    check(alarm, "alarm raised by a double error");
+    check(sys_config.port_mac[0][31:0] === live[16'h0029], "PORT_MAC0 copy kept through a double error");
+    write_and_check(16'h0029, 32'h0BAD_F00D, "rewrite of a word with a double error");
+
+    // An upset of the transfer register while it is offered fails the
+    // parity, so no copy loads it.
+    for (int n = 0; n < 4; n++) begin
+      wait (dut.store.phase == 3'd4 && dut.store.group == 4'(G_HASH_KEY));
+      @(negedge clk_bus);
+      dut.store.transfer[40 + n] = ~dut.store.transfer[40 + n];
+      wait (dut.store.phase != 3'd4);
+      dut.store.transfer[40 + n] = ~dut.store.transfer[40 + n];
+    end
+    last_rise = $realtime;
+    expect_copies("after transfer upsets");
+
+    // a bus reset keeps the configuration, and so does a flow reset, with
+    // writes during it in place when it ends
+    @(posedge clk_bus) #1 rst_bus_n = 0;
+    #500;
+    @(posedge clk_bus) #1 rst_bus_n = 1;
+    #1000;
+    read_all("after a bus reset");
+    @(posedge clk_flow) #1 rst_flow_n = 0;
+    write_and_check(16'h0035, 32'd77, "write during a flow reset");
+    reg_read(16'h0045, data);
+    check(status_seen[0] && data == 0, "rate read during a flow reset answers status bit 0");
+    #3000;
+    @(posedge clk_flow) #1 rst_flow_n = 1;
+    last_rise = $realtime;
+    expect_copies("after a flow reset");
+    read_all("after a flow reset");
+
+    $display("worst delivery %0t", worst);
+    watching = 0;
+    finish();
+  end
+
+  initial begin
+    #20_000_000;
+    time_out("hs_regbus_tb");
+  end
+
+endmodule
