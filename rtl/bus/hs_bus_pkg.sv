@@ -1,6 +1,23 @@
 // Configuration records and counter addresses of the register bus
 package hs_bus_pkg;
 
+  import hs_ecc_pkg::*;
+
+  // The bus RAMs keep 32 data bits and the check bits of the (72,64) code,
+  // whose upper data half is zero. A syndrome that points into that half
+  // cannot come from a single error, so it counts as uncorrectable.
+  function automatic secded72_result_t bus_word_decode(logic [39:0] word);
+    secded72_result_t result;
+    logic [7:0]  syndrome;
+    logic [31:0] flip;
+    syndrome = word[39:32] ^ secded72_check({32'd0, word[31:0]});
+    for (int j = 0; j < 32; j++) flip[j] = syndrome == COLUMN[j];
+    result.data          = {32'd0, word[31:0] ^ flip};
+    result.corrected     = (|flip) || ($countones(syndrome) == 1);
+    result.uncorrectable = syndrome != 8'h00 && !result.corrected;
+    return result;
+  endfunction
+
   // copies in clk_sys
   typedef struct packed {
     logic                   ports_enabled;
@@ -44,11 +61,11 @@ package hs_bus_pkg;
   // Configuration RAM of the register bus. A group is a run of words that
   // reaches clk_sys or clk_flow in one transfer, so the words of a group sit
   // side by side. The shadows of values spread over several registers follow
-  // from word 52. A transfer has four 32-bit slots and a 16-bit fifth, and
-  // word k of a group goes to slot k.
+  // from word 52. A transfer has six 32-bit slots, and word k of a group
+  // goes to slot k. A rule write uses all six for RULE_DATA0..5.
   localparam int CONFIG_WORDS    = 64;
   localparam int CONFIG_GROUPS   = 16;
-  localparam int TRANSFER_BITS   = 144;
+  localparam int TRANSFER_BITS   = 192;
 
   localparam int G_CONTROL    = 0;   // egress map, pair inside, ports enabled
   localparam int G_HASH_KEY   = 1;

@@ -7,6 +7,7 @@
 // loses nor repeats a pair that is crossing.
 module hs_counters
   import hs_ecc_pkg::*;
+  import hs_bus_pkg::*;
 #(
   parameter int GROUPS       = 8,
   parameter int DOMAINS      = 1,
@@ -215,8 +216,10 @@ module hs_counters
 
   // ------------------------------------------------------------------ RAM
 
-  logic [71:0] counter_ram [DEPTH];
-  logic [71:0] ram_word;
+  // The pipeline forwards a sum written in the cycle of its read itself, so
+  // the RAM need not resolve that collision.
+  (* no_rw_check *) logic [39:0] counter_ram [DEPTH];
+  logic [39:0] ram_word;
 
   initial for (int i = 0; i < DEPTH; i++) counter_ram[i] = '0;
 
@@ -255,14 +258,14 @@ module hs_counters
   logic [ADDRESS_BITS-1:0] written_address;
   logic             written, writing, forward;
 
-  assign decoded        = secded72_decode(ram_word);
+  assign decoded        = bus_word_decode(ram_word);
   assign forward        = written && written_address == stage_address;
   assign previous_count = forward ? written_sum : decoded.uncorrectable ? 32'd0 : decoded.data[31:0];
   assign sum            = clearing_word ? 32'd0 : previous_count + 32'(stage_delta);
   assign writing        = updating || clearing_word || scrubbing;
 
   always_ff @(posedge clk)
-    if (writing) counter_ram[stage_address] <= {secded72_check({32'd0, sum}), 32'd0, sum};
+    if (writing) counter_ram[stage_address] <= {secded72_check({32'd0, sum}), sum};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -53,19 +53,22 @@ module hs_mdio #(
     .q(bit_index), .mismatch(copies_differ[3])
   );
 
-  // frame contents, bit 63 first
+  // frame contents, bit 63 first; only the fields are stored
+  logic [25:0] fields;
   logic [63:0] frame;
   logic        reading;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      frame   <= '0;
+      fields  <= '0;
       reading <= 1'b0;
     end else if (start && !busy) begin
-      frame   <= {32'hFFFF_FFFF, 2'b01, read ? 2'b10 : 2'b01, phy, register_address,
-                  read ? 2'b11 : 2'b10, read ? 16'h0000 : write_data};
+      fields  <= {phy, register_address, read ? 16'h0000 : write_data};
       reading <= read;
     end
+
+  assign frame = {32'hFFFF_FFFF, 2'b01, reading ? 2'b10 : 2'b01, fields[25:16],
+                  reading ? 2'b11 : 2'b10, fields[15:0]};
 
   // The turnaround and data of a read belong to the PHY, bits 46 and on.
   always_ff @(posedge clk or negedge rst_n)

@@ -168,11 +168,24 @@ module hs_regbus
   logic [31:0]              config_value;
   logic                     config_corrected, config_uncorrectable, config_mismatch;
 
+  // configuration registers and RULE_DATA0..7 in the store's RAM
+  logic             rule_start, rule_reading, rule_fetched, rule_loaded, store_rule_busy;
+  logic             rule_request, rule_acknowledge_seen;
+  logic             is_stored, stored_done;
+  logic [6:0] stored_address;
+
+  assign is_stored      = is_config || is_rule_data;
+  assign stored_address = is_rule_data ? {4'b1000, request_address[2:0]} : {1'b0, config_slot[5:0]};
+
   hs_config_store store (
     .clk(clk_bus), .rst_n(rst_cfg_n),
-    .write_valid(write_accepted && is_config), .write_address(config_slot[5:0]), .write_data(request_data),
+    .write_valid(write_accepted && is_stored), .write_address(stored_address), .write_data(request_data),
     .control_written(write_accepted && is_control), .ports_enabled,
-    .read_valid(is_read && is_config), .read_address(config_slot[5:0]), .read_data(config_value),
+    .read_valid(is_read && is_stored), .read_address(stored_address), .read_done(stored_done),
+    .read_data(config_value),
+    .rule_fetch(rule_start && !request_address[0]), .rule_fetched, .rule_idle(rule_request == rule_acknowledge_seen),
+    .rule_keep(rule_loaded), .rule_returned(rule_read_data[191:0]), .rule_cancel(!rst_bus_n),
+    .rule_busy(store_rule_busy),
     .transfer, .transfer_group, .transfer_parity, .request(config_request), .acknowledge(config_acknowledge),
     .corrected(config_corrected), .uncorrectable(config_uncorrectable), .mismatch(config_mismatch)
   );
@@ -357,37 +370,29 @@ module hs_regbus
   always_ff @(posedge clk_flow)
     if (rate_request_seen != rate_acknowledge) rate_value <= rate_selected;
 
-  // rule staging
-  logic [7:0][31:0] rule_data;
-  logic             rule_loaded;
-  policy_rule_t     rule_returned;
-
-  always_ff @(posedge clk_bus or negedge rst_bus_n)
-    if (!rst_bus_n)
-      rule_data <= '0;
-    else if (rule_loaded)
-      rule_data <= rule_returned;
-    else if (write_accepted && is_rule_data)
-      rule_data[request_address[2:0]] <= request_data;
-
   // rule operation handshake into clk_flow
-  logic       rule_request, rule_acknowledge, rule_acknowledge_seen, rule_request_seen;
-  logic       rule_start, rule_reading;
+  logic       rule_acknowledge, rule_request_seen;
   logic [9:0] rule_target;
 
+  // A rule write first has the store copy RULE_DATA0..5 to the policy port,
+  // and a rule read has the store keep what comes back.
   assign rule_start = write_accepted && is_rule_command;
-  assign rule_busy  = rule_request != rule_acknowledge_seen;
+  assign rule_busy  = rule_request != rule_acknowledge_seen || store_rule_busy;
 
   hs_tmr_reg #(.WIDTH(1)) rule_request_toggle (
-    .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_start), .d(!rule_request), .q(rule_request),
-    .mismatch(bus_mismatch[2])
+    .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_fetched || (rule_start && request_address[0])),
+    .d(!rule_request), .q(rule_request), .mismatch(bus_mismatch[2])
   );
 
-  hs_tmr_reg #(.WIDTH(11)) rule_command (
-    .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_start),
-    .d({request_address[0], request_data[9:0]}), .q({rule_reading, rule_target}),
+  hs_tmr_reg #(.WIDTH(1)) rule_command (
+    .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_start), .d(request_address[0]), .q(rule_reading),
     .mismatch(bus_mismatch[3])
   );
+
+  // the index is data, held like the rule itself
+  always_ff @(posedge clk_bus or negedge rst_bus_n)
+    if (!rst_bus_n)      rule_target <= '0;
+    else if (rule_start) rule_target <= request_data[9:0];
 
   hs_sync #(.WIDTH(1)) rule_acknowledge_sync (
     .clk(clk_bus), .rst_n(rst_bus_n), .d(rule_acknowledge), .q(rule_acknowledge_seen)
@@ -429,13 +434,14 @@ module hs_regbus
   assign rule_write_valid  = rule_offer && !rule_reading;
   assign rule_read_request = rule_offer && rule_reading;
 
-  always_ff @(posedge clk_flow or negedge rst_flow_n)
-    if (!rst_flow_n)                         rule_returned <= '0;
-    else if (rule_issued && rule_read_valid) rule_returned <= rule_read_data;
-
   // The command and the staged rule stay still until the echo returns.
-  assign rule_index = rule_target;
-  assign rule       = rule_data;
+  // Word 3 of a rule is never written to the policy.
+
+  logic unused_rule_word;
+
+  assign rule_index       = rule_target;
+  assign rule             = {64'd0, transfer};
+  assign unused_rule_word = ^rule_read_data[255:192];
 
   // MDIO
   logic [15:0] mdio_data;
@@ -465,9 +471,8 @@ module hs_regbus
 
   // domain reset requests, 1 us each; the bus waits for CS_N to rise
   logic       cs_n_seen;
-  logic [6:0] reset_timer [7];
   logic [6:0] reset_started;
-  logic [6:0] reset_mismatch;
+  logic [1:0] reset_mismatch;
   logic [6:0] reset_armed;
 
   hs_sync #(.WIDTH(1)) select_sync (.clk(clk_bus), .rst_n(rst_cfg_n), .d(spi_cs_n), .q(cs_n_seen));
@@ -484,22 +489,51 @@ module hs_regbus
     end
   end
 
-  for (genvar r = 0; r < 7; r++) begin : reset_control
-    logic [6:0] timer_next;
-    // bit 6 marks a request that is waiting or counting
-    always_comb
-      if (reset_started[r])                    timer_next = 7'h40;
-      else if (!reset_timer[r][6])             timer_next = reset_timer[r];
-      else if (r == RESET_BUS && !cs_n_seen && reset_timer[r][5:0] == 6'd0) timer_next = reset_timer[r];
-      else if (reset_timer[r][5:0] == 6'd50)   timer_next = 7'h00;
-      else                                     timer_next = reset_timer[r] + 1'b1;
+  // The flow, sys and receive resets share one timer. Writes to CONTROL
+  // come at least 5 us apart, so a request never finds it still running.
+  logic [5:0] reset_pending, pending_next, reset_count, count_next;
+  logic [5:0] reset_asked;
 
-    hs_tmr_reg #(.WIDTH(7)) timer (
-      .clk(clk_bus), .rst_n(rst_cfg_n), .en(1'b1), .d(timer_next), .q(reset_timer[r]),
-      .mismatch(reset_mismatch[r])
-    );
+  assign reset_asked = {reset_started[RESET_RX +: PORTS], reset_started[RESET_SYS], reset_started[RESET_FLOW]};
 
-    assign reset_armed[r] = reset_timer[r][6] && (r != RESET_BUS || reset_timer[r][5:0] != 6'd0 || cs_n_seen);
+  always_comb begin
+    pending_next = reset_pending;
+    count_next   = reset_count + 1'b1;
+    if (|reset_asked) begin
+      pending_next = reset_pending | reset_asked;
+      count_next   = '0;
+    end else if (reset_count == 6'd50) begin
+      pending_next = '0;
+      count_next   = '0;
+    end
+  end
+
+  hs_tmr_reg #(.WIDTH(12)) reset_timer (
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(|reset_pending || |reset_asked), .d({pending_next, count_next}),
+    .q({reset_pending, reset_count}), .mismatch(reset_mismatch[0])
+  );
+
+  // bit 6 marks a bus reset that is waiting or counting
+  logic [6:0] bus_timer, bus_timer_next;
+
+  always_comb
+    if (reset_started[RESET_BUS])                  bus_timer_next = 7'h40;
+    else if (!bus_timer[6])                        bus_timer_next = bus_timer;
+    else if (!cs_n_seen && bus_timer[5:0] == 6'd0) bus_timer_next = bus_timer;
+    else if (bus_timer[5:0] == 6'd50)              bus_timer_next = 7'h00;
+    else                                           bus_timer_next = bus_timer + 1'b1;
+
+  hs_tmr_reg #(.WIDTH(7)) bus_reset_timer (
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(1'b1), .d(bus_timer_next), .q(bus_timer),
+    .mismatch(reset_mismatch[1])
+  );
+
+  always_comb begin
+    reset_armed                      = '0;
+    reset_armed[RESET_FLOW]          = reset_pending[0];
+    reset_armed[RESET_SYS]           = reset_pending[1];
+    reset_armed[RESET_RX +: PORTS]   = reset_pending[5:2];
+    reset_armed[RESET_BUS]           = bus_timer[6] && (bus_timer[5:0] != 6'd0 || cs_n_seen);
   end
 
   always_ff @(posedge clk_bus or negedge rst_cfg_n)
@@ -578,10 +612,8 @@ module hs_regbus
                         1'b0, sys_in_reset, flow_in_reset, rx_in_reset,
                         rx_alive_seen, rebuild_seen, FALLBACK, sticky[0], table_ready_seen};
 
-  assign control_word = {16'd0, reset_timer[RESET_RX + 3][6], reset_timer[RESET_RX + 2][6],
-                         reset_timer[RESET_RX + 1][6], reset_timer[RESET_RX][6], 1'b0,
-                         reset_timer[RESET_BUS][6], reset_timer[RESET_SYS][6],
-                         reset_timer[RESET_FLOW][6], 6'd0, clear_running, ports_enabled};
+  assign control_word = {16'd0, reset_pending[5:2], 1'b0, bus_timer[6], reset_pending[1:0], 6'd0,
+                         clear_running, ports_enabled};
 
   // read data, answered in the next cycle or when the counter arrives
   logic [31:0] read_value;
@@ -593,9 +625,7 @@ module hs_regbus
     else if (request_address == 16'h0001) read_value = VERSION;
     else if (request_address == 16'h0002) read_value = status_word;
     else if (request_address == 16'h0003) read_value = control_word;
-    else if (is_config)                   read_value = config_value;
     else if (is_phy_control)              read_value = 32'(phy_control);
-    else if (is_rule_data)                read_value = rule_data[request_address[2:0]];
     else if (request_address == 16'h0091) read_value = {15'd0, mdio_busy, mdio_data};
   end
 
@@ -610,31 +640,20 @@ module hs_regbus
     .mismatch(bus_mismatch[7])
   );
 
-  // Counters and guard rates answer a few cycles later, after the flag has
-  // been taken, so the flag of their transfer is kept aside.
+  // Stored registers, counters and guard rates answer a cycle or more later,
+  // after the flag has been taken, so the flag of their transfer is kept
+  // aside.
   logic immediate, slow_refused;
 
-  assign immediate = is_read && !is_counter && !rate_start;
+  assign immediate = is_read && !is_counter && !rate_start && !is_stored;
 
   always_ff @(posedge clk_bus or negedge rst_bus_n)
-    if (!rst_bus_n) begin
-      response_valid  <= 1'b0;
-      response_status <= '0;
-      response_data   <= '0;
-      slow_refused    <= 1'b0;
-    end else begin
-      response_valid  <= immediate || counter_done || rate_done || is_write;
-      if (request_valid) slow_refused <= refused;
-      if (immediate) begin
-        response_status <= {6'd0, refused, read_error};
-        response_data   <= read_error ? 32'd0 : read_value;
-      end else if (counter_done) begin
-        response_status <= {6'd0, slow_refused, 1'b0};
-        response_data   <= counter_value;
-      end else if (rate_done) begin
-        response_status <= {6'd0, slow_refused, 1'b0};
-        response_data   <= 32'(rate_value);
-      end
-    end
+    if (!rst_bus_n)         slow_refused <= 1'b0;
+    else if (request_valid) slow_refused <= refused;
+
+  assign response_valid  = immediate || stored_done || counter_done || rate_done || is_write;
+  assign response_status = immediate ? {6'd0, refused, read_error} : {6'd0, slow_refused, 1'b0};
+  assign response_data   = immediate ? (read_error ? 32'd0 : read_value) :
+                           stored_done ? config_value : counter_done ? counter_value : 32'(rate_value);
 
 endmodule

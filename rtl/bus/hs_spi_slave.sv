@@ -56,8 +56,8 @@ module hs_spi_slave (
 
   // received bytes
   logic [6:0]  shift_in;
-  logic [7:0]  command;
-  logic [15:0] address;
+  logic        reading, writing;
+  logic [10:0] address;
   logic [31:0] data;
   logic [7:0]  byte_in;
   logic        byte_done;
@@ -65,36 +65,46 @@ module hs_spi_slave (
   assign byte_in   = {shift_in, mosi};
   assign byte_done = rise && count[2:0] == 3'd7 && !count[6];
 
+  // One register takes the data bytes of a write and the answer to the
+  // address of either command. The answer comes long before the first
+  // data byte, so a write still ends with the bytes it carried.
+  logic take_answer;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       shift_in <= '0;
       address  <= '0;
       data     <= '0;
-    end else if (rise) begin
-      shift_in <= byte_in[6:0];
-      if (byte_done)
+    end else begin
+      if (rise) shift_in <= byte_in[6:0];
+      // No register lives above 0x03FF, so the top six address bits are
+      // kept as one flag that maps the address out of every range.
+      if (byte_done && count[5:3] == 3'd1) address[10:8] <= {|byte_in[7:2], byte_in[1:0]};
+      if (byte_done && count[5:3] == 3'd2) address[7:0]  <= byte_in;
+      if (take_answer)
+        data <= response_data;
+      else if (byte_done && writing)
         case (count[5:3])
-          3'd1:    address[15:8] <= byte_in;
-          3'd2:    address[7:0]  <= byte_in;
-          3'd3:    data[31:24]   <= byte_in;
-          3'd4:    data[23:16]   <= byte_in;
-          3'd5:    data[15:8]    <= byte_in;
-          3'd6:    data[7:0]     <= byte_in;
+          3'd3:    data[31:24] <= byte_in;
+          3'd4:    data[23:16] <= byte_in;
+          3'd5:    data[15:8]  <= byte_in;
+          3'd6:    data[7:0]   <= byte_in;
           default: ;
         endcase
     end
 
   // the command decides what follows, so it is triplicated
-  hs_tmr_reg #(.WIDTH(8)) command_byte (
-    .clk, .rst_n, .en(byte_done && count[5:3] == 3'd0), .d(byte_in), .q(command),
+  hs_tmr_reg #(.WIDTH(2)) command_byte (
+    .clk, .rst_n, .en(byte_done && count[5:3] == 3'd0),
+    .d({byte_in == COMMAND_READ, byte_in == COMMAND_WRITE}), .q({reading, writing}),
     .mismatch(copies_differ[1])
   );
 
   // register accesses
   logic address_done, write_done;
   assign address_done = byte_done && count[5:3] == 3'd2 &&
-                        (command == COMMAND_READ || command == COMMAND_WRITE);
-  assign write_done   = byte_done && count[5:3] == 3'd6 && command == COMMAND_WRITE;
+                        (reading || writing);
+  assign write_done   = byte_done && count[5:3] == 3'd6 && writing;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -105,31 +115,27 @@ module hs_spi_slave (
       request_write <= write_done;
     end
 
-  assign request_address = address;
+  assign request_address = {{5{address[10]}}, address};
   assign request_data    = data;
 
   logic [7:0]  status;
-  logic [31:0] read_data;
+
+  assign take_answer = response_valid && !request_write;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      status    <= '0;
-      read_data <= '0;
-    end else if (response_valid && !request_write) begin
-      status    <= response_status;
-      read_data <= response_data;
-    end
+    if (!rst_n)           status <= '0;
+    else if (take_answer) status <= response_status;
 
   // reply byte of the next bit
   logic [7:0] reply;
   always_comb
     case (count_next[5:3])
-      3'd3:    reply = command == COMMAND_READ ? status : 8'h00;
-      3'd4:    reply = command == COMMAND_READ ? read_data[31:24] : 8'h00;
-      3'd5:    reply = command == COMMAND_READ ? read_data[23:16] : 8'h00;
-      3'd6:    reply = command == COMMAND_READ ? read_data[15:8]
-                     : command == COMMAND_WRITE ? status : 8'h00;
-      3'd7:    reply = command == COMMAND_READ ? read_data[7:0] : 8'h00;
+      3'd3:    reply = reading ? status : 8'h00;
+      3'd4:    reply = reading ? data[31:24] : 8'h00;
+      3'd5:    reply = reading ? data[23:16] : 8'h00;
+      3'd6:    reply = reading ? data[15:8]
+                     : writing ? status : 8'h00;
+      3'd7:    reply = reading ? data[7:0] : 8'h00;
       default: reply = 8'h00;
     endcase
 

@@ -20,14 +20,45 @@ module hs_regbus_tb;
   logic reset_flow_request, reset_sys_request, reset_bus_request, alarm, flow_mismatch;
   logic table_ready = 0;
 
+  // policy stand-in: takes a rule write or read only between scans, answers
+  // a read after a while and holds the data until the next read
+  logic         rule_ready, rule_read_valid = 0, scanning = 0, operating = 0;
+  policy_rule_t rule_read_data = '0;
+  policy_rule_t rules [1024];
+
+  always begin
+    repeat ($urandom_range(1, 20)) @(posedge clk_flow);
+    scanning <= 1;
+    repeat ($urandom_range(20, 150)) @(posedge clk_flow);
+    scanning <= 0;
+  end
+
+  assign rule_ready = !scanning && !operating;
+
+  always @(posedge clk_flow)
+    if (rule_ready && rule_write_valid) begin
+      rules[rule_index] <= rule;
+      operating <= 1;
+      repeat ($urandom_range(2, 40)) @(posedge clk_flow);
+      operating <= 0;
+    end else if (rule_ready && rule_read_request) begin
+      operating <= 1;
+      repeat ($urandom_range(2, 40)) @(posedge clk_flow);
+      rule_read_data <= rules[rule_index];
+      rule_read_data.reserved3 <= '0;
+      rule_read_valid <= 1;
+      @(posedge clk_flow) rule_read_valid <= 0;
+      operating <= 0;
+    end
+
   hs_regbus #(.GROUPS(1), .DOMAINS(1), .ADDRESSES({16{8'hFF}})) dut (
     .clk_bus, .rst_bus_n, .rst_cfg_n, .clk_sys, .rst_sys_n, .clk_flow, .rst_flow_n,
     .sys_running(rst_sys_n), .flow_running(rst_flow_n), .rx_running(1'b1),
     .spi_sck, .spi_mosi, .spi_cs_n, .spi_miso,
     .mdc, .mdio_out, .mdio_enable, .mdio_in(1'b1), .phy_reset_n,
     .sys_config, .flow_config, .guard_rates,
-    .rule_write_valid, .rule_read_request, .rule_ready(1'b1), .rule_index, .rule,
-    .rule_read_valid(1'b0), .rule_read_data('0),
+    .rule_write_valid, .rule_read_request, .rule_ready, .rule_index, .rule,
+    .rule_read_valid, .rule_read_data,
     .table_ready, .rx_alive('1), .rebuild_running(1'b0),
     .event_clk(clk_bus), .event_rst_n(rst_cfg_n), .events('0),
     .reset_flow_request, .reset_sys_request, .reset_bus_request, .reset_rx_request,
@@ -294,6 +325,47 @@ module hs_regbus_tb;
     return int'(slot[5:0]);
   endfunction
 
+  // addresses above the register map are not mapped
+  task automatic check_unmapped();
+    logic [15:0] unmapped [4] = '{16'h0403, 16'h8003, 16'hFC20, 16'h1302};
+    logic [31:0] data;
+    for (int i = 0; i < 4; i++) begin
+      reg_read(unmapped[i], data);
+      check(status_seen[0] && data == 32'd0, $sformatf("%h reads as not mapped: status %h", unmapped[i], status_seen));
+      reg_write(unmapped[i], 32'h1);
+      reg_read(16'h0020, data);
+      check(status_seen[1] && data == live[16'h0020], $sformatf("write to %h refused", unmapped[i]));
+    end
+  endtask
+
+  // durations of the domain reset requests, measured as they happen
+  realtime flow_reset_rise = 0, flow_reset_length = 0, bus_reset_rise = 0, bus_reset_length = 0;
+  realtime select_rise = 0;
+  logic [31:0] control_seen;
+
+  always @(posedge reset_flow_request) begin
+    flow_reset_rise = $realtime;
+    control_seen = dut.control_word;
+  end
+  always @(negedge reset_flow_request) if (flow_reset_rise > 0) flow_reset_length = $realtime - flow_reset_rise;
+  always @(posedge reset_bus_request) bus_reset_rise = $realtime;
+  always @(negedge reset_bus_request) if (bus_reset_rise > 0) bus_reset_length = $realtime - bus_reset_rise;
+  always @(posedge spi_cs_n) select_rise = $realtime;
+
+  // domain resets from CONTROL, 1 us each, the bus one after CS_N rises
+  task automatic check_reset_requests();
+    reg_write(16'h0003, 32'h0000_1100 | 32'(ports_enabled));
+    #3000;
+    check(control_seen[8] && control_seen[12] && !control_seen[10],
+          $sformatf("CONTROL shows the flow and port 0 resets running: %h", control_seen));
+    check(flow_reset_length > 900 && flow_reset_length < 1200, $sformatf("flow reset lasted %0t", flow_reset_length));
+    check(bus_reset_length == 0 && reset_rx_request == 4'b0000, "no bus reset asked, port 0 reset over");
+    reg_write(16'h0003, 32'h0000_0400 | 32'(ports_enabled));
+    #3000;
+    check(bus_reset_rise >= select_rise, "bus reset waits for CS_N to rise");
+    check(bus_reset_length > 900 && bus_reset_length < 1200, $sformatf("bus reset lasted %0t", bus_reset_length));
+  endtask
+
   initial begin
     logic [31:0] data, earlier, later;
     build_map();
@@ -363,6 +435,29 @@ module hs_regbus_tb;
     write_and_check(16'h0003, 32'h0, "ports disabled");
     expect_copies("after refusals");
 
+    check_unmapped();
+
+    // rule staging, a rule write and a rule read back
+    for (int n = 0; n < 6; n++) begin
+      logic [7:0][31:0] staged_rule;
+      int index;
+      index = $urandom_range(0, 1023);
+      for (int w = 0; w < 8; w++) begin
+        staged_rule[w] = $urandom;
+        reg_write(16'h0080 + 16'(w), staged_rule[w]);
+      end
+      reg_write(16'h0088, 32'(index));
+      for (int w = 0; w < 8; w++) reg_write(16'h0080 + 16'(w), ~staged_rule[w]);
+      reg_write(16'h0089, 32'(index));
+      #3000;
+      for (int w = 0; w < 8; w++) begin
+        reg_read(16'h0080 + 16'(w), data);
+        check_value(256'(data), 256'(w >= 6 ? 32'd0 : staged_rule[w]), $sformatf("rule %0d word %0d read back", index, w));
+      end
+    end
+
+    check_reset_requests();
+
     // guard rates, fetched from clk_flow
     for (int n = 0; n < 24; n++) begin
       int p, r;
@@ -404,10 +499,10 @@ module hs_regbus_tb;
     // An upset of the transfer register while it is offered fails the
     // parity, so no copy loads it.
     for (int n = 0; n < 4; n++) begin
-      wait (dut.store.phase == 3'd4 && dut.store.group == 4'(G_HASH_KEY));
+      wait (dut.store.phase == 3'd5 && dut.store.group == 4'(G_HASH_KEY));
       @(negedge clk_bus);
       dut.store.transfer[40 + n] = ~dut.store.transfer[40 + n];
-      wait (dut.store.phase != 3'd4);
+      wait (dut.store.phase != 3'd5);
       dut.store.transfer[40 + n] = ~dut.store.transfer[40 + n];
     end
     last_rise = $realtime;
