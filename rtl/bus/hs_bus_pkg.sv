@@ -66,6 +66,7 @@ package hs_bus_pkg;
   localparam int CONFIG_WORDS    = 64;
   localparam int CONFIG_GROUPS   = 16;
   localparam int TRANSFER_BITS   = 192;
+  localparam int CONFIG_BITS     = 160;   // slots 0 to 4, all a group uses
 
   localparam int G_CONTROL    = 0;   // egress map, pair inside, ports enabled
   localparam int G_HASH_KEY   = 1;

@@ -1,6 +1,6 @@
 // Receiving end of a configuration transfer in the domain that uses it
 module hs_config_link #(
-  parameter int WIDTH = 149
+  parameter int WIDTH = 165
 ) (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,14 +1,11 @@
-// Configuration store of the register bus. The configuration words and the
-// rule staging words live in a block RAM with SECDED, and a sequencer copies
-// the configuration a group at a time to the triplicated copies in clk_sys
-// and clk_flow: it fills the transfer register from the group's words, seals
-// it with a parity bit and offers it to the domains that use the group by a
-// toggle handshake. A written group goes first and the others follow in
-// turn, so every copy is rewritten within a few microseconds of an upset,
-// and one RAM word is scrubbed between groups. Between groups the sequencer
-// also fills the transfer register with a staged rule and holds it for the
-// policy until the rule write is done, or moves a rule read back into the
-// RAM.
+// Configuration store of the register bus. The configuration and the rule
+// staging words live in a block RAM with SECDED. A sequencer sends the
+// configuration a group at a time to the triplicated copies in clk_sys and
+// clk_flow: it fills the transfer register from the group's words, seals it
+// with a parity bit and offers it by a toggle handshake, written groups
+// first and the rest in turn, and scrubs one RAM word between groups.
+// Between groups it also moves a staged rule to the policy port or a rule
+// read back into the RAM.
 module hs_config_store
   import hs_ecc_pkg::*;
   import hs_bus_pkg::*;
@@ -241,7 +238,6 @@ module hs_config_store
   assign write_target   = write_shadowed ? SHADOW_OF[write_address] : write_address;
 
   // the word of the current fill step, from the shadow when it commits
-
   assign fill_address = BASE[group] + 7'(step);
   assign fill_copy    = commit[commit_flag(group)] && SHADOW_OF[fill_address] != '0;
   assign fill_issue   = phase == FILL && !read_valid && !write_valid;
@@ -413,9 +409,10 @@ module hs_config_store
     .q({dirty, dirty_group, commit, bad, rule_pending}), .mismatch(copies_differ[4])
   );
 
-  // transfer register, sealed with even parity over the slots and the group
+  // transfer register, sealed with even parity over the group and the slots
+  // a group can use
   always_ff @(posedge clk)
-    if (phase == SEAL) transfer_parity <= ^{transfer, group};
+    if (phase == SEAL) transfer_parity <= ^{transfer[CONFIG_BITS-1:0], group};
 
   assign transfer_group = group;
 

@@ -1,9 +1,10 @@
-// Register bus behind the SPI slave. It holds the configuration in
-// triplicated registers, copies it into clk_sys and clk_flow by handshake,
-// answers status and counter reads, passes rule writes and reads to the
-// policy in clk_flow, and runs the MDIO master and the reset controls.
-// The configuration, the sticky status bits and the reset timers run on
-// the power-on reset only, so they are kept through a clk_bus reset.
+// Register bus behind the SPI slave. The configuration lives in the store,
+// which sends it a group at a time to one triplicated copy in each of
+// clk_sys and clk_flow. The bus answers status, counter and guard rate
+// reads, passes rule writes and reads to the policy in clk_flow, and runs
+// the MDIO master and the reset controls. The configuration, the sticky
+// status bits and the reset timers run on the power-on reset only, so they
+// are kept through a clk_bus reset.
 module hs_regbus
   import hs_pkg::*;
   import hs_bus_pkg::*;
@@ -132,7 +133,8 @@ module hs_regbus
     value_refused = 1'b0;
     if (request_address >= 16'h0010 && request_address <= 16'h0014 && key_locked)        value_refused = 1'b1;
     if (request_address >= 16'h0021 && request_address <= 16'h0023 && ports_enabled)     value_refused = 1'b1;
-    if (is_config && config_slot[5:0] >= 6'd32 && request_address[2:0] == 3'd0 && request_data > 32'd65536)
+    if (is_config && config_slot[5:0] >= 6'd32 && request_address[2:0] == 3'd0 &&
+        (|request_data[31:17] || (request_data[16] && |request_data[15:0])))
       value_refused = 1'b1;
     if ((request_address == 16'h0030 || request_address == 16'h0038 || request_address == 16'h0039) &&
         request_data == 32'd0)
@@ -172,7 +174,7 @@ module hs_regbus
   logic             rule_start, rule_reading, rule_fetched, rule_loaded, store_rule_busy;
   logic             rule_request, rule_acknowledge_seen;
   logic             is_stored, stored_done;
-  logic [6:0] stored_address;
+  logic [6:0]       stored_address;
 
   assign is_stored      = is_config || is_rule_data;
   assign stored_address = is_rule_data ? {4'b1000, request_address[2:0]} : {1'b0, config_slot[5:0]};
@@ -210,15 +212,15 @@ module hs_regbus
   logic                     sys_load, flow_load, sys_link_mismatch, flow_link_mismatch;
   logic [CONFIG_GROUPS-1:0] sys_takes, flow_takes;
 
-  hs_config_link #(.WIDTH(TRANSFER_BITS + 5)) sys_link (
+  hs_config_link #(.WIDTH(CONFIG_BITS + 5)) sys_link (
     .clk(clk_sys), .rst_n(rst_sys_cfg_n), .request(config_request[0]),
-    .sealed({transfer_parity, transfer_group, transfer}), .acknowledge(config_acknowledge[0]),
+    .sealed({transfer_parity, transfer_group, transfer[CONFIG_BITS-1:0]}), .acknowledge(config_acknowledge[0]),
     .load(sys_load), .mismatch(sys_link_mismatch)
   );
 
-  hs_config_link #(.WIDTH(TRANSFER_BITS + 5)) flow_link (
+  hs_config_link #(.WIDTH(CONFIG_BITS + 5)) flow_link (
     .clk(clk_flow), .rst_n(rst_flow_cfg_n), .request(config_request[1]),
-    .sealed({transfer_parity, transfer_group, transfer}), .acknowledge(config_acknowledge[1]),
+    .sealed({transfer_parity, transfer_group, transfer[CONFIG_BITS-1:0]}), .acknowledge(config_acknowledge[1]),
     .load(flow_load), .mismatch(flow_link_mismatch)
   );
 
