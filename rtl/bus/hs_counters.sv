@@ -76,6 +76,16 @@ module hs_counters
     return widths;
   endfunction
 
+  function automatic logic [MAX_EVENTS-1:0][ADDRESS_BITS+3:0] domain_lookup(int d);
+    logic [MAX_EVENTS-1:0][11:0]              list;
+    logic [MAX_EVENTS-1:0][ADDRESS_BITS+3:0] table_out;
+    list      = domain_list(d);
+    table_out = '0;
+    for (int k = 0; k < domain_size(d); k++)
+      table_out[k] = {ADDRESSES[int'(list[k][11:4])][int'(list[k][3:0])], FLAGS[int'(list[k][11:4])][int'(list[k][3:0])]};
+    return table_out;
+  endfunction
+
   function automatic int domain_group(int d);
     for (int g = 0; g < GROUPS; g++)
       if (int'(DOMAIN_OF[g]) == d) return g;
@@ -142,16 +152,10 @@ module hs_counters
 
       assign pending[d] = request_seen != acknowledge;
 
-      // held word to counter address and status flags
-      always_comb begin
-        pending_address[d] = '0;
-        pending_flags[d]   = '0;
-        for (int k = 0; k < EVENTS; k++)
-          if (32'(held_index) == k) begin
-            pending_address[d] = ADDRESSES[int'(LIST[k][11:4])][int'(LIST[k][3:0])];
-            pending_flags[d]   = FLAGS[int'(LIST[k][11:4])][int'(LIST[k][3:0])];
-          end
-      end
+      // held word to counter address and status flags, a table read
+      localparam logic [MAX_EVENTS-1:0][ADDRESS_BITS+3:0] LOOKUP = domain_lookup(d);
+
+      assign {pending_address[d], pending_flags[d]} = LOOKUP[held_index];
 
       assign pending_delta[d]   = DELTA_BITS'(held_value);
       assign domain_mismatch[d] = |copies_differ;

@@ -63,15 +63,20 @@ module hs_event_count #(
   end
 
   // An event in the cycle its counter is taken goes with the taken count.
+  logic [(1 << INDEX_BITS)-1:0][VALUE_BITS-2:0] padded;
+  logic [(1 << INDEX_BITS)-1:0]                 padded_events;
+
   always_comb begin
-    chosen       = '0;
-    chosen_event = 1'b0;
-    for (int e = 0; e < EVENTS; e++)
-      if (32'(index) == e) begin
-        chosen       = count[e];
-        chosen_event = events[e];
-      end
+    padded        = '0;
+    padded_events = '0;
+    for (int e = 0; e < EVENTS; e++) begin
+      padded[e]        = count[e];
+      padded_events[e] = events[e];
+    end
   end
+
+  assign chosen       = padded[index];
+  assign chosen_event = padded_events[index];
 
   assign value = {1'b0, chosen} + VALUE_BITS'(chosen_event);
 
