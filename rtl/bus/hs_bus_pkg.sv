@@ -80,21 +80,38 @@ package hs_bus_pkg;
   localparam logic [CONFIG_GROUPS-1:0] SYS_GROUPS  = 16'b0000_0001_1111_1111;
   localparam logic [CONFIG_GROUPS-1:0] FLOW_GROUPS = 16'b1111_1110_0000_0111;
 
-  // RAM word of a configuration register, with bit 6 set when it has one
+  // RAM word of a configuration register, with bit 6 set when it has one.
+  // The ranges are matched on bit patterns so that no carry chain is built.
   function automatic logic [6:0] config_address(logic [15:0] address);
-    if (address >= 16'h0010 && address <= 16'h0014) return {1'b1, 6'(address[2:0]) + 6'd3};
-    if (address == 16'h0020 || address == 16'h0021) return {1'b1, 5'd0, address[0]};
-    if (address >= 16'h0022 && address <= 16'h002F) return {1'b1, address[5:0] - 6'd26};
-    if (address == 16'h0030)                         return {1'b1, 6'd22};
-    if (address >= 16'h0031 && address <= 16'h0037) return {1'b1, address[5:0] - 6'd24};
-    if (address == 16'h0038 || address == 16'h0039) return {1'b1, 6'd23 + 6'(address[0])};
-    if (address >= 16'h0040 && address <= 16'h005F && address[2:0] <= 3'd4)
-      case (address[4:3])
-        2'd0:    return {1'b1, 6'd32 + 6'(address[2:0])};
-        2'd1:    return {1'b1, 6'd37 + 6'(address[2:0])};
-        2'd2:    return {1'b1, 6'd42 + 6'(address[2:0])};
-        default: return {1'b1, 6'd47 + 6'(address[2:0])};
-      endcase
+    logic [7:0] a;
+    a = address[7:0];
+    if (address[15:8] != 8'h00) return '0;
+    case (a[7:4])
+      4'h1:
+        if (a[3:0] <= 4'h4) return {1'b1, 3'b000, 3'(a[2:0]) + 3'd3};
+      4'h2:
+        case (a[3:0])
+          4'h0:    return {1'b1, 6'd0};
+          4'h1:    return {1'b1, 6'd1};
+          default: return {1'b1, 2'b00, a[3:0]} + 7'd6;
+        endcase
+      4'h3:
+        case (a[3:0])
+          4'h0:    return {1'b1, 6'd22};
+          4'h8:    return {1'b1, 6'd23};
+          4'h9:    return {1'b1, 6'd24};
+          default: if (a[3] == 1'b0) return {1'b1, 3'b011, a[2:0]};
+        endcase
+      4'h4, 4'h5:
+        if (a[2:0] <= 3'd4)
+          case (a[4:3])
+            2'd0:    return {1'b1, 3'b100, a[2:0]};
+            2'd1:    return {1'b1, 6'd37 + 6'(a[2:0])};
+            2'd2:    return {1'b1, 6'd42 + 6'(a[2:0])};
+            default: return {1'b1, 6'd47 + 6'(a[2:0])};
+          endcase
+      default: ;
+    endcase
     return '0;
   endfunction
 

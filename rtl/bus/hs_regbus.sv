@@ -116,13 +116,13 @@ module hs_regbus
   logic is_control, is_phy_control, is_rule_data, is_rule_command, is_rate, is_counter;
   assign is_control      = request_address == 16'h0003;
   assign is_phy_control  = request_address == 16'h0092;
-  assign is_rule_data    = request_address >= 16'h0080 && request_address <= 16'h0087;
+  assign is_rule_data    = request_address[15:3] == 13'h0010;
   assign is_rule_command = request_address == 16'h0088 || request_address == 16'h0089;
-  assign is_rate         = request_address >= 16'h0040 && request_address <= 16'h005F &&
-                           request_address[2:0] >= 3'd5;
+  assign is_rate         = request_address[15:5] == 11'h002 && request_address[2] &&
+                           request_address[1:0] != 2'b00;
   assign is_counter      = counter_mapped(request_address);
 
-  assign address_mapped = request_address <= 16'h0003 || is_config || is_phy_control || is_rate ||
+  assign address_mapped = request_address[15:2] == 14'h0000 || is_config || is_phy_control || is_rate ||
                           is_rule_data || is_rule_command || request_address == 16'h0090 ||
                           request_address == 16'h0091 || is_counter;
   assign address_in_reset = flow_in_reset && (is_rate || is_rule_command);
@@ -131,8 +131,8 @@ module hs_regbus
   logic value_refused;
   always_comb begin
     value_refused = 1'b0;
-    if (request_address >= 16'h0010 && request_address <= 16'h0014 && key_locked)        value_refused = 1'b1;
-    if (request_address >= 16'h0021 && request_address <= 16'h0023 && ports_enabled)     value_refused = 1'b1;
+    if (request_address[15:4] == 12'h001 && is_config && key_locked)                      value_refused = 1'b1;
+    if (request_address[15:2] == 14'h0008 && request_address[1:0] != 2'b00 && ports_enabled) value_refused = 1'b1;
     if (is_config && config_slot[5:0] >= 6'd32 && request_address[2:0] == 3'd0 &&
         (|request_data[31:17] || (request_data[16] && |request_data[15:0])))
       value_refused = 1'b1;
@@ -141,7 +141,7 @@ module hs_regbus
       value_refused = 1'b1;
     if (request_address == 16'h0090 && mdio_busy)                      value_refused = 1'b1;
     if ((is_rule_command || is_rule_data) && rule_busy)                value_refused = 1'b1;
-    if (request_address <= 16'h0001 || is_rate || is_counter || request_address == 16'h0091)
+    if (request_address[15:1] == 15'h0000 || is_rate || is_counter || request_address == 16'h0091)
       value_refused = 1'b1;
   end
 

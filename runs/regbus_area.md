@@ -35,16 +35,20 @@ written into the RAM from the policy's read data. Guard rates are fetched from c
 read. Smaller steps: one pending group instead of sixteen dirty flags, one timer for the flow,
 sys and receive reset requests, the MDIO frame built from its fields, one SPI register for
 write data and read answers, no response register stage, counter RAM words stored as 40 bits,
-and no read-write collision logic on the counter RAM, whose pipeline forwards its own writes.
+no read-write collision logic on the counter RAM, whose pipeline forwards its own writes, a
+pre-counter picked by indexing instead of comparing the scan index with every event, and
+address ranges matched on bit patterns instead of carry chains.
 
 | Commit | LUT4 | CCU2C | DPR16X4 | FF | EBR | MULT | LUT sites |
 |---|---|---|---|---|---|---|---|
 | fc9b187 (start) | 10,459 | 648 | 0 | 15,208 | 2 | 1 | 11,755 |
 | abbe6d4, RAM store, one copy a domain | 5,833 | 622 | 40 | 6,789 | 2 | 0 | 7,157 |
 | 8991ca2, block RAM, rule in the transfer register | 5,164 | 614 | 0 | 5,991 | 4 | 0 | 6,392 |
-| last commit, parity over the slots a group uses | 5,177 | 606 | 0 | 5,991 | 4 | 0 | 6,389 |
+| 8cfec2c, parity over the slots a group uses | 5,177 | 606 | 0 | 5,991 | 4 | 0 | 6,389 |
+| 8cd12c9, pre-counters read by array index, event table reads | 5,124 | 595 | 0 | 5,991 | 4 | 0 | 6,314 |
+| last commit, address ranges matched on bit patterns | 5,130 | 554 | 0 | 5,991 | 4 | 0 | 6,238 |
 
-The flip-flop and block RAM targets are met. The LUT target is not: 6,389 sites against 5,000.
+The flip-flop and block RAM targets are met. The LUT target is not: 6,238 sites against 5,000.
 An unflattened synthesis of 8991ca2 shows where they go (approximate, the unflattened run keeps
 some logic that the unit run removes):
 
@@ -77,14 +81,16 @@ The new testbench drives hs_regbus over SPI with its own policy stand-in. It che
 from the power-on reset on, every configuration register written three times with random
 values and read back, both copies within 1 us of each write (worst 390 ns), that every value a
 copy shows on any clock edge was once a whole expected value, shadowed registers, refused
-writes and the flag of the next transfer, guard rate reads, a single and a double error in the
+writes (hash key, NAT addresses, PAIR_INSIDE, ALPHA, zero cycle counts) and the flag of the
+next transfer, guard rate reads, a single and a double error in the
 RAM (corrected, scrubbed, counted, alarm raised, copies kept), upsets of the sealed transfer
 register while it is offered, bus and flow domain resets, rule write and read back, the reset
 requests from CONTROL, ALPHA at 65,536 and above, and unmapped addresses. Each of these faults
 was planted and seen to fail
 before it was removed: a torn value (`+plant=torn`), a late copy (`+plant=delivery`), the
 parity check left out of the receiving link, shadowed registers written straight to their live
-word, the scrub write-back left out, and the sequencer resuming before the policy took the rule.
+word, the scrub write-back left out, the sequencer resuming before the policy took the rule, and
+WALK_CYCLES and GUARD_CYCLES swapped in the RAM address map.
 
 The testbench is not yet part of `make unit`, because `mk/unit.mk` belongs to the
 infrastructure. Hooked in locally as a unit test group of its own, it builds and passes with the
