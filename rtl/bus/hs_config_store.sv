@@ -44,7 +44,10 @@ module hs_config_store
   output logic                      mismatch
 );
 
+  // Only 72 words are stored, so the init pass is over before an SPI read
+  // at 10 MHz can reach its address byte.
   localparam int WORDS     = 128;
+  localparam int STORED    = 72;
   localparam int RULE_WORD = 64;
 
   // word tables
@@ -183,7 +186,7 @@ module hs_config_store
   logic [5:0]               copies_differ;
 
   // RAM, read one cycle after its address
-  (* ram_style = "block", no_rw_check *) logic [39:0] ram [WORDS];
+  (* ram_style = "block", no_rw_check *) logic [39:0] ram [STORED];
 
   logic [6:0]       ram_read_address, ram_write_address;
   logic [39:0]      ram_word;
@@ -225,7 +228,8 @@ module hs_config_store
 
   // a fill writes back to the live word of its step, a scrub to the word
   // the walk has just passed
-  assign result_address = result_for == FOR_FILL ? BASE[group] + 7'(result_step) : scrub - 1'b1;
+  assign result_address = result_for == FOR_FILL ? BASE[group] + 7'(result_step) :
+                          scrub == '0 ? 7'(STORED - 1) : scrub - 1'b1;
 
   assign read_done = result_for == FOR_REGISTER;
   assign read_data = decoded.data[31:0];
@@ -298,6 +302,9 @@ module hs_config_store
         default: transfer[191:160] <= slot_value;
       endcase
 
+  logic [6:0] scrub_step;
+  assign scrub_step = scrub == 7'(STORED - 1) ? '0 : scrub + 1'b1;
+
   always_comb begin
     phase_next        = phase;
     group_next        = group;
@@ -311,8 +318,8 @@ module hs_config_store
 
     case (phase)
       INIT: if (!write_valid) begin
-        scrub_next = scrub + 1'b1;
-        if (scrub == 7'(WORDS - 1)) phase_next = PICK;
+        scrub_next = scrub_step;
+        if (scrub == 7'(STORED - 1)) phase_next = PICK;
       end
       PICK: begin
         step_next = '0;
@@ -325,7 +332,7 @@ module hs_config_store
           group_next = dirty ? dirty_group : group + 1'b1;
           dirty_next = 1'b0;
           phase_next = FILL;
-          if (!read_valid) scrub_next = scrub + 1'b1;
+          if (!read_valid) scrub_next = scrub_step;
         end
       end
       FILL, DRAIN:
