@@ -46,9 +46,10 @@ address ranges matched on bit patterns instead of carry chains.
 | 8991ca2, block RAM, rule in the transfer register | 5,164 | 614 | 0 | 5,991 | 4 | 0 | 6,392 |
 | 8cfec2c, parity over the slots a group uses | 5,177 | 606 | 0 | 5,991 | 4 | 0 | 6,389 |
 | 8cd12c9, pre-counters read by array index, event table reads | 5,124 | 595 | 0 | 5,991 | 4 | 0 | 6,314 |
-| last commit, address ranges matched on bit patterns | 5,130 | 554 | 0 | 5,991 | 4 | 0 | 6,238 |
+| 7147806, address ranges matched on bit patterns | 5,130 | 554 | 0 | 5,991 | 4 | 0 | 6,238 |
+| last commit, 72 stored words, init pass of 1.44 us | 5,135 | 554 | 0 | 5,991 | 4 | 0 | 6,243 |
 
-The flip-flop and block RAM targets are met. The LUT target is not: 6,238 sites against 5,000.
+The flip-flop and block RAM targets are met. The LUT target is not: 6,243 sites against 5,000.
 An unflattened synthesis of 8991ca2 shows where they go (approximate, the unflattened run keeps
 some logic that the unit run removes):
 
@@ -75,25 +76,39 @@ counter at most. Reaching 5,000 sites needs a different counting scheme, which w
 | `make test-short-ci`, after each commit | 15 passed, age_drop failed as listed |
 | `make unit`, `make unit-sdram`, `make reftest`, last commit | all pass (their sources are not in the bus) |
 | `make unit-flow`, start and last commit | 2,900 passed, the same 18 failed in both |
-| `tests/unit/bus/hs_regbus_tb.sv`, last commit | all checks pass (counted per clock edge, about 8.2 million) |
+| `tests/unit/bus/hs_regbus_tb.sv`, last commit | all checks pass (counted per clock edge, about 8.3 million) |
 
 The new testbench drives hs_regbus over SPI with its own policy stand-in. It checks defaults
-from the power-on reset on, every configuration register written three times with random
-values and read back, both copies within 1 us of each write (worst 390 ns), that every value a
-copy shows on any clock edge was once a whole expected value, shadowed registers, refused
-writes (hash key, NAT addresses, PAIR_INSIDE, ALPHA, zero cycle counts) and the flag of the
-next transfer, guard rate reads, a single and a double error in the
-RAM (corrected, scrubbed, counted, alarm raised, copies kept), upsets of the sealed transfer
-register while it is offered, bus and flow domain resets, rule write and read back, the reset
-requests from CONTROL, ALPHA at 65,536 and above, and unmapped addresses. Each of these faults
-was planted and seen to fail
-before it was removed: a torn value (`+plant=torn`), a late copy (`+plant=delivery`), the
-parity check left out of the receiving link, shadowed registers written straight to their live
-word, the scrub write-back left out, the sequencer resuming before the policy took the rule, and
+from the power-on reset on and the end of the init pass, every configuration register written
+three times with random values and read back, both copies within 1 us of each write (worst
+390 ns), that every value a copy shows on any clock edge was once a whole expected value,
+shadowed registers, refused writes (hash key, NAT addresses, PAIR_INSIDE, ALPHA at 65,536 and
+above, zero cycle counts) and the flag of the next transfer, guard rate reads, a single and a
+double error in the RAM (corrected, scrubbed, counted, alarm raised, copies kept), upsets of
+the sealed transfer register while it is offered, bus and flow domain resets, rule write and
+read back, the reset requests from CONTROL and unmapped addresses. Each of these faults was
+planted and seen to fail before it was removed: a torn value (`+plant=torn`), a late copy
+(`+plant=delivery`), the parity check left out of the receiving link, shadowed registers
+written straight to their live word, the scrub write-back left out, the scrub walk's wrap left
+out of the write-back address, the sequencer resuming before the policy took the rule, and
 WALK_CYCLES and GUARD_CYCLES swapped in the RAM address map.
+
+`make synth` of the whole design at 7147806 (two processes) gives 180,969 LUT sites, 116,049
+flip-flops, 160 block RAMs and 8 multipliers, and its TMR check finds 797 triplicated registers
+(12,128 bits), each in three copies:
+
+```
+check_tmr: 797 triplicated registers, 12128 bits, each in three copies
+regbus                           5130      554        0     5991        4        0      6238       43
+```
+
+`make test-four-state` fails in the same way at the start and at 7147806: the alarm pin is
+unknown from 6 us after reset to the end of the run, and no other output is. The alarm comes
+from the sticky status bits, which take their flags from the counter pipeline, so an unknown
+event reaching a pre-counter is the likely cause. It was not traced further.
 
 The testbench is not yet part of `make unit`, because `mk/unit.mk` belongs to the
 infrastructure. Hooked in locally as a unit test group of its own, it builds and passes with the
 project's unit flags. `make unit-flow` reports 18 failures against the 11 listed in the README
-on the starting commit too. Nothing was timed with nextpnr, the four-state reset check was not run, and the
-whole design was neither synthesized nor packed with these changes.
+on the starting commit too. Nothing was timed with nextpnr, and the whole design was not packed
+with these changes.
