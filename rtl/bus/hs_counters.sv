@@ -7,6 +7,7 @@
 // loses nor repeats a pair that is crossing.
 module hs_counters
   import hs_ecc_pkg::*;
+  import hs_bus_pkg::*;
 #(
   parameter int GROUPS       = 8,
   parameter int DOMAINS      = 1,
@@ -75,6 +76,16 @@ module hs_counters
     return widths;
   endfunction
 
+  function automatic logic [MAX_EVENTS-1:0][ADDRESS_BITS+3:0] domain_lookup(int d);
+    logic [MAX_EVENTS-1:0][11:0]              list;
+    logic [MAX_EVENTS-1:0][ADDRESS_BITS+3:0] table_out;
+    list      = domain_list(d);
+    table_out = '0;
+    for (int k = 0; k < domain_size(d); k++)
+      table_out[k] = {ADDRESSES[int'(list[k][11:4])][int'(list[k][3:0])], FLAGS[int'(list[k][11:4])][int'(list[k][3:0])]};
+    return table_out;
+  endfunction
+
   function automatic int domain_group(int d);
     for (int g = 0; g < GROUPS; g++)
       if (int'(DOMAIN_OF[g]) == d) return g;
@@ -141,16 +152,10 @@ module hs_counters
 
       assign pending[d] = request_seen != acknowledge;
 
-      // held word to counter address and status flags
-      always_comb begin
-        pending_address[d] = '0;
-        pending_flags[d]   = '0;
-        for (int k = 0; k < EVENTS; k++)
-          if (32'(held_index) == k) begin
-            pending_address[d] = ADDRESSES[int'(LIST[k][11:4])][int'(LIST[k][3:0])];
-            pending_flags[d]   = FLAGS[int'(LIST[k][11:4])][int'(LIST[k][3:0])];
-          end
-      end
+      // held word to counter address and status flags, a table read
+      localparam logic [MAX_EVENTS-1:0][ADDRESS_BITS+3:0] LOOKUP = domain_lookup(d);
+
+      assign {pending_address[d], pending_flags[d]} = LOOKUP[held_index];
 
       assign pending_delta[d]   = DELTA_BITS'(held_value);
       assign domain_mismatch[d] = |copies_differ;
@@ -215,8 +220,10 @@ module hs_counters
 
   // ------------------------------------------------------------------ RAM
 
-  logic [71:0] counter_ram [DEPTH];
-  logic [71:0] ram_word;
+  // The pipeline forwards a sum written in the cycle of its read itself, so
+  // the RAM need not resolve that collision.
+  (* no_rw_check *) logic [39:0] counter_ram [DEPTH];
+  logic [39:0] ram_word;
 
   initial for (int i = 0; i < DEPTH; i++) counter_ram[i] = '0;
 
@@ -255,14 +262,14 @@ module hs_counters
   logic [ADDRESS_BITS-1:0] written_address;
   logic             written, writing, forward;
 
-  assign decoded        = secded72_decode(ram_word);
+  assign decoded        = bus_word_decode(ram_word);
   assign forward        = written && written_address == stage_address;
   assign previous_count = forward ? written_sum : decoded.uncorrectable ? 32'd0 : decoded.data[31:0];
   assign sum            = clearing_word ? 32'd0 : previous_count + 32'(stage_delta);
   assign writing        = updating || clearing_word || scrubbing;
 
   always_ff @(posedge clk)
-    if (writing) counter_ram[stage_address] <= {secded72_check({32'd0, sum}), 32'd0, sum};
+    if (writing) counter_ram[stage_address] <= {secded72_check({32'd0, sum}), sum};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
