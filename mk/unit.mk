@@ -1,4 +1,4 @@
-# Unit testbenches of the common primitives, the SECDED codes, the flow datapath, the policy and the flood guards
+# Unit testbenches of the common primitives, the SECDED codes, the flow datapath, the policy, the flood guards and the register bus
 
 UNIT_DIR := $(BUILD)/unit
 UNIT_TIMEOUT ?= 300
@@ -12,7 +12,7 @@ UNIT_SUPPORT := tests/unit/hs_unit_pkg.sv tests/unit/hs_unit_exit.cc
 UNIT_REF_FLAGS = -CFLAGS "-std=c++17 -I$(CURDIR)/$(REF_INCLUDE)" -LDFLAGS $(CURDIR)/$(REF_LIB)
 
 # name, top module, sources, extra Verilator options
-UNIT_TESTS := ecc tmr sync fifo cfg guard datapath policy
+UNIT_TESTS := ecc tmr sync fifo cfg guard datapath policy regbus
 unit_top = $(word 1,$(UNIT_SPEC_$(1)))
 
 UNIT_SPEC_ecc := hs_ecc_tb
@@ -44,11 +44,20 @@ UNIT_RTL_policy := $(sort $(wildcard rtl/policy/*.sv))
 UNIT_DEPENDS_policy := $(UNIT_RTL_policy) $(REF_LIB)
 UNIT_OPTIONS_policy = $(UNIT_REF_FLAGS)
 
+UNIT_SPEC_regbus := hs_regbus_tb
+UNIT_SOURCES_regbus := tests/unit/bus/hs_regbus_tb.sv
+UNIT_RTL_regbus := rtl/bus/hs_bus_pkg.sv rtl/bus/hs_config_link.sv rtl/bus/hs_config_store.sv rtl/bus/hs_counters.sv \
+  rtl/bus/hs_event_count.sv rtl/bus/hs_mdio.sv rtl/bus/hs_regbus.sv rtl/bus/hs_spi_slave.sv
+UNIT_DEPENDS_regbus := $(UNIT_RTL_regbus)
+# the testbench plants upsets in the unit's own state
+UNIT_OPTIONS_regbus := -Wno-MULTIDRIVEN
+
 UNIT_GROUP_ecc := ecc
 UNIT_GROUP_common := tmr sync fifo cfg
 UNIT_GROUP_guard := guard
 UNIT_GROUP_datapath := datapath
 UNIT_GROUP_policy := policy
+UNIT_GROUP_regbus := regbus
 
 define unit_build
 $(UNIT_DIR)/$(1)/V$(call unit_top,$(1)): $(UNIT_SOURCES_$(1)) $(UNIT_SUPPORT) $(UNIT_COMMON_RTL) $(UNIT_DEPENDS_$(1)) mk/unit.mk
@@ -61,7 +70,7 @@ $(UNIT_DIR)/$(1)/V$(call unit_top,$(1)): $(UNIT_SOURCES_$(1)) $(UNIT_SUPPORT) $(
 endef
 $(foreach test,$(UNIT_TESTS),$(eval $(call unit_build,$(test))))
 
-.PHONY: unit unit-ecc unit-common unit-datapath unit-policy unit-guard unit-selftest unit-build unit-clean
+.PHONY: unit unit-ecc unit-common unit-datapath unit-policy unit-guard unit-regbus unit-selftest unit-build unit-clean
 
 # A test passes only when it exits 0 and its last line reports no failure.
 unit_run = echo "run unit $(1)"; \
@@ -86,7 +95,7 @@ unit-$(1): $(if $(filter datapath policy guard,$(1)),ref)
 	  $(foreach test,$(UNIT_GROUP_$(1)),$(UNIT_DIR)/$(test)/V$(call unit_top,$(test)))
 	@$$(call unit_group,$(UNIT_GROUP_$(1)))
 endef
-$(foreach group,ecc common guard datapath policy,$(eval $(call unit_group_target,$(group))))
+$(foreach group,ecc common guard datapath policy regbus,$(eval $(call unit_group_target,$(group))))
 
 # Each planted fault corrupts one expectation and must make its testbench fail.
 UNIT_PLANTS := ecc:column ecc:address_column ecc:double_as_single tmr:vote tmr:init tmr:no_upset tmr:no_load \
@@ -96,7 +105,7 @@ UNIT_PLANTS := ecc:column ecc:address_column ecc:double_as_single tmr:vote tmr:i
   guard:guard_no_upset datapath:datapath_reason datapath:datapath_record datapath:datapath_latency \
   datapath:datapath_directed datapath:datapath_kind datapath:datapath_nat datapath:datapath_alias \
   policy:policy_directed policy:policy_match policy:policy_full policy:policy_read \
-  policy:policy_damage policy:policy_no_upset policy:policy_reading policy:policy_order
+  policy:policy_damage policy:policy_no_upset policy:policy_reading policy:policy_order regbus:torn regbus:delivery
 
 unit-selftest: unit-build
 	@missed=""; for entry in $(UNIT_PLANTS); do \
