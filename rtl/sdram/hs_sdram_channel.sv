@@ -142,7 +142,7 @@ module hs_sdram_channel
   logic              expect_valid;
   logic              expect_drop;
   logic [2:0]        expect_beat;
-  logic [22:0]       expect_address;
+  logic [7:0]        expect_check;
   response_trailer_t expect_fields;
   logic [2:0]        scheduler_events;
 
@@ -154,7 +154,7 @@ module hs_sdram_channel
     .store_read, .store_read_address, .store_read_data,
     .credit_return,
     .cke, .command, .ba, .address, .dqm, .dq_out, .dq_drive,
-    .expect_valid, .expect_beat, .expect_address, .expect_fields, .expect_drop,
+    .expect_valid, .expect_beat, .expect_check, .expect_fields, .expect_drop,
     .init_done, .events(scheduler_events), .mismatch(sys_mismatch[3])
   );
 
@@ -176,7 +176,7 @@ module hs_sdram_channel
 
   hs_sdram_read_path read_path (
     .clk(clk_sys), .rst_n(rst_sys_n), .flow_quiet,
-    .dq_in, .expect_valid, .expect_beat, .expect_address, .expect_fields, .expect_drop,
+    .dq_in, .expect_valid, .expect_beat, .expect_check, .expect_fields, .expect_drop,
     .fifo_valid(response_push_valid), .fifo_ready(response_push_ready), .fifo_data(response_push_data),
     .events(read_events), .mismatch(sys_mismatch[4])
   );

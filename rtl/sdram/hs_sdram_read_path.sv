@@ -11,7 +11,7 @@ module hs_sdram_read_path
   input  logic [39:0]       dq_in,
   input  logic              expect_valid,
   input  logic [2:0]        expect_beat,
-  input  logic [22:0]       expect_address,
+  input  logic [7:0]        expect_check,
   input  response_trailer_t expect_fields,
   input  logic              expect_drop,
 
@@ -33,7 +33,7 @@ module hs_sdram_read_path
   response_trailer_t syndrome_fields;
 
   always_ff @(posedge clk) begin
-    syndrome        <= dq_in[39:32] ^ beat_check(dq_in[31:0], expect_address);
+    syndrome        <= dq_in[39:32] ^ beat_check(dq_in[31:0], 23'(expect_beat)) ^ expect_check;
     syndrome_data   <= dq_in[31:0];
     syndrome_beat   <= expect_beat;
     syndrome_fields <= expect_fields;

@@ -58,7 +58,8 @@ module hs_sdram_response_link
 
   // data words, then the trailer copies
   always_ff @(posedge clk) begin
-    if (pop && !trailer) data[64*word +: 64] <= fifo_data;
+    for (int k = 0; k < 4; k++)
+      if (pop && word == 3'(k)) data[64*k +: 64] <= fifo_data;
     if (pop && trailer) copies <= fifo_data[50:0];
   end
 

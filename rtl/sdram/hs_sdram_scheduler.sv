@@ -50,7 +50,7 @@ module hs_sdram_scheduler
   // beat held in the input registers this cycle
   output logic                              expect_valid,
   output logic [2:0]                        expect_beat,
-  output logic [22:0]                       expect_address,
+  output logic [7:0]                        expect_check,
   output response_trailer_t                 expect_fields,
   output logic                              expect_drop,
 
@@ -69,11 +69,10 @@ module hs_sdram_scheduler
     PHASE_RUN
   } phase_t;
 
+  // One counter serves the power-up wait, the initial refreshes and the table clear rows.
   typedef struct packed {
     phase_t      phase;
-    logic [14:0] power_up_count;
-    logic [3:0]  init_wait;
-    logic [3:0]  init_refreshes;
+    logic [14:0] count;
   } init_t;
 
   typedef struct packed {
@@ -107,29 +106,17 @@ module hs_sdram_scheduler
     logic       refresh_ready;
   } bus_t;
 
-  // access chosen in one cycle and activated in the next
+  // Access taken in one cycle and activated in the next. It stays fixed while the access is
+  // open, and its first slot and burst count go straight into the column state.
   typedef struct packed {
     logic                        write;
     logic                        clear;
     logic [1:0]                  bank;
     logic [13:0]                 row;
-    logic [5:0]                  slot;
-    logic [6:0]                  bursts;
     logic [4:0]                  tag;
     logic [1:0]                  epoch;
     logic [QUEUE_DEPTH_LOG2-1:0] entry;
   } access_t;
-
-  // fields of the open access that stay fixed while it is open
-  typedef struct packed {
-    logic                        write;
-    logic                        clear;
-    logic [1:0]                  bank;
-    logic [13:0]                 row;
-    logic [4:0]                  tag;
-    logic [1:0]                  epoch;
-    logic [QUEUE_DEPTH_LOG2-1:0] entry;
-  } opened_t;
 
   typedef struct packed {
     logic       valid;
@@ -151,16 +138,16 @@ module hs_sdram_scheduler
     logic        valid;
     logic        clear;
     logic [2:0]  beat;
-    logic [13:0] row;
-    logic [5:0]  slot;
   } drive_t;
 
+  // A read burst on its way in. The check bits of its address with beat 0 are taken at the
+  // column command, and the read path adds those of the beat.
   typedef struct packed {
     logic        valid;
     logic [2:0]  count;
     logic [4:0]  tag;
     logic [1:0]  epoch;
-    logic [13:0] row;
+    logic [7:0]  check;
     logic [5:0]  slot;
     logic        last;
     logic        drop;
@@ -190,19 +177,16 @@ module hs_sdram_scheduler
     logic [STORE_ADDRESS-1:0] address;
   } store_port_t;
 
+  // head b beats head c, kept for c < b only, since the other order is its complement
   typedef struct packed {
-    logic [3:0]      eligible;
-    logic [3:0][3:0] beats;
-    logic [3:0][4:0] bursts;
+    logic [3:0] eligible;
+    logic [5:0] beats;
   } rank_t;
 
   typedef struct packed {
-    logic [3:0]                  onehot;
-    logic [1:0]                  bank;
-    logic                        write;
-    logic [4:0]                  bursts;
-    logic [QUEUE_DEPTH_LOG2-1:0] index;
-    request_header_t             entry;
+    logic [3:0] onehot;
+    logic [1:0] bank;
+    logic       write;
   } pick_t;
 
   typedef struct packed {
@@ -212,7 +196,6 @@ module hs_sdram_scheduler
     bank_t [3:0]           banks;
     bus_t                  bus;
     logic                  act_valid;
-    access_t               act;
     column_t               column;
     fetch_t                fetch;
     drive_t                drive;
@@ -227,9 +210,8 @@ module hs_sdram_scheduler
   } state_t;
 
   state_t                  s, n;
-  queued_header_t [3:0]    head_entry;
-  opened_t                 opened;
-  logic [14:0]             clear_row;
+  access_t                 access, access_next;
+  logic                    go_pick;
   logic                    go_clear;
 
   // store output, one register stage for timing
@@ -275,6 +257,29 @@ module hs_sdram_scheduler
     loaded_uncorrectable <= HEADER_UNCORRECTABLE[header_syndrome];
   end
 
+  // Bank heads are single registers with a parity bit over the request. The store keeps every
+  // queued header until its entry is freed, so a head that fails its parity is dropped and
+  // loaded again. A head is checked when it is ranked and again when it is taken into the
+  // triplicated access. The stamp only orders the heads, so it is left out.
+  queued_header_t [3:0] head_entry;
+  logic [3:0]           head_parity;
+  logic [3:0]           head_intact;
+
+  always_ff @(posedge clk)
+    for (int b = 0; b < 4; b++)
+      if (s.load.bank[5][b]) begin
+        head_entry[b]  <= loaded;
+        head_parity[b] <= ^loaded.header;
+      end
+
+  always_comb
+    for (int b = 0; b < 4; b++) head_intact[b] = !(^{head_entry[b].header, head_parity[b]});
+
+  // index of the pair of heads b and c, c < b, in the ranking flags
+  function automatic int pair(int b, int c);
+    return b * (b - 1) / 2 + c;
+  endfunction
+
   function automatic logic [6:0] read_bursts(logic [4:0] count);
     if (count == 5'd0) return 7'd1;
     if (count > 5'd16) return 7'd16;
@@ -309,7 +314,11 @@ module hs_sdram_scheduler
   logic [3:0]      activating;
   logic [3:0]      closing;
   logic            ready;
-  logic            go_pick;
+  request_header_t picked;
+  logic [5:0]      clear_slot;
+  logic [2:0]      clear_beat;
+  logic [39:0]     clear_data;
+  logic            head_upset;
   logic [3:0]      retire_head;
   logic            load_done;
   logic            retire_load;
@@ -335,10 +344,11 @@ module hs_sdram_scheduler
     dq_out       = store_q[39:0];
     n.store      = '0;
     events       = '0;
+    access_next  = access;
 
     for (int b = 0; b < 4; b++) begin
       idle[b]        = s.banks[b].idle;
-      activating[b]  = s.act_valid && s.act.bank == 2'(b);
+      activating[b]  = s.act_valid && access.bank == 2'(b);
       copy_flags[b]  = s.heads[b].copy;
       stale_flags[b] = s.queues[b].stale_any;
     end
@@ -360,45 +370,52 @@ module hs_sdram_scheduler
       end
     end
 
-    // power-up sequence
+    // power-up sequence: precharge, eight refreshes 16 cycles apart, mode register
+    n.init.count = s.init.count + 15'd1;
     case (s.init.phase)
-      PHASE_POWER_UP: begin
-        n.init.power_up_count = s.init.power_up_count + 15'd1;
-        if (s.init.power_up_count == 15'(POWER_UP - 1)) begin
-          command          = COMMAND_PRECHARGE;
-          address[10]      = 1'b1;
-          n.init.phase     = PHASE_REFRESH;
-          n.init.init_wait = 4'(T_RP - 1);
+      PHASE_POWER_UP:
+        if (s.init.count == 15'(POWER_UP - 1)) begin
+          command      = COMMAND_PRECHARGE;
+          address[10]  = 1'b1;
+          n.init.phase = PHASE_REFRESH;
+          n.init.count = 15'd0;
         end
-      end
-      PHASE_REFRESH: begin
-        if (s.init.init_wait != 4'd0) begin
-          n.init.init_wait = s.init.init_wait - 4'd1;
-        end else if (s.init.init_refreshes != 4'(INIT_REFRESHES)) begin
-          command               = COMMAND_REFRESH;
-          n.init.init_refreshes = s.init.init_refreshes + 4'd1;
-          n.init.init_wait      = 4'(T_RFC - 1);
-        end else begin
-          command          = COMMAND_MODE;
-          address          = MODE;
-          n.init.phase     = PHASE_MODE;
-          n.init.init_wait = 4'(T_MRD - 1);
+      PHASE_REFRESH:
+        if (s.init.count[3:0] == 4'hf) begin
+          if (s.init.count[7:4] != 4'(INIT_REFRESHES)) begin
+            command = COMMAND_REFRESH;
+          end else begin
+            command      = COMMAND_MODE;
+            address      = MODE;
+            n.init.phase = PHASE_MODE;
+            n.init.count = 15'd0;
+          end
         end
-      end
-      PHASE_MODE: begin
-        if (s.init.init_wait != 4'd0) n.init.init_wait = s.init.init_wait - 4'd1;
-        else n.init.phase = CLEAR_TABLE ? PHASE_CLEAR : PHASE_RUN;
-      end
+      PHASE_MODE:
+        if (s.init.count == 15'(T_MRD - 1)) begin
+          n.init.phase = CLEAR_TABLE ? PHASE_CLEAR : PHASE_RUN;
+          n.init.count = 15'd0;
+        end
       PHASE_CLEAR: begin
-        if (clear_row[14] && !s.column.valid && !s.act_valid) n.init.phase = PHASE_RUN;
+        n.init.count = s.init.count;
+        if (s.init.count[14] && !s.column.valid && !s.act_valid && !s.drive.valid) n.init.phase = PHASE_RUN;
       end
-      default: ;
+      default:
+        n.init.count = s.init.count;
     endcase
+
+    // Empty beats of the table clear, whose check bits also serve the address check of a read.
+    // Beat 0 goes out with the column command, and beats 1 to 7 follow when the column slot has
+    // already moved on. No clear row is taken while they are driven, so the row of the access
+    // still holds.
+    clear_slot = (s.drive.valid && s.drive.clear) ? s.column.slot - 6'd1 : s.column.slot;
+    clear_beat = (s.drive.valid && s.drive.clear) ? s.drive.beat : 3'd0;
+    clear_data = empty_beat(access.row, clear_slot, clear_beat);
 
     // write beats 1 to 7
     if (s.drive.valid) begin
       dq_drive = 1'b1;
-      if (s.drive.clear) dq_out = empty_beat(s.drive.row, s.drive.slot, s.drive.beat);
+      if (s.drive.clear) dq_out = clear_data;
       n.drive.beat = s.drive.beat + 3'd1;
       if (s.drive.beat == 3'd7) n.drive.valid = 1'b0;
     end
@@ -422,30 +439,30 @@ module hs_sdram_scheduler
     column_last  = s.column.bursts == 7'd1;
     column_next  = s.column.valid && !s.column.due && s.column.countdown == 4'd1;
     n.column.due = column_next;
-    for (int b = 0; b < 4; b++) closing[b] = column_due && column_last && opened.bank == 2'(b);
+    for (int b = 0; b < 4; b++) closing[b] = column_due && column_last && access.bank == 2'(b);
 
     if (column_due) begin
-      command             = opened.write ? COMMAND_WRITE : COMMAND_READ;
-      ba                  = opened.bank;
+      command             = access.write ? COMMAND_WRITE : COMMAND_READ;
+      ba                  = access.bank;
       address             = {1'b0, column_last, 1'b0, s.column.slot, 3'b000};
       n.bus.read_wait     = 4'(BURST - 1);
-      n.bus.write_wait    = opened.write ? 4'(BURST - 1) : 4'(READ_TO_WRITE - 1);
+      n.bus.write_wait    = access.write ? 4'(BURST - 1) : 4'(READ_TO_WRITE - 1);
       n.column.bursts     = s.column.bursts - 7'd1;
       n.column.slot       = s.column.slot + 6'd1;
       n.column.countdown  = 4'(BURST - 1);
       if (column_last) begin
         n.column.valid = 1'b0;
         for (int b = 0; b < 4; b++)
-          if (opened.bank == 2'(b))
-            n.banks[b].timer = opened.write ? 5'(WRITE_TO_ACTIVATE - 1) : 5'(READ_TO_ACTIVATE - 1);
+          if (access.bank == 2'(b))
+            n.banks[b].timer = access.write ? 5'(WRITE_TO_ACTIVATE - 1) : 5'(READ_TO_ACTIVATE - 1);
       end
-      if (opened.write) begin
+      if (access.write) begin
         dq_drive = 1'b1;
-        if (opened.clear) dq_out = empty_beat(opened.row, s.column.slot, 3'd0);
-        n.drive = '{valid: 1'b1, clear: opened.clear, beat: 3'd1, row: opened.row, slot: s.column.slot};
+        if (access.clear) dq_out = clear_data;
+        n.drive = '{valid: 1'b1, clear: access.clear, beat: 3'd1};
       end else begin
-        n.pending = '{valid: 1'b1, count: 3'(READ_CAPTURE - 2), tag: opened.tag, epoch: opened.epoch,
-                      row: opened.row, slot: s.column.slot, last: column_last,
+        n.pending = '{valid: 1'b1, count: 3'(READ_CAPTURE - 2), tag: access.tag, epoch: access.epoch,
+                      check: clear_data[39:32], slot: s.column.slot, last: column_last,
                       drop: s.column.drop || flow_reset};
       end
     end
@@ -458,12 +475,12 @@ module hs_sdram_scheduler
     end
 
     // write beats leave the store two cycles ahead of the data bus
-    fetch_start = s.column.valid && opened.write && !opened.clear && !column_due &&
+    fetch_start = s.column.valid && access.write && !access.clear && !column_due &&
                   s.column.countdown == 4'(FETCH_LEAD);
     if (fetch_start) begin
       n.store.read    = 1'b1;
-      n.store.address = {opened.bank, opened.entry, 4'd1};
-      n.fetch = '{busy: 1'b1, bank: opened.bank, entry: opened.entry, beat: 3'd1};
+      n.store.address = {access.bank, access.entry, 4'd1};
+      n.fetch = '{busy: 1'b1, bank: access.bank, entry: access.entry, beat: 3'd1};
     end else if (s.fetch.busy) begin
       n.store.read    = 1'b1;
       n.store.address = {s.fetch.bank, s.fetch.entry, 4'(s.fetch.beat) + 4'd1};
@@ -515,11 +532,17 @@ module hs_sdram_scheduler
     end
 
     // A head being activated this cycle was chosen before its bank went stale, and its
-    // activate pops it.
+    // activate pops it. A head that fails its parity is dropped without a pop, so that it is
+    // loaded again.
+    head_upset = 1'b0;
     for (int b = 0; b < 4; b++) begin
-      retire_head[b] = s.heads[b].valid && !head_entry[b].header.write && s.queues[b].stale_any &&
-                       !(activating[b] && !s.act.clear);
+      retire_head[b] = s.heads[b].valid && head_intact[b] && !head_entry[b].header.write &&
+                       s.queues[b].stale_any && !(activating[b] && !access.clear);
       if (retire_head[b]) n.heads[b].valid = 1'b0;
+      if (s.heads[b].valid && !head_intact[b] && !activating[b]) begin
+        n.heads[b].valid = 1'b0;
+        head_upset       = 1'b1;
+      end
     end
     if (|retire_head) events[2] = 1'b1;
 
@@ -531,56 +554,61 @@ module hs_sdram_scheduler
     // lead and idle flags look one cycle ahead, to the cycle of the activate.
     for (int b = 0; b < 4; b++) begin
       n.rank.eligible[b] = s.init.phase == PHASE_RUN && s.banks[b].timer <= 5'd3 && s.heads[b].valid &&
-                           !retire_head[b];
+                           head_intact[b] && !retire_head[b];
       if (head_entry[b].header.write)
         n.rank.eligible[b] = n.rank.eligible[b] && s.bus.write_wait <= 4'(ACTIVATE_LEAD + 3);
       else
         n.rank.eligible[b] = n.rank.eligible[b] && !flow_quiet && s.bus.read_wait <= 4'(ACTIVATE_LEAD + 3) &&
                              7'(s.flow.credits) >= read_bursts(head_entry[b].header.count);
-      n.rank.bursts[b] = 5'(read_bursts(head_entry[b].header.count));
       preferred[b] = head_entry[b].header.write == s.flow.drain;
     end
-    for (int b = 0; b < 4; b++)
-      for (int c = 0; c < 4; c++)
-        n.rank.beats[b][c] = (preferred[b] && !preferred[c]) ||
-                             (preferred[b] == preferred[c] &&
-                              (c < b ? older(head_entry[b].stamp, head_entry[c].stamp)
-                                     : !older(head_entry[c].stamp, head_entry[b].stamp)));
+    for (int b = 1; b < 4; b++)
+      for (int c = 0; c < b; c++)
+        n.rank.beats[pair(b, c)] = (preferred[b] && !preferred[c]) ||
+                                   (preferred[b] == preferred[c] && older(head_entry[b].stamp, head_entry[c].stamp));
 
     for (int b = 0; b < 4; b++) begin
       wins[b] = s.rank.eligible[b];
       for (int c = 0; c < 4; c++)
-        if (c != b && s.rank.eligible[c] && !s.rank.beats[b][c]) wins[b] = 1'b0;
+        if (c != b && s.rank.eligible[c] && (c < b ? !s.rank.beats[pair(b, c)] : s.rank.beats[pair(c, b)]))
+          wins[b] = 1'b0;
     end
     n.pick.onehot = wins;
     n.pick.bank   = 2'd0;
     n.pick.write  = 1'b0;
-    n.pick.bursts = 5'd0;
-    n.pick.entry  = head_entry[0].header;
-    n.pick.index  = s.queues[0].head[QUEUE_DEPTH_LOG2-1:0];
     for (int b = 0; b < 4; b++)
       if (wins[b]) begin
-        n.pick.bank   = 2'(b);
-        n.pick.write  = head_entry[b].header.write;
-        n.pick.bursts = s.rank.bursts[b];
-        n.pick.entry  = head_entry[b].header;
-        n.pick.index  = s.queues[b].head[QUEUE_DEPTH_LOG2-1:0];
+        n.pick.bank  = 2'(b);
+        n.pick.write = head_entry[b].header.write;
       end
 
-    // take the pick, or the next row of the table clear
+    // Take the pick, or the next row of the table clear. The picked head is read from its bank
+    // here, where it is still the one that was ranked, because a head leaves its bank only by
+    // its own activate or by a retire that the ranking already excluded.
+    picked   = head_entry[s.pick.bank].header;
     ready    = !s.column.valid && !s.act_valid && !s.refresh.pending && s.bus.rrd <= 2'd1;
-    go_pick  = ready && |(s.pick.onehot & idle) &&
+    go_pick  = ready && |(s.pick.onehot & idle) && head_intact[s.pick.bank] &&
                (s.pick.write ? s.bus.write_lead : s.bus.read_lead && !flow_quiet);
-    go_clear = ready && s.init.phase == PHASE_CLEAR && !clear_row[14] && idle[clear_row[1:0]] &&
-               s.bus.write_lead;
+    go_clear = ready && s.init.phase == PHASE_CLEAR && !s.init.count[14] && idle[s.init.count[1:0]] &&
+               s.bus.write_lead && !s.drive.valid;
     n.act_valid = go_pick || go_clear;
-    if (s.init.phase == PHASE_CLEAR)
-      n.act = '{write: 1'b1, clear: 1'b1, bank: clear_row[1:0], row: clear_row[13:0], slot: 6'd0,
-                bursts: 7'd64, tag: 5'd0, epoch: 2'd0, entry: '0};
-    else
-      n.act = '{write: s.pick.write, clear: 1'b0, bank: s.pick.bank, row: s.pick.entry.row,
-                slot: s.pick.entry.first, bursts: s.pick.write ? 7'd1 : 7'(s.pick.bursts),
-                tag: s.pick.entry.tag, epoch: s.pick.entry.epoch, entry: s.pick.index};
+    if (s.init.phase == PHASE_CLEAR) begin
+      access_next = '{write: 1'b1, clear: 1'b1, bank: s.init.count[1:0], row: s.init.count[13:0],
+                      tag: 5'd0, epoch: 2'd0, entry: '0};
+      if (go_clear) begin
+        n.init.count    = s.init.count + 15'd1;
+        n.column.slot   = 6'd0;
+        n.column.bursts = 7'd64;
+      end
+    end else begin
+      access_next = '{write: picked.write, clear: 1'b0, bank: s.pick.bank, row: picked.row,
+                      tag: picked.tag, epoch: picked.epoch,
+                      entry: s.queues[s.pick.bank].head[QUEUE_DEPTH_LOG2-1:0]};
+      if (go_pick) begin
+        n.column.slot   = picked.first;
+        n.column.bursts = picked.write ? 7'd1 : read_bursts(picked.count);
+      end
+    end
 
     // Write drain and response credits count from the cycle of the choice, so that the next
     // ranking already sees them.
@@ -590,7 +618,7 @@ module hs_sdram_scheduler
     else if (s.flow.writes_queued <= 6'(WRITE_LOW)) n.flow.drain = 1'b0;
 
     // response credits, all returned while the flow side is in reset
-    n.flow.reserved = (go_pick && !s.pick.write) ? s.pick.bursts : 5'd0;
+    n.flow.reserved = (go_pick && !s.pick.write) ? 5'(read_bursts(picked.count)) : 5'd0;
     n.flow.credits  = s.flow.credits - 6'(s.flow.reserved) +
                       6'(credit_return && s.flow.credits != 6'(CREDITS));
     if (flow_quiet) n.flow.credits = 6'(CREDITS);
@@ -601,18 +629,19 @@ module hs_sdram_scheduler
 
     if (s.act_valid) begin
       command   = COMMAND_ACTIVATE;
-      ba        = s.act.bank;
-      address   = s.act.row[13:2];
+      ba        = access.bank;
+      address   = access.row[13:2];
       n.bus.rrd = 2'(T_RRD - 1);
       for (int b = 0; b < 4; b++)
         if (activating[b]) begin
           n.banks[b].timer = 5'h1f;
-          if (!s.act.clear) n.heads[b].valid = 1'b0;
+          if (!access.clear) n.heads[b].valid = 1'b0;
         end
-      n.column = '{valid: 1'b1, bursts: s.act.bursts, slot: s.act.slot,
-                   countdown: first_column(s.act.write ? s.bus.write_wait : s.bus.read_wait,
-                                           s.act.write && !s.act.clear),
-                   drop: flow_reset, due: 1'b0};
+      n.column.valid     = 1'b1;
+      n.column.countdown = first_column(access.write ? s.bus.write_wait : s.bus.read_wait,
+                                        access.write && !access.clear);
+      n.column.drop      = flow_reset;
+      n.column.due       = 1'b0;
     end else if (refresh_start) begin
       command           = COMMAND_REFRESH;
       n.refresh.pending = 1'b0;
@@ -632,13 +661,13 @@ module hs_sdram_scheduler
     // Queue pointers move a cycle after the head is taken or retired, and the bank's next head
     // is not loaded before they have.
     for (int b = 0; b < 4; b++) begin
-      pop[b] = retire_head[b] || (activating[b] && !s.act.clear) || (retire_load && s.load.bank[5][b]);
+      pop[b] = retire_head[b] || (activating[b] && !access.clear) || (retire_load && s.load.bank[5][b]);
       n.queues[b].pop = pop[b];
       if (commit && commit_bank == 2'(b)) n.queues[b].tail = s.queues[b].tail + POINTER'(1);
       if (s.queues[b].pop) n.queues[b].head = s.queues[b].head + POINTER'(1);
 
       // A write's entry is kept until its beats have left the store.
-      hold_free[b] = (s.column.valid && opened.write && !opened.clear && opened.bank == 2'(b)) ||
+      hold_free[b] = (s.column.valid && access.write && !access.clear && access.bank == 2'(b)) ||
                      (s.fetch.busy && s.fetch.bank == 2'(b));
       if (!hold_free[b]) n.queues[b].free = n.queues[b].head;
 
@@ -660,10 +689,6 @@ module hs_sdram_scheduler
     .clk, .rst_n, .en(1'b1), .d(n.init), .q(s.init), .mismatch(group_mismatch[0])
   );
 
-  hs_tmr_reg #(.WIDTH(15)) clear_state (
-    .clk, .rst_n, .en(go_clear), .d(clear_row + 15'd1), .q(clear_row), .mismatch(group_mismatch[1])
-  );
-
   for (genvar b = 0; b < 4; b++) begin : bank_state
     hs_tmr_reg #(.WIDTH($bits(queue_t))) pointers (
       .clk, .rst_n, .en(1'b1), .d(n.queues[b]), .q(s.queues[b]), .mismatch(group_mismatch[2 + 4 * b])
@@ -673,13 +698,11 @@ module hs_sdram_scheduler
       .clk, .rst_n, .en(1'b1), .d(n.heads[b]), .q(s.heads[b]), .mismatch(group_mismatch[3 + 4 * b])
     );
 
-    hs_tmr_reg #(.WIDTH($bits(queued_header_t))) head (
-      .clk, .rst_n, .en(s.load.bank[5][b]), .d(loaded), .q(head_entry[b]), .mismatch(group_mismatch[4 + 4 * b])
+    hs_tmr_reg #(.WIDTH($bits(bank_t))) timer (
+      .clk, .rst_n, .en(1'b1), .d(n.banks[b]), .q(s.banks[b]), .mismatch(group_mismatch[4 + 4 * b])
     );
 
-    hs_tmr_reg #(.WIDTH($bits(bank_t))) timer (
-      .clk, .rst_n, .en(1'b1), .d(n.banks[b]), .q(s.banks[b]), .mismatch(group_mismatch[5 + 4 * b])
-    );
+    assign group_mismatch[5 + 4 * b] = 1'b0;
   end
 
   hs_tmr_reg #(.WIDTH($bits(bus_t))) bus_state (
@@ -690,14 +713,8 @@ module hs_sdram_scheduler
     .clk, .rst_n, .en(1'b1), .d(n.act_valid), .q(s.act_valid), .mismatch(group_mismatch[19])
   );
 
-  hs_tmr_reg #(.WIDTH($bits(access_t))) act_fields (
-    .clk, .rst_n, .en(1'b1), .d(n.act), .q(s.act), .mismatch(group_mismatch[20])
-  );
-
-  hs_tmr_reg #(.WIDTH($bits(opened_t))) opened_fields (
-    .clk, .rst_n, .en(s.act_valid),
-    .d({s.act.write, s.act.clear, s.act.bank, s.act.row, s.act.tag, s.act.epoch, s.act.entry}),
-    .q(opened), .mismatch(group_mismatch[21])
+  hs_tmr_reg #(.WIDTH($bits(access_t))) access_fields (
+    .clk, .rst_n, .en(go_pick || go_clear), .d(access_next), .q(access), .mismatch(group_mismatch[20])
   );
 
   hs_tmr_reg #(.WIDTH($bits(column_t))) column_state (
@@ -740,8 +757,12 @@ module hs_sdram_scheduler
     .clk, .rst_n, .en(1'b1), .d(n.pick), .q(s.pick), .mismatch(group_mismatch[31])
   );
 
-  // The copies' disagreement is an event, so it is gathered over two registered stages.
+  // The copies' disagreement is an event, so it is gathered over two registered stages. A head
+  // that fails its parity counts as an upset too.
   logic [31:0] group_mismatch_q;
+
+  assign group_mismatch[1]  = head_upset;
+  assign group_mismatch[21] = 1'b0;
 
   always_ff @(posedge clk) begin
     group_mismatch_q <= group_mismatch;
@@ -760,7 +781,7 @@ module hs_sdram_scheduler
   assign expect_valid       = s.receiving.valid;
   assign expect_drop        = s.receiving.drop;
   assign expect_beat        = s.receiving.count;
-  assign expect_address     = beat_address(s.receiving.row, s.receiving.slot, s.receiving.count);
+  assign expect_check       = s.receiving.check;
   assign expect_fields      = '{epoch: s.receiving.epoch, tag: s.receiving.tag, slot: s.receiving.slot,
                                 last: s.receiving.last, corrected: 1'b0, uncorrectable: 1'b0};
 

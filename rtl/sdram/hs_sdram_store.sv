@@ -13,7 +13,9 @@ module hs_sdram_store
   output logic [STORE_WIDTH-1:0]   read_data
 );
 
-  logic [STORE_WIDTH-1:0] memory [1 << STORE_ADDRESS];
+  // The scheduler only reads entries that the intake has committed, and the intake only writes
+  // the free entry at a tail, so a read never meets a write to its address.
+  (* no_rw_check *) logic [STORE_WIDTH-1:0] memory [1 << STORE_ADDRESS];
 
   always_ff @(posedge clk)
     if (write) memory[write_address] <= write_data;
