@@ -683,7 +683,7 @@ module hs_sdram_scheduler
   end
 
   // triplicated state, one group at a time
-  logic [31:0] group_mismatch;
+  logic [26:0] group_mismatch;
 
   hs_tmr_reg #(.WIDTH($bits(init_t))) init_state (
     .clk, .rst_n, .en(1'b1), .d(n.init), .q(s.init), .mismatch(group_mismatch[0])
@@ -691,83 +691,102 @@ module hs_sdram_scheduler
 
   for (genvar b = 0; b < 4; b++) begin : bank_state
     hs_tmr_reg #(.WIDTH($bits(queue_t))) pointers (
-      .clk, .rst_n, .en(1'b1), .d(n.queues[b]), .q(s.queues[b]), .mismatch(group_mismatch[2 + 4 * b])
+      .clk, .rst_n, .en(1'b1), .d(n.queues[b]), .q(s.queues[b]), .mismatch(group_mismatch[2 + 3 * b])
     );
 
     hs_tmr_reg #(.WIDTH($bits(head_flags_t))) head_flags (
-      .clk, .rst_n, .en(1'b1), .d(n.heads[b]), .q(s.heads[b]), .mismatch(group_mismatch[3 + 4 * b])
+      .clk, .rst_n, .en(1'b1), .d(n.heads[b]), .q(s.heads[b]), .mismatch(group_mismatch[3 + 3 * b])
     );
 
     hs_tmr_reg #(.WIDTH($bits(bank_t))) timer (
-      .clk, .rst_n, .en(1'b1), .d(n.banks[b]), .q(s.banks[b]), .mismatch(group_mismatch[4 + 4 * b])
+      .clk, .rst_n, .en(1'b1), .d(n.banks[b]), .q(s.banks[b]), .mismatch(group_mismatch[4 + 3 * b])
     );
-
-    assign group_mismatch[5 + 4 * b] = 1'b0;
   end
 
   hs_tmr_reg #(.WIDTH($bits(bus_t))) bus_state (
-    .clk, .rst_n, .en(1'b1), .d(n.bus), .q(s.bus), .mismatch(group_mismatch[18])
+    .clk, .rst_n, .en(1'b1), .d(n.bus), .q(s.bus), .mismatch(group_mismatch[14])
   );
 
   hs_tmr_reg #(.WIDTH(1)) act_flag (
-    .clk, .rst_n, .en(1'b1), .d(n.act_valid), .q(s.act_valid), .mismatch(group_mismatch[19])
+    .clk, .rst_n, .en(1'b1), .d(n.act_valid), .q(s.act_valid), .mismatch(group_mismatch[15])
   );
 
   hs_tmr_reg #(.WIDTH($bits(access_t))) access_fields (
-    .clk, .rst_n, .en(go_pick || go_clear), .d(access_next), .q(access), .mismatch(group_mismatch[20])
+    .clk, .rst_n, .en(go_pick || go_clear), .d(access_next), .q(access), .mismatch(group_mismatch[16])
   );
 
   hs_tmr_reg #(.WIDTH($bits(column_t))) column_state (
-    .clk, .rst_n, .en(1'b1), .d(n.column), .q(s.column), .mismatch(group_mismatch[22])
+    .clk, .rst_n, .en(1'b1), .d(n.column), .q(s.column), .mismatch(group_mismatch[17])
   );
 
   hs_tmr_reg #(.WIDTH($bits(fetch_t) + $bits(drive_t))) beat_state (
-    .clk, .rst_n, .en(1'b1), .d({n.fetch, n.drive}), .q({s.fetch, s.drive}), .mismatch(group_mismatch[23])
+    .clk, .rst_n, .en(1'b1), .d({n.fetch, n.drive}), .q({s.fetch, s.drive}), .mismatch(group_mismatch[18])
   );
 
   hs_tmr_reg #(.WIDTH($bits(token_t))) pending_state (
-    .clk, .rst_n, .en(1'b1), .d(n.pending), .q(s.pending), .mismatch(group_mismatch[24])
+    .clk, .rst_n, .en(1'b1), .d(n.pending), .q(s.pending), .mismatch(group_mismatch[19])
   );
 
   hs_tmr_reg #(.WIDTH($bits(token_t))) receiving_state (
-    .clk, .rst_n, .en(1'b1), .d(n.receiving), .q(s.receiving), .mismatch(group_mismatch[25])
+    .clk, .rst_n, .en(1'b1), .d(n.receiving), .q(s.receiving), .mismatch(group_mismatch[20])
   );
 
   hs_tmr_reg #(.WIDTH($bits(refresh_t))) refresh_state (
-    .clk, .rst_n, .en(1'b1), .d(n.refresh), .q(s.refresh), .mismatch(group_mismatch[26])
+    .clk, .rst_n, .en(1'b1), .d(n.refresh), .q(s.refresh), .mismatch(group_mismatch[21])
   );
 
   hs_tmr_reg #(.WIDTH($bits(flow_control_t))) flow_state (
-    .clk, .rst_n, .en(1'b1), .d(n.flow), .q(s.flow), .mismatch(group_mismatch[27])
+    .clk, .rst_n, .en(1'b1), .d(n.flow), .q(s.flow), .mismatch(group_mismatch[22])
   );
 
   hs_tmr_reg #(.WIDTH($bits(load_t))) load_state (
-    .clk, .rst_n, .en(1'b1), .d(n.load), .q(s.load), .mismatch(group_mismatch[28])
+    .clk, .rst_n, .en(1'b1), .d(n.load), .q(s.load), .mismatch(group_mismatch[23])
   );
 
   hs_tmr_reg #(.WIDTH($bits(store_port_t))) store_state (
-    .clk, .rst_n, .en(1'b1), .d(n.store), .q(s.store), .mismatch(group_mismatch[29])
+    .clk, .rst_n, .en(1'b1), .d(n.store), .q(s.store), .mismatch(group_mismatch[24])
   );
 
   hs_tmr_reg #(.WIDTH($bits(rank_t))) rank_state (
-    .clk, .rst_n, .en(1'b1), .d(n.rank), .q(s.rank), .mismatch(group_mismatch[30])
+    .clk, .rst_n, .en(1'b1), .d(n.rank), .q(s.rank), .mismatch(group_mismatch[25])
   );
 
   hs_tmr_reg #(.WIDTH($bits(pick_t))) pick_state (
-    .clk, .rst_n, .en(1'b1), .d(n.pick), .q(s.pick), .mismatch(group_mismatch[31])
+    .clk, .rst_n, .en(1'b1), .d(n.pick), .q(s.pick), .mismatch(group_mismatch[26])
   );
 
   // The copies' disagreement is an event, so it is gathered over two registered stages. A head
   // that fails its parity counts as an upset too.
-  logic [31:0] group_mismatch_q;
+  logic [26:0] group_mismatch_q;
 
-  assign group_mismatch[1]  = head_upset;
-  assign group_mismatch[21] = 1'b0;
+  assign group_mismatch[1] = head_upset;
 
   always_ff @(posedge clk) begin
     group_mismatch_q <= group_mismatch;
     mismatch         <= |group_mismatch_q;
   end
+
+`ifndef SYNTHESIS
+  // The activate is decided a cycle before it is issued, from flags that look one cycle ahead.
+  // In the cycle of the activate, the bank must be free, tRRD must have passed, and a queued
+  // access must still be the intact head of its bank, with the entry and the fields it was
+  // taken with.
+  always_ff @(posedge clk)
+    if (s.act_valid) begin
+      assert (s.banks[access.bank].timer == 5'd0 && s.bus.rrd == 2'd0)
+        else $error("activate of bank %0d before it is free (timer %0d, tRRD %0d)", access.bank,
+                    s.banks[access.bank].timer, s.bus.rrd);
+      assert (access.clear ||
+              (s.heads[access.bank].valid && head_intact[access.bank] &&
+               s.queues[access.bank].head[QUEUE_DEPTH_LOG2-1:0] == access.entry &&
+               head_entry[access.bank].header.write == access.write &&
+               head_entry[access.bank].header.row == access.row &&
+               head_entry[access.bank].header.tag == access.tag &&
+               head_entry[access.bank].header.epoch == access.epoch &&
+               head_entry[access.bank].header.first == s.column.slot))
+        else $error("activate of bank %0d does not match its head", access.bank);
+    end
+`endif
 
   always_comb
     for (int b = 0; b < 4; b++) begin
