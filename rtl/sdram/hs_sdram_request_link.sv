@@ -37,14 +37,13 @@ module hs_sdram_request_link
   assign push       = fifo_valid && fifo_ready;
   assign req_ready  = rst_n && channel_ready && fifo_ready && last_word;
 
-  always_comb
-    case (word)
-      3'd2:    fifo_data = req.data[63:0];
-      3'd3:    fifo_data = req.data[127:64];
-      3'd4:    fifo_data = req.data[191:128];
-      3'd5:    fifo_data = req.data[255:192];
-      default: fifo_data = {HEADER_SIGNATURE, header};
-    endcase
+  logic [63:0] low_pair, high_pair;
+
+  always_comb begin
+    low_pair  = word[0] ? req.data[127:64] : req.data[63:0];
+    high_pair = word[0] ? req.data[255:192] : req.data[191:128];
+    fifo_data = (word[2] == word[1]) ? {HEADER_SIGNATURE, header} : word[2] ? high_pair : low_pair;
+  end
 
   hs_tmr_reg #(.WIDTH(3)) word_count (
     .clk, .rst_n, .en(push), .d(last_word ? 3'd0 : word + 3'd1), .q(word), .mismatch
