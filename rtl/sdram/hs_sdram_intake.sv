@@ -92,7 +92,7 @@ module hs_sdram_intake
 
   assign headed        = word[63:33] == HEADER_SIGNATURE;
   assign usable        = !word_poisoned && headed;
-  assign chosen        = first_good ? held : request_header_t'(word[32:0]);
+  assign chosen        = (first_good || phase == SECOND_WRITE) ? held : request_header_t'(word[32:0]);
   assign discard       = word_valid && phase == TAKE_HEADER && !word_poisoned && !headed;
   assign lose_header   = word_valid && phase == TAKE_COPY && !first_good && checked && !usable_seen;
   assign accept_header = word_valid && phase == TAKE_COPY && (first_good || (checked && usable_seen)) &&
@@ -145,44 +145,34 @@ module hs_sdram_intake
   );
 
   hs_tmr_reg #(.WIDTH(8)) arrival (
-    .clk, .rst_n, .en(accept_header), .d(stamp + 8'd1), .q(stamp), .mismatch(copy_mismatch[2])
+    .clk, .rst_n, .en(phase == SECOND_WRITE), .d(stamp + 8'd1), .q(stamp), .mismatch(copy_mismatch[2])
   );
 
-  // store writes
-  logic [31:0]      beat_data;
-  logic [7:0]       beat_bits;
-  queued_header_t   queued;
-  logic [63:0]      queued_padded;
-  logic [STORE_WIDTH-1:0] header_word;
+  // Store writes. The beat code is the block RAM code over the data and the beat address, so
+  // one encoder serves the header words and the beats. A beat keeps its check bits where a
+  // header word keeps them, in bits 48:41, and its data in bits 31:0.
+  logic [31:0] beat_data;
+  logic [54:0] message;
+  logic [7:0]  check;
 
   always_ff @(posedge clk)
-    if (word_valid && phase == TAKE_HEADER) held <= request_header_t'(word[32:0]);
-    else if (accept_header) held <= chosen;
+    if ((word_valid && phase == TAKE_HEADER) || (accept_header && !first_good))
+      held <= request_header_t'(word[32:0]);
 
-  assign beat_data     = beat[0] ? word[63:32] : word[31:0];
-  assign queued        = '{stamp: stamp, header: chosen};
-  assign queued_padded = 64'(queued);
-
-  always_ff @(posedge clk)
-    if (accept_header) header_word <= {secded72_check(queued_padded), queued};
+  assign beat_data = beat[0] ? word[63:32] : word[31:0];
+  assign message   = (phase == TAKE_BEATS) ? {beat_address(held.row, held.first, beat), beat_data}
+                                           : 55'(queued_header_t'{stamp: stamp, header: chosen});
 
   // An uncorrectable request word is written with two check bits inverted, so the slot
   // reads back as a double error and its flow is dropped.
-  always_comb
-    beat_bits = beat_check(beat_data, beat_address(held.row, held.first, beat)) ^
-                (word_poisoned ? 8'h03 : 8'h00);
+  assign check = secded72_check(64'(message)) ^ ((phase == TAKE_BEATS && word_poisoned) ? 8'h03 : 8'h00);
 
   always_comb begin
     store_write   = accept_header || phase == SECOND_WRITE || beat_step;
+    store_data    = {check, message[40:0]};
     store_address = {chosen.row[1:0], queue_tail[chosen.row[1:0]], 4'd0};
-    store_data    = {secded72_check(queued_padded), queued};
-    if (phase == SECOND_WRITE) begin
-      store_address = {bank, queue_tail[bank], 4'(HEADER_COPY_WORD)};
-      store_data    = header_word;
-    end else if (phase == TAKE_BEATS) begin
-      store_address = {bank, queue_tail[bank], 4'(beat) + 4'd1};
-      store_data    = {9'd0, beat_bits, beat_data};
-    end
+    if (phase == SECOND_WRITE) store_address = {bank, queue_tail[bank], 4'(HEADER_COPY_WORD)};
+    else if (phase == TAKE_BEATS) store_address = {bank, queue_tail[bank], 4'(beat) + 4'd1};
   end
 
   // A read is queued after its second header write and a write after its last beat. The commit

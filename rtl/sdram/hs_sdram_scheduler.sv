@@ -341,7 +341,7 @@ module hs_sdram_scheduler
     address      = 12'd0;
     dqm          = (s.init.phase == PHASE_CLEAR || s.init.phase == PHASE_RUN) ? 5'h00 : 5'h1f;
     dq_drive     = 1'b0;
-    dq_out       = store_q[39:0];
+    dq_out       = {store_q[48:41], store_q[31:0]};
     n.store      = '0;
     events       = '0;
     access_next  = access;
