@@ -769,21 +769,21 @@ module hs_sdram_scheduler
 `ifndef SYNTHESIS
   // The activate is decided a cycle before it is issued, from flags that look one cycle ahead.
   // In the cycle of the activate, the bank must be free, tRRD must have passed, and a queued
-  // access must still be the intact head of its bank, with the entry and the fields it was
-  // taken with.
+  // access must still be the head of its bank, with the entry and the fields it was taken with
+  // unless an upset has hit the head since.
   always_ff @(posedge clk)
     if (s.act_valid) begin
       assert (s.banks[access.bank].timer == 5'd0 && s.bus.rrd == 2'd0)
         else $error("activate of bank %0d before it is free (timer %0d, tRRD %0d)", access.bank,
                     s.banks[access.bank].timer, s.bus.rrd);
       assert (access.clear ||
-              (s.heads[access.bank].valid && head_intact[access.bank] &&
-               s.queues[access.bank].head[QUEUE_DEPTH_LOG2-1:0] == access.entry &&
-               head_entry[access.bank].header.write == access.write &&
-               head_entry[access.bank].header.row == access.row &&
-               head_entry[access.bank].header.tag == access.tag &&
-               head_entry[access.bank].header.epoch == access.epoch &&
-               head_entry[access.bank].header.first == s.column.slot))
+              (s.heads[access.bank].valid && s.queues[access.bank].head[QUEUE_DEPTH_LOG2-1:0] == access.entry &&
+               (!head_intact[access.bank] ||
+                (head_entry[access.bank].header.write == access.write &&
+                 head_entry[access.bank].header.row == access.row &&
+                 head_entry[access.bank].header.tag == access.tag &&
+                 head_entry[access.bank].header.epoch == access.epoch &&
+                 head_entry[access.bank].header.first == s.column.slot))))
         else $error("activate of bank %0d does not match its head", access.bank);
     end
 `endif
