@@ -259,21 +259,25 @@ module hs_sdram_scheduler
 
   // Bank heads are single registers with a parity bit over the request. The store keeps every
   // queued header until its entry is freed, so a head that fails its parity is dropped and
-  // loaded again. A head is checked when it is ranked and again when it is taken into the
-  // triplicated access. The stamp only orders the heads, so it is left out.
+  // loaded again. A head is ranked on a registered check, and the cycle that takes it into the
+  // access checks it again and holds the activate back when it fails. The stamp only orders the
+  // heads, so it is left out.
   queued_header_t [3:0] head_entry;
   logic [3:0]           head_parity;
   logic [3:0]           head_intact;
+  logic [3:0]           head_sound;
+
+  always_comb
+    for (int b = 0; b < 4; b++) head_intact[b] = !(^{head_entry[b].header, head_parity[b]});
 
   always_ff @(posedge clk)
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < 4; b++) begin
+      head_sound[b] <= s.load.bank[5][b] || head_intact[b];
       if (s.load.bank[5][b]) begin
         head_entry[b]  <= loaded;
         head_parity[b] <= ^loaded.header;
       end
-
-  always_comb
-    for (int b = 0; b < 4; b++) head_intact[b] = !(^{head_entry[b].header, head_parity[b]});
+    end
 
   // index of the pair of heads b and c, c < b, in the ranking flags
   function automatic int pair(int b, int c);
@@ -397,7 +401,7 @@ module hs_sdram_scheduler
           n.init.count = 15'd0;
         end
       PHASE_CLEAR: begin
-        n.init.count = s.init.count;
+        n.init.count = s.init.count + 15'(s.act_valid);
         if (s.init.count[14] && !s.column.valid && !s.act_valid && !s.drive.valid) n.init.phase = PHASE_RUN;
       end
       default:
@@ -554,7 +558,7 @@ module hs_sdram_scheduler
     // lead and idle flags look one cycle ahead, to the cycle of the activate.
     for (int b = 0; b < 4; b++) begin
       n.rank.eligible[b] = s.init.phase == PHASE_RUN && s.banks[b].timer <= 5'd3 && s.heads[b].valid &&
-                           head_intact[b] && !retire_head[b];
+                           head_sound[b] && !(s.queues[b].stale_any && !head_entry[b].header.write);
       if (head_entry[b].header.write)
         n.rank.eligible[b] = n.rank.eligible[b] && s.bus.write_wait <= 4'(ACTIVATE_LEAD + 3);
       else
@@ -587,16 +591,15 @@ module hs_sdram_scheduler
     // its own activate or by a retire that the ranking already excluded.
     picked   = head_entry[s.pick.bank].header;
     ready    = !s.column.valid && !s.act_valid && !s.refresh.pending && s.bus.rrd <= 2'd1;
-    go_pick  = ready && |(s.pick.onehot & idle) && head_intact[s.pick.bank] &&
+    go_pick  = ready && |(s.pick.onehot & idle) &&
                (s.pick.write ? s.bus.write_lead : s.bus.read_lead && !flow_quiet);
     go_clear = ready && s.init.phase == PHASE_CLEAR && !s.init.count[14] && idle[s.init.count[1:0]] &&
                s.bus.write_lead && !s.drive.valid;
-    n.act_valid = go_pick || go_clear;
+    n.act_valid = go_clear || (go_pick && s.heads[s.pick.bank].valid && head_intact[s.pick.bank]);
     if (s.init.phase == PHASE_CLEAR) begin
       access_next = '{write: 1'b1, clear: 1'b1, bank: s.init.count[1:0], row: s.init.count[13:0],
                       tag: 5'd0, epoch: 2'd0, entry: '0};
       if (go_clear) begin
-        n.init.count    = s.init.count + 15'd1;
         n.column.slot   = 6'd0;
         n.column.bursts = 7'd64;
       end
@@ -610,15 +613,15 @@ module hs_sdram_scheduler
       end
     end
 
-    // Write drain and response credits count from the cycle of the choice, so that the next
-    // ranking already sees them.
-    n.flow.activated_write = go_pick && s.pick.write;
+    // Write drain and response credits count from the activate. The next choice waits for the
+    // access to close, and the ranking sees them by then.
+    n.flow.activated_write = s.act_valid && access.write && !access.clear;
     n.flow.writes_queued   = s.flow.writes_queued + 6'(commit && commit_write) - 6'(s.flow.activated_write);
     if (s.flow.writes_queued >= 6'(WRITE_HIGH)) n.flow.drain = 1'b1;
     else if (s.flow.writes_queued <= 6'(WRITE_LOW)) n.flow.drain = 1'b0;
 
     // response credits, all returned while the flow side is in reset
-    n.flow.reserved = (go_pick && !s.pick.write) ? 5'(read_bursts(picked.count)) : 5'd0;
+    n.flow.reserved = (s.act_valid && !access.write) ? s.column.bursts[4:0] : 5'd0;
     n.flow.credits  = s.flow.credits - 6'(s.flow.reserved) +
                       6'(credit_return && s.flow.credits != 6'(CREDITS));
     if (flow_quiet) n.flow.credits = 6'(CREDITS);
