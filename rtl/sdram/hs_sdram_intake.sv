@@ -52,10 +52,12 @@ module hs_sdram_intake
   assign load       = fifo_valid && fifo_ready;
   assign take_spare = spare_valid && (!word_valid || consume);
 
+  // The FIFO flags a word only when it is popped, which needs a free spare, so the poison of
+  // the word is an OR and the late flag passes one gate fewer.
   always_ff @(posedge clk) begin
     if (!word_valid || consume) begin
       word          <= spare_valid ? spare : fifo_data;
-      word_poisoned <= spare_valid ? spare_poisoned : fifo_uncorrectable;
+      word_poisoned <= (spare_valid && spare_poisoned) || fifo_uncorrectable;
     end
     // The spare follows the FIFO output while it is free, so its load does not wait for the
     // decision to consume.

@@ -47,13 +47,35 @@ module hs_sdram_read_path
   logic        double_error;
   logic [31:0] data;
 
+  // The error class is looked up by syndrome in constant tables, a few LUT levels instead of
+  // an OR over the column compares: 0 corrected, 1 address error, 2 double error.
+  function automatic logic [255:0] beat_errors(int kind);
+    logic [255:0] classes;
+    logic         data_column, address_column;
+    for (int v = 0; v < 256; v++) begin
+      data_column    = $countones(8'(v)) == 1;
+      address_column = 1'b0;
+      for (int j = 0; j < 32; j++) data_column |= 8'(v) == COLUMN[j];
+      for (int k = 32; k < 55; k++) address_column |= 8'(v) == COLUMN[k];
+      case (kind)
+        0:       classes[v] = data_column;
+        1:       classes[v] = address_column;
+        default: classes[v] = v != 0 && !data_column && !address_column;
+      endcase
+    end
+    return classes;
+  endfunction
+
+  localparam logic [255:0] BEAT_CORRECTED     = beat_errors(0);
+  localparam logic [255:0] BEAT_ADDRESS_ERROR = beat_errors(1);
+  localparam logic [255:0] BEAT_DOUBLE_ERROR  = beat_errors(2);
+
   always_comb begin
     for (int j = 0; j < 32; j++) flip[j] = syndrome == COLUMN[j];
-    address_error = 1'b0;
-    for (int k = 32; k < 55; k++) address_error |= syndrome == COLUMN[k];
-    corrected    = (|flip) || ($countones(syndrome) == 1);
-    double_error = syndrome != 8'd0 && !corrected && !address_error;
-    data         = syndrome_data ^ flip;
+    corrected     = BEAT_CORRECTED[syndrome];
+    address_error = BEAT_ADDRESS_ERROR[syndrome];
+    double_error  = BEAT_DOUBLE_ERROR[syndrome];
+    data          = syndrome_data ^ flip;
   end
 
   // packing: beats 2k and 2k+1 make word k, the trailer follows word 3

@@ -125,6 +125,7 @@ module hs_sdram_scheduler
     logic [3:0] countdown;   // cycles to the next column command
     logic       drop;
     logic       due;
+    logic       fetch;       // a write's beats start to leave the store
   } column_t;
 
   typedef struct packed {
@@ -138,6 +139,7 @@ module hs_sdram_scheduler
     logic        valid;
     logic        clear;
     logic [2:0]  beat;
+    logic [5:0]  slot;
   } drive_t;
 
   // A read burst on its way in. The check bits of its address with beat 0 are taken at the
@@ -320,6 +322,7 @@ module hs_sdram_scheduler
   logic            ready;
   request_header_t picked;
   logic [5:0]      clear_slot;
+  logic            free_access;
   logic [2:0]      clear_beat;
   logic [39:0]     clear_data;
   logic            head_upset;
@@ -409,10 +412,9 @@ module hs_sdram_scheduler
     endcase
 
     // Empty beats of the table clear, whose check bits also serve the address check of a read.
-    // Beat 0 goes out with the column command, and beats 1 to 7 follow when the column slot has
-    // already moved on. No clear row is taken while they are driven, so the row of the access
-    // still holds.
-    clear_slot = (s.drive.valid && s.drive.clear) ? s.column.slot - 6'd1 : s.column.slot;
+    // Beat 0 goes out with the column command and beats 1 to 7 follow. No clear row is taken
+    // while they are driven, so the row of the access still holds.
+    clear_slot = (s.drive.valid && s.drive.clear) ? s.drive.slot : s.column.slot;
     clear_beat = (s.drive.valid && s.drive.clear) ? s.drive.beat : 3'd0;
     clear_data = empty_beat(access.row, clear_slot, clear_beat);
 
@@ -463,7 +465,7 @@ module hs_sdram_scheduler
       if (access.write) begin
         dq_drive = 1'b1;
         if (access.clear) dq_out = clear_data;
-        n.drive = '{valid: 1'b1, clear: access.clear, beat: 3'd1};
+        n.drive = '{valid: 1'b1, clear: access.clear, beat: 3'd1, slot: s.column.slot};
       end else begin
         n.pending = '{valid: 1'b1, count: 3'(READ_CAPTURE - 2), tag: access.tag, epoch: access.epoch,
                       check: clear_data[39:32], slot: s.column.slot, last: column_last,
@@ -479,8 +481,10 @@ module hs_sdram_scheduler
     end
 
     // write beats leave the store two cycles ahead of the data bus
-    fetch_start = s.column.valid && access.write && !access.clear && !column_due &&
-                  s.column.countdown == 4'(FETCH_LEAD);
+    // The fetch flag is set a cycle ahead, at the activate or one count before.
+    fetch_start    = s.column.fetch;
+    n.column.fetch = s.column.valid && access.write && !access.clear && !column_due &&
+                     s.column.countdown == 4'(FETCH_LEAD + 1);
     if (fetch_start) begin
       n.store.read    = 1'b1;
       n.store.address = {access.bank, access.entry, 4'd1};
@@ -596,10 +600,15 @@ module hs_sdram_scheduler
     go_clear = ready && s.init.phase == PHASE_CLEAR && !s.init.count[14] && idle[s.init.count[1:0]] &&
                s.bus.write_lead && !s.drive.valid;
     n.act_valid = go_clear || (go_pick && s.heads[s.pick.bank].valid && head_intact[s.pick.bank]);
+
+    // While no access is open or about to open, the access fields and the column's first slot
+    // and count follow the candidate, so their loads do not wait for the decision. The beats of
+    // a clear row hold them until they have left.
+    free_access = !s.column.valid && !s.act_valid && !(s.drive.valid && s.drive.clear);
     if (s.init.phase == PHASE_CLEAR) begin
       access_next = '{write: 1'b1, clear: 1'b1, bank: s.init.count[1:0], row: s.init.count[13:0],
                       tag: 5'd0, epoch: 2'd0, entry: '0};
-      if (go_clear) begin
+      if (free_access) begin
         n.column.slot   = 6'd0;
         n.column.bursts = 7'd64;
       end
@@ -607,7 +616,7 @@ module hs_sdram_scheduler
       access_next = '{write: picked.write, clear: 1'b0, bank: s.pick.bank, row: picked.row,
                       tag: picked.tag, epoch: picked.epoch,
                       entry: s.queues[s.pick.bank].head[QUEUE_DEPTH_LOG2-1:0]};
-      if (go_pick) begin
+      if (free_access) begin
         n.column.slot   = picked.first;
         n.column.bursts = picked.write ? 7'd1 : read_bursts(picked.count);
       end
@@ -645,6 +654,7 @@ module hs_sdram_scheduler
                                         access.write && !access.clear);
       n.column.drop      = flow_reset;
       n.column.due       = 1'b0;
+      n.column.fetch     = access.write && !access.clear && n.column.countdown == 4'(FETCH_LEAD);
     end else if (refresh_start) begin
       command           = COMMAND_REFRESH;
       n.refresh.pending = 1'b0;
@@ -715,7 +725,7 @@ module hs_sdram_scheduler
   );
 
   hs_tmr_reg #(.WIDTH($bits(access_t))) access_fields (
-    .clk, .rst_n, .en(go_pick || go_clear), .d(access_next), .q(access), .mismatch(group_mismatch[16])
+    .clk, .rst_n, .en(free_access), .d(access_next), .q(access), .mismatch(group_mismatch[16])
   );
 
   hs_tmr_reg #(.WIDTH($bits(column_t))) column_state (
