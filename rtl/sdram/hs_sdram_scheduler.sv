@@ -6,10 +6,12 @@
 // that falls due stops new activates until the banks are idle. After reset we run the
 // power-up sequence and write every slot of the table as empty before opening the queues.
 //
-// The state is held in small triplicated groups (per bank, per pipeline stage), so that each
-// group's voters feed only the logic next to it. An activate is decided one cycle and issued
-// the next, from registered fields, which keeps the decision off the wide command and state
-// updates that follow it.
+// The control state is held in small triplicated groups (per bank, per pipeline stage), so
+// that each group's voters feed only the logic next to it. The bank heads are plain registers
+// with parity, because the store still holds every queued header and a failed head is simply
+// loaded again. An activate is decided one cycle and issued the next, from registered fields,
+// which keeps the decision off the wide command and state updates that follow it. A simulation
+// assertion checks in every activate cycle that the decision still holds.
 module hs_sdram_scheduler
   import hs_pkg::*;
   import hs_ecc_pkg::*;
@@ -559,7 +561,8 @@ module hs_sdram_scheduler
     // taken when the bus and the bank allow. Its activate follows a cycle later. A pick is still
     // good by then, because one access is open at a time and stays open for at least four cycles
     // from its activate, and no read is started while queued reads are being marked stale. The
-    // lead and idle flags look one cycle ahead, to the cycle of the activate.
+    // lead and idle flags look one cycle ahead, to the cycle of the activate. Reads of a stale
+    // bank are left out here and retired below.
     for (int b = 0; b < 4; b++) begin
       n.rank.eligible[b] = s.init.phase == PHASE_RUN && s.banks[b].timer <= 5'd3 && s.heads[b].valid &&
                            head_sound[b] && !(s.queues[b].stale_any && !head_entry[b].header.write);

@@ -1,0 +1,117 @@
+# SDRAM channel area
+
+`make synth-units UNITS='sdram.0..pins.channel'` synthesizes one channel alone from a fresh
+elaboration of `hs_top`. At the start a channel took 5,239 LUT sites against a target of 4,000,
+and after the changes below it takes 3,926. Every step passed `make unit-sdram` and lint, and the
+last one also passed the top-level CI set and the planted faults of the channel simulation.
+
+## Cause
+
+Most of the area was the scheduler's triplicated state. A run with the scheduler's mismatch
+output tied off showed that the copy comparators alone took about 1,000 of its 2,720 LUTs, so a
+triplicated bit cost about two and a half LUTs and three flip-flops. About 674 bits were
+triplicated, and many of them held the same request fields several times over: the four bank
+heads (41 bits each), the pick stage, the chosen access and the open access (a copy of the
+chosen one), the burst counts of the rank stage, and separate counters for power-up, the
+initial refreshes and the table clear.
+
+A few smaller costs came from how the mapper met the RTL. The store's block RAM carried 58 LUTs
+and 109 flip-flops of read-during-write emulation. The response link loaded its 256 data bits
+through a shifted mask, one LUT a bit, and the request link's word mux let the mapper fold the
+voters into every data bit (341 LUTs for a 64-bit five-way mux).
+
+## Fix
+
+- The bank heads are plain registers with a parity bit over the request. The store keeps every
+  queued header until its entry is freed, so a head that fails its parity is dropped and loaded
+  again from the store's SECDED copy. Heads are ranked on a registered check, and the activate
+  is held back when the head that the access took fails in that cycle.
+- The chosen and open access are one triplicated register. The pick stage keeps only its
+  one-hot winner, bank and direction, and the access reads the head when it is taken. The rank
+  stage keeps six pair flags instead of sixteen and no burst counts.
+- One 15-bit counter serves the power-up wait, the initial refreshes (16 cycles apart) and the
+  clear rows. A read token carries the 8 check bits of its address instead of the row.
+- The store has `no_rw_check`, the response link loads its data words by lane, and the request
+  link selects its data words by two levels of two-way muxes.
+- The intake uses one SECDED encoder for the header words and the beats, since the beat code is
+  the block RAM code over data and beat address. A beat keeps its check bits in store bits 48:41
+  like a header word, and the second header copy is encoded again from the held header.
+
+The triplicated scheduler state fell from 674 to about 350 bits.
+
+| Build | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
+|---|---|---|---|---|---|---|
+| start (fc9b187) | 4,983 | 110 | 18 | 3,895 | 4 | 5,239 |
+| heads under parity, stages merged, store and response link | 3,941 | 100 | 18 | 2,959 | 4 | 4,177 |
+| request link muxes, one intake encoder | 3,653 | 102 | 18 | 2,910 | 4 | 3,893 |
+| timing changes below (e4820bb) | 3,680 | 105 | 18 | 2,938 | 4 | 3,926 |
+
+```
+unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
+sdram[0].pins.channel            3680      105       18     2938        4        0      3926       45
+```
+
+## Timing
+
+`make sdram-timing` on four seeds, against 165 MHz on clk_sys and 120 MHz on clk_flow. The
+first builds with the head parity in the take decision were slower on some seeds (126.6 MHz on
+seed 2, the path from a head through its parity tree into the activate flag). The ranking now
+uses a registered check, the write fetch flag is set a cycle ahead, the access fields and the
+column's first slot follow the candidate while no access is open, the clear beats keep their
+slot, the read path classifies a beat by table, and the request poison reaches the word register
+through an OR.
+
+| Build | clk_sys seeds 1 to 4 (MHz) | clk_flow seeds 1 to 4 (MHz) |
+|---|---|---|
+| start (run record "SDRAM channel timing closure") | 134.6, 128.9, 126.3, 137.0 | 133.3, 120.8, 126.1, 125.7 |
+| e4820bb | 138.4, 140.4, 137.7, 146.6 | 137.3, 138.8, 132.8, 134.8 |
+
+On seeds 1, 3 and 4 clk_sys is limited inside the request FIFO, where `hs_async_fifo` decodes
+`uncorrectable` from its held syndrome halves in the cycle the word is taken.
+
+```
+Info: Critical path report for clock 'clk_sys' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source request_fifo.held_syndrome_TRELLIS_FF_Q_11.Q
+Info:      setup  0.00  7.23 Source intake.word_poisoned_TRELLIS_FF_Q.M
+```
+
+Looking the error class up by syndrome in a constant table inside `hs_async_fifo`, as the
+scheduler and read path do, was tried on e4820bb without committing it. It gave 143.2, 144.6,
+147.3 and 134.4 MHz, and the channel fell to 3,860 LUT sites. The worst paths then run from the
+DQ input registers into the read path's syndrome and error class, and from the head load stages
+into the store port. That file is shared, so the change is not part of this work.
+
+## Checks
+
+| Test | Start (fc9b187) | e4820bb |
+|---|---|---|
+| `make unit-sdram` | 110,483 passed, 0 failed | 113,471 passed, 0 failed |
+| `make unit-sdram-selftest` | not run | 4 of 4 planted faults caught |
+| `make test-short-ci` (JOBS=2) | 15 passed, age_drop a listed miss (40,013 ns) | the same, age_drop at 40,013 ns |
+| `make lint` | clean | clean |
+
+- The activate decided a cycle early now has a simulation assertion: in the cycle of every
+  activate the bank timer and tRRD must have run out, and a queued access must still be its
+  bank's head with the entry and fields it was taken with. Letting the take ignore the bank's
+  idle flag made it fail ("activate of bank 1 before it is free", timer 7), and so did taking the
+  entry index one past the head ("does not match its head").
+- A scratch copy of the channel testbench, not committed, flipped 4,000 random bits of the bank
+  heads during traffic. Every read was answered with the right data, 2,498 upsets were counted
+  and 294 activates were held back. With the parity check forced to pass, the same run returned
+  wrong data (36 failed checks) and failed the assertion.
+- The table clear variant of the channel testbench (`CLEAR=1`) passed on e4820bb with the
+  default seed (121,697 checks) and seed 3 (120,944). On earlier builds of this work it failed
+  "kind 4 marked data uncorrectable" on the default seed and seed 3. A logged run showed the
+  cause in the testbench. Its single and double error check leaves a double error at slot 5 of
+  its third row, and a read of that slot came before any write to it (read tag 26, first slot 5,
+  14 slots), so the read was rightly reported uncorrectable.
+
+## Not done or not checked
+
+- clk_sys reaches 138 to 147 MHz alone, against 165 MHz.
+- A read whose two header copies both take a double error is still never answered. Answering it
+  needs the request's tag, which both copies have lost, so the flow side would have to keep its
+  outstanding reads and the intake would have to report the loss by position in the stream.
+- The head parity sees one flipped bit. Two flips in one head between two checks go through, as
+  two flips in one bit of two copies would in a triplicated register.
+- The four-state reset check, the pinned build and the netlist upset campaign were not run.
