@@ -37,6 +37,8 @@ module hs_sdram_request_link
   assign push       = fifo_valid && fifo_ready;
   assign req_ready  = rst_n && channel_ready && fifo_ready && last_word;
 
+  // Words 2 to 5 carry the data. The count's low bit picks within a pair of words and its high
+  // bit between the pairs, so each select stays one net instead of a voter folded into every bit.
   logic [63:0] low_pair, high_pair;
 
   always_comb begin

@@ -482,8 +482,8 @@ module hs_sdram_scheduler
       n.receiving.drop = 1'b1;
     end
 
-    // write beats leave the store two cycles ahead of the data bus
-    // The fetch flag is set a cycle ahead, at the activate or one count before.
+    // Write beats leave the store two cycles ahead of the data bus. The fetch flag is set a
+    // cycle earlier, at the activate or one count before.
     fetch_start    = s.column.fetch;
     n.column.fetch = s.column.valid && access.write && !access.clear && !column_due &&
                      s.column.countdown == 4'(FETCH_LEAD + 1);
@@ -562,7 +562,7 @@ module hs_sdram_scheduler
     // good by then, because one access is open at a time and stays open for at least four cycles
     // from its activate, and no read is started while queued reads are being marked stale. The
     // lead and idle flags look one cycle ahead, to the cycle of the activate. Reads of a stale
-    // bank are left out here and retired below.
+    // bank are left out, since they are retired above.
     for (int b = 0; b < 4; b++) begin
       n.rank.eligible[b] = s.init.phase == PHASE_RUN && s.banks[b].timer <= 5'd3 && s.heads[b].valid &&
                            head_sound[b] && !(s.queues[b].stale_any && !head_entry[b].header.write);
