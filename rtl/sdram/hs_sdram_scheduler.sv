@@ -274,14 +274,21 @@ module hs_sdram_scheduler
   always_comb
     for (int b = 0; b < 4; b++) head_intact[b] = !(^{head_entry[b].header, head_parity[b]});
 
-  always_ff @(posedge clk)
-    for (int b = 0; b < 4; b++) begin
-      head_sound[b] <= s.load.bank[5][b] || head_intact[b];
-      if (s.load.bank[5][b]) begin
-        head_entry[b]  <= loaded;
-        head_parity[b] <= ^loaded.header;
+  // The heads are reset, so that nothing unknown reaches the ranking and the access before the
+  // first load.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_entry  <= '0;
+      head_parity <= '0;
+      head_sound  <= '1;
+    end else
+      for (int b = 0; b < 4; b++) begin
+        head_sound[b] <= s.load.bank[5][b] || head_intact[b];
+        if (s.load.bank[5][b]) begin
+          head_entry[b]  <= loaded;
+          head_parity[b] <= ^loaded.header;
+        end
       end
-    end
 
   // index of the pair of heads b and c, c < b, in the ranking flags
   function automatic int pair(int b, int c);
