@@ -2,7 +2,7 @@
 
 `make synth-units UNITS='sdram.0..pins.channel'` synthesizes one channel alone from a fresh
 elaboration of `hs_top`. At the start a channel took 5,239 LUT sites against a target of 4,000,
-and after the changes below it takes 3,926. Every step passed `make unit-sdram` and lint, and the
+and after the changes below it takes 3,913. Every step passed `make unit-sdram` and lint, and the
 last one also passed the top-level CI set and the planted faults of the channel simulation.
 
 ## Cause
@@ -45,10 +45,11 @@ The triplicated scheduler state fell from 674 to about 350 bits.
 | heads under parity, stages merged, store and response link | 3,941 | 100 | 18 | 2,959 | 4 | 4,177 |
 | request link muxes, one intake encoder | 3,653 | 102 | 18 | 2,910 | 4 | 3,893 |
 | timing changes below (e4820bb) | 3,680 | 105 | 18 | 2,938 | 4 | 3,926 |
+| bank heads reset (667abe2) | 3,667 | 105 | 18 | 2,938 | 4 | 3,913 |
 
 ```
 unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
-sdram[0].pins.channel            3680      105       18     2938        4        0      3926       45
+sdram[0].pins.channel            3667      105       18     2938        4        0      3913       42
 ```
 
 ## Timing
@@ -65,14 +66,16 @@ through an OR.
 |---|---|---|
 | start (run record "SDRAM channel timing closure") | 134.6, 128.9, 126.3, 137.0 | 133.3, 120.8, 126.1, 125.7 |
 | e4820bb | 138.4, 140.4, 137.7, 146.6 | 137.3, 138.8, 132.8, 134.8 |
+| 667abe2 | 144.7, 132.1, 136.8, 132.4 | 133.6, 137.8, 131.4, 139.2 |
 
-On seeds 1, 3 and 4 clk_sys is limited inside the request FIFO, where `hs_async_fifo` decodes
-`uncorrectable` from its held syndrome halves in the cycle the word is taken.
+On every seed of 667abe2 clk_sys is limited inside the request FIFO, where `hs_async_fifo`
+decodes `uncorrectable` from its held syndrome halves in the cycle the word is taken, so the
+spread between seeds is that path's placement.
 
 ```
 Info: Critical path report for clock 'clk_sys' (posedge -> posedge):
 Info:   clk-to-q  0.40  0.40 Source request_fifo.held_syndrome_TRELLIS_FF_Q_11.Q
-Info:      setup  0.00  7.23 Source intake.word_poisoned_TRELLIS_FF_Q.M
+Info:      setup  0.00  7.57 Source intake.word_poisoned_TRELLIS_FF_Q.M
 ```
 
 Looking the error class up by syndrome in a constant table inside `hs_async_fifo`, as the
@@ -83,11 +86,12 @@ into the store port. That file is shared, so the change is not part of this work
 
 ## Checks
 
-| Test | Start (fc9b187) | e4820bb |
+| Test | Start (fc9b187) | 667abe2 |
 |---|---|---|
 | `make unit-sdram` | 110,483 passed, 0 failed | 113,471 passed, 0 failed |
 | `make unit-sdram-selftest` | not run | 4 of 4 planted faults caught |
 | `make test-short-ci` (JOBS=2) | 15 passed, age_drop a listed miss (40,013 ns) | the same, age_drop at 40,013 ns |
+| `make unit` | not run | 8 of 8 pass (on e4820bb) |
 | `make lint` | clean | clean |
 
 - The activate decided a cycle early now has a simulation assertion: in the cycle of every
@@ -99,19 +103,25 @@ into the store port. That file is shared, so the change is not part of this work
   heads during traffic. Every read was answered with the right data, 2,498 upsets were counted
   and 294 activates were held back. With the parity check forced to pass, the same run returned
   wrong data (36 failed checks) and failed the assertion.
-- The table clear variant of the channel testbench (`CLEAR=1`) passed on e4820bb with the
-  default seed (121,697 checks) and seed 3 (120,944). On earlier builds of this work it failed
+- The table clear variant of the channel testbench (`CLEAR=1`) passed on 667abe2 with the
+  default seed (121,697 checks) and on e4820bb with seed 3 (120,944). On earlier builds of this work it failed
   "kind 4 marked data uncorrectable" on the default seed and seed 3. A logged run showed the
   cause in the testbench. Its single and double error check leaves a double error at slot 5 of
   its third row, and a read of that slot came before any write to it (read tag 26, first slot 5,
   14 slots), so the read was rightly reported uncorrectable.
+- `make test-four-state` fails at the start and at 667abe2 alike: the alarm pin is unknown from
+  6 us on, in 10,000 samples. The channel alone, elaborated the same way and run in Icarus with
+  no traffic, has no unknown output at the start or at 667abe2. On e4820bb its mismatch event was
+  unknown, because the unloaded bank heads reached the rank and access groups, and the heads
+  are now reset.
 
 ## Not done or not checked
 
-- clk_sys reaches 138 to 147 MHz alone, against 165 MHz.
+- clk_sys reaches 132 to 147 MHz alone over the last two builds, against 165 MHz.
 - A read whose two header copies both take a double error is still never answered. Answering it
   needs the request's tag, which both copies have lost, so the flow side would have to keep its
   outstanding reads and the intake would have to report the loss by position in the stream.
 - The head parity sees one flipped bit. Two flips in one head between two checks go through, as
   two flips in one bit of two copies would in a triplicated register.
-- The four-state reset check, the pinned build and the netlist upset campaign were not run.
+- The pinned build and the netlist upset campaign were not run, and the cause of the unknown
+  alarm in the four-state check was not looked for outside the channel.
