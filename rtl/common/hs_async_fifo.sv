@@ -183,6 +183,23 @@ module hs_async_fifo
         held_syndrome[16*k +: 16] <= syndrome_halves(rcode[72*k +: 72]);
       end
 
+  // The error class is looked up by syndrome in a constant table, three LUT
+  // levels after the XOR of the halves, instead of an OR over the 64 column
+  // compares, which set the read clock's limit.
+  function automatic logic [255:0] syndrome_classes(bit double_class);
+    logic [255:0] classes;
+    logic         single;
+    for (int v = 0; v < 256; v++) begin
+      single = $countones(8'(v)) == 1;
+      for (int j = 0; j < 64; j++) single |= 8'(v) == COLUMN[j];
+      classes[v] = v != 0 && (double_class ? !single : single);
+    end
+    return classes;
+  endfunction
+
+  localparam logic [255:0] CORRECTABLE   = syndrome_classes(1'b0);
+  localparam logic [255:0] UNCORRECTABLE = syndrome_classes(1'b1);
+
   // correction
   logic [PADDED-1:0] rpadded;
   logic [CHUNKS-1:0] chunk_corrected, chunk_uncorrectable;
@@ -194,8 +211,8 @@ module hs_async_fifo
       syndrome = held_syndrome[16*k +: 8] ^ held_syndrome[16*k+8 +: 8];
       for (int j = 0; j < 64; j++) flip[j] = syndrome == COLUMN[j];
       rpadded[64*k +: 64]    = held_data[64*k +: 64] ^ flip;
-      chunk_corrected[k]     = (|flip) || ($countones(syndrome) == 1);
-      chunk_uncorrectable[k] = syndrome != 8'h00 && !chunk_corrected[k];
+      chunk_corrected[k]     = CORRECTABLE[syndrome];
+      chunk_uncorrectable[k] = UNCORRECTABLE[syndrome];
     end
 
   assign rvalid        = holding && rside_rst_n;

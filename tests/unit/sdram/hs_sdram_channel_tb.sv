@@ -256,6 +256,11 @@ module hs_sdram_channel_tb;
       check(corrected_seen == 1 && uncorrectable_seen == 1,
             $sformatf("SDRAM errors seen: %0d corrected, %0d uncorrectable, expected 1 and 1",
                       corrected_seen, uncorrectable_seen));
+
+      // rewrite the slot, so that the double error left in it is not read again
+      for (int k = 0; k < 8; k++) r.data[32*k +: 32] = $urandom;
+      shadow[{r.row, r.first}] = r.data;
+      send(r);
     end
 
     // double errors in header and trailer words: every read is still answered
