@@ -469,3 +469,27 @@ wrong, and low when a figure changes and the design does not.
        not counted, so the count sees two of every three single upsets.
      - make unit (TMR register testbench checks the flag for an upset of
        each copy)
+   * - 45
+     - The register bus held the configuration as a triplicated held copy
+       and a triplicated destination copy for each domain, 7,476
+       flip-flops for the flow and sys domains alone, in a design that
+       does not fit.
+     - medium
+     - The bus domain's copy is a SECDED block RAM, scrubbed like the
+       others, and each using domain keeps one triplicated, voted copy
+       loaded through a parity-sealed transfer register. A double error
+       in the RAM is counted and raises the alarm, and the domain copies
+       keep their last good value until the word is written again.
+     - make unit (register bus testbench: torn and late delivery, parity,
+       scrub), make test-short-ci
+   * - 46
+     - The SDRAM scheduler triplicated its bank heads (about 320 bits), which
+       are copies of headers already held in the request store under
+       SECDED. Their copy compares cost about 1,000 LUTs a channel.
+     - low
+     - Heads are plain registers with a parity bit over every field but the
+       ordering stamp. A head that fails the check is dropped and loaded
+       again from the store. Two flips in one head between checks are not
+       seen, as two flips in one bit of two copies are not.
+     - make unit-sdram (activate assertion), head upset run of 4,000 flips
+       recorded in runs/sdram_area.md

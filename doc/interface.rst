@@ -257,8 +257,10 @@ Register map
 ------------
 
 Addresses are 16-bit word addresses of 32-bit registers. Configuration
-registers are triplicated and voted, and they and the counters are kept
-through a clk_bus reset. Unused bits read 0 and are ignored on write.
+registers are held in a SECDED block RAM in the bus domain and in
+triplicated, voted copies in each domain that uses them. They,
+RULE_DATA0 to RULE_DATA7 and the counters are kept through a clk_bus
+reset. Unused bits read 0 and are ignored on write.
 Addresses not listed are not mapped.
 
 ============== ===================== ====== ============================================

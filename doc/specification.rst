@@ -69,9 +69,10 @@ clk_bus     50 MHz    PLL B, VCO 450 MHz divided by 9
 
 The 25 MHz reference enters on the LLC PLL input (bank 6). No clock is
 divided in logic. Every crossing is a Gray-pointer FIFO (``hs_async_fifo``),
-a handshake (``hs_cfg_sync``) or a triplicated two-flop synchronizer
-(``hs_sync``), and each one is listed with its routed delay bound in the
-clock and reset plan.
+a handshake (``hs_cfg_sync``, or ``hs_config_link`` for the register bus's
+configuration, a parity-sealed transfer register with a toggle) or a
+triplicated two-flop synchronizer (``hs_sync``), and each one is listed
+with its routed delay bound in the clock and reset plan.
 
 Flow table
 ----------
@@ -608,6 +609,12 @@ triplicated with ``hs_tmr_reg``. Each register feeds its next value from
 the voted output, so a flipped copy is rewritten on the next load. The
 three copies carry a keep attribute, are placed in three separate regions
 of each unit, and the netlist is checked for three copies of each.
+The register bus keeps its own copy of the configuration in a SECDED
+block RAM and sends it a group at a time to one triplicated copy in each
+domain that uses it, so every configuration value in use is voted. The
+SDRAM scheduler's bank heads are plain registers with a parity bit, loaded
+from the request store, which holds every queued header under SECDED. A
+head that fails its parity check is dropped and loaded again.
 Disagreements between copies 0 and 1 are counted. Comparing all three
 copies costs about one LUT a bit, about 16,000 LUTs over the design, and
 the two-copy compare costs half that while still seeing two of every
