@@ -17,26 +17,34 @@ module hs_flow_key
   output logic              nat_channel
 );
 
-  // endpoint a is the lower {ip, port}, the source when equal
-  logic swap;
+  // Endpoint a is the lower {ip, port}, the source when equal. Only the
+  // order and the protocol are registered, and the key is read through the
+  // parser's tuple, which holds until the next frame's addresses arrive.
+  logic       swap;
+  logic [7:0] proto;
+
   assign swap = {tuple.src_ip, tuple.src_port} > {tuple.dst_ip, tuple.dst_port};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       key_valid <= 1'b0;
-      key       <= '0;
       dir       <= 1'b0;
+      proto     <= '0;
     end else begin
       key_valid <= tuple_valid;
       if (tuple_valid) begin
-        dir       <= swap;
-        key.ip_a   <= swap ? tuple.dst_ip   : tuple.src_ip;
-        key.ip_b   <= swap ? tuple.src_ip   : tuple.dst_ip;
-        key.port_a <= swap ? tuple.dst_port : tuple.src_port;
-        key.port_b <= swap ? tuple.src_port : tuple.dst_port;
-        key.proto  <= tuple.proto;
+        dir   <= swap;
+        proto <= tuple.proto;
       end
     end
+
+  always_comb begin
+    key.ip_a   = dir ? tuple.dst_ip   : tuple.src_ip;
+    key.ip_b   = dir ? tuple.src_ip   : tuple.dst_ip;
+    key.port_a = dir ? tuple.dst_port : tuple.src_port;
+    key.port_b = dir ? tuple.src_port : tuple.dst_port;
+    key.proto  = proto;
+  end
 
   // NAT address on either side, ip_a tried first
   logic nat_a, nat_b;

@@ -2,8 +2,11 @@
 // offset from the start of the IPv4 or ARP header and of the L4 header, and
 // the checks that need the whole frame are made on the MAC's end pulse.
 // The checksum sums for a later NAT rewrite are built up as the fields
-// pass, as plain 21-bit sums with one adder each, and folded into
-// ones' complement over the two cycles after the end.
+// pass in ones' complement with the carry kept back for the next step, and
+// two steps with no term fold them over the two cycles after the end. The
+// wide fields stay in the registers that collected them until the next
+// frame writes them again, at least 40 cycles after this one's end, which
+// is after the writer has taken them.
 module hs_parser
   import hs_pkg::*;
   import hs_port_pkg::*;
@@ -57,8 +60,7 @@ module hs_parser
   logic [3:0]  version, ihl;
   logic [15:0] total_length;
   logic        fragment;
-  logic [20:0] header_sum;
-  logic [15:0] ip_checksum;
+  logic [16:0] header_sum;
   logic [16:0] ip_payload;   // total length minus header, bit 16 set when negative
   logic [5:0]  header_bytes;
 
@@ -70,11 +72,16 @@ module hs_parser
   logic [15:0] tcp_window;
   logic [47:0] arp_sender;
   logic [3:0]  data_offset;
-  logic [15:0] l4_checksum;
-  logic [7:0]  icmp_type;
+  logic        l4_checksum_zero;
+  logic        icmp_echo, icmp_echo_reply;
 
-  // checksum sums
-  logic [20:0] ip_sum_src, ip_sum_dst, l4_sum_src, l4_sum_dst;
+  // checksum sums, carry kept in bit 16
+  logic [16:0] ip_sum_src, ip_sum_dst, l4_sum_src, l4_sum_dst;
+  logic        folding;
+
+  function automatic logic [16:0] ones_step(logic [16:0] sum, logic [15:0] term);
+    return {1'b0, sum[15:0]} + {1'b0, term} + {16'd0, sum[16]};
+  endfunction
 
   // where each sum starts and adds
   logic in_l3, in_l4;
@@ -106,18 +113,30 @@ module hs_parser
   } option_state_t;
 
   option_state_t option_state;
-  logic [7:0]    option_kind, option_left;
-  logic          scale_next, scale_found;
-  logic [7:0]    scale_value;
+  logic [7:0]    option_left;
+  logic          option_scale, scale_next, scale_found;
+  logic [3:0]    scale_value;    // limited to 14
   logic          in_options;
 
   assign in_options = l4_now && is_tcp && (l4_index >= 8'd20)
                       && (l4_index < {2'b00, data_offset, 2'b00});
 
-  // ARP
-  logic [15:0] arp_hardware, arp_protocol, arp_operation;
-  logic [7:0]  arp_hlen, arp_plen;
-  logic [31:0] arp_target;
+  // ARP, checked a byte at a time against a request for IPv4 over Ethernet
+  // and the answered address
+  logic       arp_request, arp_target_match;
+  logic [7:0] arp_expected, answer_byte;
+
+  always_comb
+    case (l3_index[2:0])
+      3'd1:    arp_expected = 8'h01;   // hardware type 1
+      3'd2:    arp_expected = 8'h08;   // protocol 0x0800
+      3'd4:    arp_expected = 8'h06;   // hardware address length
+      3'd5:    arp_expected = 8'h04;   // protocol address length
+      3'd7:    arp_expected = 8'h01;   // operation 1
+      default: arp_expected = 8'h00;
+    endcase
+
+  assign answer_byte = answer_addr[{~l3_index[1:0], 3'b000} +: 8];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -138,27 +157,23 @@ module hs_parser
       total_length <= '0;
       fragment     <= 1'b0;
       header_sum   <= '0;
-      ip_checksum  <= '0;
       ip_payload   <= '0;
       data_offset  <= '0;
-      l4_checksum  <= '0;
-      icmp_type    <= '0;
+      l4_checksum_zero <= 1'b0;
+      icmp_echo    <= 1'b0;
+      icmp_echo_reply <= 1'b0;
       ip_sum_src   <= '0;
       ip_sum_dst   <= '0;
       l4_sum_src   <= '0;
       l4_sum_dst   <= '0;
       option_state <= OPTION_END;
-      option_kind  <= '0;
+      option_scale <= 1'b0;
       option_left  <= '0;
       scale_next   <= 1'b0;
       scale_found  <= 1'b0;
       scale_value  <= '0;
-      arp_hardware <= '0;
-      arp_protocol <= '0;
-      arp_operation <= '0;
-      arp_hlen     <= '0;
-      arp_plen     <= '0;
-      arp_target   <= '0;
+      arp_request  <= 1'b0;
+      arp_target_match <= 1'b0;
       tuple        <= '0;
       key_valid    <= 1'b0;
       tcp_flags    <= '0;
@@ -168,6 +183,14 @@ module hs_parser
       arp_sender   <= '0;
     end else begin
       key_valid <= 1'b0;
+
+      // TCP fields read as zero for other frames
+      if (end_valid && !is_tcp) begin
+        tcp_flags  <= '0;
+        tcp_seq    <= '0;
+        tcp_ack    <= '0;
+        tcp_window <= '0;
+      end
 
       if (in_valid) begin
         previous <= in_data;
@@ -187,6 +210,8 @@ module hs_parser
           header_sum   <= '0;
           scale_found  <= 1'b0;
           option_state <= OPTION_END;
+          arp_request  <= 1'b1;
+          arp_target_match <= 1'b1;
           tuple.proto  <= '0;
         end
 
@@ -210,7 +235,7 @@ module hs_parser
 
         // IPv4 header
         if (l3_now && is_ipv4) begin
-          if (l3_index[0] && l3_index < {2'b00, header_bytes}) header_sum <= header_sum + {5'd0, word};
+          if (l3_index[0] && l3_index < {2'b00, header_bytes}) header_sum <= ones_step(header_sum, word);
           if (l3_index == 8'd4) ip_payload <= {1'b0, total_length} - {11'd0, header_bytes};
           if (l3_index + 1'b1 == {2'b00, header_bytes} && header_bytes >= 6'd20) l4_on <= 1'b1;
           case (l3_index)
@@ -226,7 +251,6 @@ module hs_parser
               is_udp      <= in_data == PROTO_UDP;
               is_icmp     <= in_data == PROTO_ICMP;
             end
-            8'd11: ip_checksum <= word;
             default: ;
           endcase
           if (l3_index >= 8'd12 && l3_index <= 8'd15) tuple.src_ip <= {tuple.src_ip[23:0], in_data};
@@ -235,16 +259,9 @@ module hs_parser
 
         // ARP body
         if (l3_now && is_arp) begin
-          case (l3_index)
-            8'd1: arp_hardware  <= word;
-            8'd3: arp_protocol  <= word;
-            8'd4: arp_hlen      <= in_data;
-            8'd5: arp_plen      <= in_data;
-            8'd7: arp_operation <= word;
-            default: ;
-          endcase
+          if (l3_index <= 8'd7 && in_data != arp_expected) arp_request <= 1'b0;
           if (l3_index >= 8'd8 && l3_index <= 8'd13) arp_sender <= {arp_sender[39:0], in_data};
-          if (l3_index >= 8'd24 && l3_index <= 8'd27) arp_target <= {arp_target[23:0], in_data};
+          if (l3_index >= 8'd24 && l3_index <= 8'd27 && in_data != answer_byte) arp_target_match <= 1'b0;
         end
 
         // L4 header
@@ -266,16 +283,19 @@ module hs_parser
               8'd12: data_offset <= in_data[7:4];
               8'd13: tcp_flags <= in_data;
               8'd15: tcp_window <= word;
-              8'd17: l4_checksum <= word;
+              8'd17: l4_checksum_zero <= word == 16'h0000;
               8'd19: option_state <= OPTION_KIND;
               default: ;
             endcase
           end
-          if (is_udp && l4_index == 8'd7) l4_checksum <= word;
+          if (is_udp && l4_index == 8'd7) l4_checksum_zero <= word == 16'h0000;
           if (is_icmp) begin
             case (l4_index)
-              8'd0: icmp_type <= in_data;
-              8'd3: l4_checksum <= word;
+              8'd0: begin
+                icmp_echo       <= in_data == 8'd0 || in_data == 8'd8;
+                icmp_echo_reply <= in_data == 8'd0;
+              end
+              8'd3: l4_checksum_zero <= word == 16'h0000;
               8'd5: begin
                 tuple.src_port <= word;
                 tuple.dst_port <= word;
@@ -288,10 +308,10 @@ module hs_parser
 
         // Checksum sums, one adder each. Every term is the complement of
         // the 16-bit word just completed.
-        if (sum_ip_src_set || sum_ip_src_add) ip_sum_src <= (sum_ip_src_set ? 21'd0 : ip_sum_src) + {5'd0, ~word};
-        if (sum_ip_dst_set || sum_ip_dst_add) ip_sum_dst <= (sum_ip_dst_set ? 21'd0 : ip_sum_dst) + {5'd0, ~word};
-        if (sum_l4_src_set || sum_l4_src_add) l4_sum_src <= (sum_l4_src_set ? 21'd0 : l4_sum_src) + {5'd0, ~word};
-        if (sum_l4_dst_set || sum_l4_dst_add) l4_sum_dst <= (sum_l4_dst_set ? 21'd0 : l4_sum_dst) + {5'd0, ~word};
+        if (sum_ip_src_set || sum_ip_src_add) ip_sum_src <= ones_step(sum_ip_src_set ? '0 : ip_sum_src, ~word);
+        if (sum_ip_dst_set || sum_ip_dst_add) ip_sum_dst <= ones_step(sum_ip_dst_set ? '0 : ip_sum_dst, ~word);
+        if (sum_l4_src_set || sum_l4_src_add) l4_sum_src <= ones_step(sum_l4_src_set ? '0 : l4_sum_src, ~word);
+        if (sum_l4_dst_set || sum_l4_dst_add) l4_sum_dst <= ones_step(sum_l4_dst_set ? '0 : l4_sum_dst, ~word);
 
         // TCP options, looking for the window scale
         if (in_options) begin
@@ -300,7 +320,7 @@ module hs_parser
             OPTION_KIND:
               if (in_data == 8'd0) option_state <= OPTION_END;
               else if (in_data != 8'd1) begin
-                option_kind  <= in_data;
+                option_scale <= in_data == 8'd3;
                 option_state <= OPTION_LEN;
               end
             OPTION_LEN:
@@ -308,11 +328,11 @@ module hs_parser
               else begin
                 option_left  <= in_data - 8'd2;
                 option_state <= (in_data == 8'd2) ? OPTION_KIND : OPTION_BODY;
-                scale_next   <= (option_kind == 8'd3) && (in_data == 8'd3);
+                scale_next   <= option_scale && (in_data == 8'd3);
               end
             OPTION_BODY: begin
               if (scale_next) begin
-                scale_value <= in_data;
+                scale_value <= (in_data > 8'd14) ? 4'd14 : in_data[3:0];
                 scale_found <= 1'b1;
               end
               option_left <= option_left - 1'b1;
@@ -321,6 +341,14 @@ module hs_parser
             default: ;
           endcase
         end
+      end
+
+      // the two folding steps after the end
+      if (folding) begin
+        ip_sum_src <= ones_step(ip_sum_src, '0);
+        ip_sum_dst <= ones_step(ip_sum_dst, '0);
+        l4_sum_src <= ones_step(l4_sum_src, '0);
+        l4_sum_dst <= ones_step(l4_sum_dst, '0);
       end
     end
 
@@ -350,100 +378,100 @@ module hs_parser
       needed         <= {1'b0, total_length} + (vlan ? 17'd18 : 17'd14);
       header_ok      <= (version == 4'd4) && (ihl >= 4'd5) && !ip_payload[16];
       l4_ok          <= !l4_length_full[16] && !(is_tcp && data_offset < 4'd5);
-      supported      <= !fragment && (is_udp || is_tcp || (is_icmp && (icmp_type == 8'd0 || icmp_type == 8'd8)));
+      supported      <= !fragment && (is_udp || is_tcp || (is_icmp && icmp_echo));
     end
 
-  logic arp_request;
-  assign arp_request = (arp_hardware == 16'd1) && (arp_protocol == TYPE_IPV4) && (arp_hlen == 8'd6)
-                       && (arp_plen == 8'd4) && (arp_operation == 16'd1);
-
-  // fold a 21-bit sum into ones' complement, first half
-  function automatic logic [16:0] fold_high(logic [20:0] sum);
-    return {1'b0, sum[15:0]} + {12'd0, sum[20:16]};
-  endfunction
-
-  function automatic logic [15:0] fold_low(logic [16:0] sum);
-    return sum[15:0] + {15'd0, sum[16]};
-  endfunction
-
+  // A sum with its carry kept back folds to all ones exactly when it is
+  // 0x0FFFF or 0x1FFFE.
   logic        pending;
-  logic [16:0] header_fold, ip_src_fold, ip_dst_fold, l4_src_fold, l4_dst_fold;
+  logic        header_sum_ok;
   logic        ip_ok, l4_fits, processable;
   parse_kind_t kind;
 
+  assign folding = end_valid || pending;
+
+  // registered part of the result, the rest is read from the fields above
+  typedef struct packed {
+    parse_kind_t kind;
+    logic        vlan;
+    logic [3:0]  ihl;
+    l4_kind_t    l4_kind;
+    logic        udp_no_checksum;
+    logic [3:0]  tcp_wscale;
+    logic        wscale_ok;
+    logic        icmp_reply;
+    logic [15:0] l4_length;
+  } parse_flags_t;
+
+  parse_flags_t flags;
+
+  always_comb begin
+    result                 = '0;
+    result.kind            = flags.kind;
+    result.vlan            = flags.vlan;
+    result.ihl             = flags.ihl;
+    result.l4_kind         = flags.l4_kind;
+    result.udp_no_checksum = flags.udp_no_checksum;
+    result.tcp_flags       = tcp_flags;
+    result.tcp_seq         = tcp_seq;
+    result.tcp_ack         = tcp_ack;
+    result.tcp_window      = tcp_window;
+    result.tcp_wscale      = flags.tcp_wscale;
+    result.wscale_ok       = flags.wscale_ok;
+    result.icmp_reply      = flags.icmp_reply;
+    result.l4_length       = flags.l4_length;
+    result.sums            = '{l4_sum_dst: l4_sum_dst[15:0], ip_sum_dst: ip_sum_dst[15:0],
+                               l4_sum_src: l4_sum_src[15:0], ip_sum_src: ip_sum_src[15:0]};
+    result.arp_sender      = arp_sender;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      pending                <= 1'b0;
-      done                   <= 1'b0;
-      header_fold            <= '0;
-      ip_src_fold            <= '0;
-      ip_dst_fold            <= '0;
-      l4_src_fold            <= '0;
-      l4_dst_fold            <= '0;
-      ip_ok                  <= 1'b0;
-      l4_fits                <= 1'b0;
-      processable            <= 1'b0;
-      kind                   <= PARSE_NOT_IPV4;
-      result.kind            <= PARSE_NOT_IPV4;
-      result.vlan            <= 1'b0;
-      result.ihl             <= '0;
-      result.l4_kind         <= L4_TCP;
-      result.udp_no_checksum <= 1'b0;
-      result.tcp_wscale      <= '0;
-      result.wscale_ok       <= 1'b0;
-      result.icmp_reply      <= 1'b0;
-      result.l4_length       <= '0;
-      result.sums            <= '0;
-      result.tcp_flags       <= '0;
-      result.tcp_seq         <= '0;
-      result.tcp_ack         <= '0;
-      result.tcp_window      <= '0;
-      result.arp_sender      <= '0;
+      pending               <= 1'b0;
+      done                  <= 1'b0;
+      header_sum_ok         <= 1'b0;
+      ip_ok                 <= 1'b0;
+      l4_fits               <= 1'b0;
+      processable           <= 1'b0;
+      kind                  <= PARSE_NOT_IPV4;
+      flags.kind            <= PARSE_NOT_IPV4;
+      flags.vlan            <= 1'b0;
+      flags.ihl             <= '0;
+      flags.l4_kind         <= L4_TCP;
+      flags.udp_no_checksum <= 1'b0;
+      flags.tcp_wscale      <= '0;
+      flags.wscale_ok       <= 1'b0;
+      flags.icmp_reply      <= 1'b0;
+      flags.l4_length       <= '0;
     end else begin
       pending <= end_valid;
       done    <= pending;
       if (end_valid) begin
-        header_fold <= fold_high(header_sum);
-        ip_src_fold <= fold_high(ip_sum_src);
-        ip_dst_fold <= fold_high(ip_sum_dst);
-        l4_src_fold <= fold_high(l4_sum_src);
-        l4_dst_fold <= fold_high(l4_sum_dst);
-        ip_ok       <= header_ok && {6'd0, end_length} >= needed;
-        l4_fits     <= l4_ok;
-        processable <= supported;
-        if (is_arp)        kind <= (arp_request && answer_enable && arp_target == answer_addr)
+        header_sum_ok         <= header_sum == 17'h0FFFF || header_sum == 17'h1FFFE;
+        ip_ok                 <= header_ok && {6'd0, end_length} >= needed;
+        l4_fits               <= l4_ok;
+        processable           <= supported;
+        if (is_arp)        kind <= (arp_request && answer_enable && arp_target_match)
                                    ? PARSE_ARP_ANSWER : PARSE_ARP;
         else if (!is_ipv4) kind <= PARSE_NOT_IPV4;
         else               kind <= PARSE_ENGINE;
-        result.vlan            <= vlan;
-        result.ihl             <= ihl;
-        result.l4_kind         <= is_icmp ? L4_ICMP : is_udp ? L4_UDP : L4_TCP;
-        result.udp_no_checksum <= is_udp && (l4_checksum == 16'h0000);
-        result.tcp_wscale      <= !(is_tcp && scale_found && tcp_flags[TCP_SYN]) ? 4'd0
-                                  : (scale_value > 8'd14) ? 4'd14 : scale_value[3:0];
-        result.wscale_ok       <= is_tcp && scale_found && tcp_flags[TCP_SYN];
-        result.tcp_flags       <= is_tcp ? tcp_flags : '0;
-        result.tcp_seq         <= is_tcp ? tcp_seq : '0;
-        result.tcp_ack         <= is_tcp ? tcp_ack : '0;
-        result.tcp_window      <= is_tcp ? tcp_window : '0;
-        result.arp_sender      <= arp_sender;
-        result.icmp_reply      <= is_icmp && (icmp_type == 8'd0);
-        result.l4_length       <= l4_length_full[15:0];
+        flags.vlan            <= vlan;
+        flags.ihl             <= ihl;
+        flags.l4_kind         <= is_icmp ? L4_ICMP : is_udp ? L4_UDP : L4_TCP;
+        flags.udp_no_checksum <= is_udp && l4_checksum_zero;
+        flags.tcp_wscale      <= (is_tcp && scale_found && tcp_flags[TCP_SYN]) ? scale_value : 4'd0;
+        flags.wscale_ok       <= is_tcp && scale_found && tcp_flags[TCP_SYN];
+        flags.icmp_reply      <= is_icmp && icmp_echo_reply;
+        flags.l4_length       <= l4_length_full[15:0];
       end
       if (pending) begin
         // a broken IPv4 header first, then what we do not handle, then a broken L4 header
-        if (kind != PARSE_ENGINE)                                 result.kind <= kind;
-        else if (!(ip_ok && fold_low(header_fold) == 16'hFFFF))   result.kind <= PARSE_MALFORMED;
-        else if (!processable)                                    result.kind <= PARSE_UNSUPPORTED;
-        else if (!l4_fits)                                        result.kind <= PARSE_MALFORMED;
-        else                                                      result.kind <= PARSE_ENGINE;
-        result.sums <= '{l4_sum_dst: fold_low(l4_dst_fold), ip_sum_dst: fold_low(ip_dst_fold),
-                         l4_sum_src: fold_low(l4_src_fold), ip_sum_src: fold_low(ip_src_fold)};
+        if (kind != PARSE_ENGINE)                flags.kind <= kind;
+        else if (!(ip_ok && header_sum_ok))      flags.kind <= PARSE_MALFORMED;
+        else if (!processable)                   flags.kind <= PARSE_UNSUPPORTED;
+        else if (!l4_fits)                       flags.kind <= PARSE_MALFORMED;
+        else                                     flags.kind <= PARSE_ENGINE;
       end
     end
-
-  // checksum fields themselves are only needed through the sums
-  logic unused_checksums;
-  assign unused_checksums = ^{ip_checksum, l4_checksum};
 
 endmodule

@@ -117,7 +117,6 @@ module hs_port
     logic       flow_was_reset;
     logic [1:0] prescale;
     port_time_t now;
-    port_time_t later;          // now as it will be in the next cycle
   } sys_state_t;
 
   sys_state_t sys_state, sys_state_next;
@@ -138,13 +137,20 @@ module hs_port
     sys_state_next.flow_was_reset = flow_in_reset;
     sys_state_next.prescale       = sys_state.prescale + 1'b1;
     if (sys_state.prescale == 2'd3) sys_state_next.now = sys_state.now + 1'b1;
-    if (sys_state.prescale == 2'd2) sys_state_next.later = sys_state.later + 1'b1;
     if (bump) sys_state_next.epoch = sys_state.epoch + 1'b1;
   end
 
   hs_tmr_reg #(.WIDTH($bits(sys_state_t))) sys_state_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(sys_state_next), .q(sys_state), .mismatch(sys_upsets[0])
   );
+
+  // The time as it will be in the next cycle, for the age checks. It is
+  // worked out again every cycle from the voted time, so it needs no copies.
+  port_time_t later;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) later <= '0;
+    else            later <= sys_state.now + {19'd0, sys_state.prescale[1]};
 
   // Gray copies of epoch and time for the receive side
   logic [1:0]  epoch_gray, epoch_gray_rx;
@@ -381,7 +387,7 @@ module hs_port
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_uncorrectable,
     .committed(committed_sys), .released, .released_seq, .flushing,
     .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry, .sweeping,
-    .epoch(sys_state.epoch), .later(sys_state.later), .tick(sys_state.prescale == 2'd3),
+    .epoch(sys_state.epoch), .later(later), .tick(sys_state.prescale == 2'd3),
     .egress_map, .inside_mac, .port_mac, .nat_addr,
     .xmit_valid, .xmit_ready, .xmit_data, .xmit_last, .xmit_error, .xmit_egress,
     .outcome_valid, .outcome_code, .flush_event, .upset(sys_upsets[5])

@@ -1,9 +1,8 @@
 // Dual-clock FIFO of 64-bit words for the port's crossings. Pointers and
-// storage work as in hs_async_fifo (triplicated Gray pointers, SECDED words),
-// but the read side decodes over three registered stages (syndrome, bits to
-// flip and flags, corrected word), so the decoder never sits in one cycle
-// with the flags and handshakes around it. A word leaves four stages after
-// it is fetched.
+// storage work as in hs_async_fifo (triplicated Gray pointers, SECDED words).
+// The read side registers the data and its syndrome, and the corrected word
+// and its flags come combinationally from that stage, so the reader's own
+// register closes the decode. A word leaves two stages after it is fetched.
 module hs_port_fifo
   import hs_ecc_pkg::*;
   import hs_port_pkg::*;
@@ -22,7 +21,7 @@ module hs_port_fifo
   input  logic        rrst_n,
   output logic        rvalid,
   input  logic        rready,
-  output logic [63:0] rdata,
+  output logic [63:0] rdata,           // corrected from a register, not registered
   output logic        rcorrected,      // flags of the word on rdata
   output logic        runcorrectable
 );
@@ -125,13 +124,12 @@ module hs_port_fifo
     .clk(rclk), .rst_n(rside_rst_n), .en(fetch), .d(rbinary + 1'b1), .q(rbinary), .mismatch(unused_mismatch[4])
   );
 
-  // pipeline: stored word, syndrome, bits to flip, corrected word
-  logic [3:0] stage_valid, stage_valid_next;
-  logic       load_word, load_syndrome, load_flip, load_output;
+  // pipeline: stored word, then data and syndrome. The correction itself
+  // is left to the reader, which registers the word it takes.
+  logic [1:0] stage_valid, stage_valid_next;
+  logic       load_word, load_syndrome;
 
-  assign load_output   = !stage_valid[3] || rready;
-  assign load_flip     = !stage_valid[2] || load_output;
-  assign load_syndrome = !stage_valid[1] || load_flip;
+  assign load_syndrome = !stage_valid[1] || rready;
   assign load_word     = !stage_valid[0] || load_syndrome;
   assign fetch         = rside_rst_n && !empty && load_word;
 
@@ -139,44 +137,31 @@ module hs_port_fifo
     stage_valid_next = stage_valid;
     if (load_word)     stage_valid_next[0] = fetch;
     if (load_syndrome) stage_valid_next[1] = stage_valid[0];
-    if (load_flip)     stage_valid_next[2] = stage_valid[1];
-    if (load_output)   stage_valid_next[3] = stage_valid[2];
   end
 
-  hs_tmr_reg #(.WIDTH(4)) stage_copies (
+  hs_tmr_reg #(.WIDTH(2)) stage_copies (
     .clk(rclk), .rst_n(rside_rst_n), .en(1'b1), .d(stage_valid_next), .q(stage_valid),
     .mismatch(unused_mismatch[2])
   );
 
   logic [71:0]      word;
-  logic [63:0]      word_data, flip_data, flip;
+  logic [63:0]      word_data;
   logic [7:0]       syndrome;
-  logic             flip_corrected, flip_uncorrectable;
   secded72_result_t decoded;
 
   always_ff @(posedge rclk)
     if (fetch) word <= storage[rbinary[DEPTH_LOG2-1:0]];
 
-  always_ff @(posedge rclk) begin
+  always_ff @(posedge rclk)
     if (load_syndrome) begin
       word_data <= word[63:0];
       syndrome  <= secded72_syndrome(word);
     end
-    if (load_flip) begin
-      flip_data          <= word_data;
-      flip               <= decoded.data;
-      flip_corrected     <= decoded.corrected;
-      flip_uncorrectable <= decoded.uncorrectable;
-    end
-    if (load_output) begin
-      rdata          <= flip_data ^ flip;
-      rcorrected     <= flip_corrected;
-      runcorrectable <= flip_uncorrectable;
-    end
-  end
 
-  // the correction of a zero word is the set of bits to flip
-  assign decoded = secded72_correct('0, syndrome);
-  assign rvalid  = stage_valid[3] && rside_rst_n;
+  assign decoded        = secded72_correct(word_data, syndrome);
+  assign rdata          = decoded.data;
+  assign rcorrected     = decoded.corrected;
+  assign runcorrectable = decoded.uncorrectable;
+  assign rvalid         = stage_valid[1] && rside_rst_n;
 
 endmodule

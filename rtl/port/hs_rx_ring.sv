@@ -121,9 +121,9 @@ module hs_rx_ring
   // never waits on the reader's decode. All port inputs are registered.
   logic        port_read, port_write;
   logic [11:0] port_address;
-  logic [71:0] port_word;
   logic        scrub_read, scrub_write, scrub_port;
   logic [63:0] scrub_data;
+  logic [7:0]  scrub_check;
   logic        scrub_result, result_corrected, result_uncorrectable;
   logic        scrub_live;
 
@@ -136,14 +136,19 @@ module hs_rx_ring
       scrub_port   <= 1'b0;
       port_write   <= 1'b0;
       port_address <= '0;
-      port_word    <= '0;
     end else begin
       port_read    <= read_enable;
       scrub_port   <= scrub_read;
       port_write   <= scrub_write;
       port_address <= read_quiet ? scrub.address : read_address;
-      port_word    <= {secded72_parity(scrub_data), scrub_data};
     end
+
+  // The corrected word waits in scrub_data for at least two cycles before
+  // its write, so its check bits are registered from it and the word goes
+  // to the port without a copy.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) scrub_check <= '0;
+    else        scrub_check <= secded72_parity(scrub_data);
 
   // Word in use: between the published read pointer and the write pointer
   // as it stood when the word was read. The published pointer is frozen
@@ -197,7 +202,7 @@ module hs_rx_ring
   logic [3:0]  reader_stage, scrub_stage;
 
   always_ff @(posedge clk) begin
-    if (port_write) memory[port_address] <= port_word;
+    if (port_write) memory[port_address] <= {scrub_check, scrub_data};
     raw      <= memory[port_address];
     raw_held <= raw;
   end
