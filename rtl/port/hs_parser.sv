@@ -34,6 +34,20 @@ module hs_parser
   localparam logic [15:0] TYPE_ARP  = 16'h0806;
   localparam logic [15:0] TYPE_VLAN = 16'h8100;
 
+  function automatic logic at_least_five(logic [3:0] value);
+    return value[3] || (value[2] && value[1:0] != 2'd0);
+  endfunction
+
+  // field positions from the start of the L3 and L4 headers
+  localparam logic [255:0] SPAN_SRC_IP     = span8(12, 15);
+  localparam logic [255:0] SPAN_DST_IP     = span8(16, 19);
+  localparam logic [255:0] SPAN_ARP_FIXED  = span8(0, 7);
+  localparam logic [255:0] SPAN_ARP_SENDER = span8(8, 13);
+  localparam logic [255:0] SPAN_ARP_TARGET = span8(24, 27);
+  localparam logic [255:0] SPAN_TCP_SEQ    = span8(4, 7);
+  localparam logic [255:0] SPAN_TCP_ACK    = span8(8, 11);
+  localparam logic [255:0] SPAN_OPTIONS    = span8(20, 255);
+
   // positions
   logic [10:0] position;
   logic [10:0] index;
@@ -79,10 +93,6 @@ module hs_parser
   logic [16:0] ip_sum_src, ip_sum_dst, l4_sum_src, l4_sum_dst;
   logic        folding;
 
-  function automatic logic [16:0] ones_step(logic [16:0] sum, logic [15:0] term);
-    return {1'b0, sum[15:0]} + {1'b0, term} + {16'd0, sum[16]};
-  endfunction
-
   // where each sum starts and adds
   logic in_l3, in_l4;
   logic sum_ip_src_set, sum_ip_src_add, sum_ip_dst_set, sum_ip_dst_add;
@@ -118,7 +128,7 @@ module hs_parser
   logic [3:0]    scale_value;    // limited to 14
   logic          in_options;
 
-  assign in_options = l4_now && is_tcp && (l4_index >= 8'd20)
+  assign in_options = l4_now && is_tcp && SPAN_OPTIONS[l4_index]
                       && (l4_index < {2'b00, data_offset, 2'b00});
 
   // ARP, checked a byte at a time against a request for IPv4 over Ethernet
@@ -253,15 +263,15 @@ module hs_parser
             end
             default: ;
           endcase
-          if (l3_index >= 8'd12 && l3_index <= 8'd15) tuple.src_ip <= {tuple.src_ip[23:0], in_data};
-          if (l3_index >= 8'd16 && l3_index <= 8'd19) tuple.dst_ip <= {tuple.dst_ip[23:0], in_data};
+          if (SPAN_SRC_IP[l3_index]) tuple.src_ip <= {tuple.src_ip[23:0], in_data};
+          if (SPAN_DST_IP[l3_index]) tuple.dst_ip <= {tuple.dst_ip[23:0], in_data};
         end
 
         // ARP body
         if (l3_now && is_arp) begin
-          if (l3_index <= 8'd7 && in_data != arp_expected) arp_request <= 1'b0;
-          if (l3_index >= 8'd8 && l3_index <= 8'd13) arp_sender <= {arp_sender[39:0], in_data};
-          if (l3_index >= 8'd24 && l3_index <= 8'd27 && in_data != answer_byte) arp_target_match <= 1'b0;
+          if (SPAN_ARP_FIXED[l3_index] && in_data != arp_expected) arp_request <= 1'b0;
+          if (SPAN_ARP_SENDER[l3_index]) arp_sender <= {arp_sender[39:0], in_data};
+          if (SPAN_ARP_TARGET[l3_index] && in_data != answer_byte) arp_target_match <= 1'b0;
         end
 
         // L4 header
@@ -277,8 +287,8 @@ module hs_parser
             endcase
           end
           if (is_tcp) begin
-            if (l4_index >= 8'd4 && l4_index <= 8'd7)  tcp_seq <= {tcp_seq[23:0], in_data};
-            if (l4_index >= 8'd8 && l4_index <= 8'd11) tcp_ack <= {tcp_ack[23:0], in_data};
+            if (SPAN_TCP_SEQ[l4_index]) tcp_seq <= {tcp_seq[23:0], in_data};
+            if (SPAN_TCP_ACK[l4_index]) tcp_ack <= {tcp_ack[23:0], in_data};
             case (l4_index)
               8'd12: data_offset <= in_data[7:4];
               8'd13: tcp_flags <= in_data;
@@ -324,7 +334,7 @@ module hs_parser
                 option_state <= OPTION_LEN;
               end
             OPTION_LEN:
-              if (in_data < 8'd2) option_state <= OPTION_END;
+              if (in_data[7:1] == 7'd0) option_state <= OPTION_END;
               else begin
                 option_left  <= in_data - 8'd2;
                 option_state <= (in_data == 8'd2) ? OPTION_KIND : OPTION_BODY;
@@ -332,7 +342,7 @@ module hs_parser
               end
             OPTION_BODY: begin
               if (scale_next) begin
-                scale_value <= (in_data > 8'd14) ? 4'd14 : in_data[3:0];
+                scale_value <= (in_data[7:4] != 4'd0 || in_data[3:0] == 4'hF) ? 4'd14 : in_data[3:0];
                 scale_found <= 1'b1;
               end
               option_left <= option_left - 1'b1;
@@ -376,8 +386,8 @@ module hs_parser
     end else begin
       l4_length_full <= ip_payload - l4_header_bytes;
       needed         <= {1'b0, total_length} + (vlan ? 17'd18 : 17'd14);
-      header_ok      <= (version == 4'd4) && (ihl >= 4'd5) && !ip_payload[16];
-      l4_ok          <= !l4_length_full[16] && !(is_tcp && data_offset < 4'd5);
+      header_ok      <= (version == 4'd4) && at_least_five(ihl) && !ip_payload[16];
+      l4_ok          <= !l4_length_full[16] && !(is_tcp && !at_least_five(data_offset));
       supported      <= !fragment && (is_udp || is_tcp || (is_icmp && icmp_echo));
     end
 

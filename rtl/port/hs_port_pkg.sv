@@ -167,6 +167,12 @@ package hs_port_pkg;
     return sum[15:0] + {15'd0, sum[16]};
   endfunction
 
+  // ones' complement step with the carry of the last one kept back in
+  // bit 16, so one adder serves each step
+  function automatic logic [16:0] ones_step(logic [16:0] sum, logic [15:0] term);
+    return {1'b0, sum[15:0]} + {1'b0, term} + {16'd0, sum[16]};
+  endfunction
+
   // Check bits as in secded72_check, each written as one masked reduction.
   // Synthesis then builds a balanced XOR tree, three LUTs deep, where the
   // bit-serial loop came out as a chain.
@@ -199,6 +205,27 @@ package hs_port_pkg;
     result.corrected     = (|flip) || ($countones(syndrome) == 1);
     result.uncorrectable = (syndrome != 8'h00) && !result.corrected;
     return result;
+  endfunction
+
+  // Byte ranges of an 8-bit index as a table, so that a range check maps
+  // to a few LUTs where a compare would take a carry chain each side
+  function automatic logic [255:0] span8(int low, int high);
+    logic [255:0] mask;
+    for (int i = 0; i < 256; i++) mask[i] = i >= low && i <= high;
+    return mask;
+  endfunction
+
+  function automatic logic [2047:0] span11(int low, int high);
+    logic [2047:0] mask;
+    for (int i = 0; i < 2048; i++) mask[i] = i >= low && i <= high;
+    return mask;
+  endfunction
+
+  // older than the limit, for any time difference
+  localparam logic [2047:0] OVER_AGE_LIMIT = span11(int'(AGE_LIMIT) + 1, 2047);
+
+  function automatic logic over_age_limit(port_time_t age);
+    return age[TIME_BITS-1:11] != '0 || OVER_AGE_LIMIT[age[10:0]];
   endfunction
 
   // Gray code helpers, narrower values are zero-extended

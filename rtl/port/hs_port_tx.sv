@@ -157,6 +157,8 @@ module hs_port_tx
       end
     end
 
+  localparam logic [2047:0] SANE_LENGTH = span11(60, 1518);
+
   // Figures of the frame, registered from the header. The second header
   // word comes at least a cycle after the first, so each one is in place
   // when it is first used. The age here only spares the send stage frames
@@ -165,8 +167,10 @@ module hs_port_tx
   logic [12:0] frame_end;
   logic [10:0] last_position;
   logic        header_sane;
-  port_time_t  age;
+  port_time_t  age, age_now;
   logic        expired;
+
+  assign age_now = later - header.arrival;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -180,9 +184,9 @@ module hs_port_tx
       data_words    <= 8'((header.length + 11'd7) >> 3);
       frame_end     <= next_frame + 13'd2 + {5'd0, data_words};
       last_position <= header.length - 1'b1;
-      header_sane   <= header.length >= 11'd60 && header.length <= 11'd1518 && header.kind != FRAME_INVALID;
-      age           <= later - header.arrival;
-      expired       <= age > AGE_LIMIT;
+      header_sane   <= SANE_LENGTH[header.length] && header.kind != FRAME_INVALID;
+      age           <= age_now;
+      expired       <= over_age_limit(age);
     end
 
   logic engine_frame, epoch_stale, is_icmp;
@@ -291,14 +295,13 @@ module hs_port_tx
   // rewrite settings and checksums
   logic        rewrite_dst_mac, rewrite_src_mac, arp_reply;
   logic        nat, nat_src, l4_checksum_on;
-  logic [47:0] dst_mac;
-  logic [31:0] new_ip, arp_addr;
+  logic [31:0] new_ip;
   logic [15:0] new_port, ip_checksum, l4_checksum;
-  logic [15:0] ip_sum, l4_sum, sum_ip, sum_l4;
-  logic [16:0] raw_ip, raw_l4;
+  logic [15:0] ip_sum, l4_sum;                   // read from the second header word
+  logic [16:0] sum_ip, sum_l4;                   // carry kept in bit 16
   logic [4:0]  l3_offset;
   logic [6:0]  l4_offset;
-  logic [4:0]  port_offset, checksum_offset, port_offset_low, checksum_offset_low;
+  logic [4:0]  port_offset, checksum_offset;   // even, the low byte follows
   logic [1:0]  egress;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -309,37 +312,24 @@ module hs_port_tx
       nat                 <= 1'b0;
       nat_src             <= 1'b0;
       l4_checksum_on      <= 1'b0;
-      dst_mac             <= '0;
       new_ip              <= '0;
       new_port            <= '0;
-      arp_addr            <= '0;
-      ip_sum              <= '0;
-      l4_sum              <= '0;
       sum_ip              <= '0;
       sum_l4              <= '0;
-      raw_ip              <= '0;
-      raw_l4              <= '0;
-      ip_checksum         <= '0;
-      l4_checksum         <= '0;
       l3_offset           <= '0;
       l4_offset           <= '0;
       port_offset         <= '0;
       checksum_offset     <= '0;
-      port_offset_low     <= '0;
-      checksum_offset_low <= '0;
       egress              <= '0;
     end else begin
       if (prepare[P_DECIDE]) begin
         arp_reply           <= header.kind == FRAME_ARP_REPLY;
         rewrite_src_mac     <= header.kind == FRAME_ARP_REPLY;
         rewrite_dst_mac     <= header.kind == FRAME_ARP_REPLY;
-        dst_mac             <= second[47:0];
         nat                 <= 1'b0;
-        arp_addr            <= nat_addr[pair];
         l3_offset           <= header.vlan ? 5'd18 : 5'd14;
         l4_offset           <= (header.vlan ? 7'd18 : 7'd14) + {1'b0, header.ihl, 2'b00};
         checksum_offset     <= is_icmp ? 5'd2 : (header.l4_kind == L4_UDP) ? 5'd6 : 5'd16;
-        checksum_offset_low <= is_icmp ? 5'd3 : (header.l4_kind == L4_UDP) ? 5'd7 : 5'd17;
         l4_checksum_on      <= !(header.l4_kind == L4_UDP && header.udp_no_checksum);
         case (header.kind)
           FRAME_ARP:       egress <= PORT ^ 2'd1;
@@ -352,41 +342,42 @@ module hs_port_tx
         nat             <= take_entry.nat_op == NAT_REWRITE_SRC || take_entry.nat_op == NAT_REWRITE_DST;
         nat_src         <= take_entry.nat_op == NAT_REWRITE_SRC;
         rewrite_dst_mac <= take_entry.nat_op == NAT_REWRITE_DST;
-        dst_mac         <= inside_mac[pair];
         new_ip          <= take_entry.nat_ip;
         new_port        <= take_entry.nat_port;
         port_offset     <= is_icmp ? 5'd4 : (take_entry.nat_op == NAT_REWRITE_SRC) ? 5'd0 : 5'd2;
-        port_offset_low <= is_icmp ? 5'd5 : (take_entry.nat_op == NAT_REWRITE_SRC) ? 5'd1 : 5'd3;
-        ip_sum          <= (take_entry.nat_op == NAT_REWRITE_SRC) ? second[15:0]  : second[47:32];
-        l4_sum          <= (take_entry.nat_op == NAT_REWRITE_SRC) ? second[31:16] : second[63:48];
       end
 
-      // ~(~HC + ~m + m'), one addition in one step and its end-around
-      // carry in the next, so no two carry chains follow each other
+      // ~(~HC + ~m + m'), one word a step with the carry kept back for the
+      // next, and steps with no word fold the last carry in
       if (prepare[P_SUMS]) begin
         case (step[2:0])
           3'd0: begin
-            raw_ip <= {1'b0, ip_sum} + {1'b0, new_ip[31:16]};
-            raw_l4 <= {1'b0, l4_sum} + {1'b0, is_icmp ? new_port : new_ip[31:16]};
+            sum_ip <= ones_step({1'b0, ip_sum}, new_ip[31:16]);
+            sum_l4 <= ones_step({1'b0, l4_sum}, is_icmp ? new_port : new_ip[31:16]);
+          end
+          3'd1: begin
+            sum_ip <= ones_step(sum_ip, new_ip[15:0]);
+            sum_l4 <= ones_step(sum_l4, is_icmp ? 16'd0 : new_ip[15:0]);
           end
           3'd2: begin
-            raw_ip <= {1'b0, sum_ip} + {1'b0, new_ip[15:0]};
-            raw_l4 <= {1'b0, sum_l4} + (is_icmp ? 17'd0 : {1'b0, new_ip[15:0]});
+            sum_ip <= ones_step(sum_ip, 16'd0);
+            sum_l4 <= ones_step(sum_l4, is_icmp ? 16'd0 : new_port);
           end
-          3'd4: begin
-            ip_checksum <= ~sum_ip;
-            raw_l4      <= {1'b0, sum_l4} + (is_icmp ? 17'd0 : {1'b0, new_port});
-          end
-          3'd6:
-            // UDP sends a zero sum as all ones
-            l4_checksum <= (header.l4_kind == L4_UDP && sum_l4 == 16'hFFFF) ? 16'hFFFF : ~sum_l4;
           default: begin
-            sum_ip <= raw_ip[15:0] + {15'd0, raw_ip[16]};
-            sum_l4 <= raw_l4[15:0] + {15'd0, raw_l4[16]};
+            sum_ip <= ones_step(sum_ip, 16'd0);
+            sum_l4 <= ones_step(sum_l4, 16'd0);
           end
         endcase
       end
     end
+
+  // UDP sends a zero sum as all ones
+  assign ip_checksum = ~sum_ip[15:0];
+  assign l4_checksum = (header.l4_kind == L4_UDP && sum_l4[15:0] == 16'hFFFF) ? 16'hFFFF : ~sum_l4[15:0];
+
+  // The second header word stays in place until the frame is handed over.
+  assign ip_sum = nat_src ? second[15:0]  : second[47:32];
+  assign l4_sum = nat_src ? second[31:16] : second[63:48];
 
   // =====================================================================
   // send stage
@@ -436,30 +427,27 @@ module hs_port_tx
   );
 
   // the frame handed over, kept while the prepare stage moves on
-  logic [12:0] frame_start, frame_stop;
+  logic [12:0] frame_stop;
   logic [7:0]  frame_words, frame_seq;
   logic        frame_engine;
   logic [10:0] frame_last;
-  port_time_t  frame_arrival;
 
   logic        b_rewrite_dst_mac, b_rewrite_src_mac, b_arp_reply, b_nat, b_nat_src, b_l4_checksum_on;
   logic [47:0] b_dst_mac;
-  logic [31:0] b_new_ip, b_arp_addr;
+  logic [31:0] b_new_ip;
   logic [15:0] b_new_port, b_ip_checksum, b_l4_checksum;
   logic [4:0]  b_l3_offset;
   logic [6:0]  b_l4_offset;
-  logic [4:0]  b_port_offset, b_checksum_offset, b_port_offset_low, b_checksum_offset_low;
+  logic [4:0]  b_port_offset, b_checksum_offset;
   logic [1:0]  b_egress;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      frame_start           <= '0;
       frame_stop            <= '0;
       frame_words           <= '0;
       frame_seq             <= '0;
       frame_engine          <= 1'b0;
       frame_last            <= '0;
-      frame_arrival         <= '0;
       b_rewrite_dst_mac     <= 1'b0;
       b_rewrite_src_mac     <= 1'b0;
       b_arp_reply           <= 1'b0;
@@ -468,7 +456,6 @@ module hs_port_tx
       b_l4_checksum_on      <= 1'b0;
       b_dst_mac             <= '0;
       b_new_ip              <= '0;
-      b_arp_addr            <= '0;
       b_new_port            <= '0;
       b_ip_checksum         <= '0;
       b_l4_checksum         <= '0;
@@ -476,26 +463,21 @@ module hs_port_tx
       b_l4_offset           <= '0;
       b_port_offset         <= '0;
       b_checksum_offset     <= '0;
-      b_port_offset_low     <= '0;
-      b_checksum_offset_low <= '0;
       b_egress              <= '0;
     end else if (accept) begin
-      frame_start           <= next_frame;
       frame_stop            <= frame_end;
       frame_words           <= data_words;
       frame_seq             <= header.seq + 1'b1;
       frame_engine          <= engine_frame;
       frame_last            <= last_position;
-      frame_arrival         <= header.arrival;
       b_rewrite_dst_mac     <= rewrite_dst_mac;
       b_rewrite_src_mac     <= rewrite_src_mac;
       b_arp_reply           <= arp_reply;
       b_nat                 <= nat;
       b_nat_src             <= nat_src;
       b_l4_checksum_on      <= l4_checksum_on;
-      b_dst_mac             <= dst_mac;
+      b_dst_mac             <= arp_reply ? second[47:0] : inside_mac[pair];
       b_new_ip              <= new_ip;
-      b_arp_addr            <= arp_addr;
       b_new_port            <= new_port;
       b_ip_checksum         <= ip_checksum;
       b_l4_checksum         <= l4_checksum;
@@ -503,8 +485,6 @@ module hs_port_tx
       b_l4_offset           <= l4_offset;
       b_port_offset         <= port_offset;
       b_checksum_offset     <= checksum_offset;
-      b_port_offset_low     <= port_offset_low;
-      b_checksum_offset_low <= checksum_offset_low;
       b_egress              <= egress;
     end
 
@@ -516,10 +496,10 @@ module hs_port_tx
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)              send_age <= '0;
-    else if (send[S_START])  send_age <= later - frame_arrival;
+    else if (send[S_START])  send_age <= age_now;
     else if (tick)           send_age <= send_age + 1'b1;
 
-  assign too_old_next = send_age > AGE_LIMIT || (tick && send_age == AGE_LIMIT);
+  assign too_old_next = over_age_limit(send_age) || (tick && send_age == AGE_LIMIT);
 
   // transmit word buffer
   logic [63:0] word0, word1;
@@ -590,7 +570,7 @@ module hs_port_tx
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                fetch_address <= '0;
-    else if (send[S_START])    fetch_address <= frame_start[11:0] + 12'd2;
+    else if (accept)           fetch_address <= next_frame[11:0] + 12'd2;
     else if (fetch_now)        fetch_address <= fetch_address + 1'b1;
 
   // The scrub may use the ring port in a cycle marked quiet a cycle ahead,
@@ -652,13 +632,23 @@ module hs_port_tx
 
   logic [10:0] ahead, ahead_l3, ahead_l4;   // next position, and less the L3 and L4 offsets
   logic        ahead_capture;
-  logic        ahead_l3_head, ahead_l4_head;
+  logic        ahead_head, ahead_l3_head, ahead_l4_head;
   logic        capture;
   logic [7:0]  original;
   logic [31:0] arp_sender_ip;
 
+  assign ahead_head    = ahead[10:5] == '0;
   assign ahead_l3_head = ahead_l3[10:5] == '0;
   assign ahead_l4_head = ahead_l4[10:5] == '0;
+
+  // byte ranges of the rewritten fields, as tables of 5-bit offsets
+  localparam logic [31:0] SPAN_DST_MAC        = 32'(span8(0, 5));
+  localparam logic [31:0] SPAN_SRC_MAC        = 32'(span8(6, 11));
+  localparam logic [31:0] SPAN_ARP_OPCODE     = 32'(span8(6, 7));
+  localparam logic [31:0] SPAN_ARP_SENDER_MAC = 32'(span8(8, 13));
+  localparam logic [31:0] SPAN_ARP_SENDER_IP  = 32'(span8(14, 17));
+  localparam logic [31:0] SPAN_ARP_TARGET     = 32'(span8(14, 23));
+  localparam logic [31:0] SPAN_ARP_TARGET_IP  = 32'(span8(24, 27));
 
   // The rewritten fields never overlap, so the byte is an AND-OR of one-hot
   // picks rather than a priority chain.
@@ -666,19 +656,19 @@ module hs_port_tx
   logic [12:0][7:0] candidate;
 
   always_comb begin
-    pick[0]  = b_rewrite_dst_mac && ahead < 11'd6;
-    pick[1]  = b_rewrite_src_mac && ahead >= 11'd6 && ahead < 11'd12;
+    pick[0]  = b_rewrite_dst_mac && ahead_head && SPAN_DST_MAC[ahead[4:0]];
+    pick[1]  = b_rewrite_src_mac && ahead_head && SPAN_SRC_MAC[ahead[4:0]];
     pick[2]  = b_nat && ahead_l3_head && ahead_l3[4:0] == 5'd10;
     pick[3]  = b_nat && ahead_l3_head && ahead_l3[4:0] == 5'd11;
     pick[4]  = b_nat && ahead_l3_head && ahead_l3[4:2] == (b_nat_src ? 3'd3 : 3'd4);
     pick[5]  = b_nat && ahead_l4_head && ahead_l4[4:0] == b_port_offset;
-    pick[6]  = b_nat && ahead_l4_head && ahead_l4[4:0] == b_port_offset_low;
+    pick[6]  = b_nat && ahead_l4_head && ahead_l4[4:0] == {b_port_offset[4:1], 1'b1};
     pick[7]  = b_nat && ahead_l4_head && b_l4_checksum_on && ahead_l4[4:0] == b_checksum_offset;
-    pick[8]  = b_nat && ahead_l4_head && b_l4_checksum_on && ahead_l4[4:0] == b_checksum_offset_low;
-    pick[9]  = b_arp_reply && ahead_l3_head && (ahead_l3[4:0] == 5'd6 || ahead_l3[4:0] == 5'd7);
-    pick[10] = b_arp_reply && ahead_l3_head && ahead_l3[4:0] >= 5'd8 && ahead_l3[4:0] <= 5'd13;
-    pick[11] = b_arp_reply && ahead_l3_head && ahead_l3[4:0] >= 5'd14 && ahead_l3[4:0] <= 5'd23;
-    pick[12] = b_arp_reply && ahead_l3_head && ahead_l3[4:0] >= 5'd24 && ahead_l3[4:0] <= 5'd27;
+    pick[8]  = b_nat && ahead_l4_head && b_l4_checksum_on && ahead_l4[4:0] == {b_checksum_offset[4:1], 1'b1};
+    pick[9]  = b_arp_reply && ahead_l3_head && SPAN_ARP_OPCODE[ahead_l3[4:0]];
+    pick[10] = b_arp_reply && ahead_l3_head && SPAN_ARP_SENDER_MAC[ahead_l3[4:0]];
+    pick[11] = b_arp_reply && ahead_l3_head && SPAN_ARP_TARGET[ahead_l3[4:0]];
+    pick[12] = b_arp_reply && ahead_l3_head && SPAN_ARP_TARGET_IP[ahead_l3[4:0]];
 
     candidate[0]  = pick48(b_dst_mac, ahead[2:0]);
     candidate[1]  = pick48(port_mac, 3'(ahead - 11'd6));
@@ -691,22 +681,20 @@ module hs_port_tx
     candidate[8]  = b_l4_checksum[7:0];
     candidate[9]  = {6'd0, ahead_l3[0], 1'b0};               // ARP opcode 2
     candidate[10] = pick48(port_mac, 3'(ahead_l3[4:0] - 5'd8));
-    candidate[11] = (ahead_l3[4:0] <= 5'd17) ? pick32(b_arp_addr, 2'(ahead_l3[4:0] - 5'd14))
+    candidate[11] = SPAN_ARP_SENDER_IP[ahead_l3[4:0]] ? pick32(nat_addr[pair], 2'(ahead_l3[4:0] - 5'd14))
                                              : pick48(b_dst_mac, 3'(ahead_l3[4:0] - 5'd18));
     candidate[12] = pick32(arp_sender_ip, 2'(ahead_l3[4:0] - 5'd24));
 
-    ahead_capture = b_arp_reply && ahead_l3_head && ahead_l3[4:0] >= 5'd14 && ahead_l3[4:0] <= 5'd17;
+    ahead_capture = b_arp_reply && ahead_l3_head && SPAN_ARP_SENDER_IP[ahead_l3[4:0]];
   end
 
-  // The counters run two bytes ahead. Each step registers the picks for
-  // the byte after next and folds the registered picks into the byte for
-  // the next one, so neither half of the rewrite sits in one cycle with the
-  // other. S_START sets the counters to position 0, and S_PRIME and the
-  // first S_SEND cycle take the two steps that lead to byte 0.
-  logic [12:0]      picked;
-  logic [12:0][7:0] picked_candidate;
-  logic             picked_last, picked_capture, stepping;
-  logic [7:0]       folded;
+  // The counters run two bytes ahead. Each step folds the picks for the
+  // byte after next into one byte and moves the byte folded before it on
+  // towards the output, so the output only chooses between a register and
+  // the ring data. S_START sets the counters to position 0, and S_PRIME and
+  // the first S_SEND cycle take the two steps that lead to byte 0.
+  logic       picked, picked_last, picked_capture, stepping;
+  logic [7:0] picked_byte, folded;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)             primed <= 1'b0;
@@ -717,7 +705,7 @@ module hs_port_tx
 
   always_comb begin
     folded = '0;
-    for (int k = 0; k < 13; k++) folded |= picked_candidate[k] & {8{picked[k]}};
+    for (int k = 0; k < 13; k++) folded |= candidate[k] & {8{pick[k]}};
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -725,8 +713,8 @@ module hs_port_tx
       ahead            <= '0;
       ahead_l3         <= '0;
       ahead_l4         <= '0;
-      picked           <= '0;
-      picked_candidate <= '0;
+      picked           <= 1'b0;
+      picked_byte      <= '0;
       picked_last      <= 1'b0;
       picked_capture   <= 1'b0;
       replace          <= 1'b0;
@@ -741,12 +729,12 @@ module hs_port_tx
       ahead            <= ahead + 1'b1;
       ahead_l3         <= ahead_l3 + 1'b1;
       ahead_l4         <= ahead_l4 + 1'b1;
-      picked           <= pick;
-      picked_candidate <= candidate;
+      picked           <= |pick;
+      picked_byte      <= folded;
       picked_last      <= ahead == frame_last;
       picked_capture   <= ahead_capture;
-      replace          <= |picked;
-      replace_byte     <= folded;
+      replace          <= picked;
+      replace_byte     <= picked_byte;
       replace_last     <= picked_last;
       capture          <= picked_capture;
     end
@@ -791,7 +779,7 @@ module hs_port_tx
 
   logic unused_bits;
   assign unused_bits = ^{take_entry.reserved, take_entry.epoch, take_entry.seq_high, take_entry.valid,
-                         egress_map, header.reserved, header.reserved_flag, frame_start[12]};
+                         egress_map, header.reserved, header.reserved_flag};
 
   // events
   always_ff @(posedge clk or negedge rst_n)
