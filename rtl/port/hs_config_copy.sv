@@ -2,7 +2,9 @@
 // It runs the same loop as hs_cfg_sync, with triplicated request and
 // acknowledge, but keeps the data as single registers. The source is the
 // voted configuration and the loop reloads both copies every round trip (a
-// few cycles), so an upset in a copy is overwritten almost at once.
+// few cycles), so an upset in a copy is overwritten almost at once. A user
+// that keeps the value in a register of its own takes dst_value on dst_load,
+// and holds the loop with dst_busy while that register cannot load.
 module hs_config_copy #(
   parameter int WIDTH = 32
 ) (
@@ -12,6 +14,9 @@ module hs_config_copy #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
+  input  logic             dst_busy,
+  output logic             dst_load,
+  output logic [WIDTH-1:0] dst_value,      // steady while dst_load
   output logic [WIDTH-1:0] dst_data
 );
 
@@ -43,14 +48,16 @@ module hs_config_copy #(
   );
 
   hs_tmr_reg #(.WIDTH(1)) acknowledge_echo (
-    .clk(dst_clk), .rst_n(dst_rst_n), .en(1'b1), .d(request_seen), .q(acknowledge), .mismatch(unused_mismatch[1])
+    .clk(dst_clk), .rst_n(dst_rst_n), .en(!dst_busy), .d(request_seen), .q(acknowledge), .mismatch(unused_mismatch[1])
   );
 
   hs_sync #(.WIDTH(1)) acknowledge_sync (
     .clk(src_clk), .rst_n(src_rst_n), .d(acknowledge), .q(acknowledge_seen)
   );
 
-  assign load = (request_seen != acknowledge) || !dst_rst_n;
+  assign load      = (request_seen != acknowledge && !dst_busy) || !dst_rst_n;
+  assign dst_load  = load;
+  assign dst_value = held;
 
   always_ff @(posedge dst_clk)
     if (load) dst_data <= held;

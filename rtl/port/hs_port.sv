@@ -194,12 +194,21 @@ module hs_port
     open:          ports_enabled && table_ready
   };
 
-  // The hash key and NAT addresses go over as single registers, and the two
-  // control bits through the triplicated copy.
+  // The NAT addresses go over as single registers, the hash key straight
+  // into the hash unit's own register, and the two control bits through the
+  // triplicated copy.
+  logic         hash_busy, hash_key_load;
+  logic [135:0] hash_key_value;
+  logic         unused_hash_key;
+  logic [63:0]  unused_nat_value;
+
   hs_config_copy #(.WIDTH($bits(rx_config_t) - 2)) config_copy (
     .src_clk(clk_sys), .src_rst_n(rst_sys_n), .src_data(config_sys[$bits(rx_config_t)-1:2]),
-    .dst_clk(rx_clk), .dst_rst_n(rx_back_rst_n), .dst_data(config_rx[$bits(rx_config_t)-1:2])
+    .dst_clk(rx_clk), .dst_rst_n(rx_back_rst_n), .dst_busy(hash_busy), .dst_load(hash_key_load),
+    .dst_value({hash_key_value, unused_nat_value}), .dst_data(config_rx[$bits(rx_config_t)-1:2])
   );
+
+  assign unused_hash_key = ^{config_rx.hash_key, unused_nat_value};
 
   hs_cfg_sync #(.WIDTH(2)) control_copy (
     .src_clk(clk_sys), .src_rst_n(rst_sys_n), .src_data(config_sys[1:0]),
@@ -254,9 +263,9 @@ module hs_port
   logic        hash_done;
   logic [31:0] hash;
 
-  hs_toeplitz toeplitz (
+  hs_port_hash key_hash (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
-    .start(key_valid), .key, .hash_key(config_rx.hash_key),
+    .start(key_valid), .key, .key_load(hash_key_load), .key_value(hash_key_value), .busy(hash_busy),
     .done(hash_done), .hash, .upset(rx_upsets[1])
   );
 

@@ -75,18 +75,20 @@ module hs_reorder
     else        upset <= |upsets;
 
   // Verdicts are registered on the way in. The register takes a new one
-  // only when empty, which is still faster than the three cycles a write
-  // needs, and keeps in_ready off the decision logic.
-  logic          verdict_valid, verdict_accept, verdict_write;
+  // only when empty, which keeps in_ready off the decision logic, and it
+  // holds a verdict until both halves of its entry are written, so the
+  // write needs no copy of it.
+  logic          verdict_valid, verdict_accept, verdict_write, verdict_done;
   port_verdict_t verdict;
 
-  assign in_ready = !verdict_valid;
+  assign in_ready     = !verdict_valid;
+  assign verdict_done = (verdict_accept && !verdict_write) || (state[WRITE_HIGH] && control.op == OP_VERDICT);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       verdict_valid <= 1'b0;
       verdict       <= '0;
-    end else if (verdict_accept) begin
+    end else if (verdict_done) begin
       verdict_valid <= 1'b0;
     end else if (!verdict_valid) begin
       verdict_valid <= in_valid;
@@ -114,9 +116,9 @@ module hs_reorder
     read_half <= memory[read_address];
   end
 
-  // entry to write
+  // entry to write: a verdict, a scrubbed entry or a cleared one
   reorder_entry_t new_entry;
-  logic [63:0]    held_data;
+  logic [63:0]    write_data;
 
   always_comb begin
     new_entry          = '0;
@@ -129,30 +131,28 @@ module hs_reorder
     new_entry.nat_port = verdict.nat_port;
   end
 
-  assign write_word = {secded72_parity(held_data), held_data};
-
   // decoded entry, registered before it is used
   secded72_result_t decoded;
   reorder_entry_t   read_entry;
   logic             match;
+
+  assign write_data = (control.op == OP_VERDICT) ? 64'(new_entry) : (control.op == OP_SCRUB) ? decoded.data : '0;
+  assign write_word = {secded72_parity(write_data), write_data};
   assign read_entry = reorder_entry_t'(decoded.data);
   assign match      = read_entry.valid && (read_entry.epoch == take_epoch)
                       && (read_entry.seq_high == take_seq[7]);
 
   // take result, reported from its own state a cycle after the decision
   logic found, found_uncorrectable;
-  logic [63:0] entry_data;
   logic [7:0]  entry_syndrome;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       low_half   <= '0;
       high_half  <= '0;
-      held_data  <= '0;
       decoded    <= '0;
       found      <= 1'b0;
       found_uncorrectable <= 1'b0;
-      entry_data     <= '0;
       entry_syndrome <= '0;
     end else begin
       if (state[DECIDE]) begin
@@ -161,14 +161,9 @@ module hs_reorder
       end
       if (state[READ_HIGH]) low_half <= read_half;
       if (state[READ_WAIT]) high_half <= read_half;
-      if (state[DECODE]) begin
-        entry_data     <= {high_half[27:0], low_half};
-        entry_syndrome <= secded72_syndrome({high_half, low_half});
-      end
-      if (state[CORRECT]) decoded <= secded72_correct(entry_data, entry_syndrome);
-      if (verdict_write) held_data <= new_entry;
-      else if (state[DECIDE])
-        held_data <= (control.op == OP_TAKE && (match || decoded.uncorrectable)) ? '0 : decoded.data;
+      // the halves stay in place until the next read
+      if (state[DECODE])  entry_syndrome <= secded72_syndrome({high_half, low_half});
+      if (state[CORRECT]) decoded <= secded72_correct({high_half[27:0], low_half}, entry_syndrome);
     end
 
   // a take waits while an epoch change is pending

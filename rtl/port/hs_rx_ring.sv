@@ -143,12 +143,6 @@ module hs_rx_ring
       port_address <= read_quiet ? scrub.address : read_address;
     end
 
-  // The corrected word waits in scrub_data for at least two cycles before
-  // its write, so its check bits are registered from it and the word goes
-  // to the port without a copy.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) scrub_check <= '0;
-    else        scrub_check <= secded72_parity(scrub_data);
 
   // Word in use: between the published read pointer and the write pointer
   // as it stood when the word was read. The published pointer is frozen
@@ -198,7 +192,7 @@ module hs_rx_ring
   // read pipeline: RAM, output register, syndrome, correction
   logic [71:0] raw, raw_held;
   logic [63:0] raw_data;
-  logic [7:0]  syndrome;
+  logic [7:0]  raw_check, syndrome;
   logic [3:0]  reader_stage, scrub_stage;
 
   always_ff @(posedge clk) begin
@@ -217,8 +211,9 @@ module hs_rx_ring
     end
 
   always_ff @(posedge clk) begin
-    raw_data <= raw_held[63:0];
-    syndrome <= secded72_syndrome(raw_held);
+    raw_data  <= raw_held[63:0];
+    raw_check <= raw_held[71:64];
+    syndrome  <= secded72_syndrome(raw_held);
   end
 
   secded72_result_t decoded;
@@ -230,13 +225,20 @@ module hs_rx_ring
       result_corrected     <= 1'b0;
       result_uncorrectable <= 1'b0;
       scrub_data           <= '0;
+      scrub_check          <= '0;
     end else begin
       if (reader_stage[2] || scrub_stage[2]) begin
         read_data            <= decoded.data;
         result_corrected     <= decoded.corrected;
         result_uncorrectable <= decoded.uncorrectable;
       end
-      if (scrub_stage[2]) scrub_data <= decoded.data;
+      // The check bits of a corrected word are the stored ones, or with a
+      // check bit in error (a syndrome of weight one) the stored ones with
+      // that bit flipped, so the scrub needs no encoder of its own.
+      if (scrub_stage[2]) begin
+        scrub_data  <= decoded.data;
+        scrub_check <= raw_check ^ (($countones(syndrome) == 1) ? syndrome : 8'h00);
+      end
     end
 
   assign read_valid          = reader_stage[3];
