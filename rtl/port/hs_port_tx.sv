@@ -650,6 +650,15 @@ module hs_port_tx
   localparam logic [31:0] SPAN_ARP_TARGET     = 32'(span8(14, 23));
   localparam logic [31:0] SPAN_ARP_TARGET_IP  = 32'(span8(24, 27));
 
+  // Each MAC address is read through one byte pick. The Ethernet header
+  // fields lie in the first 16 bytes and the ARP fields beyond them.
+  logic       mac_header;
+  logic [7:0] peer_mac_byte, port_mac_byte;
+
+  assign mac_header    = ahead[10:4] == '0;
+  assign peer_mac_byte = pick48(b_dst_mac, mac_header ? ahead[2:0] : ahead_l3[2:0] - 3'd2);
+  assign port_mac_byte = pick48(port_mac, mac_header ? ahead[2:0] - 3'd6 : ahead_l3[2:0]);
+
   // The rewritten fields never overlap, so the byte is an AND-OR of one-hot
   // picks rather than a priority chain.
   logic [12:0] pick;
@@ -670,8 +679,8 @@ module hs_port_tx
     pick[11] = b_arp_reply && ahead_l3_head && SPAN_ARP_TARGET[ahead_l3[4:0]];
     pick[12] = b_arp_reply && ahead_l3_head && SPAN_ARP_TARGET_IP[ahead_l3[4:0]];
 
-    candidate[0]  = pick48(b_dst_mac, ahead[2:0]);
-    candidate[1]  = pick48(port_mac, 3'(ahead - 11'd6));
+    candidate[0]  = peer_mac_byte;
+    candidate[1]  = port_mac_byte;
     candidate[2]  = b_ip_checksum[15:8];
     candidate[3]  = b_ip_checksum[7:0];
     candidate[4]  = pick32(b_new_ip, ahead_l3[1:0]);
@@ -680,10 +689,10 @@ module hs_port_tx
     candidate[7]  = b_l4_checksum[15:8];
     candidate[8]  = b_l4_checksum[7:0];
     candidate[9]  = {6'd0, ahead_l3[0], 1'b0};               // ARP opcode 2
-    candidate[10] = pick48(port_mac, 3'(ahead_l3[4:0] - 5'd8));
+    candidate[10] = port_mac_byte;
     candidate[11] = SPAN_ARP_SENDER_IP[ahead_l3[4:0]] ? pick32(nat_addr[pair], 2'(ahead_l3[4:0] - 5'd14))
-                                             : pick48(b_dst_mac, 3'(ahead_l3[4:0] - 5'd18));
-    candidate[12] = pick32(arp_sender_ip, 2'(ahead_l3[4:0] - 5'd24));
+                                                      : peer_mac_byte;
+    candidate[12] = arp_sender_ip[31:24];
 
     ahead_capture = b_arp_reply && ahead_l3_head && SPAN_ARP_SENDER_IP[ahead_l3[4:0]];
   end
@@ -742,10 +751,13 @@ module hs_port_tx
   assign original = word0[8*position[2:0] +: 8];
   assign byte_out = replace ? replace_byte : original;
 
-  // the requester's address moves from the sender to the target field
+  // The requester's address moves from the sender to the target field. It
+  // is taken a byte at a time as it leaves and turned a byte at a time as
+  // the target field is picked, so the top byte is always the next one.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) arp_sender_ip <= '0;
-    else if (emit && capture) arp_sender_ip <= {arp_sender_ip[23:0], original};
+    if (!rst_n)                    arp_sender_ip <= '0;
+    else if (emit && capture)      arp_sender_ip <= {arp_sender_ip[23:0], original};
+    else if (stepping && pick[12]) arp_sender_ip <= {arp_sender_ip[23:0], arp_sender_ip[31:24]};
 
   // Output register. While the first byte waits for the crossbar its last
   // and error flags are set once the frame will be too old in the next

@@ -72,7 +72,6 @@ module hs_rx_writer
 
   typedef struct packed {
     ring_pointer_t working;
-    logic [11:0]   handle;
     logic [2:0]    lane;
     logic [2:0]    chunk;
     logic          overflow;   // ran out of ring
@@ -238,7 +237,6 @@ module hs_rx_writer
     seq_next       = push_done ? seq + 1'b1 : seq;
 
     if (state[IDLE] && frame_start) begin
-      control_next.handle   = committed[11:0];
       control_next.working  = committed + 13'd2;
       control_next.lane     = '0;
       control_next.overflow = !header_room || just_committed;
@@ -260,7 +258,7 @@ module hs_rx_writer
   // frame's time after the last push, so they go in back to back.
   always_comb begin
     write_now  = (lane_full && room && !control.overflow) || tail_fits || state[HEADER0] || state[HEADER1];
-    write_at   = state[HEADER0] ? control.handle : state[HEADER1] ? handle_next : control.working[11:0];
+    write_at   = state[HEADER0] ? committed[11:0] : state[HEADER1] ? handle_next : control.working[11:0];
     write_word = state[HEADER0] ? 64'(header) : state[HEADER1] ? second_word
                : state[LAST] ? {8'h00, assembly} : {in_data, assembly};
   end
@@ -286,7 +284,7 @@ module hs_rx_writer
     desc.epoch      = epoch;
     desc.ingress    = PORT;
     desc.seq        = seq;
-    desc.handle     = control.handle;
+    desc.handle     = committed[11:0];
     desc.key        = key;
     desc.dir        = dir;
     desc.channel    = nat_key ? nat_channel : hash[31];
