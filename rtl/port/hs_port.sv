@@ -324,14 +324,14 @@ module hs_port
   logic [11:0]   read_address;
   logic [63:0]   read_data;
   ring_pointer_t released, committed_sys;
-  logic          scrub_corrected, scrub_uncorrectable;
+  logic          scrub_corrected, scrub_uncorrectable, scrub_tick;
 
   hs_rx_ring ring (
     .rx_clk, .rx_rst_n(rx_back_rst_n),
     .write_enable, .write_address, .write_data, .committed, .released_rx,
     .clk(clk_sys), .rst_n(rst_sys_n),
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_corrected, .read_uncorrectable,
-    .released, .committed_sys, .scrub_corrected, .scrub_uncorrectable,
+    .released, .committed_sys, .scrub_corrected, .scrub_uncorrectable, .scrub_tick,
     .upset_rx(rx_upsets[2]), .upset(sys_upsets[3])
   );
 
@@ -379,7 +379,7 @@ module hs_port
   hs_reorder reorder (
     .clk(clk_sys), .rst_n(rst_sys_n),
     .in_valid(verdict_out_valid), .in_ready(verdict_out_ready), .in_verdict(verdict_out),
-    .epoch(sys_state.epoch), .sweep_start(bump), .sweeping,
+    .epoch(sys_state.epoch), .sweep_start(bump), .sweeping, .scrub_tick,
     .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
     .corrected(reorder_corrected), .uncorrectable(reorder_uncorrectable), .stale(verdict_stale),
     .upset(sys_upsets[4])

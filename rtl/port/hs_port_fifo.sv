@@ -47,11 +47,10 @@ module hs_port_fifo
     return binary ^ (binary >> 1);
   endfunction
 
-  // Each pointer is kept twice, in binary for the address and the next
-  // value and in Gray for the other side, both triplicated and loaded
-  // together, so no Gray decode sits in front of the increment. Copies that
-  // disagree are outvoted and rewritten on the next move.
-  logic [4:0] unused_mismatch;
+  // Each pointer is kept in Gray code, triplicated, and decoded for the
+  // address and the next value. Copies that disagree are outvoted and
+  // rewritten on the next move.
+  logic [2:0] unused_mismatch;
 
   // write side
   logic [PTR-1:0] wgray, wgray_next, rgray_seen, wbinary;
@@ -74,9 +73,7 @@ module hs_port_fifo
     .clk(wclk), .rst_n(wside_rst_n), .en(push), .d(wgray_next), .q(wgray), .mismatch(unused_mismatch[0])
   );
 
-  hs_tmr_reg #(.WIDTH(PTR)) write_address (
-    .clk(wclk), .rst_n(wside_rst_n), .en(push), .d(wbinary + 1'b1), .q(wbinary), .mismatch(unused_mismatch[3])
-  );
+  assign wbinary = to_binary(wgray);
 
   // Free words, from pointers two cycles old. A read pointer that is older
   // only shows less room. The writer must leave two cycles after its last
@@ -120,9 +117,7 @@ module hs_port_fifo
     .clk(rclk), .rst_n(rside_rst_n), .en(fetch), .d(rgray_next), .q(rgray), .mismatch(unused_mismatch[1])
   );
 
-  hs_tmr_reg #(.WIDTH(PTR)) read_address (
-    .clk(rclk), .rst_n(rside_rst_n), .en(fetch), .d(rbinary + 1'b1), .q(rbinary), .mismatch(unused_mismatch[4])
-  );
+  assign rbinary = to_binary(rgray);
 
   // pipeline: stored word, then data and syndrome. The correction itself
   // is left to the reader, which registers the word it takes.

@@ -124,17 +124,17 @@ module hs_port_tx
 
   // The ring has one read port. The send stage's data fetches go first and
   // the header reads take the cycles between them. A tag follows each
-  // header read down the ring's five-cycle pipeline.
+  // header read down the ring's four-cycle pipeline.
   logic       fetch_now, header_read;
-  logic [4:0] header_tag;
+  logic [3:0] header_tag;
   logic       header_word;
 
   assign header_read = (prepare[P_HEAD0] || prepare[P_HEAD1]) && !fetch_now;
-  assign header_word = read_valid && header_tag[4];
+  assign header_word = read_valid && header_tag[3];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) header_tag <= '0;
-    else        header_tag <= {header_tag[3:0], header_read};
+    else        header_tag <= {header_tag[2:0], header_read};
 
   // header words
   ring_header_t header;
@@ -517,7 +517,7 @@ module hs_port_tx
   assign emit        = sending && primed && buffered != 2'd0 && output_free;
   assign last_byte   = replace_last || poison0;
   assign pop         = emit && (position[2:0] == 3'd7 || last_byte);
-  assign push        = read_valid && !header_tag[4];
+  assign push        = read_valid && !header_tag[3];
   assign send_done   = emit && last_byte;
   assign abandoned   = send[S_SEND] && xmit_valid && xmit_ready && xmit_last && out_first;
   assign drained     = output_free && inflight == 2'd0 && !push;

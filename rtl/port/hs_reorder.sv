@@ -19,6 +19,7 @@ module hs_reorder
   input  epoch_t         epoch,
   input  logic           sweep_start,
   output logic           sweeping,
+  input  logic           scrub_tick,
 
   input  logic           take_valid,      // held until take_done
   input  logic [7:0]     take_seq,
@@ -59,7 +60,6 @@ module hs_reorder
     logic [6:0] index;
     logic       half;
     logic [6:0] scrub_index;
-    logic [10:0] scrub_timer;
     logic       scrub_due;
     logic       take_last;    // the last operation was a take, let a verdict in next
     logic       sweep_again;  // an epoch change came during a sweep
@@ -212,8 +212,7 @@ module hs_reorder
     take_found   = state[REPORT] && found;
     take_uncorrectable = state[REPORT] && found_uncorrectable;
 
-    control_next.scrub_timer = control.scrub_timer + 1'b1;
-    if (control.scrub_timer == '1) control_next.scrub_due = 1'b1;
+    if (scrub_tick) control_next.scrub_due = 1'b1;
 
     if (start_sweep) begin
       control_next.index       = '0;

@@ -22,14 +22,15 @@ module hs_rx_ring
   input  logic          read_enable,
   input  logic          read_quiet,        // registered: no read_enable this cycle
   input  logic [11:0]   read_address,
-  output logic          read_valid,        // five cycles after read_enable
-  output logic [63:0]   read_data,
+  output logic          read_valid,        // four cycles after read_enable
+  output logic [63:0]   read_data,         // corrected from the syndrome stage, not registered
   output logic          read_corrected,
   output logic          read_uncorrectable,
   input  logic [12:0]   released,
   output logic [12:0]   committed_sys,
   output logic          scrub_corrected,
   output logic          scrub_uncorrectable,
+  output logic          scrub_tick,        // every 2048 cycles, for the reorder buffer's scrub too
   output logic          upset_rx,
   output logic          upset
 );
@@ -42,24 +43,11 @@ module hs_rx_ring
   logic [71:0] memory [RING_WORDS];
   /* verilator lint_on MULTIDRIVEN */
 
-  // encoded one cycle ahead, because the word fans out to all sixteen block RAMs
-  logic        encoded_enable;
-  logic [11:0] encoded_address;
-  logic [71:0] encoded_word;
-
-  always_ff @(posedge rx_clk or negedge rx_rst_n)
-    if (!rx_rst_n) begin
-      encoded_enable  <= 1'b0;
-      encoded_address <= '0;
-      encoded_word    <= '0;
-    end else begin
-      encoded_enable  <= write_enable;
-      encoded_address <= write_address;
-      encoded_word    <= {secded72_parity(write_data), write_data};
-    end
-
+  // The writer registers the word, its address and the enable, and the
+  // check bits are added on the way in. Each data bit goes to two block
+  // RAMs only, because a RAM holds 2048 words of 9 bits.
   always_ff @(posedge rx_clk)
-    if (encoded_enable) memory[encoded_address] <= encoded_word;
+    if (write_enable) memory[write_address] <= {secded72_parity(write_data), write_data};
 
   // write pointer into clk_sys
   logic [12:0] committed_gray, committed_gray_sys;
@@ -170,13 +158,14 @@ module hs_rx_ring
       scrub_live <= {1'b0, offset} < span;
     end
 
+  assign scrub_tick = scrub.timer == '1;
+
   always_comb begin
-    scrub_next = scrub;
+    scrub_next       = scrub;
+    scrub_next.timer = scrub.timer + 1'b1;
     case (scrub.state)
-      SCRUB_WAIT: begin
-        scrub_next.timer = scrub.timer + 1'b1;
-        if (scrub.timer == '1) scrub_next.state = SCRUB_READ;
-      end
+      SCRUB_WAIT:
+        if (scrub_tick) scrub_next.state = SCRUB_READ;
       SCRUB_READ:
         if (scrub_read) scrub_next.state = SCRUB_CHECK;
       SCRUB_CHECK:
@@ -189,11 +178,11 @@ module hs_rx_ring
       scrub_next.address = scrub.address + 1'b1;
   end
 
-  // read pipeline: RAM, output register, syndrome, correction
+  // read pipeline: RAM, output register, syndrome, then the correction
   logic [71:0] raw, raw_held;
   logic [63:0] raw_data;
   logic [7:0]  raw_check, syndrome;
-  logic [3:0]  reader_stage, scrub_stage;
+  logic [2:0]  reader_stage, scrub_stage;
 
   always_ff @(posedge clk) begin
     if (port_write) memory[port_address] <= {scrub_check, scrub_data};
@@ -206,8 +195,8 @@ module hs_rx_ring
       reader_stage <= '0;
       scrub_stage  <= '0;
     end else begin
-      reader_stage <= {reader_stage[2:0], port_read};
-      scrub_stage  <= {scrub_stage[2:0], scrub_port};
+      reader_stage <= {reader_stage[1:0], port_read};
+      scrub_stage  <= {scrub_stage[1:0], scrub_port};
     end
 
   always_ff @(posedge clk) begin
@@ -219,19 +208,15 @@ module hs_rx_ring
   secded72_result_t decoded;
   assign decoded = secded72_correct(raw_data, syndrome);
 
+  assign read_data            = decoded.data;
+  assign result_corrected     = decoded.corrected;
+  assign result_uncorrectable = decoded.uncorrectable;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      read_data            <= '0;
-      result_corrected     <= 1'b0;
-      result_uncorrectable <= 1'b0;
-      scrub_data           <= '0;
-      scrub_check          <= '0;
+      scrub_data  <= '0;
+      scrub_check <= '0;
     end else begin
-      if (reader_stage[2] || scrub_stage[2]) begin
-        read_data            <= decoded.data;
-        result_corrected     <= decoded.corrected;
-        result_uncorrectable <= decoded.uncorrectable;
-      end
       // The check bits of a corrected word are the stored ones, or with a
       // check bit in error (a syndrome of weight one) the stored ones with
       // that bit flipped, so the scrub needs no encoder of its own.
@@ -241,11 +226,11 @@ module hs_rx_ring
       end
     end
 
-  assign read_valid          = reader_stage[3];
-  assign read_corrected      = reader_stage[3] && result_corrected;
-  assign read_uncorrectable  = reader_stage[3] && result_uncorrectable;
-  assign scrub_result        = scrub_stage[3];
-  assign scrub_corrected     = scrub_stage[3] && result_corrected && scrub_live;
-  assign scrub_uncorrectable = scrub_stage[3] && result_uncorrectable && scrub_live;
+  assign read_valid          = reader_stage[2];
+  assign read_corrected      = reader_stage[2] && result_corrected;
+  assign read_uncorrectable  = reader_stage[2] && result_uncorrectable;
+  assign scrub_result        = scrub_stage[2];
+  assign scrub_corrected     = scrub_stage[2] && result_corrected && scrub_live;
+  assign scrub_uncorrectable = scrub_stage[2] && result_uncorrectable && scrub_live;
 
 endmodule
