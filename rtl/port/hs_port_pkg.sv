@@ -197,30 +197,36 @@ package hs_port_pkg;
     return word[71:64] ^ secded72_parity(word[63:0]);
   endfunction
 
-  // Syndromes that a single error gives: a data column, or one check bit
-  function automatic logic [255:0] single_syndromes();
-    logic [255:0] single;
+  // Syndromes that a single error gives (a data column, or one check bit),
+  // as a mask of low nibbles for each high nibble
+  function automatic logic [15:0][15:0] single_syndromes();
+    logic [15:0][15:0] single;
     single = '0;
-    for (int j = 0; j < 64; j++) single[hs_ecc_pkg::COLUMN[j]] = 1'b1;
-    for (int c = 0; c < 8; c++) single[1 << c] = 1'b1;
+    for (int j = 0; j < 64; j++) single[hs_ecc_pkg::COLUMN[j][7:4]][hs_ecc_pkg::COLUMN[j][3:0]] = 1'b1;
+    for (int c = 0; c < 8; c++) single[(1 << c) >> 4][(1 << c) & 15] = 1'b1;
     return single;
   endfunction
 
-  localparam logic [255:0] SINGLE_SYNDROME = single_syndromes();
+  localparam logic [15:0][15:0] SINGLE_SYNDROME = single_syndromes();
 
   // The syndrome is decoded as two one-hot nibbles, so each data bit takes
-  // one LUT for its flip and the flags come from a table.
+  // one LUT for its flip. The flags are built from the same nibbles rather
+  // than looked up, because synthesis would move a syndrome register behind
+  // a lookup table and lengthen the path before it.
   function automatic hs_ecc_pkg::secded72_result_t secded72_correct(logic [63:0] data, logic [7:0] syndrome);
     hs_ecc_pkg::secded72_result_t result;
     logic [15:0] high, low;
+    logic        single;
     for (int i = 0; i < 16; i++) begin
       high[i] = syndrome[7:4] == 4'(i);
       low[i]  = syndrome[3:0] == 4'(i);
     end
     for (int j = 0; j < 64; j++)
       result.data[j] = data[j] ^ (high[hs_ecc_pkg::COLUMN[j][7:4]] & low[hs_ecc_pkg::COLUMN[j][3:0]]);
-    result.corrected     = SINGLE_SYNDROME[syndrome];
-    result.uncorrectable = (syndrome != 8'h00) && !SINGLE_SYNDROME[syndrome];
+    single = 1'b0;
+    for (int h = 0; h < 16; h++) single |= high[h] && |(low & SINGLE_SYNDROME[h]);
+    result.corrected     = single;
+    result.uncorrectable = (syndrome != 8'h00) && !single;
     return result;
   endfunction
 
