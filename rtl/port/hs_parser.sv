@@ -92,6 +92,9 @@ module hs_parser
   // checksum sums, carry kept in bit 16
   logic [16:0] ip_sum_src, ip_sum_dst, l4_sum_src, l4_sum_dst;
   logic        folding;
+  logic [15:0] sum_term;
+
+  assign sum_term = folding ? 16'h0000 : ~word;
 
   // where each sum starts and adds
   logic in_l3, in_l4;
@@ -316,13 +319,6 @@ module hs_parser
           end
         end
 
-        // Checksum sums, one adder each. Every term is the complement of
-        // the 16-bit word just completed.
-        if (sum_ip_src_set || sum_ip_src_add) ip_sum_src <= ones_step(sum_ip_src_set ? '0 : ip_sum_src, ~word);
-        if (sum_ip_dst_set || sum_ip_dst_add) ip_sum_dst <= ones_step(sum_ip_dst_set ? '0 : ip_sum_dst, ~word);
-        if (sum_l4_src_set || sum_l4_src_add) l4_sum_src <= ones_step(sum_l4_src_set ? '0 : l4_sum_src, ~word);
-        if (sum_l4_dst_set || sum_l4_dst_add) l4_sum_dst <= ones_step(sum_l4_dst_set ? '0 : l4_sum_dst, ~word);
-
         // TCP options, looking for the window scale
         if (in_options) begin
           scale_next <= 1'b0;
@@ -353,13 +349,17 @@ module hs_parser
         end
       end
 
-      // the two folding steps after the end
-      if (folding) begin
-        ip_sum_src <= ones_step(ip_sum_src, '0);
-        ip_sum_dst <= ones_step(ip_sum_dst, '0);
-        l4_sum_src <= ones_step(l4_sum_src, '0);
-        l4_sum_dst <= ones_step(l4_sum_dst, '0);
-      end
+      // Checksum sums, one adder each. Every term is the complement of the
+      // 16-bit word just completed, and the two folding steps after the end
+      // add nothing.
+      if ((in_valid && (sum_ip_src_set || sum_ip_src_add)) || folding)
+        ip_sum_src <= ones_step((in_valid && sum_ip_src_set) ? '0 : ip_sum_src, sum_term);
+      if ((in_valid && (sum_ip_dst_set || sum_ip_dst_add)) || folding)
+        ip_sum_dst <= ones_step((in_valid && sum_ip_dst_set) ? '0 : ip_sum_dst, sum_term);
+      if ((in_valid && (sum_l4_src_set || sum_l4_src_add)) || folding)
+        l4_sum_src <= ones_step((in_valid && sum_l4_src_set) ? '0 : l4_sum_src, sum_term);
+      if ((in_valid && (sum_l4_dst_set || sum_l4_dst_add)) || folding)
+        l4_sum_dst <= ones_step((in_valid && sum_l4_dst_set) ? '0 : l4_sum_dst, sum_term);
     end
 
   // Final checks on the end pulse. Everything that does not need the frame

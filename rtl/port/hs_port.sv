@@ -433,16 +433,32 @@ module hs_port
       rx_events[RX_UPSET]     <= writer_events[RX_UPSET] || |rx_upsets;
     end
 
+  // The error flags come straight from the decoders, so they are
+  // registered before they are counted and raise the alarm.
+  logic ring_corrected, ring_uncorrectable, queue_corrected, queue_uncorrectable;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      ring_corrected      <= 1'b0;
+      ring_uncorrectable  <= 1'b0;
+      queue_corrected     <= 1'b0;
+      queue_uncorrectable <= 1'b0;
+    end else begin
+      ring_corrected      <= read_corrected || scrub_corrected;
+      ring_uncorrectable  <= read_uncorrectable || scrub_uncorrectable;
+      queue_corrected     <= verdict_corrected;
+      queue_uncorrectable <= verdict_uncorrectable;
+    end
+
   // The ring, the reorder buffer and the verdict queue share one corrected
   // and one uncorrectable event. Errors seen in one cycle wait in a small
   // count and leave one a cycle, so none is lost.
   logic [2:0] corrected_waiting, uncorrectable_waiting;
   logic [2:0] corrected_sum, uncorrectable_sum;
 
-  assign corrected_sum     = corrected_waiting + 3'(read_corrected || scrub_corrected) + 3'(reorder_corrected)
-                             + 3'(verdict_corrected);
-  assign uncorrectable_sum = uncorrectable_waiting + 3'(read_uncorrectable || scrub_uncorrectable)
-                             + 3'(reorder_uncorrectable) + 3'(verdict_uncorrectable);
+  assign corrected_sum     = corrected_waiting + 3'(ring_corrected) + 3'(reorder_corrected) + 3'(queue_corrected);
+  assign uncorrectable_sum = uncorrectable_waiting + 3'(ring_uncorrectable) + 3'(reorder_uncorrectable)
+                             + 3'(queue_uncorrectable);
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
@@ -487,8 +503,8 @@ module hs_port
 
   logic alarm_next;
 
-  assign alarm_next = alarm || read_uncorrectable || scrub_uncorrectable || reorder_uncorrectable
-                      || verdict_uncorrectable || flow_double_sys;
+  assign alarm_next = alarm || ring_uncorrectable || reorder_uncorrectable || queue_uncorrectable
+                      || flow_double_sys;
 
   hs_tmr_reg #(.WIDTH(1)) alarm_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(alarm_next), .q(alarm), .mismatch(sys_upsets[6])
