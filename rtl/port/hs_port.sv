@@ -117,7 +117,6 @@ module hs_port
     logic       flow_was_reset;
     logic [1:0] prescale;
     port_time_t now;
-    port_time_t later;          // now as it will be in the next cycle
   } sys_state_t;
 
   sys_state_t sys_state, sys_state_next;
@@ -138,13 +137,20 @@ module hs_port
     sys_state_next.flow_was_reset = flow_in_reset;
     sys_state_next.prescale       = sys_state.prescale + 1'b1;
     if (sys_state.prescale == 2'd3) sys_state_next.now = sys_state.now + 1'b1;
-    if (sys_state.prescale == 2'd2) sys_state_next.later = sys_state.later + 1'b1;
     if (bump) sys_state_next.epoch = sys_state.epoch + 1'b1;
   end
 
   hs_tmr_reg #(.WIDTH($bits(sys_state_t))) sys_state_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(sys_state_next), .q(sys_state), .mismatch(sys_upsets[0])
   );
+
+  // The time as it will be in the next cycle, for the age checks. It is
+  // worked out again every cycle from the voted time, so it needs no copies.
+  port_time_t later;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) later <= '0;
+    else            later <= sys_state.now + {19'd0, sys_state.prescale[1]};
 
   // Gray copies of epoch and time for the receive side
   logic [1:0]  epoch_gray, epoch_gray_rx;
@@ -188,12 +194,21 @@ module hs_port
     open:          ports_enabled && table_ready
   };
 
-  // The hash key and NAT addresses go over as single registers, and the two
-  // control bits through the triplicated copy.
+  // The NAT addresses go over as single registers, the hash key straight
+  // into the hash unit's own register, and the two control bits through the
+  // triplicated copy.
+  logic         hash_busy, hash_key_load;
+  logic [135:0] hash_key_value;
+  logic         unused_hash_key;
+  logic [63:0]  unused_nat_value;
+
   hs_config_copy #(.WIDTH($bits(rx_config_t) - 2)) config_copy (
     .src_clk(clk_sys), .src_rst_n(rst_sys_n), .src_data(config_sys[$bits(rx_config_t)-1:2]),
-    .dst_clk(rx_clk), .dst_rst_n(rx_back_rst_n), .dst_data(config_rx[$bits(rx_config_t)-1:2])
+    .dst_clk(rx_clk), .dst_rst_n(rx_back_rst_n), .dst_busy(hash_busy), .dst_load(hash_key_load),
+    .dst_value({hash_key_value, unused_nat_value}), .dst_data(config_rx[$bits(rx_config_t)-1:2])
   );
+
+  assign unused_hash_key = ^{config_rx.hash_key, unused_nat_value};
 
   hs_cfg_sync #(.WIDTH(2)) control_copy (
     .src_clk(clk_sys), .src_rst_n(rst_sys_n), .src_data(config_sys[1:0]),
@@ -248,9 +263,9 @@ module hs_port
   logic        hash_done;
   logic [31:0] hash;
 
-  hs_toeplitz toeplitz (
+  hs_port_hash key_hash (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
-    .start(key_valid), .key, .hash_key(config_rx.hash_key),
+    .start(key_valid), .key, .key_load(hash_key_load), .key_value(hash_key_value), .busy(hash_busy),
     .done(hash_done), .hash, .upset(rx_upsets[1])
   );
 
@@ -309,14 +324,14 @@ module hs_port
   logic [11:0]   read_address;
   logic [63:0]   read_data;
   ring_pointer_t released, committed_sys;
-  logic          scrub_corrected, scrub_uncorrectable;
+  logic          scrub_corrected, scrub_uncorrectable, scrub_tick;
 
   hs_rx_ring ring (
     .rx_clk, .rx_rst_n(rx_back_rst_n),
     .write_enable, .write_address, .write_data, .committed, .released_rx,
     .clk(clk_sys), .rst_n(rst_sys_n),
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_corrected, .read_uncorrectable,
-    .released, .committed_sys, .scrub_corrected, .scrub_uncorrectable,
+    .released, .committed_sys, .scrub_corrected, .scrub_uncorrectable, .scrub_tick,
     .upset_rx(rx_upsets[2]), .upset(sys_upsets[3])
   );
 
@@ -364,7 +379,7 @@ module hs_port
   hs_reorder reorder (
     .clk(clk_sys), .rst_n(rst_sys_n),
     .in_valid(verdict_out_valid), .in_ready(verdict_out_ready), .in_verdict(verdict_out),
-    .epoch(sys_state.epoch), .sweep_start(bump), .sweeping,
+    .epoch(sys_state.epoch), .sweep_start(bump), .sweeping, .scrub_tick,
     .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
     .corrected(reorder_corrected), .uncorrectable(reorder_uncorrectable), .stale(verdict_stale),
     .upset(sys_upsets[4])
@@ -381,7 +396,7 @@ module hs_port
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_uncorrectable,
     .committed(committed_sys), .released, .released_seq, .flushing,
     .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry, .sweeping,
-    .epoch(sys_state.epoch), .later(sys_state.later), .tick(sys_state.prescale == 2'd3),
+    .epoch(sys_state.epoch), .later(later), .tick(sys_state.prescale == 2'd3),
     .egress_map, .inside_mac, .port_mac, .nat_addr,
     .xmit_valid, .xmit_ready, .xmit_data, .xmit_last, .xmit_error, .xmit_egress,
     .outcome_valid, .outcome_code, .flush_event, .upset(sys_upsets[5])
@@ -418,16 +433,32 @@ module hs_port
       rx_events[RX_UPSET]     <= writer_events[RX_UPSET] || |rx_upsets;
     end
 
+  // The error flags come straight from the decoders, so they are
+  // registered before they are counted and raise the alarm.
+  logic ring_corrected, ring_uncorrectable, queue_corrected, queue_uncorrectable;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      ring_corrected      <= 1'b0;
+      ring_uncorrectable  <= 1'b0;
+      queue_corrected     <= 1'b0;
+      queue_uncorrectable <= 1'b0;
+    end else begin
+      ring_corrected      <= read_corrected || scrub_corrected;
+      ring_uncorrectable  <= read_uncorrectable || scrub_uncorrectable;
+      queue_corrected     <= verdict_corrected;
+      queue_uncorrectable <= verdict_uncorrectable;
+    end
+
   // The ring, the reorder buffer and the verdict queue share one corrected
   // and one uncorrectable event. Errors seen in one cycle wait in a small
   // count and leave one a cycle, so none is lost.
   logic [2:0] corrected_waiting, uncorrectable_waiting;
   logic [2:0] corrected_sum, uncorrectable_sum;
 
-  assign corrected_sum     = corrected_waiting + 3'(read_corrected || scrub_corrected) + 3'(reorder_corrected)
-                             + 3'(verdict_corrected);
-  assign uncorrectable_sum = uncorrectable_waiting + 3'(read_uncorrectable || scrub_uncorrectable)
-                             + 3'(reorder_uncorrectable) + 3'(verdict_uncorrectable);
+  assign corrected_sum     = corrected_waiting + 3'(ring_corrected) + 3'(reorder_corrected) + 3'(queue_corrected);
+  assign uncorrectable_sum = uncorrectable_waiting + 3'(ring_uncorrectable) + 3'(reorder_uncorrectable)
+                             + 3'(queue_uncorrectable);
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
@@ -472,8 +503,8 @@ module hs_port
 
   logic alarm_next;
 
-  assign alarm_next = alarm || read_uncorrectable || scrub_uncorrectable || reorder_uncorrectable
-                      || verdict_uncorrectable || flow_double_sys;
+  assign alarm_next = alarm || ring_uncorrectable || reorder_uncorrectable || queue_uncorrectable
+                      || flow_double_sys;
 
   hs_tmr_reg #(.WIDTH(1)) alarm_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(alarm_next), .q(alarm), .mismatch(sys_upsets[6])

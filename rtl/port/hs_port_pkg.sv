@@ -167,6 +167,12 @@ package hs_port_pkg;
     return sum[15:0] + {15'd0, sum[16]};
   endfunction
 
+  // ones' complement step with the carry of the last one kept back in
+  // bit 16, so one adder serves each step
+  function automatic logic [16:0] ones_step(logic [16:0] sum, logic [15:0] term);
+    return {1'b0, sum[15:0]} + {1'b0, term} + {16'd0, sum[16]};
+  endfunction
+
   // Check bits as in secded72_check, each written as one masked reduction.
   // Synthesis then builds a balanced XOR tree, three LUTs deep, where the
   // bit-serial loop came out as a chain.
@@ -191,14 +197,58 @@ package hs_port_pkg;
     return word[71:64] ^ secded72_parity(word[63:0]);
   endfunction
 
+  // Syndromes that a single error gives (a data column, or one check bit),
+  // as a mask of low nibbles for each high nibble
+  function automatic logic [15:0][15:0] single_syndromes();
+    logic [15:0][15:0] single;
+    single = '0;
+    for (int j = 0; j < 64; j++) single[hs_ecc_pkg::COLUMN[j][7:4]][hs_ecc_pkg::COLUMN[j][3:0]] = 1'b1;
+    for (int c = 0; c < 8; c++) single[(1 << c) >> 4][(1 << c) & 15] = 1'b1;
+    return single;
+  endfunction
+
+  localparam logic [15:0][15:0] SINGLE_SYNDROME = single_syndromes();
+
+  // The syndrome is decoded as two one-hot nibbles, so each data bit takes
+  // one LUT for its flip. The flags are built from the same nibbles rather
+  // than looked up, because synthesis would move a syndrome register behind
+  // a lookup table and lengthen the path before it.
   function automatic hs_ecc_pkg::secded72_result_t secded72_correct(logic [63:0] data, logic [7:0] syndrome);
     hs_ecc_pkg::secded72_result_t result;
-    logic [63:0] flip;
-    for (int j = 0; j < 64; j++) flip[j] = (syndrome == hs_ecc_pkg::COLUMN[j]);
-    result.data          = data ^ flip;
-    result.corrected     = (|flip) || ($countones(syndrome) == 1);
-    result.uncorrectable = (syndrome != 8'h00) && !result.corrected;
+    logic [15:0] high, low;
+    logic        single;
+    for (int i = 0; i < 16; i++) begin
+      high[i] = syndrome[7:4] == 4'(i);
+      low[i]  = syndrome[3:0] == 4'(i);
+    end
+    for (int j = 0; j < 64; j++)
+      result.data[j] = data[j] ^ (high[hs_ecc_pkg::COLUMN[j][7:4]] & low[hs_ecc_pkg::COLUMN[j][3:0]]);
+    single = 1'b0;
+    for (int h = 0; h < 16; h++) single |= high[h] && |(low & SINGLE_SYNDROME[h]);
+    result.corrected     = single;
+    result.uncorrectable = (syndrome != 8'h00) && !single;
     return result;
+  endfunction
+
+  // Byte ranges of an 8-bit index as a table, so that a range check maps
+  // to a few LUTs where a compare would take a carry chain each side
+  function automatic logic [255:0] span8(int low, int high);
+    logic [255:0] mask;
+    for (int i = 0; i < 256; i++) mask[i] = i >= low && i <= high;
+    return mask;
+  endfunction
+
+  function automatic logic [2047:0] span11(int low, int high);
+    logic [2047:0] mask;
+    for (int i = 0; i < 2048; i++) mask[i] = i >= low && i <= high;
+    return mask;
+  endfunction
+
+  // older than the limit, for any time difference
+  localparam logic [2047:0] OVER_AGE_LIMIT = span11(int'(AGE_LIMIT) + 1, 2047);
+
+  function automatic logic over_age_limit(port_time_t age);
+    return age[TIME_BITS-1:11] != '0 || OVER_AGE_LIMIT[age[10:0]];
   endfunction
 
   // Gray code helpers, narrower values are zero-extended
