@@ -24,7 +24,7 @@ needs the tools of the `chip` machine image on PATH (yosys 0.69 with read_slang,
 |---|---|---|
 | Lint | `lint` | Verilator `-Wall` over the whole design, no warning allowed |
 | Reference model | `ref-check`, `reftest` | model formats against the RTL package, stress of table invariants, unit tests written from the specification |
-| Unit testbenches | `unit`, `unit-sdram` | SECDED codes, TMR registers, synchronizers, crossing FIFO, configuration handshake, flood guards, flow datapath, policy, SDRAM channel |
+| Unit testbenches | `unit`, `unit-sdram` | SECDED codes, TMR registers, synchronizers, crossing FIFO, configuration handshake, flood guards, flow datapath, policy, register bus, SDRAM channel |
 | Testbench models | `tb-selftest` | PHY, SDRAM and SPI models each fail on a planted fault |
 | Top-level testbench | `test-short-ci` | short cases of the whole design against the reference model |
 | Pins | `pins` | every top-level port placed, bank and I/O standard as planned |
@@ -38,22 +38,24 @@ Longer runs are make targets outside CI: `make model` (Murphi protocol models), 
 
 ## Status
 
-Figures below come from the CI run of commit 20e98c7 unless a row names another record. Unit
-timing figures come from the out-of-context runs recorded in `runs/`. The design is
-complete as RTL and runs end to end under the self-checking testbench, but it does not yet fit
-the device, so no clock has a routed figure. The main work left is area and timing.
+Figures below come from commit 0550e1d (synthesis, packing and the test runs of the merged area
+work) unless a row names another record. Unit timing figures come from the out-of-context runs
+recorded in `runs/`. The design is complete as RTL and runs end to end under the self-checking
+testbench, but after a first round of area work on every unit it still needs 168.7% of the
+device's LUT sites, so no clock has a routed figure. The main work left is area, then timing.
 
 ### Met
 
 | Item | Result | Where |
 |---|---|---|
-| Specification, interface, review table | committed, 43 review rows | `doc/` |
+| Specification, interface, review table | committed, 46 review rows | `doc/` |
 | Murphi models of the flow engine's ordering protocol | both pass (message model 916,095 states in 42 s, pipeline model 3,373,506 states in 148 s), seven planted faults caught | `runs/murphi.md` |
 | Bank scheduler cycle model, three mixes at 64-byte frames | bus use 58.3%, 63.2% and 47.7% against 70% usable | `runs/scheduler.md` |
 | Reference model and its tests | 5,586 checks pass, 337,021 format and stress checks pass | `make reftest`, `make ref-check` |
-| Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, guards, datapath, policy, SDRAM channel) | `make unit unit-sdram` |
+| Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, guards, datapath, policy, register bus, SDRAM channel), and 43 planted faults are caught | `make unit unit-sdram unit-selftest` |
 | Top-level testbench, CI set | 15 of 16 cases pass, the other is a listed miss | `make test-short-ci` |
-| Whole-design synthesis | about 6 minutes on four processes (`runs/pnr.md`), 843 triplicated registers (15,056 bits) found in three copies | `make synth` |
+| Whole-design synthesis | 232 s on four processes, 761 triplicated registers (11,151 bits) found in three copies | `make synth`, `runs/pnr.md` |
+| Flip-flops | 79,322 of 83,640 (94.8%) after packing, down from 124,568 | `make pack` |
 | Pin plan | 191 ports placed, banks and I/O standards checked | `make pins`, `doc/interface.rst` |
 | Planted bugs | 3 of 3 caught (pin standard, SECDED loop bound, ACK edge) | `make mutation` |
 
@@ -61,13 +63,14 @@ the device, so no clock has a routed figure. The main work left is area and timi
 
 | Item | State | Limited by |
 |---|---|---|
-| Fit on the LFE5U-85F | packed 185,113 TRELLIS_COMB (221%) and 124,604 flip-flops (149%) of 83,640, block RAMs 158 of 208 | each flow arbiter holds about 150 bits of each of its 32 contexts in flip-flops with many read and write ports (45,900 LUT sites each, planned 5,000); the intended fix keeps only the lock table, context state and queue links triplicated and moves the rest into a SECDED context RAM served by one pipeline. The policy lanes keep batch copies in flip-flops (17,900), the register bus copies configuration three times (11,700), and each port is 7,600 against 4,000 |
-| Place and route, every clock, seeds | not run: the design cannot be placed until it fits | area above |
-| Unit timing alone (target a third over the clock) | datapath 128 MHz and guards 136 to 141 MHz meet 120 MHz; port clk_sys 127 to 135 and rgmii_rxc 143 to 146 MHz against 165; SDRAM channel clk_sys 126 to 137 MHz against 165, clk_flow 121 to 133 against 120; policy does not route alone (placement estimates 63 to 90 MHz); one flow engine routed at 20.5 MHz (its latest build placed at an estimated 16 MHz and was not routed) and the aging walk alone at 36 to 43 MHz, against 120 | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
-| Flow engine unit testbench | 2,837 checks pass, 11 fail: one flow offered every 12 cycles is accepted every 20.5 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk never gives a slice up, the NAT pool is rebuilt instead of refilled after a table initialization (the engine now takes `table_fresh` from the top, which this testbench does not drive yet) | `make unit-flow`, `tests/unit/flow` |
-| Top-level testbench | one listed miss: in age_drop one frame took 40.03 us port to port against 40 us | `tests/cases/known_misses.list` |
-| Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | everything above comes first |
-| Four-state reset check | target exists (`make test-four-state`, about 11 minutes in Icarus on the elaborated netlist); not run on the current design | |
+| Fit on the LFE5U-85F | packed 141,092 TRELLIS_COMB (168.7%, was 221%), block RAMs 160 of 208 | each flow arbiter is 31,070 LUT sites (plan 5,000), mostly its 2,788 triplicated bits with voters and compares, SECDED decoders and 64-bit staging registers; the policy is 17,657 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle; every triplicated bit costs about 1.5 LUTs. Per-unit figures are in `runs/pnr.md` |
+| Place and route, every clock, seeds | not run on the whole design, which does not fit. Trials with stand-in arbiters and policy (88% of the LUT sites) place only without the floorplan, and router1 made little progress on them | `runs/pnr.md` |
+| Floorplan of the triplicated copies | with it the static placer never finishes legalising at 88%, and HeAP finds no legal place | regions sized for the copies fill half the die |
+| Unit timing alone (target a third over the clock) | datapath 128 MHz and guards 136 to 141 MHz meet 120 MHz; port clk_sys 124.8, rgmii_rxc 119.1 and clk_flow 123.2 MHz after the area work (one seed; 127 to 149 before) against 165, 165 and 120; SDRAM channel clk_sys 132 to 145 MHz against 165, clk_flow 131 to 139 against 120; policy does not route alone (placement estimates 55 to 56 MHz); aging walk 57.9 MHz and NAT pool 64.8 MHz alone against 120; the arbiter was not timed after its rework (20.5 MHz before) | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
+| Flow engine unit testbench | 3,091 checks pass, 6 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic. Counts differ between runs of one commit | `make unit-flow`, `tests/unit/flow` |
+| Top-level testbench | one listed miss: in age_drop one frame took 40.014 us port to port against 40 us | `tests/cases/known_misses.list` |
+| Four-state reset check | fails: the alarm pin is unknown from 6 us after reset. The counter block's flagged events are unknown, and event bits 5, 8 and 9 of both SDRAM channels' clk_sys groups are undriven in the elaborated netlist | `make test-four-state` (10 minutes in Icarus) |
+| Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
 | Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report; none exists yet | fit |
 | Fallback image and flash layout | specified, not built | |
@@ -77,29 +80,42 @@ the device, so no clock has a routed figure. The main work left is area and timi
 
 - The design does not fit the device (see above). CI packs it and reports the utilisation as a
   listed known miss instead of failing.
+- A port's receive ring passes its committed and released pointers to the other clock as Gray
+  values that jump by a whole frame at a time, so more than one bit can change at once through the
+  synchronizers. The receiving side can then see a pointer that was never written.
 - The policy answers within 387 clk_flow cycles (4.30 us) with no slack left. Any register added
-  between a lane match and the answer breaks the bound.
-- The SDRAM channel's activate decision is taken a cycle early on the argument that an open access
-  lasts at least four cycles. That argument is backed by the testbench only, with no assertion.
-- A read request whose two header copies both take a double error in the channel is never
-  answered, and its lock would never clear.
+  between a lane match and the answer breaks the bound. The policy's bank select register is a
+  plain register rewritten from the voted state every cycle, so an upset lasts one cycle.
+- A read request whose two header copies both take a double error in the SDRAM channel is never
+  answered, and its lock would never clear. The channel alone cannot answer it, because both
+  copies have lost the tag.
+- The SDRAM bank heads are under parity rather than triplicated, so two flips in one head between
+  checks are not seen.
 - RAM-corrected and uncorrectable events of several RAMs in one clock domain in the same cycle are
   counted once.
+- Voters count disagreements between copies 0 and 1 only, so an upset of copy 2 is masked but not
+  counted.
+- The register bus's own copy of the configuration is in SECDED block RAM. A double error there is
+  counted and raises the alarm, and the voted copies keep their last good value until the word is
+  written again. An upset of its transfer register delays that group by one round, a few
+  microseconds.
 - The flow engine testbench holds the time tick at 0, so expiry is not covered there, and it
-  instantiates only the channel-0 engine.
+  instantiates only the channel-0 engine. No case catches a chain whose stored lookup state is out
+  of date, and no case puts an error into the arbiter's context tables.
+- An uncorrectable word in the arbiter's context tables is counted and raises the alarm, but the
+  arbiter goes on with the word as read.
 - The reference model still drops a packet with ECC when an uncorrectable read is met in an
   alias or undo step, where the specification now gives TABLE_FULL as the flow engine does. No
   CI case reaches that step.
 - The flow engine uses 6 block RAMs against 4 in the specification, and its recent-record lookup
   tries one candidate chosen by a 16-bit key fold, so a fold collision costs a read.
-- The policy's rule-data staging registers and the counter pre-counters are not triplicated.
+- The counter pre-counters are not triplicated.
 - The hash key and NAT addresses reach the receive clock as single registers refreshed from the
   voted source, so an upset there lasts until the next refresh (a few cycles).
 - The Verilator testbench cannot see unknown values, so X checks rely on the Icarus run.
 - 270 of the 1,771 three-bit address mismatches of the beat code decode as a corrected data error.
   This is inherent to the specified code.
-- The LFE5U-85F has 156 multipliers; the design uses 9, one more than the flood guards' 8, in the
-  register bus.
+- The LFE5U-85F has 156 multipliers; the design uses 8, the flood guards' own.
 
 ## Layout
 

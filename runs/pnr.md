@@ -143,9 +143,58 @@ the estimate gives 10,000. The policy (17,600 against 5,200), the register bus (
 also over. Left out entirely, the arbiters would still leave 95,000 LUT sites and 85,800
 flip-flops, so no part of the design can be placed by cutting a single unit.
 
+## Area work on every unit
+
+Each unit was then reworked for area alone, with its tests run before and after, and recorded in
+its own file (`arbiter_area.md`, `policy_area.md`, `regbus_area.md`, `port_area.md`,
+`sdram_area.md`, `walk_area.md`). The voters were also changed to compare only copies 0 and 1 for
+the disagreement count (review row 44). `make synth` and `make pack` at commit 0550e1d, on four
+processes, took 232 s and 27 s:
+
+| Unit | LUT sites at ad49484 | LUT sites at 0550e1d | FF at ad49484 | FF at 0550e1d | EBR |
+|---|---|---|---|---|---|
+| Flow arbiter (each of 2) | 45,915 | 31,070 | 19,576 | 15,289 | 6 |
+| Aging walk (each of 2) | 6,227 | 3,518 | 1,825 | 879 | 0 |
+| NAT pool (each of 2) | 1,576 | 1,030 | 350 | 397 | 2 |
+| Flow datapath (each of 2) | 1,862 | 1,915 | 3,313 | 3,313 | 0 |
+| Policy | 17,872 | 17,657 | 20,633 | 4,498 | 64 |
+| Port (each of 4) | 7,562 | 6,440 | 6,951 | 5,036 | 17 |
+| Register bus | 11,718 | 6,111 | 15,208 | 5,991 | 4 |
+| SDRAM channel (each of 2) | 5,239 | 3,553 | 3,895 | 2,938 | 4 |
+| Flood guards | 2,690 | 2,513 | 2,081 | 2,081 | 0 |
+| hs_top glue | 2,385 | 2,253 | 1,586 | 1,622 | 0 |
+| Total of units | 186,488 | 136,634 | 125,230 | 79,968 | 160 |
+
+```
+Info:     Total LUT4s:     137217/83640   164%
+Info:         logic LUTs:  118255/83640   141%
+Info:         carry LUTs:  12122/83640    14%
+Info:           RAM LUTs:   4560/10455    43%
+Info:      Total DFFs:     79610/83640    95%
+Info: 	        TRELLIS_COMB:  141092/  83640   168%
+```
+
+The flip-flops now fit, but the LUT sites are still 168.7% of the device, so the whole design
+still cannot be placed. check_tmr finds 761 triplicated registers of 11,151 bits. Three causes
+stand out in the unit records:
+
+- Each flow arbiter keeps 2,788 triplicated bits (context state machines, lock table,
+  recent-record tags, in-progress list), 8,364 flip-flops with their voters and compares, and about
+  4,000 flip-flops of registers staging 64-bit RAM beats. Two arbiters at 31,000 LUT sites stand
+  against 10,000 in the requirements' table for both.
+- The policy compares each rule with eight packets in each of eight lanes, 64 rule and packet
+  compares a cycle at about 159 LUT sites each, and checks 32 rule words a cycle. Those two alone
+  are about 13,200 LUT sites against the requirements' 5,200 for the eight lanes.
+- Every triplicated bit costs a voter LUT and half a LUT of compare, about 16,700 LUTs over the
+  design at 11,151 bits.
+
+Without the two arbiters the rest of the design is 74,364 LUT sites before cleanup, so even a
+flow arbiter at its planned size would leave the device nearly full. The area work continues, and
+the whole-design place and route waits for it.
+
 ## Place and route
 
-No whole-design place and route was possible. A static-placer run on the netlist above
+No whole-design place and route was possible. A static-placer run on the netlist of commit ad49484
 (`--placer static --seed 1`, committed LPF) was stopped after 120 iterations, with the overlap still
 at 99.5% of the LUT sites and 99.4% of the flip-flops. nextpnr does not stop on its own when the
 design is larger than the device. No clock has a figure, and hold is unchecked, as it is for every
@@ -218,13 +267,45 @@ The walk alone reaches 36 to 43 MHz against the 90 MHz of clk_flow. Its worst pa
 voted control state, reads a distributed RAM (`slice_ram`) and passes through 23 LUTs and 46 carry
 steps (run 7). That is a question for the RTL, not for the floorplan.
 
+## Placement trials with stand-in units
+
+To try the flow with real pins and clocks before the design fits, two trial netlists were made in a
+scratch copy that is not committed: the whole design at commit fc9b187 with the flow arbiters
+replaced by stand-ins that tie every output to zero (trial A), and the same with the policy also
+replaced (trial B). With the arbiters tied off, the datapaths, walks and pools lose most of their
+logic too, so these netlists hold the ports, SDRAM channels, register bus, guards and top level at
+full size and little of the engines. Each run used the committed LPF, seed 1 and no allow-fail or
+allow-unconstrained option.
+
+| Trial | TRELLIS_COMB | TRELLIS_FF | Placer | Floorplan | Result |
+|---|---|---|---|---|---|
+| A | 80,210 (95%) | 59,233 (70%) | static | yes | "Strict legalising 102549 cells" ran 50 minutes without finishing, stopped |
+| A | 80,210 (95%) | 59,233 (70%) | static | no | strict legalising ran 20 minutes without finishing, stopped |
+| A | 80,210 (95%) | 59,233 (70%) | HeAP | no | "Unable to find legal placement for cell 'ports[0].port.rgmii_rx.fall_ctl_LUT4_C'" |
+| B | 74,361 (88%) | 54,540 (65%) | static | yes | strict legalising ran 45 minutes without finishing, stopped |
+| B | 74,361 (88%) | 54,540 (65%) | HeAP | yes | "Unable to find legal placement for cell 'ports[2].port.gray_copies.copy0.d_LUT4_Z_6'" |
+| B | 74,361 (88%) | 54,540 (65%) | static | no | placed (SA refinement 1,003 s), router1 stopped |
+
+The static placer spreads to a target of 70% ("group COMB pre-spacer utilisation 95.90% (target
+70.00%)"), and HeAP's default maximum density is 0.9, so both run out of room in trial A. In trial
+B the static placer legalises without the floorplan but never with it. The floorplan printed
+"regions filled to 0.48" there, and the register bus's three copy regions alone took x 50 to 109 and
+y 31 to 93, about half the die, so the legaliser had to fit every constrained cell into regions that
+unconstrained logic had already filled. The floorplan needs rework before it can be used at this
+utilisation.
+
+Router1 on trial B made slow progress: after 218,000 iterations and 1,394 s, 224,249 of 333,927
+arcs were still to route, and a batch of 1,000 iterations took up to 450 s. The placement estimates
+before routing were 55.9 MHz for clk_sys, 29.1 MHz for clk_flow and clk_bus, and 61.8 to 83.5 MHz
+for the receive clocks.
+
 ## Still open
 
 | Item | State | Reason |
 |---|---|---|
-| Whole-design place and route | not run | 221% of the LUT sites and 149% of the flip-flops after synthesis |
+| Whole-design place and route | not run | 168.7% of the LUT sites after the area work (commit 0550e1d), 221% before |
 | Every clock against its target | no figures | no placement |
 | Hold | unchecked | nextpnr reports no hold analysis for ECP5 |
-| Floorplan on the whole design | untried | 45,128 copy flip-flops, so the regions cannot have the slack that made run 4 legal. Putting all of a unit's logic into its own region, with the copies in three stripes inside it, is the next thing to try once the design fits |
+| Floorplan on the whole design | fails | with it the static placer never finishes legalising trial B (88%), and HeAP finds no legal place for a copy's LUT; without it trial B places |
 | Seeds | not run | no placement |
 | `make pack` | fails | check_utilisation, as above |
