@@ -12,7 +12,7 @@ UNIT_SUPPORT := tests/unit/hs_unit_pkg.sv tests/unit/hs_unit_exit.cc
 UNIT_REF_FLAGS = -CFLAGS "-std=c++17 -I$(CURDIR)/$(REF_INCLUDE)" -LDFLAGS $(CURDIR)/$(REF_LIB)
 
 # name, top module, sources, extra Verilator options
-UNIT_TESTS := ecc tmr sync fifo cfg guard datapath policy regbus
+UNIT_TESTS := ecc tmr sync fifo cfg link guard datapath policy regbus
 unit_top = $(word 1,$(UNIT_SPEC_$(1)))
 
 UNIT_SPEC_ecc := hs_ecc_tb
@@ -25,6 +25,8 @@ UNIT_SPEC_fifo := hs_async_fifo_tb
 UNIT_SOURCES_fifo := tests/unit/common/hs_async_fifo_tb.sv
 UNIT_SPEC_cfg := hs_cfg_sync_tb
 UNIT_SOURCES_cfg := tests/unit/common/hs_cfg_sync_tb.sv
+UNIT_SPEC_link := hs_pointer_link_tb
+UNIT_SOURCES_link := tests/unit/common/hs_pointer_link_tb.sv
 
 UNIT_SPEC_guard := hs_guard_tb
 UNIT_SOURCES_guard := tests/unit/guard/hs_guard_tb.sv tests/unit/guard/hs_guard_ref.cc
@@ -53,7 +55,7 @@ UNIT_DEPENDS_regbus := $(UNIT_RTL_regbus)
 UNIT_OPTIONS_regbus := -Wno-MULTIDRIVEN
 
 UNIT_GROUP_ecc := ecc
-UNIT_GROUP_common := tmr sync fifo cfg
+UNIT_GROUP_common := tmr sync fifo cfg link
 UNIT_GROUP_guard := guard
 UNIT_GROUP_datapath := datapath
 UNIT_GROUP_policy := policy
@@ -101,7 +103,7 @@ $(foreach group,ecc common guard datapath policy regbus,$(eval $(call unit_group
 UNIT_PLANTS := ecc:column ecc:address_column ecc:double_as_single tmr:vote tmr:init tmr:no_upset tmr:no_load \
   sync:latency sync:sync_upset_all sync:async sync:sync_edge fifo:fifo_skip fifo:fifo_double \
   fifo:fifo_reset fifo:fifo_hold fifo:fifo_side fifo:fifo_data_held cfg:delivery cfg:torn cfg:no_upset \
-  cfg:cfg_copies guard:guard_admit guard:guard_rate guard:guard_latency guard:guard_model_rate \
+  cfg:cfg_copies link:torn link:delivery link:no_upset link:load_always guard:guard_admit guard:guard_rate guard:guard_latency guard:guard_model_rate \
   guard:guard_no_upset datapath:datapath_reason datapath:datapath_record datapath:datapath_latency \
   datapath:datapath_directed datapath:datapath_kind datapath:datapath_nat datapath:datapath_alias \
   policy:policy_directed policy:policy_match policy:policy_full policy:policy_read \

@@ -1,6 +1,6 @@
 // Receive ring of 4096 SECDED words. The block RAMs cross the clock: frames
 // are written on the receive clock and read on clk_sys, and only the two
-// Gray-coded word pointers pass through synchronizers. A scrub walk reads
+// word pointers cross, each by a toggle handshake. A scrub walk reads
 // one word every 2048 cycles (a pass in 67 ms) when the reader leaves the
 // port free, and writes back a corrected word if it is still in use.
 module hs_rx_ring
@@ -35,8 +35,11 @@ module hs_rx_ring
   output logic          upset
 );
 
-  logic [1:0] upsets;
-  assign upset = |upsets;
+  logic [3:0] upsets;
+  logic       committed_upset_rx, released_upset_rx;
+
+  assign upset    = |upsets;
+  assign upset_rx = committed_upset_rx || released_upset_rx;
 
   // storage, written from both clocks as a true dual-port block RAM
   /* verilator lint_off MULTIDRIVEN */
@@ -50,39 +53,25 @@ module hs_rx_ring
     if (write_enable) memory[write_address] <= {secded72_parity(write_data), write_data};
 
   // write pointer into clk_sys
-  logic [12:0] committed_gray, committed_gray_sys;
-
-  hs_tmr_reg #(.WIDTH(13)) committed_copies (
-    .clk(rx_clk), .rst_n(rx_rst_n), .en(1'b1), .d(13'(binary_to_gray(32'(committed)))),
-    .q(committed_gray), .mismatch(upset_rx)
+  hs_pointer_link #(.WIDTH(13)) committed_link (
+    .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_pointer(committed),
+    .dst_clk(clk), .dst_rst_n(rst_n), .dst_pointer(committed_sys),
+    .src_mismatch(committed_upset_rx), .dst_mismatch(upsets[3])
   );
-
-  hs_sync #(.WIDTH(13)) committed_sync (
-    .clk, .rst_n, .d(committed_gray), .q(committed_gray_sys)
-  );
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) committed_sys <= '0;
-    else        committed_sys <= 13'(gray_to_binary(32'(committed_gray_sys)));
 
   // read pointer into rx_clk, held while a scrub write is pending
-  logic [12:0] published, published_gray, released_gray_rx;
+  logic [12:0] published;
   logic        scrub_hold;
 
   hs_tmr_reg #(.WIDTH(13)) published_copies (
-    .clk, .rst_n, .en(!scrub_hold), .d(13'(binary_to_gray(32'(released)))), .q(published_gray),
-    .mismatch(upsets[0])
+    .clk, .rst_n, .en(!scrub_hold), .d(released), .q(published), .mismatch(upsets[0])
   );
 
-  assign published = 13'(gray_to_binary(32'(published_gray)));
-
-  hs_sync #(.WIDTH(13)) released_sync (
-    .clk(rx_clk), .rst_n(rx_rst_n), .d(published_gray), .q(released_gray_rx)
+  hs_pointer_link #(.WIDTH(13)) released_link (
+    .src_clk(clk), .src_rst_n(rst_n), .src_pointer(published),
+    .dst_clk(rx_clk), .dst_rst_n(rx_rst_n), .dst_pointer(released_rx),
+    .src_mismatch(upsets[2]), .dst_mismatch(released_upset_rx)
   );
-
-  always_ff @(posedge rx_clk or negedge rx_rst_n)
-    if (!rx_rst_n) released_rx <= '0;
-    else           released_rx <= 13'(gray_to_binary(32'(released_gray_rx)));
 
   // scrub walk
   typedef enum logic [1:0] {
