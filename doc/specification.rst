@@ -69,8 +69,10 @@ clk_bus     50 MHz    PLL B, VCO 450 MHz divided by 9
 
 The 25 MHz reference enters on the LLC PLL input (bank 6). No clock is
 divided in logic. Every crossing is a Gray-pointer FIFO (``hs_async_fifo``),
-a handshake (``hs_cfg_sync``, or ``hs_config_link`` for the register bus's
-configuration, a parity-sealed transfer register with a toggle) or a
+a handshake (``hs_cfg_sync``, ``hs_pointer_link`` for the receive ring's
+word pointers, which move a frame at a time, or ``hs_config_link`` for the
+register bus's configuration, a parity-sealed transfer register with a
+toggle) or a
 triplicated two-flop synchronizer (``hs_sync``), and each one is listed
 with its routed delay bound in the clock and reset plan.
 

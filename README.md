@@ -24,7 +24,7 @@ needs the tools of the `chip` machine image on PATH (yosys 0.69 with read_slang,
 |---|---|---|
 | Lint | `lint` | Verilator `-Wall` over the whole design, no warning allowed |
 | Reference model | `ref-check`, `reftest` | model formats against the RTL package, stress of table invariants, unit tests written from the specification |
-| Unit testbenches | `unit`, `unit-sdram` | SECDED codes, TMR registers, synchronizers, crossing FIFO, configuration handshake, flood guards, flow datapath, policy, register bus, SDRAM channel |
+| Unit testbenches | `unit`, `unit-sdram` | SECDED codes, TMR registers, synchronizers, crossing FIFO, configuration handshake, pointer link, flood guards, flow datapath, policy, register bus, SDRAM channel |
 | Testbench models | `tb-selftest` | PHY, SDRAM and SPI models each fail on a planted fault |
 | Top-level testbench | `test-short-ci` | short cases of the whole design against the reference model |
 | Pins | `pins` | every top-level port placed, bank and I/O standard as planned |
@@ -52,7 +52,7 @@ device's LUT sites, so no clock has a routed figure. The main work left is area,
 | Murphi models of the flow engine's ordering protocol | both pass (message model 916,095 states in 42 s, pipeline model 3,373,506 states in 148 s), seven planted faults caught | `runs/murphi.md` |
 | Bank scheduler cycle model, three mixes at 64-byte frames | bus use 58.3%, 63.2% and 47.7% against 70% usable | `runs/scheduler.md` |
 | Reference model and its tests | 5,586 checks pass, 337,021 format and stress checks pass | `make reftest`, `make ref-check` |
-| Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, guards, datapath, policy, register bus, SDRAM channel), and 43 planted faults are caught | `make unit unit-sdram unit-selftest` |
+| Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy, register bus, SDRAM channel), and 47 planted faults are caught | `make unit unit-sdram unit-selftest` |
 | Top-level testbench, CI set | 15 of 16 cases pass, the other is a listed miss | `make test-short-ci` |
 | Whole-design synthesis | 232 s on four processes, 761 triplicated registers (11,151 bits) found in three copies | `make synth`, `runs/pnr.md` |
 | Flip-flops | 79,322 of 83,640 (94.8%) after packing, down from 124,568 | `make pack` |
@@ -68,7 +68,7 @@ device's LUT sites, so no clock has a routed figure. The main work left is area,
 | Floorplan of the triplicated copies | with it the static placer never finishes legalising at 88%, and HeAP finds no legal place | regions sized for the copies fill half the die |
 | Unit timing alone (target a third over the clock) | datapath 128 MHz and guards 136 to 141 MHz meet 120 MHz; port clk_sys 124.8, rgmii_rxc 119.1 and clk_flow 123.2 MHz after the area work (one seed; 127 to 149 before) against 165, 165 and 120; SDRAM channel clk_sys 132 to 145 MHz against 165, clk_flow 131 to 139 against 120; policy does not route alone (placement estimates 55 to 56 MHz); aging walk 57.9 MHz and NAT pool 64.8 MHz alone against 120; the arbiter was not timed after its rework (20.5 MHz before) | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
 | Flow engine unit testbench | 3,091 checks pass, 6 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic. Counts differ between runs of one commit | `make unit-flow`, `tests/unit/flow` |
-| Top-level testbench | one listed miss: in age_drop one frame took 40.014 us port to port against 40 us | `tests/cases/known_misses.list` |
+| Top-level testbench | one listed miss: in age_drop one frame took 40.030 us port to port against 40 us (40.014 us before the ring pointers crossed by handshake, commit d4ad732) | `tests/cases/known_misses.list` |
 | Four-state reset check | fails: the alarm pin is unknown from 6 us after reset. The counter block's flagged events are unknown from then on. Event bits 5, 8 and 9 of both SDRAM channels' clk_sys groups are undriven in the elaborated netlist, which the counters do not count, and the source of the unknown value was not found | `make test-four-state` (10 minutes in Icarus) |
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
@@ -80,9 +80,11 @@ device's LUT sites, so no clock has a routed figure. The main work left is area,
 
 - The design does not fit the device (see above). CI packs it and reports the utilisation as a
   listed known miss instead of failing.
-- A port's receive ring passes its committed and released pointers to the other clock as Gray
-  values that jump by a whole frame at a time, so more than one bit can change at once through the
-  synchronizers. The receiving side can then see a pointer that was never written.
+- A port's receive ring passes its committed and released pointers to the other clock by a toggle
+  handshake (`hs_pointer_link`). A reset of the sending side clears its held copy at once, so a
+  transfer in flight at that moment can hand the other side one value that was never written, until
+  the next handshake a few cycles later. The Gray-coded crossing it replaced had the same exposure at
+  a reset, and a worse one at every frame.
 - The policy answers within 387 clk_flow cycles (4.30 us) with no slack left. Any register added
   between a lane match and the answer breaks the bound. The policy's bank select register is a
   plain register rewritten from the voted state every cycle, so an upset lasts one cycle.
