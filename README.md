@@ -69,7 +69,7 @@ device's LUT sites, so no clock has a routed figure. The main work left is area,
 | Unit timing alone (target a third over the clock) | datapath 128 MHz and guards 136 to 141 MHz meet 120 MHz; port clk_sys 124.8, rgmii_rxc 119.1 and clk_flow 123.2 MHz after the area work (one seed; 127 to 149 before) against 165, 165 and 120; SDRAM channel clk_sys 132 to 145 MHz against 165, clk_flow 131 to 139 against 120; policy does not route alone (placement estimates 55 to 56 MHz); aging walk 57.9 MHz and NAT pool 64.8 MHz alone against 120; the arbiter was not timed after its rework (20.5 MHz before) | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
 | Flow engine unit testbench | 3,091 checks pass, 6 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic. Counts differ between runs of one commit | `make unit-flow`, `tests/unit/flow` |
 | Top-level testbench | one listed miss: in age_drop one frame took 40.030 us port to port against 40 us (40.014 us before the ring pointers crossed by handshake, commit d4ad732) | `tests/cases/known_misses.list` |
-| Four-state reset check | fails: the alarm pin is unknown from 6 us after reset. The counter block's flagged events are unknown from then on. Event bits 5, 8 and 9 of both SDRAM channels' clk_sys groups are undriven in the elaborated netlist, which the counters do not count, and the source of the unknown value was not found | `make test-four-state` (10 minutes in Icarus) |
+| Four-state reset check | fails: the alarm pin is unknown from 6 us after reset. The counter block's flagged events are unknown from then on. Two sources were found: the bus domain's RAM events are unknown because the configuration store's block RAM is read before it is written (unknown in simulation, zero in the device), and one flow-domain pre-counter holds an unknown count from an unknown event soon after reset, whose source was not found | `make test-four-state` (10 minutes in Icarus) |
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
 | Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report; none exists yet | fit |
