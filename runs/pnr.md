@@ -285,6 +285,7 @@ allow-unconstrained option.
 | B | 74,361 (88%) | 54,540 (65%) | static | yes | strict legalising ran 45 minutes without finishing, stopped |
 | B | 74,361 (88%) | 54,540 (65%) | HeAP | yes | "Unable to find legal placement for cell 'ports[2].port.gray_copies.copy0.d_LUT4_Z_6'" |
 | B | 74,361 (88%) | 54,540 (65%) | static | no | placed (SA refinement 1,003 s), router1 stopped |
+| B | 74,361 (88%) | 54,540 (65%) | static | no | same placement, router2 stopped: overused wires grew from 23,433 at iteration 8 to 43,491 at iteration 19 |
 
 The static placer spreads to a target of 70% ("group COMB pre-spacer utilisation 95.90% (target
 70.00%)"), and HeAP's default maximum density is 0.9, so both run out of room in trial A. In trial
@@ -294,7 +295,7 @@ y 31 to 93, about half the die, so the legaliser had to fit every constrained ce
 unconstrained logic had already filled. The floorplan needs rework before it can be used at this
 utilisation.
 
-Router1 on trial B made slow progress: after 218,000 iterations and 1,394 s, 224,249 of 333,927
+Neither router got anywhere near a legal routing of trial B. Router1 made slow progress: after 218,000 iterations and 1,394 s, 224,249 of 333,927
 arcs were still to route, and a batch of 1,000 iterations took up to 450 s. The placement estimates
 before routing were 55.9 MHz for clk_sys, 29.1 MHz for clk_flow and clk_bus, and 61.8 to 83.5 MHz
 for the receive clocks.
