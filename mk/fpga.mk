@@ -88,7 +88,8 @@ $(FPGA_BUILD)/hs_top.config: $(FPGA_BUILD)/pnr.stamp
 	    python3 flow/placement_plot.py $(FPGA_BUILD)/routed.json --output $(FPGA_BUILD)/placement.png; fi; \
 	  python3 flow/check_timing.py $(FPGA_BUILD)/report.json --expect $(FPGA_CLOCKS) > $(FPGA_BUILD)/timing.txt; \
 	  timing=$$?; cat $(FPGA_BUILD)/timing.txt; \
-	  if [ $$routed -ne 0 ] || [ $$timing -ne 0 ]; then echo "pnr failed, see $(FPGA_BUILD)/pnr.log"; exit 1; fi
+	  regions=0; $(if $(FPGA_FLOORPLAN),python3 flow/check_regions.py $(FPGA_BUILD)/routed.json || regions=1;) \
+	  if [ $$routed -ne 0 ] || [ $$timing -ne 0 ] || [ $$regions -ne 0 ]; then echo "pnr failed, see $(FPGA_BUILD)/pnr.log"; exit 1; fi
 	mv $@.new $@
 
 pnr: $(FPGA_BUILD)/hs_top.config
