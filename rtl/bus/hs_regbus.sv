@@ -457,13 +457,22 @@ module hs_regbus
   );
 
   // PHY resets, held 10 ms after power-on
-  logic [18:0] phy_wait;
+  //
+  // The sum goes through a plain register before the copies, so that the
+  // packer puts that register, not a copy, into the adder's slices, and the
+  // three copies can be placed apart. The count then steps every other
+  // cycle, and 250,000 steps make the 10 ms.
+  logic [17:0] phy_wait, phy_wait_next;
   logic        phy_released;
 
-  assign phy_released = phy_wait == 19'd500_000;
+  assign phy_released = phy_wait == 18'd250_000;
 
-  hs_tmr_reg #(.WIDTH(19)) phy_reset_wait (
-    .clk(clk_bus), .rst_n(rst_cfg_n), .en(!phy_released), .d(phy_wait + 1'b1), .q(phy_wait),
+  always_ff @(posedge clk_bus or negedge rst_cfg_n)
+    if (!rst_cfg_n) phy_wait_next <= '0;
+    else            phy_wait_next <= phy_wait + 1'b1;
+
+  hs_tmr_reg #(.WIDTH(18)) phy_reset_wait (
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(!phy_released), .d(phy_wait_next), .q(phy_wait),
     .mismatch(bus_mismatch[5])
   );
 
