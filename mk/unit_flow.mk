@@ -1,7 +1,9 @@
 # Unit testbench of the flow engine, judged by the reference model
 
 UNIT_FLOW_DIR := $(BUILD)/unit_flow
-UNIT_FLOW_TIMEOUT ?= 600
+UNIT_FLOW_TIMEOUT ?= 1800
+UNIT_FLOW_SEED ?= 1
+UNIT_FLOW_ARGS = +verilator+rand+reset+2 +verilator+seed+$(UNIT_FLOW_SEED)
 UNIT_FLOW_RTL := rtl/common/hs_pkg.sv rtl/common/hs_ecc_pkg.sv rtl/bus/hs_bus_pkg.sv \
   $(filter-out %_pkg.sv,$(sort $(wildcard rtl/common/hs_*.sv))) $(sort $(wildcard rtl/flow/hs_*.sv)) rtl/port/hs_toeplitz.sv
 UNIT_FLOW_SOURCES := model/ref/hs_ref_dpi.sv tests/unit/hs_unit_pkg.sv tests/unit/flow/hs_flow_engine_tb.sv
@@ -25,8 +27,8 @@ $(UNIT_FLOW_BINARY): $(UNIT_FLOW_RTL) $(UNIT_FLOW_SOURCES) $(UNIT_FLOW_CC) tests
 # A run passes only when it exits 0 and its last line reports no failure.
 unit-flow: ref
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(UNIT_FLOW_BINARY)
-	@echo "run unit flow"
-	@timeout $(UNIT_FLOW_TIMEOUT) $(UNIT_FLOW_BINARY) +verilator+rand+reset+2 > $(UNIT_FLOW_DIR)/run.log 2>&1; \
+	@echo "run unit flow, seed $(UNIT_FLOW_SEED)"
+	@timeout $(UNIT_FLOW_TIMEOUT) $(UNIT_FLOW_BINARY) $(UNIT_FLOW_ARGS) > $(UNIT_FLOW_DIR)/run.log 2>&1; \
 	  status=$$?; grep '^FAIL' $(UNIT_FLOW_DIR)/run.log | head -n 40; summary=$$(tail -n 1 $(UNIT_FLOW_DIR)/run.log); \
 	  echo "unit flow: $$summary (exit $$status)"; \
 	  [ $$status -eq 0 ] && echo "$$summary" | grep -q '^[1-9][0-9]* passed, 0 failed$$'
@@ -43,7 +45,7 @@ UNIT_FLOW_EXPECTATIONS = $(sort $(shell grep -oh 'expect_that."[a-z_]*"' tests/u
 unit-flow-selftest: ref
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(UNIT_FLOW_BINARY)
 	@missed=""; \
-	plant_run() { timeout $(UNIT_FLOW_TIMEOUT) $(UNIT_FLOW_BINARY) +verilator+rand+reset+2 +plant=$$1 $$2 \
+	plant_run() { timeout $(UNIT_FLOW_TIMEOUT) $(UNIT_FLOW_BINARY) $(UNIT_FLOW_ARGS) +plant=$$1 $$2 \
 	  > $(UNIT_FLOW_DIR)/plant-$$1.log 2>&1; echo $$? > $(UNIT_FLOW_DIR)/plant-$$1.status; }; \
 	plant_run expect_all "" & \
 	set -- $(UNIT_FLOW_PLANTS); \

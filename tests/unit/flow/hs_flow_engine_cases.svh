@@ -9,6 +9,9 @@
   localparam int ROW_NO_ROOM = 9069;
   localparam int ROW_ECC = 9083;
   localparam int ROW_RESET = 9097;
+  localparam int ROW_CHAIN = 9111;
+  localparam int ROW_CHAIN_ECC = 9125;
+  localparam int ROW_TABLES = 9139;
   localparam int ROW_FAR = 12000;
 
   function automatic int count_key_in_window(int home, flow_key_t key);
@@ -300,8 +303,10 @@
     remote_ip = REMOTE | 32'h0000_3003;
     remote_port = 16'd80;
     if (!find_flow(INSIDE_PLAIN, remote_ip, remote_port, PROTO_TCP, 'hFFFC0, ROW_FAIRNESS << 6, 0, ip_a, port_a)) return;
-    if (!find_flow(INSIDE_PLAIN | 32'h0000_4000, remote_ip, remote_port, PROTO_TCP, 'hFFFC0, ROW_FAIRNESS << 6, 0, ip_b,
-                   port_b)) return;
+    // the search sets the inside address's low half itself, so B is the search's next key
+    if (!find_flow(INSIDE_PLAIN, remote_ip, remote_port, PROTO_TCP, 'hFFFC0, ROW_FAIRNESS << 6, 1, ip_b, port_b))
+      return;
+    check(ip_a != ip_b || port_a != port_b, $sformatf("%s: setup, flows A and B have one key", case_name));
     tcp_handshake(0, 1, ip_a, port_a, remote_ip, remote_port, 32'h2000_0000, 32'h8000_0000);
     tcp_handshake(2, 3, ip_b, port_b, remote_ip, remote_port, 32'h3000_0000, 32'h9000_0000);
     slot_a = slot_of_key(home_of(ip_a, port_a, remote_ip, remote_port, PROTO_TCP),
@@ -952,6 +957,217 @@
     finish_case();
   endtask
 
+  // ------------------------------------------------------------------ chains after a change of the row
+
+  // A chained packet works on the record and the lookup findings that the packet before it left.
+  // Each case below changes the row inside the chain, so findings kept from the chain's first
+  // read would send a later packet to the wrong slot or make it insert a second time.
+
+  // home H holds a flow of its own and H+1 to H+3 hold flows homed at H+1, so H keeps bound 0
+  // and an insert at H must read past the bound and land at distance 4
+  task automatic fill_displacing_window(int home, logic [31:0] remote_ip, logic [15:0] remote_port);
+    logic [31:0] ip;
+    logic [15:0] port;
+    if (!find_flow(INSIDE_PLAIN, remote_ip, remote_port, PROTO_UDP, 'hFFFFF, home, 0, ip, port)) return;
+    send(udp(0, ip, port, remote_ip, remote_port));
+    for (int i = 0; i < 3; i++) begin
+      if (!find_flow(INSIDE_PLAIN, remote_ip, remote_port, PROTO_UDP, 'hFFFFF, home + 1, i, ip, port))
+        return;
+      send(udp(2, ip, port, remote_ip, remote_port), 12 * (i + 1));
+    end
+    settle();
+    flush_recent();
+  endtask
+
+  // five packets of one flow, sides alternating, 12 cycles apart
+  task automatic send_chain(logic [31:0] ip, logic [15:0] port, logic [31:0] remote_ip, logic [15:0] remote_port,
+                            int first_ingress = 0);
+    for (int i = 0; i < 5; i++)
+      if ((i % 2 == 0) == (first_ingress == 0)) send(udp(0, ip, port, remote_ip, remote_port), 12 * i);
+      else send(udp(1, remote_ip, remote_port, ip, port), 12 * i);
+  endtask
+
+  task automatic case_chain_after_insert();
+    logic [31:0] remote_ip, ip;
+    logic [15:0] remote_port, port;
+    int home, first, chained, forwarded;
+    flow_key_t key;
+    start_case("chain_after_insert");
+    remote_ip = REMOTE | 32'h0000_B00B;
+    remote_port = 16'd4500;
+    home = (ROW_CHAIN << 6) | 24;
+    fill_displacing_window(home, remote_ip, remote_port);
+    if (!find_flow(INSIDE_PLAIN, remote_ip, remote_port, PROTO_UDP, 'hFFFFF, home, 1, ip, port)) return;
+    key = make_desc_key(udp(0, ip, port, remote_ip, remote_port));
+    first = accepted.size();
+    chained = events_seen[1];
+    send_chain(ip, port, remote_ip, remote_port);
+    settle();
+    chained = events_seen[1] - chained;
+    check(chained >= 4, $sformatf("%s: setup, %0d of 4 packets chained behind the first", case_name, chained));
+    forwarded = 0;
+    for (int i = first; i < accepted.size(); i++) if (accepted[i].verdict.forward) forwarded++;
+    expect_that("chain_insert_forwarded", accepted.size() - first == 5 && forwarded == 5,
+                $sformatf("%s: %0d of 5 packets forwarded", case_name, forwarded));
+    expect_that("chain_insert_policy", policy_requests[key_text(key)] == 1,
+                $sformatf("%s: %0d policy requests for one new flow, expected 1", case_name,
+                          policy_requests[key_text(key)]));
+    expect_that("chain_insert_slot", count_key_in_window(home, key) == 1 && slot_of_key(home, key) == home + 4,
+                $sformatf("%s: %0d entries of the flow, first at slot %0d, expected one at %0d", case_name,
+                          count_key_in_window(home, key), slot_of_key(home, key), home + 4));
+    expect_that("chain_insert_bound", slot_record(home).bound == 4'd4,
+                $sformatf("%s: home bound %0d, expected 4", case_name, slot_record(home).bound));
+    finish_case();
+  endtask
+
+  // The first packet is refused by a full policy, so the next one in the chain is a first packet
+  // in turn. It must find the window as the chain's read left it, searched only up to the home
+  // bound 0, and insert next to the home slot, which raises the bound to exactly 1.
+  task automatic case_chain_after_refusal();
+    logic [31:0] remote_ip, ip;
+    logic [15:0] remote_port, port;
+    int home, first, chained, forwarded;
+    flow_key_t key;
+    start_case("chain_after_refusal");
+    remote_ip = REMOTE | 32'h0000_C00C;
+    remote_port = 16'd4501;
+    home = (ROW_CHAIN << 6) | 44;
+    if (!find_flow(INSIDE_PLAIN, remote_ip, remote_port, PROTO_UDP, 'hFFFFF, home, 0, ip, port)) return;
+    send(udp(0, ip, port, remote_ip, remote_port));
+    settle();
+    flush_recent();
+    if (!find_flow(INSIDE_PLAIN, remote_ip, remote_port, PROTO_UDP, 'hFFFFF, home, 1, ip, port)) return;
+    key = make_desc_key(udp(0, ip, port, remote_ip, remote_port));
+    first = accepted.size();
+    chained = events_seen[1];
+    policy_full_next = 1;
+    send_chain(ip, port, remote_ip, remote_port);
+    settle();
+    policy_full_next = 0;
+    chained = events_seen[1] - chained;
+    check(chained >= 4, $sformatf("%s: setup, %0d of 4 packets chained behind the first", case_name, chained));
+    forwarded = 0;
+    for (int i = first + 1; i < accepted.size(); i++) if (accepted[i].verdict.forward) forwarded++;
+    expect_that("chain_refusal_verdicts", accepted.size() - first == 5 && !accepted[first].verdict.forward &&
+                                        forwarded == 4,
+                $sformatf("%s: first packet forward %0d, %0d of the 4 behind it forwarded, expected a drop then 4",
+                          case_name, accepted[first].verdict.forward, forwarded));
+    expect_that("chain_refusal_policy", policy_requests[key_text(key)] == 2,
+                $sformatf("%s: %0d policy requests, expected 2 (the refused packet and the next one)", case_name,
+                          policy_requests[key_text(key)]));
+    expect_that("chain_refusal_slot", count_key_in_window(home, key) == 1 && slot_of_key(home, key) == home + 1,
+                $sformatf("%s: %0d entries of the flow, first at slot %0d, expected one at %0d", case_name,
+                          count_key_in_window(home, key), slot_of_key(home, key), home + 1));
+    expect_that("chain_refusal_bound", slot_record(home).bound == 4'd1,
+                $sformatf("%s: home bound %0d, expected 1", case_name, slot_record(home).bound));
+    finish_case();
+  endtask
+
+  // the first packet meets a double error in the flow's own slot, which is written back empty;
+  // the next packet of the chain finds no entry and inserts where the model does, in that slot
+  task automatic case_chain_after_invalidation();
+    logic [31:0] remote_ip, ip;
+    logic [15:0] remote_port, port;
+    int home, first, chained, forwarded;
+    flow_key_t key;
+    start_case("chain_after_invalidation");
+    remote_ip = REMOTE | 32'h0000_D00D;
+    remote_port = 16'd4502;
+    home = (ROW_CHAIN_ECC << 6) | 10;
+    if (!find_flow(INSIDE_PLAIN, remote_ip, remote_port, PROTO_UDP, 'hFFFFF, home, 0, ip, port)) return;
+    key = make_desc_key(udp(0, ip, port, remote_ip, remote_port));
+    send(udp(0, ip, port, remote_ip, remote_port));
+    settle();
+    flush_recent();
+    flip(home, 5, 0);
+    flip(home, 5, 31);
+    first = accepted.size();
+    chained = events_seen[1];
+    send_chain(ip, port, remote_ip, remote_port, 1);
+    settle();
+    chained = events_seen[1] - chained;
+    check(chained >= 4, $sformatf("%s: setup, %0d of 4 packets chained behind the first", case_name, chained));
+    forwarded = 0;
+    for (int i = first + 1; i < accepted.size(); i++) if (accepted[i].verdict.forward) forwarded++;
+    expect_that("chain_invalidation_verdicts", accepted.size() - first == 5 && !accepted[first].verdict.forward &&
+                                             accepted[first].verdict.reason == REASON_ECC && forwarded == 4,
+                $sformatf("%s: first packet forward %0d reason %0d, %0d of the 4 behind it forwarded, expected an ECC drop then 4",
+                          case_name, accepted[first].verdict.forward, accepted[first].verdict.reason, forwarded));
+    expect_that("chain_invalidation_slot", count_key_in_window(home, key) == 1 && slot_of_key(home, key) == home,
+                $sformatf("%s: %0d entries of the flow, first at slot %0d, expected one in the invalidated home %0d",
+                          case_name, count_key_in_window(home, key), slot_of_key(home, key), home));
+    finish_case();
+  endtask
+
+  // ------------------------------------------------------------------ errors in the arbiter's context tables
+
+  // The per-context fields (fields_table) and the per-lock lookup findings (lookup_table) are
+  // reached by name while a first packet waits for the policy. A renamed table breaks the build
+  // of this testbench instead of skipping the case.
+  task automatic context_table_error(string name, bit lock_table, bit two_bits, logic [15:0] remote_port);
+    logic [31:0] ip, remote_ip;
+    logic [15:0] port;
+    flow_key_t key;
+    int tag, row, corrected, uncorrectable, first;
+    longint start;
+    start_case(name);
+    remote_ip = REMOTE | 32'h0000_7777;
+    if (!fresh_flow(ROW_TABLES, remote_port, ip, port)) return;
+    key = make_desc_key(udp(0, ip, port, remote_ip, remote_port));
+    policy_hold = 1;
+    first = accepted.size();
+    send(udp(0, ip, port, remote_ip, remote_port));
+    start = cycle;
+    while (!policy_tag_of.exists(key_text(key)) && cycle - start < 20000) @(posedge clk);
+    if (!policy_tag_of.exists(key_text(key))) begin
+      check(0, $sformatf("%s: setup, the first packet never asked the policy", case_name));
+      policy_hold = 0;
+      finish_case();
+      return;
+    end
+    wait_cycles(50);
+    tag = policy_tag_of[key_text(key)];
+    row = int'(dut.arbiter.ctx_q[tag].lock);
+    corrected = arbiter_corrected;
+    uncorrectable = arbiter_uncorrectable;
+    // one data bit (the arrival number's low bit, or the empty slot's), or two check bits
+    if (!lock_table) begin
+      if (two_bits) begin
+        dut.arbiter.fields_table[tag][13] = ~dut.arbiter.fields_table[tag][13];
+        dut.arbiter.fields_table[tag][14] = ~dut.arbiter.fields_table[tag][14];
+      end else begin
+        dut.arbiter.fields_table[tag][4] = ~dut.arbiter.fields_table[tag][4];
+      end
+    end else begin
+      if (two_bits) begin
+        dut.arbiter.lookup_table[row][27] = ~dut.arbiter.lookup_table[row][27];
+        dut.arbiter.lookup_table[row][28] = ~dut.arbiter.lookup_table[row][28];
+      end else begin
+        dut.arbiter.lookup_table[row][10] = ~dut.arbiter.lookup_table[row][10];
+      end
+    end
+    policy_hold = 0;
+    settle();
+    corrected = arbiter_corrected - corrected;
+    uncorrectable = arbiter_uncorrectable - uncorrectable;
+    $display("  context %0d lock %0d: %0d corrected and %0d uncorrectable RAM events", tag, row, corrected,
+             uncorrectable);
+    expect_that("table_error_handled", accepted.size() - first == 1 && accepted[first].has_verdict &&
+                                     accepted[first].verdict.forward,
+                $sformatf("%s: the packet was not forwarded as without the error", case_name));
+    expect_that("table_error_counted", two_bits ? uncorrectable >= 1 : (corrected >= 1 && uncorrectable == 0),
+                $sformatf("%s: %0d corrected and %0d uncorrectable RAM events, expected %s", case_name, corrected,
+                          uncorrectable, two_bits ? "an uncorrectable one" : "a corrected one alone"));
+    finish_case();
+  endtask
+
+  task automatic case_context_table_errors();
+    context_table_error("context_fields_single_error", 0, 0, 16'd610);
+    context_table_error("context_fields_double_error", 0, 1, 16'd611);
+    context_table_error("lock_lookup_single_error", 1, 0, 16'd612);
+    context_table_error("lock_lookup_double_error", 1, 1, 16'd613);
+  endtask
+
   // ------------------------------------------------------------------ run
 
   task automatic run_cases(string only);
@@ -968,4 +1184,8 @@
     if (only == "" || only == "translated_insert_during_walk") case_translated_insert_during_walk();
     if (only == "" || only == "reset_flow_nat_rebuild") case_reset_flow_nat_rebuild();
     if (only == "" || only == "table_reinit") case_table_reinit();
+    if (only == "" || only == "chain_after_insert") case_chain_after_insert();
+    if (only == "" || only == "chain_after_refusal") case_chain_after_refusal();
+    if (only == "" || only == "chain_after_invalidation") case_chain_after_invalidation();
+    if (only == "" || only == "context_table_errors") case_context_table_errors();
   endtask

@@ -539,6 +539,7 @@ module hs_flow_engine_tb;
   bit policy_hold = 0;
   int policy_full_next = 0;
   int policy_requests [string];
+  int policy_tag_of [string];         // latest policy tag of a key, the context number
 
   typedef struct {
     logic [4:0] tag;
@@ -613,6 +614,7 @@ module hs_flow_engine_tb;
         policy_jobs.push_back(job);
         if (!policy_requests.exists(key_text(pol_req_key))) policy_requests[key_text(pol_req_key)] = 0;
         policy_requests[key_text(pol_req_key)]++;
+        policy_tag_of[key_text(pol_req_key)] = int'(pol_req_tag);
         if (job.full) mark_policy_full(job);
       end
       if (policy_jobs.size() != 0 && policy_jobs[0].due <= cycle && !policy_hold) begin
@@ -821,6 +823,14 @@ module hs_flow_engine_tb;
   int events_seen [16];
   always @(posedge clk) for (int i = 0; i < 16; i++) if (rst_n && events[i]) events_seen[i]++;
 
+  // the arbiter's own RAM events, apart from the walk's, which share the engine's bits 11 and 12
+  int arbiter_corrected = 0, arbiter_uncorrectable = 0;
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.arbiter.events[8]) arbiter_corrected++;
+      if (dut.arbiter.events[9]) arbiter_uncorrectable++;
+    end
+
   // engine reset; with a cleared table as after a clk_sys reset
   task automatic reset_engine(bit clear_table, int wait_rebuild = 1);
     rst_n <= 1'b0;
@@ -917,6 +927,24 @@ module hs_flow_engine_tb;
     return flow_record_t'(peek_slot(slot, corrected, uncorrectable));
   endfunction
 
+  // Block and distributed RAM leave configuration as zero, a valid code word. The simulator's
+  // random initial values would make every word read before its first write a RAM error, so the
+  // arbiter's RAMs start as zero as on the device.
+  initial begin
+    foreach (dut.arbiter.ctx_ram[i]) dut.arbiter.ctx_ram[i] = '0;
+    foreach (dut.arbiter.rec_ram[i]) dut.arbiter.rec_ram[i] = '0;
+    foreach (dut.arbiter.rrb_ram[i]) dut.arbiter.rrb_ram[i] = '0;
+    foreach (dut.arbiter.key_ram_a[i]) dut.arbiter.key_ram_a[i] = '0;
+    foreach (dut.arbiter.key_ram_b[i]) dut.arbiter.key_ram_b[i] = '0;
+    foreach (dut.arbiter.slot_table[i]) dut.arbiter.slot_table[i] = '0;
+    foreach (dut.arbiter.fold_table[i]) dut.arbiter.fold_table[i] = '0;
+    foreach (dut.arbiter.fields_table[i]) dut.arbiter.fields_table[i] = '0;
+    foreach (dut.arbiter.port_table[i]) dut.arbiter.port_table[i] = '0;
+    foreach (dut.arbiter.window_table[i]) dut.arbiter.window_table[i] = '0;
+    foreach (dut.arbiter.ecc_table[i]) dut.arbiter.ecc_table[i] = '0;
+    foreach (dut.arbiter.lookup_table[i]) dut.arbiter.lookup_table[i] = '0;
+  end
+
   `include "hs_flow_engine_cases.svh"
 
   // ------------------------------------------------------------------ run
@@ -924,7 +952,13 @@ module hs_flow_engine_tb;
   initial begin
     policy_rule_t rule;
     string only;
+    int seed;
     if (!$value$plusargs("case=%s", only)) only = "";
+
+    // without a seed the simulator draws one of its own, so such a run cannot be repeated
+    if (!$value$plusargs("verilator+seed+%d", seed)) seed = 0;
+    $display("seed %0d", seed);
+    check(seed != 0, "no seed given: run with +verilator+seed+N (N not 0), as make unit-flow does");
 
     config_flow = '0;
     config_flow.ports_enabled = 1'b1;
@@ -987,6 +1021,7 @@ module hs_flow_engine_tb;
     $display("%0d packets judged by the model, %0d reads, %0d writes, %0d cycles", judged, reads.size(),
              writes.size(), cycle);
     for (int i = 0; i < 16; i++) $display("  events bit %0d pulsed %0d times", i, events_seen[i]);
+    $display("  arbiter RAM events: %0d corrected, %0d uncorrectable", arbiter_corrected, arbiter_uncorrectable);
     finish();
   end
 
