@@ -66,7 +66,7 @@ device's LUT sites, so no clock has a routed figure. The main work left is area,
 | Fit on the LFE5U-85F | packed 141,092 TRELLIS_COMB (168.7%, was 221%), block RAMs 160 of 208 | each flow arbiter is 31,070 LUT sites (plan 5,000), mostly its 2,788 triplicated bits with voters and compares, SECDED decoders and 64-bit staging registers; the policy is 17,657 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle; every triplicated bit costs about 1.5 LUTs. Per-unit figures are in `runs/pnr.md` |
 | Place and route, every clock, seeds | not run on the whole design, which does not fit. Trials with stand-in arbiters and policy (88% of the LUT sites) place, and neither router1 nor router2 got near a legal routing of them | `runs/pnr.md` |
 | Floorplan of the triplicated copies | the script now places every copy itself in bands two tiles wide, fixed, before the placer starts. On the 88% trial the static placer then finishes in 15.3 min (23.0 min without the floorplan) at 52% more wirelength, and `flow/check_regions.py`, run by `make pnr`, failed on the trial only on the 18 copies of `regbus.phy_reset_wait`, whose adder fed all three copies so the packer put them into one carry chain's slices (fixed in the RTL since, not yet placed again). HeAP fails on the fixed carry chains | `runs/floorplan.md`; nothing routed |
-| Unit timing alone (target a third over the clock) | datapath 128 MHz and guards 136 to 141 MHz meet 120 MHz; port clk_sys 124.8, rgmii_rxc 119.1 and clk_flow 123.2 MHz after the area work (one seed; 127 to 149 before) against 165, 165 and 120; SDRAM channel clk_sys 132 to 145 MHz against 165, clk_flow 131 to 139 against 120; policy does not route alone (placement estimates 55 to 56 MHz); aging walk 57.9 MHz and NAT pool 64.8 MHz alone against 120; the arbiter was not timed after its rework (20.5 MHz before) | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
+| Unit timing alone (target a third over the clock) | datapath 128 MHz and guards 136 to 141 MHz meet 120 MHz; port clk_sys 124.8, rgmii_rxc 119.1 and clk_flow 123.2 MHz after the area work (one seed; 127 to 149 before) against 165, 165 and 120; SDRAM channel clk_sys 132 to 145 MHz against 165, clk_flow 131 to 139 against 120; policy does not route alone (placement estimates 55 to 56 MHz); aging walk 57.9 MHz and NAT pool 64.8 MHz alone against 120; the arbiter after its rework 27.6 MHz alone (20.5 MHz before) | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
 | Flow engine unit testbench | with seed 1, 3,307 checks pass and 7 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic, and in row_fairness_chain 3 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
 | Top-level testbench | one listed miss: in age_drop one frame took 40.030 us port to port against 40 us (40.014 us before the ring pointers crossed by handshake, commit d4ad732) | `tests/cases/known_misses.list` |
 | Four-state reset check | fails: the alarm pin is unknown from 6 us after reset. The counter block's flagged events are unknown from then on. Two sources were found: the bus domain's RAM events are unknown because the configuration store's block RAM is read before it is written (unknown in simulation, zero in the device), and one flow-domain pre-counter holds an unknown count from an unknown event soon after reset, whose source was not found | `make test-four-state` (10 minutes in Icarus) |

@@ -114,3 +114,19 @@ line for line. On commit b6e5757 it came to 34,232 LUT sites and 16,121 flip-flo
 for the rework above on the same base, so it was not merged. Its planted faults showed a gap in the
 flow engine testbench: a chain whose stored lookup state is out of date (the handed-over home bound
 off by one, or the chain state stored only after an insert) was not caught by any case.
+
+## Timing after the rework
+
+The arbiter of commit 0550e1d was placed and routed alone from its unit netlist of `make synth`
+(`nextpnr-ecp5 --out-of-context --placer static --seed 1`, clk at 120 MHz, 32,648 TRELLIS_COMB and
+15,289 flip-flops). It routed at 27.62 MHz, against 20.53 MHz for the first engine and 120 MHz
+wanted:
+
+    ERROR: Max frequency for clock 'clk': 27.62 MHz (FAIL at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source misc_reg.copy1.value_TRELLIS_FF_Q_7.Q
+    Info: 5.43 ns logic, 30.77 ns routing
+
+The worst path starts at a copy of the lock port's registers and runs through 28 LUTs of the
+context state machines' next state, with routing 85% of the delay, since the design spreads over
+the device. The next-state logic of the 32 contexts still fans out from the voted state, so the
+timing work on this unit has not started.
