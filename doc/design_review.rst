@@ -469,3 +469,17 @@ wrong, and low when a figure changes and the design does not.
        not counted, so the count sees two of every three single upsets.
      - make unit (TMR register testbench checks the flag for an upset of
        each copy)
+   * - 45
+     - The recent-record tags of each flow arbiter were triplicated as
+       control state. They cost about 2,000 flip-flops and 600 LUT sites
+       an arbiter, in a design that does not fit the device, and they only
+       name slots whose records the table also holds.
+     - medium
+     - Each tag is held once with the (72,64) check bits over its valid
+       bit and slot, and checked at the end of every copy. A tag with an
+       error is cleared and the copy is a miss. A write clears every tag
+       naming its slot, so an upset cannot leave two tags on one slot.
+     - - make unit-flow, every case with recent-record hits (no upset)
+       - not yet covered with an upset, planned ``make unit-flow`` case
+         that flips a tag bit of a buffered record and expects the table
+         to match the model

@@ -613,6 +613,15 @@ copies costs about one LUT a bit, about 16,000 LUTs over the design, and
 the two-copy compare costs half that while still seeing two of every
 three single upsets.
 
+The flow arbiter's recent-record tags are a cache directory rather than
+control state, so each tag is held once in flip-flops with the (72,64)
+check bits over its valid bit and slot. A tag is checked at the end of
+every copy that used it. A tag with an error, single or double, is cleared
+and the copy counts as a miss, so the request reads the table. A write to
+the channel clears every tag that names its slot, so an upset that turns
+one tag into the slot of another cannot leave a stale copy behind, and a
+tag that an upset hid from its write fails its check before it is used.
+
 Every RAM word carries SECDED, in block RAM and distributed RAM with the
 (72,64) code and in SDRAM with the beat code, which also covers the beat's
 address. A single error is corrected and counted. Every block RAM word is
@@ -637,6 +646,8 @@ receive ring       an error while the frame is sent ends it with TX_ER and a
                    ``ECC``
 reorder buffer     the frame is dropped with ``ECC``
 recent records     the copy is discarded and the record read from the table
+recent-record tag  the tag is cleared and the record read from the table,
+                   after a single error as well
 context RAM        the packet is dropped with ``ECC`` and its lock released
 context tables     the arbiter's per-context and per-lock fields in distributed
                    RAM are used as read, with the event counted and the alarm

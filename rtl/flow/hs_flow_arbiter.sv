@@ -6,8 +6,8 @@
 // the row. A granted context takes a recent record or reads its window,
 // goes through the datapath and writes back, and the lock passes down the
 // chain or to the next waiter only when that write has been accepted.
-// Contexts, locks, recent-record tags and the in-progress list are
-// triplicated. Descriptors, records and keys live in SECDED RAMs, and each
+// Contexts, locks and the in-progress list are triplicated, and the
+// recent-record tags are held once with check bits. Descriptors, records and keys live in SECDED RAMs, and each
 // RAM port has one owner at a time, settled by the start conditions below.
 // Context fields with one writer and the lookup findings of each lock entry
 // sit in small SECDED distributed RAMs, a copy for each read port, and a
@@ -207,9 +207,11 @@ module hs_flow_arbiter
     logic   walk_preempt;
   } lock_t;
 
+  // An invalid tag is the all-zero word, which is a code word.
   typedef struct packed {
-    logic  valid;
-    slot_t slot;
+    logic [7:0] check;
+    logic       valid;
+    slot_t      slot;
   } rrb_tag_t;
 
   typedef struct packed {
@@ -256,7 +258,7 @@ module hs_flow_arbiter
   rrb_tag_t [CONTEXTS-1:0] tag_q, tag_d;
   pend_t    [PENDING-1:0]  pend_q, pend_d;
   misc_t                   misc_q, misc_d;
-  logic [4:0]              tmr_mismatch;
+  logic [3:0]              tmr_mismatch;
 
   hs_tmr_reg #(.WIDTH($bits(ctx_q))) ctx_reg (
     .clk, .rst_n, .en(1'b1), .d(ctx_d), .q(ctx_q), .mismatch(tmr_mismatch[0])
@@ -264,15 +266,19 @@ module hs_flow_arbiter
   hs_tmr_reg #(.WIDTH($bits(lock_q))) lock_reg (
     .clk, .rst_n, .en(1'b1), .d(lock_d), .q(lock_q), .mismatch(tmr_mismatch[1])
   );
-  hs_tmr_reg #(.WIDTH($bits(tag_q))) tag_reg (
-    .clk, .rst_n, .en(1'b1), .d(tag_d), .q(tag_q), .mismatch(tmr_mismatch[2])
-  );
   hs_tmr_reg #(.WIDTH($bits(pend_q))) pend_reg (
-    .clk, .rst_n, .en(1'b1), .d(pend_d), .q(pend_q), .mismatch(tmr_mismatch[3])
+    .clk, .rst_n, .en(1'b1), .d(pend_d), .q(pend_q), .mismatch(tmr_mismatch[2])
   );
   hs_tmr_reg #(.WIDTH($bits(misc_q))) misc_reg (
-    .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q), .mismatch(tmr_mismatch[4])
+    .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q), .mismatch(tmr_mismatch[3])
   );
+
+  // The tags are a cache directory, so they are kept once. A tag is checked
+  // when a copy ends, and a tag with an error is cleared and its copy
+  // counts as a miss, which is safe because the table holds the record.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) tag_q <= '0;
+    else        tag_q <= tag_d;
 
   logic [CONTEXTS-1:0] in_state [STATES];
   always_comb
@@ -343,6 +349,26 @@ module hs_flow_arbiter
 
   // ------------------------------------------------------------------ RAMs
 
+  // A word with fewer than 64 data bits is decoded over its own columns, and
+  // a syndrome naming a bit the word does not hold counts as uncorrectable.
+  // This leaves out most of the syndrome compares of the full decoder.
+  function automatic secded72_result_t narrow_decode(logic [71:0] word, int width);
+    secded72_result_t result;
+    logic [7:0]       syndrome;
+    logic             found;
+    syndrome    = word[71:64] ^ secded72_check(word[63:0]);
+    found       = 1'b0;
+    result.data = word[63:0];
+    for (int j = 0; j < 64; j++)
+      if (j < width && syndrome == COLUMN[j]) begin
+        result.data[j] = ~word[j];
+        found          = 1'b1;
+      end
+    result.corrected     = found || ($countones(syndrome) == 1);
+    result.uncorrectable = (syndrome != 8'h00) && !result.corrected;
+    return result;
+  endfunction
+
   // the key of each context as two SECDED words, the upper one holding 40
   // bits, one copy for the lock port and one for the scanner
   logic [119:0] key_ram_a [CONTEXTS];
@@ -367,7 +393,7 @@ module hs_flow_arbiter
     secded72_result_t low, high;
     key_entry_t       entry;
     low   = secded72_decode(word[71:0]);
-    high  = secded72_decode({word[119:112], 24'd0, word[111:72]});
+    high  = narrow_decode({word[119:112], 24'd0, word[111:72]}, 40);
     entry.key           = {high.data[39:0], low.data};
     entry.corrected     = low.corrected || high.corrected;
     entry.uncorrectable = low.uncorrectable || high.uncorrectable;
@@ -500,7 +526,7 @@ module hs_flow_arbiter
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0]    verdict_beat;
   logic          resp_walk;
-  flow_key_t     handler_policy_key;
+  logic          handler_flight;
   logic          preempt_now;
   logic          hash_busy, hash_done;
 
@@ -700,9 +726,17 @@ module hs_flow_arbiter
   end
 
   // the copy counts only if the tag still names the slot and the record has the key
+  /* verilator lint_off UNUSEDSIGNAL */
+  secded72_result_t copy_tag_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             copy_tag_error;
+  assign copy_tag_word  = narrow_decode({tag_q[rrb_copy_entry].check, 43'd0, tag_q[rrb_copy_entry].valid,
+                                        tag_q[rrb_copy_entry].slot}, 21);
+  assign copy_tag_error = copy_tag_word.corrected || copy_tag_word.uncorrectable;
+
   assign rrb_copy_done = rrb_busy && rrb_beat == 3'd4;
   assign rrb_record    = {rrb_word.data, rrb_copy_data};
-  assign rrb_copy_hit  = !rrb_copy_bad && !rrb_word.uncorrectable
+  assign rrb_copy_hit  = !rrb_copy_bad && !rrb_word.uncorrectable && !copy_tag_error
                       && tag_q[rrb_copy_entry].valid && tag_q[rrb_copy_entry].slot == rrb_copy_slot
                       && (ctx_q[rrb_copy_ctx].phase == PH_REPLY
                           || (rrb_record.entry_type == ENTRY_FLOW && !key_b_entry.uncorrectable
@@ -745,18 +779,18 @@ module hs_flow_arbiter
     req       = '0;
     req.epoch = epoch;
     req.count = 5'd1;
+    // a read carries whatever data is at hand, which saves a 256-bit select
+    req.data  = (source == SRC_HANDLER) ? handler_write_data : walk_write_data;
     case (source)
       SRC_HANDLER: begin
         req.op    = MEM_WRITE;
         req.row   = handler_write_slot[SLOT_BITS-1:ROW_SLOT_BITS];
         req.first = handler_write_slot[ROW_SLOT_BITS-1:0];
-        req.data  = handler_write_data;
       end
       SRC_WALK_WRITE: begin
         req.op    = MEM_WRITE;
         req.row   = walk_write_slot[SLOT_BITS-1:ROW_SLOT_BITS];
         req.first = walk_write_slot[ROW_SLOT_BITS-1:0];
-        req.data  = walk_write_data;
       end
       SRC_WALK_READ: begin
         req.op    = MEM_READ;
@@ -870,7 +904,6 @@ module hs_flow_arbiter
   assign scan_store_alias = scan_valid && scan_hit_now && !row_hit[scan_row] && scan_phase == PH_LOCKLESS;
 
   // record beats follow the scan cycle, into the lock's words or, for a reply's alias, the context's
-  logic [255:0] scan_words;
   logic [7:0]   scan_base;
   logic         scan_store;
   assign scan_store = scan_store_hit || scan_store_home || scan_store_alias;
@@ -897,10 +930,10 @@ module hs_flow_arbiter
       scan_to_ctx <= 1'b1;
     end
 
-  assign scan_words = scan_to_ctx ? {64'd0, 52'd0, scan_alias.primary_slot, scan_alias.nat_port,
-                                     scan_alias.primary_ip_a, scan_alias.primary_ip_b, scan_alias.primary_port_a,
-                                     scan_alias.primary_port_b, scan_alias.primary_proto}
-                                  : scan_resp.data;
+  // A reply's alias goes to context words 5 to 7 as its own words 2, 3 and
+  // 0, which hold the primary key, the NAT port and the primary slot.
+  logic [1:0] scan_word;
+  assign scan_word = scan_to_ctx ? 2'(scan_beat + 3'd2) : 2'(scan_beat);
 
   // the next step of a lookup once its last slot is in
   logic       scan_last, next_hit, next_empty_found, next_ecc_bad, need_empty;
@@ -1019,21 +1052,30 @@ module hs_flow_arbiter
   assign dp_nat_port_new   = feed_nat_port;
 
   // a reply's alias fields from words 5 to 7
+  /* verilator lint_off UNUSEDSIGNAL */
+  alias_record_t feed_alias;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign feed_alias = {feed_ctx_words[384 +: 64], feed_ctx_words[320 +: 64], 64'd0, feed_ctx_words[448 +: 64]};
+
   always_comb begin
-    dp_alias              = '0;
-    dp_alias.entry_type   = ENTRY_ALIAS;
-    {dp_alias.primary_ip_a, dp_alias.primary_ip_b, dp_alias.primary_port_a, dp_alias.primary_port_b,
-     dp_alias.primary_proto} = feed_ctx_words[320 +: 104];
-    dp_alias.nat_port     = feed_ctx_words[424 +: 16];
-    dp_alias.primary_slot = feed_ctx_words[440 +: 20];
+    dp_alias                = '0;
+    dp_alias.entry_type     = ENTRY_ALIAS;
+    dp_alias.primary_ip_a   = feed_alias.primary_ip_a;
+    dp_alias.primary_ip_b   = feed_alias.primary_ip_b;
+    dp_alias.primary_port_a = feed_alias.primary_port_a;
+    dp_alias.primary_port_b = feed_alias.primary_port_b;
+    dp_alias.primary_proto  = feed_alias.primary_proto;
+    dp_alias.nat_port       = feed_alias.nat_port;
+    dp_alias.primary_slot   = feed_alias.primary_slot;
   end
 
-  // Results come back five cycles later and wait in a queue of two, with
-  // the keys of the packets in flight beside them.
+  // Results come back five cycles later and wait in a queue of two. The
+  // key and error flag of a packet stay in its flight entry until the
+  // handler is done with it, because at most two packets are fed and not
+  // yet finished. Results leave in order, so the queue's head names its
+  // flight entry too.
   typedef struct packed {
     index_t       ctx;
-    logic         bad;
-    flow_key_t    key;
     flow_record_t record;
     logic         write;
     logic         insert;
@@ -1054,23 +1096,22 @@ module hs_flow_arbiter
   result_t    result;
   (* ram_style = "logic" *) flow_key_t  flight_key [2];
   (* ram_style = "logic" *) logic       flight_bad [2];
-  logic       flight_head;
+  logic       result_bad;
   /* verilator lint_off UNUSEDSIGNAL */
   descriptor_t feed_desc;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign feed_desc = feed_ctx_words[$bits(descriptor_t)-1:0];
   assign result    = result_queue[result_head];
+  assign result_bad = flight_bad[result_head];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       result_count <= '0;
       result_head  <= 1'b0;
-      flight_head  <= 1'b0;
     end else begin
       result_count <= result_count + 2'(dp_out_valid) - 2'(result_pop);
       if (result_pop) result_head <= ~result_head;
-      if (dp_out_valid) flight_head <= ~flight_head;
     end
 
   logic flight_tail;
@@ -1085,7 +1126,7 @@ module hs_flow_arbiter
     end
     if (dp_out_valid)
       result_queue[result_head + 1'(result_count)] <= '{
-        ctx: dp_out_tag, bad: flight_bad[flight_head], key: flight_key[flight_head], record: dp_new_record,
+        ctx: dp_out_tag, record: dp_new_record,
         write: dp_write_record, insert: dp_insert, need_policy: dp_need_policy, guard_kind: dp_guard_kind,
         need_nat_port: dp_need_nat_port, alias_key: dp_alias_key, forward: dp_forward, reason: dp_reason,
         nat_op: dp_nat_op, nat_ip: dp_nat_ip, nat_port: dp_nat_port};
@@ -1197,7 +1238,7 @@ module hs_flow_arbiter
     result_verdict = '{epoch: take_fields.epoch, ingress: take_fields.ingress, seq: take_fields.seq,
                        forward: result.forward, reason: result.reason, nat_op: result.nat_op,
                        nat_ip: result.nat_ip, nat_port: result.nat_port};
-    if (result.bad)
+    if (result_bad)
       result_verdict = short_verdict(take_fields.epoch, take_fields.ingress, take_fields.seq, REASON_ECC);
     else if (result_no_room)
       result_verdict = short_verdict(take_fields.epoch, take_fields.ingress, take_fields.seq,
@@ -1278,7 +1319,7 @@ module hs_flow_arbiter
           handler_rec_beat <= '0;
           if (handler_start_result) begin
             handler_job <= J_NONE;
-            if (result.bad || result_no_room)             handler_state <= H_VERDICT;
+            if (result_bad || result_no_room)             handler_state <= H_VERDICT;
             else if (result.need_policy)                  handler_state <= pol_req_ready ? H_FINISH : H_POLICY;
             else if (result.need_nat_port)                handler_state <= H_FINISH;
             else if (result.insert || result.write || ctx_corrected[take_ctx]) handler_state <= H_WRITE;
@@ -1343,9 +1384,9 @@ module hs_flow_arbiter
                          && distance(take_lookup.empty_slot, take_slot[ROW_SLOT_BITS-1:0])
                             > 6'(take_lookup.home_bound);
       handler_verdict    <= result_verdict;
-      handler_was_policy <= result.need_policy && !result.bad;
-      handler_was_nat    <= result.need_nat_port && !result.need_policy && !result.bad;
-      handler_was_bad    <= result.bad;
+      handler_was_policy <= result.need_policy && !result_bad;
+      handler_was_nat    <= result.need_nat_port && !result.need_policy && !result_bad;
+      handler_was_bad    <= result_bad;
       handler_no_room    <= result_no_room;
     end else if (handler_start_job) begin
       handler_ctx        <= job_ctx;
@@ -1411,17 +1452,25 @@ module hs_flow_arbiter
   end
 
   // policy and guard queries leave with the need_policy result
-  assign pol_req_valid     = handler_state == H_POLICY || (handler_start_result && result.need_policy && !result.bad);
-  assign pol_req_key       = (handler_state == H_POLICY) ? handler_policy_key : result.key;
+  assign pol_req_valid     = handler_state == H_POLICY || (handler_start_result && result.need_policy && !result_bad);
+  assign pol_req_key       = flight_key[(handler_state == H_POLICY) ? handler_flight : result_head];
   assign pol_req_tag       = (handler_state == H_POLICY) ? handler_ctx : result.ctx;
   assign pol_req_dir       = (handler_state == H_POLICY) ? handler_fields.dir : take_fields.dir;
   assign pol_req_ingress   = (handler_state == H_POLICY) ? handler_fields.ingress : take_fields.ingress;
-  assign guard_req_valid   = handler_start_result && result.need_policy && !result.bad;
+  assign guard_req_valid   = handler_start_result && result.need_policy && !result_bad;
   assign guard_req_ingress = take_fields.ingress;
   assign guard_req_kind    = result.guard_kind;
 
   always_ff @(posedge clk)
-    if (handler_start_result) handler_policy_key <= result.key;
+    if (handler_start_result) handler_flight <= result_head;
+
+`ifdef VERILATOR
+  // the simulation stops if a packet is fed into a flight entry still in use
+  always_ff @(posedge clk)
+    if (feed_send && ((result_count != 2'd0 && flight_tail == result_head)
+                      || (handler_state == H_POLICY && flight_tail == handler_flight)))
+      $error("flight entry reused while its packet is in the handler");
+`endif
 
   // the guard answers six cycles after the query
   (* ram_style = "logic" *) index_t     guard_ctx [6];
@@ -1446,7 +1495,7 @@ module hs_flow_arbiter
   logic         held_store_now;
 
 
-  assign held_store_now = handler_start_result && !result.bad && !result_no_room
+  assign held_store_now = handler_start_result && !result_bad && !result_no_room
                        && ((result.insert && result.record.nat)
                            || (result.forward && result.nat_op == NAT_REWRITE_SRC && |pend_insert_match));
 
@@ -1488,7 +1537,7 @@ module hs_flow_arbiter
     end else if (scan_busy && scan_to_ctx) begin
       ctx_ram_write         = 1'b1;
       ctx_ram_write_address = scan_base + 8'(scan_beat);
-      ctx_ram_write_data    = scan_words[64*scan_beat +: 64];
+      ctx_ram_write_data    = scan_resp.data[64*scan_word +: 64];
     end else if (held_active) begin
       ctx_ram_write         = 1'b1;
       ctx_ram_write_address = {held_ctx, 3'd5 + 3'(held_beat)};
@@ -1525,7 +1574,7 @@ module hs_flow_arbiter
     if (scan_busy && !scan_to_ctx) begin
       rec_ram_write         = 1'b1;
       rec_ram_write_address = scan_base + 8'(scan_beat);
-      rec_ram_write_data    = scan_words[64*scan_beat +: 64];
+      rec_ram_write_data    = scan_resp.data[64*scan_word +: 64];
     end else if (rrb_busy && rrb_beat != 3'd0) begin
       rec_ram_write         = 1'b1;
       rec_ram_write_address = {rrb_copy_lock, 3'(rrb_beat - 3'd1)};
@@ -1820,8 +1869,8 @@ module hs_flow_arbiter
                        lookup_go, op_start && op_start_agent != WALK};
 
   for (genvar r = 0; r < SLOT_READS; r++) begin : slot_read
-    assign slot_word[r]          = secded72_decode({slot_table[slot_index[r]][27:20], 44'd0,
-                                                    slot_table[slot_index[r]][19:0]});
+    assign slot_word[r]          = narrow_decode({slot_table[slot_index[r]][27:20], 44'd0,
+                                                  slot_table[slot_index[r]][19:0]}, 20);
     assign slot_corrected[r]     = slot_word[r].corrected;
     assign slot_uncorrectable[r] = slot_word[r].uncorrectable;
   end
@@ -1834,7 +1883,7 @@ module hs_flow_arbiter
   assign nat_slot        = slot_word[5].data[SLOT_BITS-1:0];
 
   secded72_result_t fold_word;
-  assign fold_word   = secded72_decode({fold_table[lookup_ctx][23:16], 48'd0, fold_table[lookup_ctx][15:0]});
+  assign fold_word   = narrow_decode({fold_table[lookup_ctx][23:16], 48'd0, fold_table[lookup_ctx][15:0]}, 16);
   assign lookup_fold = fold_word.data[15:0];
 
   localparam int FIELDS_READS = 2;
@@ -1845,8 +1894,8 @@ module hs_flow_arbiter
   assign fields_used  = {verdict_beat == 2'd2, handler_start_result || handler_start_job};
 
   for (genvar r = 0; r < FIELDS_READS; r++) begin : fields_read
-    assign fields_word[r]          = secded72_decode({fields_table[fields_index[r]][20:13], 51'd0,
-                                                      fields_table[fields_index[r]][12:0]});
+    assign fields_word[r]          = narrow_decode({fields_table[fields_index[r]][20:13], 51'd0,
+                                                    fields_table[fields_index[r]][12:0]}, 13);
     assign fields_corrected[r]     = fields_word[r].corrected;
     assign fields_uncorrectable[r] = fields_word[r].uncorrectable;
   end
@@ -1862,8 +1911,8 @@ module hs_flow_arbiter
   assign port_used  = {handler_state == H_FINISH && port_set[handler_ctx], feed_send && port_set[feed_ctx]};
 
   for (genvar r = 0; r < PORT_READS; r++) begin : port_read
-    assign port_word[r]          = secded72_decode({port_table[port_index[r]][23:16], 48'd0,
-                                                    port_table[port_index[r]][15:0]});
+    assign port_word[r]          = narrow_decode({port_table[port_index[r]][23:16], 48'd0,
+                                                  port_table[port_index[r]][15:0]}, 16);
     assign port_corrected[r]     = port_word[r].corrected;
     assign port_uncorrectable[r] = port_word[r].uncorrectable;
   end
@@ -1900,10 +1949,10 @@ module hs_flow_arbiter
   end
 
   secded72_result_t window_word, ecc_word;
-  assign window_word   = secded72_decode({window_table[issue_ctx][18:11], 53'd0, window_table[issue_ctx][10:0]});
+  assign window_word   = narrow_decode({window_table[issue_ctx][18:11], 53'd0, window_table[issue_ctx][10:0]}, 11);
   assign issue_first   = window_fresh[issue_ctx] ? issue_slot[ROW_SLOT_BITS-1:0] : window_word.data[5:0];
   assign issue_count   = window_fresh[issue_ctx] ? 5'd1 : window_word.data[10:6];
-  assign ecc_word      = secded72_decode({ecc_table[take_ctx][13:6], 58'd0, ecc_table[take_ctx][5:0]});
+  assign ecc_word      = narrow_decode({ecc_table[take_ctx][13:6], 58'd0, ecc_table[take_ctx][5:0]}, 6);
   assign take_ecc_slot = ecc_word.data[5:0];
 
   // ------------------------------------------------------------------ lookup records
@@ -2028,8 +2077,8 @@ module hs_flow_arbiter
                          scan_valid && !row_fresh[scan_row]};
 
   for (genvar r = 0; r < LOOKUP_READS; r++) begin : lookup_port
-    assign lookup_word[r] = secded72_decode({lookup_table[lookup_index[r]][$bits(lookup_t) +: 8],
-                                             64'(lookup_table[lookup_index[r]][$bits(lookup_t)-1:0])});
+    assign lookup_word[r] = narrow_decode({lookup_table[lookup_index[r]][$bits(lookup_t) +: 8],
+                                           64'(lookup_table[lookup_index[r]][$bits(lookup_t)-1:0])}, $bits(lookup_t));
     assign lookup_read[r] = row_fresh[lookup_index[r]] ? '0 : lookup_word[r].data[$bits(lookup_t)-1:0];
     assign lookup_corrected[r]     = lookup_word[r].corrected;
     assign lookup_uncorrectable[r] = lookup_word[r].uncorrectable;
@@ -2396,17 +2445,17 @@ module hs_flow_arbiter
     end
 
   // recent-record tags: cleared while the beats are written, set when done
-  index_t rrb_clear_index;
-  assign rrb_clear_index = slot_present ? slot_entry : misc_q.rrb_victim;
+  // A write clears every tag that names its slot, so a tag turned into a
+  // copy of another by an upset cannot leave a stale record behind.
+  rrb_tag_t rrb_set_tag;
+  assign rrb_set_tag = '{check: secded72_check(64'({1'b1, rrb_update_slot})), valid: 1'b1, slot: rrb_update_slot};
 
   always_comb
     for (int e = 0; e < CONTEXTS; e++) begin
       tag_d[e] = tag_q[e];
-      if (rrb_update && rrb_clear_index == index_t'(e)) tag_d[e].valid = 1'b0;
-      if (rrb_update_busy && rrb_update_beat == 2'd3 && rrb_update_entry == index_t'(e)) begin
-        tag_d[e].valid = 1'b1;
-        tag_d[e].slot  = rrb_update_slot;
-      end
+      if (rrb_copy_done && copy_tag_error && rrb_copy_entry == index_t'(e)) tag_d[e] = '0;
+      if (rrb_update && (slot_hits[e] || (!slot_present && misc_q.rrb_victim == index_t'(e)))) tag_d[e] = '0;
+      if (rrb_update_busy && rrb_update_beat == 2'd3 && rrb_update_entry == index_t'(e)) tag_d[e] = rrb_set_tag;
     end
 
   // the port's own registers
@@ -2575,9 +2624,11 @@ module hs_flow_arbiter
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
     events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_word.corrected)
-                || (misc_q.stage == OP_S1 && lock_key_entry.corrected) || table_corrected;
+                || (misc_q.stage == OP_S1 && lock_key_entry.corrected) || table_corrected
+                || (rrb_copy_done && copy_tag_word.corrected);
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
-                || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable;
+                || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable
+                || (rrb_copy_done && copy_tag_word.uncorrectable);
     events_d[10] = |tmr_mismatch || hash_upset;
     events_d[11] = resp_take && resp.epoch != epoch;
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
