@@ -666,7 +666,7 @@ module hs_flow_arbiter
     if (!rst_n) lookup_pick <= '0;
     else        lookup_pick <= lowest(in_state[C_LOOKUP] & ~(32'(lookup_go) << lookup_ctx));
   assign lookup_ctx   = lookup_pick;
-  assign lookup_any   = ctx_q[lookup_pick].state == C_LOOKUP;
+  assign lookup_any   = in_state[C_LOOKUP][lookup_pick];
   assign lookup_phase = ctx_q[lookup_ctx].phase;
 
   // a reply takes its primary's exact slot, others a record of the same fold within the window
@@ -855,7 +855,7 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) scan_valid <= 1'b0;
-    else        scan_valid <= resp_take && !resp_walk && resp.epoch == epoch && ctx_q[resp.tag].state == C_READ;
+    else        scan_valid <= resp_take && !resp_walk && resp.epoch == epoch && in_state[C_READ][resp.tag];
 
   // the response stays in place while its beats are stored, as no other
   // packet response is taken meanwhile
@@ -1650,7 +1650,7 @@ module hs_flow_arbiter
   assign scan_key_write  = scan_key_pending;
   assign hash_key_write  = hash_key_pending && !scan_key_pending;
   assign undo_key_write  = undo_key_pending && !scan_key_pending && !hash_key_pending
-                        && ctx_q[undo_key_ctx].state == C_KEY;
+                        && in_state[C_KEY][undo_key_ctx];
   assign key_other_write = scan_key_pending || hash_key_pending || undo_key_write;
 
   always_comb begin
@@ -2131,6 +2131,7 @@ module hs_flow_arbiter
   index_t     other_index, s3_lock_index;
   ctx_state_t other_state;
   lock_t      s3_lock_new;
+  logic       s3_lock_place, s3_lock_clear;
   logic       walk_granted_now, walk_refused_now, walk_waits, walk_holds, walk_leaves, walk_next_set;
   logic       next_has_next;
 
@@ -2142,6 +2143,8 @@ module hs_flow_arbiter
   always_comb begin
     agent_we         = 1'b0;
     agent_new        = agent_ctl;
+    // every operation that writes the agent names its state
+    agent_new.state  = C_FREE;
     other_we         = 1'b0;
     other_index      = release_next;
     other_state      = C_LOOKUP;
@@ -2149,6 +2152,8 @@ module hs_flow_arbiter
     s3_lock_we       = 1'b0;
     s3_lock_index    = release_lock;
     s3_lock_new      = release_entry;
+    s3_lock_place    = 1'b0;
+    s3_lock_clear    = 1'b0;
     walk_granted_now = 1'b0;
     walk_refused_now = 1'b0;
     walk_waits       = 1'b0;
@@ -2177,7 +2182,8 @@ module hs_flow_arbiter
           other_we = 1'b1;
         end
       end else begin
-        s3_lock_new = '0;
+        s3_lock_new   = '0;
+        s3_lock_clear = 1'b1;
       end
       if (op_agent == WALK) begin
         walk_leaves = 1'b1;
@@ -2241,6 +2247,7 @@ module hs_flow_arbiter
         end
       end else if (misc_q.free_ok) begin
         s3_lock_we                = 1'b1;
+        s3_lock_place             = 1'b1;
         s3_lock_index             = misc_q.free_lock;
         s3_lock_new.valid         = 1'b1;
         s3_lock_new.row           = op_row;
@@ -2299,30 +2306,35 @@ module hs_flow_arbiter
   logic       finish, finish_free, finish_settle;
   ctx_state_t finish_state;
   after_t     finish_after;
+  logic       finish_after_set;
   logic [PENDING-1:0] finish_pend_match;
 
   assign finish = handler_state == H_FINISH;
 
   always_comb begin
     finish_state  = C_RELEASE;
-    finish_after  = ctx_q[handler_ctx].after;
+    finish_after  = AFTER_FREE;
     finish_free   = 1'b0;
     finish_settle = 1'b0;
+    finish_after_set = 1'b0;
     if (handler_job == J_NONE) begin
       if (handler_was_policy)   finish_state = C_POLICY;
       else if (handler_was_nat) finish_state = C_NATPORT;
       else begin
         if (handler_translated) finish_after = AFTER_ALIAS;
         else if (handler_hold)  finish_after = AFTER_HELD;
+        finish_after_set = handler_translated || handler_hold;
         // a taken port whose insert found no room goes back
         finish_free = handler_no_room && handler_nat_valid;
       end
     end else if ((handler_job == J_ECC && (ctx_q[handler_ctx].phase == PH_ALIAS || ctx_q[handler_ctx].phase == PH_UNDO))
                  || (handler_job == J_ALIAS && job_no_room)) begin
-      finish_after = AFTER_UNDO;
+      finish_after     = AFTER_UNDO;
+      finish_after_set = 1'b1;
     end else if (handler_job == J_ALIAS) begin
-      finish_after  = AFTER_VERDICT;
-      finish_settle = 1'b1;
+      finish_after     = AFTER_VERDICT;
+      finish_after_set = 1'b1;
+      finish_settle    = 1'b1;
     end else if (handler_job == J_UNDO) begin
       finish_free   = 1'b1;
       finish_settle = 1'b1;
@@ -2346,65 +2358,99 @@ module hs_flow_arbiter
   assign nat_closed_go  = nat_any && !pool_open && !nat_busy;
   assign key_request_go = scan_key_write || hash_key_write || undo_key_write;
 
+  // State commands. Each one names a context in a state that no other
+  // command serves, so two never meet on a context, and a context's new
+  // state is the OR of the values of the commands that name it. This keeps
+  // a priority chain out of every state bit. A simulation check stops the
+  // run if two commands ever meet.
+  localparam int STATE_COMMANDS = 19;
+  logic [CONTEXTS-1:0][STATE_COMMANDS-1:0] state_hit;
+  ctx_state_t rrb_copy_state;
+  assign rrb_copy_state = !rrb_copy_hit ? C_ISSUE : (ctx_q[rrb_copy_ctx].phase == PH_UNDO) ? C_JOB : C_READY;
+
   always_comb
     for (int i = 0; i < CONTEXTS; i++) begin
-      ctx_d[i] = ctx_q[i];
+      state_hit[i] = {
+        // intake, lock port
+        intake_take && intake_new == index_t'(i),
+        agent_we && op_agent == index_t'(i),
+        other_we && other_index == index_t'(i),
+        // lookups and reads
+        lookup_go && lookup_ctx == index_t'(i),
+        rrb_copy_done && rrb_copy_ctx == index_t'(i),
+        issue_accepted && issue_ctx == index_t'(i),
+        scan_last && scan_ctx == index_t'(i),
+        // new keys in place, the hash, the feeder and the handler
+        key_request_go && key_write_index == index_t'(i),
+        hash_read_start && hash_next == index_t'(i),
+        feed_start && feed_next == index_t'(i),
+        feed_send && feed_ctx == index_t'(i),
+        handler_start_result && result.ctx == index_t'(i),
+        handler_start_job && job_ctx == index_t'(i),
+        finish && handler_ctx == index_t'(i),
+        // packets held on an insert that is over go, with a drop after an undo
+        finish && finish_settle && in_state[C_HELD][i] && finish_pend_match[ctx_held_on[i]],
+        // first-packet answers and NAT ports
+        in_state[C_POLICY][i] && ctx_guard_done[i] && ctx_policy_done[i],
+        alloc_done && nat_ctx == index_t'(i),
+        nat_closed_go && nat_next == index_t'(i),
+        // held verdicts leave
+        verdict_beat == 2'd2 && verdict_ctx == index_t'(i)
+      };
 
-      // intake: a key that may be an alias looks for it first, without a lock
+      ctx_d[i] = ctx_q[i];
+      if (|state_hit[i])
+        ctx_d[i].state = ctx_state_t'(
+            ({5{state_hit[i][18]}} & (desc.flags.nat_key ? C_ISSUE : C_INTAKE))
+          | ({5{state_hit[i][17]}} & agent_new.state)
+          | ({5{state_hit[i][16]}} & other_state)
+          | ({5{state_hit[i][15]}} & (rrb_found ? C_RRB : C_ISSUE))
+          | ({5{state_hit[i][14]}} & rrb_copy_state)
+          | ({5{state_hit[i][13]}} & C_READ)
+          | ({5{state_hit[i][12]}} & scan_next_state)
+          | ({5{state_hit[i][11]}} & C_REQUEST)
+          | ({5{state_hit[i][10]}} & C_HASHING)
+          | ({5{state_hit[i][9]}}  & C_FEED)
+          | ({5{state_hit[i][8]}}  & C_DATAPATH)
+          | ({5{state_hit[i][7] || state_hit[i][6]}} & C_HANDLER)
+          | ({5{state_hit[i][5]}}  & finish_state)
+          | ({5{state_hit[i][4]}}  & C_VERDICT)
+          | ({5{state_hit[i][3] || state_hit[i][2] || state_hit[i][1]}} & C_READY)
+          | ({5{state_hit[i][0]}}  & C_FREE));
+
       if (intake_take && intake_new == index_t'(i)) begin
-        ctx_d[i].state    = desc.flags.nat_key ? C_ISSUE : C_INTAKE;
         ctx_d[i].phase    = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
         ctx_d[i].after    = AFTER_FREE;
         ctx_d[i].has_next = 1'b0;
       end
 
-      // lock port
+      // A release ends the context's part in the chain and may start its
+      // alias or undo step, and a request names its lock. Fields that an
+      // operation leaves alone are not written, so they never pass through
+      // the port's read of the context.
       if (agent_we && op_agent == index_t'(i)) begin
-        ctx_d[i].state    = agent_new.state;
-        ctx_d[i].phase    = agent_new.phase;
-        ctx_d[i].after    = agent_new.after;
-        ctx_d[i].lock     = agent_new.lock;
-        ctx_d[i].has_next = agent_new.has_next;
+        if (s3_release) begin
+          if (agent_ctl.after == AFTER_ALIAS || agent_ctl.after == AFTER_UNDO)
+            ctx_d[i].phase = (agent_ctl.after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
+          ctx_d[i].after    = AFTER_FREE;
+          ctx_d[i].has_next = 1'b0;
+        end else begin
+          ctx_d[i].lock = agent_new.lock;
+        end
       end
-      if (other_we && other_index == index_t'(i)) ctx_d[i].state = other_state;
       if (tail_we && request_tail == index_t'(i)) begin
         ctx_d[i].next     = op_agent;
         ctx_d[i].has_next = 1'b1;
       end
-
-      // lookups and reads
-      if (lookup_go && lookup_ctx == index_t'(i)) ctx_d[i].state = rrb_found ? C_RRB : C_ISSUE;
-      if (rrb_copy_done && rrb_copy_ctx == index_t'(i))
-        ctx_d[i].state = !rrb_copy_hit ? C_ISSUE : (ctx_q[i].phase == PH_UNDO) ? C_JOB : C_READY;
-      if (issue_accepted && issue_ctx == index_t'(i)) ctx_d[i].state = C_READ;
-      if (scan_last && scan_ctx == index_t'(i)) begin
-        ctx_d[i].state = scan_next_state;
-        ctx_d[i].phase = scan_next_phase;
-      end
-
-      // new keys in place, the hash, the feeder and the handler
-      if (key_request_go && key_write_index == index_t'(i)) ctx_d[i].state = C_REQUEST;
-      if (hash_read_start && hash_next == index_t'(i)) ctx_d[i].state = C_HASHING;
-      if (feed_start && feed_next == index_t'(i)) ctx_d[i].state = C_FEED;
-      if (feed_send && feed_ctx == index_t'(i)) ctx_d[i].state = C_DATAPATH;
-      if (handler_start_result && result.ctx == index_t'(i)) ctx_d[i].state = C_HANDLER;
-      if (handler_start_job && job_ctx == index_t'(i)) ctx_d[i].state = C_HANDLER;
-      if (finish && handler_ctx == index_t'(i)) begin
-        ctx_d[i].state = finish_state;
-        ctx_d[i].after = finish_after;
-      end
-      // packets held on an insert that is over go, with a drop after an undo
-      if (finish && finish_settle && ctx_q[i].state == C_HELD && finish_pend_match[ctx_held_on[i]])
-        ctx_d[i].state = C_VERDICT;
-
-      // first-packet answers and NAT ports
-      if (ctx_q[i].state == C_POLICY && ctx_guard_done[i] && ctx_policy_done[i]) ctx_d[i].state = C_READY;
-      if (alloc_done && nat_ctx == index_t'(i)) ctx_d[i].state = C_READY;
-      if (nat_closed_go && nat_next == index_t'(i)) ctx_d[i].state = C_READY;
-
-      // held verdicts leave
-      if (verdict_beat == 2'd2 && verdict_ctx == index_t'(i)) ctx_d[i].state = C_FREE;
+      if (scan_last && scan_ctx == index_t'(i)) ctx_d[i].phase = scan_next_phase;
+      if (finish && finish_after_set && handler_ctx == index_t'(i)) ctx_d[i].after = finish_after;
     end
+
+`ifdef VERILATOR
+  always_ff @(posedge clk)
+    for (int i = 0; i < CONTEXTS; i++)
+      if ($countones(state_hit[i]) > 1) $error("two state commands meet on context %0d", i);
+`endif
 
   // lock table: the update stage, and the end of the walk's read
   logic walk_read_done;
@@ -2414,7 +2460,13 @@ module hs_flow_arbiter
   always_comb
     for (int e = 0; e < CONTEXTS; e++) begin
       lock_d[e] = lock_q[e];
-      if (s3_lock_we && s3_lock_index == index_t'(e)) lock_d[e] = s3_lock_new;
+      // The row and valid bit change only when an entry is taken or cleared,
+      // so they never pass through the port's read of the entry.
+      if (s3_lock_we && s3_lock_index == index_t'(e)) begin
+        lock_d[e]       = s3_lock_new;
+        lock_d[e].valid = s3_lock_place || (lock_q[e].valid && !s3_lock_clear);
+        lock_d[e].row   = s3_lock_place ? op_row : s3_lock_clear ? '0 : lock_q[e].row;
+      end
       if (walk_read_done && misc_q.walk_lock == index_t'(e)) lock_d[e].walk_reading = 1'b0;
     end
 
@@ -2591,7 +2643,7 @@ module hs_flow_arbiter
     // an undo drops the packets held on the insert
     if (handler_state == H_FINISH && handler_job == J_UNDO)
       for (int i = 0; i < CONTEXTS; i++)
-        if (ctx_q[i].state == C_HELD && finish_pend_match[ctx_held_on[i]]) ctx_drop_held[i] <= 1'b1;
+        if (in_state[C_HELD][i] && finish_pend_match[ctx_held_on[i]]) ctx_drop_held[i] <= 1'b1;
   end
 
   // ------------------------------------------------------------------ walk reports
@@ -2618,8 +2670,7 @@ module hs_flow_arbiter
     events_d[1]  = verdict_pop && verdict.forward;
     events_d[2]  = verdict_pop && !verdict.forward;
     events_d[3]  = rrb_copy_done && rrb_copy_hit;
-    events_d[4]  = misc_q.stage == OP_S3 && !misc_q.is_release && ctx_d[op_agent].state == C_CHAIN
-                && op_agent != WALK;
+    events_d[4]  = s3_request && agent_we && agent_new.state == C_CHAIN;
     events_d[5]  = preempt_now;
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
@@ -2634,7 +2685,7 @@ module hs_flow_arbiter
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
     events_d[13] = issue_accepted;
     events_d[14] = handler_write_accepted;
-    events_d[15] = misc_q.stage == OP_S3 && !misc_q.is_release && op_agent != WALK && ctx_d[op_agent].state == C_WAIT;
+    events_d[15] = s3_request && agent_we && agent_new.state == C_WAIT;
   end
 
   always_ff @(posedge clk or negedge rst_n)
