@@ -1465,11 +1465,13 @@ module hs_flow_arbiter
     if (handler_start_result) handler_flight <= result_head;
 
 `ifdef VERILATOR
-  // the simulation stops if a packet is fed into a flight entry still in use
-  always_ff @(posedge clk)
-    if (feed_send && ((result_count != 2'd0 && flight_tail == result_head)
-                      || (handler_state == H_POLICY && flight_tail == handler_flight)))
-      $error("flight entry reused while its packet is in the handler");
+  // the simulation stops if a result does not meet the flight entry of its packet
+  index_t flight_ctx [2];
+  always_ff @(posedge clk) begin
+    if (feed_send) flight_ctx[flight_tail] <= feed_ctx;
+    if (handler_start_result && flight_ctx[result_head] != result.ctx)
+      $error("result of context %0d met the flight entry of context %0d", result.ctx, flight_ctx[result_head]);
+  end
 `endif
 
   // the guard answers six cycles after the query
