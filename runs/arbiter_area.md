@@ -114,3 +114,114 @@ line for line. On commit b6e5757 it came to 34,232 LUT sites and 16,121 flip-flo
 for the rework above on the same base, so it was not merged. Its planted faults showed a gap in the
 flow engine testbench: a chain whose stored lookup state is out of date (the handed-over home bound
 off by one, or the chain state stored only after an insert) was not caught by any case.
+
+## Second round
+
+### Cause
+
+After the first round one arbiter took 31,128 LUT sites and 15,289 flip-flops on main (commit
+1b9cffd, the two-copy disagreement compare included). Counting the flip-flops by register name
+in the mapped netlist gave 3,168 for the lock table, 2,112 for the context state machines and
+2,016 for the recent-record tags (all three copies), then 1,062 for the result queue and about
+250 each for the registers that stage RAM beats. Counting fine gates before LUT mapping by
+source line showed, besides the voters and compares, a few wide multiplexers that only passed a
+field through. The chain and wait events read the next state of the lock port's agent through a
+32-way multiplexer of the whole context update, and the lock port's update read the row and
+valid bit of the entry it was about to write back unchanged.
+
+### Fix
+
+- The recent-record tags are held once in flip-flops with the (72,64) check bits over the valid
+  bit and the slot, and an invalid tag is the all-zero word. A tag is decoded when a copy ends.
+  A tag with an error is cleared, the copy counts as a miss and the error is counted with the
+  other RAM events. A write clears every tag that names its slot, so an upset that turns one
+  tag into another's slot cannot leave two copies behind. The specification's section on upsets
+  and review row 45 describe this.
+- The key and the error flag of a packet stay in its flight entry until the handler is done
+  with it, because at most two packets are fed and not finished. The result queue and the
+  handler no longer copy the key. A simulation check stops the run if a result meets the
+  flight entry of another packet.
+- The channel's write data is chosen by the source alone, and a reply's alias words are stored
+  in their record order, which removes two 256-bit selects.
+- Table words narrower than 64 bits are decoded over their own columns.
+- Events, the lookup pick, the response check and the key-write check read per-state context
+  vectors instead of a multiplexed state. The lock port writes only the fields an operation
+  changes, so the row, the valid bit, the phase, the after step and the state of the entry or
+  context read by the port no longer pass through its multiplexers.
+- A context's new state is the OR of the state commands that name it instead of a priority
+  chain. Each command serves contexts in states that no other command serves, and a simulation
+  check stops the run if two ever meet on one context.
+
+Packet timing is unchanged: the flow engine testbench output is the same line for line as on
+main.
+
+### Results
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
+|---|---|---|---|---|---|---|---|
+| 1b9cffd | main, before | 30,156 | 138 | 348 | 15,289 | 6 | 31,128 |
+| | tags held once with check bits | 29,570 | 138 | 348 | 14,137 | 6 | 30,542 |
+| | key kept in the flight entry, write data by source | 29,450 | 138 | 348 | 13,823 | 6 | 30,422 |
+| 4dd44d0 | narrow table decoders, alias words in record order | 29,427 | 138 | 348 | 13,823 | 6 | 30,399 |
+| | events and picks from state vectors | 28,976 | 138 | 348 | 13,823 | 6 | 29,948 |
+| | lock port writes changed fields only | 28,782 | 138 | 348 | 13,823 | 6 | 29,754 |
+| aa02070 | context state as an OR of commands | 28,339 | 138 | 348 | 13,823 | 6 | 29,311 |
+
+The steps without a commit were measured in between. The gains are not additive, as ABC maps
+the whole unit again each time (the OR of commands saved 83 LUT sites on one base and 443 on
+another). Written as a chain of conditional ORs instead of a mask, which simulates with
+fewer evaluations, it gave 29,449 LUT sites, so the mask was kept.
+
+A few lines of the report of the last run:
+
+    unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
+    engines[0].engine.arbiter       28339      138      348    13823        6        0     29311      193
+
+### Tests
+
+| Test | Before (1b9cffd) | After (this record's commit) |
+|---|---|---|
+| `make lint` | clean | clean |
+| `make unit-flow` | 3,091 passed, 6 failed | 3,091 passed, 6 failed, output the same line for line (also at 4dd44d0) |
+| `make test-short-ci JOBS=2` | not run | 15 passed, age_drop a listed miss (40,013 ns), the same at 4dd44d0 |
+| `make unit`, `make unit-sdram`, `make reftest` | not run | all pass (eight unit testbenches, unit-sdram 110,483 checks, reftest 5,586) |
+
+The six failing checks are those of main: line_rate_both_directions (one), alias_no_room and
+alias_full_chained_packet (two each) and walk_give_up_limit (one).
+
+Faults were planted in copies of the design that were not committed:
+
+- Every fourth tag written had slot bit 0 flipped while its check bits named the true slot, as
+  an upset right after the write would leave it. In recent_record_replaced_in_read the packet
+  took the buffered record 9 times instead of 18, ten more corrected RAM events were counted and
+  all 1,068 checks passed. With the check on use also removed, two checks failed, because a
+  copy was taken for the wrong slot and the table differed from the model.
+- With a packet's send also counted as a feeder start, the state command check stopped the
+  run at the first packet ("two state commands meet on context 0").
+- With the flight entry pointer held still, the flight check stopped line_rate_both_directions
+  at the second result ("result of context 0 met the flight entry of context 12"). Without the
+  check the full run with the same fault had 51 failed checks in eight cases, 45 more than
+  main. A first version of the
+  check, which looked for a feed into an entry still queued, did not fire on this fault nor
+  with three packets allowed in flight, and was replaced.
+
+On the shared machine `make unit-flow` took about 7 minutes on main and 9 to 10 minutes on
+this branch, while the load changed. Run side by side on one case, the build of aa02070 took
+4 min 45 s against 4 min 10 s for one based on 4dd44d0, so the OR of commands costs some
+simulation time. The testbench's limit is 600 s.
+
+### Not done
+
+The arbiter is still 2.4 times its LUT target and 45% over its flip-flop target. The
+triplicated lock table, context state machines, in-progress list and port registers (2,116
+bits, 6,348 flip-flops) stay as they are, with their voters and compares, and so do the
+staging registers. The in-progress list's slots and ports are searched in parallel and guard
+held packets from hanging, so they were left triplicated. No timing run was made, and
+`make test-four-state` was not run.
+
+The section "Recent records" of the specification still says that the slot tags are
+triplicated. Only the section on upsets was changed in this round, so that sentence must
+follow. No testbench case flips a tag bit, and the planted fault above was run on one case
+only. A syndrome that names a data bit a narrow table word does not hold now counts as
+uncorrectable instead of corrected, which changes the counts only for errors of three bits or
+more.
