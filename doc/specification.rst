@@ -199,8 +199,10 @@ in the buffer replaces that copy and makes it the newest, and otherwise
 the oldest copy leaves, so the buffer holds the last 32 slots in write
 order. The record takes four words, and a copy's tag is invalid while they
 are written. A miss in the buffer is always safe, because the table holds
-the same data. The slot tags are triplicated, since a corrupted tag could
-hide a stale copy from the write that should replace it.
+the same data. A corrupted tag could hide a stale copy from the write that
+should replace it, so each tag is held with check bits (see Upsets), a tag
+with an error is never used, and a write clears every tag that names its
+slot.
 
 Packet lookups, alias lookups and alias inserts search the buffer by key
 first. A request that finds a buffered record with its own key in its
@@ -622,6 +624,15 @@ copies costs about one LUT a bit, about 16,000 LUTs over the design, and
 the two-copy compare costs half that while still seeing two of every
 three single upsets.
 
+The flow arbiter's recent-record tags are a cache directory rather than
+control state, so each tag is held once in flip-flops with the (72,64)
+check bits over its valid bit and slot. A tag is checked at the end of
+every copy that used it. A tag with an error, single or double, is cleared
+and the copy counts as a miss, so the request reads the table. A write to
+the channel clears every tag that names its slot, so an upset that turns
+one tag into the slot of another cannot leave a stale copy behind, and a
+tag that an upset hid from its write fails its check before it is used.
+
 Every RAM word carries SECDED, in block RAM and distributed RAM with the
 (72,64) code and in SDRAM with the beat code, which also covers the beat's
 address. A single error is corrected and counted. Every block RAM word is
@@ -646,6 +657,8 @@ receive ring       an error while the frame is sent ends it with TX_ER and a
                    ``ECC``
 reorder buffer     the frame is dropped with ``ECC``
 recent records     the copy is discarded and the record read from the table
+recent-record tag  the tag is cleared and the record read from the table,
+                   after a single error as well
 context RAM        the packet is dropped with ``ECC`` and its lock released
 context tables     the arbiter's per-context and per-lock fields in distributed
                    RAM are used as read, with the event counted and the alarm
