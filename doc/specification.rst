@@ -973,6 +973,12 @@ or 12,600 for eight lanes. The lane only detects an error in line and
 repeats the scan after correction, which keeps the correctors out of it.
 The total of about 61,100 is 73% of the device's 83,640 LUTs.
 
+These estimates did not hold. Synthesis of the whole design gives about
+133,000 LUT sites (a carry cell or distributed RAM cell counting two), 60%
+over the device, with the flow arbiters at about 29,300 each and the policy
+at 17,700. The per-unit figures and their causes are kept in the
+place-and-route record.
+
 The flow arbiter stays near its plan only with the lock keys in the
 context RAM. Triplicating the 104-bit keys of 32 entries would add
 32 x 104 x 3 = 9,984 flip-flops and 3,328 voter LUTs an engine. The

@@ -38,11 +38,11 @@ Longer runs are make targets outside CI: `make model` (Murphi protocol models), 
 
 ## Status
 
-Figures below come from commit 0550e1d (synthesis, packing and the test runs of the merged area
+Figures below come from commit e1577e9 (synthesis, packing and the test runs of the merged area
 work) unless a row names another record. Unit timing figures come from the out-of-context runs
 recorded in `runs/`. The design is complete as RTL and runs end to end under the self-checking
-testbench, but after a first round of area work on every unit it still needs 168.7% of the
-device's LUT sites, so no clock has a routed figure. The main work left is area, then timing.
+testbench, but after a round of area work on every unit it still needs 165.4% of the device's LUT
+sites, so no clock has a routed figure. The main work left is area, then timing.
 
 ### Met
 
@@ -54,8 +54,8 @@ device's LUT sites, so no clock has a routed figure. The main work left is area,
 | Reference model and its tests | 5,586 checks pass, 337,021 format and stress checks pass | `make reftest`, `make ref-check` |
 | Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy, register bus, SDRAM channel), and 47 planted faults are caught | `make unit unit-sdram unit-selftest` |
 | Top-level testbench, CI set | 15 of 16 cases pass, the other is a listed miss | `make test-short-ci` |
-| Whole-design synthesis | 232 s on four processes, 761 triplicated registers (11,151 bits) found in three copies | `make synth`, `runs/pnr.md` |
-| Flip-flops | 79,322 of 83,640 (94.8%) after packing, down from 124,568 | `make pack` |
+| Whole-design synthesis | about 4 minutes on four processes, 803 triplicated registers (9,802 bits) found in three copies | `make synth`, `runs/pnr.md` |
+| Flip-flops | 76,289 of 83,640 (91.2%) after packing, down from 124,568 | `make pack` |
 | Pin plan | 191 ports placed, banks and I/O standards checked | `make pins`, `doc/interface.rst` |
 | Planted bugs | 3 of 3 caught (pin standard, SECDED loop bound, ACK edge) | `make mutation` |
 
@@ -63,7 +63,7 @@ device's LUT sites, so no clock has a routed figure. The main work left is area,
 
 | Item | State | Limited by |
 |---|---|---|
-| Fit on the LFE5U-85F | packed 141,092 TRELLIS_COMB (168.7%, was 221%), block RAMs 160 of 208 | each flow arbiter is 31,070 LUT sites (plan 5,000), mostly its 2,788 triplicated bits with voters and compares, SECDED decoders and 64-bit staging registers; the policy is 17,657 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle; every triplicated bit costs about 1.5 LUTs. Per-unit figures are in `runs/pnr.md` |
+| Fit on the LFE5U-85F | packed 138,363 TRELLIS_COMB (165.4%, was 221%), block RAMs 160 of 208 | each flow arbiter is 29,300 LUT sites (plan 5,000), mostly its 2,116 triplicated bits with voters and compares, SECDED decoders and 64-bit staging registers; the policy is 17,682 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle; every triplicated bit costs about 1.5 LUTs. Per-unit figures are in `runs/pnr.md` |
 | Place and route, every clock, seeds | not run on the whole design, which does not fit. Trials with stand-in arbiters and policy (88% of the LUT sites) place, and neither router1 nor router2 got near a legal routing of them | `runs/pnr.md` |
 | Floorplan of the triplicated copies | the script now places every copy itself in bands two tiles wide, fixed, before the placer starts. On the 88% trial the static placer then finishes in 15.3 min (23.0 min without the floorplan) at 52% more wirelength, and `flow/check_regions.py`, run by `make pnr`, failed on the trial only on the 18 copies of `regbus.phy_reset_wait`, whose adder fed all three copies so the packer put them into one carry chain's slices (fixed in the RTL since, not yet placed again). HeAP fails on the fixed carry chains | `runs/floorplan.md`; nothing routed |
 | Unit timing alone (target a third over the clock) | datapath 128 MHz and guards 136 to 141 MHz meet 120 MHz; port clk_sys 124.8, rgmii_rxc 119.1 and clk_flow 123.2 MHz after the area work (one seed; 127 to 149 before) against 165, 165 and 120; SDRAM channel clk_sys 132 to 145 MHz against 165, clk_flow 131 to 139 against 120; policy does not route alone (placement estimates 55 to 56 MHz); aging walk 57.9 MHz and NAT pool 64.8 MHz alone against 120; the arbiter after its rework 27.6 MHz alone (20.5 MHz before) | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |

@@ -175,7 +175,10 @@ Info: 	        TRELLIS_COMB:  141092/  83640   168%
 ```
 
 The flip-flops now fit, but the LUT sites are still 168.7% of the device, so the whole design
-still cannot be placed. check_tmr finds 761 triplicated registers of 11,151 bits. Three causes
+still cannot be placed. A second round on the arbiter (commit e1577e9, recent-record tags held once
+with check bits instead of three copies, and fewer staging copies) brought each arbiter to 29,252
+LUT sites and 13,823 flip-flops, and the packed design to 138,363 TRELLIS_COMB (165.4%) and 76,289
+flip-flops (91.2%), with 803 triplicated registers of 9,802 bits. check_tmr finds 761 triplicated registers of 11,151 bits. Three causes
 stand out in the unit records:
 
 - Each flow arbiter keeps 2,788 triplicated bits (context state machines, lock table,
