@@ -48,7 +48,7 @@ sites, so no clock has a routed figure. The main work left is area, then timing.
 
 | Item | Result | Where |
 |---|---|---|
-| Specification, interface, review table | committed, 46 review rows | `doc/` |
+| Specification, interface, review table | committed, 47 review rows | `doc/` |
 | Murphi models of the flow engine's ordering protocol | both pass (message model 916,095 states in 42 s, pipeline model 3,373,506 states in 148 s), seven planted faults caught | `runs/murphi.md` |
 | Bank scheduler cycle model, three mixes at 64-byte frames | bus use 58.3%, 63.2% and 47.7% against 70% usable | `runs/scheduler.md` |
 | Reference model and its tests | 5,586 checks pass, 337,021 format and stress checks pass | `make reftest`, `make ref-check` |
@@ -113,7 +113,10 @@ sites, so no clock has a routed figure. The main work left is area, then timing.
   CI case reaches that step.
 - The flow engine uses 6 block RAMs against 4 in the specification, and its recent-record lookup
   tries one candidate chosen by a 16-bit key fold, so a fold collision costs a read.
-- The counter pre-counters are not triplicated.
+- The counter pre-counters are not triplicated, and neither is the register that carries the PHY
+  reset wait's next count, so an upset there changes the 10 ms wait once.
+- `flow/check_regions.py` was seen to fail on its planted faults by hand, on the trial netlist.
+  CI has no placed netlist to run it on, so `make fpga-checks` does not include it.
 - The hash key and NAT addresses reach the receive clock as single registers refreshed from the
   voted source, so an upset there lasts until the next refresh (a few cycles).
 - The Verilator testbench cannot see unknown values, so X checks rely on the Icarus run.
