@@ -42,16 +42,18 @@ def main():
     if not rows:
         sys.exit(f"unit_table: no unit statistics in {arguments.units}")
 
-    # a CCU2C fills two LUT sites and a DPR16X4 two, plus a RAM write site
+    # A CCU2C fills two LUT sites. A DPR16X4 fills four as storage and the
+    # two of the slice that holds its write port, as nextpnr's packer counts
+    # them ("RAM LUTs" and "RAMW LUTs").
     print(f"{'unit':<28}" + "".join(f"{title:>9}" for title, _ in COLUMNS) + f"{'LUT sites':>10}{'seconds':>9}")
     total = {cell: 0 for _, cell in COLUMNS}
     for name, cells, time in rows:
-        sites = cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0) + 2 * cells.get("TRELLIS_DPR16X4", 0)
+        sites = cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0) + 6 * cells.get("TRELLIS_DPR16X4", 0)
         line = f"{name:<28}" + "".join(f"{cells.get(cell, 0):>9}" for _, cell in COLUMNS) + f"{sites:>10}"
         print(line + (f"{time:>9.0f}" if time is not None else ""))
         for _, cell in COLUMNS:
             total[cell] += cells.get(cell, 0)
-    sites = total["LUT4"] + 2 * total["CCU2C"] + 2 * total["TRELLIS_DPR16X4"]
+    sites = total["LUT4"] + 2 * total["CCU2C"] + 6 * total["TRELLIS_DPR16X4"]
     print(f"{'total':<28}" + "".join(f"{total[cell]:>9}" for _, cell in COLUMNS) + f"{sites:>10}")
 
 
