@@ -143,21 +143,18 @@ package hs_bus_pkg;
   localparam logic [15:0] POLICY_SCANS      = 16'h0301;
   localparam logic [15:0] RAM_CORRECTED     = 16'h0302;
   localparam logic [15:0] RAM_UNCORRECTABLE = 16'h0303;
-  localparam logic [15:0] TMR_MISMATCHES    = 16'h0304;
   localparam logic [15:0] SCRUB_PASSES      = 16'h0305;
 
   // status flags an event can raise when it is counted
   localparam logic [3:0] FLAG_NONE          = 4'b0000;
   localparam logic [3:0] FLAG_UNCORRECTABLE = 4'b0001;
   localparam logic [3:0] FLAG_OVERFLOW      = 4'b0010;
-  localparam logic [3:0] FLAG_MISMATCH      = 4'b0100;
   localparam logic [3:0] FLAG_CORRECTED     = 4'b1000;
 
   // the flag a counted event raises, by the counter it adds to
   function automatic logic [3:0] register_flags(logic [15:0] register);
     if (register == RAM_CORRECTED) return FLAG_CORRECTED;
     if (register == RAM_UNCORRECTABLE) return FLAG_UNCORRECTABLE;
-    if (register == TMR_MISMATCHES) return FLAG_MISMATCH;
     if (register[15:8] == 8'h02 && register[7:5] == 3'b000)
       case (register[3:0])
         4'd2:       return FLAG_CORRECTED;

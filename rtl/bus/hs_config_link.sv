@@ -8,8 +8,7 @@ module hs_config_link #(
   input  logic             request,
   input  logic [WIDTH-1:0] sealed,
   output logic             acknowledge,
-  output logic             load,
-  output logic             mismatch
+  output logic             load
 );
 
   logic request_seen;
@@ -17,7 +16,7 @@ module hs_config_link #(
   hs_sync #(.WIDTH(1)) request_sync (.clk, .rst_n, .d(request), .q(request_seen));
 
   hs_tmr_reg #(.WIDTH(1)) echo (
-    .clk, .rst_n, .en(1'b1), .d(request_seen), .q(acknowledge), .mismatch
+    .clk, .rst_n, .en(1'b1), .d(request_seen), .q(acknowledge)
   );
 
   // The transfer register stands still from before the request toggles

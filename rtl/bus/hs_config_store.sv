@@ -40,8 +40,7 @@ module hs_config_store
   input  logic [1:0]                acknowledge,
 
   output logic                      corrected,
-  output logic                      uncorrectable,
-  output logic                      mismatch
+  output logic                      uncorrectable
 );
 
   // Only 72 words are stored, so the init pass is over before an SPI read
@@ -183,7 +182,6 @@ module hs_config_store
   logic                     bad, bad_next;
   logic [1:0]               rule_pending, rule_pending_next;
   logic [1:0]               acknowledge_seen, offered;
-  logic [5:0]               copies_differ;
 
   // RAM, read one cycle after its address
   (* ram_style = "block", no_rw_check *) logic [39:0] ram [STORED];
@@ -395,25 +393,25 @@ module hs_config_store
   assign rule_busy    = |rule_pending;
 
   hs_tmr_reg #(.WIDTH(3), .INIT(INIT)) phase_state (
-    .clk, .rst_n, .en(1'b1), .d(phase_next), .q(phase), .mismatch(copies_differ[0])
+    .clk, .rst_n, .en(1'b1), .d(phase_next), .q(phase)
   );
 
   hs_tmr_reg #(.WIDTH(4)) group_state (
-    .clk, .rst_n, .en(1'b1), .d(group_next), .q(group), .mismatch(copies_differ[1])
+    .clk, .rst_n, .en(1'b1), .d(group_next), .q(group)
   );
 
   hs_tmr_reg #(.WIDTH(3)) step_state (
-    .clk, .rst_n, .en(1'b1), .d(step_next), .q(step), .mismatch(copies_differ[2])
+    .clk, .rst_n, .en(1'b1), .d(step_next), .q(step)
   );
 
   hs_tmr_reg #(.WIDTH(7)) scrub_state (
-    .clk, .rst_n, .en(1'b1), .d(scrub_next), .q(scrub), .mismatch(copies_differ[3])
+    .clk, .rst_n, .en(1'b1), .d(scrub_next), .q(scrub)
   );
 
   hs_tmr_reg #(.WIDTH(5 + COMMIT_FLAGS + 3)) flags (
     .clk, .rst_n, .en(1'b1),
     .d({dirty_next, dirty_group_next, commit_next, bad_next, rule_pending_next}),
-    .q({dirty, dirty_group, commit, bad, rule_pending}), .mismatch(copies_differ[4])
+    .q({dirty, dirty_group, commit, bad, rule_pending})
   );
 
   // transfer register, sealed with even parity over the group and the slots
@@ -427,8 +425,7 @@ module hs_config_store
   assign offered = {FLOW_GROUPS[group], SYS_GROUPS[group]};
 
   hs_tmr_reg #(.WIDTH(2)) request_toggle (
-    .clk, .rst_n, .en(phase == SEAL && !bad), .d(request ^ offered), .q(request),
-    .mismatch(copies_differ[5])
+    .clk, .rst_n, .en(phase == SEAL && !bad), .d(request ^ offered), .q(request)
   );
 
   hs_sync #(.WIDTH(2)) acknowledge_sync (.clk, .rst_n, .d(acknowledge), .q(acknowledge_seen));
@@ -436,7 +433,6 @@ module hs_config_store
   // events of the words read
   assign corrected     = result_for != FOR_NONE && decoded.corrected;
   assign uncorrectable = result_for != FOR_NONE && decoded.uncorrectable;
-  assign mismatch      = |copies_differ;
 
   logic unused_upper;
   assign unused_upper = ^decoded.data[63:32];

@@ -35,8 +35,7 @@ module hs_counters
   output logic [3:0]                   flagged,
 
   output logic                         corrected,
-  output logic                         uncorrectable,
-  output logic                         mismatch
+  output logic                         uncorrectable
 );
 
   localparam int DEPTH      = 1 << ADDRESS_BITS;
@@ -107,7 +106,6 @@ module hs_counters
   logic [DOMAINS-1:0][ADDRESS_BITS-1:0] pending_address;
   logic [DOMAINS-1:0][DELTA_BITS-1:0]   pending_delta;
   logic [DOMAINS-1:0][3:0]              pending_flags;
-  logic [DOMAINS-1:0]                   domain_mismatch;
 
   for (genvar d = 0; d < DOMAINS; d++) begin : domain
     localparam int EVENTS = domain_size(d);
@@ -117,7 +115,6 @@ module hs_counters
       assign pending_address[d] = '0;
       assign pending_delta[d]   = '0;
       assign pending_flags[d]   = '0;
-      assign domain_mismatch[d] = 1'b0;
     end else begin : used
       localparam logic [MAX_EVENTS-1:0][11:0] LIST = domain_list(d);
       localparam int GROUP      = domain_group(d);
@@ -130,7 +127,6 @@ module hs_counters
       logic                  request, request_seen, acknowledge;
       logic [INDEX_BITS-1:0] held_index;
       logic [VALUE_BITS-1:0] held_value;
-      logic [1:0]            copies_differ;
 
       always_comb
         for (int k = 0; k < EVENTS; k++) gathered[k] = events[int'(LIST[k][11:4])][int'(LIST[k][3:0])];
@@ -139,7 +135,7 @@ module hs_counters
         .EVENTS(EVENTS), .INDEX_BITS(INDEX_BITS), .VALUE_BITS(VALUE_BITS), .WIDTHS(WIDTH_LIST[EVENTS-1:0])
       ) gather (
         .clk(event_clk[GROUP]), .rst_n(event_rst_n[GROUP]), .events(gathered),
-        .request, .acknowledge, .held_index, .held_value, .mismatch(copies_differ[0])
+        .request, .acknowledge, .held_index, .held_value
       );
 
       hs_sync #(.WIDTH(1)) request_sync (.clk, .rst_n, .d(request), .q(request_seen));
@@ -147,7 +143,7 @@ module hs_counters
       // The echo is sent as the pair enters the pipeline, so the source may
       // reload its held word from then on.
       hs_tmr_reg #(.WIDTH(1)) echo (
-        .clk, .rst_n, .en(grant[d]), .d(request_seen), .q(acknowledge), .mismatch(copies_differ[1])
+        .clk, .rst_n, .en(grant[d]), .d(request_seen), .q(acknowledge)
       );
 
       assign pending[d] = request_seen != acknowledge;
@@ -158,7 +154,6 @@ module hs_counters
       assign {pending_address[d], pending_flags[d]} = LOOKUP[held_index];
 
       assign pending_delta[d]   = DELTA_BITS'(held_value);
-      assign domain_mismatch[d] = |copies_differ;
     end
   end
 
@@ -170,7 +165,6 @@ module hs_counters
   logic                    walk_clearing, walk_turn, walk_go, walk_wrap;
   logic [ADDRESS_BITS-1:0] walk_address;
   logic                    any_pending;
-  logic [2:0]              copies_differ;
 
   assign any_pending = |pending;
 
@@ -189,17 +183,15 @@ module hs_counters
   // A clear restarts the walker at address 0, so every word is cleared
   // after the last clear request.
   hs_tmr_reg #(.WIDTH(ADDRESS_BITS)) walker (
-    .clk, .rst_n, .en(walk_go || clear), .d(clear ? '0 : walk_address + 1'b1), .q(walk_address),
-    .mismatch(copies_differ[0])
+    .clk, .rst_n, .en(walk_go || clear), .d(clear ? '0 : walk_address + 1'b1), .q(walk_address)
   );
 
   hs_tmr_reg #(.WIDTH(1)) walker_clearing (
-    .clk, .rst_n, .en(clear || walk_wrap), .d(clear), .q(walk_clearing), .mismatch(copies_differ[1])
+    .clk, .rst_n, .en(clear || walk_wrap), .d(clear), .q(walk_clearing)
   );
 
   hs_tmr_reg #(.WIDTH(1)) walker_turn (
-    .clk, .rst_n, .en(walk_clearing && !read_valid && any_pending), .d(!walk_turn), .q(walk_turn),
-    .mismatch(copies_differ[2])
+    .clk, .rst_n, .en(walk_clearing && !read_valid && any_pending), .d(!walk_turn), .q(walk_turn)
   );
 
   logic [ADDRESS_BITS-1:0] issue_address;
@@ -289,7 +281,6 @@ module hs_counters
   assign read_data     = previous_count;
   assign corrected     = (writing || reading) && !forward && decoded.corrected;
   assign uncorrectable = (writing || reading) && !forward && decoded.uncorrectable;
-  assign mismatch      = |copies_differ || |domain_mismatch;
 
   logic unused_upper;
   assign unused_upper = ^decoded.data[63:32];

@@ -19,9 +19,7 @@ module hs_crossbar
   input  logic [PORTS-1:0]      mac_ready,
   output logic [PORTS-1:0][7:0] mac_data,
   output logic [PORTS-1:0]      mac_last,
-  output logic [PORTS-1:0]      mac_error,
-
-  output logic [PORTS-1:0]      mismatch
+  output logic [PORTS-1:0]      mac_error
 );
 
   logic [PORTS-1:0][PORTS-1:0] pass;
@@ -30,7 +28,6 @@ module hs_crossbar
     logic [PORTS-1:0] request;
     port_t            owner, last_owner, winner;
     logic             busy, found, start, finish;
-    logic [1:0]       copies_differ;
 
     always_comb
       for (int i = 0; i < PORTS; i++) request[i] = xmit_valid[i] && 32'(xmit_egress[i]) == e;
@@ -52,13 +49,11 @@ module hs_crossbar
     assign finish = busy && xmit_valid[owner] && xmit_last[owner] && mac_ready[e];
 
     hs_tmr_reg #(.WIDTH(1)) frame_busy (
-      .clk(clk_sys), .rst_n(rst_sys_n), .en(start || finish), .d(start), .q(busy),
-      .mismatch(copies_differ[0])
+      .clk(clk_sys), .rst_n(rst_sys_n), .en(start || finish), .d(start), .q(busy)
     );
 
     hs_tmr_reg #(.WIDTH($bits(port_t))) frame_owner (
-      .clk(clk_sys), .rst_n(rst_sys_n), .en(start), .d(winner), .q(owner),
-      .mismatch(copies_differ[1])
+      .clk(clk_sys), .rst_n(rst_sys_n), .en(start), .d(winner), .q(owner)
     );
 
     assign last_owner = owner;
@@ -67,7 +62,6 @@ module hs_crossbar
     assign mac_data[e]  = xmit_data[owner];
     assign mac_last[e]  = xmit_last[owner];
     assign mac_error[e] = xmit_error[owner];
-    assign mismatch[e]  = |copies_differ;
 
     always_comb
       for (int i = 0; i < PORTS; i++) pass[e][i] = busy && owner == port_t'(i) && mac_ready[e];

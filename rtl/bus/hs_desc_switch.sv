@@ -11,9 +11,7 @@ module hs_desc_switch
 
   output logic [CHANNELS-1:0]       engine_desc_valid,
   input  logic [CHANNELS-1:0]       engine_desc_ready,
-  output descriptor_t [CHANNELS-1:0] engine_desc,
-
-  output logic [CHANNELS-1:0]       mismatch
+  output descriptor_t [CHANNELS-1:0] engine_desc
 );
 
   logic [PORTS-1:0] channel;
@@ -24,8 +22,7 @@ module hs_desc_switch
   hs_stream_switch #(.SOURCES(PORTS), .SINKS(CHANNELS), .WIDTH($bits(descriptor_t))) switch (
     .clk(clk_flow), .rst_n(rst_flow_n),
     .in_valid(port_desc_valid), .in_ready(port_desc_ready), .in_data(port_desc), .in_sink(channel),
-    .out_valid(engine_desc_valid), .out_ready(engine_desc_ready), .out_data(engine_desc),
-    .mismatch
+    .out_valid(engine_desc_valid), .out_ready(engine_desc_ready), .out_data(engine_desc)
   );
 
 endmodule

@@ -17,14 +17,11 @@ module hs_event_count #(
   output logic                  request,
   input  logic                  acknowledge,
   output logic [INDEX_BITS-1:0] held_index,
-  output logic [VALUE_BITS-1:0] held_value,
-
-  output logic                  mismatch
+  output logic [VALUE_BITS-1:0] held_value
 );
 
   logic acknowledge_seen, idle, send, running;
   logic [INDEX_BITS-1:0] index;
-  logic [1:0] copies_differ;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) running <= 1'b0;
@@ -36,7 +33,7 @@ module hs_event_count #(
 
   hs_tmr_reg #(.WIDTH(INDEX_BITS)) scan_index (
     .clk, .rst_n, .en(idle),
-    .d(32'(index) >= EVENTS - 1 ? '0 : index + 1'b1), .q(index), .mismatch(copies_differ[0])
+    .d(32'(index) >= EVENTS - 1 ? '0 : index + 1'b1), .q(index)
   );
 
   // counters, each cleared as it is taken
@@ -83,7 +80,7 @@ module hs_event_count #(
   assign send = idle && value != '0;
 
   hs_tmr_reg #(.WIDTH(1)) request_toggle (
-    .clk, .rst_n, .en(send), .d(!request), .q(request), .mismatch(copies_differ[1])
+    .clk, .rst_n, .en(send), .d(!request), .q(request)
   );
 
   always_ff @(posedge clk or negedge rst_n)
@@ -94,7 +91,5 @@ module hs_event_count #(
       held_index <= index;
       held_value <= value;
     end
-
-  assign mismatch = |copies_differ;
 
 endmodule

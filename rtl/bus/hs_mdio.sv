@@ -19,9 +19,7 @@ module hs_mdio #(
   output logic        mdc,
   output logic        mdio_out,
   output logic        mdio_enable,
-  input  logic        mdio_in,
-
-  output logic        mismatch
+  input  logic        mdio_in
 );
 
   localparam int FRAME_BITS = 64;
@@ -30,27 +28,25 @@ module hs_mdio #(
   logic [6:0] bit_index;
   logic [$clog2(HALF_PERIOD)-1:0] phase;
   logic high, last_phase, frame_end;
-  logic [3:0] copies_differ;
 
   assign last_phase = 32'(phase) == HALF_PERIOD - 1;
   assign frame_end  = busy && high && last_phase && 32'(bit_index) == FRAME_BITS - 1;
 
   hs_tmr_reg #(.WIDTH(1)) frame_busy (
-    .clk, .rst_n, .en((start && !busy) || frame_end), .d(!busy), .q(busy), .mismatch(copies_differ[0])
+    .clk, .rst_n, .en((start && !busy) || frame_end), .d(!busy), .q(busy)
   );
 
   hs_tmr_reg #(.WIDTH($bits(phase))) clock_phase (
-    .clk, .rst_n, .en(1'b1), .d(!busy || last_phase ? '0 : phase + 1'b1), .q(phase),
-    .mismatch(copies_differ[1])
+    .clk, .rst_n, .en(1'b1), .d(!busy || last_phase ? '0 : phase + 1'b1), .q(phase)
   );
 
   hs_tmr_reg #(.WIDTH(1)) clock_high (
-    .clk, .rst_n, .en(!busy || last_phase), .d(busy && !high), .q(high), .mismatch(copies_differ[2])
+    .clk, .rst_n, .en(!busy || last_phase), .d(busy && !high), .q(high)
   );
 
   hs_tmr_reg #(.WIDTH(7)) frame_bit (
     .clk, .rst_n, .en(!busy || (high && last_phase)), .d(busy ? bit_index + 1'b1 : 7'd0),
-    .q(bit_index), .mismatch(copies_differ[3])
+    .q(bit_index)
   );
 
   // frame contents, bit 63 first; only the fields are stored
@@ -98,7 +94,5 @@ module hs_mdio #(
     if (!rst_n) read_data <= '0;
     else if (busy && reading && high && 32'(phase) == 2 && bit_index >= 7'd48)
       read_data <= {read_data[14:0], sampled};
-
-  assign mismatch = |copies_differ;
 
 endmodule

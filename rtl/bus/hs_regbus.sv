@@ -67,8 +67,7 @@ module hs_regbus
   output logic                reset_bus_request,
   output logic [PORTS-1:0]    reset_rx_request,
 
-  output logic                alarm,
-  output logic                flow_mismatch
+  output logic                alarm
 );
 
   // SPI slave
@@ -78,14 +77,12 @@ module hs_regbus
   logic        response_valid;
   logic [7:0]  response_status;
   logic [31:0] response_data;
-  logic [7:0]  bus_mismatch;
 
   hs_spi_slave spi (
     .clk(clk_bus), .rst_n(rst_bus_n),
     .spi_sck, .spi_mosi, .spi_cs_n, .spi_miso,
     .request_valid, .request_write, .request_address, .request_data,
-    .response_valid, .response_status, .response_data,
-    .mismatch(bus_mismatch[0])
+    .response_valid, .response_status, .response_data
   );
 
   // other domains seen from clk_bus
@@ -151,16 +148,14 @@ module hs_regbus
   // Ports enabled and the PHY resets act in this domain, so they are kept
   // in triplicated registers here. The rest of the configuration lives in
   // the store.
-  logic [1:0] control_copies_differ;
-
   hs_tmr_reg #(.WIDTH(1)) ports_enable (
     .clk(clk_bus), .rst_n(rst_cfg_n), .en(write_accepted && is_control), .d(request_data[0]),
-    .q(ports_enabled), .mismatch(control_copies_differ[0])
+    .q(ports_enabled)
   );
 
   hs_tmr_reg #(.WIDTH(4)) phy_hold (
     .clk(clk_bus), .rst_n(rst_cfg_n), .en(write_accepted && is_phy_control), .d(request_data[3:0]),
-    .q(phy_control), .mismatch(control_copies_differ[1])
+    .q(phy_control)
   );
 
   logic [TRANSFER_BITS-1:0] transfer;
@@ -168,7 +163,7 @@ module hs_regbus
   logic                     transfer_parity;
   logic [1:0]               config_request, config_acknowledge;
   logic [31:0]              config_value;
-  logic                     config_corrected, config_uncorrectable, config_mismatch;
+  logic                     config_corrected, config_uncorrectable;
 
   // configuration registers and RULE_DATA0..7 in the store's RAM
   logic             rule_start, rule_reading, rule_fetched, rule_loaded, store_rule_busy;
@@ -189,7 +184,7 @@ module hs_regbus
     .rule_keep(rule_loaded), .rule_returned(rule_read_data[191:0]), .rule_cancel(!rst_bus_n),
     .rule_busy(store_rule_busy),
     .transfer, .transfer_group, .transfer_parity, .request(config_request), .acknowledge(config_acknowledge),
-    .corrected(config_corrected), .uncorrectable(config_uncorrectable), .mismatch(config_mismatch)
+    .corrected(config_corrected), .uncorrectable(config_uncorrectable)
   );
 
   // hash key lock, set once ports open on an initialized table
@@ -197,8 +192,7 @@ module hs_regbus
   assign lock_next = table_ready_seen && (key_locked || ports_enabled);
 
   hs_tmr_reg #(.WIDTH(1)) hash_key_lock (
-    .clk(clk_bus), .rst_n(rst_cfg_n), .en(1'b1), .d(lock_next), .q(key_locked),
-    .mismatch(bus_mismatch[1])
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(1'b1), .d(lock_next), .q(key_locked)
   );
 
   // Each using domain has one triplicated copy, loaded from the transfer
@@ -209,19 +203,19 @@ module hs_regbus
   hs_reset_sync sys_config_reset  (.clk(clk_sys),  .rst_in_n(rst_cfg_n), .rst_n(rst_sys_cfg_n));
   hs_reset_sync flow_config_reset (.clk(clk_flow), .rst_in_n(rst_cfg_n), .rst_n(rst_flow_cfg_n));
 
-  logic                     sys_load, flow_load, sys_link_mismatch, flow_link_mismatch;
+  logic                     sys_load, flow_load;
   logic [CONFIG_GROUPS-1:0] sys_takes, flow_takes;
 
   hs_config_link #(.WIDTH(CONFIG_BITS + 5)) sys_link (
     .clk(clk_sys), .rst_n(rst_sys_cfg_n), .request(config_request[0]),
     .sealed({transfer_parity, transfer_group, transfer[CONFIG_BITS-1:0]}), .acknowledge(config_acknowledge[0]),
-    .load(sys_load), .mismatch(sys_link_mismatch)
+    .load(sys_load)
   );
 
   hs_config_link #(.WIDTH(CONFIG_BITS + 5)) flow_link (
     .clk(clk_flow), .rst_n(rst_flow_cfg_n), .request(config_request[1]),
     .sealed({transfer_parity, transfer_group, transfer[CONFIG_BITS-1:0]}), .acknowledge(config_acknowledge[1]),
-    .load(flow_load), .mismatch(flow_link_mismatch)
+    .load(flow_load)
   );
 
   always_comb
@@ -240,76 +234,68 @@ module hs_regbus
   assign transfer_mac  = {transfer[15:0], transfer[63:32]};
 
   // clk_sys copy
-  logic [8:0] sys_copies_differ;
-
   hs_tmr_reg #(.WIDTH(11), .INIT(11'h0B1)) sys_control (
     .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_CONTROL]),
     .d({transfer[64], transfer[33:32], transfer[7:0]}),
-    .q({sys_config.ports_enabled, sys_config.pair_inside, sys_config.egress_map}),
-    .mismatch(sys_copies_differ[0])
+    .q({sys_config.ports_enabled, sys_config.pair_inside, sys_config.egress_map})
   );
 
   hs_tmr_reg #(.WIDTH(136)) sys_hash_key (
     .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_HASH_KEY]), .d(transfer_key),
-    .q(sys_config.hash_key), .mismatch(sys_copies_differ[1])
+    .q(sys_config.hash_key)
   );
 
   hs_tmr_reg #(.WIDTH(64)) sys_nat_addr (
     .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_NAT_ADDR]), .d(transfer_pair),
-    .q(sys_config.nat_addr), .mismatch(sys_copies_differ[2])
+    .q(sys_config.nat_addr)
   );
 
   for (genvar i = 0; i < 2; i++) begin : sys_inside_mac
     hs_tmr_reg #(.WIDTH(48)) mac (
       .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_INSIDE_MAC + i]), .d(transfer_mac),
-      .q(sys_config.inside_mac[i]), .mismatch(sys_copies_differ[3 + i])
+      .q(sys_config.inside_mac[i])
     );
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : sys_port_mac
     hs_tmr_reg #(.WIDTH(48)) mac (
       .clk(clk_sys), .rst_n(rst_sys_cfg_n), .en(sys_takes[G_PORT_MAC + p]), .d(transfer_mac),
-      .q(sys_config.port_mac[p]), .mismatch(sys_copies_differ[5 + p])
+      .q(sys_config.port_mac[p])
     );
   end
 
   // clk_flow copy
-  logic [9:0] flow_copies_differ_config;
-
   hs_tmr_reg #(.WIDTH(3)) flow_control (
     .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_CONTROL]), .d({transfer[64], transfer[33:32]}),
-    .q({flow_config.ports_enabled, flow_config.pair_inside}), .mismatch(flow_copies_differ_config[0])
+    .q({flow_config.ports_enabled, flow_config.pair_inside})
   );
 
   hs_tmr_reg #(.WIDTH(136)) flow_hash_key (
     .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_HASH_KEY]), .d(transfer_key),
-    .q(flow_config.hash_key), .mismatch(flow_copies_differ_config[1])
+    .q(flow_config.hash_key)
   );
 
   hs_tmr_reg #(.WIDTH(64)) flow_nat_addr (
     .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_NAT_ADDR]), .d(transfer_pair),
-    .q(flow_config.nat_addr), .mismatch(flow_copies_differ_config[2])
+    .q(flow_config.nat_addr)
   );
 
   hs_tmr_reg #(.WIDTH(96), .INIT({32'd90_000, 32'd680, 32'd90_000_000})) flow_cycles (
     .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_CYCLES]), .d(transfer[95:0]),
-    .q({flow_config.guard_cycles, flow_config.walk_cycles, flow_config.tick_cycles}),
-    .mismatch(flow_copies_differ_config[3])
+    .q({flow_config.guard_cycles, flow_config.walk_cycles, flow_config.tick_cycles})
   );
 
   hs_tmr_reg #(.WIDTH(64), .INIT({16'd10, 16'd120, 16'd7440, 16'd30})) flow_tcp_timeouts (
     .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_TIMEOUT]),
     .d({transfer[111:96], transfer[79:64], transfer[47:32], transfer[15:0]}),
     .q({flow_config.timeout_tcp_close, flow_config.timeout_tcp_fin, flow_config.timeout_tcp_est,
-        flow_config.timeout_tcp_syn}),
-    .mismatch(flow_copies_differ_config[4])
+        flow_config.timeout_tcp_syn})
   );
 
   hs_tmr_reg #(.WIDTH(48), .INIT({16'd30, 16'd180, 16'd30})) flow_other_timeouts (
     .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_TIMEOUT + 1]),
     .d({transfer[79:64], transfer[47:32], transfer[15:0]}),
-    .q({flow_config.timeout_icmp, flow_config.timeout_udp_both, flow_config.timeout_udp_one}),
-    .mismatch(flow_copies_differ_config[5])
+    .q({flow_config.timeout_icmp, flow_config.timeout_udp_both, flow_config.timeout_udp_one})
   );
 
   for (genvar p = 0; p < PORTS; p++) begin : flow_guard
@@ -317,16 +303,13 @@ module hs_regbus
       .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(flow_takes[G_GUARD + p]),
       .d({transfer[143:128], transfer[112:96], transfer[80:64], transfer[48:32], transfer[16:0]}),
       .q({flow_config.half_open_budget[p], flow_config.icmp_limit[p], flow_config.new_limit[p],
-          flow_config.syn_limit[p], flow_config.alpha[p]}),
-      .mismatch(flow_copies_differ_config[6 + p])
+          flow_config.syn_limit[p], flow_config.alpha[p]})
     );
   end
 
-  // Upsets of the copies are repaired by the next transfer and not counted,
-  // as the voter outputs are what the units use. The sys domain's own reset
-  // has nothing to clear here.
-  logic unused_copies;
-  assign unused_copies = |sys_copies_differ || |flow_copies_differ_config || sys_link_mismatch || rst_sys_n;
+  // The sys domain's own reset has nothing to clear here.
+  logic unused_sys_reset;
+  assign unused_sys_reset = rst_sys_n;
 
   // Guard rates are fetched from clk_flow when read. The address stays in
   // the SPI slave until the next transfer, so the flow side can pick the
@@ -334,19 +317,16 @@ module hs_regbus
   logic        rate_start, rate_request, rate_acknowledge, rate_acknowledge_seen, rate_request_seen;
   logic        rate_waiting, rate_done;
   logic [16:0] rate_value, rate_selected;
-  logic [2:0]  rate_copies_differ;
 
   assign rate_start = is_read && is_rate && !flow_in_reset;
   assign rate_done  = rate_waiting && rate_request == rate_acknowledge_seen;
 
   hs_tmr_reg #(.WIDTH(1)) rate_request_toggle (
-    .clk(clk_bus), .rst_n(rst_cfg_n), .en(rate_start), .d(!rate_request), .q(rate_request),
-    .mismatch(rate_copies_differ[0])
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(rate_start), .d(!rate_request), .q(rate_request)
   );
 
   hs_tmr_reg #(.WIDTH(1)) rate_wait (
-    .clk(clk_bus), .rst_n(rst_bus_n), .en(rate_start || rate_done), .d(rate_start), .q(rate_waiting),
-    .mismatch(rate_copies_differ[1])
+    .clk(clk_bus), .rst_n(rst_bus_n), .en(rate_start || rate_done), .d(rate_start), .q(rate_waiting)
   );
 
   hs_sync #(.WIDTH(1)) rate_acknowledge_sync (
@@ -358,8 +338,7 @@ module hs_regbus
   );
 
   hs_tmr_reg #(.WIDTH(1)) rate_echo (
-    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(1'b1), .d(rate_request_seen), .q(rate_acknowledge),
-    .mismatch(rate_copies_differ[2])
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(1'b1), .d(rate_request_seen), .q(rate_acknowledge)
   );
 
   always_comb
@@ -383,12 +362,11 @@ module hs_regbus
 
   hs_tmr_reg #(.WIDTH(1)) rule_request_toggle (
     .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_fetched || (rule_start && request_address[0])),
-    .d(!rule_request), .q(rule_request), .mismatch(bus_mismatch[2])
+    .d(!rule_request), .q(rule_request)
   );
 
   hs_tmr_reg #(.WIDTH(1)) rule_command (
-    .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_start), .d(request_address[0]), .q(rule_reading),
-    .mismatch(bus_mismatch[3])
+    .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_start), .d(request_address[0]), .q(rule_reading)
   );
 
   // the index is data, held like the rule itself
@@ -410,7 +388,6 @@ module hs_regbus
   // flow side: one operation per toggle, held until the policy takes it,
   // and echoed once it is done
   logic rule_pending, rule_offer, rule_taken, rule_issued;
-  logic [1:0] flow_copies_differ;
 
   hs_sync #(.WIDTH(1)) rule_request_sync (
     .clk(clk_flow), .rst_n(rst_flow_n), .d(rule_request), .q(rule_request_seen)
@@ -422,16 +399,14 @@ module hs_regbus
 
   hs_tmr_reg #(.WIDTH(1)) rule_read_issued (
     .clk(clk_flow), .rst_n(rst_flow_n), .en(rule_taken || rule_read_valid),
-    .d(rule_taken && rule_reading), .q(rule_issued), .mismatch(flow_copies_differ[0])
+    .d(rule_taken && rule_reading), .q(rule_issued)
   );
 
   hs_tmr_reg #(.WIDTH(1)) rule_acknowledge_toggle (
     .clk(clk_flow), .rst_n(rst_flow_n),
     .en((rule_taken && !rule_reading) || (rule_issued && rule_read_valid)),
-    .d(rule_request_seen), .q(rule_acknowledge), .mismatch(flow_copies_differ[1])
+    .d(rule_request_seen), .q(rule_acknowledge)
   );
-
-  assign flow_mismatch = |flow_copies_differ || flow_link_mismatch || rate_copies_differ[2];
 
   assign rule_write_valid  = rule_offer && !rule_reading;
   assign rule_read_request = rule_offer && rule_reading;
@@ -453,7 +428,7 @@ module hs_regbus
     .start(write_accepted && request_address == 16'h0090), .read(request_data[26]),
     .phy(request_data[25:21]), .register_address(request_data[20:16]),
     .write_data(request_data[15:0]), .busy(mdio_busy), .read_data(mdio_data),
-    .mdc, .mdio_out, .mdio_enable, .mdio_in, .mismatch(bus_mismatch[4])
+    .mdc, .mdio_out, .mdio_enable, .mdio_in
   );
 
   // PHY resets, held 10 ms after power-on
@@ -472,8 +447,7 @@ module hs_regbus
     else            phy_wait_next <= phy_wait + 1'b1;
 
   hs_tmr_reg #(.WIDTH(18)) phy_reset_wait (
-    .clk(clk_bus), .rst_n(rst_cfg_n), .en(!phy_released), .d(phy_wait_next), .q(phy_wait),
-    .mismatch(bus_mismatch[5])
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(!phy_released), .d(phy_wait_next), .q(phy_wait)
   );
 
   always_ff @(posedge clk_bus or negedge rst_cfg_n)
@@ -483,7 +457,6 @@ module hs_regbus
   // domain reset requests, 1 us each; the bus waits for CS_N to rise
   logic       cs_n_seen;
   logic [6:0] reset_started;
-  logic [1:0] reset_mismatch;
   logic [6:0] reset_armed;
 
   hs_sync #(.WIDTH(1)) select_sync (.clk(clk_bus), .rst_n(rst_cfg_n), .d(spi_cs_n), .q(cs_n_seen));
@@ -521,7 +494,7 @@ module hs_regbus
 
   hs_tmr_reg #(.WIDTH(12)) reset_timer (
     .clk(clk_bus), .rst_n(rst_cfg_n), .en(|reset_pending || |reset_asked), .d({pending_next, count_next}),
-    .q({reset_pending, reset_count}), .mismatch(reset_mismatch[0])
+    .q({reset_pending, reset_count})
   );
 
   // bit 6 marks a bus reset that is waiting or counting
@@ -535,8 +508,7 @@ module hs_regbus
     else                                           bus_timer_next = bus_timer + 1'b1;
 
   hs_tmr_reg #(.WIDTH(7)) bus_reset_timer (
-    .clk(clk_bus), .rst_n(rst_cfg_n), .en(1'b1), .d(bus_timer_next), .q(bus_timer),
-    .mismatch(reset_mismatch[1])
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(1'b1), .d(bus_timer_next), .q(bus_timer)
   );
 
   always_comb begin
@@ -563,15 +535,14 @@ module hs_regbus
   // Counters, with the bus domain's own events in a group and domain of
   // their own. They run on the power-on reset, so a bus reset keeps them.
   localparam logic [15:0][7:0] BUS_ADDRESSES = {
-    {11{8'hFF}}, counter_index(RAM_UNCORRECTABLE), counter_index(RAM_CORRECTED),
-    counter_index(TMR_MISMATCHES), counter_index(RAM_UNCORRECTABLE), counter_index(RAM_CORRECTED)
+    {12{8'hFF}}, counter_index(RAM_UNCORRECTABLE), counter_index(RAM_CORRECTED),
+    counter_index(RAM_UNCORRECTABLE), counter_index(RAM_CORRECTED)
   };
-  localparam logic [15:0][3:0] BUS_FLAGS  = {{11{FLAG_NONE}}, FLAG_UNCORRECTABLE, FLAG_CORRECTED,
-                                             FLAG_MISMATCH, FLAG_UNCORRECTABLE, FLAG_CORRECTED};
-  localparam logic [15:0][3:0] BUS_WIDTHS = {{11{4'd0}}, 4'd6, 4'd6, 4'd6, 4'd6, 4'd6};
+  localparam logic [15:0][3:0] BUS_FLAGS  = {{12{FLAG_NONE}}, FLAG_UNCORRECTABLE, FLAG_CORRECTED,
+                                             FLAG_UNCORRECTABLE, FLAG_CORRECTED};
+  localparam logic [15:0][3:0] BUS_WIDTHS = {{12{4'd0}}, 4'd6, 4'd6, 4'd6, 4'd6};
 
   logic        counter_read, counter_done, counters_corrected, counters_uncorrectable;
-  logic        counters_mismatch;
   logic [31:0] counter_value;
   logic [3:0]  flagged;
   logic [15:0] bus_events;
@@ -588,29 +559,27 @@ module hs_regbus
     .read_done(counter_done), .read_data(counter_value),
     .clear(write_accepted && is_control && request_data[1]),
     .clearing_any(clear_running), .flagged,
-    .corrected(counters_corrected), .uncorrectable(counters_uncorrectable),
-    .mismatch(counters_mismatch)
+    .corrected(counters_corrected), .uncorrectable(counters_uncorrectable)
   );
 
   // The configuration RAM has events of its own, so they are never merged
   // with those of the counter RAM.
-  assign bus_events = {11'd0, config_uncorrectable, config_corrected,
-                       |bus_mismatch || |control_copies_differ || |reset_mismatch || counters_mismatch ||
-                       config_mismatch || |rate_copies_differ[1:0],
-                       counters_uncorrectable, counters_corrected};
+  assign bus_events = {12'd0, config_uncorrectable, config_corrected, counters_uncorrectable, counters_corrected};
 
-  // sticky status bits, cleared by writing 1
-  logic [3:0] sticky, sticky_next;
+  // sticky status bits, cleared by writing 1: corrected, overflow and
+  // uncorrectable
+  logic [2:0] sticky, sticky_next;
+  logic       unused_flag;
 
   always_comb begin
     sticky_next = sticky;
     if (write_accepted && request_address == 16'h0002)
-      sticky_next = sticky & ~{request_data[14], request_data[13], request_data[12], request_data[1]};
-    sticky_next |= flagged;
+      sticky_next = sticky & ~{request_data[14], request_data[12], request_data[1]};
+    sticky_next |= {flagged[3], flagged[1:0]};
   end
 
-  hs_tmr_reg #(.WIDTH(4)) sticky_status (
-    .clk(clk_bus), .rst_n(rst_cfg_n), .en(1'b1), .d(sticky_next), .q(sticky), .mismatch(bus_mismatch[6])
+  hs_tmr_reg #(.WIDTH(3)) sticky_status (
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(1'b1), .d(sticky_next), .q(sticky)
   );
 
   always_ff @(posedge clk_bus or negedge rst_cfg_n)
@@ -619,7 +588,9 @@ module hs_regbus
 
   logic [31:0] status_word, control_word;
 
-  assign status_word = {16'd0, key_locked, sticky[3], sticky[2], sticky[1],
+  assign unused_flag = flagged[2];
+
+  assign status_word = {16'd0, key_locked, sticky[2], 1'b0, sticky[1],
                         1'b0, sys_in_reset, flow_in_reset, rx_in_reset,
                         rx_alive_seen, rebuild_seen, FALLBACK, sticky[0], table_ready_seen};
 
@@ -647,8 +618,7 @@ module hs_regbus
   // only. Every transfer reads its address first, which takes the flag.
   logic refused;
   hs_tmr_reg #(.WIDTH(1)) write_refusal (
-    .clk(clk_bus), .rst_n(rst_bus_n), .en(request_valid), .d(write_refused), .q(refused),
-    .mismatch(bus_mismatch[7])
+    .clk(clk_bus), .rst_n(rst_bus_n), .en(request_valid), .d(write_refused), .q(refused)
   );
 
   // Stored registers, counters and guard rates answer a cycle or more later,

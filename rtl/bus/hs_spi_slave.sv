@@ -19,9 +19,7 @@ module hs_spi_slave (
   output logic [31:0] request_data,
   input  logic        response_valid,
   input  logic [7:0]  response_status,
-  input  logic [31:0] response_data,
-
-  output logic        mismatch
+  input  logic [31:0] response_data
 );
 
   localparam logic [7:0] COMMAND_WRITE = 8'h02;
@@ -43,7 +41,6 @@ module hs_spi_slave (
 
   // bit count of the transfer, held at 64
   logic [6:0] count, count_next;
-  logic [1:0] copies_differ;
 
   always_comb
     if (cs_n)                     count_next = '0;
@@ -51,7 +48,7 @@ module hs_spi_slave (
     else                          count_next = count;
 
   hs_tmr_reg #(.WIDTH(7)) bit_count (
-    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count), .mismatch(copies_differ[0])
+    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count)
   );
 
   // received bytes
@@ -96,8 +93,7 @@ module hs_spi_slave (
   // the command decides what follows, so it is triplicated
   hs_tmr_reg #(.WIDTH(2)) command_byte (
     .clk, .rst_n, .en(byte_done && count[5:3] == 3'd0),
-    .d({byte_in == COMMAND_READ, byte_in == COMMAND_WRITE}), .q({reading, writing}),
-    .mismatch(copies_differ[1])
+    .d({byte_in == COMMAND_READ, byte_in == COMMAND_WRITE}), .q({reading, writing})
   );
 
   // register accesses
@@ -143,7 +139,5 @@ module hs_spi_slave (
     if (!rst_n)                        spi_miso <= 1'b0;
     else if (cs_n || count_next[6])    spi_miso <= 1'b0;
     else if (rise)                     spi_miso <= reply[~count_next[2:0]];
-
-  assign mismatch = |copies_differ;
 
 endmodule

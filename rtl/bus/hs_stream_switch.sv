@@ -18,9 +18,7 @@ module hs_stream_switch #(
 
   output logic [SINKS-1:0]                    out_valid,
   input  logic [SINKS-1:0]                    out_ready,
-  output logic [SINKS-1:0][WIDTH-1:0]         out_data,
-
-  output logic [SINKS-1:0]                    mismatch
+  output logic [SINKS-1:0][WIDTH-1:0]         out_data
 );
 
   // One transfer a cycle in all: a single round robin over the sources
@@ -31,8 +29,6 @@ module hs_stream_switch #(
   logic                   found;
   logic [SINKS-1:0]       holding, load, free;
   logic [WIDTH-1:0]       chosen;
-  logic [SINKS-1:0][1:0]  sink_mismatch;
-  logic                   arbiter_mismatch;
 
   assign free = ~holding | out_ready;
 
@@ -54,7 +50,7 @@ module hs_stream_switch #(
   end
 
   hs_tmr_reg #(.WIDTH(SOURCE_BITS)) last_winner (
-    .clk, .rst_n, .en(found && rst_n), .d(winner), .q(last), .mismatch(arbiter_mismatch)
+    .clk, .rst_n, .en(found && rst_n), .d(winner), .q(last)
   );
 
   always_comb
@@ -68,16 +64,14 @@ module hs_stream_switch #(
     assign load[s] = rst_n && found && (SINKS == 1 || 32'(in_sink[winner]) == s);
 
     hs_tmr_reg #(.WIDTH(1)) output_valid (
-      .clk, .rst_n, .en(load[s] || out_ready[s]), .d(load[s]), .q(holding[s]), .mismatch(sink_mismatch[s][0])
+      .clk, .rst_n, .en(load[s] || out_ready[s]), .d(load[s]), .q(holding[s])
     );
 
     always_ff @(posedge clk)
       if (load[s]) held <= chosen;
 
-    assign out_valid[s]        = holding[s] && rst_n;
-    assign out_data[s]         = held;
-    assign sink_mismatch[s][1] = arbiter_mismatch;
-    assign mismatch[s]         = |sink_mismatch[s];
+    assign out_valid[s] = holding[s] && rst_n;
+    assign out_data[s]  = held;
   end
 
 endmodule

@@ -11,9 +11,7 @@ module hs_verdict_switch
 
   output logic [PORTS-1:0]         port_verdict_valid,
   input  logic [PORTS-1:0]         port_verdict_ready,
-  output verdict_t [PORTS-1:0]     port_verdict,
-
-  output logic [PORTS-1:0]         mismatch
+  output verdict_t [PORTS-1:0]     port_verdict
 );
 
   port_t [CHANNELS-1:0] ingress;
@@ -25,8 +23,7 @@ module hs_verdict_switch
     .clk(clk_flow), .rst_n(rst_flow_n),
     .in_valid(engine_verdict_valid), .in_ready(engine_verdict_ready), .in_data(engine_verdict),
     .in_sink(ingress),
-    .out_valid(port_verdict_valid), .out_ready(port_verdict_ready), .out_data(port_verdict),
-    .mismatch
+    .out_valid(port_verdict_valid), .out_ready(port_verdict_ready), .out_data(port_verdict)
   );
 
 endmodule

@@ -1,8 +1,8 @@
 // Flood guard of one port
 //
 // We count SYN, new-flow and ICMP queries as they arrive and, after each
-// interval, fold the counts into smoothed Q9.8 rates on two multipliers
-// (SYN then ICMP on the first, new flows on the second). Admission is
+// interval, fold the counts into smoothed Q9.8 rates on one multiplier,
+// SYN, new flows and ICMP in turn. Admission is
 // decided on the bank's delayed copy of the queries, late enough that the
 // new interval's throttle and ICMP flags are already known.
 module hs_flood_guard (
@@ -37,8 +37,7 @@ module hs_flood_guard (
 
   output logic [16:0] syn_rate,
   output logic [16:0] new_rate,
-  output logic [16:0] icmp_rate,
-  output logic        mismatch
+  output logic [16:0] icmp_rate
 );
 
   localparam logic [1:0] KIND_SYN  = 2'd0;
@@ -105,73 +104,83 @@ module hs_flood_guard (
     return {1'b0, count, 8'd0} - {1'b0, rate};
   endfunction
 
-  // step is the product shifted right by 16
-  function automatic logic [16:0] rate_update(logic [16:0] rate, logic [19:0] step);
-    logic signed [20:0] sum;
-    sum = $signed({4'd0, rate}) + $signed({step[19], step});
-    if (sum < 0)                       return '0;
-    if (sum > $signed({4'd0, RATE_MAX})) return RATE_MAX;
+  // The sum of a rate and its step, clamped to 0 and RATE_MAX by its top
+  // bits rather than by compares.
+  function automatic logic [20:0] rate_sum(logic [16:0] rate, logic [19:0] step);
+    return 21'(rate) + {step[19], step};
+  endfunction
+
+  function automatic logic [16:0] rate_clamp(logic [20:0] sum);
+    if (sum[20])            return '0;
+    if (sum[19:17] != 3'd0) return RATE_MAX;
     return sum[16:0];
   endfunction
 
-  logic signed [17:0] first_operand, second_operand;
+  // One multiplier updates the three rates in turn: SYN in phase 0, new
+  // flows in phase 1 and ICMP in phase 2, each written two cycles later.
+  // The new rate is compared with its limit as it is written, so one
+  // compare serves all three.
+  logic signed [17:0] operand;
   // the low 16 product bits fall to the shift
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] first_product, second_product;
+  logic signed [35:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [17:0] alpha_operand;
+  logic [8:0]         phase_count;
+  logic [16:0]        phase_rate, phase_limit;
+  logic [16:0]        base, base_late, updated;
+  logic [20:0]        sum;
+  logic               over_limit, throttle_seen;
+
   assign alpha_operand = $signed({1'b0, alpha_taken});
 
-  // One multiplier takes SYN in phase 0 and ICMP in phase 1, the other
-  // new flows in phase 0.
-  logic [8:0]  first_count;
-  logic [16:0] first_rate;
-  logic [16:0] first_base, first_base_late, second_base, second_base_late;
-  logic [16:0] updated_first, updated_second;
-  assign first_count = update_phase[0] ? syn_snapshot : icmp_snapshot;
-  assign first_rate  = update_phase[0] ? syn_rate : icmp_rate;
+  always_comb
+    case (1'b1)
+      update_phase[0]: begin phase_count = syn_snapshot; phase_rate = syn_rate; end
+      update_phase[1]: begin phase_count = new_snapshot; phase_rate = new_rate; end
+      default:         begin phase_count = icmp_snapshot; phase_rate = icmp_rate; end
+    endcase
 
-  // the rate being updated travels beside its product
   always_ff @(posedge clk) begin
-    if (update_phase[0] || update_phase[1]) begin
-      first_operand <= $signed(rate_difference(first_count, first_rate));
-      first_base    <= first_rate;
+    if (update_phase[0] || update_phase[1] || update_phase[2]) begin
+      operand <= $signed(rate_difference(phase_count, phase_rate));
+      base    <= phase_rate;
     end
-    if (update_phase[0]) begin
-      second_operand <= $signed(rate_difference(new_snapshot, new_rate));
-      second_base    <= new_rate;
-    end
-    first_product    <= first_operand * alpha_operand;
-    second_product   <= second_operand * alpha_operand;
-    first_base_late  <= first_base;
-    second_base_late <= second_base;
+    product   <= operand * alpha_operand;
+    base_late <= base;
   end
 
-  assign updated_first  = rate_update(first_base_late, first_product[35:16]);
-  assign updated_second = rate_update(second_base_late, second_product[35:16]);
+  assign sum     = rate_sum(base_late, product[35:16]);
+  assign updated = rate_clamp(sum);
+
+  // A sum above RATE_MAX is clamped to it, and a limit of RATE_MAX is
+  // never exceeded.
+  assign phase_limit = update_phase[2] ? syn_limit_taken : update_phase[3] ? new_limit_taken : icmp_limit_taken;
+  assign over_limit  = !sum[20] && (sum[19:17] != 3'd0 ? phase_limit != RATE_MAX : sum[16:0] > phase_limit);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       syn_rate  <= '0;
       new_rate  <= '0;
       icmp_rate <= '0;
-    end else if (update_phase[2]) begin
-      syn_rate <= updated_first;
-      new_rate <= updated_second;
-    end else if (update_phase[3]) begin
-      icmp_rate <= updated_first;
+    end else begin
+      if (update_phase[2]) syn_rate  <= updated;
+      if (update_phase[3]) new_rate  <= updated;
+      if (update_phase[4]) icmp_rate <= updated;
     end
+
+  always_ff @(posedge clk)
+    if (update_phase[2])      throttle_seen <= over_limit;
+    else if (update_phase[3]) throttle_seen <= throttle_seen || over_limit;
 
   // flags for the next interval, taken over at decide_start
   logic [1:0] pending_q, flags_q, flags_effective;
-  logic       pending_mismatch, flags_mismatch;
   logic       throttled, icmp_blocked;
 
   hs_tmr_reg #(.WIDTH(2)) pending (
     .clk, .rst_n, .en(1'b1),
-    .d(update_phase[4] ? {syn_rate > syn_limit_taken || new_rate > new_limit_taken, icmp_rate > icmp_limit_taken}
-                       : pending_q),
-    .q(pending_q), .mismatch(pending_mismatch)
+    .d(update_phase[4] ? {throttle_seen, over_limit} : pending_q),
+    .q(pending_q)
   );
 
   assign flags_effective = decide_start ? pending_q : flags_q;
@@ -179,7 +188,7 @@ module hs_flood_guard (
 
   hs_tmr_reg #(.WIDTH(2)) flags (
     .clk, .rst_n, .en(1'b1),
-    .d(flags_effective), .q(flags_q), .mismatch(flags_mismatch)
+    .d(flags_effective), .q(flags_q)
   );
 
   // Admissions left in the interval, engine 0 first. Every admission uses
@@ -189,7 +198,6 @@ module hs_flood_guard (
   // and the flags of the next count are picked from the four thresholds of
   // this one.
   logic [35:0] left_q, left_next;
-  logic        left_mismatch;
   logic [15:0] tcp_left, other_left, tcp_left_q, other_left_q;
   logic [1:0]  tcp_flags, other_flags, tcp_flags_q, other_flags_q, budget_flags;
   logic        tcp_one, tcp_two, other_one, other_two;
@@ -248,11 +256,7 @@ module hs_flood_guard (
 
   hs_tmr_reg #(.WIDTH(36)) left (
     .clk, .rst_n, .en(1'b1),
-    .d(left_next), .q(left_q), .mismatch(left_mismatch)
+    .d(left_next), .q(left_q)
   );
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) mismatch <= 1'b0;
-    else        mismatch <= pending_mismatch || flags_mismatch || left_mismatch;
 
 endmodule

@@ -30,42 +30,37 @@ module hs_guard_bank
   output logic [3:0][16:0]   syn_rate,
   output logic [3:0][16:0]   new_rate,
   output logic [3:0][16:0]   icmp_rate,
-  output logic [15:0]        interval_number,
-  output logic               upset
+  output logic [15:0]        interval_number
 );
 
   localparam int DECIDE_DELAY = 5;
 
+  // The timer counts an interval down to 1 and is loaded with GUARD_CYCLES
+  // at its end, so a new value takes effect at the next interval.
   // Intervals shorter than the update sequence would overlap it, so the
   // timer never runs fewer than 8 cycles.
-  logic [31:0] interval_last;
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) interval_last <= 32'd7;
-    else        interval_last <= (guard_cycles < 32'd8) ? 32'd7 : guard_cycles - 32'd1;
-
-  // interval timer and update sequence
-  logic [31:0] timer_q;
+  logic [31:0] timer_q, interval_length;
   logic [15:0] number_q;
   logic [5:0]  phase_q;
   logic        interval_end;
-  logic        timer_mismatch, number_mismatch, phase_mismatch;
 
-  assign interval_end = timer_q >= interval_last;
+  assign interval_length = guard_cycles[31:3] == '0 ? 32'd8 : guard_cycles;
+  assign interval_end    = timer_q[31:1] == '0;
 
-  hs_tmr_reg #(.WIDTH(32)) timer (
+  hs_tmr_reg #(.WIDTH(32), .INIT(32'd8)) timer (
     .clk, .rst_n, .en(1'b1),
-    .d(interval_end ? 32'd0 : timer_q + 32'd1),
-    .q(timer_q), .mismatch(timer_mismatch)
+    .d(interval_end ? interval_length : timer_q - 32'd1),
+    .q(timer_q)
   );
 
   hs_tmr_reg #(.WIDTH(16)) number (
     .clk, .rst_n, .en(1'b1),
-    .d(interval_end ? number_q + 16'd1 : number_q), .q(number_q), .mismatch(number_mismatch)
+    .d(interval_end ? number_q + 16'd1 : number_q), .q(number_q)
   );
 
   hs_tmr_reg #(.WIDTH(6)) phase (
     .clk, .rst_n, .en(1'b1),
-    .d({phase_q[4:0], interval_end}), .q(phase_q), .mismatch(phase_mismatch)
+    .d({phase_q[4:0], interval_end}), .q(phase_q)
   );
 
   assign interval_number = number_q;
@@ -101,7 +96,7 @@ module hs_guard_bank
           decide_port[p][e] <= delay_valid[DECIDE_DELAY-2][e] && delay_ingress[DECIDE_DELAY-2][e] == port_t'(p);
 
   // guards
-  logic [3:0] admit0, admit1, guard_mismatch;
+  logic [3:0] admit0, admit1;
 
   for (genvar p = 0; p < 4; p++) begin : guard
     hs_flood_guard port_guard (
@@ -126,8 +121,7 @@ module hs_guard_bank
       .half_open_budget(half_open_budget[p]),
       .syn_rate     (syn_rate[p]),
       .new_rate     (new_rate[p]),
-      .icmp_rate    (icmp_rate[p]),
-      .mismatch     (guard_mismatch[p])
+      .icmp_rate    (icmp_rate[p])
     );
   end
 
@@ -136,11 +130,9 @@ module hs_guard_bank
     if (!rst_n) begin
       response_valid <= '0;
       response_admit <= '0;
-      upset          <= 1'b0;
     end else begin
       response_valid <= decide_valid;
       response_admit <= decide_valid & {admit1[decide_ingress[1]], admit0[decide_ingress[0]]};
-      upset          <= |guard_mismatch || timer_mismatch || number_mismatch || phase_mismatch;
     end
 
 endmodule

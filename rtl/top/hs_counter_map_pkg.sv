@@ -40,7 +40,8 @@ package hs_counter_map_pkg;
   localparam int TOP_FLOW_UPSET         = 9;
 
   // Events nobody reads, and those the top level merges into its own
-  // groups, have no pre-counter. An event that only raises a status flag
+  // groups, have no pre-counter. Voter disagreements are no longer counted,
+  // so the upset events of every group are left out as well. An event that only raises a status flag
   // goes to a RAM word no register reaches.
   localparam logic [15:0] NONE    = 16'h0000;
   localparam logic [15:0] DISCARD = 16'hFFFF;
@@ -73,7 +74,7 @@ package hs_counter_map_pkg;
       counters = PORT_COUNTERS + 16'(16 * p);
       outcomes = PORT_OUTCOMES + 16'(16 * p);
       map[PORT_RX + p] = {
-        entry(TMR_MISMATCHES, 9),       // 15 upset
+        entry(NONE, 0),                 // 15 upset, not counted
         entry(outcomes + 16'd12, 3),    // 14 unsupported
         entry(counters + 16'd7, 3),     // 13 ARP answered
         entry(counters + 16'd6, 3),     // 12 ARP forwarded
@@ -121,11 +122,9 @@ package hs_counter_map_pkg;
     for (int p = 0; p < PORTS; p++) map[TOP_SYS][TOP_SYS_CLOCK_LOST + p] = entry(PORT_COUNTERS + 16'(16 * p + 11), 2);
     map[TOP_SYS][TOP_SYS_CORRECTED]        = entry(RAM_CORRECTED, 11);
     map[TOP_SYS][TOP_SYS_UNCORRECTABLE]    = entry(RAM_UNCORRECTABLE, 11);
-    map[TOP_SYS][TOP_SYS_UPSET]            = entry(TMR_MISMATCHES, 11);
     map[TOP_FLOW][TOP_FLOW_POLICY_FULL]    = entry(DISCARD, 9);
     map[TOP_FLOW][TOP_FLOW_CORRECTED]      = entry(RAM_CORRECTED, 9);
     map[TOP_FLOW][TOP_FLOW_UNCORRECTABLE]  = entry(RAM_UNCORRECTABLE, 9);
-    map[TOP_FLOW][TOP_FLOW_UPSET]          = entry(TMR_MISMATCHES, 9);
     return map;
   endfunction
 

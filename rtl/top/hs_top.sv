@@ -236,12 +236,10 @@ module hs_top
     hs_reset_sync count_reset (.clk(rgmii_rxc[p]), .rst_in_n(rst_sys_n), .rst_n(rst_rx_count_n[p]));
   end
 
-  logic [PORTS-1:0] crossbar_mismatch;
-
   hs_crossbar crossbar (
     .clk_sys, .rst_sys_n,
     .xmit_valid, .xmit_ready, .xmit_data, .xmit_last, .xmit_error, .xmit_egress,
-    .mac_valid, .mac_ready, .mac_data, .mac_last, .mac_error, .mismatch(crossbar_mismatch)
+    .mac_valid, .mac_ready, .mac_data, .mac_last, .mac_error
   );
 
   // descriptors and verdicts between ports and engines
@@ -249,20 +247,17 @@ module hs_top
   descriptor_t [CHANNELS-1:0] engine_desc;
   logic [CHANNELS-1:0]        engine_verdict_valid, engine_verdict_ready;
   verdict_t [CHANNELS-1:0]    engine_verdict;
-  logic [CHANNELS-1:0]        desc_switch_mismatch;
-  logic [PORTS-1:0]           verdict_switch_mismatch;
 
   hs_desc_switch desc_switch (
     .clk_flow, .rst_flow_n,
     .port_desc_valid(desc_valid), .port_desc_ready(desc_ready), .port_desc(desc),
-    .engine_desc_valid, .engine_desc_ready, .engine_desc, .mismatch(desc_switch_mismatch)
+    .engine_desc_valid, .engine_desc_ready, .engine_desc
   );
 
   hs_verdict_switch verdict_switch (
     .clk_flow, .rst_flow_n,
     .engine_verdict_valid, .engine_verdict_ready, .engine_verdict,
-    .port_verdict_valid(verdict_valid), .port_verdict_ready(verdict_ready), .port_verdict(verdict),
-    .mismatch(verdict_switch_mismatch)
+    .port_verdict_valid(verdict_valid), .port_verdict_ready(verdict_ready), .port_verdict(verdict)
   );
 
   // SDRAM channels
@@ -382,8 +377,6 @@ module hs_top
     .rule_read_valid, .rule_read_data, .events(policy_events)
   );
 
-  logic guard_upset;
-
   hs_guard_bank guards (
     .clk(clk_flow), .rst_n(rst_flow_n),
     .query_valid(guard_query_valid), .query_ingress(guard_query_ingress), .query_kind(guard_query_kind),
@@ -392,14 +385,13 @@ module hs_top
     .syn_limit(flow_config.syn_limit), .new_limit(flow_config.new_limit),
     .icmp_limit(flow_config.icmp_limit), .half_open_budget(flow_config.half_open_budget),
     .syn_rate(guard_rates.syn), .new_rate(guard_rates.first), .icmp_rate(guard_rates.icmp),
-    .interval_number(guard_interval), .upset(guard_upset)
+    .interval_number(guard_interval)
   );
 
   // events of the top level itself, with the errors and upsets of each
   // domain merged into one event each
   localparam int GROUPS = hs_counter_map_pkg::GROUPS;
 
-  logic        regbus_flow_mismatch;
   logic        mdio_out, mdio_enable;
   logic [15:0] top_sys_events, top_flow_events;
   logic        sys_corrected, sys_uncorrectable, sys_upset;
@@ -408,7 +400,7 @@ module hs_top
   always_comb begin
     sys_corrected     = 1'b0;
     sys_uncorrectable = 1'b0;
-    sys_upset         = |rx_detect_mismatch || |crossbar_mismatch;
+    sys_upset         = |rx_detect_mismatch;
     for (int p = 0; p < PORTS; p++) begin
       sys_corrected     |= port_sys_events[p][hs_port_pkg::SYS_RAM_CORRECTED];
       sys_uncorrectable |= port_sys_events[p][hs_port_pkg::SYS_RAM_UNCORRECTABLE];
@@ -423,8 +415,7 @@ module hs_top
 
     flow_corrected     = policy_events[1];
     flow_uncorrectable = policy_events[2];
-    flow_upset         = policy_events[3] || guard_upset || regbus_flow_mismatch || epoch_mismatch || seen_mismatch
-                         || |verdict_switch_mismatch || |desc_switch_mismatch;
+    flow_upset         = policy_events[3] || epoch_mismatch || seen_mismatch;
     for (int p = 0; p < PORTS; p++) begin
       flow_corrected     |= port_flow_events[p][hs_port_pkg::FLOW_QUEUE_CORRECTED];
       flow_uncorrectable |= port_flow_events[p][hs_port_pkg::FLOW_QUEUE_UNCORRECTABLE];
@@ -514,7 +505,7 @@ module hs_top
     .table_ready, .rx_alive(~rx_stopped), .rebuild_running(|engine_rebuild),
     .event_clk, .event_rst_n, .events,
     .reset_flow_request, .reset_sys_request, .reset_bus_request, .reset_rx_request,
-    .alarm, .flow_mismatch(regbus_flow_mismatch)
+    .alarm
   );
 
   assign mdio = mdio_enable ? mdio_out : 1'bz;

@@ -17,7 +17,7 @@ module hs_regbus_tb;
   logic rule_write_valid, rule_read_request;
   logic [9:0] rule_index;
   policy_rule_t rule;
-  logic reset_flow_request, reset_sys_request, reset_bus_request, alarm, flow_mismatch;
+  logic reset_flow_request, reset_sys_request, reset_bus_request, alarm;
   logic table_ready = 0;
 
   // policy stand-in: takes a rule write or read only between scans, answers
@@ -62,7 +62,7 @@ module hs_regbus_tb;
     .table_ready, .rx_alive('1), .rebuild_running(1'b0),
     .event_clk(clk_bus), .event_rst_n(rst_cfg_n), .events('0),
     .reset_flow_request, .reset_sys_request, .reset_bus_request, .reset_rx_request,
-    .alarm, .flow_mismatch
+    .alarm
   );
 
   always #10.0   clk_bus  = ~clk_bus;

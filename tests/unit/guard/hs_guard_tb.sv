@@ -26,7 +26,6 @@ module hs_guard_tb;
   logic [3:0][15:0] half_open_budget;
   logic [3:0][16:0] syn_rate, new_rate, icmp_rate;
   logic [15:0] interval_number;
-  logic upset;
 
   hs_guard_bank dut (.*);
 
@@ -47,7 +46,6 @@ module hs_guard_tb;
   pending_t pending [$];
   int next_id = 0;
   int refused = 0;
-  int upset_cycles = 0;
   int upsets_made = 0;
   int rtl_admit [int];
   int model_admit [int];
@@ -63,7 +61,6 @@ module hs_guard_tb;
   function automatic void sample();
     cycle++;
     if (!rst_n) return;
-    if (upset) upset_cycles++;
     if (interval_number != last_number) begin
       interval += longint'(16'(interval_number - last_number));
       last_number = interval_number;
@@ -121,10 +118,30 @@ module hs_guard_tb;
       end
   endfunction
 
-  // one copy of a triplicated register upset; the voted state must carry on unchanged
+  // whether the three copies of an upset target hold one value
+  function automatic bit copies_agree(int target);
+    case (target)
+      0: return dut.timer.copy0.value == dut.timer.copy1.value && dut.timer.copy1.value == dut.timer.copy2.value;
+      1: return dut.number.copy0.value == dut.number.copy1.value && dut.number.copy1.value == dut.number.copy2.value;
+      2: return dut.phase.copy0.value == dut.phase.copy1.value && dut.phase.copy1.value == dut.phase.copy2.value;
+      3: return dut.guard[1].port_guard.left.copy0.value == dut.guard[1].port_guard.left.copy1.value
+             && dut.guard[1].port_guard.left.copy1.value == dut.guard[1].port_guard.left.copy2.value;
+      4, 8: return dut.guard[2].port_guard.pending.copy0.value == dut.guard[2].port_guard.pending.copy1.value
+             && dut.guard[2].port_guard.pending.copy1.value == dut.guard[2].port_guard.pending.copy2.value;
+      5: return dut.guard[0].port_guard.flags.copy0.value == dut.guard[0].port_guard.flags.copy1.value
+             && dut.guard[0].port_guard.flags.copy1.value == dut.guard[0].port_guard.flags.copy2.value;
+      6: return dut.guard[3].port_guard.left.copy0.value == dut.guard[3].port_guard.left.copy1.value
+             && dut.guard[3].port_guard.left.copy1.value == dut.guard[3].port_guard.left.copy2.value;
+      default: return dut.guard[1].port_guard.flags.copy0.value == dut.guard[1].port_guard.flags.copy1.value
+             && dut.guard[1].port_guard.flags.copy1.value == dut.guard[1].port_guard.flags.copy2.value;
+    endcase
+  endfunction
+
+  // One copy of a triplicated register upset. The voted state must carry on
+  // unchanged, which the admissions and rates checked against the model
+  // show, and the next load must rewrite the copy.
   task automatic upset_copy(int target);
     @(posedge clk) #0.1;
-    upset_cycles = 0;
     if (!planted("guard_no_upset"))
       case (target)
         0: dut.timer.copy1.value = ~dut.timer.copy1.value;
@@ -137,13 +154,9 @@ module hs_guard_tb;
         7: dut.guard[1].port_guard.flags.copy1.value = ~dut.guard[1].port_guard.flags.copy1.value;
         default: dut.guard[2].port_guard.pending.copy0.value = ~dut.guard[2].port_guard.pending.copy0.value;
       endcase
-    repeat (3) @(posedge clk);
-
-    // only copies 0 and 1 are compared, so an upset of copy 2 is masked but not flagged
-    if (target == 1 || target == 5 || target == 6)
-      check(upset_cycles == 0, $sformatf("upset raised after copy 2 of target %0d was flipped", target));
-    else
-      check(upset_cycles > 0, $sformatf("upset not raised after a copy of target %0d was flipped", target));
+    #0.1 check(!copies_agree(target), $sformatf("copies of target %0d agree right after one was flipped", target));
+    @(posedge clk) #0.1;
+    check(copies_agree(target), $sformatf("copies of target %0d still disagree after a load", target));
     upsets_made++;
   endtask
 
