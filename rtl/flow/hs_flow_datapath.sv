@@ -1,10 +1,13 @@
 // Per-packet TCP state, timer and NAT update of a flow record
 //
-// We take one packet a cycle with the record it found and return the new
-// record, the write and insert actions and the verdict exactly 5 cycles
-// later, with no stall. A first packet is passed through up to three
-// times: first to learn that it needs the guard and the policy, then with
-// their results, and, when it is translated, once more with its NAT port.
+// We take a packet with the record it found and return the new record, the
+// write and insert actions and the verdict exactly 5 cycles later. The
+// input registers hold the packet for the whole pass and each later stage
+// keeps only what it works out, so a packet may follow the one before it
+// no sooner than 4 cycles later (the arbiter feeds one every 8 cycles at
+// most). A first packet is passed through up to three times: first to learn
+// that it needs the guard and the policy, then with their results, and,
+// when it is translated, once more with its NAT port.
 module hs_flow_datapath
   import hs_pkg::*;
 #(
@@ -62,9 +65,9 @@ module hs_flow_datapath
   localparam logic [1:0] GUARD_ICMP = 2'd2;
 
   // ---------------------------------------------------------------- stage 1
-  // input registers
+  // input registers, loaded with a packet and held until the next
 
-  logic                 s1_valid;
+  logic                 s1_valid, s2_valid, s3_valid, s4_valid;
   logic [TAG_WIDTH-1:0] s1_tag;
   // epoch, seq, handle and home stay with the arbiter
   /* verilator lint_off UNUSEDSIGNAL */
@@ -81,29 +84,37 @@ module hs_flow_datapath
   logic [15:0]          s1_alias_nat_port;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) s1_valid <= 1'b0;
-    else        s1_valid <= in_valid;
+    if (!rst_n) {s1_valid, s2_valid, s3_valid, s4_valid} <= '0;
+    else        {s1_valid, s2_valid, s3_valid, s4_valid} <= {in_valid, s1_valid, s2_valid, s3_valid};
 
-  always_ff @(posedge clk) begin
-    s1_tag            <= in_tag;
-    s1_desc           <= desc;
-    s1_record         <= record;
-    s1_hit            <= hit;
-    s1_alias_hit      <= alias_hit;
-    s1_now            <= now;
-    s1_first_done     <= first_done;
-    s1_guard_admit    <= guard_admit;
-    s1_policy_full    <= policy_full;
-    s1_policy_matched <= policy_matched;
-    s1_policy_permit  <= policy_permit;
-    s1_policy_nat     <= policy_nat;
-    s1_nat_port_valid <= nat_port_valid;
-    s1_nat_port_empty <= nat_port_empty;
-    s1_nat_port_new   <= nat_port_new;
-    s1_alias_primary_key <= {alias_entry.primary_ip_a, alias_entry.primary_ip_b, alias_entry.primary_port_a,
-                             alias_entry.primary_port_b, alias_entry.primary_proto};
-    s1_alias_nat_port <= alias_entry.nat_port;
-  end
+  always_ff @(posedge clk)
+    if (in_valid) begin
+      s1_tag            <= in_tag;
+      s1_desc           <= desc;
+      s1_record         <= record;
+      s1_hit            <= hit;
+      s1_alias_hit      <= alias_hit;
+      s1_now            <= now;
+      s1_first_done     <= first_done;
+      s1_guard_admit    <= guard_admit;
+      s1_policy_full    <= policy_full;
+      s1_policy_matched <= policy_matched;
+      s1_policy_permit  <= policy_permit;
+      s1_policy_nat     <= policy_nat;
+      s1_nat_port_valid <= nat_port_valid;
+      s1_nat_port_empty <= nat_port_empty;
+      s1_nat_port_new   <= nat_port_new;
+      s1_alias_primary_key <= {alias_entry.primary_ip_a, alias_entry.primary_ip_b, alias_entry.primary_port_a,
+                               alias_entry.primary_port_b, alias_entry.primary_proto};
+      s1_alias_nat_port <= alias_entry.nat_port;
+    end
+
+`ifdef VERILATOR
+  // the stages read the input registers until the fourth cycle
+  always_ff @(posedge clk)
+    if (in_valid && (s1_valid || s2_valid || s3_valid))
+      $error("datapath packet fed while the one before it still needs the input registers");
+`endif
 
   // packet class
   logic is_tcp, is_icmp, flag_syn, flag_ack, flag_fin, flag_rst;
@@ -122,16 +133,20 @@ module hs_flow_datapath
 
   side_state_t state_x, state_y;
   logic [31:0] edge_x, edge_y;
-  logic [15:0] window_y;
+  logic [15:0] window_x, window_y;
   logic [3:0]  scale_y;
   always_comb begin
     state_x  = sender_b ? s1_record.state_b    : s1_record.state_a;
     state_y  = sender_b ? s1_record.state_a    : s1_record.state_b;
     edge_x   = sender_b ? s1_record.seq_edge_b : s1_record.seq_edge_a;
     edge_y   = sender_b ? s1_record.seq_edge_a : s1_record.seq_edge_b;
+    window_x = sender_b ? s1_record.window_b   : s1_record.window_a;
     window_y = sender_b ? s1_record.window_a   : s1_record.window_b;
     scale_y  = sender_b ? s1_record.scale_a    : s1_record.scale_b;
   end
+
+  logic [3:0] offered_scale;
+  assign offered_scale = s1_desc.flags.wscale_ok ? s1_desc.tcp_wscale : SCALE_NONE;
 
   // segment end, SYN and FIN count one each
   logic [31:0] segment_end;
@@ -183,200 +198,47 @@ module hs_flow_datapath
 
   // ---------------------------------------------------------------- stage 2
 
-  logic                 s2_valid;
-  logic [TAG_WIDTH-1:0] s2_tag;
-  flow_key_t            s2_key;
-  logic                 s2_dir;
-  port_t                s2_ingress;
-  logic [31:0]          s2_tcp_seq, s2_tcp_ack;
-  logic [15:0]          s2_tcp_window;
-  logic [3:0]           s2_offered_scale;
-  logic                 s2_icmp_reply;
-  flow_record_t         s2_record;
-  logic                 s2_hit, s2_alias_hit;
-  logic [15:0]          s2_now;
-  logic                 s2_first_done, s2_guard_admit, s2_policy_full;
-  logic                 s2_policy_matched, s2_policy_permit, s2_policy_nat;
-  logic                 s2_nat_port_valid, s2_nat_port_empty;
-  logic [15:0]          s2_nat_port_new;
-  logic                 s2_is_tcp, s2_is_icmp, s2_syn, s2_ack, s2_fin, s2_rst;
-  logic                 s2_sender_b;
-  side_state_t          s2_state_x, s2_state_y;
-  logic [31:0]          s2_edge_x, s2_edge_y, s2_segment_end;
-  logic [30:0]          s2_peer_window;
-  logic [31:0]          s2_outside_ip, s2_inside_ip;
-  logic [15:0]          s2_inside_port;
-  logic [31:0]          s2_remote_ip;
-  logic [15:0]          s2_remote_port, s2_translated_port;
-  logic [7:0]           s2_primary_proto;
-  logic                 s2_pair_match;
+  logic [31:0] s2_segment_end;
+  logic [30:0] s2_peer_window;
+  logic        s2_remote_is_a, s2_pair_match;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) s2_valid <= 1'b0;
-    else        s2_valid <= s1_valid;
-
-  always_ff @(posedge clk) begin
-    s2_tag            <= s1_tag;
-    s2_key            <= s1_desc.key;
-    s2_dir            <= s1_desc.dir;
-    s2_ingress        <= s1_desc.ingress;
-    s2_tcp_seq        <= s1_desc.tcp_seq;
-    s2_tcp_ack        <= s1_desc.tcp_ack;
-    s2_tcp_window     <= s1_desc.tcp_window;
-    s2_offered_scale  <= s1_desc.flags.wscale_ok ? s1_desc.tcp_wscale : SCALE_NONE;
-    s2_icmp_reply     <= s1_desc.flags.icmp_reply;
-    s2_record         <= s1_record;
-    s2_hit            <= s1_hit;
-    s2_alias_hit      <= s1_alias_hit;
-    s2_now            <= s1_now;
-    s2_first_done     <= s1_first_done;
-    s2_guard_admit    <= s1_guard_admit;
-    s2_policy_full    <= s1_policy_full;
-    s2_policy_matched <= s1_policy_matched;
-    s2_policy_permit  <= s1_policy_permit;
-    s2_policy_nat     <= s1_policy_nat;
-    s2_nat_port_valid <= s1_nat_port_valid;
-    s2_nat_port_empty <= s1_nat_port_empty;
-    s2_nat_port_new   <= s1_nat_port_new;
-    s2_is_tcp         <= is_tcp;
-    s2_is_icmp        <= is_icmp;
-    s2_syn            <= flag_syn;
-    s2_ack            <= flag_ack;
-    s2_fin            <= flag_fin;
-    s2_rst            <= flag_rst;
-    s2_sender_b       <= sender_b;
-    s2_state_x        <= state_x;
-    s2_state_y        <= state_y;
-    s2_edge_x         <= edge_x;
-    s2_edge_y         <= edge_y;
-    s2_segment_end    <= segment_end;
-    s2_peer_window    <= peer_window;
-    s2_outside_ip     <= outside_ip;
-    s2_inside_ip      <= inside_ip;
-    s2_inside_port    <= inside_port;
-    s2_remote_ip      <= remote_ip;
-    s2_remote_port    <= alias_remote_port;
-    s2_translated_port <= translated_port;
-    s2_primary_proto  <= primary_key.proto;
-    s2_pair_match     <= pair_key_match && pair_port_match;
-  end
+  always_ff @(posedge clk)
+    if (s1_valid) begin
+      s2_segment_end <= segment_end;
+      s2_peer_window <= peer_window;
+      s2_remote_is_a <= {remote_ip, alias_remote_port} <= {outside_ip, translated_port};
+      s2_pair_match  <= pair_key_match && pair_port_match;
+    end
 
   // sequence differences
   logic [31:0] start_offset, end_offset, ack_offset;
-  assign start_offset = s2_tcp_seq - s2_edge_x;
-  assign end_offset   = s2_segment_end  - s2_edge_x;
-  assign ack_offset   = s2_tcp_ack - s2_edge_y;
-
-  // reply key in canonical order
-  logic      remote_is_a;
-  flow_key_t reply_key;
-  always_comb begin
-    remote_is_a = {s2_remote_ip, s2_remote_port} <= {s2_outside_ip, s2_translated_port};
-    reply_key.proto = s2_primary_proto;
-    if (remote_is_a) begin
-      reply_key.ip_a   = s2_remote_ip;
-      reply_key.port_a = s2_remote_port;
-      reply_key.ip_b   = s2_outside_ip;
-      reply_key.port_b = s2_translated_port;
-    end else begin
-      reply_key.ip_a   = s2_outside_ip;
-      reply_key.port_a = s2_translated_port;
-      reply_key.ip_b   = s2_remote_ip;
-      reply_key.port_b = s2_remote_port;
-    end
-  end
-
-  // translation of a new flow
-  logic inside_ingress;
-  assign inside_ingress = s2_ingress[0] == pair_inside[s2_ingress[1]];
+  assign start_offset = s1_desc.tcp_seq - edge_x;
+  assign end_offset   = s2_segment_end - edge_x;
+  assign ack_offset   = s1_desc.tcp_ack - edge_y;
 
   // ---------------------------------------------------------------- stage 3
 
-  logic                 s3_valid;
-  logic [TAG_WIDTH-1:0] s3_tag;
-  flow_key_t            s3_key;
-  logic                 s3_dir;
-  port_t                s3_ingress;
-  logic [15:0]          s3_tcp_window;
-  logic [3:0]           s3_offered_scale;
-  logic                 s3_icmp_reply;
-  flow_record_t         s3_record;
-  logic                 s3_hit, s3_alias_hit;
-  logic [15:0]          s3_now;
-  logic                 s3_first_done, s3_guard_admit, s3_policy_full;
-  logic                 s3_policy_matched, s3_policy_permit, s3_policy_nat;
-  logic                 s3_nat_port_valid, s3_nat_port_empty;
-  logic [15:0]          s3_nat_port_new;
-  logic                 s3_is_tcp, s3_is_icmp, s3_syn, s3_ack, s3_fin, s3_rst;
-  logic                 s3_sender_b;
-  side_state_t          s3_state_x, s3_state_y;
-  logic [31:0]          s3_segment_end;
-  logic [30:0]          s3_peer_window;
-  logic [31:0]          s3_start_offset, s3_end_offset, s3_ack_offset;
-  logic [31:0]          s3_outside_ip, s3_inside_ip;
-  logic [15:0]          s3_inside_port;
-  flow_key_t            s3_reply_key;
-  logic                 s3_pair_match, s3_inside_ingress;
+  logic [31:0] s3_start_offset, s3_end_offset, s3_ack_offset;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) s3_valid <= 1'b0;
-    else        s3_valid <= s2_valid;
-
-  always_ff @(posedge clk) begin
-    s3_tag            <= s2_tag;
-    s3_key            <= s2_key;
-    s3_dir            <= s2_dir;
-    s3_ingress        <= s2_ingress;
-    s3_tcp_window     <= s2_tcp_window;
-    s3_offered_scale  <= s2_offered_scale;
-    s3_icmp_reply     <= s2_icmp_reply;
-    s3_record         <= s2_record;
-    s3_hit            <= s2_hit;
-    s3_alias_hit      <= s2_alias_hit;
-    s3_now            <= s2_now;
-    s3_first_done     <= s2_first_done;
-    s3_guard_admit    <= s2_guard_admit;
-    s3_policy_full    <= s2_policy_full;
-    s3_policy_matched <= s2_policy_matched;
-    s3_policy_permit  <= s2_policy_permit;
-    s3_policy_nat     <= s2_policy_nat;
-    s3_nat_port_valid <= s2_nat_port_valid;
-    s3_nat_port_empty <= s2_nat_port_empty;
-    s3_nat_port_new   <= s2_nat_port_new;
-    s3_is_tcp         <= s2_is_tcp;
-    s3_is_icmp        <= s2_is_icmp;
-    s3_syn            <= s2_syn;
-    s3_ack            <= s2_ack;
-    s3_fin            <= s2_fin;
-    s3_rst            <= s2_rst;
-    s3_sender_b       <= s2_sender_b;
-    s3_state_x        <= s2_state_x;
-    s3_state_y        <= s2_state_y;
-    s3_segment_end    <= s2_segment_end;
-    s3_peer_window    <= s2_peer_window;
-    s3_start_offset   <= start_offset;
-    s3_end_offset     <= end_offset;
-    s3_ack_offset     <= ack_offset;
-    s3_outside_ip     <= s2_outside_ip;
-    s3_inside_ip      <= s2_inside_ip;
-    s3_inside_port    <= s2_inside_port;
-    s3_reply_key      <= reply_key;
-    s3_pair_match     <= s2_pair_match;
-    s3_inside_ingress <= inside_ingress;
-  end
+  always_ff @(posedge clk)
+    if (s2_valid) begin
+      s3_start_offset <= start_offset;
+      s3_end_offset   <= end_offset;
+      s3_ack_offset   <= ack_offset;
+    end
 
   logic alias_good;
-  assign alias_good = s3_record.entry_type == ENTRY_FLOW && s3_record.nat && s3_pair_match;
+  assign alias_good = s1_record.entry_type == ENTRY_FLOW && s1_record.nat && s2_pair_match;
 
   // fields an accepted packet may leave as they were
   logic seen_differs, window_differs;
-  assign seen_differs   = s3_now != s3_record.last_seen;
-  assign window_differs = s3_tcp_window != (s3_sender_b ? s3_record.window_b : s3_record.window_a);
+  assign seen_differs   = s1_now != s1_record.last_seen;
+  assign window_differs = s1_desc.tcp_window != window_x;
 
   // window and acknowledgement checks
   logic in_window, ack_in_range, ack_exact, end_ahead, end_equal;
-  assign in_window    = $signed({s3_start_offset[31], s3_start_offset}) + $signed({2'b00, s3_peer_window}) >= 0
-                     && $signed({s3_end_offset[31], s3_end_offset}) <= $signed({2'b00, s3_peer_window});
+  assign in_window    = $signed({s3_start_offset[31], s3_start_offset}) + $signed({2'b00, s2_peer_window}) >= 0
+                     && $signed({s3_end_offset[31], s3_end_offset}) <= $signed({2'b00, s2_peer_window});
   assign ack_in_range = $signed(s3_ack_offset) <= 0;
   assign ack_exact    = s3_ack_offset == '0;
   assign end_ahead    = $signed(s3_end_offset) > 0;
@@ -384,90 +246,49 @@ module hs_flow_datapath
 
   // ---------------------------------------------------------------- stage 4
 
-  logic                 s4_valid;
-  logic [TAG_WIDTH-1:0] s4_tag;
-  flow_key_t            s4_key;
-  logic                 s4_dir;
-  port_t                s4_ingress;
-  logic [15:0]          s4_tcp_window;
-  logic [3:0]           s4_offered_scale;
-  logic                 s4_icmp_reply;
-  flow_record_t         s4_record;
-  logic                 s4_hit, s4_alias_hit;
-  logic [15:0]          s4_now;
-  logic                 s4_first_done, s4_guard_admit, s4_policy_full;
-  logic                 s4_policy_matched, s4_policy_permit, s4_policy_nat;
-  logic                 s4_nat_port_valid, s4_nat_port_empty;
-  logic [15:0]          s4_nat_port_new;
-  logic                 s4_is_tcp, s4_is_icmp, s4_syn, s4_ack, s4_fin, s4_rst;
-  logic                 s4_sender_b;
-  side_state_t          s4_state_x, s4_state_y;
-  logic [31:0]          s4_segment_end;
-  logic                 s4_in_window, s4_ack_in_range, s4_ack_exact, s4_end_ahead, s4_end_equal;
-  logic                 s4_seen_differs, s4_window_differs;
-  logic [31:0]          s4_outside_ip, s4_inside_ip;
-  logic [15:0]          s4_inside_port;
-  flow_key_t            s4_reply_key;
-  logic                 s4_alias_good, s4_inside_ingress;
+  logic s4_in_window, s4_ack_in_range, s4_ack_exact, s4_end_ahead, s4_end_equal;
+  logic s4_seen_differs, s4_window_differs, s4_alias_good;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) s4_valid <= 1'b0;
-    else        s4_valid <= s3_valid;
+  always_ff @(posedge clk)
+    if (s3_valid) begin
+      s4_in_window      <= in_window;
+      s4_ack_in_range   <= ack_in_range;
+      s4_ack_exact      <= ack_exact;
+      s4_end_ahead      <= end_ahead;
+      s4_end_equal      <= end_equal;
+      s4_seen_differs   <= seen_differs;
+      s4_window_differs <= window_differs;
+      s4_alias_good     <= alias_good;
+    end
 
-  always_ff @(posedge clk) begin
-    s4_tag            <= s3_tag;
-    s4_key            <= s3_key;
-    s4_dir            <= s3_dir;
-    s4_ingress        <= s3_ingress;
-    s4_tcp_window     <= s3_tcp_window;
-    s4_offered_scale  <= s3_offered_scale;
-    s4_icmp_reply     <= s3_icmp_reply;
-    s4_record         <= s3_record;
-    s4_hit            <= s3_hit;
-    s4_alias_hit      <= s3_alias_hit;
-    s4_now            <= s3_now;
-    s4_first_done     <= s3_first_done;
-    s4_guard_admit    <= s3_guard_admit;
-    s4_policy_full    <= s3_policy_full;
-    s4_policy_matched <= s3_policy_matched;
-    s4_policy_permit  <= s3_policy_permit;
-    s4_policy_nat     <= s3_policy_nat;
-    s4_nat_port_valid <= s3_nat_port_valid;
-    s4_nat_port_empty <= s3_nat_port_empty;
-    s4_nat_port_new   <= s3_nat_port_new;
-    s4_is_tcp         <= s3_is_tcp;
-    s4_is_icmp        <= s3_is_icmp;
-    s4_syn            <= s3_syn;
-    s4_ack            <= s3_ack;
-    s4_fin            <= s3_fin;
-    s4_rst            <= s3_rst;
-    s4_sender_b       <= s3_sender_b;
-    s4_state_x        <= s3_state_x;
-    s4_state_y        <= s3_state_y;
-    s4_segment_end    <= s3_segment_end;
-    s4_in_window      <= in_window;
-    s4_ack_in_range   <= ack_in_range;
-    s4_ack_exact      <= ack_exact;
-    s4_end_ahead      <= end_ahead;
-    s4_end_equal      <= end_equal;
-    s4_seen_differs   <= seen_differs;
-    s4_window_differs <= window_differs;
-    s4_outside_ip     <= s3_outside_ip;
-    s4_inside_ip      <= s3_inside_ip;
-    s4_inside_port    <= s3_inside_port;
-    s4_reply_key      <= s3_reply_key;
-    s4_alias_good     <= alias_good;
-    s4_inside_ingress <= s3_inside_ingress;
+  // reply key in canonical order
+  flow_key_t reply_key;
+  always_comb begin
+    reply_key.proto = primary_key.proto;
+    if (s2_remote_is_a) begin
+      reply_key.ip_a   = remote_ip;
+      reply_key.port_a = alias_remote_port;
+      reply_key.ip_b   = outside_ip;
+      reply_key.port_b = translated_port;
+    end else begin
+      reply_key.ip_a   = outside_ip;
+      reply_key.port_a = translated_port;
+      reply_key.ip_b   = remote_ip;
+      reply_key.port_b = alias_remote_port;
+    end
   end
 
+  // translation of a new flow
+  logic inside_ingress;
+  assign inside_ingress = s1_desc.ingress[0] == pair_inside[s1_desc.ingress[1]];
 
   logic both_sent, closed, x_moves, y_moves;
-  assign both_sent = s4_state_x != SIDE_NONE && s4_state_y != SIDE_NONE;
-  assign y_moves   = s4_ack && s4_ack_exact && (s4_state_y == SIDE_SYN || s4_state_y == SIDE_FIN);
-  assign x_moves   = (s4_fin && s4_state_x != SIDE_FIN && s4_state_x != SIDE_FIN_ACKED && s4_state_x != SIDE_RST)
-                  || (s4_rst && s4_state_x != SIDE_RST);
-  assign closed    = (s4_record.state_a == SIDE_FIN_ACKED && s4_record.state_b == SIDE_FIN_ACKED)
-                  || s4_record.state_a == SIDE_RST || s4_record.state_b == SIDE_RST;
+  assign both_sent = state_x != SIDE_NONE && state_y != SIDE_NONE;
+  assign y_moves   = flag_ack && s4_ack_exact && (state_y == SIDE_SYN || state_y == SIDE_FIN);
+  assign x_moves   = (flag_fin && state_x != SIDE_FIN && state_x != SIDE_FIN_ACKED && state_x != SIDE_RST)
+                  || (flag_rst && state_x != SIDE_RST);
+  assign closed    = (s1_record.state_a == SIDE_FIN_ACKED && s1_record.state_b == SIDE_FIN_ACKED)
+                  || s1_record.state_a == SIDE_RST || s1_record.state_b == SIDE_RST;
 
   // decision and new record
   flow_record_t next_record;
@@ -485,7 +306,7 @@ module hs_flow_datapath
   logic        translate;
 
   always_comb begin
-    next_record        = s4_record;
+    next_record        = s1_record;
     next_update        = 1'b0;
     next_write         = 1'b0;
     next_insert        = 1'b0;
@@ -496,34 +317,34 @@ module hs_flow_datapath
     next_guard_kind    = GUARD_NEW;
     translate          = 1'b0;
 
-    new_state_x  = s4_sender_b ? s4_record.state_b    : s4_record.state_a;
-    new_state_y  = s4_sender_b ? s4_record.state_a    : s4_record.state_b;
-    new_edge_x   = s4_sender_b ? s4_record.seq_edge_b : s4_record.seq_edge_a;
-    new_edge_y   = s4_sender_b ? s4_record.seq_edge_a : s4_record.seq_edge_b;
-    new_window_x = s4_sender_b ? s4_record.window_b   : s4_record.window_a;
-    new_window_y = s4_sender_b ? s4_record.window_a   : s4_record.window_b;
-    new_scale_x  = s4_sender_b ? s4_record.scale_b    : s4_record.scale_a;
-    new_scale_y  = s4_sender_b ? s4_record.scale_a    : s4_record.scale_b;
+    new_state_x  = sender_b ? s1_record.state_b    : s1_record.state_a;
+    new_state_y  = sender_b ? s1_record.state_a    : s1_record.state_b;
+    new_edge_x   = sender_b ? s1_record.seq_edge_b : s1_record.seq_edge_a;
+    new_edge_y   = sender_b ? s1_record.seq_edge_a : s1_record.seq_edge_b;
+    new_window_x = sender_b ? s1_record.window_b   : s1_record.window_a;
+    new_window_y = sender_b ? s1_record.window_a   : s1_record.window_b;
+    new_scale_x  = sender_b ? s1_record.scale_b    : s1_record.scale_a;
+    new_scale_y  = sender_b ? s1_record.scale_a    : s1_record.scale_b;
 
-    if (!s4_hit) begin
+    if (!s1_hit) begin
       // first packet
-      if (s4_is_tcp && !(s4_syn && !s4_ack)) begin
+      if (is_tcp && !(flag_syn && !flag_ack)) begin
         next_reason = REASON_NO_FLOW;
-      end else if (!s4_first_done) begin
+      end else if (!s1_first_done) begin
         next_need_policy = 1'b1;
-        next_guard_kind  = s4_is_tcp ? GUARD_SYN
-                         : (s4_is_icmp && !s4_icmp_reply) ? GUARD_ICMP : GUARD_NEW;
-      end else if (!s4_guard_admit) begin
+        next_guard_kind  = is_tcp ? GUARD_SYN
+                         : (is_icmp && !s1_desc.flags.icmp_reply) ? GUARD_ICMP : GUARD_NEW;
+      end else if (!s1_guard_admit) begin
         next_reason = REASON_FLOOD;
-      end else if (s4_policy_full) begin
+      end else if (s1_policy_full) begin
         next_reason = REASON_POLICY_FULL;
-      end else if (!s4_policy_matched || !s4_policy_permit) begin
+      end else if (!s1_policy_matched || !s1_policy_permit) begin
         next_reason = REASON_POLICY_DENY;
       end else begin
-        translate = s4_policy_nat && s4_inside_ingress;
-        if (translate && s4_nat_port_empty) begin
+        translate = s1_policy_nat && inside_ingress;
+        if (translate && s1_nat_port_empty) begin
           next_reason = REASON_NAT_EMPTY;
-        end else if (translate && !s4_nat_port_valid) begin
+        end else if (translate && !s1_nat_port_valid) begin
           next_need_nat_port = 1'b1;
         end else begin
           next_forward = 1'b1;
@@ -532,34 +353,34 @@ module hs_flow_datapath
           next_write   = 1'b1;
           new_state_x  = SIDE_SYN;
           new_state_y  = SIDE_NONE;
-          new_edge_x   = s4_is_tcp ? s4_segment_end : '0;
+          new_edge_x   = is_tcp ? s2_segment_end : '0;
           new_edge_y   = '0;
-          new_window_x = s4_is_tcp ? s4_tcp_window : '0;
+          new_window_x = is_tcp ? s1_desc.tcp_window : '0;
           new_window_y = '0;
-          new_scale_x  = s4_is_tcp ? s4_offered_scale : SCALE_NONE;
+          new_scale_x  = is_tcp ? offered_scale : SCALE_NONE;
           new_scale_y  = SCALE_NONE;
-          next_record.ip_a       = s4_key.ip_a;
-          next_record.ip_b       = s4_key.ip_b;
-          next_record.port_a     = s4_key.port_a;
-          next_record.port_b     = s4_key.port_b;
-          next_record.proto      = s4_key.proto;
+          next_record.ip_a       = s1_desc.key.ip_a;
+          next_record.ip_b       = s1_desc.key.ip_b;
+          next_record.port_a     = s1_desc.key.port_a;
+          next_record.port_b     = s1_desc.key.port_b;
+          next_record.proto      = s1_desc.key.proto;
           next_record.entry_type = ENTRY_FLOW;
           next_record.nat        = translate;
-          next_record.nat_port   = translate ? s4_nat_port_new : 16'd0;
-          next_record.orig_dir   = s4_dir;
-          next_record.ingress    = s4_ingress;
+          next_record.nat_port   = translate ? s1_nat_port_new : 16'd0;
+          next_record.orig_dir   = s1_desc.dir;
+          next_record.ingress    = s1_desc.ingress;
         end
       end
-    end else if (s4_alias_hit && !s4_alias_good) begin
+    end else if (s1_alias_hit && !s4_alias_good) begin
       next_reason = REASON_NAT_STALE;
-    end else if (!s4_is_tcp) begin
+    end else if (!is_tcp) begin
       // UDP and ICMP sides
       next_forward = 1'b1;
       next_update  = 1'b1;
-      next_write   = s4_state_x == SIDE_NONE || s4_seen_differs;
+      next_write   = state_x == SIDE_NONE || s4_seen_differs;
       new_state_x  = SIDE_SYN;
-    end else if (s4_syn) begin
-      if (s4_ack && s4_state_x == SIDE_NONE && s4_state_y == SIDE_SYN) begin
+    end else if (flag_syn) begin
+      if (flag_ack && state_x == SIDE_NONE && state_y == SIDE_SYN) begin
         // SYN-ACK answering the SYN
         if (s4_ack_exact) begin
           next_forward = 1'b1;
@@ -567,38 +388,38 @@ module hs_flow_datapath
           next_write   = 1'b1;
           new_state_x  = SIDE_SYN;
           new_state_y  = SIDE_EST;
-          new_edge_x   = s4_segment_end;
-          new_window_x = s4_tcp_window;
-          if (s4_offered_scale == SCALE_NONE || new_scale_y == SCALE_NONE) begin
+          new_edge_x   = s2_segment_end;
+          new_window_x = s1_desc.tcp_window;
+          if (offered_scale == SCALE_NONE || new_scale_y == SCALE_NONE) begin
             new_scale_x = SCALE_NONE;
             new_scale_y = SCALE_NONE;
           end else begin
-            new_scale_x = s4_offered_scale;
+            new_scale_x = offered_scale;
           end
         end else begin
           next_reason = REASON_TCP_CHECK;
         end
-      end else if (!s4_ack && s4_state_x == SIDE_SYN && s4_end_equal) begin
+      end else if (!flag_ack && state_x == SIDE_SYN && s4_end_equal) begin
         // A retransmitted SYN is forwarded and leaves the record as it was,
         // last_seen included.
         next_forward = 1'b1;
-      end else if (!s4_ack && closed) begin
+      end else if (!flag_ack && closed) begin
         // restart in place
         next_forward = 1'b1;
         next_update  = 1'b1;
         next_write   = 1'b1;
         new_state_x  = SIDE_SYN;
         new_state_y  = SIDE_NONE;
-        new_edge_x   = s4_segment_end;
+        new_edge_x   = s2_segment_end;
         new_edge_y   = '0;
-        new_window_x = s4_tcp_window;
+        new_window_x = s1_desc.tcp_window;
         new_window_y = '0;
-        new_scale_x  = s4_offered_scale;
+        new_scale_x  = offered_scale;
         new_scale_y  = SCALE_NONE;
       end else begin
         next_reason = REASON_TCP_CHECK;
       end
-    end else if (s4_rst && s4_ack && s4_state_x == SIDE_NONE && s4_state_y == SIDE_SYN) begin
+    end else if (flag_rst && flag_ack && state_x == SIDE_NONE && state_y == SIDE_SYN) begin
       // A server refusing the SYN. Only its state and last_seen change.
       if (s4_ack_exact) begin
         next_forward = 1'b1;
@@ -608,27 +429,27 @@ module hs_flow_datapath
       end else begin
         next_reason = REASON_TCP_CHECK;
       end
-    end else if (!both_sent || !(s4_in_window && (!s4_ack || s4_ack_in_range))) begin
+    end else if (!both_sent || !(s4_in_window && (!flag_ack || s4_ack_in_range))) begin
       next_reason = REASON_TCP_CHECK;
     end else begin
       // accepted segment, written only when something changed
       next_forward = 1'b1;
       next_update  = 1'b1;
       next_write   = s4_seen_differs || s4_end_ahead || s4_window_differs || x_moves || y_moves;
-      if (s4_end_ahead) new_edge_x = s4_segment_end;
-      new_window_x = s4_tcp_window;
-      if (s4_ack && s4_ack_exact) begin
-        if (s4_state_y == SIDE_SYN) new_state_y = SIDE_EST;
-        if (s4_state_y == SIDE_FIN) new_state_y = SIDE_FIN_ACKED;
+      if (s4_end_ahead) new_edge_x = s2_segment_end;
+      new_window_x = s1_desc.tcp_window;
+      if (flag_ack && s4_ack_exact) begin
+        if (state_y == SIDE_SYN) new_state_y = SIDE_EST;
+        if (state_y == SIDE_FIN) new_state_y = SIDE_FIN_ACKED;
       end
-      if (s4_fin && s4_state_x != SIDE_FIN && s4_state_x != SIDE_FIN_ACKED && s4_state_x != SIDE_RST)
+      if (flag_fin && state_x != SIDE_FIN && state_x != SIDE_FIN_ACKED && state_x != SIDE_RST)
         new_state_x = SIDE_FIN;
-      if (s4_rst) new_state_x = SIDE_RST;
+      if (flag_rst) new_state_x = SIDE_RST;
     end
 
     if (next_update) begin
-      next_record.last_seen = s4_now;
-      if (s4_sender_b) begin
+      next_record.last_seen = s1_now;
+      if (sender_b) begin
         next_record.state_b    = new_state_x;
         next_record.state_a    = new_state_y;
         next_record.seq_edge_b = new_edge_x;
@@ -654,13 +475,13 @@ module hs_flow_datapath
     next_nat_ip   = '0;
     next_nat_port = '0;
     if (next_forward && next_record.nat) begin
-      if (s4_alias_hit) begin
+      if (s1_alias_hit) begin
         next_nat_op   = NAT_REWRITE_DST;
-        next_nat_ip   = s4_inside_ip;
-        next_nat_port = s4_inside_port;
-      end else if (s4_dir == next_record.orig_dir) begin
+        next_nat_ip   = inside_ip;
+        next_nat_port = inside_port;
+      end else if (s1_desc.dir == next_record.orig_dir) begin
         next_nat_op   = NAT_REWRITE_SRC;
-        next_nat_ip   = s4_outside_ip;
+        next_nat_ip   = outside_ip;
         next_nat_port = next_record.nat_port;
       end
     end
@@ -686,10 +507,10 @@ module hs_flow_datapath
     end
 
   always_ff @(posedge clk) begin
-    out_tag       <= s4_tag;
+    out_tag       <= s1_tag;
     new_record    <= next_record;
     guard_kind    <= next_guard_kind;
-    alias_key     <= s4_reply_key;
+    alias_key     <= reply_key;
     reason        <= next_reason;
     nat_op        <= next_nat_op;
     nat_ip        <= next_nat_ip;

@@ -394,9 +394,11 @@ module hs_datapath_tb;
   initial begin
     int seed;
     int items;
+    int idle;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("items=%d", items)) items = 60000;
     void'($urandom(seed));
+    idle = 0;
     nat_addr[0] = NAT_ADDR0;
     nat_addr[1] = NAT_ADDR1;
     pair_inside = 2'($urandom_range(0, 3));
@@ -410,11 +412,12 @@ module hs_datapath_tb;
     #0.1 rst_n = 1;
     directed_cases();
 
-    // back to back, with random gaps
+    // four cycles apart, the closest the datapath takes, with random gaps
     for (int n = 0; n < items; n++) begin
       @(posedge clk) #0.1;
-      if ($urandom_range(0, 3) == 0) begin
+      if (idle != 0 || $urandom_range(0, 3) == 0) begin
         in_valid = 0;
+        if (idle != 0) idle--;
         n--;
         continue;
       end
@@ -422,6 +425,7 @@ module hs_datapath_tb;
       in_valid = 1;
       in_tag = TAG_WIDTH'(n);
       drive();
+      idle = planted("datapath_spacing") ? 2 : 3;
     end
     @(posedge clk) #0.1 in_valid = 0;
     repeat (LATENCY + 3) @(posedge clk);
