@@ -104,12 +104,12 @@ module hs_flood_guard (
     return {1'b0, count, 8'd0} - {1'b0, rate};
   endfunction
 
-  // The sum of a rate and its step, clamped to 0 and RATE_MAX by its top
-  // bits rather than by compares.
   function automatic logic [20:0] rate_sum(logic [16:0] rate, logic [19:0] step);
     return 21'(rate) + {step[19], step};
   endfunction
 
+  // The sum is clamped to 0 and RATE_MAX by its top bits, so no compare
+  // with a constant is built.
   function automatic logic [16:0] rate_clamp(logic [20:0] sum);
     if (sum[20])            return '0;
     if (sum[19:17] != 3'd0) return RATE_MAX;
@@ -130,6 +130,7 @@ module hs_flood_guard (
   logic [16:0]        phase_rate, phase_limit;
   logic [16:0]        base, base_late, updated;
   logic [20:0]        sum;
+  logic signed [17:0] margin;
   logic               over_limit, throttle_seen;
 
   assign alpha_operand = $signed({1'b0, alpha_taken});
@@ -153,10 +154,17 @@ module hs_flood_guard (
   assign sum     = rate_sum(base_late, product[35:16]);
   assign updated = rate_clamp(sum);
 
-  // A sum above RATE_MAX is clamped to it, and a limit of RATE_MAX is
-  // never exceeded.
-  assign phase_limit = update_phase[2] ? syn_limit_taken : update_phase[3] ? new_limit_taken : icmp_limit_taken;
-  assign over_limit  = !sum[20] && (sum[19:17] != 3'd0 ? phase_limit != RATE_MAX : sum[16:0] > phase_limit);
+  // The new rate exceeds its limit when the step exceeds the limit less the
+  // old rate. That margin is taken while the product is formed, so the
+  // compare does not wait for the sum. The clamp to RATE_MAX can be left
+  // out here, because with ALPHA at most 1.0 a rate stays between its old
+  // value and 511 x 256, below RATE_MAX.
+  assign phase_limit = update_phase[1] ? syn_limit_taken : update_phase[2] ? new_limit_taken : icmp_limit_taken;
+
+  always_ff @(posedge clk)
+    margin <= $signed({1'b0, phase_limit}) - $signed({1'b0, base});
+
+  assign over_limit = $signed(product[35:16]) > $signed(20'(margin));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

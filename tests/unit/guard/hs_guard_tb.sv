@@ -62,6 +62,10 @@ module hs_guard_tb;
     cycle++;
     if (!rst_n) return;
     if (interval_number != last_number) begin
+      // every interval after the first lasts GUARD_CYCLES
+      if (interval > 0)
+        check(position + 1 == int'(guard_cycles), $sformatf("interval %0d lasted %0d cycles, GUARD_CYCLES %0d",
+                                                            interval, position + 1, guard_cycles));
       interval += longint'(16'(interval_number - last_number));
       last_number = interval_number;
       position = 0;
