@@ -6,6 +6,7 @@ module hs_config_link #(
   input  logic             rst_n,
 
   input  logic             request,
+  input  logic             hold,
   input  logic [WIDTH-1:0] sealed,
   output logic             acknowledge,
   output logic             load
@@ -16,13 +17,14 @@ module hs_config_link #(
   hs_sync #(.WIDTH(1)) request_sync (.clk, .rst_n, .d(request), .q(request_seen));
 
   hs_tmr_reg #(.WIDTH(1)) echo (
-    .clk, .rst_n, .en(1'b1), .d(request_seen), .q(acknowledge)
+    .clk, .rst_n, .en(!hold), .d(request_seen), .q(acknowledge)
   );
 
   // The transfer register stands still from before the request toggles
   // until the echo returns. A transfer whose parity fails is echoed but not
   // loaded, so an upset there leaves the previous value in place until the
-  // group comes round again.
-  assign load = request_seen != acknowledge && !(^sealed);
+  // group comes round again. While the user holds the copy, the transfer
+  // waits.
+  assign load = request_seen != acknowledge && !hold && !(^sealed);
 
 endmodule

@@ -44,6 +44,7 @@ module hs_regbus
 
   output sys_config_t         sys_config,
   output flow_config_t        flow_config,
+  input  logic                flow_config_hold,     // in clk_flow
   input  guard_rates_t        guard_rates,
 
   output logic                rule_write_valid,
@@ -207,13 +208,13 @@ module hs_regbus
   logic [CONFIG_GROUPS-1:0] sys_takes, flow_takes;
 
   hs_config_link #(.WIDTH(CONFIG_BITS + 5)) sys_link (
-    .clk(clk_sys), .rst_n(rst_sys_cfg_n), .request(config_request[0]),
+    .clk(clk_sys), .rst_n(rst_sys_cfg_n), .request(config_request[0]), .hold(1'b0),
     .sealed({transfer_parity, transfer_group, transfer[CONFIG_BITS-1:0]}), .acknowledge(config_acknowledge[0]),
     .load(sys_load)
   );
 
   hs_config_link #(.WIDTH(CONFIG_BITS + 5)) flow_link (
-    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .request(config_request[1]),
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .request(config_request[1]), .hold(flow_config_hold),
     .sealed({transfer_parity, transfer_group, transfer[CONFIG_BITS-1:0]}), .acknowledge(config_acknowledge[1]),
     .load(flow_load)
   );

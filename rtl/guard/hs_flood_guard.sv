@@ -28,7 +28,8 @@ module hs_flood_guard (
   input  logic [4:0]  update_phase,     // one-hot, cycles 0 to 4 after interval_end
   input  logic        decide_start,     // first cycle of an interval in the delayed stream
 
-  // configuration, taken at each interval end
+  // configuration, standing still from each interval end until the new
+  // flags are in force
   input  logic [16:0] alpha,
   input  logic [16:0] syn_limit,
   input  logic [16:0] new_limit,
@@ -46,27 +47,16 @@ module hs_flood_guard (
   localparam logic [8:0]  COUNT_MAX = 9'd511;
   localparam logic [16:0] RATE_MAX  = 17'h1FFFF;
 
-  // Registers take effect at the next interval, and the update made at its
-  // start already uses the new ALPHA. The register bus hands us voted
-  // configuration, so the copies taken here are plain registers.
-  logic [16:0] alpha_taken;
-  logic [16:0] syn_limit_taken, new_limit_taken, icmp_limit_taken;
-  logic [15:0] budget_taken;
+  // ALPHA feeds the multiplier and the budget the admission path, so both
+  // pass a register of their own. The register bus holds the configuration
+  // from a cycle before the interval ends, which covers that cycle.
+  logic [16:0] alpha_held;
+  logic [15:0] budget_held;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      alpha_taken      <= '0;
-      syn_limit_taken  <= RATE_MAX;
-      new_limit_taken  <= RATE_MAX;
-      icmp_limit_taken <= RATE_MAX;
-      budget_taken     <= '0;
-    end else if (interval_end) begin
-      alpha_taken      <= alpha;
-      syn_limit_taken  <= syn_limit;
-      new_limit_taken  <= new_limit;
-      icmp_limit_taken <= icmp_limit;
-      budget_taken     <= half_open_budget;
-    end
+  always_ff @(posedge clk) begin
+    alpha_held  <= alpha;
+    budget_held <= half_open_budget;
+  end
 
   // Counts and rates are measurements rather than control state, so they
   // are kept once. An upset shows as a wrong rate for a few intervals.
@@ -133,7 +123,7 @@ module hs_flood_guard (
   logic signed [17:0] margin;
   logic               over_limit, throttle_seen;
 
-  assign alpha_operand = $signed({1'b0, alpha_taken});
+  assign alpha_operand = $signed({1'b0, alpha_held});
 
   always_comb
     case (1'b1)
@@ -159,12 +149,17 @@ module hs_flood_guard (
   // compare does not wait for the sum. The clamp to RATE_MAX can be left
   // out here, because with ALPHA at most 1.0 a rate stays between its old
   // value and 511 x 256, below RATE_MAX.
-  assign phase_limit = update_phase[1] ? syn_limit_taken : update_phase[2] ? new_limit_taken : icmp_limit_taken;
+  assign phase_limit = update_phase[1] ? syn_limit : update_phase[2] ? new_limit : icmp_limit;
 
   always_ff @(posedge clk)
     margin <= $signed({1'b0, phase_limit}) - $signed({1'b0, base});
 
-  assign over_limit = $signed(product[35:16]) > $signed(20'(margin));
+  // the step exceeds the margin when the margin less the step is negative
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [20:0] shortfall;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign shortfall  = 21'($signed(margin)) - 21'($signed(product[35:16]));
+  assign over_limit = shortfall[20];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -214,11 +209,11 @@ module hs_flood_guard (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) budget_flags <= '0;
-    else        budget_flags <= {budget_taken[15:1] != '0, budget_taken != '0};
+    else        budget_flags <= {budget_held[15:1] != '0, budget_held != '0};
 
   assign {tcp_left_q, other_left_q, tcp_flags_q, other_flags_q} = left_q;
-  assign tcp_left    = decide_start ? budget_taken : tcp_left_q;
-  assign other_left  = decide_start ? budget_taken : other_left_q;
+  assign tcp_left    = decide_start ? budget_held : tcp_left_q;
+  assign other_left  = decide_start ? budget_held : other_left_q;
   assign tcp_flags   = decide_start ? budget_flags : tcp_flags_q;
   assign other_flags = decide_start ? budget_flags : other_flags_q;
   assign {tcp_two, tcp_one}     = tcp_flags;

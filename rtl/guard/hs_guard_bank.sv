@@ -18,7 +18,9 @@ module hs_guard_bank
   output logic [1:0]         response_valid,
   output logic [1:0]         response_admit,
 
-  // configuration
+  // Configuration. Registers take effect at the next interval, so the
+  // register bus holds its loads while config_hold is high, from before an
+  // interval ends until the new flags are in force.
   input  logic [31:0]        guard_cycles,
   input  logic [3:0][16:0]   alpha,
   input  logic [3:0][16:0]   syn_limit,
@@ -30,7 +32,8 @@ module hs_guard_bank
   output logic [3:0][16:0]   syn_rate,
   output logic [3:0][16:0]   new_rate,
   output logic [3:0][16:0]   icmp_rate,
-  output logic [15:0]        interval_number
+  output logic [15:0]        interval_number,
+  output logic               config_hold
 );
 
   localparam int DECIDE_DELAY = 5;
@@ -64,6 +67,12 @@ module hs_guard_bank
   );
 
   assign interval_number = number_q;
+
+  // high from the cycle before the last of an interval to the first
+  // decision of the next
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) config_hold <= 1'b0;
+    else        config_hold <= timer_q[31:2] == '0 || |phase_q[4:0];
 
   // delayed copy of the queries
   logic [DECIDE_DELAY-1:0][1:0]      delay_valid;

@@ -377,6 +377,8 @@ module hs_top
     .rule_read_valid, .rule_read_data, .events(policy_events)
   );
 
+  logic guard_config_hold;
+
   hs_guard_bank guards (
     .clk(clk_flow), .rst_n(rst_flow_n),
     .query_valid(guard_query_valid), .query_ingress(guard_query_ingress), .query_kind(guard_query_kind),
@@ -385,7 +387,7 @@ module hs_top
     .syn_limit(flow_config.syn_limit), .new_limit(flow_config.new_limit),
     .icmp_limit(flow_config.icmp_limit), .half_open_budget(flow_config.half_open_budget),
     .syn_rate(guard_rates.syn), .new_rate(guard_rates.first), .icmp_rate(guard_rates.icmp),
-    .interval_number(guard_interval)
+    .interval_number(guard_interval), .config_hold(guard_config_hold)
   );
 
   // events of the top level itself, with the errors and upsets of each
@@ -499,7 +501,7 @@ module hs_top
     .sys_running, .flow_running, .rx_running,
     .spi_sck, .spi_mosi, .spi_cs_n, .spi_miso,
     .mdc, .mdio_out, .mdio_enable, .mdio_in(mdio), .phy_reset_n,
-    .sys_config, .flow_config, .guard_rates,
+    .sys_config, .flow_config, .flow_config_hold(guard_config_hold), .guard_rates,
     .rule_write_valid, .rule_read_request, .rule_ready, .rule_index, .rule,
     .rule_read_valid, .rule_read_data,
     .table_ready, .rx_alive(~rx_stopped), .rebuild_running(|engine_rebuild),

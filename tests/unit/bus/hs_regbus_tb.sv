@@ -19,6 +19,7 @@ module hs_regbus_tb;
   policy_rule_t rule;
   logic reset_flow_request, reset_sys_request, reset_bus_request, alarm;
   logic table_ready = 0;
+  logic flow_config_hold = 0;
 
   // policy stand-in: takes a rule write or read only between scans, answers
   // a read after a while and holds the data until the next read
@@ -56,7 +57,7 @@ module hs_regbus_tb;
     .sys_running(rst_sys_n), .flow_running(rst_flow_n), .rx_running(1'b1),
     .spi_sck, .spi_mosi, .spi_cs_n, .spi_miso,
     .mdc, .mdio_out, .mdio_enable, .mdio_in(1'b1), .phy_reset_n,
-    .sys_config, .flow_config, .guard_rates,
+    .sys_config, .flow_config, .flow_config_hold, .guard_rates,
     .rule_write_valid, .rule_read_request, .rule_ready, .rule_index, .rule,
     .rule_read_valid, .rule_read_data,
     .table_ready, .rx_alive('1), .rebuild_running(1'b0),
@@ -68,6 +69,25 @@ module hs_regbus_tb;
   always #10.0   clk_bus  = ~clk_bus;
   always #4.0    clk_sys  = ~clk_sys;
   always #5.555  clk_flow = ~clk_flow;
+
+  // The guards hold the flow copy for nine cycles around each interval end.
+  // Here a hold comes every 20 to 120 cycles, and the copy must not change
+  // in the cycle after a held one.
+  always begin
+    repeat ($urandom_range(20, 120)) @(posedge clk_flow);
+    flow_config_hold <= 1;
+    repeat (9) @(posedge clk_flow);
+    flow_config_hold <= 0;
+  end
+
+  flow_config_t flow_before;
+  logic         hold_before = 0;
+
+  always @(negedge clk_flow) begin
+    if (hold_before) check(flow_config === flow_before, "flow copy changed while it was held");
+    flow_before = flow_config;
+    hold_before = flow_config_hold;
+  end
 
   // ---------------------------------------------------------------- SPI
 

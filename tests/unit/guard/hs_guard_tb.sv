@@ -26,6 +26,7 @@ module hs_guard_tb;
   logic [3:0][15:0] half_open_budget;
   logic [3:0][16:0] syn_rate, new_rate, icmp_rate;
   logic [15:0] interval_number;
+  logic config_hold;
 
   hs_guard_bank dut (.*);
 
@@ -72,6 +73,14 @@ module hs_guard_tb;
     end else begin
       position++;
     end
+
+    // The register bus must hold the configuration from the cycle before
+    // the last of an interval until the first decision of the next, so that
+    // a register changes at an interval boundary only. The tasks below
+    // change registers only while it is low.
+    if (interval > 0)
+      check(config_hold === (position <= 5 || position >= int'(guard_cycles) - 2),
+            $sformatf("config_hold %b at cycle %0d of interval %0d", config_hold, position, interval));
 
     // responses due now, engine by engine
     for (int e = 0; e < 2; e++) begin
