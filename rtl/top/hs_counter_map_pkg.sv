@@ -40,9 +40,9 @@ package hs_counter_map_pkg;
   localparam int TOP_FLOW_UPSET         = 9;
 
   // Events nobody reads, and those the top level merges into its own
-  // groups, have no pre-counter. Voter disagreements are no longer counted,
-  // so the upset events of every group are left out as well. An event that only raises a status flag
-  // goes to a RAM word no register reaches.
+  // groups, have no pre-counter, and neither have the upset events, as
+  // voter disagreements are not counted. An event that only raises a status
+  // flag goes to a RAM word no register reaches.
   localparam logic [15:0] NONE    = 16'h0000;
   localparam logic [15:0] DISCARD = 16'hFFFF;
 
@@ -64,8 +64,7 @@ package hs_counter_map_pkg;
   // cycles) and clk_flow in 4 us (360 cycles); the widths leave a quarter
   // more. Frames of legal length arrive at most every 84 cycles, a runt
   // every 17. A port releases at most 128 waiting frames in a burst, all
-  // with one outcome. Errors, upsets and memory accesses can come every
-  // cycle.
+  // with one outcome. Errors and memory accesses can come every cycle.
   function automatic map_t registers();
     map_t map;
     map = '0;
