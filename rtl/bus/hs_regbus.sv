@@ -1,6 +1,7 @@
 // Register bus behind the SPI slave. The configuration lives in the store,
 // which sends it a group at a time to one triplicated copy in each of
-// clk_sys and clk_flow. The bus answers status, counter and guard rate
+// clk_sys and clk_flow, and the guards hold the clk_flow copy still around
+// each interval end. The bus answers status, counter and guard rate
 // reads, passes rule writes and reads to the policy in clk_flow, and runs
 // the MDIO master and the reset controls. The configuration, the sticky
 // status bits and the reset timers run on the power-on reset only, so they

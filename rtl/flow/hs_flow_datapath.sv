@@ -290,23 +290,18 @@ module hs_flow_datapath
   assign closed    = (s1_record.state_a == SIDE_FIN_ACKED && s1_record.state_b == SIDE_FIN_ACKED)
                   || s1_record.state_a == SIDE_RST || s1_record.state_b == SIDE_RST;
 
-  // decision and new record
-  flow_record_t next_record;
+  // decision
+  //
+  // The branches only pick the verdict and one action. The new record is
+  // then built from the action once, so its wide fields pass a few
+  // multiplexers rather than one for every branch.
   logic         next_update, next_write, next_insert, next_need_policy, next_need_nat_port, next_forward;
   logic [1:0]   next_guard_kind;
   reason_t      next_reason;
-  nat_op_t      next_nat_op;
-  logic [31:0]  next_nat_ip;
-  logic [15:0]  next_nat_port;
-
-  side_state_t new_state_x, new_state_y;
-  logic [31:0] new_edge_x, new_edge_y;
-  logic [15:0] new_window_x, new_window_y;
-  logic [3:0]  new_scale_x, new_scale_y;
-  logic        translate;
+  logic         translate;
+  logic         fresh, opened, answered, refused, accepted;
 
   always_comb begin
-    next_record        = s1_record;
     next_update        = 1'b0;
     next_write         = 1'b0;
     next_insert        = 1'b0;
@@ -316,15 +311,11 @@ module hs_flow_datapath
     next_reason        = REASON_FORWARD;
     next_guard_kind    = GUARD_NEW;
     translate          = 1'b0;
-
-    new_state_x  = sender_b ? s1_record.state_b    : s1_record.state_a;
-    new_state_y  = sender_b ? s1_record.state_a    : s1_record.state_b;
-    new_edge_x   = sender_b ? s1_record.seq_edge_b : s1_record.seq_edge_a;
-    new_edge_y   = sender_b ? s1_record.seq_edge_a : s1_record.seq_edge_b;
-    new_window_x = sender_b ? s1_record.window_b   : s1_record.window_a;
-    new_window_y = sender_b ? s1_record.window_a   : s1_record.window_b;
-    new_scale_x  = sender_b ? s1_record.scale_b    : s1_record.scale_a;
-    new_scale_y  = sender_b ? s1_record.scale_a    : s1_record.scale_b;
+    fresh              = 1'b0;   // a new entry, or a TCP restart in place
+    opened             = 1'b0;   // UDP or ICMP side seen
+    answered           = 1'b0;   // SYN-ACK answering the SYN
+    refused            = 1'b0;   // RST-ACK refusing the SYN
+    accepted           = 1'b0;   // accepted segment of an open flow
 
     if (!s1_hit) begin
       // first packet
@@ -351,24 +342,7 @@ module hs_flow_datapath
           next_insert  = 1'b1;
           next_update  = 1'b1;
           next_write   = 1'b1;
-          new_state_x  = SIDE_SYN;
-          new_state_y  = SIDE_NONE;
-          new_edge_x   = is_tcp ? s2_segment_end : '0;
-          new_edge_y   = '0;
-          new_window_x = is_tcp ? s1_desc.tcp_window : '0;
-          new_window_y = '0;
-          new_scale_x  = is_tcp ? offered_scale : SCALE_NONE;
-          new_scale_y  = SCALE_NONE;
-          next_record.ip_a       = s1_desc.key.ip_a;
-          next_record.ip_b       = s1_desc.key.ip_b;
-          next_record.port_a     = s1_desc.key.port_a;
-          next_record.port_b     = s1_desc.key.port_b;
-          next_record.proto      = s1_desc.key.proto;
-          next_record.entry_type = ENTRY_FLOW;
-          next_record.nat        = translate;
-          next_record.nat_port   = translate ? s1_nat_port_new : 16'd0;
-          next_record.orig_dir   = s1_desc.dir;
-          next_record.ingress    = s1_desc.ingress;
+          fresh        = 1'b1;
         end
       end
     end else if (s1_alias_hit && !s4_alias_good) begin
@@ -378,24 +352,14 @@ module hs_flow_datapath
       next_forward = 1'b1;
       next_update  = 1'b1;
       next_write   = state_x == SIDE_NONE || s4_seen_differs;
-      new_state_x  = SIDE_SYN;
+      opened       = 1'b1;
     end else if (flag_syn) begin
       if (flag_ack && state_x == SIDE_NONE && state_y == SIDE_SYN) begin
-        // SYN-ACK answering the SYN
         if (s4_ack_exact) begin
           next_forward = 1'b1;
           next_update  = 1'b1;
           next_write   = 1'b1;
-          new_state_x  = SIDE_SYN;
-          new_state_y  = SIDE_EST;
-          new_edge_x   = s2_segment_end;
-          new_window_x = s1_desc.tcp_window;
-          if (offered_scale == SCALE_NONE || new_scale_y == SCALE_NONE) begin
-            new_scale_x = SCALE_NONE;
-            new_scale_y = SCALE_NONE;
-          end else begin
-            new_scale_x = offered_scale;
-          end
+          answered     = 1'b1;
         end else begin
           next_reason = REASON_TCP_CHECK;
         end
@@ -408,14 +372,7 @@ module hs_flow_datapath
         next_forward = 1'b1;
         next_update  = 1'b1;
         next_write   = 1'b1;
-        new_state_x  = SIDE_SYN;
-        new_state_y  = SIDE_NONE;
-        new_edge_x   = s2_segment_end;
-        new_edge_y   = '0;
-        new_window_x = s1_desc.tcp_window;
-        new_window_y = '0;
-        new_scale_x  = offered_scale;
-        new_scale_y  = SCALE_NONE;
+        fresh        = 1'b1;
       end else begin
         next_reason = REASON_TCP_CHECK;
       end
@@ -425,7 +382,7 @@ module hs_flow_datapath
         next_forward = 1'b1;
         next_update  = 1'b1;
         next_write   = 1'b1;
-        new_state_x  = SIDE_RST;
+        refused      = 1'b1;
       end else begin
         next_reason = REASON_TCP_CHECK;
       end
@@ -436,15 +393,69 @@ module hs_flow_datapath
       next_forward = 1'b1;
       next_update  = 1'b1;
       next_write   = s4_seen_differs || s4_end_ahead || s4_window_differs || x_moves || y_moves;
-      if (s4_end_ahead) new_edge_x = s2_segment_end;
-      new_window_x = s1_desc.tcp_window;
-      if (flag_ack && s4_ack_exact) begin
-        if (state_y == SIDE_SYN) new_state_y = SIDE_EST;
-        if (state_y == SIDE_FIN) new_state_y = SIDE_FIN_ACKED;
-      end
-      if (flag_fin && state_x != SIDE_FIN && state_x != SIDE_FIN_ACKED && state_x != SIDE_RST)
-        new_state_x = SIDE_FIN;
-      if (flag_rst) new_state_x = SIDE_RST;
+      accepted     = 1'b1;
+    end
+  end
+
+  // new sides, seen from the sender (x) and its peer (y)
+  //
+  // A fresh TCP side starts from the segment's end, window and offered
+  // scale, and a fresh UDP or ICMP side from zero. A SYN-ACK keeps window
+  // scaling only when both sides offered it.
+  side_state_t new_state_x, new_state_y;
+  logic [31:0] new_edge_x, new_edge_y;
+  logic [15:0] new_window_x, new_window_y;
+  logic [3:0]  new_scale_x, new_scale_y;
+  logic        take_segment, take_window, no_scaling;
+
+  assign take_segment = (fresh && is_tcp) || answered || (accepted && s4_end_ahead);
+  assign take_window  = (fresh && is_tcp) || answered || accepted;
+  assign no_scaling   = answered && (offered_scale == SCALE_NONE || scale_y == SCALE_NONE);
+
+  always_comb begin
+    new_edge_x   = take_segment ? s2_segment_end : fresh ? 32'd0 : edge_x;
+    new_edge_y   = fresh ? 32'd0 : edge_y;
+    new_window_x = take_window ? s1_desc.tcp_window : fresh ? 16'd0 : window_x;
+    new_window_y = fresh ? 16'd0 : window_y;
+
+    new_scale_x = sender_b ? s1_record.scale_b : s1_record.scale_a;
+    if ((fresh && is_tcp) || (answered && !no_scaling)) new_scale_x = offered_scale;
+    else if (fresh || no_scaling)                       new_scale_x = SCALE_NONE;
+    new_scale_y = (fresh || no_scaling) ? SCALE_NONE : scale_y;
+
+    new_state_x = state_x;
+    if (fresh || opened || answered) new_state_x = SIDE_SYN;
+    if (refused) new_state_x = SIDE_RST;
+    if (accepted && flag_fin && state_x != SIDE_FIN && state_x != SIDE_FIN_ACKED && state_x != SIDE_RST)
+      new_state_x = SIDE_FIN;
+    if (accepted && flag_rst) new_state_x = SIDE_RST;
+
+    new_state_y = state_y;
+    if (fresh) new_state_y = SIDE_NONE;
+    if (answered) new_state_y = SIDE_EST;
+    if (accepted && flag_ack && s4_ack_exact) begin
+      if (state_y == SIDE_SYN) new_state_y = SIDE_EST;
+      if (state_y == SIDE_FIN) new_state_y = SIDE_FIN_ACKED;
+    end
+  end
+
+  // new record
+  flow_record_t next_record;
+
+  always_comb begin
+    next_record = s1_record;
+
+    if (next_insert) begin
+      next_record.ip_a       = s1_desc.key.ip_a;
+      next_record.ip_b       = s1_desc.key.ip_b;
+      next_record.port_a     = s1_desc.key.port_a;
+      next_record.port_b     = s1_desc.key.port_b;
+      next_record.proto      = s1_desc.key.proto;
+      next_record.entry_type = ENTRY_FLOW;
+      next_record.nat        = translate;
+      next_record.nat_port   = translate ? s1_nat_port_new : 16'd0;
+      next_record.orig_dir   = s1_desc.dir;
+      next_record.ingress    = s1_desc.ingress;
     end
 
     if (next_update) begin
@@ -469,8 +480,14 @@ module hs_flow_datapath
         next_record.scale_b    = new_scale_y;
       end
     end
+  end
 
-    // rewrite
+  // rewrite
+  nat_op_t     next_nat_op;
+  logic [31:0] next_nat_ip;
+  logic [15:0] next_nat_port;
+
+  always_comb begin
     next_nat_op   = NAT_NONE;
     next_nat_ip   = '0;
     next_nat_port = '0;
