@@ -81,6 +81,7 @@ module hs_flow_datapath
   logic                 s1_nat_port_valid, s1_nat_port_empty;
   logic [15:0]          s1_nat_port_new;
   flow_key_t            s1_alias_primary_key;
+  flow_key_t            s1_key;
   logic [15:0]          s1_alias_nat_port;
 
   always_ff @(posedge clk or negedge rst_n)
@@ -107,6 +108,9 @@ module hs_flow_datapath
       s1_alias_primary_key <= {alias_entry.primary_ip_a, alias_entry.primary_ip_b, alias_entry.primary_port_a,
                                alias_entry.primary_port_b, alias_entry.primary_proto};
       s1_alias_nat_port <= alias_entry.nat_port;
+      // the flow's key: the entry's own on a hit, the packet's for a new one
+      s1_key            <= hit ? flow_key_t'({record.ip_a, record.ip_b, record.port_a, record.port_b, record.proto})
+                               : desc.key;
     end
 
 `ifdef VERILATOR
@@ -170,9 +174,7 @@ module hs_flow_datapath
   logic [15:0] inside_port, remote_port;
   flow_key_t   primary_key;
   always_comb begin
-    primary_key         = s1_hit ? flow_key_t'({s1_record.ip_a, s1_record.ip_b, s1_record.port_a,
-                                                s1_record.port_b, s1_record.proto})
-                                 : s1_desc.key;
+    primary_key         = s1_key;
     translated_source_b = s1_hit ? s1_record.orig_dir : s1_desc.dir;
     translated_pair     = s1_hit ? s1_record.ingress[1] : s1_desc.ingress[1];
     translated_port     = s1_hit ? s1_record.nat_port : s1_nat_port_new;
@@ -443,14 +445,14 @@ module hs_flow_datapath
   flow_record_t next_record;
 
   always_comb begin
-    next_record = s1_record;
+    next_record        = s1_record;
+    next_record.ip_a   = s1_key.ip_a;
+    next_record.ip_b   = s1_key.ip_b;
+    next_record.port_a = s1_key.port_a;
+    next_record.port_b = s1_key.port_b;
+    next_record.proto  = s1_key.proto;
 
     if (next_insert) begin
-      next_record.ip_a       = s1_desc.key.ip_a;
-      next_record.ip_b       = s1_desc.key.ip_b;
-      next_record.port_a     = s1_desc.key.port_a;
-      next_record.port_b     = s1_desc.key.port_b;
-      next_record.proto      = s1_desc.key.proto;
       next_record.entry_type = ENTRY_FLOW;
       next_record.nat        = translate;
       next_record.nat_port   = translate ? s1_nat_port_new : 16'd0;
