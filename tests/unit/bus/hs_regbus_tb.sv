@@ -70,9 +70,9 @@ module hs_regbus_tb;
   always #4.0    clk_sys  = ~clk_sys;
   always #5.555  clk_flow = ~clk_flow;
 
-  // The guards hold the flow copy for nine cycles around each interval end.
-  // Here a hold comes every 20 to 120 cycles, and the copy must not change
-  // in the cycle after a held one.
+  // The guards hold the flow copy for eight cycles around each interval end.
+  // Here a hold of nine cycles comes every 20 to 120 cycles, and the copy
+  // must not change in the cycle after a held one.
   always begin
     repeat ($urandom_range(20, 120)) @(posedge clk_flow);
     flow_config_hold <= 1;

@@ -140,7 +140,7 @@ The flow copy of the guard limits is now the only one. The guards used to take a
 ALPHA, the limits and the budget at every interval end. They now read the voted copy, and the
 guard bank raises `config_hold` from the cycle before an interval's last until the first decision
 of the next interval. While it is high the flow link neither loads nor echoes, so a transfer waits
-at most nine cycles and a register still takes effect at the next interval. This saved 203
+at most eight cycles and a register still takes effect at the next interval. This saved 203
 flip-flops in the guards and leaves every configuration value in use voted.
 
 | Commit | Unit | LUT4 | CCU2C | FF | EBR | MULT18 | LUT sites |
@@ -157,8 +157,7 @@ flip-flops and 4,500 LUT sites. The pre-counters are near the floor of this coun
 widths follow from the scan visit time and the 128-frame release bursts, and trials on a 64-event
 sys domain alone gave 1,103 LUT sites for the present adders and scan multiplexer, 1,290 with an
 AND-OR select, 1,389 with that select and carry-free counters up to 8 bits, and 1,117 with a split
-index decode.
-Deriving the status flags from the counter address instead of the per-domain tables gave 8 sites
+index decode. Deriving the status flags from the counter address instead of the per-domain tables gave 8 sites
 more. Reaching 3,500 needs a counting scheme with far fewer pre-counter bits, for example the
 outcome counters of a port (12 x 8 bits) kept in a SECDED RAM of their own, which was not tried.
 
@@ -238,9 +237,9 @@ noise.
 |---|---|---|
 | `make lint` | clean | 56 PINMISSING warnings for the unconnected `mismatch` pins of hs_tmr_reg, nothing else |
 | `make unit` | all pass | all pass, guard 230,831 checks, datapath 989,371, regbus 8,300,024 |
-| `make unit-selftest` | | 47 of 47 planted faults caught |
-| `make unit-flow` (seed 1) | 3,307 passed, 7 listed fails | 3,307 passed, the same 7 fails |
-| `make test-short-ci JOBS=2` | 15 passed, age_drop failed as listed | 15 passed, age_drop failed as listed (after every commit that changed RTL) |
+| `make unit-selftest` | not run | 47 of 47 planted faults caught |
+| `make unit-flow` (seed 1) | 3,307 passed, 7 listed fails | 3,307 passed, the same 7 fails, at f7b2772, d24ef7a and 1726d08 |
+| `make test-short-ci JOBS=2` | 15 passed, age_drop failed as listed | 15 passed, age_drop failed as listed, at 867d783, f7b2772, ef8105c, d24ef7a and 1726d08 |
 
 The lint warnings go once the `mismatch` port of hs_tmr_reg is removed. Counters are checked only
 by the top-level testbench, which reads them over SPI, and the whole design was neither
