@@ -40,8 +40,9 @@ package hs_counter_map_pkg;
   localparam int TOP_FLOW_UPSET         = 9;
 
   // Events nobody reads, and those the top level merges into its own
-  // groups, have no pre-counter. An event that only raises a status flag
-  // goes to a RAM word no register reaches.
+  // groups, have no pre-counter, and neither have the upset events, as
+  // voter disagreements are not counted. An event that only raises a status
+  // flag goes to a RAM word no register reaches.
   localparam logic [15:0] NONE    = 16'h0000;
   localparam logic [15:0] DISCARD = 16'hFFFF;
 
@@ -63,8 +64,7 @@ package hs_counter_map_pkg;
   // cycles) and clk_flow in 4 us (360 cycles); the widths leave a quarter
   // more. Frames of legal length arrive at most every 84 cycles, a runt
   // every 17. A port releases at most 128 waiting frames in a burst, all
-  // with one outcome. Errors, upsets and memory accesses can come every
-  // cycle.
+  // with one outcome. Errors and memory accesses can come every cycle.
   function automatic map_t registers();
     map_t map;
     map = '0;
@@ -73,7 +73,7 @@ package hs_counter_map_pkg;
       counters = PORT_COUNTERS + 16'(16 * p);
       outcomes = PORT_OUTCOMES + 16'(16 * p);
       map[PORT_RX + p] = {
-        entry(TMR_MISMATCHES, 9),       // 15 upset
+        entry(NONE, 0),                 // 15 upset, not counted
         entry(outcomes + 16'd12, 3),    // 14 unsupported
         entry(counters + 16'd7, 3),     // 13 ARP answered
         entry(counters + 16'd6, 3),     // 12 ARP forwarded
@@ -121,11 +121,9 @@ package hs_counter_map_pkg;
     for (int p = 0; p < PORTS; p++) map[TOP_SYS][TOP_SYS_CLOCK_LOST + p] = entry(PORT_COUNTERS + 16'(16 * p + 11), 2);
     map[TOP_SYS][TOP_SYS_CORRECTED]        = entry(RAM_CORRECTED, 11);
     map[TOP_SYS][TOP_SYS_UNCORRECTABLE]    = entry(RAM_UNCORRECTABLE, 11);
-    map[TOP_SYS][TOP_SYS_UPSET]            = entry(TMR_MISMATCHES, 11);
     map[TOP_FLOW][TOP_FLOW_POLICY_FULL]    = entry(DISCARD, 9);
     map[TOP_FLOW][TOP_FLOW_CORRECTED]      = entry(RAM_CORRECTED, 9);
     map[TOP_FLOW][TOP_FLOW_UNCORRECTABLE]  = entry(RAM_UNCORRECTABLE, 9);
-    map[TOP_FLOW][TOP_FLOW_UPSET]          = entry(TMR_MISMATCHES, 9);
     return map;
   endfunction
 
