@@ -46,8 +46,8 @@ module hs_policy
   output logic                rule_read_valid,
   output policy_rule_t        rule_read_data,
 
-  // 0 request answered full, 1 word corrected, 2 uncorrectable word, 3 copy mismatch
-  output logic [3:0]          events
+  // 0 request answered full, 1 word corrected, 2 uncorrectable word
+  output logic [2:0]          events
 );
 
   typedef struct packed {
@@ -143,11 +143,13 @@ module hs_policy
   localparam control_t CONTROL_RESET = '{target: 16'h0001, default: '0};
 
   control_t state, next;
-  logic     state_mismatch;
 
+  // the disagreement output of the voted register is left open
+  /* verilator lint_off PINMISSING */
   hs_tmr_reg #(.WIDTH($bits(control_t)), .INIT(CONTROL_RESET)) control (
-    .clk, .rst_n, .en(1'b1), .d(next), .q(state), .mismatch(state_mismatch)
+    .clk, .rst_n, .en(1'b1), .d(next), .q(state)
   );
+  /* verilator lint_on PINMISSING */
 
   logic [1:0] older_bank, newer_bank;
   assign older_bank = following(state.scan_bank);
@@ -363,11 +365,12 @@ module hs_policy
                                              : {repaired_check, decoded.data};
 
   // words 0 to 2 are read in steps 0 to 2
-  always_ff @(posedge clk)
-    if (state.op == OP_READ && state.op_step >= 4'd4) begin
-      rule_read_data[64 * 2'(state.op_step - 4'd4) +: 64] <= decoded.data;
-      rule_read_data.reserved3 <= '0;
-    end
+  always_ff @(posedge clk) begin
+    if (state.op == OP_READ && state.op_step == 4'd4) rule_read_data[63:0]    <= decoded.data;
+    if (state.op == OP_READ && state.op_step == 4'd5) rule_read_data[127:64]  <= decoded.data;
+    if (state.op == OP_READ && state.op_step == 4'd6) rule_read_data[191:128] <= decoded.data;
+    rule_read_data.reserved3 <= '0;
+  end
 
   // ------------------------------------------------------------ sequencing
 
@@ -647,8 +650,7 @@ module hs_policy
     end else begin
       response_valid  <= full_now | drain_any | direct;
       rule_read_valid <= state.op == OP_READ && state.op_step == 4'd6;
-      events <= {state_mismatch,
-                 (flag_valid && flag_untrusted) || (state.op == OP_FIX && state.op_step == 4'd4 && decoded.uncorrectable),
+      events <= {(flag_valid && flag_untrusted) || (state.op == OP_FIX && state.op_step == 4'd4 && decoded.uncorrectable),
                  state.op == OP_FIX && state.op_step == 4'd4 && decoded.corrected,
                  |full_now};
     end

@@ -3,9 +3,9 @@
 // Each rule is four (72,64) words in four memories read together, so a
 // rule a cycle leaves the lane. We compare the words straight from the
 // memory outputs with the batch, which the controller holds once for all
-// lanes, and only flag a nonzero syndrome: the controller repairs the word
-// and scans again. A word with an even syndrome, or any error while strict
-// is set, cannot be trusted, so the rule then matches every packet as a deny.
+// lanes, and only flag an error: the controller repairs an odd word and
+// scans again. An even error, or any error while strict is set, cannot be
+// trusted, so the rule then matches every packet as a deny.
 module hs_policy_lane
   import hs_pkg::*;
   import hs_ecc_pkg::secded72_check;
@@ -32,7 +32,7 @@ module hs_policy_lane
   input  port_t [7:0]          packet_ingress,
   input  logic [7:0]           packet_has_ports,
 
-  // OR of the kept words
+  // XOR of the kept words
   output logic [71:0]          picked,
 
   // flags of the rule read two cycles earlier
@@ -63,23 +63,29 @@ module hs_policy_lane
     end
   end
 
-  assign picked = read_word[0] | read_word[1] | read_word[2] | read_word[3];
+  // The four words are XORed, for the upkeep gather and for one shared
+  // syndrome. A syndrome is linear, so the sum is zero for four clean words,
+  // and odd when exactly one word is. Three word parities, and the parity of
+  // the sum for the fourth, tell which words are odd, so two single errors
+  // in one bit position of two words do not hide each other.
+  assign picked = read_word[0] ^ read_word[1] ^ read_word[2] ^ read_word[3];
 
-  // syndromes and flags
-  logic [3:0] odd, even_nonzero;
-  always_comb
-    for (int w = 0; w < 4; w++) begin
-      logic [7:0] syndrome;
-      syndrome        = read_word[w][71:64] ^ secded72_check(read_word[w][63:0]);
-      odd[w]          = ^syndrome;
-      even_nonzero[w] = !(^syndrome) && syndrome != 8'h00;
-    end
+  // flags
+  logic [7:0] syndrome;
+  logic [3:0] odd;
+  logic       any_odd, nonzero, distrust;
 
-  logic distrust;
-  assign distrust = |even_nonzero || (strict && |odd);
+  always_comb begin
+    syndrome = picked[71:64] ^ secded72_check(picked[63:0]);
+    for (int w = 0; w < 3; w++) odd[w] = ^read_word[w];
+    odd[3]   = ^syndrome ^ odd[0] ^ odd[1] ^ odd[2];
+    any_odd  = |odd;
+    nonzero  = syndrome != 8'h00;
+    distrust = (nonzero && !any_odd) || (strict && (any_odd || nonzero));
+  end
 
   always_ff @(posedge clk) begin
-    single_error <= |odd && !strict;
+    single_error <= any_odd && !strict;
     untrusted    <= distrust;
     single_word  <= odd[0] ? 2'd0 : odd[1] ? 2'd1 : odd[2] ? 2'd2 : 2'd3;
   end

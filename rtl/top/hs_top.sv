@@ -364,7 +364,7 @@ module hs_top
     );
   end
 
-  logic [3:0] policy_events;
+  logic [2:0] policy_events;
   logic       rule_write_valid, rule_read_request, rule_ready, rule_read_valid;
   logic [9:0] rule_index;
   policy_rule_t rule, rule_read_data;
@@ -423,7 +423,7 @@ module hs_top
 
     flow_corrected     = policy_events[1];
     flow_uncorrectable = policy_events[2];
-    flow_upset         = policy_events[3] || guard_upset || regbus_flow_mismatch || epoch_mismatch || seen_mismatch
+    flow_upset         = guard_upset || regbus_flow_mismatch || epoch_mismatch || seen_mismatch
                          || |verdict_switch_mismatch || |desc_switch_mismatch;
     for (int p = 0; p < PORTS; p++) begin
       flow_corrected     |= port_flow_events[p][hs_port_pkg::FLOW_QUEUE_CORRECTED];

@@ -34,7 +34,7 @@ module hs_policy_tb;
   policy_rule_t rule = '0;
   logic rule_read_valid;
   policy_rule_t rule_read_data;
-  logic [3:0] events;
+  logic [2:0] events;
 
   hs_policy dut (.*);
 
