@@ -551,6 +551,24 @@ module hs_policy_tb;
     random_traffic(3000, 2, 0);
     drain();
 
+    // Single errors in one bit position of two words of a rule cancel in the
+    // lane's shared syndrome, so the word parities must find them. Idle scrub
+    // scans repair one word each.
+    begin
+      logic [71:0] word0, word1;
+      int corrected_before;
+      word0 = dut.lane[3].rules.word[0].memory[77];
+      word1 = dut.lane[3].rules.word[1].memory[77];
+      corrected_before = corrected_events;
+      dut.lane[3].rules.word[0].memory[77][21] ^= 1'b1;
+      dut.lane[3].rules.word[1].memory[77][21] ^= 1'b1;
+      random_traffic(3 * 65536, 0, 0);
+      check(corrected_events - corrected_before == 2,
+            $sformatf("%0d corrections after single errors in one position of two words", corrected_events - corrected_before));
+      check(dut.lane[3].rules.word[0].memory[77] == word0 && dut.lane[3].rules.word[1].memory[77] == word1,
+            "two words with single errors in one position not repaired by the scrub scans");
+    end
+
     $display("%0d cycles where one of two requests found the batches full", split_cycles);
     $display("%0d matches of the testbench's rule checked against the reference model", model_checked);
     $display("single requests on idle lanes answered within %0d cycles", worst_directed);
