@@ -101,21 +101,22 @@ module hs_policy_lane
   assign src_mask = rule.reserved3[31:0];
   assign dst_mask = rule.reserved3[63:32];
 
-  // comparators, one a packet; each range end is a 16-bit compare on one
-  // carry chain
+  // comparators, one a packet
   logic [7:0] hit;
-  always_comb
-    for (int p = 0; p < 8; p++) begin
-      logic ports_ok;
-      ports_ok = !packet_has_ports[p]
-              || (!(packet_src_port[p] < rule.src_port_lo) && !(rule.src_port_hi < packet_src_port[p])
-               && !(packet_dst_port[p] < rule.dst_port_lo) && !(rule.dst_port_hi < packet_dst_port[p]));
-      hit[p] = rule.valid && rule.ingress_mask[packet_ingress[p]]
-            && (rule.proto_any || rule.proto == packet_proto[p])
-            && ((packet_src_ip[p] ^ rule.src_ip) & src_mask) == '0
-            && ((packet_dst_ip[p] ^ rule.dst_ip) & dst_mask) == '0
-            && ports_ok;
-    end
+
+  for (genvar p = 0; p < 8; p++) begin : compare
+    hs_policy_match rule_match (
+      .valid(rule.valid), .ingress_mask(rule.ingress_mask), .proto_any(rule.proto_any), .proto(rule.proto),
+      .src_ip(rule.src_ip), .src_mask, .dst_ip(rule.dst_ip), .dst_mask,
+      .src_port_lo(rule.src_port_lo), .src_port_hi(rule.src_port_hi),
+      .dst_port_lo(rule.dst_port_lo), .dst_port_hi(rule.dst_port_hi),
+      .packet_src_ip(packet_src_ip[p]), .packet_dst_ip(packet_dst_ip[p]),
+      .packet_src_port(packet_src_port[p]), .packet_dst_port(packet_dst_port[p]),
+      .packet_proto(packet_proto[p]), .packet_ingress(packet_ingress[p]),
+      .packet_has_ports(packet_has_ports[p]),
+      .hit(hit[p])
+    );
+  end
 
   always_ff @(posedge clk) begin
     if (distrust) match <= 8'hFF;

@@ -1,0 +1,124 @@
+// One rule against one packet, on four carry chains
+//
+// Each chain begins with a range end, a 16-bit compare whose carry then
+// runs through half-cells of the address prefix compare, one address bit a
+// half, where it is kept only while every bit is in range or equal. A
+// packet without ports passes its range compares, because the port is
+// taken as all ones against the low end and as zero against the high end.
+// Two chains end in the other two, so the match is the AND of two carries.
+module hs_policy_match
+  import hs_pkg::*;
+(
+  // rule
+  input  logic        valid,
+  input  logic [3:0]  ingress_mask,
+  input  logic        proto_any,
+  input  logic [7:0]  proto,
+  input  logic [31:0] src_ip,
+  input  logic [31:0] src_mask,
+  input  logic [31:0] dst_ip,
+  input  logic [31:0] dst_mask,
+  input  logic [15:0] src_port_lo,
+  input  logic [15:0] src_port_hi,
+  input  logic [15:0] dst_port_lo,
+  input  logic [15:0] dst_port_hi,
+
+  // packet
+  input  logic [31:0] packet_src_ip,
+  input  logic [31:0] packet_dst_ip,
+  input  logic [15:0] packet_src_port,
+  input  logic [15:0] packet_dst_port,
+  input  logic [7:0]  packet_proto,
+  input  port_t       packet_ingress,
+  input  logic        packet_has_ports,
+
+  output logic        hit
+);
+
+  // half tables, indexed by {D, C, B, A}
+  localparam int LOW    = 0;  // A low end, B port, C has ports, D tied high
+  localparam int HIGH   = 1;  // A high end, B port, C has ports, D tied high
+  localparam int PREFIX = 2;  // A mask, B rule bit, C packet bit, D term to AND in
+  localparam int PROTO  = 3;  // A any, B C D equal pairs
+  localparam int LAST   = 4;  // A any, B equal pair, C D ingress halves
+  localparam int OUT    = 5;  // sum is the carry in
+
+  function automatic logic [15:0] half_table(int kind);
+    logic [15:0] table_bits;
+    for (int i = 0; i < 16; i++) begin
+      logic a, b, c, d;
+      {d, c, b, a} = 4'(i);
+      case (kind)
+        // with D high the entry is the propagate term, at C = D = 0 the generate term
+        LOW:     table_bits[i] = d ? ((b || !c) == a) : (!c && !a);
+        HIGH:    table_bits[i] = d ? (a == (b && c)) : (!c && a);
+        PREFIX:  table_bits[i] = d && (!a || b == c);
+        PROTO:   table_bits[i] = a || (b && c && d);
+        LAST:    table_bits[i] = (a || b) && (c || d);
+        default: table_bits[i] = 1'b0;
+      endcase
+    end
+    return table_bits;
+  endfunction
+
+  localparam logic [15:0] T_LOW    = half_table(LOW);
+  localparam logic [15:0] T_HIGH   = half_table(HIGH);
+  localparam logic [15:0] T_PREFIX = half_table(PREFIX);
+  localparam logic [15:0] T_PROTO  = half_table(PROTO);
+  localparam logic [15:0] T_LAST   = half_table(LAST);
+  localparam logic [15:0] T_OUT    = half_table(OUT);
+
+  localparam logic [31:0][15:0] TABLE_A = {T_OUT, {15{T_PREFIX}}, {16{T_LOW}}};
+  localparam logic [33:0][15:0] TABLE_B = {T_OUT, {17{T_PREFIX}}, {16{T_HIGH}}};
+  localparam logic [35:0][15:0] TABLE_D = {T_OUT, T_LAST, T_PROTO, {17{T_PREFIX}}, {16{T_HIGH}}};
+
+  // protocol pairs and ingress halves
+  logic [3:0] proto_equal;
+  logic       ingress_low, ingress_high;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) proto_equal[k] = packet_proto[2*k +: 2] == proto[2*k +: 2];
+    ingress_low  = !packet_ingress[1] && ingress_mask[{1'b0, packet_ingress[0]}];
+    ingress_high = packet_ingress[1] && ingress_mask[{1'b1, packet_ingress[0]}];
+  end
+
+  logic [31:0][3:0] inputs_a, inputs_c;
+  logic [33:0][3:0] inputs_b;
+  logic [35:0][3:0] inputs_d;
+  logic             out_a, out_b, out_c, out_d;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      inputs_a[i] = {1'b1, packet_has_ports, packet_src_port[i], src_port_lo[i]};
+      inputs_b[i] = {1'b1, packet_has_ports, packet_src_port[i], src_port_hi[i]};
+      inputs_c[i] = {1'b1, packet_has_ports, packet_dst_port[i], dst_port_lo[i]};
+      inputs_d[i] = {1'b1, packet_has_ports, packet_dst_port[i], dst_port_hi[i]};
+    end
+    for (int i = 0; i < 15; i++) begin
+      inputs_a[16+i] = {1'b1, packet_src_ip[i], src_ip[i], src_mask[i]};
+      inputs_c[16+i] = {1'b1, packet_dst_ip[i], dst_ip[i], dst_mask[i]};
+    end
+    for (int i = 15; i < 32; i++) begin
+      inputs_b[1+i] = {1'b1, packet_src_ip[i], src_ip[i], src_mask[i]};
+      inputs_d[1+i] = {1'b1, packet_dst_ip[i], dst_ip[i], dst_mask[i]};
+    end
+    // the other chains enter near the end, to keep the path short
+    inputs_b[32][3] = out_a;
+    inputs_d[32][3] = out_c;
+    inputs_d[16][3] = valid;
+    inputs_d[33] = {proto_equal[2], proto_equal[1], proto_equal[0], proto_any};
+    inputs_d[34] = {ingress_high, ingress_low, proto_equal[3], proto_any};
+    inputs_a[31] = '0;
+    inputs_b[33] = '0;
+    inputs_c[31] = '0;
+    inputs_d[35] = '0;
+  end
+
+  hs_policy_chain #(.HALVES(32), .TABLE(TABLE_A)) chain_a (.carry_in(1'b1), .inputs(inputs_a), .result(out_a));
+  hs_policy_chain #(.HALVES(34), .TABLE(TABLE_B)) chain_b (.carry_in(1'b1), .inputs(inputs_b), .result(out_b));
+  hs_policy_chain #(.HALVES(32), .TABLE(TABLE_A)) chain_c (.carry_in(1'b1), .inputs(inputs_c), .result(out_c));
+  hs_policy_chain #(.HALVES(36), .TABLE(TABLE_D)) chain_d (.carry_in(1'b1), .inputs(inputs_d), .result(out_d));
+
+  assign hit = out_b && out_d;
+
+endmodule
