@@ -36,7 +36,7 @@ module hs_policy_lane
   output logic [71:0]          picked,
 
   // flags of the rule read two cycles earlier
-  output logic                 single_error,     // odd syndrome, repairable
+  output logic                 single_error,     // a word with odd parity, repairable
   output logic [1:0]           single_word,
   output logic                 untrusted,        // forced to a deny match
 
@@ -64,10 +64,11 @@ module hs_policy_lane
   end
 
   // The four words are XORed, for the upkeep gather and for one shared
-  // syndrome. A syndrome is linear, so the sum is zero for four clean words,
-  // and odd when exactly one word is. Three word parities, and the parity of
-  // the sum for the fourth, tell which words are odd, so two single errors
-  // in one bit position of two words do not hide each other.
+  // syndrome. A syndrome is linear, so that of the sum is zero for four
+  // clean words and nonzero for a single or double error in one of them.
+  // Three word parities, and the parity of the sum for the fourth, tell
+  // which words are odd, so two single errors in one bit position of two
+  // words, which cancel in the sum, are still found.
   assign picked = read_word[0] ^ read_word[1] ^ read_word[2] ^ read_word[3];
 
   // flags
