@@ -308,31 +308,43 @@ module hs_policy
   // ------------------------------------------------------------ upkeep word path
   // The kept word of every lane is ORed together, and decoded over two
   // cycles. A word read in step n of an operation is decoded in step n + 4.
+  // A rule write sends its words down the same path with no lane kept, so
+  // the syndrome of a word with zero check bits is its check bits, and the
+  // correction is held off.
 
   logic [71:0]      gathered, syndrome_word;
   logic [7:0]       syndrome;
   secded72_result_t decoded;
   logic [7:0]       repaired_check;
+  logic [63:0]      write_data;
+  logic             writing;
+
+  assign writing = state.op == OP_WRITE;
 
   always_ff @(posedge clk) begin
     gathered      <= lane_picked[0] | lane_picked[1] | lane_picked[2] | lane_picked[3]
-                   | lane_picked[4] | lane_picked[5] | lane_picked[6] | lane_picked[7];
+                   | lane_picked[4] | lane_picked[5] | lane_picked[6] | lane_picked[7] | {8'h00, write_data};
     syndrome_word <= gathered;
     syndrome      <= gathered[71:64] ^ secded72_check(gathered[63:0]);
   end
 
   always_ff @(posedge clk) begin
     logic [63:0] flip;
-    for (int j = 0; j < 64; j++) flip[j] = syndrome == COLUMN[j];
+    for (int j = 0; j < 64; j++) flip[j] = syndrome == COLUMN[j] && !writing;
     decoded.data          <= syndrome_word[63:0] ^ flip;
     decoded.corrected     <= (|flip) || ($countones(syndrome) == 1);
     decoded.uncorrectable <= syndrome != 8'h00 && !(|flip) && $countones(syndrome) != 1;
-    repaired_check        <= ($countones(syndrome) == 1) ? syndrome_word[71:64] ^ syndrome : syndrome_word[71:64];
+    if (writing)                        repaired_check <= syndrome;
+    else if ($countones(syndrome) == 1) repaired_check <= syndrome_word[71:64] ^ syndrome;
+    else                                repaired_check <= syndrome_word[71:64];
   end
 
   // ------------------------------------------------------------ register access
 
+  // word 3 of the rule as written is zero and not kept
+  /* verilator lint_off UNUSEDSIGNAL */
   policy_rule_t pending_rule;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [9:0]   pending_index;
   logic         access_accept;
 
@@ -352,17 +364,19 @@ module hs_policy
   endfunction
 
   // Word 3 of a rule is stored as its two prefix masks, so no lane has to
-  // expand them, and it reads back as zero. Word n is picked in step n and
-  // coded and written in step n + 1.
-  logic [63:0] write_data;
-  always_ff @(posedge clk) begin
-    write_data <= pending_rule[64 * state.op_step[1:0] +: 64];
-    if (state.op_step[1:0] == 2'd3)
-      write_data <= {prefix_mask(pending_rule.dst_prefix), prefix_mask(pending_rule.src_prefix)};
-  end
+  // expand them, and it reads back as zero. Word n enters the upkeep path in
+  // step n + 1, after the lanes' outputs have gone to zero, and is written in
+  // step n + 4.
+  always_comb
+    case (writing ? state.op_step : 4'd0)
+      4'd1:    write_data = pending_rule[63:0];
+      4'd2:    write_data = pending_rule[127:64];
+      4'd3:    write_data = pending_rule[191:128];
+      4'd4:    write_data = {prefix_mask(pending_rule.dst_prefix), prefix_mask(pending_rule.src_prefix)};
+      default: write_data = '0;
+    endcase
 
-  assign write_word = (state.op == OP_WRITE) ? {secded72_check(write_data), write_data}
-                                             : {repaired_check, decoded.data};
+  assign write_word = {repaired_check, decoded.data};
 
   // words 0 to 2 are read in steps 0 to 2
   always_ff @(posedge clk) begin
@@ -541,11 +555,12 @@ module hs_policy
           if (state.op_step == 4'd6) next.op = OP_NONE;
         end
         OP_WRITE: begin
-          if (state.op_step != 4'd0 && state.op_step <= 4'd4)
-            write_enable[pending_index[2:0]][2'(state.op_step - 4'd1)] = 1'b1;
+          read_keep = '0;
+          if (state.op_step >= 4'd4 && state.op_step <= 4'd7)
+            write_enable[pending_index[2:0]][2'(state.op_step - 4'd4)] = 1'b1;
           write_address = pending_index[9:3];
           // one more cycle, so a scan reads after the last word is written
-          if (state.op_step == 4'd5) begin
+          if (state.op_step == 4'd8) begin
             next.op = OP_NONE;
             next.write_pending = 1'b0;
           end
