@@ -1,10 +1,11 @@
 // Carry chain of CCU2C cells, two halves a cell, with the sum of its last half as result
 //
-// Each half has a 16-bit table over its four inputs {D, C, B, A}. The
-// carry leaves a half as the carry in where the table is 1, and otherwise
-// as the table's entry at C = D = 0, which is how the ECP5 carry logic
-// takes its generate term. The model below behaves the same way and stands
-// in for the cell in simulation and lint.
+// We place the cells ourselves because synthesis puts no logic into the
+// LUTs of the carry cells it infers. Each half has a 16-bit table over its
+// four inputs {D, C, B, A}. The carry leaves a half as the carry in where
+// the table is 1, and otherwise as the table's entry at C = D = 0, which is
+// how the ECP5 carry logic takes its generate term. The model below behaves
+// the same way and stands in for the cell in simulation and lint.
 module hs_policy_chain #(
   parameter int HALVES = 2,
   parameter logic [HALVES-1:0][15:0] TABLE = '0

@@ -1,11 +1,12 @@
 // One rule against one packet, on four carry chains
 //
-// Each chain begins with a range end, a 16-bit compare whose carry then
-// runs through half-cells of the address prefix compare, one address bit a
-// half, where it is kept only while every bit is in range or equal. A
+// Each chain begins with a range end, a 16-bit compare with one bit a
+// half-cell. Its carry then runs through the address prefix compare, one
+// bit a half, and survives only where every bit is masked off or equal. A
 // packet without ports passes its range compares, because the port is
 // taken as all ones against the low end and as zero against the high end.
-// Two chains end in the other two, so the match is the AND of two carries.
+// Chains A and C end inside chains B and D, so the match is the AND of the
+// results of B and D.
 module hs_policy_match
   import hs_pkg::*;
 (
