@@ -1,4 +1,4 @@
-// Carry chain of CCU2C cells, two halves a cell, with the sum of its last half as result
+// Carry chain of CCU2C cells, two halves a cell
 //
 // We place the cells ourselves because synthesis puts no logic into the
 // LUTs of the carry cells it infers. Each half has a 16-bit table over its
@@ -6,32 +6,45 @@
 // the table is 1, and otherwise as the table's entry at C = D = 0, which is
 // how the ECP5 carry logic takes its generate term. The model below behaves
 // the same way and stands in for the cell in simulation and lint.
+//
+// The carry out of the last cell is left open, so that place and route
+// adds no cell to bring it out.
 module hs_policy_chain #(
   parameter int HALVES = 2,
   parameter logic [HALVES-1:0][15:0] TABLE = '0
 ) (
   input  logic                   carry_in,
   input  logic [HALVES-1:0][3:0] inputs,
-  output logic                   result
+  output logic [HALVES-1:0]      sum
 );
 
-  // only the sum of the last half leaves the chain
+  localparam int CELLS = HALVES / 2;
+
+  // the model's last carry goes nowhere
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [HALVES/2:0] link;
-  logic [HALVES-1:0] sum;
+  logic [CELLS:0] link;
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign link[0] = carry_in;
-  assign result  = sum[HALVES-1];
 
-  for (genvar c = 0; c < HALVES / 2; c++) begin : pair
+  for (genvar c = 0; c < CELLS; c++) begin : pair
 `ifdef SYNTHESIS
-    CCU2C #(.INIT0(TABLE[2*c]), .INIT1(TABLE[2*c+1]), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
-      .CIN(link[c]),
-      .A0(inputs[2*c][0]), .B0(inputs[2*c][1]), .C0(inputs[2*c][2]), .D0(inputs[2*c][3]),
-      .A1(inputs[2*c+1][0]), .B1(inputs[2*c+1][1]), .C1(inputs[2*c+1][2]), .D1(inputs[2*c+1][3]),
-      .S0(sum[2*c]), .S1(sum[2*c+1]), .COUT(link[c+1])
-    );
+    if (c == CELLS - 1) begin : last
+      CCU2C #(.INIT0(TABLE[2*c]), .INIT1(TABLE[2*c+1]), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+        .CIN(link[c]),
+        .A0(inputs[2*c][0]), .B0(inputs[2*c][1]), .C0(inputs[2*c][2]), .D0(inputs[2*c][3]),
+        .A1(inputs[2*c+1][0]), .B1(inputs[2*c+1][1]), .C1(inputs[2*c+1][2]), .D1(inputs[2*c+1][3]),
+        .S0(sum[2*c]), .S1(sum[2*c+1]), .COUT()
+      );
+      assign link[c+1] = 1'b0;
+    end else begin : inner
+      CCU2C #(.INIT0(TABLE[2*c]), .INIT1(TABLE[2*c+1]), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+        .CIN(link[c]),
+        .A0(inputs[2*c][0]), .B0(inputs[2*c][1]), .C0(inputs[2*c][2]), .D0(inputs[2*c][3]),
+        .A1(inputs[2*c+1][0]), .B1(inputs[2*c+1][1]), .C1(inputs[2*c+1][2]), .D1(inputs[2*c+1][3]),
+        .S0(sum[2*c]), .S1(sum[2*c+1]), .COUT(link[c+1])
+      );
+    end
 `else
     logic [1:0] propagate, generate_bit;
     logic       middle;
@@ -41,10 +54,10 @@ module hs_policy_chain #(
       assign generate_bit[h] = TABLE[2*c+h][{2'b00, inputs[2*c+h][1:0]}];
     end
 
-    assign middle       = propagate[0] ? link[c] : generate_bit[0];
-    assign link[c+1]    = propagate[1] ? middle : generate_bit[1];
-    assign sum[2*c]     = propagate[0] ^ link[c];
-    assign sum[2*c+1]   = propagate[1] ^ middle;
+    assign middle     = propagate[0] ? link[c] : generate_bit[0];
+    assign link[c+1]  = propagate[1] ? middle : generate_bit[1];
+    assign sum[2*c]   = propagate[0] ^ link[c];
+    assign sum[2*c+1] = propagate[1] ^ middle;
 `endif
   end
 

@@ -5,8 +5,9 @@
 // bit a half, and survives only where every bit is masked off or equal. A
 // packet without ports passes its range compares, because the port is
 // taken as all ones against the low end and as zero against the high end.
-// Chains A and C end inside chains B and D, so the match is the AND of the
-// results of B and D.
+// Each chain holds two such parts. The source chain's results are ANDed
+// into the second part of the destination chain, so the match is the AND
+// of the two parts of the destination chain.
 module hs_policy_match
   import hs_pkg::*;
 (
@@ -42,7 +43,8 @@ module hs_policy_match
   localparam int PREFIX = 2;  // A mask, B rule bit, C packet bit, D term to AND in
   localparam int PROTO  = 3;  // A any, B C D equal pairs
   localparam int LAST   = 4;  // A any, B equal pair, C D ingress halves
-  localparam int OUT    = 5;  // sum is the carry in
+  localparam int SPLIT  = 5;  // D tied high; sum is the carry in, carry out is 1
+  localparam int OUT    = 6;  // sum is the carry in
 
   function automatic logic [15:0] half_table(int kind);
     logic [15:0] table_bits;
@@ -56,6 +58,7 @@ module hs_policy_match
         PREFIX:  table_bits[i] = d && (!a || b == c);
         PROTO:   table_bits[i] = a || (b && c && d);
         LAST:    table_bits[i] = (a || b) && (c || d);
+        SPLIT:   table_bits[i] = !d && !c;
         default: table_bits[i] = 1'b0;
       endcase
     end
@@ -67,11 +70,16 @@ module hs_policy_match
   localparam logic [15:0] T_PREFIX = half_table(PREFIX);
   localparam logic [15:0] T_PROTO  = half_table(PROTO);
   localparam logic [15:0] T_LAST   = half_table(LAST);
+  localparam logic [15:0] T_SPLIT  = half_table(SPLIT);
   localparam logic [15:0] T_OUT    = half_table(OUT);
 
-  localparam logic [31:0][15:0] TABLE_A = {T_OUT, {15{T_PREFIX}}, {16{T_LOW}}};
-  localparam logic [33:0][15:0] TABLE_B = {T_OUT, {17{T_PREFIX}}, {16{T_HIGH}}};
-  localparam logic [35:0][15:0] TABLE_D = {T_OUT, T_LAST, T_PROTO, {17{T_PREFIX}}, {16{T_HIGH}}};
+  // Two chains of two parts each. A split half ends the first part and,
+  // generating a carry of 1, begins the second, so no cell is spent on
+  // bringing a carry in or out between them.
+  localparam logic [65:0][15:0] TABLE_AB = {T_OUT, {17{T_PREFIX}}, {16{T_HIGH}},
+                                            T_SPLIT, {15{T_PREFIX}}, {16{T_LOW}}};
+  localparam logic [67:0][15:0] TABLE_CD = {T_OUT, T_LAST, T_PROTO, {17{T_PREFIX}}, {16{T_HIGH}},
+                                            T_SPLIT, {15{T_PREFIX}}, {16{T_LOW}}};
 
   // protocol pairs and ingress halves
   logic [3:0] proto_equal;
@@ -83,43 +91,45 @@ module hs_policy_match
     ingress_high = packet_ingress[1] && ingress_mask[{1'b1, packet_ingress[0]}];
   end
 
-  logic [31:0][3:0] inputs_a, inputs_c;
-  logic [33:0][3:0] inputs_b;
-  logic [35:0][3:0] inputs_d;
-  logic             out_a, out_b, out_c, out_d;
+  // source port and address in one chain, destination in the other
+  // only the results of the parts are used
+  logic [65:0][3:0] inputs_ab;
+  logic [67:0][3:0] inputs_cd;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [65:0]      sum_ab;
+  logic [67:0]      sum_cd;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      inputs_a[i] = {1'b1, packet_has_ports, packet_src_port[i], src_port_lo[i]};
-      inputs_b[i] = {1'b1, packet_has_ports, packet_src_port[i], src_port_hi[i]};
-      inputs_c[i] = {1'b1, packet_has_ports, packet_dst_port[i], dst_port_lo[i]};
-      inputs_d[i] = {1'b1, packet_has_ports, packet_dst_port[i], dst_port_hi[i]};
+      inputs_ab[i]      = {1'b1, packet_has_ports, packet_src_port[i], src_port_lo[i]};
+      inputs_ab[32 + i] = {1'b1, packet_has_ports, packet_src_port[i], src_port_hi[i]};
+      inputs_cd[i]      = {1'b1, packet_has_ports, packet_dst_port[i], dst_port_lo[i]};
+      inputs_cd[32 + i] = {1'b1, packet_has_ports, packet_dst_port[i], dst_port_hi[i]};
     end
     for (int i = 0; i < 15; i++) begin
-      inputs_a[16+i] = {1'b1, packet_src_ip[i], src_ip[i], src_mask[i]};
-      inputs_c[16+i] = {1'b1, packet_dst_ip[i], dst_ip[i], dst_mask[i]};
+      inputs_ab[16 + i] = {1'b1, packet_src_ip[i], src_ip[i], src_mask[i]};
+      inputs_cd[16 + i] = {1'b1, packet_dst_ip[i], dst_ip[i], dst_mask[i]};
     end
     for (int i = 15; i < 32; i++) begin
-      inputs_b[1+i] = {1'b1, packet_src_ip[i], src_ip[i], src_mask[i]};
-      inputs_d[1+i] = {1'b1, packet_dst_ip[i], dst_ip[i], dst_mask[i]};
+      inputs_ab[33 + i] = {1'b1, packet_src_ip[i], src_ip[i], src_mask[i]};
+      inputs_cd[33 + i] = {1'b1, packet_dst_ip[i], dst_ip[i], dst_mask[i]};
     end
-    // the other chains enter near the end, to keep the path short
-    inputs_b[32][3] = out_a;
-    inputs_d[32][3] = out_c;
-    inputs_d[16][3] = valid;
-    inputs_d[33] = {proto_equal[2], proto_equal[1], proto_equal[0], proto_any};
-    inputs_d[34] = {ingress_high, ingress_low, proto_equal[3], proto_any};
-    inputs_a[31] = '0;
-    inputs_b[33] = '0;
-    inputs_c[31] = '0;
-    inputs_d[35] = '0;
+    inputs_ab[31] = 4'b1000;
+    inputs_cd[31] = 4'b1000;
+    // the source results enter near the end of the destination chain, to keep the path short
+    inputs_cd[63][3] = sum_ab[31];
+    inputs_cd[64][3] = sum_ab[65];
+    inputs_cd[48][3] = valid;
+    inputs_cd[65] = {proto_equal[2], proto_equal[1], proto_equal[0], proto_any};
+    inputs_cd[66] = {ingress_high, ingress_low, proto_equal[3], proto_any};
+    inputs_ab[65] = '0;
+    inputs_cd[67] = '0;
   end
 
-  hs_policy_chain #(.HALVES(32), .TABLE(TABLE_A)) chain_a (.carry_in(1'b1), .inputs(inputs_a), .result(out_a));
-  hs_policy_chain #(.HALVES(34), .TABLE(TABLE_B)) chain_b (.carry_in(1'b1), .inputs(inputs_b), .result(out_b));
-  hs_policy_chain #(.HALVES(32), .TABLE(TABLE_A)) chain_c (.carry_in(1'b1), .inputs(inputs_c), .result(out_c));
-  hs_policy_chain #(.HALVES(36), .TABLE(TABLE_D)) chain_d (.carry_in(1'b1), .inputs(inputs_d), .result(out_d));
+  hs_policy_chain #(.HALVES(66), .TABLE(TABLE_AB)) chain_ab (.carry_in(1'b1), .inputs(inputs_ab), .sum(sum_ab));
+  hs_policy_chain #(.HALVES(68), .TABLE(TABLE_CD)) chain_cd (.carry_in(1'b1), .inputs(inputs_cd), .sum(sum_cd));
 
-  assign hit = out_b && out_d;
+  assign hit = sum_cd[31] && sum_cd[67];
 
 endmodule
