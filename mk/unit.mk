@@ -72,7 +72,7 @@ $(UNIT_DIR)/$(1)/V$(call unit_top,$(1)): $(UNIT_SOURCES_$(1)) $(UNIT_SUPPORT) $(
 endef
 $(foreach test,$(UNIT_TESTS),$(eval $(call unit_build,$(test))))
 
-.PHONY: unit unit-ecc unit-common unit-datapath unit-policy unit-guard unit-regbus unit-selftest unit-build unit-clean
+.PHONY: unit unit-policy-proof unit-ecc unit-common unit-datapath unit-policy unit-guard unit-regbus unit-selftest unit-build unit-clean
 
 # A test passes only when it exits 0 and its last line reports no failure.
 unit_run = echo "run unit $(1)"; \
@@ -88,8 +88,15 @@ unit-build: ref
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 2 \
 	  $(foreach test,$(UNIT_TESTS),$(UNIT_DIR)/$(test)/V$(call unit_top,$(test)))
 
-unit: unit-build
+unit: unit-build unit-policy-proof
 	@$(call unit_group,$(UNIT_TESTS))
+
+# The policy's hand-built carry-chain compare against the plain match rule, a SAT proof
+unit-policy-proof:
+	@mkdir -p $(UNIT_DIR)/policy
+	@yosys -q -l $(UNIT_DIR)/policy/match_equiv.log tests/unit/policy/match_equiv.ys > /dev/null 2>&1 \
+	  && echo "unit policy proof: comparator equals the match rule" \
+	  || { tail -n 20 $(UNIT_DIR)/policy/match_equiv.log; echo "unit policy proof failed"; exit 1; }
 
 define unit_group_target
 unit-$(1): $(if $(filter datapath policy guard,$(1)),ref)
