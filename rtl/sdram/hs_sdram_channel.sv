@@ -20,14 +20,14 @@ module hs_sdram_channel
   output logic          resp_valid,
   input  logic          resp_ready,
   output mem_response_t resp,
-  output logic [2:0]    flow_events,
+  output logic [1:0]    flow_events,
 
   // controller side
   input  logic          clk_sys,
   input  logic          rst_sys_n,
   input  logic          clk_sdram_out,
   output logic          init_done,
-  output logic [10:0]   events,
+  output logic [9:0]    events,
 
   // pins
   output logic          sdram_clk,
@@ -41,6 +41,9 @@ module hs_sdram_channel
   inout  wire  [39:0]   sdram_dq,
   output logic [4:0]    sdram_dqm
 );
+
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
 
   // resets: the links restart when either side is reset
   logic both_n;
@@ -56,12 +59,11 @@ module hs_sdram_channel
   // reset ends no read is started, so the response credits can be counted afresh.
   logic [4:0] quiet_count;
   logic       flow_quiet;
-  logic [4:0] sys_mismatch;
 
   hs_tmr_reg #(.WIDTH(6)) quiet_counter (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1),
     .d(!intake_rst_n ? {1'b1, 5'd16} : {quiet_count > 5'd1, quiet_count != 5'd0 ? quiet_count - 5'd1 : 5'd0}),
-    .q({flow_quiet, quiet_count}), .mismatch(sys_mismatch[0])
+    .q({flow_quiet, quiet_count})
   );
 
   // table state seen in clk_flow
@@ -75,13 +77,11 @@ module hs_sdram_channel
   logic        request_pop_valid, request_pop_ready;
   logic [63:0] request_pop_data;
   logic        request_corrected, request_uncorrectable;
-  logic [1:0]  flow_mismatch;
 
   hs_sdram_request_link request_link (
     .clk(clk_flow), .rst_n(flow_link_rst_n), .channel_ready,
     .req_valid, .req_ready, .req,
-    .fifo_valid(request_push_valid), .fifo_ready(request_push_ready), .fifo_data(request_push_data),
-    .mismatch(flow_mismatch[0])
+    .fifo_valid(request_push_valid), .fifo_ready(request_push_ready), .fifo_data(request_push_data)
   );
 
   hs_async_fifo #(.WIDTH(64), .DEPTH_LOG2(4)) request_fifo (
@@ -107,7 +107,7 @@ module hs_sdram_channel
     .fifo_corrected(request_corrected), .fifo_uncorrectable(request_uncorrectable),
     .queue_space, .queue_tail, .commit, .commit_bank, .commit_write,
     .store_write, .store_address(store_write_address), .store_data(store_write_data),
-    .events(intake_events), .mismatch(sys_mismatch[1])
+    .events(intake_events)
   );
 
   hs_sdram_store store (
@@ -125,8 +125,7 @@ module hs_sdram_channel
   hs_sync #(.WIDTH(1)) credit_sync (.clk(clk_sys), .rst_n(rst_sys_n), .d(credit_toggle), .q(credit_seen));
 
   hs_tmr_reg #(.WIDTH(1)) credit_edge (
-    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(credit_seen), .q(credit_previous),
-    .mismatch(sys_mismatch[2])
+    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(credit_seen), .q(credit_previous)
   );
 
   assign credit_return = credit_seen != credit_previous;
@@ -155,7 +154,7 @@ module hs_sdram_channel
     .credit_return,
     .cke, .command, .ba, .address, .dqm, .dq_out, .dq_drive,
     .expect_valid, .expect_beat, .expect_check, .expect_fields, .expect_drop,
-    .init_done, .events(scheduler_events), .mismatch(sys_mismatch[3])
+    .init_done, .events(scheduler_events)
   );
 
   hs_sdram_io io (
@@ -178,7 +177,7 @@ module hs_sdram_channel
     .clk(clk_sys), .rst_n(rst_sys_n), .flow_quiet,
     .dq_in, .expect_valid, .expect_beat, .expect_check, .expect_fields, .expect_drop,
     .fifo_valid(response_push_valid), .fifo_ready(response_push_ready), .fifo_data(response_push_data),
-    .events(read_events), .mismatch(sys_mismatch[4])
+    .events(read_events)
   );
 
   hs_async_fifo #(.WIDTH(64), .DEPTH_LOG2(RESPONSE_FIFO_LOG2)) response_fifo (
@@ -193,12 +192,11 @@ module hs_sdram_channel
     .fifo_valid(response_pop_valid), .fifo_ready(response_pop_ready), .fifo_data(response_pop_data),
     .fifo_corrected(response_corrected), .fifo_uncorrectable(response_uncorrectable),
     .resp_valid, .resp_ready, .resp,
-    .credit_toggle, .events(link_events), .mismatch(flow_mismatch[1])
+    .credit_toggle, .events(link_events)
   );
 
   // events in clk_sys
   assign events = {
-    |sys_mismatch,
     read_events[3],
     scheduler_events[2],
     scheduler_events[1],
@@ -211,6 +209,8 @@ module hs_sdram_channel
     read_events[0]
   };
 
-  assign flow_events = {|flow_mismatch, link_events[1], link_events[0]};
+  assign flow_events = link_events;
+
+  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -28,9 +28,11 @@ module hs_sdram_intake
   output logic [STORE_ADDRESS-1:0]          store_address,
   output logic [STORE_WIDTH-1:0]            store_data,
 
-  output logic [2:0]                        events,
-  output logic                              mismatch
+  output logic [2:0]                        events
 );
+
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
 
   typedef enum logic [1:0] {
     TAKE_HEADER,
@@ -46,7 +48,6 @@ module hs_sdram_intake
   logic        consume;
   logic        load;
   logic        take_spare;
-  logic [4:0]  copy_mismatch;
 
   assign fifo_ready = rst_n && !spare_valid;
   assign load       = fifo_valid && fifo_ready;
@@ -70,7 +71,7 @@ module hs_sdram_intake
   hs_tmr_reg #(.WIDTH(2)) word_flags (
     .clk, .rst_n, .en(1'b1),
     .d({spare_valid || load || (word_valid && !consume), spare_valid ? !take_spare : load && word_valid && !consume}),
-    .q({word_valid, spare_valid}), .mismatch(copy_mismatch[0])
+    .q({word_valid, spare_valid})
   );
 
   // state
@@ -135,7 +136,7 @@ module hs_sdram_intake
 
   hs_tmr_reg #(.WIDTH(8)) state (
     .clk, .rst_n, .en(1'b1), .d({phase_next, first_good_next, beat_next, bank_next}),
-    .q({phase, first_good, beat, bank}), .mismatch(copy_mismatch[1])
+    .q({phase, first_good, beat, bank})
   );
 
   // The signature check of the second copy is registered, and the copy is used a cycle after
@@ -143,11 +144,11 @@ module hs_sdram_intake
   always_ff @(posedge clk) usable_seen <= usable;
 
   hs_tmr_reg #(.WIDTH(1)) word_checked (
-    .clk, .rst_n, .en(1'b1), .d(word_valid && !consume), .q(checked), .mismatch(copy_mismatch[4])
+    .clk, .rst_n, .en(1'b1), .d(word_valid && !consume), .q(checked)
   );
 
   hs_tmr_reg #(.WIDTH(8)) arrival (
-    .clk, .rst_n, .en(phase == SECOND_WRITE), .d(stamp + 8'd1), .q(stamp), .mismatch(copy_mismatch[2])
+    .clk, .rst_n, .en(phase == SECOND_WRITE), .d(stamp + 8'd1), .q(stamp)
   );
 
   // Store writes. The beat code is the block RAM code over the data and the beat address, so
@@ -183,12 +184,12 @@ module hs_sdram_intake
   hs_tmr_reg #(.WIDTH(4)) commit_flags (
     .clk, .rst_n, .en(1'b1),
     .d({(phase == SECOND_WRITE && !held.write) || (beat_step && beat == 3'd7), bank, phase == TAKE_BEATS}),
-    .q({commit, commit_bank, commit_write}), .mismatch(copy_mismatch[3])
+    .q({commit, commit_bank, commit_write})
   );
 
   // header lost or words discarded, request word uncorrectable, request word corrected
   assign events = {lose_header || discard, load && fifo_uncorrectable, load && fifo_corrected};
 
-  assign mismatch = |copy_mismatch;
+  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -20,9 +20,11 @@ module hs_sdram_read_path
   output logic [63:0]       fifo_data,
 
   // corrected beat, double error, address error, response word dropped
-  output logic [3:0]        events,
-  output logic              mismatch
+  output logic [3:0]        events
 );
+
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
 
   // syndrome stage
   logic              syndrome_valid;
@@ -86,7 +88,6 @@ module hs_sdram_read_path
   response_trailer_t trailer;
   logic              trailer_drop;
   logic              push;
-  logic [2:0]        copy_mismatch;
 
   always_ff @(posedge clk) begin
     if (syndrome_valid && !syndrome_beat[0]) even_beat <= data;
@@ -103,12 +104,11 @@ module hs_sdram_read_path
   end
 
   hs_tmr_reg #(.WIDTH(1)) stage_valid (
-    .clk, .rst_n, .en(1'b1), .d(expect_valid), .q(syndrome_valid), .mismatch(copy_mismatch[0])
+    .clk, .rst_n, .en(1'b1), .d(expect_valid), .q(syndrome_valid)
   );
 
   hs_tmr_reg #(.WIDTH(1)) trailer_flag (
-    .clk, .rst_n, .en(1'b1), .d(syndrome_valid && syndrome_beat == 3'd7), .q(trailer_due),
-    .mismatch(copy_mismatch[1])
+    .clk, .rst_n, .en(1'b1), .d(syndrome_valid && syndrome_beat == 3'd7), .q(trailer_due)
   );
 
   // Words of a read issued before a flow-side reset are dropped, and so is anything still in
@@ -121,7 +121,7 @@ module hs_sdram_read_path
     if (push) fifo_data <= trailer_due ? 64'({3{^trailer, trailer}}) : {data, even_beat};
 
   hs_tmr_reg #(.WIDTH(1)) push_flag (
-    .clk, .rst_n, .en(1'b1), .d(push && !flow_quiet), .q(fifo_valid), .mismatch(copy_mismatch[2])
+    .clk, .rst_n, .en(1'b1), .d(push && !flow_quiet), .q(fifo_valid)
   );
 
   assign events = {
@@ -131,6 +131,6 @@ module hs_sdram_read_path
     syndrome_valid && corrected
   };
 
-  assign mismatch = |copy_mismatch;
+  /* verilator lint_on PINMISSING */
 
 endmodule

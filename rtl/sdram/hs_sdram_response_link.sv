@@ -22,9 +22,11 @@ module hs_sdram_response_link
 
   // flips once for every response handed over, returning its slot of FIFO space
   output logic          credit_toggle,
-  output logic [1:0]    events,
-  output logic          mismatch
+  output logic [1:0]    events
 );
+
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
 
   logic [2:0]        word;
   logic              pop;
@@ -35,7 +37,6 @@ module hs_sdram_response_link
   logic [255:0]      data;
   logic [50:0]       copies;
   response_trailer_t fields;
-  logic [2:0]        copy_mismatch;
 
   assign fifo_ready = rst_n && !choosing && (!resp_valid || resp_ready);
   assign pop        = fifo_valid && fifo_ready;
@@ -43,17 +44,16 @@ module hs_sdram_response_link
   assign deliver    = resp_valid && resp_ready;
 
   hs_tmr_reg #(.WIDTH(3)) word_count (
-    .clk, .rst_n, .en(pop), .d(trailer ? 3'd0 : word + 3'd1), .q(word), .mismatch(copy_mismatch[0])
+    .clk, .rst_n, .en(pop), .d(trailer ? 3'd0 : word + 3'd1), .q(word)
   );
 
   hs_tmr_reg #(.WIDTH(2)) valid_flags (
     .clk, .rst_n, .en(1'b1),
-    .d({pop && trailer, choosing || (resp_valid && !resp_ready)}), .q({choosing, resp_valid}),
-    .mismatch(copy_mismatch[1])
+    .d({pop && trailer, choosing || (resp_valid && !resp_ready)}), .q({choosing, resp_valid})
   );
 
   hs_tmr_reg #(.WIDTH(1)) credit_flag (
-    .clk, .rst_n, .en(deliver), .d(!credit_toggle), .q(credit_toggle), .mismatch(copy_mismatch[2])
+    .clk, .rst_n, .en(deliver), .d(!credit_toggle), .q(credit_toggle)
   );
 
   // data words, then the trailer copies
@@ -111,10 +111,11 @@ module hs_sdram_response_link
     data:          data
   };
 
-  assign events   = {pop && fifo_uncorrectable, pop && fifo_corrected};
-  assign mismatch = |copy_mismatch;
+  assign events = {pop && fifo_uncorrectable, pop && fifo_corrected};
 
   logic unused_trailer;
   assign unused_trailer = ^fifo_data[63:51];
+
+  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -57,9 +57,11 @@ module hs_sdram_scheduler
   output logic                              expect_drop,
 
   output logic                              init_done,
-  output logic [2:0]                        events,
-  output logic                              mismatch
+  output logic [2:0]                        events
 );
+
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
 
   localparam int POINTER = QUEUE_DEPTH_LOG2 + 1;
 
@@ -334,7 +336,6 @@ module hs_sdram_scheduler
   logic            free_access;
   logic [2:0]      clear_beat;
   logic [39:0]     clear_data;
-  logic            head_upset;
   logic [3:0]      retire_head;
   logic            load_done;
   logic            retire_load;
@@ -551,15 +552,11 @@ module hs_sdram_scheduler
     // A head being activated this cycle was chosen before its bank went stale, and its
     // activate pops it. A head that fails its parity is dropped without a pop, so that it is
     // loaded again.
-    head_upset = 1'b0;
     for (int b = 0; b < 4; b++) begin
       retire_head[b] = s.heads[b].valid && head_intact[b] && !head_entry[b].header.write &&
                        s.queues[b].stale_any && !(activating[b] && !access.clear);
       if (retire_head[b]) n.heads[b].valid = 1'b0;
-      if (s.heads[b].valid && !head_intact[b] && !activating[b]) begin
-        n.heads[b].valid = 1'b0;
-        head_upset       = 1'b1;
-      end
+      if (s.heads[b].valid && !head_intact[b] && !activating[b]) n.heads[b].valid = 1'b0;
     end
     if (|retire_head) events[2] = 1'b1;
 
@@ -706,88 +703,75 @@ module hs_sdram_scheduler
   end
 
   // triplicated state, one group at a time
-  logic [26:0] group_mismatch;
-
   hs_tmr_reg #(.WIDTH($bits(init_t))) init_state (
-    .clk, .rst_n, .en(1'b1), .d(n.init), .q(s.init), .mismatch(group_mismatch[0])
+    .clk, .rst_n, .en(1'b1), .d(n.init), .q(s.init)
   );
 
   for (genvar b = 0; b < 4; b++) begin : bank_state
     hs_tmr_reg #(.WIDTH($bits(queue_t))) pointers (
-      .clk, .rst_n, .en(1'b1), .d(n.queues[b]), .q(s.queues[b]), .mismatch(group_mismatch[2 + 3 * b])
+      .clk, .rst_n, .en(1'b1), .d(n.queues[b]), .q(s.queues[b])
     );
 
     hs_tmr_reg #(.WIDTH($bits(head_flags_t))) head_flags (
-      .clk, .rst_n, .en(1'b1), .d(n.heads[b]), .q(s.heads[b]), .mismatch(group_mismatch[3 + 3 * b])
+      .clk, .rst_n, .en(1'b1), .d(n.heads[b]), .q(s.heads[b])
     );
 
     hs_tmr_reg #(.WIDTH($bits(bank_t))) timer (
-      .clk, .rst_n, .en(1'b1), .d(n.banks[b]), .q(s.banks[b]), .mismatch(group_mismatch[4 + 3 * b])
+      .clk, .rst_n, .en(1'b1), .d(n.banks[b]), .q(s.banks[b])
     );
   end
 
   hs_tmr_reg #(.WIDTH($bits(bus_t))) bus_state (
-    .clk, .rst_n, .en(1'b1), .d(n.bus), .q(s.bus), .mismatch(group_mismatch[14])
+    .clk, .rst_n, .en(1'b1), .d(n.bus), .q(s.bus)
   );
 
   hs_tmr_reg #(.WIDTH(1)) act_flag (
-    .clk, .rst_n, .en(1'b1), .d(n.act_valid), .q(s.act_valid), .mismatch(group_mismatch[15])
+    .clk, .rst_n, .en(1'b1), .d(n.act_valid), .q(s.act_valid)
   );
 
   hs_tmr_reg #(.WIDTH($bits(access_t))) access_fields (
-    .clk, .rst_n, .en(free_access), .d(access_next), .q(access), .mismatch(group_mismatch[16])
+    .clk, .rst_n, .en(free_access), .d(access_next), .q(access)
   );
 
   hs_tmr_reg #(.WIDTH($bits(column_t))) column_state (
-    .clk, .rst_n, .en(1'b1), .d(n.column), .q(s.column), .mismatch(group_mismatch[17])
+    .clk, .rst_n, .en(1'b1), .d(n.column), .q(s.column)
   );
 
   hs_tmr_reg #(.WIDTH($bits(fetch_t) + $bits(drive_t))) beat_state (
-    .clk, .rst_n, .en(1'b1), .d({n.fetch, n.drive}), .q({s.fetch, s.drive}), .mismatch(group_mismatch[18])
+    .clk, .rst_n, .en(1'b1), .d({n.fetch, n.drive}), .q({s.fetch, s.drive})
   );
 
   hs_tmr_reg #(.WIDTH($bits(token_t))) pending_state (
-    .clk, .rst_n, .en(1'b1), .d(n.pending), .q(s.pending), .mismatch(group_mismatch[19])
+    .clk, .rst_n, .en(1'b1), .d(n.pending), .q(s.pending)
   );
 
   hs_tmr_reg #(.WIDTH($bits(token_t))) receiving_state (
-    .clk, .rst_n, .en(1'b1), .d(n.receiving), .q(s.receiving), .mismatch(group_mismatch[20])
+    .clk, .rst_n, .en(1'b1), .d(n.receiving), .q(s.receiving)
   );
 
   hs_tmr_reg #(.WIDTH($bits(refresh_t))) refresh_state (
-    .clk, .rst_n, .en(1'b1), .d(n.refresh), .q(s.refresh), .mismatch(group_mismatch[21])
+    .clk, .rst_n, .en(1'b1), .d(n.refresh), .q(s.refresh)
   );
 
   hs_tmr_reg #(.WIDTH($bits(flow_control_t))) flow_state (
-    .clk, .rst_n, .en(1'b1), .d(n.flow), .q(s.flow), .mismatch(group_mismatch[22])
+    .clk, .rst_n, .en(1'b1), .d(n.flow), .q(s.flow)
   );
 
   hs_tmr_reg #(.WIDTH($bits(load_t))) load_state (
-    .clk, .rst_n, .en(1'b1), .d(n.load), .q(s.load), .mismatch(group_mismatch[23])
+    .clk, .rst_n, .en(1'b1), .d(n.load), .q(s.load)
   );
 
   hs_tmr_reg #(.WIDTH($bits(store_port_t))) store_state (
-    .clk, .rst_n, .en(1'b1), .d(n.store), .q(s.store), .mismatch(group_mismatch[24])
+    .clk, .rst_n, .en(1'b1), .d(n.store), .q(s.store)
   );
 
   hs_tmr_reg #(.WIDTH($bits(rank_t))) rank_state (
-    .clk, .rst_n, .en(1'b1), .d(n.rank), .q(s.rank), .mismatch(group_mismatch[25])
+    .clk, .rst_n, .en(1'b1), .d(n.rank), .q(s.rank)
   );
 
   hs_tmr_reg #(.WIDTH($bits(pick_t))) pick_state (
-    .clk, .rst_n, .en(1'b1), .d(n.pick), .q(s.pick), .mismatch(group_mismatch[26])
+    .clk, .rst_n, .en(1'b1), .d(n.pick), .q(s.pick)
   );
-
-  // The copies' disagreement is an event, so it is gathered over two registered stages. A head
-  // that fails its parity counts as an upset too.
-  logic [26:0] group_mismatch_q;
-
-  assign group_mismatch[1] = head_upset;
-
-  always_ff @(posedge clk) begin
-    group_mismatch_q <= group_mismatch;
-    mismatch         <= |group_mismatch_q;
-  end
 
 `ifndef SYNTHESIS
   // The activate is decided a cycle before it is issued, from flags that look one cycle ahead.
@@ -826,5 +810,7 @@ module hs_sdram_scheduler
   assign expect_check       = s.receiving.check;
   assign expect_fields      = '{epoch: s.receiving.epoch, tag: s.receiving.tag, slot: s.receiving.slot,
                                 last: s.receiving.last, corrected: 1'b0, uncorrectable: 1'b0};
+
+  /* verilator lint_on PINMISSING */
 
 endmodule

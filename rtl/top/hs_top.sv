@@ -278,8 +278,8 @@ module hs_top
   logic [CHANNELS-1:0][4:0]     sdram_dqm;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : sdram
-    logic [10:0] sys_events;
-    logic [2:0]  flow_events;
+    logic [9:0] sys_events;
+    logic [1:0] flow_events;
 
     if (c == 0) begin : pins
       hs_sdram_channel #(.CLEAR_TABLE(CLEAR_TABLE)) channel (
@@ -417,7 +417,6 @@ module hs_top
     for (int c = 0; c < CHANNELS; c++) begin
       sys_corrected     |= sdram_sys_events[c][3] || sdram_sys_events[c][6];
       sys_uncorrectable |= sdram_sys_events[c][4] || sdram_sys_events[c][7];
-      sys_upset         |= sdram_sys_events[c][10];
     end
     sys_upset |= generation_mismatch;
 
@@ -433,7 +432,7 @@ module hs_top
     for (int c = 0; c < CHANNELS; c++) begin
       flow_corrected     |= sdram_flow_events[c][0] || engine_events[c][11] || engine_events[c][13];
       flow_uncorrectable |= sdram_flow_events[c][1] || engine_events[c][12] || engine_events[c][14];
-      flow_upset         |= sdram_flow_events[c][2] || engine_events[c][15];
+      flow_upset         |= engine_events[c][15];
     end
   end
 

@@ -21,8 +21,8 @@ module hs_sdram_channel_tb;
   logic resp_valid, resp_ready = 0;
   mem_response_t resp;
   logic init_done;
-  logic [10:0] events;
-  logic [2:0] flow_events;
+  logic [9:0] events;
+  logic [1:0] flow_events;
 
   wire sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
   wire [1:0] sdram_ba;
