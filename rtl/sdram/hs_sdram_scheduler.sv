@@ -149,14 +149,18 @@ module hs_sdram_scheduler
   // A read burst on its way in. The check bits of its address with beat 0 are taken at the
   // column command, and the read path adds those of the beat.
   typedef struct packed {
-    logic        valid;
-    logic [2:0]  count;
     logic [4:0]  tag;
     logic [1:0]  epoch;
     logic [7:0]  check;
     logic [5:0]  slot;
     logic        last;
-    logic        drop;
+  } read_fields_t;
+
+  typedef struct packed {
+    logic         valid;
+    logic [2:0]   count;
+    logic         drop;
+    read_fields_t fields;
   } token_t;
 
   typedef struct packed {
@@ -477,9 +481,9 @@ module hs_sdram_scheduler
         if (access.clear) dq_out = clear_data;
         n.drive = '{valid: 1'b1, clear: access.clear, beat: 3'd1, slot: s.column.slot};
       end else begin
-        n.pending = '{valid: 1'b1, count: 3'(READ_CAPTURE - 2), tag: access.tag, epoch: access.epoch,
-                      check: clear_data[39:32], slot: s.column.slot, last: column_last,
-                      drop: s.column.drop || flow_reset};
+        n.pending = '{valid: 1'b1, count: 3'(READ_CAPTURE - 2), drop: s.column.drop || flow_reset,
+                      fields: '{tag: access.tag, epoch: access.epoch, check: clear_data[39:32],
+                                slot: s.column.slot, last: column_last}};
       end
     end
 
@@ -741,13 +745,27 @@ module hs_sdram_scheduler
     .clk, .rst_n, .en(1'b1), .d({n.fetch, n.drive}), .q({s.fetch, s.drive})
   );
 
-  hs_tmr_reg #(.WIDTH($bits(token_t))) pending_state (
-    .clk, .rst_n, .en(1'b1), .d(n.pending), .q(s.pending)
+  hs_tmr_reg #(.WIDTH(5)) pending_state (
+    .clk, .rst_n, .en(1'b1), .d({n.pending.valid, n.pending.count, n.pending.drop}),
+    .q({s.pending.valid, s.pending.count, s.pending.drop})
   );
 
-  hs_tmr_reg #(.WIDTH($bits(token_t))) receiving_state (
-    .clk, .rst_n, .en(1'b1), .d(n.receiving), .q(s.receiving)
+  hs_tmr_reg #(.WIDTH(5)) receiving_state (
+    .clk, .rst_n, .en(1'b1), .d({n.receiving.valid, n.receiving.count, n.receiving.drop}),
+    .q({s.receiving.valid, s.receiving.count, s.receiving.drop})
   );
+
+  // The fields of a read on its way in are data, which the read path holds in plain registers
+  // after them, so they are kept once.
+  read_fields_t pending_fields, receiving_fields;
+
+  always_ff @(posedge clk) begin
+    pending_fields   <= n.pending.fields;
+    receiving_fields <= n.receiving.fields;
+  end
+
+  assign s.pending.fields   = pending_fields;
+  assign s.receiving.fields = receiving_fields;
 
   hs_tmr_reg #(.WIDTH($bits(refresh_t))) refresh_state (
     .clk, .rst_n, .en(1'b1), .d(n.refresh), .q(s.refresh)
@@ -807,9 +825,10 @@ module hs_sdram_scheduler
   assign expect_valid       = s.receiving.valid;
   assign expect_drop        = s.receiving.drop;
   assign expect_beat        = s.receiving.count;
-  assign expect_check       = s.receiving.check;
-  assign expect_fields      = '{epoch: s.receiving.epoch, tag: s.receiving.tag, slot: s.receiving.slot,
-                                last: s.receiving.last, corrected: 1'b0, uncorrectable: 1'b0};
+  assign expect_check       = s.receiving.fields.check;
+  assign expect_fields      = '{epoch: s.receiving.fields.epoch, tag: s.receiving.fields.tag,
+                                slot: s.receiving.fields.slot, last: s.receiving.fields.last,
+                                corrected: 1'b0, uncorrectable: 1'b0};
 
   /* verilator lint_on PINMISSING */
 
