@@ -81,12 +81,16 @@ module hs_aging_walk
   output logic [7:0]         events
 );
 
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
+
   localparam logic [2:0] GIVE_UPS = 3'd4;
   localparam row_t       LAST_ROW = '1;
 
   typedef enum logic [4:0] {
     W_CLEAR         = 5'd0,   // empty the pool before the rebuild pass
     W_REBUILD_READ  = 5'd1,
+    W_REPLY         = 5'd2,   // the reply key's two ends put in order
     W_IDLE          = 5'd3,   // waiting for the pace
     W_LOCK          = 5'd4,
     W_GRANT         = 5'd5,
@@ -148,41 +152,73 @@ module hs_aging_walk
   localparam control_t CONTROL_INIT = '{state: W_CLEAR, fix: FIX_EXPIRED_ALIAS, sweep_all: 1'b1, default: '0};
 
   control_t control_q, control_d;
-  logic     control_mismatch;
 
   hs_tmr_reg #(.WIDTH($bits(control_t)), .INIT(CONTROL_INIT)) control_reg (
-    .clk, .rst_n, .en(1'b1), .d(control_d), .q(control_q), .mismatch(control_mismatch)
+    .clk, .rst_n, .en(1'b1), .d(control_d), .q(control_q)
   );
 
   walk_state_t state;
   assign state = control_q.state;
 
+  // The (72,64) decode with the error class looked up by syndrome, and each column's compare
+  // an AND of two one-hot nibbles of the syndrome, which the 64 columns share. This maps to
+  // about half the LUTs of secded72_decode.
+  function automatic logic [255:0] single_errors();
+    logic [255:0] classes;
+    for (int v = 0; v < 256; v++) begin
+      classes[v] = $countones(8'(v)) == 1;
+      for (int j = 0; j < 64; j++) classes[v] |= 8'(v) == COLUMN[j];
+    end
+    return classes;
+  endfunction
+
+  localparam logic [255:0] SINGLE_ERROR = single_errors();
+
+  function automatic secded72_result_t word_decode(logic [71:0] word);
+    secded72_result_t result;
+    logic [7:0]       syndrome;
+    logic [15:0]      low, high;
+    syndrome = word[71:64] ^ secded72_check(word[63:0]);
+    for (int v = 0; v < 16; v++) begin
+      low[v]  = syndrome[3:0] == 4'(v);
+      high[v] = syndrome[7:4] == 4'(v);
+    end
+    for (int j = 0; j < 64; j++) result.data[j] = word[j] ^ (high[COLUMN[j][7:4]] && low[COLUMN[j][3:0]]);
+    result.corrected     = SINGLE_ERROR[syndrome];
+    result.uncorrectable = syndrome != 8'h00 && !SINGLE_ERROR[syndrome];
+    return result;
+  endfunction
+
   // ------------------------------------------------------------------ slice buffer
 
-  // Up to sixteen records as four SECDED words each. A slot is worked on
-  // from a register that takes one word a cycle through a single decoder,
-  // instead of four decoders on the buffer's output.
-  logic [287:0] slice_ram [16];
+  // Up to sixteen records as four SECDED words each, in block RAM with a
+  // write port four words wide and a read port one word wide. A slot is
+  // worked on from a register that takes one word a cycle through a single
+  // decoder. The read is addressed from the next state, because the block
+  // RAM output is registered. The buffer is not scrubbed, since a word is
+  // only read in the slice that wrote it.
+  (* ram_style = "block", no_rw_check *) logic [71:0] slice_ram [64];
   logic [3:0]   entry;
-  logic         slice_write;
+  logic [5:0]   read_address;
+  logic [71:0]  slice_read;
+  logic         slice_write, slice_ready;
   logic         record_load, record_clear, record_bad;
   logic [255:0] record_q;
   logic [3:0]   record_bound;
   logic         bound_set;
   secded72_result_t slice_word;
 
-  function automatic logic [287:0] record_encode(logic [255:0] r);
-    logic [287:0] word;
-    for (int w = 0; w < 4; w++) word[72*w +: 72] = {secded72_check(r[64*w +: 64]), r[64*w +: 64]};
-    return word;
-  endfunction
-
-  always_ff @(posedge clk)
-    if (slice_write) slice_ram[data.slot[3:0]] <= record_encode(data.data);
+  always_ff @(posedge clk) begin
+    if (slice_write)
+      for (int w = 0; w < 4; w++)
+        slice_ram[{data.slot[3:0], 2'(w)}] <= {secded72_check(data.data[64*w +: 64]), data.data[64*w +: 64]};
+    slice_read <= slice_ram[read_address];
+  end
 
   // a slice's slots sit in one half, and a rebuild read of 16 slots fills both
-  assign entry      = {control_q.slice[0], control_q.slot};
-  assign slice_word = secded72_decode(slice_ram[entry][72*control_q.word +: 72]);
+  assign entry        = {control_q.slice[0], control_q.slot};
+  assign read_address = {control_d.slice[0], control_d.slot, control_d.word};
+  assign slice_word   = word_decode(slice_read);
 
   // a word with a double error leaves the record empty with bound 15
   always_ff @(posedge clk) begin
@@ -248,32 +284,31 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ keys
 
-  // the reply key of a primary: the inside endpoint becomes the NAT address and port
-  flow_key_t   own_key, reply_key, primary_of_alias;
-  logic [31:0] nat_ip, remote_ip;
+  // The reply key of a primary, where the inside endpoint becomes the NAT
+  // address and port, is built in the key register in two cycles. The remote
+  // end goes to the a side and the NAT end to the b side, and in W_REPLY the
+  // two ends change places when the remote end is the greater. The compare
+  // then works on the register instead of the record's multiplexers.
+  flow_key_t   own_key, reply_start, reply_key, primary_of_alias, search_key;
   logic [15:0] remote_port, slot_port;
   logic        remote_is_a;
   always_comb begin
     own_key          = {record.ip_a, record.ip_b, record.port_a, record.port_b, record.proto};
     primary_of_alias = {alias_entry.primary_ip_a, alias_entry.primary_ip_b, alias_entry.primary_port_a,
                         alias_entry.primary_port_b, alias_entry.primary_proto};
-    remote_ip   = record.orig_dir ? record.ip_a : record.ip_b;
     remote_port = record.orig_dir ? record.port_a : record.port_b;
-    nat_ip      = nat_addr[record.ingress[1]];
     // an echo reply carries the NAT port as its identifier on both sides
     if (is_icmp) remote_port = record.nat_port;
-    remote_is_a     = {remote_ip, remote_port} <= {nat_ip, record.nat_port};
-    reply_key.proto = record.proto;
-    if (remote_is_a) begin
-      reply_key.ip_a   = remote_ip;
-      reply_key.port_a = remote_port;
-      reply_key.ip_b   = nat_ip;
-      reply_key.port_b = record.nat_port;
-    end else begin
-      reply_key.ip_a   = nat_ip;
-      reply_key.port_a = record.nat_port;
-      reply_key.ip_b   = remote_ip;
-      reply_key.port_b = remote_port;
+    reply_start = '{ip_a: record.orig_dir ? record.ip_a : record.ip_b, ip_b: nat_addr[record.ingress[1]],
+                    port_a: remote_port, port_b: record.nat_port, proto: record.proto};
+
+    remote_is_a = {search_key.ip_a, search_key.port_a} <= {search_key.ip_b, search_key.port_b};
+    reply_key   = search_key;
+    if (!remote_is_a) begin
+      reply_key.ip_a   = search_key.ip_b;
+      reply_key.port_a = search_key.port_b;
+      reply_key.ip_b   = search_key.ip_a;
+      reply_key.port_b = search_key.port_a;
     end
     slot_port = is_alias ? alias_entry.nat_port : record.nat_port;
   end
@@ -282,16 +317,15 @@ module hs_aging_walk
 
   // ------------------------------------------------------------------ hash
 
-  logic        hash_start, hash_done, hash_upset;
+  logic        hash_start, hash_done;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] hash_value;
   /* verilator lint_on UNUSEDSIGNAL */
-  flow_key_t   search_key;
   slot_t       reply_home;
 
   hs_aging_walk_hash key_hash (
     .clk, .rst_n, .start(hash_start), .key(search_key), .hash_key,
-    .done(hash_done), .hash(hash_value), .upset(hash_upset)
+    .done(hash_done), .hash(hash_value)
   );
 
   // ------------------------------------------------------------------ notes
@@ -377,7 +411,7 @@ module hs_aging_walk
   always_comb begin
     logic [6:0] address;
     address     = {control_q.row[0], merge_valid ? merge_home : {control_q.slice, control_q.slot}};
-    note_word   = secded72_decode({note_ram[address][11:4], 60'd0, note_ram[address][3:0]});
+    note_word   = word_decode({note_ram[address][11:4], 60'd0, note_ram[address][3:0]});
     note_read   = note_word.uncorrectable ? 4'd15 : note_word.data[3:0];
     merge_write = merge_valid && merge_distance > note_read;
     sweep_write = !control_q.sweep[7] && !merge_valid;
@@ -391,7 +425,7 @@ module hs_aging_walk
 
   // a bound that cannot be read is never lowered
   always_comb begin
-    bound_word = secded72_decode({bound_ram[{control_q.slice, control_q.slot}][11:4], 60'd0,
+    bound_word = word_decode({bound_ram[{control_q.slice, control_q.slot}][11:4], 60'd0,
                                   bound_ram[{control_q.slice, control_q.slot}][3:0]});
     scan_step  = state == W_SCAN && !merge_valid && control_q.sweep[7];
     scan_lower = !bound_word.uncorrectable && note_read < bound_word.data[3:0];
@@ -437,9 +471,11 @@ module hs_aging_walk
     key_load   = 1'b1;
     key_source = own_key;
     if (state == W_HASH) begin
-      if (slot_expired_nat[control_q.slot]) key_source = reply_key;
+      if (slot_expired_nat[control_q.slot]) key_source = reply_start;
+    end else if (state == W_REPLY) begin
+      key_source = reply_key;
     end else if (state == W_HASH_WAIT && hash_done && !control_q.second_hash && !query_pending) begin
-      if (translated) key_source = reply_key;
+      if (translated) key_source = reply_start;
       else            key_source = primary_of_alias;
     end else if (!(state == W_CHECK_COLLECT && control_d.state == W_FIX_LOCK)) begin
       key_load = 1'b0;
@@ -472,12 +508,26 @@ module hs_aging_walk
   assign mark_port  = slot_port;
 
   // slots of the rebuild read that are in the buffer
+  // A slot is read once it arrived before the read was addressed, so that a
+  // read never meets the write of its own word.
   logic [15:0] arrived;
-  always_ff @(posedge clk)
-    if (state == W_REBUILD_READ) arrived <= '0;
-    else if (slice_write)        arrived[data.slot[3:0]] <= 1'b1;
+  logic        rebuild_read;
+  always_ff @(posedge clk) begin
+    if (rebuild_read)     arrived <= '0;
+    else if (slice_write) arrived[data.slot[3:0]] <= 1'b1;
+    slice_ready <= !rebuild_read && arrived[read_address[5:2]];
+  end
 
   // ------------------------------------------------------------------ sequence
+
+  // A rebuild read is asked for in the cycle that decides it, and W_REBUILD_READ
+  // only holds a request that was not taken. The slots then reach the block
+  // RAM's registered read in the cycle that an unregistered read would see them.
+  logic mark_done;
+  assign mark_done    = state == W_MARK && (mark_ready || !markable) && control_q.slot == 3'd7
+                     && control_q.slice[0] && !(control_q.quarter == 2'd3 && control_q.row == LAST_ROW);
+  assign rebuild_read = state == W_REBUILD_READ || mark_done
+                     || (state == W_CLEAR && control_q.cleared && !pool_busy && control_q.sweep[7] && !table_fresh);
 
   // The pace counts down and is reloaded with WALK_CYCLES as it runs out,
   // which takes one adder where counting up to WALK_CYCLES - 1 took three.
@@ -506,7 +556,7 @@ module hs_aging_walk
           control_d.state = table_fresh ? W_IDLE : W_REBUILD_READ;
       end
       // the slots are marked as they arrive, and the next read waits for the last mark
-      W_REBUILD_READ: if (read_ready) control_d.state = W_LOAD_MARK;
+      W_REBUILD_READ: control_d.state = W_REBUILD_READ;
       W_MARK: if (mark_ready || !markable) begin
         control_d.slot  = control_q.slot + 1'b1;
         control_d.state = W_LOAD_MARK;
@@ -554,7 +604,7 @@ module hs_aging_walk
       end
       // Words 0 and 2 hold all that a decision and a mark look at, so words 1
       // and 3 are loaded only for a slot that is scrubbed or lowered.
-      W_LOAD_DECIDE, W_LOAD_MARK: if (state == W_LOAD_DECIDE || arrived[entry]) begin
+      W_LOAD_DECIDE, W_LOAD_MARK: if (state == W_LOAD_DECIDE || slice_ready) begin
         control_d.word = control_q.word + 2'd2;
         if (control_q.word == 2'd2) control_d.state = (state == W_LOAD_DECIDE) ? W_DECIDE : W_MARK;
       end
@@ -591,12 +641,17 @@ module hs_aging_walk
         control_d.second_hash  = slot_expired_nat[control_q.slot];
         control_d.listed       = slot_expired_nat[control_q.slot];
         control_d.port_to_free = 1'b0;
-        control_d.state        = (live || slot_expired_nat[control_q.slot]) ? W_HASH_WAIT : W_NEXT_SLOT;
+        if (slot_expired_nat[control_q.slot]) control_d.state = W_REPLY;
+        else control_d.state = live ? W_HASH_WAIT : W_NEXT_SLOT;
       end
+      W_REPLY: control_d.state = W_HASH_WAIT;
       W_HASH_WAIT: if (hash_done) begin
         if (!control_q.second_hash) begin
           // own key done: a translated primary's reply key next, an alias's primary read
-          if (translated && !query_pending) control_d.second_hash = 1'b1;
+          if (translated && !query_pending) begin
+            control_d.second_hash = 1'b1;
+            control_d.state       = W_REPLY;
+          end
           else if (is_alias && !query_pending) control_d.state = W_CHECK_READ;
           else control_d.state = W_NEXT_SLOT;
         end else if (slot_expired_nat[control_q.slot]) begin
@@ -683,6 +738,8 @@ module hs_aging_walk
       default: control_d.state = W_IDLE;
     endcase
 
+    if (rebuild_read && read_ready) control_d.state = W_LOAD_MARK;
+
     // the notes of the row just left are cleared for the row after next
     if (row_advance) begin
       control_d.sweep     = {1'b0, control_q.row[0], 6'd0};
@@ -705,11 +762,6 @@ module hs_aging_walk
     read_first = {control_q.slice, 3'd0};
     read_count = 5'd8;
     case (state)
-      W_REBUILD_READ: begin
-        read_valid = 1'b1;
-        read_first = {control_q.quarter, 4'd0};
-        read_count = 5'd16;
-      end
       W_READ: read_valid = !preempted;
       W_CHECK_READ: begin
         read_valid = 1'b1;
@@ -731,14 +783,19 @@ module hs_aging_walk
       end
       default: ;
     endcase
+    if (rebuild_read) begin
+      read_valid = 1'b1;
+      read_row   = control_q.row + row_t'(mark_done && control_q.quarter == 2'd3);
+      read_first = {control_q.quarter + 2'(mark_done), 4'd0};
+      read_count = 5'd16;
+    end
   end
 
   assign write_valid = state == W_WRITE || state == W_FIX_WRITE;
   assign write_slot  = (state == W_FIX_WRITE) ? found_slot : current_slot;
   assign write_data  = record_q;
 
-  assign hash_start = (state == W_HASH && (live || slot_expired_nat[control_q.slot]))
-                   || (state == W_HASH_WAIT && hash_done && !control_q.second_hash && translated && !query_pending);
+  assign hash_start = (state == W_HASH && live && !slot_expired_nat[control_q.slot]) || state == W_REPLY;
 
   // ------------------------------------------------------------------ in-progress list and pool
 
@@ -772,7 +829,7 @@ module hs_aging_walk
   logic fix_ready;
   assign fix_ready    = state == W_FIX_COLLECT && data_valid && data.last && (found || fix_match);
   assign record_load  = state == W_LOAD_DECIDE || state == W_LOAD_HASH || state == W_LOAD_REST
-                     || (state == W_LOAD_MARK && arrived[entry]);
+                     || (state == W_LOAD_MARK && slice_ready);
   assign record_clear = (deciding && decide_clear) || fix_ready;
   assign bound_set    = deciding || fix_ready;
   assign record_bound = (state == W_FIX_COLLECT) ? ((fix_match && !found) ? response_record.bound : found_bound)
@@ -819,14 +876,15 @@ module hs_aging_walk
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) events <= '0;
-    else events <= {2'd0, (row_advance && control_q.row == LAST_ROW) || (state == W_MARK
+    else events <= {3'd0, (row_advance && control_q.row == LAST_ROW) || (state == W_MARK
                                                                           && control_d.state == W_IDLE),
-                    control_mismatch || hash_upset,
                     state == W_FIX_WRITE && write_ready && control_q.fix != FIX_EXPIRED_ALIAS,
                     deciding && decide_write && expired && !control_q.lowering,
                     (slice_write && data.uncorrectable) || (record_load && slice_word.uncorrectable)
                       || (scan_step && bound_word.uncorrectable) || (note_used && note_word.uncorrectable),
                     (slice_write && data.corrected) || (record_load && slice_word.corrected)
                       || (scan_step && bound_word.corrected) || (note_used && note_word.corrected)};
+
+  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -13,9 +13,11 @@ module hs_aging_walk_hash
   input  flow_key_t    key,        // held from start until done
   input  logic [135:0] hash_key,
   output logic         done,       // one cycle, hash valid from then on
-  output logic [31:0]  hash,
-  output logic         upset
+  output logic [31:0]  hash
 );
+
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
 
   localparam logic [4:0] STEPS = 5'd26;
 
@@ -29,7 +31,7 @@ module hs_aging_walk_hash
   end
 
   hs_tmr_reg #(.WIDTH(5)) counter (
-    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count), .mismatch(upset)
+    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count)
   );
 
   // Step t takes key bits 103-4t down to 100-4t. The window holds hash key
@@ -67,5 +69,7 @@ module hs_aging_walk_hash
         end
       end
     end
+
+  /* verilator lint_on PINMISSING */
 
 endmodule

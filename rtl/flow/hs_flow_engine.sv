@@ -203,7 +203,7 @@ module hs_flow_engine
   // frees from the arbiter and the walk take turns, the arbiter's first
   logic        free_valid, free_ready;
   logic [15:0] free_port;
-  logic [2:0]  pool_events;
+  logic [1:0]  pool_events;
 
   assign free_valid         = arbiter_free_valid || walk_free_valid;
   assign free_port          = arbiter_free_valid ? arbiter_free_port : walk_free_port;
@@ -225,7 +225,7 @@ module hs_flow_engine
   always_ff @(posedge clk_flow or negedge rst_flow_n)
     if (!rst_flow_n) events <= '0;
     else events <= {
-      |time_mismatch || pool_events[2],       // 15 upset
+      |time_mismatch,                          // 15 upset
       pool_events[1],                          // 14 pool word uncorrectable
       pool_events[0],                          // 13 pool word corrected
       arbiter_events[9] || walk_events[1],     // 12 RAM uncorrectable

@@ -34,8 +34,11 @@ module hs_nat_pool
   input  logic        clear,
   output logic        busy,
 
-  output logic [2:0]  events
+  output logic [1:0]  events
 );
+
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
 
   localparam int WORDS = 504;
   localparam logic [8:0] LAST_WORD = 9'(WORDS - 1);
@@ -68,7 +71,6 @@ module hs_nat_pool
   logic [15:0] taken_count_next;
   logic        count_up, count_down, count_clear;
   logic        clear_pending;
-  logic [6:0]  mismatch;
 
   logic [2:0] state_bits;
   logic [1:0] op_bits;
@@ -76,30 +78,64 @@ module hs_nat_pool
   assign op    = op_t'(op_bits);
 
   hs_tmr_reg #(.WIDTH(3)) state_reg (
-    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state_bits), .mismatch(mismatch[0])
+    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state_bits)
   );
   hs_tmr_reg #(.WIDTH(2)) op_reg (
-    .clk, .rst_n, .en(1'b1), .d(op_next), .q(op_bits), .mismatch(mismatch[1])
+    .clk, .rst_n, .en(1'b1), .d(op_next), .q(op_bits)
   );
   hs_tmr_reg #(.WIDTH(9)) word_reg (
-    .clk, .rst_n, .en(1'b1), .d(word_next), .q(word), .mismatch(mismatch[2])
+    .clk, .rst_n, .en(1'b1), .d(word_next), .q(word)
   );
-  hs_tmr_reg #(.WIDTH(18)) cursor_reg (
-    .clk, .rst_n, .en(1'b1), .d({cursor_next, scrub_word_next}), .q({cursor, scrub_word}),
-    .mismatch(mismatch[3])
+  hs_tmr_reg #(.WIDTH(9)) cursor_reg (
+    .clk, .rst_n, .en(1'b1), .d(cursor_next), .q(cursor)
   );
-  hs_tmr_reg #(.WIDTH(6)) bit_reg (
-    .clk, .rst_n, .en(1'b1), .d(bit_index_next), .q(bit_index), .mismatch(mismatch[4])
-  );
+
+  // The scrub position only orders the scrub, and the bit of a free or mark is
+  // the operation's data, so both are kept once.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      scrub_word <= '0;
+      bit_index  <= '0;
+    end else begin
+      scrub_word <= scrub_word_next;
+      bit_index  <= bit_index_next;
+    end
+
   // the pool comes out of reset as all taken until the first clear
   hs_tmr_reg #(.WIDTH(16), .INIT(16'(WORDS * 64))) count_reg (
-    .clk, .rst_n, .en(1'b1), .d(taken_count_next), .q(taken_count), .mismatch(mismatch[5])
+    .clk, .rst_n, .en(1'b1), .d(taken_count_next), .q(taken_count)
   );
 
   hs_tmr_reg #(.WIDTH(1)) clear_reg (
-    .clk, .rst_n, .en(1'b1), .d(clear || (clear_pending && state != IDLE)), .q(clear_pending),
-    .mismatch(mismatch[6])
+    .clk, .rst_n, .en(1'b1), .d(clear || (clear_pending && state != IDLE)), .q(clear_pending)
   );
+
+  // The (72,64) decode with the error class looked up by syndrome, and each column's compare
+  // an AND of two one-hot nibbles of the syndrome, which the 64 columns share. This maps to
+  // about half the LUTs of secded72_decode.
+  function automatic logic [255:0] single_errors();
+    logic [255:0] classes;
+    for (int v = 0; v < 256; v++) begin
+      classes[v] = $countones(8'(v)) == 1;
+      for (int j = 0; j < 64; j++) classes[v] |= 8'(v) == COLUMN[j];
+    end
+    return classes;
+  endfunction
+
+  localparam logic [255:0] SINGLE_ERROR = single_errors();
+
+  function automatic secded72_result_t word_decode(logic [63:0] stored, logic [7:0] syndrome);
+    secded72_result_t result;
+    logic [15:0]      low, high;
+    for (int v = 0; v < 16; v++) begin
+      low[v]  = syndrome[3:0] == 4'(v);
+      high[v] = syndrome[7:4] == 4'(v);
+    end
+    for (int j = 0; j < 64; j++) result.data[j] = stored[j] ^ (high[COLUMN[j][7:4]] && low[COLUMN[j][3:0]]);
+    result.corrected     = SINGLE_ERROR[syndrome];
+    result.uncorrectable = syndrome != 8'h00 && !SINGLE_ERROR[syndrome];
+    return result;
+  endfunction
 
   // Bitmap. The word for the next state is always read, so a word arrives
   // in READ, where its decoded form is registered for SCAN or MODIFY.
@@ -119,8 +155,8 @@ module hs_nat_pool
   secded72_result_t read_word, decoded;
   logic [7:0]       syndrome, read_check, decoded_check;
   always_comb begin
-    read_word  = secded72_decode(ram_read);
     syndrome   = ram_read[71:64] ^ secded72_check(ram_read[63:0]);
+    read_word  = word_decode(ram_read[63:0], syndrome);
     read_check = ($countones(syndrome) == 1) ? ram_read[71:64] ^ syndrome : ram_read[71:64];
   end
 
@@ -183,7 +219,9 @@ module hs_nat_pool
 
   logic [5:0]  target_bit;
   logic        bit_was_set, bit_changes;
-  logic [63:0] flip, modified;
+  logic        every_bit, new_value;
+  logic [7:0]  target_group, target_offset;
+  logic [63:0] modified;
   always_comb begin
     target_bit  = (op == OP_ALLOC) ? lowest_free : bit_index;
     bit_was_set = decoded.data[bit_index];
@@ -193,8 +231,17 @@ module hs_nat_pool
       OP_MARK:  bit_changes = !bit_was_set;
       default:  bit_changes = 1'b0;
     endcase
-    flip     = 64'(bit_changes) << target_bit;
-    modified = decoded.uncorrectable ? '1 : decoded.data ^ flip;
+
+    // The target bit takes its new value, and a clear or a double error selects every bit.
+    // With the target as two one-hot groups of eight, each data bit is one LUT.
+    every_bit = state == CLEARING || decoded.uncorrectable;
+    new_value = state != CLEARING && (decoded.uncorrectable || op != OP_FREE);
+    for (int g = 0; g < 8; g++) begin
+      target_group[g]  = every_bit || (op != OP_SCRUB && target_bit[5:3] == 3'(g));
+      target_offset[g] = every_bit || target_bit[2:0] == 3'(g);
+    end
+    for (int i = 0; i < 64; i++)
+      modified[i] = (target_group[i / 8] && target_offset[i % 8]) ? new_value : decoded.data[i];
 
     if (state == CLEARING)          ram_check = 8'h00;
     else if (decoded.uncorrectable) ram_check = ALL_TAKEN_CHECK;
@@ -300,14 +347,16 @@ module hs_nat_pool
     if (count_clear) taken_count_next = '0;
     else             taken_count_next = taken_count + {{15{count_down}}, count_up || count_down};
 
-  assign ram_data = (state == CLEARING) ? '0 : modified;
+  assign ram_data = modified;
 
-  // corrected, uncorrectable, copies disagree
+  // corrected, uncorrectable
   logic ram_checked;
   assign ram_checked = state == SCAN || state == MODIFY;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) events <= '0;
-    else events <= {|mismatch, ram_checked && decoded.uncorrectable, ram_checked && decoded.corrected};
+    else events <= {ram_checked && decoded.uncorrectable, ram_checked && decoded.corrected};
+
+  /* verilator lint_on PINMISSING */
 
 endmodule
