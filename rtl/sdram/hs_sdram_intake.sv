@@ -147,9 +147,10 @@ module hs_sdram_intake
     .clk, .rst_n, .en(1'b1), .d(word_valid && !consume), .q(checked)
   );
 
-  hs_tmr_reg #(.WIDTH(8)) arrival (
-    .clk, .rst_n, .en(phase == SECOND_WRITE), .d(stamp + 8'd1), .q(stamp)
-  );
+  // The arrival stamp only orders the bank heads, so it is kept once.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                     stamp <= '0;
+    else if (phase == SECOND_WRITE) stamp <= stamp + 8'd1;
 
   // Store writes. The beat code is the block RAM code over the data and the beat address, so
   // one encoder serves the header words and the beats. A beat keeps its check bits where a
