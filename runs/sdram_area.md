@@ -125,3 +125,81 @@ into the store port. That file is shared, so the change is not part of this work
   two flips in one bit of two copies would in a triplicated register.
 - The pinned build and the netlist upset campaign were not run, and the cause of the unknown
   alarm in the four-state check was not looked for outside the channel.
+
+## Second round
+
+The target of this round was 2,600 LUT sites and 2,000 flip-flops a channel. At 66f9e5a a
+channel took 3,553 LUT sites and 2,938 flip-flops, and now it takes 3,168 and 2,806. Both
+targets are missed.
+
+### Changes
+
+- The disagreement outputs of every triplicated register in the channel are left open, and
+  their OR trees, the scheduler's two registered stages and the event bits that carried them
+  are gone: bit 10 of the clk_sys events and bit 2 of the clk_flow events. A bank head that
+  fails its parity is still dropped and loaded again, but it is no longer counted, since it
+  only reached the same event bit. This step alone saved 270 LUT sites.
+- The fields of a read on its way in (tag, epoch, address check, slot and last flag) are kept
+  once. Only the valid flag, the beat count and the drop flag of the two read tokens stay
+  triplicated. The read path already holds these fields in plain registers for the rest of
+  their way, and the trailer leaves it in three copies with parity.
+- The intake's arrival stamp is a plain register, because it only orders the bank heads.
+
+| Build | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
+|---|---|---|---|---|---|---|
+| 66f9e5a | 3,307 | 105 | 18 | 2,938 | 4 | 3,553 |
+| open disagreement outputs (e3c2e17) | 3,037 | 105 | 18 | 2,910 | 4 | 3,283 |
+| read fields kept once (37075fd) | 2,929 | 105 | 18 | 2,822 | 4 | 3,175 |
+| arrival stamp kept once (a410227) | 2,922 | 105 | 18 | 2,806 | 4 | 3,168 |
+
+```
+unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
+sdram[0].pins.channel            2922      105       18     2806        4        0      3168       19
+sdram[1].pins.channel            2924      105       18     2806        4        0      3170       18
+```
+
+Two more changes were built and dropped, because they gave nothing in the scheduler or the
+read path: decoding the header and beat syndromes as one-hot nibbles (8 LUT4 more and 2 LUT4
+less), and keeping the six ranking order flags once (5 LUT4 less, 2 CCU2C more).
+
+### Where the rest is
+
+Synthesized alone, the scheduler takes 1,359 LUT4 and 84 CCU2C, the intake 350 LUT4, the
+request link 206, the read path 200 and the response link 115. The two `hs_async_fifo`
+instances and the synchronizers take most of the other 700 LUT4. A build of the scheduler with
+plain registers in place of `hs_tmr_reg` took 471 LUT4 and 700 flip-flops less, so each
+triplicated bit there costs about 1.35 LUTs and two flip-flops beyond the bit itself. About 300
+bits are still triplicated in the scheduler: queue pointers, bank timers, bus timers, the
+access, the column and beat state, the refresh and initialization counters, the credits and
+the head load pipeline. Most of the other flip-flops are the response link's 256 data bits and
+51 trailer bits, the four bank heads (168), the head load stages (133) and the intake's two
+word registers (128). Reaching the targets needs a change of structure, for instance the heads
+in a small RAM with one read port for the access.
+
+### Checks
+
+| Test | 66f9e5a | a410227 |
+|---|---|---|
+| `make unit-sdram` | 113,150 passed, 0 failed | 113,150 passed, 0 failed (each step) |
+| `make unit-sdram-selftest` | 4 of 4 planted faults caught | 4 of 4 planted faults caught |
+| `make test-short-ci` (JOBS=2) | 15 passed, age_drop a listed miss | 15 passed, age_drop a listed miss (40,030 ns) |
+| `make lint` | clean | clean |
+
+A planted fault, the receiving token taking its fields from the pending token in every cycle,
+gave 4,264 passed and 1,553 failed ("response for idle tag 3").
+
+`make sdram-timing SDRAM_SEEDS=1` gave 144.59 MHz on clk_sys and 134.32 MHz on clk_flow, against
+144.7 and 133.6 MHz on seed 1 of 667abe2, so the channel's timing alone did not move. Its
+critical path now runs from the initialization counter through the activate decision into the
+access fields. Seeds 2 to 4 were not run.
+
+```
+seed 1: 'clk_sys': 144.59 MHz (FAIL at 165.02 MHz) 'clk_flow': 134.32 MHz (PASS at 120.00 MHz)
+```
+
+### Not done
+
+- Both targets are missed, by 568 LUT sites and 806 flip-flops a channel.
+- `age_drop`, the listed miss of the top-level CI set, reports 40,030 ns where the record of
+  667abe2 had 40,013 ns. Its figure at 66f9e5a was not measured in this round.
+

@@ -131,3 +131,133 @@ slice holds many translated flows. The pass time under load was not measured eit
 slice up when its row is held, but under that case's traffic it never holds a row while a packet
 arrives, so no read is preempted. The rebuild pass and bound lowering were checked only in
 simulation.
+
+## Second round
+
+The targets of this round were 2,200 LUT sites for the walk and 700 for the pool. At 66f9e5a
+the walk took 3,522 LUT sites and the pool 1,030, measured as above. Both targets are missed,
+and the figures below say where the rest of the area is.
+
+### Where the area was
+
+Knock-out builds of the walk alone (`synth_ecp5 -nowidelut` with the flow's ABC script) put
+about 500 LUT4 and 24 CCU2C in the reply key, which was formed from the record in one cycle
+and then chosen among three sources for the key register. The slice buffer's 4:1 word
+multiplexer took 216 LUT4 on top of its 72 DPR16X4. Plain registers in place of the
+triplicated control word saved 157 LUT4, and the hash unit took 256 LUT4 in context. In the
+pool, plain registers saved 54 LUT4 and the lowest free bit took 65.
+
+### What changed
+
+- The disagreement outputs of the triplicated registers are left open. The walk's event bit 4
+  and the pool's event bit 2 carried nothing else and are gone. The walk's pass event moved
+  down to bit 4, which is the bit that the flow engine has always counted as `WALK_PASSES`, so
+  that counter now counts passes. Before, it counted the walk's disagreements.
+- Every decoder of the two units computes the syndrome as two one-hot nibbles, and each column's
+  compare is an AND of two of them, so the 64 compares share 32 LUTs. The error class comes
+  from a table indexed by the syndrome. `sat -prove` shows the function equal to
+  `secded72_decode` for every input.
+- The slice buffer is a block RAM of 64 words of 72 bits, written four words at a time and read
+  one word at a time. Yosys maps it to eight DP16KD with a 36-bit write port and a 9-bit read
+  port each, with no LUTs, so the word multiplexer and the distributed RAM are gone. The read
+  is addressed from the next control word, since the output is registered. A slot of a rebuild
+  read is loaded only once it arrived before its read was addressed. That alone made each
+  rebuild read one cycle longer, so the rebuild asks for its next read in the cycle that
+  decides it, and the slots meet the read in the same cycles as before. The buffer is not
+  scrubbed, because a word is only read in the slice that wrote it.
+- The reply key is built in the key register in two cycles. The remote end goes to the a side
+  and the NAT end to the b side, and a new state, `W_REPLY`, swaps the ends when the remote one
+  is greater and starts the hash. A translated primary's second hash and an expired alias's
+  hash start one cycle later.
+- The pool takes the new word from one-hot groups of the target bit (eight groups of eight), so
+  each data bit is one LUT, and a clear or a double error selects every bit. Its scrub position
+  and the bit of a free or mark are plain registers.
+
+### Results
+
+| Unit | Build | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
+|---|---|---|---|---|---|---|---|
+| walk | 66f9e5a | 3,160 | 85 | 96 | 879 | 0 | 3,522 |
+| walk | open disagreement outputs | 3,100 | 85 | 96 | 878 | 0 | 3,462 |
+| walk | 0911a6b | 2,733 | 91 | 24 | 879 | 8 | 2,963 |
+| pool | 66f9e5a | 982 | 24 | 0 | 397 | 2 | 1,030 |
+| pool | open disagreement outputs | 940 | 24 | 0 | 396 | 2 | 988 |
+| pool | 0911a6b | 827 | 24 | 0 | 366 | 2 | 875 |
+
+```
+unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
+engines[0].engine.walk           2733       91       24      879        8        0      2963       20
+engines[1].engine.walk           2731       91       24      879        8        0      2961       19
+engines[0].engine.pool            827       24        0      366        2        0       875        7
+engines[1].engine.pool            817       29        0      366        2        0       875        6
+```
+
+Alone, the walk's steps came to 3,114 LUT4 with the disagreement outputs open, 3,025 with the
+nibble decoders, 2,822 with the block RAM buffer, 2,715 with the reply key in two cycles and
+2,725 with the earlier rebuild reads. The two walks take 16 more EBR than before. In the rest
+of the walk, about 300 LUT4 are the four encoders of the buffer's write port, which stay
+because a response can arrive in every cycle, 256 the hash, about 400 the key register and its
+compare, and 157 the triplicated control word.
+
+### Checks
+
+`make unit-flow` (seed 1) gave 3,307 passed and 7 failed at 66f9e5a and at 0911a6b, with the
+same failures. The two logs differ in one line only, the count of engine event bit 9, which
+now pulses twice for the walk's passes where it pulsed 0 times. `make lint` has no warning.
+`make test-short-ci` (JOBS=2) passed 15 cases with `age_drop` failing as listed, and
+`make reftest` passed 5,586 checks.
+
+An earlier build of this round read the slot of a rebuild read one cycle later than before.
+The rebuild then took 65,536 cycles longer, every later case started at another cycle, and
+`home_slot_double_error` failed ("no uncorrectable read reached the engine, or the model raised
+no alarm"). It passes again since the rebuild asks for its reads a cycle earlier, and every
+case now starts at the same cycle as at 66f9e5a.
+
+Planted faults:
+- The buffer read addressed from the current instead of the next control word: 3,304 passed
+  and 12 failed, with five new failures in `reset_flow_nat_rebuild` (wrong ports marked, two
+  slots differ from the model).
+- The reply key's ends never swapped: `make unit-flow` gave exactly the log of the good build.
+  The testbench has no translated flow whose remote end is greater than the NAT end. So
+  `sat -prove` was run on the old and the new reply key, from the record's fields, the NAT
+  addresses and the ingress bit, and found them equal, and with the swap removed the proof
+  failed.
+- The nibble decoder was proved equal to `secded72_decode` in `sat -prove`, and with the high
+  and low nibbles exchanged the proof failed. The pool's form of it, which takes its syndrome
+  from outside, was proved the same way.
+- The pool's new write data was proved equal to the old one for every word, operation and bit,
+  except an allocation in a word without a free bit, which is never written. With the new
+  value of an allocation made 0, the proof failed.
+
+These proofs ran on copies of the logic in scratch files and are not part of the repository.
+
+### Timing
+
+Out of context (`synth_ecp5 -noiopad`, nextpnr-ecp5 `--out-of-context --placer static --seed 1`,
+120 MHz asked), the walk of 66f9e5a reached 64.46 MHz and the walk of 0911a6b 57.94 MHz. Its
+critical path now starts at the block RAM's unregistered output (4.26 ns clock to output) and
+runs through the syndrome and the error class into the clear of the record register:
+
+```
+walk 66f9e5a: ERROR: Max frequency for clock 'clk': 64.46 MHz (FAIL at 120.00 MHz)
+walk 0911a6b: ERROR: Max frequency for clock 'clk': 57.94 MHz (FAIL at 120.00 MHz)
+pool 66f9e5a: ERROR: Max frequency for clock 'clk': 64.44 MHz (FAIL at 120.00 MHz)
+pool 0911a6b: ERROR: Max frequency for clock 'clk': 74.88 MHz (FAIL at 120.00 MHz)
+Info:   clk-to-q  4.26  4.26 Source slice_ram.0.7.DOB0
+Info:      setup  0.29  17.26 Source record_q_TRELLIS_FF_Q_176.LSR
+```
+
+The pool went from 64.44 MHz to 74.88 MHz on the same flow. Both units are far below the
+90 MHz of clk_flow. A register on the block RAM output, with the read addressed a cycle
+earlier still, would take the walk's new path apart, but its next state is known only one
+cycle ahead.
+
+### Not checked
+
+No gate-level simulation covers the block RAM's mixed port widths, because the installed cell
+library has DP16KD only as a black box. The mapping is yosys's own, and simulation used the
+behavioural memory. The reply key swap runs in no simulation (see above). The two walks now
+use 16 of the device's 208 EBR, and together with the 160 used at 66f9e5a that is 176. The
+buffer is not scrubbed in the background. Each slice rewrites its half of the buffer, so at the
+default pace every word is written again within two slices (about 15 us), and no word is read
+before its slice wrote it.
