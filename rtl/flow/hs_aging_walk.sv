@@ -134,10 +134,7 @@ module hs_aging_walk
     logic [2:0]  slice;
     logic [2:0]  slot;
     logic [1:0]  word;
-    logic [2:0]  give_ups;
     logic        lowering;       // a second visit to lower bounds
-    logic [7:0]  lower_slices;   // slices of the row with a bound to lower
-    logic [7:0]  credit;
     logic [31:0] pace;           // cycles left to the next slice's credit
     fix_t        fix;
     logic        second_hash;    // the reply key's hash of a translated primary
@@ -147,15 +144,32 @@ module hs_aging_walk
     logic        cleared;
     logic [7:0]  sweep;          // the next note to clear, done when bit 7 is set
     logic        sweep_all;      // both halves of the notes, after a reset
+    // kept once, see below
+    logic [7:0]  credit;
+    logic [7:0]  lower_slices;   // slices of the row with a bound to lower
+    logic [2:0]  give_ups;
   } control_t;
 
   localparam control_t CONTROL_INIT = '{state: W_CLEAR, fix: FIX_EXPIRED_ALIAS, sweep_all: 1'b1, default: '0};
 
   control_t control_q, control_d;
 
-  hs_tmr_reg #(.WIDTH($bits(control_t)), .INIT(CONTROL_INIT)) control_reg (
-    .clk, .rst_n, .en(1'b1), .d(control_d), .q(control_q)
+  // The slice credit, the slices to lower and the give-up count only move the
+  // walk's pace, add or skip a second visit whose decisions check every slot
+  // again, or change how often a read gives way, so they are kept once.
+  localparam int ONCE = 19;
+
+  logic [ONCE-1:0] control_once;
+
+  hs_tmr_reg #(.WIDTH($bits(control_t) - ONCE), .INIT(CONTROL_INIT[$bits(control_t)-1:ONCE])) control_reg (
+    .clk, .rst_n, .en(1'b1), .d(control_d[$bits(control_t)-1:ONCE]), .q(control_q[$bits(control_t)-1:ONCE])
   );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) control_once <= CONTROL_INIT[ONCE-1:0];
+    else        control_once <= control_d[ONCE-1:0];
+
+  assign control_q[ONCE-1:0] = control_once;
 
   walk_state_t state;
   assign state = control_q.state;
