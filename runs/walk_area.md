@@ -169,6 +169,9 @@ pool, plain registers saved 54 LUT4 and the lowest free bit took 65.
   and the NAT end to the b side, and a new state, `W_REPLY`, swaps the ends when the remote one
   is greater and starts the hash. A translated primary's second hash and an expired alias's
   hash start one cycle later.
+- The slice credit, the slices to lower and the give-up count are plain registers. They only
+  move the walk's pace, add or skip a second visit whose decisions check every slot again, or
+  change how often a read gives way to a packet.
 - The pool takes the new word from one-hot groups of the target bit (eight groups of eight), so
   each data bit is one LUT, and a clear or a double error selects every bit. Its scrub position
   and the bit of a free or mark are plain registers.
@@ -180,32 +183,35 @@ pool, plain registers saved 54 LUT4 and the lowest free bit took 65.
 | walk | 66f9e5a | 3,160 | 85 | 96 | 879 | 0 | 3,522 |
 | walk | open disagreement outputs | 3,100 | 85 | 96 | 878 | 0 | 3,462 |
 | walk | 0911a6b | 2,733 | 91 | 24 | 879 | 8 | 2,963 |
+| walk | 26dd518 | 2,700 | 91 | 24 | 841 | 8 | 2,930 |
 | pool | 66f9e5a | 982 | 24 | 0 | 397 | 2 | 1,030 |
 | pool | open disagreement outputs | 940 | 24 | 0 | 396 | 2 | 988 |
 | pool | 0911a6b | 827 | 24 | 0 | 366 | 2 | 875 |
 
 ```
 unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
-engines[0].engine.walk           2733       91       24      879        8        0      2963       20
-engines[1].engine.walk           2731       91       24      879        8        0      2961       19
+engines[0].engine.walk           2700       91       24      841        8        0      2930       14
+engines[1].engine.walk           2702       91       24      841        8        0      2932       14
 engines[0].engine.pool            827       24        0      366        2        0       875        7
 engines[1].engine.pool            817       29        0      366        2        0       875        6
 ```
 
 Alone, the walk's steps came to 3,114 LUT4 with the disagreement outputs open, 3,025 with the
-nibble decoders, 2,822 with the block RAM buffer, 2,715 with the reply key in two cycles and
-2,725 with the earlier rebuild reads. The two walks take 16 more EBR than before. In the rest
-of the walk, about 300 LUT4 are the four encoders of the buffer's write port, which stay
-because a response can arrive in every cycle, 256 the hash, about 400 the key register and its
-compare, and 157 the triplicated control word.
+nibble decoders, 2,822 with the block RAM buffer, 2,715 with the reply key in two cycles,
+2,725 with the earlier rebuild reads and 2,698 with three control fields kept once. The two
+walks take 16 more EBR than before. In the rest of the walk, about 300 LUT4 are the four
+encoders of the buffer's write port, which stay because a response can arrive in every cycle,
+256 the hash, about 400 the key register and its compare, and about 130 the triplicated control
+word.
 
 ### Checks
 
-`make unit-flow` (seed 1) gave 3,307 passed and 7 failed at 66f9e5a and at 0911a6b, with the
-same failures. The two logs differ in one line only, the count of engine event bit 9, which
-now pulses twice for the walk's passes where it pulsed 0 times. `make lint` has no warning.
-`make test-short-ci` (JOBS=2) passed 15 cases with `age_drop` failing as listed, and
-`make reftest` passed 5,586 checks.
+`make unit-flow` (seed 1) gave 3,307 passed and 7 failed at 66f9e5a, 0911a6b and 26dd518, with
+the same failures. The log of the later two differs from that of 66f9e5a in one line only, the
+count of engine event bit 9, which now pulses twice for the walk's passes where it pulsed 0
+times. `make lint` has no warning. `make test-short-ci` (JOBS=2) passed 15 cases with
+`age_drop` failing as listed, on 0911a6b and again on 26dd518, and `make reftest` passed 5,586
+checks.
 
 An earlier build of this round read the slot of a rebuild read one cycle later than before.
 The rebuild then took 65,536 cycles longer, every later case started at another cycle, and
@@ -217,6 +223,8 @@ Planted faults:
 - The buffer read addressed from the current instead of the next control word: 3,304 passed
   and 12 failed, with five new failures in `reset_flow_nat_rebuild` (wrong ports marked, two
   slots differ from the model).
+- The give-up count held at 0, so the walk always gives way: 19,531 passed and 43 failed, all in
+  `walk_give_up_limit` (the walk never left row 46 and left a single error unscrubbed).
 - The reply key's ends never swapped: `make unit-flow` gave exactly the log of the good build.
   The testbench has no translated flow whose remote end is greater than the NAT end. So
   `sat -prove` was run on the old and the new reply key, from the record's fields, the NAT
