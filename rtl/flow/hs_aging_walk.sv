@@ -175,8 +175,8 @@ module hs_aging_walk
   assign state = control_q.state;
 
   // The (72,64) decode with the error class looked up by syndrome, and each column's compare
-  // an AND of two one-hot nibbles of the syndrome, which the 64 columns share. This maps to
-  // about half the LUTs of secded72_decode.
+  // an AND of two one-hot nibbles of the syndrome, which the 64 columns share. It gives the
+  // result of secded72_decode in fewer LUTs.
   function automatic logic [255:0] single_errors();
     logic [255:0] classes;
     for (int v = 0; v < 256; v++) begin
