@@ -258,20 +258,22 @@ module hs_flow_arbiter
   rrb_tag_t [CONTEXTS-1:0] tag_q, tag_d;
   pend_t    [PENDING-1:0]  pend_q, pend_d;
   misc_t                   misc_q, misc_d;
-  logic [3:0]              tmr_mismatch;
 
+  // The disagreement output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
   hs_tmr_reg #(.WIDTH($bits(ctx_q))) ctx_reg (
-    .clk, .rst_n, .en(1'b1), .d(ctx_d), .q(ctx_q), .mismatch(tmr_mismatch[0])
+    .clk, .rst_n, .en(1'b1), .d(ctx_d), .q(ctx_q)
   );
   hs_tmr_reg #(.WIDTH($bits(lock_q))) lock_reg (
-    .clk, .rst_n, .en(1'b1), .d(lock_d), .q(lock_q), .mismatch(tmr_mismatch[1])
+    .clk, .rst_n, .en(1'b1), .d(lock_d), .q(lock_q)
   );
   hs_tmr_reg #(.WIDTH($bits(pend_q))) pend_reg (
-    .clk, .rst_n, .en(1'b1), .d(pend_d), .q(pend_q), .mismatch(tmr_mismatch[2])
+    .clk, .rst_n, .en(1'b1), .d(pend_d), .q(pend_q)
   );
   hs_tmr_reg #(.WIDTH($bits(misc_q))) misc_reg (
-    .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q), .mismatch(tmr_mismatch[3])
+    .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q)
   );
+  /* verilator lint_on PINMISSING */
 
   // The tags are a cache directory, so they are kept once. A tag is checked
   // when a copy ends, and a tag with an error is cleared and its copy
@@ -1712,7 +1714,7 @@ module hs_flow_arbiter
 
   // ------------------------------------------------------------------ hash of new reply keys
 
-  logic        hash_run, hash_upset;
+  logic        hash_run;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] hash_value;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1747,10 +1749,12 @@ module hs_flow_arbiter
     end
   end
 
+  /* verilator lint_off PINMISSING */
   hs_toeplitz reply_hash (
     .clk, .rst_n, .start(hash_run), .key(hash_input), .hash_key,
-    .done(hash_done), .hash(hash_value), .upset(hash_upset)
+    .done(hash_done), .hash(hash_value)
   );
+  /* verilator lint_on PINMISSING */
 
   // ------------------------------------------------------------------ NAT ports
 
@@ -2682,7 +2686,6 @@ module hs_flow_arbiter
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
                 || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable
                 || (rrb_copy_done && copy_tag_word.uncorrectable);
-    events_d[10] = |tmr_mismatch || hash_upset;
     events_d[11] = resp_take && resp.epoch != epoch;
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
     events_d[13] = issue_accepted;
