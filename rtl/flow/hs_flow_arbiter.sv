@@ -190,22 +190,21 @@ module hs_flow_arbiter
   typedef struct packed {
     ctx_state_t state;
     phase_t     phase;
-    after_t     after;
     index_t     lock;
-    index_t     next;
-    logic       has_next;
   } ctx_ctl_t;
 
   typedef struct packed {
     logic   valid;
     row_t   row;
+  } lock_t;
+
+  // the part of a lock entry that only the lock port reads and writes
+  typedef struct packed {
     index_t holder;
     index_t tail;
     index_t chain;
     logic   waiting;
-    logic   walk_reading;
-    logic   walk_preempt;
-  } lock_t;
+  } lock_link_t;
 
   // An invalid tag is the all-zero word, which is a code word.
   typedef struct packed {
@@ -247,6 +246,8 @@ module hs_flow_arbiter
     logic            walk_next_valid;
     index_t          walk_next;
     logic            walk_release_pending;
+    logic            walk_reading;
+    logic            walk_preempt;
     logic            walk_tag;
     logic [1:0]      walk_stale;
     logic [1:0][4:0] walk_outstanding;
@@ -274,6 +275,33 @@ module hs_flow_arbiter
     .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q)
   );
   /* verilator lint_on PINMISSING */
+
+  // The links of each lock entry, and the next context and after step of
+  // each context, are written and read by one port each, so they are held
+  // in triplicated RAMs. A context has a next in its chain exactly when it
+  // is not its lock's tail, so that flag is not stored.
+  logic       lock_link_write;
+  index_t     lock_link_index, lock_link_address;
+  lock_link_t lock_link_new, op_entry;
+  logic       next_write, after_write;
+  index_t     next_index, after_index;
+  index_t     next_value, agent_next;
+  after_t     after_value, agent_after;
+  logic [2:0] agent_after_bits;
+
+  hs_arbiter_tmr_ram #(.WIDTH($bits(lock_link_t))) lock_link_ram (
+    .clk, .write(lock_link_write), .write_address(lock_link_index), .write_data(lock_link_new),
+    .read_address(lock_link_address), .read_data(op_entry)
+  );
+  hs_arbiter_tmr_ram #(.WIDTH($bits(index_t))) next_ram (
+    .clk, .write(next_write), .write_address(next_index), .write_data(next_value),
+    .read_address(misc_q.agent), .read_data(agent_next)
+  );
+  hs_arbiter_tmr_ram #(.WIDTH($bits(after_t))) after_ram (
+    .clk, .write(after_write), .write_address(after_index), .write_data(after_value),
+    .read_address(misc_q.agent), .read_data(agent_after_bits)
+  );
+  assign agent_after = after_t'(agent_after_bits);
 
   // The tags are a cache directory, so they are kept once. A tag is checked
   // when a copy ends, and a tag with an error is cleared and its copy
@@ -496,9 +524,6 @@ module hs_flow_arbiter
   row_slot_t   nat_empty_slot;
   record_row_t scan_row, take_row, feed_row;
   logic [63:0] row_hit;
-
-  // the lock entry the lock port works on
-  lock_t       op_entry;
 
   // word 5 keeps what a verdict adds to the descriptor's epoch, port and arrival number
   typedef struct packed {
@@ -833,7 +858,7 @@ module hs_flow_arbiter
 
   // a packet takes the row from a walk that is still reading
   assign preempt_now = misc_q.stage == OP_S3 && !misc_q.is_release && misc_q.match && misc_q.agent != WALK
-                    && op_entry.holder == WALK && op_entry.walk_reading && op_entry.walk_preempt;
+                    && op_entry.holder == WALK && misc_q.walk_reading && misc_q.walk_preempt;
 
   // walk responses go straight out, the others are scanned one at a time
   logic          resp_stale_walk, resp_take;
@@ -2112,17 +2137,15 @@ module hs_flow_arbiter
   // field of one entry in the same cycle, by the order of the units above.
 
   // the update stage of the lock port
-  index_t   op_agent, release_lock, release_next, request_lock, request_holder, request_tail;
-  logic     release_next_valid;
-  ctx_ctl_t agent_ctl;
-  lock_t    release_entry, request_entry;
+  index_t     op_agent, release_lock, release_next, request_lock, request_holder, request_tail;
+  logic       release_next_valid;
+  lock_link_t release_entry, request_entry;
 
   assign op_agent           = misc_q.agent;
-  assign agent_ctl          = ctx_q[op_agent];
-  assign release_lock       = (op_agent == WALK) ? misc_q.walk_lock : agent_ctl.lock;
-  assign release_next_valid = (op_agent == WALK) ? misc_q.walk_next_valid : agent_ctl.has_next;
-  assign release_next       = (op_agent == WALK) ? misc_q.walk_next : agent_ctl.next;
-  assign op_entry           = lock_q[misc_q.is_release ? release_lock : request_lock];
+  assign release_lock       = (op_agent == WALK) ? misc_q.walk_lock : ctx_q[op_agent].lock;
+  assign release_next_valid = (op_agent == WALK) ? misc_q.walk_next_valid : op_entry.tail != op_agent;
+  assign release_next       = (op_agent == WALK) ? misc_q.walk_next : agent_next;
+  assign lock_link_address  = misc_q.is_release ? release_lock : request_lock;
   assign release_entry      = op_entry;
   assign request_lock       = misc_q.match_lock;
   assign request_entry      = op_entry;
@@ -2131,12 +2154,11 @@ module hs_flow_arbiter
 
   logic       s3, s3_release, s3_request;
   logic       agent_we, other_we, tail_we, s3_lock_we;
-  /* verilator lint_off UNUSEDSIGNAL */
-  ctx_ctl_t   agent_new;
-  /* verilator lint_on UNUSEDSIGNAL */
+  ctx_state_t agent_state;
+  index_t     agent_lock;
   index_t     other_index, s3_lock_index;
   ctx_state_t other_state;
-  lock_t      s3_lock_new;
+  lock_link_t s3_lock_new;
   logic       s3_lock_place, s3_lock_clear;
   logic       walk_granted_now, walk_refused_now, walk_waits, walk_holds, walk_leaves, walk_next_set;
   logic       next_has_next;
@@ -2144,13 +2166,13 @@ module hs_flow_arbiter
   assign s3         = misc_q.stage == OP_S3;
   assign s3_release = s3 && misc_q.is_release;
   assign s3_request = s3 && !misc_q.is_release;
-  assign next_has_next = (release_next == WALK) ? misc_q.walk_next_valid : ctx_q[release_next].has_next;
+  assign next_has_next = (release_next == WALK) ? misc_q.walk_next_valid : op_entry.tail != release_next;
 
   always_comb begin
     agent_we         = 1'b0;
-    agent_new        = agent_ctl;
     // every operation that writes the agent names its state
-    agent_new.state  = C_FREE;
+    agent_state      = C_FREE;
+    agent_lock       = ctx_q[op_agent].lock;
     other_we         = 1'b0;
     other_index      = release_next;
     other_state      = C_LOOKUP;
@@ -2180,10 +2202,8 @@ module hs_flow_arbiter
         s3_lock_new.chain   = '0;
         s3_lock_new.waiting = next_has_next;
         if (release_next == WALK) begin
-          s3_lock_new.walk_reading = 1'b1;
-          s3_lock_new.walk_preempt = 1'b0;
-          walk_holds               = 1'b1;
-          walk_granted_now         = 1'b1;
+          walk_holds       = 1'b1;
+          walk_granted_now = 1'b1;
         end else begin
           other_we = 1'b1;
         end
@@ -2194,21 +2214,13 @@ module hs_flow_arbiter
       if (op_agent == WALK) begin
         walk_leaves = 1'b1;
       end else begin
-        agent_we           = 1'b1;
-        agent_new.has_next = 1'b0;
-        agent_new.after    = AFTER_FREE;
-        case (agent_ctl.after)
-          AFTER_ALIAS: begin
-            agent_new.state = C_HASH;
-            agent_new.phase = PH_ALIAS;
-          end
-          AFTER_HELD:    agent_new.state = C_HELD;
-          AFTER_VERDICT: agent_new.state = C_VERDICT;
-          AFTER_UNDO: begin
-            agent_new.state = C_KEY;
-            agent_new.phase = PH_UNDO;
-          end
-          default:       agent_new.state = C_FREE;
+        agent_we = 1'b1;
+        case (agent_after)
+          AFTER_ALIAS:   agent_state = C_HASH;
+          AFTER_HELD:    agent_state = C_HELD;
+          AFTER_VERDICT: agent_state = C_VERDICT;
+          AFTER_UNDO:    agent_state = C_KEY;
+          default:       agent_state = C_FREE;
         endcase
       end
     end
@@ -2216,19 +2228,17 @@ module hs_flow_arbiter
     if (s3_request) begin
       s3_lock_index = request_lock;
       s3_lock_new   = request_entry;
-      agent_new.lock = request_lock;
+      agent_lock    = request_lock;
       if (misc_q.match) begin
         if (preempt_now) begin
           // the walk gives its slice up, and its read is dropped by tag
-          s3_lock_we               = 1'b1;
-          s3_lock_new.holder       = op_agent;
-          s3_lock_new.tail         = op_agent;
-          s3_lock_new.chain        = '0;
-          s3_lock_new.waiting      = 1'b0;
-          s3_lock_new.walk_reading = 1'b0;
-          s3_lock_new.walk_preempt = 1'b0;
-          agent_we                 = 1'b1;
-          agent_new.state          = C_LOOKUP;
+          s3_lock_we          = 1'b1;
+          s3_lock_new.holder  = op_agent;
+          s3_lock_new.tail    = op_agent;
+          s3_lock_new.chain   = '0;
+          s3_lock_new.waiting = 1'b0;
+          agent_we            = 1'b1;
+          agent_state         = C_LOOKUP;
         end else if (op_agent == WALK && walk_preemptible) begin
           walk_refused_now = 1'b1;
         end else begin
@@ -2240,36 +2250,32 @@ module hs_flow_arbiter
           if (op_agent != WALK && request_holder != WALK && op_same_key && !request_entry.waiting) begin
             s3_lock_new.chain = request_entry.chain + 1'b1;
             agent_we          = 1'b1;
-            agent_new.state   = C_CHAIN;
+            agent_state       = C_CHAIN;
           end else begin
             s3_lock_new.waiting = 1'b1;
             if (op_agent == WALK) begin
               walk_waits = 1'b1;
             end else begin
-              agent_we        = 1'b1;
-              agent_new.state = C_WAIT;
+              agent_we    = 1'b1;
+              agent_state = C_WAIT;
             end
           end
         end
       end else if (misc_q.free_ok) begin
-        s3_lock_we                = 1'b1;
-        s3_lock_place             = 1'b1;
-        s3_lock_index             = misc_q.free_lock;
-        s3_lock_new.valid         = 1'b1;
-        s3_lock_new.row           = op_row;
-        s3_lock_new.holder        = op_agent;
-        s3_lock_new.tail          = op_agent;
-        s3_lock_new.chain         = '0;
-        s3_lock_new.waiting       = 1'b0;
-        s3_lock_new.walk_reading  = op_agent == WALK;
-        s3_lock_new.walk_preempt  = op_agent == WALK && walk_preemptible;
-        agent_new.lock            = misc_q.free_lock;
+        s3_lock_we          = 1'b1;
+        s3_lock_place       = 1'b1;
+        s3_lock_index       = misc_q.free_lock;
+        s3_lock_new.holder  = op_agent;
+        s3_lock_new.tail    = op_agent;
+        s3_lock_new.chain   = '0;
+        s3_lock_new.waiting = 1'b0;
+        agent_lock          = misc_q.free_lock;
         if (op_agent == WALK) begin
           walk_holds       = 1'b1;
           walk_granted_now = 1'b1;
         end else begin
-          agent_we        = 1'b1;
-          agent_new.state = C_LOOKUP;
+          agent_we    = 1'b1;
+          agent_state = C_LOOKUP;
         end
       end else if (op_agent == WALK) begin
         walk_refused_now = 1'b1;
@@ -2312,7 +2318,6 @@ module hs_flow_arbiter
   logic       finish, finish_free, finish_settle;
   ctx_state_t finish_state;
   after_t     finish_after;
-  logic       finish_after_set;
   logic [PENDING-1:0] finish_pend_match;
 
   assign finish = handler_state == H_FINISH;
@@ -2322,25 +2327,21 @@ module hs_flow_arbiter
     finish_after  = AFTER_FREE;
     finish_free   = 1'b0;
     finish_settle = 1'b0;
-    finish_after_set = 1'b0;
     if (handler_job == J_NONE) begin
       if (handler_was_policy)   finish_state = C_POLICY;
       else if (handler_was_nat) finish_state = C_NATPORT;
       else begin
         if (handler_translated) finish_after = AFTER_ALIAS;
         else if (handler_hold)  finish_after = AFTER_HELD;
-        finish_after_set = handler_translated || handler_hold;
         // a taken port whose insert found no room goes back
         finish_free = handler_no_room && handler_nat_valid;
       end
     end else if ((handler_job == J_ECC && (ctx_q[handler_ctx].phase == PH_ALIAS || ctx_q[handler_ctx].phase == PH_UNDO))
                  || (handler_job == J_ALIAS && job_no_room)) begin
-      finish_after     = AFTER_UNDO;
-      finish_after_set = 1'b1;
+      finish_after  = AFTER_UNDO;
     end else if (handler_job == J_ALIAS) begin
-      finish_after     = AFTER_VERDICT;
-      finish_after_set = 1'b1;
-      finish_settle    = 1'b1;
+      finish_after  = AFTER_VERDICT;
+      finish_settle = 1'b1;
     end else if (handler_job == J_UNDO) begin
       finish_free   = 1'b1;
       finish_settle = 1'b1;
@@ -2408,7 +2409,7 @@ module hs_flow_arbiter
       if (|state_hit[i])
         ctx_d[i].state = ctx_state_t'(
             ({5{state_hit[i][18]}} & (desc.flags.nat_key ? C_ISSUE : C_INTAKE))
-          | ({5{state_hit[i][17]}} & agent_new.state)
+          | ({5{state_hit[i][17]}} & agent_state)
           | ({5{state_hit[i][16]}} & other_state)
           | ({5{state_hit[i][15]}} & (rrb_found ? C_RRB : C_ISSUE))
           | ({5{state_hit[i][14]}} & rrb_copy_state)
@@ -2424,11 +2425,8 @@ module hs_flow_arbiter
           | ({5{state_hit[i][3] || state_hit[i][2] || state_hit[i][1]}} & C_READY)
           | ({5{state_hit[i][0]}}  & C_FREE));
 
-      if (intake_take && intake_new == index_t'(i)) begin
-        ctx_d[i].phase    = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
-        ctx_d[i].after    = AFTER_FREE;
-        ctx_d[i].has_next = 1'b0;
-      end
+      if (intake_take && intake_new == index_t'(i))
+        ctx_d[i].phase = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
 
       // A release ends the context's part in the chain and may start its
       // alias or undo step, and a request names its lock. Fields that an
@@ -2436,21 +2434,23 @@ module hs_flow_arbiter
       // the port's read of the context.
       if (agent_we && op_agent == index_t'(i)) begin
         if (s3_release) begin
-          if (agent_ctl.after == AFTER_ALIAS || agent_ctl.after == AFTER_UNDO)
-            ctx_d[i].phase = (agent_ctl.after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
-          ctx_d[i].after    = AFTER_FREE;
-          ctx_d[i].has_next = 1'b0;
+          if (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO)
+            ctx_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
         end else begin
-          ctx_d[i].lock = agent_new.lock;
+          ctx_d[i].lock = agent_lock;
         end
       end
-      if (tail_we && request_tail == index_t'(i)) begin
-        ctx_d[i].next     = op_agent;
-        ctx_d[i].has_next = 1'b1;
-      end
       if (scan_last && scan_ctx == index_t'(i)) ctx_d[i].phase = scan_next_phase;
-      if (finish && finish_after_set && handler_ctx == index_t'(i)) ctx_d[i].after = finish_after;
     end
+
+  // A context's after step is read only at its release, which always
+  // follows a finish, so every finish writes it and nothing else needs to.
+  assign next_write  = tail_we;
+  assign next_index  = request_tail;
+  assign next_value  = op_agent;
+  assign after_write = finish;
+  assign after_index = handler_ctx;
+  assign after_value = finish_after;
 
 `ifdef VERILATOR
   always_ff @(posedge clk)
@@ -2466,15 +2466,13 @@ module hs_flow_arbiter
   always_comb
     for (int e = 0; e < CONTEXTS; e++) begin
       lock_d[e] = lock_q[e];
-      // The row and valid bit change only when an entry is taken or cleared,
-      // so they never pass through the port's read of the entry.
-      if (s3_lock_we && s3_lock_index == index_t'(e)) begin
-        lock_d[e]       = s3_lock_new;
-        lock_d[e].valid = s3_lock_place || (lock_q[e].valid && !s3_lock_clear);
-        lock_d[e].row   = s3_lock_place ? op_row : s3_lock_clear ? '0 : lock_q[e].row;
-      end
-      if (walk_read_done && misc_q.walk_lock == index_t'(e)) lock_d[e].walk_reading = 1'b0;
+      if (s3_lock_place && s3_lock_index == index_t'(e)) lock_d[e] = '{valid: 1'b1, row: op_row};
+      if (s3_lock_clear && s3_lock_index == index_t'(e)) lock_d[e] = '0;
     end
+
+  assign lock_link_write = s3_lock_we;
+  assign lock_link_index = s3_lock_index;
+  assign lock_link_new   = s3_lock_new;
 
   // in-progress list: a taken port enters with its primary slot, ends are removed, the walk's deletes
   logic [2:0] pend_first, pend_second;
@@ -2543,15 +2541,20 @@ module hs_flow_arbiter
     if (preempt_now) begin
       misc_d.walk_stale[misc_q.walk_tag] = 1'b1;
       misc_d.walk_state                  = WS_IDLE;
+      misc_d.walk_reading                = 1'b0;
+      misc_d.walk_preempt                = 1'b0;
     end
     if (walk_waits) begin
       misc_d.walk_state = WS_WAITING;
       misc_d.walk_lock  = request_lock;
     end
     if (walk_holds) begin
-      misc_d.walk_state = WS_HOLDING;
+      misc_d.walk_state   = WS_HOLDING;
+      misc_d.walk_reading = 1'b1;
+      misc_d.walk_preempt = s3_request && walk_preemptible;
       if (s3_request) misc_d.walk_lock = misc_q.free_lock;
     end
+    if (walk_read_done) misc_d.walk_reading = 1'b0;
     if (walk_next_set) begin
       misc_d.walk_next       = op_agent;
       misc_d.walk_next_valid = 1'b1;
@@ -2585,7 +2588,7 @@ module hs_flow_arbiter
   index_t hand_to;
   assign hand_over = misc_q.stage == OP_S3 && misc_q.is_release && misc_q.agent != WALK
                   && op_entry.chain != '0;
-  assign hand_to   = ctx_q[misc_q.agent].next;
+  assign hand_to   = agent_next;
 
   always_ff @(posedge clk) begin
     if (intake_take) begin
@@ -2676,7 +2679,7 @@ module hs_flow_arbiter
     events_d[1]  = verdict_pop && verdict.forward;
     events_d[2]  = verdict_pop && !verdict.forward;
     events_d[3]  = rrb_copy_done && rrb_copy_hit;
-    events_d[4]  = s3_request && agent_we && agent_new.state == C_CHAIN;
+    events_d[4]  = s3_request && agent_we && agent_state == C_CHAIN;
     events_d[5]  = preempt_now;
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
@@ -2690,7 +2693,7 @@ module hs_flow_arbiter
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
     events_d[13] = issue_accepted;
     events_d[14] = handler_write_accepted;
-    events_d[15] = s3_request && agent_we && agent_new.state == C_WAIT;
+    events_d[15] = s3_request && agent_we && agent_state == C_WAIT;
   end
 
   always_ff @(posedge clk or negedge rst_n)
