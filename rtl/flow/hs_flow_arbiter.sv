@@ -190,8 +190,19 @@ module hs_flow_arbiter
   typedef struct packed {
     ctx_state_t state;
     phase_t     phase;
-    index_t     lock;
   } ctx_ctl_t;
+
+  // The testbench finds a context's lock through ctx_q, so in simulation
+  // the view of a context also carries its lock as the lock RAMs hold it.
+`ifdef VERILATOR
+  typedef struct packed {
+    ctx_state_t state;
+    phase_t     phase;
+    index_t     lock;
+  } ctx_view_t;
+`else
+  typedef ctx_ctl_t ctx_view_t;
+`endif
 
   typedef struct packed {
     logic   valid;
@@ -254,16 +265,17 @@ module hs_flow_arbiter
     index_t          rrb_victim;
   } misc_t;
 
-  ctx_ctl_t [CONTEXTS-1:0] ctx_q, ctx_d;
+  ctx_ctl_t [CONTEXTS-1:0] ctl_q, ctl_d;
   lock_t    [CONTEXTS-1:0] lock_q, lock_d;
   rrb_tag_t [CONTEXTS-1:0] tag_q, tag_d;
   pend_t    [PENDING-1:0]  pend_q, pend_d;
   misc_t                   misc_q, misc_d;
+  ctx_view_t [CONTEXTS-1:0] ctx_q;
 
   // The disagreement output of the triplicated registers is left open.
   /* verilator lint_off PINMISSING */
-  hs_tmr_reg #(.WIDTH($bits(ctx_q))) ctx_reg (
-    .clk, .rst_n, .en(1'b1), .d(ctx_d), .q(ctx_q)
+  hs_tmr_reg #(.WIDTH($bits(ctl_q))) ctx_reg (
+    .clk, .rst_n, .en(1'b1), .d(ctl_d), .q(ctl_q)
   );
   hs_tmr_reg #(.WIDTH($bits(lock_q))) lock_reg (
     .clk, .rst_n, .en(1'b1), .d(lock_d), .q(lock_q)
@@ -279,7 +291,9 @@ module hs_flow_arbiter
   // The links of each lock entry, and the next context and after step of
   // each context, are written and read by one port each, so they are held
   // in triplicated RAMs. A context has a next in its chain exactly when it
-  // is not its lock's tail, so that flag is not stored.
+  // is not its lock's tail, so that flag is not stored. A context's lock
+  // has one writer and a RAM for each of its six readers.
+  index_t     agent_lock_read, lookup_lock, scan_lock, ready_lock, take_lock, nat_lock;
   logic       lock_link_write;
   index_t     lock_link_index, lock_link_address;
   lock_link_t lock_link_new, op_entry;
@@ -741,7 +755,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (rrb_start) begin
       rrb_copy_ctx   <= lookup_ctx;
-      rrb_copy_lock  <= ctx_q[lookup_ctx].lock;
+      rrb_copy_lock  <= lookup_lock;
       rrb_copy_entry <= rrb_entry;
       rrb_copy_slot  <= {lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS], tag_q[rrb_entry].slot[ROW_SLOT_BITS-1:0]};
       rrb_copy_bad   <= 1'b0;
@@ -950,7 +964,7 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk)
     if (scan_store_hit || scan_store_home) begin
-      scan_base   <= {ctx_q[scan_ctx].lock, scan_store_home, 2'b00};
+      scan_base   <= {scan_lock, scan_store_home, 2'b00};
       scan_to_ctx <= 1'b0;
     end else if (scan_store_alias) begin
       scan_base   <= {scan_ctx, 3'd5};
@@ -1047,7 +1061,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (feed_start) begin
       feed_ctx       <= lowest(in_state[C_READY]);
-      feed_lock      <= ctx_q[lowest(in_state[C_READY])].lock;
+      feed_lock      <= ready_lock;
       feed_bad       <= 1'b0;
       feed_ctx_words <= '0;
     end
@@ -1221,7 +1235,7 @@ module hs_flow_arbiter
       handler_ecc_slot    <= take_ecc_slot;
       handler_nat_valid   <= ctx_nat_valid[take_ctx];
       handler_slot        <= take_slot;
-      handler_lock        <= ctx_q[take_ctx].lock;
+      handler_lock        <= take_lock;
       handler_fields      <= take_fields;
     end
 
@@ -1999,13 +2013,13 @@ module hs_flow_arbiter
   lookup_t     scan_lookup_next, lookup_write_data, finish_lookup;
   logic        lookup_write, finish_write, finish_wait;
 
-  assign scan_row    = (scan_phase == PH_LOCKLESS) ? {1'b1, scan_ctx} : {1'b0, ctx_q[scan_ctx].lock};
-  assign take_row    = {1'b0, ctx_q[take_ctx].lock};
+  assign scan_row    = (scan_phase == PH_LOCKLESS) ? {1'b1, scan_ctx} : {1'b0, scan_lock};
+  assign take_row    = {1'b0, take_lock};
   assign feed_row    = {1'b0, feed_lock};
-  assign lookup_row  = {1'b0, ctx_q[lookup_ctx].lock};
+  assign lookup_row  = {1'b0, lookup_lock};
   assign rrb_row     = {1'b0, rrb_copy_lock};
   assign handler_row = {1'b0, handler_lock};
-  assign nat_row     = {1'b0, ctx_q[nat_ctx].lock};
+  assign nat_row     = {1'b0, nat_lock};
 
   always_comb begin
     scan_lookup_next = scan_lookup;
@@ -2142,7 +2156,7 @@ module hs_flow_arbiter
   lock_link_t release_entry, request_entry;
 
   assign op_agent           = misc_q.agent;
-  assign release_lock       = (op_agent == WALK) ? misc_q.walk_lock : ctx_q[op_agent].lock;
+  assign release_lock       = (op_agent == WALK) ? misc_q.walk_lock : agent_lock_read;
   assign release_next_valid = (op_agent == WALK) ? misc_q.walk_next_valid : op_entry.tail != op_agent;
   assign release_next       = (op_agent == WALK) ? misc_q.walk_next : agent_next;
   assign lock_link_address  = misc_q.is_release ? release_lock : request_lock;
@@ -2172,7 +2186,7 @@ module hs_flow_arbiter
     agent_we         = 1'b0;
     // every operation that writes the agent names its state
     agent_state      = C_FREE;
-    agent_lock       = ctx_q[op_agent].lock;
+    agent_lock       = request_lock;
     other_we         = 1'b0;
     other_index      = release_next;
     other_state      = C_LOOKUP;
@@ -2358,19 +2372,36 @@ module hs_flow_arbiter
 
   // commands of the other units
   index_t feed_next, nat_next;
-  logic   nat_closed_go, key_request_go;
+  logic   nat_closed_go;
   assign feed_next      = lowest(in_state[C_READY]);
   assign nat_next       = lowest(in_state[C_NATPORT]);
   assign lookup_go      = lookup_any && (!rrb_found || rrb_start);
   assign nat_closed_go  = nat_any && !pool_open && !nat_busy;
-  assign key_request_go = scan_key_write || hash_key_write || undo_key_write;
+
+  // A unit whose commands never fall in one cycle names its context once.
+  // The key port writes for a descriptor or a step, the feeder starts or
+  // sends, the handler takes a context or finishes it, and a NAT port
+  // comes from the pool only while no closed pool is answered.
+  logic       key_go, feed_go, handler_go, nat_go;
+  index_t     feed_index, handler_index, nat_index;
+  ctx_state_t key_state, feed_state_next, handler_state_next;
+  assign key_go             = key_write;
+  assign key_state          = !intake_take ? C_REQUEST : desc.flags.nat_key ? C_ISSUE : C_INTAKE;
+  assign feed_go            = feed_start || feed_send;
+  assign feed_index         = feed_send ? feed_ctx : feed_next;
+  assign feed_state_next    = feed_send ? C_DATAPATH : C_FEED;
+  assign handler_go         = handler_start_result || handler_start_job || finish;
+  assign handler_index      = finish ? handler_ctx : take_ctx;
+  assign handler_state_next = finish ? finish_state : C_HANDLER;
+  assign nat_go             = alloc_done || nat_closed_go;
+  assign nat_index          = alloc_done ? nat_ctx : nat_next;
 
   // State commands. Each one names a context in a state that no other
   // command serves, so two never meet on a context, and a context's new
   // state is the OR of the values of the commands that name it. This keeps
   // a priority chain out of every state bit. A simulation check stops the
   // run if two commands ever meet.
-  localparam int STATE_COMMANDS = 19;
+  localparam int STATE_COMMANDS = 13;
   logic [CONTEXTS-1:0][STATE_COMMANDS-1:0] state_hit;
   ctx_state_t rrb_copy_state;
   assign rrb_copy_state = !rrb_copy_hit ? C_ISSUE : (ctx_q[rrb_copy_ctx].phase == PH_UNDO) ? C_JOB : C_READY;
@@ -2378,8 +2409,8 @@ module hs_flow_arbiter
   always_comb
     for (int i = 0; i < CONTEXTS; i++) begin
       state_hit[i] = {
-        // intake, lock port
-        intake_take && intake_new == index_t'(i),
+        // key port, lock port
+        key_go && key_write_index == index_t'(i),
         agent_we && op_agent == index_t'(i),
         other_we && other_index == index_t'(i),
         // lookups and reads
@@ -2387,60 +2418,48 @@ module hs_flow_arbiter
         rrb_copy_done && rrb_copy_ctx == index_t'(i),
         issue_accepted && issue_ctx == index_t'(i),
         scan_last && scan_ctx == index_t'(i),
-        // new keys in place, the hash, the feeder and the handler
-        key_request_go && key_write_index == index_t'(i),
+        // the hash, the feeder and the handler
         hash_read_start && hash_next == index_t'(i),
-        feed_start && feed_next == index_t'(i),
-        feed_send && feed_ctx == index_t'(i),
-        handler_start_result && result.ctx == index_t'(i),
-        handler_start_job && job_ctx == index_t'(i),
-        finish && handler_ctx == index_t'(i),
-        // packets held on an insert that is over go, with a drop after an undo
-        finish && finish_settle && in_state[C_HELD][i] && finish_pend_match[ctx_held_on[i]],
-        // first-packet answers and NAT ports
-        in_state[C_POLICY][i] && ctx_guard_done[i] && ctx_policy_done[i],
-        alloc_done && nat_ctx == index_t'(i),
-        nat_closed_go && nat_next == index_t'(i),
+        feed_go && feed_index == index_t'(i),
+        handler_go && handler_index == index_t'(i),
+        // packets held on an insert that is over go, with a drop after an
+        // undo, and first-packet answers
+        (finish && finish_settle && in_state[C_HELD][i] && finish_pend_match[ctx_held_on[i]])
+          || (in_state[C_POLICY][i] && ctx_guard_done[i] && ctx_policy_done[i]),
+        // NAT ports
+        nat_go && nat_index == index_t'(i),
         // held verdicts leave
         verdict_beat == 2'd2 && verdict_ctx == index_t'(i)
       };
 
-      ctx_d[i] = ctx_q[i];
+      ctl_d[i] = ctl_q[i];
       if (|state_hit[i])
-        ctx_d[i].state = ctx_state_t'(
-            ({5{state_hit[i][18]}} & (desc.flags.nat_key ? C_ISSUE : C_INTAKE))
-          | ({5{state_hit[i][17]}} & agent_state)
-          | ({5{state_hit[i][16]}} & other_state)
-          | ({5{state_hit[i][15]}} & (rrb_found ? C_RRB : C_ISSUE))
-          | ({5{state_hit[i][14]}} & rrb_copy_state)
-          | ({5{state_hit[i][13]}} & C_READ)
-          | ({5{state_hit[i][12]}} & scan_next_state)
-          | ({5{state_hit[i][11]}} & C_REQUEST)
-          | ({5{state_hit[i][10]}} & C_HASHING)
-          | ({5{state_hit[i][9]}}  & C_FEED)
-          | ({5{state_hit[i][8]}}  & C_DATAPATH)
-          | ({5{state_hit[i][7] || state_hit[i][6]}} & C_HANDLER)
-          | ({5{state_hit[i][5]}}  & finish_state)
-          | ({5{state_hit[i][4]}}  & C_VERDICT)
-          | ({5{state_hit[i][3] || state_hit[i][2] || state_hit[i][1]}} & C_READY)
+        ctl_d[i].state = ctx_state_t'(
+            ({5{state_hit[i][12]}} & key_state)
+          | ({5{state_hit[i][11]}} & agent_state)
+          | ({5{state_hit[i][10]}} & other_state)
+          | ({5{state_hit[i][9]}}  & (rrb_found ? C_RRB : C_ISSUE))
+          | ({5{state_hit[i][8]}}  & rrb_copy_state)
+          | ({5{state_hit[i][7]}}  & C_READ)
+          | ({5{state_hit[i][6]}}  & scan_next_state)
+          | ({5{state_hit[i][5]}}  & C_HASHING)
+          | ({5{state_hit[i][4]}}  & feed_state_next)
+          | ({5{state_hit[i][3]}}  & handler_state_next)
+          | ({5{state_hit[i][2]}}  & (in_state[C_HELD][i] ? C_VERDICT : C_READY))
+          | ({5{state_hit[i][1]}}  & C_READY)
           | ({5{state_hit[i][0]}}  & C_FREE));
 
-      if (intake_take && intake_new == index_t'(i))
-        ctx_d[i].phase = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
+      if (key_go && intake_take && key_write_index == index_t'(i))
+        ctl_d[i].phase = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
 
       // A release ends the context's part in the chain and may start its
       // alias or undo step, and a request names its lock. Fields that an
       // operation leaves alone are not written, so they never pass through
       // the port's read of the context.
-      if (agent_we && op_agent == index_t'(i)) begin
-        if (s3_release) begin
-          if (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO)
-            ctx_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
-        end else begin
-          ctx_d[i].lock = agent_lock;
-        end
-      end
-      if (scan_last && scan_ctx == index_t'(i)) ctx_d[i].phase = scan_next_phase;
+      if (agent_we && s3_release && op_agent == index_t'(i)
+          && (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO))
+        ctl_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
+      if (scan_last && scan_ctx == index_t'(i)) ctl_d[i].phase = scan_next_phase;
     end
 
   // A context's after step is read only at its release, which always
@@ -2452,10 +2471,43 @@ module hs_flow_arbiter
   assign after_index = handler_ctx;
   assign after_value = finish_after;
 
+  localparam int LOCK_READS = 6;
+  index_t lock_read_address [LOCK_READS];
+  index_t lock_read_data    [LOCK_READS];
+  assign lock_read_address = '{op_agent, lookup_ctx, scan_ctx, feed_next, take_ctx, nat_ctx};
+
+  for (genvar r = 0; r < LOCK_READS; r++) begin : lock_read
+    hs_arbiter_tmr_ram #(.WIDTH($bits(index_t))) ctx_lock_ram (
+      .clk, .write(agent_we && s3_request), .write_address(op_agent), .write_data(agent_lock),
+      .read_address(lock_read_address[r]), .read_data(lock_read_data[r])
+    );
+  end
+
+  always_comb
+    for (int i = 0; i < CONTEXTS; i++) begin
 `ifdef VERILATOR
-  always_ff @(posedge clk)
+      ctx_q[i] = '{state: ctl_q[i].state, phase: ctl_q[i].phase,
+                   lock: (lock_read[0].ctx_lock_ram.copy0[i] & lock_read[0].ctx_lock_ram.copy1[i])
+                       | (lock_read[0].ctx_lock_ram.copy1[i] & lock_read[0].ctx_lock_ram.copy2[i])
+                       | (lock_read[0].ctx_lock_ram.copy0[i] & lock_read[0].ctx_lock_ram.copy2[i])};
+`else
+      ctx_q[i] = ctl_q[i];
+`endif
+    end
+
+  assign agent_lock_read = lock_read_data[0];
+  assign lookup_lock     = lock_read_data[1];
+  assign scan_lock       = lock_read_data[2];
+  assign ready_lock      = lock_read_data[3];
+  assign take_lock       = lock_read_data[4];
+  assign nat_lock        = lock_read_data[5];
+
+`ifdef VERILATOR
+  always_ff @(posedge clk) begin
     for (int i = 0; i < CONTEXTS; i++)
       if ($countones(state_hit[i]) > 1) $error("two state commands meet on context %0d", i);
+    if (alloc_done && nat_closed_go) $error("a NAT port came in while the closed pool was answered");
+  end
 `endif
 
   // lock table: the update stage, and the end of the walk's read
