@@ -128,7 +128,10 @@ module hs_flow_arbiter
   input  logic [15:0]         walk_query_port,
   output logic                walk_query_pending,
   input  logic                walk_pend_add,
+  // the walk's entries are never looked up by slot
+  /* verilator lint_off UNUSEDSIGNAL */
   input  slot_t               walk_pend_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]         walk_pend_port,
   output logic                walk_pend_room,
   input  logic                walk_pend_remove,
@@ -227,7 +230,6 @@ module hs_flow_arbiter
   typedef struct packed {
     logic        valid;
     logic        walk;          // a delete of the walk's, no packets wait on it
-    slot_t       slot;
     logic [15:0] port;
   } pend_t;
 
@@ -266,20 +268,35 @@ module hs_flow_arbiter
   } misc_t;
 
   ctx_ctl_t [CONTEXTS-1:0] ctl_q, ctl_d;
-  lock_t    [CONTEXTS-1:0] lock_q, lock_d;
+  lock_t    [CONTEXTS-1:0] lock_q;
+  lock_t                   lock_d;
   rrb_tag_t [CONTEXTS-1:0] tag_q, tag_d;
   pend_t    [PENDING-1:0]  pend_q, pend_d;
+  slot_t    [PENDING-1:0]  pend_slot_q;
+  slot_t                   pend_slot_d;
   misc_t                   misc_q, misc_d;
   ctx_view_t [CONTEXTS-1:0] ctx_q;
+  logic [CONTEXTS-1:0]     ctl_load, lock_load;
+  logic [PENDING-1:0]      pend_slot_load;
 
-  // The disagreement output of the triplicated registers is left open.
+  // A context, a lock row and an in-progress slot load only when a command
+  // names them, so their copies take the enable on the flip-flops' clock
+  // enable and the fabric keeps no hold multiplexer. The disagreement
+  // output of the triplicated registers is left open.
   /* verilator lint_off PINMISSING */
-  hs_tmr_reg #(.WIDTH($bits(ctl_q))) ctx_reg (
-    .clk, .rst_n, .en(1'b1), .d(ctl_d), .q(ctl_q)
-  );
-  hs_tmr_reg #(.WIDTH($bits(lock_q))) lock_reg (
-    .clk, .rst_n, .en(1'b1), .d(lock_d), .q(lock_q)
-  );
+  for (genvar i = 0; i < CONTEXTS; i++) begin : ctx_entry
+    hs_tmr_reg #(.WIDTH($bits(ctx_ctl_t))) ctl_reg (
+      .clk, .rst_n, .en(ctl_load[i]), .d(ctl_d[i]), .q(ctl_q[i])
+    );
+    hs_tmr_reg #(.WIDTH($bits(lock_t))) lock_reg (
+      .clk, .rst_n, .en(lock_load[i]), .d(lock_d), .q(lock_q[i])
+    );
+  end
+  for (genvar p = 0; p < PENDING; p++) begin : pend_entry
+    hs_tmr_reg #(.WIDTH($bits(slot_t))) slot_reg (
+      .clk, .rst_n, .en(pend_slot_load[p]), .d(pend_slot_d), .q(pend_slot_q[p])
+    );
+  end
   hs_tmr_reg #(.WIDTH($bits(pend_q))) pend_reg (
     .clk, .rst_n, .en(1'b1), .d(pend_d), .q(pend_q)
   );
@@ -293,7 +310,7 @@ module hs_flow_arbiter
   // in triplicated RAMs. A context has a next in its chain exactly when it
   // is not its lock's tail, so that flag is not stored. A context's lock
   // has one writer and a RAM for each of its six readers.
-  index_t     agent_lock_read, lookup_lock, scan_lock, ready_lock, take_lock, nat_lock;
+  index_t     agent_lock_read, lookup_lock, scan_lock, feed_next_lock, take_lock, nat_lock;
   logic       lock_link_write;
   index_t     lock_link_index, lock_link_address;
   lock_link_t lock_link_new, op_entry;
@@ -625,7 +642,7 @@ module hs_flow_arbiter
   flow_key_t     op_key;
   logic [CONTEXTS-1:0] match_vector, free_vector;
   index_t        match_index, free_index;
-  logic [5:0]    free_count;
+  logic          free_some, free_two;
   /* verilator lint_off UNUSEDSIGNAL */
   key_entry_t    lock_key_entry;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -667,11 +684,13 @@ module hs_flow_arbiter
   assign walk_lock_ready = op_start && !op_start_release && op_start_agent == WALK;
 
   always_comb begin
-    free_count = '0;
+    free_some = 1'b0;
+    free_two  = 1'b0;
     for (int e = 0; e < CONTEXTS; e++) begin
       match_vector[e] = lock_q[e].valid && lock_q[e].row == op_row;
       free_vector[e]  = !lock_q[e].valid;
-      free_count      = free_count + 6'(free_vector[e]);
+      free_two        = free_two || (free_some && free_vector[e]);
+      free_some       = free_some || free_vector[e];
     end
     match_index = lowest(match_vector);
     free_index  = lowest(free_vector);
@@ -1061,7 +1080,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (feed_start) begin
       feed_ctx       <= lowest(in_state[C_READY]);
-      feed_lock      <= ready_lock;
+      feed_lock      <= feed_next_lock;
       feed_bad       <= 1'b0;
       feed_ctx_words <= '0;
     end
@@ -1250,7 +1269,7 @@ module hs_flow_arbiter
   assign result_slot = {take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.hit_slot};
   always_comb
     for (int p = 0; p < PENDING; p++)
-      pend_insert_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].slot == result_slot;
+      pend_insert_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_slot_q[p] == result_slot;
 
   // the handler writes the chain's record into the lock's words, after any copy or scan store
   assign handler_rec_active = handler_state == H_WRITE && handler_rec_beat < 4'd4;
@@ -2432,9 +2451,9 @@ module hs_flow_arbiter
         verdict_beat == 2'd2 && verdict_ctx == index_t'(i)
       };
 
-      ctl_d[i] = ctl_q[i];
-      if (|state_hit[i])
-        ctl_d[i].state = ctx_state_t'(
+      ctl_load[i]    = |state_hit[i];
+      ctl_d[i].phase = ctl_q[i].phase;
+      ctl_d[i].state = ctx_state_t'(
             ({5{state_hit[i][12]}} & key_state)
           | ({5{state_hit[i][11]}} & agent_state)
           | ({5{state_hit[i][10]}} & other_state)
@@ -2452,10 +2471,7 @@ module hs_flow_arbiter
       if (key_go && intake_take && key_write_index == index_t'(i))
         ctl_d[i].phase = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
 
-      // A release ends the context's part in the chain and may start its
-      // alias or undo step, and a request names its lock. Fields that an
-      // operation leaves alone are not written, so they never pass through
-      // the port's read of the context.
+      // a release may start the alias or undo step
       if (agent_we && s3_release && op_agent == index_t'(i)
           && (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO))
         ctl_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
@@ -2498,7 +2514,7 @@ module hs_flow_arbiter
   assign agent_lock_read = lock_read_data[0];
   assign lookup_lock     = lock_read_data[1];
   assign scan_lock       = lock_read_data[2];
-  assign ready_lock      = lock_read_data[3];
+  assign feed_next_lock      = lock_read_data[3];
   assign take_lock       = lock_read_data[4];
   assign nat_lock        = lock_read_data[5];
 
@@ -2515,12 +2531,10 @@ module hs_flow_arbiter
   assign walk_read_done = resp_take && resp_walk && resp.epoch == epoch && resp.last && !resp_stale_walk
                        && misc_q.walk_state == WS_HOLDING;
 
+  assign lock_d = s3_lock_place ? '{valid: 1'b1, row: op_row} : '0;
   always_comb
-    for (int e = 0; e < CONTEXTS; e++) begin
-      lock_d[e] = lock_q[e];
-      if (s3_lock_place && s3_lock_index == index_t'(e)) lock_d[e] = '{valid: 1'b1, row: op_row};
-      if (s3_lock_clear && s3_lock_index == index_t'(e)) lock_d[e] = '0;
-    end
+    for (int e = 0; e < CONTEXTS; e++)
+      lock_load[e] = (s3_lock_place || s3_lock_clear) && s3_lock_index == index_t'(e);
 
   assign lock_link_write = s3_lock_we;
   assign lock_link_index = s3_lock_index;
@@ -2540,16 +2554,23 @@ module hs_flow_arbiter
       if (pend_free_after[p]) pend_second = 3'(p);
   end
 
+  assign pend_slot_d = {nat_slot[SLOT_BITS-1:ROW_SLOT_BITS], nat_empty_slot};
+
   always_comb
     for (int p = 0; p < PENDING; p++) begin
-      pend_d[p] = pend_q[p];
-      if (alloc_done && !alloc_empty && pend_first == 3'(p))
-        pend_d[p] = '{valid: 1'b1, walk: 1'b0, port: alloc_port,
-                      slot: {nat_slot[SLOT_BITS-1:ROW_SLOT_BITS], nat_empty_slot}};
-      if (walk_pend_add && pend_second == 3'(p) && pend_free_after[p])
-        pend_d[p] = '{valid: 1'b1, walk: 1'b1, slot: walk_pend_slot, port: walk_pend_port};
-      if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_d[p] = '0;
-      if (walk_pend_remove && pend_q[p].valid && pend_q[p].walk && pend_q[p].port == walk_pend_port) pend_d[p] = '0;
+      pend_d[p]         = pend_q[p];
+      pend_slot_load[p] = alloc_done && !alloc_empty && pend_first == 3'(p);
+      if (pend_slot_load[p]) pend_d[p] = '{valid: 1'b1, walk: 1'b0, port: alloc_port};
+      // Only a translation is looked up by its slot, so a walk's entry
+      // leaves the slot as it was, and a removal clears the valid bit alone.
+      if (walk_pend_add && pend_second == 3'(p) && pend_free_after[p]) begin
+        pend_d[p].valid = 1'b1;
+        pend_d[p].walk  = 1'b1;
+        pend_d[p].port  = walk_pend_port;
+      end
+      if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_d[p].valid = 1'b0;
+      if (walk_pend_remove && pend_q[p].valid && pend_q[p].walk && pend_q[p].port == walk_pend_port)
+        pend_d[p].valid = 1'b0;
     end
 
   // recent-record tags: cleared while the beats are written, set when done
@@ -2576,8 +2597,7 @@ module hs_flow_arbiter
         misc_d.match_lock = match_index;
         misc_d.free_lock  = free_index;
         // one entry is kept for the walk
-        misc_d.free_ok    = free_count >= 6'd2
-                         || (free_count == 6'd1 && (misc_q.agent == WALK || misc_q.walk_state != WS_IDLE));
+        misc_d.free_ok    = free_two || (free_some && (misc_q.agent == WALK || misc_q.walk_state != WS_IDLE));
       end
       OP_S2: misc_d.stage = OP_S3;
       OP_S3: misc_d.stage = OP_IDLE;
