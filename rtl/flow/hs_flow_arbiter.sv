@@ -227,8 +227,9 @@ module hs_flow_arbiter
     slot_t      slot;
   } rrb_tag_t;
 
+  // An in-progress entry is its valid bit, and what it names, held apart
+  // and loaded only when the entry is taken.
   typedef struct packed {
-    logic        valid;
     logic        walk;          // a delete of the walk's, no packets wait on it
     logic [15:0] port;
   } pend_t;
@@ -271,13 +272,14 @@ module hs_flow_arbiter
   lock_t    [CONTEXTS-1:0] lock_q;
   lock_t                   lock_d;
   rrb_tag_t [CONTEXTS-1:0] tag_q, tag_d;
+  logic     [PENDING-1:0]  pend_valid_q, pend_valid_d;
   pend_t    [PENDING-1:0]  pend_q, pend_d;
   slot_t    [PENDING-1:0]  pend_slot_q;
   slot_t                   pend_slot_d;
   misc_t                   misc_q, misc_d;
   ctx_view_t [CONTEXTS-1:0] ctx_q;
   logic [CONTEXTS-1:0]     ctl_load, lock_load;
-  logic [PENDING-1:0]      pend_slot_load;
+  logic [PENDING-1:0]      pend_load, pend_slot_load;
 
   // A context, a lock row and an in-progress slot load only when a command
   // names them, so their copies take the enable on the flip-flops' clock
@@ -293,12 +295,15 @@ module hs_flow_arbiter
     );
   end
   for (genvar p = 0; p < PENDING; p++) begin : pend_entry
+    hs_tmr_reg #(.WIDTH($bits(pend_t))) pend_reg (
+      .clk, .rst_n, .en(pend_load[p]), .d(pend_d[p]), .q(pend_q[p])
+    );
     hs_tmr_reg #(.WIDTH($bits(slot_t))) slot_reg (
       .clk, .rst_n, .en(pend_slot_load[p]), .d(pend_slot_d), .q(pend_slot_q[p])
     );
   end
-  hs_tmr_reg #(.WIDTH($bits(pend_q))) pend_reg (
-    .clk, .rst_n, .en(1'b1), .d(pend_d), .q(pend_q)
+  hs_tmr_reg #(.WIDTH(PENDING)) pend_valid_reg (
+    .clk, .rst_n, .en(1'b1), .d(pend_valid_d), .q(pend_valid_q)
   );
   hs_tmr_reg #(.WIDTH($bits(misc_q))) misc_reg (
     .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q)
@@ -1269,7 +1274,7 @@ module hs_flow_arbiter
   assign result_slot = {take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.hit_slot};
   always_comb
     for (int p = 0; p < PENDING; p++)
-      pend_insert_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_slot_q[p] == result_slot;
+      pend_insert_match[p] = pend_valid_q[p] && !pend_q[p].walk && pend_slot_q[p] == result_slot;
 
   // the handler writes the chain's record into the lock's words, after any copy or scan store
   assign handler_rec_active = handler_state == H_WRITE && handler_rec_beat < 4'd4;
@@ -1822,7 +1827,7 @@ module hs_flow_arbiter
 
   assign nat_any = |in_state[C_NATPORT];
   always_comb
-    for (int p = 0; p < PENDING; p++) pend_free_mask[p] = !pend_q[p].valid;
+    for (int p = 0; p < PENDING; p++) pend_free_mask[p] = !pend_valid_q[p];
 
   // a ninth translation waits for a place on the in-progress list
   assign alloc_valid = nat_any && !nat_busy && pool_open && |pend_free_mask;
@@ -2384,7 +2389,7 @@ module hs_flow_arbiter
   // the in-progress entry of the context's port
   always_comb
     for (int p = 0; p < PENDING; p++)
-      finish_pend_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].port == handler_nat_port;
+      finish_pend_match[p] = pend_valid_q[p] && !pend_q[p].walk && pend_q[p].port == handler_nat_port;
 
   assign free_set      = finish && finish_free;
   assign free_set_port = handler_nat_port;
@@ -2546,7 +2551,7 @@ module hs_flow_arbiter
   always_comb begin
     pend_first = '0;
     for (int p = PENDING - 1; p >= 0; p--)
-      if (!pend_q[p].valid) pend_first = 3'(p);
+      if (!pend_valid_q[p]) pend_first = 3'(p);
     pend_free_after = pend_free_mask;
     if (alloc_done && !alloc_empty) pend_free_after[pend_first] = 1'b0;
     pend_second = '0;
@@ -2558,19 +2563,15 @@ module hs_flow_arbiter
 
   always_comb
     for (int p = 0; p < PENDING; p++) begin
-      pend_d[p]         = pend_q[p];
-      pend_slot_load[p] = alloc_done && !alloc_empty && pend_first == 3'(p);
-      if (pend_slot_load[p]) pend_d[p] = '{valid: 1'b1, walk: 1'b0, port: alloc_port};
       // Only a translation is looked up by its slot, so a walk's entry
       // leaves the slot as it was, and a removal clears the valid bit alone.
-      if (walk_pend_add && pend_second == 3'(p) && pend_free_after[p]) begin
-        pend_d[p].valid = 1'b1;
-        pend_d[p].walk  = 1'b1;
-        pend_d[p].port  = walk_pend_port;
-      end
-      if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_d[p].valid = 1'b0;
-      if (walk_pend_remove && pend_q[p].valid && pend_q[p].walk && pend_q[p].port == walk_pend_port)
-        pend_d[p].valid = 1'b0;
+      pend_slot_load[p] = alloc_done && !alloc_empty && pend_first == 3'(p);
+      pend_load[p]      = pend_slot_load[p] || (walk_pend_add && pend_second == 3'(p) && pend_free_after[p]);
+      pend_d[p]         = pend_slot_load[p] ? '{walk: 1'b0, port: alloc_port} : '{walk: 1'b1, port: walk_pend_port};
+      pend_valid_d[p]   = pend_valid_q[p] || pend_load[p];
+      if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_valid_d[p] = 1'b0;
+      if (walk_pend_remove && pend_valid_q[p] && pend_q[p].walk && pend_q[p].port == walk_pend_port)
+        pend_valid_d[p] = 1'b0;
     end
 
   // recent-record tags: cleared while the beats are written, set when done
@@ -2738,7 +2739,7 @@ module hs_flow_arbiter
   always_comb begin
     walk_query_pending = 1'b0;
     for (int p = 0; p < PENDING; p++)
-      if (pend_q[p].valid && pend_q[p].port == walk_query_port) walk_query_pending = 1'b1;
+      if (pend_valid_q[p] && pend_q[p].port == walk_query_port) walk_query_pending = 1'b1;
   end
   assign walk_pend_room = |pend_free_mask;
 
