@@ -142,36 +142,39 @@ module hs_flow_arbiter
   localparam int CONTEXTS = 32;
   localparam int PACKET_CONTEXTS = 30;
   localparam int PENDING = 8;
-  localparam int STATES = 22;
+  localparam int STATES = 25;
   localparam logic [4:0] WALK = 5'd31;
 
   typedef logic [4:0] index_t;
 
   // ------------------------------------------------------------------ control state
 
+  // The codes are not in the order of a packet's steps. They are chosen so
+  // that the states the commands set have few one bits in common, which
+  // keeps the OR of the commands small in every context.
   typedef enum logic [4:0] {
     C_FREE     = 5'd0,
-    C_INTAKE   = 5'd1,   // new descriptor, waiting for the lock port
-    C_REQUEST  = 5'd2,   // alias, reply or delete step, waiting for the lock port
-    C_WAIT     = 5'd3,   // queued behind another key
-    C_CHAIN    = 5'd4,   // chained behind the holder
-    C_LOOKUP   = 5'd5,   // holds the row, recent records next
-    C_RRB      = 5'd6,   // copying a recent record
-    C_ISSUE    = 5'd7,   // read to send
-    C_READ     = 5'd8,   // read in flight
-    C_READY    = 5'd9,   // record ready for the datapath
-    C_FEED     = 5'd10,
-    C_DATAPATH = 5'd11,
-    C_POLICY   = 5'd12,
-    C_NATPORT  = 5'd13,
-    C_JOB      = 5'd14,  // ECC invalidate, alias write or primary delete to do
-    C_HANDLER  = 5'd15,
-    C_RELEASE  = 5'd16,  // write accepted, lock to pass on
-    C_HELD     = 5'd17,  // verdict held for a translated insert in progress
-    C_VERDICT  = 5'd18,  // held verdict to send
-    C_HASH     = 5'd19,  // reply key of a new translation to hash
-    C_HASHING  = 5'd20,
-    C_KEY      = 5'd21   // new key and slot to write before the next request
+    C_INTAKE   = 5'd5,  // new descriptor, waiting for the lock port
+    C_REQUEST  = 5'd1,  // alias, reply or delete step, waiting for the lock port
+    C_WAIT     = 5'd21, // queued behind another key
+    C_CHAIN    = 5'd22, // chained behind the holder
+    C_LOOKUP   = 5'd3,  // holds the row, recent records next
+    C_RRB      = 5'd12, // copying a recent record
+    C_ISSUE    = 5'd4,  // read to send
+    C_READ     = 5'd16, // read in flight
+    C_READY    = 5'd2,  // record ready for the datapath
+    C_FEED     = 5'd8,
+    C_DATAPATH = 5'd10,
+    C_POLICY   = 5'd13,
+    C_NATPORT  = 5'd15,
+    C_JOB      = 5'd6,  // ECC invalidate, alias write or primary delete to do
+    C_HANDLER  = 5'd9,
+    C_RELEASE  = 5'd11, // write accepted, lock to pass on
+    C_HELD     = 5'd20, // verdict held for a translated insert in progress
+    C_VERDICT  = 5'd18, // held verdict to send
+    C_HASH     = 5'd19, // reply key of a new translation to hash
+    C_HASHING  = 5'd24,
+    C_KEY      = 5'd7   // new key and slot to write before the next request
   } ctx_state_t;
 
   typedef enum logic [2:0] {
