@@ -230,8 +230,8 @@ module hs_flow_arbiter
     slot_t      slot;
   } rrb_tag_t;
 
-  // An in-progress entry is its valid bit, and what it names, held apart
-  // and loaded only when the entry is taken.
+  // The valid bits of the in-progress list are held apart, and the rest of
+  // an entry loads only when the entry is taken.
   typedef struct packed {
     logic        walk;          // a delete of the walk's, no packets wait on it
     logic [15:0] port;
@@ -284,7 +284,7 @@ module hs_flow_arbiter
   logic [CONTEXTS-1:0]     ctl_load, lock_load;
   logic [PENDING-1:0]      pend_load, pend_slot_load;
 
-  // A context, a lock row and an in-progress slot load only when a command
+  // A context, a lock row and an in-progress entry load only when a command
   // names them, so their copies take the enable on the flip-flops' clock
   // enable and the fabric keeps no hold multiplexer. The disagreement
   // output of the triplicated registers is left open.

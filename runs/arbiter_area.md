@@ -241,3 +241,140 @@ follow. No testbench case flips a tag bit, and the planted fault above was run o
 only. A syndrome that names a data bit a narrow table word does not hold now counts as
 uncorrectable instead of corrected, which changes the counts only for errors of three bits or
 more.
+
+## Control side, third round
+
+### Cause
+
+At commit 66f9e5a one arbiter took 29,252 LUT sites and 13,823 flip-flops. Counting fine gates
+before LUT mapping by source line gave 10,600 for the voters of the triplicated registers and
+4,235 for their disagreement compare, out of 60,358. The triplicated state was 2,116 bits.
+Most of it was read by one port at a time: the holder, tail, chain count and waiting flag of a
+lock entry only by the lock port's update stage, and the next context and after step of a
+context only when that context releases its lock. Yet every bit had three flip-flops, a voter,
+a hold multiplexer and a share of a 32-way read multiplexer. The lock of each context had one
+writer and six readers, each reading through its own 32-way multiplexer. The state of each
+context applied 19 commands, some from units that never issue two commands in one cycle.
+
+### Fix
+
+- The disagreement output of the triplicated registers is left open, as for the rest of the
+  design. Event bit 10 of the arbiter, which carried it and the reply hash's disagreement, is
+  now always zero. The flow engine never counted that bit.
+- Fields with one writer and one reader live in `hs_arbiter_tmr_ram`, three copies of a 32-word
+  distributed RAM with a voter on the read. These are the holder, tail, chain count and
+  waiting flag of each lock entry (written and read by the update stage), the next context of
+  each context (written when a request joins behind it, read at its release) and its after
+  step. The after step is written by every finish, as it is only read at a release and a
+  release always follows a finish, so the intake and the release no longer clear it.
+- A context has a next context exactly when it is not the tail of its lock, so the lock port
+  takes that flag from the tail it reads anyway, and the flag is no longer stored.
+- The walk holds at most one lock, so its reading and preemptible flags are kept once in the
+  port's registers instead of in every lock entry.
+- The lock of each context is written only by the lock port and is read by six units. It has
+  a triplicated RAM for each reader. In simulation `ctx_q` still shows each context's lock as
+  the RAMs hold it, because the testbench looks it up there.
+- Units whose commands never fall in one cycle name their context once. The key port covers
+  the intake and the reply, hash and undo keys, the feeder its start and send, the handler its
+  result, job and finish, and the NAT port the pool's answer and a closed pool. This takes the
+  state commands from 19 to 13. A simulation check stops the run if the pool answers while a
+  closed pool is served.
+- A context's state and phase, a lock entry's row and valid bit, and an in-progress entry's
+  slot, port and walk flag load through the clock enable of their flip-flops, so the fabric
+  keeps no hold multiplexer. Each has its own `hs_tmr_reg`. A removal from the in-progress
+  list clears the valid bit alone, and a walk's entry keeps no slot, since only translations
+  are looked up by slot.
+- The lock port needs only to know whether one or two entries are free, so the free count is
+  two flags.
+
+Packet timing is unchanged, and the flow engine testbench output is the same line for line as
+on main.
+
+An upset in one RAM copy is outvoted on every read. A copy is not rewritten by its own read,
+but every word is written in the same use before it is read (a lock entry when it is taken and
+at every operation on it, a context's lock at its request, its next context when another
+request joins behind it, its after step at its finish), so an upset cannot outlive the use of
+the entry it hit. The RAM copies carry no check bits.
+
+The state codes were also renumbered so that the states the commands set share few one bits,
+which leaves fewer terms in the OR of each context.
+
+### Results
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
+|---|---|---|---|---|---|---|---|
+| 66f9e5a | main, before | 28,280 | 138 | 348 | 13,823 | 6 | 29,252 |
+| 9b8330d | disagreement compare left open | 26,735 | 138 | 348 | 13,822 | 6 | 27,707 |
+| cbb8cac | lock links, next contexts and after steps in triplicated RAMs | 23,715 | 138 | 390 | 11,236 | 6 | 24,771 |
+| 7272aec | context locks in triplicated RAMs, 13 state commands | 22,821 | 138 | 462 | 10,756 | 6 | 24,021 |
+| 333e98c | clock enables, in-progress removals, free flags | 21,940 | 133 | 462 | 10,756 | 6 | 23,130 |
+| dce5940 | in-progress entries by clock enable | 21,650 | 133 | 462 | 10,756 | 6 | 22,840 |
+| 9b86c79 | state codes | 21,372 | 133 | 462 | 10,756 | 6 | 22,562 |
+
+LUT sites in this table count a DPR16X4 as two, as the earlier rounds did. Commit b99feca on
+main, made during this round, counts it as six, as nextpnr's packer does. Counted that way the
+arbiter went from 30,644 to 24,410 LUT sites, and each step above still gains, the step of
+7272aec least (462 instead of 750).
+
+The figures of 7272aec were taken before the simulation view of `ctx_q` was added, which does
+not reach synthesis. A copy that also kept the phase of its context in the recent-record copy
+and the handler, instead of reading it through a multiplexer, came to 22,900 against 23,130
+for 333e98c. The rework of the data paths makes the same change, so it was left out here.
+
+A few lines of the report of the last run:
+
+    unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
+    engines[0].engine.arbiter       21372      133      462    10756        6        0     22562      127
+
+Fine gates before mapping fell from 60,358 to 43,636. Of these, 5,760 are the voters, about
+6,600 the SECDED encoders and decoders, about 5,000 the recent-record tags and their searches
+and 1,564 the state decode of the 32 contexts. The triplicated flip-flops are 1,098 bits in
+83 registers (`flow/check_tmr.py` on the unit's netlist finds three copies of each), against
+2,116 bits before, and the triplicated RAMs take 114 DPR16X4.
+
+### Tests
+
+| Test | Before (66f9e5a) | After (9b86c79) |
+|---|---|---|
+| `make lint` | clean | clean |
+| `make unit-flow` | 3,307 passed, 7 failed | 3,307 passed, 7 failed, output the same line for line (each commit) |
+| `make unit-flow UNIT_FLOW_SEED=2` | 3,281 passed, 7 failed | 3,281 passed, 7 failed, the same line for line (dce5940 and 9b86c79) |
+| `make test-short-ci JOBS=2` | 15 passed, age_drop a listed miss | 15 passed, age_drop a listed miss (40,030 ns) |
+| `make test-four-state` | fails, a listed miss (alarm unknown from 6 us) | fails the same way, run log the same line for line |
+
+The seven failing checks of seed 1 are those of main: line_rate_both_directions and
+row_fairness_chain (one each), alias_no_room and alias_full_chained_packet (two each) and
+walk_give_up_limit (one). Commit 9b8330d was run together with cbb8cac.
+
+Faults were planted in copies of the design that were not committed, each run on one case
+unless stated:
+
+- With the chain flag taken as the agent being its lock's tail, instead of not being it,
+  two_flows_one_row failed three checks (25 descriptors without a verdict after 40,000
+  cycles) and two_first_packets_one_flow, which ran after it, one.
+- With the handler's lock read at the lookup context instead of its own, chain_after_insert
+  failed 34 checks (the chained packets dropped with reason 9).
+- With lock rows that are never cleared at a release, two_flows_one_row and
+  two_first_packets_one_flow failed three checks each, both on time-outs.
+- With copy 0 of every triplicated RAM written inverted, the whole seed 1 run gave the output
+  of main line for line, so one wrong copy is outvoted.
+
+### Not done
+
+The arbiter is still about twice its target of 10,000 to 12,000 LUT sites. On the control
+side the state decode of the contexts, the 13 state commands and their OR in each of the 32
+contexts, the lowest-bit pickers and the row compares of the lock port remain, each a few
+hundred LUTs. The context flags (the first-packet answers, the NAT port flags, the error and
+held flags, 17 bits a context in plain flip-flops) were left as they are, as were the data
+paths' staging registers, decoders and recent-record tags.
+
+The triplicated RAMs carry no check bits, while the specification asks for SECDED on every
+RAM word. The case for triplication is above. Check bits on every copy would take about 108
+more DPR16X4 and 27 narrow decoders, which we estimate at about 1,000 LUT sites counted as in
+the table above (not measured). The specification's section on upsets and its description of the lock table must
+say which fields sit in these RAMs.
+
+No timing run was made. A read of a triplicated RAM is a distributed RAM read, a select of its
+two halves and a vote, which lengthens the lock port's update stage by about one LUT level.
+No testbench case flips a bit of a RAM copy, so only the planted fault above shows the vote
+at work.
