@@ -128,7 +128,10 @@ module hs_flow_arbiter
   input  logic [15:0]         walk_query_port,
   output logic                walk_query_pending,
   input  logic                walk_pend_add,
+  // the walk's entries are never looked up by slot
+  /* verilator lint_off UNUSEDSIGNAL */
   input  slot_t               walk_pend_slot,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [15:0]         walk_pend_port,
   output logic                walk_pend_room,
   input  logic                walk_pend_remove,
@@ -139,36 +142,39 @@ module hs_flow_arbiter
   localparam int CONTEXTS = 32;
   localparam int PACKET_CONTEXTS = 30;
   localparam int PENDING = 8;
-  localparam int STATES = 22;
+  localparam int STATES = 25;
   localparam logic [4:0] WALK = 5'd31;
 
   typedef logic [4:0] index_t;
 
   // ------------------------------------------------------------------ control state
 
+  // The codes are not in the order of a packet's steps. They are chosen so
+  // that the states the commands set have few one bits in common, which
+  // keeps the OR of the commands small in every context.
   typedef enum logic [4:0] {
     C_FREE     = 5'd0,
-    C_INTAKE   = 5'd1,   // new descriptor, waiting for the lock port
-    C_REQUEST  = 5'd2,   // alias, reply or delete step, waiting for the lock port
-    C_WAIT     = 5'd3,   // queued behind another key
-    C_CHAIN    = 5'd4,   // chained behind the holder
-    C_LOOKUP   = 5'd5,   // holds the row, recent records next
-    C_RRB      = 5'd6,   // copying a recent record
-    C_ISSUE    = 5'd7,   // read to send
-    C_READ     = 5'd8,   // read in flight
-    C_READY    = 5'd9,   // record ready for the datapath
-    C_FEED     = 5'd10,
-    C_DATAPATH = 5'd11,
-    C_POLICY   = 5'd12,
-    C_NATPORT  = 5'd13,
-    C_JOB      = 5'd14,  // ECC invalidate, alias write or primary delete to do
-    C_HANDLER  = 5'd15,
-    C_RELEASE  = 5'd16,  // write accepted, lock to pass on
-    C_HELD     = 5'd17,  // verdict held for a translated insert in progress
-    C_VERDICT  = 5'd18,  // held verdict to send
-    C_HASH     = 5'd19,  // reply key of a new translation to hash
-    C_HASHING  = 5'd20,
-    C_KEY      = 5'd21   // new key and slot to write before the next request
+    C_INTAKE   = 5'd5,  // new descriptor, waiting for the lock port
+    C_REQUEST  = 5'd1,  // alias, reply or delete step, waiting for the lock port
+    C_WAIT     = 5'd21, // queued behind another key
+    C_CHAIN    = 5'd22, // chained behind the holder
+    C_LOOKUP   = 5'd3,  // holds the row, recent records next
+    C_RRB      = 5'd12, // copying a recent record
+    C_ISSUE    = 5'd4,  // read to send
+    C_READ     = 5'd16, // read in flight
+    C_READY    = 5'd2,  // record ready for the datapath
+    C_FEED     = 5'd8,
+    C_DATAPATH = 5'd10,
+    C_POLICY   = 5'd13,
+    C_NATPORT  = 5'd15,
+    C_JOB      = 5'd6,  // ECC invalidate, alias write or primary delete to do
+    C_HANDLER  = 5'd9,
+    C_RELEASE  = 5'd11, // write accepted, lock to pass on
+    C_HELD     = 5'd20, // verdict held for a translated insert in progress
+    C_VERDICT  = 5'd18, // held verdict to send
+    C_HASH     = 5'd19, // reply key of a new translation to hash
+    C_HASHING  = 5'd24,
+    C_KEY      = 5'd7   // new key and slot to write before the next request
   } ctx_state_t;
 
   typedef enum logic [2:0] {
@@ -190,22 +196,32 @@ module hs_flow_arbiter
   typedef struct packed {
     ctx_state_t state;
     phase_t     phase;
-    after_t     after;
-    index_t     lock;
-    index_t     next;
-    logic       has_next;
   } ctx_ctl_t;
+
+  // The testbench finds a context's lock through ctx_q, so in simulation
+  // the view of a context also carries its lock as the lock RAMs hold it.
+`ifdef VERILATOR
+  typedef struct packed {
+    ctx_state_t state;
+    phase_t     phase;
+    index_t     lock;
+  } ctx_view_t;
+`else
+  typedef ctx_ctl_t ctx_view_t;
+`endif
 
   typedef struct packed {
     logic   valid;
     row_t   row;
+  } lock_t;
+
+  // the part of a lock entry that only the lock port reads and writes
+  typedef struct packed {
     index_t holder;
     index_t tail;
     index_t chain;
     logic   waiting;
-    logic   walk_reading;
-    logic   walk_preempt;
-  } lock_t;
+  } lock_link_t;
 
   // An invalid tag is the all-zero word, which is a code word.
   typedef struct packed {
@@ -214,10 +230,10 @@ module hs_flow_arbiter
     slot_t      slot;
   } rrb_tag_t;
 
+  // The valid bits of the in-progress list are held apart, and the rest of
+  // an entry loads only when the entry is taken.
   typedef struct packed {
-    logic        valid;
     logic        walk;          // a delete of the walk's, no packets wait on it
-    slot_t       slot;
     logic [15:0] port;
   } pend_t;
 
@@ -247,31 +263,84 @@ module hs_flow_arbiter
     logic            walk_next_valid;
     index_t          walk_next;
     logic            walk_release_pending;
+    logic            walk_reading;
+    logic            walk_preempt;
     logic            walk_tag;
     logic [1:0]      walk_stale;
     logic [1:0][4:0] walk_outstanding;
     index_t          rrb_victim;
   } misc_t;
 
-  ctx_ctl_t [CONTEXTS-1:0] ctx_q, ctx_d;
-  lock_t    [CONTEXTS-1:0] lock_q, lock_d;
+  ctx_ctl_t [CONTEXTS-1:0] ctl_q, ctl_d;
+  lock_t    [CONTEXTS-1:0] lock_q;
+  lock_t                   lock_d;
   rrb_tag_t [CONTEXTS-1:0] tag_q, tag_d;
+  logic     [PENDING-1:0]  pend_valid_q, pend_valid_d;
   pend_t    [PENDING-1:0]  pend_q, pend_d;
+  slot_t    [PENDING-1:0]  pend_slot_q;
+  slot_t                   pend_slot_d;
   misc_t                   misc_q, misc_d;
-  logic [3:0]              tmr_mismatch;
+  ctx_view_t [CONTEXTS-1:0] ctx_q;
+  logic [CONTEXTS-1:0]     ctl_load, lock_load;
+  logic [PENDING-1:0]      pend_load, pend_slot_load;
 
-  hs_tmr_reg #(.WIDTH($bits(ctx_q))) ctx_reg (
-    .clk, .rst_n, .en(1'b1), .d(ctx_d), .q(ctx_q), .mismatch(tmr_mismatch[0])
-  );
-  hs_tmr_reg #(.WIDTH($bits(lock_q))) lock_reg (
-    .clk, .rst_n, .en(1'b1), .d(lock_d), .q(lock_q), .mismatch(tmr_mismatch[1])
-  );
-  hs_tmr_reg #(.WIDTH($bits(pend_q))) pend_reg (
-    .clk, .rst_n, .en(1'b1), .d(pend_d), .q(pend_q), .mismatch(tmr_mismatch[2])
+  // A context, a lock row and an in-progress entry load only when a command
+  // names them, so their copies take the enable on the flip-flops' clock
+  // enable and the fabric keeps no hold multiplexer. The disagreement
+  // output of the triplicated registers is left open.
+  /* verilator lint_off PINMISSING */
+  for (genvar i = 0; i < CONTEXTS; i++) begin : ctx_entry
+    hs_tmr_reg #(.WIDTH($bits(ctx_ctl_t))) ctl_reg (
+      .clk, .rst_n, .en(ctl_load[i]), .d(ctl_d[i]), .q(ctl_q[i])
+    );
+    hs_tmr_reg #(.WIDTH($bits(lock_t))) lock_reg (
+      .clk, .rst_n, .en(lock_load[i]), .d(lock_d), .q(lock_q[i])
+    );
+  end
+  for (genvar p = 0; p < PENDING; p++) begin : pend_entry
+    hs_tmr_reg #(.WIDTH($bits(pend_t))) pend_reg (
+      .clk, .rst_n, .en(pend_load[p]), .d(pend_d[p]), .q(pend_q[p])
+    );
+    hs_tmr_reg #(.WIDTH($bits(slot_t))) slot_reg (
+      .clk, .rst_n, .en(pend_slot_load[p]), .d(pend_slot_d), .q(pend_slot_q[p])
+    );
+  end
+  hs_tmr_reg #(.WIDTH(PENDING)) pend_valid_reg (
+    .clk, .rst_n, .en(1'b1), .d(pend_valid_d), .q(pend_valid_q)
   );
   hs_tmr_reg #(.WIDTH($bits(misc_q))) misc_reg (
-    .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q), .mismatch(tmr_mismatch[3])
+    .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q)
   );
+  /* verilator lint_on PINMISSING */
+
+  // The links of each lock entry, and the next context and after step of
+  // each context, are written and read by one port each, so they are held
+  // in triplicated RAMs. A context has a next in its chain exactly when it
+  // is not its lock's tail, so that flag is not stored. A context's lock
+  // has one writer and a RAM for each of its six readers.
+  index_t     agent_lock_read, lookup_lock, scan_lock, feed_next_lock, take_lock, nat_lock;
+  logic       lock_link_write;
+  index_t     lock_link_index, lock_link_address;
+  lock_link_t lock_link_new, op_entry;
+  logic       next_write, after_write;
+  index_t     next_index, after_index;
+  index_t     next_value, agent_next;
+  after_t     after_value, agent_after;
+  logic [2:0] agent_after_bits;
+
+  hs_arbiter_tmr_ram #(.WIDTH($bits(lock_link_t))) lock_link_ram (
+    .clk, .write(lock_link_write), .write_address(lock_link_index), .write_data(lock_link_new),
+    .read_address(lock_link_address), .read_data(op_entry)
+  );
+  hs_arbiter_tmr_ram #(.WIDTH($bits(index_t))) next_ram (
+    .clk, .write(next_write), .write_address(next_index), .write_data(next_value),
+    .read_address(misc_q.agent), .read_data(agent_next)
+  );
+  hs_arbiter_tmr_ram #(.WIDTH($bits(after_t))) after_ram (
+    .clk, .write(after_write), .write_address(after_index), .write_data(after_value),
+    .read_address(misc_q.agent), .read_data(agent_after_bits)
+  );
+  assign agent_after = after_t'(agent_after_bits);
 
   // The tags are a cache directory, so they are kept once. A tag is checked
   // when a copy ends, and a tag with an error is cleared and its copy
@@ -495,9 +564,6 @@ module hs_flow_arbiter
   record_row_t scan_row, take_row, feed_row;
   logic [63:0] row_hit;
 
-  // the lock entry the lock port works on
-  lock_t       op_entry;
-
   // word 5 keeps what a verdict adds to the descriptor's epoch, port and arrival number
   typedef struct packed {
     logic [8:0]  zero;
@@ -584,7 +650,7 @@ module hs_flow_arbiter
   flow_key_t     op_key;
   logic [CONTEXTS-1:0] match_vector, free_vector;
   index_t        match_index, free_index;
-  logic [5:0]    free_count;
+  logic          free_some, free_two;
   /* verilator lint_off UNUSEDSIGNAL */
   key_entry_t    lock_key_entry;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -626,11 +692,13 @@ module hs_flow_arbiter
   assign walk_lock_ready = op_start && !op_start_release && op_start_agent == WALK;
 
   always_comb begin
-    free_count = '0;
+    free_some = 1'b0;
+    free_two  = 1'b0;
     for (int e = 0; e < CONTEXTS; e++) begin
       match_vector[e] = lock_q[e].valid && lock_q[e].row == op_row;
       free_vector[e]  = !lock_q[e].valid;
-      free_count      = free_count + 6'(free_vector[e]);
+      free_two        = free_two || (free_some && free_vector[e]);
+      free_some       = free_some || free_vector[e];
     end
     match_index = lowest(match_vector);
     free_index  = lowest(free_vector);
@@ -714,7 +782,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (rrb_start) begin
       rrb_copy_ctx   <= lookup_ctx;
-      rrb_copy_lock  <= ctx_q[lookup_ctx].lock;
+      rrb_copy_lock  <= lookup_lock;
       rrb_copy_entry <= rrb_entry;
       rrb_copy_slot  <= {lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS], tag_q[rrb_entry].slot[ROW_SLOT_BITS-1:0]};
       rrb_copy_bad   <= 1'b0;
@@ -831,7 +899,7 @@ module hs_flow_arbiter
 
   // a packet takes the row from a walk that is still reading
   assign preempt_now = misc_q.stage == OP_S3 && !misc_q.is_release && misc_q.match && misc_q.agent != WALK
-                    && op_entry.holder == WALK && op_entry.walk_reading && op_entry.walk_preempt;
+                    && op_entry.holder == WALK && misc_q.walk_reading && misc_q.walk_preempt;
 
   // walk responses go straight out, the others are scanned one at a time
   logic          resp_stale_walk, resp_take;
@@ -923,7 +991,7 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk)
     if (scan_store_hit || scan_store_home) begin
-      scan_base   <= {ctx_q[scan_ctx].lock, scan_store_home, 2'b00};
+      scan_base   <= {scan_lock, scan_store_home, 2'b00};
       scan_to_ctx <= 1'b0;
     end else if (scan_store_alias) begin
       scan_base   <= {scan_ctx, 3'd5};
@@ -1020,7 +1088,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (feed_start) begin
       feed_ctx       <= lowest(in_state[C_READY]);
-      feed_lock      <= ctx_q[lowest(in_state[C_READY])].lock;
+      feed_lock      <= feed_next_lock;
       feed_bad       <= 1'b0;
       feed_ctx_words <= '0;
     end
@@ -1194,7 +1262,7 @@ module hs_flow_arbiter
       handler_ecc_slot    <= take_ecc_slot;
       handler_nat_valid   <= ctx_nat_valid[take_ctx];
       handler_slot        <= take_slot;
-      handler_lock        <= ctx_q[take_ctx].lock;
+      handler_lock        <= take_lock;
       handler_fields      <= take_fields;
     end
 
@@ -1209,7 +1277,7 @@ module hs_flow_arbiter
   assign result_slot = {take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.hit_slot};
   always_comb
     for (int p = 0; p < PENDING; p++)
-      pend_insert_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].slot == result_slot;
+      pend_insert_match[p] = pend_valid_q[p] && !pend_q[p].walk && pend_slot_q[p] == result_slot;
 
   // the handler writes the chain's record into the lock's words, after any copy or scan store
   assign handler_rec_active = handler_state == H_WRITE && handler_rec_beat < 4'd4;
@@ -1712,7 +1780,7 @@ module hs_flow_arbiter
 
   // ------------------------------------------------------------------ hash of new reply keys
 
-  logic        hash_run, hash_upset;
+  logic        hash_run;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] hash_value;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1747,10 +1815,12 @@ module hs_flow_arbiter
     end
   end
 
+  /* verilator lint_off PINMISSING */
   hs_toeplitz reply_hash (
     .clk, .rst_n, .start(hash_run), .key(hash_input), .hash_key,
-    .done(hash_done), .hash(hash_value), .upset(hash_upset)
+    .done(hash_done), .hash(hash_value)
   );
+  /* verilator lint_on PINMISSING */
 
   // ------------------------------------------------------------------ NAT ports
 
@@ -1760,7 +1830,7 @@ module hs_flow_arbiter
 
   assign nat_any = |in_state[C_NATPORT];
   always_comb
-    for (int p = 0; p < PENDING; p++) pend_free_mask[p] = !pend_q[p].valid;
+    for (int p = 0; p < PENDING; p++) pend_free_mask[p] = !pend_valid_q[p];
 
   // a ninth translation waits for a place on the in-progress list
   assign alloc_valid = nat_any && !nat_busy && pool_open && |pend_free_mask;
@@ -1970,13 +2040,13 @@ module hs_flow_arbiter
   lookup_t     scan_lookup_next, lookup_write_data, finish_lookup;
   logic        lookup_write, finish_write, finish_wait;
 
-  assign scan_row    = (scan_phase == PH_LOCKLESS) ? {1'b1, scan_ctx} : {1'b0, ctx_q[scan_ctx].lock};
-  assign take_row    = {1'b0, ctx_q[take_ctx].lock};
+  assign scan_row    = (scan_phase == PH_LOCKLESS) ? {1'b1, scan_ctx} : {1'b0, scan_lock};
+  assign take_row    = {1'b0, take_lock};
   assign feed_row    = {1'b0, feed_lock};
-  assign lookup_row  = {1'b0, ctx_q[lookup_ctx].lock};
+  assign lookup_row  = {1'b0, lookup_lock};
   assign rrb_row     = {1'b0, rrb_copy_lock};
   assign handler_row = {1'b0, handler_lock};
-  assign nat_row     = {1'b0, ctx_q[nat_ctx].lock};
+  assign nat_row     = {1'b0, nat_lock};
 
   always_comb begin
     scan_lookup_next = scan_lookup;
@@ -2108,17 +2178,15 @@ module hs_flow_arbiter
   // field of one entry in the same cycle, by the order of the units above.
 
   // the update stage of the lock port
-  index_t   op_agent, release_lock, release_next, request_lock, request_holder, request_tail;
-  logic     release_next_valid;
-  ctx_ctl_t agent_ctl;
-  lock_t    release_entry, request_entry;
+  index_t     op_agent, release_lock, release_next, request_lock, request_holder, request_tail;
+  logic       release_next_valid;
+  lock_link_t release_entry, request_entry;
 
   assign op_agent           = misc_q.agent;
-  assign agent_ctl          = ctx_q[op_agent];
-  assign release_lock       = (op_agent == WALK) ? misc_q.walk_lock : agent_ctl.lock;
-  assign release_next_valid = (op_agent == WALK) ? misc_q.walk_next_valid : agent_ctl.has_next;
-  assign release_next       = (op_agent == WALK) ? misc_q.walk_next : agent_ctl.next;
-  assign op_entry           = lock_q[misc_q.is_release ? release_lock : request_lock];
+  assign release_lock       = (op_agent == WALK) ? misc_q.walk_lock : agent_lock_read;
+  assign release_next_valid = (op_agent == WALK) ? misc_q.walk_next_valid : op_entry.tail != op_agent;
+  assign release_next       = (op_agent == WALK) ? misc_q.walk_next : agent_next;
+  assign lock_link_address  = misc_q.is_release ? release_lock : request_lock;
   assign release_entry      = op_entry;
   assign request_lock       = misc_q.match_lock;
   assign request_entry      = op_entry;
@@ -2127,12 +2195,11 @@ module hs_flow_arbiter
 
   logic       s3, s3_release, s3_request;
   logic       agent_we, other_we, tail_we, s3_lock_we;
-  /* verilator lint_off UNUSEDSIGNAL */
-  ctx_ctl_t   agent_new;
-  /* verilator lint_on UNUSEDSIGNAL */
+  ctx_state_t agent_state;
+  index_t     agent_lock;
   index_t     other_index, s3_lock_index;
   ctx_state_t other_state;
-  lock_t      s3_lock_new;
+  lock_link_t s3_lock_new;
   logic       s3_lock_place, s3_lock_clear;
   logic       walk_granted_now, walk_refused_now, walk_waits, walk_holds, walk_leaves, walk_next_set;
   logic       next_has_next;
@@ -2140,13 +2207,13 @@ module hs_flow_arbiter
   assign s3         = misc_q.stage == OP_S3;
   assign s3_release = s3 && misc_q.is_release;
   assign s3_request = s3 && !misc_q.is_release;
-  assign next_has_next = (release_next == WALK) ? misc_q.walk_next_valid : ctx_q[release_next].has_next;
+  assign next_has_next = (release_next == WALK) ? misc_q.walk_next_valid : op_entry.tail != release_next;
 
   always_comb begin
     agent_we         = 1'b0;
-    agent_new        = agent_ctl;
     // every operation that writes the agent names its state
-    agent_new.state  = C_FREE;
+    agent_state      = C_FREE;
+    agent_lock       = request_lock;
     other_we         = 1'b0;
     other_index      = release_next;
     other_state      = C_LOOKUP;
@@ -2176,10 +2243,8 @@ module hs_flow_arbiter
         s3_lock_new.chain   = '0;
         s3_lock_new.waiting = next_has_next;
         if (release_next == WALK) begin
-          s3_lock_new.walk_reading = 1'b1;
-          s3_lock_new.walk_preempt = 1'b0;
-          walk_holds               = 1'b1;
-          walk_granted_now         = 1'b1;
+          walk_holds       = 1'b1;
+          walk_granted_now = 1'b1;
         end else begin
           other_we = 1'b1;
         end
@@ -2190,21 +2255,13 @@ module hs_flow_arbiter
       if (op_agent == WALK) begin
         walk_leaves = 1'b1;
       end else begin
-        agent_we           = 1'b1;
-        agent_new.has_next = 1'b0;
-        agent_new.after    = AFTER_FREE;
-        case (agent_ctl.after)
-          AFTER_ALIAS: begin
-            agent_new.state = C_HASH;
-            agent_new.phase = PH_ALIAS;
-          end
-          AFTER_HELD:    agent_new.state = C_HELD;
-          AFTER_VERDICT: agent_new.state = C_VERDICT;
-          AFTER_UNDO: begin
-            agent_new.state = C_KEY;
-            agent_new.phase = PH_UNDO;
-          end
-          default:       agent_new.state = C_FREE;
+        agent_we = 1'b1;
+        case (agent_after)
+          AFTER_ALIAS:   agent_state = C_HASH;
+          AFTER_HELD:    agent_state = C_HELD;
+          AFTER_VERDICT: agent_state = C_VERDICT;
+          AFTER_UNDO:    agent_state = C_KEY;
+          default:       agent_state = C_FREE;
         endcase
       end
     end
@@ -2212,19 +2269,17 @@ module hs_flow_arbiter
     if (s3_request) begin
       s3_lock_index = request_lock;
       s3_lock_new   = request_entry;
-      agent_new.lock = request_lock;
+      agent_lock    = request_lock;
       if (misc_q.match) begin
         if (preempt_now) begin
           // the walk gives its slice up, and its read is dropped by tag
-          s3_lock_we               = 1'b1;
-          s3_lock_new.holder       = op_agent;
-          s3_lock_new.tail         = op_agent;
-          s3_lock_new.chain        = '0;
-          s3_lock_new.waiting      = 1'b0;
-          s3_lock_new.walk_reading = 1'b0;
-          s3_lock_new.walk_preempt = 1'b0;
-          agent_we                 = 1'b1;
-          agent_new.state          = C_LOOKUP;
+          s3_lock_we          = 1'b1;
+          s3_lock_new.holder  = op_agent;
+          s3_lock_new.tail    = op_agent;
+          s3_lock_new.chain   = '0;
+          s3_lock_new.waiting = 1'b0;
+          agent_we            = 1'b1;
+          agent_state         = C_LOOKUP;
         end else if (op_agent == WALK && walk_preemptible) begin
           walk_refused_now = 1'b1;
         end else begin
@@ -2236,36 +2291,32 @@ module hs_flow_arbiter
           if (op_agent != WALK && request_holder != WALK && op_same_key && !request_entry.waiting) begin
             s3_lock_new.chain = request_entry.chain + 1'b1;
             agent_we          = 1'b1;
-            agent_new.state   = C_CHAIN;
+            agent_state       = C_CHAIN;
           end else begin
             s3_lock_new.waiting = 1'b1;
             if (op_agent == WALK) begin
               walk_waits = 1'b1;
             end else begin
-              agent_we        = 1'b1;
-              agent_new.state = C_WAIT;
+              agent_we    = 1'b1;
+              agent_state = C_WAIT;
             end
           end
         end
       end else if (misc_q.free_ok) begin
-        s3_lock_we                = 1'b1;
-        s3_lock_place             = 1'b1;
-        s3_lock_index             = misc_q.free_lock;
-        s3_lock_new.valid         = 1'b1;
-        s3_lock_new.row           = op_row;
-        s3_lock_new.holder        = op_agent;
-        s3_lock_new.tail          = op_agent;
-        s3_lock_new.chain         = '0;
-        s3_lock_new.waiting       = 1'b0;
-        s3_lock_new.walk_reading  = op_agent == WALK;
-        s3_lock_new.walk_preempt  = op_agent == WALK && walk_preemptible;
-        agent_new.lock            = misc_q.free_lock;
+        s3_lock_we          = 1'b1;
+        s3_lock_place       = 1'b1;
+        s3_lock_index       = misc_q.free_lock;
+        s3_lock_new.holder  = op_agent;
+        s3_lock_new.tail    = op_agent;
+        s3_lock_new.chain   = '0;
+        s3_lock_new.waiting = 1'b0;
+        agent_lock          = misc_q.free_lock;
         if (op_agent == WALK) begin
           walk_holds       = 1'b1;
           walk_granted_now = 1'b1;
         end else begin
-          agent_we        = 1'b1;
-          agent_new.state = C_LOOKUP;
+          agent_we    = 1'b1;
+          agent_state = C_LOOKUP;
         end
       end else if (op_agent == WALK) begin
         walk_refused_now = 1'b1;
@@ -2308,7 +2359,6 @@ module hs_flow_arbiter
   logic       finish, finish_free, finish_settle;
   ctx_state_t finish_state;
   after_t     finish_after;
-  logic       finish_after_set;
   logic [PENDING-1:0] finish_pend_match;
 
   assign finish = handler_state == H_FINISH;
@@ -2318,25 +2368,21 @@ module hs_flow_arbiter
     finish_after  = AFTER_FREE;
     finish_free   = 1'b0;
     finish_settle = 1'b0;
-    finish_after_set = 1'b0;
     if (handler_job == J_NONE) begin
       if (handler_was_policy)   finish_state = C_POLICY;
       else if (handler_was_nat) finish_state = C_NATPORT;
       else begin
         if (handler_translated) finish_after = AFTER_ALIAS;
         else if (handler_hold)  finish_after = AFTER_HELD;
-        finish_after_set = handler_translated || handler_hold;
         // a taken port whose insert found no room goes back
         finish_free = handler_no_room && handler_nat_valid;
       end
     end else if ((handler_job == J_ECC && (ctx_q[handler_ctx].phase == PH_ALIAS || ctx_q[handler_ctx].phase == PH_UNDO))
                  || (handler_job == J_ALIAS && job_no_room)) begin
-      finish_after     = AFTER_UNDO;
-      finish_after_set = 1'b1;
+      finish_after  = AFTER_UNDO;
     end else if (handler_job == J_ALIAS) begin
-      finish_after     = AFTER_VERDICT;
-      finish_after_set = 1'b1;
-      finish_settle    = 1'b1;
+      finish_after  = AFTER_VERDICT;
+      finish_settle = 1'b1;
     end else if (handler_job == J_UNDO) begin
       finish_free   = 1'b1;
       finish_settle = 1'b1;
@@ -2346,26 +2392,43 @@ module hs_flow_arbiter
   // the in-progress entry of the context's port
   always_comb
     for (int p = 0; p < PENDING; p++)
-      finish_pend_match[p] = pend_q[p].valid && !pend_q[p].walk && pend_q[p].port == handler_nat_port;
+      finish_pend_match[p] = pend_valid_q[p] && !pend_q[p].walk && pend_q[p].port == handler_nat_port;
 
   assign free_set      = finish && finish_free;
   assign free_set_port = handler_nat_port;
 
   // commands of the other units
   index_t feed_next, nat_next;
-  logic   nat_closed_go, key_request_go;
+  logic   nat_closed_go;
   assign feed_next      = lowest(in_state[C_READY]);
   assign nat_next       = lowest(in_state[C_NATPORT]);
   assign lookup_go      = lookup_any && (!rrb_found || rrb_start);
   assign nat_closed_go  = nat_any && !pool_open && !nat_busy;
-  assign key_request_go = scan_key_write || hash_key_write || undo_key_write;
+
+  // A unit whose commands never fall in one cycle names its context once.
+  // The key port writes for a descriptor or a step, the feeder starts or
+  // sends, the handler takes a context or finishes it, and a NAT port
+  // comes from the pool only while no closed pool is answered.
+  logic       key_go, feed_go, handler_go, nat_go;
+  index_t     feed_index, handler_index, nat_index;
+  ctx_state_t key_state, feed_state_next, handler_state_next;
+  assign key_go             = key_write;
+  assign key_state          = !intake_take ? C_REQUEST : desc.flags.nat_key ? C_ISSUE : C_INTAKE;
+  assign feed_go            = feed_start || feed_send;
+  assign feed_index         = feed_send ? feed_ctx : feed_next;
+  assign feed_state_next    = feed_send ? C_DATAPATH : C_FEED;
+  assign handler_go         = handler_start_result || handler_start_job || finish;
+  assign handler_index      = finish ? handler_ctx : take_ctx;
+  assign handler_state_next = finish ? finish_state : C_HANDLER;
+  assign nat_go             = alloc_done || nat_closed_go;
+  assign nat_index          = alloc_done ? nat_ctx : nat_next;
 
   // State commands. Each one names a context in a state that no other
   // command serves, so two never meet on a context, and a context's new
   // state is the OR of the values of the commands that name it. This keeps
   // a priority chain out of every state bit. A simulation check stops the
   // run if two commands ever meet.
-  localparam int STATE_COMMANDS = 19;
+  localparam int STATE_COMMANDS = 13;
   logic [CONTEXTS-1:0][STATE_COMMANDS-1:0] state_hit;
   ctx_state_t rrb_copy_state;
   assign rrb_copy_state = !rrb_copy_hit ? C_ISSUE : (ctx_q[rrb_copy_ctx].phase == PH_UNDO) ? C_JOB : C_READY;
@@ -2373,8 +2436,8 @@ module hs_flow_arbiter
   always_comb
     for (int i = 0; i < CONTEXTS; i++) begin
       state_hit[i] = {
-        // intake, lock port
-        intake_take && intake_new == index_t'(i),
+        // key port, lock port
+        key_go && key_write_index == index_t'(i),
         agent_we && op_agent == index_t'(i),
         other_we && other_index == index_t'(i),
         // lookups and reads
@@ -2382,76 +2445,93 @@ module hs_flow_arbiter
         rrb_copy_done && rrb_copy_ctx == index_t'(i),
         issue_accepted && issue_ctx == index_t'(i),
         scan_last && scan_ctx == index_t'(i),
-        // new keys in place, the hash, the feeder and the handler
-        key_request_go && key_write_index == index_t'(i),
+        // the hash, the feeder and the handler
         hash_read_start && hash_next == index_t'(i),
-        feed_start && feed_next == index_t'(i),
-        feed_send && feed_ctx == index_t'(i),
-        handler_start_result && result.ctx == index_t'(i),
-        handler_start_job && job_ctx == index_t'(i),
-        finish && handler_ctx == index_t'(i),
-        // packets held on an insert that is over go, with a drop after an undo
-        finish && finish_settle && in_state[C_HELD][i] && finish_pend_match[ctx_held_on[i]],
-        // first-packet answers and NAT ports
-        in_state[C_POLICY][i] && ctx_guard_done[i] && ctx_policy_done[i],
-        alloc_done && nat_ctx == index_t'(i),
-        nat_closed_go && nat_next == index_t'(i),
+        feed_go && feed_index == index_t'(i),
+        handler_go && handler_index == index_t'(i),
+        // packets held on an insert that is over go, with a drop after an
+        // undo, and first-packet answers
+        (finish && finish_settle && in_state[C_HELD][i] && finish_pend_match[ctx_held_on[i]])
+          || (in_state[C_POLICY][i] && ctx_guard_done[i] && ctx_policy_done[i]),
+        // NAT ports
+        nat_go && nat_index == index_t'(i),
         // held verdicts leave
         verdict_beat == 2'd2 && verdict_ctx == index_t'(i)
       };
 
-      ctx_d[i] = ctx_q[i];
-      if (|state_hit[i])
-        ctx_d[i].state = ctx_state_t'(
-            ({5{state_hit[i][18]}} & (desc.flags.nat_key ? C_ISSUE : C_INTAKE))
-          | ({5{state_hit[i][17]}} & agent_new.state)
-          | ({5{state_hit[i][16]}} & other_state)
-          | ({5{state_hit[i][15]}} & (rrb_found ? C_RRB : C_ISSUE))
-          | ({5{state_hit[i][14]}} & rrb_copy_state)
-          | ({5{state_hit[i][13]}} & C_READ)
-          | ({5{state_hit[i][12]}} & scan_next_state)
-          | ({5{state_hit[i][11]}} & C_REQUEST)
-          | ({5{state_hit[i][10]}} & C_HASHING)
-          | ({5{state_hit[i][9]}}  & C_FEED)
-          | ({5{state_hit[i][8]}}  & C_DATAPATH)
-          | ({5{state_hit[i][7] || state_hit[i][6]}} & C_HANDLER)
-          | ({5{state_hit[i][5]}}  & finish_state)
-          | ({5{state_hit[i][4]}}  & C_VERDICT)
-          | ({5{state_hit[i][3] || state_hit[i][2] || state_hit[i][1]}} & C_READY)
+      ctl_load[i]    = |state_hit[i];
+      ctl_d[i].phase = ctl_q[i].phase;
+      ctl_d[i].state = ctx_state_t'(
+            ({5{state_hit[i][12]}} & key_state)
+          | ({5{state_hit[i][11]}} & agent_state)
+          | ({5{state_hit[i][10]}} & other_state)
+          | ({5{state_hit[i][9]}}  & (rrb_found ? C_RRB : C_ISSUE))
+          | ({5{state_hit[i][8]}}  & rrb_copy_state)
+          | ({5{state_hit[i][7]}}  & C_READ)
+          | ({5{state_hit[i][6]}}  & scan_next_state)
+          | ({5{state_hit[i][5]}}  & C_HASHING)
+          | ({5{state_hit[i][4]}}  & feed_state_next)
+          | ({5{state_hit[i][3]}}  & handler_state_next)
+          | ({5{state_hit[i][2]}}  & (in_state[C_HELD][i] ? C_VERDICT : C_READY))
+          | ({5{state_hit[i][1]}}  & C_READY)
           | ({5{state_hit[i][0]}}  & C_FREE));
 
-      if (intake_take && intake_new == index_t'(i)) begin
-        ctx_d[i].phase    = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
-        ctx_d[i].after    = AFTER_FREE;
-        ctx_d[i].has_next = 1'b0;
-      end
+      if (key_go && intake_take && key_write_index == index_t'(i))
+        ctl_d[i].phase = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
 
-      // A release ends the context's part in the chain and may start its
-      // alias or undo step, and a request names its lock. Fields that an
-      // operation leaves alone are not written, so they never pass through
-      // the port's read of the context.
-      if (agent_we && op_agent == index_t'(i)) begin
-        if (s3_release) begin
-          if (agent_ctl.after == AFTER_ALIAS || agent_ctl.after == AFTER_UNDO)
-            ctx_d[i].phase = (agent_ctl.after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
-          ctx_d[i].after    = AFTER_FREE;
-          ctx_d[i].has_next = 1'b0;
-        end else begin
-          ctx_d[i].lock = agent_new.lock;
-        end
-      end
-      if (tail_we && request_tail == index_t'(i)) begin
-        ctx_d[i].next     = op_agent;
-        ctx_d[i].has_next = 1'b1;
-      end
-      if (scan_last && scan_ctx == index_t'(i)) ctx_d[i].phase = scan_next_phase;
-      if (finish && finish_after_set && handler_ctx == index_t'(i)) ctx_d[i].after = finish_after;
+      // a release may start the alias or undo step
+      if (agent_we && s3_release && op_agent == index_t'(i)
+          && (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO))
+        ctl_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
+      if (scan_last && scan_ctx == index_t'(i)) ctl_d[i].phase = scan_next_phase;
     end
 
+  // A context's after step is read only at its release, which always
+  // follows a finish, so every finish writes it and nothing else needs to.
+  assign next_write  = tail_we;
+  assign next_index  = request_tail;
+  assign next_value  = op_agent;
+  assign after_write = finish;
+  assign after_index = handler_ctx;
+  assign after_value = finish_after;
+
+  localparam int LOCK_READS = 6;
+  index_t lock_read_address [LOCK_READS];
+  index_t lock_read_data    [LOCK_READS];
+  assign lock_read_address = '{op_agent, lookup_ctx, scan_ctx, feed_next, take_ctx, nat_ctx};
+
+  for (genvar r = 0; r < LOCK_READS; r++) begin : lock_read
+    hs_arbiter_tmr_ram #(.WIDTH($bits(index_t))) ctx_lock_ram (
+      .clk, .write(agent_we && s3_request), .write_address(op_agent), .write_data(agent_lock),
+      .read_address(lock_read_address[r]), .read_data(lock_read_data[r])
+    );
+  end
+
+  always_comb
+    for (int i = 0; i < CONTEXTS; i++) begin
 `ifdef VERILATOR
-  always_ff @(posedge clk)
+      ctx_q[i] = '{state: ctl_q[i].state, phase: ctl_q[i].phase,
+                   lock: (lock_read[0].ctx_lock_ram.copy0[i] & lock_read[0].ctx_lock_ram.copy1[i])
+                       | (lock_read[0].ctx_lock_ram.copy1[i] & lock_read[0].ctx_lock_ram.copy2[i])
+                       | (lock_read[0].ctx_lock_ram.copy0[i] & lock_read[0].ctx_lock_ram.copy2[i])};
+`else
+      ctx_q[i] = ctl_q[i];
+`endif
+    end
+
+  assign agent_lock_read = lock_read_data[0];
+  assign lookup_lock     = lock_read_data[1];
+  assign scan_lock       = lock_read_data[2];
+  assign feed_next_lock      = lock_read_data[3];
+  assign take_lock       = lock_read_data[4];
+  assign nat_lock        = lock_read_data[5];
+
+`ifdef VERILATOR
+  always_ff @(posedge clk) begin
     for (int i = 0; i < CONTEXTS; i++)
       if ($countones(state_hit[i]) > 1) $error("two state commands meet on context %0d", i);
+    if (alloc_done && nat_closed_go) $error("a NAT port came in while the closed pool was answered");
+  end
 `endif
 
   // lock table: the update stage, and the end of the walk's read
@@ -2459,18 +2539,14 @@ module hs_flow_arbiter
   assign walk_read_done = resp_take && resp_walk && resp.epoch == epoch && resp.last && !resp_stale_walk
                        && misc_q.walk_state == WS_HOLDING;
 
+  assign lock_d = s3_lock_place ? '{valid: 1'b1, row: op_row} : '0;
   always_comb
-    for (int e = 0; e < CONTEXTS; e++) begin
-      lock_d[e] = lock_q[e];
-      // The row and valid bit change only when an entry is taken or cleared,
-      // so they never pass through the port's read of the entry.
-      if (s3_lock_we && s3_lock_index == index_t'(e)) begin
-        lock_d[e]       = s3_lock_new;
-        lock_d[e].valid = s3_lock_place || (lock_q[e].valid && !s3_lock_clear);
-        lock_d[e].row   = s3_lock_place ? op_row : s3_lock_clear ? '0 : lock_q[e].row;
-      end
-      if (walk_read_done && misc_q.walk_lock == index_t'(e)) lock_d[e].walk_reading = 1'b0;
-    end
+    for (int e = 0; e < CONTEXTS; e++)
+      lock_load[e] = (s3_lock_place || s3_lock_clear) && s3_lock_index == index_t'(e);
+
+  assign lock_link_write = s3_lock_we;
+  assign lock_link_index = s3_lock_index;
+  assign lock_link_new   = s3_lock_new;
 
   // in-progress list: a taken port enters with its primary slot, ends are removed, the walk's deletes
   logic [2:0] pend_first, pend_second;
@@ -2478,7 +2554,7 @@ module hs_flow_arbiter
   always_comb begin
     pend_first = '0;
     for (int p = PENDING - 1; p >= 0; p--)
-      if (!pend_q[p].valid) pend_first = 3'(p);
+      if (!pend_valid_q[p]) pend_first = 3'(p);
     pend_free_after = pend_free_mask;
     if (alloc_done && !alloc_empty) pend_free_after[pend_first] = 1'b0;
     pend_second = '0;
@@ -2486,16 +2562,19 @@ module hs_flow_arbiter
       if (pend_free_after[p]) pend_second = 3'(p);
   end
 
+  assign pend_slot_d = {nat_slot[SLOT_BITS-1:ROW_SLOT_BITS], nat_empty_slot};
+
   always_comb
     for (int p = 0; p < PENDING; p++) begin
-      pend_d[p] = pend_q[p];
-      if (alloc_done && !alloc_empty && pend_first == 3'(p))
-        pend_d[p] = '{valid: 1'b1, walk: 1'b0, port: alloc_port,
-                      slot: {nat_slot[SLOT_BITS-1:ROW_SLOT_BITS], nat_empty_slot}};
-      if (walk_pend_add && pend_second == 3'(p) && pend_free_after[p])
-        pend_d[p] = '{valid: 1'b1, walk: 1'b1, slot: walk_pend_slot, port: walk_pend_port};
-      if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_d[p] = '0;
-      if (walk_pend_remove && pend_q[p].valid && pend_q[p].walk && pend_q[p].port == walk_pend_port) pend_d[p] = '0;
+      // Only a translation is looked up by its slot, so a walk's entry
+      // leaves the slot as it was, and a removal clears the valid bit alone.
+      pend_slot_load[p] = alloc_done && !alloc_empty && pend_first == 3'(p);
+      pend_load[p]      = pend_slot_load[p] || (walk_pend_add && pend_second == 3'(p) && pend_free_after[p]);
+      pend_d[p]         = pend_slot_load[p] ? '{walk: 1'b0, port: alloc_port} : '{walk: 1'b1, port: walk_pend_port};
+      pend_valid_d[p]   = pend_valid_q[p] || pend_load[p];
+      if (finish && (finish_settle || finish_free) && finish_pend_match[p]) pend_valid_d[p] = 1'b0;
+      if (walk_pend_remove && pend_valid_q[p] && pend_q[p].walk && pend_q[p].port == walk_pend_port)
+        pend_valid_d[p] = 1'b0;
     end
 
   // recent-record tags: cleared while the beats are written, set when done
@@ -2522,8 +2601,7 @@ module hs_flow_arbiter
         misc_d.match_lock = match_index;
         misc_d.free_lock  = free_index;
         // one entry is kept for the walk
-        misc_d.free_ok    = free_count >= 6'd2
-                         || (free_count == 6'd1 && (misc_q.agent == WALK || misc_q.walk_state != WS_IDLE));
+        misc_d.free_ok    = free_two || (free_some && (misc_q.agent == WALK || misc_q.walk_state != WS_IDLE));
       end
       OP_S2: misc_d.stage = OP_S3;
       OP_S3: misc_d.stage = OP_IDLE;
@@ -2539,15 +2617,20 @@ module hs_flow_arbiter
     if (preempt_now) begin
       misc_d.walk_stale[misc_q.walk_tag] = 1'b1;
       misc_d.walk_state                  = WS_IDLE;
+      misc_d.walk_reading                = 1'b0;
+      misc_d.walk_preempt                = 1'b0;
     end
     if (walk_waits) begin
       misc_d.walk_state = WS_WAITING;
       misc_d.walk_lock  = request_lock;
     end
     if (walk_holds) begin
-      misc_d.walk_state = WS_HOLDING;
+      misc_d.walk_state   = WS_HOLDING;
+      misc_d.walk_reading = 1'b1;
+      misc_d.walk_preempt = s3_request && walk_preemptible;
       if (s3_request) misc_d.walk_lock = misc_q.free_lock;
     end
+    if (walk_read_done) misc_d.walk_reading = 1'b0;
     if (walk_next_set) begin
       misc_d.walk_next       = op_agent;
       misc_d.walk_next_valid = 1'b1;
@@ -2581,7 +2664,7 @@ module hs_flow_arbiter
   index_t hand_to;
   assign hand_over = misc_q.stage == OP_S3 && misc_q.is_release && misc_q.agent != WALK
                   && op_entry.chain != '0;
-  assign hand_to   = ctx_q[misc_q.agent].next;
+  assign hand_to   = agent_next;
 
   always_ff @(posedge clk) begin
     if (intake_take) begin
@@ -2659,7 +2742,7 @@ module hs_flow_arbiter
   always_comb begin
     walk_query_pending = 1'b0;
     for (int p = 0; p < PENDING; p++)
-      if (pend_q[p].valid && pend_q[p].port == walk_query_port) walk_query_pending = 1'b1;
+      if (pend_valid_q[p] && pend_q[p].port == walk_query_port) walk_query_pending = 1'b1;
   end
   assign walk_pend_room = |pend_free_mask;
 
@@ -2672,7 +2755,7 @@ module hs_flow_arbiter
     events_d[1]  = verdict_pop && verdict.forward;
     events_d[2]  = verdict_pop && !verdict.forward;
     events_d[3]  = rrb_copy_done && rrb_copy_hit;
-    events_d[4]  = s3_request && agent_we && agent_new.state == C_CHAIN;
+    events_d[4]  = s3_request && agent_we && agent_state == C_CHAIN;
     events_d[5]  = preempt_now;
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
@@ -2682,12 +2765,11 @@ module hs_flow_arbiter
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
                 || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable
                 || (rrb_copy_done && copy_tag_word.uncorrectable);
-    events_d[10] = |tmr_mismatch || hash_upset;
     events_d[11] = resp_take && resp.epoch != epoch;
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
     events_d[13] = issue_accepted;
     events_d[14] = handler_write_accepted;
-    events_d[15] = s3_request && agent_we && agent_new.state == C_WAIT;
+    events_d[15] = s3_request && agent_we && agent_state == C_WAIT;
   end
 
   always_ff @(posedge clk or negedge rst_n)
