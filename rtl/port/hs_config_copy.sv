@@ -20,9 +20,6 @@ module hs_config_copy #(
   output logic [WIDTH-1:0] dst_data
 );
 
-  // handshake copies that disagree are outvoted, as in hs_cfg_sync
-  logic [1:0] unused_mismatch;
-
   // source side
   logic             request, acknowledge_seen, idle;
   logic [WIDTH-1:0] held;
@@ -30,7 +27,7 @@ module hs_config_copy #(
   assign idle = request == acknowledge_seen;
 
   hs_tmr_reg #(.WIDTH(1)) request_toggle (
-    .clk(src_clk), .rst_n(src_rst_n), .en(idle), .d(!request), .q(request), .mismatch(unused_mismatch[0])
+    .clk(src_clk), .rst_n(src_rst_n), .en(idle), .d(!request), .q(request)
   );
 
   // No reset, so a reset of either side never hands over a cleared value.
@@ -48,7 +45,7 @@ module hs_config_copy #(
   );
 
   hs_tmr_reg #(.WIDTH(1)) acknowledge_echo (
-    .clk(dst_clk), .rst_n(dst_rst_n), .en(!dst_busy), .d(request_seen), .q(acknowledge), .mismatch(unused_mismatch[1])
+    .clk(dst_clk), .rst_n(dst_rst_n), .en(!dst_busy), .d(request_seen), .q(acknowledge)
   );
 
   hs_sync #(.WIDTH(1)) acknowledge_sync (

@@ -19,8 +19,7 @@ module hs_desc_crossing
   input  logic        desc_ready,
   output descriptor_t desc,
   output logic        corrected,
-  output logic        uncorrectable,
-  output logic        upset
+  output logic        uncorrectable
 );
 
   localparam int CHUNKS = 5;
@@ -76,8 +75,7 @@ module hs_desc_crossing
   end
 
   hs_tmr_reg #(.WIDTH(4)) index_copies (
-    .clk(rclk), .rst_n(rrst_n), .en(1'b1), .d({damaged_next, index_next}), .q({damaged, index}),
-    .mismatch(upset)
+    .clk(rclk), .rst_n(rrst_n), .en(1'b1), .d({damaged_next, index_next}), .q({damaged, index})
   );
 
   always_ff @(posedge rclk)

@@ -23,9 +23,7 @@ module hs_mac_rx
   output logic        end_runt,
   output logic        end_oversize,
   output logic        end_phy_error,
-  output logic [10:0] end_length,
-
-  output logic        upset
+  output logic [10:0] end_length
 );
 
   typedef enum logic [1:0] {
@@ -59,7 +57,7 @@ module hs_mac_rx
   logic [1:0]  state_q;
 
   hs_tmr_reg #(.WIDTH(13), .INIT({2'd0, 11'd0})) control (
-    .clk, .rst_n, .en(1'b1), .d({state_next, count_next}), .q({state_q, count}), .mismatch(upset)
+    .clk, .rst_n, .en(1'b1), .d({state_next, count_next}), .q({state_q, count})
   );
 
   assign state = state_t'(state_q);

@@ -21,8 +21,7 @@ module hs_mac_tx
   output logic [7:0] gmii_data,
 
   output logic       frame_event,
-  output logic       error_event,
-  output logic       upset
+  output logic       error_event
 );
 
   // one-hot states
@@ -42,28 +41,22 @@ module hs_mac_tx
   logic [5:0]        count, count_next;     // frame bytes, up to 59
   logic              long_enough, gap_end, failed;
   logic              long_enough_next, gap_end_next, failed_next;
-  logic [3:0]        upsets;
 
   hs_tmr_reg #(.WIDTH(STATES), .INIT(STATES'(1))) state_copies (
-    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state), .mismatch(upsets[0])
+    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state)
   );
 
   hs_tmr_reg #(.WIDTH(4)) phase_copies (
-    .clk, .rst_n, .en(1'b1), .d(phase_next), .q(phase), .mismatch(upsets[1])
+    .clk, .rst_n, .en(1'b1), .d(phase_next), .q(phase)
   );
 
   hs_tmr_reg #(.WIDTH(6)) count_copies (
-    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count), .mismatch(upsets[2])
+    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count)
   );
 
   hs_tmr_reg #(.WIDTH(3)) flag_copies (
-    .clk, .rst_n, .en(1'b1), .d({long_enough_next, gap_end_next, failed_next}), .q({long_enough, gap_end, failed}),
-    .mismatch(upsets[3])
+    .clk, .rst_n, .en(1'b1), .d({long_enough_next, gap_end_next, failed_next}), .q({long_enough, gap_end, failed})
   );
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) upset <= 1'b0;
-    else        upset <= |upsets;
 
   // one byte held ahead of the wire
   logic       held_valid, held_last, held_error;

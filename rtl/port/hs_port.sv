@@ -121,14 +121,13 @@ module hs_port
 
   sys_state_t sys_state, sys_state_next;
   logic       flush_event, bump;
-  logic [7:0] sys_upsets;
 
   // The epoch step is registered, so the reorder sweep that follows it
   // starts from a flip-flop.
   hs_tmr_reg #(.WIDTH(1)) bump_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1),
     .d((rx_in_reset && !sys_state.rx_was_reset) || (flow_in_reset && !sys_state.flow_was_reset) || flush_event),
-    .q(bump), .mismatch(sys_upsets[7])
+    .q(bump)
   );
 
   always_comb begin
@@ -141,7 +140,7 @@ module hs_port
   end
 
   hs_tmr_reg #(.WIDTH($bits(sys_state_t))) sys_state_copies (
-    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(sys_state_next), .q(sys_state), .mismatch(sys_upsets[0])
+    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(sys_state_next), .q(sys_state)
   );
 
   // The time as it will be in the next cycle, for the age checks. It is
@@ -161,7 +160,7 @@ module hs_port
   hs_tmr_reg #(.WIDTH(2 + TIME_BITS)) gray_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1),
     .d({2'(binary_to_gray(32'(sys_state.epoch))), TIME_BITS'(binary_to_gray(32'(sys_state.now)))}),
-    .q({epoch_gray, now_gray}), .mismatch(sys_upsets[1])
+    .q({epoch_gray, now_gray})
   );
 
   hs_sync #(.WIDTH(2 + TIME_BITS)) gray_sync (
@@ -229,14 +228,12 @@ module hs_port
   logic [7:0]  byte_data;
   logic        end_valid, end_good, end_fcs_error, end_runt, end_oversize, end_phy_error;
   logic [10:0] end_length;
-  logic [2:0]  rx_upsets;
 
   hs_mac_rx mac_rx (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
     .gmii_dv, .gmii_er, .gmii_data,
     .frame_start, .out_valid(byte_valid), .out_first(byte_first), .out_data(byte_data),
-    .end_valid, .end_good, .end_fcs_error, .end_runt, .end_oversize, .end_phy_error, .end_length,
-    .upset(rx_upsets[0])
+    .end_valid, .end_good, .end_fcs_error, .end_runt, .end_oversize, .end_phy_error, .end_length
   );
 
   logic          tuple_valid, parse_done;
@@ -266,7 +263,7 @@ module hs_port
   hs_port_hash key_hash (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
     .start(key_valid), .key, .key_load(hash_key_load), .key_value(hash_key_value), .busy(hash_busy),
-    .done(hash_done), .hash, .upset(rx_upsets[1])
+    .done(hash_done), .hash
   );
 
   logic          write_enable;
@@ -296,7 +293,7 @@ module hs_port
 
   hs_tmr_reg #(.WIDTH(8)) released_seq_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(8'(binary_to_gray(32'(released_seq)))),
-    .q(released_seq_gray), .mismatch(sys_upsets[2])
+    .q(released_seq_gray)
   );
 
   hs_sync #(.WIDTH(8)) released_seq_sync (
@@ -309,12 +306,12 @@ module hs_port
 
   // descriptor crossing
 
-  logic desc_corrected, desc_uncorrectable, desc_upset;
+  logic desc_corrected, desc_uncorrectable;
 
   hs_desc_crossing descriptor_crossing (
     .wclk(rx_clk), .wrst_n(rx_back_rst_n), .chunk_valid, .chunk_room, .chunk_first, .chunk_data,
     .rclk(clk_flow), .rrst_n(rst_flow_n), .desc_valid, .desc_ready, .desc,
-    .corrected(desc_corrected), .uncorrectable(desc_uncorrectable), .upset(desc_upset)
+    .corrected(desc_corrected), .uncorrectable(desc_uncorrectable)
   );
 
   // ---------------------------------------------------------------------
@@ -331,8 +328,7 @@ module hs_port
     .write_enable, .write_address, .write_data, .committed, .released_rx,
     .clk(clk_sys), .rst_n(rst_sys_n),
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_corrected, .read_uncorrectable,
-    .released, .committed_sys, .scrub_corrected, .scrub_uncorrectable, .scrub_tick,
-    .upset_rx(rx_upsets[2]), .upset(sys_upsets[3])
+    .released, .committed_sys, .scrub_corrected, .scrub_uncorrectable, .scrub_tick
   );
 
   // ---------------------------------------------------------------------
@@ -381,8 +377,7 @@ module hs_port
     .in_valid(verdict_out_valid), .in_ready(verdict_out_ready), .in_verdict(verdict_out),
     .epoch(sys_state.epoch), .sweep_start(bump), .sweeping, .scrub_tick,
     .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
-    .corrected(reorder_corrected), .uncorrectable(reorder_uncorrectable), .stale(verdict_stale),
-    .upset(sys_upsets[4])
+    .corrected(reorder_corrected), .uncorrectable(reorder_uncorrectable), .stale(verdict_stale)
   );
 
   // ---------------------------------------------------------------------
@@ -399,18 +394,18 @@ module hs_port
     .epoch(sys_state.epoch), .later(later), .tick(sys_state.prescale == 2'd3),
     .egress_map, .inside_mac, .port_mac, .nat_addr,
     .xmit_valid, .xmit_ready, .xmit_data, .xmit_last, .xmit_error, .xmit_egress,
-    .outcome_valid, .outcome_code, .flush_event, .upset(sys_upsets[5])
+    .outcome_valid, .outcome_code, .flush_event
   );
 
   logic       gmii_tx_en, gmii_tx_er;
   logic [7:0] gmii_tx_data;
-  logic       mac_frame_event, mac_error_event, mac_upset;
+  logic       mac_frame_event, mac_error_event;
 
   hs_mac_tx mac_tx (
     .clk(clk_sys), .rst_n(rst_sys_n),
     .mac_valid, .mac_ready, .mac_data, .mac_last, .mac_error,
     .gmii_en(gmii_tx_en), .gmii_er(gmii_tx_er), .gmii_data(gmii_tx_data),
-    .frame_event(mac_frame_event), .error_event(mac_error_event), .upset(mac_upset)
+    .frame_event(mac_frame_event), .error_event(mac_error_event)
   );
 
   hs_rgmii_tx rgmii_tx (
@@ -430,7 +425,6 @@ module hs_port
       rx_events[RX_RUNT]      <= end_runt;
       rx_events[RX_OVERSIZE]  <= end_oversize;
       rx_events[RX_PHY_ERROR] <= end_phy_error;
-      rx_events[RX_UPSET]     <= writer_events[RX_UPSET] || |rx_upsets;
     end
 
   // The error flags come straight from the decoders, so they are
@@ -479,7 +473,6 @@ module hs_port
       sys_events[SYS_MAC_FRAME]         <= mac_frame_event;
       sys_events[SYS_RAM_CORRECTED]     <= corrected_sum != '0;
       sys_events[SYS_RAM_UNCORRECTABLE] <= uncorrectable_sum != '0;
-      sys_events[SYS_UPSET]             <= |sys_upsets || mac_upset;
     end
 
   always_ff @(posedge clk_flow or negedge rst_flow_n)
@@ -487,7 +480,6 @@ module hs_port
     else begin
       flow_events[FLOW_QUEUE_CORRECTED]     <= desc_corrected;
       flow_events[FLOW_QUEUE_UNCORRECTABLE] <= desc_uncorrectable;
-      flow_events[FLOW_UPSET]               <= desc_upset;
     end
 
   // a double error in the descriptor queue is held in clk_flow until clk_sys has seen it
@@ -507,7 +499,7 @@ module hs_port
                       || flow_double_sys;
 
   hs_tmr_reg #(.WIDTH(1)) alarm_copies (
-    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(alarm_next), .q(alarm), .mismatch(sys_upsets[6])
+    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(alarm_next), .q(alarm)
   );
 
 endmodule

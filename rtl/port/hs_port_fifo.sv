@@ -48,17 +48,14 @@ module hs_port_fifo
   endfunction
 
   // Each pointer is kept in Gray code, triplicated, and decoded for the
-  // address and the next value. Copies that disagree are outvoted and
-  // rewritten on the next move.
-  logic [2:0] unused_mismatch;
-
+  // address and the next value.
   // write side
   logic [PTR-1:0] wgray, wgray_next, rgray_seen, wbinary;
   logic           push, full;
 
   // Full is registered against the write pointer as it will be. A read
   // pointer a cycle old only shows the FIFO fuller.
-  logic full_next, full_unused_mismatch;
+  logic full_next;
 
   assign wgray_next = to_gray(wbinary + 1'b1);
   assign full_next  = ((push ? wgray_next : wgray) ^ rgray_seen) == {2'b11, {(PTR-2){1'b0}}};
@@ -66,11 +63,11 @@ module hs_port_fifo
   assign push       = wvalid && wready;
 
   hs_tmr_reg #(.WIDTH(1)) full_copies (
-    .clk(wclk), .rst_n(wside_rst_n), .en(1'b1), .d(full_next), .q(full), .mismatch(full_unused_mismatch)
+    .clk(wclk), .rst_n(wside_rst_n), .en(1'b1), .d(full_next), .q(full)
   );
 
   hs_tmr_reg #(.WIDTH(PTR)) write_pointer (
-    .clk(wclk), .rst_n(wside_rst_n), .en(push), .d(wgray_next), .q(wgray), .mismatch(unused_mismatch[0])
+    .clk(wclk), .rst_n(wside_rst_n), .en(push), .d(wgray_next), .q(wgray)
   );
 
   assign wbinary = to_binary(wgray);
@@ -114,7 +111,7 @@ module hs_port_fifo
   assign empty      = rgray == wgray_seen;
 
   hs_tmr_reg #(.WIDTH(PTR)) read_pointer (
-    .clk(rclk), .rst_n(rside_rst_n), .en(fetch), .d(rgray_next), .q(rgray), .mismatch(unused_mismatch[1])
+    .clk(rclk), .rst_n(rside_rst_n), .en(fetch), .d(rgray_next), .q(rgray)
   );
 
   assign rbinary = to_binary(rgray);
@@ -135,8 +132,7 @@ module hs_port_fifo
   end
 
   hs_tmr_reg #(.WIDTH(2)) stage_copies (
-    .clk(rclk), .rst_n(rside_rst_n), .en(1'b1), .d(stage_valid_next), .q(stage_valid),
-    .mismatch(unused_mismatch[2])
+    .clk(rclk), .rst_n(rside_rst_n), .en(1'b1), .d(stage_valid_next), .q(stage_valid)
   );
 
   logic [71:0]      word;

@@ -15,8 +15,7 @@ module hs_port_hash
   input  logic [135:0] key_value,
   output logic         busy,       // the hash key is out of place
   output logic         done,       // one cycle, hash valid from then on
-  output logic [31:0]  hash,
-  output logic         upset
+  output logic [31:0]  hash
 );
 
   // Steps left: 18 after start, one pick per step from 18 to 6, one hash
@@ -36,7 +35,7 @@ module hs_port_hash
   end
 
   hs_tmr_reg #(.WIDTH(5)) counter (
-    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count), .mismatch(upset)
+    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count)
   );
 
   // byte count - 6 of the key, ip_a first, for the next cycle

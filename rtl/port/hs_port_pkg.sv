@@ -130,8 +130,7 @@ package hs_port_pkg;
   localparam int RX_ARP_FORWARD      = 12;
   localparam int RX_ARP_ANSWER       = 13;
   localparam int RX_DROP_UNSUPPORTED = 14;   // outcome UNSUPPORTED
-  localparam int RX_UPSET            = 15;
-  localparam int RX_EVENTS           = 16;
+  localparam int RX_EVENTS           = 15;
 
   // Transmit side events, clk_sys. Event r below SYS_OUTCOMES is a frame
   // released with outcome code r, so the counter map can send it to the
@@ -140,14 +139,12 @@ package hs_port_pkg;
   localparam int SYS_MAC_FRAME         = 12;
   localparam int SYS_RAM_CORRECTED     = 13;
   localparam int SYS_RAM_UNCORRECTABLE = 14;
-  localparam int SYS_UPSET             = 15;
-  localparam int SYS_EVENTS            = 16;
+  localparam int SYS_EVENTS            = 15;
 
   // descriptor queue events, clk_flow
   localparam int FLOW_QUEUE_CORRECTED     = 0;
   localparam int FLOW_QUEUE_UNCORRECTABLE = 1;
-  localparam int FLOW_UPSET               = 2;
-  localparam int FLOW_EVENTS              = 3;
+  localparam int FLOW_EVENTS              = 2;
 
   // Ethernet CRC-32, reflected, one byte
   function automatic logic [31:0] crc32_byte(logic [31:0] crc, logic [7:0] data);

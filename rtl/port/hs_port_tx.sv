@@ -61,8 +61,7 @@ module hs_port_tx
 
   output logic              outcome_valid,
   output logic [3:0]        outcome_code,
-  output logic              flush_event,
-  output logic              upset
+  output logic              flush_event
 );
 
   // prepare stage states, one-hot
@@ -90,8 +89,6 @@ module hs_port_tx
   localparam logic [3:0] CODE_RESET = 4'(REASON_RESET);
   localparam logic [3:0] CODE_AGE   = 4'(REASON_AGE);
 
-  logic [13:0] upsets;
-
   logic pair;
   assign pair = PORT[1];
 
@@ -107,19 +104,19 @@ module hs_port_tx
   logic                prepare_code_load;
 
   hs_tmr_reg #(.WIDTH(P_STATES), .INIT(P_STATES'(1))) prepare_copies (
-    .clk, .rst_n, .en(1'b1), .d(prepare_next), .q(prepare), .mismatch(upsets[0])
+    .clk, .rst_n, .en(1'b1), .d(prepare_next), .q(prepare)
   );
 
   hs_tmr_reg #(.WIDTH(13)) next_frame_copies (
-    .clk, .rst_n, .en(next_frame_load), .d(next_frame_next), .q(next_frame), .mismatch(upsets[1])
+    .clk, .rst_n, .en(next_frame_load), .d(next_frame_next), .q(next_frame)
   );
 
   hs_tmr_reg #(.WIDTH(5)) step_copies (
-    .clk, .rst_n, .en(step_load), .d(step_next), .q(step), .mismatch(upsets[2])
+    .clk, .rst_n, .en(step_load), .d(step_next), .q(step)
   );
 
   hs_tmr_reg #(.WIDTH(4)) prepare_code_copies (
-    .clk, .rst_n, .en(prepare_code_load), .d(prepare_code_next), .q(prepare_code), .mismatch(upsets[3])
+    .clk, .rst_n, .en(prepare_code_load), .d(prepare_code_next), .q(prepare_code)
   );
 
   // The ring has one read port. The send stage's data fetches go first and
@@ -252,7 +249,7 @@ module hs_port_tx
   hs_tmr_reg #(.WIDTH(1)) flush_copies (
     .clk, .rst_n, .en(1'b1),
     .d(prepare_next[P_FLUSH] && (prepare[P_FLUSH] ? flush_clear && !step_next[4] : 1'b0)),
-    .q(flushing), .mismatch(upsets[4])
+    .q(flushing)
   );
 
   // step counts header words, checksum steps and the flush, from zero
@@ -395,35 +392,33 @@ module hs_port_tx
   logic                emit, pop, push, last_byte, send_done, abandoned, drained, release_frame;
 
   hs_tmr_reg #(.WIDTH(S_STATES), .INIT(S_STATES'(1))) send_copies (
-    .clk, .rst_n, .en(1'b1), .d(send_next), .q(send), .mismatch(upsets[5])
+    .clk, .rst_n, .en(1'b1), .d(send_next), .q(send)
   );
 
   hs_tmr_reg #(.WIDTH(13)) released_copies (
-    .clk, .rst_n, .en(released_load), .d(released_next), .q(released), .mismatch(upsets[6])
+    .clk, .rst_n, .en(released_load), .d(released_next), .q(released)
   );
 
   hs_tmr_reg #(.WIDTH(8)) released_seq_copies (
-    .clk, .rst_n, .en(released_seq_load), .d(released_seq_next), .q(released_seq), .mismatch(upsets[7])
+    .clk, .rst_n, .en(released_seq_load), .d(released_seq_next), .q(released_seq)
   );
 
   hs_tmr_reg #(.WIDTH(11)) position_copies (
-    .clk, .rst_n, .en(send[S_START] || emit), .d(send[S_START] ? 11'd0 : position + 1'b1), .q(position),
-    .mismatch(upsets[8])
+    .clk, .rst_n, .en(send[S_START] || emit), .d(send[S_START] ? 11'd0 : position + 1'b1), .q(position)
   );
 
   hs_tmr_reg #(.WIDTH(2)) inflight_copies (
     .clk, .rst_n, .en(send[S_START] || send[S_PRIME] || send[S_SEND] || send[S_FINISH]),
-    .d(send[S_START] ? 2'd0 : inflight + {1'b0, fetch_now} - {1'b0, push}), .q(inflight),
-    .mismatch(upsets[9])
+    .d(send[S_START] ? 2'd0 : inflight + {1'b0, fetch_now} - {1'b0, push}), .q(inflight)
   );
 
   hs_tmr_reg #(.WIDTH(2)) buffered_copies (
     .clk, .rst_n, .en(send[S_START] || send[S_PRIME] || send[S_SEND]),
-    .d(send[S_START] ? 2'd0 : buffered + {1'b0, push} - {1'b0, pop}), .q(buffered), .mismatch(upsets[10])
+    .d(send[S_START] ? 2'd0 : buffered + {1'b0, push} - {1'b0, pop}), .q(buffered)
   );
 
   hs_tmr_reg #(.WIDTH(4)) send_code_copies (
-    .clk, .rst_n, .en(send_code_load), .d(send_code_next), .q(send_code), .mismatch(upsets[11])
+    .clk, .rst_n, .en(send_code_load), .d(send_code_next), .q(send_code)
   );
 
   // the frame handed over, kept while the prepare stage moves on
@@ -561,8 +556,7 @@ module hs_port_tx
   assign fetch_load = send[S_START] || fetch_now;
 
   hs_tmr_reg #(.WIDTH(8)) fetch_copies (
-    .clk, .rst_n, .en(fetch_load), .d(send[S_START] ? frame_words : fetch - 1'b1), .q(fetch),
-    .mismatch(upsets[12])
+    .clk, .rst_n, .en(fetch_load), .d(send[S_START] ? frame_words : fetch - 1'b1), .q(fetch)
   );
 
   assign read_enable  = fetch_now || header_read;
@@ -804,12 +798,5 @@ module hs_port_tx
       outcome_code  <= send_code;
       flush_event   <= prepare[P_DECIDE] && !header_sane;
     end
-
-  // upsets are only counted, so the flag may come a cycle late
-  assign upsets[13] = 1'b0;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) upset <= 1'b0;
-    else        upset <= |upsets;
 
 endmodule

@@ -31,8 +31,7 @@ module hs_reorder
 
   output logic           corrected,
   output logic           uncorrectable,
-  output logic           stale,
-  output logic           upset
+  output logic           stale
 );
 
   // one-hot states
@@ -67,12 +66,6 @@ module hs_reorder
 
   control_t          control, control_next;
   logic [STATES-1:0] state, state_next;
-  logic [1:0]        upsets;
-
-  // upsets are only counted, so the flag may come a cycle late
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) upset <= 1'b0;
-    else        upset <= |upsets;
 
   // Verdicts are registered on the way in. The register takes a new one
   // only when empty, which keeps in_ready off the decision logic, and it
@@ -96,11 +89,11 @@ module hs_reorder
     end
 
   hs_tmr_reg #(.WIDTH(STATES), .INIT(STATES'(1))) state_copies (
-    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state), .mismatch(upsets[0])
+    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state)
   );
 
   hs_tmr_reg #(.WIDTH($bits(control_t))) control_copies (
-    .clk, .rst_n, .en(1'b1), .d(control_next), .q(control), .mismatch(upsets[1])
+    .clk, .rst_n, .en(1'b1), .d(control_next), .q(control)
   );
 
   // storage

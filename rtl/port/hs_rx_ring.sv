@@ -30,16 +30,8 @@ module hs_rx_ring
   output logic [12:0]   committed_sys,
   output logic          scrub_corrected,
   output logic          scrub_uncorrectable,
-  output logic          scrub_tick,        // every 2048 cycles, for the reorder buffer's scrub too
-  output logic          upset_rx,
-  output logic          upset
+  output logic          scrub_tick         // every 2048 cycles, for the reorder buffer's scrub too
 );
-
-  logic [3:0] upsets;
-  logic       committed_upset_rx, released_upset_rx;
-
-  assign upset    = |upsets;
-  assign upset_rx = committed_upset_rx || released_upset_rx;
 
   // storage, written from both clocks as a true dual-port block RAM
   /* verilator lint_off MULTIDRIVEN */
@@ -55,8 +47,7 @@ module hs_rx_ring
   // write pointer into clk_sys
   hs_pointer_link #(.WIDTH(13)) committed_link (
     .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_pointer(committed),
-    .dst_clk(clk), .dst_rst_n(rst_n), .dst_pointer(committed_sys),
-    .src_mismatch(committed_upset_rx), .dst_mismatch(upsets[3])
+    .dst_clk(clk), .dst_rst_n(rst_n), .dst_pointer(committed_sys)
   );
 
   // read pointer into rx_clk, held while a scrub write is pending
@@ -64,13 +55,12 @@ module hs_rx_ring
   logic        scrub_hold;
 
   hs_tmr_reg #(.WIDTH(13)) published_copies (
-    .clk, .rst_n, .en(!scrub_hold), .d(released), .q(published), .mismatch(upsets[0])
+    .clk, .rst_n, .en(!scrub_hold), .d(released), .q(published)
   );
 
   hs_pointer_link #(.WIDTH(13)) released_link (
     .src_clk(clk), .src_rst_n(rst_n), .src_pointer(published),
-    .dst_clk(rx_clk), .dst_rst_n(rx_rst_n), .dst_pointer(released_rx),
-    .src_mismatch(upsets[2]), .dst_mismatch(released_upset_rx)
+    .dst_clk(rx_clk), .dst_rst_n(rx_rst_n), .dst_pointer(released_rx)
   );
 
   // scrub walk
@@ -90,7 +80,7 @@ module hs_rx_ring
   scrub_t scrub, scrub_next;
 
   hs_tmr_reg #(.WIDTH($bits(scrub_t))) scrub_copies (
-    .clk, .rst_n, .en(1'b1), .d(scrub_next), .q(scrub), .mismatch(upsets[1])
+    .clk, .rst_n, .en(1'b1), .d(scrub_next), .q(scrub)
   );
 
   // Port B takes the reader first, then the scrub. The scrub goes only in

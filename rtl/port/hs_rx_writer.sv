@@ -79,14 +79,13 @@ module hs_rx_writer
 
   control_t          control, control_next;
   logic [STATES-1:0] state, state_next;
-  logic [3:0]        upsets;
 
   hs_tmr_reg #(.WIDTH(STATES), .INIT(STATES'(1))) state_copies (
-    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state), .mismatch(upsets[3])
+    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state)
   );
 
   hs_tmr_reg #(.WIDTH($bits(control_t)), .INIT('0)) control_copies (
-    .clk, .rst_n, .en(1'b1), .d(control_next), .q(control), .mismatch(upsets[0])
+    .clk, .rst_n, .en(1'b1), .d(control_next), .q(control)
   );
 
   // back end
@@ -94,11 +93,11 @@ module hs_rx_writer
   logic [7:0]    seq, seq_next;
 
   hs_tmr_reg #(.WIDTH($bits(ring_pointer_t))) committed_copies (
-    .clk, .rst_n(back_rst_n), .en(1'b1), .d(committed_next), .q(committed), .mismatch(upsets[1])
+    .clk, .rst_n(back_rst_n), .en(1'b1), .d(committed_next), .q(committed)
   );
 
   hs_tmr_reg #(.WIDTH(8)) seq_copies (
-    .clk, .rst_n(back_rst_n), .en(1'b1), .d(seq_next), .q(seq), .mismatch(upsets[2])
+    .clk, .rst_n(back_rst_n), .en(1'b1), .d(seq_next), .q(seq)
   );
 
   // frame status
@@ -341,7 +340,6 @@ module hs_rx_writer
     events_next[RX_DROP_QUEUE_FULL]  = state[HEADER1] && engine && !outstanding_full && !chunk_room;
     events_next[RX_ARP_FORWARD]      = committing && parse.kind == PARSE_ARP;
     events_next[RX_ARP_ANSWER]       = committing && parse.kind == PARSE_ARP_ANSWER;
-    events_next[RX_UPSET]            = |upsets;
   end
 
   always_ff @(posedge clk or negedge rst_n)

@@ -160,7 +160,9 @@ module hs_top
   logic [PORTS-1:0]           rx_detect_mismatch, rx_clock_lost;
 
   for (genvar p = 0; p < PORTS; p++) begin : ports
-    logic [2:0] flow_events;
+    logic [hs_port_pkg::RX_EVENTS-1:0]   rx_events;
+    logic [hs_port_pkg::SYS_EVENTS-1:0]  sys_events;
+    logic [hs_port_pkg::FLOW_EVENTS-1:0] flow_events;
 
     hs_port #(.PORT_INDEX(2'(p))) port (
       .rgmii_rxc(rgmii_rxc[p]), .rgmii_rx_ctl(rgmii_rx_ctl[p]), .rgmii_rxd(rgmii_rxd[4*p +: 4]),
@@ -176,10 +178,12 @@ module hs_top
       .nat_addr(sys_config.nat_addr), .pair_inside(sys_config.pair_inside),
       .egress_map(sys_config.egress_map), .inside_mac(sys_config.inside_mac),
       .port_mac(sys_config.port_mac[p]),
-      .rx_events(port_rx_events[p]), .sys_events(port_sys_events[p]), .flow_events,
+      .rx_events, .sys_events, .flow_events,
       .alarm(port_alarm[p])
     );
 
+    assign port_rx_events[p]   = 16'(rx_events);
+    assign port_sys_events[p]  = 16'(sys_events);
     assign port_flow_events[p] = 16'(flow_events);
 
     // Receive clock watch. The port toggles rx_alive every 8 receive
@@ -412,7 +416,6 @@ module hs_top
     for (int p = 0; p < PORTS; p++) begin
       sys_corrected     |= port_sys_events[p][hs_port_pkg::SYS_RAM_CORRECTED];
       sys_uncorrectable |= port_sys_events[p][hs_port_pkg::SYS_RAM_UNCORRECTABLE];
-      sys_upset         |= port_sys_events[p][hs_port_pkg::SYS_UPSET];
     end
     for (int c = 0; c < CHANNELS; c++) begin
       sys_corrected     |= sdram_sys_events[c][3] || sdram_sys_events[c][6];
@@ -428,7 +431,6 @@ module hs_top
     for (int p = 0; p < PORTS; p++) begin
       flow_corrected     |= port_flow_events[p][hs_port_pkg::FLOW_QUEUE_CORRECTED];
       flow_uncorrectable |= port_flow_events[p][hs_port_pkg::FLOW_QUEUE_UNCORRECTABLE];
-      flow_upset         |= port_flow_events[p][hs_port_pkg::FLOW_UPSET];
     end
     for (int c = 0; c < CHANNELS; c++) begin
       flow_corrected     |= sdram_flow_events[c][0] || engine_events[c][11] || engine_events[c][13];
