@@ -51,14 +51,18 @@ module hs_mac_rx
       data <= gmii_data;
     end
 
-  // state and byte count
+  // State, triplicated, and the byte count, which is data and has one copy
   state_t      state, state_next;
   logic [10:0] count, count_next;
   logic [1:0]  state_q;
 
-  hs_tmr_reg #(.WIDTH(13), .INIT({2'd0, 11'd0})) control (
-    .clk, .rst_n, .en(1'b1), .d({state_next, count_next}), .q({state_q, count})
+  hs_tmr_reg #(.WIDTH(2)) state_copies (
+    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state_q)
   );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) count <= '0;
+    else        count <= count_next;
 
   assign state = state_t'(state_q);
 

@@ -34,8 +34,9 @@ module hs_mac_tx
   localparam int STATES   = 6;
 
   // State, a short phase count for the preamble, FCS and gap, and the
-  // frame's byte count, each triplicated on its own. The flags that the
-  // handshake and the end of a frame need are kept as registers too.
+  // flags that the handshake and the end of a frame need, each triplicated
+  // on its own. The frame's byte count only sets the padding, so it is
+  // data and has one copy.
   logic [STATES-1:0] state, state_next;
   logic [3:0]        phase, phase_next;
   logic [5:0]        count, count_next;     // frame bytes, up to 59
@@ -50,9 +51,9 @@ module hs_mac_tx
     .clk, .rst_n, .en(1'b1), .d(phase_next), .q(phase)
   );
 
-  hs_tmr_reg #(.WIDTH(6)) count_copies (
-    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count)
-  );
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) count <= '0;
+    else        count <= count_next;
 
   hs_tmr_reg #(.WIDTH(3)) flag_copies (
     .clk, .rst_n, .en(1'b1), .d({long_enough_next, gap_end_next, failed_next}), .q({long_enough, gap_end, failed})

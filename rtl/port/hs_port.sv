@@ -115,8 +115,6 @@ module hs_port
     epoch_t     epoch;
     logic       rx_was_reset;
     logic       flow_was_reset;
-    logic [1:0] prescale;
-    port_time_t now;
   } sys_state_t;
 
   sys_state_t sys_state, sys_state_next;
@@ -134,8 +132,6 @@ module hs_port
     sys_state_next                = sys_state;
     sys_state_next.rx_was_reset   = rx_in_reset;
     sys_state_next.flow_was_reset = flow_in_reset;
-    sys_state_next.prescale       = sys_state.prescale + 1'b1;
-    if (sys_state.prescale == 2'd3) sys_state_next.now = sys_state.now + 1'b1;
     if (bump) sys_state_next.epoch = sys_state.epoch + 1'b1;
   end
 
@@ -143,28 +139,50 @@ module hs_port
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(sys_state_next), .q(sys_state)
   );
 
-  // The time as it will be in the next cycle, for the age checks. It is
-  // worked out again every cycle from the voted time, so it needs no copies.
+  // The time only stamps frames and measures their age, so it is kept as
+  // plain data. An upset moves the age of the frames in flight at that
+  // moment, and of no others.
+  logic [1:0] prescale;
+  port_time_t now;
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) begin
+      prescale <= '0;
+      now      <= '0;
+    end else begin
+      prescale <= prescale + 1'b1;
+      if (prescale == 2'd3) now <= now + 1'b1;
+    end
+
+  // The time as it will be in the next cycle, for the age checks
   port_time_t later;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) later <= '0;
-    else            later <= sys_state.now + {19'd0, sys_state.prescale[1]};
+    else            later <= now + {19'd0, prescale[1]};
 
-  // Gray copies of epoch and time for the receive side
+  // Gray copies of epoch and time for the receive side. The epoch is
+  // control state and crosses triplicated, the time through one
+  // synchronizer.
   logic [1:0]  epoch_gray, epoch_gray_rx;
   port_time_t  now_gray, now_gray_rx;
   epoch_t      epoch_rx;
   port_time_t  now_rx;
 
-  hs_tmr_reg #(.WIDTH(2 + TIME_BITS)) gray_copies (
-    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1),
-    .d({2'(binary_to_gray(32'(sys_state.epoch))), TIME_BITS'(binary_to_gray(32'(sys_state.now)))}),
-    .q({epoch_gray, now_gray})
+  hs_tmr_reg #(.WIDTH(2)) epoch_gray_copies (
+    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(2'(binary_to_gray(32'(sys_state.epoch)))), .q(epoch_gray)
   );
 
-  hs_sync #(.WIDTH(2 + TIME_BITS)) gray_sync (
-    .clk(rx_clk), .rst_n(rx_back_rst_n), .d({epoch_gray, now_gray}), .q({epoch_gray_rx, now_gray_rx})
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) now_gray <= '0;
+    else            now_gray <= TIME_BITS'(binary_to_gray(32'(now)));
+
+  hs_sync #(.WIDTH(2)) epoch_sync (
+    .clk(rx_clk), .rst_n(rx_back_rst_n), .d(epoch_gray), .q(epoch_gray_rx)
+  );
+
+  hs_sync_copy #(.WIDTH(TIME_BITS)) time_sync (
+    .clk(rx_clk), .rst_n(rx_back_rst_n), .d(now_gray), .q(now_gray_rx)
   );
 
   always_ff @(posedge rx_clk or negedge rx_back_rst_n)
@@ -391,7 +409,7 @@ module hs_port
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_uncorrectable,
     .committed(committed_sys), .released, .released_seq, .flushing,
     .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry, .sweeping,
-    .epoch(sys_state.epoch), .later(later), .tick(sys_state.prescale == 2'd3),
+    .epoch(sys_state.epoch), .later(later), .tick(prescale == 2'd3),
     .egress_map, .inside_mac, .port_mac, .nat_addr,
     .xmit_valid, .xmit_ready, .xmit_data, .xmit_last, .xmit_error, .xmit_egress,
     .outcome_valid, .outcome_code, .flush_event

@@ -403,9 +403,10 @@ module hs_port_tx
     .clk, .rst_n, .en(released_seq_load), .d(released_seq_next), .q(released_seq)
   );
 
-  hs_tmr_reg #(.WIDTH(11)) position_copies (
-    .clk, .rst_n, .en(send[S_START] || emit), .d(send[S_START] ? 11'd0 : position + 1'b1), .q(position)
-  );
+  // the byte position is data, like the bytes themselves
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                     position <= '0;
+    else if (send[S_START] || emit) position <= send[S_START] ? 11'd0 : position + 1'b1;
 
   hs_tmr_reg #(.WIDTH(2)) inflight_copies (
     .clk, .rst_n, .en(send[S_START] || send[S_PRIME] || send[S_SEND] || send[S_FINISH]),

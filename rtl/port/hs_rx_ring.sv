@@ -74,7 +74,6 @@ module hs_rx_ring
   typedef struct packed {
     scrub_state_t state;
     logic [11:0]  address;
-    logic [10:0]  timer;
   } scrub_t;
 
   scrub_t scrub, scrub_next;
@@ -137,11 +136,18 @@ module hs_rx_ring
       scrub_live <= {1'b0, offset} < span;
     end
 
-  assign scrub_tick = scrub.timer == '1;
+  // The timer only paces the walk, so it has one copy. An upset moves one
+  // visit a little.
+  logic [10:0] timer;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) timer <= '0;
+    else        timer <= timer + 1'b1;
+
+  assign scrub_tick = timer == '1;
 
   always_comb begin
     scrub_next       = scrub;
-    scrub_next.timer = scrub.timer + 1'b1;
     case (scrub.state)
       SCRUB_WAIT:
         if (scrub_tick) scrub_next.state = SCRUB_READ;

@@ -72,7 +72,6 @@ module hs_rx_writer
 
   typedef struct packed {
     ring_pointer_t working;
-    logic [2:0]    lane;
     logic [2:0]    chunk;
     logic          overflow;   // ran out of ring
   } control_t;
@@ -87,6 +86,14 @@ module hs_rx_writer
   hs_tmr_reg #(.WIDTH($bits(control_t)), .INIT('0)) control_copies (
     .clk, .rst_n, .en(1'b1), .d(control_next), .q(control)
   );
+
+  // the byte lane within a word is data, like the bytes themselves
+  logic [2:0] lane;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                          lane <= '0;
+    else if (state[IDLE] && frame_start) lane <= '0;
+    else if (state[RECEIVE] && in_valid) lane <= lane + 1'b1;
 
   // back end
   ring_pointer_t committed_next;
@@ -132,7 +139,8 @@ module hs_rx_writer
         length   <= end_length;
       end
       wait_count <= state[WAIT_HASH] ? wait_count + 1'b1 : '0;
-      if (in_valid) assembly[8*control.lane[2:0] +: 8] <= in_data;
+      for (int k = 0; k < 7; k++)
+        if (in_valid && lane == 3'(k)) assembly[8*k +: 8] <= in_data;
     end
 
   // Room for one more word: the ring is full when the working pointer is a
@@ -198,8 +206,8 @@ module hs_rx_writer
   logic        lane_full, tail_word, tail_fits, result_drop, result_wait, result_last, hash_in, hash_lost;
   logic        push_next, push_done;
 
-  assign lane_full   = state[RECEIVE] && in_valid && control.lane == 3'd7;
-  assign tail_word   = state[LAST] && control.lane != 3'd0;
+  assign lane_full   = state[RECEIVE] && in_valid && lane == 3'd7;
+  assign tail_word   = state[LAST] && lane != 3'd0;
   assign tail_fits   = tail_word && room;
   assign result_drop = state[RESULT] && parse_done && drop_early;
   assign result_wait = state[RESULT] && parse_done && !drop_early && engine && !hash_seen;
@@ -237,10 +245,8 @@ module hs_rx_writer
 
     if (state[IDLE] && frame_start) begin
       control_next.working  = committed + 13'd2;
-      control_next.lane     = '0;
       control_next.overflow = !header_room || just_committed;
     end
-    if (state[RECEIVE] && in_valid) control_next.lane = control.lane + 1'b1;
     if (lane_full) begin
       if (room && !control.overflow) control_next.working = control.working + 1'b1;
       else                           control_next.overflow = 1'b1;
