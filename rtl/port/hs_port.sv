@@ -141,57 +141,56 @@ module hs_port
 
   // The time only stamps frames and measures their age, so it is kept as
   // plain data. An upset moves the age of the frames in flight at that
-  // moment, and of no others.
+  // moment, and of no others. Two counters step together four cycles a
+  // count. The stamp runs a count behind the time and steps with it, so
+  // the receive side takes it as it comes. The later time is the time as
+  // it will be in the next cycle, for the age checks, and steps two
+  // cycles before the time would.
   logic [1:0] prescale;
-  port_time_t now;
+  port_time_t stamp, later;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
     if (!rst_sys_n) begin
       prescale <= '0;
-      now      <= '0;
+      stamp    <= '1;
+      later    <= '0;
     end else begin
       prescale <= prescale + 1'b1;
-      if (prescale == 2'd3) now <= now + 1'b1;
+      if (prescale == 2'd3) stamp <= stamp + 1'b1;
+      if (prescale == 2'd2) later <= later + 1'b1;
     end
-
-  // The time as it will be in the next cycle, for the age checks
-  port_time_t later;
-
-  always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) later <= '0;
-    else            later <= now + {19'd0, prescale[1]};
 
   // Gray copies of epoch and time for the receive side. The epoch is
   // control state and crosses triplicated, the time through one
   // synchronizer.
   logic [1:0]  epoch_gray, epoch_gray_rx;
-  port_time_t  now_gray, now_gray_rx;
+  port_time_t  stamp_gray, stamp_gray_rx;
   epoch_t      epoch_rx;
-  port_time_t  now_rx;
+  port_time_t  stamp_rx;
 
   hs_tmr_reg #(.WIDTH(2)) epoch_gray_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(2'(binary_to_gray(32'(sys_state.epoch)))), .q(epoch_gray)
   );
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) now_gray <= '0;
-    else            now_gray <= TIME_BITS'(binary_to_gray(32'(now)));
+    if (!rst_sys_n) stamp_gray <= '0;
+    else            stamp_gray <= TIME_BITS'(binary_to_gray(32'(stamp)));
 
   hs_sync #(.WIDTH(2)) epoch_sync (
     .clk(rx_clk), .rst_n(rx_back_rst_n), .d(epoch_gray), .q(epoch_gray_rx)
   );
 
   hs_sync_copy #(.WIDTH(TIME_BITS)) time_sync (
-    .clk(rx_clk), .rst_n(rx_back_rst_n), .d(now_gray), .q(now_gray_rx)
+    .clk(rx_clk), .rst_n(rx_back_rst_n), .d(stamp_gray), .q(stamp_gray_rx)
   );
 
   always_ff @(posedge rx_clk or negedge rx_back_rst_n)
     if (!rx_back_rst_n) begin
       epoch_rx <= '0;
-      now_rx   <= '0;
+      stamp_rx <= '0;
     end else begin
       epoch_rx <= 2'(gray_to_binary(32'(epoch_gray_rx)));
-      now_rx   <= TIME_BITS'(gray_to_binary(32'(now_gray_rx)));
+      stamp_rx <= TIME_BITS'(gray_to_binary(32'(stamp_gray_rx)));
     end
 
   // configuration copy on the receive side
@@ -299,7 +298,7 @@ module hs_port
     .end_valid, .end_good, .end_length,
     .parse_done, .parse, .key, .dir, .nat_key, .nat_side, .nat_channel,
     .hash_done, .hash,
-    .open(config_rx.open), .epoch(epoch_rx), .now(now_rx),
+    .open(config_rx.open), .epoch(epoch_rx), .stamp(stamp_rx),
     .read_pointer(released_rx), .released_seq(released_seq_rx),
     .write_enable, .write_address, .write_data, .committed,
     .chunk_valid, .chunk_room, .chunk_first, .chunk_data,

@@ -301,6 +301,35 @@ module hs_port_tx
   logic [4:0]  port_offset, checksum_offset;   // even, the low byte follows
   logic [1:0]  egress;
 
+  // ~(~HC + ~m + m'), one word a step with the carry kept back for the
+  // next, and steps with no word fold the last carry in. The terms are
+  // picked first, so each sum has one adder.
+  logic [15:0] ip_term, l4_term;
+  logic [16:0] ip_base, l4_base;
+
+  always_comb begin
+    ip_base = (step[2:0] == 3'd0) ? {1'b0, ip_sum} : sum_ip;
+    l4_base = (step[2:0] == 3'd0) ? {1'b0, l4_sum} : sum_l4;
+    case (step[2:0])
+      3'd0: begin
+        ip_term = new_ip[31:16];
+        l4_term = is_icmp ? new_port : new_ip[31:16];
+      end
+      3'd1: begin
+        ip_term = new_ip[15:0];
+        l4_term = is_icmp ? 16'd0 : new_ip[15:0];
+      end
+      3'd2: begin
+        ip_term = 16'd0;
+        l4_term = is_icmp ? 16'd0 : new_port;
+      end
+      default: begin
+        ip_term = 16'd0;
+        l4_term = 16'd0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rewrite_dst_mac     <= 1'b0;
@@ -344,27 +373,9 @@ module hs_port_tx
         port_offset     <= is_icmp ? 5'd4 : (take_entry.nat_op == NAT_REWRITE_SRC) ? 5'd0 : 5'd2;
       end
 
-      // ~(~HC + ~m + m'), one word a step with the carry kept back for the
-      // next, and steps with no word fold the last carry in
       if (prepare[P_SUMS]) begin
-        case (step[2:0])
-          3'd0: begin
-            sum_ip <= ones_step({1'b0, ip_sum}, new_ip[31:16]);
-            sum_l4 <= ones_step({1'b0, l4_sum}, is_icmp ? new_port : new_ip[31:16]);
-          end
-          3'd1: begin
-            sum_ip <= ones_step(sum_ip, new_ip[15:0]);
-            sum_l4 <= ones_step(sum_l4, is_icmp ? 16'd0 : new_ip[15:0]);
-          end
-          3'd2: begin
-            sum_ip <= ones_step(sum_ip, 16'd0);
-            sum_l4 <= ones_step(sum_l4, is_icmp ? 16'd0 : new_port);
-          end
-          default: begin
-            sum_ip <= ones_step(sum_ip, 16'd0);
-            sum_l4 <= ones_step(sum_l4, 16'd0);
-          end
-        endcase
+        sum_ip <= ones_step(ip_base, ip_term);
+        sum_l4 <= ones_step(l4_base, l4_term);
       end
     end
 

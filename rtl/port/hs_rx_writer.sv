@@ -39,7 +39,7 @@ module hs_rx_writer
   // state seen from clk_sys
   input  logic           open,
   input  epoch_t         epoch,
-  input  port_time_t     now,
+  input  port_time_t     stamp,         // a count behind the time
   input  ring_pointer_t  read_pointer,
   input  logic [7:0]     released_seq,
 
@@ -125,12 +125,12 @@ module hs_rx_writer
       assembly   <= '0;
     end else begin
       // The first byte reaches this point about five receive cycles after
-      // the pins, and the time reaches the receive side about four cycles
-      // late, so the stamp can be up to a count late. One count less is
-      // never later than the byte.
+      // the pins, and the stamp reaches the receive side about four cycles
+      // late. It runs a count behind the time, so it is never later than
+      // the byte.
       if (frame_start && state[IDLE]) begin
         hash_seen <= 1'b0;
-        arrival   <= now - 1'b1;
+        arrival   <= stamp;
       end else if (hash_done) begin
         hash_seen <= 1'b1;
       end
