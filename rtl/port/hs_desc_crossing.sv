@@ -30,12 +30,13 @@ module hs_desc_crossing
   // The writer checks for a whole descriptor's room before its first chunk
   // and then pushes the five chunks back to back, so a full queue never
   // stops it half way. The FIFO still refuses a push it has no room for.
-  logic unused_ready;
+  logic        unused_ready;
+  logic [71:0] unused_word;
 
   hs_port_fifo #(.DEPTH_LOG2(5), .ROOM(CHUNKS)) queue (
     .wclk, .wrst_n, .wvalid(chunk_valid), .wready(unused_ready), .wroom(chunk_room),
     .wdata({chunk_first, chunk_data}),
-    .rclk, .rrst_n, .rvalid(out_valid), .rready(out_ready), .rdata(out_word),
+    .rclk, .rrst_n, .rvalid(out_valid), .rready(out_ready), .rdata(out_word), .rword(unused_word),
     .rcorrected(out_corrected), .runcorrectable(out_bad)
   );
 
@@ -88,6 +89,6 @@ module hs_desc_crossing
   assign desc       = flat[$bits(descriptor_t)-1:0];
 
   logic unused_bits;
-  assign unused_bits = ^flat[63*CHUNKS-1:$bits(descriptor_t)];
+  assign unused_bits = ^{flat[63*CHUNKS-1:$bits(descriptor_t)], unused_word};
 
 endmodule

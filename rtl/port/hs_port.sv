@@ -352,17 +352,20 @@ module hs_port
   // verdicts
 
   port_verdict_t verdict_in, verdict_out;
+  logic [71:0]   verdict_word;
   logic          verdict_out_valid, verdict_out_ready;
   logic          verdict_corrected, verdict_uncorrectable;
 
   always_comb begin
-    verdict_in.epoch    = verdict.epoch;
-    verdict_in.seq      = verdict.seq;
-    verdict_in.code     = verdict.forward ? CODE_FORWARD
-                        : (verdict.reason == REASON_FORWARD) ? CODE_MALFORMED : 4'(verdict.reason);
-    verdict_in.nat_op   = verdict.nat_op;
-    verdict_in.nat_ip   = verdict.nat_ip;
-    verdict_in.nat_port = verdict.nat_port;
+    verdict_in.epoch      = verdict.epoch;
+    verdict_in.seq_high   = verdict.seq[7];
+    verdict_in.seq_middle = verdict.seq[6:1];
+    verdict_in.seq_low    = verdict.seq[0];
+    verdict_in.code       = verdict.forward ? CODE_FORWARD
+                          : (verdict.reason == REASON_FORWARD) ? CODE_MALFORMED : 4'(verdict.reason);
+    verdict_in.nat_op     = verdict.nat_op;
+    verdict_in.nat_ip     = verdict.nat_ip;
+    verdict_in.nat_port   = verdict.nat_port;
   end
 
   // the verdict switch routes by ingress port
@@ -377,7 +380,8 @@ module hs_port
     .wclk(clk_flow), .wrst_n(rst_flow_n), .wvalid(verdict_valid), .wready(verdict_ready),
     .wroom(unused_verdict_room), .wdata(verdict_in),
     .rclk(clk_sys), .rrst_n(rst_sys_n), .rvalid(verdict_out_valid), .rready(verdict_out_ready),
-    .rdata(verdict_out), .rcorrected(verdict_out_corrected), .runcorrectable(verdict_out_bad)
+    .rdata(verdict_out), .rword(verdict_word), .rcorrected(verdict_out_corrected),
+    .runcorrectable(verdict_out_bad)
   );
 
   assign verdict_corrected     = verdict_out_valid && verdict_out_ready && verdict_out_corrected;
@@ -391,7 +395,7 @@ module hs_port
 
   hs_reorder reorder (
     .clk(clk_sys), .rst_n(rst_sys_n),
-    .in_valid(verdict_out_valid), .in_ready(verdict_out_ready), .in_verdict(verdict_out),
+    .in_valid(verdict_out_valid), .in_ready(verdict_out_ready), .in_verdict(verdict_out), .in_word(verdict_word),
     .epoch(sys_state.epoch), .sweep_start(bump), .sweeping, .scrub_tick,
     .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
     .corrected(reorder_corrected), .uncorrectable(reorder_uncorrectable), .stale(verdict_stale)

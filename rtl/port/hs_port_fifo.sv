@@ -22,6 +22,7 @@ module hs_port_fifo
   output logic        rvalid,
   input  logic        rready,
   output logic [63:0] rdata,           // corrected from a register, not registered
+  output logic [71:0] rword,           // the same word as stored, check bits on top
   output logic        rcorrected,      // flags of the word on rdata
   output logic        runcorrectable
 );
@@ -137,7 +138,7 @@ module hs_port_fifo
 
   logic [71:0]      word;
   logic [63:0]      word_data;
-  logic [7:0]       syndrome;
+  logic [7:0]       word_check, syndrome;
   secded72_result_t decoded;
 
   always_ff @(posedge rclk)
@@ -145,12 +146,14 @@ module hs_port_fifo
 
   always_ff @(posedge rclk)
     if (load_syndrome) begin
-      word_data <= word[63:0];
-      syndrome  <= secded72_syndrome(word);
+      word_data  <= word[63:0];
+      word_check <= word[71:64];
+      syndrome   <= secded72_syndrome(word);
     end
 
   assign decoded        = secded72_correct(word_data, syndrome);
   assign rdata          = decoded.data;
+  assign rword          = {word_check, word_data};
   assign rcorrected     = decoded.corrected;
   assign runcorrectable = decoded.uncorrectable;
   assign rvalid         = stage_valid[1] && rside_rst_n;

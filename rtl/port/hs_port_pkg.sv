@@ -89,13 +89,18 @@ package hs_port_pkg;
 
   // Verdict as it crosses into clk_sys. Code 0 forwards, any other code is
   // the drop reason, and a drop that came with reason 0 becomes code 15.
+  // The fields lie where the reorder buffer keeps them, and the sequence
+  // number takes the reserved and valid bits of an entry, so the reorder
+  // buffer stores the crossing's code word with those bits patched.
   typedef struct packed {
-    epoch_t      epoch;
-    logic [7:0]  seq;
+    logic [5:0]  seq_middle;   // seq[6:1]
     logic [3:0]  code;
     nat_op_t     nat_op;
     logic [31:0] nat_ip;
     logic [15:0] nat_port;
+    epoch_t      epoch;
+    logic        seq_high;     // seq[7]
+    logic        seq_low;      // seq[0]
   } port_verdict_t;
 
   localparam logic [3:0] CODE_FORWARD   = 4'd0;

@@ -398,6 +398,7 @@ module hs_port_tx
   logic [7:0]          fetch;        // data words still to read
   logic [1:0]          inflight;     // reads on their way
   logic [1:0]          buffered;     // words held
+  logic                head;         // slot of the word being sent
   logic [3:0]          send_code, send_code_next;
   logic                send_code_load, fetch_load;
   logic                emit, pop, push, last_byte, send_done, abandoned, drained, release_frame;
@@ -424,9 +425,9 @@ module hs_port_tx
     .d(send[S_START] ? 2'd0 : inflight + {1'b0, fetch_now} - {1'b0, push}), .q(inflight)
   );
 
-  hs_tmr_reg #(.WIDTH(2)) buffered_copies (
+  hs_tmr_reg #(.WIDTH(3)) buffered_copies (
     .clk, .rst_n, .en(send[S_START] || send[S_PRIME] || send[S_SEND]),
-    .d(send[S_START] ? 2'd0 : buffered + {1'b0, push} - {1'b0, pop}), .q(buffered)
+    .d(send[S_START] ? 3'd0 : {head ^ pop, buffered + {1'b0, push} - {1'b0, pop}}), .q({head, buffered})
   );
 
   hs_tmr_reg #(.WIDTH(4)) send_code_copies (
@@ -509,8 +510,10 @@ module hs_port_tx
   assign too_old_next = over_age_limit(send_age) || (tick && send_age == AGE_LIMIT);
 
   // transmit word buffer
-  logic [63:0] word0, word1;
-  logic        poison0, poison1;
+  logic [1:0][63:0] word;
+  logic [1:0]       poison;
+  logic [63:0]      current;
+  logic             poisoned;
   logic        replace, replace_last;
   logic [7:0]  replace_byte;
   logic [7:0]  byte_out;
@@ -522,7 +525,9 @@ module hs_port_tx
   assign sending     = send[S_SEND] && !(xmit_valid && xmit_last);
   assign output_free = !xmit_valid || xmit_ready;
   assign emit        = sending && primed && buffered != 2'd0 && output_free;
-  assign last_byte   = replace_last || poison0;
+  assign current     = word[head];
+  assign poisoned    = poison[head];
+  assign last_byte   = replace_last || poisoned;
   assign pop         = emit && (position[2:0] == 3'd7 || last_byte);
   assign push        = read_valid && !header_tag[3];
   assign send_done   = emit && last_byte;
@@ -537,19 +542,19 @@ module hs_port_tx
     send_next[S_START]  = accept && !staged_skip;
     send_next[S_PRIME]  = send[S_START];
     send_next[S_SEND]   = send[S_PRIME] || (send[S_SEND] && !send_done && !abandoned);
-    send_next[S_FINISH] = (send[S_SEND] && ((send_done && poison0) || abandoned)) || (send[S_FINISH] && !drained);
+    send_next[S_FINISH] = (send[S_SEND] && ((send_done && poisoned) || abandoned)) || (send[S_FINISH] && !drained);
     send_next[S_SKIP]   = accept && staged_skip;
   end
 
-  assign release_frame = (send[S_SEND] && send_done && !poison0) || (send[S_FINISH] && drained) || send[S_SKIP];
+  assign release_frame = (send[S_SEND] && send_done && !poisoned) || (send[S_FINISH] && drained) || send[S_SKIP];
 
   // outcome, the prepare stage's unless the frame is cut short here
   always_comb begin
-    send_code_load = accept || (send[S_SEND] && ((send_done && poison0) || abandoned));
+    send_code_load = accept || (send[S_SEND] && ((send_done && poisoned) || abandoned));
     send_code_next = CODE_FORWARD;
     if (accept)                               send_code_next = (prepare_code == CODE_FORWARD && expired)
                                                                ? CODE_AGE : prepare_code;
-    else if (send_done && poison0)            send_code_next = CODE_ECC;
+    else if (send_done && poisoned)           send_code_next = CODE_ECC;
     else if (abandoned)                       send_code_next = CODE_AGE;
   end
 
@@ -587,42 +592,22 @@ module hs_port_tx
     if (!rst_n) read_quiet <= 1'b0;
     else        read_quiet <= !(prepare_next[P_HEAD0] || prepare_next[P_HEAD1] || fetching);
 
-  // word buffer
+  // Word buffer of two slots. A word stays in its slot until it is popped,
+  // and head points at the word being sent, so each slot only ever loads
+  // from the ring.
+  logic tail;
+
+  assign tail = head ^ (buffered == 2'd1);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      word0   <= '0;
-      word1   <= '0;
-      poison0 <= 1'b0;
-      poison1 <= 1'b0;
+      word    <= '0;
+      poison  <= '0;
     end else if (send[S_START]) begin
-      poison0 <= 1'b0;
-      poison1 <= 1'b0;
-    end else begin
-      case ({push && !send[S_FINISH], pop})
-        2'b10:
-          if (buffered == 2'd0) begin
-            word0   <= read_data;
-            poison0 <= read_uncorrectable;
-          end else begin
-            word1   <= read_data;
-            poison1 <= read_uncorrectable;
-          end
-        2'b01: begin
-          word0   <= word1;
-          poison0 <= poison1;
-        end
-        2'b11:
-          if (buffered == 2'd1) begin
-            word0   <= read_data;
-            poison0 <= read_uncorrectable;
-          end else begin
-            word0   <= word1;
-            poison0 <= poison1;
-            word1   <= read_data;
-            poison1 <= read_uncorrectable;
-          end
-        default: ;
-      endcase
+      poison  <= '0;
+    end else if (push && !send[S_FINISH]) begin
+      word[tail]   <= read_data;
+      poison[tail] <= read_uncorrectable;
     end
 
   // Byte rewrite. The replacement for the next byte is worked out a byte
@@ -754,7 +739,7 @@ module hs_port_tx
       capture          <= picked_capture;
     end
 
-  assign original = word0[8*position[2:0] +: 8];
+  assign original = current[8*position[2:0] +: 8];
   assign byte_out = replace ? replace_byte : original;
 
   // The requester's address moves from the sender to the target field. It
@@ -783,10 +768,10 @@ module hs_port_tx
       if (position == 11'd0) begin
         xmit_egress  <= b_egress;
         xmit_last    <= last_byte || too_old_next;
-        xmit_error   <= poison0 || too_old_next;
+        xmit_error   <= poisoned || too_old_next;
       end else begin
         xmit_last    <= last_byte;
-        xmit_error   <= poison0;
+        xmit_error   <= poisoned;
       end
     end else if (xmit_ready) begin
       xmit_valid <= 1'b0;

@@ -3,7 +3,10 @@
 // takes its two cycles alone, so a half is never read against the other
 // half of a different entry. A take reads the entry the transmit side waits
 // for and clears it when it matches. An epoch change sweeps all entries, and
-// a slow scrub visits one entry every 2048 cycles.
+// a slow scrub visits one entry every 2048 cycles. No operation encodes a
+// word: a verdict is stored as the verdict queue's code word with its
+// sequence bits patched, a scrub keeps the stored check bits, and a clear
+// writes the all-zero code word.
 module hs_reorder
   import hs_pkg::*;
   import hs_ecc_pkg::*;
@@ -14,7 +17,8 @@ module hs_reorder
 
   input  logic           in_valid,
   output logic           in_ready,
-  input  port_verdict_t  in_verdict,
+  input  port_verdict_t  in_verdict,      // corrected, for the sequence number and epoch
+  input  logic [71:0]    in_word,         // as the queue stored it
 
   input  epoch_t         epoch,
   input  logic           sweep_start,
@@ -67,25 +71,36 @@ module hs_reorder
   control_t          control, control_next;
   logic [STATES-1:0] state, state_next;
 
-  // Verdicts are registered on the way in. The register takes a new one
-  // only when empty, which keeps in_ready off the decision logic, and it
-  // holds a verdict until both halves of its entry are written, so the
-  // write needs no copy of it.
+  // The queue holds a verdict at its output until in_ready, and the entry
+  // is written from there. Only the sequence number and the epoch are
+  // registered on the way in, which keeps the decisions off the queue's
+  // correction. in_ready is registered too, so the word just written is
+  // not taken again in the cycle after it is done.
   logic          verdict_valid, verdict_accept, verdict_write, verdict_done;
-  port_verdict_t verdict;
+  logic [6:0]    verdict_index;
+  epoch_t        verdict_epoch;
+  logic          unused_fields;
 
-  assign in_ready     = !verdict_valid;
+  assign unused_fields = ^{in_verdict.seq_high, in_verdict.code, in_verdict.nat_op, in_verdict.nat_ip,
+                           in_verdict.nat_port};
+
   assign verdict_done = (verdict_accept && !verdict_write) || (state[WRITE_HIGH] && control.op == OP_VERDICT);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       verdict_valid <= 1'b0;
-      verdict       <= '0;
-    end else if (verdict_done) begin
-      verdict_valid <= 1'b0;
-    end else if (!verdict_valid) begin
-      verdict_valid <= in_valid;
-      verdict       <= in_verdict;
+      verdict_index <= '0;
+      verdict_epoch <= '0;
+      in_ready      <= 1'b0;
+    end else begin
+      in_ready <= verdict_done;
+      if (verdict_done) begin
+        verdict_valid <= 1'b0;
+      end else if (!verdict_valid) begin
+        verdict_valid <= in_valid && !in_ready;
+        verdict_index <= {in_verdict.seq_middle, in_verdict.seq_low};
+        verdict_epoch <= in_verdict.epoch;
+      end
     end
 
   hs_tmr_reg #(.WIDTH(STATES), .INIT(STATES'(1))) state_copies (
@@ -101,43 +116,42 @@ module hs_reorder
   logic        write_enable;
   logic [7:0]  write_address, read_address;
   logic [35:0] write_half, read_half;
-  logic [71:0] write_word;
+  logic [71:0] write_word, verdict_word;
   logic [35:0] low_half, high_half;
+  logic [7:0]  entry_syndrome;
 
   always_ff @(posedge clk) begin
     if (write_enable) memory[write_address] <= write_half;
     read_half <= memory[read_address];
   end
 
-  // entry to write: a verdict, a scrubbed entry or a cleared one
-  reorder_entry_t new_entry;
-  logic [63:0]    write_data;
+  // A verdict word becomes an entry by clearing seq[6:1] from the reserved
+  // bits and setting the valid bit in place of seq[0]. The code is linear,
+  // so the change and its check bits are added to the stored word, and an
+  // error the word picked up in the queue stays in the entry as it was, to
+  // be corrected or reported when the entry is read.
+  logic [63:0] patch;
 
-  always_comb begin
-    new_entry          = '0;
-    new_entry.valid    = 1'b1;
-    new_entry.seq_high = verdict.seq[7];
-    new_entry.epoch    = verdict.epoch;
-    new_entry.code     = verdict.code;
-    new_entry.nat_op   = verdict.nat_op;
-    new_entry.nat_ip   = verdict.nat_ip;
-    new_entry.nat_port = verdict.nat_port;
-  end
+  assign patch        = {verdict_index[6:1], 57'd0, !verdict_index[0]};
+  assign verdict_word = in_word ^ {secded72_parity(patch), patch};
 
   // decoded entry, registered before it is used
   secded72_result_t decoded;
   reorder_entry_t   read_entry;
   logic             match;
+  logic [7:0]       scrub_check;
 
-  assign write_data = (control.op == OP_VERDICT) ? 64'(new_entry) : (control.op == OP_SCRUB) ? decoded.data : '0;
-  assign write_word = {secded72_parity(write_data), write_data};
+  // A corrected entry keeps its stored check bits, or with a check bit in
+  // error (a syndrome of weight one) the stored ones with that bit flipped.
+  assign scrub_check = high_half[35:28] ^ (($countones(entry_syndrome) == 1) ? entry_syndrome : 8'h00);
+  assign write_word  = (control.op == OP_VERDICT) ? verdict_word
+                     : (control.op == OP_SCRUB) ? {scrub_check, decoded.data} : '0;
   assign read_entry = reorder_entry_t'(decoded.data);
   assign match      = read_entry.valid && (read_entry.epoch == take_epoch)
                       && (read_entry.seq_high == take_seq[7]);
 
   // take result, reported from its own state a cycle after the decision
   logic found, found_uncorrectable;
-  logic [7:0]  entry_syndrome;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -164,7 +178,7 @@ module hs_reorder
   assign take_request   = take_valid && !sweep_start;
   assign verdict_accept = state[IDLE] && !control.sweep_again && verdict_valid
                           && !(take_request && !control.take_last);
-  assign verdict_write  = verdict_accept && verdict.epoch == epoch;
+  assign verdict_write  = verdict_accept && verdict_epoch == epoch;
   assign sweeping       = state[SWEEP] || control.sweep_again || sweep_start;
 
   // Transitions. A matching take clears the entry, and a scrub writes back
@@ -220,7 +234,7 @@ module hs_reorder
     if (verdict_accept && !start_take) control_next.take_last = 1'b0;
     if (start_write) begin
       control_next.op    = OP_VERDICT;
-      control_next.index = verdict.seq[6:0];
+      control_next.index = verdict_index;
     end
     if (start_scrub) begin
       control_next.op          = OP_SCRUB;
