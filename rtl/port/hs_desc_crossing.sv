@@ -33,7 +33,7 @@ module hs_desc_crossing
   logic        unused_ready;
   logic [71:0] unused_word;
 
-  hs_port_fifo #(.DEPTH_LOG2(5), .ROOM(CHUNKS)) queue (
+  hs_port_fifo #(.DEPTH_LOG2(5), .ROOM(CHUNKS), .BLOCK_RAM(1'b1)) queue (
     .wclk, .wrst_n, .wvalid(chunk_valid), .wready(unused_ready), .wroom(chunk_room),
     .wdata({chunk_first, chunk_data}),
     .rclk, .rrst_n, .rvalid(out_valid), .rready(out_ready), .rdata(out_word), .rword(unused_word),

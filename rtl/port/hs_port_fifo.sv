@@ -8,7 +8,8 @@ module hs_port_fifo
   import hs_port_pkg::*;
 #(
   parameter int DEPTH_LOG2 = 4,
-  parameter int ROOM       = 1
+  parameter int ROOM       = 1,
+  parameter bit BLOCK_RAM  = 1'b0      // storage in block RAM rather than distributed RAM
 ) (
   input  logic        wclk,
   input  logic        wrst_n,
@@ -90,12 +91,6 @@ module hs_port_fifo
       wroom <= room_next;
     end
 
-  // storage
-  logic [71:0] storage [DEPTH];
-
-  always_ff @(posedge wclk)
-    if (push) storage[wbinary[DEPTH_LOG2-1:0]] <= {secded72_parity(wdata), wdata};
-
   // read side
   logic [PTR-1:0] rgray, rgray_next, wgray_seen, rbinary;
   logic           empty, fetch;
@@ -141,8 +136,32 @@ module hs_port_fifo
   logic [7:0]       word_check, syndrome;
   secded72_result_t decoded;
 
-  always_ff @(posedge rclk)
-    if (fetch) word <= storage[rbinary[DEPTH_LOG2-1:0]];
+  // Storage. The read is registered either way, so in block RAM the
+  // word register is the RAM's own output latch.
+  logic [DEPTH_LOG2-1:0] write_address, read_address;
+  logic [71:0]           write_word;
+
+  assign write_address = wbinary[DEPTH_LOG2-1:0];
+  assign read_address  = rbinary[DEPTH_LOG2-1:0];
+  assign write_word    = {secded72_parity(wdata), wdata};
+
+  if (BLOCK_RAM) begin : block
+    (* ram_style = "block" *) logic [71:0] storage [DEPTH];
+
+    always_ff @(posedge wclk)
+      if (push) storage[write_address] <= write_word;
+
+    always_ff @(posedge rclk)
+      if (fetch) word <= storage[read_address];
+  end else begin : distributed
+    logic [71:0] storage [DEPTH];
+
+    always_ff @(posedge wclk)
+      if (push) storage[write_address] <= write_word;
+
+    always_ff @(posedge rclk)
+      if (fetch) word <= storage[read_address];
+  end
 
   always_ff @(posedge rclk)
     if (load_syndrome) begin
