@@ -1,15 +1,18 @@
-// Toeplitz hash of the 13 canonical key bytes, one byte a cycle, as in
-// hs_toeplitz, but the hash key stays in its own register. The register turns
-// a byte a cycle while it hashes, so the window of the current byte is always
-// its top 39 bits, and four more turns after the last byte bring it back to
-// its place. It takes a new hash key from the configuration copy only in
-// place, so the port keeps no second copy of the key.
+// Toeplitz hash of the 13 canonical key bytes, four key bits a cycle, with
+// the hash key in its own register. The register turns four bits a cycle
+// while it hashes, so the window of the current nibble is always its top 35
+// bits, and eight more turns after the last nibble bring it back to its
+// place. It takes a new hash key from the configuration copy only in place,
+// so the port keeps no second copy of the key. A nibble a cycle halves the
+// XOR trees of a byte a cycle, and the 27 cycles it takes still end within
+// the writer's wait for the hash.
 module hs_port_hash
   import hs_pkg::*;
+  import hs_port_pkg::*;
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         start,      // at least 18 cycles apart
+  input  logic         start,      // at least 36 cycles apart
   input  flow_key_t    key,        // held from start until done
   input  logic         key_load,
   input  logic [135:0] key_value,
@@ -18,51 +21,61 @@ module hs_port_hash
   output logic [31:0]  hash
 );
 
-  // Steps left: 18 after start, one pick per step from 18 to 6, one hash
-  // step from 17 to 5 and one turn from 17 to 1.
-  logic [4:0]   count, count_next;
+  // Steps left: 35 after start, one pick per step from 35 to 10, one hash
+  // step from 34 to 9 and one turn from 34 to 1.
+  logic [5:0]   count, count_next;
   logic [135:0] window;
-  logic [7:0]   message;
+  logic [3:0]   message;
   logic [103:0] key_bits;
 
   assign key_bits = key;
-  assign busy     = count != 5'd0;
+  assign busy     = count != 6'd0;
 
   always_comb begin
     count_next = count;
-    if (start)               count_next = 5'd18;
-    else if (count != 5'd0)  count_next = count - 1'b1;
+    if (start)               count_next = 6'd35;
+    else if (count != 6'd0)  count_next = count - 1'b1;
   end
 
-  hs_tmr_reg #(.WIDTH(5)) counter (
+  hs_tmr_reg #(.WIDTH(6)) counter (
     .clk, .rst_n, .en(1'b1), .d(count_next), .q(count)
   );
 
-  // byte count - 6 of the key, ip_a first, for the next cycle
+  // step ranges as tables, so each maps to a few LUTs and no carry chain
+  localparam logic [63:0] PICKING = 64'(span8(10, 35));
+  localparam logic [63:0] HASHING = 64'(span8(9, 34));
+
+  // nibble count - 10 of the key, ip_a first, for the next cycle
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                               message <= '0;
-    else if (count >= 5'd6 && count <= 5'd18) message <= key_bits[8*(count - 5'd6) +: 8];
+    if (!rst_n)                 message <= '0;
+    else if (PICKING[count])    message <= key_bits[4*(count - 6'd10) +: 4];
 
   always_ff @(posedge clk)
     if (key_load)                                window <= key_value;
-    else if (count != 5'd0 && count != 5'd18)    window <= {window[127:0], window[135:128]};
+    else if (count != 6'd0 && count != 6'd35)    window <= {window[131:0], window[135:132]};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       hash <= '0;
       done <= 1'b0;
     end else begin
-      done <= (count == 5'd5);
+      done <= (count == 6'd9);
       if (start) begin
         hash <= '0;
-      end else if (count >= 5'd5 && count <= 5'd17) begin
+      end else if (HASHING[count]) begin
         for (int m = 0; m < 32; m++) begin
           logic bit_value;
           bit_value = hash[m];
-          for (int j = 0; j < 8; j++) bit_value ^= message[7-j] & window[104 - j + m];
+          for (int j = 0; j < 4; j++) bit_value ^= message[3-j] & window[104 - j + m];
           hash[m] <= bit_value;
         end
       end
     end
+
+`ifndef SYNTHESIS
+  // A start while the key is out of place would hash with a turned key.
+  always_ff @(posedge clk)
+    if (start && busy) $error("hash started %0d turns before the key is back in place", count);
+`endif
 
 endmodule
