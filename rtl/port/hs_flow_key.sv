@@ -7,7 +7,9 @@ module hs_flow_key
   input  logic              rst_n,
   input  logic              tuple_valid,
   input  packet_tuple_t     tuple,
-  input  logic [1:0][31:0]  nat_addr,
+  input  logic              order,       // with tuple_valid: the source endpoint is the higher one
+  input  logic [1:0]        src_nat,     // an address equals a NAT address, from tuple_valid on
+  input  logic [1:0]        dst_nat,
 
   output logic              key_valid,   // key and dir valid, one cycle
   output flow_key_t         key,
@@ -17,13 +19,11 @@ module hs_flow_key
   output logic              nat_channel
 );
 
-  // Endpoint a is the lower {ip, port}, the source when equal. Only the
-  // order and the protocol are registered, and the key is read through the
-  // parser's tuple, which holds until the next frame's addresses arrive.
-  logic       swap;
+  // Endpoint a is the lower {ip, port}, the source when equal. The parser
+  // compares the endpoints as they pass, so only the order and the protocol
+  // are registered, and the key is read through the parser's tuple, which
+  // holds until the next frame's addresses arrive.
   logic [7:0] proto;
-
-  assign swap = {tuple.src_ip, tuple.src_port} > {tuple.dst_ip, tuple.dst_port};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -33,7 +33,7 @@ module hs_flow_key
     end else begin
       key_valid <= tuple_valid;
       if (tuple_valid) begin
-        dir   <= swap;
+        dir   <= order;
         proto <= tuple.proto;
       end
     end
@@ -48,8 +48,8 @@ module hs_flow_key
 
   // NAT address on either side, ip_a tried first
   logic nat_a, nat_b;
-  assign nat_a = (key.ip_a == nat_addr[0]) || (key.ip_a == nat_addr[1]);
-  assign nat_b = (key.ip_b == nat_addr[0]) || (key.ip_b == nat_addr[1]);
+  assign nat_a = dir ? |dst_nat : |src_nat;
+  assign nat_b = dir ? |src_nat : |dst_nat;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin

@@ -21,11 +21,15 @@ module hs_parser
   input  logic [10:0]   end_length,
 
   // configuration, quasi-static
-  input  logic [31:0]   answer_addr,    // NAT address answered by ARP
+  input  logic [1:0][31:0] nat_addr,
+  input  logic          answer_side,    // NAT address answered by ARP
   input  logic          answer_enable,  // this is the outside port of its pair
 
   output logic          key_valid,      // tuple complete, one cycle
   output packet_tuple_t tuple,
+  output logic          order,          // with key_valid: source endpoint above the destination
+  output logic [1:0]    src_nat,        // source address equals NAT address 0 or 1, from key_valid on
+  output logic [1:0]    dst_nat,
   output logic          done,           // two cycles after end_valid
   output parse_result_t result
 );
@@ -149,7 +153,31 @@ module hs_parser
       default: arp_expected = 8'h00;
     endcase
 
-  assign answer_byte = answer_addr[{~l3_index[1:0], 3'b000} +: 8];
+  // The byte of each NAT address at the place of the address field passing
+  // by, for the ARP target and the NAT checks
+  logic [1:0][7:0] nat_byte;
+  logic [1:0]      nat_byte_match;
+
+  for (genvar a = 0; a < 2; a++) begin : nat_bytes
+    assign nat_byte[a]       = nat_addr[a][{~l3_index[1:0], 3'b000} +: 8];
+    assign nat_byte_match[a] = in_data == nat_byte[a];
+  end
+
+  assign answer_byte = nat_byte[answer_side];
+
+  // Endpoint order, a byte at a time. Each byte of the destination address
+  // and port is compared with the same byte of the source as it passes, and
+  // the first byte that differs decides.
+  localparam logic [255:0] SPAN_DST_PORT = span8(2, 3);
+
+  logic       order_decided, order_above;
+  logic [7:0] source_byte;
+  logic       order_byte, source_above;
+
+  assign source_byte  = l4_now ? (l4_index[0] ? tuple.src_port[7:0] : tuple.src_port[15:8])
+                               : tuple.src_ip[{~l3_index[1:0], 3'b000} +: 8];
+  assign source_above = source_byte > in_data;
+  assign order_byte   = (in_l3 && SPAN_DST_IP[l3_index]) || (in_l4 && (is_tcp || is_udp) && SPAN_DST_PORT[l4_index]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -187,6 +215,11 @@ module hs_parser
       scale_value  <= '0;
       arp_request  <= 1'b0;
       arp_target_match <= 1'b0;
+      order_decided <= 1'b0;
+      order_above  <= 1'b0;
+      order        <= 1'b0;
+      src_nat      <= '0;
+      dst_nat      <= '0;
       tuple        <= '0;
       key_valid    <= 1'b0;
       tcp_flags    <= '0;
@@ -225,7 +258,15 @@ module hs_parser
           option_state <= OPTION_END;
           arp_request  <= 1'b1;
           arp_target_match <= 1'b1;
+          order_decided <= 1'b0;
+          src_nat      <= '1;
+          dst_nat      <= '1;
           tuple.proto  <= '0;
+        end
+
+        if (order_byte && !order_decided && in_data != source_byte) begin
+          order_decided <= 1'b1;
+          order_above   <= source_above;
         end
 
         // Ethernet header, with one optional tag
@@ -266,8 +307,14 @@ module hs_parser
             end
             default: ;
           endcase
-          if (SPAN_SRC_IP[l3_index]) tuple.src_ip <= {tuple.src_ip[23:0], in_data};
-          if (SPAN_DST_IP[l3_index]) tuple.dst_ip <= {tuple.dst_ip[23:0], in_data};
+          if (SPAN_SRC_IP[l3_index]) begin
+            tuple.src_ip <= {tuple.src_ip[23:0], in_data};
+            src_nat      <= src_nat & nat_byte_match;
+          end
+          if (SPAN_DST_IP[l3_index]) begin
+            tuple.dst_ip <= {tuple.dst_ip[23:0], in_data};
+            dst_nat      <= dst_nat & nat_byte_match;
+          end
         end
 
         // ARP body
@@ -285,6 +332,7 @@ module hs_parser
               8'd3: begin
                 tuple.dst_port <= word;
                 key_valid      <= 1'b1;
+                order          <= order_decided ? order_above : source_above;
               end
               default: ;
             endcase
@@ -313,6 +361,7 @@ module hs_parser
                 tuple.src_port <= word;
                 tuple.dst_port <= word;
                 key_valid      <= 1'b1;
+                order          <= order_decided && order_above;
               end
               default: ;
             endcase

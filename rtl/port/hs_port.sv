@@ -253,7 +253,8 @@ module hs_port
     .end_valid, .end_good, .end_fcs_error, .end_runt, .end_oversize, .end_phy_error, .end_length
   );
 
-  logic          tuple_valid, parse_done;
+  logic          tuple_valid, tuple_order, parse_done;
+  logic [1:0]    src_nat, dst_nat;
   packet_tuple_t tuple;
   parse_result_t parse;
 
@@ -261,8 +262,8 @@ module hs_port
     .clk(rx_clk), .rst_n(rx_front_rst_n),
     .in_valid(byte_valid), .in_first(byte_first), .in_data(byte_data),
     .end_valid, .end_length,
-    .answer_addr(config_rx.nat_addr[PORT_INDEX[1]]), .answer_enable(config_rx.answer_enable),
-    .key_valid(tuple_valid), .tuple, .done(parse_done), .result(parse)
+    .nat_addr(config_rx.nat_addr), .answer_side(PORT_INDEX[1]), .answer_enable(config_rx.answer_enable),
+    .key_valid(tuple_valid), .tuple, .order(tuple_order), .src_nat, .dst_nat, .done(parse_done), .result(parse)
   );
 
   logic      key_valid, dir, nat_key, nat_side, nat_channel;
@@ -270,7 +271,7 @@ module hs_port
 
   hs_flow_key flow_key (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
-    .tuple_valid, .tuple, .nat_addr(config_rx.nat_addr),
+    .tuple_valid, .tuple, .order(tuple_order), .src_nat, .dst_nat,
     .key_valid, .key, .dir, .nat_key, .nat_side, .nat_channel
   );
 
