@@ -119,6 +119,12 @@ module hs_mac_rx
   always_ff @(posedge clk)
     if (take) delay <= {delay[23:0], data};
 
+  // Length ranges as tables, so each maps to a few LUTs and no carry chain.
+  // The FCS stays four bytes behind, so bytes 4 to 1521 are passed on.
+  localparam logic [2047:0] PASSED_ON       = span11(4, MAX_FRAME - 1);
+  localparam logic [2047:0] OVERSIZE_TAGGED = span11(MAX_FRAME + 1, 2047);
+  localparam logic [2047:0] OVERSIZE_PLAIN  = span11(MAX_FRAME - 3, 2047);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frame_start <= 1'b0;
@@ -127,18 +133,18 @@ module hs_mac_rx
       out_data    <= '0;
     end else begin
       frame_start <= take && (count == 11'd0);
-      out_valid   <= take && (count >= 11'd4) && (count < 11'(MAX_FRAME));
+      out_valid   <= take && PASSED_ON[count];
       out_first   <= take && (count == 11'd4);
       out_data    <= delay[31:24];
     end
 
   // end of frame
-  logic        ending, legal;
-  logic [10:0] limit;
+  logic ending, runt, oversize, legal;
 
-  assign ending = (state == DATA) && !dv;
-  assign limit  = vlan ? 11'(MAX_FRAME) : 11'(MAX_FRAME - 4);
-  assign legal  = (count >= 11'd64) && (count <= limit);
+  assign ending   = (state == DATA) && !dv;
+  assign runt     = count[10:6] == '0;
+  assign oversize = vlan ? OVERSIZE_TAGGED[count] : OVERSIZE_PLAIN[count];
+  assign legal    = !runt && !oversize;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -154,8 +160,8 @@ module hs_mac_rx
       // frame lands in exactly one of good, FCS error, runt and oversize.
       end_valid     <= ending;
       end_fcs_error <= ending && legal && (crc != CRC32_RESIDUE || phy_error);
-      end_runt      <= ending && (count < 11'd64);
-      end_oversize  <= ending && (count > limit);
+      end_runt      <= ending && runt;
+      end_oversize  <= ending && oversize;
       end_phy_error <= ending && phy_error;
       end_good      <= ending && legal && (crc == CRC32_RESIDUE) && !phy_error;
       end_length    <= (count >= 11'd4) ? count - 11'd4 : '0;

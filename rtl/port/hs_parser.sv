@@ -53,14 +53,14 @@ module hs_parser
   localparam logic [255:0] SPAN_OPTIONS    = span8(20, 255);
 
   // positions
-  logic [10:0] position;
-  logic [10:0] index;
+  logic [4:0]  position;     // only the Ethernet header needs it, so it stops at 31
+  logic [4:0]  index;
   logic        l3_on, l4_on;
   logic [7:0]  l3_index, l4_index;
   logic [7:0]  previous;
   logic [15:0] word;
 
-  assign index = in_first ? 11'd0 : position;
+  assign index = in_first ? 5'd0 : position;
 
   // the flags of the previous frame are stale on its first byte
   logic l3_now, l4_now;
@@ -240,7 +240,7 @@ module hs_parser
 
       if (in_valid) begin
         previous <= in_data;
-        position <= (index == 11'h7FF) ? index : index + 1'b1;
+        position <= (index == 5'd31) ? index : index + 1'b1;
 
         if (in_first) begin
           l3_on        <= 1'b0;
@@ -270,7 +270,7 @@ module hs_parser
         end
 
         // Ethernet header, with one optional tag
-        if (index == 11'd13) begin
+        if (index == 5'd13) begin
           if (word == TYPE_VLAN) vlan <= 1'b1;
           else begin
             is_ipv4    <= word == TYPE_IPV4;
@@ -278,7 +278,7 @@ module hs_parser
             l3_on      <= 1'b1;
           end
         end
-        if (index == 11'd17 && vlan) begin
+        if (index == 5'd17 && vlan) begin
           is_ipv4    <= word == TYPE_IPV4;
           is_arp     <= word == TYPE_ARP;
           l3_on      <= 1'b1;

@@ -484,7 +484,7 @@ module hs_port_tx
       b_nat                 <= nat;
       b_nat_src             <= nat_src;
       b_l4_checksum_on      <= l4_checksum_on;
-      b_dst_mac             <= arp_reply ? second[47:0] : inside_mac[pair];
+      b_dst_mac             <= second[47:0];
       b_new_ip              <= new_ip;
       b_new_port            <= new_port;
       b_ip_checksum         <= ip_checksum;
@@ -647,7 +647,11 @@ module hs_port_tx
   logic [7:0] peer_mac_byte, port_mac_byte;
 
   assign mac_header    = ahead[10:4] == '0;
-  assign peer_mac_byte = pick48(b_dst_mac, mac_header ? ahead[2:0] : ahead_l3[2:0] - 3'd2);
+  logic [2:0] peer_index;
+
+  // the peer is the requester of an ARP reply, or else the inside host
+  assign peer_index    = mac_header ? ahead[2:0] : ahead_l3[2:0] - 3'd2;
+  assign peer_mac_byte = b_arp_reply ? pick48(b_dst_mac, peer_index) : pick48(inside_mac[pair], peer_index);
   assign port_mac_byte = pick48(port_mac, mac_header ? ahead[2:0] - 3'd6 : ahead_l3[2:0]);
 
   // The rewritten fields never overlap, so the byte is an AND-OR of one-hot
