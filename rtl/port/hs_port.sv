@@ -388,7 +388,7 @@ module hs_port
   assign verdict_corrected     = verdict_out_valid && verdict_out_ready && verdict_out_corrected;
   assign verdict_uncorrectable = verdict_out_valid && verdict_out_ready && verdict_out_bad;
 
-  logic           take_valid, take_done, take_found, take_uncorrectable, sweeping;
+  logic           take_valid, take_hold, take_done, take_found, take_uncorrectable, sweeping;
   logic [7:0]     take_seq;
   epoch_t         take_epoch;
   reorder_entry_t take_entry;
@@ -398,7 +398,7 @@ module hs_port
     .clk(clk_sys), .rst_n(rst_sys_n),
     .in_valid(verdict_out_valid), .in_ready(verdict_out_ready), .in_verdict(verdict_out), .in_word(verdict_word),
     .epoch(sys_state.epoch), .sweep_start(bump), .sweeping, .scrub_tick,
-    .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
+    .take_valid, .take_hold, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
     .corrected(reorder_corrected), .uncorrectable(reorder_uncorrectable), .stale(verdict_stale)
   );
 
@@ -412,7 +412,8 @@ module hs_port
     .clk(clk_sys), .rst_n(rst_sys_n),
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_uncorrectable,
     .committed(committed_sys), .released, .released_seq, .flushing,
-    .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry, .sweeping,
+    .take_valid, .take_hold, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
+    .sweeping,
     .epoch(sys_state.epoch), .later(later), .tick(prescale == 2'd3),
     .egress_map, .inside_mac, .port_mac, .nat_addr,
     .xmit_valid, .xmit_ready, .xmit_data, .xmit_last, .xmit_error, .xmit_egress,

@@ -33,6 +33,7 @@ module hs_port_tx
 
   // reorder buffer
   output logic              take_valid,
+  output logic              take_hold,     // the taken entry is still read
   output logic [7:0]        take_seq,
   output epoch_t            take_epoch,
   input  logic              take_done,
@@ -284,8 +285,11 @@ module hs_port_tx
     if (!rst_n) taking <= 1'b0;
     else        taking <= prepare_next[P_TAKE];
 
-  // the reorder buffer holds a take back itself while it sweeps
+  // The reorder buffer holds a take back itself while it sweeps. The NAT
+  // address and port are read from the taken entry until the hand-over,
+  // so the reorder buffer starts no scrub read in that time.
   assign take_valid = taking;
+  assign take_hold  = prepare[P_SUMS] || prepare[P_READY];
   assign take_seq   = header.seq;
   assign take_epoch = header.epoch;
 
@@ -300,6 +304,9 @@ module hs_port_tx
   logic [6:0]  l4_offset;
   logic [4:0]  port_offset, checksum_offset;   // even, the low byte follows
   logic [1:0]  egress;
+
+  assign new_ip   = take_entry.nat_ip;
+  assign new_port = take_entry.nat_port;
 
   // ~(~HC + ~m + m'), one word a step with the carry kept back for the
   // next, and steps with no word fold the last carry in. The terms are
@@ -338,8 +345,6 @@ module hs_port_tx
       nat                 <= 1'b0;
       nat_src             <= 1'b0;
       l4_checksum_on      <= 1'b0;
-      new_ip              <= '0;
-      new_port            <= '0;
       sum_ip              <= '0;
       sum_l4              <= '0;
       l3_offset           <= '0;
@@ -368,8 +373,6 @@ module hs_port_tx
         nat             <= take_entry.nat_op == NAT_REWRITE_SRC || take_entry.nat_op == NAT_REWRITE_DST;
         nat_src         <= take_entry.nat_op == NAT_REWRITE_SRC;
         rewrite_dst_mac <= take_entry.nat_op == NAT_REWRITE_DST;
-        new_ip          <= take_entry.nat_ip;
-        new_port        <= take_entry.nat_port;
         port_offset     <= is_icmp ? 5'd4 : (take_entry.nat_op == NAT_REWRITE_SRC) ? 5'd0 : 5'd2;
       end
 

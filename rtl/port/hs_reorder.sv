@@ -26,6 +26,7 @@ module hs_reorder
   input  logic           scrub_tick,
 
   input  logic           take_valid,      // held until take_done
+  input  logic           take_hold,       // take_entry is still in use, no scrub read
   input  logic [7:0]     take_seq,
   input  epoch_t         take_epoch,
   output logic           take_done,
@@ -188,7 +189,8 @@ module hs_reorder
   assign start_sweep  = state[IDLE] && control.sweep_again;
   assign start_take   = state[IDLE] && !control.sweep_again && take_request && (!control.take_last || !verdict_valid);
   assign start_write  = verdict_write && !start_take;
-  assign start_scrub  = state[IDLE] && !control.sweep_again && !start_take && !verdict_accept && control.scrub_due;
+  assign start_scrub  = state[IDLE] && !control.sweep_again && !start_take && !verdict_accept && control.scrub_due
+                        && !take_hold;
   assign decide_write = state[DECIDE] && control.op != OP_TAKE && decoded.corrected;
   assign report_write = state[REPORT] && (found || found_uncorrectable);
 
