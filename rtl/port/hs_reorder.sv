@@ -271,4 +271,10 @@ module hs_reorder
       stale         <= verdict_accept && !verdict_write;
     end
 
+`ifndef SYNTHESIS
+  // the transmit side reads the taken entry until it lets it go
+  always_ff @(posedge clk)
+    if (state[CORRECT] && take_hold) $error("reorder entry read while the taken entry is still in use");
+`endif
+
 endmodule
