@@ -160,12 +160,12 @@ module hs_port_tx
   // Figures of the frame, registered from the header. The second header
   // word comes at least a cycle after the first, so each one is in place
   // when it is first used. The age here only spares the send stage frames
-  // that are already too old, so it may be two cycles late.
+  // that are already too old, so it may be a cycle late.
   logic [7:0]  data_words;
   logic [12:0] frame_end;
   logic [10:0] last_position;
   logic        header_sane;
-  port_time_t  age, age_now;
+  port_time_t  age_now;
   logic        expired;
 
   assign age_now = later - header.arrival;
@@ -176,15 +176,13 @@ module hs_port_tx
       frame_end     <= '0;
       last_position <= '0;
       header_sane   <= 1'b0;
-      age           <= '0;
       expired       <= 1'b0;
     end else begin
       data_words    <= 8'((header.length + 11'd7) >> 3);
       frame_end     <= next_frame + 13'd2 + {5'd0, data_words};
       last_position <= header.length - 1'b1;
       header_sane   <= SANE_LENGTH[header.length] && header.kind != FRAME_INVALID;
-      age           <= age_now;
-      expired       <= over_age_limit(age);
+      expired       <= over_age_limit(age_now);
     end
 
   logic engine_frame, epoch_stale, is_icmp;

@@ -63,7 +63,6 @@ module hs_reorder
     op_t        op;
     logic [6:0] index;
     logic       half;
-    logic [6:0] scrub_index;
     logic       scrub_due;
     logic       take_last;    // the last operation was a take, let a verdict in next
     logic       sweep_again;  // an epoch change came during a sweep
@@ -111,6 +110,15 @@ module hs_reorder
   hs_tmr_reg #(.WIDTH($bits(control_t))) control_copies (
     .clk, .rst_n, .en(1'b1), .d(control_next), .q(control)
   );
+
+  // The scrub's place in the walk only picks the next entry to visit, so
+  // it has one copy. The entry an operation works on is in control.index.
+  logic [6:0] scrub_index;
+  logic       start_scrub;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)           scrub_index <= '0;
+    else if (start_scrub) scrub_index <= scrub_index + 1'b1;
 
   // storage
   logic [35:0] memory [256];
@@ -184,7 +192,7 @@ module hs_reorder
 
   // Transitions. A matching take clears the entry, and a scrub writes back
   // a corrected entry, both through the two write states.
-  logic start_sweep, start_take, start_write, start_scrub, decide_write, report_write;
+  logic start_sweep, start_take, start_write, decide_write, report_write;
 
   assign start_sweep  = state[IDLE] && control.sweep_again;
   assign start_take   = state[IDLE] && !control.sweep_again && take_request && (!control.take_last || !verdict_valid);
@@ -240,8 +248,7 @@ module hs_reorder
     end
     if (start_scrub) begin
       control_next.op          = OP_SCRUB;
-      control_next.index       = control.scrub_index;
-      control_next.scrub_index = control.scrub_index + 1'b1;
+      control_next.index       = scrub_index;
       control_next.scrub_due   = 1'b0;
     end
 
