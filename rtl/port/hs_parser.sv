@@ -222,21 +222,9 @@ module hs_parser
       dst_nat      <= '0;
       tuple        <= '0;
       key_valid    <= 1'b0;
-      tcp_flags    <= '0;
-      tcp_seq      <= '0;
-      tcp_ack      <= '0;
-      tcp_window   <= '0;
       arp_sender   <= '0;
     end else begin
       key_valid <= 1'b0;
-
-      // TCP fields read as zero for other frames
-      if (end_valid && !is_tcp) begin
-        tcp_flags  <= '0;
-        tcp_seq    <= '0;
-        tcp_ack    <= '0;
-        tcp_window <= '0;
-      end
 
       if (in_valid) begin
         previous <= in_data;
@@ -338,12 +326,8 @@ module hs_parser
             endcase
           end
           if (is_tcp) begin
-            if (SPAN_TCP_SEQ[l4_index]) tcp_seq <= {tcp_seq[23:0], in_data};
-            if (SPAN_TCP_ACK[l4_index]) tcp_ack <= {tcp_ack[23:0], in_data};
             case (l4_index)
               8'd12: data_offset <= in_data[7:4];
-              8'd13: tcp_flags <= in_data;
-              8'd15: tcp_window <= word;
               8'd17: l4_checksum_zero <= word == 16'h0000;
               8'd19: option_state <= OPTION_KIND;
               default: ;
@@ -409,6 +393,26 @@ module hs_parser
         l4_sum_src <= ones_step((in_valid && sum_l4_src_set) ? '0 : l4_sum_src, sum_term);
       if ((in_valid && (sum_l4_dst_set || sum_l4_dst_add)) || folding)
         l4_sum_dst <= ones_step((in_valid && sum_l4_dst_set) ? '0 : l4_sum_dst, sum_term);
+    end
+
+  // TCP fields, read as zero for other frames. They are data and have no
+  // reset, so the clear at the end of a frame maps to the flip-flops' own
+  // synchronous reset instead of a LUT in front of each.
+  logic in_tcp;
+
+  assign in_tcp = in_valid && in_l4 && is_tcp;
+
+  always_ff @(posedge clk)
+    if (end_valid && !is_tcp) begin
+      tcp_flags  <= '0;
+      tcp_seq    <= '0;
+      tcp_ack    <= '0;
+      tcp_window <= '0;
+    end else if (in_tcp) begin
+      if (SPAN_TCP_SEQ[l4_index]) tcp_seq <= {tcp_seq[23:0], in_data};
+      if (SPAN_TCP_ACK[l4_index]) tcp_ack <= {tcp_ack[23:0], in_data};
+      if (l4_index == 8'd13)      tcp_flags <= in_data;
+      if (l4_index == 8'd15)      tcp_window <= word;
     end
 
   // Final checks on the end pulse. Everything that does not need the frame
