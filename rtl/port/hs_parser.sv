@@ -104,6 +104,7 @@ module hs_parser
   logic in_l3, in_l4;
   logic sum_ip_src_set, sum_ip_src_add, sum_ip_dst_set, sum_ip_dst_add;
   logic sum_l4_src_set, sum_l4_src_add, sum_l4_dst_set, sum_l4_dst_add;
+  logic sum_ip_clear, sum_l4_src_clear, sum_l4_dst_clear;
   logic l4_checksum_word;   // the L4 checksum, or the ICMP identifier, into both L4 sums
 
   assign in_l3          = l3_now && is_ipv4;
@@ -114,6 +115,9 @@ module hs_parser
   assign sum_ip_dst_add = in_l3 && (l3_index == 8'd17 || l3_index == 8'd19);
   assign l4_checksum_word = in_l4 && ((is_tcp && l4_index == 8'd17) || (is_udp && l4_index == 8'd7)
                                       || (is_icmp && l4_index == 8'd5));
+  assign sum_ip_clear     = in_l3 && l3_index == 8'd10;
+  assign sum_l4_src_clear = (in_l3 && l3_index == 8'd12) || (in_l4 && is_icmp && l4_index == 8'd2);
+  assign sum_l4_dst_clear = (in_l3 && l3_index == 8'd16) || (in_l4 && is_icmp && l4_index == 8'd2);
   assign sum_l4_src_set = (in_l3 && l3_index == 8'd13) || (in_l4 && is_icmp && l4_index == 8'd3);
   assign sum_l4_dst_set = (in_l3 && l3_index == 8'd17) || (in_l4 && is_icmp && l4_index == 8'd3);
   assign sum_l4_src_add = (in_l3 && l3_index == 8'd15) || (in_l4 && (is_tcp || is_udp) && l4_index == 8'd1)
@@ -197,16 +201,11 @@ module hs_parser
       ihl          <= '0;
       total_length <= '0;
       fragment     <= 1'b0;
-      header_sum   <= '0;
       ip_payload   <= '0;
       data_offset  <= '0;
       l4_checksum_zero <= 1'b0;
       icmp_echo    <= 1'b0;
       icmp_echo_reply <= 1'b0;
-      ip_sum_src   <= '0;
-      ip_sum_dst   <= '0;
-      l4_sum_src   <= '0;
-      l4_sum_dst   <= '0;
       option_state <= OPTION_END;
       option_scale <= 1'b0;
       option_left  <= '0;
@@ -241,7 +240,6 @@ module hs_parser
           is_tcp       <= 1'b0;
           is_udp       <= 1'b0;
           is_icmp      <= 1'b0;
-          header_sum   <= '0;
           scale_found  <= 1'b0;
           option_state <= OPTION_END;
           arp_request  <= 1'b1;
@@ -277,7 +275,6 @@ module hs_parser
 
         // IPv4 header
         if (l3_now && is_ipv4) begin
-          if (l3_index[0] && l3_index < {2'b00, header_bytes}) header_sum <= ones_step(header_sum, word);
           if (l3_index == 8'd4) ip_payload <= {1'b0, total_length} - {11'd0, header_bytes};
           if (l3_index + 1'b1 == {2'b00, header_bytes} && header_bytes >= 6'd20) l4_on <= 1'b1;
           case (l3_index)
@@ -382,18 +379,29 @@ module hs_parser
         end
       end
 
-      // Checksum sums, one adder each. Every term is the complement of the
-      // 16-bit word just completed, and the two folding steps after the end
-      // add nothing.
-      if ((in_valid && (sum_ip_src_set || sum_ip_src_add)) || folding)
-        ip_sum_src <= ones_step((in_valid && sum_ip_src_set) ? '0 : ip_sum_src, sum_term);
-      if ((in_valid && (sum_ip_dst_set || sum_ip_dst_add)) || folding)
-        ip_sum_dst <= ones_step((in_valid && sum_ip_dst_set) ? '0 : ip_sum_dst, sum_term);
-      if ((in_valid && (sum_l4_src_set || sum_l4_src_add)) || folding)
-        l4_sum_src <= ones_step((in_valid && sum_l4_src_set) ? '0 : l4_sum_src, sum_term);
-      if ((in_valid && (sum_l4_dst_set || sum_l4_dst_add)) || folding)
-        l4_sum_dst <= ones_step((in_valid && sum_l4_dst_set) ? '0 : l4_sum_dst, sum_term);
     end
+
+  // Checksum sums, one adder each. Every term is the complement of the
+  // 16-bit word just completed, and the two folding steps after the end
+  // add nothing. A sum is cleared on the byte before its first word, so
+  // that word adds to zero. The sums are data and have no reset, so the
+  // clear maps to the flip-flops' synchronous reset and the adders take
+  // the sums as they are.
+  always_ff @(posedge clk) begin
+    if (in_valid && in_first)
+      header_sum <= '0;
+    else if (in_valid && in_l3 && l3_index[0] && l3_index < {2'b00, header_bytes})
+      header_sum <= ones_step(header_sum, word);
+
+    if (in_valid && sum_ip_clear)                                    ip_sum_src <= '0;
+    else if ((in_valid && (sum_ip_src_set || sum_ip_src_add)) || folding) ip_sum_src <= ones_step(ip_sum_src, sum_term);
+    if (in_valid && sum_ip_clear)                                    ip_sum_dst <= '0;
+    else if ((in_valid && (sum_ip_dst_set || sum_ip_dst_add)) || folding) ip_sum_dst <= ones_step(ip_sum_dst, sum_term);
+    if (in_valid && sum_l4_src_clear)                                l4_sum_src <= '0;
+    else if ((in_valid && (sum_l4_src_set || sum_l4_src_add)) || folding) l4_sum_src <= ones_step(l4_sum_src, sum_term);
+    if (in_valid && sum_l4_dst_clear)                                l4_sum_dst <= '0;
+    else if ((in_valid && (sum_l4_dst_set || sum_l4_dst_add)) || folding) l4_sum_dst <= ones_step(l4_sum_dst, sum_term);
+  end
 
   // TCP fields, read as zero for other frames. They are data and have no
   // reset, so the clear at the end of a frame maps to the flip-flops' own
