@@ -95,19 +95,22 @@ module hs_mac_rx
   logic [31:0] crc;
   logic        vlan, tag_high, phy_error;
 
+  // The CRC has no reset of its own, so its preset outside a frame maps to
+  // the flip-flops' synchronous set. The state leaves reset outside a frame.
+  always_ff @(posedge clk)
+    if (state != DATA) crc <= '1;
+    else if (take)     crc <= crc32_byte(crc, data);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      crc       <= '1;
       vlan      <= 1'b0;
       tag_high  <= 1'b0;
       phy_error <= 1'b0;
     end else if (state != DATA) begin
-      crc       <= '1;
       vlan      <= 1'b0;
       tag_high  <= 1'b0;
       phy_error <= 1'b0;
     end else if (take) begin
-      crc <= crc32_byte(crc, data);
       if (count == 11'd12) tag_high <= (data == 8'h81);
       if (count == 11'd13) vlan <= tag_high && (data == 8'h00);
       if (er) phy_error <= 1'b1;

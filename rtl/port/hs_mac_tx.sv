@@ -138,17 +138,20 @@ module hs_mac_tx
     if (state[FCS])      data_next = crc[8*phase[1:0] +: 8] ^ {8{!failed}};
   end
 
+  // The CRC has no reset of its own, so its preset between frames maps to
+  // the flip-flops' synchronous set. The state leaves reset idle.
+  always_ff @(posedge clk)
+    if (crc_clear)     crc <= '1;
+    else if (crc_byte) crc <= crc32_byte(crc, crc_data);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      crc         <= '1;
       gmii_en     <= 1'b0;
       gmii_er     <= 1'b0;
       gmii_data   <= '0;
       frame_event <= 1'b0;
       error_event <= 1'b0;
     end else begin
-      if (crc_clear)     crc <= '1;
-      else if (crc_byte) crc <= crc32_byte(crc, crc_data);
       gmii_en     <= en_next;
       gmii_er     <= er_next;
       gmii_data   <= data_next;

@@ -55,20 +55,20 @@ module hs_port_hash
     else if (count != 6'd0 && count != 6'd35)    window <= {window[131:0], window[135:132]};
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+    if (!rst_n) done <= 1'b0;
+    else        done <= (count == 6'd9);
+
+  // The hash is data and has no reset, so its clear at the start maps to
+  // the flip-flops' synchronous reset.
+  always_ff @(posedge clk)
+    if (start) begin
       hash <= '0;
-      done <= 1'b0;
-    end else begin
-      done <= (count == 6'd9);
-      if (start) begin
-        hash <= '0;
-      end else if (HASHING[count]) begin
-        for (int m = 0; m < 32; m++) begin
-          logic bit_value;
-          bit_value = hash[m];
-          for (int j = 0; j < 4; j++) bit_value ^= message[3-j] & window[104 - j + m];
-          hash[m] <= bit_value;
-        end
+    end else if (HASHING[count]) begin
+      for (int m = 0; m < 32; m++) begin
+        logic bit_value;
+        bit_value = hash[m];
+        for (int j = 0; j < 4; j++) bit_value ^= message[3-j] & window[104 - j + m];
+        hash[m] <= bit_value;
       end
     end
 
