@@ -60,9 +60,11 @@ module hs_mac_rx
     .clk, .rst_n, .en(1'b1), .d(state_next), .q(state_q)
   );
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) count <= '0;
-    else        count <= count_next;
+  // The count has no reset, so its clear at the start of a frame maps to
+  // the flip-flops' synchronous reset. It is read only in DATA.
+  always_ff @(posedge clk)
+    if (state == IDLE && dv) count <= '0;
+    else                     count <= count_next;
 
   assign state = state_t'(state_q);
 
@@ -73,7 +75,6 @@ module hs_mac_rx
       DISCARD:  if (!dv) state_next = IDLE;
       IDLE:
         if (dv) begin
-          count_next = '0;
           if (data == SFD_BYTE)           state_next = DATA;
           else if (data == PREAMBLE_BYTE) state_next = PREAMBLE;
           else                            state_next = DISCARD;

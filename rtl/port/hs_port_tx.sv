@@ -416,10 +416,12 @@ module hs_port_tx
     .clk, .rst_n, .en(released_seq_load), .d(released_seq_next), .q(released_seq)
   );
 
-  // the byte position is data, like the bytes themselves
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                     position <= '0;
-    else if (send[S_START] || emit) position <= send[S_START] ? 11'd0 : position + 1'b1;
+  // The byte position is data, like the bytes themselves, and has no
+  // reset, so its clear at the start maps to the flip-flops' synchronous
+  // reset.
+  always_ff @(posedge clk)
+    if (send[S_START]) position <= '0;
+    else if (emit)     position <= position + 1'b1;
 
   hs_tmr_reg #(.WIDTH(2)) inflight_copies (
     .clk, .rst_n, .en(send[S_START] || send[S_PRIME] || send[S_SEND] || send[S_FINISH]),
@@ -713,9 +715,13 @@ module hs_port_tx
     for (int k = 0; k < 13; k++) folded |= candidate[k] & {8{pick[k]}};
   end
 
+  // as the byte position, ahead has no reset
+  always_ff @(posedge clk)
+    if (send[S_START]) ahead <= '0;
+    else if (stepping) ahead <= ahead + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      ahead            <= '0;
       ahead_l3         <= '0;
       ahead_l4         <= '0;
       picked           <= 1'b0;
@@ -727,11 +733,9 @@ module hs_port_tx
       replace_last     <= 1'b0;
       capture          <= 1'b0;
     end else if (send[S_START]) begin
-      ahead    <= '0;
       ahead_l3 <= 11'd0 - {6'd0, b_l3_offset};
       ahead_l4 <= 11'd0 - {4'd0, b_l4_offset};
     end else if (stepping) begin
-      ahead            <= ahead + 1'b1;
       ahead_l3         <= ahead_l3 + 1'b1;
       ahead_l4         <= ahead_l4 + 1'b1;
       picked           <= |pick;
