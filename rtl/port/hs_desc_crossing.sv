@@ -5,6 +5,7 @@
 // when the next one starts.
 module hs_desc_crossing
   import hs_pkg::*;
+  import hs_port_pkg::*;
 (
   input  logic        wclk,
   input  logic        wrst_n,
@@ -50,10 +51,9 @@ module hs_desc_crossing
     end
 
   // reassembly
-  logic [CHUNKS-1:0][62:0] assembled;
-  logic [2:0]              index, index_next;
-  logic                    damaged, damaged_next;
-  logic [63*CHUNKS-1:0]    flat;
+  desc_chunks_t assembled;
+  logic [2:0]   index, index_next;
+  logic         damaged, damaged_next;
 
   assign out_ready = !desc_valid;
 
@@ -85,10 +85,9 @@ module hs_desc_crossing
         if ((out_word[63] && k == 0) || (!out_word[63] && index == 3'(k))) assembled[k] <= out_word[62:0];
 
   assign desc_valid = index == 3'(CHUNKS);
-  assign flat       = assembled;
-  assign desc       = flat[$bits(descriptor_t)-1:0];
+  assign desc       = desc_from_chunks(assembled);
 
   logic unused_bits;
-  assign unused_bits = ^{flat[63*CHUNKS-1:$bits(descriptor_t)], unused_word};
+  assign unused_bits = ^{assembled[4][62:10], unused_word};
 
 endmodule

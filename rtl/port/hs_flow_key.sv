@@ -1,4 +1,4 @@
-// Canonical key of a packet's five-tuple and its NAT flags, two stages
+// Endpoint order of a packet's five-tuple and its NAT flags
 module hs_flow_key
   import hs_pkg::*;
   import hs_port_pkg::*;
@@ -11,8 +11,7 @@ module hs_flow_key
   input  logic [1:0]        src_nat,     // an address equals a NAT address, from tuple_valid on
   input  logic [1:0]        dst_nat,
 
-  output logic              key_valid,   // key and dir valid, one cycle
-  output flow_key_t         key,
+  output logic              key_valid,   // dir valid, one cycle
   output logic              dir,
   output logic              nat_key,     // valid a cycle after key_valid
   output logic              nat_side,
@@ -20,33 +19,21 @@ module hs_flow_key
 );
 
   // Endpoint a is the lower {ip, port}, the source when equal. The parser
-  // compares the endpoints as they pass, so only the order and the protocol
-  // are registered, and the key is read through the parser's tuple, which
-  // holds until the next frame's addresses arrive.
-  logic [7:0] proto;
-
+  // compares the endpoints as they pass, so only the order is registered.
+  // The canonical key is never built as such: its users read the parser's
+  // tuple, which holds until the next frame's addresses arrive, and swap
+  // the endpoints by dir where they take them.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       key_valid <= 1'b0;
       dir       <= 1'b0;
-      proto     <= '0;
     end else begin
       key_valid <= tuple_valid;
-      if (tuple_valid) begin
-        dir   <= order;
-        proto <= tuple.proto;
-      end
+      if (tuple_valid) dir <= order;
     end
 
-  always_comb begin
-    key.ip_a   = dir ? tuple.dst_ip   : tuple.src_ip;
-    key.ip_b   = dir ? tuple.src_ip   : tuple.dst_ip;
-    key.port_a = dir ? tuple.dst_port : tuple.src_port;
-    key.port_b = dir ? tuple.src_port : tuple.dst_port;
-    key.proto  = proto;
-  end
-
-  // NAT address on either side, ip_a tried first
+  // NAT address on either side, ip_a tried first. The port beside it is
+  // the destination's when the NAT side and dir agree.
   logic nat_a, nat_b;
   assign nat_a = dir ? |dst_nat : |src_nat;
   assign nat_b = dir ? |src_nat : |dst_nat;
@@ -59,7 +46,10 @@ module hs_flow_key
     end else if (key_valid) begin
       nat_key     <= nat_a || nat_b;
       nat_side    <= !nat_a && nat_b;
-      nat_channel <= nat_a ? key.port_a[0] : key.port_b[0];
+      nat_channel <= (nat_a == dir) ? tuple.dst_port[0] : tuple.src_port[0];
     end
+
+  logic unused_tuple;
+  assign unused_tuple = ^{tuple.src_ip, tuple.dst_ip, tuple.src_port[15:1], tuple.dst_port[15:1], tuple.proto};
 
 endmodule

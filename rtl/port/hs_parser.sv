@@ -247,7 +247,6 @@ module hs_parser
           order_decided <= 1'b0;
           src_nat      <= '1;
           dst_nat      <= '1;
-          tuple.proto  <= '0;
         end
 
         if (order_byte && !order_decided && in_data != source_byte) begin

@@ -266,13 +266,12 @@ module hs_port
     .key_valid(tuple_valid), .tuple, .order(tuple_order), .src_nat, .dst_nat, .done(parse_done), .result(parse)
   );
 
-  logic      key_valid, dir, nat_key, nat_side, nat_channel;
-  flow_key_t key;
+  logic key_valid, dir, nat_key, nat_side, nat_channel;
 
   hs_flow_key flow_key (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
     .tuple_valid, .tuple, .order(tuple_order), .src_nat, .dst_nat,
-    .key_valid, .key, .dir, .nat_key, .nat_side, .nat_channel
+    .key_valid, .dir, .nat_key, .nat_side, .nat_channel
   );
 
   logic        hash_done;
@@ -280,7 +279,7 @@ module hs_port
 
   hs_port_hash key_hash (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
-    .start(key_valid), .key, .key_load(hash_key_load), .key_value(hash_key_value), .busy(hash_busy),
+    .start(key_valid), .tuple, .dir, .key_load(hash_key_load), .key_value(hash_key_value), .busy(hash_busy),
     .done(hash_done), .hash
   );
 
@@ -297,7 +296,7 @@ module hs_port
     .clk(rx_clk), .rst_n(rx_front_rst_n), .back_rst_n(rx_back_rst_n),
     .frame_start, .in_valid(byte_valid), .in_data(byte_data),
     .end_valid, .end_good, .end_length,
-    .parse_done, .parse, .key, .dir, .nat_key, .nat_side, .nat_channel,
+    .parse_done, .parse, .tuple, .dir, .nat_key, .nat_side, .nat_channel,
     .hash_done, .hash,
     .open(config_rx.open), .epoch(epoch_rx), .stamp(stamp_rx),
     .read_pointer(released_rx), .released_seq(released_seq_rx),

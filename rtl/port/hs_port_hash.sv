@@ -13,7 +13,8 @@ module hs_port_hash
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,      // at least 36 cycles apart
-  input  flow_key_t    key,        // held from start until done
+  input  packet_tuple_t tuple,     // held from start until done
+  input  logic         dir,        // endpoints a and b are the destination and the source
   input  logic         key_load,
   input  logic [135:0] key_value,
   output logic         busy,       // the hash key is out of place
@@ -26,9 +27,25 @@ module hs_port_hash
   logic [5:0]   count, count_next;
   logic [135:0] window;
   logic [3:0]   message;
-  logic [103:0] key_bits;
+  logic [103:0] tuple_bits;
+  logic [4:0]   nibble, place;
 
-  assign key_bits = key;
+  // The key has the tuple's layout with the endpoints in canonical order,
+  // so with dir set nibble n of the key is the tuple nibble of the other
+  // endpoint. Counting from bit 0, port_b is nibbles 2 to 5, port_a 6 to 9,
+  // ip_b 10 to 17 and ip_a 18 to 25.
+  assign tuple_bits = tuple;
+  assign nibble     = 5'(count - 6'd10);
+
+  always_comb begin
+    place = nibble;
+    if (dir) begin
+      if (nibble >= 5'd18)      place = nibble - 5'd8;
+      else if (nibble >= 5'd10) place = nibble + 5'd8;
+      else if (nibble >= 5'd6)  place = nibble - 5'd4;
+      else if (nibble >= 5'd2)  place = nibble + 5'd4;
+    end
+  end
   assign busy     = count != 6'd0;
 
   always_comb begin
@@ -48,7 +65,7 @@ module hs_port_hash
   // nibble count - 10 of the key, ip_a first, for the next cycle
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n)                 message <= '0;
-    else if (PICKING[count])    message <= key_bits[4*(count - 6'd10) +: 4];
+    else if (PICKING[count])    message <= tuple_bits[4*place +: 4];
 
   always_ff @(posedge clk)
     if (key_load)                                window <= key_value;

@@ -87,6 +87,48 @@ package hs_port_pkg;
     logic [7:0]  proto;
   } packet_tuple_t;
 
+  // Descriptor as it crosses into clk_flow, five chunks of 63 bits sent
+  // from chunk 0 on. Chunks 0 and 1 carry endpoints a and b in the same
+  // bits, so the writer picks each bit between the packet's source and
+  // destination by the chunk number and dir, and keeps no canonical key.
+  typedef logic [4:0][62:0] desc_chunks_t;
+
+  function automatic logic [62:0] desc_chunk(logic [2:0] index, descriptor_t d, logic [31:0] endpoint_ip,
+                                             logic [15:0] endpoint_port);
+    case (index)
+      3'd0:    return {d.tcp_flags[6:0], d.key.proto, endpoint_port, endpoint_ip};
+      3'd1:    return {d.l4_length[14:0], endpoint_port, endpoint_ip};
+      3'd2:    return {d.tcp_ack[30:0], d.tcp_seq};
+      3'd3:    return {d.l4_length[15], d.tcp_flags[7], d.tcp_ack[31], d.channel, d.dir, d.epoch, d.seq, d.handle,
+                       d.home, d.tcp_window};
+      default: return {53'd0, d.ingress, d.flags, d.tcp_wscale};
+    endcase
+  endfunction
+
+  function automatic descriptor_t desc_from_chunks(desc_chunks_t c);
+    descriptor_t d;
+    d.key.ip_a     = c[0][31:0];
+    d.key.port_a   = c[0][47:32];
+    d.key.proto    = c[0][55:48];
+    d.key.ip_b     = c[1][31:0];
+    d.key.port_b   = c[1][47:32];
+    d.tcp_flags    = {c[3][61], c[0][62:56]};
+    d.l4_length    = {c[3][62], c[1][62:48]};
+    d.tcp_seq      = c[2][31:0];
+    d.tcp_ack      = {c[3][60], c[2][62:32]};
+    d.tcp_window   = c[3][15:0];
+    d.home         = c[3][35:16];
+    d.handle       = c[3][47:36];
+    d.seq          = c[3][55:48];
+    d.epoch        = c[3][57:56];
+    d.dir          = c[3][58];
+    d.channel      = c[3][59];
+    d.tcp_wscale   = c[4][3:0];
+    d.flags        = c[4][7:4];
+    d.ingress      = c[4][9:8];
+    return d;
+  endfunction
+
   // Verdict as it crosses into clk_sys. Code 0 forwards, any other code is
   // the drop reason, and a drop that came with reason 0 becomes code 15.
   // The fields lie where the reorder buffer keeps them, and the sequence

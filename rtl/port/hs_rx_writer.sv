@@ -28,7 +28,7 @@ module hs_rx_writer
   // parse, key and hash
   input  logic           parse_done,
   input  parse_result_t  parse,
-  input  flow_key_t      key,
+  input  packet_tuple_t  tuple,         // endpoints in packet order, ordered by dir
   input  logic           dir,
   input  logic           nat_key,
   input  logic           nat_side,
@@ -280,9 +280,8 @@ module hs_rx_writer
       write_data    <= write_word;
     end
 
-  // descriptor
+  // descriptor, its key fields apart from the protocol from the endpoints below
   descriptor_t desc;
-  logic [314:0] desc_bits;
 
   always_comb begin
     desc            = '0;
@@ -290,7 +289,7 @@ module hs_rx_writer
     desc.ingress    = PORT;
     desc.seq        = seq;
     desc.handle     = committed[11:0];
-    desc.key        = key;
+    desc.key.proto  = tuple.proto;
     desc.dir        = dir;
     desc.channel    = nat_key ? nat_channel : hash[31];
     desc.home       = hash[SLOT_BITS-1:0];
@@ -304,21 +303,26 @@ module hs_rx_writer
                         wscale_ok: parse.wscale_ok, icmp_reply: parse.icmp_reply};
   end
 
-  assign desc_bits   = 315'(desc);
   assign chunk_valid = state[PUSH];
   assign chunk_first = control.chunk == 3'd0;
 
   // The chunk is picked a cycle ahead, so the FIFO's encoder starts from a
   // register. Every field of the descriptor is steady from HEADER1 on.
-  logic [2:0] chunk_pick;
+  // Chunk 0 carries endpoint a and chunk 1 endpoint b, so the endpoint is
+  // the destination in chunk 0 when dir is set and in chunk 1 when not.
+  logic [2:0]  chunk_pick;
+  logic        pick_destination;
+  logic [31:0] endpoint_ip;
+  logic [15:0] endpoint_port;
 
-  assign chunk_pick = state[PUSH] ? control.chunk + 1'b1 : 3'd0;
+  assign chunk_pick       = state[PUSH] ? control.chunk + 1'b1 : 3'd0;
+  assign pick_destination = dir ^ (chunk_pick == 3'd1);
+  assign endpoint_ip      = pick_destination ? tuple.dst_ip : tuple.src_ip;
+  assign endpoint_port    = pick_destination ? tuple.dst_port : tuple.src_port;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) chunk_data <= '0;
-    else if (state[HEADER1] || state[PUSH])
-      for (int k = 0; k < 5; k++)
-        if (chunk_pick == 3'(k)) chunk_data <= desc_bits[63*k +: 63];
+    if (!rst_n)                             chunk_data <= '0;
+    else if (state[HEADER1] || state[PUSH]) chunk_data <= desc_chunk(chunk_pick, desc, endpoint_ip, endpoint_port);
 
   logic unused_hash;
   assign unused_hash = ^hash[30:SLOT_BITS];
