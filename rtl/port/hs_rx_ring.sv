@@ -91,6 +91,7 @@ module hs_rx_ring
   logic [63:0] scrub_data;
   logic [7:0]  scrub_check;
   logic        scrub_result, result_corrected, result_uncorrectable;
+  logic        scrub_checked, scrub_found;
   logic        scrub_live;
 
   assign scrub_read  = (scrub.state == SCRUB_READ) && read_quiet;
@@ -154,7 +155,7 @@ module hs_rx_ring
       SCRUB_READ:
         if (scrub_read) scrub_next.state = SCRUB_CHECK;
       SCRUB_CHECK:
-        if (scrub_result) scrub_next.state = result_corrected ? SCRUB_WRITE : SCRUB_WAIT;
+        if (scrub_result) scrub_next.state = scrub_found ? SCRUB_WRITE : SCRUB_WAIT;
       SCRUB_WRITE:
         if (scrub_write || !scrub_live) scrub_next.state = SCRUB_WAIT;
       default: scrub_next.state = SCRUB_WAIT;
@@ -197,11 +198,17 @@ module hs_rx_ring
   assign result_corrected     = decoded.corrected;
   assign result_uncorrectable = decoded.uncorrectable;
 
+  // The scrub decides on its result a cycle later, from registers, so the
+  // correction flags feed no state register directly.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      scrub_data  <= '0;
-      scrub_check <= '0;
+      scrub_data    <= '0;
+      scrub_check   <= '0;
+      scrub_checked <= 1'b0;
+      scrub_found   <= 1'b0;
     end else begin
+      scrub_checked <= scrub_stage[2];
+      scrub_found   <= scrub_stage[2] && result_corrected;
       // The check bits of a corrected word are the stored ones, or with a
       // check bit in error (a syndrome of weight one) the stored ones with
       // that bit flipped, so the scrub needs no encoder of its own.
@@ -214,7 +221,7 @@ module hs_rx_ring
   assign read_valid          = reader_stage[2];
   assign read_corrected      = reader_stage[2] && result_corrected;
   assign read_uncorrectable  = reader_stage[2] && result_uncorrectable;
-  assign scrub_result        = scrub_stage[2];
+  assign scrub_result        = scrub_checked;
   assign scrub_corrected     = scrub_stage[2] && result_corrected && scrub_live;
   assign scrub_uncorrectable = scrub_stage[2] && result_uncorrectable && scrub_live;
 
