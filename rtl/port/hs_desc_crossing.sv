@@ -55,14 +55,20 @@ module hs_desc_crossing
   logic [2:0]   index, index_next;
   logic         damaged, damaged_next;
 
-  assign out_ready = !desc_valid;
+  // A chunk that cannot be trusted takes its whole descriptor with it. The
+  // descriptor is dropped from its complete state a cycle later, so the
+  // error flags of the last chunk only reach the damaged register.
+  logic complete;
+
+  assign complete  = index == 3'(CHUNKS);
+  assign out_ready = !complete;
 
   always_comb begin
     index_next   = index;
     damaged_next = damaged;
-    if (desc_valid && desc_ready) begin
-      index_next = '0;
-    end else if (out_valid && out_ready) begin
+    if (complete) begin
+      if (damaged || desc_ready) index_next = '0;
+    end else if (out_valid) begin
       if (out_word[63]) begin
         index_next   = 3'd1;
         damaged_next = out_bad;
@@ -70,8 +76,6 @@ module hs_desc_crossing
         index_next   = index + 1'b1;
         damaged_next = damaged || out_bad;
       end
-      // a chunk that cannot be trusted takes its whole descriptor with it
-      if (index_next == 3'(CHUNKS) && damaged_next) index_next = '0;
     end
   end
 
@@ -84,7 +88,7 @@ module hs_desc_crossing
       for (int k = 0; k < CHUNKS; k++)
         if ((out_word[63] && k == 0) || (!out_word[63] && index == 3'(k))) assembled[k] <= out_word[62:0];
 
-  assign desc_valid = index == 3'(CHUNKS);
+  assign desc_valid = complete && !damaged;
   assign desc       = desc_from_chunks(assembled);
 
   logic unused_bits;
