@@ -238,23 +238,22 @@ module hs_rx_writer
     if (!rst_n)                         handle_next <= '0;
     else if (state[IDLE] && frame_start) handle_next <= committed[11:0] + 1'b1;
 
+  // The working pointer is set at the start of a frame and steps with each
+  // word written. The two cases never meet, so its next value is a plain
+  // select and not a chain of them.
+  logic starting, advancing;
+
+  assign starting  = state[IDLE] && frame_start;
+  assign advancing = (lane_full && room && !control.overflow) || tail_fits;
+
   always_comb begin
     control_next   = control;
     committed_next = commit ? control.working : committed;
     seq_next       = push_done ? seq + 1'b1 : seq;
 
-    if (state[IDLE] && frame_start) begin
-      control_next.working  = committed + 13'd2;
-      control_next.overflow = !header_room || just_committed;
-    end
-    if (lane_full) begin
-      if (room && !control.overflow) control_next.working = control.working + 1'b1;
-      else                           control_next.overflow = 1'b1;
-    end
-    if (tail_word) begin
-      if (room) control_next.working  = control.working + 1'b1;
-      else      control_next.overflow = 1'b1;
-    end
+    control_next.working = starting ? committed + 13'd2 : advancing ? control.working + 1'b1 : control.working;
+    if (starting)                                        control_next.overflow = !header_room || just_committed;
+    if ((lane_full && !(room && !control.overflow)) || (tail_word && !room)) control_next.overflow = 1'b1;
     if (state[HEADER1]) control_next.chunk = '0;
     if (state[PUSH])    control_next.chunk = control.chunk + 1'b1;
   end
