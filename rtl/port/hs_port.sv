@@ -141,11 +141,11 @@ module hs_port
 
   // The time only stamps frames and measures their age, so it is kept as
   // plain data. An upset moves the age of the frames in flight at that
-  // moment, and of no others. Two counters step together four cycles a
-  // count. The stamp runs a count behind the time and steps with it, so
-  // the receive side takes it as it comes. The later time is the time as
-  // it will be in the next cycle, for the age checks, and steps two
-  // cycles before the time would.
+  // moment, and of no others. Two counters step once every four cycles.
+  // The stamp runs a count behind the time and steps with it, so the
+  // receive side takes it as it comes. The later time is the time as it
+  // will be in the next cycle, for the age checks, so it steps a cycle
+  // before the time does.
   logic [1:0] prescale;
   port_time_t stamp, later;
 

@@ -123,3 +123,165 @@ are the first things to try.
   `make reftest` and the timing of other seeds were not run.
 - The Gray pointers of the ring move by a whole frame at a commit or a release, so more than one
   bit can change at once through the synchronizers. This was so before these changes.
+
+## Third round
+
+At 66f9e5a each port was 6,467 LUT sites and 5,007 flip-flops with 17 block RAMs, against a target
+of 4,500 LUT sites and 3,500 flip-flops. The step figures below come from synthesizing `hs_port`
+alone (`synth_ecp5 -nowidelut` with the flow's abc9 script), which gives within 20 sites of
+`make synth-units`. The first and last rows are from `make synth-units UNITS='ports.0..port'`.
+
+| Step | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
+|---|---|---|---|---|---|---|
+| before (66f9e5a, synth-units) | 5,453 | 453 | 54 | 5,007 | 17 | 6,467 |
+| before, port alone | 5,426 | 459 | 54 | 5,007 | 17 | 6,452 |
+| no disagreement compare on triplicated registers | 5,180 | 459 | 54 | 5,000 | 17 | 6,206 |
+| time, byte positions and counts, byte lane, scrub timer as plain data | 5,020 | 454 | 54 | 4,752 | 17 | 6,036 |
+| one adder for each transmit sum, stamp counter | 4,991 | 399 | 54 | 4,752 | 17 | 5,897 |
+| reorder buffer stores the queue's code word, word buffer kept in place | 4,908 | 399 | 54 | 4,709 | 17 | 5,814 |
+| descriptor queue in block RAM | 4,826 | 399 | 18 | 4,637 | 19 | 5,660 |
+| hash four key bits a cycle | 4,770 | 398 | 18 | 4,636 | 19 | 5,602 |
+| endpoint order and NAT checks a byte at a time | 4,723 | 378 | 18 | 4,643 | 19 | 5,515 |
+| MAC byte picks, length tables, short Ethernet position | 4,697 | 363 | 18 | 4,637 | 19 | 5,459 |
+| NAT fields read from the taken entry, scrub place and age as data | 4,689 | 363 | 18 | 4,555 | 19 | 5,451 |
+| verdict queue in block RAM | 4,665 | 363 | 0 | 4,483 | 21 | 5,391 |
+| synchronous clears of the TCP fields, sums, hash, CRCs and positions | 4,443 | 363 | 0 | 4,488 | 21 | 5,169 |
+| no canonical key, endpoints picked by chunk and dir | 4,351 | 361 | 0 | 4,480 | 21 | 5,073 |
+| scrub and descriptor drop decided from registered flags | 4,367 | 361 | 0 | 4,482 | 21 | 5,089 |
+| verdict queue back in distributed RAM, working pointer as one select | 4,350 | 361 | 18 | 4,554 | 19 | 5,108 |
+| after (02bc7fa, synth-units) | 4,343 | 355 | 18 | 4,554 | 19 | 5,089 |
+
+Neither target is met. A port is now 5,089 LUT sites (589 over) and 4,554 flip-flops (1,054
+over), 21% and 9% fewer than at 66f9e5a, and it uses two more block RAMs, 19 in all. Over the four
+ports that is 5,512 LUT sites and 1,812 flip-flops fewer.
+
+### Cause
+
+The LUTs went to many small things rather than a few large ones. About 300 bits of the port are
+triplicated, and each bit costs a voter LUT. Eight SECDED encoders and decoders cost about 800
+LUTs. The rest was spread over duplicated selects: the canonical key was built from the tuple by a
+96-bit multiplexer and then picked apart again by the descriptor's chunk select and the hash,
+every clear of a data register (TCP fields, checksum sums, the hash, the CRCs, the byte positions)
+was a LUT in front of each flip-flop, the transmit checksum sums had one adder for each step, and
+the endpoint order was a 48-bit comparator while the bytes had already passed one by one.
+
+### Fix
+
+- The disagreement compare of every `hs_tmr_reg` is left unconnected, together with the upset
+  events it fed (receive event 15, transmit event 15, descriptor queue event 2).
+- Data kept in triplicated registers now has one copy: the time and its prescaler, the time's
+  synchronizer, the transmit byte position, the receive MAC's and transmit MAC's byte counts, the
+  writer's byte lane, the ring scrub timer and the reorder scrub's place in its walk. Counters that
+  govern the flow of words (fetch, inflight, buffered), pointers, sequence numbers, states and
+  outcome codes keep three copies.
+- The reorder buffer stores a verdict as the queue's own 72-bit code word. The sequence number
+  sits where the entry keeps its reserved and valid bits, and the reorder buffer clears seq[6:1]
+  and sets the valid bit by adding the change and its check bits (the code is linear), so an error
+  picked up in the queue stays in the entry, to be corrected when it is read. A scrub write keeps
+  the stored check bits, flipping the one in error for a syndrome of weight one. The reorder buffer
+  has no encoder and no verdict register left.
+- The descriptor queue (32 x 72) sits in two block RAMs instead of 36 distributed RAM cells, so
+  the read needs no word multiplexer and the RAM's own output latch replaces a 72-bit register.
+  That is 8 of the 50 spare block RAMs over four ports. Like the SDRAM channel's FIFOs these words
+  are not scrubbed in the background, because each is read within microseconds of being written
+  and stale words are never read. The verdict queue was moved the same way (60 LUT sites and 72
+  flip-flops fewer) and moved back: its syndrome then sat behind the RAM's 4.1 ns clock-to-output
+  and held clk_sys to 123 MHz alone, below its system clock. The descriptor queue's reader runs on
+  clk_flow, which has the time.
+- The parser compares the destination address and port with the source a byte at a time as they
+  pass, and matches both addresses against both NAT addresses through the byte pick it already had
+  for the ARP target. No canonical key is built: chunks 0 and 1 of the descriptor carry endpoints a
+  and b in the same bits, so the writer picks each bit between source and destination by chunk and
+  dir, and the hash picks its key nibbles from the tuple through a permuted index.
+- The hash takes four key bits a cycle, which halves its XOR trees. It is done 27 cycles after the
+  key, where the writer waits up to 31 cycles after the parse, so a simulation assertion in the
+  writer checks that the wait never runs out, and one in the hash that no start comes while the
+  key is turned.
+- Registers that only hold data lost their reset, so their clears map to the flip-flops' own
+  synchronous reset or set instead of a LUT each: the TCP fields, the checksum sums (now cleared
+  the byte before their first word, so the adders take no operand select), the hash, both CRCs, the
+  transmit positions and the receive byte count.
+- Smaller steps: one adder for each transmit sum with the term picked first, a stamp counter a
+  count behind the time so the receive side needs no subtraction, range tables for the MAC's
+  length checks, the transmit reads the NAT address and port from the taken reorder entry (no
+  scrub read starts until the hand-over, checked by an assertion), and the peer MAC byte is picked
+  from its own source instead of a hand-over multiplexer.
+
+Options that were tried and taken back: folding the parser's checksum carries into the ring header
+(23 sites more), a running count of L3 bytes for the total length check (no change), synchronous
+clears of the parser's header positions (3 sites more).
+
+### Checks
+
+| Check | Before (66f9e5a) | After (02bc7fa) |
+|---|---|---|
+| `make test-short-ci JOBS=2` | 15 passed, age_drop listed (40,030 ns) | 15 passed, age_drop listed (40,030 ns) |
+| `make lint` | no warning | no warning but the 41 unconnected mismatch pins |
+| `make unit` (ten testbenches, none builds a port file) | not run | all passed |
+| `hs_verdict_path_tb` (verdict queue and reorder buffer) | did not exist | 1,356 passed, 0 failed |
+| `hs_desc_crossing_tb` (descriptor crossing) | did not exist | 550 passed, 0 failed |
+
+The top-level testbench also ran after most steps, each time with 15 passed and age_drop as
+listed, and no simulation assertion fired. The two unit testbenches in `tests/unit/port/` cover
+what it does not reach, because it injects no error into the port's RAMs: they flip single and
+double bits of the stored words of both queues and of the reorder entries. They were built with
+the flags of `mk/unit.mk`, which does not list them yet.
+
+Every new structure was seen to fail once with a planted fault:
+
+| Planted fault | Caught by |
+|---|---|
+| reorder patch without its check bits | tcp_lifecycle (frame not settled), verdict unit test (512 failures) |
+| scrub check bits taken unchanged | verdict unit test (the check bit case) |
+| damaged descriptor not dropped | descriptor unit test (100 failures) |
+| hash done never raised | tcp_lifecycle, writer assertion |
+| endpoint order reversed | nat_both_directions and tcp_lifecycle (descriptor check) |
+| NAT address match inverted | nat_both_directions (NAT port handed out while taken) |
+| scrub read allowed during the take hold | tcp_lifecycle, nat_both_directions, line_rate_one_flow (reorder assertion) |
+
+### Timing
+
+One port alone, placed and routed with nextpnr-ecp5 as in "Port timing out of context" (static
+placer, clocks a third above their system figures). Single runs, final figures in MHz.
+
+| Netlist | Seed | clk_sys (165) | rgmii_rxc (165) | clk_flow (120) |
+|---|---|---|---|---|
+| 66f9e5a | 1 | 121.4 | 124.8 | 120.6 |
+| 66f9e5a | 2 | placer did not converge in 20 minutes, stopped | | |
+| 9f8c3e2 (halfway) | 1 | 129.6 | 119.7 | 126.0 |
+| 9f8c3e2 (halfway) | 2 | 128.3 | 121.9 | 122.5 |
+| 12092f9 (verdict queue in block RAM) | 1 | 116.6 | 133.2 | 122.8 |
+| 12092f9 (verdict queue in block RAM) | 2 | 124.6 | 125.9 | 120.9 |
+| 0ffd20a (verdict queue in block RAM) | 1 | 128.4 | 126.4 | 117.4 |
+| 5d16e51 (verdict queue in block RAM) | 1 | 123.6 | 122.6 | 128.0 |
+| 5d16e51 (verdict queue in block RAM) | 2 | 123.3 | 114.5 | 128.1 |
+| 02bc7fa | 1 | 131.1 | 129.7 | 120.6 |
+| 02bc7fa | 2 | placer did not converge in 8 minutes, stopped | | |
+TIMING_ROWS
+
+The receive clock's critical path is still the one from the committed pointer through the
+writer's working pointer, where the conditions of its next value had come out as a chain of up to
+eight LUTs (114.5 MHz on one seed). It is now one select. Two other paths came up once each and
+were cut with a register: the ring scrub's decision on its read (clk_sys, from the syndrome
+register through the correction flags to the scrub state) and the descriptor drop (clk_flow, from
+the syndrome register through the uncorrectable flag to the chunk index).
+
+```
+Info: Max frequency for clock   'clk_sys': 131.10 MHz (FAIL at 165.02 MHz)
+Info: Max frequency for clock  'clk_flow': 120.55 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock 'rgmii_rxc': 129.74 MHz (FAIL at 165.02 MHz)
+```
+
+### Not done or not checked
+
+- The targets. The largest items left are the SECDED encoders and decoders (about 700 LUTs in
+  seven), the voters of the triplicated control state (about 300), the transmit rewrite and the
+  descriptor chunk select. The next step worth measuring is the verdict queue's storage in the
+  free half of the reorder buffer's block RAM as 18-bit quarters, read through the reorder
+  buffer's own decoder, which would remove the queue's 18 distributed RAM cells and its decoder.
+  The verdict queue in block RAMs of its own needs a register after the RAM first.
+- The configuration copy still keeps its 200-bit source-side register for the handshake.
+- `make test-four-state`, `make unit-flow`, `make reftest` and the full-design synthesis were not
+  run. Registers without a reset read unknown in a four-state simulation until their first clear.
+- The mismatch pins of `hs_tmr_reg` and `hs_pointer_link` are left unconnected in the port, so
+  `make lint` warns about them until the pins are removed from those modules.
