@@ -257,7 +257,14 @@ placer, clocks a third above their system figures). Single runs, final figures i
 | 5d16e51 (verdict queue in block RAM) | 2 | 123.3 | 114.5 | 128.1 |
 | 02bc7fa | 1 | 131.1 | 129.7 | 120.6 |
 | 02bc7fa | 2 | placer did not converge in 8 minutes, stopped | | |
-TIMING_ROWS
+| 02bc7fa | 3 | 123.2 | 127.7 | 118.5 |
+| 66f9e5a | 3 | 114.5 | 113.2 | 120.8 |
+
+On the seeds that placed, the final netlist is ahead of 66f9e5a on clk_sys (131.1 and 123.2
+against 121.4 and 114.5) and on the receive clock (129.7 and 127.7 against 124.8 and 113.2), and
+level on clk_flow (120.6 and 118.5 against 120.6 and 120.8). The clk_flow path of seed 3 is the
+verdict queue's full flag (write pointer, its increment in Gray code and the compare), logic this
+round did not change. clk_sys stays below its 165 MHz goal on every seed, as it was before.
 
 The receive clock's critical path is still the one from the committed pointer through the
 writer's working pointer, where the conditions of its next value had come out as a chain of up to
