@@ -376,7 +376,7 @@ module hs_port
 
   logic unused_verdict_room;
 
-  hs_port_fifo #(.DEPTH_LOG2(4)) verdict_queue (
+  hs_port_fifo #(.DEPTH_LOG2(4), .BLOCK_RAM(1'b1), .OUTPUT_REGISTER(1'b1)) verdict_queue (
     .wclk(clk_flow), .wrst_n(rst_flow_n), .wvalid(verdict_valid), .wready(verdict_ready),
     .wroom(unused_verdict_room), .wdata(verdict_in),
     .rclk(clk_sys), .rrst_n(rst_sys_n), .rvalid(verdict_out_valid), .rready(verdict_out_ready),

@@ -2,14 +2,17 @@
 // storage work as in hs_async_fifo (triplicated Gray pointers, SECDED words).
 // The read side registers the data and its syndrome, and the corrected word
 // and its flags come combinationally from that stage, so the reader's own
-// register closes the decode. A word leaves two stages after it is fetched.
+// register closes the decode. A word leaves two stages after it is fetched,
+// or three with the output register.
 module hs_port_fifo
   import hs_ecc_pkg::*;
   import hs_port_pkg::*;
 #(
   parameter int DEPTH_LOG2 = 4,
   parameter int ROOM       = 1,
-  parameter bit BLOCK_RAM  = 1'b0      // storage in block RAM rather than distributed RAM
+  parameter bit BLOCK_RAM  = 1'b0,     // storage in block RAM rather than distributed RAM
+  parameter bit OUTPUT_REGISTER = 1'b0 // a register after the block RAM, for a read clock too fast for
+                                       // the RAM's clock-to-output and the syndrome in one cycle
 ) (
   input  logic        wclk,
   input  logic        wrst_n,
@@ -112,26 +115,33 @@ module hs_port_fifo
 
   assign rbinary = to_binary(rgray);
 
-  // pipeline: stored word, then data and syndrome. The correction itself
-  // is left to the reader, which registers the word it takes.
-  logic [1:0] stage_valid, stage_valid_next;
-  logic       load_word, load_syndrome;
+  // Pipeline: stored word, the optional output register, then data and
+  // syndrome. The correction itself is left to the reader, which registers
+  // the word it takes. Each stage loads when the one after it does or when
+  // it is empty.
+  localparam int STAGES = (BLOCK_RAM && OUTPUT_REGISTER) ? 3 : 2;
 
-  assign load_syndrome = !stage_valid[1] || rready;
-  assign load_word     = !stage_valid[0] || load_syndrome;
-  assign fetch         = rside_rst_n && !empty && load_word;
+  logic [STAGES-1:0] stage_valid, stage_valid_next, load;
+
+  always_comb begin
+    load[STAGES-1] = !stage_valid[STAGES-1] || rready;
+    for (int i = STAGES - 2; i >= 0; i--) load[i] = !stage_valid[i] || load[i+1];
+  end
+
+  assign fetch = rside_rst_n && !empty && load[0];
 
   always_comb begin
     stage_valid_next = stage_valid;
-    if (load_word)     stage_valid_next[0] = fetch;
-    if (load_syndrome) stage_valid_next[1] = stage_valid[0];
+    if (load[0]) stage_valid_next[0] = fetch;
+    for (int i = 1; i < STAGES; i++)
+      if (load[i]) stage_valid_next[i] = stage_valid[i-1];
   end
 
-  hs_tmr_reg #(.WIDTH(2)) stage_copies (
+  hs_tmr_reg #(.WIDTH(STAGES)) stage_copies (
     .clk(rclk), .rst_n(rside_rst_n), .en(1'b1), .d(stage_valid_next), .q(stage_valid)
   );
 
-  logic [71:0]      word;
+  logic [71:0]      word, staged;
   logic [63:0]      word_data;
   logic [7:0]       word_check, syndrome;
   secded72_result_t decoded;
@@ -163,11 +173,18 @@ module hs_port_fifo
       if (fetch) word <= storage[read_address];
   end
 
+  if (STAGES == 3) begin : output_register
+    always_ff @(posedge rclk)
+      if (load[1]) staged <= word;
+  end else begin : no_output_register
+    assign staged = word;
+  end
+
   always_ff @(posedge rclk)
-    if (load_syndrome) begin
-      word_data  <= word[63:0];
-      word_check <= word[71:64];
-      syndrome   <= secded72_syndrome(word);
+    if (load[STAGES-1]) begin
+      word_data  <= staged[63:0];
+      word_check <= staged[71:64];
+      syndrome   <= secded72_syndrome(staged);
     end
 
   assign decoded        = secded72_correct(word_data, syndrome);
@@ -175,6 +192,6 @@ module hs_port_fifo
   assign rword          = {word_check, word_data};
   assign rcorrected     = decoded.corrected;
   assign runcorrectable = decoded.uncorrectable;
-  assign rvalid         = stage_valid[1] && rside_rst_n;
+  assign rvalid         = stage_valid[STAGES-1] && rside_rst_n;
 
 endmodule

@@ -21,7 +21,7 @@ module hs_verdict_path_tb;
   port_verdict_t out_verdict;
   logic [71:0]   out_word;
 
-  hs_port_fifo #(.DEPTH_LOG2(4)) queue (
+  hs_port_fifo #(.DEPTH_LOG2(4), .BLOCK_RAM(1'b1), .OUTPUT_REGISTER(1'b1)) queue (
     .wclk(clk_flow), .wrst_n(rst_n), .wvalid(push_valid), .wready(push_ready), .wroom(unused_room),
     .wdata(push), .rclk(clk_sys), .rrst_n(rst_n), .rvalid(out_valid), .rready(out_ready),
     .rdata(out_verdict), .rword(out_word), .rcorrected(out_corrected), .runcorrectable(out_bad)
@@ -90,7 +90,7 @@ module hs_verdict_path_tb;
     #0.1;
     push_valid = 1'b0;
     pushes++;
-    if (flip >= 0) queue.distributed.storage[address][flip] = !queue.distributed.storage[address][flip];
+    if (flip >= 0) queue.block.storage[address][flip] = !queue.block.storage[address][flip];
   endtask
 
   task automatic take(logic [7:0] seq, output logic found, output logic bad, output logic [63:0] fields);
