@@ -92,7 +92,7 @@ module hs_port_hash
 `ifndef SYNTHESIS
   // A start while the key is out of place would hash with a turned key.
   always_ff @(posedge clk)
-    if (start && busy) $error("hash started %0d turns before the key is back in place", count);
+    assert (!(start && busy)) else $error("hash started %0d turns before the key is back in place", count);
 `endif
 
 endmodule

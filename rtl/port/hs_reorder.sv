@@ -281,7 +281,7 @@ module hs_reorder
 `ifndef SYNTHESIS
   // the transmit side reads the taken entry until it lets it go
   always_ff @(posedge clk)
-    if (state[CORRECT] && take_hold) $error("reorder entry read while the taken entry is still in use");
+    assert (!(state[CORRECT] && take_hold)) else $error("reorder entry read while the taken entry is still in use");
 `endif
 
 endmodule

@@ -359,7 +359,7 @@ module hs_rx_writer
   // The hash is done 27 cycles after the key, which comes at the latest a
   // few cycles before the end of the frame, so it never runs out the wait.
   always_ff @(posedge clk)
-    if (hash_lost) $error("hash of an engine frame not done within 31 cycles of its parse");
+    assert (!hash_lost) else $error("hash of an engine frame not done within 31 cycles of its parse");
 `endif
 
 endmodule
