@@ -89,8 +89,10 @@ module hs_port_hash
       end
     end
 
-`ifndef SYNTHESIS
+`ifdef VERILATOR
   // A start while the key is out of place would hash with a turned key.
+  // Like the other checks of the port this one runs in the Verilator
+  // testbench only, because the four-state netlist holds unknown data.
   always_ff @(posedge clk)
     assert (!(start && busy)) else $error("hash started %0d turns before the key is back in place", count);
 `endif

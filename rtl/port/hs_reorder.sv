@@ -278,7 +278,7 @@ module hs_reorder
       stale         <= verdict_accept && !verdict_write;
     end
 
-`ifndef SYNTHESIS
+`ifdef VERILATOR
   // the transmit side reads the taken entry until it lets it go
   always_ff @(posedge clk)
     assert (!(state[CORRECT] && take_hold)) else $error("reorder entry read while the taken entry is still in use");

@@ -355,7 +355,7 @@ module hs_rx_writer
     if (!rst_n) events <= '0;
     else        events <= events_next;
 
-`ifndef SYNTHESIS
+`ifdef VERILATOR
   // The hash is done 27 cycles after the key, which comes at the latest a
   // few cycles before the end of the frame, so it never runs out the wait.
   always_ff @(posedge clk)
