@@ -130,6 +130,9 @@ At 66f9e5a each port was 6,467 LUT sites and 5,007 flip-flops with 17 block RAMs
 of 4,500 LUT sites and 3,500 flip-flops. The step figures below come from synthesizing `hs_port`
 alone (`synth_ecp5 -nowidelut` with the flow's abc9 script), which gives within 20 sites of
 `make synth-units`. The first and last rows are from `make synth-units UNITS='ports.0..port'`.
+A DPR16X4 counts as two LUT sites here, as the unit table counted it at 66f9e5a. Counted as six,
+as nextpnr packs it, the port was 6,683 LUT sites before and is 5,068 after, because it has no
+distributed RAM left.
 
 | Step | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
 |---|---|---|---|---|---|---|
@@ -149,11 +152,12 @@ alone (`synth_ecp5 -nowidelut` with the flow's abc9 script), which gives within 
 | no canonical key, endpoints picked by chunk and dir | 4,351 | 361 | 0 | 4,480 | 21 | 5,073 |
 | scrub and descriptor drop decided from registered flags | 4,367 | 361 | 0 | 4,482 | 21 | 5,089 |
 | verdict queue back in distributed RAM, working pointer as one select | 4,350 | 361 | 18 | 4,554 | 19 | 5,108 |
-| after (02bc7fa, synth-units) | 4,343 | 355 | 18 | 4,554 | 19 | 5,089 |
+| verdict queue in block RAM with a register after the RAM | 4,352 | 361 | 0 | 4,557 | 21 | 5,074 |
+| after (07582f9, synth-units) | 4,358 | 355 | 0 | 4,557 | 21 | 5,068 |
 
-Neither target is met. A port is now 5,089 LUT sites (589 over) and 4,554 flip-flops (1,054
-over), 21% and 9% fewer than at 66f9e5a, and it uses two more block RAMs, 19 in all. Over the four
-ports that is 5,512 LUT sites and 1,812 flip-flops fewer.
+Neither target is met. A port is now 5,068 LUT sites (568 over) and 4,557 flip-flops (1,057
+over), 22% and 9% fewer than at 66f9e5a, and it uses four more block RAMs, 21 in all. Over the four
+ports that is 5,596 LUT sites and 1,800 flip-flops fewer, for 16 of the 50 spare block RAMs.
 
 ### Cause
 
@@ -182,12 +186,12 @@ the endpoint order was a 48-bit comparator while the bytes had already passed on
   has no encoder and no verdict register left.
 - The descriptor queue (32 x 72) sits in two block RAMs instead of 36 distributed RAM cells, so
   the read needs no word multiplexer and the RAM's own output latch replaces a 72-bit register.
-  That is 8 of the 50 spare block RAMs over four ports. Like the SDRAM channel's FIFOs these words
-  are not scrubbed in the background, because each is read within microseconds of being written
-  and stale words are never read. The verdict queue was moved the same way (60 LUT sites and 72
-  flip-flops fewer) and moved back: its syndrome then sat behind the RAM's 4.1 ns clock-to-output
-  and held clk_sys to 123 MHz alone, below its system clock. The descriptor queue's reader runs on
-  clk_flow, which has the time.
+  The verdict queue (16 x 72) sits in two block RAMs too. Moved the same way, its syndrome sat
+  behind the RAM's 4.1 ns clock-to-output and held clk_sys to 123 MHz alone, below its system
+  clock, so `hs_port_fifo` can put a register after the RAM (`OUTPUT_REGISTER`) and the verdict
+  queue uses it. The descriptor queue's reader runs on clk_flow, which has the time. Like the
+  SDRAM channel's FIFOs these words are not scrubbed in the background, because each is read
+  within microseconds of being written and stale words are never read.
 - The parser compares the destination address and port with the source a byte at a time as they
   pass, and matches both addresses against both NAT addresses through the byte pick it already had
   for the ARP target. No canonical key is built: chunks 0 and 1 of the descriptor carry endpoints a
@@ -213,11 +217,12 @@ clears of the parser's header positions (3 sites more).
 
 ### Checks
 
-| Check | Before (66f9e5a) | After (02bc7fa) |
+| Check | Before (66f9e5a) | After (07582f9) |
 |---|---|---|
 | `make test-short-ci JOBS=2` | 15 passed, age_drop listed (40,030 ns) | 15 passed, age_drop listed (40,030 ns) |
 | `make lint` | no warning | no warning but the 41 unconnected mismatch pins |
-| `make unit` (ten testbenches, none builds a port file) | not run | all passed |
+| `make unit` (ten testbenches, none builds a port file) | not run | all passed (at 02bc7fa) |
+| `make test-four-state` | fails: unknown outputs from 6.002 us, alarm | fails the same way, identical report |
 | `hs_verdict_path_tb` (verdict queue and reorder buffer) | did not exist | 1,356 passed, 0 failed |
 | `hs_desc_crossing_tb` (descriptor crossing) | did not exist | 550 passed, 0 failed |
 
@@ -248,35 +253,46 @@ placer, clocks a third above their system figures). Single runs, final figures i
 |---|---|---|---|---|
 | 66f9e5a | 1 | 121.4 | 124.8 | 120.6 |
 | 66f9e5a | 2 | placer did not converge in 20 minutes, stopped | | |
+| 66f9e5a | 3 | 114.5 | 113.2 | 120.8 |
 | 9f8c3e2 (halfway) | 1 | 129.6 | 119.7 | 126.0 |
 | 9f8c3e2 (halfway) | 2 | 128.3 | 121.9 | 122.5 |
-| 12092f9 (verdict queue in block RAM) | 1 | 116.6 | 133.2 | 122.8 |
-| 12092f9 (verdict queue in block RAM) | 2 | 124.6 | 125.9 | 120.9 |
-| 0ffd20a (verdict queue in block RAM) | 1 | 128.4 | 126.4 | 117.4 |
-| 5d16e51 (verdict queue in block RAM) | 1 | 123.6 | 122.6 | 128.0 |
-| 5d16e51 (verdict queue in block RAM) | 2 | 123.3 | 114.5 | 128.1 |
-| 02bc7fa | 1 | 131.1 | 129.7 | 120.6 |
-| 02bc7fa | 2 | placer did not converge in 8 minutes, stopped | | |
-| 02bc7fa | 3 | 123.2 | 127.7 | 118.5 |
-| 66f9e5a | 3 | 114.5 | 113.2 | 120.8 |
+| 12092f9 (verdict queue in block RAM, no register) | 1 | 116.6 | 133.2 | 122.8 |
+| 12092f9 (verdict queue in block RAM, no register) | 2 | 124.6 | 125.9 | 120.9 |
+| 0ffd20a (verdict queue in block RAM, no register) | 1 | 128.4 | 126.4 | 117.4 |
+| 5d16e51 (verdict queue in block RAM, no register) | 1 | 123.6 | 122.6 | 128.0 |
+| 5d16e51 (verdict queue in block RAM, no register) | 2 | 123.3 | 114.5 | 128.1 |
+| 02bc7fa (verdict queue in distributed RAM) | 1 | 131.1 | 129.7 | 120.6 |
+| 02bc7fa (verdict queue in distributed RAM) | 2 | placer did not converge in 8 minutes, stopped | | |
+| 02bc7fa (verdict queue in distributed RAM) | 3 | 123.2 | 127.7 | 118.5 |
+| 07582f9 (final) | 1 | 135.6 | 118.8 | 127.8 |
+| 07582f9 (final) | 3 | 125.3 | 129.1 | 131.4 |
 
-On the seeds that placed, the final netlist is ahead of 66f9e5a on clk_sys (131.1 and 123.2
-against 121.4 and 114.5) and on the receive clock (129.7 and 127.7 against 124.8 and 113.2), and
-level on clk_flow (120.6 and 118.5 against 120.6 and 120.8). The clk_flow path of seed 3 is the
-verdict queue's full flag (write pointer, its increment in Gray code and the compare), logic this
-round did not change. clk_sys stays below its 165 MHz goal on every seed, as it was before.
+On the two seeds that placed both, the final netlist is ahead of 66f9e5a on clk_sys (135.6 and
+125.3 against 121.4 and 114.5) and on clk_flow (127.8 and 131.4 against 120.6 and 120.8), and the
+receive clock is where it was (118.8 and 129.1 against 124.8 and 113.2). With the verdict queue in
+distributed RAM clk_flow fell to 118.5 once, on the queue's full flag (write pointer, its increment
+in Gray code and the compare), logic this round did not change. clk_sys stays below its 165 MHz
+goal on every seed, as it was before.
 
 The receive clock's critical path is still the one from the committed pointer through the
-writer's working pointer, where the conditions of its next value had come out as a chain of up to
-eight LUTs (114.5 MHz on one seed). It is now one select. Two other paths came up once each and
-were cut with a register: the ring scrub's decision on its read (clk_sys, from the syndrome
-register through the correction flags to the scrub state) and the descriptor drop (clk_flow, from
-the syndrome register through the uncorrectable flag to the chunk index).
+writer's working pointer (114.5 MHz on one seed). Its next value is now written as one select
+between the start and the step, but the placed path still runs through seven LUTs after the
+addition of two, so the select was not the cause. Registering the start value would take it off,
+at the cost of a pointer copy that would have to be triplicated.
+
+Two other paths came up once each and were cut with a register: the ring scrub's decision on its
+read (clk_sys, from the syndrome register through the correction flags to the scrub state) and the
+descriptor drop (clk_flow, from the syndrome register through the uncorrectable flag to the chunk
+index).
 
 ```
-Info: Max frequency for clock   'clk_sys': 131.10 MHz (FAIL at 165.02 MHz)
-Info: Max frequency for clock  'clk_flow': 120.55 MHz (PASS at 120.00 MHz)
-ERROR: Max frequency for clock 'rgmii_rxc': 129.74 MHz (FAIL at 165.02 MHz)
+Info: Max frequency for clock   'clk_sys': 142.11 MHz (FAIL at 165.02 MHz)
+Info: Max frequency for clock  'clk_flow': 127.78 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock 'rgmii_rxc': 118.76 MHz (FAIL at 165.02 MHz)
+ERROR: Max frequency for clock   'clk_sys': 135.56 MHz (FAIL at 165.02 MHz)
+Info: Critical path report for clock 'rgmii_rxc' (posedge -> posedge):
+   clk-to-q  0.40 writer.committed_copies.copy0.value_TRELLIS_FF_Q_11.Q
+   setup     8.42 writer.control_copies.copy0...TRELLIS_FF_Q.DI
 ```
 
 ### Not done or not checked
@@ -288,7 +304,8 @@ ERROR: Max frequency for clock 'rgmii_rxc': 129.74 MHz (FAIL at 165.02 MHz)
   buffer's own decoder, which would remove the queue's 18 distributed RAM cells and its decoder.
   The verdict queue in block RAMs of its own needs a register after the RAM first.
 - The configuration copy still keeps its 200-bit source-side register for the handshake.
-- `make test-four-state`, `make unit-flow`, `make reftest` and the full-design synthesis were not
-  run. Registers without a reset read unknown in a four-state simulation until their first clear.
+- `make unit-flow`, `make reftest`, `make mutation` and the full-design synthesis were not run.
+  Registers without a reset read unknown in a four-state simulation until their first clear; the
+  four-state check reports the same unknown outputs as before, so none of them reaches a pin.
 - The mismatch pins of `hs_tmr_reg` and `hs_pointer_link` are left unconnected in the port, so
   `make lint` warns about them until the pins are removed from those modules.
