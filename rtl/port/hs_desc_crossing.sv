@@ -5,6 +5,7 @@
 // when the next one starts.
 module hs_desc_crossing
   import hs_pkg::*;
+  import hs_port_pkg::*;
 (
   input  logic        wclk,
   input  logic        wrst_n,
@@ -19,8 +20,7 @@ module hs_desc_crossing
   input  logic        desc_ready,
   output descriptor_t desc,
   output logic        corrected,
-  output logic        uncorrectable,
-  output logic        upset
+  output logic        uncorrectable
 );
 
   localparam int CHUNKS = 5;
@@ -31,12 +31,13 @@ module hs_desc_crossing
   // The writer checks for a whole descriptor's room before its first chunk
   // and then pushes the five chunks back to back, so a full queue never
   // stops it half way. The FIFO still refuses a push it has no room for.
-  logic unused_ready;
+  logic        unused_ready;
+  logic [71:0] unused_word;
 
-  hs_port_fifo #(.DEPTH_LOG2(5), .ROOM(CHUNKS)) queue (
+  hs_port_fifo #(.DEPTH_LOG2(5), .ROOM(CHUNKS), .BLOCK_RAM(1'b1)) queue (
     .wclk, .wrst_n, .wvalid(chunk_valid), .wready(unused_ready), .wroom(chunk_room),
     .wdata({chunk_first, chunk_data}),
-    .rclk, .rrst_n, .rvalid(out_valid), .rready(out_ready), .rdata(out_word),
+    .rclk, .rrst_n, .rvalid(out_valid), .rready(out_ready), .rdata(out_word), .rword(unused_word),
     .rcorrected(out_corrected), .runcorrectable(out_bad)
   );
 
@@ -50,19 +51,24 @@ module hs_desc_crossing
     end
 
   // reassembly
-  logic [CHUNKS-1:0][62:0] assembled;
-  logic [2:0]              index, index_next;
-  logic                    damaged, damaged_next;
-  logic [63*CHUNKS-1:0]    flat;
+  desc_chunks_t assembled;
+  logic [2:0]   index, index_next;
+  logic         damaged, damaged_next;
 
-  assign out_ready = !desc_valid;
+  // A chunk that cannot be trusted takes its whole descriptor with it. The
+  // descriptor is dropped from its complete state a cycle later, so the
+  // error flags of the last chunk only reach the damaged register.
+  logic complete;
+
+  assign complete  = index == 3'(CHUNKS);
+  assign out_ready = !complete;
 
   always_comb begin
     index_next   = index;
     damaged_next = damaged;
-    if (desc_valid && desc_ready) begin
-      index_next = '0;
-    end else if (out_valid && out_ready) begin
+    if (complete) begin
+      if (damaged || desc_ready) index_next = '0;
+    end else if (out_valid) begin
       if (out_word[63]) begin
         index_next   = 3'd1;
         damaged_next = out_bad;
@@ -70,14 +76,11 @@ module hs_desc_crossing
         index_next   = index + 1'b1;
         damaged_next = damaged || out_bad;
       end
-      // a chunk that cannot be trusted takes its whole descriptor with it
-      if (index_next == 3'(CHUNKS) && damaged_next) index_next = '0;
     end
   end
 
   hs_tmr_reg #(.WIDTH(4)) index_copies (
-    .clk(rclk), .rst_n(rrst_n), .en(1'b1), .d({damaged_next, index_next}), .q({damaged, index}),
-    .mismatch(upset)
+    .clk(rclk), .rst_n(rrst_n), .en(1'b1), .d({damaged_next, index_next}), .q({damaged, index})
   );
 
   always_ff @(posedge rclk)
@@ -85,11 +88,10 @@ module hs_desc_crossing
       for (int k = 0; k < CHUNKS; k++)
         if ((out_word[63] && k == 0) || (!out_word[63] && index == 3'(k))) assembled[k] <= out_word[62:0];
 
-  assign desc_valid = index == 3'(CHUNKS);
-  assign flat       = assembled;
-  assign desc       = flat[$bits(descriptor_t)-1:0];
+  assign desc_valid = complete && !damaged;
+  assign desc       = desc_from_chunks(assembled);
 
   logic unused_bits;
-  assign unused_bits = ^flat[63*CHUNKS-1:$bits(descriptor_t)];
+  assign unused_bits = ^{assembled[4][62:10], unused_word};
 
 endmodule

@@ -23,9 +23,7 @@ module hs_mac_rx
   output logic        end_runt,
   output logic        end_oversize,
   output logic        end_phy_error,
-  output logic [10:0] end_length,
-
-  output logic        upset
+  output logic [10:0] end_length
 );
 
   typedef enum logic [1:0] {
@@ -53,14 +51,20 @@ module hs_mac_rx
       data <= gmii_data;
     end
 
-  // state and byte count
+  // State, triplicated, and the byte count, which is data and has one copy
   state_t      state, state_next;
   logic [10:0] count, count_next;
   logic [1:0]  state_q;
 
-  hs_tmr_reg #(.WIDTH(13), .INIT({2'd0, 11'd0})) control (
-    .clk, .rst_n, .en(1'b1), .d({state_next, count_next}), .q({state_q, count}), .mismatch(upset)
+  hs_tmr_reg #(.WIDTH(2)) state_copies (
+    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state_q)
   );
+
+  // The count has no reset, so its clear at the start of a frame maps to
+  // the flip-flops' synchronous reset. It is read only in DATA.
+  always_ff @(posedge clk)
+    if (state == IDLE && dv) count <= '0;
+    else                     count <= count_next;
 
   assign state = state_t'(state_q);
 
@@ -71,7 +75,6 @@ module hs_mac_rx
       DISCARD:  if (!dv) state_next = IDLE;
       IDLE:
         if (dv) begin
-          count_next = '0;
           if (data == SFD_BYTE)           state_next = DATA;
           else if (data == PREAMBLE_BYTE) state_next = PREAMBLE;
           else                            state_next = DISCARD;
@@ -93,19 +96,22 @@ module hs_mac_rx
   logic [31:0] crc;
   logic        vlan, tag_high, phy_error;
 
+  // The CRC has no reset of its own, so its preset outside a frame maps to
+  // the flip-flops' synchronous set. The state leaves reset outside a frame.
+  always_ff @(posedge clk)
+    if (state != DATA) crc <= '1;
+    else if (take)     crc <= crc32_byte(crc, data);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      crc       <= '1;
       vlan      <= 1'b0;
       tag_high  <= 1'b0;
       phy_error <= 1'b0;
     end else if (state != DATA) begin
-      crc       <= '1;
       vlan      <= 1'b0;
       tag_high  <= 1'b0;
       phy_error <= 1'b0;
     end else if (take) begin
-      crc <= crc32_byte(crc, data);
       if (count == 11'd12) tag_high <= (data == 8'h81);
       if (count == 11'd13) vlan <= tag_high && (data == 8'h00);
       if (er) phy_error <= 1'b1;
@@ -117,6 +123,12 @@ module hs_mac_rx
   always_ff @(posedge clk)
     if (take) delay <= {delay[23:0], data};
 
+  // Length ranges as tables, so each maps to a few LUTs and no carry chain.
+  // The FCS stays four bytes behind, so bytes 4 to 1521 are passed on.
+  localparam logic [2047:0] PASSED_ON       = span11(4, MAX_FRAME - 1);
+  localparam logic [2047:0] OVERSIZE_TAGGED = span11(MAX_FRAME + 1, 2047);
+  localparam logic [2047:0] OVERSIZE_PLAIN  = span11(MAX_FRAME - 3, 2047);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frame_start <= 1'b0;
@@ -125,18 +137,18 @@ module hs_mac_rx
       out_data    <= '0;
     end else begin
       frame_start <= take && (count == 11'd0);
-      out_valid   <= take && (count >= 11'd4) && (count < 11'(MAX_FRAME));
+      out_valid   <= take && PASSED_ON[count];
       out_first   <= take && (count == 11'd4);
       out_data    <= delay[31:24];
     end
 
   // end of frame
-  logic        ending, legal;
-  logic [10:0] limit;
+  logic ending, runt, oversize, legal;
 
-  assign ending = (state == DATA) && !dv;
-  assign limit  = vlan ? 11'(MAX_FRAME) : 11'(MAX_FRAME - 4);
-  assign legal  = (count >= 11'd64) && (count <= limit);
+  assign ending   = (state == DATA) && !dv;
+  assign runt     = count[10:6] == '0;
+  assign oversize = vlan ? OVERSIZE_TAGGED[count] : OVERSIZE_PLAIN[count];
+  assign legal    = !runt && !oversize;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -152,8 +164,8 @@ module hs_mac_rx
       // frame lands in exactly one of good, FCS error, runt and oversize.
       end_valid     <= ending;
       end_fcs_error <= ending && legal && (crc != CRC32_RESIDUE || phy_error);
-      end_runt      <= ending && (count < 11'd64);
-      end_oversize  <= ending && (count > limit);
+      end_runt      <= ending && runt;
+      end_oversize  <= ending && oversize;
       end_phy_error <= ending && phy_error;
       end_good      <= ending && legal && (crc == CRC32_RESIDUE) && !phy_error;
       end_length    <= (count >= 11'd4) ? count - 11'd4 : '0;

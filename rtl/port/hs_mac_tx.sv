@@ -21,8 +21,7 @@ module hs_mac_tx
   output logic [7:0] gmii_data,
 
   output logic       frame_event,
-  output logic       error_event,
-  output logic       upset
+  output logic       error_event
 );
 
   // one-hot states
@@ -35,35 +34,30 @@ module hs_mac_tx
   localparam int STATES   = 6;
 
   // State, a short phase count for the preamble, FCS and gap, and the
-  // frame's byte count, each triplicated on its own. The flags that the
-  // handshake and the end of a frame need are kept as registers too.
+  // flags that the handshake and the end of a frame need, each triplicated
+  // on its own. The frame's byte count only sets the padding, so it is
+  // data and has one copy.
   logic [STATES-1:0] state, state_next;
   logic [3:0]        phase, phase_next;
   logic [5:0]        count, count_next;     // frame bytes, up to 59
   logic              long_enough, gap_end, failed;
   logic              long_enough_next, gap_end_next, failed_next;
-  logic [3:0]        upsets;
 
   hs_tmr_reg #(.WIDTH(STATES), .INIT(STATES'(1))) state_copies (
-    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state), .mismatch(upsets[0])
+    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state)
   );
 
   hs_tmr_reg #(.WIDTH(4)) phase_copies (
-    .clk, .rst_n, .en(1'b1), .d(phase_next), .q(phase), .mismatch(upsets[1])
-  );
-
-  hs_tmr_reg #(.WIDTH(6)) count_copies (
-    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count), .mismatch(upsets[2])
-  );
-
-  hs_tmr_reg #(.WIDTH(3)) flag_copies (
-    .clk, .rst_n, .en(1'b1), .d({long_enough_next, gap_end_next, failed_next}), .q({long_enough, gap_end, failed}),
-    .mismatch(upsets[3])
+    .clk, .rst_n, .en(1'b1), .d(phase_next), .q(phase)
   );
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) upset <= 1'b0;
-    else        upset <= |upsets;
+    if (!rst_n) count <= '0;
+    else        count <= count_next;
+
+  hs_tmr_reg #(.WIDTH(3)) flag_copies (
+    .clk, .rst_n, .en(1'b1), .d({long_enough_next, gap_end_next, failed_next}), .q({long_enough, gap_end, failed})
+  );
 
   // one byte held ahead of the wire
   logic       held_valid, held_last, held_error;
@@ -144,17 +138,20 @@ module hs_mac_tx
     if (state[FCS])      data_next = crc[8*phase[1:0] +: 8] ^ {8{!failed}};
   end
 
+  // The CRC has no reset of its own, so its preset between frames maps to
+  // the flip-flops' synchronous set. The state leaves reset idle.
+  always_ff @(posedge clk)
+    if (crc_clear)     crc <= '1;
+    else if (crc_byte) crc <= crc32_byte(crc, crc_data);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      crc         <= '1;
       gmii_en     <= 1'b0;
       gmii_er     <= 1'b0;
       gmii_data   <= '0;
       frame_event <= 1'b0;
       error_event <= 1'b0;
     end else begin
-      if (crc_clear)     crc <= '1;
-      else if (crc_byte) crc <= crc32_byte(crc, crc_data);
       gmii_en     <= en_next;
       gmii_er     <= er_next;
       gmii_data   <= data_next;

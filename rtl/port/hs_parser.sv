@@ -21,11 +21,15 @@ module hs_parser
   input  logic [10:0]   end_length,
 
   // configuration, quasi-static
-  input  logic [31:0]   answer_addr,    // NAT address answered by ARP
+  input  logic [1:0][31:0] nat_addr,
+  input  logic          answer_side,    // NAT address answered by ARP
   input  logic          answer_enable,  // this is the outside port of its pair
 
   output logic          key_valid,      // tuple complete, one cycle
   output packet_tuple_t tuple,
+  output logic          order,          // with key_valid: source endpoint above the destination
+  output logic [1:0]    src_nat,        // source address equals NAT address 0 or 1, from key_valid on
+  output logic [1:0]    dst_nat,
   output logic          done,           // two cycles after end_valid
   output parse_result_t result
 );
@@ -49,14 +53,14 @@ module hs_parser
   localparam logic [255:0] SPAN_OPTIONS    = span8(20, 255);
 
   // positions
-  logic [10:0] position;
-  logic [10:0] index;
+  logic [4:0]  position;     // only the Ethernet header needs it, so it stops at 31
+  logic [4:0]  index;
   logic        l3_on, l4_on;
   logic [7:0]  l3_index, l4_index;
   logic [7:0]  previous;
   logic [15:0] word;
 
-  assign index = in_first ? 11'd0 : position;
+  assign index = in_first ? 5'd0 : position;
 
   // the flags of the previous frame are stale on its first byte
   logic l3_now, l4_now;
@@ -100,6 +104,7 @@ module hs_parser
   logic in_l3, in_l4;
   logic sum_ip_src_set, sum_ip_src_add, sum_ip_dst_set, sum_ip_dst_add;
   logic sum_l4_src_set, sum_l4_src_add, sum_l4_dst_set, sum_l4_dst_add;
+  logic sum_ip_clear, sum_l4_src_clear, sum_l4_dst_clear;
   logic l4_checksum_word;   // the L4 checksum, or the ICMP identifier, into both L4 sums
 
   assign in_l3          = l3_now && is_ipv4;
@@ -110,6 +115,9 @@ module hs_parser
   assign sum_ip_dst_add = in_l3 && (l3_index == 8'd17 || l3_index == 8'd19);
   assign l4_checksum_word = in_l4 && ((is_tcp && l4_index == 8'd17) || (is_udp && l4_index == 8'd7)
                                       || (is_icmp && l4_index == 8'd5));
+  assign sum_ip_clear     = in_l3 && l3_index == 8'd10;
+  assign sum_l4_src_clear = (in_l3 && l3_index == 8'd12) || (in_l4 && is_icmp && l4_index == 8'd2);
+  assign sum_l4_dst_clear = (in_l3 && l3_index == 8'd16) || (in_l4 && is_icmp && l4_index == 8'd2);
   assign sum_l4_src_set = (in_l3 && l3_index == 8'd13) || (in_l4 && is_icmp && l4_index == 8'd3);
   assign sum_l4_dst_set = (in_l3 && l3_index == 8'd17) || (in_l4 && is_icmp && l4_index == 8'd3);
   assign sum_l4_src_add = (in_l3 && l3_index == 8'd15) || (in_l4 && (is_tcp || is_udp) && l4_index == 8'd1)
@@ -149,7 +157,31 @@ module hs_parser
       default: arp_expected = 8'h00;
     endcase
 
-  assign answer_byte = answer_addr[{~l3_index[1:0], 3'b000} +: 8];
+  // The byte of each NAT address at the place of the address field passing
+  // by, for the ARP target and the NAT checks
+  logic [1:0][7:0] nat_byte;
+  logic [1:0]      nat_byte_match;
+
+  for (genvar a = 0; a < 2; a++) begin : nat_bytes
+    assign nat_byte[a]       = nat_addr[a][{~l3_index[1:0], 3'b000} +: 8];
+    assign nat_byte_match[a] = in_data == nat_byte[a];
+  end
+
+  assign answer_byte = nat_byte[answer_side];
+
+  // Endpoint order, a byte at a time. Each byte of the destination address
+  // and port is compared with the same byte of the source as it passes, and
+  // the first byte that differs decides.
+  localparam logic [255:0] SPAN_DST_PORT = span8(2, 3);
+
+  logic       order_decided, order_above;
+  logic [7:0] source_byte;
+  logic       order_byte, source_above;
+
+  assign source_byte  = l4_now ? (l4_index[0] ? tuple.src_port[7:0] : tuple.src_port[15:8])
+                               : tuple.src_ip[{~l3_index[1:0], 3'b000} +: 8];
+  assign source_above = source_byte > in_data;
+  assign order_byte   = (in_l3 && SPAN_DST_IP[l3_index]) || (in_l4 && (is_tcp || is_udp) && SPAN_DST_PORT[l4_index]);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -169,16 +201,11 @@ module hs_parser
       ihl          <= '0;
       total_length <= '0;
       fragment     <= 1'b0;
-      header_sum   <= '0;
       ip_payload   <= '0;
       data_offset  <= '0;
       l4_checksum_zero <= 1'b0;
       icmp_echo    <= 1'b0;
       icmp_echo_reply <= 1'b0;
-      ip_sum_src   <= '0;
-      ip_sum_dst   <= '0;
-      l4_sum_src   <= '0;
-      l4_sum_dst   <= '0;
       option_state <= OPTION_END;
       option_scale <= 1'b0;
       option_left  <= '0;
@@ -187,27 +214,20 @@ module hs_parser
       scale_value  <= '0;
       arp_request  <= 1'b0;
       arp_target_match <= 1'b0;
+      order_decided <= 1'b0;
+      order_above  <= 1'b0;
+      order        <= 1'b0;
+      src_nat      <= '0;
+      dst_nat      <= '0;
       tuple        <= '0;
       key_valid    <= 1'b0;
-      tcp_flags    <= '0;
-      tcp_seq      <= '0;
-      tcp_ack      <= '0;
-      tcp_window   <= '0;
       arp_sender   <= '0;
     end else begin
       key_valid <= 1'b0;
 
-      // TCP fields read as zero for other frames
-      if (end_valid && !is_tcp) begin
-        tcp_flags  <= '0;
-        tcp_seq    <= '0;
-        tcp_ack    <= '0;
-        tcp_window <= '0;
-      end
-
       if (in_valid) begin
         previous <= in_data;
-        position <= (index == 11'h7FF) ? index : index + 1'b1;
+        position <= (index == 5'd31) ? index : index + 1'b1;
 
         if (in_first) begin
           l3_on        <= 1'b0;
@@ -220,16 +240,22 @@ module hs_parser
           is_tcp       <= 1'b0;
           is_udp       <= 1'b0;
           is_icmp      <= 1'b0;
-          header_sum   <= '0;
           scale_found  <= 1'b0;
           option_state <= OPTION_END;
           arp_request  <= 1'b1;
           arp_target_match <= 1'b1;
-          tuple.proto  <= '0;
+          order_decided <= 1'b0;
+          src_nat      <= '1;
+          dst_nat      <= '1;
+        end
+
+        if (order_byte && !order_decided && in_data != source_byte) begin
+          order_decided <= 1'b1;
+          order_above   <= source_above;
         end
 
         // Ethernet header, with one optional tag
-        if (index == 11'd13) begin
+        if (index == 5'd13) begin
           if (word == TYPE_VLAN) vlan <= 1'b1;
           else begin
             is_ipv4    <= word == TYPE_IPV4;
@@ -237,7 +263,7 @@ module hs_parser
             l3_on      <= 1'b1;
           end
         end
-        if (index == 11'd17 && vlan) begin
+        if (index == 5'd17 && vlan) begin
           is_ipv4    <= word == TYPE_IPV4;
           is_arp     <= word == TYPE_ARP;
           l3_on      <= 1'b1;
@@ -248,7 +274,6 @@ module hs_parser
 
         // IPv4 header
         if (l3_now && is_ipv4) begin
-          if (l3_index[0] && l3_index < {2'b00, header_bytes}) header_sum <= ones_step(header_sum, word);
           if (l3_index == 8'd4) ip_payload <= {1'b0, total_length} - {11'd0, header_bytes};
           if (l3_index + 1'b1 == {2'b00, header_bytes} && header_bytes >= 6'd20) l4_on <= 1'b1;
           case (l3_index)
@@ -266,8 +291,14 @@ module hs_parser
             end
             default: ;
           endcase
-          if (SPAN_SRC_IP[l3_index]) tuple.src_ip <= {tuple.src_ip[23:0], in_data};
-          if (SPAN_DST_IP[l3_index]) tuple.dst_ip <= {tuple.dst_ip[23:0], in_data};
+          if (SPAN_SRC_IP[l3_index]) begin
+            tuple.src_ip <= {tuple.src_ip[23:0], in_data};
+            src_nat      <= src_nat & nat_byte_match;
+          end
+          if (SPAN_DST_IP[l3_index]) begin
+            tuple.dst_ip <= {tuple.dst_ip[23:0], in_data};
+            dst_nat      <= dst_nat & nat_byte_match;
+          end
         end
 
         // ARP body
@@ -285,17 +316,14 @@ module hs_parser
               8'd3: begin
                 tuple.dst_port <= word;
                 key_valid      <= 1'b1;
+                order          <= order_decided ? order_above : source_above;
               end
               default: ;
             endcase
           end
           if (is_tcp) begin
-            if (SPAN_TCP_SEQ[l4_index]) tcp_seq <= {tcp_seq[23:0], in_data};
-            if (SPAN_TCP_ACK[l4_index]) tcp_ack <= {tcp_ack[23:0], in_data};
             case (l4_index)
               8'd12: data_offset <= in_data[7:4];
-              8'd13: tcp_flags <= in_data;
-              8'd15: tcp_window <= word;
               8'd17: l4_checksum_zero <= word == 16'h0000;
               8'd19: option_state <= OPTION_KIND;
               default: ;
@@ -313,6 +341,7 @@ module hs_parser
                 tuple.src_port <= word;
                 tuple.dst_port <= word;
                 key_valid      <= 1'b1;
+                order          <= order_decided && order_above;
               end
               default: ;
             endcase
@@ -349,17 +378,48 @@ module hs_parser
         end
       end
 
-      // Checksum sums, one adder each. Every term is the complement of the
-      // 16-bit word just completed, and the two folding steps after the end
-      // add nothing.
-      if ((in_valid && (sum_ip_src_set || sum_ip_src_add)) || folding)
-        ip_sum_src <= ones_step((in_valid && sum_ip_src_set) ? '0 : ip_sum_src, sum_term);
-      if ((in_valid && (sum_ip_dst_set || sum_ip_dst_add)) || folding)
-        ip_sum_dst <= ones_step((in_valid && sum_ip_dst_set) ? '0 : ip_sum_dst, sum_term);
-      if ((in_valid && (sum_l4_src_set || sum_l4_src_add)) || folding)
-        l4_sum_src <= ones_step((in_valid && sum_l4_src_set) ? '0 : l4_sum_src, sum_term);
-      if ((in_valid && (sum_l4_dst_set || sum_l4_dst_add)) || folding)
-        l4_sum_dst <= ones_step((in_valid && sum_l4_dst_set) ? '0 : l4_sum_dst, sum_term);
+    end
+
+  // Checksum sums, one adder each. Every term is the complement of the
+  // 16-bit word just completed, and the two folding steps after the end
+  // add nothing. A sum is cleared on the byte before its first word, so
+  // that word adds to zero. The sums are data and have no reset, so the
+  // clear maps to the flip-flops' synchronous reset and the adders take
+  // the sums as they are.
+  always_ff @(posedge clk) begin
+    if (in_valid && in_first)
+      header_sum <= '0;
+    else if (in_valid && in_l3 && l3_index[0] && l3_index < {2'b00, header_bytes})
+      header_sum <= ones_step(header_sum, word);
+
+    if (in_valid && sum_ip_clear)                                    ip_sum_src <= '0;
+    else if ((in_valid && (sum_ip_src_set || sum_ip_src_add)) || folding) ip_sum_src <= ones_step(ip_sum_src, sum_term);
+    if (in_valid && sum_ip_clear)                                    ip_sum_dst <= '0;
+    else if ((in_valid && (sum_ip_dst_set || sum_ip_dst_add)) || folding) ip_sum_dst <= ones_step(ip_sum_dst, sum_term);
+    if (in_valid && sum_l4_src_clear)                                l4_sum_src <= '0;
+    else if ((in_valid && (sum_l4_src_set || sum_l4_src_add)) || folding) l4_sum_src <= ones_step(l4_sum_src, sum_term);
+    if (in_valid && sum_l4_dst_clear)                                l4_sum_dst <= '0;
+    else if ((in_valid && (sum_l4_dst_set || sum_l4_dst_add)) || folding) l4_sum_dst <= ones_step(l4_sum_dst, sum_term);
+  end
+
+  // TCP fields, read as zero for other frames. They are data and have no
+  // reset, so the clear at the end of a frame maps to the flip-flops' own
+  // synchronous reset instead of a LUT in front of each.
+  logic in_tcp;
+
+  assign in_tcp = in_valid && in_l4 && is_tcp;
+
+  always_ff @(posedge clk)
+    if (end_valid && !is_tcp) begin
+      tcp_flags  <= '0;
+      tcp_seq    <= '0;
+      tcp_ack    <= '0;
+      tcp_window <= '0;
+    end else if (in_tcp) begin
+      if (SPAN_TCP_SEQ[l4_index]) tcp_seq <= {tcp_seq[23:0], in_data};
+      if (SPAN_TCP_ACK[l4_index]) tcp_ack <= {tcp_ack[23:0], in_data};
+      if (l4_index == 8'd13)      tcp_flags <= in_data;
+      if (l4_index == 8'd15)      tcp_window <= word;
     end
 
   // Final checks on the end pulse. Everything that does not need the frame

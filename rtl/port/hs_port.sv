@@ -115,66 +115,82 @@ module hs_port
     epoch_t     epoch;
     logic       rx_was_reset;
     logic       flow_was_reset;
-    logic [1:0] prescale;
-    port_time_t now;
   } sys_state_t;
 
   sys_state_t sys_state, sys_state_next;
   logic       flush_event, bump;
-  logic [7:0] sys_upsets;
 
   // The epoch step is registered, so the reorder sweep that follows it
   // starts from a flip-flop.
   hs_tmr_reg #(.WIDTH(1)) bump_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1),
     .d((rx_in_reset && !sys_state.rx_was_reset) || (flow_in_reset && !sys_state.flow_was_reset) || flush_event),
-    .q(bump), .mismatch(sys_upsets[7])
+    .q(bump)
   );
 
   always_comb begin
     sys_state_next                = sys_state;
     sys_state_next.rx_was_reset   = rx_in_reset;
     sys_state_next.flow_was_reset = flow_in_reset;
-    sys_state_next.prescale       = sys_state.prescale + 1'b1;
-    if (sys_state.prescale == 2'd3) sys_state_next.now = sys_state.now + 1'b1;
     if (bump) sys_state_next.epoch = sys_state.epoch + 1'b1;
   end
 
   hs_tmr_reg #(.WIDTH($bits(sys_state_t))) sys_state_copies (
-    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(sys_state_next), .q(sys_state), .mismatch(sys_upsets[0])
+    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(sys_state_next), .q(sys_state)
   );
 
-  // The time as it will be in the next cycle, for the age checks. It is
-  // worked out again every cycle from the voted time, so it needs no copies.
-  port_time_t later;
+  // The time only stamps frames and measures their age, so it is kept as
+  // plain data. An upset moves the age of the frames in flight at that
+  // moment, and of no others. Two counters step once every four cycles.
+  // The stamp runs a count behind the time and steps with it, so the
+  // receive side takes it as it comes. The later time is the time as it
+  // will be in the next cycle, for the age checks, so it steps a cycle
+  // before the time does.
+  logic [1:0] prescale;
+  port_time_t stamp, later;
 
   always_ff @(posedge clk_sys or negedge rst_sys_n)
-    if (!rst_sys_n) later <= '0;
-    else            later <= sys_state.now + {19'd0, sys_state.prescale[1]};
+    if (!rst_sys_n) begin
+      prescale <= '0;
+      stamp    <= '1;
+      later    <= '0;
+    end else begin
+      prescale <= prescale + 1'b1;
+      if (prescale == 2'd3) stamp <= stamp + 1'b1;
+      if (prescale == 2'd2) later <= later + 1'b1;
+    end
 
-  // Gray copies of epoch and time for the receive side
+  // Gray copies of epoch and time for the receive side. The epoch is
+  // control state and crosses triplicated, the time through one
+  // synchronizer.
   logic [1:0]  epoch_gray, epoch_gray_rx;
-  port_time_t  now_gray, now_gray_rx;
+  port_time_t  stamp_gray, stamp_gray_rx;
   epoch_t      epoch_rx;
-  port_time_t  now_rx;
+  port_time_t  stamp_rx;
 
-  hs_tmr_reg #(.WIDTH(2 + TIME_BITS)) gray_copies (
-    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1),
-    .d({2'(binary_to_gray(32'(sys_state.epoch))), TIME_BITS'(binary_to_gray(32'(sys_state.now)))}),
-    .q({epoch_gray, now_gray}), .mismatch(sys_upsets[1])
+  hs_tmr_reg #(.WIDTH(2)) epoch_gray_copies (
+    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(2'(binary_to_gray(32'(sys_state.epoch)))), .q(epoch_gray)
   );
 
-  hs_sync #(.WIDTH(2 + TIME_BITS)) gray_sync (
-    .clk(rx_clk), .rst_n(rx_back_rst_n), .d({epoch_gray, now_gray}), .q({epoch_gray_rx, now_gray_rx})
+  always_ff @(posedge clk_sys or negedge rst_sys_n)
+    if (!rst_sys_n) stamp_gray <= '0;
+    else            stamp_gray <= TIME_BITS'(binary_to_gray(32'(stamp)));
+
+  hs_sync #(.WIDTH(2)) epoch_sync (
+    .clk(rx_clk), .rst_n(rx_back_rst_n), .d(epoch_gray), .q(epoch_gray_rx)
+  );
+
+  hs_sync_copy #(.WIDTH(TIME_BITS)) time_sync (
+    .clk(rx_clk), .rst_n(rx_back_rst_n), .d(stamp_gray), .q(stamp_gray_rx)
   );
 
   always_ff @(posedge rx_clk or negedge rx_back_rst_n)
     if (!rx_back_rst_n) begin
       epoch_rx <= '0;
-      now_rx   <= '0;
+      stamp_rx <= '0;
     end else begin
       epoch_rx <= 2'(gray_to_binary(32'(epoch_gray_rx)));
-      now_rx   <= TIME_BITS'(gray_to_binary(32'(now_gray_rx)));
+      stamp_rx <= TIME_BITS'(gray_to_binary(32'(stamp_gray_rx)));
     end
 
   // configuration copy on the receive side
@@ -229,17 +245,16 @@ module hs_port
   logic [7:0]  byte_data;
   logic        end_valid, end_good, end_fcs_error, end_runt, end_oversize, end_phy_error;
   logic [10:0] end_length;
-  logic [2:0]  rx_upsets;
 
   hs_mac_rx mac_rx (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
     .gmii_dv, .gmii_er, .gmii_data,
     .frame_start, .out_valid(byte_valid), .out_first(byte_first), .out_data(byte_data),
-    .end_valid, .end_good, .end_fcs_error, .end_runt, .end_oversize, .end_phy_error, .end_length,
-    .upset(rx_upsets[0])
+    .end_valid, .end_good, .end_fcs_error, .end_runt, .end_oversize, .end_phy_error, .end_length
   );
 
-  logic          tuple_valid, parse_done;
+  logic          tuple_valid, tuple_order, parse_done;
+  logic [1:0]    src_nat, dst_nat;
   packet_tuple_t tuple;
   parse_result_t parse;
 
@@ -247,17 +262,16 @@ module hs_port
     .clk(rx_clk), .rst_n(rx_front_rst_n),
     .in_valid(byte_valid), .in_first(byte_first), .in_data(byte_data),
     .end_valid, .end_length,
-    .answer_addr(config_rx.nat_addr[PORT_INDEX[1]]), .answer_enable(config_rx.answer_enable),
-    .key_valid(tuple_valid), .tuple, .done(parse_done), .result(parse)
+    .nat_addr(config_rx.nat_addr), .answer_side(PORT_INDEX[1]), .answer_enable(config_rx.answer_enable),
+    .key_valid(tuple_valid), .tuple, .order(tuple_order), .src_nat, .dst_nat, .done(parse_done), .result(parse)
   );
 
-  logic      key_valid, dir, nat_key, nat_side, nat_channel;
-  flow_key_t key;
+  logic key_valid, dir, nat_key, nat_side, nat_channel;
 
   hs_flow_key flow_key (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
-    .tuple_valid, .tuple, .nat_addr(config_rx.nat_addr),
-    .key_valid, .key, .dir, .nat_key, .nat_side, .nat_channel
+    .tuple_valid, .tuple, .order(tuple_order), .src_nat, .dst_nat,
+    .key_valid, .dir, .nat_key, .nat_side, .nat_channel
   );
 
   logic        hash_done;
@@ -265,8 +279,8 @@ module hs_port
 
   hs_port_hash key_hash (
     .clk(rx_clk), .rst_n(rx_front_rst_n),
-    .start(key_valid), .key, .key_load(hash_key_load), .key_value(hash_key_value), .busy(hash_busy),
-    .done(hash_done), .hash, .upset(rx_upsets[1])
+    .start(key_valid), .tuple, .dir, .key_load(hash_key_load), .key_value(hash_key_value), .busy(hash_busy),
+    .done(hash_done), .hash
   );
 
   logic          write_enable;
@@ -282,9 +296,9 @@ module hs_port
     .clk(rx_clk), .rst_n(rx_front_rst_n), .back_rst_n(rx_back_rst_n),
     .frame_start, .in_valid(byte_valid), .in_data(byte_data),
     .end_valid, .end_good, .end_length,
-    .parse_done, .parse, .key, .dir, .nat_key, .nat_side, .nat_channel,
+    .parse_done, .parse, .tuple, .dir, .nat_key, .nat_side, .nat_channel,
     .hash_done, .hash,
-    .open(config_rx.open), .epoch(epoch_rx), .now(now_rx),
+    .open(config_rx.open), .epoch(epoch_rx), .stamp(stamp_rx),
     .read_pointer(released_rx), .released_seq(released_seq_rx),
     .write_enable, .write_address, .write_data, .committed,
     .chunk_valid, .chunk_room, .chunk_first, .chunk_data,
@@ -296,7 +310,7 @@ module hs_port
 
   hs_tmr_reg #(.WIDTH(8)) released_seq_copies (
     .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(8'(binary_to_gray(32'(released_seq)))),
-    .q(released_seq_gray), .mismatch(sys_upsets[2])
+    .q(released_seq_gray)
   );
 
   hs_sync #(.WIDTH(8)) released_seq_sync (
@@ -309,12 +323,12 @@ module hs_port
 
   // descriptor crossing
 
-  logic desc_corrected, desc_uncorrectable, desc_upset;
+  logic desc_corrected, desc_uncorrectable;
 
   hs_desc_crossing descriptor_crossing (
     .wclk(rx_clk), .wrst_n(rx_back_rst_n), .chunk_valid, .chunk_room, .chunk_first, .chunk_data,
     .rclk(clk_flow), .rrst_n(rst_flow_n), .desc_valid, .desc_ready, .desc,
-    .corrected(desc_corrected), .uncorrectable(desc_uncorrectable), .upset(desc_upset)
+    .corrected(desc_corrected), .uncorrectable(desc_uncorrectable)
   );
 
   // ---------------------------------------------------------------------
@@ -331,25 +345,27 @@ module hs_port
     .write_enable, .write_address, .write_data, .committed, .released_rx,
     .clk(clk_sys), .rst_n(rst_sys_n),
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_corrected, .read_uncorrectable,
-    .released, .committed_sys, .scrub_corrected, .scrub_uncorrectable, .scrub_tick,
-    .upset_rx(rx_upsets[2]), .upset(sys_upsets[3])
+    .released, .committed_sys, .scrub_corrected, .scrub_uncorrectable, .scrub_tick
   );
 
   // ---------------------------------------------------------------------
   // verdicts
 
   port_verdict_t verdict_in, verdict_out;
+  logic [71:0]   verdict_word;
   logic          verdict_out_valid, verdict_out_ready;
   logic          verdict_corrected, verdict_uncorrectable;
 
   always_comb begin
-    verdict_in.epoch    = verdict.epoch;
-    verdict_in.seq      = verdict.seq;
-    verdict_in.code     = verdict.forward ? CODE_FORWARD
-                        : (verdict.reason == REASON_FORWARD) ? CODE_MALFORMED : 4'(verdict.reason);
-    verdict_in.nat_op   = verdict.nat_op;
-    verdict_in.nat_ip   = verdict.nat_ip;
-    verdict_in.nat_port = verdict.nat_port;
+    verdict_in.epoch      = verdict.epoch;
+    verdict_in.seq_high   = verdict.seq[7];
+    verdict_in.seq_middle = verdict.seq[6:1];
+    verdict_in.seq_low    = verdict.seq[0];
+    verdict_in.code       = verdict.forward ? CODE_FORWARD
+                          : (verdict.reason == REASON_FORWARD) ? CODE_MALFORMED : 4'(verdict.reason);
+    verdict_in.nat_op     = verdict.nat_op;
+    verdict_in.nat_ip     = verdict.nat_ip;
+    verdict_in.nat_port   = verdict.nat_port;
   end
 
   // the verdict switch routes by ingress port
@@ -360,17 +376,18 @@ module hs_port
 
   logic unused_verdict_room;
 
-  hs_port_fifo #(.DEPTH_LOG2(4)) verdict_queue (
+  hs_port_fifo #(.DEPTH_LOG2(4), .BLOCK_RAM(1'b1), .OUTPUT_REGISTER(1'b1)) verdict_queue (
     .wclk(clk_flow), .wrst_n(rst_flow_n), .wvalid(verdict_valid), .wready(verdict_ready),
     .wroom(unused_verdict_room), .wdata(verdict_in),
     .rclk(clk_sys), .rrst_n(rst_sys_n), .rvalid(verdict_out_valid), .rready(verdict_out_ready),
-    .rdata(verdict_out), .rcorrected(verdict_out_corrected), .runcorrectable(verdict_out_bad)
+    .rdata(verdict_out), .rword(verdict_word), .rcorrected(verdict_out_corrected),
+    .runcorrectable(verdict_out_bad)
   );
 
   assign verdict_corrected     = verdict_out_valid && verdict_out_ready && verdict_out_corrected;
   assign verdict_uncorrectable = verdict_out_valid && verdict_out_ready && verdict_out_bad;
 
-  logic           take_valid, take_done, take_found, take_uncorrectable, sweeping;
+  logic           take_valid, take_hold, take_done, take_found, take_uncorrectable, sweeping;
   logic [7:0]     take_seq;
   epoch_t         take_epoch;
   reorder_entry_t take_entry;
@@ -378,11 +395,10 @@ module hs_port
 
   hs_reorder reorder (
     .clk(clk_sys), .rst_n(rst_sys_n),
-    .in_valid(verdict_out_valid), .in_ready(verdict_out_ready), .in_verdict(verdict_out),
+    .in_valid(verdict_out_valid), .in_ready(verdict_out_ready), .in_verdict(verdict_out), .in_word(verdict_word),
     .epoch(sys_state.epoch), .sweep_start(bump), .sweeping, .scrub_tick,
-    .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
-    .corrected(reorder_corrected), .uncorrectable(reorder_uncorrectable), .stale(verdict_stale),
-    .upset(sys_upsets[4])
+    .take_valid, .take_hold, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
+    .corrected(reorder_corrected), .uncorrectable(reorder_uncorrectable), .stale(verdict_stale)
   );
 
   // ---------------------------------------------------------------------
@@ -395,22 +411,23 @@ module hs_port
     .clk(clk_sys), .rst_n(rst_sys_n),
     .read_enable, .read_quiet, .read_address, .read_valid, .read_data, .read_uncorrectable,
     .committed(committed_sys), .released, .released_seq, .flushing,
-    .take_valid, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry, .sweeping,
-    .epoch(sys_state.epoch), .later(later), .tick(sys_state.prescale == 2'd3),
+    .take_valid, .take_hold, .take_seq, .take_epoch, .take_done, .take_found, .take_uncorrectable, .take_entry,
+    .sweeping,
+    .epoch(sys_state.epoch), .later(later), .tick(prescale == 2'd3),
     .egress_map, .inside_mac, .port_mac, .nat_addr,
     .xmit_valid, .xmit_ready, .xmit_data, .xmit_last, .xmit_error, .xmit_egress,
-    .outcome_valid, .outcome_code, .flush_event, .upset(sys_upsets[5])
+    .outcome_valid, .outcome_code, .flush_event
   );
 
   logic       gmii_tx_en, gmii_tx_er;
   logic [7:0] gmii_tx_data;
-  logic       mac_frame_event, mac_error_event, mac_upset;
+  logic       mac_frame_event, mac_error_event;
 
   hs_mac_tx mac_tx (
     .clk(clk_sys), .rst_n(rst_sys_n),
     .mac_valid, .mac_ready, .mac_data, .mac_last, .mac_error,
     .gmii_en(gmii_tx_en), .gmii_er(gmii_tx_er), .gmii_data(gmii_tx_data),
-    .frame_event(mac_frame_event), .error_event(mac_error_event), .upset(mac_upset)
+    .frame_event(mac_frame_event), .error_event(mac_error_event)
   );
 
   hs_rgmii_tx rgmii_tx (
@@ -430,7 +447,6 @@ module hs_port
       rx_events[RX_RUNT]      <= end_runt;
       rx_events[RX_OVERSIZE]  <= end_oversize;
       rx_events[RX_PHY_ERROR] <= end_phy_error;
-      rx_events[RX_UPSET]     <= writer_events[RX_UPSET] || |rx_upsets;
     end
 
   // The error flags come straight from the decoders, so they are
@@ -479,7 +495,6 @@ module hs_port
       sys_events[SYS_MAC_FRAME]         <= mac_frame_event;
       sys_events[SYS_RAM_CORRECTED]     <= corrected_sum != '0;
       sys_events[SYS_RAM_UNCORRECTABLE] <= uncorrectable_sum != '0;
-      sys_events[SYS_UPSET]             <= |sys_upsets || mac_upset;
     end
 
   always_ff @(posedge clk_flow or negedge rst_flow_n)
@@ -487,7 +502,6 @@ module hs_port
     else begin
       flow_events[FLOW_QUEUE_CORRECTED]     <= desc_corrected;
       flow_events[FLOW_QUEUE_UNCORRECTABLE] <= desc_uncorrectable;
-      flow_events[FLOW_UPSET]               <= desc_upset;
     end
 
   // a double error in the descriptor queue is held in clk_flow until clk_sys has seen it
@@ -507,7 +521,7 @@ module hs_port
                       || flow_double_sys;
 
   hs_tmr_reg #(.WIDTH(1)) alarm_copies (
-    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(alarm_next), .q(alarm), .mismatch(sys_upsets[6])
+    .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(alarm_next), .q(alarm)
   );
 
 endmodule

@@ -33,6 +33,7 @@ module hs_port_tx
 
   // reorder buffer
   output logic              take_valid,
+  output logic              take_hold,     // the taken entry is still read
   output logic [7:0]        take_seq,
   output epoch_t            take_epoch,
   input  logic              take_done,
@@ -61,8 +62,7 @@ module hs_port_tx
 
   output logic              outcome_valid,
   output logic [3:0]        outcome_code,
-  output logic              flush_event,
-  output logic              upset
+  output logic              flush_event
 );
 
   // prepare stage states, one-hot
@@ -90,8 +90,6 @@ module hs_port_tx
   localparam logic [3:0] CODE_RESET = 4'(REASON_RESET);
   localparam logic [3:0] CODE_AGE   = 4'(REASON_AGE);
 
-  logic [13:0] upsets;
-
   logic pair;
   assign pair = PORT[1];
 
@@ -107,19 +105,19 @@ module hs_port_tx
   logic                prepare_code_load;
 
   hs_tmr_reg #(.WIDTH(P_STATES), .INIT(P_STATES'(1))) prepare_copies (
-    .clk, .rst_n, .en(1'b1), .d(prepare_next), .q(prepare), .mismatch(upsets[0])
+    .clk, .rst_n, .en(1'b1), .d(prepare_next), .q(prepare)
   );
 
   hs_tmr_reg #(.WIDTH(13)) next_frame_copies (
-    .clk, .rst_n, .en(next_frame_load), .d(next_frame_next), .q(next_frame), .mismatch(upsets[1])
+    .clk, .rst_n, .en(next_frame_load), .d(next_frame_next), .q(next_frame)
   );
 
   hs_tmr_reg #(.WIDTH(5)) step_copies (
-    .clk, .rst_n, .en(step_load), .d(step_next), .q(step), .mismatch(upsets[2])
+    .clk, .rst_n, .en(step_load), .d(step_next), .q(step)
   );
 
   hs_tmr_reg #(.WIDTH(4)) prepare_code_copies (
-    .clk, .rst_n, .en(prepare_code_load), .d(prepare_code_next), .q(prepare_code), .mismatch(upsets[3])
+    .clk, .rst_n, .en(prepare_code_load), .d(prepare_code_next), .q(prepare_code)
   );
 
   // The ring has one read port. The send stage's data fetches go first and
@@ -162,12 +160,12 @@ module hs_port_tx
   // Figures of the frame, registered from the header. The second header
   // word comes at least a cycle after the first, so each one is in place
   // when it is first used. The age here only spares the send stage frames
-  // that are already too old, so it may be two cycles late.
+  // that are already too old, so it may be a cycle late.
   logic [7:0]  data_words;
   logic [12:0] frame_end;
   logic [10:0] last_position;
   logic        header_sane;
-  port_time_t  age, age_now;
+  port_time_t  age_now;
   logic        expired;
 
   assign age_now = later - header.arrival;
@@ -178,15 +176,13 @@ module hs_port_tx
       frame_end     <= '0;
       last_position <= '0;
       header_sane   <= 1'b0;
-      age           <= '0;
       expired       <= 1'b0;
     end else begin
       data_words    <= 8'((header.length + 11'd7) >> 3);
       frame_end     <= next_frame + 13'd2 + {5'd0, data_words};
       last_position <= header.length - 1'b1;
       header_sane   <= SANE_LENGTH[header.length] && header.kind != FRAME_INVALID;
-      age           <= age_now;
-      expired       <= over_age_limit(age);
+      expired       <= over_age_limit(age_now);
     end
 
   logic engine_frame, epoch_stale, is_icmp;
@@ -252,7 +248,7 @@ module hs_port_tx
   hs_tmr_reg #(.WIDTH(1)) flush_copies (
     .clk, .rst_n, .en(1'b1),
     .d(prepare_next[P_FLUSH] && (prepare[P_FLUSH] ? flush_clear && !step_next[4] : 1'b0)),
-    .q(flushing), .mismatch(upsets[4])
+    .q(flushing)
   );
 
   // step counts header words, checksum steps and the flush, from zero
@@ -287,8 +283,11 @@ module hs_port_tx
     if (!rst_n) taking <= 1'b0;
     else        taking <= prepare_next[P_TAKE];
 
-  // the reorder buffer holds a take back itself while it sweeps
+  // The reorder buffer holds a take back itself while it sweeps. The NAT
+  // address and port are read from the taken entry until the hand-over,
+  // so the reorder buffer starts no scrub read in that time.
   assign take_valid = taking;
+  assign take_hold  = prepare[P_SUMS] || prepare[P_READY];
   assign take_seq   = header.seq;
   assign take_epoch = header.epoch;
 
@@ -304,6 +303,38 @@ module hs_port_tx
   logic [4:0]  port_offset, checksum_offset;   // even, the low byte follows
   logic [1:0]  egress;
 
+  assign new_ip   = take_entry.nat_ip;
+  assign new_port = take_entry.nat_port;
+
+  // ~(~HC + ~m + m'), one word a step with the carry kept back for the
+  // next, and steps with no word fold the last carry in. The terms are
+  // picked first, so each sum has one adder.
+  logic [15:0] ip_term, l4_term;
+  logic [16:0] ip_base, l4_base;
+
+  always_comb begin
+    ip_base = (step[2:0] == 3'd0) ? {1'b0, ip_sum} : sum_ip;
+    l4_base = (step[2:0] == 3'd0) ? {1'b0, l4_sum} : sum_l4;
+    case (step[2:0])
+      3'd0: begin
+        ip_term = new_ip[31:16];
+        l4_term = is_icmp ? new_port : new_ip[31:16];
+      end
+      3'd1: begin
+        ip_term = new_ip[15:0];
+        l4_term = is_icmp ? 16'd0 : new_ip[15:0];
+      end
+      3'd2: begin
+        ip_term = 16'd0;
+        l4_term = is_icmp ? 16'd0 : new_port;
+      end
+      default: begin
+        ip_term = 16'd0;
+        l4_term = 16'd0;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       rewrite_dst_mac     <= 1'b0;
@@ -312,8 +343,6 @@ module hs_port_tx
       nat                 <= 1'b0;
       nat_src             <= 1'b0;
       l4_checksum_on      <= 1'b0;
-      new_ip              <= '0;
-      new_port            <= '0;
       sum_ip              <= '0;
       sum_l4              <= '0;
       l3_offset           <= '0;
@@ -342,32 +371,12 @@ module hs_port_tx
         nat             <= take_entry.nat_op == NAT_REWRITE_SRC || take_entry.nat_op == NAT_REWRITE_DST;
         nat_src         <= take_entry.nat_op == NAT_REWRITE_SRC;
         rewrite_dst_mac <= take_entry.nat_op == NAT_REWRITE_DST;
-        new_ip          <= take_entry.nat_ip;
-        new_port        <= take_entry.nat_port;
         port_offset     <= is_icmp ? 5'd4 : (take_entry.nat_op == NAT_REWRITE_SRC) ? 5'd0 : 5'd2;
       end
 
-      // ~(~HC + ~m + m'), one word a step with the carry kept back for the
-      // next, and steps with no word fold the last carry in
       if (prepare[P_SUMS]) begin
-        case (step[2:0])
-          3'd0: begin
-            sum_ip <= ones_step({1'b0, ip_sum}, new_ip[31:16]);
-            sum_l4 <= ones_step({1'b0, l4_sum}, is_icmp ? new_port : new_ip[31:16]);
-          end
-          3'd1: begin
-            sum_ip <= ones_step(sum_ip, new_ip[15:0]);
-            sum_l4 <= ones_step(sum_l4, is_icmp ? 16'd0 : new_ip[15:0]);
-          end
-          3'd2: begin
-            sum_ip <= ones_step(sum_ip, 16'd0);
-            sum_l4 <= ones_step(sum_l4, is_icmp ? 16'd0 : new_port);
-          end
-          default: begin
-            sum_ip <= ones_step(sum_ip, 16'd0);
-            sum_l4 <= ones_step(sum_l4, 16'd0);
-          end
-        endcase
+        sum_ip <= ones_step(ip_base, ip_term);
+        sum_l4 <= ones_step(l4_base, l4_term);
       end
     end
 
@@ -390,40 +399,42 @@ module hs_port_tx
   logic [7:0]          fetch;        // data words still to read
   logic [1:0]          inflight;     // reads on their way
   logic [1:0]          buffered;     // words held
+  logic                head;         // slot of the word being sent
   logic [3:0]          send_code, send_code_next;
   logic                send_code_load, fetch_load;
   logic                emit, pop, push, last_byte, send_done, abandoned, drained, release_frame;
 
   hs_tmr_reg #(.WIDTH(S_STATES), .INIT(S_STATES'(1))) send_copies (
-    .clk, .rst_n, .en(1'b1), .d(send_next), .q(send), .mismatch(upsets[5])
+    .clk, .rst_n, .en(1'b1), .d(send_next), .q(send)
   );
 
   hs_tmr_reg #(.WIDTH(13)) released_copies (
-    .clk, .rst_n, .en(released_load), .d(released_next), .q(released), .mismatch(upsets[6])
+    .clk, .rst_n, .en(released_load), .d(released_next), .q(released)
   );
 
   hs_tmr_reg #(.WIDTH(8)) released_seq_copies (
-    .clk, .rst_n, .en(released_seq_load), .d(released_seq_next), .q(released_seq), .mismatch(upsets[7])
+    .clk, .rst_n, .en(released_seq_load), .d(released_seq_next), .q(released_seq)
   );
 
-  hs_tmr_reg #(.WIDTH(11)) position_copies (
-    .clk, .rst_n, .en(send[S_START] || emit), .d(send[S_START] ? 11'd0 : position + 1'b1), .q(position),
-    .mismatch(upsets[8])
-  );
+  // The byte position is data, like the bytes themselves, and has no
+  // reset, so its clear at the start maps to the flip-flops' synchronous
+  // reset.
+  always_ff @(posedge clk)
+    if (send[S_START]) position <= '0;
+    else if (emit)     position <= position + 1'b1;
 
   hs_tmr_reg #(.WIDTH(2)) inflight_copies (
     .clk, .rst_n, .en(send[S_START] || send[S_PRIME] || send[S_SEND] || send[S_FINISH]),
-    .d(send[S_START] ? 2'd0 : inflight + {1'b0, fetch_now} - {1'b0, push}), .q(inflight),
-    .mismatch(upsets[9])
+    .d(send[S_START] ? 2'd0 : inflight + {1'b0, fetch_now} - {1'b0, push}), .q(inflight)
   );
 
-  hs_tmr_reg #(.WIDTH(2)) buffered_copies (
+  hs_tmr_reg #(.WIDTH(3)) buffered_copies (
     .clk, .rst_n, .en(send[S_START] || send[S_PRIME] || send[S_SEND]),
-    .d(send[S_START] ? 2'd0 : buffered + {1'b0, push} - {1'b0, pop}), .q(buffered), .mismatch(upsets[10])
+    .d(send[S_START] ? 3'd0 : {head ^ pop, buffered + {1'b0, push} - {1'b0, pop}}), .q({head, buffered})
   );
 
   hs_tmr_reg #(.WIDTH(4)) send_code_copies (
-    .clk, .rst_n, .en(send_code_load), .d(send_code_next), .q(send_code), .mismatch(upsets[11])
+    .clk, .rst_n, .en(send_code_load), .d(send_code_next), .q(send_code)
   );
 
   // the frame handed over, kept while the prepare stage moves on
@@ -476,7 +487,7 @@ module hs_port_tx
       b_nat                 <= nat;
       b_nat_src             <= nat_src;
       b_l4_checksum_on      <= l4_checksum_on;
-      b_dst_mac             <= arp_reply ? second[47:0] : inside_mac[pair];
+      b_dst_mac             <= second[47:0];
       b_new_ip              <= new_ip;
       b_new_port            <= new_port;
       b_ip_checksum         <= ip_checksum;
@@ -502,8 +513,10 @@ module hs_port_tx
   assign too_old_next = over_age_limit(send_age) || (tick && send_age == AGE_LIMIT);
 
   // transmit word buffer
-  logic [63:0] word0, word1;
-  logic        poison0, poison1;
+  logic [1:0][63:0] word;
+  logic [1:0]       poison;
+  logic [63:0]      current;
+  logic             poisoned;
   logic        replace, replace_last;
   logic [7:0]  replace_byte;
   logic [7:0]  byte_out;
@@ -515,7 +528,9 @@ module hs_port_tx
   assign sending     = send[S_SEND] && !(xmit_valid && xmit_last);
   assign output_free = !xmit_valid || xmit_ready;
   assign emit        = sending && primed && buffered != 2'd0 && output_free;
-  assign last_byte   = replace_last || poison0;
+  assign current     = word[head];
+  assign poisoned    = poison[head];
+  assign last_byte   = replace_last || poisoned;
   assign pop         = emit && (position[2:0] == 3'd7 || last_byte);
   assign push        = read_valid && !header_tag[3];
   assign send_done   = emit && last_byte;
@@ -530,19 +545,19 @@ module hs_port_tx
     send_next[S_START]  = accept && !staged_skip;
     send_next[S_PRIME]  = send[S_START];
     send_next[S_SEND]   = send[S_PRIME] || (send[S_SEND] && !send_done && !abandoned);
-    send_next[S_FINISH] = (send[S_SEND] && ((send_done && poison0) || abandoned)) || (send[S_FINISH] && !drained);
+    send_next[S_FINISH] = (send[S_SEND] && ((send_done && poisoned) || abandoned)) || (send[S_FINISH] && !drained);
     send_next[S_SKIP]   = accept && staged_skip;
   end
 
-  assign release_frame = (send[S_SEND] && send_done && !poison0) || (send[S_FINISH] && drained) || send[S_SKIP];
+  assign release_frame = (send[S_SEND] && send_done && !poisoned) || (send[S_FINISH] && drained) || send[S_SKIP];
 
   // outcome, the prepare stage's unless the frame is cut short here
   always_comb begin
-    send_code_load = accept || (send[S_SEND] && ((send_done && poison0) || abandoned));
+    send_code_load = accept || (send[S_SEND] && ((send_done && poisoned) || abandoned));
     send_code_next = CODE_FORWARD;
     if (accept)                               send_code_next = (prepare_code == CODE_FORWARD && expired)
                                                                ? CODE_AGE : prepare_code;
-    else if (send_done && poison0)            send_code_next = CODE_ECC;
+    else if (send_done && poisoned)           send_code_next = CODE_ECC;
     else if (abandoned)                       send_code_next = CODE_AGE;
   end
 
@@ -561,8 +576,7 @@ module hs_port_tx
   assign fetch_load = send[S_START] || fetch_now;
 
   hs_tmr_reg #(.WIDTH(8)) fetch_copies (
-    .clk, .rst_n, .en(fetch_load), .d(send[S_START] ? frame_words : fetch - 1'b1), .q(fetch),
-    .mismatch(upsets[12])
+    .clk, .rst_n, .en(fetch_load), .d(send[S_START] ? frame_words : fetch - 1'b1), .q(fetch)
   );
 
   assign read_enable  = fetch_now || header_read;
@@ -581,42 +595,22 @@ module hs_port_tx
     if (!rst_n) read_quiet <= 1'b0;
     else        read_quiet <= !(prepare_next[P_HEAD0] || prepare_next[P_HEAD1] || fetching);
 
-  // word buffer
+  // Word buffer of two slots. A word stays in its slot until it is popped,
+  // and head points at the word being sent, so each slot only ever loads
+  // from the ring.
+  logic tail;
+
+  assign tail = head ^ (buffered == 2'd1);
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      word0   <= '0;
-      word1   <= '0;
-      poison0 <= 1'b0;
-      poison1 <= 1'b0;
+      word    <= '0;
+      poison  <= '0;
     end else if (send[S_START]) begin
-      poison0 <= 1'b0;
-      poison1 <= 1'b0;
-    end else begin
-      case ({push && !send[S_FINISH], pop})
-        2'b10:
-          if (buffered == 2'd0) begin
-            word0   <= read_data;
-            poison0 <= read_uncorrectable;
-          end else begin
-            word1   <= read_data;
-            poison1 <= read_uncorrectable;
-          end
-        2'b01: begin
-          word0   <= word1;
-          poison0 <= poison1;
-        end
-        2'b11:
-          if (buffered == 2'd1) begin
-            word0   <= read_data;
-            poison0 <= read_uncorrectable;
-          end else begin
-            word0   <= word1;
-            poison0 <= poison1;
-            word1   <= read_data;
-            poison1 <= read_uncorrectable;
-          end
-        default: ;
-      endcase
+      poison  <= '0;
+    end else if (push && !send[S_FINISH]) begin
+      word[tail]   <= read_data;
+      poison[tail] <= read_uncorrectable;
     end
 
   // Byte rewrite. The replacement for the next byte is worked out a byte
@@ -656,7 +650,11 @@ module hs_port_tx
   logic [7:0] peer_mac_byte, port_mac_byte;
 
   assign mac_header    = ahead[10:4] == '0;
-  assign peer_mac_byte = pick48(b_dst_mac, mac_header ? ahead[2:0] : ahead_l3[2:0] - 3'd2);
+  logic [2:0] peer_index;
+
+  // the peer is the requester of an ARP reply, or else the inside host
+  assign peer_index    = mac_header ? ahead[2:0] : ahead_l3[2:0] - 3'd2;
+  assign peer_mac_byte = b_arp_reply ? pick48(b_dst_mac, peer_index) : pick48(inside_mac[pair], peer_index);
   assign port_mac_byte = pick48(port_mac, mac_header ? ahead[2:0] - 3'd6 : ahead_l3[2:0]);
 
   // The rewritten fields never overlap, so the byte is an AND-OR of one-hot
@@ -717,9 +715,13 @@ module hs_port_tx
     for (int k = 0; k < 13; k++) folded |= candidate[k] & {8{pick[k]}};
   end
 
+  // as the byte position, ahead has no reset
+  always_ff @(posedge clk)
+    if (send[S_START]) ahead <= '0;
+    else if (stepping) ahead <= ahead + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      ahead            <= '0;
       ahead_l3         <= '0;
       ahead_l4         <= '0;
       picked           <= 1'b0;
@@ -731,11 +733,9 @@ module hs_port_tx
       replace_last     <= 1'b0;
       capture          <= 1'b0;
     end else if (send[S_START]) begin
-      ahead    <= '0;
       ahead_l3 <= 11'd0 - {6'd0, b_l3_offset};
       ahead_l4 <= 11'd0 - {4'd0, b_l4_offset};
     end else if (stepping) begin
-      ahead            <= ahead + 1'b1;
       ahead_l3         <= ahead_l3 + 1'b1;
       ahead_l4         <= ahead_l4 + 1'b1;
       picked           <= |pick;
@@ -748,7 +748,7 @@ module hs_port_tx
       capture          <= picked_capture;
     end
 
-  assign original = word0[8*position[2:0] +: 8];
+  assign original = current[8*position[2:0] +: 8];
   assign byte_out = replace ? replace_byte : original;
 
   // The requester's address moves from the sender to the target field. It
@@ -777,10 +777,10 @@ module hs_port_tx
       if (position == 11'd0) begin
         xmit_egress  <= b_egress;
         xmit_last    <= last_byte || too_old_next;
-        xmit_error   <= poison0 || too_old_next;
+        xmit_error   <= poisoned || too_old_next;
       end else begin
         xmit_last    <= last_byte;
-        xmit_error   <= poison0;
+        xmit_error   <= poisoned;
       end
     end else if (xmit_ready) begin
       xmit_valid <= 1'b0;
@@ -804,12 +804,5 @@ module hs_port_tx
       outcome_code  <= send_code;
       flush_event   <= prepare[P_DECIDE] && !header_sane;
     end
-
-  // upsets are only counted, so the flag may come a cycle late
-  assign upsets[13] = 1'b0;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) upset <= 1'b0;
-    else        upset <= |upsets;
 
 endmodule

@@ -30,16 +30,8 @@ module hs_rx_ring
   output logic [12:0]   committed_sys,
   output logic          scrub_corrected,
   output logic          scrub_uncorrectable,
-  output logic          scrub_tick,        // every 2048 cycles, for the reorder buffer's scrub too
-  output logic          upset_rx,
-  output logic          upset
+  output logic          scrub_tick         // every 2048 cycles, for the reorder buffer's scrub too
 );
-
-  logic [3:0] upsets;
-  logic       committed_upset_rx, released_upset_rx;
-
-  assign upset    = |upsets;
-  assign upset_rx = committed_upset_rx || released_upset_rx;
 
   // storage, written from both clocks as a true dual-port block RAM
   /* verilator lint_off MULTIDRIVEN */
@@ -55,8 +47,7 @@ module hs_rx_ring
   // write pointer into clk_sys
   hs_pointer_link #(.WIDTH(13)) committed_link (
     .src_clk(rx_clk), .src_rst_n(rx_rst_n), .src_pointer(committed),
-    .dst_clk(clk), .dst_rst_n(rst_n), .dst_pointer(committed_sys),
-    .src_mismatch(committed_upset_rx), .dst_mismatch(upsets[3])
+    .dst_clk(clk), .dst_rst_n(rst_n), .dst_pointer(committed_sys)
   );
 
   // read pointer into rx_clk, held while a scrub write is pending
@@ -64,13 +55,12 @@ module hs_rx_ring
   logic        scrub_hold;
 
   hs_tmr_reg #(.WIDTH(13)) published_copies (
-    .clk, .rst_n, .en(!scrub_hold), .d(released), .q(published), .mismatch(upsets[0])
+    .clk, .rst_n, .en(!scrub_hold), .d(released), .q(published)
   );
 
   hs_pointer_link #(.WIDTH(13)) released_link (
     .src_clk(clk), .src_rst_n(rst_n), .src_pointer(published),
-    .dst_clk(rx_clk), .dst_rst_n(rx_rst_n), .dst_pointer(released_rx),
-    .src_mismatch(upsets[2]), .dst_mismatch(released_upset_rx)
+    .dst_clk(rx_clk), .dst_rst_n(rx_rst_n), .dst_pointer(released_rx)
   );
 
   // scrub walk
@@ -84,13 +74,12 @@ module hs_rx_ring
   typedef struct packed {
     scrub_state_t state;
     logic [11:0]  address;
-    logic [10:0]  timer;
   } scrub_t;
 
   scrub_t scrub, scrub_next;
 
   hs_tmr_reg #(.WIDTH($bits(scrub_t))) scrub_copies (
-    .clk, .rst_n, .en(1'b1), .d(scrub_next), .q(scrub), .mismatch(upsets[1])
+    .clk, .rst_n, .en(1'b1), .d(scrub_next), .q(scrub)
   );
 
   // Port B takes the reader first, then the scrub. The scrub goes only in
@@ -102,6 +91,7 @@ module hs_rx_ring
   logic [63:0] scrub_data;
   logic [7:0]  scrub_check;
   logic        scrub_result, result_corrected, result_uncorrectable;
+  logic        scrub_checked, scrub_found;
   logic        scrub_live;
 
   assign scrub_read  = (scrub.state == SCRUB_READ) && read_quiet;
@@ -147,18 +137,25 @@ module hs_rx_ring
       scrub_live <= {1'b0, offset} < span;
     end
 
-  assign scrub_tick = scrub.timer == '1;
+  // The timer only paces the walk, so it has one copy. An upset moves one
+  // visit a little.
+  logic [10:0] timer;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) timer <= '0;
+    else        timer <= timer + 1'b1;
+
+  assign scrub_tick = timer == '1;
 
   always_comb begin
     scrub_next       = scrub;
-    scrub_next.timer = scrub.timer + 1'b1;
     case (scrub.state)
       SCRUB_WAIT:
         if (scrub_tick) scrub_next.state = SCRUB_READ;
       SCRUB_READ:
         if (scrub_read) scrub_next.state = SCRUB_CHECK;
       SCRUB_CHECK:
-        if (scrub_result) scrub_next.state = result_corrected ? SCRUB_WRITE : SCRUB_WAIT;
+        if (scrub_result) scrub_next.state = scrub_found ? SCRUB_WRITE : SCRUB_WAIT;
       SCRUB_WRITE:
         if (scrub_write || !scrub_live) scrub_next.state = SCRUB_WAIT;
       default: scrub_next.state = SCRUB_WAIT;
@@ -201,11 +198,17 @@ module hs_rx_ring
   assign result_corrected     = decoded.corrected;
   assign result_uncorrectable = decoded.uncorrectable;
 
+  // The scrub decides on its result a cycle later, from registers, so the
+  // correction flags feed no state register directly.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      scrub_data  <= '0;
-      scrub_check <= '0;
+      scrub_data    <= '0;
+      scrub_check   <= '0;
+      scrub_checked <= 1'b0;
+      scrub_found   <= 1'b0;
     end else begin
+      scrub_checked <= scrub_stage[2];
+      scrub_found   <= scrub_stage[2] && result_corrected;
       // The check bits of a corrected word are the stored ones, or with a
       // check bit in error (a syndrome of weight one) the stored ones with
       // that bit flipped, so the scrub needs no encoder of its own.
@@ -218,7 +221,7 @@ module hs_rx_ring
   assign read_valid          = reader_stage[2];
   assign read_corrected      = reader_stage[2] && result_corrected;
   assign read_uncorrectable  = reader_stage[2] && result_uncorrectable;
-  assign scrub_result        = scrub_stage[2];
+  assign scrub_result        = scrub_checked;
   assign scrub_corrected     = scrub_stage[2] && result_corrected && scrub_live;
   assign scrub_uncorrectable = scrub_stage[2] && result_uncorrectable && scrub_live;
 

@@ -28,7 +28,7 @@ module hs_rx_writer
   // parse, key and hash
   input  logic           parse_done,
   input  parse_result_t  parse,
-  input  flow_key_t      key,
+  input  packet_tuple_t  tuple,         // endpoints in packet order, ordered by dir
   input  logic           dir,
   input  logic           nat_key,
   input  logic           nat_side,
@@ -39,7 +39,7 @@ module hs_rx_writer
   // state seen from clk_sys
   input  logic           open,
   input  epoch_t         epoch,
-  input  port_time_t     now,
+  input  port_time_t     stamp,         // a count behind the time
   input  ring_pointer_t  read_pointer,
   input  logic [7:0]     released_seq,
 
@@ -72,33 +72,39 @@ module hs_rx_writer
 
   typedef struct packed {
     ring_pointer_t working;
-    logic [2:0]    lane;
     logic [2:0]    chunk;
     logic          overflow;   // ran out of ring
   } control_t;
 
   control_t          control, control_next;
   logic [STATES-1:0] state, state_next;
-  logic [3:0]        upsets;
 
   hs_tmr_reg #(.WIDTH(STATES), .INIT(STATES'(1))) state_copies (
-    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state), .mismatch(upsets[3])
+    .clk, .rst_n, .en(1'b1), .d(state_next), .q(state)
   );
 
   hs_tmr_reg #(.WIDTH($bits(control_t)), .INIT('0)) control_copies (
-    .clk, .rst_n, .en(1'b1), .d(control_next), .q(control), .mismatch(upsets[0])
+    .clk, .rst_n, .en(1'b1), .d(control_next), .q(control)
   );
+
+  // the byte lane within a word is data, like the bytes themselves
+  logic [2:0] lane;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)                          lane <= '0;
+    else if (state[IDLE] && frame_start) lane <= '0;
+    else if (state[RECEIVE] && in_valid) lane <= lane + 1'b1;
 
   // back end
   ring_pointer_t committed_next;
   logic [7:0]    seq, seq_next;
 
   hs_tmr_reg #(.WIDTH($bits(ring_pointer_t))) committed_copies (
-    .clk, .rst_n(back_rst_n), .en(1'b1), .d(committed_next), .q(committed), .mismatch(upsets[1])
+    .clk, .rst_n(back_rst_n), .en(1'b1), .d(committed_next), .q(committed)
   );
 
   hs_tmr_reg #(.WIDTH(8)) seq_copies (
-    .clk, .rst_n(back_rst_n), .en(1'b1), .d(seq_next), .q(seq), .mismatch(upsets[2])
+    .clk, .rst_n(back_rst_n), .en(1'b1), .d(seq_next), .q(seq)
   );
 
   // frame status
@@ -119,12 +125,12 @@ module hs_rx_writer
       assembly   <= '0;
     end else begin
       // The first byte reaches this point about five receive cycles after
-      // the pins, and the time reaches the receive side about four cycles
-      // late, so the stamp can be up to a count late. One count less is
-      // never later than the byte.
+      // the pins, and the stamp reaches the receive side about four cycles
+      // late. It runs a count behind the time, so it is never later than
+      // the byte.
       if (frame_start && state[IDLE]) begin
         hash_seen <= 1'b0;
-        arrival   <= now - 1'b1;
+        arrival   <= stamp;
       end else if (hash_done) begin
         hash_seen <= 1'b1;
       end
@@ -133,7 +139,8 @@ module hs_rx_writer
         length   <= end_length;
       end
       wait_count <= state[WAIT_HASH] ? wait_count + 1'b1 : '0;
-      if (in_valid) assembly[8*control.lane[2:0] +: 8] <= in_data;
+      for (int k = 0; k < 7; k++)
+        if (in_valid && lane == 3'(k)) assembly[8*k +: 8] <= in_data;
     end
 
   // Room for one more word: the ring is full when the working pointer is a
@@ -199,8 +206,8 @@ module hs_rx_writer
   logic        lane_full, tail_word, tail_fits, result_drop, result_wait, result_last, hash_in, hash_lost;
   logic        push_next, push_done;
 
-  assign lane_full   = state[RECEIVE] && in_valid && control.lane == 3'd7;
-  assign tail_word   = state[LAST] && control.lane != 3'd0;
+  assign lane_full   = state[RECEIVE] && in_valid && lane == 3'd7;
+  assign tail_word   = state[LAST] && lane != 3'd0;
   assign tail_fits   = tail_word && room;
   assign result_drop = state[RESULT] && parse_done && drop_early;
   assign result_wait = state[RESULT] && parse_done && !drop_early && engine && !hash_seen;
@@ -231,25 +238,22 @@ module hs_rx_writer
     if (!rst_n)                         handle_next <= '0;
     else if (state[IDLE] && frame_start) handle_next <= committed[11:0] + 1'b1;
 
+  // The working pointer is set at the start of a frame and steps with each
+  // word written. The two cases never meet, so its next value is a plain
+  // select and not a chain of them.
+  logic starting, advancing;
+
+  assign starting  = state[IDLE] && frame_start;
+  assign advancing = (lane_full && room && !control.overflow) || tail_fits;
+
   always_comb begin
     control_next   = control;
     committed_next = commit ? control.working : committed;
     seq_next       = push_done ? seq + 1'b1 : seq;
 
-    if (state[IDLE] && frame_start) begin
-      control_next.working  = committed + 13'd2;
-      control_next.lane     = '0;
-      control_next.overflow = !header_room || just_committed;
-    end
-    if (state[RECEIVE] && in_valid) control_next.lane = control.lane + 1'b1;
-    if (lane_full) begin
-      if (room && !control.overflow) control_next.working = control.working + 1'b1;
-      else                           control_next.overflow = 1'b1;
-    end
-    if (tail_word) begin
-      if (room) control_next.working  = control.working + 1'b1;
-      else      control_next.overflow = 1'b1;
-    end
+    control_next.working = starting ? committed + 13'd2 : advancing ? control.working + 1'b1 : control.working;
+    if (starting)                                        control_next.overflow = !header_room || just_committed;
+    if ((lane_full && !(room && !control.overflow)) || (tail_word && !room)) control_next.overflow = 1'b1;
     if (state[HEADER1]) control_next.chunk = '0;
     if (state[PUSH])    control_next.chunk = control.chunk + 1'b1;
   end
@@ -275,9 +279,8 @@ module hs_rx_writer
       write_data    <= write_word;
     end
 
-  // descriptor
+  // descriptor, its key fields apart from the protocol from the endpoints below
   descriptor_t desc;
-  logic [314:0] desc_bits;
 
   always_comb begin
     desc            = '0;
@@ -285,7 +288,7 @@ module hs_rx_writer
     desc.ingress    = PORT;
     desc.seq        = seq;
     desc.handle     = committed[11:0];
-    desc.key        = key;
+    desc.key.proto  = tuple.proto;
     desc.dir        = dir;
     desc.channel    = nat_key ? nat_channel : hash[31];
     desc.home       = hash[SLOT_BITS-1:0];
@@ -299,21 +302,26 @@ module hs_rx_writer
                         wscale_ok: parse.wscale_ok, icmp_reply: parse.icmp_reply};
   end
 
-  assign desc_bits   = 315'(desc);
   assign chunk_valid = state[PUSH];
   assign chunk_first = control.chunk == 3'd0;
 
   // The chunk is picked a cycle ahead, so the FIFO's encoder starts from a
   // register. Every field of the descriptor is steady from HEADER1 on.
-  logic [2:0] chunk_pick;
+  // Chunk 0 carries endpoint a and chunk 1 endpoint b, so the endpoint is
+  // the destination in chunk 0 when dir is set and in chunk 1 when not.
+  logic [2:0]  chunk_pick;
+  logic        pick_destination;
+  logic [31:0] endpoint_ip;
+  logic [15:0] endpoint_port;
 
-  assign chunk_pick = state[PUSH] ? control.chunk + 1'b1 : 3'd0;
+  assign chunk_pick       = state[PUSH] ? control.chunk + 1'b1 : 3'd0;
+  assign pick_destination = dir ^ (chunk_pick == 3'd1);
+  assign endpoint_ip      = pick_destination ? tuple.dst_ip : tuple.src_ip;
+  assign endpoint_port    = pick_destination ? tuple.dst_port : tuple.src_port;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) chunk_data <= '0;
-    else if (state[HEADER1] || state[PUSH])
-      for (int k = 0; k < 5; k++)
-        if (chunk_pick == 3'(k)) chunk_data <= desc_bits[63*k +: 63];
+    if (!rst_n)                             chunk_data <= '0;
+    else if (state[HEADER1] || state[PUSH]) chunk_data <= desc_chunk(chunk_pick, desc, endpoint_ip, endpoint_port);
 
   logic unused_hash;
   assign unused_hash = ^hash[30:SLOT_BITS];
@@ -341,11 +349,17 @@ module hs_rx_writer
     events_next[RX_DROP_QUEUE_FULL]  = state[HEADER1] && engine && !outstanding_full && !chunk_room;
     events_next[RX_ARP_FORWARD]      = committing && parse.kind == PARSE_ARP;
     events_next[RX_ARP_ANSWER]       = committing && parse.kind == PARSE_ARP_ANSWER;
-    events_next[RX_UPSET]            = |upsets;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) events <= '0;
     else        events <= events_next;
+
+`ifdef VERILATOR
+  // The hash is done 27 cycles after the key, which comes at the latest a
+  // few cycles before the end of the frame, so it never runs out the wait.
+  always_ff @(posedge clk)
+    assert (!hash_lost) else $error("hash of an engine frame not done within 31 cycles of its parse");
+`endif
 
 endmodule
