@@ -12,7 +12,7 @@ UNIT_SUPPORT := tests/unit/hs_unit_pkg.sv tests/unit/hs_unit_exit.cc
 UNIT_REF_FLAGS = -CFLAGS "-std=c++17 -I$(CURDIR)/$(REF_INCLUDE)" -LDFLAGS $(CURDIR)/$(REF_LIB)
 
 # name, top module, sources, extra Verilator options
-UNIT_TESTS := ecc tmr sync fifo cfg link guard datapath policy regbus
+UNIT_TESTS := ecc tmr sync fifo cfg link guard datapath policy regbus verdict descriptor
 unit_top = $(word 1,$(UNIT_SPEC_$(1)))
 
 UNIT_SPEC_ecc := hs_ecc_tb
@@ -54,12 +54,27 @@ UNIT_DEPENDS_regbus := $(UNIT_RTL_regbus)
 # the testbench plants upsets in the unit's own state
 UNIT_OPTIONS_regbus := -Wno-MULTIDRIVEN
 
+UNIT_SPEC_verdict := hs_verdict_path_tb
+UNIT_SOURCES_verdict := tests/unit/port/hs_verdict_path_tb.sv
+UNIT_RTL_verdict := rtl/port/hs_port_pkg.sv rtl/port/hs_port_fifo.sv rtl/port/hs_reorder.sv
+UNIT_DEPENDS_verdict := $(UNIT_RTL_verdict)
+# the testbench plants errors in the queue's and the reorder buffer's RAMs
+UNIT_OPTIONS_verdict := -Wno-MULTIDRIVEN
+
+UNIT_SPEC_descriptor := hs_desc_crossing_tb
+UNIT_SOURCES_descriptor := tests/unit/port/hs_desc_crossing_tb.sv
+UNIT_RTL_descriptor := rtl/port/hs_port_pkg.sv rtl/port/hs_port_fifo.sv rtl/port/hs_desc_crossing.sv
+UNIT_DEPENDS_descriptor := $(UNIT_RTL_descriptor)
+# the testbench plants errors in the queue's RAM
+UNIT_OPTIONS_descriptor := -Wno-MULTIDRIVEN
+
 UNIT_GROUP_ecc := ecc
 UNIT_GROUP_common := tmr sync fifo cfg link
 UNIT_GROUP_guard := guard
 UNIT_GROUP_datapath := datapath
 UNIT_GROUP_policy := policy
 UNIT_GROUP_regbus := regbus
+UNIT_GROUP_port := verdict descriptor
 
 define unit_build
 $(UNIT_DIR)/$(1)/V$(call unit_top,$(1)): $(UNIT_SOURCES_$(1)) $(UNIT_SUPPORT) $(UNIT_COMMON_RTL) $(UNIT_DEPENDS_$(1)) mk/unit.mk
@@ -72,7 +87,7 @@ $(UNIT_DIR)/$(1)/V$(call unit_top,$(1)): $(UNIT_SOURCES_$(1)) $(UNIT_SUPPORT) $(
 endef
 $(foreach test,$(UNIT_TESTS),$(eval $(call unit_build,$(test))))
 
-.PHONY: unit unit-policy-proof unit-ecc unit-common unit-datapath unit-policy unit-guard unit-regbus unit-selftest unit-build unit-clean
+.PHONY: unit unit-policy-proof unit-ecc unit-common unit-datapath unit-policy unit-guard unit-regbus unit-port unit-selftest unit-build unit-clean
 
 # A test passes only when it exits 0 and its last line reports no failure.
 unit_run = echo "run unit $(1)"; \
@@ -104,7 +119,7 @@ unit-$(1): $(if $(filter datapath policy guard,$(1)),ref)
 	  $(foreach test,$(UNIT_GROUP_$(1)),$(UNIT_DIR)/$(test)/V$(call unit_top,$(test)))
 	@$$(call unit_group,$(UNIT_GROUP_$(1)))
 endef
-$(foreach group,ecc common guard datapath policy regbus,$(eval $(call unit_group_target,$(group))))
+$(foreach group,ecc common guard datapath policy regbus port,$(eval $(call unit_group_target,$(group))))
 
 # Each planted fault corrupts one expectation and must make its testbench fail.
 UNIT_PLANTS := ecc:column ecc:address_column ecc:double_as_single tmr:vote tmr:init tmr:no_upset tmr:no_load \
@@ -114,7 +129,8 @@ UNIT_PLANTS := ecc:column ecc:address_column ecc:double_as_single tmr:vote tmr:i
   guard:guard_no_upset datapath:datapath_reason datapath:datapath_record datapath:datapath_latency \
   datapath:datapath_directed datapath:datapath_kind datapath:datapath_nat datapath:datapath_alias \
   policy:policy_directed policy:policy_match policy:policy_full policy:policy_read \
-  policy:policy_damage policy:policy_no_upset policy:policy_reading policy:policy_order regbus:torn regbus:delivery
+  policy:policy_damage policy:policy_no_upset policy:policy_reading policy:policy_order regbus:torn regbus:delivery \
+  verdict:verdict_fields descriptor:descriptor_field
 
 unit-selftest: unit-build
 	@missed=""; for entry in $(UNIT_PLANTS); do \
