@@ -255,7 +255,7 @@ module hs_flow_arbiter
 
   ctx_ctl_t [CONTEXTS-1:0] ctx_q, ctx_d;
   lock_t    [CONTEXTS-1:0] lock_q, lock_d;
-  rrb_tag_t [CONTEXTS-1:0] tag_q, tag_d;
+  rrb_tag_t [CONTEXTS-1:0] tag_q;
   pend_t    [PENDING-1:0]  pend_q, pend_d;
   misc_t                   misc_q, misc_d;
   logic [3:0]              tmr_mismatch;
@@ -276,9 +276,16 @@ module hs_flow_arbiter
   // The tags are a cache directory, so they are kept once. A tag is checked
   // when a copy ends, and a tag with an error is cleared and its copy
   // counts as a miss, which is safe because the table holds the record.
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) tag_q <= '0;
-    else        tag_q <= tag_d;
+  // A tag is cleared through the flip-flop's synchronous reset and loaded
+  // through its enable, so no tag bit needs a LUT of its own.
+  logic [CONTEXTS-1:0] tag_clear, tag_set;
+  rrb_tag_t            rrb_set_tag;
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge clk)
+    for (int e = 0; e < CONTEXTS; e++)
+      if (!rst_n || tag_clear[e]) tag_q[e] <= '0;
+      else if (tag_set[e])        tag_q[e] <= rrb_set_tag;
+  /* verilator lint_on SYNCASYNCNET */
 
   logic [CONTEXTS-1:0] in_state [STATES];
   always_comb
@@ -411,7 +418,7 @@ module hs_flow_arbiter
 
   // context RAM: words 0-4 the descriptor, 5 a held verdict, 6-7 the reply
   // key and primary slot of a new translation, or 5-7 a reply's alias fields
-  logic [71:0] ctx_ram [256];
+  (* no_rw_check *) logic [71:0] ctx_ram [256];
   logic        ctx_ram_write;
   logic [7:0]  ctx_ram_write_address;
   logic [63:0] ctx_ram_write_data;
@@ -424,7 +431,7 @@ module hs_flow_arbiter
   end
 
   // record RAM by lock entry: words 0-3 the chain's record, 4-7 the home slot
-  logic [71:0] rec_ram [256];
+  (* no_rw_check *) logic [71:0] rec_ram [256];
   logic        rec_ram_write;
   logic [7:0]  rec_ram_write_address;
   logic [63:0] rec_ram_write_data;
@@ -437,7 +444,7 @@ module hs_flow_arbiter
   end
 
   // recent records, four words each
-  logic [71:0] rrb_ram [128];
+  (* no_rw_check *) logic [71:0] rrb_ram [128];
   logic        rrb_ram_write;
   logic [6:0]  rrb_ram_write_address;
   logic [63:0] rrb_ram_write_data;
@@ -450,6 +457,7 @@ module hs_flow_arbiter
   end
 
   secded72_result_t ctx_word, rec_word, rrb_word;
+  logic             rrb_read_met_write;
   assign ctx_word = secded72_decode(ctx_ram_read);
   assign rec_word = secded72_decode(rec_ram_read);
   assign rrb_word = secded72_decode(rrb_ram_read);
@@ -722,7 +730,7 @@ module hs_flow_arbiter
     // beats go to fixed words, which keeps shifters out of the registers
     for (int w = 0; w < 3; w++)
       if (rrb_busy && rrb_beat == 3'(w + 1)) rrb_copy_data[64*w +: 64] <= rrb_word.data;
-    if (rrb_busy && rrb_beat != 3'd0 && rrb_word.uncorrectable) rrb_copy_bad <= 1'b1;
+    if (rrb_busy && rrb_beat != 3'd0 && (rrb_word.uncorrectable || rrb_read_met_write)) rrb_copy_bad <= 1'b1;
   end
 
   // the copy counts only if the tag still names the slot and the record has the key
@@ -736,7 +744,7 @@ module hs_flow_arbiter
 
   assign rrb_copy_done = rrb_busy && rrb_beat == 3'd4;
   assign rrb_record    = {rrb_word.data, rrb_copy_data};
-  assign rrb_copy_hit  = !rrb_copy_bad && !rrb_word.uncorrectable && !copy_tag_error
+  assign rrb_copy_hit  = !rrb_copy_bad && !rrb_word.uncorrectable && !rrb_read_met_write && !copy_tag_error
                       && tag_q[rrb_copy_entry].valid && tag_q[rrb_copy_entry].slot == rrb_copy_slot
                       && (ctx_q[rrb_copy_ctx].phase == PH_REPLY
                           || (rrb_record.entry_type == ENTRY_FLOW && !key_b_entry.uncorrectable
@@ -1593,6 +1601,24 @@ module hs_flow_arbiter
     else if (handler_home_reading)
       rec_ram_read_address = {handler_lock, 1'b1, 2'(handler_beat)};
   end
+
+  // The block RAMs leave a read of the word being written undefined, which
+  // saves the bypass registers of a read-first port. The context and record
+  // RAMs never read a word in the cycle it is written, and the simulation
+  // stops if they do. A recent-record copy can meet the update of its entry,
+  // whose tag is then cleared, and that beat only spoils the copy.
+`ifdef VERILATOR
+  always_ff @(posedge clk) begin
+    if (ctx_ram_write && (feed_gathering || job_reading || verdict_reading || hash_reading)
+        && ctx_ram_read_address == ctx_ram_write_address)
+      $error("context RAM word %0d read as it is written", ctx_ram_write_address);
+    if (rec_ram_write && (feed_gathering || handler_home_reading) && rec_ram_read_address == rec_ram_write_address)
+      $error("record RAM word %0d read as it is written", rec_ram_write_address);
+  end
+`endif
+
+  always_ff @(posedge clk)
+    rrb_read_met_write <= rrb_ram_write && rrb_ram_read_address == rrb_ram_write_address;
 
   // recent records: every write replaces the buffered copy of its slot, and
   // the tag stays invalid while the beats are written
@@ -2501,15 +2527,14 @@ module hs_flow_arbiter
   // recent-record tags: cleared while the beats are written, set when done
   // A write clears every tag that names its slot, so a tag turned into a
   // copy of another by an upset cannot leave a stale record behind.
-  rrb_tag_t rrb_set_tag;
   assign rrb_set_tag = '{check: secded72_check(64'({1'b1, rrb_update_slot})), valid: 1'b1, slot: rrb_update_slot};
 
   always_comb
     for (int e = 0; e < CONTEXTS; e++) begin
-      tag_d[e] = tag_q[e];
-      if (rrb_copy_done && copy_tag_error && rrb_copy_entry == index_t'(e)) tag_d[e] = '0;
-      if (rrb_update && (slot_hits[e] || (!slot_present && misc_q.rrb_victim == index_t'(e)))) tag_d[e] = '0;
-      if (rrb_update_busy && rrb_update_beat == 2'd3 && rrb_update_entry == index_t'(e)) tag_d[e] = rrb_set_tag;
+      tag_set[e]   = rrb_update_busy && rrb_update_beat == 2'd3 && rrb_update_entry == index_t'(e);
+      tag_clear[e] = !tag_set[e]
+                  && ((rrb_copy_done && copy_tag_error && rrb_copy_entry == index_t'(e))
+                      || (rrb_update && (slot_hits[e] || (!slot_present && misc_q.rrb_victim == index_t'(e)))));
     end
 
   // the port's own registers
@@ -2676,7 +2701,7 @@ module hs_flow_arbiter
     events_d[5]  = preempt_now;
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
-    events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_word.corrected)
+    events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_word.corrected && !rrb_read_met_write)
                 || (misc_q.stage == OP_S1 && lock_key_entry.corrected) || table_corrected
                 || (rrb_copy_done && copy_tag_word.corrected);
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
