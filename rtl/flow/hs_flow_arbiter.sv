@@ -408,7 +408,15 @@ module hs_flow_arbiter
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
 
-  (* ram_style = "logic" *) logic [15:0] rrb_fold [CONTEXTS];
+  // The search needs only a filter, as a copy checks the whole key, so the
+  // fold is taken down to eight bits.
+  function automatic logic [7:0] short_fold(flow_key_t key);
+    logic [15:0] fold;
+    fold = key_fold(key);
+    return fold[15:8] ^ fold[7:0];
+  endfunction
+
+  (* ram_style = "logic" *) logic [7:0] rrb_fold [CONTEXTS];
 
   always_ff @(posedge clk)
     if (key_write) begin
@@ -435,11 +443,15 @@ module hs_flow_arbiter
   logic        rec_ram_write;
   logic [7:0]  rec_ram_write_address;
   logic [63:0] rec_ram_write_data;
+  logic        rec_ram_write_coded;
+  logic [7:0]  rec_ram_write_check;
   logic [7:0]  rec_ram_read_address;
   logic [71:0] rec_ram_read;
 
   always_ff @(posedge clk) begin
-    if (rec_ram_write) rec_ram[rec_ram_write_address] <= {secded72_check(rec_ram_write_data), rec_ram_write_data};
+    if (rec_ram_write)
+      rec_ram[rec_ram_write_address] <= {rec_ram_write_coded ? rec_ram_write_check : secded72_check(rec_ram_write_data),
+                                         rec_ram_write_data};
     rec_ram_read <= rec_ram[rec_ram_read_address];
   end
 
@@ -456,11 +468,18 @@ module hs_flow_arbiter
     rrb_ram_read <= rrb_ram[rrb_ram_read_address];
   end
 
-  secded72_result_t ctx_word, rec_word, rrb_word;
+  secded72_result_t ctx_word, rec_word;
   logic             rrb_read_met_write;
   assign ctx_word = secded72_decode(ctx_ram_read);
   assign rec_word = secded72_decode(rec_ram_read);
-  assign rrb_word = secded72_decode(rrb_ram_read);
+
+  // A recent record is only checked. A word with an error spoils the copy,
+  // which then reads the table, and the record RAM takes the words with
+  // their check bits as read.
+  logic [63:0] rrb_data;
+  logic        rrb_error;
+  assign rrb_data  = rrb_ram_read[63:0];
+  assign rrb_error = rrb_ram_read[71:64] != secded72_check(rrb_data);
 
   // ------------------------------------------------------------------ unit status, declared ahead
 
@@ -474,7 +493,7 @@ module hs_flow_arbiter
 
   /* verilator lint_off UNUSEDSIGNAL */
   slot_t       op_slot, lookup_slot, issue_slot, scan_slot, take_slot, handler_slot, nat_slot;
-  logic [15:0] lookup_fold;
+  logic [7:0]  lookup_fold;
   row_slot_t   issue_first, take_ecc_slot;
   logic [4:0]  issue_count;
   ctx_fields_t take_fields, handler_fields, verdict_fields;
@@ -666,6 +685,8 @@ module hs_flow_arbiter
   logic [CONTEXTS-1:0] rrb_candidates;
   logic          rrb_found, rrb_start;
   index_t        rrb_entry;
+  slot_t         rrb_copy_slot, written_slot;
+  logic          rrb_copy_done;
 
   // the context to look up is picked a cycle ahead and must still be waiting
   index_t lookup_pick;
@@ -674,16 +695,29 @@ module hs_flow_arbiter
     if (!rst_n) lookup_pick <= '0;
     else        lookup_pick <= lowest(in_state[C_LOOKUP] & ~(32'(lookup_go) << lookup_ctx));
   assign lookup_ctx   = lookup_pick;
-  assign lookup_any   = in_state[C_LOOKUP][lookup_pick];
   assign lookup_phase = ctx_q[lookup_ctx].phase;
+
+  // The tags have one set of slot compares, which a write taken and the end
+  // of a copy claim ahead of the search, so a lookup waits for a cycle then.
+  logic                write_taken;
+  slot_t               tag_compare_slot;
+  logic [CONTEXTS-1:0] tag_row_same, tag_place_same;
+  assign lookup_any = in_state[C_LOOKUP][lookup_pick] && !write_taken && !rrb_copy_done;
+
+  always_comb begin
+    tag_compare_slot = lookup_slot;
+    if (write_taken)        tag_compare_slot = written_slot;
+    else if (rrb_copy_done) tag_compare_slot = rrb_copy_slot;
+  end
 
   // a reply takes its primary's exact slot, others a record of the same fold within the window
   always_comb
     for (int e = 0; e < CONTEXTS; e++) begin
-      rrb_candidates[e] = tag_q[e].valid
-                       && tag_q[e].slot[SLOT_BITS-1:ROW_SLOT_BITS] == lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS];
+      tag_row_same[e]   = tag_q[e].slot[SLOT_BITS-1:ROW_SLOT_BITS] == tag_compare_slot[SLOT_BITS-1:ROW_SLOT_BITS];
+      tag_place_same[e] = tag_q[e].slot[ROW_SLOT_BITS-1:0] == tag_compare_slot[ROW_SLOT_BITS-1:0];
+      rrb_candidates[e] = tag_q[e].valid && tag_row_same[e];
       if (lookup_phase == PH_REPLY)
-        rrb_candidates[e] &= tag_q[e].slot[ROW_SLOT_BITS-1:0] == lookup_slot[ROW_SLOT_BITS-1:0];
+        rrb_candidates[e] &= tag_place_same[e];
       else
         rrb_candidates[e] &= rrb_fold[e] == lookup_fold
                           && distance(tag_q[e].slot[ROW_SLOT_BITS-1:0], lookup_slot[ROW_SLOT_BITS-1:0]) < 6'd16;
@@ -699,9 +733,9 @@ module hs_flow_arbiter
 
   logic [2:0]    rrb_beat;
   index_t        rrb_copy_ctx, rrb_copy_entry, rrb_copy_lock;
-  slot_t         rrb_copy_slot;
+  phase_t        rrb_copy_phase;
   logic [191:0]  rrb_copy_data;
-  logic          rrb_copy_bad, rrb_copy_done, rrb_copy_hit;
+  logic          rrb_copy_bad, rrb_copy_hit;
   flow_record_t  rrb_record;
   /* verilator lint_off UNUSEDSIGNAL */
   key_entry_t    key_b_entry;
@@ -723,30 +757,39 @@ module hs_flow_arbiter
     if (rrb_start) begin
       rrb_copy_ctx   <= lookup_ctx;
       rrb_copy_lock  <= ctx_q[lookup_ctx].lock;
+      rrb_copy_phase <= lookup_phase;
       rrb_copy_entry <= rrb_entry;
       rrb_copy_slot  <= {lookup_slot[SLOT_BITS-1:ROW_SLOT_BITS], tag_q[rrb_entry].slot[ROW_SLOT_BITS-1:0]};
       rrb_copy_bad   <= 1'b0;
     end
     // beats go to fixed words, which keeps shifters out of the registers
     for (int w = 0; w < 3; w++)
-      if (rrb_busy && rrb_beat == 3'(w + 1)) rrb_copy_data[64*w +: 64] <= rrb_word.data;
-    if (rrb_busy && rrb_beat != 3'd0 && (rrb_word.uncorrectable || rrb_read_met_write)) rrb_copy_bad <= 1'b1;
+      if (rrb_busy && rrb_beat == 3'(w + 1)) rrb_copy_data[64*w +: 64] <= rrb_data;
+    if (rrb_busy && rrb_beat != 3'd0 && (rrb_error || rrb_read_met_write)) rrb_copy_bad <= 1'b1;
   end
 
-  // the copy counts only if the tag still names the slot and the record has the key
-  /* verilator lint_off UNUSEDSIGNAL */
-  secded72_result_t copy_tag_word;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic             copy_tag_error;
-  assign copy_tag_word  = narrow_decode({tag_q[rrb_copy_entry].check, 43'd0, tag_q[rrb_copy_entry].valid,
-                                        tag_q[rrb_copy_entry].slot}, 21);
-  assign copy_tag_error = copy_tag_word.corrected || copy_tag_word.uncorrectable;
+  // A tag changes only through its clear or its load, so a copy whose tag
+  // saw neither still has the tag its search found. Any other difference at
+  // the end of the copy is an upset, and the tag is then cleared.
+  logic copy_touched;
+  always_ff @(posedge clk)
+    if (rrb_start) copy_touched <= tag_clear[rrb_entry] || tag_set[rrb_entry];
+    else if (rrb_busy && (tag_clear[rrb_copy_entry] || tag_set[rrb_copy_entry])) copy_touched <= 1'b1;
 
+  // The tag compares serve a write's search first, and a copy that ends as
+  // a write is taken counts as a miss.
+  logic copy_tag_checked, copy_tag_good, copy_tag_error;
+  logic [CONTEXTS-1:0] tag_slot_same, tag_sound;
+  assign copy_tag_checked = rrb_copy_done && !copy_touched && !write_taken;
+  assign copy_tag_good    = tag_slot_same[rrb_copy_entry] && tag_sound[rrb_copy_entry];
+  assign copy_tag_error   = copy_tag_checked && !copy_tag_good;
+
+  // the copy counts only if the tag still names the slot and the record has the key
   assign rrb_copy_done = rrb_busy && rrb_beat == 3'd4;
-  assign rrb_record    = {rrb_word.data, rrb_copy_data};
-  assign rrb_copy_hit  = !rrb_copy_bad && !rrb_word.uncorrectable && !rrb_read_met_write && !copy_tag_error
-                      && tag_q[rrb_copy_entry].valid && tag_q[rrb_copy_entry].slot == rrb_copy_slot
-                      && (ctx_q[rrb_copy_ctx].phase == PH_REPLY
+  assign rrb_record    = {rrb_data, rrb_copy_data};
+  assign rrb_copy_hit  = !rrb_copy_bad && !rrb_error && !rrb_read_met_write
+                      && copy_tag_checked && copy_tag_good
+                      && (rrb_copy_phase == PH_REPLY
                           || (rrb_record.entry_type == ENTRY_FLOW && !key_b_entry.uncorrectable
                               && record_key(rrb_record) == key_b_entry.key));
 
@@ -1191,6 +1234,7 @@ module hs_flow_arbiter
   assign take_ctx = (result_count != 2'd0) ? result.ctx : job_ctx;
 
   logic       handler_hit, handler_nat_valid;
+  phase_t     handler_phase;
   index_t     handler_lock;
   lookup_t    handler_lookup;
   row_slot_t  handler_ecc_slot;
@@ -1204,6 +1248,7 @@ module hs_flow_arbiter
       handler_slot        <= take_slot;
       handler_lock        <= ctx_q[take_ctx].lock;
       handler_fields      <= take_fields;
+      handler_phase       <= ctx_q[job_ctx].phase;
     end
 
   assign handler_start_result = handler_state == H_IDLE && result_count != 2'd0;
@@ -1433,7 +1478,7 @@ module hs_flow_arbiter
     if (handler_job == J_NONE && (handler_was_policy || handler_was_nat || handler_translated || handler_hold))
       handler_needs_verdict = 1'b0;
     if (handler_job == J_ALIAS) handler_needs_verdict = 1'b0;
-    if (handler_job == J_ECC && (ctx_q[handler_ctx].phase == PH_ALIAS || ctx_q[handler_ctx].phase == PH_UNDO))
+    if (handler_job == J_ECC && (handler_phase == PH_ALIAS || handler_phase == PH_UNDO))
       handler_needs_verdict = 1'b0;
   end
 
@@ -1581,6 +1626,8 @@ module hs_flow_arbiter
     rec_ram_write         = 1'b0;
     rec_ram_write_address = '0;
     rec_ram_write_data    = '0;
+    rec_ram_write_coded   = 1'b0;
+    rec_ram_write_check   = rrb_ram_read[71:64];
     if (scan_busy && !scan_to_ctx) begin
       rec_ram_write         = 1'b1;
       rec_ram_write_address = scan_base + 8'(scan_beat);
@@ -1588,7 +1635,8 @@ module hs_flow_arbiter
     end else if (rrb_busy && rrb_beat != 3'd0) begin
       rec_ram_write         = 1'b1;
       rec_ram_write_address = {rrb_copy_lock, 3'(rrb_beat - 3'd1)};
-      rec_ram_write_data    = rrb_word.data;
+      rec_ram_write_data    = rrb_data;
+      rec_ram_write_coded   = 1'b1;
     end else if (handler_rec_go) begin
       rec_ram_write         = 1'b1;
       rec_ram_write_address = {handler_lock, 3'(handler_rec_beat)};
@@ -1630,14 +1678,20 @@ module hs_flow_arbiter
   logic [CONTEXTS-1:0] slot_hits;
   logic         slot_present;
   index_t       slot_entry;
-  slot_t        written_slot;
 
   assign written_slot = {req.row, req.first};
   assign rrb_update   = req_valid && req_ready && req.op == MEM_WRITE && (source == SRC_HANDLER || slot_present);
 
+  logic [7:0] copy_check;
+  assign write_taken = req_valid && req_ready && req.op == MEM_WRITE;
+  assign copy_check  = secded72_check(64'({1'b1, rrb_copy_slot}));
+
   always_comb
-    for (int e = 0; e < CONTEXTS; e++)
-      slot_hits[e] = tag_q[e].valid && tag_q[e].slot == written_slot;
+    for (int e = 0; e < CONTEXTS; e++) begin
+      tag_slot_same[e] = tag_row_same[e] && tag_place_same[e];
+      tag_sound[e]     = tag_q[e].valid && tag_q[e].check == copy_check;
+      slot_hits[e]     = tag_q[e].valid && tag_slot_same[e];
+    end
   assign slot_present = |slot_hits;
   assign slot_entry   = lowest(slot_hits);
 
@@ -1658,7 +1712,7 @@ module hs_flow_arbiter
       rrb_update_entry <= slot_present ? slot_entry : misc_q.rrb_victim;
       rrb_update_slot  <= written_slot;
       rrb_update_words <= req.data;
-      rrb_fold[slot_present ? slot_entry : misc_q.rrb_victim] <= key_fold(record_key(req.data));
+      rrb_fold[slot_present ? slot_entry : misc_q.rrb_victim] <= short_fold(record_key(req.data));
     end
 
   assign rrb_ram_write         = rrb_update_busy;
@@ -1712,8 +1766,7 @@ module hs_flow_arbiter
   logic undo_key_set;
   assign undo_key_set = handler_state == H_FINISH
                      && ((handler_job == J_ALIAS && job_no_room)
-                         || (handler_job == J_ECC && (ctx_q[handler_ctx].phase == PH_ALIAS
-                                                      || ctx_q[handler_ctx].phase == PH_UNDO)));
+                         || (handler_job == J_ECC && (handler_phase == PH_ALIAS || handler_phase == PH_UNDO)));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -1865,7 +1918,7 @@ module hs_flow_arbiter
   // zero. A NAT port reads as zero until the pool has answered for the
   // descriptor, as the intake cannot write the table in the same cycle.
   (* ram_style = "distributed" *) logic [27:0] slot_table   [CONTEXTS];
-  (* ram_style = "distributed" *) logic [23:0] fold_table   [CONTEXTS];
+  (* ram_style = "distributed" *) logic [15:0] fold_table   [CONTEXTS];
   (* ram_style = "distributed" *) logic [20:0] fields_table [CONTEXTS];
   (* ram_style = "distributed" *) logic [23:0] port_table   [CONTEXTS];
   logic [CONTEXTS-1:0] port_set;
@@ -1876,7 +1929,7 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (key_write) begin
       slot_table[key_write_index] <= {secded72_check(64'(key_write_slot)), key_write_slot};
-      fold_table[key_write_index] <= {secded72_check(64'(key_fold(key_write_key))), key_fold(key_write_key)};
+      fold_table[key_write_index] <= {secded72_check(64'(short_fold(key_write_key))), short_fold(key_write_key)};
     end
     if (intake_take) begin
       fields_table[intake_new] <= {secded72_check(64'(intake_fields)), intake_fields};
@@ -1888,12 +1941,12 @@ module hs_flow_arbiter
     end
   end
 
-  localparam int SLOT_READS = 6;
+  localparam int SLOT_READS = 4;
   index_t           slot_index [SLOT_READS];
   secded72_result_t slot_word  [SLOT_READS];
   logic [SLOT_READS-1:0] slot_used, slot_corrected, slot_uncorrectable;
-  assign slot_index = '{op_start_agent, lookup_ctx, issue_ctx, scan_ctx, take_ctx, nat_ctx};
-  assign slot_used  = {alloc_done, handler_start_result || handler_start_job, scan_valid, issue_accepted,
+  assign slot_index = '{op_start_agent, lookup_ctx, issue_ctx, take_ctx};
+  assign slot_used  = {handler_start_result || handler_start_job, issue_accepted,
                        lookup_go, op_start && op_start_agent != WALK};
 
   for (genvar r = 0; r < SLOT_READS; r++) begin : slot_read
@@ -1906,13 +1959,35 @@ module hs_flow_arbiter
   assign op_slot         = slot_word[0].data[SLOT_BITS-1:0];
   assign lookup_slot     = slot_word[1].data[SLOT_BITS-1:0];
   assign issue_slot      = slot_word[2].data[SLOT_BITS-1:0];
-  assign scan_slot       = slot_word[3].data[SLOT_BITS-1:0];
-  assign take_slot       = slot_word[4].data[SLOT_BITS-1:0];
-  assign nat_slot        = slot_word[5].data[SLOT_BITS-1:0];
+  assign take_slot       = slot_word[3].data[SLOT_BITS-1:0];
+
+  // The scan needs the home slot's place in the row alone, and a NAT port's
+  // answer needs the slot a new translation will take, which is kept when
+  // the handler takes the result that asks for the port.
+  (* ram_style = "distributed" *) logic [13:0] home_table    [CONTEXTS];
+  (* ram_style = "distributed" *) logic [27:0] primary_table [CONTEXTS];
+  secded72_result_t home_word, primary_word;
+  slot_t            take_primary;
+
+  assign take_primary = {take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.empty_slot};
+
+  always_ff @(posedge clk) begin
+    if (key_write)
+      home_table[key_write_index] <= {secded72_check(64'(key_write_slot[ROW_SLOT_BITS-1:0])),
+                                      key_write_slot[ROW_SLOT_BITS-1:0]};
+    if (handler_start_result)
+      primary_table[take_ctx] <= {secded72_check(64'(take_primary)), take_primary};
+  end
+
+  assign home_word      = narrow_decode({home_table[scan_ctx][13:6], 58'd0, home_table[scan_ctx][5:0]}, 6);
+  assign scan_slot      = {{(SLOT_BITS-ROW_SLOT_BITS){1'b0}}, home_word.data[ROW_SLOT_BITS-1:0]};
+  assign primary_word   = narrow_decode({primary_table[nat_ctx][27:20], 44'd0, primary_table[nat_ctx][19:0]}, 20);
+  assign nat_slot       = primary_word.data[SLOT_BITS-1:0];
+  assign nat_empty_slot = nat_slot[ROW_SLOT_BITS-1:0];
 
   secded72_result_t fold_word;
-  assign fold_word   = narrow_decode({fold_table[lookup_ctx][23:16], 48'd0, fold_table[lookup_ctx][15:0]}, 16);
-  assign lookup_fold = fold_word.data[15:0];
+  assign fold_word   = narrow_decode({fold_table[lookup_ctx][15:8], 56'd0, fold_table[lookup_ctx][7:0]}, 8);
+  assign lookup_fold = fold_word.data[7:0];
 
   localparam int FIELDS_READS = 2;
   index_t           fields_index [FIELDS_READS];
@@ -1992,7 +2067,7 @@ module hs_flow_arbiter
   // the scan needs two cycles a response and a copy blocks responses.
   (* ram_style = "distributed" *) logic [$bits(lookup_t)+7:0] lookup_table [64];
   logic [63:0] row_fresh;
-  record_row_t lookup_row, rrb_row, handler_row, nat_row, lookup_write_row, finish_row;
+  record_row_t lookup_row, rrb_row, handler_row, lookup_write_row, finish_row;
   lookup_t     scan_lookup_next, lookup_write_data, finish_lookup;
   logic        lookup_write, finish_write, finish_wait;
 
@@ -2002,7 +2077,6 @@ module hs_flow_arbiter
   assign lookup_row  = {1'b0, ctx_q[lookup_ctx].lock};
   assign rrb_row     = {1'b0, rrb_copy_lock};
   assign handler_row = {1'b0, handler_lock};
-  assign nat_row     = {1'b0, ctx_q[nat_ctx].lock};
 
   always_comb begin
     scan_lookup_next = scan_lookup;
@@ -2095,13 +2169,13 @@ module hs_flow_arbiter
     if (finish_write) row_hit[handler_row] <= 1'b1;
   end
 
-  localparam int LOOKUP_READS = 3;
+  localparam int LOOKUP_READS = 2;
   record_row_t           lookup_index [LOOKUP_READS];
   secded72_result_t      lookup_word  [LOOKUP_READS];
   lookup_t               lookup_read  [LOOKUP_READS];
   logic [LOOKUP_READS-1:0] lookup_used, lookup_corrected, lookup_uncorrectable;
-  assign lookup_index = '{scan_row, take_row, nat_row};
-  assign lookup_used  = {alloc_done && !row_fresh[nat_row], (handler_start_result || handler_start_job) && !row_fresh[take_row],
+  assign lookup_index = '{scan_row, take_row};
+  assign lookup_used  = {(handler_start_result || handler_start_job) && !row_fresh[take_row],
                          scan_valid && !row_fresh[scan_row]};
 
   for (genvar r = 0; r < LOOKUP_READS; r++) begin : lookup_port
@@ -2114,18 +2188,19 @@ module hs_flow_arbiter
 
   assign scan_lookup    = lookup_read[0];
   assign take_lookup    = lookup_read[1];
-  assign nat_empty_slot = lookup_read[2].empty_slot;
 
   assign table_corrected     = |(slot_corrected & slot_used) || |(fields_corrected & fields_used)
                             || |(port_corrected & port_used) || (lookup_go && fold_word.corrected)
                             || (issue_accepted && !window_fresh[issue_ctx] && window_word.corrected)
                             || (handler_start_job && ctx_ecc_bad[take_ctx] && ecc_word.corrected)
-                            || |(lookup_corrected & lookup_used);
+                            || |(lookup_corrected & lookup_used)
+                            || (scan_valid && home_word.corrected) || (alloc_done && primary_word.corrected);
   assign table_uncorrectable = |(slot_uncorrectable & slot_used) || |(fields_uncorrectable & fields_used)
                             || |(port_uncorrectable & port_used) || (lookup_go && fold_word.uncorrectable)
                             || (issue_accepted && !window_fresh[issue_ctx] && window_word.uncorrectable)
                             || (handler_start_job && ctx_ecc_bad[take_ctx] && ecc_word.uncorrectable)
-                            || |(lookup_uncorrectable & lookup_used);
+                            || |(lookup_uncorrectable & lookup_used)
+                            || (scan_valid && home_word.uncorrectable) || (alloc_done && primary_word.uncorrectable);
 
   // ------------------------------------------------------------------ control next state
 
@@ -2355,7 +2430,7 @@ module hs_flow_arbiter
         // a taken port whose insert found no room goes back
         finish_free = handler_no_room && handler_nat_valid;
       end
-    end else if ((handler_job == J_ECC && (ctx_q[handler_ctx].phase == PH_ALIAS || ctx_q[handler_ctx].phase == PH_UNDO))
+    end else if ((handler_job == J_ECC && (handler_phase == PH_ALIAS || handler_phase == PH_UNDO))
                  || (handler_job == J_ALIAS && job_no_room)) begin
       finish_after     = AFTER_UNDO;
       finish_after_set = 1'b1;
@@ -2394,7 +2469,7 @@ module hs_flow_arbiter
   localparam int STATE_COMMANDS = 19;
   logic [CONTEXTS-1:0][STATE_COMMANDS-1:0] state_hit;
   ctx_state_t rrb_copy_state;
-  assign rrb_copy_state = !rrb_copy_hit ? C_ISSUE : (ctx_q[rrb_copy_ctx].phase == PH_UNDO) ? C_JOB : C_READY;
+  assign rrb_copy_state = !rrb_copy_hit ? C_ISSUE : (rrb_copy_phase == PH_UNDO) ? C_JOB : C_READY;
 
   always_comb
     for (int i = 0; i < CONTEXTS; i++) begin
@@ -2701,12 +2776,11 @@ module hs_flow_arbiter
     events_d[5]  = preempt_now;
     events_d[6]  = scan_valid && scan_resp.corrected;
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
-    events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_word.corrected && !rrb_read_met_write)
+    events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_beat != 3'd0 && rrb_error && !rrb_read_met_write)
                 || (misc_q.stage == OP_S1 && lock_key_entry.corrected) || table_corrected
-                || (rrb_copy_done && copy_tag_word.corrected);
+                || copy_tag_error;
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
-                || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable
-                || (rrb_copy_done && copy_tag_word.uncorrectable);
+                || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable;
     events_d[10] = |tmr_mismatch || hash_upset;
     events_d[11] = resp_take && resp.epoch != epoch;
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
