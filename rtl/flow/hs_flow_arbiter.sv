@@ -376,10 +376,11 @@ module hs_flow_arbiter
     return result;
   endfunction
 
-  // the key of each context as two SECDED words, the upper one holding 40
-  // bits, one copy for the lock port and one for the scanner
+  // The key of each context as two SECDED words, the upper one holding 40
+  // bits, one copy for the lock port and one for the scanner. The scanner's
+  // copy is read a cycle ahead of its use, so it sits in block RAM.
   logic [119:0] key_ram_a [CONTEXTS];
-  logic [119:0] key_ram_b [CONTEXTS];
+  (* ram_style = "block", no_rw_check *) logic [119:0] key_ram_b [CONTEXTS];
   logic         key_write;
   index_t       key_write_index;
   slot_t        key_write_slot;
@@ -419,10 +420,10 @@ module hs_flow_arbiter
   (* ram_style = "logic" *) logic [7:0] rrb_fold [CONTEXTS];
 
   always_ff @(posedge clk)
-    if (key_write) begin
-      key_ram_a[key_write_index] <= key_encode(key_write_key);
-      key_ram_b[key_write_index] <= key_encode(key_write_key);
-    end
+    if (key_write) key_ram_a[key_write_index] <= key_encode(key_write_key);
+
+  always_ff @(posedge clk)
+    if (key_write) key_ram_b[key_write_index] <= key_encode(key_write_key);
 
   // context RAM: words 0-4 the descriptor, 5 a held verdict, 6-7 the reply
   // key and primary slot of a new translation, or 5-7 a reply's alias fields
@@ -917,12 +918,25 @@ module hs_flow_arbiter
 
   // the second key RAM copy serves the scanner, and the recent-record check when the scanner is idle
   index_t hash_next;
-  // The key is read and decoded as the response or the copy is taken, a
-  // cycle ahead of its compare, which keeps the decoder out of the compare path.
-  index_t key_b_index;
+  // The key is read as the response or the copy is taken, a cycle ahead of
+  // its compare, and the word stays on the RAM's output until the next read.
+  index_t       key_b_index;
+  logic         key_b_read;
+  logic [119:0] key_b_word;
   assign key_b_index = (resp_take && !resp_walk) ? resp.tag : lookup_ctx;
+  assign key_b_read  = (resp_take && !resp_walk) || rrb_start;
   always_ff @(posedge clk)
-    if ((resp_take && !resp_walk) || rrb_start) key_b_entry <= key_decode(key_ram_b[key_b_index]);
+    if (key_b_read) key_b_word <= key_ram_b[key_b_index];
+  assign key_b_entry = key_decode(key_b_word);
+
+  // A context's key is written only while it has no read outstanding, so
+  // a read that is used never meets a write of its word.
+`ifdef VERILATOR
+  always_ff @(posedge clk)
+    if (key_b_read && key_write && key_b_index == key_write_index
+        && (rrb_start || (in_state[C_READ][resp.tag] && resp.epoch == epoch)))
+      $error("scanner's key RAM word %0d read as it is written", key_write_index);
+`endif
 
   /* verilator lint_off UNUSEDSIGNAL */
   flow_record_t  scan_record;
