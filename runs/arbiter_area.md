@@ -241,3 +241,116 @@ follow. No testbench case flips a tag bit, and the planted fault above was run o
 only. A syndrome that names a data bit a narrow table word does not hold now counts as
 uncorrectable instead of corrected, which changes the counts only for errors of three bits or
 more.
+
+## Data side, third round
+
+This round worked on the data side of the arbiter (contexts' data, RAMs, recent records, the
+scanner, feeder and handler, and the context tables), while the control side was reworked apart.
+LUT sites below count a CCU2C as two and a DPR16X4 as two, as `flow/unit_table.py` did at
+66f9e5a. Counted as nextpnr packs them, a DPR16X4 fills six, and that figure is given too.
+
+### Cause
+
+At 66f9e5a one arbiter took 28,280 LUT4, 138 CCU2C, 348 DPR16X4, 13,823 flip-flops and 6 EBR,
+29,252 LUT sites (30,644 with six a DPR16X4). Two copies of the unit with a structure cut out
+showed where the data side goes: without the recent records (no search and no update) it came
+to 24,165 LUT sites, and with every SECDED encoder and decoder of the unit reduced to nothing
+to 25,145. Counting fine gates by source line then pointed at the recent-record tags. Each tag
+bit had a LUT of its own for its clear and load, the end of a copy read a whole tag through a
+32-way multiplexer to decode it, and the write's search and the lookup's search compared every
+tag's slot separately. The three block RAMs had read-first bypass registers and multiplexers
+(432 flip-flops) that yosys adds for a read and a write in one process. The slot table had six
+read ports and the lookup records three, each with its own copy and decoder, although the scan
+uses only the home slot's place in the row and the NAT port's answer only the slot that its
+insert will take.
+
+### Fix
+
+- A tag is cleared through the flip-flops' synchronous reset and loaded through their enable,
+  with the same priority as before, so a tag bit needs no LUT.
+- The context, record and recent-record RAMs carry `no_rw_check`. The context and record RAMs
+  never read a word in the cycle it is written, and a simulation check stops the run if they
+  do. A recent-record copy can meet the update of its entry (its tag is cleared then), and a
+  beat read as it is written spoils the copy.
+- One set of slot compares a tag serves, in this order, a write that the channel takes, the end
+  of a copy and the lookup's search. A lookup waits a cycle when a write is taken or a copy ends.
+  A copy's tag is checked against the check bits that its slot must have, and by whether the tag
+  was cleared or loaded while the copy ran. A tag that changed otherwise is an upset, and it is
+  cleared and counted as a corrected RAM event, single or double, as the tag is never used.
+- Recent-record words are only checked. A word with an error spoils the copy, which then reads
+  the table, and the record RAM takes the words with their own check bits.
+- The scan reads a table of home places (6 bits) instead of the slot table, and the NAT port's
+  answer reads a table of primary slots written when the handler takes the result that asks for
+  the port. The slot table keeps four read ports and the lookup records two.
+- The key fold that filters the recent-record search is 8 bits instead of 16, as a copy checks
+  the whole key.
+- The phase of a copy's context and of a job's context are kept in registers at their start.
+- The scanner's copy of the keys sits in block RAM (4 EBR, 32 words of 120 bits). Its read was
+  already a cycle ahead of the compare, and the word stays on the RAM's output until the next
+  read. A simulation check stops the run if a read that is used meets a write of its word.
+
+A LUTRAM copy of each context's lock for the data side's four reads saved 290 more LUT sites
+(six a DPR16X4) but broke home_slot_double_error, record_double_error and address_error: the
+inserts of the flows that flush the recent records did not reach memory. A simulation compare
+of every used read against the voted lock found no difference, the cause was not found in the
+time, and the change was left out.
+
+### Results
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites | six a DPR16X4 |
+|---|---|---|---|---|---|---|---|---|
+| 66f9e5a | before | 28,280 | 138 | 348 | 13,823 | 6 | 29,252 | 30,644 |
+| | tags by reset and enable | 27,516 | 138 | 348 | 13,823 | 6 | 28,488 | 29,880 |
+| 72161a2 | block RAMs without bypass | 27,265 | 138 | 348 | 13,362 | 6 | 28,237 | 29,629 |
+| | shared compares for the copy check | 26,990 | 138 | 348 | 13,364 | 6 | 27,962 | 29,354 |
+| | checked recent records, home and primary tables | 26,544 | 138 | 322 | 13,364 | 6 | 27,464 | 28,752 |
+| | lookup search on the shared compares | 26,217 | 138 | 322 | 13,364 | 6 | 27,137 | 28,425 |
+| 0e56cbd | 8-bit fold, phases in registers | 25,766 | 138 | 318 | 13,114 | 6 | 26,678 | 27,950 |
+| 0e5e911 | scanner's keys in block RAM | 25,550 | 138 | 258 | 13,009 | 10 | 26,342 | 27,374 |
+
+The steps without a commit were measured in between. A few lines of the report of the last run:
+
+    unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
+    engines[0].engine.arbiter       25550      138      258    13009       10        0     26342      152
+
+### Tests
+
+| Test | Before (66f9e5a) | After (0e5e911) |
+|---|---|---|
+| `make lint` | clean | clean |
+| `make unit-flow` (seed 1) | 3,307 passed, 7 failed | 3,307 passed, 7 failed, output the same line for line (also at 72161a2 and 0e56cbd) |
+| `make unit-flow UNIT_FLOW_SEED=2` | 3,281 passed, 7 failed | 3,297 passed, 7 failed, the same failing checks |
+| `make test-short-ci JOBS=2` | 15 passed, age_drop a listed miss (the figure given for 66f9e5a, not run again) | 15 passed, age_drop a listed miss (40,030 ns) |
+
+The seven failing checks are those listed for 66f9e5a: line_rate_both_directions,
+row_fairness_chain, alias_no_room and alias_full_chained_packet (two each) and
+walk_give_up_limit. With seed 2 the passing count moves with the timing of the run, and no
+check that passed before fails. `make unit`, `make unit-sdram` and `make reftest` do not build
+the arbiter and were not run.
+
+Faults were planted in copies of the design that were not committed, each run on one case:
+
+- The lookup's search given the last copy's slot instead of its own, so the shared compares no
+  longer serve it: recent_record_replaced_in_read failed its sweep check ("0 hits, 31 reads",
+  18 hits and 13 reads without the fault).
+- The primary-slot table written with the lookup's hit slot instead of its empty slot, so the
+  in-progress list names the wrong slot: alias_full_chained_packet forwarded the chained packet
+  with NAT port 1024 although the alias found no room, two failing checks more than without the
+  fault.
+
+### Not done
+
+The arbiter is still 2.2 times the 12,000 LUT sites it should come to. The data side left is spread thin: the SECDED
+decoders and encoders (about 4,000 LUT sites before this round), the 256-bit multiplexers of the
+channel's write data, the handler's record, the record and context RAMs' write data and the
+result queue, and the recent-record search. The lock port's own key decode (about 300 LUTs) and
+the voters stay with the control side.
+
+The four new EBR and the six before are not scrubbed. A context's words are rewritten by its
+next descriptor, so an idle context can keep an upset for longer than 100 ms. The scanner's key
+is now decoded after the block RAM, in the cycle of its compare, which lengthens that path. No
+timing run was made, and `make test-four-state` was not run. With an 8-bit fold a tag of
+another flow in the window passes the search once in 256 instead of once in 65,536, and its
+copy then fails the key check and the packet reads the table. The new tables start with the
+simulator's random values, as the testbench zeroes only the tables it knows by name, and a read
+of them is counted only after its word is written.
