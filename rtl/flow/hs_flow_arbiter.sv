@@ -690,11 +690,12 @@ module hs_flow_arbiter
   logic          rrb_copy_done;
 
   // the context to look up is picked a cycle ahead and must still be waiting
-  index_t lookup_pick;
+  index_t lookup_pick, lookup_next;
   logic   lookup_go;
+  assign lookup_next = lowest(in_state[C_LOOKUP] & ~(32'(lookup_go) << lookup_ctx));
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) lookup_pick <= '0;
-    else        lookup_pick <= lowest(in_state[C_LOOKUP] & ~(32'(lookup_go) << lookup_ctx));
+    else        lookup_pick <= lookup_next;
   assign lookup_ctx   = lookup_pick;
   assign lookup_phase = ctx_q[lookup_ctx].phase;
 
@@ -1932,7 +1933,6 @@ module hs_flow_arbiter
   // zero. A NAT port reads as zero until the pool has answered for the
   // descriptor, as the intake cannot write the table in the same cycle.
   (* ram_style = "distributed" *) logic [27:0] slot_table   [CONTEXTS];
-  (* ram_style = "distributed" *) logic [15:0] fold_table   [CONTEXTS];
   (* ram_style = "distributed" *) logic [20:0] fields_table [CONTEXTS];
   (* ram_style = "distributed" *) logic [23:0] port_table   [CONTEXTS];
   logic [CONTEXTS-1:0] port_set;
@@ -1943,7 +1943,6 @@ module hs_flow_arbiter
   always_ff @(posedge clk) begin
     if (key_write) begin
       slot_table[key_write_index] <= {secded72_check(64'(key_write_slot)), key_write_slot};
-      fold_table[key_write_index] <= {secded72_check(64'(short_fold(key_write_key))), short_fold(key_write_key)};
     end
     if (intake_take) begin
       fields_table[intake_new] <= {secded72_check(64'(intake_fields)), intake_fields};
@@ -1955,13 +1954,12 @@ module hs_flow_arbiter
     end
   end
 
-  localparam int SLOT_READS = 4;
+  localparam int SLOT_READS = 3;
   index_t           slot_index [SLOT_READS];
   secded72_result_t slot_word  [SLOT_READS];
   logic [SLOT_READS-1:0] slot_used, slot_corrected, slot_uncorrectable;
-  assign slot_index = '{op_start_agent, lookup_ctx, issue_ctx, take_ctx};
-  assign slot_used  = {handler_start_result || handler_start_job, issue_accepted,
-                       lookup_go, op_start && op_start_agent != WALK};
+  assign slot_index = '{op_start_agent, issue_ctx, take_ctx};
+  assign slot_used  = {handler_start_result || handler_start_job, issue_accepted, op_start && op_start_agent != WALK};
 
   for (genvar r = 0; r < SLOT_READS; r++) begin : slot_read
     assign slot_word[r]          = narrow_decode({slot_table[slot_index[r]][27:20], 44'd0,
@@ -1971,9 +1969,8 @@ module hs_flow_arbiter
   end
 
   assign op_slot         = slot_word[0].data[SLOT_BITS-1:0];
-  assign lookup_slot     = slot_word[1].data[SLOT_BITS-1:0];
-  assign issue_slot      = slot_word[2].data[SLOT_BITS-1:0];
-  assign take_slot       = slot_word[3].data[SLOT_BITS-1:0];
+  assign issue_slot      = slot_word[1].data[SLOT_BITS-1:0];
+  assign take_slot       = slot_word[2].data[SLOT_BITS-1:0];
 
   // The scan needs the home slot's place in the row alone, and a NAT port's
   // answer needs the slot a new translation will take, which is kept when
@@ -1999,9 +1996,31 @@ module hs_flow_arbiter
   assign nat_slot       = primary_word.data[SLOT_BITS-1:0];
   assign nat_empty_slot = nat_slot[ROW_SLOT_BITS-1:0];
 
+  // The lookup's fold and slot share one word in block RAM. The context to
+  // look up is picked a cycle ahead, so the word is read with the pick.
+  (* ram_style = "block", no_rw_check *) logic [35:0] fold_table [CONTEXTS];
+  logic [27:0]      lookup_key_data;
+  logic [35:0]      lookup_key_word;
   secded72_result_t fold_word;
-  assign fold_word   = narrow_decode({fold_table[lookup_ctx][15:8], 56'd0, fold_table[lookup_ctx][7:0]}, 8);
-  assign lookup_fold = fold_word.data[7:0];
+
+  assign lookup_key_data = {short_fold(key_write_key), key_write_slot};
+
+  always_ff @(posedge clk)
+    if (key_write) fold_table[key_write_index] <= {secded72_check(64'(lookup_key_data)), lookup_key_data};
+
+  always_ff @(posedge clk)
+    lookup_key_word <= fold_table[lookup_next];
+
+  assign fold_word   = narrow_decode({lookup_key_word[35:28], 36'd0, lookup_key_word[27:0]}, 28);
+  assign lookup_slot = fold_word.data[SLOT_BITS-1:0];
+  assign lookup_fold = fold_word.data[27:20];
+
+  // A context waiting for its lookup is never given a new key.
+`ifdef VERILATOR
+  always_ff @(posedge clk)
+    if (key_write && key_write_index == lookup_next && in_state[C_LOOKUP][lookup_next])
+      $error("lookup word of context %0d read as it is written", key_write_index);
+`endif
 
   localparam int FIELDS_READS = 2;
   index_t           fields_index [FIELDS_READS];
