@@ -1974,25 +1974,37 @@ module hs_flow_arbiter
 
   // The scan needs the home slot's place in the row alone, and a NAT port's
   // answer needs the slot a new translation will take, which is kept when
-  // the handler takes the result that asks for the port.
-  (* ram_style = "distributed" *) logic [13:0] home_table    [CONTEXTS];
-  (* ram_style = "distributed" *) logic [27:0] primary_table [CONTEXTS];
+  // the handler takes the result that asks for the port. That slot is read
+  // in block RAM as the pool takes the request, ahead of its answer.
+  (* ram_style = "distributed" *) logic [13:0] home_table [CONTEXTS];
+  (* ram_style = "block", no_rw_check *) logic [27:0] primary_table [CONTEXTS];
   secded72_result_t home_word, primary_word;
   slot_t            take_primary;
+  logic [27:0]      primary_read;
 
   assign take_primary = {take_slot[SLOT_BITS-1:ROW_SLOT_BITS], take_lookup.empty_slot};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (key_write)
       home_table[key_write_index] <= {secded72_check(64'(key_write_slot[ROW_SLOT_BITS-1:0])),
                                       key_write_slot[ROW_SLOT_BITS-1:0]};
-    if (handler_start_result)
-      primary_table[take_ctx] <= {secded72_check(64'(take_primary)), take_primary};
-  end
+
+  always_ff @(posedge clk)
+    if (handler_start_result) primary_table[take_ctx] <= {secded72_check(64'(take_primary)), take_primary};
+
+  always_ff @(posedge clk)
+    if (alloc_valid && alloc_ready) primary_read <= primary_table[lowest(in_state[C_NATPORT])];
+
+  // a context waiting for its NAT port is never in the handler
+`ifdef VERILATOR
+  always_ff @(posedge clk)
+    if (handler_start_result && alloc_valid && alloc_ready && take_ctx == lowest(in_state[C_NATPORT]))
+      $error("primary slot of context %0d read as it is written", take_ctx);
+`endif
 
   assign home_word      = narrow_decode({home_table[scan_ctx][13:6], 58'd0, home_table[scan_ctx][5:0]}, 6);
   assign scan_slot      = {{(SLOT_BITS-ROW_SLOT_BITS){1'b0}}, home_word.data[ROW_SLOT_BITS-1:0]};
-  assign primary_word   = narrow_decode({primary_table[nat_ctx][27:20], 44'd0, primary_table[nat_ctx][19:0]}, 20);
+  assign primary_word   = narrow_decode({primary_read[27:20], 44'd0, primary_read[19:0]}, 20);
   assign nat_slot       = primary_word.data[SLOT_BITS-1:0];
   assign nat_empty_slot = nat_slot[ROW_SLOT_BITS-1:0];
 
