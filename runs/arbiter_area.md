@@ -281,13 +281,17 @@ insert will take.
   the table, and the record RAM takes the words with their own check bits.
 - The scan reads a table of home places (6 bits) instead of the slot table, and the NAT port's
   answer reads a table of primary slots written when the handler takes the result that asks for
-  the port. The slot table keeps four read ports and the lookup records two.
+  the port. The lookup records keep two read ports.
 - The key fold that filters the recent-record search is 8 bits instead of 16, as a copy checks
   the whole key.
 - The phase of a copy's context and of a job's context are kept in registers at their start.
 - The scanner's copy of the keys sits in block RAM (4 EBR, 32 words of 120 bits). Its read was
   already a cycle ahead of the compare, and the word stays on the RAM's output until the next
   read. A simulation check stops the run if a read that is used meets a write of its word.
+- The lookup's fold and slot share one SECDED word in block RAM (1 EBR), read with the pick of
+  the context to look up, which is made a cycle ahead. The slot table keeps three read ports.
+- The primary slot for the NAT port's answer is read from block RAM (1 EBR) as the pool takes
+  the request, ahead of the answer. Each of these reads has a simulation check like the keys'.
 
 A LUTRAM copy of each context's lock for the data side's four reads saved 290 more LUT sites
 (six a DPR16X4) but broke home_slot_double_error, record_double_error and address_error: the
@@ -307,20 +311,22 @@ time, and the change was left out.
 | | lookup search on the shared compares | 26,217 | 138 | 322 | 13,364 | 6 | 27,137 | 28,425 |
 | 0e56cbd | 8-bit fold, phases in registers | 25,766 | 138 | 318 | 13,114 | 6 | 26,678 | 27,950 |
 | 0e5e911 | scanner's keys in block RAM | 25,550 | 138 | 258 | 13,009 | 10 | 26,342 | 27,374 |
+| e8df035 | lookup's fold and slot in block RAM | 25,524 | 138 | 236 | 13,009 | 11 | 26,272 | 27,216 |
+| f3ea6dc | NAT port's primary slot in block RAM | 25,246 | 138 | 222 | 13,004 | 12 | 25,966 | 26,854 |
 
 The steps without a commit were measured in between. A few lines of the report of the last run:
 
     unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
-    engines[0].engine.arbiter       25550      138      258    13009       10        0     26342      152
+    engines[0].engine.arbiter       25246      138      222    13004       12        0     25966      129
 
 ### Tests
 
-| Test | Before (66f9e5a) | After (0e5e911) |
+| Test | Before (66f9e5a) | After |
 |---|---|---|
 | `make lint` | clean | clean |
-| `make unit-flow` (seed 1) | 3,307 passed, 7 failed | 3,307 passed, 7 failed, output the same line for line (also at 72161a2 and 0e56cbd) |
-| `make unit-flow UNIT_FLOW_SEED=2` | 3,281 passed, 7 failed | 3,297 passed, 7 failed, the same failing checks |
-| `make test-short-ci JOBS=2` | 15 passed, age_drop a listed miss (the figure given for 66f9e5a, not run again) | 15 passed, age_drop a listed miss (40,030 ns) |
+| `make unit-flow` (seed 1) | 3,307 passed, 7 failed | 3,307 passed, 7 failed, output the same line for line at every commit of this round |
+| `make unit-flow UNIT_FLOW_SEED=2` | 3,281 passed, 7 failed | 3,297 passed, 7 failed, the same failing checks (at 0e5e911) |
+| `make test-short-ci JOBS=2` | 15 passed, age_drop a listed miss (the figure given for 66f9e5a, not run again) | 15 passed, age_drop a listed miss (40,030 ns), at 0e5e911 and at f3ea6dc |
 
 The seven failing checks are those listed for 66f9e5a: line_rate_both_directions,
 row_fairness_chain, alias_no_room and alias_full_chained_packet (two each) and
@@ -328,7 +334,7 @@ walk_give_up_limit. With seed 2 the passing count moves with the timing of the r
 check that passed before fails. `make unit`, `make unit-sdram` and `make reftest` do not build
 the arbiter and were not run.
 
-Faults were planted in copies of the design that were not committed, each run on one case:
+Faults were planted in copies of 0e5e911 that were not committed, each run on one case:
 
 - The lookup's search given the last copy's slot instead of its own, so the shared compares no
   longer serve it: recent_record_replaced_in_read failed its sweep check ("0 hits, 31 reads",
@@ -346,9 +352,10 @@ channel's write data, the handler's record, the record and context RAMs' write d
 result queue, and the recent-record search. The lock port's own key decode (about 300 LUTs) and
 the voters stay with the control side.
 
-The four new EBR and the six before are not scrubbed. A context's words are rewritten by its
-next descriptor, so an idle context can keep an upset for longer than 100 ms. The scanner's key
-is now decoded after the block RAM, in the cycle of its compare, which lengthens that path. No
+The six new EBR and the six before are not scrubbed. A context's words are rewritten by its
+next descriptor, so an idle context can keep an upset for longer than 100 ms. The scanner's key,
+the lookup's slot and fold and the NAT port's primary slot are now decoded after the block RAM,
+in the cycle of their use, which lengthens those paths. No
 timing run was made, and `make test-four-state` was not run. With an 8-bit fold a tag of
 another flow in the window passes the search once in 256 instead of once in 65,536, and its
 copy then fails the key check and the packet reads the table. The new tables start with the
