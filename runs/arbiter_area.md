@@ -325,7 +325,7 @@ The steps without a commit were measured in between. A few lines of the report o
 |---|---|---|
 | `make lint` | clean | clean |
 | `make unit-flow` (seed 1) | 3,307 passed, 7 failed | 3,307 passed, 7 failed, output the same line for line at every commit of this round |
-| `make unit-flow UNIT_FLOW_SEED=2` | 3,281 passed, 7 failed | 3,297 passed, 7 failed, the same failing checks (at 0e5e911) |
+| `make unit-flow UNIT_FLOW_SEED=2` | 3,281 passed, 7 failed | 3,297 passed, 7 failed, the same failing checks (at 0e5e911 and f3ea6dc) |
 | `make test-short-ci JOBS=2` | 15 passed, age_drop a listed miss (the figure given for 66f9e5a, not run again) | 15 passed, age_drop a listed miss (40,030 ns), at 0e5e911 and at f3ea6dc |
 
 The seven failing checks are those listed for 66f9e5a: line_rate_both_directions,
