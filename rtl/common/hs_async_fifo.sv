@@ -55,10 +55,6 @@ module hs_async_fifo
     return (write_gray ^ read_gray) == {2'b11, {(PTR-2){1'b0}}};
   endfunction
 
-  // Copies that disagree are outvoted and rewritten on the next load, and
-  // the FIFO does not count them.
-  logic [4:0] unused_mismatch;
-
   // write side
   logic [PTR-1:0] wbinary, wgray, wbinary_next, wgray_next, rgray_seen;
   logic [PTR-1:0] rgray;
@@ -71,8 +67,7 @@ module hs_async_fifo
   assign push         = wvalid && wready;
 
   hs_tmr_reg #(.WIDTH(2 * PTR)) write_pointer (
-    .clk(wclk), .rst_n(wside_rst_n), .en(push), .d({wbinary_next, wgray_next}), .q({wbinary, wgray}),
-    .mismatch(unused_mismatch[0])
+    .clk(wclk), .rst_n(wside_rst_n), .en(push), .d({wbinary_next, wgray_next}), .q({wbinary, wgray})
   );
 
   hs_sync #(.WIDTH(PTR)) read_pointer_sync (
@@ -84,8 +79,7 @@ module hs_async_fifo
   // hold the flag longer.
   hs_tmr_reg #(.WIDTH(1)) write_full (
     .clk(wclk), .rst_n(wside_rst_n), .en(1'b1),
-    .d(push ? full_at(wgray_next, rgray_seen) : full_at(wgray, rgray_seen)), .q(full),
-    .mismatch(unused_mismatch[1])
+    .d(push ? full_at(wgray_next, rgray_seen) : full_at(wgray, rgray_seen)), .q(full)
   );
 
   // storage
@@ -117,8 +111,7 @@ module hs_async_fifo
   assign read_address = advance ? rbinary_next[DEPTH_LOG2-1:0] : rbinary[DEPTH_LOG2-1:0];
 
   hs_tmr_reg #(.WIDTH(2 * PTR)) read_pointer (
-    .clk(rclk), .rst_n(rside_rst_n), .en(advance), .d({rbinary_next, rgray_next}), .q({rbinary, rgray}),
-    .mismatch(unused_mismatch[2])
+    .clk(rclk), .rst_n(rside_rst_n), .en(advance), .d({rbinary_next, rgray_next}), .q({rbinary, rgray})
   );
 
   hs_sync #(.WIDTH(PTR)) write_pointer_sync (
@@ -133,8 +126,7 @@ module hs_async_fifo
 
   hs_tmr_reg #(.WIDTH(1)) read_fetched (
     .clk(rclk), .rst_n(rside_rst_n), .en(1'b1),
-    .d(advance ? rgray_next != wgray_seen : rgray != wgray_seen), .q(fetched),
-    .mismatch(unused_mismatch[3])
+    .d(advance ? rgray_next != wgray_seen : rgray != wgray_seen), .q(fetched)
   );
 
   // The syndrome is held as two halves, each the sum of at most 16 bits, so
@@ -172,8 +164,7 @@ module hs_async_fifo
   logic [CHUNKS*16-1:0] held_syndrome;
 
   hs_tmr_reg #(.WIDTH(1)) output_valid (
-    .clk(rclk), .rst_n(rside_rst_n), .en(advance || rready), .d(advance), .q(holding),
-    .mismatch(unused_mismatch[4])
+    .clk(rclk), .rst_n(rside_rst_n), .en(advance || rready), .d(advance), .q(holding)
   );
 
   always_ff @(posedge rclk)

@@ -15,8 +15,6 @@ module hs_cfg_sync #(
   output logic [WIDTH-1:0] dst_data
 );
 
-  logic [3:0] unused_mismatch;
-
   // source side
   logic             request, acknowledge_seen;
   logic             idle;
@@ -25,13 +23,13 @@ module hs_cfg_sync #(
   assign idle = request == acknowledge_seen;
 
   hs_tmr_reg #(.WIDTH(1)) request_toggle (
-    .clk(src_clk), .rst_n(src_rst_n), .en(idle), .d(!request), .q(request), .mismatch(unused_mismatch[0])
+    .clk(src_clk), .rst_n(src_rst_n), .en(idle), .d(!request), .q(request)
   );
 
   // The held copy has no reset and follows the source during reset, so a
   // reset of either side never hands a cleared value to the destination.
   hs_tmr_reg #(.WIDTH(WIDTH)) held_copy (
-    .clk(src_clk), .rst_n(1'b1), .en(idle || !src_rst_n), .d(src_data), .q(held), .mismatch(unused_mismatch[1])
+    .clk(src_clk), .rst_n(1'b1), .en(idle || !src_rst_n), .d(src_data), .q(held)
   );
 
   // destination side
@@ -43,7 +41,7 @@ module hs_cfg_sync #(
   );
 
   hs_tmr_reg #(.WIDTH(1)) acknowledge_echo (
-    .clk(dst_clk), .rst_n(dst_rst_n), .en(1'b1), .d(request_seen), .q(acknowledge), .mismatch(unused_mismatch[2])
+    .clk(dst_clk), .rst_n(dst_rst_n), .en(1'b1), .d(request_seen), .q(acknowledge)
   );
 
   hs_sync #(.WIDTH(1)) acknowledge_sync (
@@ -55,7 +53,7 @@ module hs_cfg_sync #(
   assign load = (request_seen != acknowledge) || !dst_rst_n;
 
   hs_tmr_reg #(.WIDTH(WIDTH)) destination_copy (
-    .clk(dst_clk), .rst_n(1'b1), .en(load), .d(held), .q(dst_data), .mismatch(unused_mismatch[3])
+    .clk(dst_clk), .rst_n(1'b1), .en(load), .d(held), .q(dst_data)
   );
 
 endmodule

@@ -15,16 +15,8 @@ module hs_pointer_link #(
 
   input  logic             dst_clk,
   input  logic             dst_rst_n,
-  output logic [WIDTH-1:0] dst_pointer,
-
-  output logic             src_mismatch,
-  output logic             dst_mismatch
+  output logic [WIDTH-1:0] dst_pointer
 );
-
-  logic [1:0] src_copies_differ, dst_copies_differ;
-
-  assign src_mismatch = |src_copies_differ;
-  assign dst_mismatch = |dst_copies_differ;
 
   // source side
   logic             request, acknowledge_seen, idle;
@@ -33,11 +25,11 @@ module hs_pointer_link #(
   assign idle = request == acknowledge_seen;
 
   hs_tmr_reg #(.WIDTH(1)) request_toggle (
-    .clk(src_clk), .rst_n(src_rst_n), .en(idle), .d(!request), .q(request), .mismatch(src_copies_differ[0])
+    .clk(src_clk), .rst_n(src_rst_n), .en(idle), .d(!request), .q(request)
   );
 
   hs_tmr_reg #(.WIDTH(WIDTH)) held_copy (
-    .clk(src_clk), .rst_n(src_rst_n), .en(idle), .d(src_pointer), .q(held), .mismatch(src_copies_differ[1])
+    .clk(src_clk), .rst_n(src_rst_n), .en(idle), .d(src_pointer), .q(held)
   );
 
   // destination side
@@ -48,13 +40,11 @@ module hs_pointer_link #(
   );
 
   hs_tmr_reg #(.WIDTH(1)) acknowledge_echo (
-    .clk(dst_clk), .rst_n(dst_rst_n), .en(1'b1), .d(request_seen), .q(acknowledge),
-    .mismatch(dst_copies_differ[0])
+    .clk(dst_clk), .rst_n(dst_rst_n), .en(1'b1), .d(request_seen), .q(acknowledge)
   );
 
   hs_tmr_reg #(.WIDTH(WIDTH)) destination_copy (
-    .clk(dst_clk), .rst_n(dst_rst_n), .en(request_seen != acknowledge), .d(held), .q(dst_pointer),
-    .mismatch(dst_copies_differ[1])
+    .clk(dst_clk), .rst_n(dst_rst_n), .en(request_seen != acknowledge), .d(held), .q(dst_pointer)
   );
 
   hs_sync #(.WIDTH(1)) acknowledge_sync (

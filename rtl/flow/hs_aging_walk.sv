@@ -81,9 +81,6 @@ module hs_aging_walk
   output logic [7:0]         events
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   localparam logic [2:0] GIVE_UPS = 3'd4;
   localparam row_t       LAST_ROW = '1;
 
@@ -898,7 +895,5 @@ module hs_aging_walk
                       || (scan_step && bound_word.uncorrectable) || (note_used && note_word.uncorrectable),
                     (slice_write && data.corrected) || (record_load && slice_word.corrected)
                       || (scan_step && bound_word.corrected) || (note_used && note_word.corrected)};
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

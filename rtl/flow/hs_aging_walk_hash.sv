@@ -16,9 +16,6 @@ module hs_aging_walk_hash
   output logic [31:0]  hash
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   localparam logic [4:0] STEPS = 5'd26;
 
   // steps still to go, 0 when idle
@@ -69,7 +66,5 @@ module hs_aging_walk_hash
         end
       end
     end
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

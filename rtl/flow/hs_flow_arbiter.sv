@@ -286,9 +286,7 @@ module hs_flow_arbiter
 
   // A context, a lock row and an in-progress entry load only when a command
   // names them, so their copies take the enable on the flip-flops' clock
-  // enable and the fabric keeps no hold multiplexer. The disagreement
-  // output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
+  // enable and the fabric keeps no hold multiplexer.
   for (genvar i = 0; i < CONTEXTS; i++) begin : ctx_entry
     hs_tmr_reg #(.WIDTH($bits(ctx_ctl_t))) ctl_reg (
       .clk, .rst_n, .en(ctl_load[i]), .d(ctl_d[i]), .q(ctl_q[i])
@@ -311,14 +309,13 @@ module hs_flow_arbiter
   hs_tmr_reg #(.WIDTH($bits(misc_q))) misc_reg (
     .clk, .rst_n, .en(1'b1), .d(misc_d), .q(misc_q)
   );
-  /* verilator lint_on PINMISSING */
 
   // The links of each lock entry, and the next context and after step of
   // each context, are written and read by one port each, so they are held
   // in triplicated RAMs. A context has a next in its chain exactly when it
   // is not its lock's tail, so that flag is not stored. A context's lock
   // has one writer and a RAM for each of its six readers.
-  index_t     agent_lock_read, lookup_lock, scan_lock, feed_next_lock, take_lock, nat_lock;
+  index_t     agent_lock_read, lookup_lock, scan_lock, feed_next_lock, take_lock;
   logic       lock_link_write;
   index_t     lock_link_index, lock_link_address;
   lock_link_t lock_link_new, op_entry;
@@ -1632,7 +1629,6 @@ module hs_flow_arbiter
   index_t       held_ctx;
   logic         held_store_now;
 
-
   assign held_store_now = handler_start_result && !result_bad && !result_no_room
                        && ((result.insert && result.record.nat)
                            || (result.forward && result.nat_op == NAT_REWRITE_SRC && |pend_insert_match));
@@ -1909,12 +1905,10 @@ module hs_flow_arbiter
     end
   end
 
-  /* verilator lint_off PINMISSING */
   hs_toeplitz reply_hash (
     .clk, .rst_n, .start(hash_run), .key(hash_input), .hash_key,
     .done(hash_done), .hash(hash_value)
   );
-  /* verilator lint_on PINMISSING */
 
   // ------------------------------------------------------------------ NAT ports
 
@@ -1976,7 +1970,6 @@ module hs_flow_arbiter
   /* verilator lint_off UNUSEDSIGNAL */
   /* verilator lint_on UNUSEDSIGNAL */
   assign held_word = ctx_word.data;
-
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -2641,10 +2634,10 @@ module hs_flow_arbiter
   assign after_index = handler_ctx;
   assign after_value = finish_after;
 
-  localparam int LOCK_READS = 6;
+  localparam int LOCK_READS = 5;
   index_t lock_read_address [LOCK_READS];
   index_t lock_read_data    [LOCK_READS];
-  assign lock_read_address = '{op_agent, lookup_ctx, scan_ctx, feed_next, take_ctx, nat_ctx};
+  assign lock_read_address = '{op_agent, lookup_ctx, scan_ctx, feed_next, take_ctx};
 
   for (genvar r = 0; r < LOCK_READS; r++) begin : lock_read
     hs_arbiter_tmr_ram #(.WIDTH($bits(index_t))) ctx_lock_ram (
@@ -2668,9 +2661,8 @@ module hs_flow_arbiter
   assign agent_lock_read = lock_read_data[0];
   assign lookup_lock     = lock_read_data[1];
   assign scan_lock       = lock_read_data[2];
-  assign feed_next_lock      = lock_read_data[3];
+  assign feed_next_lock  = lock_read_data[3];
   assign take_lock       = lock_read_data[4];
-  assign nat_lock        = lock_read_data[5];
 
 `ifdef VERILATOR
   always_ff @(posedge clk) begin

@@ -61,16 +61,14 @@ module hs_flow_engine
   logic [31:0] tick_count;
   logic [15:0] now;
   logic        tick;
-  logic [1:0]  time_mismatch;
 
   assign tick = tick_count >= ((config_flow.tick_cycles == '0) ? 32'd0 : config_flow.tick_cycles - 32'd1);
 
   hs_tmr_reg #(.WIDTH(32)) tick_counter (
-    .clk(clk_flow), .rst_n(rst_flow_n), .en(1'b1), .d(tick ? '0 : tick_count + 1'b1), .q(tick_count),
-    .mismatch(time_mismatch[0])
+    .clk(clk_flow), .rst_n(rst_flow_n), .en(1'b1), .d(tick ? '0 : tick_count + 1'b1), .q(tick_count)
   );
   hs_tmr_reg #(.WIDTH(16)) time_now (
-    .clk(clk_flow), .rst_n(rst_flow_n), .en(tick), .d(now + 1'b1), .q(now), .mismatch(time_mismatch[1])
+    .clk(clk_flow), .rst_n(rst_flow_n), .en(tick), .d(now + 1'b1), .q(now)
   );
 
   // the testbench takes the engine's order, tick and guard interval at each accepted descriptor
@@ -225,7 +223,7 @@ module hs_flow_engine
   always_ff @(posedge clk_flow or negedge rst_flow_n)
     if (!rst_flow_n) events <= '0;
     else events <= {
-      |time_mismatch,                          // 15 upset
+      1'b0,                                    // 15 not used
       pool_events[1],                          // 14 pool word uncorrectable
       pool_events[0],                          // 13 pool word corrected
       arbiter_events[9] || walk_events[1],     // 12 RAM uncorrectable

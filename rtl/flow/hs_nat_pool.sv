@@ -37,9 +37,6 @@ module hs_nat_pool
   output logic [1:0]  events
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   localparam int WORDS = 504;
   localparam logic [8:0] LAST_WORD = 9'(WORDS - 1);
 
@@ -356,7 +353,5 @@ module hs_nat_pool
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) events <= '0;
     else events <= {ram_checked && decoded.uncorrectable, ram_checked && decoded.corrected};
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

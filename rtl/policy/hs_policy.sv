@@ -144,12 +144,9 @@ module hs_policy
 
   control_t state, next;
 
-  // the disagreement output of the voted register is left open
-  /* verilator lint_off PINMISSING */
   hs_tmr_reg #(.WIDTH($bits(control_t)), .INIT(CONTROL_RESET)) control (
     .clk, .rst_n, .en(1'b1), .d(next), .q(state)
   );
-  /* verilator lint_on PINMISSING */
 
   logic [1:0] older_bank, newer_bank;
   assign older_bank = following(state.scan_bank);

@@ -11,8 +11,7 @@ module hs_toeplitz
   input  flow_key_t    key,        // held from start until done
   input  logic [135:0] hash_key,
   output logic         done,       // one cycle, hash valid from then on
-  output logic [31:0]  hash,
-  output logic         upset
+  output logic [31:0]  hash
 );
 
   logic [3:0]   count, count_next;
@@ -36,7 +35,7 @@ module hs_toeplitz
     else if (count >= 4'd2 && count <= 4'd14) message <= key_bits[8*(count - 4'd2) +: 8];
 
   hs_tmr_reg #(.WIDTH(4)) counter (
-    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count), .mismatch(upset)
+    .clk, .rst_n, .en(1'b1), .d(count_next), .q(count)
   );
 
   always_ff @(posedge clk or negedge rst_n)

@@ -42,9 +42,6 @@ module hs_sdram_channel
   output logic [4:0]    sdram_dqm
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   // resets: the links restart when either side is reset
   logic both_n;
   logic flow_link_rst_n;
@@ -210,7 +207,5 @@ module hs_sdram_channel
   };
 
   assign flow_events = link_events;
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

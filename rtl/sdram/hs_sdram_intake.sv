@@ -31,9 +31,6 @@ module hs_sdram_intake
   output logic [2:0]                        events
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   typedef enum logic [1:0] {
     TAKE_HEADER,
     TAKE_COPY,
@@ -190,7 +187,5 @@ module hs_sdram_intake
 
   // header lost or words discarded, request word uncorrectable, request word corrected
   assign events = {lose_header || discard, load && fifo_uncorrectable, load && fifo_corrected};
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -23,9 +23,6 @@ module hs_sdram_read_path
   output logic [3:0]        events
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   // syndrome stage
   logic              syndrome_valid;
   logic              syndrome_drop;
@@ -130,7 +127,5 @@ module hs_sdram_read_path
     syndrome_valid && double_error,
     syndrome_valid && corrected
   };
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

@@ -16,9 +16,6 @@ module hs_sdram_request_link
   output logic [63:0]  fifo_data
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   logic [2:0]      word;
   logic            last_word;
   logic            push;
@@ -51,7 +48,5 @@ module hs_sdram_request_link
   hs_tmr_reg #(.WIDTH(3)) word_count (
     .clk, .rst_n, .en(push), .d(last_word ? 3'd0 : word + 3'd1), .q(word)
   );
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

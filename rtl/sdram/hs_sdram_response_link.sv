@@ -25,9 +25,6 @@ module hs_sdram_response_link
   output logic [1:0]    events
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   logic [2:0]        word;
   logic              pop;
   logic              trailer;
@@ -115,7 +112,5 @@ module hs_sdram_response_link
 
   logic unused_trailer;
   assign unused_trailer = ^fifo_data[63:51];
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

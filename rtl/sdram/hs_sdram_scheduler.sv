@@ -60,9 +60,6 @@ module hs_sdram_scheduler
   output logic [2:0]                        events
 );
 
-  // The disagreement output of the triplicated registers is left open.
-  /* verilator lint_off PINMISSING */
-
   localparam int POINTER = QUEUE_DEPTH_LOG2 + 1;
 
   typedef enum logic [2:0] {
@@ -829,7 +826,5 @@ module hs_sdram_scheduler
   assign expect_fields      = '{epoch: s.receiving.fields.epoch, tag: s.receiving.fields.tag,
                                 slot: s.receiving.fields.slot, last: s.receiving.fields.last,
                                 corrected: 1'b0, uncorrectable: 1'b0};
-
-  /* verilator lint_on PINMISSING */
 
 endmodule

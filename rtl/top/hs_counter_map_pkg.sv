@@ -29,7 +29,6 @@ package hs_counter_map_pkg;
   localparam int TOP_SYS_CLOCK_LOST    = 0;   // 0 to 3, one a port
   localparam int TOP_SYS_CORRECTED     = 4;
   localparam int TOP_SYS_UNCORRECTABLE = 5;
-  localparam int TOP_SYS_UPSET         = 6;
 
   localparam int TOP_FLOW_POLICY_FULL   = 0;
   localparam int TOP_FLOW_POLICY_ANSWER = 1;  // 1 and 2, one an engine
@@ -37,7 +36,6 @@ package hs_counter_map_pkg;
   localparam int TOP_FLOW_WRITE         = 5;  // 5 and 6
   localparam int TOP_FLOW_CORRECTED     = 7;
   localparam int TOP_FLOW_UNCORRECTABLE = 8;
-  localparam int TOP_FLOW_UPSET         = 9;
 
   // Events nobody reads, and those the top level merges into its own
   // groups, have no pre-counter, and neither have the upset events, as

@@ -96,14 +96,14 @@ module hs_top
 
   // Flow domain epoch for memory requests. Only the board reset clears it,
   // and it steps in the first cycle after each flow domain reset.
-  logic   rst_flow_power_n, epoch_mismatch;
+  logic   rst_flow_power_n;
   epoch_t flow_epoch;
 
   hs_reset_sync reset_flow_power (.clk(clk_flow), .rst_in_n(reset_n), .rst_n(rst_flow_power_n));
 
   hs_tmr_reg #(.WIDTH($bits(epoch_t))) flow_epoch_count (
     .clk(clk_flow), .rst_n(rst_flow_power_n), .en(rst_flow_n && !flow_running), .d(flow_epoch + 1'b1),
-    .q(flow_epoch), .mismatch(epoch_mismatch)
+    .q(flow_epoch)
   );
 
   // Table generation, a Gray count of sys domain resets, each of which
@@ -111,7 +111,7 @@ module hs_top
   // current generation starts with an empty NAT pool and skips the rebuild.
   // The pool clear at the walk's start takes about 500 cycles, far longer
   // than the two-flop crossing of the count.
-  logic       rst_sys_power_n, generation_mismatch, seen_mismatch;
+  logic       rst_sys_power_n;
   logic [1:0] table_generation, generation_flow;
   logic [CHANNELS-1:0][1:0] generation_seen;
   logic [CHANNELS-1:0]      table_fresh, table_taken;
@@ -120,7 +120,7 @@ module hs_top
 
   hs_tmr_reg #(.WIDTH(2)) table_generation_count (
     .clk(clk_sys), .rst_n(rst_sys_power_n), .en(rst_sys_n && !sys_running),
-    .d({table_generation[0], !table_generation[1]}), .q(table_generation), .mismatch(generation_mismatch)
+    .d({table_generation[0], !table_generation[1]}), .q(table_generation)
   );
 
   hs_sync #(.WIDTH(2)) generation_sync (
@@ -129,7 +129,7 @@ module hs_top
 
   hs_tmr_reg #(.WIDTH(2*CHANNELS)) generation_seen_reg (
     .clk(clk_flow), .rst_n(rst_flow_power_n), .en(|table_taken),
-    .d(generation_seen_next()), .q(generation_seen), .mismatch(seen_mismatch)
+    .d(generation_seen_next()), .q(generation_seen)
   );
 
   function automatic logic [CHANNELS-1:0][1:0] generation_seen_next();
@@ -157,7 +157,7 @@ module hs_top
   port_t [PORTS-1:0]          xmit_egress;
   logic [PORTS-1:0]           rx_alive, port_alarm;
   logic [PORTS-1:0][15:0]     port_rx_events, port_sys_events, port_flow_events;
-  logic [PORTS-1:0]           rx_detect_mismatch, rx_clock_lost;
+  logic [PORTS-1:0]           rx_clock_lost;
 
   for (genvar p = 0; p < PORTS; p++) begin : ports
     logic [hs_port_pkg::RX_EVENTS-1:0]   rx_events;
@@ -197,7 +197,6 @@ module hs_top
     logic [7:0]  quiet;
     logic [13:0] steady;
     logic        stopped, stop, restart;
-    logic [2:0]  copies_differ;
 
     hs_sync #(.WIDTH(1)) alive_sync (.clk(clk_sys), .rst_n(rst_sys_n), .d(rx_alive[p]), .q(alive_seen));
 
@@ -211,22 +210,20 @@ module hs_top
 
     hs_tmr_reg #(.WIDTH(8)) quiet_count (
       .clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(toggled ? 8'd0 : quiet + {7'd0, quiet != 8'hFF}),
-      .q(quiet), .mismatch(copies_differ[0])
+      .q(quiet)
     );
 
     hs_tmr_reg #(.WIDTH(14)) steady_count (
       .clk(clk_sys), .rst_n(rst_sys_n), .en(toggled || quiet > 8'd16),
-      .d(toggled && !restart ? steady + 1'b1 : 14'd0), .q(steady), .mismatch(copies_differ[1])
+      .d(toggled && !restart ? steady + 1'b1 : 14'd0), .q(steady)
     );
 
     hs_tmr_reg #(.WIDTH(1)) clock_stopped (
-      .clk(clk_sys), .rst_n(rst_sys_n), .en(stop || restart), .d(stop), .q(stopped),
-      .mismatch(copies_differ[2])
+      .clk(clk_sys), .rst_n(rst_sys_n), .en(stop || restart), .d(stop), .q(stopped)
     );
 
     assign rx_stopped[p]         = stopped;
     assign rx_clock_lost[p]      = stop;
-    assign rx_detect_mismatch[p] = |copies_differ;
 
     // The port synchronizes its receive reset into rx_clk itself.
     logic requested;
@@ -394,19 +391,18 @@ module hs_top
     .interval_number(guard_interval), .config_hold(guard_config_hold)
   );
 
-  // events of the top level itself, with the errors and upsets of each
-  // domain merged into one event each
+  // events of the top level itself, with the RAM errors of each domain
+  // merged into one event each
   localparam int GROUPS = hs_counter_map_pkg::GROUPS;
 
   logic        mdio_out, mdio_enable;
   logic [15:0] top_sys_events, top_flow_events;
-  logic        sys_corrected, sys_uncorrectable, sys_upset;
-  logic        flow_corrected, flow_uncorrectable, flow_upset;
+  logic        sys_corrected, sys_uncorrectable;
+  logic        flow_corrected, flow_uncorrectable;
 
   always_comb begin
     sys_corrected     = 1'b0;
     sys_uncorrectable = 1'b0;
-    sys_upset         = |rx_detect_mismatch;
     for (int p = 0; p < PORTS; p++) begin
       sys_corrected     |= port_sys_events[p][hs_port_pkg::SYS_RAM_CORRECTED];
       sys_uncorrectable |= port_sys_events[p][hs_port_pkg::SYS_RAM_UNCORRECTABLE];
@@ -415,11 +411,9 @@ module hs_top
       sys_corrected     |= sdram_sys_events[c][3] || sdram_sys_events[c][6];
       sys_uncorrectable |= sdram_sys_events[c][4] || sdram_sys_events[c][7];
     end
-    sys_upset |= generation_mismatch;
 
     flow_corrected     = policy_events[1];
     flow_uncorrectable = policy_events[2];
-    flow_upset         = epoch_mismatch || seen_mismatch;
     for (int p = 0; p < PORTS; p++) begin
       flow_corrected     |= port_flow_events[p][hs_port_pkg::FLOW_QUEUE_CORRECTED];
       flow_uncorrectable |= port_flow_events[p][hs_port_pkg::FLOW_QUEUE_UNCORRECTABLE];
@@ -427,7 +421,6 @@ module hs_top
     for (int c = 0; c < CHANNELS; c++) begin
       flow_corrected     |= sdram_flow_events[c][0] || engine_events[c][11] || engine_events[c][13];
       flow_uncorrectable |= sdram_flow_events[c][1] || engine_events[c][12] || engine_events[c][14];
-      flow_upset         |= engine_events[c][15];
     end
   end
 
@@ -438,7 +431,6 @@ module hs_top
       top_sys_events[hs_counter_map_pkg::TOP_SYS_CLOCK_LOST +: PORTS]  <= rx_clock_lost;
       top_sys_events[hs_counter_map_pkg::TOP_SYS_CORRECTED]            <= sys_corrected;
       top_sys_events[hs_counter_map_pkg::TOP_SYS_UNCORRECTABLE]        <= sys_uncorrectable;
-      top_sys_events[hs_counter_map_pkg::TOP_SYS_UPSET]                <= sys_upset;
     end
 
   always_ff @(posedge clk_flow or negedge rst_flow_n)
@@ -455,7 +447,6 @@ module hs_top
       end
       top_flow_events[hs_counter_map_pkg::TOP_FLOW_CORRECTED]     <= flow_corrected;
       top_flow_events[hs_counter_map_pkg::TOP_FLOW_UNCORRECTABLE] <= flow_uncorrectable;
-      top_flow_events[hs_counter_map_pkg::TOP_FLOW_UPSET]         <= flow_upset;
     end
 
   // counter groups, each in one clock domain

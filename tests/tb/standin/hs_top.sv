@@ -118,8 +118,7 @@ module hs_top
 
   hs_crossbar crossbar (.clk_sys(clk_sys), .rst_sys_n(rst_sys_n), .xmit_valid(xmit_valid), .xmit_ready(xmit_ready),
                         .xmit_data(xmit_data), .xmit_last(xmit_last), .xmit_egress(xmit_egress),
-                        .mac_valid(mac_valid), .mac_ready(mac_ready), .mac_data(mac_data), .mac_last(mac_last),
-                        .mismatch());
+                        .mac_valid(mac_valid), .mac_ready(mac_ready), .mac_data(mac_data), .mac_last(mac_last));
 
   logic [1:0]        engine_desc_valid, engine_desc_ready, engine_verdict_valid, engine_verdict_ready;
   descriptor_t [1:0] engine_desc;
@@ -127,11 +126,11 @@ module hs_top
 
   hs_desc_switch descriptors (.clk_flow(clk_flow), .rst_flow_n(rst_flow_n), .port_desc_valid(desc_valid),
                               .port_desc_ready(desc_ready), .port_desc(desc), .engine_desc_valid(engine_desc_valid),
-                              .engine_desc_ready(engine_desc_ready), .engine_desc(engine_desc), .mismatch());
+                              .engine_desc_ready(engine_desc_ready), .engine_desc(engine_desc));
   hs_verdict_switch verdicts (.clk_flow(clk_flow), .rst_flow_n(rst_flow_n), .engine_verdict_valid(engine_verdict_valid),
                               .engine_verdict_ready(engine_verdict_ready), .engine_verdict(engine_verdict),
                               .port_verdict_valid(verdict_valid), .port_verdict_ready(verdict_ready),
-                              .port_verdict(verdict), .mismatch());
+                              .port_verdict(verdict));
 
   // engines: the model's verdict, released about 2 us after acceptance
   logic [15:0] guard_interval = 0;

@@ -10,7 +10,6 @@ module hs_pointer_link_tb;
   logic src_rst_n = 0, dst_rst_n = 0;
   logic [WIDTH-1:0] src_pointer = '0;
   logic [WIDTH-1:0] dst_pointer;
-  logic src_mismatch, dst_mismatch;
 
   hs_pointer_link #(.WIDTH(WIDTH)) dut (.*);
 
