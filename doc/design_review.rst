@@ -507,3 +507,53 @@ wrong, and low when a figure changes and the design does not.
        - not yet covered with an upset, planned ``make unit-flow`` case
          that flips a tag bit of a buffered record and expects the table
          to match the model
+   * - 48
+     - The disagreement compare of copies 0 and 1 of every triplicated
+       register still cost about 0.6 LUT a bit, about 6,000 LUTs over the
+       design's 9,800 triplicated bits, in a design that does not fit the
+       device.
+     - medium
+     - The compare is removed and upsets of triplicated registers are not
+       counted. A single upset is still masked by the vote and rewritten on
+       the next load. The TMR_MISMATCHES counter and STATUS bit 13 are
+       gone, and corrected RAM words are counted as before.
+     - make unit (TMR register testbench: an upset copy holds its value
+       until the next load while the voted output stays right)
+   * - 49
+     - In the flow arbiter the lock links of each lock entry, the next
+       context and after step of each context and each context's lock are
+       written and read by one port at a time, yet every bit had three
+       flip-flops, a voter, a hold multiplexer and a share of a 32-way read
+       multiplexer, about 3,700 LUT sites an arbiter.
+     - high
+     - These fields are held in three distributed RAM copies with a voted
+       read, and every word is written before it is read in each use. The
+       copies carry no check bits, so the requirement of SECDED on every
+       RAM word is not met for them, and they are not placed in separate
+       regions. Open: check bits over the voted word and region
+       constraints for the copies.
+     - - make unit-flow (a planted inversion of copy 0 left every check
+         unchanged)
+       - not yet covered: an upset of a RAM copy in the flow engine
+         testbench, and the region check
+   * - 50
+     - Registers that hold data rather than protocol state were
+       triplicated: the SDRAM read tokens' fields, the intake's arrival
+       stamp, the ports' time and byte counts, the walk's slice credit and
+       give-up count.
+     - medium
+     - They are held once. An upset there is not masked: a token tag upset
+       hands a response to the wrong context, whose key check then fails,
+       and a time upset shifts the age of the frames then in flight. This
+       matches the other data registers of the design.
+     - not yet covered, planned upset campaign on the netlist
+   * - 51
+     - Each policy lane computed a full syndrome for each of the four words
+       of a rule every cycle, about 3,000 LUTs over eight lanes.
+     - low
+     - A lane computes one syndrome over the XOR of the four words and a
+       parity of each, which finds one bad word among them and repeats the
+       scan after the repair. Errors that cancel need at least four upsets
+       in one rule between two scrub passes.
+     - make unit (policy testbench: single errors at one bit of two words
+       of one rule)

@@ -346,7 +346,7 @@ Bit   STATUS                                    Access
 10    sys domain in reset                       R
 11    bus domain in reset (reads 0)             R
 12    policy batch overflow seen                W1C
-13    voter disagreement seen (copies 0 and 1)  W1C
+13    reserved, reads 0                         R
 14    corrected error seen                      W1C
 15    hash key locked                           R
 ===== ========================================= ======
@@ -461,12 +461,10 @@ Address  Name                  Counts
 0x0301   POLICY_SCANS          policy scans
 0x0302   RAM_CORRECTED         single errors corrected in on-chip RAMs
 0x0303   RAM_UNCORRECTABLE     double errors in on-chip RAMs
-0x0304   TMR_MISMATCHES        cycles in which copies 0 and 1 of a voter
-                               disagreed
 0x0305   SCRUB_PASSES          block RAM scrub passes completed
 ======== ===================== ==============================================
 
-Addresses 0x0306 to 0x030F read 0.
+Addresses 0x0304 and 0x0306 to 0x030F read 0.
 
 RAM_CORRECTED and RAM_UNCORRECTABLE count one event when several RAMs of
 one clock domain report in the same cycle. This is a known limitation, so

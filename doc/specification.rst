@@ -33,26 +33,26 @@ Units and clocks
 ============================= ===== ================ ==== ================================================
 Unit                          Count Clock            EBRs Job
 ============================= ===== ================ ==== ================================================
-Port (``hs_port``)            4     rx_clk[p],       16   RGMII, MAC, FCS, parser, hash, 32 KB receive
+Port (``hs_port``)            4     rx_clk[p],       21   RGMII, MAC, FCS, parser, hash, 32 KB receive
                                     clk_sys,              ring, reorder buffer, NAT rewrite, ARP
                                     clk_flow
 SDRAM channel                 2     clk_sys,         4    SDR controller at 125 MHz, beat SECDED, bank
 (``hs_sdram_channel``)              clk_flow              scheduler, refresh, table initialization
-Flow arbiter                  2     clk_flow         4    request queue, 32 row locks, chaining, recent
+Flow arbiter                  2     clk_flow         12   request queue, 32 row locks, chaining, recent
 (``hs_flow_engine``)                                      records, alias steps, verdict release
 Flow datapath                 2     clk_flow         0    TCP state, sequence and window checks, timers,
 (``hs_flow_datapath``)                                    NAT fields
 Policy lane (``hs_policy``)   8     clk_flow         8    128 rules each, one rule a cycle
-Flood guard                   4     clk_flow         0    smoothed rates, half-open throttle, two
+Flood guard                   4     clk_flow         0    smoothed rates, half-open throttle, one
 (``hs_flood_guard``)                                      MULT18X18D each
-Aging walk and NAT pool       2     clk_flow         3    walk, expiry, scrub, bounds, pair check, port
+Aging walk and NAT pool       2     clk_flow         10   walk, expiry, scrub, bounds, pair check, port
                                                           bitmap
-Register bus and crossbar     1     clk_bus,         8    SPI slave, voted configuration, counters,
+Register bus and crossbar     1     clk_bus,         4    SPI slave, voted configuration, counters,
 (``hs_regbus``,                     clk_sys,              MDIO, 4x4 crossbar, descriptor and verdict
 ``hs_crossbar``)                    clk_flow              switches
 ============================= ===== ================ ==== ================================================
 
-The EBR column is per unit, 158 of the device's 208 in all. The clocks come
+The EBR column is per unit, 204 of the device's 208 in all (``make synth``). The clocks come
 from two PLLs because 90 MHz and 125 MHz have no common VCO frequency in
 the 400 to 800 MHz range.
 
@@ -330,8 +330,9 @@ given under "Flood guard" in the shared rules. A first packet asks the
 guard of its ingress port before it goes to the policy, and a refused one
 is dropped with ``FLOOD``. Both engines can ask the same guard in one
 cycle, and engine 0 is then served first. Each guard updates its three
-rates at the end of every interval with two MULT18X18D blocks, which takes
-8 cycles, so a ``GUARD_CYCLES`` value below 8 runs as 8.
+rates at the end of every interval with one MULT18X18D block, one rate
+after another, which takes 8 cycles, so a ``GUARD_CYCLES`` value below 8
+runs as 8.
 
 NAT ports
 ---------
@@ -619,10 +620,17 @@ domain that uses it, so every configuration value in use is voted. The
 SDRAM scheduler's bank heads are plain registers with a parity bit, loaded
 from the request store, which holds every queued header under SECDED. A
 head that fails its parity check is dropped and loaded again.
-Disagreements between copies 0 and 1 are counted. Comparing all three
-copies costs about one LUT a bit, about 16,000 LUTs over the design, and
-the two-copy compare costs half that while still seeing two of every
-three single upsets.
+Disagreements between copies are not counted, because even a compare of
+two copies costs about 0.6 LUT a bit. Registers that hold data rather than
+protocol state, such as the SDRAM read tokens' fields and the ports' time,
+are held once like the other data registers, so an upset there is not
+masked.
+
+In the flow arbiter the lock links of each lock entry, the next context
+and after step of each context and each context's lock are written and
+read by one port at a time. They are held in three distributed RAM copies
+with a voted read, and every word is written before each use. These
+copies carry no check bits yet and are not placed in separate regions.
 
 The flow arbiter's recent-record tags are a cache directory rather than
 control state, so each tag is held once in flip-flops with the (72,64)
@@ -637,7 +645,12 @@ Every RAM word carries SECDED, in block RAM and distributed RAM with the
 (72,64) code and in SDRAM with the beat code, which also covers the beat's
 address. A single error is corrected and counted. Every block RAM word is
 scrubbed within 100 ms by a background reader that rewrites corrected
-words, and the SDRAM is scrubbed by the aging walk once a second. A policy
+words, and the SDRAM is scrubbed by the aging walk once a second. Block
+RAMs whose words pass through and are rewritten within microseconds have
+no background reader: the ports' descriptor and verdict queues, the SDRAM
+channels' FIFOs and the walk's slice buffer. The flow arbiter's twelve
+block RAMs have none either, so an idle context's words can keep an upset
+for longer than 100 ms. A policy
 lane only checks its rule words in line, and when one has a single error
 it repeats the scan after the scrubber has rewritten the word.
 
@@ -658,11 +671,13 @@ receive ring       an error while the frame is sent ends it with TX_ER and a
 reorder buffer     the frame is dropped with ``ECC``
 recent records     the copy is discarded and the record read from the table
 recent-record tag  the tag is cleared and the record read from the table,
-                   after a single error as well
+                   after a single error as well, and the event is counted
+                   as corrected
 context RAM        the packet is dropped with ``ECC`` and its lock released
 context tables     the arbiter's per-context and per-lock fields in distributed
-                   RAM are used as read, with the event counted and the alarm
-                   raised
+                   and block RAM (the home-slot and primary-slot tables
+                   among them) are used as read, with the event counted and
+                   the alarm raised
 walk notes, bounds read as 15, so the row's bounds are not lowered in that pass
 policy rule        the rule acts as a deny rule that matches every packet
                    until it is written again, so no flow that it might have
@@ -933,17 +948,21 @@ two side by side (512 words).
 =========================== =============================================== ======= =====
 Unit                        Contents                                        Each    Total
 =========================== =============================================== ======= =====
-port                        ring, 4096 x 72 bits                            16      64
+port                        ring 4096 x 72 (16), reorder buffer (1),        21      84
+                            descriptor and verdict queues (2 each)
 SDRAM channel               request and response FIFOs, 72-bit words        4       8
-flow arbiter                recent records 128 x 72, context 160 x 72       4       8
+flow arbiter                context 256 x 72 (2), records 256 x 72 (2),     12      24
+                            recent records 128 x 72 (2), scanner keys (4),
+                            lookup fold and slot (1), primary slots (1)
 policy lane                 128 rules x 288 bits, read in one cycle         8       64
-aging walk and NAT pool     bitmap 504 x 72, walk notes and check queue     3       6
-register bus                176 counters x 72, crossing FIFOs               8       8
-total                                                                               158
+aging walk                  slice buffer 64 x 72, four words a write        8       16
+NAT pool                    bitmap 504 x 72                                 2       4
+register bus                counters and configuration store                4       4
+total                                                                               204
 =========================== =============================================== ======= =====
 
-That leaves 50 of 208 EBRs. The reorder buffers (128 x 72 bits each) and
-the smaller FIFOs use distributed RAM.
+That leaves 4 of 208 EBRs. The smaller FIFOs and context tables use
+distributed RAM.
 
 LUTs
 ~~~~
@@ -974,10 +993,10 @@ repeats the scan after correction, which keeps the correctors out of it.
 The total of about 61,100 is 73% of the device's 83,640 LUTs.
 
 These estimates did not hold. Synthesis of the whole design gives about
-133,000 LUT sites (a carry cell or distributed RAM cell counting two), 60%
-over the device, with the flow arbiters at about 29,300 each and the policy
-at 17,700. The per-unit figures and their causes are kept in the
-place-and-route record.
+104,400 LUT sites (a carry cell counting two and a distributed RAM cell
+six, as the packer counts them), 25% over the device, with the flow
+arbiters at about 20,900 each and the policy at 15,000. The per-unit
+figures and their causes are kept in the place-and-route record.
 
 The flow arbiter stays near its plan only with the lock keys in the
 context RAM. Triplicating the 104-bit keys of 32 entries would add
