@@ -195,6 +195,44 @@ Without the two arbiters the rest of the design is 74,364 LUT sites before clean
 flow arbiter at its planned size would leave the device nearly full. The area work continues, and
 the whole-design place and route waits for it.
 
+## Third area round
+
+A third round worked on every unit at once (records in the unit files, sections "third round" or
+"second round"). The disagreement compare of the triplicated registers went from the whole design
+(review row 48), the flow arbiter's single-reader control fields moved into triplicated distributed
+RAMs (row 49), registers holding data were taken out of triplication (row 50), and the policy checks
+its rule words through one shared syndrome a lane (row 51). The unit table now counts a DPR16X4 as
+six LUT sites, four of storage and two of its write-port slice, as nextpnr's packer does; the
+figures before the round are recounted that way. `make synth` on six processes:
+
+| Unit | LUT sites at 66f9e5a | LUT sites at 84bcb4c | FF at 66f9e5a | FF at 84bcb4c | EBR at 84bcb4c |
+|---|---|---|---|---|---|
+| Flow arbiter (each of 2) | 30,644 | 20,894 | 13,823 | 9,937 | 12 |
+| Policy | 17,682 | 14,980 | 4,498 | 4,433 | 64 |
+| Port (each of 4) | 6,683 | 5,070 | 5,007 | 4,557 | 21 |
+| Register bus | 6,107 | 5,764 | 6,006 | 5,915 | 4 |
+| SDRAM channel (each of 2) | 3,625 | 3,233 | 2,938 | 2,806 | 4 |
+| Aging walk (each of 2) | 3,906 | 3,146 | 879 | 841 | 8 |
+| Flood guards | 2,513 | 1,934 | 2,081 | 1,629 | 0 |
+| Flow datapath (each of 2) | 1,915 | 1,583 | 3,313 | 1,132 | 0 |
+| NAT pool (each of 2) | 1,030 | 871 | 397 | 366 | 2 |
+| hs_top glue | 2,253 | 2,014 | 1,622 | 1,618 | 0 |
+| Total of units | 137,571 | 104,399 | 76,935 | 61,987 | 204 |
+
+```
+check_tmr: 947 triplicated registers, 7071 bits, each in three copies
+TRELLIS_FF         61345 of  83640   73.3%
+TRELLIS_COMB      107167 of  83640  128.1%  OVER
+TRELLIS_RAMW         732 of  10455    7.0%
+DP16KD               204 of    208   98.1%
+```
+
+The packed design fell from 138,363 to 107,167 TRELLIS_COMB and from 76,289 to 61,345 flip-flops,
+and the block RAMs that took over flip-flop storage leave 4 of 208 free. It is still 28% over the
+device. No unit reached the target its engineer was given for this round; each record names the
+floor it met (the policy's 64 compares a cycle at half a carry cell a bit, the register bus's
+triplicated configuration copies, the arbiter's 32 context state machines and lock table).
+
 ## Place and route
 
 No whole-design place and route was possible. A static-placer run on the netlist of commit ad49484
@@ -263,9 +301,6 @@ placement): 44,731 copies in 15 units, 12,231 of them with their LUT and 397 fed
 regions filled to 0.78. The register bus has the largest copies (4,419 flip-flops each), and port 0
 was pushed to the bottom edge because its neighbours had taken the top rows first.
 
-The picture (`runs/placement.png`, drawn by `flow/placement_plot.py --copies` from the routed netlist
-of run 8) shows the three copies of the walk's triplicated registers in three columns of tiles.
-
 The walk alone reaches 36 to 43 MHz against the 90 MHz of clk_flow. Its worst path starts at the
 voted control state, reads a distributed RAM (`slice_ram`) and passes through 23 LUTs and 46 carry
 steps (run 7). That is a question for the RTL, not for the floorplan.
@@ -303,13 +338,59 @@ arcs were still to route, and a batch of 1,000 iterations took up to 450 s. The 
 before routing were 55.9 MHz for clk_sys, 29.1 MHz for clk_flow and clk_bus, and 61.8 to 83.5 MHz
 for the receive clocks.
 
+## Routability probe with stand-ins at 75%
+
+To learn what a fitting design must leave free, a probe netlist was made in a scratch copy that is
+not committed: commit 66f9e5a with the two flow arbiters and the policy replaced by stand-ins that
+fold every input bit into a register (1,024 bits for an arbiter, 512 for the policy) and drive every
+output from a bit of it, so that the units they feed keep their logic. The stand-ins wire inputs to
+outputs in a scattered order, which no real unit does, so they add congestion of their own. The
+netlist packs to 63,463 TRELLIS_COMB (75%), 47,044 flip-flops (56%) and 444 RAMW, with the real
+pins and clocks and no allow-fail option. A first probe that replaced only the arbiters packed to
+81,449 TRELLIS_COMB (97%), so the rest of the design at 66f9e5a already filled the device.
+
+| Run | Floorplan | Placement | Router | Result |
+|---|---|---|---|---|
+| P1 | yes | 10 min (SA 337 s), wirelength 690,398 | router1 | 285,000 arcs; after 139 min 33,700 arcs were still to route, with 1,000 iterations taking 10 to 50 s |
+| P2 | yes | as P1 | router2 | overused wires fell from 106,453 to 31,493 in seven iterations, then rose to 33,825 by the tenth; stopped |
+| P3 | no | 13 min (SA 627 s), wirelength 477,622 | router1 | routed in 1,679 s, about 43 minutes in all |
+
+Run P3 is the first design of this project routed on the device with its real pins. Its figures,
+which the stand-ins make optimistic for the missing units and pessimistic for their wiring:
+
+```
+ERROR: Max frequency for clock '$glbnet$event_clk[3]': 97.75 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$event_clk[2]': 99.71 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$event_clk[1]': 95.73 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock '$glbnet$event_clk[0]': 95.86 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock      '$glbnet$clk_bus': 51.08 MHz (PASS at 50.00 MHz)
+ERROR: Max frequency for clock     '$glbnet$clk_flow': 52.96 MHz (FAIL at 90.00 MHz)
+ERROR: Max frequency for clock      '$glbnet$clk_sys': 68.16 MHz (FAIL at 125.00 MHz)
+```
+
+The worst clk_sys path runs from the register bus's counter gather index to a pointer link's
+synchronizer in port 3, 3.38 ns of logic and 11.29 ns of routing. The worst clk_flow path (3.99 ns
+logic, 14.89 ns routing) starts in the aging walk's voted control state, as it did for the walk
+alone. Routing is three quarters of every failing path, so at this utilisation the clocks are
+decided by wire, not by logic depth.
+
+The picture (`runs/placement.png`, drawn by `flow/placement_plot.py` from the routed netlist of
+P3) shows the placer's choice without regions: the ports along the top pins, the SDRAM channels at
+the left and right banks, the flow engines below them and the register bus in the middle.
+
+The floorplan costs 45% more wire (690,398 against 477,622) and made routing at least five times
+slower: with the copies held in their bands, router1 had not finished after 139 minutes where it
+finished in 28 without them. The requirements place the copies in separate regions, so the floorplan
+stays, and a fitting design needs well under 75% of the LUT sites, or bands that keep a voter's three
+inputs closer, to route in a working day.
+
 ## Still open
 
 | Item | State | Reason |
 |---|---|---|
-| Whole-design place and route | not run | 168.7% of the LUT sites after the area work (commit 0550e1d), 221% before |
-| Every clock against its target | no figures | no placement |
+| Whole-design place and route | not run | 128.1% of the LUT sites at commit 84bcb4c (165.4% at 66f9e5a, 221% at ad49484) |
+| Every clock against its target | no figures for the real design | the stand-in probe P3 (75%) routed with every clock but clk_bus failing, routing three quarters of each worst path |
 | Hold | unchecked | nextpnr reports no hold analysis for ECP5 |
-| Floorplan on the whole design | fails | with it the static placer never finishes legalising trial B (88%), and HeAP finds no legal place for a copy's LUT; without it trial B places |
+| Floorplan on the whole design | places, routes slowly | the stand-in probe at 75% placed with the floorplan in 10 minutes, but router1 had 33,700 arcs left after 139 minutes and router2 diverged |
 | Seeds | not run | no placement |
 | `make pack` | fails | check_utilisation, as above |
