@@ -24,7 +24,7 @@ needs the tools of the `chip` machine image on PATH (yosys 0.69 with read_slang,
 |---|---|---|
 | Lint | `lint` | Verilator `-Wall` over the whole design, no warning allowed |
 | Reference model | `ref-check`, `reftest` | model formats against the RTL package, stress of table invariants, unit tests written from the specification |
-| Unit testbenches | `unit`, `unit-sdram` | SECDED codes, TMR registers, synchronizers, crossing FIFO, configuration handshake, pointer link, flood guards, flow datapath, policy, register bus, SDRAM channel |
+| Unit testbenches | `unit`, `unit-sdram` | SECDED codes, TMR registers, synchronizers, crossing FIFO, configuration handshake, pointer link, flood guards, flow datapath, policy and the SAT proof of its compare, register bus, a port's verdict path and descriptor crossing, SDRAM channel |
 | Testbench models | `tb-selftest` | PHY, SDRAM and SPI models each fail on a planted fault |
 | Top-level testbench | `test-short-ci` | short cases of the whole design against the reference model |
 | Pins | `pins` | every top-level port placed, bank and I/O standard as planned |
@@ -38,24 +38,26 @@ Longer runs are make targets outside CI: `make model` (Murphi protocol models), 
 
 ## Status
 
-Figures below come from commit e1577e9 (synthesis, packing and the test runs of the merged area
-work) unless a row names another record. Unit timing figures come from the out-of-context runs
+Figures below come from commit 84bcb4c (synthesis, packing and the test runs of the third area
+round) unless a row names another record. Unit timing figures come from the out-of-context runs
 recorded in `runs/`. The design is complete as RTL and runs end to end under the self-checking
-testbench, but after a round of area work on every unit it still needs 165.4% of the device's LUT
-sites, so no clock has a routed figure. The main work left is area, then timing.
+testbench, but after three rounds of area work it still needs 128.1% of the device's LUT sites, so
+the whole design has not been placed and no clock has a routed figure. Fitting the device is the
+target that three rounds have now missed; its best figure and what limits it are in the first open
+row. The main work left is area, then timing.
 
 ### Met
 
 | Item | Result | Where |
 |---|---|---|
-| Specification, interface, review table | committed, 47 review rows | `doc/` |
+| Specification, interface, review table | committed, 51 review rows | `doc/` |
 | Murphi models of the flow engine's ordering protocol | both pass (message model 916,095 states in 42 s, pipeline model 3,373,506 states in 148 s), seven planted faults caught | `runs/murphi.md` |
 | Bank scheduler cycle model, three mixes at 64-byte frames | bus use 58.3%, 63.2% and 47.7% against 70% usable | `runs/scheduler.md` |
 | Reference model and its tests | 5,586 checks pass, 337,021 format and stress checks pass | `make reftest`, `make ref-check` |
-| Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy, register bus, SDRAM channel), and 47 planted faults are caught | `make unit unit-sdram unit-selftest` |
+| Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy and its compare proof, register bus, port verdict path and descriptor crossing, SDRAM channel), and 49 planted faults are caught | `make unit unit-sdram unit-selftest` |
 | Top-level testbench, CI set | 15 of 16 cases pass, the other is a listed miss | `make test-short-ci` |
-| Whole-design synthesis | about 4 minutes on four processes, 803 triplicated registers (9,802 bits) found in three copies | `make synth`, `runs/pnr.md` |
-| Flip-flops | 76,289 of 83,640 (91.2%) after packing, down from 124,568 | `make pack` |
+| Whole-design synthesis | about 5 minutes on six processes, 947 triplicated registers (7,071 bits) found in three copies | `make synth`, `runs/pnr.md` |
+| Flip-flops and block RAMs | 61,345 of 83,640 flip-flops (73.3%) and 204 of 208 block RAMs after packing | `make pack` |
 | Pin plan | 191 ports placed, banks and I/O standards checked | `make pins`, `doc/interface.rst` |
 | Planted bugs | 3 of 3 caught (pin standard, SECDED loop bound, ACK edge) | `make mutation` |
 
@@ -63,18 +65,18 @@ sites, so no clock has a routed figure. The main work left is area, then timing.
 
 | Item | State | Limited by |
 |---|---|---|
-| Fit on the LFE5U-85F | packed 138,363 TRELLIS_COMB (165.4%, was 221%), block RAMs 160 of 208 | each flow arbiter is 29,300 LUT sites (plan 5,000), mostly its 2,116 triplicated bits with voters and compares, SECDED decoders and 64-bit staging registers; the policy is 17,682 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle; every triplicated bit costs about 1.5 LUTs. Per-unit figures are in `runs/pnr.md` |
-| Place and route, every clock, seeds | not run on the whole design, which does not fit. Trials with stand-in arbiters and policy (88% of the LUT sites) place, and neither router1 nor router2 got near a legal routing of them | `runs/pnr.md` |
-| Floorplan of the triplicated copies | the script now places every copy itself in bands two tiles wide, fixed, before the placer starts. On the 88% trial the static placer then finishes in 15.3 min (23.0 min without the floorplan) at 52% more wirelength, and `flow/check_regions.py`, run by `make pnr`, failed on the trial only on the 18 copies of `regbus.phy_reset_wait`, whose adder fed all three copies so the packer put them into one carry chain's slices (fixed in the RTL since, not yet placed again). HeAP fails on the fixed carry chains | `runs/floorplan.md`; nothing routed |
-| Unit timing alone (target a third over the clock) | datapath 128 MHz and guards 136 to 141 MHz meet 120 MHz; port clk_sys 124.8, rgmii_rxc 119.1 and clk_flow 123.2 MHz after the area work (one seed; 127 to 149 before) against 165, 165 and 120; SDRAM channel clk_sys 132 to 145 MHz against 165, clk_flow 131 to 139 against 120; policy does not route alone (placement estimates 55 to 56 MHz); aging walk 57.9 MHz and NAT pool 64.8 MHz alone against 120; the arbiter after its rework 27.6 MHz alone (20.5 MHz before) | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
-| Flow engine unit testbench | with seed 1, 3,307 checks pass and 7 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic, and in row_fairness_chain 3 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
-| Top-level testbench | one listed miss: in age_drop one frame took 40.030 us port to port against 40 us (40.014 us before the ring pointers crossed by handshake, commit d4ad732) | `tests/cases/known_misses.list` |
+| Fit on the LFE5U-85F | packed 107,167 TRELLIS_COMB (128.1%; 165.4% before this round, 221% before the first), missed by three area rounds | each flow arbiter is 20,900 LUT sites (plan 5,000), mostly its 32 context state machines, lock table and in-progress list with their voters, SECDED codecs and staging registers; the policy is 14,980 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle at half a carry cell a bit; a port is 5,070 (plan 4,000); the register bus 5,764 (plan 4,500), of which the triplicated configuration copies are 3,738 flip-flops and 1,246 voters. A stand-in probe shows that a design at 75% of the LUT sites routes without the floorplan but not in a working day with it, so the target for routing is well under 75%. Per-unit figures are in `runs/pnr.md` |
+| Place and route, every clock, seeds | not run on the whole design, which does not fit. A probe at 66f9e5a with stand-in arbiters and policy (75%) routed without the floorplan in 43 minutes, with clk_sys at 68.2 MHz, clk_flow at 53.0 MHz, the receive clocks at 95.7 to 99.7 MHz and clk_bus at 51.1 MHz (meets 50), routing about three quarters of each worst path | `runs/pnr.md` |
+| Floorplan of the triplicated copies | the script places every copy itself in bands two tiles wide, fixed. On the 75% probe the static placer finished in 10 minutes, but the floorplan added 45% of wire and router1 still had 33,700 of 285,000 arcs to route after 139 minutes; router2 diverged. The flow arbiter's triplicated RAM copies are not placed in regions at all | `runs/pnr.md`, `runs/floorplan.md` |
+| Unit timing alone (target a third over the clock) | datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 144.6 MHz against 165, clk_flow 134.3 against 120; policy placement estimates 52.6 to 54.0 MHz; aging walk 57.9 MHz and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before this round, not timed since | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
+| Flow engine unit testbench | with seed 1, 3,307 checks pass and 7 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
+| Top-level testbench | one listed miss: in age_drop 20 frames took longer than 40 us port to port, the worst 40.644 us (the same at 66f9e5a) | `tests/cases/known_misses.list` |
 | Four-state reset check | fails: the alarm pin is unknown from 6 us after reset. The counter block's flagged events are unknown from then on. Two sources were found: the bus domain's RAM events are unknown because the configuration store's block RAM is read before it is written (unknown in simulation, zero in the device), and one flow-domain pre-counter holds an unknown count from an unknown event soon after reset, whose source was not found | `make test-four-state` (10 minutes in Icarus) |
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
-| Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report; none exists yet | fit |
+| Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report of the real design; none exists yet | fit |
 | Fallback image and flash layout | specified, not built | |
-| RST-rate statistic of the flood guard | not started: due after the first release, and the second multiplier slot is kept free for it | |
+| RST-rate statistic of the flood guard | not started: due after the first release | |
 
 ### Known issues
 
@@ -95,8 +97,33 @@ sites, so no clock has a routed figure. The main work left is area, then timing.
   checks are not seen.
 - RAM-corrected and uncorrectable events of several RAMs in one clock domain in the same cycle are
   counted once.
-- Voters count disagreements between copies 0 and 1 only, so an upset of copy 2 is masked but not
-  counted.
+- Upsets of triplicated registers are masked but not counted (review row 48). STATUS bit 13 and
+  counter 0x0304 read 0.
+- The flow arbiter keeps its lock links, next contexts, after steps and each context's lock in three
+  distributed RAM copies with a voted read. They carry no check bits, against the requirement of
+  SECDED on every RAM word, and the floorplan does not place the copies in separate regions (review
+  row 49).
+- Registers that hold data are no longer triplicated (review row 50): the SDRAM read tokens' fields,
+  the intake's arrival stamp, the ports' time and byte counts and some of the walk's counters. An
+  upset of a token's tag hands a response to the wrong context, and a time upset shifts the age of
+  the frames then in flight.
+- The flow arbiter's twelve block RAMs have no background scrub, so an idle context's words can keep
+  an upset for more than 100 ms. The ports' descriptor and verdict queues, the SDRAM FIFOs and the
+  walk's slice buffer have none either, but their words are rewritten within microseconds.
+- A policy lane checks its four rule words through one syndrome over their XOR and a parity of each
+  (review row 51). Errors that cancel need at least four upsets in one rule between scrub passes.
+  Rule writes take 9 cycles instead of 6.
+- The policy's compare is built from hand-placed CCU2C cells. Simulation and lint use a model of the
+  cell written here, proven equal to yosys's cell model by `unit-policy-proof`, not against the
+  device. `hs_policy_chain.sv` also declares the cell's interface for synthesis, the one file with a
+  second module.
+- A double error in the ports' verdict queue now drops the frame with ECC at the take, and a single
+  error there is counted twice, at the queue and at the take.
+- The datapath takes a packet at most every 4 cycles, which the arbiter's feeder keeps (one every 8
+  at most); a simulation check stops the run otherwise.
+- The SDRAM bank heads' parity failures are reloaded but no longer counted.
+- The aging walk's slice buffer takes 8 block RAMs for 64 words of 72 bits, because its four-word
+  writes are split across memories. Only 4 of the device's 208 block RAMs are left.
 - The register bus's own copy of the configuration is in SECDED block RAM. A double error there is
   counted and raises the alarm, and the voted copies keep their last good value until the word is
   written again. An upset of its transfer register delays that group by one round, a few
@@ -111,8 +138,8 @@ sites, so no clock has a routed figure. The main work left is area, then timing.
 - The reference model still drops a packet with ECC when an uncorrectable read is met in an
   alias or undo step, where the specification now gives TABLE_FULL as the flow engine does. No
   CI case reaches that step.
-- The flow engine uses 6 block RAMs against 4 in the specification, and its recent-record lookup
-  tries one candidate chosen by a 16-bit key fold, so a fold collision costs a read.
+- The flow arbiter's recent-record lookup tries one candidate chosen by an 8-bit key fold, so a
+  fold collision (one in 256 within a window) costs a read.
 - The counter pre-counters are not triplicated, and neither is the register that carries the PHY
   reset wait's next count, so an upset there changes the 10 ms wait once.
 - `flow/check_regions.py` was seen to fail on its planted faults by hand, on the trial netlist.
@@ -122,7 +149,7 @@ sites, so no clock has a routed figure. The main work left is area, then timing.
 - The Verilator testbench cannot see unknown values, so X checks rely on the Icarus run.
 - 270 of the 1,771 three-bit address mismatches of the beat code decode as a corrected data error.
   This is inherent to the specified code.
-- The LFE5U-85F has 156 multipliers; the design uses 8, the flood guards' own.
+- The LFE5U-85F has 156 multipliers; the design uses 4, one for each flood guard.
 
 ## Layout
 
