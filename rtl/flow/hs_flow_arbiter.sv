@@ -312,9 +312,15 @@ module hs_flow_arbiter
 
   // The links of each lock entry, and the next context and after step of
   // each context, are written and read by one port each, so they are held
-  // in triplicated RAMs. A context has a next in its chain exactly when it
-  // is not its lock's tail, so that flag is not stored. A context's lock
-  // has one writer and a RAM for each of its six readers.
+  // in triplicated RAMs with check bits. A context has a next in its chain
+  // exactly when it is not its lock's tail, so that flag is not stored. A
+  // context's lock has one writer and a RAM for each of its five readers.
+  //
+  // These words are not scrubbed by a walk. Every word is written before
+  // each use, as noted at each writer, so an upset lasts at most until the
+  // entry is next taken. An uncorrectable read is a double error in control
+  // state. It raises the RAM event, which drives the alarm, and the voted
+  // word is used as read.
   index_t     agent_lock_read, lookup_lock, scan_lock, feed_next_lock, take_lock;
   logic       lock_link_write;
   index_t     lock_link_index, lock_link_address;
@@ -324,18 +330,22 @@ module hs_flow_arbiter
   index_t     next_value, agent_next;
   after_t     after_value, agent_after;
   logic [2:0] agent_after_bits;
+  logic [2:0] link_used, link_corrected, link_uncorrectable;
 
   hs_arbiter_tmr_ram #(.WIDTH($bits(lock_link_t))) lock_link_ram (
     .clk, .write(lock_link_write), .write_address(lock_link_index), .write_data(lock_link_new),
-    .read_address(lock_link_address), .read_data(op_entry)
+    .read_address(lock_link_address), .read_data(op_entry),
+    .read_corrected(link_corrected[0]), .read_uncorrectable(link_uncorrectable[0])
   );
   hs_arbiter_tmr_ram #(.WIDTH($bits(index_t))) next_ram (
     .clk, .write(next_write), .write_address(next_index), .write_data(next_value),
-    .read_address(misc_q.agent), .read_data(agent_next)
+    .read_address(misc_q.agent), .read_data(agent_next),
+    .read_corrected(link_corrected[1]), .read_uncorrectable(link_uncorrectable[1])
   );
   hs_arbiter_tmr_ram #(.WIDTH($bits(after_t))) after_ram (
     .clk, .write(after_write), .write_address(after_index), .write_data(after_value),
-    .read_address(misc_q.agent), .read_data(agent_after_bits)
+    .read_address(misc_q.agent), .read_data(agent_after_bits),
+    .read_corrected(link_corrected[2]), .read_uncorrectable(link_uncorrectable[2])
   );
   assign agent_after = after_t'(agent_after_bits);
 
@@ -2627,6 +2637,8 @@ module hs_flow_arbiter
 
   // A context's after step is read only at its release, which always
   // follows a finish, so every finish writes it and nothing else needs to.
+  // A context's next is read only while it is not its lock's tail, and the
+  // context that queued or chained behind it wrote it on joining.
   assign next_write  = tail_we;
   assign next_index  = request_tail;
   assign next_value  = op_agent;
@@ -2634,25 +2646,28 @@ module hs_flow_arbiter
   assign after_index = handler_ctx;
   assign after_value = finish_after;
 
+  // A context's lock is written at every request that it wins or queues
+  // on, and is read only by a context that has made such a request since
+  // it was taken, as a lockless alias lookup never reaches the scan's lock
+  // words, the feeder or the handler.
   localparam int LOCK_READS = 5;
-  index_t lock_read_address [LOCK_READS];
-  index_t lock_read_data    [LOCK_READS];
-  assign lock_read_address = '{op_agent, lookup_ctx, scan_ctx, feed_next, take_ctx};
+  logic [LOCK_READS-1:0][4:0] lock_read_address, lock_read_data;
+  logic [LOCK_READS-1:0]      lock_used, lock_corrected, lock_uncorrectable;
+  assign lock_read_address = {take_ctx, feed_next, scan_ctx, lookup_ctx, op_agent};
 
-  for (genvar r = 0; r < LOCK_READS; r++) begin : lock_read
-    hs_arbiter_tmr_ram #(.WIDTH($bits(index_t))) ctx_lock_ram (
-      .clk, .write(agent_we && s3_request), .write_address(op_agent), .write_data(agent_lock),
-      .read_address(lock_read_address[r]), .read_data(lock_read_data[r])
-    );
-  end
+  hs_arbiter_tmr_ram #(.WIDTH($bits(index_t)), .READS(LOCK_READS)) ctx_lock_ram (
+    .clk, .write(agent_we && s3_request), .write_address(op_agent), .write_data(agent_lock),
+    .read_address(lock_read_address), .read_data(lock_read_data),
+    .read_corrected(lock_corrected), .read_uncorrectable(lock_uncorrectable)
+  );
 
   always_comb
     for (int i = 0; i < CONTEXTS; i++) begin
 `ifdef VERILATOR
       ctx_q[i] = '{state: ctl_q[i].state, phase: ctl_q[i].phase,
-                   lock: (lock_read[0].ctx_lock_ram.copy0[i] & lock_read[0].ctx_lock_ram.copy1[i])
-                       | (lock_read[0].ctx_lock_ram.copy1[i] & lock_read[0].ctx_lock_ram.copy2[i])
-                       | (lock_read[0].ctx_lock_ram.copy0[i] & lock_read[0].ctx_lock_ram.copy2[i])};
+                   lock: index_t'((ctx_lock_ram.copy0[i] & ctx_lock_ram.copy1[i])
+                                | (ctx_lock_ram.copy1[i] & ctx_lock_ram.copy2[i])
+                                | (ctx_lock_ram.copy0[i] & ctx_lock_ram.copy2[i]))};
 `else
       ctx_q[i] = ctl_q[i];
 `endif
@@ -2663,6 +2678,12 @@ module hs_flow_arbiter
   assign scan_lock       = lock_read_data[2];
   assign feed_next_lock  = lock_read_data[3];
   assign take_lock       = lock_read_data[4];
+
+  // a read counts toward the RAM events only in the cycle its word is used
+  assign lock_used = {handler_start_result || handler_start_job, feed_start,
+                      scan_valid && scan_phase != PH_LOCKLESS, lookup_go, s3_release && op_agent != WALK};
+  assign link_used = {s3_release && op_agent != WALK, s3_release && op_agent != WALK && op_entry.tail != op_agent,
+                      s3 && (misc_q.is_release || misc_q.match)};
 
 `ifdef VERILATOR
   always_ff @(posedge clk) begin
@@ -2682,6 +2703,8 @@ module hs_flow_arbiter
     for (int e = 0; e < CONTEXTS; e++)
       lock_load[e] = (s3_lock_place || s3_lock_clear) && s3_lock_index == index_t'(e);
 
+  // A lock entry's links are read only while the entry is valid or held,
+  // and taking a free entry writes all of them.
   assign lock_link_write = s3_lock_we;
   assign lock_link_index = s3_lock_index;
   assign lock_link_new   = s3_lock_new;
@@ -2898,9 +2921,10 @@ module hs_flow_arbiter
     events_d[7]  = scan_valid && scan_resp.uncorrectable;
     events_d[8]  = (feed_gathering && (ctx_word.corrected || rec_word.corrected)) || (rrb_busy && rrb_beat != 3'd0 && rrb_error && !rrb_read_met_write)
                 || (misc_q.stage == OP_S1 && lock_key_entry.corrected) || table_corrected
-                || copy_tag_error;
+                || copy_tag_error || |(lock_used & lock_corrected) || |(link_used & link_corrected);
     events_d[9]  = (feed_gathering && (ctx_word.uncorrectable || rec_word.uncorrectable))
-                || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable;
+                || (misc_q.stage == OP_S1 && lock_key_entry.uncorrectable) || table_uncorrectable
+                || |(lock_used & lock_uncorrectable) || |(link_used & link_uncorrectable);
     events_d[11] = resp_take && resp.epoch != epoch;
     events_d[12] = verdict_pop && verdict.reason == REASON_TABLE_FULL;
     events_d[13] = issue_accepted;
