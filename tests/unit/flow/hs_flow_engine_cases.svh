@@ -1168,6 +1168,84 @@
     context_table_error("lock_lookup_double_error", 1, 1, 16'd613);
   endtask
 
+  // ------------------------------------------------------------------ errors in the arbiter's triplicated RAMs
+
+  // While a first packet waits for the policy, its context's lock word and its lock entry's links
+  // are upset in the RAM copies: a data bit in one copy (outvoted, no event), the same data bit in
+  // two copies (the voted word is corrected), or two check bits in two copies (uncorrectable, the
+  // data still right). Every read of both words after the upset is one the packet makes.
+  task automatic lock_ram_error(string name, int mode, logic [15:0] remote_port);
+    logic [31:0] ip, remote_ip;
+    logic [15:0] port;
+    flow_key_t key;
+    int tag, row, corrected, uncorrectable, first;
+    longint start;
+    start_case(name);
+    remote_ip = REMOTE | 32'h0000_7777;
+    if (!fresh_flow(ROW_TABLES, remote_port, ip, port)) return;
+    key = make_desc_key(udp(0, ip, port, remote_ip, remote_port));
+    policy_hold = 1;
+    first = accepted.size();
+    send(udp(0, ip, port, remote_ip, remote_port));
+    start = cycle;
+    while (!policy_tag_of.exists(key_text(key)) && cycle - start < 20000) @(posedge clk);
+    if (!policy_tag_of.exists(key_text(key))) begin
+      check(0, $sformatf("%s: setup, the first packet never asked the policy", case_name));
+      policy_hold = 0;
+      finish_case();
+      return;
+    end
+    wait_cycles(50);
+    tag = policy_tag_of[key_text(key)];
+    row = int'(dut.arbiter.ctx_q[tag].lock);
+    corrected = arbiter_corrected;
+    uncorrectable = arbiter_uncorrectable;
+    // lock word: data 4:0, check 9:5; links: holder's low bit 11, check 21:16
+    case (mode)
+      0: begin
+        dut.arbiter.ctx_lock_ram.copy1[tag][0]  = ~dut.arbiter.ctx_lock_ram.copy1[tag][0];
+        dut.arbiter.lock_link_ram.copy2[row][11] = ~dut.arbiter.lock_link_ram.copy2[row][11];
+      end
+      1: begin
+        dut.arbiter.ctx_lock_ram.copy0[tag][0]  = ~dut.arbiter.ctx_lock_ram.copy0[tag][0];
+        dut.arbiter.ctx_lock_ram.copy2[tag][0]  = ~dut.arbiter.ctx_lock_ram.copy2[tag][0];
+        dut.arbiter.lock_link_ram.copy0[row][11] = ~dut.arbiter.lock_link_ram.copy0[row][11];
+        dut.arbiter.lock_link_ram.copy1[row][11] = ~dut.arbiter.lock_link_ram.copy1[row][11];
+      end
+      default: begin
+        for (int b = 5; b <= 6; b++) begin
+          dut.arbiter.ctx_lock_ram.copy0[tag][b] = ~dut.arbiter.ctx_lock_ram.copy0[tag][b];
+          dut.arbiter.ctx_lock_ram.copy1[tag][b] = ~dut.arbiter.ctx_lock_ram.copy1[tag][b];
+        end
+        for (int b = 16; b <= 17; b++) begin
+          dut.arbiter.lock_link_ram.copy1[row][b] = ~dut.arbiter.lock_link_ram.copy1[row][b];
+          dut.arbiter.lock_link_ram.copy2[row][b] = ~dut.arbiter.lock_link_ram.copy2[row][b];
+        end
+      end
+    endcase
+    policy_hold = 0;
+    settle();
+    corrected = arbiter_corrected - corrected;
+    uncorrectable = arbiter_uncorrectable - uncorrectable;
+    $display("  context %0d lock %0d: %0d corrected and %0d uncorrectable RAM events", tag, row, corrected,
+             uncorrectable);
+    expect_that("lock_ram_error_handled", accepted.size() - first == 1 && accepted[first].has_verdict &&
+                                        accepted[first].verdict.forward,
+                $sformatf("%s: the packet was not forwarded as without the error", case_name));
+    expect_that("lock_ram_error_counted", mode == 0 ? corrected == 0 && uncorrectable == 0 :
+                                        mode == 1 ? corrected >= 1 && uncorrectable == 0 : uncorrectable >= 1,
+                $sformatf("%s: %0d corrected and %0d uncorrectable RAM events, expected %s", case_name, corrected,
+                          uncorrectable, mode == 0 ? "none" : mode == 1 ? "a corrected one alone"
+                                                                        : "an uncorrectable one"));
+    finish_case();
+  endtask
+
+  task automatic case_lock_ram_errors();
+    lock_ram_error("lock_ram_one_copy", 0, 16'd620);
+    lock_ram_error("lock_ram_two_copies", 1, 16'd621);
+    lock_ram_error("lock_ram_two_copies_double", 2, 16'd622);
+  endtask
+
   // ------------------------------------------------------------------ run
 
   task automatic run_cases(string only);
@@ -1188,4 +1266,5 @@
     if (only == "" || only == "chain_after_refusal") case_chain_after_refusal();
     if (only == "" || only == "chain_after_invalidation") case_chain_after_invalidation();
     if (only == "" || only == "context_table_errors") case_context_table_errors();
+    if (only == "" || only == "lock_ram_errors") case_lock_ram_errors();
   endtask
