@@ -498,3 +498,80 @@ another flow in the window passes the search once in 256 instead of once in 65,5
 copy then fails the key check and the packet reads the table. The new tables start with the
 simulator's random values, as the testbench zeroes only the tables it knows by name, and a read
 of them is counted only after its word is written.
+
+## Check bits on the triplicated RAMs
+
+### Cause
+
+At integ-3 (84bcb4c) the lock links of each lock entry, the next context and after step of each
+context and the lock of each context sat in triplicated distributed RAMs without check bits,
+while every RAM word must carry the (72,64) SECDED code. The arbiter took 18,684 LUT4, 133 CCU2C,
+324 DPR16X4, 9,937 flip-flops and 12 EBR, 20,894 LUT sites with six a DPR16X4.
+
+### Fix
+
+- Every copy of `hs_arbiter_tmr_ram` stores the data and its check bits. The upper data bits
+  are zero, as in the other narrow words, and the check bits that no data bit in use reaches
+  are not stored. That leaves 6 check bits over the 16 bits of a lock entry's links, 5 over a
+  5-bit context index and 4 over a 3-bit after step.
+- Each read port votes the three copies bit by bit and decodes the voted word once, over the
+  stored columns alone. A syndrome naming a bit the word does not hold is uncorrectable.
+- The five RAMs of the context locks share their write, so they are now one instance with five
+  read ports and one encoder. Yosys still builds a copy of each RAM for each read port.
+- A read counts toward RAM events 8 and 9 only in the cycle its word is used: the lock entry
+  in the update stage of a release or of a request that found the row, the next context at a
+  release that is not its lock's tail, the after step at every release of a context, and a
+  context's lock at the release, the lookup, a scan of a locked phase, the feeder's start and
+  the handler's start.
+- An uncorrectable read raises event 9, which drives the alarm, and the arbiter goes on with
+  the voted word as read. This is a double error in control state.
+
+The words are not scrubbed by a walk. Each is written before each use, so an upset lasts at
+most until its entry is next taken. A lock entry's links are written when a free entry is
+taken and at every operation on it, a context's next when another request joins behind it, its
+after step at every finish, and its lock at every request it wins or queues on. A lockless
+alias lookup never reads its context's lock.
+
+### Results
+
+| Commit | Change | LUT4 | CCU2C | DPR16X4 | FF | EBR | LUT sites |
+|---|---|---|---|---|---|---|---|
+| 84bcb4c | integ-3, before | 18,684 | 133 | 324 | 9,937 | 12 | 20,894 |
+| 656e34b | check bits on every copy, voted reads decoded | 19,036 | 136 | 378 | 9,937 | 12 | 21,576 |
+
+LUT sites count a CCU2C as two and a DPR16X4 as six. The 54 DPR16X4 are the third column of
+each 10-bit copy and the wider lock links and after steps (324 LUT sites), and the remaining 358
+are the eight decoders, the voters of the check bits and one encoder for each of the four RAMs.
+
+    unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
+    engines[0].engine.arbiter       19036      136      378     9937       12        0     21576       76
+
+### Tests
+
+| Test | Before (84bcb4c) | After (656e34b) |
+|---|---|---|
+| `make lint` | clean | clean |
+| `make unit-flow` (seed 1) | 3,307 passed, 7 failed | 3,319 passed, 7 failed |
+| `make test-short-ci JOBS=3` | not run at 84bcb4c | 15 passed, age_drop a listed miss (40,030 ns) |
+
+The seven failing checks are those of integ-3. Up to the new cases the run log is the same line
+for line. The new case lock_ram_errors upsets a context's lock word and its lock entry's links
+while the packet waits for the policy: a data bit in one copy (no event), the same data bit in
+two copies (3 corrected reads) and two check bits in two copies (3 uncorrectable reads), and the
+packet is forwarded each time.
+
+Faults were planted in copies of 656e34b that were not committed, each run on lock_ram_errors
+alone:
+
+- With the decoder taken out (the voted word used as read, no event), lock_ram_two_copies
+  counted no event and left two slots of the table different from the model, and the next case
+  timed out.
+- With the vote taken out (copy 1 read alone), lock_ram_one_copy counted 3 corrected reads
+  where none were expected.
+
+### Not done
+
+No timing run was made. The lock port's update stage now reads a context's lock, decodes it,
+reads the lock entry with it and decodes that, and encodes the new links for the write, about
+eight LUT levels more than before in a unit that routed far below its clock. An upset in a
+word that is not in use is never counted, because the word is rewritten before it is next read.
