@@ -65,10 +65,12 @@ module hs_arbiter_tmr_ram
       .a(copy0[read_address[r]]), .b(copy1[read_address[r]]), .c(copy2[read_address[r]]), .y(voted)
     );
 
-    // decode over the stored columns alone
+    // Decode over the stored columns alone. A syndrome equals a column
+    // exactly when it has the column's weight and all of its bits.
     assign syndrome = 8'(voted[WORD-1:WIDTH]) ^ secded72_check(64'(voted[WIDTH-1:0]));
     always_comb
-      for (int j = 0; j < WIDTH; j++) flip[j] = syndrome == COLUMN[j];
+      for (int j = 0; j < WIDTH; j++)
+        flip[j] = (syndrome & COLUMN[j]) == COLUMN[j] && $countones(syndrome) == $countones(COLUMN[j]);
 
     assign read_data[r]          = voted[WIDTH-1:0] ^ flip;
     assign read_corrected[r]     = (|flip) || ($countones(syndrome) == 1);

@@ -435,15 +435,21 @@ module hs_flow_arbiter
   // A word with fewer than 64 data bits is decoded over its own columns, and
   // a syndrome naming a bit the word does not hold counts as uncorrectable.
   // This leaves out most of the syndrome compares of the full decoder.
+  // A syndrome equals a column exactly when it has the column's weight and
+  // all of its bits, so a bit takes an AND of its column's bits and a weight
+  // flag shared by the word instead of a full compare.
   function automatic secded72_result_t narrow_decode(logic [71:0] word, int width);
     secded72_result_t result;
     logic [7:0]       syndrome;
-    logic             found;
+    logic             found, weight3, weight5;
     syndrome    = word[71:64] ^ secded72_check(word[63:0]);
+    weight3     = $countones(syndrome) == 3;
+    weight5     = $countones(syndrome) == 5;
     found       = 1'b0;
     result.data = word[63:0];
     for (int j = 0; j < 64; j++)
-      if (j < width && syndrome == COLUMN[j]) begin
+      if (j < width && (syndrome & COLUMN[j]) == COLUMN[j]
+          && (($countones(COLUMN[j]) == 3) ? weight3 : weight5)) begin
         result.data[j] = ~word[j];
         found          = 1'b1;
       end
@@ -476,7 +482,7 @@ module hs_flow_arbiter
   function automatic key_entry_t key_decode(logic [119:0] word);
     secded72_result_t low, high;
     key_entry_t       entry;
-    low   = secded72_decode(word[71:0]);
+    low   = narrow_decode(word[71:0], 64);
     high  = narrow_decode({word[119:112], 24'd0, word[111:72]}, 40);
     entry.key           = {high.data[39:0], low.data};
     entry.corrected     = low.corrected || high.corrected;
@@ -547,8 +553,8 @@ module hs_flow_arbiter
 
   secded72_result_t ctx_word, rec_word;
   logic             rrb_read_met_write;
-  assign ctx_word = secded72_decode(ctx_ram_read);
-  assign rec_word = secded72_decode(rec_ram_read);
+  assign ctx_word = narrow_decode(ctx_ram_read, 64);
+  assign rec_word = narrow_decode(rec_ram_read, 64);
 
   // A recent record is only checked. A word with an error spoils the copy,
   // which then reads the table, and the record RAM takes the words with
