@@ -1173,13 +1173,16 @@
   // While a first packet waits for the policy, its context's lock word and its lock entry's links
   // are upset in the RAM copies: a data bit in one copy (outvoted, no event), the same data bit in
   // two copies (the voted word is corrected), or two check bits in two copies (uncorrectable, the
-  // data still right). Every read of both words after the upset is one the packet makes.
+  // data still right). The packet reads the two words at most four times (the feeder, the handler
+  // and the release), and the lock word stays upset after the packet leaves, so a read counted
+  // while its word is not in use shows as more events.
   task automatic lock_ram_error(string name, int mode, logic [15:0] remote_port);
     logic [31:0] ip, remote_ip;
     logic [15:0] port;
     flow_key_t key;
     int tag, row, corrected, uncorrectable, first;
     longint start;
+    string wanted;
     start_case(name);
     remote_ip = REMOTE | 32'h0000_7777;
     if (!fresh_flow(ROW_TABLES, remote_port, ip, port)) return;
@@ -1232,11 +1235,14 @@
     expect_that("lock_ram_error_handled", accepted.size() - first == 1 && accepted[first].has_verdict &&
                                         accepted[first].verdict.forward,
                 $sformatf("%s: the packet was not forwarded as without the error", case_name));
+    if (mode == 0) wanted = "none";
+    else if (mode == 1) wanted = "1 to 4 corrected alone";
+    else wanted = "1 to 4 uncorrectable";
     expect_that("lock_ram_error_counted", mode == 0 ? corrected == 0 && uncorrectable == 0 :
-                                        mode == 1 ? corrected >= 1 && uncorrectable == 0 : uncorrectable >= 1,
+                                        mode == 1 ? corrected inside {[1:4]} && uncorrectable == 0
+                                                  : uncorrectable inside {[1:4]},
                 $sformatf("%s: %0d corrected and %0d uncorrectable RAM events, expected %s", case_name, corrected,
-                          uncorrectable, mode == 0 ? "none" : mode == 1 ? "a corrected one alone"
-                                                                        : "an uncorrectable one"));
+                          uncorrectable, wanted));
     finish_case();
   endtask
 

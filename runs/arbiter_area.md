@@ -538,40 +538,57 @@ alias lookup never reads its context's lock.
 |---|---|---|---|---|---|---|---|
 | 84bcb4c | integ-3, before | 18,684 | 133 | 324 | 9,937 | 12 | 20,894 |
 | 656e34b | check bits on every copy, voted reads decoded | 19,036 | 136 | 378 | 9,937 | 12 | 21,576 |
+| 42525df | decoders by column bits and syndrome weight | 18,664 | 139 | 378 | 9,937 | 12 | 21,210 |
 
 LUT sites count a CCU2C as two and a DPR16X4 as six. The 54 DPR16X4 are the third column of
 each 10-bit copy and the wider lock links and after steps (324 LUT sites), and the remaining 358
 are the eight decoders, the voters of the check bits and one encoder for each of the four RAMs.
 
+To win part of it back, every decoder of the arbiter now finds the bit to correct without a full
+compare of the syndrome. A syndrome equals a column exactly when it has the column's weight and
+all of the column's bits, so each data bit takes an AND of its column's three (or five) syndrome
+bits and a weight flag shared by the word. The context, record and low key words, which used
+the full decoder of the package, go through the arbiter's narrow decoder with all 64 columns,
+which gives the same results. Counting fine gates before LUT mapping, the narrow decoders' bit
+compares had been 1,318 of 40,563. The last step saved 372 LUT4, and the unit is 316 LUT sites
+above integ-3.
+
     unit                             LUT4    CCU2C  DPR16X4       FF      EBR      DSP LUT sites  seconds
-    engines[0].engine.arbiter       19036      136      378     9937       12        0     21576       76
+    engines[0].engine.arbiter       18664      139      378     9937       12        0     21210      108
 
 ### Tests
 
-| Test | Before (84bcb4c) | After (656e34b) |
+| Test | Before (84bcb4c) | After |
 |---|---|---|
 | `make lint` | clean | clean |
-| `make unit-flow` (seed 1) | 3,307 passed, 7 failed | 3,319 passed, 7 failed |
-| `make test-short-ci JOBS=3` | not run at 84bcb4c | 15 passed, age_drop a listed miss (40,030 ns) |
+| `make unit-flow` (seed 1) | 3,307 passed, 7 failed | 3,319 passed, 7 failed (656e34b and 42525df) |
+| `make test-short-ci JOBS=3` | not run at 84bcb4c | 15 passed, age_drop a listed miss (40,030 ns), at 656e34b and 42525df |
 
 The seven failing checks are those of integ-3. Up to the new cases the run log is the same line
 for line. The new case lock_ram_errors upsets a context's lock word and its lock entry's links
 while the packet waits for the policy: a data bit in one copy (no event), the same data bit in
 two copies (3 corrected reads) and two check bits in two copies (3 uncorrectable reads), and the
-packet is forwarded each time.
+packet is forwarded each time. The packet reads the two words at most four times, so the case
+expects one to four events. The RAM copies start with the simulator's random values, and the
+other cases counted exactly the RAM events they counted before, so no counted read met a word
+that was never written.
 
-Faults were planted in copies of 656e34b that were not committed, each run on lock_ram_errors
-alone:
+Faults were planted in copies of the design that were not committed (656e34b for the first two,
+42525df with the final bounds of the case for the third), each run on lock_ram_errors alone:
 
 - With the decoder taken out (the voted word used as read, no event), lock_ram_two_copies
   counted no event and left two slots of the table different from the model, and the next case
   timed out.
 - With the vote taken out (copy 1 read alone), lock_ram_one_copy counted 3 corrected reads
   where none were expected.
+- With every read counted, used or not, the three cases counted 753, 1,173 and 640 events, most
+  of them uncorrectable reads of words that were never written.
 
 ### Not done
 
 No timing run was made. The lock port's update stage now reads a context's lock, decodes it,
 reads the lock entry with it and decodes that, and encodes the new links for the write, about
 eight LUT levels more than before in a unit that routed far below its clock. An upset in a
-word that is not in use is never counted, because the word is rewritten before it is next read.
+word that is not in use is never counted, because the word is rewritten before it is next read. The
+full decoder and the beat decoder of the SECDED package could find their bit the same way, which
+was not tried outside the arbiter.
