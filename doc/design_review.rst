@@ -526,16 +526,15 @@ wrong, and low when a figure changes and the design does not.
        flip-flops, a voter, a hold multiplexer and a share of a 32-way read
        multiplexer, about 3,700 LUT sites an arbiter.
      - high
-     - These fields are held in three distributed RAM copies with a voted
-       read, and every word is written before it is read in each use. The
-       copies carry no check bits, so the requirement of SECDED on every
-       RAM word is not met for them, and they are not placed in separate
-       regions. Open: check bits over the voted word and region
-       constraints for the copies.
-     - - make unit-flow (a planted inversion of copy 0 left every check
-         unchanged)
-       - not yet covered: an upset of a RAM copy in the flow engine
-         testbench, and the region check
+     - These fields are held in three distributed RAM copies, each word
+       with the (72,64) check bits its data can set. A read votes the
+       copies and decodes the voted word, and every word is written before
+       it is read in each use. Open: the copies are not placed in separate
+       regions.
+     - - make unit-flow, case lock_ram_errors (one copy upset: no event;
+         one bit in two copies: corrected; two check bits in two copies:
+         uncorrectable, the packet forwarded each time)
+       - not yet covered: the region check of the RAM copies
    * - 50
      - Registers that hold data rather than protocol state were
        triplicated: the SDRAM read tokens' fields, the intake's arrival

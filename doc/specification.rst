@@ -628,9 +628,15 @@ masked.
 
 In the flow arbiter the lock links of each lock entry, the next context
 and after step of each context and each context's lock are written and
-read by one port at a time. They are held in three distributed RAM copies
-with a voted read, and every word is written before each use. These
-copies carry no check bits yet and are not placed in separate regions.
+read by one port at a time. They are held in three distributed RAM copies,
+each word with the check bits of the (72,64) code that its data bits can
+set. A read votes the three copies bit by bit and decodes the voted word,
+so an upset copy is outvoted and a bit hit in two copies is still
+corrected. A corrected or uncorrectable read is counted only in the cycle
+its word is used, and an uncorrectable one raises the alarm while the
+arbiter goes on with the voted word. Every word is written before each
+use, which is its scrub. The copies are not yet placed in separate
+regions.
 
 The flow arbiter's recent-record tags are a cache directory rather than
 control state, so each tag is held once in flip-flops with the (72,64)

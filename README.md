@@ -100,9 +100,9 @@ row. The main work left is area, then timing.
 - Upsets of triplicated registers are masked but not counted (review row 48). STATUS bit 13 and
   counter 0x0304 read 0.
 - The flow arbiter keeps its lock links, next contexts, after steps and each context's lock in three
-  distributed RAM copies with a voted read. They carry no check bits, against the requirement of
-  SECDED on every RAM word, and the floorplan does not place the copies in separate regions (review
-  row 49).
+  distributed RAM copies with check bits, a voted read and one decoder. The floorplan does not place
+  these copies in separate regions (review row 49), and an uncorrectable read of one of them is
+  counted and raises the alarm while the arbiter goes on with the voted word.
 - Registers that hold data are no longer triplicated (review row 50): the SDRAM read tokens' fields,
   the intake's arrival stamp, the ports' time and byte counts and some of the walk's counters. An
   upset of a token's tag hands a response to the wrong context, and a time upset shifts the age of

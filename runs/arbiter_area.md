@@ -592,3 +592,20 @@ eight LUT levels more than before in a unit that routed far below its clock. An 
 word that is not in use is never counted, because the word is rewritten before it is next read. The
 full decoder and the beat decoder of the SECDED package could find their bit the same way, which
 was not tried outside the arbiter.
+
+## Timing after the third round
+
+The arbiter of commit 84bcb4c (both sides of the third round, before the check bits) was placed and
+routed alone from its unit netlist of `make synth`, as before (`nextpnr-ecp5 --out-of-context
+--placer static --seed 1`, clk at 120 MHz). It packs to 21,072 TRELLIS_COMB, 9,937 flip-flops, 324
+RAMW and 12 EBR, and routed at 28.05 MHz against 27.62 MHz after the first round:
+
+    ERROR: Max frequency for clock 'clk': 28.05 MHz (FAIL at 120.00 MHz)
+    Info:   clk-to-q  0.40  0.40 Source ctx_entry[22].ctl_reg.copy2.value_TRELLIS_FF_Q_2.Q
+    Info: 5.97 ns logic, 29.68 ns routing
+
+The worst path starts at a context's voted state, passes 30 LUTs and ends at an address input of
+the fold table's distributed RAM. Routing is 83% of it. The area work moved logic around but did not
+shorten the context state machines' next-state cones, so the unit stays a quarter of its clock. The
+check bits added since put about eight more LUT levels into the lock port's last stage, which was
+not timed.
