@@ -485,6 +485,10 @@ module hs_flow_arbiter
 
   (* ram_style = "logic" *) logic [7:0] rrb_fold [CONTEXTS];
 
+  // The walk's lock reads the key of its own context, which is never
+  // written. Distributed RAM starts at zero, a valid code word.
+  initial for (int i = 0; i < CONTEXTS; i++) key_ram_a[i] = '0;
+
   always_ff @(posedge clk)
     if (key_write) key_ram_a[key_write_index] <= key_encode(key_write_key);
 

@@ -142,6 +142,10 @@ module hs_nat_pool
   logic [7:0]  ram_check;
   logic [71:0] ram_read;
 
+  // The scrub reads the bitmap from reset on, before the first clear writes
+  // it. Block RAM starts at zero, a valid code word.
+  initial for (int i = 0; i < 512; i++) bitmap[i] = '0;
+
   always_ff @(posedge clk) begin
     if (ram_write) bitmap[word] <= {ram_check, ram_data};
     ram_read <= bitmap[word_next];

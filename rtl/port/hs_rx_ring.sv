@@ -38,6 +38,10 @@ module hs_rx_ring
   logic [71:0] memory [RING_WORDS];
   /* verilator lint_on MULTIDRIVEN */
 
+  // The scrub reads words the writer has not reached yet. Block RAM starts
+  // at zero, a valid code word.
+  initial memory = '{default: '0};
+
   // The writer registers the word, its address and the enable, and the
   // check bits are added on the way in. Each data bit goes to two block
   // RAMs only, because a RAM holds 2048 words of 9 bits.

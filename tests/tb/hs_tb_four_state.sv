@@ -1,4 +1,4 @@
-// Four-state reset check of hs_top in Icarus: after reset every output must be 0 or 1
+// Four-state reset check of hs_top in Icarus: after reset no output is unknown
 `timescale 1ns / 1ps
 
 module hs_tb_four_state;
@@ -41,12 +41,19 @@ module hs_tb_four_state;
     .spi_sck(1'b0), .spi_mosi(1'b0), .spi_miso(spi_miso), .spi_cs_n(1'b1),
     .alarm(alarm));
 
-  // every output, inouts excepted
-  wire [124:0] outputs = {rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_reset_n, mdc,
+  // every output, and MDIO as pulled up
+  wire [125:0] outputs = {rgmii_txc, rgmii_tx_ctl, rgmii_txd, phy_reset_n, mdc, mdio,
                           sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n,
                           sdram_a_ba, sdram_a_a, sdram_a_dqm,
                           sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n,
                           sdram_b_ba, sdram_b_a, sdram_b_dqm, spi_miso, alarm};
+
+  // A DQ pin floats while the controller does not drive it, so only an
+  // unknown bit counts: a driven unknown or an unknown output enable.
+  function automatic logic driven_unknown(input logic [39:0] pins);
+    driven_unknown = 1'b0;
+    for (int i = 0; i < 40; i++) if (pins[i] === 1'bx) driven_unknown = 1'b1;
+  endfunction
 
   real settle_us = 5.0;
   real watch_us = 20.0;
@@ -63,17 +70,17 @@ module hs_tb_four_state;
     steps = watch_us * 500.0;
     repeat (steps) begin
       #(2.0);
-      if ((^outputs) === 1'bx) begin
+      if ((^outputs) === 1'bx || driven_unknown(sdram_a_dq) || driven_unknown(sdram_b_dq)) begin
         unknown_samples = unknown_samples + 1;
         last_unknown = $realtime;
         if (unknown_samples <= 3) begin
           $display("%.3f us unknown outputs %b", $realtime / 1000.0, outputs);
           if ((^rgmii_txc) === 1'bx || (^rgmii_tx_ctl) === 1'bx || (^rgmii_txd) === 1'bx) $display("  RGMII transmit");
-          if ((^phy_reset_n) === 1'bx || mdc === 1'bx) $display("  PHY reset or MDC");
+          if ((^phy_reset_n) === 1'bx || mdc === 1'bx || mdio === 1'bx) $display("  PHY reset, MDC or MDIO");
           if ((^{sdram_a_clk, sdram_a_cke, sdram_a_cs_n, sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n, sdram_a_ba,
-                 sdram_a_a, sdram_a_dqm}) === 1'bx) $display("  SDRAM channel A");
+                 sdram_a_a, sdram_a_dqm}) === 1'bx || driven_unknown(sdram_a_dq)) $display("  SDRAM channel A");
           if ((^{sdram_b_clk, sdram_b_cke, sdram_b_cs_n, sdram_b_ras_n, sdram_b_cas_n, sdram_b_we_n, sdram_b_ba,
-                 sdram_b_a, sdram_b_dqm}) === 1'bx) $display("  SDRAM channel B");
+                 sdram_b_a, sdram_b_dqm}) === 1'bx || driven_unknown(sdram_b_dq)) $display("  SDRAM channel B");
           if (spi_miso === 1'bx || spi_miso === 1'bz) $display("  spi_miso");
           if (alarm === 1'bx || alarm === 1'bz) $display("  alarm");
         end
