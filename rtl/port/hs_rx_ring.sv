@@ -39,8 +39,12 @@ module hs_rx_ring
   /* verilator lint_on MULTIDRIVEN */
 
   // The scrub reads words the writer has not reached yet. Block RAM starts
-  // at zero, a valid code word.
-  initial memory = '{default: '0};
+  // at zero, a valid code word. Two words a step keep the loop within the
+  // elaborator's unroll limit of 4,000 steps.
+  initial for (int i = 0; i < RING_WORDS; i += 2) begin
+    memory[i]     = '0;
+    memory[i + 1] = '0;
+  end
 
   // The writer registers the word, its address and the enable, and the
   // check bits are added on the way in. Each data bit goes to two block
