@@ -68,8 +68,10 @@ The plants were put in by the VPI module on the built netlist, so they needed no
 build. A plant on a clock edge is overwritten in the same time step and goes unseen, which is
 why the DQ plant sits off the edge.
 
-`make lint` is clean, and `make test-short-ci JOBS=3` gives 15 passed and age_drop as its
-listed miss, as before.
+`make lint` is clean, `make unit` passes every group (policy proof, ecc, tmr, sync, fifo,
+cfg, link, guard, datapath, policy, regbus, verdict, descriptor) with no failure, and
+`make test-short-ci JOBS=3` gives 15 passed and age_drop as its listed miss, as before.
+`make unit-flow`, which covers the pool and the arbiter, was not run.
 
 ## Not checked
 
