@@ -79,4 +79,8 @@ cfg, link, guard, datapath, policy, regbus, verdict, descriptor) with no failure
   write happens. With no SDRAM model attached a read would return floating DQ pins.
 - No SPI transaction, no received frame and no configuration write are made, so register reads
   and the data path are not covered.
-- Sources that appear after the 25 us of the run are not seen.
+- Sources that appear after the 25 us of the run are not seen. The tracer run of the fixed
+  netlist to 50 us passed, and no new unknown reached an event or a triplicated register. The
+  arbiter's `lock_key_entry` does go unknown at 6.7 us, when the key port is addressed by the
+  lock entry's holder, which is still unknown. It is only compared in the second lock stage and
+  did not spread in that run, but it was not followed further.
