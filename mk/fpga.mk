@@ -8,7 +8,9 @@ FPGA_PLACER  ?= static
 # FPGA_FLOORPLAN= (empty) places without the copy regions, as a baseline
 FPGA_FLOORPLAN ?= flow/floorplan.py
 # A receive clock can be reported under the name of its counter group net.
-FPGA_CLOCKS  := clk_sys clk_sys90 clk_flow clk_bus $(foreach p,0 1 2 3,'rgmii_rxc[$(p)]|event_clk[$(p)]')
+# clk_sys90 only clocks the TXC output cells with constant data, so nextpnr
+# times no path in it and it is not expected in the report.
+FPGA_CLOCKS  := clk_sys clk_flow clk_bus $(foreach p,0 1 2 3,'rgmii_rxc[$(p)]|event_clk[$(p)]')
 export FPGA_BUILD
 
 .PHONY: synth synth-units pack pnr bit fpga-checks FORCE

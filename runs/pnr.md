@@ -351,12 +351,30 @@ pins and clocks and no allow-fail option. A first probe that replaced only the a
 
 | Run | Floorplan | Placement | Router | Result |
 |---|---|---|---|---|
-| P1 | yes | 10 min (SA 337 s), wirelength 690,398 | router1 | 285,000 arcs; after 139 min 33,700 arcs were still to route, with 1,000 iterations taking 10 to 50 s |
+| P1 | yes | 10 min (SA 337 s), wirelength 690,398 | router1 | routed in 13,891 s, 4 hours 3 minutes in all (`make pnr`) |
 | P2 | yes | as P1 | router2 | overused wires fell from 106,453 to 31,493 in seven iterations, then rose to 33,825 by the tenth; stopped |
 | P3 | no | 13 min (SA 627 s), wirelength 477,622 | router1 | routed in 1,679 s, about 43 minutes in all |
 
-Run P3 is the first design of this project routed on the device with its real pins. Its figures,
-which the stand-ins make optimistic for the missing units and pessimistic for their wiring:
+Runs P3 and P1 are the first designs of this project routed on the device with its real pins.
+P1 went through the whole `make pnr` target: the floorplan, nextpnr, the placement picture, the
+clock table and the region check, which passed ("626 triplicated registers, 16379 copy flip-flops,
+each copy in its own region, the closest sister copies 1 tiles apart"). The target failed on
+timing, and its clock check also reported "clock clk_sys90 is not in the report", because the
+90-degree transmit clock only drives the ODDR cells and nextpnr times no path in it. P1's figures:
+
+```
+clock                    target MHz achieved MHz  slack ns
+clk_bus                       50.00        51.10     0.429
+clk_flow                      90.00        50.14    -8.835  FAIL
+clk_sys                      125.00        64.14    -7.590  FAIL
+event_clk[0]                 125.00        88.53    -3.295  FAIL
+event_clk[1]                 125.00        81.31    -4.299  FAIL
+event_clk[2]                 125.00        94.48    -2.584  FAIL
+event_clk[3]                 125.00        93.81    -2.660  FAIL
+```
+
+P3's, without the floorplan, which the stand-ins make optimistic for the missing units and
+pessimistic for their wiring:
 
 ```
 ERROR: Max frequency for clock '$glbnet$event_clk[3]': 97.75 MHz (FAIL at 125.00 MHz)
@@ -374,23 +392,23 @@ logic, 14.89 ns routing) starts in the aging walk's voted control state, as it d
 alone. Routing is three quarters of every failing path, so at this utilisation the clocks are
 decided by wire, not by logic depth.
 
-The picture (`runs/placement.png`, drawn by `flow/placement_plot.py` from the routed netlist of
-P3) shows the placer's choice without regions: the ports along the top pins, the SDRAM channels at
-the left and right banks, the flow engines below them and the register bus in the middle.
+The picture (`runs/placement.png`, drawn by `flow/placement_plot.py --copies` from the routed
+netlist of P1) shows the three copies of every triplicated register in their bands, a block near
+each unit's pins, and the rest of the logic in grey.
 
-The floorplan costs 45% more wire (690,398 against 477,622) and made routing at least five times
-slower: with the copies held in their bands, router1 had not finished after 139 minutes where it
-finished in 28 without them. The requirements place the copies in separate regions, so the floorplan
-stays, and a fitting design needs well under 75% of the LUT sites, or bands that keep a voter's three
-inputs closer, to route in a working day.
+The floorplan costs 45% more wire (690,398 against 477,622), routing eight times longer (13,891 s
+against 1,679 s) and 4 to 15 MHz on each clock. The requirements place the copies in separate
+regions, so the floorplan stays, and a fitting design needs well under 75% of the LUT sites, or
+bands that keep a voter's three inputs closer, to route in a working day.
 
 ## Still open
 
 | Item | State | Reason |
 |---|---|---|
 | Whole-design place and route | not run | 128.1% of the LUT sites at commit 84bcb4c (165.4% at 66f9e5a, 221% at ad49484) |
-| Every clock against its target | no figures for the real design | the stand-in probe P3 (75%) routed with every clock but clk_bus failing, routing three quarters of each worst path |
+| Every clock against its target | no figures for the real design | the stand-in probes at 75% routed with every clock but clk_bus failing, routing three quarters of each worst path |
 | Hold | unchecked | nextpnr reports no hold analysis for ECP5 |
-| Floorplan on the whole design | places, routes slowly | the stand-in probe at 75% placed with the floorplan in 10 minutes, but router1 had 33,700 arcs left after 139 minutes and router2 diverged |
+| Floorplan on the whole design | places and routes at 75% | the stand-in probe placed with the floorplan in 10 minutes and routed in 3 hours 52 minutes (router2 diverged), with every copy in its region |
+| clk_sys90 in the clock check | fails | nextpnr reports no path in the transmit clock, so `check_timing.py --expect` names it missing and `make pnr` fails on it even when every timed clock is met |
 | Seeds | not run | no placement |
 | `make pack` | fails | check_utilisation, as above |
