@@ -38,10 +38,10 @@ Longer runs are make targets outside CI: `make model` (Murphi protocol models), 
 
 ## Status
 
-Figures below come from commit 84bcb4c (synthesis, packing and the test runs of the third area
-round) unless a row names another record. Unit timing figures come from the out-of-context runs
+Figures below come from commit e4d0282 (synthesis, packing and the test runs after the third
+area round) unless a row names another record. Unit timing figures come from the out-of-context runs
 recorded in `runs/`. The design is complete as RTL and runs end to end under the self-checking
-testbench, but after three rounds of area work it still needs 128.1% of the device's LUT sites, so
+testbench, but after three rounds of area work it still needs 128.8% of the device's LUT sites, so
 the whole design has not been placed and no clock has a routed figure. Fitting the device is the
 target that three rounds have now missed; its best figure and what limits it are in the first open
 row. The main work left is area, then timing.
@@ -56,7 +56,7 @@ row. The main work left is area, then timing.
 | Reference model and its tests | 5,586 checks pass, 337,021 format and stress checks pass | `make reftest`, `make ref-check` |
 | Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy and its compare proof, register bus, port verdict path and descriptor crossing, SDRAM channel), and 49 planted faults are caught | `make unit unit-sdram unit-selftest` |
 | Top-level testbench, CI set | 15 of 16 cases pass, the other is a listed miss | `make test-short-ci` |
-| Whole-design synthesis | about 5 minutes on six processes, 947 triplicated registers (7,071 bits) found in three copies | `make synth`, `runs/pnr.md` |
+| Whole-design synthesis | about 5 minutes on six processes, 104,944 LUT sites over the units, 947 triplicated registers (7,071 bits) found in three copies | `make synth`, `runs/pnr.md` |
 | Flip-flops and block RAMs | 61,345 of 83,640 flip-flops (73.3%) and 204 of 208 block RAMs after packing | `make pack` |
 | Pin plan | 191 ports placed, banks and I/O standards checked | `make pins`, `doc/interface.rst` |
 | Planted bugs | 3 of 3 caught (pin standard, SECDED loop bound, ACK edge) | `make mutation` |
@@ -65,13 +65,13 @@ row. The main work left is area, then timing.
 
 | Item | State | Limited by |
 |---|---|---|
-| Fit on the LFE5U-85F | packed 107,167 TRELLIS_COMB (128.1%; 165.4% before this round, 221% before the first), missed by three area rounds | each flow arbiter is 20,900 LUT sites (plan 5,000), mostly its 32 context state machines, lock table and in-progress list with their voters, SECDED codecs and staging registers; the policy is 14,980 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle at half a carry cell a bit; a port is 5,070 (plan 4,000); the register bus 5,764 (plan 4,500), of which the triplicated configuration copies are 3,738 flip-flops and 1,246 voters. A stand-in probe shows that a design at 75% of the LUT sites routes without the floorplan but not in a working day with it, so the target for routing is well under 75%. Per-unit figures are in `runs/pnr.md` |
-| Place and route, every clock, seeds | not run on the whole design, which does not fit. A probe at 66f9e5a with stand-in arbiters and policy (75%) routed without the floorplan in 43 minutes, with clk_sys at 68.2 MHz, clk_flow at 53.0 MHz, the receive clocks at 95.7 to 99.7 MHz and clk_bus at 51.1 MHz (meets 50), routing about three quarters of each worst path | `runs/pnr.md` |
-| Floorplan of the triplicated copies | the script places every copy itself in bands two tiles wide, fixed. On the 75% probe the static placer finished in 10 minutes, but the floorplan added 45% of wire and router1 still had 33,700 of 285,000 arcs to route after 139 minutes; router2 diverged. The flow arbiter's triplicated RAM copies are not placed in regions at all | `runs/pnr.md`, `runs/floorplan.md` |
+| Fit on the LFE5U-85F | packed 107,752 TRELLIS_COMB (128.8%; 165.4% before this round, 221% before the first), missed by three area rounds | each flow arbiter is 21,200 LUT sites (plan 5,000), mostly its 32 context state machines, lock table and in-progress list with their voters, SECDED codecs and staging registers; the policy is 14,980 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle at half a carry cell a bit; a port is 5,070 (plan 4,000); the register bus 5,764 (plan 4,500), of which the triplicated configuration copies are 3,738 flip-flops and 1,246 voters. A stand-in probe shows that a design at 75% of the LUT sites routes without the floorplan but not in a working day with it, so the target for routing is well under 75%. Per-unit figures are in `runs/pnr.md` |
+| Place and route, every clock, seeds | not run on the whole design, which does not fit. A probe at 66f9e5a with stand-in arbiters and policy (75%) went through `make pnr` with the floorplan in 4 hours: clk_sys 64.1 MHz, clk_flow 50.1 MHz, the receive clocks 81.3 to 94.5 MHz, clk_bus 51.1 MHz (meets 50), every copy in its region. Without the floorplan it routed in 43 minutes at 68.2, 53.0, 95.7 to 99.7 and 51.1 MHz. Routing is about three quarters of each worst path | `runs/pnr.md` |
+| Floorplan of the triplicated copies | the script places every copy itself in bands two tiles wide, fixed. On the 75% probe the static placer finished in 10 minutes and `flow/check_regions.py` passed on the routed result, but the floorplan added 45% of wire and made routing eight times longer; router2 diverged. The flow arbiter's triplicated RAM copies are not placed in regions at all | `runs/pnr.md`, `runs/floorplan.md` |
 | Unit timing alone (target a third over the clock) | datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 144.6 MHz against 165, clk_flow 134.3 against 120; policy placement estimates 52.6 to 54.0 MHz; aging walk 57.9 MHz and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before this round, not timed since | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
-| Flow engine unit testbench | with seed 1, 3,307 checks pass and 7 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
+| Flow engine unit testbench | with seed 1, 3,319 checks pass and 7 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
 | Top-level testbench | one listed miss: in age_drop 20 frames took longer than 40 us port to port, the worst 40.644 us (the same at 66f9e5a) | `tests/cases/known_misses.list` |
-| Four-state reset check | fails: the alarm pin is unknown from 6 us after reset. The counter block's flagged events are unknown from then on. Two sources were found: the bus domain's RAM events are unknown because the configuration store's block RAM is read before it is written (unknown in simulation, zero in the device), and one flow-domain pre-counter holds an unknown count from an unknown event soon after reset, whose source was not found | `make test-four-state` (10 minutes in Icarus) |
+| Four-state reset check | passed at commit 1da54d1 after three RAMs that are read before they are written (the NAT pool bitmap, the arbiter's lock key RAM and the receive rings) were given the zero start the device gives them; the merged commit e4d0282 is being run. The check covers idle pins only: no SPI traffic, no frames, and it ends before the SDRAM power-up wait | `make test-four-state` (30 to 40 minutes to compile in Icarus), `runs/four_state.md` |
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
 | Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report of the real design; none exists yet | fit |

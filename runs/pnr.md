@@ -227,6 +227,12 @@ TRELLIS_RAMW         732 of  10455    7.0%
 DP16KD               204 of    208   98.1%
 ```
 
+The check bits added since on the arbiter's triplicated RAMs (review row 49) and the four-state
+fixes (commit e4d0282) bring each arbiter to 21,199 LUT sites, the total of units to 104,944 and the
+packed design to 107,752 TRELLIS_COMB (128.8%) with 840 RAMW. A shared-weight column match in
+`hs_ecc_pkg`'s decoders, which saved LUTs in the arbiter's own decoder, gave nothing in the port,
+SDRAM channel, register bus or walk (within 16 LUT sites), so the package was left as it was.
+
 The packed design fell from 138,363 to 107,167 TRELLIS_COMB and from 76,289 to 61,345 flip-flops,
 and the block RAMs that took over flip-flop storage leave 4 of 208 free. It is still 28% over the
 device. No unit reached the target its engineer was given for this round; each record names the
