@@ -60,6 +60,7 @@ row. The main work left is area, then timing.
 | Flip-flops and block RAMs | 61,345 of 83,640 flip-flops (73.3%) and 204 of 208 block RAMs after packing | `make pack` |
 | Pin plan | 191 ports placed, banks and I/O standards checked | `make pins`, `doc/interface.rst` |
 | Planted bugs | 3 of 3 caught (pin standard, SECDED loop bound, ACK edge) | `make mutation` |
+| Four-state reset check | passes at commit e4d0282, after three RAMs that are read before they are written (the NAT pool bitmap, the arbiter's lock key RAM and the receive rings) were given the zero start the device gives them. The check covers idle pins only: no SPI traffic, no frames, and it ends before the SDRAM power-up wait | `make test-four-state` (42 minutes, most of it the Icarus compile), `runs/four_state.md` |
 
 ### Open
 
@@ -71,7 +72,6 @@ row. The main work left is area, then timing.
 | Unit timing alone (target a third over the clock) | datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 144.6 MHz against 165, clk_flow 134.3 against 120; policy placement estimates 52.6 to 54.0 MHz; aging walk 57.9 MHz and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before this round, not timed since | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
 | Flow engine unit testbench | with seed 1, 3,319 checks pass and 7 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
 | Top-level testbench | one listed miss: in age_drop 20 frames took longer than 40 us port to port, the worst 40.644 us (the same at 66f9e5a) | `tests/cases/known_misses.list` |
-| Four-state reset check | passes at commit e4d0282, after three RAMs that are read before they are written (the NAT pool bitmap, the arbiter's lock key RAM and the receive rings) were given the zero start the device gives them. The check covers idle pins only: no SPI traffic, no frames, and it ends before the SDRAM power-up wait | `make test-four-state` (42 minutes, most of it the Icarus compile), `runs/four_state.md` |
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
 | Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report of the real design; none exists yet | fit |
