@@ -9,7 +9,7 @@ PACKAGES := rtl/common/hs_pkg.sv rtl/common/hs_ecc_pkg.sv \
 RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 export RTL
 
-.PHONY: all test ci lint pins mutation test-short-ci pack-ci clean-build release
+.PHONY: all test test-sim test-fpga ci lint pins mutation test-short-ci pack-ci clean-build release
 
 all: test
 
@@ -43,7 +43,20 @@ test-short-ci: tb
 	KNOWN=tests/cases/known_misses.list JOBS=$(JOBS) tests/tb/run_cases.sh $(TB_BUILD)/top/Vhs_tb_top \
 	  tests/cases/short.list $(TB_BUILD)/short $(TB_CASE_TIMEOUT)
 
-test: lint reftest unit unit-sdram test-short-ci pins mutation pack-ci fpga-checks
+# Synthesis and packing run beside the simulations, since neither needs the other. Their output is
+# kept in its own log and shown after the simulations end, and either part failing fails the run.
+test:
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory test-fpga > $(BUILD)/test-fpga.log 2>&1 & fpga=$$!; \
+	  $(MAKE) --no-print-directory test-sim; sim=$$?; \
+	  wait $$fpga; fpga=$$?; \
+	  echo "== synthesis, packing and flow checks"; cat $(BUILD)/test-fpga.log; \
+	  [ $$sim -eq 0 ] || echo "simulation checks failed"; [ $$fpga -eq 0 ] || echo "synthesis and flow checks failed"; \
+	  [ $$sim -eq 0 ] && [ $$fpga -eq 0 ]
+
+test-sim: lint reftest unit unit-sdram test-short-ci pins mutation
+
+test-fpga: pack-ci fpga-checks
 
 # Whole-design synthesis and packing for CI. A design that does not fit is a listed known miss,
 # reported with its utilisation; any other packing failure fails the run.

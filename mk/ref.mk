@@ -34,7 +34,7 @@ ref-inputs:
 	  mv $(REF_DIR)/inputs.sum.new $(REF_DIR)/inputs.sum; \
 	else rm -f $(REF_DIR)/inputs.sum.new; fi
 
-test: ref-check
+test-sim: ref-check
 
 $(REF_DIR)/%.o: model/ref/%.cc
 	@mkdir -p $(REF_DIR)

@@ -33,7 +33,7 @@ test-short: tb
 test-long: tb
 	tests/tb/run_cases.sh $(TB_BUILD)/top/Vhs_tb_top tests/cases/long.list $(TB_BUILD)/long 36000
 
-test: tb-selftest
+test-sim: tb-selftest
 
 # Every fault planted in the model self-test must be caught.
 tb-selftest: $(TB_BUILD)/selftest/Vhs_tb_selftest
