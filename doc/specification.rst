@@ -887,6 +887,45 @@ lock entries                see below                             32 a channel
 in-progress list            2.8 M/s x 1.6 us = 4.5 operations     8 a channel
 =========================== ===================================== ==================
 
+Receive timing
+~~~~~~~~~~~~~~
+
+A port's receive side runs on its own rx_clk (125 MHz) and takes one byte
+a cycle. The MAC holds the FCS back, so its end pulse comes in the cycle
+after the last byte before the FCS. The table counts cycles from that
+pulse for a frame that the port keeps and whose key ends as late as any
+can, an ICMP echo without data, whose identifier ends two bytes before
+the FCS. Its hash starts a cycle before the end pulse and takes 28 cycles.
+
+=================================================== ======
+Step                                                Cycle
+=================================================== ======
+parse result                                        2
+tail word, then the two header words                3 to 5
+commit, front end idle again                        6, 7
+next frame's start pulse at the minimum gap         20
+hash done                                           27
+descriptor chunks                                   28 to 32
+next frame's protocol byte in the parse registers   48
+=================================================== ======
+
+The minimum gap is 12 bytes of idle and 8 of preamble and SFD, so the
+next frame can start 13 cycles after the front end is idle. The
+descriptor of a committed frame waits for its hash while the next frame
+arrives, and it reads the parse registers for the last time in cycle 31,
+17 cycles before the next frame's header reaches them. A frame of any
+legal length, header layout or protocol therefore leaves its descriptor
+before the next frame needs the registers. A frame dropped at the port
+frees the front end by cycle 6 at the latest.
+
+A hash belongs to the frame whose key started it. The writer forgets a
+finished hash when the next one starts, so the late hash of a runt, or of
+any other frame dropped while its hash still runs, is never taken for
+the hash of the frame after it. Hash starts are at least 62 cycles apart
+at the minimum gap, because a key ends no later than the last byte before
+the FCS (a start in cycle 1) and no earlier than byte 37 of the next
+frame (a start in cycle 63).
+
 Policy rate
 ~~~~~~~~~~~
 

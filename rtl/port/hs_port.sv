@@ -297,7 +297,7 @@ module hs_port
     .frame_start, .in_valid(byte_valid), .in_data(byte_data),
     .end_valid, .end_good, .end_length,
     .parse_done, .parse, .tuple, .dir, .nat_key, .nat_side, .nat_channel,
-    .hash_done, .hash,
+    .hash_start(key_valid), .hash_done, .hash,
     .open(config_rx.open), .epoch(epoch_rx), .stamp(stamp_rx),
     .read_pointer(released_rx), .released_seq(released_seq_rx),
     .write_enable, .write_address, .write_data, .committed,

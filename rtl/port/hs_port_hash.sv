@@ -4,8 +4,8 @@
 // bits, and eight more turns after the last nibble bring it back to its
 // place. It takes a new hash key from the configuration copy only in place,
 // so the port keeps no second copy of the key. A nibble a cycle halves the
-// XOR trees of a byte a cycle, and the 27 cycles it takes still end within
-// the writer's wait for the hash.
+// XOR trees of a byte a cycle, and the writer holds a frame's descriptor
+// back until its hash is done.
 module hs_port_hash
   import hs_pkg::*;
   import hs_port_pkg::*;

@@ -1,12 +1,15 @@
 // Receive side of the ring. Each frame is written from its third word on as
-// it arrives, and when its end and its parse are in, the two header words
-// go in front of it, its descriptor is pushed and the committed pointer
-// moves past it in one cycle. A frame that is dropped is never committed,
+// it arrives, and when its end and its parse are in, its tail and its two
+// header words are written and the committed pointer moves past it. Its
+// descriptor follows once the frame's own hash is done, which can be after
+// the next frame has started. A frame that is dropped is never committed,
 // so its words are simply written over by the next one.
 //
 // The committed pointer and the sequence number sit on the back-end reset,
 // which the receive clock reset leaves alone. A receive reset therefore
-// only loses the frame in progress, and both sides keep one view of the ring.
+// only loses the frame in progress and a descriptor still going out, and
+// both sides keep one view of the ring. The frame of that descriptor is
+// committed with the old epoch, so the transmit side drops it with RESET.
 module hs_rx_writer
   import hs_pkg::*;
   import hs_port_pkg::*;
@@ -33,6 +36,7 @@ module hs_rx_writer
   input  logic           nat_key,
   input  logic           nat_side,
   input  logic           nat_channel,
+  input  logic           hash_start,
   input  logic           hash_done,
   input  logic [31:0]    hash,
 
@@ -58,22 +62,21 @@ module hs_rx_writer
   output logic [RX_EVENTS-1:0] events
 );
 
-  // one-hot states
-  localparam int IDLE      = 0;
-  localparam int RECEIVE   = 1;
-  localparam int RESULT    = 2;
-  localparam int WAIT_HASH = 3;
-  localparam int LAST      = 4;
-  localparam int HEADER0   = 5;
-  localparam int HEADER1   = 6;
-  localparam int PUSH      = 7;
-  localparam int COMMIT    = 8;
-  localparam int STATES    = 9;
+  // one-hot states of the front end
+  localparam int IDLE    = 0;
+  localparam int RECEIVE = 1;
+  localparam int RESULT  = 2;
+  localparam int LAST    = 3;
+  localparam int HEADER0 = 4;
+  localparam int HEADER1 = 5;
+  localparam int COMMIT  = 6;
+  localparam int STATES  = 7;
 
   typedef struct packed {
     ring_pointer_t working;
     logic [2:0]    chunk;
     logic          overflow;   // ran out of ring
+    logic          pushing;    // descriptor of the committed frame still to go
   } control_t;
 
   control_t          control, control_next;
@@ -111,16 +114,18 @@ module hs_rx_writer
   logic        mac_good;
   logic [10:0] length;
   logic        hash_seen;
-  logic [4:0]  wait_count;
   port_time_t  arrival;
   logic [55:0] assembly;
 
+  // A hash counts as seen only when it was started after the last one, so
+  // the late hash of a frame that was dropped early (a runt, say) can never
+  // be taken for the hash of the frame after it. Starts are at least 36
+  // cycles apart, which the hash unit checks.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       mac_good   <= 1'b0;
       length     <= '0;
       hash_seen  <= 1'b0;
-      wait_count <= '0;
       arrival    <= '0;
       assembly   <= '0;
     end else begin
@@ -128,17 +133,13 @@ module hs_rx_writer
       // the pins, and the stamp reaches the receive side about four cycles
       // late. It runs a count behind the time, so it is never later than
       // the byte.
-      if (frame_start && state[IDLE]) begin
-        hash_seen <= 1'b0;
-        arrival   <= stamp;
-      end else if (hash_done) begin
-        hash_seen <= 1'b1;
-      end
+      if (frame_start && state[IDLE]) arrival <= stamp;
+      if (hash_start)     hash_seen <= 1'b0;
+      else if (hash_done) hash_seen <= 1'b1;
       if (end_valid) begin
         mac_good <= end_good;
         length   <= end_length;
       end
-      wait_count <= state[WAIT_HASH] ? wait_count + 1'b1 : '0;
       for (int k = 0; k < 7; k++)
         if (in_valid && lane == 3'(k)) assembly[8*k +: 8] <= in_data;
     end
@@ -203,34 +204,33 @@ module hs_rx_writer
   logic        write_now;
   logic [11:0] write_at, handle_next;
   logic [63:0] write_word;
-  logic        lane_full, tail_word, tail_fits, result_drop, result_wait, result_last, hash_in, hash_lost;
-  logic        push_next, push_done;
+  logic        lane_full, tail_word, tail_fits, result_drop, result_last, keep;
+  logic        chunk_now, push_done;
 
   assign lane_full   = state[RECEIVE] && in_valid && lane == 3'd7;
   assign tail_word   = state[LAST] && lane != 3'd0;
   assign tail_fits   = tail_word && room;
   assign result_drop = state[RESULT] && parse_done && drop_early;
-  assign result_wait = state[RESULT] && parse_done && !drop_early && engine && !hash_seen;
-  assign result_last = state[RESULT] && parse_done && !drop_early && !(engine && !hash_seen);
-  assign hash_in     = state[WAIT_HASH] && (hash_seen || hash_done);
-  assign hash_lost   = state[WAIT_HASH] && !(hash_seen || hash_done) && wait_count == 5'd31;
-  assign push_next   = state[HEADER1] && engine && !outstanding_full && chunk_room;
-  assign push_done   = state[PUSH] && control.chunk == 3'd4;
-  assign commit      = push_done || state[COMMIT];
+  assign result_last = state[RESULT] && parse_done && !drop_early;
+  assign keep        = state[HEADER1] && (!engine || (!outstanding_full && chunk_room));
+  assign commit      = state[COMMIT];
 
   always_comb begin
-    state_next[IDLE]      = (state[IDLE] && !frame_start) || result_drop || hash_lost || (tail_word && !room)
-                            || (state[HEADER1] && engine && !push_next) || push_done || state[COMMIT]
-                            || state == '0;
-    state_next[RECEIVE]   = (state[IDLE] && frame_start) || (state[RECEIVE] && !end_valid);
-    state_next[RESULT]    = (state[RECEIVE] && end_valid) || (state[RESULT] && !parse_done);
-    state_next[WAIT_HASH] = result_wait || (state[WAIT_HASH] && !hash_in && !hash_lost);
-    state_next[LAST]      = result_last || hash_in;
-    state_next[HEADER0]   = state[LAST] && !(tail_word && !room);
-    state_next[HEADER1]   = state[HEADER0];
-    state_next[PUSH]      = push_next || (state[PUSH] && !push_done);
-    state_next[COMMIT]    = state[HEADER1] && !engine;
+    state_next[IDLE]    = (state[IDLE] && !frame_start) || result_drop || (tail_word && !room)
+                          || (state[HEADER1] && !keep) || state[COMMIT] || state == '0;
+    state_next[RECEIVE] = (state[IDLE] && frame_start) || (state[RECEIVE] && !end_valid);
+    state_next[RESULT]  = (state[RECEIVE] && end_valid) || (state[RESULT] && !parse_done);
+    state_next[LAST]    = result_last;
+    state_next[HEADER0] = state[LAST] && !(tail_word && !room);
+    state_next[HEADER1] = state[HEADER0];
+    state_next[COMMIT]  = keep;
   end
+
+  // The descriptor leaves in five chunks back to back once the frame's hash
+  // is in. The room for all of them was checked in HEADER1, at least a
+  // frame's time after the last push.
+  assign chunk_now = control.pushing && hash_seen;
+  assign push_done = chunk_now && control.chunk == 3'd4;
 
   // The second header word's address is worked out with the handle, so no
   // increment sits in front of the write address.
@@ -249,17 +249,20 @@ module hs_rx_writer
   always_comb begin
     control_next   = control;
     committed_next = commit ? control.working : committed;
-    seq_next       = push_done ? seq + 1'b1 : seq;
+    seq_next       = (commit && engine) ? seq + 1'b1 : seq;
 
     control_next.working = starting ? committed + 13'd2 : advancing ? control.working + 1'b1 : control.working;
     if (starting)                                        control_next.overflow = !header_room || just_committed;
     if ((lane_full && !(room && !control.overflow)) || (tail_word && !room)) control_next.overflow = 1'b1;
-    if (state[HEADER1]) control_next.chunk = '0;
-    if (state[PUSH])    control_next.chunk = control.chunk + 1'b1;
+    if (commit) begin
+      control_next.pushing = engine;
+      control_next.chunk    = '0;
+    end else if (chunk_now) begin
+      control_next.pushing = !push_done;
+      control_next.chunk    = control.chunk + 1'b1;
+    end
   end
 
-  // The room for all five chunks was checked in HEADER1, at least a
-  // frame's time after the last push, so they go in back to back.
   always_comb begin
     write_now  = (lane_full && room && !control.overflow) || tail_fits || state[HEADER0] || state[HEADER1];
     write_at   = state[HEADER0] ? committed[11:0] : state[HEADER1] ? handle_next : control.working[11:0];
@@ -279,6 +282,20 @@ module hs_rx_writer
       write_data    <= write_word;
     end
 
+  // The committed pointer and seq move on at the commit, before the push,
+  // so the frame's handle and seq are kept for its descriptor.
+  logic [11:0] desc_handle;
+  logic [7:0]  desc_seq;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      desc_handle <= '0;
+      desc_seq    <= '0;
+    end else if (commit) begin
+      desc_handle <= committed[11:0];
+      desc_seq    <= seq;
+    end
+
   // descriptor, its key fields apart from the protocol from the endpoints below
   descriptor_t desc;
 
@@ -286,8 +303,8 @@ module hs_rx_writer
     desc            = '0;
     desc.epoch      = epoch;
     desc.ingress    = PORT;
-    desc.seq        = seq;
-    desc.handle     = committed[11:0];
+    desc.seq        = desc_seq;
+    desc.handle     = desc_handle;
     desc.key.proto  = tuple.proto;
     desc.dir        = dir;
     desc.channel    = nat_key ? nat_channel : hash[31];
@@ -302,43 +319,42 @@ module hs_rx_writer
                         wscale_ok: parse.wscale_ok, icmp_reply: parse.icmp_reply};
   end
 
-  assign chunk_valid = state[PUSH];
+  assign chunk_valid = chunk_now;
   assign chunk_first = control.chunk == 3'd0;
 
   // The chunk is picked a cycle ahead, so the FIFO's encoder starts from a
-  // register. Every field of the descriptor is steady from HEADER1 on.
-  // Chunk 0 carries endpoint a and chunk 1 endpoint b, so the endpoint is
-  // the destination in chunk 0 when dir is set and in chunk 1 when not.
+  // register. Chunk 0 is picked at the commit and waits there for the hash,
+  // which only chunk 3 carries. Chunk 0 carries endpoint a and chunk 1
+  // endpoint b, so the endpoint is the destination in chunk 0 when dir is
+  // set and in chunk 1 when not.
   logic [2:0]  chunk_pick;
   logic        pick_destination;
   logic [31:0] endpoint_ip;
   logic [15:0] endpoint_port;
 
-  assign chunk_pick       = state[PUSH] ? control.chunk + 1'b1 : 3'd0;
+  assign chunk_pick       = chunk_now ? control.chunk + 1'b1 : 3'd0;
   assign pick_destination = dir ^ (chunk_pick == 3'd1);
   assign endpoint_ip      = pick_destination ? tuple.dst_ip : tuple.src_ip;
   assign endpoint_port    = pick_destination ? tuple.dst_port : tuple.src_port;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)                             chunk_data <= '0;
-    else if (state[HEADER1] || state[PUSH]) chunk_data <= desc_chunk(chunk_pick, desc, endpoint_ip, endpoint_port);
+    if (!rst_n)                   chunk_data <= '0;
+    else if (commit || chunk_now) chunk_data <= desc_chunk(chunk_pick, desc, endpoint_ip, endpoint_port);
 
   logic unused_hash;
   assign unused_hash = ^hash[30:SLOT_BITS];
 
   // events
   logic [RX_EVENTS-1:0] events_next;
-  logic                 deciding, committing;
+  logic                 deciding;
 
-  assign deciding   = state[RESULT] && parse_done;
-  assign committing = state[COMMIT];
+  assign deciding = state[RESULT] && parse_done;
 
   always_comb begin
     events_next = '0;
-    // A frame that starts while the last one is still being committed is
-    // not received at all. The gap between frames leaves room for the
-    // commit, so this needs a gap far below the standard one.
-    events_next[RX_DROP_OVERRUN]     = (frame_start && !state[IDLE]) || hash_lost;
+    // A frame that starts before the front end is back in IDLE is not
+    // received at all. That needs a gap far below the standard one.
+    events_next[RX_DROP_OVERRUN]     = frame_start && !state[IDLE];
     events_next[RX_DROP_NOT_READY]   = deciding && mac_good && !open;
     events_next[RX_DROP_NOT_IPV4]    = deciding && mac_good && open && parse.kind == PARSE_NOT_IPV4;
     events_next[RX_DROP_UNSUPPORTED] = deciding && mac_good && open && parse.kind == PARSE_UNSUPPORTED;
@@ -347,8 +363,8 @@ module hs_rx_writer
                                        || (tail_word && !room);
     events_next[RX_DROP_OUTSTANDING] = state[HEADER1] && engine && outstanding_full;
     events_next[RX_DROP_QUEUE_FULL]  = state[HEADER1] && engine && !outstanding_full && !chunk_room;
-    events_next[RX_ARP_FORWARD]      = committing && parse.kind == PARSE_ARP;
-    events_next[RX_ARP_ANSWER]       = committing && parse.kind == PARSE_ARP_ANSWER;
+    events_next[RX_ARP_FORWARD]      = commit && parse.kind == PARSE_ARP;
+    events_next[RX_ARP_ANSWER]       = commit && parse.kind == PARSE_ARP_ANSWER;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -356,10 +372,36 @@ module hs_rx_writer
     else        events <= events_next;
 
 `ifdef VERILATOR
-  // The hash is done 27 cycles after the key, which comes at the latest a
-  // few cycles before the end of the frame, so it never runs out the wait.
-  always_ff @(posedge clk)
-    assert (!hash_lost) else $error("hash of an engine frame not done within 31 cycles of its parse");
+  // Each frame is numbered as it starts, and its hash and its commit carry
+  // the number. A descriptor must leave with the finished hash of its own
+  // frame and be out within 32 cycles of the frame's end, before the next
+  // frame can reach the fields it reads.
+  int unsigned frame_number, hash_frame, done_frame, pushed_frame;
+  int          since_end;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      frame_number <= 0;
+      hash_frame   <= 0;
+      done_frame   <= 0;
+      pushed_frame <= 0;
+      since_end    <= 0;
+    end else begin
+      if (state[IDLE] && frame_start) frame_number <= frame_number + 1;
+      if (hash_start)                 hash_frame <= frame_number;
+      if (hash_done)                  done_frame <= hash_frame;
+      if (commit && engine)           pushed_frame <= frame_number;
+      since_end <= end_valid ? 1 : since_end + 1;
+    end
+
+  always_ff @(posedge clk) begin
+    assert (!(chunk_now && done_frame != pushed_frame))
+      else $error("descriptor of frame %0d sent with the hash of frame %0d", pushed_frame, done_frame);
+    assert (!(push_done && since_end > 32))
+      else $error("descriptor done %0d cycles after its frame's end", since_end);
+    assert (!(state[HEADER1] && engine && control.pushing))
+      else $error("frame %0d ready for its descriptor while the one before is still going out", frame_number);
+  end
 `endif
 
 endmodule
