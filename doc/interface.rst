@@ -118,7 +118,9 @@ A frame received on port p leaves on ``EGRESS_MAP[2p+1:2p]`` (port 1 for
 port 0, port 0 for port 1, port 3 for port 2 and port 2 for port 3 by
 default). Frames from one ingress port leave in the order they arrived.
 Two ingress ports mapped to one egress share it frame by frame in round
-robin, and frames are never mixed.
+robin, and frames are never mixed. A frame dropped with ``AGE`` while it
+waits for the egress does not use its port's turn, so under overload each
+ingress port keeps its share.
 
 ============================ ===============================================
 Verdict                      Frame sent

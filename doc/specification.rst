@@ -709,8 +709,12 @@ early, so it is never late. The time wraps every 33.5 ms, far beyond any
 wait a frame can see. The age is checked when the egress MAC takes the
 frame's first byte at the start of the preamble, and a frame older than
 1,232 units (39.42 us) is dropped with ``AGE`` and counted. A frame that
-grows too old while its first byte waits at the crossbar is given up in
-the same way and never reaches the wire. The remaining 0.58 us covers the
+grows too old while its first byte waits at the crossbar is withdrawn in
+the cycle before it would pass the limit and dropped in the same way. It
+never reaches the wire, and it does not use its port's turn at the
+crossbar, because a turn is counted only when the MAC takes a first byte.
+Under overload every ingress port mapped to an egress therefore keeps its
+share of frames. The remaining 0.58 us covers the
 fixed receive and transmit delays and the 32 ns step of the stamp, so the
 limit holds for every forwarded frame.
 

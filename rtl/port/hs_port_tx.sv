@@ -7,9 +7,9 @@
 // releases the ring in arrival order and reports each frame's outcome.
 //
 // The age limit is checked when the egress MAC takes the first byte, which
-// is when its preamble starts. Until then the first byte's last and error
-// flags follow the frame's age, so a frame that grows too old while it
-// waits for the crossbar is given up without reaching the wire.
+// is when its preamble starts. A first byte still waiting is withdrawn in
+// the cycle before its frame would be too old, so such a frame is dropped
+// without reaching the wire or taking its port's turn at the crossbar.
 module hs_port_tx
   import hs_pkg::*;
   import hs_port_pkg::*;
@@ -402,7 +402,7 @@ module hs_port_tx
   logic                head;         // slot of the word being sent
   logic [3:0]          send_code, send_code_next;
   logic                send_code_load, fetch_load;
-  logic                emit, pop, push, last_byte, send_done, abandoned, drained, release_frame;
+  logic                emit, pop, push, last_byte, send_done, give_up, drained, release_frame;
 
   hs_tmr_reg #(.WIDTH(S_STATES), .INIT(S_STATES'(1))) send_copies (
     .clk, .rst_n, .en(1'b1), .d(send_next), .q(send)
@@ -523,8 +523,9 @@ module hs_port_tx
   logic        output_free, out_first;
   logic        sending, primed;
 
-  // Nothing follows a last byte, and a first byte that turned into one
-  // when the frame grew too old is waited out until the crossbar takes it.
+  // Nothing follows a last byte. A first byte that would be too old in the
+  // next cycle is withdrawn, or never shown when it is the one leaving the
+  // buffer, and the frame ends there.
   assign sending     = send[S_SEND] && !(xmit_valid && xmit_last);
   assign output_free = !xmit_valid || xmit_ready;
   assign emit        = sending && primed && buffered != 2'd0 && output_free;
@@ -534,7 +535,8 @@ module hs_port_tx
   assign pop         = emit && (position[2:0] == 3'd7 || last_byte);
   assign push        = read_valid && !header_tag[3];
   assign send_done   = emit && last_byte;
-  assign abandoned   = send[S_SEND] && xmit_valid && xmit_ready && xmit_last && out_first;
+  assign give_up     = send[S_SEND] && too_old_next
+                       && ((xmit_valid && out_first && !xmit_ready) || (emit && position == 11'd0));
   assign drained     = output_free && inflight == 2'd0 && !push;
   assign send_idle   = send[S_IDLE];
 
@@ -544,8 +546,8 @@ module hs_port_tx
     send_next[S_IDLE]   = (send[S_IDLE] && !accept) || release_frame || send == '0;
     send_next[S_START]  = accept && !staged_skip;
     send_next[S_PRIME]  = send[S_START];
-    send_next[S_SEND]   = send[S_PRIME] || (send[S_SEND] && !send_done && !abandoned);
-    send_next[S_FINISH] = (send[S_SEND] && ((send_done && poisoned) || abandoned)) || (send[S_FINISH] && !drained);
+    send_next[S_SEND]   = send[S_PRIME] || (send[S_SEND] && !send_done && !give_up);
+    send_next[S_FINISH] = (send[S_SEND] && ((send_done && poisoned) || give_up)) || (send[S_FINISH] && !drained);
     send_next[S_SKIP]   = accept && staged_skip;
   end
 
@@ -553,12 +555,12 @@ module hs_port_tx
 
   // outcome, the prepare stage's unless the frame is cut short here
   always_comb begin
-    send_code_load = accept || (send[S_SEND] && ((send_done && poisoned) || abandoned));
+    send_code_load = accept || (send[S_SEND] && ((send_done && poisoned) || give_up));
     send_code_next = CODE_FORWARD;
     if (accept)                               send_code_next = (prepare_code == CODE_FORWARD && expired)
                                                                ? CODE_AGE : prepare_code;
     else if (send_done && poisoned)           send_code_next = CODE_ECC;
-    else if (abandoned)                       send_code_next = CODE_AGE;
+    else if (give_up)                         send_code_next = CODE_AGE;
   end
 
   // pointers move past the frame when it is done, and start again at a flush
@@ -759,9 +761,7 @@ module hs_port_tx
     else if (emit && capture)      arp_sender_ip <= {arp_sender_ip[23:0], original};
     else if (stepping && pick[12]) arp_sender_ip <= {arp_sender_ip[23:0], arp_sender_ip[31:24]};
 
-  // Output register. While the first byte waits for the crossbar its last
-  // and error flags are set once the frame will be too old in the next
-  // cycle, so the MAC that takes it sees the age at that very cycle.
+  // output register
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       xmit_valid   <= 1'b0;
@@ -770,24 +770,25 @@ module hs_port_tx
       xmit_error   <= 1'b0;
       xmit_egress  <= '0;
       out_first    <= 1'b0;
+    end else if (give_up) begin
+      xmit_valid   <= 1'b0;
     end else if (emit) begin
       xmit_valid   <= 1'b1;
       xmit_data    <= byte_out;
+      xmit_last    <= last_byte;
+      xmit_error   <= poisoned;
       out_first    <= position == 11'd0;
-      if (position == 11'd0) begin
-        xmit_egress  <= b_egress;
-        xmit_last    <= last_byte || too_old_next;
-        xmit_error   <= poisoned || too_old_next;
-      end else begin
-        xmit_last    <= last_byte;
-        xmit_error   <= poisoned;
-      end
+      if (position == 11'd0) xmit_egress <= b_egress;
     end else if (xmit_ready) begin
       xmit_valid <= 1'b0;
-    end else if (xmit_valid && out_first && too_old_next) begin
-      xmit_last    <= 1'b1;
-      xmit_error   <= 1'b1;
     end
+
+`ifdef VERILATOR
+  // every frame the MAC starts is within the age limit at that cycle
+  always_ff @(posedge clk)
+    assert (!(xmit_valid && xmit_ready && out_first && !xmit_last && over_age_limit(send_age)))
+      else $error("first byte taken %0d time units after arrival, over the age limit", send_age);
+`endif
 
   logic unused_bits;
   assign unused_bits = ^{take_entry.reserved, take_entry.epoch, take_entry.seq_high, take_entry.valid,
