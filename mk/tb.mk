@@ -38,7 +38,7 @@ test: tb-selftest
 # Every fault planted in the model self-test must be caught.
 tb-selftest: $(TB_BUILD)/selftest/Vhs_tb_selftest
 	$< +fault=none | grep -q "PASS selftest" || { echo "selftest failed"; exit 1; }
-	for fault in fcs gap preamble runt power_up trp mode trcd twr tras trrd trfc open_bank closed upset refresh spi_corrupt; do \
+	for fault in fcs gap frame_gap preamble runt power_up trp mode trcd twr tras trrd trfc open_bank closed upset refresh spi_corrupt; do \
 	  if $< +fault=$$fault | grep -q "PASS selftest"; then echo "fault $$fault not caught"; exit 1; fi; \
 	  echo "fault $$fault caught"; \
 	done

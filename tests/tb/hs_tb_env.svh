@@ -220,12 +220,16 @@
 
   string frame_names[int];
 
-  task automatic send(int port, bytes_t frame, string name = "");
+  // A gap above 0 asks for exactly that many idle bytes after the frame before, which must
+  // already be queued or on the wire.
+  task automatic send(int port, bytes_t frame, string name = "", int gap = 0);
     wire_frame_t item;
     item.data = frame;
     item.id = next_frame_id++;
     item.aborted = 0;
     item.coding = 0;
+    item.gap = gap;
+    item.gap_before = 0;
     frame_names[item.id] = name;
     to_dut[port].push_back(item);
   endtask
@@ -489,6 +493,9 @@
         while (sent[p].size() != 0) begin
           wire_frame_t frame;
           frame = sent[p].pop_front();
+          if (frame.gap > 0 && frame.gap_before != frame.gap)
+            fail($sformatf("phy%0d", p), $sformatf("frame %0d went out after %0d idle bytes, not the %0d asked for",
+                                                   frame.id, frame.gap_before, frame.gap));
           if (trace)
             $display("%t port %0d frame %0d %s sent, %0d bytes", $realtime, p, frame.id,
                      frame_names.exists(frame.id) ? frame_names[frame.id] : "", frame.data.size());

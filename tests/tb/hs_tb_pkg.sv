@@ -23,6 +23,8 @@ package hs_tb_pkg;
     realtime finish;     // last FCS byte
     bit      aborted;    // cut short by a stopped clock
     bit      coding;     // error signalled on the wire
+    int      gap;        // idle bytes asked for before the preamble, 0 for the PHY's own
+    int      gap_before; // idle bytes sent before it, counted up to 1000
   } wire_frame_t;
 
   wire_frame_t to_dut[4][$];

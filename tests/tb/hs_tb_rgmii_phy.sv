@@ -48,18 +48,26 @@ module hs_tb_rgmii_phy #(
   wire_frame_t current;
   int position;
   int gap_count;
+  int quiet = 1000;
   logic [7:0] byte_out;
   logic       valid_out;
+
+  // A frame queued with its own gap waits exactly that many idle bytes after the last one.
+  function automatic int gap_wanted();
+    if (to_dut[INDEX].size() != 0 && to_dut[INDEX][0].gap > 0) return to_dut[INDEX][0].gap;
+    return gap_bytes;
+  endfunction
 
   function automatic void next_byte();
     valid_out = 0;
     byte_out = 8'h00;
     case (state)
       IDLE, GAP: begin
-        if (state == GAP && gap_count < gap_bytes) begin
+        if (state == GAP && gap_count < gap_wanted()) begin
           gap_count++;
         end else if (to_dut[INDEX].size() != 0 && !hold) begin
           current = to_dut[INDEX].pop_front();
+          current.gap_before = quiet;
           state = PREAMBLE;
           position = 0;
         end else begin
@@ -89,6 +97,8 @@ module hs_tb_rgmii_phy #(
         gap_count = 0;
       end
     end
+    if (valid_out) quiet = 0;
+    else if (quiet < 1000) quiet++;
   endfunction
 
   initial begin
@@ -206,6 +216,7 @@ module hs_tb_rgmii_phy #(
     frame.coding = coding;
     frame.aborted = 0;
     frame.id = 0;
+    frame.gap_before = gap_before;
     if (coding) fail(where, "TX_ER in frame");
     if (!fcs_good(frame.data)) fail(where, $sformatf("bad FCS, %0d bytes %s", frame.data.size(), hex(frame.data)));
     n = frame.data.size();

@@ -113,6 +113,7 @@ module hs_tb_selftest;
   initial begin
     bytes_t frame;
     bytes_t received;
+    wire_frame_t gap_item;
     logic [7:0] status;
     logic [31:0] value;
     int count;
@@ -128,6 +129,11 @@ module hs_tb_selftest;
       item.id = i;
       to_dut[i % 2].push_back(item);
     end
+    // a frame with a gap of its own behind the second pair; queued late, it cannot keep that gap
+    gap_item.data = ethernet_frame(48'h02_00_00_00_00_01, 48'h02_00_00_00_00_02, ETHERTYPE_IPV4, pattern(50, 5));
+    gap_item.id = 5;
+    gap_item.gap = 17;
+    if (fault != "frame_gap") to_dut[0].push_back(gap_item);
     if (fault == "gap") phy0.gap_bytes = 8;
     if (fault == "preamble") phy0.preamble_bytes = 6;
     if (fault == "runt") begin
@@ -204,15 +210,20 @@ module hs_tb_selftest;
     if (!status[0]) fail("selftest", "SPI read of an unmapped address gave no error status");
 
     // loopback frames
-    wait (sent[0].size() >= 2 && sent[1].size() == 2);
+    if (fault == "frame_gap") to_dut[0].push_back(gap_item);
+    wait (sent[0].size() >= 3 && sent[1].size() == 2);
     #2000;
     for (int p = 0; p < 2; p++) begin
-      if (from_dut[1 - p].size() != 2) fail("selftest", $sformatf("port %0d received %0d frames", 1 - p, from_dut[1 - p].size()));
+      if (from_dut[1 - p].size() != 3 - p)
+        fail("selftest", $sformatf("port %0d received %0d frames", 1 - p, from_dut[1 - p].size()));
       while (from_dut[1 - p].size() != 0 && sent[p].size() != 0) begin
         wire_frame_t out, in;
         out = sent[p].pop_front();
         in = from_dut[1 - p].pop_front();
         if (out.data != in.data) fail("selftest", $sformatf("frame %0d changed in loopback", out.id));
+        if (out.gap > 0 && (out.gap_before != out.gap || in.gap_before != out.gap))
+          fail("selftest", $sformatf("frame %0d asked for a gap of %0d, sent after %0d, received after %0d",
+                                     out.id, out.gap, out.gap_before, in.gap_before));
       end
     end
     $display("selftest fault=%s errors=%0d sdram violations=%0d", fault, errors, sdram.violations);

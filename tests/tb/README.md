@@ -32,6 +32,11 @@ pins. Each PHY clock runs at its own offset (+150, -120, +190 and -180 ppm by de
 by up to 40 ppm around it. Received frames are checked for preamble, SFD, FCS, length, TX_ER and a
 gap of at least 12 bytes, and their latency from SFD in to preamble out must stay within 40 us.
 
+A frame can be queued with a gap of its own (the `gap` argument of `send`), the exact number of
+idle bytes after the frame before it. The PHY model records the idle bytes it really sent, and the
+testbench fails the case if the two differ, as they do when the frame was queued after the one
+before had already left.
+
 The SDRAM model is a PC133 CL3 part (-75 grade): tRCD and tRP 20 ns, tRAS 44 ns, tRC and tRFC
 66 ns, tRRD and tWR 15 ns, burst 8, mode register 0x033, 100 us power-up wait, PRECHARGE ALL, two
 AUTO REFRESH and LOAD MODE REGISTER before the first ACTIVE, and at most 8 refresh intervals of
