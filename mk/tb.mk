@@ -8,7 +8,7 @@ TB_MODELS := tests/tb/hs_tb_pkg.sv tests/tb/hs_tb_board.sv tests/tb/hs_tb_rgmii_
   tests/tb/hs_tb_sdram.sv tests/tb/hs_tb_spi_master.sv
 TB_CELLS := $(sort $(wildcard tests/tb/ecp5/*.sv))
 TB_SOURCES := $(RTL) $(TB_EXTRA) model/ref/hs_ref_dpi.sv $(TB_MODELS) $(TB_CELLS) tests/tb/hs_tb_top.sv
-TB_INCLUDES := tests/tb/hs_tb_env.svh tests/tb/hs_tb_probes.svh tests/cases/hs_tb_cases.svh
+TB_INCLUDES := tests/tb/hs_tb_env.svh tests/tb/hs_tb_probes.svh tests/cases/hs_tb_cases.svh tests/cases/hs_tb_port_cases.svh
 TB_MODEL_CC := model/ref/hs_ref_dpi.cc model/ref/hs_ref_model.cc model/ref/hs_ref_format.cc
 TB_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(TB_JOBS) -Wno-fatal -Wno-lint \
   -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1"
@@ -73,6 +73,10 @@ test-four-state: $(TB_FOUR_STATE)/hs_top.v tests/tb/hs_tb_four_state.sv $(TB_CEL
 # time limit that cannot be met) and must fail every time.
 TB_PLANTS := egress_byte verdict descriptor latency sdram_trcd counter table
 
+# The port cases' own checks, planted at a gap wide enough for the receive writer: a frame queued
+# too late to keep its gap, and a frame of no flow where every frame should be forwarded.
+TB_GAP_PLANTS := late_gap dead_flow
+
 test-planted: tb
 	@mkdir -p $(TB_BUILD)/planted
 	@for plant in $(TB_PLANTS); do \
@@ -83,6 +87,11 @@ test-planted: tb
 	@if $(TB_BUILD)/top/Vhs_tb_top +case=udp_icmp_flows +time_limit_us=100 > $(TB_BUILD)/planted/time.log 2>&1 \
 	   && grep -q "^PASS" $(TB_BUILD)/planted/time.log; then echo "time limit not caught"; exit 1; fi
 	@echo "plant time_limit caught"
+	@for plant in $(TB_GAP_PLANTS); do \
+	  if $(TB_BUILD)/top/Vhs_tb_top +case=rx_gap_short_frame +port_gap=40 +plant=$$plant > $(TB_BUILD)/planted/$$plant.log 2>&1 \
+	     && grep -q "^PASS" $(TB_BUILD)/planted/$$plant.log; then echo "plant $$plant not caught"; exit 1; fi; \
+	  echo "plant $$plant caught: $$(grep -m 1 ERROR $(TB_BUILD)/planted/$$plant.log)"; \
+	done
 
 # The testbench against a stand-in top with the real ports, crossbar and switches and engines that
 # take their verdicts from the model. It checks the testbench, not the design.

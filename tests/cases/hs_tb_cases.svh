@@ -770,6 +770,8 @@
     exchange(1, udp_frame(1, ROUTER_MAC, server, client, 16'd53, 16'd53000), "home key reply");
   endtask
 
+  `include "hs_tb_port_cases.svh"
+
   // ---------------------------------------------------------------- dispatch
 
 
@@ -786,6 +788,10 @@
       "egress_stall":         case_egress_stall();
       "age_drop":             case_age_drop();
       "arp":                  case_arp();
+      "rx_gap_short_frame":   case_rx_gap_short_frame();
+      "rx_gap_runt_hash":     case_rx_gap_runt_hash();
+      "rx_gap_sweep":         case_rx_gap_sweep();
+      "egress_share":         case_egress_share();
       "first_packets_line_rate": case_first_packets_line_rate();
       "nat_pool_exhaustion":  case_nat_pool_exhaustion();
       "reset_rx_port":        case_reset_rx_port();

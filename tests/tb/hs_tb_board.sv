@@ -289,6 +289,9 @@ package hs_tb_board;
   int    awaiting[4][$];       // ids waiting for their descriptor
   wire_frame_t unmatched[4][$];
 
+  // ingress port of every frame matched at each egress, in egress order
+  int egress_ingress[4][$];
+
   // end of the last TCP segment seen at each egress port
   logic [31:0] delivered_end[4];
 
@@ -435,6 +438,7 @@ package hs_tb_board;
                                       32'(items[id].parsed.tcp_flags[0]) + 32'(items[id].parsed.tcp_flags[1]);
             items[id].received = 1;
             forwarded++;
+            egress_ingress[egress].push_back(q);
             latency = frame.start - items[id].start;
             if (latency > worst_latency) worst_latency = latency;
             if (latency > latency_limit)
@@ -540,6 +544,21 @@ package hs_tb_board;
         count_outcome(id);
         done[id] = 1;
         items.delete(id);
+      end
+  endfunction
+
+  // A forwarded frame still waiting well past the age limit, after its egress has gone quiet,
+  // was dropped for its age with no later frame to show it. The AGE outcome counters are
+  // compared with these at the end.
+  function automatic void settle_aged(realtime now);
+    for (int q = 0; q < 4; q++)
+      foreach (order[q][k]) begin
+        int id;
+        id = order[q][k];
+        if (items[id].outcome != FORWARD || items[id].received || items[id].missing) continue;
+        if (now - items[id].start < latency_limit + 10000.0) continue;
+        items[id].missing = 1;
+        age_missing[q]++;
       end
   endfunction
 

@@ -22,7 +22,9 @@ SDRAM contents of every slot the model touched are compared at the end of a case
 
 A case runs alone with `build/tb/top/Vhs_tb_top +case=NAME`. Useful options are `+trace` (each
 frame, descriptor and verdict), `+frames=N`, `+time_limit_us=N`, `+ppmP=X` (clock offset of PHY
-P) and `+plant=NAME`.
+P), `+plant=NAME` and `+port_gap=N`. The last sets the idle bytes between the frames of the
+`rx_gap_` cases (12 by default), so that a run at a wider gap can show whether a failure at the
+minimum gap comes from the design or from the case.
 
 ## Models
 
