@@ -576,33 +576,48 @@
     end
   endtask
 
-  // SDRAM contents of every slot the model used must equal the model's copy
-  task automatic compare_table();
-    int compared;
-    compared = 0;
-    for (int c = 0; c < 2; c++) begin
-      int seen[int];
-      foreach (slots_used[c][i]) begin
-        int slot;
-        slot = slots_used[c][i];
-        if (seen.exists(slot)) continue;
-        seen[slot] = 1;
-        for (int beat = 0; beat < 8; beat++) begin
-          bit [39:0] model_beat;
-          logic [39:0] stored;
-          hs_ref_raw_beat(c, slot, beat, model_beat);
-          stored = (c == 0) ? sdram_a.peek(sdram_a.slot_beat(20'(slot), beat))
-                            : sdram_b.peek(sdram_b.slot_beat(20'(slot), beat));
-          if (stored !== model_beat) begin
-            fail("table", $sformatf("channel %0d slot %05x beat %0d holds %010x, model %010x", c, slot, beat,
-                                    stored, model_beat));
-            break;
-          end
-        end
-        compared++;
+  // SDRAM contents of every slot the model used or the design wrote must equal the model's copy.
+  // A slot only the design wrote shows an entry the model never made, such as a second entry of
+  // one key.
+  function automatic void compare_slot(int c, int slot);
+    for (int beat = 0; beat < 8; beat++) begin
+      bit [39:0] model_beat;
+      logic [39:0] stored;
+      hs_ref_raw_beat(c, slot, beat, model_beat);
+      stored = (c == 0) ? sdram_a.peek(sdram_a.slot_beat(20'(slot), beat))
+                        : sdram_b.peek(sdram_b.slot_beat(20'(slot), beat));
+      if (stored !== model_beat) begin
+        fail("table", $sformatf("channel %0d slot %05x beat %0d holds %010x, model %010x", c, slot, beat,
+                                stored, model_beat));
+        break;
       end
     end
-    $display("%t compared %0d table slots with the model", $realtime, compared);
+  endfunction
+
+  task automatic compare_table();
+    int compared;
+    int written_only;
+    compared = 0;
+    written_only = 0;
+    for (int c = 0; c < 2; c++) begin
+      int seen[int];
+      int written[$];
+      foreach (slots_used[c][i]) begin
+        if (seen.exists(slots_used[c][i])) continue;
+        seen[slots_used[c][i]] = 1;
+        compare_slot(c, slots_used[c][i]);
+        compared++;
+      end
+      if (c == 0) sdram_a.written_slots(written);
+      else sdram_b.written_slots(written);
+      foreach (written[i]) begin
+        if (seen.exists(written[i])) continue;
+        compare_slot(c, written[i]);
+        written_only++;
+      end
+    end
+    $display("%t compared %0d table slots with the model, and %0d more that only the design wrote", $realtime,
+             compared, written_only);
   endtask
 
   // port and outcome counters against what the scoreboard saw

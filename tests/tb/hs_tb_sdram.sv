@@ -165,6 +165,21 @@ module hs_tb_sdram #(
     return address(slot[7:6], slot[19:8], {slot[5:0], 3'(beat)});
   endfunction
 
+  // every table slot with a beat written since the start or the last clear
+  function automatic void written_slots(ref int slots[$]);
+    int unsigned where;
+    bit listed[int];
+    if (part_low.first(where))
+      do begin
+        int slot;
+        slot = int'({where[20:9], where[22:21], where[8:3]});
+        if (!listed.exists(slot)) begin
+          listed[slot] = 1;
+          slots.push_back(slot);
+        end
+      end while (part_low.next(where));
+  endfunction
+
   function automatic logic [255:0] read_slot(logic [19:0] slot);
     logic [255:0] record;
     for (int k = 0; k < 8; k++) record[32*k +: 32] = peek(slot_beat(slot, k))[31:0];
