@@ -79,7 +79,7 @@
   // sweep tables
   int    payloads_tagged[5] = '{0, 14, 15, 16, 17};
   int    runt_lengths[6] = '{44, 46, 50, 54, 58, 63};
-  string gap_kinds[6] = '{"short frame", "runt", "bad FCS", "oversize", "malformed", "fragment"};
+  string gap_kinds[8] = '{"short frame", "runt", "bad FCS", "oversize", "malformed", "fragment", "ARP", "IPv6"};
   int    follower_payloads[4] = '{0, 5, 12, 30};
   int    follower_words[4] = '{0, 1, 4, 10};
 
@@ -186,9 +186,9 @@
     wait_frame(id, 60.0);
   endtask
 
-  // A frame dropped at the port, or a short one forwarded, before every follower. The followers
-  // are of the live flows, with each header layout and a spread of short lengths, in trains at
-  // the minimum gap, so every follower is also the frame before the next one.
+  // A frame dropped at the port, or a short frame or an ARP request forwarded, before every
+  // follower. The followers are of the live flows, with each header layout and a spread of short
+  // lengths, in trains at the minimum gap, so every follower is also the frame before the next.
   function automatic bytes_t gap_before_frame(int kind, int index, int vlan, int words);
     bytes_t frame;
     int last_data;
@@ -203,19 +203,24 @@
       3: frame = udp_frame_with(0, gap_drop_client, gap_drop_server, 16'd52003, 16'd53, 1473, vlan, words);
       4: frame = break_header_sum(udp_frame_with(0, gap_drop_client, gap_drop_server, 16'd52003, 16'd53, index % 8,
                                                  vlan, words));
-      default: frame = udp_frame_with(0, gap_drop_client, gap_drop_server, 16'd52003, 16'd53, index % 8, vlan, words,
-                                      16'h2000);
+      5: frame = udp_frame_with(0, gap_drop_client, gap_drop_server, 16'd52003, 16'd53, index % 8, vlan, words,
+                                16'h2000);
+      6: frame = ethernet_frame(48'hffff_ffff_ffff, host_mac(0, 9), ETHERTYPE_ARP,
+                                arp_packet(16'd1, host_mac(0, 9), plain_ip(0, 9), 48'h0, outside_ip(0, 5)), vlan);
+      default: frame = ethernet_frame(ROUTER_MAC, host_mac(0, 9), 16'h86dd, pattern(46 + index % 8, index), vlan);
     endcase
     return frame;
   endfunction
 
   task automatic case_rx_gap_sweep();
     int index;
+    int bad;
     int last;
     string layout;
     string names[3] = '{"UDP", "TCP", "ICMP"};
     establish_gap_flows();
     index = 0;
+    bad = 0;
     for (int vlan = -1; vlan <= 5; vlan += 6)
       for (int proto = 0; proto < 3; proto++) begin
         layout = names[proto];
@@ -225,7 +230,8 @@
             int kind;
             int words;
             bytes_t follower;
-            kind = index % 6;
+            kind = index % 8;
+            if (kind != 0 && kind != 6) bad++;
             words = follower_words[w];
             case (proto)
               0: follower = gap_udp(follower_payloads[p], vlan, words);
@@ -241,8 +247,12 @@
         wait_frame(last, 200.0);
       end
 
-    // the longest legal frames, before and after the shortest
-    send(0, gap_before_frame(1, 0, -1, 0), "runt");
+    // two dropped frames in a row, then the longest legal frames before and after the shortest
+    send(0, gap_before_frame(1, 19, -1, 0), "runt");
+    send(0, gap_before_frame(1, 0, -1, 0), "runt", port_gap);
+    send(0, gap_before_frame(2, 0, 5, 4), "bad FCS", port_gap);
+    send(0, gap_udp(0, 5, 4), "short after two runts and a bad FCS", port_gap);
+    send(0, gap_before_frame(1, 0, -1, 0), "runt", port_gap);
     send(0, gap_udp(1472), "1518 bytes after a runt", port_gap);
     send(0, gap_before_frame(2, 0, 5, 4), "bad FCS", port_gap);
     send(0, gap_udp(1472, 5), "1522 bytes tagged after a bad FCS", port_gap);
@@ -253,7 +263,7 @@
     last = next_frame_id;
     send(0, gap_tcp(1000, -1, 10), "TCP, IHL 15, 1098 bytes, after a malformed frame", port_gap);
     wait_frame(last, 200.0);
-    expect_drops(index - (index + 5) / 6 + 4);
+    expect_drops(bad + 7);
   endtask
 
   // Ports 0 and 3 at line rate into egress 2, twice what it can send. Under round robin the
