@@ -6,7 +6,8 @@ flow table, and an SPI master configures the gateway and reads its counters. The
 through DPI-C for each descriptor, in the order the flow engines accepted them, with the engine's
 time tick and guard interval at that moment. Verdicts are compared field by field, each forwarded
 frame is compared byte for byte with the frame rewritten as the model's verdict asks, and the
-SDRAM contents of every slot the model touched are compared at the end of a case.
+SDRAM contents of every slot the model touched or the design wrote are compared at the end of a
+case.
 
 ## Targets
 
@@ -15,7 +16,7 @@ SDRAM contents of every slot the model touched are compared at the end of a case
 | `make tb` | builds `build/tb/top/Vhs_tb_top` with Verilator |
 | `make test-short` | the CI cases of `tests/cases/short.list`, two at a time, ending with `N passed, N failed` |
 | `make test-long` | the longer cases of `tests/cases/long.list` |
-| `make test-planted` | runs one case with each planted fault and fails unless every one is caught |
+| `make test-planted` | runs a case with each planted fault and fails unless every one is caught |
 | `make test-four-state` | Icarus on the netlist that yosys elaborates from `hs_top`, every output known after reset |
 | `make tb-selftest` | the PHY, SDRAM and SPI models on their own, with a planted fault for each of their checks |
 | `make test-standin` | the cases a stand-in top can carry (real ports and crossbar, engines fed by the model) |
