@@ -42,7 +42,7 @@
   endfunction
 
   // A runt of the given length with a good FCS. From 46 bytes (50 tagged) on it carries whole
-  // IPv4 and UDP headers, and from 44 bytes on its ports reach the parser.
+  // IPv4 and UDP headers, and from 44 bytes (48 tagged) on its ports reach the parser.
   function automatic bytes_t runt_frame(int port, ip_t source, ip_t destination, logic [15:0] source_port,
                                         int length, int vlan = -1);
     /* verilator no_inline_task */
@@ -247,6 +247,14 @@
         wait_frame(last, 200.0);
       end
 
+    // every length from 64 to 125 bytes back to back, ports 4 bytes before the payload
+    for (int payload = 0; payload < 64; payload++) begin
+      last = next_frame_id;
+      send(0, gap_udp(payload, -1, 4), $sformatf("UDP, IHL 9, %0d bytes of payload", payload),
+           (payload == 0) ? 0 : port_gap);
+    end
+    wait_frame(last, 200.0);
+
     // two dropped frames in a row, then the longest legal frames before and after the shortest
     send(0, gap_before_frame(1, 19, -1, 0), "runt");
     send(0, gap_before_frame(1, 0, -1, 0), "runt", port_gap);
@@ -269,7 +277,7 @@
   // Ports 0 and 3 at line rate into egress 2, twice what it can send. Under round robin the
   // egress alternates while both have a frame waiting, so over the second half of what it
   // sent each ingress has half, one frame either way for the turn at the half's edges. On
-  // about 20 frames a half, 40% leaves one more frame of slack.
+  // about 24 frames a half, 40% leaves one more frame of slack.
   task automatic case_egress_share();
     int first;
     int total;
