@@ -437,10 +437,13 @@
     reg_write(REG_EGRESS_MAP, 32'hff);
     egress_map = 8'hff;
     for (int i = 0; i < 60; i++) begin
-      send(0, udp_frame(0, ROUTER_MAC, plain_ip(0, 71), outside_ip(0, 71), 16'd49100, 16'd53, 200), "to 3");
-      send(1, udp_frame(1, ROUTER_MAC, outside_ip(0, 71), plain_ip(0, 71), 16'd53, 16'd49100, 200), "to 3");
-      send(2, udp_frame(2, ROUTER_MAC, plain_ip(1, 71), outside_ip(1, 71), 16'd49101, 16'd53, 200), "to 3");
+      send(0, udp_frame_with(0, plain_ip(0, 71), outside_ip(0, 71), 16'd49100, 16'd53, 200), "to 3");
+      send(1, udp_frame_with(1, outside_ip(0, 71), plain_ip(0, 71), 16'd53, 16'd49100, 200), "to 3");
+      send(2, udp_frame_with(2, plain_ip(1, 71), outside_ip(1, 71), 16'd49101, 16'd53, 200), "to 3");
     end
+    wait (to_dut[0].size() == 0 && to_dut[1].size() == 0 && to_dut[2].size() == 0);
+    do #(5000); while ($realtime - last_egress < 60_000.0);
+    settle_aged($realtime);
     drain();
     lost = age_missing[0] + age_missing[1] + age_missing[2];
     $display("%t %0d frames dropped for age", $realtime, lost);
