@@ -10,7 +10,7 @@ every other case is, and adds checks of its own.
 |---|---|---|
 | `rx_gap_short_frame` | on port 0, 26 pairs: a short frame of a live flow whose ports come late (tagged UDP of 64 to 67 bytes and with no payload, tagged UDP with IHL 6 to 9 at 64 to 72 bytes, TCP ACK with IHL 7 to 15), then a 64-byte UDP frame of a live flow 12 idle bytes later | every frame forwarded |
 | `rx_gap_runt_hash` | 24 pairs: a runt of 44, 46, 50, 54, 58 or 63 bytes with the ports of another key, then a 64-byte UDP frame of a live flow with IHL 6 to 9, 12 idle bytes later | only the runts dropped |
-| `rx_gap_sweep` | six trains of 16 pairs at the minimum gap (UDP, TCP and ICMP, untagged and tagged, IHL 5, 6, 9 and 15, payloads of 0, 5, 12 and 30 bytes), each follower behind one of eight kinds of frame (short forwarded frame, runt, bad FCS, oversize, malformed, fragment, ARP request, IPv6), then two runts and a bad FCS back to back and the longest legal frames; 212 frames | only the bad frames dropped |
+| `rx_gap_sweep` | six trains of 16 pairs at the minimum gap (UDP, TCP and ICMP, untagged and tagged, IHL 5, 6, 9 and 15, payloads of 0, 5, 12 and 30 bytes), each follower behind one of eight kinds of frame (short forwarded frame, runt, bad FCS, oversize, malformed, fragment, ARP request, IPv6), then every length from 64 to 125 bytes back to back (UDP, IHL 9), two runts and a bad FCS back to back, and the longest legal frames; 276 frames | only the bad frames dropped |
 | `egress_share` | EGRESS_MAP 0xB2, then 36 UDP frames of 350 bytes from each of ports 0 and 3 at line rate, every one of an established flow | each ingress has at least 40% of the frames egress 2 sent in the second half |
 
 The checks every case has are the ones that find these faults: a descriptor that matches no
@@ -42,6 +42,11 @@ each ingress then has half, with one frame either way for the turns at the half'
 - Forwarded frames that have not left 10 us past the age limit, after the egress has been quiet
   for 60 us, are settled as age drops (`settle_aged`). Without it a port's last frames dropped
   for age kept the drain waiting. The AGE outcome counters are compared with them at the end.
+- `age_drop` had the same fault as the first run of `egress_share`: 60 identical frames a port.
+  Its listed miss (20 frames over 40 us, the worst 40.644 us) was measured against older
+  identical frames. With its own identification in every frame and the age drops at the end
+  settled, it passes on main (worst 39.43 us) and with the mends (worst 39.00 us), and it has
+  left the list of known misses.
 - `make test-planted` has two more plants, run on `rx_gap_short_frame` with `+port_gap=40`:
   `late_gap` (a frame queued too late for its gap) and `dead_flow` (a TCP ACK of no flow where
   every frame should be forwarded). Both are caught on main:
@@ -81,7 +86,7 @@ port 3 had run dry. The starved port is whichever first has a head frame past th
 need not be port 3.
 
 With `+port_gap=40` the three gap cases pass on main (59 frames all forwarded, 55 frames with 24
-runts dropped, 212 frames with 79 dropped), which shows that they fail for the minimum gap and
+runts dropped, 276 frames with 79 dropped), which shows that they fail for the minimum gap and
 not for a fault of their own.
 
 ## Results with the receive writer and crossbar mends
@@ -92,8 +97,11 @@ Merged with commits ee47713 (receive writer) and 38489a2 (crossbar and transmit 
 |---|---|---|---|
 | `rx_gap_short_frame` | fail | pass, 59 frames forwarded | 44 s |
 | `rx_gap_runt_hash` | fail | pass, 24 runts counted, 31 frames forwarded, no stray slot | 45 s |
-| `rx_gap_sweep` | fail | pass, 212 frames, 133 forwarded, 79 dropped at the port | 58 s |
+| `rx_gap_sweep` | fail | pass, 276 frames, 197 forwarded, 79 dropped at the port | 65 s |
 | `egress_share` | fail, 3 of 23 | pass, 12 of 24 each, 12 age drops from each port, worst 39.17 us | 57 s |
+
+The whole CI set, three cases at a time, gave 20 passed and 0 failed with the mends (6 min 42 s)
+and 16 passed with the four new cases failing on main (6 min 4 s). `age_drop` passed in both.
 
 Wall times are for three cases run at once. `egress_share` spends about 700 us of its 1.57 ms
 simulated time reading the counters of all four ports.
