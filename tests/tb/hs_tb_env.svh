@@ -220,12 +220,16 @@
 
   string frame_names[int];
 
-  task automatic send(int port, bytes_t frame, string name = "");
+  // A gap above 0 asks for exactly that many idle bytes after the frame before, which must
+  // already be queued or on the wire.
+  task automatic send(int port, bytes_t frame, string name = "", int gap = 0);
     wire_frame_t item;
     item.data = frame;
     item.id = next_frame_id++;
     item.aborted = 0;
     item.coding = 0;
+    item.gap = gap;
+    item.gap_before = 0;
     frame_names[item.id] = name;
     to_dut[port].push_back(item);
   endtask
@@ -489,6 +493,9 @@
         while (sent[p].size() != 0) begin
           wire_frame_t frame;
           frame = sent[p].pop_front();
+          if (frame.gap > 0 && frame.gap_before != frame.gap)
+            fail($sformatf("phy%0d", p), $sformatf("frame %0d went out after %0d idle bytes, not the %0d asked for",
+                                                   frame.id, frame.gap_before, frame.gap));
           if (trace)
             $display("%t port %0d frame %0d %s sent, %0d bytes", $realtime, p, frame.id,
                      frame_names.exists(frame.id) ? frame_names[frame.id] : "", frame.data.size());
@@ -569,33 +576,48 @@
     end
   endtask
 
-  // SDRAM contents of every slot the model used must equal the model's copy
-  task automatic compare_table();
-    int compared;
-    compared = 0;
-    for (int c = 0; c < 2; c++) begin
-      int seen[int];
-      foreach (slots_used[c][i]) begin
-        int slot;
-        slot = slots_used[c][i];
-        if (seen.exists(slot)) continue;
-        seen[slot] = 1;
-        for (int beat = 0; beat < 8; beat++) begin
-          bit [39:0] model_beat;
-          logic [39:0] stored;
-          hs_ref_raw_beat(c, slot, beat, model_beat);
-          stored = (c == 0) ? sdram_a.peek(sdram_a.slot_beat(20'(slot), beat))
-                            : sdram_b.peek(sdram_b.slot_beat(20'(slot), beat));
-          if (stored !== model_beat) begin
-            fail("table", $sformatf("channel %0d slot %05x beat %0d holds %010x, model %010x", c, slot, beat,
-                                    stored, model_beat));
-            break;
-          end
-        end
-        compared++;
+  // SDRAM contents of every slot the model used or the design wrote must equal the model's copy.
+  // A slot only the design wrote shows an entry the model never made, such as a second entry of
+  // one key.
+  function automatic void compare_slot(int c, int slot);
+    for (int beat = 0; beat < 8; beat++) begin
+      bit [39:0] model_beat;
+      logic [39:0] stored;
+      hs_ref_raw_beat(c, slot, beat, model_beat);
+      stored = (c == 0) ? sdram_a.peek(sdram_a.slot_beat(20'(slot), beat))
+                        : sdram_b.peek(sdram_b.slot_beat(20'(slot), beat));
+      if (stored !== model_beat) begin
+        fail("table", $sformatf("channel %0d slot %05x beat %0d holds %010x, model %010x", c, slot, beat,
+                                stored, model_beat));
+        break;
       end
     end
-    $display("%t compared %0d table slots with the model", $realtime, compared);
+  endfunction
+
+  task automatic compare_table();
+    int compared;
+    int written_only;
+    compared = 0;
+    written_only = 0;
+    for (int c = 0; c < 2; c++) begin
+      int seen[int];
+      int written[$];
+      foreach (slots_used[c][i]) begin
+        if (seen.exists(slots_used[c][i])) continue;
+        seen[slots_used[c][i]] = 1;
+        compare_slot(c, slots_used[c][i]);
+        compared++;
+      end
+      if (c == 0) sdram_a.written_slots(written);
+      else sdram_b.written_slots(written);
+      foreach (written[i]) begin
+        if (seen.exists(written[i])) continue;
+        compare_slot(c, written[i]);
+        written_only++;
+      end
+    end
+    $display("%t compared %0d table slots with the model, and %0d more that only the design wrote", $realtime,
+             compared, written_only);
   endtask
 
   // port and outcome counters against what the scoreboard saw

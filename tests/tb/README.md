@@ -6,7 +6,8 @@ flow table, and an SPI master configures the gateway and reads its counters. The
 through DPI-C for each descriptor, in the order the flow engines accepted them, with the engine's
 time tick and guard interval at that moment. Verdicts are compared field by field, each forwarded
 frame is compared byte for byte with the frame rewritten as the model's verdict asks, and the
-SDRAM contents of every slot the model touched are compared at the end of a case.
+SDRAM contents of every slot the model touched or the design wrote are compared at the end of a
+case.
 
 ## Targets
 
@@ -15,14 +16,16 @@ SDRAM contents of every slot the model touched are compared at the end of a case
 | `make tb` | builds `build/tb/top/Vhs_tb_top` with Verilator |
 | `make test-short` | the CI cases of `tests/cases/short.list`, two at a time, ending with `N passed, N failed` |
 | `make test-long` | the longer cases of `tests/cases/long.list` |
-| `make test-planted` | runs one case with each planted fault and fails unless every one is caught |
+| `make test-planted` | runs a case with each planted fault and fails unless every one is caught |
 | `make test-four-state` | Icarus on the netlist that yosys elaborates from `hs_top`, every output known after reset |
 | `make tb-selftest` | the PHY, SDRAM and SPI models on their own, with a planted fault for each of their checks |
 | `make test-standin` | the cases a stand-in top can carry (real ports and crossbar, engines fed by the model) |
 
 A case runs alone with `build/tb/top/Vhs_tb_top +case=NAME`. Useful options are `+trace` (each
 frame, descriptor and verdict), `+frames=N`, `+time_limit_us=N`, `+ppmP=X` (clock offset of PHY
-P) and `+plant=NAME`.
+P), `+plant=NAME` and `+port_gap=N`. The last sets the idle bytes between the frames of the
+`rx_gap_` cases (12 by default), so that a run at a wider gap can show whether a failure at the
+minimum gap comes from the design or from the case.
 
 ## Models
 
@@ -31,6 +34,11 @@ follows a quarter period later, so each RXC edge sits in the middle of its data 
 pins. Each PHY clock runs at its own offset (+150, -120, +190 and -180 ppm by default) and wanders
 by up to 40 ppm around it. Received frames are checked for preamble, SFD, FCS, length, TX_ER and a
 gap of at least 12 bytes, and their latency from SFD in to preamble out must stay within 40 us.
+
+A frame can be queued with a gap of its own (the `gap` argument of `send`), the exact number of
+idle bytes after the frame before it. The PHY model records the idle bytes it really sent, and the
+testbench fails the case if the two differ, as they do when the frame was queued after the one
+before had already left.
 
 The SDRAM model is a PC133 CL3 part (-75 grade): tRCD and tRP 20 ns, tRAS 44 ns, tRC and tRFC
 66 ns, tRRD and tWR 15 ns, burst 8, mode register 0x033, 100 us power-up wait, PRECHARGE ALL, two
