@@ -30,7 +30,6 @@ module hs_config_store
   input  logic                      rule_idle,
   input  logic                      rule_keep,
   input  logic [5:0][31:0]          rule_returned,
-  input  logic                      rule_cancel,
   output logic                      rule_busy,
 
   output logic [TRANSFER_BITS-1:0]  transfer,
@@ -384,9 +383,6 @@ module hs_config_store
       dirty_next       = 1'b1;
       dirty_group_next = 4'(G_CONTROL);
     end
-
-    // a bus reset drops the rule operation that was asked for
-    if (rule_cancel) rule_pending_next = 2'b00;
   end
 
   assign rule_fetched = phase == FETCH && step == 3'd6 && rule_pending[0];

@@ -183,7 +183,7 @@ module hs_regbus
     .read_valid(is_read && is_stored), .read_address(stored_address), .read_done(stored_done),
     .read_data(config_value),
     .rule_fetch(rule_start && !request_address[0]), .rule_fetched, .rule_idle(rule_request == rule_acknowledge_seen),
-    .rule_keep(rule_loaded), .rule_returned(rule_read_data[191:0]), .rule_cancel(!rst_bus_n),
+    .rule_keep(rule_loaded), .rule_returned(rule_read_data[191:0]),
     .rule_busy(store_rule_busy),
     .transfer, .transfer_group, .transfer_parity, .request(config_request), .acknowledge(config_acknowledge),
     .corrected(config_corrected), .uncorrectable(config_uncorrectable)
@@ -354,6 +354,12 @@ module hs_regbus
     if (rate_request_seen != rate_acknowledge) rate_value <= rate_selected;
 
   // rule operation handshake into clk_flow
+  //
+  // Both ends run on the power-on reset, like the rate handshake, so a reset
+  // of either domain alone neither issues nor drops an operation. The flow
+  // side echoes an operation only once the policy has finished it, and a
+  // flow domain reset before that clears only the issued flag, so the
+  // operation is offered again, whole, when the domain comes back.
   logic       rule_acknowledge, rule_request_seen;
   logic [9:0] rule_target;
 
@@ -363,51 +369,53 @@ module hs_regbus
   assign rule_busy  = rule_request != rule_acknowledge_seen || store_rule_busy;
 
   hs_tmr_reg #(.WIDTH(1)) rule_request_toggle (
-    .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_fetched || (rule_start && request_address[0])),
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(rule_fetched || (rule_start && request_address[0])),
     .d(!rule_request), .q(rule_request)
   );
 
   hs_tmr_reg #(.WIDTH(1)) rule_command (
-    .clk(clk_bus), .rst_n(rst_bus_n), .en(rule_start), .d(request_address[0]), .q(rule_reading)
+    .clk(clk_bus), .rst_n(rst_cfg_n), .en(rule_start), .d(request_address[0]), .q(rule_reading)
   );
 
   // the index is data, held like the rule itself
-  always_ff @(posedge clk_bus or negedge rst_bus_n)
-    if (!rst_bus_n)      rule_target <= '0;
+  always_ff @(posedge clk_bus or negedge rst_cfg_n)
+    if (!rst_cfg_n)      rule_target <= '0;
     else if (rule_start) rule_target <= request_data[9:0];
 
   hs_sync #(.WIDTH(1)) rule_acknowledge_sync (
-    .clk(clk_bus), .rst_n(rst_bus_n), .d(rule_acknowledge), .q(rule_acknowledge_seen)
+    .clk(clk_bus), .rst_n(rst_cfg_n), .d(rule_acknowledge), .q(rule_acknowledge_seen)
   );
 
   logic rule_acknowledge_before;
-  always_ff @(posedge clk_bus or negedge rst_bus_n)
-    if (!rst_bus_n) rule_acknowledge_before <= 1'b0;
+  always_ff @(posedge clk_bus or negedge rst_cfg_n)
+    if (!rst_cfg_n) rule_acknowledge_before <= 1'b0;
     else            rule_acknowledge_before <= rule_acknowledge_seen;
 
   assign rule_loaded = rule_reading && rule_acknowledge_seen != rule_acknowledge_before;
 
   // flow side: one operation per toggle, held until the policy takes it,
   // and echoed once it is done
-  logic rule_pending, rule_offer, rule_taken, rule_issued;
+  logic rule_pending, rule_offer, rule_taken, rule_issued, rule_done;
 
   hs_sync #(.WIDTH(1)) rule_request_sync (
-    .clk(clk_flow), .rst_n(rst_flow_n), .d(rule_request), .q(rule_request_seen)
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .d(rule_request), .q(rule_request_seen)
   );
 
   assign rule_pending = rule_request_seen != rule_acknowledge;
   assign rule_offer   = rule_pending && !rule_issued && rst_flow_n;
   assign rule_taken   = rule_offer && rule_ready;
 
-  hs_tmr_reg #(.WIDTH(1)) rule_read_issued (
-    .clk(clk_flow), .rst_n(rst_flow_n), .en(rule_taken || rule_read_valid),
-    .d(rule_taken && rule_reading), .q(rule_issued)
+  // The policy holds rule_ready low from the cycle after it takes an
+  // operation until the operation is written or read, so its return marks
+  // the end of a write.
+  assign rule_done = rule_issued && (rule_reading ? rule_read_valid : rule_ready);
+
+  hs_tmr_reg #(.WIDTH(1)) rule_issued_flag (
+    .clk(clk_flow), .rst_n(rst_flow_n), .en(rule_taken || rule_done), .d(rule_taken), .q(rule_issued)
   );
 
   hs_tmr_reg #(.WIDTH(1)) rule_acknowledge_toggle (
-    .clk(clk_flow), .rst_n(rst_flow_n),
-    .en((rule_taken && !rule_reading) || (rule_issued && rule_read_valid)),
-    .d(rule_request_seen), .q(rule_acknowledge)
+    .clk(clk_flow), .rst_n(rst_flow_cfg_n), .en(rule_done), .d(rule_request_seen), .q(rule_acknowledge)
   );
 
   assign rule_write_valid  = rule_offer && !rule_reading;
