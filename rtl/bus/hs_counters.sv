@@ -3,8 +3,9 @@
 // are sized per event, and cross as (event, count) pairs by handshake. One
 // read-modify-write pipeline adds each pair to its counter, answers
 // register reads between them, and clears or scrubs the RAM in idle
-// cycles. The block runs on the power-on reset only, so a bus reset neither
-// loses nor repeats a pair that is crossing.
+// cycles. The block and the source end of each handshake run on the
+// power-on reset only, so no reset of a single domain loses, repeats or
+// tears a pair that is crossing.
 module hs_counters
   import hs_ecc_pkg::*;
   import hs_bus_pkg::*;
@@ -131,10 +132,15 @@ module hs_counters
       always_comb
         for (int k = 0; k < EVENTS; k++) gathered[k] = events[int'(LIST[k][11:4])][int'(LIST[k][3:0])];
 
+      // the handshake's source end, on this block's own reset
+      logic link_rst_n;
+
+      hs_reset_sync link_reset (.clk(event_clk[GROUP]), .rst_in_n(rst_n), .rst_n(link_rst_n));
+
       hs_event_count #(
         .EVENTS(EVENTS), .INDEX_BITS(INDEX_BITS), .VALUE_BITS(VALUE_BITS), .WIDTHS(WIDTH_LIST[EVENTS-1:0])
       ) gather (
-        .clk(event_clk[GROUP]), .rst_n(event_rst_n[GROUP]), .events(gathered),
+        .clk(event_clk[GROUP]), .rst_n(event_rst_n[GROUP]), .link_rst_n, .events(gathered),
         .request, .acknowledge, .held_index, .held_value
       );
 

@@ -3,7 +3,9 @@
 // counters in turn; a counter holding a count is moved to the held word
 // with its index and cleared, and the request toggles. The held word stays
 // still until the counter block echoes the toggle, so one channel carries
-// every event of the domain.
+// every event of the domain. The toggle and the held word run on the
+// power-on reset, like the counter block, so a reset of the domain alone
+// neither repeats nor tears a pair that is crossing.
 module hs_event_count #(
   parameter int EVENTS      = 16,
   parameter int INDEX_BITS  = 4,
@@ -12,6 +14,7 @@ module hs_event_count #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  link_rst_n,
   input  logic [EVENTS-1:0]     events,
 
   output logic                  request,
@@ -27,7 +30,7 @@ module hs_event_count #(
     if (!rst_n) running <= 1'b0;
     else        running <= 1'b1;
 
-  hs_sync #(.WIDTH(1)) acknowledge_sync (.clk, .rst_n, .d(acknowledge), .q(acknowledge_seen));
+  hs_sync #(.WIDTH(1)) acknowledge_sync (.clk, .rst_n(link_rst_n), .d(acknowledge), .q(acknowledge_seen));
 
   assign idle = request == acknowledge_seen;
 
@@ -77,14 +80,14 @@ module hs_event_count #(
 
   assign value = {1'b0, chosen} + VALUE_BITS'(chosen_event);
 
-  assign send = idle && value != '0;
+  assign send = idle && running && value != '0;
 
   hs_tmr_reg #(.WIDTH(1)) request_toggle (
-    .clk, .rst_n, .en(send), .d(!request), .q(request)
+    .clk, .rst_n(link_rst_n), .en(send), .d(!request), .q(request)
   );
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge link_rst_n)
+    if (!link_rst_n) begin
       held_index <= '0;
       held_value <= '0;
     end else if (send) begin
