@@ -498,7 +498,7 @@ A rule write takes effect between scans. A scan in progress sees the old
 rule, and every scan that starts later sees the new one, so every first
 packet whose policy request is made more than 2.5 us after the write's
 last data bit sees it. RULE_READ loads RULE_DATA0..7 between scans as well, and the data
-is there by the next transfer.
+is there by the next transfer unless the flow domain is reset in between.
 
 Where requests meet
 -------------------
@@ -587,7 +587,17 @@ bus domain           the SPI transfer in progress is lost, configuration and
 Frames lost in a sys domain reset are not counted. Events are gathered in
 their own domain and can take up to about 8.5 us to reach the counters
 when the clk_sys domain is busy, so the events of the last 8.5 us before a
-unit's own reset may be missing from the counters.
+unit's own reset may be missing from the counters. No event is counted
+twice.
+
+A RULE_WRITE or RULE_READ that the bus has accepted is carried out exactly
+once, whichever domain is reset before it is done. A flow domain reset
+holds it until the domain is out of reset (STATUS bit 9 clear), and a
+write that the reset cut short is written again in full before the next
+policy scan. A bus domain reset leaves it running. Until it is done,
+writes to RULE_DATA0..7, RULE_WRITE and RULE_READ are refused, so a
+refused write of one of them shows that the last operation is still
+outstanding. No reset ever writes or reads a rule by itself.
 
 Observation points
 ------------------

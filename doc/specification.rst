@@ -318,7 +318,12 @@ the rule index and the permit and nat bits.
 A rule write from the register bus is held until the scan in progress has
 finished and takes effect between scans. A scan in progress always sees
 the old rule, and every later scan sees the new one. The rule RAMs are
-scrubbed in the gaps between scans.
+scrubbed in the gaps between scans. The policy holds ``rule_ready`` low
+from the cycle after it takes a write or read until the rule is written or
+read. When the flow domain is reset in that time, the register bus offers
+the operation again, and the policy takes it in its second cycle out of
+reset, ahead of any scan, so a rule that the reset left part-written is
+never scanned.
 
 Flood guards
 ------------
@@ -604,6 +609,39 @@ every verdict of its old epoch has come back and been thrown away, and the
 flow domain only when its channels have answered or dropped every read of
 its old epoch. At most one old epoch is then in flight, so 2 bits are
 enough.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+A crossing whose two ends are reset by different resets must behave the
+same whichever end is reset alone. Every crossing follows one of three
+patterns.
+
+- A handshake that carries an operation or an event count runs both ends
+  on the power-on reset, brought into each clock by a synchronizer of its
+  own. These are the register bus's rule operations and guard rate reads,
+  and each domain's (event, count) pairs to the counters. A domain reset
+  clears the logic around the handshake but not its toggles or its held
+  word, so no operation or pair is issued twice, issued by the reset or
+  lost once the handshake has taken it. The rule handshake echoes an
+  operation only when the policy has finished it. A flow domain reset
+  before that clears the flag that marks it issued, and the bus offers it
+  again once the domain is back (see "Policy").
+- A handshake that copies state may clear an end with its domain, because
+  a repeated copy only loads the value again. These are the configuration
+  links and copies, the epoch, time and release number Gray codes, the
+  receive ring's two pointer links, and status levels. The receive ring's
+  source end clears its held pointer on a reset of the receive side, which
+  happens alone only while the ring is flushed and both pointers restart
+  at zero.
+- The descriptor, verdict and SDRAM request and response FIFOs are emptied
+  on both sides when either side is reset, as above. The SDRAM channel's
+  response credits are reset to full while the flow domain is in reset and
+  for 16 cycles after it, so a credit toggle cleared by that reset is
+  never counted.
+
+The run record "Resets at clock crossings" lists every crossing with the
+resets of its two ends and the outcome of each reset alone.
 
 Upsets
 ------
