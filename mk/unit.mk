@@ -130,6 +130,7 @@ UNIT_PLANTS := ecc:column ecc:address_column ecc:double_as_single tmr:vote tmr:i
   datapath:datapath_directed datapath:datapath_kind datapath:datapath_nat datapath:datapath_alias \
   policy:policy_directed policy:policy_match policy:policy_full policy:policy_read \
   policy:policy_damage policy:policy_no_upset policy:policy_reading policy:policy_order regbus:torn regbus:delivery \
+  regbus:rule_readback regbus:rule_unissued regbus:rule_lost \
   verdict:verdict_fields descriptor:descriptor_field
 
 unit-selftest: unit-build

@@ -1,5 +1,6 @@
 // hs_regbus: configuration registers over SPI, their copies in clk_sys and clk_flow, guard rates,
-// refused writes, upsets of the configuration RAM and of a transfer, domain resets
+// refused writes, upsets of the configuration RAM and of a transfer, domain resets, rule operations
+// across flow and bus resets
 `timescale 1ns/1ps
 module hs_regbus_tb;
   import hs_unit_pkg::*;
@@ -21,11 +22,14 @@ module hs_regbus_tb;
   logic table_ready = 0;
   logic flow_config_hold = 0;
 
-  // policy stand-in: takes a rule write or read only between scans, answers
-  // a read after a while and holds the data until the next read
-  logic         rule_ready, rule_read_valid = 0, scanning = 0, operating = 0;
+  // policy stand-in: takes a rule write or read only between scans and out
+  // of reset, answers a read after a while and holds the data until the
+  // next read. A flow reset drops a read it has not answered.
+  logic         rule_ready, rule_read_valid = 0, scanning = 0, read_waiting = 0;
   policy_rule_t rule_read_data = '0;
   policy_rule_t rules [1024];
+  logic [9:0]   read_index;
+  int           operating = 0;
 
   always begin
     repeat ($urandom_range(1, 20)) @(posedge clk_flow);
@@ -34,22 +38,32 @@ module hs_regbus_tb;
     scanning <= 0;
   end
 
-  assign rule_ready = !scanning && !operating;
+  assign rule_ready = rst_flow_n && !scanning && operating == 0 && !rule_read_valid;
 
-  always @(posedge clk_flow)
-    if (rule_ready && rule_write_valid) begin
-      rules[rule_index] <= rule;
-      operating <= 1;
-      repeat ($urandom_range(2, 40)) @(posedge clk_flow);
-      operating <= 0;
-    end else if (rule_ready && rule_read_request) begin
-      operating <= 1;
-      repeat ($urandom_range(2, 40)) @(posedge clk_flow);
-      rule_read_data <= rules[rule_index];
-      rule_read_data.reserved3 <= '0;
-      rule_read_valid <= 1;
-      @(posedge clk_flow) rule_read_valid <= 0;
-      operating <= 0;
+  always @(posedge clk_flow or negedge rst_flow_n)
+    if (!rst_flow_n) begin
+      operating       <= 0;
+      read_waiting    <= 0;
+      rule_read_valid <= 0;
+    end else begin
+      rule_read_valid <= 0;
+      if (operating > 0) operating <= operating - 1;
+      if (operating == 1 && read_waiting) begin
+        rule_read_data           <= rules[read_index];
+        rule_read_data.reserved3 <= '0;
+        rule_read_valid          <= 1;
+        read_waiting             <= 0;
+      end
+      if (rule_ready && rule_write_valid) begin
+        rules[rule_index] <= rule;
+        operating <= $urandom_range(2, 40);
+        policy_took(0, rule_index, rule);
+      end else if (rule_ready && rule_read_request) begin
+        read_index   <= rule_index;
+        read_waiting <= 1;
+        operating    <= $urandom_range(2, 40);
+        policy_took(1, rule_index, rule);
+      end
     end
 
   hs_regbus #(.GROUPS(1), .DOMAINS(1), .ADDRESSES({16{8'hFF}})) dut (
@@ -84,7 +98,7 @@ module hs_regbus_tb;
   logic         hold_before = 0;
 
   always @(negedge clk_flow) begin
-    if (hold_before) check(flow_config === flow_before, "flow copy changed while it was held");
+    if (hold_before && rst_cfg_n) check(flow_config === flow_before, "flow copy changed while it was held");
     flow_before = flow_config;
     hold_before = flow_config_hold;
   end
@@ -386,10 +400,297 @@ module hs_regbus_tb;
     check(bus_reset_length > 900 && bus_reset_length < 1200, $sformatf("bus reset lasted %0t", bus_reset_length));
   endtask
 
+  // ---------------------------------------------------------------- rule operations and resets
+
+  // Every rule operation the bus accepts is queued here, and the policy
+  // stand-in must take exactly these, in order and with the staged data.
+  // An operation caught in flight by a reset is optional: it may be taken
+  // once or not at all.
+  typedef struct {
+    bit           read;
+    logic [9:0]   index;
+    logic [191:0] data;
+    bit           optional;
+  } rule_op_t;
+
+  rule_op_t         issued [$];
+  bit               tracking = 0;
+  bit               optional_taken;
+  bit               unissued_planted = 0;
+  int               policy_takes = 0, policy_answers = 0;
+  logic [191:0]     expected_rule [int];
+  logic [7:0][31:0] rule_words;
+
+  function automatic string operation_name(bit read);
+    return read ? "read" : "write";
+  endfunction
+
+  function automatic void policy_took(bit read, logic [9:0] index, policy_rule_t data);
+    policy_takes++;
+    if (!tracking) return;
+    while (issued.size() != 0) begin
+      if (issued[0].read == read && issued[0].index == index && (read || data === {64'd0, issued[0].data})) begin
+        if (issued[0].optional) optional_taken = 1;
+        void'(issued.pop_front());
+        check(1, "");
+        return;
+      end
+      if (!issued[0].optional) break;
+      void'(issued.pop_front());
+    end
+    check(0, $sformatf("policy took a rule %s of rule %0d (%h) that the bus did not issue, at %.3f us",
+                       operation_name(read), index, data[191:0], $realtime / 1000.0));
+  endfunction
+
+  always @(posedge clk_flow) if (rule_read_valid) policy_answers++;
+
+  // every operation taken or, when optional, given up
+  task automatic rules_settled(string what);
+    #4000;
+    foreach (issued[i])
+      if (!issued[i].optional)
+        check(0, $sformatf("%s: rule %s of rule %0d never reached the policy", what,
+                           operation_name(issued[i].read), issued[i].index));
+    issued.delete();
+  endtask
+
+  task automatic rule_stage(logic [191:0] data, int words);
+    for (int w = 0; w < words; w++) begin
+      rule_words[w] = w < 6 ? data[32 * w +: 32] : $urandom;
+      reg_write(16'h0080 + 16'(w), rule_words[w]);
+    end
+  endtask
+
+  // RULE_WRITE or RULE_READ, with junk above the index
+  task automatic rule_command(bit read, logic [9:0] index, logic [191:0] data, bit optional);
+    logic [31:0] junk;
+    junk = $urandom;
+    if (!planted("rule_unissued") || unissued_planted) issued.push_back('{read, index, data, optional});
+    unissued_planted = 1;
+    if (planted("rule_lost") && !optional) issued.push_back('{read, index, data, 0});
+    reg_write(read ? 16'h0089 : 16'h0088, {junk[31:10], index});
+  endtask
+
+  // An operation that must be accepted and done exactly once. A refused one
+  // never reaches the policy, so the status byte needs no check of its own.
+  task automatic rule_operation(bit read, logic [9:0] index, logic [191:0] data, string what, int words = 6);
+    if (!read) rule_stage(data, words);
+    rule_command(read, index, data, 0);
+    rules_settled(what);
+    if (read) begin
+      rule_words[5:0] = expected_rule[index];
+      rule_words[7:6] = '0;
+    end else begin
+      expected_rule[index] = {rule_words[5:0]};
+    end
+  endtask
+
+  // RULE_DATA0..7 as the last staging or read left them
+  task automatic check_rule_words(string what, int words = 8, logic [7:0][31:0] other = rule_words);
+    logic [31:0] value;
+    for (int w = 0; w < words; w++) begin
+      reg_read(16'h0080 + 16'(w), value);
+      check(status_seen[0] == 1'b0 && (value === rule_words[w] || value === other[w]),
+            $sformatf("%s: RULE_DATA%0d reads %h, expected %h", what, w, value, rule_words[w]));
+    end
+  endtask
+
+  task automatic rule_read_back(logic [9:0] index, string what);
+    logic [191:0] expected;
+    expected = expected_rule[index];
+    if (planted("rule_readback")) expected[3] = ~expected[3];
+    rule_operation(1, index, 0, what);
+    rule_words[5:0] = expected;
+    check_rule_words($sformatf("%s, rule %0d", what, index), 6);
+    rule_words[5:0] = expected_rule[index];
+  endtask
+
+  function automatic logic [191:0] random_rule();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  // A failed step leaves its damage out of the next one's expectations.
+  function automatic void forget_damage();
+    foreach (expected_rule[i]) expected_rule[i] = rules[i][191:0];
+  endfunction
+
+  task automatic power_on();
+    rst_cfg_n = 0;
+    rst_bus_n = 0;
+    rst_sys_n = 0;
+    rst_flow_n = 0;
+    #500;
+    @(posedge clk_bus) #1 rst_cfg_n = 1;
+    rst_bus_n = 1;
+    @(posedge clk_sys) #1 rst_sys_n = 1;
+    @(posedge clk_flow) #1 rst_flow_n = 1;
+    #3000;
+    rule_words = '0;
+  endtask
+
+  // asserted at any time, released on its own clock as the reset
+  // synchronizers do, 1 us; the two together are a loss of lock of PLL B
+  localparam int FLOW = 0, BUS = 1, BOTH = 2;
+  string reset_name [3] = '{"flow", "bus", "flow and bus"};
+
+  task automatic domain_reset(int kind);
+    if (kind != BUS) rst_flow_n = 0;
+    if (kind != FLOW) rst_bus_n = 0;
+    #1000;
+    if (kind != FLOW) @(posedge clk_bus) #1 rst_bus_n = 1;
+    if (kind != BUS) @(posedge clk_flow) #1 rst_flow_n = 1;
+  endtask
+
+  // A run of rule operations from power-on, writes and reads taking turns
+  // and ending with a read or a write, then a domain reset. Afterwards no
+  // operation may reach the policy, RULE_DATA0..7 are kept, every rule reads
+  // what its last write gave it, and the next operation is done once.
+  task automatic reset_after_operations(int count, int kind, bit read_last);
+    string what;
+    int written [$];
+    what = $sformatf("%s reset after %0d rule operations ending with a %s", reset_name[kind], count,
+                     operation_name(read_last));
+    power_on();
+    written = '{0};
+    for (int i = 0; i < count; i++) begin
+      bit read;
+      read = read_last ? (count - 1 - i) % 2 == 0 : (count - 1 - i) % 2 == 1;
+      if (read) begin
+        rule_operation(1, 10'(written[$urandom_range(0, written.size() - 1)]), 0, what);
+      end else begin
+        int index;
+        index = $urandom_range(1, 1023);
+        rule_operation(0, 10'(index), random_rule(), what);
+        written.push_back(index);
+      end
+    end
+
+    domain_reset(kind);
+    rules_settled($sformatf("%s, straight after", what));
+    check_rule_words($sformatf("%s, RULE_DATA kept", what));
+    foreach (written[i]) rule_read_back(10'(written[i]), what);
+    rule_operation(0, 10'($urandom_range(1, 1023)), random_rule(), $sformatf("%s, next write", what));
+    forget_damage();
+  endtask
+
+  // A reset that lands while an operation is in flight: a delay in ns after
+  // the last data bit of its RULE_WRITE or RULE_READ, or a number of
+  // clk_flow cycles after the policy port sees it offered, takes it, or
+  // answers a read. The operation must be done once with its own data or
+  // not at all, and the next one once.
+  localparam int LAST_BIT = 0, OFFERED = 1, TAKEN = 2, ANSWERED = 3;
+  string anchor_name [4] = '{"ns after the last data bit", "cycles after the offer", "cycles after the take",
+                             "cycles after the answer"};
+  int in_flight_done [3][2];
+  int in_flight_dropped [3][2];
+  int landed_before_take [3][2];
+  int landed_after_take [3][2];
+
+  task automatic reset_in_flight(int kind, bit read, logic [9:0] index, int anchor, int delay);
+    string what;
+    logic [191:0] data;
+    logic [7:0][31:0] words_after;
+    int takes, answers;
+    what = $sformatf("%s reset %0d %s of a rule %s", reset_name[kind], delay, anchor_name[anchor],
+                     operation_name(read));
+
+    // word 0 staged afresh, so the rule or RULE_DATA differs from before
+    rule_stage(random_rule(), 1);
+    data = read ? expected_rule[index] : {rule_words[5:0]};
+    words_after = rule_words;
+    if (read) begin
+      words_after[5:0] = expected_rule[index];
+      words_after[7:6] = '0;
+    end
+    optional_taken = 0;
+    takes = policy_takes;
+    answers = policy_answers;
+    fork
+      rule_command(read, index, data, 1);
+      begin
+        repeat (56) @(posedge spi_sck);
+        if (anchor == LAST_BIT) begin
+          #(delay);
+        end else begin
+          int waited;
+          for (waited = 0; waited < 1000; waited++) begin
+            if (anchor == OFFERED && (rule_write_valid || rule_read_request)) break;
+            if (anchor == TAKEN && policy_takes != takes) break;
+            if (anchor == ANSWERED && policy_answers != answers) break;
+            @(posedge clk_flow);
+          end
+          check(waited < 1000, $sformatf("%s: the operation got that far within 1,000 cycles", what));
+          repeat (delay) @(posedge clk_flow);
+        end
+        #1;
+        if (policy_takes == takes) landed_before_take[kind][read]++;
+        else landed_after_take[kind][read]++;
+        domain_reset(kind);
+      end
+    join
+    rules_settled(what);
+    if (optional_taken) begin
+      in_flight_done[kind][read]++;
+      if (!read) expected_rule[index] = data;
+    end else begin
+      in_flight_dropped[kind][read]++;
+    end
+
+    // a lost read leaves RULE_DATA as staged, a done one as read
+    if (read) check_rule_words($sformatf("%s, RULE_DATA", what), 3, words_after);
+    rule_operation(read, index, data, $sformatf("%s, next operation", what), 1);
+    forget_damage();
+  endtask
+
+  task automatic sweep_in_flight(int kind, bit read);
+    logic [9:0] index;
+    index = 10'($urandom_range(1, 1023));
+    rule_operation(0, index, random_rule(), $sformatf("%s reset sweep set-up", reset_name[kind]));
+    for (int delay = 0; delay <= 320; delay += 40) reset_in_flight(kind, read, index, LAST_BIT, delay);
+    for (int delay = 0; delay <= 1; delay++) reset_in_flight(kind, read, index, OFFERED, delay);
+    for (int delay = 0; delay <= 6; delay++) reset_in_flight(kind, read, index, TAKEN, read ? 4 * delay : delay);
+    if (read)
+      for (int delay = 0; delay <= 6; delay++) reset_in_flight(kind, read, index, ANSWERED, delay);
+    rule_read_back(index, $sformatf("%s reset sweep of a rule %s", reset_name[kind], operation_name(read)));
+    $display("%s reset in flight of a rule %s: %0d done, %0d dropped, %0d resets before the policy took it, %0d after",
+             reset_name[kind], operation_name(read), in_flight_done[kind][read], in_flight_dropped[kind][read],
+             landed_before_take[kind][read], landed_after_take[kind][read]);
+    check(landed_before_take[kind][read] != 0 && landed_after_take[kind][read] != 0,
+          $sformatf("%s reset sweep of a rule %s landed on both sides of the take", reset_name[kind],
+                    operation_name(read)));
+  endtask
+
+  task automatic rule_resets();
+    watching = 0;
+    tracking = 1;
+    power_on();
+    rule_operation(0, 10'd0, random_rule(), "rule 0 set up");
+
+    for (int kind = FLOW; kind <= BUS; kind++)
+      for (int count = 1; count <= 5; count++)
+        if (count != 4) begin
+          reset_after_operations(count, kind, 0);
+          reset_after_operations(count, kind, 1);
+        end
+    reset_after_operations(1, BOTH, 0);
+
+    for (int kind = FLOW; kind <= BUS; kind++) begin
+      sweep_in_flight(kind, 0);
+      sweep_in_flight(kind, 1);
+    end
+    tracking = 0;
+  endtask
+
   initial begin
     logic [31:0] data, earlier, later;
     build_map();
     note_all();
+
+    // the planted faults of the rule checks need only those checks
+    if (plant().substr(0, 4) == "rule_") begin
+      rule_resets();
+      finish();
+    end
 
     // power-on: defaults in the copies from the reset on
     #200;
@@ -562,12 +863,12 @@ module hs_regbus_tb;
     read_all("after a flow reset");
 
     $display("worst delivery %0t", worst);
-    watching = 0;
+    rule_resets();
     finish();
   end
 
   initial begin
-    #20_000_000;
+    #200_000_000;
     time_out("hs_regbus_tb");
   end
 
