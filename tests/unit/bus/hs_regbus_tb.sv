@@ -22,13 +22,16 @@ module hs_regbus_tb;
   logic table_ready = 0;
   logic flow_config_hold = 0;
 
-  // policy stand-in: takes a rule write or read only between scans and out
-  // of reset, answers a read after a while and holds the data until the
-  // next read. A flow reset drops a read it has not answered.
-  logic         rule_ready, rule_read_valid = 0, scanning = 0, read_waiting = 0;
+  // Policy stand-in: takes a rule write or read only between scans and out
+  // of reset, finishes it a few cycles later and holds read data until the
+  // next read. A flow reset drops a read it has not answered and leaves a
+  // write it has not finished torn, half old and half new, as the lanes
+  // would.
+  logic         rule_ready, rule_read_valid = 0, scanning = 0, read_waiting = 0, writing = 0;
   policy_rule_t rule_read_data = '0;
   policy_rule_t rules [1024];
-  logic [9:0]   read_index;
+  policy_rule_t write_rule;
+  logic [9:0]   read_index, write_index;
   int           operating = 0;
 
   always begin
@@ -42,27 +45,37 @@ module hs_regbus_tb;
 
   always @(posedge clk_flow or negedge rst_flow_n)
     if (!rst_flow_n) begin
+      if (writing) rules[write_index][127:0] <= write_rule[127:0];
       operating       <= 0;
       read_waiting    <= 0;
+      writing         <= 0;
       rule_read_valid <= 0;
     end else begin
       rule_read_valid <= 0;
       if (operating > 0) operating <= operating - 1;
+      if (operating == 1 && writing) begin
+        rules[write_index] <= write_rule;
+        writing <= 0;
+        policy_did(0, write_index, write_rule);
+      end
       if (operating == 1 && read_waiting) begin
         rule_read_data           <= rules[read_index];
         rule_read_data.reserved3 <= '0;
         rule_read_valid          <= 1;
         read_waiting             <= 0;
+        policy_did(1, read_index, rules[read_index]);
       end
       if (rule_ready && rule_write_valid) begin
-        rules[rule_index] <= rule;
-        operating <= $urandom_range(2, 40);
-        policy_took(0, rule_index, rule);
+        write_index <= rule_index;
+        write_rule  <= rule;
+        writing     <= 1;
+        operating   <= $urandom_range(2, 40);
+        policy_takes++;
       end else if (rule_ready && rule_read_request) begin
         read_index   <= rule_index;
         read_waiting <= 1;
         operating    <= $urandom_range(2, 40);
-        policy_took(1, rule_index, rule);
+        policy_takes++;
       end
     end
 
@@ -403,8 +416,9 @@ module hs_regbus_tb;
   // ---------------------------------------------------------------- rule operations and resets
 
   // Every rule operation the bus accepts is queued here, and the policy
-  // stand-in must take exactly these, in order and with the staged data.
-  // An operation caught in flight by a reset is optional: it may be taken
+  // stand-in must finish exactly these, in order and with the staged data,
+  // whatever domain is reset meanwhile. Only a command that a bus reset may
+  // have caught before the SPI slave issued it is optional: it may be done
   // once or not at all.
   typedef struct {
     bit           read;
@@ -415,7 +429,7 @@ module hs_regbus_tb;
 
   rule_op_t         issued [$];
   bit               tracking = 0;
-  bit               optional_taken;
+  bit               last_done;
   bit               unissued_planted = 0;
   int               policy_takes = 0, policy_answers = 0;
   logic [191:0]     expected_rule [int];
@@ -425,12 +439,11 @@ module hs_regbus_tb;
     return read ? "read" : "write";
   endfunction
 
-  function automatic void policy_took(bit read, logic [9:0] index, policy_rule_t data);
-    policy_takes++;
+  function automatic void policy_did(bit read, logic [9:0] index, policy_rule_t data);
     if (!tracking) return;
     while (issued.size() != 0) begin
       if (issued[0].read == read && issued[0].index == index && (read || data === {64'd0, issued[0].data})) begin
-        if (issued[0].optional) optional_taken = 1;
+        last_done = 1;
         void'(issued.pop_front());
         check(1, "");
         return;
@@ -438,18 +451,18 @@ module hs_regbus_tb;
       if (!issued[0].optional) break;
       void'(issued.pop_front());
     end
-    check(0, $sformatf("policy took a rule %s of rule %0d (%h) that the bus did not issue, at %.3f us",
+    check(0, $sformatf("policy did a rule %s of rule %0d (%h) that the bus did not issue, at %.3f us",
                        operation_name(read), index, data[191:0], $realtime / 1000.0));
   endfunction
 
   always @(posedge clk_flow) if (rule_read_valid) policy_answers++;
 
-  // every operation taken or, when optional, given up
+  // every operation done or, when optional, given up
   task automatic rules_settled(string what);
     #4000;
     foreach (issued[i])
       if (!issued[i].optional)
-        check(0, $sformatf("%s: rule %s of rule %0d never reached the policy", what,
+        check(0, $sformatf("%s: rule %s of rule %0d never done", what,
                            operation_name(issued[i].read), issued[i].index));
     issued.delete();
   endtask
@@ -472,7 +485,7 @@ module hs_regbus_tb;
   endtask
 
   // An operation that must be accepted and done exactly once. A refused one
-  // never reaches the policy, so the status byte needs no check of its own.
+  // is never done, so the status byte needs no check of its own.
   task automatic rule_operation(bit read, logic [9:0] index, logic [191:0] data, string what, int words = 6);
     if (!read) rule_stage(data, words);
     rule_command(read, index, data, 0);
@@ -576,8 +589,9 @@ module hs_regbus_tb;
   // A reset that lands while an operation is in flight: a delay in ns after
   // the last data bit of its RULE_WRITE or RULE_READ, or a number of
   // clk_flow cycles after the policy port sees it offered, takes it, or
-  // answers a read. The operation must be done once with its own data or
-  // not at all, and the next one once.
+  // answers a read. The operation must be done once with its own data, and
+  // the next one once. A bus reset within 120 ns of the last data bit may
+  // come before the SPI slave issues the command, which is then never done.
   localparam int LAST_BIT = 0, OFFERED = 1, TAKEN = 2, ANSWERED = 3;
   string anchor_name [4] = '{"ns after the last data bit", "cycles after the offer", "cycles after the take",
                              "cycles after the answer"};
@@ -602,11 +616,11 @@ module hs_regbus_tb;
       words_after[5:0] = expected_rule[index];
       words_after[7:6] = '0;
     end
-    optional_taken = 0;
+    last_done = 0;
     takes = policy_takes;
     answers = policy_answers;
     fork
-      rule_command(read, index, data, 1);
+      rule_command(read, index, data, kind == BUS && anchor == LAST_BIT && delay < 120);
       begin
         repeat (56) @(posedge spi_sck);
         if (anchor == LAST_BIT) begin
@@ -629,15 +643,16 @@ module hs_regbus_tb;
       end
     join
     rules_settled(what);
-    if (optional_taken) begin
+    if (last_done) begin
       in_flight_done[kind][read]++;
       if (!read) expected_rule[index] = data;
+      rule_words = words_after;
     end else begin
       in_flight_dropped[kind][read]++;
     end
 
-    // a lost read leaves RULE_DATA as staged, a done one as read
-    if (read) check_rule_words($sformatf("%s, RULE_DATA", what), 3, words_after);
+    // a read done leaves RULE_DATA as read, one never issued as staged
+    if (read) check_rule_words($sformatf("%s, RULE_DATA", what), 3);
     rule_operation(read, index, data, $sformatf("%s, next operation", what), 1);
     forget_damage();
   endtask
@@ -652,7 +667,7 @@ module hs_regbus_tb;
     if (read)
       for (int delay = 0; delay <= 6; delay++) reset_in_flight(kind, read, index, ANSWERED, delay);
     rule_read_back(index, $sformatf("%s reset sweep of a rule %s", reset_name[kind], operation_name(read)));
-    $display("%s reset in flight of a rule %s: %0d done, %0d dropped, %0d resets before the policy took it, %0d after",
+    $display("%s reset in flight of a rule %s: %0d done, %0d not done, %0d resets before the policy took it, %0d after",
              reset_name[kind], operation_name(read), in_flight_done[kind][read], in_flight_dropped[kind][read],
              landed_before_take[kind][read], landed_after_take[kind][read]);
     check(landed_before_take[kind][read] != 0 && landed_after_take[kind][read] != 0,
