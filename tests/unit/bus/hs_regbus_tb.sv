@@ -589,14 +589,17 @@ module hs_regbus_tb;
   // A reset that lands while an operation is in flight: a delay in ns after
   // the last data bit of its RULE_WRITE or RULE_READ, or a number of
   // clk_flow cycles after the policy port sees it offered, takes it, or
-  // answers a read. The operation must be done once with its own data, and
-  // the next one once. A bus reset within 120 ns of the last data bit may
-  // come before the SPI slave issues the command, which is then never done.
+  // answers a read. An accepted operation must be done once with its own
+  // data, a refused one never, and the next one once. The refusal shows in
+  // the status of the next transfer, except after a bus reset, which clears
+  // it. A bus reset within 120 ns of the last data bit may come before the
+  // SPI slave issues the command, so that one may be done or not.
   localparam int LAST_BIT = 0, OFFERED = 1, TAKEN = 2, ANSWERED = 3;
   string anchor_name [4] = '{"ns after the last data bit", "cycles after the offer", "cycles after the take",
                              "cycles after the answer"};
   int in_flight_done [3][2];
   int in_flight_dropped [3][2];
+  int in_flight_refused [3][2];
   int landed_before_take [3][2];
   int landed_after_take [3][2];
 
@@ -604,7 +607,9 @@ module hs_regbus_tb;
     string what;
     logic [191:0] data;
     logic [7:0][31:0] words_after;
+    logic [31:0] value;
     int takes, answers;
+    bit refused, optional;
     what = $sformatf("%s reset %0d %s of a rule %s", reset_name[kind], delay, anchor_name[anchor],
                      operation_name(read));
 
@@ -620,7 +625,7 @@ module hs_regbus_tb;
     takes = policy_takes;
     answers = policy_answers;
     fork
-      rule_command(read, index, data, kind == BUS && anchor == LAST_BIT && delay < 120);
+      rule_command(read, index, data, 1);
       begin
         repeat (56) @(posedge spi_sck);
         if (anchor == LAST_BIT) begin
@@ -642,7 +647,17 @@ module hs_regbus_tb;
         domain_reset(kind);
       end
     join
+    refused = 0;
+    optional = kind == BUS && anchor == LAST_BIT && delay < 120;
+    if (kind != BUS) begin
+      reg_read(16'h0001, value);
+      refused = status_seen[1];
+    end
     rules_settled(what);
+    if (!optional)
+      check(last_done == !refused, $sformatf("%s: the %s command was %s but %s", what, operation_name(read),
+                                             refused ? "refused" : "accepted", last_done ? "done" : "never done"));
+    if (refused) in_flight_refused[kind][read]++;
     if (last_done) begin
       in_flight_done[kind][read]++;
       if (!read) expected_rule[index] = data;
@@ -667,9 +682,9 @@ module hs_regbus_tb;
     if (read)
       for (int delay = 0; delay <= 6; delay++) reset_in_flight(kind, read, index, ANSWERED, delay);
     rule_read_back(index, $sformatf("%s reset sweep of a rule %s", reset_name[kind], operation_name(read)));
-    $display("%s reset in flight of a rule %s: %0d done, %0d not done, %0d resets before the policy took it, %0d after",
+    $display("%s reset in flight of a rule %s: %0d done, %0d not done, %0d refused, %0d resets before the policy took it, %0d after",
              reset_name[kind], operation_name(read), in_flight_done[kind][read], in_flight_dropped[kind][read],
-             landed_before_take[kind][read], landed_after_take[kind][read]);
+             in_flight_refused[kind][read], landed_before_take[kind][read], landed_after_take[kind][read]);
     check(landed_before_take[kind][read] != 0 && landed_after_take[kind][read] != 0,
           $sformatf("%s reset sweep of a rule %s landed on both sides of the take", reset_name[kind],
                     operation_name(read)));
