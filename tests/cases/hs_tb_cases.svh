@@ -626,6 +626,118 @@
     background_on = 0;
   endtask
 
+  // ---------------------------------------------------------------- rule operations and domain resets
+
+  // Rule operations taken at the policy port, counted to see that a reset
+  // makes none and that an odd number came before it
+  int rule_operations_taken = 0;
+
+  always @(posedge clk_flow)
+    if (dut.rule_ready && (dut.rule_write_valid || dut.rule_read_request)) rule_operations_taken++;
+
+  // example rule of the defect, RULE_DATA0 in the low word
+  localparam logic [255:0] EXAMPLE_RULE = {64'd0, 32'h0000_0001, 32'h0a11_1018, 32'h0004_0003, 32'h0002_0001,
+                                           32'h0102_0304, 32'h0a0b_0c0d};
+
+  ip_t          denied_host;
+  logic [255:0] rule_expected[int];
+
+  task automatic rule_write(int index, logic [255:0] bits);
+    load_rule(index, bits);
+    rule_expected[index] = {64'd0, bits[191:0]};
+  endtask
+
+  task automatic rule_read(int index, output logic [255:0] bits);
+    reg_write(REG_RULE_READ, 32'(index));
+    for (int w = 0; w < 8; w++) reg_read(REG_RULE_DATA0 + 16'(w), bits[32*w +: 32]);
+  endtask
+
+  task automatic rule_read_check(int index, string when);
+    logic [255:0] bits;
+    rule_read(index, bits);
+    for (int w = 0; w < 8; w++)
+      if (bits[32*w +: 32] !== rule_expected[index][32*w +: 32])
+        fail(case_name, $sformatf("%s: rule %0d word %0d reads %08x, expected %08x", when, index, w, bits[32*w +: 32],
+                                  rule_expected[index][32*w +: 32]));
+  endtask
+
+  // Bring-up has written six rules. Five more follow: rule 700, its read,
+  // rule 2 as a permit-all for the inside ports, a read of rule 0 and rule 1
+  // as a deny for one inside host.
+  task automatic odd_rule_operations();
+    logic [255:0] bits;
+    denied_host = plain_ip(0, 90);
+    rule_write(700, EXAMPLE_RULE);
+    rule_read_check(700, "before the reset");
+    rule_write(2, make_rule(0, 0, 0, 0, -1, 4'b0101, 1, 0));
+    rule_read(0, bits);
+    rule_expected[0] = bits;
+    rule_write(1, make_rule(denied_host, 32, 0, 0, -1, 4'b0101, 0, 0));
+    #(5_000);
+    if (rule_operations_taken % 2 != 1)
+      fail(case_name, $sformatf("%0d rule operations before the reset, the case needs an odd number",
+                                rule_operations_taken));
+  endtask
+
+  // A first packet from the denied host must stay refused. The model denies
+  // it, so the engine's verdict must match and port 0 count one more denial.
+  task automatic denied_first_packet(int source_port, string when);
+    int mismatches;
+    longint denials;
+    mismatches = verdict_mismatches;
+    denials = outcome_count[0][REASON_POLICY_DENY];
+    exchange(0, udp_frame(0, ROUTER_MAC, denied_host, outside_ip(0, 90), 16'(source_port), 16'd53), when);
+    if (verdict_mismatches != mismatches || outcome_count[0][REASON_POLICY_DENY] != denials + 1)
+      fail(case_name, $sformatf("%s: first packet of %s not refused by rule 1", when, ip_text(denied_host)));
+  endtask
+
+  task automatic rules_after_reset(int taken, string when);
+    if (rule_operations_taken != taken)
+      fail(case_name, $sformatf("%s: %0d rule operations reached the policy without a RULE_WRITE or RULE_READ", when,
+                                rule_operations_taken - taken));
+    denied_first_packet(52001, when);
+    foreach (rule_expected[index]) rule_read_check(index, when);
+  endtask
+
+  task automatic case_reset_flow_rules();
+    int taken;
+    odd_rule_operations();
+    establish_background();
+    denied_first_packet(52000, "before the flow reset");
+    fork
+      run_background(800.0);
+    join_none
+    #(20_000);
+    taken = rule_operations_taken;
+    reg_write(REG_CONTROL, 32'h0000_0101);
+    @(posedge rst_flow_n);
+    #(5_000);
+    background_on = 0;
+    rules_after_reset(taken, "after the flow reset");
+  endtask
+
+  task automatic case_reset_bus_rules();
+    int taken;
+    odd_rule_operations();
+    establish_background();
+    denied_first_packet(52000, "before the bus reset");
+    fork
+      run_background(800.0);
+    join_none
+    #(20_000);
+    taken = rule_operations_taken;
+    fork
+      reg_write(REG_CONTROL, 32'h0000_0401);
+      begin
+        @(negedge rst_bus_n);
+        @(posedge rst_bus_n);
+      end
+    join
+    #(5_000);
+    background_on = 0;
+    rules_after_reset(taken, "after the bus reset");
+  endtask
+
   task automatic case_reset_sys_domain();
     logic [31:0] data;
     establish_background();
@@ -791,6 +903,8 @@
       "reset_rx_port":        case_reset_rx_port();
       "reset_flow_domain":    case_reset_flow_domain();
       "reset_bus_domain":     case_reset_bus_domain();
+      "reset_flow_rules":     case_reset_flow_rules();
+      "reset_bus_rules":      case_reset_bus_rules();
       "reset_sys_domain":     case_reset_sys_domain();
       "ecc_flow_record":      case_ecc_flow_record();
       "ecc_home_slot":        case_ecc_home_slot();
