@@ -699,31 +699,24 @@
     foreach (rule_expected[index]) rule_read_check(index, when);
   endtask
 
+  // No background traffic here, so the counter check at the end reads one
+  // port only. The reset cases above run the same resets in mid-traffic.
   task automatic case_reset_flow_rules();
     int taken;
     odd_rule_operations();
-    establish_background();
     denied_first_packet(52000, "before the flow reset");
-    fork
-      run_background(800.0);
-    join_none
     #(20_000);
     taken = rule_operations_taken;
     reg_write(REG_CONTROL, 32'h0000_0101);
     @(posedge rst_flow_n);
     #(5_000);
-    background_on = 0;
     rules_after_reset(taken, "after the flow reset");
   endtask
 
   task automatic case_reset_bus_rules();
     int taken;
     odd_rule_operations();
-    establish_background();
     denied_first_packet(52000, "before the bus reset");
-    fork
-      run_background(800.0);
-    join_none
     #(20_000);
     taken = rule_operations_taken;
     fork
@@ -734,7 +727,6 @@
       end
     join
     #(5_000);
-    background_on = 0;
     rules_after_reset(taken, "after the bus reset");
   endtask
 
