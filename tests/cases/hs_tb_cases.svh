@@ -635,7 +635,7 @@
   always @(posedge clk_flow)
     if (dut.rule_ready && (dut.rule_write_valid || dut.rule_read_request)) rule_operations_taken++;
 
-  // example rule of the defect, RULE_DATA0 in the low word
+  // example rule with every field set, RULE_DATA0 in the low word
   localparam logic [255:0] EXAMPLE_RULE = {64'd0, 32'h0000_0001, 32'h0a11_1018, 32'h0004_0003, 32'h0002_0001,
                                            32'h0102_0304, 32'h0a0b_0c0d};
 
