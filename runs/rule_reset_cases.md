@@ -78,6 +78,7 @@ branch, every new check passes.
 | planted faults `rule_readback`, `rule_unissued`, `rule_lost` | | 45, 2 and 198 failed checks |
 | `reset_flow_rules` | 10 errors, 58 s | pass, 61 s |
 | `reset_bus_rules` | 6 errors, 63 s | pass, 56 s |
+| CI set of `tests/cases/short.list`, three at a time | | 17 passed, 0 failed, `age_drop` failed as listed |
 
 The wall times were taken with two cases at once on a machine with a load of about 17. Each case
 simulates 1.38 ms, of which bring-up is 0.64 ms. The cases send no background traffic, because
