@@ -965,6 +965,33 @@ module hs_flow_arbiter
       source_held <= source;
     end
 
+  // The link sends a request a word at a time before it is taken, so the
+  // simulation stops if a request changes or leaves while it waits. A read
+  // sends no data, so only a write's data is held to this.
+`ifdef VERILATOR
+  logic          req_waited, resp_waited;
+  mem_request_t  req_before;
+  mem_response_t resp_before;
+  always_ff @(posedge clk) begin
+    req_before  <= req;
+    resp_before <= resp;
+  end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      req_waited  <= 1'b0;
+      resp_waited <= 1'b0;
+    end else begin
+      req_waited  <= req_valid && !req_ready;
+      resp_waited <= resp_valid && !resp_ready;
+      if (req_waited && (!req_valid || req[$bits(req) - 1:256] != req_before[$bits(req) - 1:256]
+                         || (req.op == MEM_WRITE && req.data != req_before.data)))
+        $error("channel request changed while it waited: row %0h first %0d tag %0d became valid %0d row %0h first %0d tag %0d",
+               req_before.row, req_before.first, req_before.tag, req_valid, req.row, req.first, req.tag);
+      if (resp_waited && (!resp_valid || resp != resp_before))
+        $error("channel response changed while it waited: tag %0d slot %0d", resp_before.tag, resp_before.slot);
+    end
+`endif
+
   // ------------------------------------------------------------------ responses
 
   // a packet takes the row from a walk that is still reading

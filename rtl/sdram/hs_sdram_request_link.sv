@@ -45,6 +45,26 @@ module hs_sdram_request_link
     fifo_data = (word[2] == word[1]) ? {HEADER_SIGNATURE, header} : word[2] ? high_pair : low_pair;
   end
 
+  // Every word of a request goes out before it is taken, so the simulation
+  // stops if the request changes or leaves while it waits.
+`ifdef VERILATOR
+  logic            waited;
+  request_header_t header_before;
+  logic [255:0]    data_before;
+  always_ff @(posedge clk) begin
+    header_before <= header;
+    data_before   <= req.data;
+  end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) waited <= 1'b0;
+    else begin
+      waited <= req_valid && !req_ready;
+      if (waited && (!req_valid || header != header_before || (header.write && req.data != data_before)))
+        $error("request changed while it was sent: row %0h first %0d tag %0d became valid %0d row %0h first %0d tag %0d",
+               header_before.row, header_before.first, header_before.tag, req_valid, req.row, req.first, req.tag);
+    end
+`endif
+
   hs_tmr_reg #(.WIDTH(3)) word_count (
     .clk, .rst_n, .en(push), .d(last_word ? 3'd0 : word + 3'd1), .q(word)
   );

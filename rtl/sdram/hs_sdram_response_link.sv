@@ -108,6 +108,19 @@ module hs_sdram_response_link
     data:          data
   };
 
+`ifdef VERILATOR
+  logic          waited;
+  mem_response_t resp_before;
+  always_ff @(posedge clk) resp_before <= resp;
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) waited <= 1'b0;
+    else begin
+      waited <= resp_valid && !resp_ready;
+      if (waited && (!resp_valid || resp != resp_before))
+        $error("response changed while it waited: tag %0d slot %0d", resp_before.tag, resp_before.slot);
+    end
+`endif
+
   assign events = {pop && fifo_uncorrectable, pop && fifo_corrected};
 
   logic unused_trailer;
