@@ -266,9 +266,11 @@ module hs_flow_arbiter
     logic            walk_reading;
     logic            walk_preempt;
     logic            walk_tag;
+    logic            walk_read_orphan;
     logic [1:0]      walk_stale;
     logic [1:0][4:0] walk_outstanding;
     index_t          rrb_victim;
+    index_t          issue_ctx;
   } misc_t;
 
   ctx_ctl_t [CONTEXTS-1:0] ctl_q, ctl_d;
@@ -899,8 +901,11 @@ module hs_flow_arbiter
   index_t       issue_ctx;
   logic         walk_tag_free;
 
+  // The link sends a request's header twice before the channel takes it,
+  // so the issuing context is held until then. A lower context that comes
+  // to issue meanwhile would otherwise change the request between its words.
   assign issue_any     = |in_state[C_ISSUE];
-  assign issue_ctx     = lowest(in_state[C_ISSUE]);
+  assign issue_ctx     = (source_busy && source_held == SRC_READ) ? misc_q.issue_ctx : lowest(in_state[C_ISSUE]);
   assign walk_tag_free = misc_q.walk_outstanding[~misc_q.walk_tag] == '0;
 
   // a request stays with its source until the channel takes it
@@ -948,9 +953,14 @@ module hs_flow_arbiter
     endcase
   end
 
+  // A walk read that its slice gave up while the link was sending it still
+  // goes out whole. Its tag is then stale and the walk is not told.
+  logic walk_read_taken, walk_read_void;
   assign req_valid        = source != SRC_NONE;
   assign walk_write_ready = source == SRC_WALK_WRITE && req_ready;
-  assign walk_read_ready  = source == SRC_WALK_READ && req_ready;
+  assign walk_read_taken  = source == SRC_WALK_READ && req_ready;
+  assign walk_read_void   = source == SRC_WALK_READ && (preempt_now || misc_q.walk_read_orphan);
+  assign walk_read_ready  = walk_read_taken && !walk_read_void;
 
   logic handler_write_accepted, issue_accepted;
   assign handler_write_accepted = source == SRC_HANDLER && req_ready;
@@ -2840,11 +2850,15 @@ module hs_flow_arbiter
     if (walk_release) misc_d.walk_release_pending = 1'b1;
 
     // walk read tags
-    if (walk_read_ready) begin
+    if (walk_read_taken) begin
       misc_d.walk_tag                           = ~misc_q.walk_tag;
-      misc_d.walk_stale[~misc_q.walk_tag]       = 1'b0;
+      misc_d.walk_stale[~misc_q.walk_tag]       = walk_read_void;
       misc_d.walk_outstanding[~misc_q.walk_tag] = walk_read_count;
+      misc_d.walk_read_orphan                   = 1'b0;
+    end else if (walk_read_void) begin
+      misc_d.walk_read_orphan = 1'b1;
     end
+    misc_d.issue_ctx = issue_ctx;
     if (resp_take && resp_walk && resp.epoch == epoch)
       misc_d.walk_outstanding[resp.tag[0]] = misc_q.walk_outstanding[resp.tag[0]] - 1'b1;
 
