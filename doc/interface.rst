@@ -537,6 +537,14 @@ cross                                     the order of their alias steps is free
 a reply and the alias insert of its flow  the reply always finds the alias, because
                                           the first packet leaves only after its
                                           alias write was accepted
+a packet to a NAT address and port while  free, a packet that takes the alias row
+the first packet given that port waits    before the alias step is a first packet of
+for its alias write                       its own key and the alias overwrites its
+                                          entry, otherwise it is a reply through the
+                                          alias, never two entries for one key
+an alias or undo step and packets of its  the step queues for the row in arrival
+key on one row                            order and never chains, a packet behind it
+                                          reads what it wrote
 a reply and the delete of its flow        free, a reply between the two deletes is
                                           dropped with ``NAT_STALE``
 an outbound packet and the delete of its  free, after the primary's delete the packet

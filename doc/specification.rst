@@ -189,6 +189,13 @@ directions, or two ingress ports mapped to one flow) are chained in the
 order the engine accepted them. That order is free, and the reference
 model follows the engine's order.
 
+Only packets chain. An alias or undo step (see "Translated flows") that
+finds a packet of its key holding the row queues behind it like a request
+of another key, and so does a packet that finds a step holding the row. A
+chained request is handed its predecessor's record for the datapath,
+which a step has no use for, and a packet behind a step must read what
+the step wrote. Queuing keeps the row's arrival order all the same.
+
 Recent records
 ~~~~~~~~~~~~~~
 
@@ -256,16 +263,26 @@ such packet is dropped with ``TABLE_FULL`` along with the first packet.
 When the alias window has no empty slot, the engine undoes the insert. It
 takes the primary's row again, deletes the primary, returns the NAT port
 and drops the packet with ``TABLE_FULL``. The undo step is a request for
-the row like any other, so it takes its turn in the row's arrival order
-and may join a chain. An uncorrectable slot read during the alias step or
+the row like any other, so it takes its turn in the row's arrival order,
+and it queues behind packets of the primary's key instead of joining their
+chain. An uncorrectable slot read during the alias step or
 the undo step also ends in the undo, so the packet is dropped with
-``TABLE_FULL`` and not ``ECC`` (see "NAT" in the shared rules). When the
-alias key is found already present, the engine overwrites that entry. Its
-NAT port was free in the pool, so the entry belongs to no live flow.
+``TABLE_FULL`` and not ``ECC`` (see "NAT" in the shared rules). When an
+entry of either type is found under the alias key, the engine overwrites
+it. Its NAT port was free in the pool, so no translation uses the entry.
+A flow entry there was inserted by a packet to the NAT address and port
+that took the alias row before the alias step did (see below).
 
 A packet whose key carries a NAT address first looks for its alias
 without a lock. When it finds no entry, or finds a flow entry, it is
-looked up again under the lock of its own row like any other packet. A
+looked up again under the lock of its own row like any other packet.
+When this second lookup finds the alias, because the alias step wrote it
+in between, the packet releases the row without writing and looks the
+alias up again without a lock, so it goes on as a reply. A packet to a
+NAT port whose first packet is still at the policy therefore ends in one
+of two ways. If it takes the alias row first, it is a first packet of
+its own key, and the alias step then overwrites the entry it inserted.
+Otherwise it is a reply through the new alias. A
 reply of a translated flow finds the alias. The engine then locks the
 primary's row under the primary key, so both directions of the flow chain
 with each other, and reads the primary at the slot the alias gives. It

@@ -177,11 +177,13 @@ module hs_flow_arbiter
     C_KEY      = 5'd7   // new key and slot to write before the next request
   } ctx_state_t;
 
+  // The steps of a translation have bit 2 set, so the lock port tells them
+  // from packets by one bit.
   typedef enum logic [2:0] {
     PH_MAIN     = 3'd0,
     PH_LOCKLESS = 3'd1,  // alias lookup without a lock
     PH_REPLY    = 3'd2,  // primary of a reply, under its lock
-    PH_ALIAS    = 3'd3,  // alias insert
+    PH_ALIAS    = 3'd5,  // alias insert
     PH_UNDO     = 3'd4   // primary delete after an alias found no room
   } phase_t;
 
@@ -190,7 +192,8 @@ module hs_flow_arbiter
     AFTER_ALIAS   = 3'd1,
     AFTER_HELD    = 3'd2,
     AFTER_UNDO    = 3'd3,
-    AFTER_VERDICT = 3'd4
+    AFTER_VERDICT = 3'd4,
+    AFTER_LOCKLESS = 3'd5  // a packet that found an alias under its own lock looks it up again
   } after_t;
 
   typedef struct packed {
@@ -602,6 +605,7 @@ module hs_flow_arbiter
     logic [3:0] home_bound;
     logic       probe_done;
     logic       rest_done;
+    logic       alias_found;  // a packet's own key as an alias
   } lookup_t;
 
   typedef logic [5:0] record_row_t;
@@ -651,6 +655,7 @@ module hs_flow_arbiter
   logic         handler_rec_active, handler_home_reading;
   logic         scan_key_pending, hash_key_pending, undo_key_pending;
   logic         key_other_write;
+  logic         lockless_again;
 
   // ------------------------------------------------------------------ intake
 
@@ -761,8 +766,11 @@ module hs_flow_arbiter
       op_key     <= lock_key_entry.key;
       op_key_bad <= lock_key_entry.uncorrectable;
     end
+    // A chained request is fed the record its predecessor left, which only
+    // a packet can use, so a step and a packet on one key queue instead.
     if (misc_q.stage == OP_S2)
-      op_same_key <= op_key == lock_key_entry.key && !op_key_bad && !lock_key_entry.uncorrectable;
+      op_same_key <= op_key == lock_key_entry.key && !op_key_bad && !lock_key_entry.uncorrectable
+                  && !ctl_q[misc_q.agent].phase[2] && !ctl_q[op_entry.holder].phase[2];
   end
 
   // ------------------------------------------------------------------ lookup and recent records
@@ -1079,12 +1087,19 @@ module hs_flow_arbiter
   assign scan_key_match = !scan_resp.uncorrectable && !key_b_entry.uncorrectable
                        && record_key(scan_resp.data) == key_b_entry.key;
 
+  // An alias insert takes over any entry under its key. A packet that finds
+  // its key as an alias under its own lock was sent to the lock by a lookup
+  // that ran before the alias was written, and it starts over as a reply.
+  logic scan_alias_now;
   always_comb
     case (scan_phase)
-      PH_REPLY:              scan_hit_now = !scan_resp.uncorrectable;
-      PH_LOCKLESS, PH_ALIAS: scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_ALIAS;
-      default:               scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_FLOW;
+      PH_REPLY:    scan_hit_now = !scan_resp.uncorrectable;
+      PH_LOCKLESS: scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_ALIAS;
+      PH_ALIAS:    scan_hit_now = scan_key_match && (scan_record.entry_type == ENTRY_ALIAS
+                                                     || scan_record.entry_type == ENTRY_FLOW);
+      default:     scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_FLOW;
     endcase
+  assign scan_alias_now = scan_phase == PH_MAIN && scan_key_match && scan_record.entry_type == ENTRY_ALIAS;
 
   assign scan_store_hit   = scan_valid && scan_hit_now && !row_hit[scan_row] && scan_phase != PH_LOCKLESS;
   assign scan_store_home  = scan_valid && scan_is_home && !scan_store_hit
@@ -1124,10 +1139,11 @@ module hs_flow_arbiter
   assign scan_word = scan_to_ctx ? 2'(scan_beat + 3'd2) : 2'(scan_beat);
 
   // the next step of a lookup once its last slot is in
-  logic       scan_last, next_hit, next_empty_found, next_ecc_bad, need_empty;
+  logic       scan_last, next_hit, next_alias, next_empty_found, next_ecc_bad, need_empty;
   logic [3:0] next_home_bound;
   assign scan_last        = scan_valid && scan_resp.last;
   assign next_hit         = row_hit[scan_row] || scan_hit_now;
+  assign next_alias       = scan_lookup.alias_found || scan_alias_now;
   assign next_empty_found = scan_lookup.empty_found || scan_empty;
   assign next_ecc_bad     = ctx_ecc_bad[scan_ctx] || scan_resp.uncorrectable;
   assign next_home_bound  = (scan_is_home && !scan_resp.uncorrectable) ? scan_record.bound
@@ -1136,7 +1152,8 @@ module hs_flow_arbiter
 
   // a second read covers slots 1 to the bound, a third the rest of the window when an insert needs room
   logic scan_probe, scan_rest, scan_miss_more;
-  assign scan_miss_more = !next_hit && scan_phase != PH_REPLY && !(next_ecc_bad && scan_phase != PH_LOCKLESS);
+  assign scan_miss_more = !next_hit && !next_alias && scan_phase != PH_REPLY
+                       && !(next_ecc_bad && scan_phase != PH_LOCKLESS);
   assign scan_probe     = scan_miss_more && !scan_lookup.probe_done && next_home_bound != 4'd0;
   assign scan_rest      = scan_miss_more && !scan_probe && need_empty && !next_empty_found
                        && !scan_lookup.rest_done && next_home_bound != 4'd15;
@@ -1334,11 +1351,12 @@ module hs_flow_arbiter
     H_FINISH     = 4'd8
   } handler_state_t;
 
-  typedef enum logic [1:0] {
-    J_NONE  = 2'd0,
-    J_ECC   = 2'd1,
-    J_ALIAS = 2'd2,
-    J_UNDO  = 2'd3
+  typedef enum logic [2:0] {
+    J_NONE     = 3'd0,
+    J_ECC      = 3'd1,
+    J_ALIAS    = 3'd2,
+    J_UNDO     = 3'd3,
+    J_LOCKLESS = 3'd4   // release and look the alias up again
   } job_t;
 
   handler_state_t handler_state;
@@ -1518,6 +1536,7 @@ module hs_flow_arbiter
             handler_state <= H_JOB_READ;
             if (ctx_ecc_bad[take_ctx])                handler_job <= J_ECC;
             else if (ctx_q[job_ctx].phase == PH_UNDO) handler_job <= J_UNDO;
+            else if (ctx_q[job_ctx].phase == PH_MAIN) handler_job <= J_LOCKLESS;
             else                                      handler_job <= J_ALIAS;
           end
         end
@@ -1607,14 +1626,14 @@ module hs_flow_arbiter
   end
 
   // an undo whose primary is already gone has nothing to write
-  assign handler_write_skip = handler_job == J_UNDO && !handler_hit;
+  assign handler_write_skip = (handler_job == J_UNDO && !handler_hit) || handler_job == J_LOCKLESS;
 
   // verdicts: none for a policy or NAT step, a held packet, a new translation or an alias step
   always_comb begin
     handler_needs_verdict = 1'b1;
     if (handler_job == J_NONE && (handler_was_policy || handler_was_nat || handler_translated || handler_hold))
       handler_needs_verdict = 1'b0;
-    if (handler_job == J_ALIAS) handler_needs_verdict = 1'b0;
+    if (handler_job == J_ALIAS || handler_job == J_LOCKLESS) handler_needs_verdict = 1'b0;
     if (handler_job == J_ECC && (handler_phase == PH_ALIAS || handler_phase == PH_UNDO))
       handler_needs_verdict = 1'b0;
   end
@@ -2207,6 +2226,7 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk) begin
     if (intake_take) window_fresh[intake_new] <= 1'b1;
+    if (lockless_again) window_fresh[misc_q.agent] <= 1'b1;
     if (lookup_go) window_fresh[lookup_ctx] <= 1'b1;
     if (scan_last && (scan_probe || scan_rest)) begin
       window_fresh[scan_ctx] <= 1'b0;
@@ -2255,6 +2275,7 @@ module hs_flow_arbiter
       scan_lookup_next.empty_bound = scan_record.bound;
     end
     if (scan_is_home && !scan_resp.uncorrectable) scan_lookup_next.home_bound = scan_record.bound;
+    if (scan_alias_now) scan_lookup_next.alias_found = 1'b1;
     if (scan_last && scan_probe) scan_lookup_next.probe_done = 1'b1;
     if (scan_last && !scan_probe && scan_rest) scan_lookup_next.rest_done = 1'b1;
   end
@@ -2324,6 +2345,10 @@ module hs_flow_arbiter
     if (intake_take) begin
       row_fresh[{1'b1, intake_new}] <= 1'b1;
       row_hit[{1'b1, intake_new}]   <= 1'b0;
+    end
+    if (lockless_again) begin
+      row_fresh[{1'b1, misc_q.agent}] <= 1'b1;
+      row_hit[{1'b1, misc_q.agent}]   <= 1'b0;
     end
     if (lookup_go) begin
       row_fresh[lookup_row] <= 1'b1;
@@ -2403,6 +2428,7 @@ module hs_flow_arbiter
   assign s3         = misc_q.stage == OP_S3;
   assign s3_release = s3 && misc_q.is_release;
   assign s3_request = s3 && !misc_q.is_release;
+  assign lockless_again = s3_release && op_agent != WALK && agent_after == AFTER_LOCKLESS;
   assign next_has_next = (release_next == WALK) ? misc_q.walk_next_valid : op_entry.tail != release_next;
 
   always_comb begin
@@ -2457,6 +2483,7 @@ module hs_flow_arbiter
           AFTER_HELD:    agent_state = C_HELD;
           AFTER_VERDICT: agent_state = C_VERDICT;
           AFTER_UNDO:    agent_state = C_KEY;
+          AFTER_LOCKLESS: agent_state = C_ISSUE;
           default:       agent_state = C_FREE;
         endcase
       end
@@ -2545,7 +2572,7 @@ module hs_flow_arbiter
           scan_next_state = C_REQUEST;
           scan_next_phase = PH_MAIN;
         end
-        PH_MAIN: scan_next_state = C_READY;
+        PH_MAIN: scan_next_state = next_alias ? C_JOB : C_READY;
         default: scan_next_state = C_JOB;
       endcase
     end
@@ -2582,6 +2609,8 @@ module hs_flow_arbiter
     end else if (handler_job == J_UNDO) begin
       finish_free   = 1'b1;
       finish_settle = 1'b1;
+    end else if (handler_job == J_LOCKLESS) begin
+      finish_after  = AFTER_LOCKLESS;
     end
   end
 
@@ -2675,10 +2704,10 @@ module hs_flow_arbiter
       if (key_go && intake_take && key_write_index == index_t'(i))
         ctl_d[i].phase = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
 
-      // a release may start the alias or undo step
+      // a release may start the alias or undo step, or a lookup without the lock
       if (agent_we && s3_release && op_agent == index_t'(i)
-          && (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO))
-        ctl_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
+          && (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO || agent_after == AFTER_LOCKLESS))
+        ctl_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : (agent_after == AFTER_UNDO) ? PH_UNDO : PH_LOCKLESS;
       if (scan_last && scan_ctx == index_t'(i)) ctl_d[i].phase = scan_next_phase;
     end
 
