@@ -263,14 +263,13 @@ such packet is dropped with ``TABLE_FULL`` along with the first packet.
 When the alias window has no empty slot, the engine undoes the insert. It
 takes the primary's row again, deletes the primary, returns the NAT port
 and drops the packet with ``TABLE_FULL``. The undo step is a request for
-the row like any other, so it takes its turn in the row's arrival order,
-and it queues behind packets of the primary's key instead of joining their
-chain. An uncorrectable slot read during the alias step or
+the row like any other, so it takes its turn in the row's arrival order
+(see "Chaining"). An uncorrectable slot read during the alias step or
 the undo step also ends in the undo, so the packet is dropped with
 ``TABLE_FULL`` and not ``ECC`` (see "NAT" in the shared rules). When an
 entry of either type is found under the alias key, the engine overwrites
 it. Its NAT port was free in the pool, so no translation uses the entry.
-A flow entry there was inserted by a packet to the NAT address and port
+A flow entry there can come from a packet to the NAT address and port
 that took the alias row before the alias step did (see below).
 
 A packet whose key carries a NAT address first looks for its alias
