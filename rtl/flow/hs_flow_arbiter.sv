@@ -177,11 +177,13 @@ module hs_flow_arbiter
     C_KEY      = 5'd7   // new key and slot to write before the next request
   } ctx_state_t;
 
+  // The steps of a translation have bit 2 set, so the lock port tells them
+  // from packets by one bit.
   typedef enum logic [2:0] {
     PH_MAIN     = 3'd0,
     PH_LOCKLESS = 3'd1,  // alias lookup without a lock
     PH_REPLY    = 3'd2,  // primary of a reply, under its lock
-    PH_ALIAS    = 3'd3,  // alias insert
+    PH_ALIAS    = 3'd5,  // alias insert
     PH_UNDO     = 3'd4   // primary delete after an alias found no room
   } phase_t;
 
@@ -190,7 +192,8 @@ module hs_flow_arbiter
     AFTER_ALIAS   = 3'd1,
     AFTER_HELD    = 3'd2,
     AFTER_UNDO    = 3'd3,
-    AFTER_VERDICT = 3'd4
+    AFTER_VERDICT = 3'd4,
+    AFTER_LOCKLESS = 3'd5  // a packet that found an alias under its own lock looks it up again
   } after_t;
 
   typedef struct packed {
@@ -266,9 +269,11 @@ module hs_flow_arbiter
     logic            walk_reading;
     logic            walk_preempt;
     logic            walk_tag;
+    logic            walk_read_orphan;
     logic [1:0]      walk_stale;
     logic [1:0][4:0] walk_outstanding;
     index_t          rrb_victim;
+    index_t          issue_ctx;
   } misc_t;
 
   ctx_ctl_t [CONTEXTS-1:0] ctl_q, ctl_d;
@@ -600,6 +605,7 @@ module hs_flow_arbiter
     logic [3:0] home_bound;
     logic       probe_done;
     logic       rest_done;
+    logic       alias_found;  // a packet's own key as an alias
   } lookup_t;
 
   typedef logic [5:0] record_row_t;
@@ -649,6 +655,7 @@ module hs_flow_arbiter
   logic         handler_rec_active, handler_home_reading;
   logic         scan_key_pending, hash_key_pending, undo_key_pending;
   logic         key_other_write;
+  logic         lockless_again;
 
   // ------------------------------------------------------------------ intake
 
@@ -759,8 +766,11 @@ module hs_flow_arbiter
       op_key     <= lock_key_entry.key;
       op_key_bad <= lock_key_entry.uncorrectable;
     end
+    // A chained request is fed the record its predecessor left, which only
+    // a packet can use, so a step and a packet on one key queue instead.
     if (misc_q.stage == OP_S2)
-      op_same_key <= op_key == lock_key_entry.key && !op_key_bad && !lock_key_entry.uncorrectable;
+      op_same_key <= op_key == lock_key_entry.key && !op_key_bad && !lock_key_entry.uncorrectable
+                  && !ctl_q[misc_q.agent].phase[2] && !ctl_q[op_entry.holder].phase[2];
   end
 
   // ------------------------------------------------------------------ lookup and recent records
@@ -899,8 +909,11 @@ module hs_flow_arbiter
   index_t       issue_ctx;
   logic         walk_tag_free;
 
+  // The link sends a request's header twice before the channel takes it,
+  // so the issuing context is held until then. A lower context that comes
+  // to issue meanwhile would otherwise change the request between its words.
   assign issue_any     = |in_state[C_ISSUE];
-  assign issue_ctx     = lowest(in_state[C_ISSUE]);
+  assign issue_ctx     = (source_busy && source_held == SRC_READ) ? misc_q.issue_ctx : lowest(in_state[C_ISSUE]);
   assign walk_tag_free = misc_q.walk_outstanding[~misc_q.walk_tag] == '0;
 
   // a request stays with its source until the channel takes it
@@ -948,9 +961,14 @@ module hs_flow_arbiter
     endcase
   end
 
+  // A walk read that its slice gave up while the link was sending it still
+  // goes out whole. Its tag is then stale and the walk is not told.
+  logic walk_read_taken, walk_read_void;
   assign req_valid        = source != SRC_NONE;
   assign walk_write_ready = source == SRC_WALK_WRITE && req_ready;
-  assign walk_read_ready  = source == SRC_WALK_READ && req_ready;
+  assign walk_read_taken  = source == SRC_WALK_READ && req_ready;
+  assign walk_read_void   = source == SRC_WALK_READ && (preempt_now || misc_q.walk_read_orphan);
+  assign walk_read_ready  = walk_read_taken && !walk_read_void;
 
   logic handler_write_accepted, issue_accepted;
   assign handler_write_accepted = source == SRC_HANDLER && req_ready;
@@ -964,6 +982,33 @@ module hs_flow_arbiter
       source_busy <= req_valid && !req_ready;
       source_held <= source;
     end
+
+  // The link sends a request a word at a time before it is taken, so the
+  // simulation stops if a request changes or leaves while it waits. A read
+  // sends no data, so only a write's data is held to this.
+`ifdef VERILATOR
+  logic          req_waited, resp_waited;
+  mem_request_t  req_before;
+  mem_response_t resp_before;
+  always_ff @(posedge clk) begin
+    req_before  <= req;
+    resp_before <= resp;
+  end
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      req_waited  <= 1'b0;
+      resp_waited <= 1'b0;
+    end else begin
+      req_waited  <= req_valid && !req_ready;
+      resp_waited <= resp_valid && !resp_ready;
+      if (req_waited && (!req_valid || req[$bits(req) - 1:256] != req_before[$bits(req) - 1:256]
+                         || (req.op == MEM_WRITE && req.data != req_before.data)))
+        $error("channel request changed while it waited: row %0h first %0d tag %0d became valid %0d row %0h first %0d tag %0d",
+               req_before.row, req_before.first, req_before.tag, req_valid, req.row, req.first, req.tag);
+      if (resp_waited && (!resp_valid || resp != resp_before))
+        $error("channel response changed while it waited: tag %0d slot %0d", resp_before.tag, resp_before.slot);
+    end
+`endif
 
   // ------------------------------------------------------------------ responses
 
@@ -1042,12 +1087,19 @@ module hs_flow_arbiter
   assign scan_key_match = !scan_resp.uncorrectable && !key_b_entry.uncorrectable
                        && record_key(scan_resp.data) == key_b_entry.key;
 
+  // An alias insert takes over any entry under its key. A packet that finds
+  // its key as an alias under its own lock was sent to the lock by a lookup
+  // that ran before the alias was written, and it starts over as a reply.
+  logic scan_alias_now;
   always_comb
     case (scan_phase)
-      PH_REPLY:              scan_hit_now = !scan_resp.uncorrectable;
-      PH_LOCKLESS, PH_ALIAS: scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_ALIAS;
-      default:               scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_FLOW;
+      PH_REPLY:    scan_hit_now = !scan_resp.uncorrectable;
+      PH_LOCKLESS: scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_ALIAS;
+      PH_ALIAS:    scan_hit_now = scan_key_match && (scan_record.entry_type == ENTRY_ALIAS
+                                                     || scan_record.entry_type == ENTRY_FLOW);
+      default:     scan_hit_now = scan_key_match && scan_record.entry_type == ENTRY_FLOW;
     endcase
+  assign scan_alias_now = scan_phase == PH_MAIN && scan_key_match && scan_record.entry_type == ENTRY_ALIAS;
 
   assign scan_store_hit   = scan_valid && scan_hit_now && !row_hit[scan_row] && scan_phase != PH_LOCKLESS;
   assign scan_store_home  = scan_valid && scan_is_home && !scan_store_hit
@@ -1087,10 +1139,11 @@ module hs_flow_arbiter
   assign scan_word = scan_to_ctx ? 2'(scan_beat + 3'd2) : 2'(scan_beat);
 
   // the next step of a lookup once its last slot is in
-  logic       scan_last, next_hit, next_empty_found, next_ecc_bad, need_empty;
+  logic       scan_last, next_hit, next_alias, next_empty_found, next_ecc_bad, need_empty;
   logic [3:0] next_home_bound;
   assign scan_last        = scan_valid && scan_resp.last;
   assign next_hit         = row_hit[scan_row] || scan_hit_now;
+  assign next_alias       = scan_lookup.alias_found || scan_alias_now;
   assign next_empty_found = scan_lookup.empty_found || scan_empty;
   assign next_ecc_bad     = ctx_ecc_bad[scan_ctx] || scan_resp.uncorrectable;
   assign next_home_bound  = (scan_is_home && !scan_resp.uncorrectable) ? scan_record.bound
@@ -1099,7 +1152,8 @@ module hs_flow_arbiter
 
   // a second read covers slots 1 to the bound, a third the rest of the window when an insert needs room
   logic scan_probe, scan_rest, scan_miss_more;
-  assign scan_miss_more = !next_hit && scan_phase != PH_REPLY && !(next_ecc_bad && scan_phase != PH_LOCKLESS);
+  assign scan_miss_more = !next_hit && !next_alias && scan_phase != PH_REPLY
+                       && !(next_ecc_bad && scan_phase != PH_LOCKLESS);
   assign scan_probe     = scan_miss_more && !scan_lookup.probe_done && next_home_bound != 4'd0;
   assign scan_rest      = scan_miss_more && !scan_probe && need_empty && !next_empty_found
                        && !scan_lookup.rest_done && next_home_bound != 4'd15;
@@ -1297,11 +1351,12 @@ module hs_flow_arbiter
     H_FINISH     = 4'd8
   } handler_state_t;
 
-  typedef enum logic [1:0] {
-    J_NONE  = 2'd0,
-    J_ECC   = 2'd1,
-    J_ALIAS = 2'd2,
-    J_UNDO  = 2'd3
+  typedef enum logic [2:0] {
+    J_NONE     = 3'd0,
+    J_ECC      = 3'd1,
+    J_ALIAS    = 3'd2,
+    J_UNDO     = 3'd3,
+    J_LOCKLESS = 3'd4   // release and look the alias up again
   } job_t;
 
   handler_state_t handler_state;
@@ -1481,6 +1536,7 @@ module hs_flow_arbiter
             handler_state <= H_JOB_READ;
             if (ctx_ecc_bad[take_ctx])                handler_job <= J_ECC;
             else if (ctx_q[job_ctx].phase == PH_UNDO) handler_job <= J_UNDO;
+            else if (ctx_q[job_ctx].phase == PH_MAIN) handler_job <= J_LOCKLESS;
             else                                      handler_job <= J_ALIAS;
           end
         end
@@ -1570,14 +1626,14 @@ module hs_flow_arbiter
   end
 
   // an undo whose primary is already gone has nothing to write
-  assign handler_write_skip = handler_job == J_UNDO && !handler_hit;
+  assign handler_write_skip = (handler_job == J_UNDO && !handler_hit) || handler_job == J_LOCKLESS;
 
   // verdicts: none for a policy or NAT step, a held packet, a new translation or an alias step
   always_comb begin
     handler_needs_verdict = 1'b1;
     if (handler_job == J_NONE && (handler_was_policy || handler_was_nat || handler_translated || handler_hold))
       handler_needs_verdict = 1'b0;
-    if (handler_job == J_ALIAS) handler_needs_verdict = 1'b0;
+    if (handler_job == J_ALIAS || handler_job == J_LOCKLESS) handler_needs_verdict = 1'b0;
     if (handler_job == J_ECC && (handler_phase == PH_ALIAS || handler_phase == PH_UNDO))
       handler_needs_verdict = 1'b0;
   end
@@ -2170,6 +2226,7 @@ module hs_flow_arbiter
 
   always_ff @(posedge clk) begin
     if (intake_take) window_fresh[intake_new] <= 1'b1;
+    if (lockless_again) window_fresh[misc_q.agent] <= 1'b1;
     if (lookup_go) window_fresh[lookup_ctx] <= 1'b1;
     if (scan_last && (scan_probe || scan_rest)) begin
       window_fresh[scan_ctx] <= 1'b0;
@@ -2218,6 +2275,7 @@ module hs_flow_arbiter
       scan_lookup_next.empty_bound = scan_record.bound;
     end
     if (scan_is_home && !scan_resp.uncorrectable) scan_lookup_next.home_bound = scan_record.bound;
+    if (scan_alias_now) scan_lookup_next.alias_found = 1'b1;
     if (scan_last && scan_probe) scan_lookup_next.probe_done = 1'b1;
     if (scan_last && !scan_probe && scan_rest) scan_lookup_next.rest_done = 1'b1;
   end
@@ -2287,6 +2345,10 @@ module hs_flow_arbiter
     if (intake_take) begin
       row_fresh[{1'b1, intake_new}] <= 1'b1;
       row_hit[{1'b1, intake_new}]   <= 1'b0;
+    end
+    if (lockless_again) begin
+      row_fresh[{1'b1, misc_q.agent}] <= 1'b1;
+      row_hit[{1'b1, misc_q.agent}]   <= 1'b0;
     end
     if (lookup_go) begin
       row_fresh[lookup_row] <= 1'b1;
@@ -2366,6 +2428,7 @@ module hs_flow_arbiter
   assign s3         = misc_q.stage == OP_S3;
   assign s3_release = s3 && misc_q.is_release;
   assign s3_request = s3 && !misc_q.is_release;
+  assign lockless_again = s3_release && op_agent != WALK && agent_after == AFTER_LOCKLESS;
   assign next_has_next = (release_next == WALK) ? misc_q.walk_next_valid : op_entry.tail != release_next;
 
   always_comb begin
@@ -2420,6 +2483,7 @@ module hs_flow_arbiter
           AFTER_HELD:    agent_state = C_HELD;
           AFTER_VERDICT: agent_state = C_VERDICT;
           AFTER_UNDO:    agent_state = C_KEY;
+          AFTER_LOCKLESS: agent_state = C_ISSUE;
           default:       agent_state = C_FREE;
         endcase
       end
@@ -2508,7 +2572,7 @@ module hs_flow_arbiter
           scan_next_state = C_REQUEST;
           scan_next_phase = PH_MAIN;
         end
-        PH_MAIN: scan_next_state = C_READY;
+        PH_MAIN: scan_next_state = next_alias ? C_JOB : C_READY;
         default: scan_next_state = C_JOB;
       endcase
     end
@@ -2545,6 +2609,8 @@ module hs_flow_arbiter
     end else if (handler_job == J_UNDO) begin
       finish_free   = 1'b1;
       finish_settle = 1'b1;
+    end else if (handler_job == J_LOCKLESS) begin
+      finish_after  = AFTER_LOCKLESS;
     end
   end
 
@@ -2638,10 +2704,10 @@ module hs_flow_arbiter
       if (key_go && intake_take && key_write_index == index_t'(i))
         ctl_d[i].phase = desc.flags.nat_key ? PH_LOCKLESS : PH_MAIN;
 
-      // a release may start the alias or undo step
+      // a release may start the alias or undo step, or a lookup without the lock
       if (agent_we && s3_release && op_agent == index_t'(i)
-          && (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO))
-        ctl_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : PH_UNDO;
+          && (agent_after == AFTER_ALIAS || agent_after == AFTER_UNDO || agent_after == AFTER_LOCKLESS))
+        ctl_d[i].phase = (agent_after == AFTER_ALIAS) ? PH_ALIAS : (agent_after == AFTER_UNDO) ? PH_UNDO : PH_LOCKLESS;
       if (scan_last && scan_ctx == index_t'(i)) ctl_d[i].phase = scan_next_phase;
     end
 
@@ -2813,11 +2879,15 @@ module hs_flow_arbiter
     if (walk_release) misc_d.walk_release_pending = 1'b1;
 
     // walk read tags
-    if (walk_read_ready) begin
+    if (walk_read_taken) begin
       misc_d.walk_tag                           = ~misc_q.walk_tag;
-      misc_d.walk_stale[~misc_q.walk_tag]       = 1'b0;
+      misc_d.walk_stale[~misc_q.walk_tag]       = walk_read_void;
       misc_d.walk_outstanding[~misc_q.walk_tag] = walk_read_count;
+      misc_d.walk_read_orphan                   = 1'b0;
+    end else if (walk_read_void) begin
+      misc_d.walk_read_orphan = 1'b1;
     end
+    misc_d.issue_ctx = issue_ctx;
     if (resp_take && resp_walk && resp.epoch == epoch)
       misc_d.walk_outstanding[resp.tag[0]] = misc_q.walk_outstanding[resp.tag[0]] - 1'b1;
 
