@@ -203,6 +203,7 @@ module hs_flow_engine_tb;
     bit          policy_full;
     bit          lost;
     bit          judged;
+    bit          free_order;   // met a step of another packet in either order
   } accepted_t;
 
   accepted_t accepted [$];
@@ -236,7 +237,7 @@ module hs_flow_engine_tb;
       accepted_t entry;
       int index;
       entry = '{desc: desc, case_name: case_name, accepted: cycle, has_verdict: 0, verdict: '0, verdict_cycle: 0,
-                policy_full: 0, lost: 0, judged: 0};
+                policy_full: 0, lost: 0, judged: 0, free_order: 0};
       accepted.push_back(entry);
       index = accepted.size() - 1;
       if (waiting_verdict.exists(verdict_index(desc.epoch, desc.ingress, desc.seq)))
@@ -297,6 +298,34 @@ module hs_flow_engine_tb;
     verdict_ready <= ($urandom_range(0, 99) < verdict_ready_percent);
   end
 
+  // ------------------------------------------------------------------ offers held until taken
+
+  // A fault is shown when seen and counted, and settle turns the count into one check.
+  int offer_faults = 0;
+  string offer_first = "";
+
+  function automatic void offer_fault(string what);
+    if (offer_faults == 0) offer_first = what;
+    if (offer_faults < 8) $display("  cycle %0d: %s", cycle, what);
+    offer_faults++;
+  endfunction
+
+  logic verdict_open = 1'b0, policy_open = 1'b0;
+  verdict_t verdict_last;
+  logic [$bits(flow_key_t)+$bits(port_t)+5:0] policy_last;
+
+  always @(posedge clk) begin
+    if (rst_n && verdict_open && !(verdict_valid && verdict == verdict_last))
+      offer_fault($sformatf("verdict for port %0d seq %0d changed or withdrawn while offered", verdict_last.ingress,
+                            verdict_last.seq));
+    if (rst_n && policy_open && !(pol_req_valid && {pol_req_key, pol_req_dir, pol_req_ingress, pol_req_tag} == policy_last))
+      offer_fault($sformatf("policy request tag %0d changed or withdrawn while offered", policy_last[4:0]));
+    verdict_open <= rst_n && verdict_valid && !verdict_ready;
+    verdict_last <= verdict;
+    policy_open <= rst_n && pol_req_valid && !pol_req_ready;
+    policy_last <= {pol_req_key, pol_req_dir, pol_req_ingress, pol_req_tag};
+  end
+
   // ------------------------------------------------------------------ SDRAM channel
 
   typedef struct {
@@ -347,6 +376,13 @@ module hs_flow_engine_tb;
   logic [4:0] gate_tag = '0;
   longint gate_release = -1;
   bit memory_row_order = 1;
+  bit req_open = 0;                  // a request was offered and not taken in the last cycle
+  mem_request_t req_head, req_last;
+  bit engine_read_open [30];         // reads the engine sent, by context tag
+  longint engine_read_sent [30];
+  longint write_taken [int];         // by row, the cycle the last write was taken
+  longint req_stall_until = -1;      // no request taken before this cycle
+  int req_ready_period = 0;          // while set, ready only every this many cycles
 
   function automatic logic [22:0] beat_address(int slot, int beat);
     logic [19:0] s;
@@ -428,40 +464,66 @@ module hs_flow_engine_tb;
       foreach (jobs[i]) if (jobs[i].request.op == MEM_READ) jobs[i].dropped = 1;
       responses.delete();
       tags_busy = '0;
+      engine_read_open = '{default: 0};
+      req_open = 0;
       resp_valid <= 1'b0;
     end
+
+    // the link sends the header twice, at the first cycle of an offer and at its acceptance, and
+    // the channel queues the first copy, so a request that changes while offered is served as
+    // first offered
+    if (rst_n && req_open) begin
+      if (!req_valid)
+        offer_fault($sformatf("request to row %04h tag %0d withdrawn before it was taken", req_last.row, req_last.tag));
+      else if (!(req.epoch == req_last.epoch && req.op == req_last.op && req.row == req_last.row &&
+                 req.first == req_last.first && req.count == req_last.count && req.tag == req_last.tag &&
+                 (req.op == MEM_READ || req.data == req_last.data)))
+        offer_fault($sformatf("request changed while offered, %s row %04h first %0d count %0d tag %0d became %s row %04h first %0d count %0d tag %0d",
+                              req_last.op == MEM_WRITE ? "write" : "read", req_last.row, req_last.first,
+                              req_last.count, req_last.tag, req.op == MEM_WRITE ? "write" : "read", req.row, req.first,
+                              req.count, req.tag));
+    end
+    if (rst_n && req_valid && !req_open) req_head = req;
 
     if (req_valid && req_ready) begin
       job_t job;
       int row, latency;
-      job.request = req;
+      job.request = req_head;
+      job.request.data = req.data;
       job.accepted = cycle;
+      if (req.op == MEM_READ && req.tag < 5'd30) begin
+        if (engine_read_open[req.tag])
+          check(0, $sformatf("%s: the engine sent read tag %0d again before its answer", case_name, req.tag));
+        engine_read_open[req.tag] = 1;
+        engine_read_sent[req.tag] = cycle;
+      end
       job.dropped = 0;
-      row = int'(req.row);
-      if (req.epoch != flow_epoch || plant_name == "request_epoch")
-        check(0, $sformatf("%s: request with epoch %0d, flow epoch is %0d", case_name, req.epoch, flow_epoch));
-      if (req.op == MEM_READ) begin
-        if (req.count < 5'd1 || req.count > 5'd16 || (plant_name == "read_count" && req.count == 5'd16))
-          check(0, $sformatf("%s: read of %0d slots", case_name, req.count));
-        if (tags_busy[req.tag])
-          check(0, $sformatf("%s: read tag %0d reused while its read is outstanding", case_name, req.tag));
-        tags_busy[req.tag] = 1'b1;
-        if (gate_armed && req.count == 5'd8 && row == gate_row && int'(req.first) == gate_slice * 8) begin
+      row = int'(job.request.row);
+      if (job.request.epoch != flow_epoch || plant_name == "request_epoch")
+        check(0, $sformatf("%s: request with epoch %0d, flow epoch is %0d", case_name, job.request.epoch, flow_epoch));
+      if (job.request.op == MEM_READ) begin
+        if (job.request.count < 5'd1 || job.request.count > 5'd16 || (plant_name == "read_count" && job.request.count == 5'd16))
+          check(0, $sformatf("%s: read of %0d slots", case_name, job.request.count));
+        if (tags_busy[job.request.tag])
+          check(0, $sformatf("%s: read tag %0d reused while its read is outstanding", case_name, job.request.tag));
+        tags_busy[job.request.tag] = 1'b1;
+        if (gate_armed && job.request.count == 5'd8 && row == gate_row && int'(job.request.first) == gate_slice * 8) begin
           gate_armed = 0;
           gate_active = 1;
-          gate_tag = req.tag;
+          gate_tag = job.request.tag;
           gate_release = -1;
         end
-        reads.push_back('{cycle: cycle, row: row, first: int'(req.first), count: int'(req.count),
-                          walk_shape: req.count == 5'd8 && req.first[2:0] == 3'd0, done: -1});
-        read_of_tag[req.tag] = reads.size() - 1;
-        walk_read_seen(row, int'(req.first) / 8, req.count == 5'd8 && req.first[2:0] == 3'd0);
+        reads.push_back('{cycle: cycle, row: row, first: int'(job.request.first), count: int'(job.request.count),
+                          walk_shape: job.request.count == 5'd8 && job.request.first[2:0] == 3'd0, done: -1});
+        read_of_tag[job.request.tag] = reads.size() - 1;
+        walk_read_seen(row, int'(job.request.first) / 8, job.request.count == 5'd8 && job.request.first[2:0] == 3'd0);
         latency = $urandom_range(read_latency_min, read_latency_max);
         // the rebuild pass reads the whole table one read at a time, so it gets a fast channel
         if (rebuild_running) latency = 1;
         if (row == slow_row) latency += slow_row_cycles;
       end else begin
         latency = $urandom_range(2, read_latency_max / 2);
+        write_taken[row] = cycle;
       end
       if (!row_accepted.exists(row)) begin
         row_accepted[row] = 0;
@@ -473,9 +535,12 @@ module hs_flow_engine_tb;
       job.due = cycle + latency;
       if (memory_row_order && job.due <= row_due[row]) job.due = row_due[row] + 1;
       row_due[row] = job.due;
-      if (plant_name == "memory_row_order" && req.op == MEM_READ) job.due = cycle + 1;
+      if (plant_name == "memory_row_order" && job.request.op == MEM_READ) job.due = cycle + 1;
       jobs.push_back(job);
     end
+
+    req_open = rst_n && req_valid && !req_ready;
+    req_last = req;
 
     for (int i = 0; i < jobs.size(); i++)
       if (jobs[i].due <= cycle) begin
@@ -487,6 +552,11 @@ module hs_flow_engine_tb;
     if (resp_valid && resp_ready) begin
       if (resp.last && plant_name != "tag_held") tags_busy[resp.tag] = 1'b0;
       if (resp.last) reads[read_of_tag[resp.tag]].done = cycle;
+      if (resp.last && resp.tag < 5'd30) begin
+        if (!engine_read_open[resp.tag])
+          offer_fault($sformatf("read tag %0d answered, but the engine has no read of that tag open", resp.tag));
+        engine_read_open[resp.tag] = 0;
+      end
       if (resp.uncorrectable) uncorrectable_responses++;
       if (resp.last && gate_active && resp.tag == gate_tag) gate_active = 0;
       void'(responses.pop_front());
@@ -500,7 +570,9 @@ module hs_flow_engine_tb;
         resp_valid <= 1'b0;
       end
     end
-    req_ready <= rst_n && (rebuild_running || $urandom_range(0, 99) < req_ready_percent);
+    if (cycle < req_stall_until) req_ready <= 1'b0;
+    else if (req_ready_period != 0) req_ready <= rst_n && cycle % req_ready_period == 0;
+    else req_ready <= rst_n && (rebuild_running || $urandom_range(0, 99) < req_ready_percent);
   end
 
   // ------------------------------------------------------------------ aging walk observation
@@ -702,6 +774,10 @@ module hs_flow_engine_tb;
         EV_PACKET: begin
           if (accepted[e.index].lost) ;
           else if (!accepted[e.index].has_verdict) return;
+          // A packet to a NAT address that came in before the alias write of its port either took the
+          // alias as a reply, after the first packet, or was a first packet whose plain entry the alias
+          // then overwrote in place, which leaves the model's table as without it.
+          else if (accepted[e.index].free_order && accepted[e.index].verdict.nat_op != NAT_REWRITE_DST) ;
           else judge(e.index);
         end
         EV_SLICE: begin
@@ -773,9 +849,12 @@ module hs_flow_engine_tb;
     repeat (n) @(posedge clk);
   endtask
 
+  int settle_timeouts = 0;
+
   // every accepted descriptor answered, memory idle and the model caught up
   task automatic settle(int limit = 40000);
     longint start;
+    string unanswered;
     start = cycle;
     while (outstanding != 0 || port_queue[0].size() + port_queue[1].size() + port_queue[2].size() +
            port_queue[3].size() != 0) begin
@@ -783,6 +862,7 @@ module hs_flow_engine_tb;
       if (cycle - start > limit) begin
         check(0, $sformatf("%s: time-out, %0d descriptors without a verdict after %0d cycles", case_name,
                            outstanding, limit));
+      settle_timeouts++;
         foreach (waiting_verdict[key]) begin
           accepted[waiting_verdict[key]].lost = 1;
           if (shown < 40) $display("  waiting: %s port %0d seq %0d", key_text(accepted[waiting_verdict[key]].desc.key),
@@ -795,6 +875,15 @@ module hs_flow_engine_tb;
       end
     end
     wait_cycles(400);
+    unanswered = "";
+    for (int tag = 0; tag < 30; tag++)
+      if (engine_read_open[tag] && cycle - engine_read_sent[tag] > 400)
+        unanswered = {unanswered, $sformatf(" %0d (sent at %0d)", tag, engine_read_sent[tag])};
+    expect_that("read_answered", unanswered == "", $sformatf("%s: reads never answered, tags%s", case_name,
+                                                             unanswered));
+    expect_that("offer_held", offer_faults == 0, $sformatf("%s: %0d offers changed or answers unmatched, the first: %s",
+                                                         case_name, offer_faults, offer_first));
+    offer_faults = 0;
     model_pump();
   endtask
 
