@@ -12,6 +12,8 @@
   localparam int ROW_CHAIN = 9111;
   localparam int ROW_CHAIN_ECC = 9125;
   localparam int ROW_TABLES = 9139;
+  localparam int ROW_UNDO = 9153;
+  localparam int ROW_MEET = 9167;
   localparam int ROW_FAR = 12000;
 
   function automatic int count_key_in_window(int home, flow_key_t key);
@@ -521,9 +523,9 @@
   int full_alias_home = -1;
 
   // fills the alias window of the next NAT port with 16 plain flows
-  task automatic fill_alias_window(int port);
+  task automatic fill_alias_window(int port, int row = ROW_NO_ROOM);
     int ip_a, ip_b, port_a, port_b;
-    if (tb_search(NAT0, REMOTE, port, 0, PROTO_UDP, FIELD_IP_B, FIELD_PORT_B, 0, 'hFFFC0, ROW_NO_ROOM << 6, 0, ip_a,
+    if (tb_search(NAT0, REMOTE, port, 0, PROTO_UDP, FIELD_IP_B, FIELD_PORT_B, 0, 'hFFFC0, row << 6, 0, ip_a,
                   ip_b, port_a, port_b) == 0) begin
       check(0, $sformatf("%s: no alias key found", case_name));
       return;
@@ -1252,6 +1254,255 @@
     lock_ram_error("lock_ram_two_copies_double", 2, 16'd622);
   endtask
 
+  // ------------------------------------------------------------------ reads offered to a channel that is not ready
+
+  int issue_overlaps = 0;
+  bit issue_watch = 0;
+  always @(posedge clk)
+    if (issue_watch && req_valid && !req_ready && $countones(dut.arbiter.in_state[4]) >= 2) issue_overlaps++;
+
+  // A translated first packet, in the lowest free context, starts its alias step while replies of
+  // another translation, in higher contexts, have their reads offered to a channel that takes
+  // nothing for a while, or one request in four cycles. The replies come at a swept offset from the
+  // primary's write, so the alias read and the reply reads reach the channel in either order.
+  task automatic case_read_issue_change();
+    logic [31:0] ip_t, remote_t, ip, remote;
+    logic [15:0] port_t, rport_t, iport, rport;
+    int nat_t, nat, first, row, forwarded, timeouts, runs;
+    longint since;
+    start_case("read_issue_change");
+    nat_t = next_nat_port();
+    if (!find_translated(nat_t, 0, 0, -1, 21, ip_t, port_t, remote_t, rport_t)) return;
+    send(udp(0, ip_t, port_t, remote_t, rport_t));
+    settle();
+    check(accepted[accepted.size() - 1].verdict.forward && int'(accepted[accepted.size() - 1].verdict.nat_port) == nat_t,
+          $sformatf("%s: setup, the translation to answer was not made with port %0d", case_name, nat_t));
+    issue_overlaps = 0;
+    timeouts = settle_timeouts;
+    first = accepted.size();
+    runs = 0;
+    for (int slow = 0; slow < 2; slow++)
+      for (int offset = 0; offset <= 28; offset += 4) begin
+        nat = next_nat_port();
+        if (!find_translated(nat, 0, 0, -1, 40 + runs, ip, iport, remote, rport)) return;
+        runs++;
+        since = cycle;
+        send(udp(0, ip, iport, remote, rport));
+        row = home_of(ip, iport, remote, rport, PROTO_UDP) / 64;
+        while (!(write_taken.exists(row) && write_taken[row] >= since) && cycle - since < 20000) @(posedge clk);
+        if (!(write_taken.exists(row) && write_taken[row] >= since)) begin
+          check(0, $sformatf("%s: setup, no write of the primary's row %0d", case_name, row));
+          break;
+        end
+        issue_watch = 1;
+        for (int k = 0; k < 4; k++) send(udp(1, remote_t, rport_t, NAT0, 16'(nat_t)), offset + 12 * k);
+        if (slow) req_ready_period = 4;
+        else req_stall_until = cycle + offset + 60;
+        wait_cycles(offset + 200);
+        req_ready_period = 0;
+        issue_watch = 0;
+        settle();
+        // a lost read keeps its context, so the rest of the sweep would only repeat the time-out
+        if (settle_timeouts != timeouts) break;
+      end
+    $display("  %0d sweeps, %0d cycles with two contexts waiting to issue and a read not taken", runs,
+             issue_overlaps);
+    check(issue_overlaps > 0, $sformatf("%s: setup, no cycle had two contexts waiting to issue while a read was offered",
+                                        case_name));
+    forwarded = 0;
+    for (int i = first; i < accepted.size(); i++) if (accepted[i].has_verdict && accepted[i].verdict.forward) forwarded++;
+    expect_that("issue_change_forwarded", forwarded == 5 * runs && accepted.size() - first == 5 * runs,
+                $sformatf("%s: %0d of %0d packets forwarded (%0d accepted)", case_name, forwarded, 5 * runs,
+                          accepted.size() - first));
+    finish_case();
+  endtask
+
+  // ------------------------------------------------------------------ steps of a translation meeting packet chains
+
+  // The undo step of a translated first packet without alias room asks for the primary's row with
+  // the primary key while a later packet of the same flow holds that row. The alias read is made
+  // slow, and the later packet comes at a swept delay after it, so its hold crosses the undo's
+  // request in some of the runs. Two packets right behind the first chain on it as usual.
+  task automatic case_undo_behind_packet_chain();
+    logic [31:0] ip;
+    logic [15:0] iport;
+    int port, alias_row, home, first, dropped, runs, timeouts;
+    longint since;
+    bit read_seen;
+    flow_key_t key;
+    start_case("undo_behind_packet_chain");
+    port = next_nat_port();
+    fill_alias_window(port, ROW_UNDO);
+    alias_row = full_alias_home / 64;
+    read_latency_min = 40;
+    read_latency_max = 40;
+    slow_row = alias_row;
+    slow_row_cycles = 200;
+    timeouts = settle_timeouts;
+    runs = 0;
+    for (int delay = 0; delay <= 288; delay += 12) begin
+      if (next_nat_port() != port) begin
+        check(0, $sformatf("%s: port %0d not free again before the run with delay %0d", case_name, port, delay));
+        break;
+      end
+      if (!find_flow(INSIDE_NAT, full_remote_ip, full_remote_port, PROTO_UDP, 'hFFFC0, (ROW_UNDO + 3) << 6, runs, ip,
+                     iport)) break;
+      runs++;
+      key = make_desc_key(udp(0, ip, iport, full_remote_ip, full_remote_port));
+      home = home_of(ip, iport, full_remote_ip, full_remote_port, PROTO_UDP);
+      first = accepted.size();
+      since = cycle;
+      for (int k = 0; k < 3; k++) send(udp(0, ip, iport, full_remote_ip, full_remote_port), 12 * k);
+      read_seen = 0;
+      while (!read_seen && cycle - since < 20000) begin
+        @(posedge clk);
+        for (int i = reads.size() - 1; i >= 0 && reads[i].cycle >= since; i--)
+          if (reads[i].row == alias_row && !reads[i].walk_shape) read_seen = 1;
+      end
+      if (!read_seen) begin
+        check(0, $sformatf("%s: setup, the alias step never read row %0d", case_name, alias_row));
+        break;
+      end
+      wait_cycles(delay);
+      send(udp(0, ip, iport, full_remote_ip, full_remote_port));
+      settle();
+      dropped = 0;
+      for (int i = first; i < accepted.size(); i++)
+        if (accepted[i].has_verdict && !accepted[i].verdict.forward && accepted[i].verdict.reason == REASON_TABLE_FULL)
+          dropped++;
+      expect_that("undo_chain_dropped", dropped == 4 && accepted.size() - first == 4,
+                  $sformatf("%s: delay %0d, %0d of 4 packets dropped with TABLE_FULL", case_name, delay, dropped));
+      expect_that("undo_chain_primary_deleted", slot_of_key(home, key) < 0,
+                  $sformatf("%s: delay %0d, the primary of the undone insert stayed at slot %0d", case_name, delay,
+                            slot_of_key(home, key)));
+      if (settle_timeouts != timeouts) break;
+    end
+    read_latency_min = NS_CYCLES_200;
+    read_latency_max = NS_CYCLES_2000;
+    slow_row = -1;
+    finish_case();
+  endtask
+
+  // A packet from the remote host to the NAT address and the port just taken comes in shortly after
+  // the translated first packet. It finds no alias and is a first packet under the reply key in the
+  // full alias window, where it holds the row while the policy answers. Both must end with
+  // TABLE_FULL and the primary must go.
+  task automatic case_undo_behind_reply_first_packet();
+    logic [31:0] ip;
+    logic [15:0] iport;
+    int port, home, first, dropped, runs, timeouts;
+    flow_key_t key;
+    start_case("undo_behind_reply_first_packet");
+    port = next_nat_port();
+    fill_alias_window(port, ROW_UNDO + 6);
+    read_latency_min = 40;
+    read_latency_max = 40;
+    policy_latency_min = 300;
+    policy_latency_max = 300;
+    timeouts = settle_timeouts;
+    runs = 0;
+    for (int offset = 12; offset <= 348; offset += 24) begin
+      if (next_nat_port() != port) begin
+        check(0, $sformatf("%s: port %0d not free again before the run with offset %0d", case_name, port, offset));
+        break;
+      end
+      if (!find_flow(INSIDE_NAT, full_remote_ip, full_remote_port, PROTO_UDP, 'hFFFC0, (ROW_UNDO + 9) << 6, runs, ip,
+                     iport)) break;
+      runs++;
+      key = make_desc_key(udp(0, ip, iport, full_remote_ip, full_remote_port));
+      home = home_of(ip, iport, full_remote_ip, full_remote_port, PROTO_UDP);
+      first = accepted.size();
+      send(udp(0, ip, iport, full_remote_ip, full_remote_port));
+      send(udp(1, full_remote_ip, full_remote_port, NAT0, 16'(port)), offset);
+      settle();
+      dropped = 0;
+      for (int i = first; i < accepted.size(); i++)
+        if (accepted[i].has_verdict && !accepted[i].verdict.forward && accepted[i].verdict.reason == REASON_TABLE_FULL)
+          dropped++;
+      expect_that("undo_reply_dropped", dropped == 2 && accepted.size() - first == 2,
+                  $sformatf("%s: offset %0d, %0d of 2 packets dropped with TABLE_FULL", case_name, offset, dropped));
+      expect_that("undo_reply_primary_deleted", slot_of_key(home, key) < 0,
+                  $sformatf("%s: offset %0d, the primary of the undone insert stayed at slot %0d", case_name, offset,
+                            slot_of_key(home, key)));
+      if (settle_timeouts != timeouts) break;
+    end
+    read_latency_min = NS_CYCLES_200;
+    read_latency_max = NS_CYCLES_2000;
+    policy_latency_min = 130;
+    policy_latency_max = POLICY_BOUND;
+    finish_case();
+  endtask
+
+  // The same packet to the NAT address, with room in the alias window. It is a first packet under
+  // the reply key and holds the alias row while the translated first packet's alias step asks for
+  // it, or, at the longer offsets, comes while the alias step holds the row. The alias must take
+  // over the plain entry (or be found by the packet), the first packet must leave translated and a
+  // later reply must be translated back.
+  task automatic case_alias_behind_reply_first_packet();
+    logic [31:0] ip, remote;
+    logic [15:0] iport, rport;
+    int nat, alias_home, first, index_p, index_r, index, runs, timeouts;
+    longint start;
+    flow_key_t primary, reply;
+    start_case("alias_behind_reply_first_packet");
+    read_latency_min = 40;
+    read_latency_max = 40;
+    policy_latency_min = 300;
+    policy_latency_max = 300;
+    timeouts = settle_timeouts;
+    runs = 0;
+    for (int offset = 40; offset <= 430; offset += 30) begin
+      nat = next_nat_port();
+      if (!find_translated(nat, 'hFFFC0, ROW_MEET << 6, ROW_MEET + 5, runs, ip, iport, remote, rport)) break;
+      runs++;
+      primary = make_desc_key(udp(0, ip, iport, remote, rport));
+      reply = alias_key(nat, remote, rport);
+      alias_home = home_of(NAT0, 16'(nat), remote, rport, PROTO_UDP);
+      first = accepted.size();
+      send(udp(0, ip, iport, remote, rport));
+      send(udp(1, remote, rport, NAT0, 16'(nat)), offset);
+      start = cycle;
+      index_r = -1;
+      while (index_r < 0 && cycle - start < 20000) begin
+        @(posedge clk);
+        index_r = accepted_index(reply, first);
+      end
+      if (index_r >= 0) accepted[index_r].free_order = 1;
+      settle();
+      index_p = accepted_index(primary, first);
+      expect_that("alias_meet_translated", index_p >= 0 && accepted[index_p].verdict.forward &&
+                                           accepted[index_p].verdict.nat_op == NAT_REWRITE_SRC &&
+                                           accepted[index_p].verdict.nat_ip == NAT0 &&
+                                           int'(accepted[index_p].verdict.nat_port) == nat,
+                  $sformatf("%s: offset %0d, the first packet left with forward %0d nat %0d %08h:%0d, expected %08h:%0d",
+                            case_name, offset, accepted[index_p].verdict.forward, accepted[index_p].verdict.nat_op,
+                            accepted[index_p].verdict.nat_ip, accepted[index_p].verdict.nat_port, NAT0, nat));
+      expect_that("alias_meet_packet_forwarded", index_r >= 0 && accepted[index_r].verdict.forward &&
+                                                 accepted[index_r].verdict.nat_op != NAT_REWRITE_SRC,
+                  $sformatf("%s: offset %0d, the packet to the NAT address was not forwarded", case_name, offset));
+      expect_that("alias_meet_one_entry", count_key_in_window(alias_home, reply) == 1 &&
+                                          slot_of_key(alias_home, reply, ENTRY_ALIAS) >= 0,
+                  $sformatf("%s: offset %0d, %0d entries under the reply key, alias at slot %0d", case_name, offset,
+                            count_key_in_window(alias_home, reply), slot_of_key(alias_home, reply, ENTRY_ALIAS)));
+      send(udp(1, remote, rport, NAT0, 16'(nat)));
+      settle();
+      index = accepted.size() - 1;
+      expect_that("alias_meet_reply_translated", accepted[index].verdict.forward &&
+                                                 accepted[index].verdict.nat_op == NAT_REWRITE_DST &&
+                                                 accepted[index].verdict.nat_ip == ip &&
+                                                 accepted[index].verdict.nat_port == iport,
+                  $sformatf("%s: offset %0d, a later reply left with forward %0d nat %0d %08h:%0d", case_name, offset,
+                            accepted[index].verdict.forward, accepted[index].verdict.nat_op,
+                            accepted[index].verdict.nat_ip, accepted[index].verdict.nat_port));
+      if (settle_timeouts != timeouts) break;
+    end
+    read_latency_min = NS_CYCLES_200;
+    read_latency_max = NS_CYCLES_2000;
+    policy_latency_min = 130;
+    policy_latency_max = POLICY_BOUND;
+    finish_case();
+  endtask
+
   // ------------------------------------------------------------------ run
 
   task automatic run_cases(string only);
@@ -1273,4 +1524,8 @@
     if (only == "" || only == "chain_after_invalidation") case_chain_after_invalidation();
     if (only == "" || only == "context_table_errors") case_context_table_errors();
     if (only == "" || only == "lock_ram_errors") case_lock_ram_errors();
+    if (only == "" || only == "read_issue_change") case_read_issue_change();
+    if (only == "" || only == "undo_behind_packet_chain") case_undo_behind_packet_chain();
+    if (only == "" || only == "undo_behind_reply_first_packet") case_undo_behind_reply_first_packet();
+    if (only == "" || only == "alias_behind_reply_first_packet") case_alias_behind_reply_first_packet();
   endtask
