@@ -10,7 +10,7 @@ UNIT_FLOW_SOURCES := model/ref/hs_ref_dpi.sv tests/unit/hs_unit_pkg.sv tests/uni
 UNIT_FLOW_CC := tests/unit/flow/hs_flow_keys.cc model/ref/hs_ref_dpi.cc tests/unit/hs_unit_exit.cc
 UNIT_FLOW_BINARY := $(UNIT_FLOW_DIR)/Vhs_flow_engine_tb
 
-.PHONY: unit-flow unit-flow-selftest
+.PHONY: unit-flow unit-flow-selftest unit-flow-cases
 
 $(UNIT_FLOW_BINARY): $(UNIT_FLOW_RTL) $(UNIT_FLOW_SOURCES) $(UNIT_FLOW_CC) tests/unit/flow/hs_flow_engine_cases.svh \
   $(REF_LIB) mk/unit_flow.mk
@@ -65,3 +65,26 @@ unit-flow-selftest: ref
 	  else echo "planted flow/expect_$$name NOT caught"; missed="$$missed expect_$$name"; fi; \
 	done; \
 	if [ -n "$$missed" ]; then echo "planted faults not caught:$$missed"; exit 1; fi
+
+# Named cases, one process each, at most UNIT_FLOW_CASE_JOBS at a time. A case passes only when its
+# process exits 0, its log shows the case started and its last line reports no failure.
+UNIT_FLOW_CI_CASES := read_issue_change undo_behind_packet_chain undo_behind_reply_first_packet \
+  alias_behind_reply_first_packet two_flows_one_row
+UNIT_FLOW_CASE_JOBS ?= $(words $(UNIT_FLOW_CI_CASES))
+
+unit-flow-cases: ref
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(UNIT_FLOW_BINARY)
+	@rm -f $(UNIT_FLOW_DIR)/case-*.log $(UNIT_FLOW_DIR)/case-*.status
+	@echo "run unit flow cases, seed $(UNIT_FLOW_SEED), $(UNIT_FLOW_CASE_JOBS) at a time"
+	@printf '%s\n' $(UNIT_FLOW_CI_CASES) | xargs -P $(UNIT_FLOW_CASE_JOBS) -I NAME sh -c \
+	  'timeout $(UNIT_FLOW_TIMEOUT) $(UNIT_FLOW_BINARY) $(UNIT_FLOW_ARGS) +case=NAME > $(UNIT_FLOW_DIR)/case-NAME.log 2>&1; \
+	   echo $$? > $(UNIT_FLOW_DIR)/case-NAME.status'
+	@failed=""; for name in $(UNIT_FLOW_CI_CASES); do \
+	  log=$(UNIT_FLOW_DIR)/case-$$name.log; status=$$(cat $(UNIT_FLOW_DIR)/case-$$name.status 2>/dev/null || echo none); \
+	  summary=$$(tail -n 1 $$log 2>/dev/null); \
+	  if [ "$$status" = 0 ] && grep -q "^case $$name at" $$log && echo "$$summary" | grep -q '^[1-9][0-9]* passed, 0 failed$$'; then \
+	    echo "unit flow case $$name: $$summary"; \
+	  else grep '^FAIL' $$log 2>/dev/null | head -n 20; echo "unit flow case $$name FAILED: $$summary (exit $$status)"; \
+	    failed="$$failed $$name"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "unit flow cases failed:$$failed"; exit 1; fi
