@@ -1505,27 +1505,40 @@
 
   // ------------------------------------------------------------------ run
 
+  // +case= names one case or a comma-separated list
+  function automatic bit case_wanted(string only, string name);
+    int start;
+    if (only == "") return 1;
+    start = 0;
+    for (int i = 0; i <= only.len(); i++)
+      if (i == only.len() || only[i] == ",") begin
+        if (only.substr(start, i - 1) == name) return 1;
+        start = i + 1;
+      end
+    return 0;
+  endfunction
+
   task automatic run_cases(string only);
-    if (only == "" || only == "line_rate_both_directions") case_line_rate_both_directions();
-    if (only == "" || only == "two_flows_one_row") case_two_flows_one_row();
-    if (only == "" || only == "row_fairness_chain") case_row_fairness_chain();
-    if (only == "" || only == "translated_rows_cross") case_translated_rows_cross();
-    if (only == "" || only == "alias_no_room") case_alias_no_room();
-    if (only == "" || only == "uncorrectable") case_uncorrectable();
-    if (only == "" || only == "recent_record_replaced_in_read") case_recent_record_replaced_in_read();
-    if (only == "" || only == "walk_give_up_limit") case_walk_give_up_limit();
-    if (only == "" || only == "walk_bound_insert_race") case_walk_bound_insert_race();
-    if (only == "" || only == "walk_read_at_give_up") case_walk_read_at_give_up();
-    if (only == "" || only == "translated_insert_during_walk") case_translated_insert_during_walk();
-    if (only == "" || only == "reset_flow_nat_rebuild") case_reset_flow_nat_rebuild();
-    if (only == "" || only == "table_reinit") case_table_reinit();
-    if (only == "" || only == "chain_after_insert") case_chain_after_insert();
-    if (only == "" || only == "chain_after_refusal") case_chain_after_refusal();
-    if (only == "" || only == "chain_after_invalidation") case_chain_after_invalidation();
-    if (only == "" || only == "context_table_errors") case_context_table_errors();
-    if (only == "" || only == "lock_ram_errors") case_lock_ram_errors();
-    if (only == "" || only == "read_issue_change") case_read_issue_change();
-    if (only == "" || only == "undo_behind_packet_chain") case_undo_behind_packet_chain();
-    if (only == "" || only == "undo_behind_reply_first_packet") case_undo_behind_reply_first_packet();
-    if (only == "" || only == "alias_behind_reply_first_packet") case_alias_behind_reply_first_packet();
+    if (case_wanted(only, "line_rate_both_directions")) case_line_rate_both_directions();
+    if (case_wanted(only, "two_flows_one_row")) case_two_flows_one_row();
+    if (case_wanted(only, "row_fairness_chain")) case_row_fairness_chain();
+    if (case_wanted(only, "translated_rows_cross")) case_translated_rows_cross();
+    if (case_wanted(only, "alias_no_room")) case_alias_no_room();
+    if (case_wanted(only, "uncorrectable")) case_uncorrectable();
+    if (case_wanted(only, "recent_record_replaced_in_read")) case_recent_record_replaced_in_read();
+    if (case_wanted(only, "walk_give_up_limit")) case_walk_give_up_limit();
+    if (case_wanted(only, "walk_bound_insert_race")) case_walk_bound_insert_race();
+    if (case_wanted(only, "walk_read_at_give_up")) case_walk_read_at_give_up();
+    if (case_wanted(only, "translated_insert_during_walk")) case_translated_insert_during_walk();
+    if (case_wanted(only, "reset_flow_nat_rebuild")) case_reset_flow_nat_rebuild();
+    if (case_wanted(only, "table_reinit")) case_table_reinit();
+    if (case_wanted(only, "chain_after_insert")) case_chain_after_insert();
+    if (case_wanted(only, "chain_after_refusal")) case_chain_after_refusal();
+    if (case_wanted(only, "chain_after_invalidation")) case_chain_after_invalidation();
+    if (case_wanted(only, "context_table_errors")) case_context_table_errors();
+    if (case_wanted(only, "lock_ram_errors")) case_lock_ram_errors();
+    if (case_wanted(only, "read_issue_change")) case_read_issue_change();
+    if (case_wanted(only, "undo_behind_packet_chain")) case_undo_behind_packet_chain();
+    if (case_wanted(only, "undo_behind_reply_first_packet")) case_undo_behind_reply_first_packet();
+    if (case_wanted(only, "alias_behind_reply_first_packet")) case_alias_behind_reply_first_packet();
   endtask
