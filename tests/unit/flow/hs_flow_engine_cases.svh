@@ -1321,14 +1321,15 @@
 
   // The undo step of a translated first packet without alias room asks for the primary's row with
   // the primary key while a later packet of the same flow holds that row. The alias read is made
-  // slow, and the later packet comes at a swept delay after it, so its hold crosses the undo's
-  // request in some of the runs. Two packets right behind the first chain on it as usual.
+  // slow and the later packet comes at a swept delay after it. The channel then takes nothing for
+  // 320 cycles, so the later packet keeps the row until its write is taken, across the undo's
+  // request when it came before the alias read was answered and after the undo took the row
+  // otherwise. Two packets right behind the first chain on it as usual.
   task automatic case_undo_behind_packet_chain();
     logic [31:0] ip;
     logic [15:0] iport;
-    int port, alias_row, home, first, dropped, runs, timeouts;
-    longint since;
-    bit read_seen;
+    int port, alias_row, home, first, dropped, runs, timeouts, alias_read, crossed;
+    longint since, later;
     flow_key_t key;
     start_case("undo_behind_packet_chain");
     port = next_nat_port();
@@ -1340,7 +1341,8 @@
     slow_row_cycles = 200;
     timeouts = settle_timeouts;
     runs = 0;
-    for (int delay = 0; delay <= 288; delay += 12) begin
+    crossed = 0;
+    for (int delay = 0; delay <= 300; delay += 20) begin
       if (next_nat_port() != port) begin
         check(0, $sformatf("%s: port %0d not free again before the run with delay %0d", case_name, port, delay));
         break;
@@ -1353,19 +1355,23 @@
       first = accepted.size();
       since = cycle;
       for (int k = 0; k < 3; k++) send(udp(0, ip, iport, full_remote_ip, full_remote_port), 12 * k);
-      read_seen = 0;
-      while (!read_seen && cycle - since < 20000) begin
+      alias_read = -1;
+      while (alias_read < 0 && cycle - since < 20000) begin
         @(posedge clk);
         for (int i = reads.size() - 1; i >= 0 && reads[i].cycle >= since; i--)
-          if (reads[i].row == alias_row && !reads[i].walk_shape) read_seen = 1;
+          if (reads[i].row == alias_row && !reads[i].walk_shape) alias_read = i;
       end
-      if (!read_seen) begin
+      if (alias_read < 0) begin
         check(0, $sformatf("%s: setup, the alias step never read row %0d", case_name, alias_row));
         break;
       end
       wait_cycles(delay);
       send(udp(0, ip, iport, full_remote_ip, full_remote_port));
+      while (accepted.size() - first < 4 && cycle - since < 20000) @(posedge clk);
+      later = cycle;
+      req_stall_until = cycle + 320;
       settle();
+      if (reads[alias_read].done > later) crossed++;
       dropped = 0;
       for (int i = first; i < accepted.size(); i++)
         if (accepted[i].has_verdict && !accepted[i].verdict.forward && accepted[i].verdict.reason == REASON_TABLE_FULL)
@@ -1380,6 +1386,8 @@
     read_latency_min = NS_CYCLES_200;
     read_latency_max = NS_CYCLES_2000;
     slow_row = -1;
+    $display("  %0d runs, in %0d the later packet came before the alias read was answered", runs, crossed);
+    check(crossed > 0, $sformatf("%s: setup, no later packet came before the alias read was answered", case_name));
     finish_case();
   endtask
 
