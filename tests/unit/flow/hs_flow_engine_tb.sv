@@ -862,7 +862,7 @@ module hs_flow_engine_tb;
       if (cycle - start > limit) begin
         check(0, $sformatf("%s: time-out, %0d descriptors without a verdict after %0d cycles", case_name,
                            outstanding, limit));
-      settle_timeouts++;
+        settle_timeouts++;
         foreach (waiting_verdict[key]) begin
           accepted[waiting_verdict[key]].lost = 1;
           if (shown < 40) $display("  waiting: %s port %0d seq %0d", key_text(accepted[waiting_verdict[key]].desc.key),
