@@ -55,7 +55,7 @@ UNIT_FLOW_TIMEOUT=5400`, commit 633a6cb on main's design files). Every new case 
 | Case | Passed | Failed | What failed |
 |---|---|---|---|
 | `read_issue_change` | 27 | 10 | the second run: a read changed while offered, tag 1 served twice, the tag 0 read never answered and its packet timed out |
-| `undo_behind_packet_chain` (12-cycle sweep, no stall) | 232 | 5 | the table only, through the known zeroing delete; see below |
+| `undo_behind_packet_chain` (12-cycle sweep, no stall) | 232 | 5 | the table only, through the known zeroing delete, not the defect; see below |
 | `undo_behind_reply_first_packet` | 109 | 18 | the primary stayed in 13 of 15 runs (offsets 12 to 300 cycles), and the table |
 | `alias_behind_reply_first_packet` | 110 | 47 | P untranslated and no alias in every run shown, later replies untranslated, the model |
 
@@ -76,7 +76,19 @@ recent records, held the row too briefly to meet the undo step, but this was not
 the later packet is accepted, so its write, and with it the row, is held across the undo
 step's request.
 
-UNDO_MAIN
+With the stall (commit c20c932, run alone) the result on main did not change: 161 passed and
+5 failed, all five on the table through the zeroing delete, with every packet dropped with
+`TABLE_FULL` and every primary deleted in all 16 runs, 12 of them with the later packet before
+the alias read's answer. The write list of each primary slot shows only the insert and the
+delete, so neither the later packet nor the two behind the first packet wrote anything. The
+testbench's tick never advances (`tick_cycles` is all ones and the model is given tick 0), so a
+packet of a flow whose side is already seen changes nothing in the record, releases the row
+right after its lookup and never waits for the channel. The case therefore does not reproduce
+the reported sequence on main, and it cannot show that the mend of it works. To make the later
+packet hold the row, it would have to miss the recent records (32 writes of other slots between
+the primary's write and its lookup, with a much slower alias read) so that its table read is
+stalled, or the tick would have to advance with the model taking the engine's tick. Neither was
+tried here.
 
 After the first run of `alias_behind_reply_first_packet`, P's untranslated verdict left its port
 taken in the pool but not in the testbench's list, so the later runs expected one port lower than
@@ -119,6 +131,11 @@ the pass alone takes about 4.6 min.
 
 ## Not covered, and weaknesses seen
 
+- `undo_behind_packet_chain` does not reach the reported sequence (see above), because no packet
+  of an existing flow writes anything while the tick stands still. The same holds for every case
+  that relies on a packet holding a row until its write is taken.
+- After a lost read, `read_answered` fails again in every later `settle` of the run, since the
+  context's tag stays open.
 - The two deletes of an expired translated flow are made by the aging walk under its own lock,
   and the lock port never chains the walk, so no delete step can join a packet chain and no case
   was built for it.
