@@ -118,6 +118,18 @@ This is the known miss listed for `alias_no_room`, a delete after an alias witho
 zeroes the slot and loses its bound. The two undo cases will fail until it is mended, although
 their own expectations hold.
 
+## Whole testbench
+
+A whole run with seed 1 was started on this branch (main's design files, the new checks and
+cases) and on the merge with the mended arbiter. Neither had finished when this record was
+written, both being in the rebuild pass after `reset_flow_nat_rebuild`'s reset, 3.57 million
+cycles in. Up to there both show the same failures as main's listed ones and no others:
+`line_rate_both_directions` (3,271 cycles to accept 160 packets), `row_fairness_chain`,
+`alias_no_room` and `alias_full_chained_packet` (the zeroing delete, two lines each) and
+`walk_give_up_limit`. So the offer checks found no changing request, verdict or policy request
+in the earlier cases on main, where the channel is ready on 80% of cycles at random. The later
+cases, the totals and `unit-flow-selftest` were not seen.
+
 ## Run time
 
 `make unit-flow-cases` from an empty `build/unit_flow` took 67 min 14 s of wall time with three
