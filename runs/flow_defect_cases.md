@@ -33,7 +33,7 @@ stall the channel (`req_stall_until`) or take one request in N cycles (`req_read
 | Case | Drives | Checks |
 |---|---|---|
 | `read_issue_change` | a translated flow T, then 16 runs of a new translated first packet A (context 0) with four replies of T (contexts 1 to 4) sent 0 to 28 cycles after A's primary write was taken, while the channel takes nothing for 60 cycles more than that offset, or one request in four cycles for 200 cycles more | the channel model's checks above, every packet forwarded and judged by the model, the table against the model; a setup check that some cycle had two contexts waiting to issue while a read was offered and not taken |
-| `undo_behind_packet_chain` | the alias window of the next NAT port N filled with 16 flows, then runs of a translated first packet P with two packets of its flow 12 and 24 cycles behind, the alias row's reads slowed to 240 cycles, a fourth packet Q 0 to 300 cycles after the alias read was taken, and the channel stalled 320 cycles after Q, so Q holds the primary's row across the undo step's request or comes while the undo holds it | all four packets dropped with `TABLE_FULL`, the primary gone, N free again for the next run, the model |
+| `undo_behind_packet_chain` | the alias window of the next NAT port N filled with 16 flows, then runs of a translated first packet P with two packets of its flow 12 and 24 cycles behind, the alias row's reads slowed to 240 cycles, a fourth packet Q 0 to 300 cycles after the alias read was taken, and the channel stalled 320 cycles after Q, meant to keep Q on the primary's row across the undo step's request (see below for why it does not) | all four packets dropped with `TABLE_FULL`, the primary gone, N free again for the next run, the model |
 | `undo_behind_reply_first_packet` | the same full window, then 15 runs of P with a packet from P's remote host to (NAT address, N) 12 to 348 cycles later, reads 40 cycles and policy answers 300 cycles | both dropped with `TABLE_FULL`, the primary gone, the model |
 | `alias_behind_reply_first_packet` | 14 runs of a translated first packet P with room in its alias window, and a packet R to (NAT address, N) 40 to 430 cycles (0.4 to 4.8 us) later, reads 40 cycles and policy answers 300 cycles, then a reply | P leaves with `REWRITE_SRC` to (NAT address, N), R is forwarded, exactly one entry holds the reply key and it is an alias, the later reply leaves with `REWRITE_DST` to P's inside endpoint, the model |
 
@@ -68,27 +68,23 @@ UNIT_FLOW_TIMEOUT=5400`, commit 633a6cb on main's design files). Every new case 
     FAIL alias_behind_reply_first_packet: offset 40, 1 entries under the reply key, alias at slot -1
     FAIL alias_behind_reply_first_packet: offset 40, a later reply left with forward 1 nat 0 00000000:0
 
-In the first version of `undo_behind_packet_chain` the fourth packet came at 0 to 288 cycles
-in steps of 12 with the channel running as usual. Every packet was dropped with `TABLE_FULL` and
-every primary deleted, so no run met the defect, and the case failed only through the known
-delete that zeroes the slot. We take it that the later packet, which finds P's record in the
-recent records, held the row too briefly to meet the undo step, but this was not traced. The case now stalls the channel for 320 cycles once
-the later packet is accepted, so its write, and with it the row, is held across the undo
-step's request.
-
-With the stall (commit c20c932, run alone) the result on main did not change: 161 passed and
-5 failed, all five on the table through the zeroing delete, with every packet dropped with
-`TABLE_FULL` and every primary deleted in all 16 runs, 12 of them with the later packet before
-the alias read's answer. The write list of each primary slot shows only the insert and the
-delete, so neither the later packet nor the two behind the first packet wrote anything. The
-testbench's tick never advances (`tick_cycles` is all ones and the model is given tick 0), so a
-packet of a flow whose side is already seen changes nothing in the record, releases the row
-right after its lookup and never waits for the channel. The case therefore does not reproduce
-the reported sequence on main, and it cannot show that the mend of it works. To make the later
-packet hold the row, it would have to miss the recent records (32 writes of other slots between
-the primary's write and its lookup, with a much slower alias read) so that its table read is
-stalled, or the tick would have to advance with the model taking the engine's tick. Neither was
-tried here.
+`undo_behind_packet_chain` does not reproduce the reported sequence on main. In its first
+version the fourth packet came 0 to 288 cycles after the alias read in steps of 12, with the
+channel running as usual. Every packet was dropped with `TABLE_FULL` and every primary deleted,
+and the case failed only through the known delete that zeroes the slot. We then stalled the
+channel for 320 cycles once the fourth packet was accepted (commit c20c932), to keep its write
+and so the row across the undo step's request. Run alone on main, it gave 161 passed and 5
+failed, again all five on the table, with every packet dropped with `TABLE_FULL` and every
+primary deleted in all 16 runs, 12 of them with the fourth packet accepted before the alias
+read was answered. The write list of each primary slot shows only the insert and the delete, so
+none of the later packets wrote anything. The testbench's tick never advances (`tick_cycles` is
+all ones and the model is given tick 0), so a packet of a flow whose side is already seen
+changes nothing in the record, releases the row right after its lookup and never waits for the
+channel. To make it hold the row, it would have to miss the recent records (32 writes of other
+slots between the primary's write and its lookup, with a much slower alias read) so that its
+table read is stalled, or the tick would have to advance with the model taking the engine's
+tick. Neither was tried here, so this case cannot show that the mend of the first reported
+sequence works.
 
 After the first run of `alias_behind_reply_first_packet`, P's untranslated verdict left its port
 taken in the pool but not in the testbench's list, so the later runs expected one port lower than
@@ -96,8 +92,8 @@ the pool gave. This follows from the first failure and does not occur when P is 
 
 ## Results with the mended arbiter
 
-Branch area-arb (da6a29b) was merged onto this branch in a scratch branch that is not kept, and
-the four cases and `two_flows_one_row` ran in one process with seed 1.
+Branch area-arb (da6a29b) was merged onto this branch at c20c932 in a scratch branch (de9e8d3),
+and the four cases and `two_flows_one_row` ran in one process with seed 1.
 
 | Case | Result |
 |---|---|
@@ -144,8 +140,8 @@ the pass alone takes about 4.6 min.
 ## Not covered, and weaknesses seen
 
 - `undo_behind_packet_chain` does not reach the reported sequence (see above), because no packet
-  of an existing flow writes anything while the tick stands still. The same holds for every case
-  that relies on a packet holding a row until its write is taken.
+  of an existing flow writes anything while the tick stands still. Any case that needs such a
+  packet to hold its row until a write is taken meets the same limit.
 - After a lost read, `read_answered` fails again in every later `settle` of the run, since the
   context's tag stays open.
 - The two deletes of an expired translated flow are made by the aging walk under its own lock,
