@@ -1100,6 +1100,9 @@ module hs_flow_engine_tb;
     rules.push_back(rule);
     foreach (rules[i]) hs_ref_set_rule(i, rules[i]);
 
+    // +fresh_table starts as after power-on, with the table just cleared, so the engine skips the
+    // rebuild pass over the whole table that follows a flow domain reset
+    if ($test$plusargs("fresh_table")) table_fresh <= 1'b1;
     wait_cycles(10);
     rst_n <= 1'b1;
     wait_for_rebuild();
