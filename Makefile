@@ -54,7 +54,7 @@ test:
 	  [ $$sim -eq 0 ] || echo "simulation checks failed"; [ $$fpga -eq 0 ] || echo "synthesis and flow checks failed"; \
 	  [ $$sim -eq 0 ] && [ $$fpga -eq 0 ]
 
-test-sim: lint reftest unit unit-sdram test-short-ci pins mutation
+test-sim: lint reftest unit unit-sdram unit-flow-cases test-short-ci pins mutation
 
 test-fpga: pack-ci fpga-checks
 

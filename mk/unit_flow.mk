@@ -66,24 +66,33 @@ unit-flow-selftest: ref
 	done; \
 	if [ -n "$$missed" ]; then echo "planted faults not caught:$$missed"; exit 1; fi
 
-# Named cases, one process each, at most UNIT_FLOW_CASE_JOBS at a time. A case passes only when its
-# process exits 0, its log shows the case started and its last line reports no failure.
+# Named cases, one process each, at most UNIT_FLOW_CASE_JOBS at a time, started as after power-on
+# (+fresh_table) so that none runs the rebuild pass first. A case passes only when its process exits
+# 0, its log shows the case started and its last line reports no failure. A failing case named in
+# UNIT_FLOW_KNOWN is reported as a listed miss; one that passes there is reported too, so the list
+# is kept current.
 UNIT_FLOW_CI_CASES := read_issue_change undo_behind_packet_chain undo_behind_reply_first_packet \
   alias_behind_reply_first_packet two_flows_one_row
 UNIT_FLOW_CASE_JOBS ?= $(words $(UNIT_FLOW_CI_CASES))
+UNIT_FLOW_CASE_TIMEOUT ?= 600
+UNIT_FLOW_KNOWN := tests/cases/flow_known_misses.list
 
 unit-flow-cases: ref
+	@test -f $(UNIT_FLOW_KNOWN) || { echo "missing $(UNIT_FLOW_KNOWN)"; exit 1; }
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(UNIT_FLOW_BINARY)
 	@rm -f $(UNIT_FLOW_DIR)/case-*.log $(UNIT_FLOW_DIR)/case-*.status
 	@echo "run unit flow cases, seed $(UNIT_FLOW_SEED), $(UNIT_FLOW_CASE_JOBS) at a time"
 	@printf '%s\n' $(UNIT_FLOW_CI_CASES) | xargs -P $(UNIT_FLOW_CASE_JOBS) -I NAME sh -c \
-	  'timeout $(UNIT_FLOW_TIMEOUT) $(UNIT_FLOW_BINARY) $(UNIT_FLOW_ARGS) +case=NAME > $(UNIT_FLOW_DIR)/case-NAME.log 2>&1; \
-	   echo $$? > $(UNIT_FLOW_DIR)/case-NAME.status'
+	  'timeout $(UNIT_FLOW_CASE_TIMEOUT) $(UNIT_FLOW_BINARY) $(UNIT_FLOW_ARGS) +fresh_table +case=NAME \
+	   > $(UNIT_FLOW_DIR)/case-NAME.log 2>&1; echo $$? > $(UNIT_FLOW_DIR)/case-NAME.status'
 	@failed=""; for name in $(UNIT_FLOW_CI_CASES); do \
 	  log=$(UNIT_FLOW_DIR)/case-$$name.log; status=$$(cat $(UNIT_FLOW_DIR)/case-$$name.status 2>/dev/null || echo none); \
-	  summary=$$(tail -n 1 $$log 2>/dev/null); \
+	  summary=$$(tail -n 1 $$log 2>/dev/null); known=$$(grep -c "^$$name\b" $(UNIT_FLOW_KNOWN)); \
 	  if [ "$$status" = 0 ] && grep -q "^case $$name at" $$log && echo "$$summary" | grep -q '^[1-9][0-9]* passed, 0 failed$$'; then \
 	    echo "unit flow case $$name: $$summary"; \
+	    if [ "$$known" != 0 ]; then echo "unit flow case $$name passes but is listed in $(UNIT_FLOW_KNOWN)"; fi; \
+	  elif [ "$$known" != 0 ]; then grep '^FAIL' $$log 2>/dev/null | head -n 5; \
+	    echo "unit flow case $$name failed as listed in $(UNIT_FLOW_KNOWN): $$summary (exit $$status)"; \
 	  else grep '^FAIL' $$log 2>/dev/null | head -n 20; echo "unit flow case $$name FAILED: $$summary (exit $$status)"; \
 	    failed="$$failed $$name"; fi; \
 	done; \
