@@ -91,10 +91,10 @@ a lost read.
 
 | Case | Before the mends | After |
 |---|---|---|
-| `read_issue_change`, with the arbiter's check added (1d2343e) | the check stops the run at cycle 3,344,323, see below | |
+| `read_issue_change`, with the arbiter's check added (1d2343e) | the check stops the run at cycle 3,344,323, see below | 133 passed, 0 failed, 398 cycles with two contexts waiting to issue while a read was not taken |
 | `alias_behind_reply_first_packet` | not run here | 157 passed, 0 failed |
 | `undo_behind_reply_first_packet` | on main, from that branch's own run: 18 failed, 13 of them "the primary of the undone insert stayed" | 122 passed, 5 failed: the primary goes in every run, the 5 are table compares of the zeroed undo record |
-| `undo_behind_packet_chain` | | |
+| `undo_behind_packet_chain` | on main, from that branch's own run: 5 failed, all table compares of the zeroed undo record | 232 passed, 5 failed, the same table compares |
 
 The check firing on the unmended arbiter, with the testbench's own offer check in the line before:
 
