@@ -373,12 +373,13 @@ begin
   end;
 end;
 
--- a different key already waiting stops further joins
+-- only packets chain, and a different key already waiting stops further joins
 function may_join(r: row_t; a: agent_t): boolean;
 var h: agent_t;
 begin
   h := lk[r].q[0];
   if h = 0 | a = 0 then return false; end;
+  if pk[h].phase != PH_MAIN | pk[a].phase != PH_MAIN then return false; end;
   if !(pk[h].key = pk[a].key) then return false; end;
   for i: qidx_t do
     if i >= 1 & i < lk[r].n then
@@ -663,6 +664,7 @@ begin
       pk[p].pc := P_GRANTED;
     elsif kind = M_RRB | kind = M_CHAIN then
       if pk[p].phase = PH_ALIAS then error "alias insert: unexpected record"; end;
+      if kind = M_CHAIN & pk[p].phase = PH_UNDO then error "undo step: chained record"; end;
       pk[p].img := mbox[p].img;
       pk[p].valid := mbox[p].valid;
       pk[p].pc := P_HAVE;
