@@ -18,13 +18,16 @@ make test
 
 `.ci/run` installs the Debian packages it uses and runs this command with an empty HOME. It
 needs the tools of the `chip` machine image on PATH (yosys 0.69 with read_slang, nextpnr-ecp5
-0.11, ecppack, Verilator 5.046, Icarus Verilog 13). `make test` runs, in order:
+0.11, ecppack, Verilator 5.046, Icarus Verilog 13). `make test` runs the simulation steps below in
+order, and synthesis with packing and the flow checks beside them in a second make whose output is
+printed at the end:
 
 | Step | Target | What it checks |
 |---|---|---|
 | Lint | `lint` | Verilator `-Wall` over the whole design, no warning allowed |
 | Reference model | `ref-check`, `reftest` | model formats against the RTL package, stress of table invariants, unit tests written from the specification |
 | Unit testbenches | `unit`, `unit-sdram` | SECDED codes, TMR registers, synchronizers, crossing FIFO, configuration handshake, pointer link, flood guards, flow datapath, policy and the SAT proof of its compare, register bus, a port's verdict path and descriptor crossing, SDRAM channel |
+| Flow engine cases | `unit-flow-cases` | chosen cases of the flow engine testbench, started from a fresh table, with the failures listed in `tests/cases/flow_known_misses.list` reported as listed misses |
 | Testbench models | `tb-selftest` | PHY, SDRAM and SPI models each fail on a planted fault |
 | Top-level testbench | `test-short-ci` | short cases of the whole design against the reference model |
 | Pins | `pins` | every top-level port placed, bank and I/O standard as planned |
@@ -38,8 +41,9 @@ Longer runs are make targets outside CI: `make model` (Murphi protocol models), 
 
 ## Status
 
-Figures below come from commit e4d0282 (synthesis, packing and the test runs after the third
-area round) unless a row names another record. Unit timing figures come from the out-of-context runs
+Figures below come from commit 9b36247 (the run of `make test` after the mends of the request hold,
+step chaining, receive writer, crossbar and reset crossings) unless a row names another record or
+commit. Unit timing figures come from the out-of-context runs
 recorded in `runs/`. The design is complete as RTL and runs end to end under the self-checking
 testbench, but after three rounds of area work it still needs 128.8% of the device's LUT sites, so
 the whole design has not been placed and no clock has a routed figure. Fitting the device is the
@@ -51,11 +55,12 @@ row. The main work left is area, then timing.
 | Item | Result | Where |
 |---|---|---|
 | Specification, interface, review table | committed, 51 review rows | `doc/` |
-| Murphi models of the flow engine's ordering protocol | both pass (message model 916,095 states in 42 s, pipeline model 3,373,506 states in 148 s), seven planted faults caught | `runs/murphi.md` |
+| Murphi models of the flow engine's ordering protocol | both pass at 9b36247 (message model 879,565 states in 38 s, pipeline model 3,373,506 states in 161 s, the one-row cut 945,118 in 52 s), seven planted faults caught | `runs/murphi.md` |
 | Bank scheduler cycle model, three mixes at 64-byte frames | bus use 58.3%, 63.2% and 47.7% against 70% usable | `runs/scheduler.md` |
 | Reference model and its tests | 5,586 checks pass, 337,021 format and stress checks pass | `make reftest`, `make ref-check` |
 | Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy and its compare proof, register bus, port verdict path and descriptor crossing, SDRAM channel), and 49 planted faults are caught | `make unit unit-sdram unit-selftest` |
-| Top-level testbench, CI set | 15 of 16 cases pass, the other is a listed miss | `make test-short-ci` |
+| Top-level testbench, CI set | all 22 cases pass, among them frames at the 12-byte gap after short frames, runts and other dropped frames, two ports sharing one overloaded egress, and rule operations across flow and bus domain resets | `make test-short-ci`, `runs/port_defect_cases.md`, `runs/rule_reset_cases.md` |
+| Flow engine defect cases in CI | read_issue_change, alias_behind_reply_first_packet and two_flows_one_row pass; the two undo cases are listed misses (see the known issues) | `make unit-flow-cases`, `runs/flow_defect_cases.md` |
 | Whole-design synthesis | about 5 minutes on six processes, 104,944 LUT sites over the units, 947 triplicated registers (7,071 bits) found in three copies | `make synth`, `runs/pnr.md` |
 | Flip-flops and block RAMs | 61,345 of 83,640 flip-flops (73.3%) and 204 of 208 block RAMs after packing | `make pack` |
 | Pin plan | 191 ports placed, banks and I/O standards checked | `make pins`, `doc/interface.rst` |
@@ -70,8 +75,8 @@ row. The main work left is area, then timing.
 | Place and route, every clock, seeds | not run on the whole design, which does not fit. A probe at 66f9e5a with stand-in arbiters and policy (75%) went through `make pnr` with the floorplan in 4 hours: clk_sys 64.1 MHz, clk_flow 50.1 MHz, the receive clocks 81.3 to 94.5 MHz, clk_bus 51.1 MHz (meets 50), every copy in its region. Without the floorplan it routed in 43 minutes at 68.2, 53.0, 95.7 to 99.7 and 51.1 MHz. Routing is about three quarters of each worst path | `runs/pnr.md` |
 | Floorplan of the triplicated copies | the script places every copy itself in bands two tiles wide, fixed. On the 75% probe the static placer finished in 10 minutes and `flow/check_regions.py` passed on the routed result, but the floorplan added 45% of wire and made routing eight times longer; router2 diverged. The flow arbiter's triplicated RAM copies are not placed in regions at all | `runs/pnr.md`, `runs/floorplan.md` |
 | Unit timing alone (target a third over the clock) | datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 144.6 MHz against 165, clk_flow 134.3 against 120; policy placement estimates 52.6 to 54.0 MHz; aging walk 57.9 MHz and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before this round, not timed since | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
-| Flow engine unit testbench | with seed 1, 3,319 checks pass and 7 fail: one flow offered every 12 cycles is accepted every 20.4 cycles, a delete after an alias without room zeroes the slot and loses its bound, the walk does not give a slice up under that case's traffic, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
-| Top-level testbench | one listed miss: in age_drop 20 frames took longer than 40 us port to port, the worst 40.644 us (the same at 66f9e5a) | `tests/cases/known_misses.list` |
+| Flow engine unit testbench | with seed 1 at da6a29b (the arbiter mends, before the four new cases were merged), 3,319 checks pass and 7 fail, the same as on 25b48cc: one flow offered every 12 cycles is accepted every 20.4 cycles, the undo step after an alias without room writes the deleted primary as zeros with its bound, where a delete clears the entry type alone, the walk does not give a slice up under that case's traffic, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
+| Whole flow engine run with the new cases | not seen to its end: a run takes about 75 minutes on a loaded machine, most of it two rebuild passes, and `make unit-flow-selftest` was not run after the new expectations were added | `runs/flow_defect_cases.md` |
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
 | Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report of the real design; none exists yet | fit |
@@ -150,6 +155,41 @@ row. The main work left is area, then timing.
 - 270 of the 1,771 three-bit address mismatches of the beat code decode as a corrected data error.
   This is inherent to the specified code.
 - The LFE5U-85F has 156 multipliers; the design uses 4, one for each flood guard.
+- The flow arbiter's undo step writes the deleted primary as an all-zero record that keeps only its
+  bound, where the specification's delete clears the entry type alone. The slot is empty either way,
+  but its other fields differ from the model, so `undo_behind_packet_chain` and
+  `undo_behind_reply_first_packet` fail on the table compare (listed in
+  `tests/cases/flow_known_misses.list`), as do alias_no_room and alias_full_chained_packet in
+  `make unit-flow`. Their own expectations (every packet dropped with TABLE_FULL, the primary gone,
+  the port free again) pass.
+- `undo_behind_packet_chain` does not reach the order in which an undo step meets a packet of the
+  primary's flow holding the row: with the testbench's tick held at 0, the later packet writes
+  nothing and releases the row at once. The same mend is reached by `undo_behind_reply_first_packet`.
+- The arbiter's `source_busy` and `source_held` are single flip-flops, so an upset there can still
+  change a request between its two header words.
+- A packet to a NAT port that takes the alias row before the alias step is written is a first packet
+  of its own key, whose entry the alias then overwrites. The interface leaves this order free; the
+  flow engine testbench judges that packet's verdict alone, and the top-level testbench has no case
+  for it.
+- The top-level scoreboard matches egress frames to ingress frames by content, so identical frames
+  in flight can be credited to the wrong arrival. The cases that drop frames for age give each frame
+  its own IPv4 identification.
+- The register bus ends a rule write when the policy raises `rule_ready` again, which relies on the
+  policy holding it low until the write is done, as the specification's policy section now says. A
+  bus reset in the first 120 ns or so after a RULE_* command's last bit may still lose that command;
+  the interface does not say which outcome the supervisor then sees. There is no busy bit for rule
+  operations; a refused one shows as STATUS bit 1 of the next transfer.
+- The guard-rate read after a bus reset is safe only by its timing (a round trip of about 0.2 us
+  against the 2.4 us of SPI bits before the next read), and no case covers it. Events still in a
+  domain's pre-counters at its reset are lost, as the interface allows.
+- The audit of clock crossings against one-sided resets in `runs/reset_crossings.md` was done by
+  reading the RTL. Only the rule and counter handshakes were simulated with one end reset alone,
+  and no case stops or glitches a clock.
+- Under overload a frame withdrawn for its age just before the egress MAC is ready can let the other
+  port go first once, and the crossbar's pick is one cycle old, so a port that starts asking in the
+  cycle the MAC becomes ready can be passed over once. Neither changes the share over many frames.
+- No case aims a receive-side reset at the window in which a committed frame's descriptor is still
+  being pushed. Out-of-context timing of the port and the crossbar was not run after their changes.
 
 ## Layout
 

@@ -50,3 +50,19 @@ two and a half minutes.
 
 Not checked: record contents, uncorrectable errors, resets and epochs, memory tags, and tables of
 more than two lock entries or one recent record (see the models' README).
+
+## Only packets chain
+
+The flow arbiter no longer lets an alias or undo step join a packet chain, so the message model's
+join test now asks both the holder and the joiner to be packets, and an undo step that receives a
+chained record is an error (a recent record is still its to take). With the join test as it was,
+the new error is reported ("undo step: chained record", 1 error found). With the new join test,
+at commit 9b36247:
+
+| Model | States | Time |
+|---|---|---|
+| messages | 879,565 | 38 s |
+| pipeline | 3,373,506 | 161 s |
+| pipeline, one row | 945,118 | 52 s |
+
+The seven planted faults are caught as before.
