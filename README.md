@@ -61,8 +61,8 @@ row. The main work left is area, then timing.
 | Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy and its compare proof, register bus, port verdict path and descriptor crossing, SDRAM channel), and 49 planted faults are caught | `make unit unit-sdram unit-selftest` |
 | Top-level testbench, CI set | all 22 cases pass, among them frames at the 12-byte gap after short frames, runts and other dropped frames, two ports sharing one overloaded egress, and rule operations across flow and bus domain resets | `make test-short-ci`, `runs/port_defect_cases.md`, `runs/rule_reset_cases.md` |
 | Flow engine defect cases in CI | read_issue_change, alias_behind_reply_first_packet and two_flows_one_row pass; the two undo cases are listed misses (see the known issues) | `make unit-flow-cases`, `runs/flow_defect_cases.md` |
-| Whole-design synthesis | about 5 minutes on six processes, 104,944 LUT sites over the units, 947 triplicated registers (7,071 bits) found in three copies | `make synth`, `runs/pnr.md` |
-| Flip-flops and block RAMs | 61,345 of 83,640 flip-flops (73.3%) and 204 of 208 block RAMs after packing | `make pack` |
+| Whole-design synthesis | about 5 minutes on six processes, 105,094 LUT sites over the units, 965 triplicated registers (7,101 bits) found in three copies | `make synth`, `runs/pnr.md` |
+| Flip-flops and block RAMs | 61,498 of 83,640 flip-flops (73.5%) and 204 of 208 block RAMs after packing | `make pack` |
 | Pin plan | 191 ports placed, banks and I/O standards checked | `make pins`, `doc/interface.rst` |
 | Planted bugs | 3 of 3 caught (pin standard, SECDED loop bound, ACK edge) | `make mutation` |
 | Four-state reset check | passes at commit e4d0282, after three RAMs that are read before they are written (the NAT pool bitmap, the arbiter's lock key RAM and the receive rings) were given the zero start the device gives them. The check covers idle pins only: no SPI traffic, no frames, and it ends before the SDRAM power-up wait | `make test-four-state` (42 minutes, most of it the Icarus compile), `runs/four_state.md` |
@@ -71,7 +71,7 @@ row. The main work left is area, then timing.
 
 | Item | State | Limited by |
 |---|---|---|
-| Fit on the LFE5U-85F | packed 107,752 TRELLIS_COMB (128.8%; 165.4% before this round, 221% before the first), missed by three area rounds | each flow arbiter is 21,200 LUT sites (plan 5,000), mostly its 32 context state machines, lock table and in-progress list with their voters, SECDED codecs and staging registers; the policy is 14,980 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle at half a carry cell a bit; a port is 5,070 (plan 4,000); the register bus 5,764 (plan 4,500), of which the triplicated configuration copies are 3,738 flip-flops and 1,246 voters. A stand-in probe shows that a design at 75% of the LUT sites routes without the floorplan but not in a working day with it, so the target for routing is well under 75%. Per-unit figures are in `runs/pnr.md` |
+| Fit on the LFE5U-85F | packed 107,887 TRELLIS_COMB (129.0%; 128.8% at e4d0282, 165.4% before the third area round, 221% before the first), missed by three area rounds | each flow arbiter is 21,297 LUT sites (plan 5,000), mostly its 32 context state machines, lock table and in-progress list with their voters, SECDED codecs and staging registers; the policy is 14,980 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle at half a carry cell a bit; a port is 5,070 (plan 4,000); the register bus 5,764 (plan 4,500), of which the triplicated configuration copies are 3,738 flip-flops and 1,246 voters. A stand-in probe shows that a design at 75% of the LUT sites routes without the floorplan but not in a working day with it, so the target for routing is well under 75%. Per-unit figures are in `runs/pnr.md` |
 | Place and route, every clock, seeds | not run on the whole design, which does not fit. A probe at 66f9e5a with stand-in arbiters and policy (75%) went through `make pnr` with the floorplan in 4 hours: clk_sys 64.1 MHz, clk_flow 50.1 MHz, the receive clocks 81.3 to 94.5 MHz, clk_bus 51.1 MHz (meets 50), every copy in its region. Without the floorplan it routed in 43 minutes at 68.2, 53.0, 95.7 to 99.7 and 51.1 MHz. Routing is about three quarters of each worst path | `runs/pnr.md` |
 | Floorplan of the triplicated copies | the script places every copy itself in bands two tiles wide, fixed. On the 75% probe the static placer finished in 10 minutes and `flow/check_regions.py` passed on the routed result, but the floorplan added 45% of wire and made routing eight times longer; router2 diverged. The flow arbiter's triplicated RAM copies are not placed in regions at all | `runs/pnr.md`, `runs/floorplan.md` |
 | Unit timing alone (target a third over the clock) | datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 144.6 MHz against 165, clk_flow 134.3 against 120; policy placement estimates 52.6 to 54.0 MHz; aging walk 57.9 MHz and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before this round, not timed since | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
