@@ -129,5 +129,5 @@ was needed in `rtl/port`, `rtl/flow` or `rtl/sdram`.
 - Logic reset apart inside one clock, such as the receive writer's front and back ends, was not
   audited beyond the rule path between the register bus and the policy in clk_flow.
 - The receive ring's pointer links still clear the source's held copy on a flush. That is already
-  a listed known issue, and the flush lives in the transmit side, which other work owned.
+  a listed known issue, and the flush lives in the transmit side, which this change left alone.
 - The whole design was not synthesized or packed again.
