@@ -247,8 +247,7 @@ target hardware, target protocol  the request's sender fields
 VLAN tag                          as in the request
 ================================= =========================================
 
-A reply to a tagged request is padded to 60 bytes before the FCS, not
-counting the tag, so it is 68 bytes on the wire.
+A reply has the length of its request, at least 64 bytes on the wire.
 
 Frames of any other EtherType are dropped and counted.
 
