@@ -66,3 +66,20 @@ at commit 9b36247:
 | pipeline, one row | 945,118 | 52 s |
 
 The seven planted faults are caught as before.
+
+## After the guard was put before the policy
+
+A first packet now waits for its flood guard's answer before the policy request. The wait happens
+while the packet holds its row lock, which the models already treat as a policy step of any length
+(the message model's policy state and the pipeline model's stall), so neither model changed. They
+were run again at commit a76faf4 with `make model` (rumur v2025.02.02, 4 threads, the machine
+loaded by other runs) to show that nothing else had drifted:
+
+| Model | States | Rules fired | Time | Verdict |
+|---|---|---|---|---|
+| messages | 879,565 | 2,705,663 | 37 s | no error, every cover hit |
+| pipeline | 3,373,506 | 16,640,115 | 180 s | no error, every cover hit |
+| pipeline, one row | 945,118 | 3,664,746 | 58 s | no error, every cover hit |
+
+All seven planted faults were caught again, under the same properties as in the table above.
+The guard itself (its rates and refusals) is not in the models.
