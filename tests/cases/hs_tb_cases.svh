@@ -931,6 +931,7 @@
       "inside_mac_change":    case_inside_mac_change();
       "port_mac_change":      case_port_mac_change();
       "nat_change_in_engine": case_nat_change_in_engine();
+      "cross_pair_nat_change": case_cross_pair_nat_change();
       "arp_behind_first_packet": case_arp_behind_first_packet();
       "rxc_late_at_power_up": case_rxc_late_at_power_up();
       default: fail("testbench", $sformatf("no case named %s", name));

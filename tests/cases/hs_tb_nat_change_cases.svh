@@ -37,11 +37,13 @@
 
   // Translated first packets from inside port 0 whose flows home in one row, back to back, so
   // that each waits in the engine for the one before (about 2.6 us each). The first comes from
-  // the given client and port, the others from further hosts of its network. Returns once the
-  // last has been received.
+  // the given client and port, the others from further hosts of its network. With client_open
+  // set the client's flow is already open, so it only names the row and every packet comes from
+  // a further host. Returns once the last has been received.
   localparam int ROW_PACKETS = 8;
 
-  task automatic first_packets_one_row(ip_t client, ip_t server, int first_port, output int last_id);
+  task automatic first_packets_one_row(ip_t client, ip_t server, int first_port, output int last_id,
+                                       input bit client_open = 0);
     placement_t first;
     ip_t hosts[ROW_PACKETS];
     int ports[ROW_PACKETS];
@@ -49,9 +51,12 @@
     int host;
     int received;
     first = place(hash_key, nat_addr, client, server, 16'(first_port), 16'd53, 8'd17);
-    hosts[0] = client;
-    ports[0] = first_port;
-    found = 1;
+    found = 0;
+    if (!client_open) begin
+      hosts[0] = client;
+      ports[0] = first_port;
+      found = 1;
+    end
     for (host = 1; host < 255 && found < ROW_PACKETS; host++) begin
       ip_t candidate;
       int port;
@@ -102,6 +107,73 @@
     if (!nat_port_of.exists(last_id)) fail(case_name, "last packet before the PAIR_INSIDE change not translated");
 
     // a frame that never left is settled as lost, for the counters to judge
+    if (outstanding(0) != 0) begin
+      #(50_000);
+      settle_aged($realtime);
+    end
+  endtask
+
+  // An outbound packet of a translated flow that arrives on the inside port of the other pair is
+  // rewritten with the NAT address of the flow's pair as it saw it at the end of its reception.
+  // The packet waits in its row behind first packets while NAT_ADDR0 changes.
+  task automatic case_cross_pair_nat_change();
+    ip_t client;
+    ip_t server;
+    ip_t address_seen;
+    int client_l4;
+    int opening_id;
+    int nat_port;
+    int last_id;
+    int received;
+    realtime start;
+    client = inside_ip(0, 57);
+    server = outside_ip(0, 57);
+    client_l4 = 57000;
+
+    // translated flow from port 0, one exchange
+    opening_id = next_frame_id;
+    udp_exchange(0, client, client_l4, 1, server, 53, 1, 1);
+    if (!nat_port_of.exists(opening_id)) return;
+    nat_port = nat_port_of[opening_id];
+    address_seen = nat_addr[0];
+    $display("%t flow %s:%0d to %s:53 translated to %s:%0d", $realtime, ip_text(client), client_l4,
+             ip_text(server), ip_text(address_seen), nat_port);
+
+    // first packets in the flow's row, then the flow's packet on port 2 right behind them
+    first_packets_one_row(client, server, client_l4, last_id, 1);
+    if (last_id < 0) return;
+    keep_egress = 1;
+    received = phy[2].model.frames_sent;
+    send(2, udp_frame(2, ROUTER_MAC, client, server, 16'(client_l4), 16'd53), "flow packet on port 2");
+    wait (phy[2].model.frames_sent == received + 1);
+
+    // ports closed, then NAT_ADDR0 changed while the packet waits
+    reg_write(REG_CONTROL, 32'h0);
+    write_nat_addr(0, address_seen ^ 32'h0000_0a00);
+
+    // its frame at port 3 with the address and port from before the change
+    start = $realtime;
+    while (egress_kept[3].size() == 0 && $realtime - start < 60_000.0) #(200);
+    if (egress_kept[3].size() != 1) begin
+      fail(case_name, $sformatf("%0d frames at egress 3, one expected", egress_kept[3].size()));
+    end else begin
+      bytes_t frame;
+      ip_t source;
+      int source_l4;
+      frame = egress_kept[3][0].data;
+      if (frame.size() < 38 || get16(frame, 12) != ETHERTYPE_IPV4 || frame[14] != 8'h45 || frame[23] != 8'd17 ||
+          get32(frame, 30) != server || get16(frame, 36) != 16'd53) begin
+        fail(case_name, $sformatf("frame at egress 3 is not the flow's packet: %s", hex(frame, 0, 40)));
+      end else begin
+        source = get32(frame, 26);
+        source_l4 = int'(get16(frame, 34));
+        if (source != address_seen || source_l4 != nat_port)
+          fail(case_name, $sformatf("flow packet of port 2 left with source %s:%0d, expected %s:%0d",
+                                    ip_text(source), source_l4, ip_text(address_seen), nat_port));
+      end
+    end
+
+    // a frame that never matched is settled as lost, for the counters to judge
     if (outstanding(0) != 0) begin
       #(50_000);
       settle_aged($realtime);

@@ -598,6 +598,10 @@
   realtime last_egress = 0;
   int      clock_losses[4] = '{0, 0, 0, 0};
 
+  // egress frames as the scoreboard gets them, kept only for cases that read them
+  bit          keep_egress = 0;
+  wire_frame_t egress_kept[4][$];
+
   initial begin
     forever begin
       #(50);
@@ -619,6 +623,7 @@
           frame = from_dut[p].pop_front();
           last_egress = $realtime;
           if (plant == "egress_byte" && forwarded == 0 && frame.data.size() > 40) frame.data[40] ^= 8'h01;
+          if (keep_egress) egress_kept[p].push_back(frame);
           frame_received(frame, p);
         end
       end
