@@ -73,8 +73,8 @@
       last_id = -1;
       return;
     end
-    $display("%t %0d first packets from %s:%0d on in row %04x of channel %0d", $realtime, ROW_PACKETS,
-             ip_text(client), first_port, first.home[19:6], first.hash[31]);
+    $display("%t %0d first packets %s %s:%0d on in row %04x of channel %0d", $realtime, ROW_PACKETS,
+             client_open ? "after" : "from", ip_text(client), first_port, first.home[19:6], first.hash[31]);
     received = phy[0].model.frames_sent;
     foreach (ports[i]) begin
       last_id = next_frame_id;
@@ -113,6 +113,14 @@
     end
   endtask
 
+  // time of the last verdict released for a frame of each port
+  realtime verdict_released_at[4] = '{-1.0, -1.0, -1.0, -1.0};
+
+  always @(posedge clk_flow) begin
+    if (engine_probe[0].release_verdict) verdict_released_at[engine_probe[0].verdict.ingress] = $realtime;
+    if (engine_probe[1].release_verdict) verdict_released_at[engine_probe[1].verdict.ingress] = $realtime;
+  end
+
   // An outbound packet of a translated flow that arrives on the inside port of the other pair is
   // rewritten with the NAT address of the flow's pair as it saw it at the end of its reception.
   // The packet waits in its row behind first packets while NAT_ADDR0 changes.
@@ -126,6 +134,7 @@
     int last_id;
     int received;
     realtime start;
+    realtime changed;
     client = inside_ip(0, 57);
     server = outside_ip(0, 57);
     client_l4 = 57000;
@@ -139,17 +148,29 @@
     $display("%t flow %s:%0d to %s:53 translated to %s:%0d", $realtime, ip_text(client), client_l4,
              ip_text(server), ip_text(address_seen), nat_port);
 
-    // first packets in the flow's row, then the flow's packet on port 2 right behind them
-    first_packets_one_row(client, server, client_l4, last_id, 1);
-    if (last_id < 0) return;
+    // First packets in the flow's row, then the flow's packet on port 2 right behind them. The
+    // CONTROL write is held before its last bit meanwhile, so that the ports close as soon as that
+    // packet has been received and NAT_ADDR0 changes about 6 us sooner than after a whole write.
     keep_egress = 1;
-    received = phy[2].model.frames_sent;
-    send(2, udp_frame(2, ROUTER_MAC, client, server, 16'(client_l4), 16'd53), "flow packet on port 2");
-    wait (phy[2].model.frames_sent == received + 1);
+    spi.hold_before_bit = 55;
+    fork
+      reg_write(REG_CONTROL, 32'h0);
+      begin
+        first_packets_one_row(client, server, client_l4, last_id, 1);
+        if (last_id >= 0) begin
+          received = phy[2].model.frames_sent;
+          send(2, udp_frame(2, ROUTER_MAC, client, server, 16'(client_l4), 16'd53), "flow packet on port 2");
+          wait (phy[2].model.frames_sent == received + 1);
+        end
+        wait (spi.held);
+        spi.release_hold = 1;
+      end
+    join
+    if (last_id < 0) return;
 
-    // ports closed, then NAT_ADDR0 changed while the packet waits
-    reg_write(REG_CONTROL, 32'h0);
+    // NAT_ADDR0 changed while the packet waits
     write_nat_addr(0, address_seen ^ 32'h0000_0a00);
+    changed = rx_settings[rx_settings.size() - 1].settled;
 
     // its frame at port 3 with the address and port from before the change
     start = $realtime;
@@ -172,6 +193,14 @@
                                     ip_text(source), source_l4, ip_text(address_seen), nat_port));
       end
     end
+
+    // The case shows the rule only if the engine held the new address before the packet's verdict.
+    if (verdict_released_at[2] < changed)
+      fail(case_name, $sformatf("verdict of the port 2 packet at %t, before NAT_ADDR0 had reached the engine at %t",
+                                verdict_released_at[2], changed));
+    else
+      $display("%t verdict of the port 2 packet %.2f us after NAT_ADDR0 reached the engine", $realtime,
+               (verdict_released_at[2] - changed) / 1000.0);
 
     // a frame that never matched is settled as lost, for the counters to judge
     if (outstanding(0) != 0) begin
