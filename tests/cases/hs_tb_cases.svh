@@ -928,6 +928,7 @@
       "counter_flood_refusal": case_counter_flood_refusal();
       "reset_flow_full_load": case_reset_flow_full_load();
       "sys_reset_open_row":   case_sys_reset_open_row();
+      "rebuild_scrub":        case_rebuild_scrub();
       "inside_mac_change":    case_inside_mac_change();
       "port_mac_change":      case_port_mac_change();
       "nat_change_in_engine": case_nat_change_in_engine();

@@ -2,6 +2,8 @@
 
   localparam logic [15:0] REG_POLICY_REQUESTS = 16'h0300;
   localparam logic [15:0] REG_POLICY_SCANS = 16'h0301;
+  localparam int CORRECTED = 2;
+  localparam int UNCORRECTABLE = 3;
   localparam int NAT_POOL_EMPTY = 8;
   localparam int NAT_PORTS_TAKEN = 15;
 
@@ -376,4 +378,164 @@
     for (int p = 0; p < 4; p++) closed[p] = 0;
     $display("%t table ready again", $realtime);
     #(10_000);
+  endtask
+
+  // ---------------------------------------------------------------- rebuild pass scrub
+
+  // Distinct slots of channel A read since `table_reads_on` was set, by table row. A row index maps
+  // to SDRAM bank r[1:0] and SDRAM row r[13:2], and a slot is one READ burst at column {s[5:0], 3'b000}.
+  bit [63:0] table_slots_read[int];
+  bit        table_reads_on = 0;
+
+  task automatic watch_table_reads();
+    logic [11:0] open_row[4];
+    for (int b = 0; b < 4; b++) open_row[b] = 12'(sdram_a.open_row[b]);
+    forever begin
+      @(posedge sdram_a_clk);
+      if (sdram_a_cke !== 1'b1 || sdram_a_cs_n !== 1'b0) continue;
+      if ({sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n} === 3'b011) open_row[sdram_a_ba] = sdram_a_a;
+      else if (table_reads_on && {sdram_a_ras_n, sdram_a_cas_n, sdram_a_we_n} === 3'b101)
+        table_slots_read[int'({open_row[sdram_a_ba], sdram_a_ba})][sdram_a_a[8:3]] = 1'b1;
+    end
+  endtask
+
+  function automatic bit row_read_whole(int row);
+    return table_slots_read.exists(row) && &table_slots_read[row];
+  endfunction
+
+  // stored beat of channel A with good check bits for its data and address
+  function automatic logic [39:0] coded_beat(logic [19:0] slot, int beat, logic [31:0] data);
+    return {beat_code(data, 23'(sdram_a.slot_beat(slot, beat))), data};
+  endfunction
+
+  // A UDP flow homed in row 1 of channel A, a single error in beat 2 of its record and a double
+  // error in beat 3 of slot 63 of that row, then a flow domain reset with no traffic. The rebuild
+  // pass must write the record back corrected and slot 63 empty with bound 15. We judge the table
+  // once the pass has read rows 2 and 3 as well, which on an idle channel takes about 11 us more.
+  task automatic case_rebuild_scrub();
+    ip_t client;
+    ip_t server;
+    int source_port;
+    int id;
+    int forwarded_before;
+    logic [19:0] slot;
+    logic [19:0] empty_slot;
+    logic [39:0] record[8];
+    logic [31:0] status;
+    logic [31:0] corrected_before;
+    logic [31:0] uncorrectable_before;
+    logic [31:0] corrected_after;
+    logic [31:0] uncorrectable_after;
+    logic [31:0] value;
+    realtime reset_end;
+    real limit_us;
+    int row;
+
+    // flow homed in slots 0 to 31 of row 1, so slot 63 lies outside its probe window
+    client = plain_ip(0, 70);
+    server = outside_ip(0, 70);
+    source_port = find_source(client, server, 53, 8'd17, 32'h800f_ffe0, 32'h0000_0040);
+    if (source_port < 0) begin
+      fail(case_name, "setup: no key homed in row 1 of channel 0");
+      return;
+    end
+    id = next_frame_id;
+    forwarded_before = forwarded;
+    exchange(0, udp_frame(0, ROUTER_MAC, client, server, 16'(source_port), 16'd53), "first packet");
+    if (forwarded != forwarded_before + 1 || !slot_of.exists(id) || slot_of[id][20]) begin
+      fail(case_name, "setup: the first packet was not forwarded with an entry in channel 0");
+      return;
+    end
+    slot = slot_of[id][19:0];
+    row = int'(slot[19:6]);
+    empty_slot = {slot[19:6], 6'd63};
+    $display("%t flow record in channel 0 slot %05x, row %0d", $realtime, slot, row);
+    for (int k = 0; k < 8; k++) begin
+      record[k] = sdram_a.peek(sdram_a.slot_beat(slot, k));
+      if (record[k] !== coded_beat(slot, k, record[k][31:0]))
+        fail(case_name, $sformatf("setup: beat %0d of the new record holds %010x with bad check bits", k, record[k]));
+      if (sdram_a.peek(sdram_a.slot_beat(empty_slot, k)) !== coded_beat(empty_slot, k, 32'd0))
+        fail(case_name, $sformatf("setup: slot %05x is not a clean empty slot", empty_slot));
+    end
+    reg_read(channel_counter(0, CORRECTED), corrected_before);
+    reg_read(channel_counter(0, UNCORRECTABLE), uncorrectable_before);
+    reg_read(REG_STATUS, status);
+    if (status[1] || status[14]) fail(case_name, $sformatf("setup: STATUS %08x shows errors before the upsets", status));
+
+    // upsets, in the model too
+    sdram_a.flip(sdram_a.slot_beat(slot, 2), 9);
+    hs_ref_flip_bit(0, int'(slot), 2, 9);
+    double_error(0, empty_slot, 3, 4, 21);
+
+    fork
+      watch_table_reads();
+    join_none
+    reg_write(REG_CONTROL, 32'h0000_0101);
+    @(posedge rst_flow_n);
+    reset_end = $realtime;
+    table_reads_on = 1;
+    $display("%t flow domain out of reset", $realtime);
+    reg_read(REG_STATUS, status);
+    if (!status[3]) fail(case_name, $sformatf("STATUS %08x after the flow reset, bit 3 clear", status));
+
+    // the pass must read the row and the two after it
+    limit_us = 500.0;
+    while (!(row_read_whole(row) && row_read_whole(row + 1) && row_read_whole(row + 2))) begin
+      #(200);
+      if ($realtime - reset_end > limit_us * 1000.0) begin
+        for (int r = row; r < row + 3; r++)
+          if (!row_read_whole(r))
+            fail(case_name, $sformatf("%.0f us after the flow reset the rebuild pass has read %0d of the 64 slots of row %0d",
+                                      limit_us, table_slots_read.exists(r) ? $countones(table_slots_read[r]) : 0, r));
+        return;
+      end
+    end
+    $display("%t rebuild pass has read rows %0d to %0d, %.1f us after the flow reset", $realtime, row, row + 2,
+             ($realtime - reset_end) / 1000.0);
+
+    // record written back corrected, slot 63 written empty with bound 15
+    for (int k = 0; k < 8; k++) begin
+      logic [39:0] stored;
+      logic [39:0] expected;
+      stored = sdram_a.peek(sdram_a.slot_beat(slot, k));
+      if (stored !== record[k])
+        fail(case_name, $sformatf("record slot %05x beat %0d holds %010x, %010x expected after the rebuild pass",
+                                  slot, k, stored, record[k]));
+      stored = sdram_a.peek(sdram_a.slot_beat(empty_slot, k));
+      expected = coded_beat(empty_slot, k, (k == 0) ? 32'h0000_000f : 32'd0);
+      if (stored !== expected)
+        fail(case_name, $sformatf("slot %05x beat %0d holds %010x, %010x expected after the rebuild pass",
+                                  empty_slot, k, stored, expected));
+    end
+
+    // the pass is still running, both errors seen and counted
+    reg_read(REG_STATUS, status);
+    if (!status[3]) fail(case_name, $sformatf("STATUS %08x, bit 3 clear before the table was judged", status));
+    if (!status[1] || !status[14])
+      fail(case_name, $sformatf("STATUS %08x after the rebuild read both errors, bits 1 and 14 expected", status));
+    if (alarm !== 1'b1) fail(case_name, "alarm low after the rebuild read a double error");
+    #(10_000);
+    reg_read(channel_counter(0, CORRECTED), corrected_after);
+    reg_read(channel_counter(0, UNCORRECTABLE), uncorrectable_after);
+    $display("%t channel 0 CORRECTED %0d to %0d, UNCORRECTABLE %0d to %0d", $realtime, corrected_before,
+             corrected_after, uncorrectable_before, uncorrectable_after);
+    if (corrected_after == corrected_before)
+      fail(case_name, "channel 0 CORRECTED unchanged after the rebuild read a single error");
+    if (uncorrectable_after == uncorrectable_before)
+      fail(case_name, "channel 0 UNCORRECTABLE unchanged after the rebuild read a double error");
+
+    // The model rebuilds its table in one step. The flow is not translated, so the model's pool,
+    // which this ends early, decides nothing below.
+    hs_ref_rebuild_pools(0);
+
+    // The flow goes on. Its packet reads the record from SDRAM, since the reset cleared the recent
+    // records, and a scrubbed record adds no correction.
+    forwarded_before = forwarded;
+    exchange(0, udp_frame(0, ROUTER_MAC, client, server, 16'(source_port), 16'd53, 30), "after the rebuild");
+    if (forwarded != forwarded_before + 1) fail(case_name, "the flow's packet after the rebuild was not forwarded");
+    #(10_000);
+    reg_read(channel_counter(0, CORRECTED), value);
+    if (value != corrected_after)
+      fail(case_name, $sformatf("channel 0 CORRECTED went from %0d to %0d on the flow's packet after the rebuild",
+                                corrected_after, value));
   endtask
