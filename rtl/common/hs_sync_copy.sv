@@ -1,6 +1,7 @@
 // One copy of a two-flop synchronizer
 module hs_sync_copy #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter bit CONFIG_START = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -10,6 +11,15 @@ module hs_sync_copy #(
 
   (* keep *) logic [WIDTH-1:0] meta;
   (* keep *) logic [WIDTH-1:0] value;
+
+  // A synchronizer with no reset starts from the device's zero after configuration. Simulation
+  // must see that start too, or an unknown in it can settle into state that no reset clears.
+  if (CONFIG_START) begin : configuration_start
+    initial begin
+      meta  = '0;
+      value = '0;
+    end
+  end
 
   (* keep *)
   always_ff @(posedge clk or negedge rst_n)

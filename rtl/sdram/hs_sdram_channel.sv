@@ -61,7 +61,7 @@ module hs_sdram_channel
   hs_tmr_reg #(.WIDTH(1)) sys_flag (.clk(clk_sys), .rst_n(rst_sys_n), .en(1'b1), .d(1'b1), .q(sys_up));
   hs_tmr_reg #(.WIDTH(1)) flow_flag (.clk(clk_sys), .rst_n(rst_flow_n), .en(1'b1), .d(1'b1), .q(flow_up));
 
-  hs_sync #(.WIDTH(2)) reset_edges (
+  hs_sync #(.WIDTH(2), .CONFIG_START(1'b1)) reset_edges (
     .clk(clk_sys), .rst_n(1'b1), .d({sys_up, flow_up}), .q({sys_rst_n, flow_seen_n})
   );
 
