@@ -227,7 +227,9 @@
   // The model is given the receive setting each packet saw before it is asked.
   int model_rx_setting = -1;
 
+  // A frame received before the first change saw the setting that change saved first.
   function automatic void model_sees(int setting);
+    if (setting < 0 && rx_settings.size() != 0) setting = 0;
     if (setting < 0 || setting == model_rx_setting) return;
     hs_ref_set_nat_addr(0, int'(rx_settings[setting].nat_addr[0]));
     hs_ref_set_nat_addr(1, int'(rx_settings[setting].nat_addr[1]));
