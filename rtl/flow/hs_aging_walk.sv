@@ -8,10 +8,12 @@
 // each translated flow is checked from its other end, deleting a surviving
 // half. After a row's last slice its bounds are lowered to the notes, which
 // the arbiter's insert reports keep current. After a clk_flow reset the
-// first pass only rebuilds the NAT pool, from every primary and alias it
-// reads, unless the table was initialized since the walk last started, when
-// the emptied pool is right. Its reads wait for a quiet engine, or take the
-// walk's own slice credit.
+// first pass rebuilds the NAT pool from every primary and alias it reads
+// without a lock, unless the table was initialized since the walk last
+// started, when the emptied pool is right. A slice in which that read met an
+// error is then taken under the lock like a walk slice, and only scrubbed
+// and invalidated. Its reads wait for a quiet engine, or take the walk's own
+// slice credit.
 module hs_aging_walk
   import hs_pkg::*;
   import hs_ecc_pkg::*;
@@ -145,6 +147,7 @@ module hs_aging_walk
     logic        cleared;
     logic [7:0]  sweep;          // the next note to clear, done when bit 7 is set
     logic        sweep_all;      // both halves of the notes, after a reset
+    logic [1:0]  scrub;          // halves of the rebuild's quarter to take under the lock
     // kept once, see below
     logic [7:0]  credit;
     logic [7:0]  lower_slices;   // slices of the row with a bound to lower
@@ -176,6 +179,10 @@ module hs_aging_walk
 
   walk_state_t state;
   assign state = control_q.state;
+
+  // a rebuild slice under the lock, which expires and deletes nothing
+  logic scrubbing;
+  assign scrubbing = control_q.scrub != '0;
 
   // The (72,64) decode with the error class looked up by syndrome, and each column's compare
   // an AND of two one-hot nibbles of the syndrome, which the 64 columns share. It gives the
@@ -297,7 +304,7 @@ module hs_aging_walk
                    && (record.entry_type == ENTRY_FLOW || record.entry_type == ENTRY_ALIAS);
   assign translated = record.entry_type == ENTRY_FLOW && record.nat;
   assign is_alias   = record.entry_type == ENTRY_ALIAS;
-  assign expired    = !slot_bad[entry] && !record_bad && record.entry_type == ENTRY_FLOW && age > timeout;
+  assign expired    = !slot_bad[entry] && !record_bad && record.entry_type == ENTRY_FLOW && age > timeout && !scrubbing;
 
   // ------------------------------------------------------------------ keys
 
@@ -462,7 +469,7 @@ module hs_aging_walk
       decide_write = 1'b1;
       decide_clear = 1'b1;
       decide_bound = 4'd15;
-    end else if (record.entry_type == ENTRY_RESERVED) begin
+    end else if (record.entry_type == ENTRY_RESERVED && !scrubbing) begin
       decide_write = 1'b1;
       decide_clear = 1'b1;
     end else if (expired && !(translated && (query_pending || !pend_room))) begin
@@ -557,11 +564,12 @@ module hs_aging_walk
   logic pace_tick;
   assign pace_tick = control_q.pace[31:1] == '0;
 
-  logic row_advance;
+  logic row_advance, quarter_done;
 
   always_comb begin
-    control_d   = control_q;
-    row_advance = 1'b0;
+    control_d    = control_q;
+    row_advance  = 1'b0;
+    quarter_done = 1'b0;
     if (!control_q.credit[7] && pace_tick) control_d.credit = control_q.credit + 1'b1;
     control_d.pace = pace_tick ? ((walk_cycles == '0) ? 32'd680 : walk_cycles) : control_q.pace - 1'b1;
     if (!reads_idle) control_d.quiet = '0;
@@ -580,10 +588,16 @@ module hs_aging_walk
         if (control_q.cleared && !pool_busy && control_q.sweep[7])
           control_d.state = table_fresh ? W_IDLE : W_REBUILD_WAIT;
       end
-      // the slots are marked as they arrive, and the next read waits for the last mark
+      // The slots are marked as they arrive, and the next read waits for the
+      // last mark. A half with an error is read again under the lock at the
+      // same pace, since the read without a lock may race a packet's write.
       W_REBUILD_WAIT: if (rebuild_go) begin
         control_d.state  = W_REBUILD_READ;
         control_d.credit = (control_d.credit > 8'd2) ? control_d.credit - 8'd2 : '0;
+        if (scrubbing) begin
+          control_d.state = W_LOCK;
+          control_d.slice = {control_q.quarter, !control_q.scrub[0]};
+        end
       end
       W_REBUILD_READ: control_d.state = W_REBUILD_READ;
       W_MARK: if (mark_ready || !markable) begin
@@ -592,12 +606,8 @@ module hs_aging_walk
         if (control_q.slot == 3'd7) begin
           control_d.slice = {2'd0, !control_q.slice[0]};
           if (control_q.slice[0]) begin
-            control_d.quarter = control_q.quarter + 1'b1;
-            control_d.state   = W_REBUILD_WAIT;
-            if (control_q.quarter == 2'd3) begin
-              control_d.row = control_q.row + 1'b1;
-              if (control_q.row == LAST_ROW) control_d.state = W_IDLE;
-            end
+            control_d.state = W_REBUILD_WAIT;
+            quarter_done    = !scrubbing;
           end
         end
       end
@@ -663,6 +673,12 @@ module hs_aging_walk
         control_d.give_ups = '0;
         control_d.slot     = '0;
         control_d.state    = control_q.lowering ? W_NEXT_SLICE : W_LOAD_HASH;
+        if (scrubbing) begin
+          control_d.scrub[control_q.slice[0]] = 1'b0;
+          control_d.slice = '0;
+          control_d.state = W_REBUILD_WAIT;
+          quarter_done    = control_d.scrub == '0;
+        end
       end
 
       // notes, pair checks and the deletes they call for, slot by slot
@@ -769,6 +785,18 @@ module hs_aging_walk
 
     if (rebuild_read && read_ready) control_d.state = W_LOAD_MARK;
 
+    // errors in the rebuild's read, by half of the quarter
+    if ((state == W_LOAD_MARK || state == W_MARK) && data_valid && (data.corrected || data.uncorrectable))
+      control_d.scrub[data.slot[3]] = 1'b1;
+
+    if (quarter_done) begin
+      control_d.quarter = control_q.quarter + 1'b1;
+      if (control_q.quarter == 2'd3) begin
+        control_d.row = control_q.row + 1'b1;
+        if (control_q.row == LAST_ROW) control_d.state = W_IDLE;
+      end
+    end
+
     // the notes of the row just left are cleared for the row after next
     if (row_advance) begin
       control_d.sweep     = {1'b0, control_q.row[0], 6'd0};
@@ -848,7 +876,7 @@ module hs_aging_walk
   assign pool_clear      = state == W_CLEAR && !control_q.cleared;
   assign table_taken     = state == W_CLEAR && control_q.cleared && !pool_busy && control_q.sweep[7];
   assign rebuild_running = state == W_CLEAR || state == W_REBUILD_WAIT || state == W_REBUILD_READ
-                        || state == W_LOAD_MARK || state == W_MARK;
+                        || state == W_LOAD_MARK || state == W_MARK || scrubbing;
 
   // ------------------------------------------------------------------ data registers
 
@@ -906,8 +934,7 @@ module hs_aging_walk
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) events <= '0;
-    else events <= {3'd0, (row_advance && control_q.row == LAST_ROW) || (state == W_MARK
-                                                                          && control_d.state == W_IDLE),
+    else events <= {3'd0, (row_advance || (quarter_done && control_q.quarter == 2'd3)) && control_q.row == LAST_ROW,
                     state == W_FIX_WRITE && write_ready && control_q.fix != FIX_EXPIRED_ALIAS,
                     deciding && decide_write && expired && !control_q.lowering,
                     (slice_write && data.uncorrectable) || (record_load && slice_word.uncorrectable)
