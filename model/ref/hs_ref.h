@@ -402,6 +402,7 @@ class Model {
   bool table_ready() const { return table_ready_; }
   void reset_flow();              // table kept, pools wait for rebuild_pools
   void rebuild_pools(int channel);
+  void rebuild_slice(int channel, uint32_t row, int slice);  // a slice the rebuild took under the lock
   bool pool_rebuilding(int channel) const { return pools_[channel].rebuilding; }
 
   // packets, in the order the engines took them

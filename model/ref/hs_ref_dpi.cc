@@ -151,6 +151,9 @@ void hs_ref_reset_sys() { the_model().reset_sys(); }
 void hs_ref_set_table_ready(int ready) { the_model().set_table_ready(ready != 0); }
 void hs_ref_reset_flow() { the_model().reset_flow(); }
 void hs_ref_rebuild_pools(int channel) { the_model().rebuild_pools(channel & 1); }
+void hs_ref_rebuild_slice(int channel, int row, int slice) {
+  the_model().rebuild_slice(channel & 1, static_cast<uint32_t>(row), slice);
+}
 
 // packets
 

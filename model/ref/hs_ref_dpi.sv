@@ -21,6 +21,7 @@ package hs_ref_dpi;
   import "DPI-C" function void hs_ref_set_table_ready(input int ready);
   import "DPI-C" function void hs_ref_reset_flow();
   import "DPI-C" function void hs_ref_rebuild_pools(input int channel);
+  import "DPI-C" function void hs_ref_rebuild_slice(input int channel, input int row, input int slice);
 
   // packets, in the order the engines took them
   // nat_port_taken: the engine's port for a new translated flow, 0 to let the model choose

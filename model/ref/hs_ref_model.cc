@@ -144,13 +144,16 @@ void Model::rebuild_pools(int channel) {
   for (const auto& entry : state.store) stored.push_back(entry.first);
   std::sort(stored.begin(), stored.end());
 
+  // Slices whose read met an error are taken again under the lock, as a
+  // testbench that sees those slices reports them through rebuild_slice.
+  std::vector<uint32_t> damaged;
   for (uint32_t slot : stored) {
     SlotRead read = read_slot(channel, slot);
-    if (read.uncorrectable) {
-      invalidate(channel, slot);
-      continue;
+    if (read.corrected || read.uncorrectable) {
+      uint32_t slice = slot / slice_slots;
+      if (damaged.empty() || damaged.back() != slice) damaged.push_back(slice);
     }
-    if (read.corrected) write_slot(channel, slot, read.data);
+    if (read.uncorrectable) continue;
 
     // translated primaries and aliases keep their ports
     uint16_t port;
@@ -162,9 +165,23 @@ void Model::rebuild_pools(int channel) {
     int index = (port - nat_port_first - channel) / 2;
     pool.free_bits[static_cast<size_t>(index / 64)] &= ~(1ull << (index % 64));
   }
+  for (uint32_t slice : damaged) rebuild_slice(channel, slice / row_slices, static_cast<int>(slice % row_slices));
   pool.pointer = 0;
   pool.rebuilding = false;
   count(channel, ChannelCounter::walk_passes);
+}
+
+// The rebuild scrubs and invalidates like the walk, and expires, deletes and checks nothing.
+void Model::rebuild_slice(int channel, uint32_t row, int slice) {
+  count(channel, ChannelCounter::walk_slices);
+  row &= rows - 1;
+  slice &= row_slices - 1;
+  for (int index = 0; index < slice_slots; index++) {
+    uint32_t slot = row * row_slots + static_cast<uint32_t>(slice * slice_slots + index);
+    SlotRead read = read_slot(channel, slot);
+    if (read.uncorrectable) invalidate(channel, slot);
+    else if (read.corrected) write_slot(channel, slot, read.data);
+  }
 }
 
 // ---------------------------------------------------------------- SDRAM access
@@ -244,7 +261,7 @@ void Model::write_slot(int channel, uint32_t slot, const Beats& data) {
 
 void Model::write_record(int channel, uint32_t slot, const Beats& data) { write_slot(channel, slot, data); }
 
-// Every field but the bound and the entry type is cleared.
+// Every field but the bound is cleared.
 void Model::invalidate(int channel, uint32_t slot) {
   Beats data{};
   data = with_bound(data, 15);

@@ -1,6 +1,8 @@
 // Resets of the sys and flow domains, the NAT pool rebuild pass and pair checks
 #include "fixtures.h"
 
+#include <set>
+#include <utility>
 #include <vector>
 
 using namespace hs_ref;
@@ -158,6 +160,47 @@ TEST(reset_flow_keeps_table_and_rebuilds_pools) {
   CHECK_EQ(model.pool_port_free(channel, no_alias.nat_port), true, "orphan primary's port freed");
   CHECK_EQ(model.pool_port_free(channel, live.nat_port), false, "live pair kept");
   CHECK_EQ(model.channel_counter(channel, ChannelCounter::pair_deletes) - pair_deletes, 2u, "two pair deletes");
+}
+
+TEST(rebuild_scrubs_and_invalidates) {
+  Model model = reset_model();
+  const int channel = 0;
+  Translated orphan = translate(model, ports_in_channel(channel, 1, 40000)[0], 0);
+  Result plain = model.process(fixtures::udp(1, ip(10, 9, 0, 1), 4000, remote, 53), 0, 0);
+  const int plain_channel = plain.diag.channel;
+  const uint32_t empty_slot = (plain.diag.slot & ~63u) | ((plain.diag.slot + 32) & 63u);
+  CHECK_EQ(entry_at(model, plain_channel, empty_slot), 0, "setup: slot across the row is empty");
+  spec::Words plain_words = fixtures::slot_words(model, plain_channel, plain.diag.slot);
+  spec::Words alias_words = fixtures::slot_words(model, channel, orphan.alias_slot);
+  erase(model, channel, orphan.primary_slot);
+
+  model.reset_flow();
+  model.flip_bit(plain_channel, plain.diag.slot, 2, 5);
+  model.flip_bit(plain_channel, empty_slot, 3, 3);
+  model.flip_bit(plain_channel, empty_slot, 3, 9);
+  model.flip_bit(channel, orphan.alias_slot, 1, 7);
+  std::set<std::pair<int, uint32_t>> damaged = {{plain_channel, plain.diag.slot / slice_slots},
+                                                 {plain_channel, empty_slot / slice_slots},
+                                                 {channel, orphan.alias_slot / slice_slots}};
+  uint64_t slices = model.channel_counter(0, ChannelCounter::walk_slices) +
+                    model.channel_counter(1, ChannelCounter::walk_slices);
+  model.rebuild_pools(0);
+  model.rebuild_pools(1);
+
+  SlotRead record = model.peek_slot(plain_channel, plain.diag.slot);
+  CHECK_EQ(record.corrected, false, "record with a single error written back");
+  CHECK(fixtures::slot_words(model, plain_channel, plain.diag.slot) == plain_words, "record kept as written");
+  SlotRead empty = model.peek_slot(plain_channel, empty_slot);
+  CHECK_EQ(empty.uncorrectable, false, "empty slot with a double error written back");
+  spec::Words bound_only{};
+  spec::put(bound_only, spec::f_bound, 15);
+  CHECK(fixtures::slot_words(model, plain_channel, empty_slot) == bound_only, "every field zero but a bound of 15");
+  CHECK_EQ(model.peek_slot(channel, orphan.alias_slot).corrected, false, "alias scrubbed");
+  CHECK(fixtures::slot_words(model, channel, orphan.alias_slot) == alias_words, "alias without its primary kept");
+  CHECK_EQ(model.pool_port_free(channel, orphan.nat_port), false, "and its port taken");
+  CHECK_EQ(model.channel_counter(0, ChannelCounter::walk_slices) + model.channel_counter(1, ChannelCounter::walk_slices) -
+               slices,
+           static_cast<uint64_t>(damaged.size()), "each damaged slice taken once under the lock");
 }
 
 TEST(reset_flow_drops_the_in_progress_list) {

@@ -27,7 +27,8 @@ library, compiles `hs_ref_dpi.cc` and imports the package `hs_ref_dpi` from `hs_
 | `process(packet, now_tick, guard_interval)` | one packet, with the engine's tick and guard interval at acceptance |
 | `age_slice(channel, row, slice, now_tick)` | one walk slice of 8 slots, in the order the hardware walked them |
 | `reset_sys()`, `set_table_ready(true)` | a clk_sys reset: table cleared, pools refilled, ports closed until ready |
-| `reset_flow()`, `rebuild_pools(channel)` | a clk_flow reset: table kept, translated first packets get `NAT_EMPTY` until the rebuild ends |
+| `reset_flow()`, `rebuild_pools(channel)` | a clk_flow reset: table kept, translated first packets get `NAT_EMPTY` until the rebuild ends, which marks the ports in use and scrubs every slice that still holds an error |
+| `rebuild_slice(channel, row, slice)` | a slice that the rebuild took under the lock after its read met an error: scrubbed and invalidated, nothing expired or deleted |
 | `flip_bit`, `misplace_beat` | upsets in a stored slot, check bits at bits 32 to 39 of a beat |
 | `damage_rule`, `damage_pool_word`, `damage_recent` | double errors in on-chip RAMs |
 | `set_split_deletes`, `finish_alias_delete` | replay a packet that meets a translated flow between its two deletes |
