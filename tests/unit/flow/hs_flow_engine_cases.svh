@@ -1805,6 +1805,91 @@
     finish_case();
   endtask
 
+  // ------------------------------------------------------------------ rebuild pass scrub
+
+  // Row 40 is reached by the rebuild pass about 9,000 cycles after the reset on the fast channel,
+  // and by the walk from a fresh start only after 200,000. The upsets and the lost primary are made
+  // just before the reset, so the walk cannot meet them first. The pass must write back the record
+  // with a single error and the empty slot with a double error, empty with bound 15, and must keep
+  // the alias whose primary is gone, because it makes no pair checks. The case leaves the rebuild
+  // running.
+  task automatic case_rebuild_scrub();
+    localparam int ROW = 40;
+    logic [31:0] ip, ip_t, remote_t;
+    logic [15:0] port, port_t, rport_t;
+    logic [255:0] record_before, alias_before, record_after, empty_after, alias_after;
+    bit corrected, uncorrectable, record_bad, empty_bad, alias_bad;
+    int nat, record_slot, alias_slot, primary_slot, empty_slot, first;
+    longint start;
+    start_case("rebuild_scrub");
+    if (!find_flow(INSIDE_PLAIN, REMOTE | 32'h0000_7777, 16'd630, PROTO_UDP, 'hFFFFF, (ROW << 6) | 32, 0, ip, port))
+      return;
+    send(udp(0, ip, port, REMOTE | 32'h0000_7777, 16'd630));
+    settle();
+    nat = next_nat_port();
+    if (!find_translated(nat, 'hFFFFF, (ROW << 6) | 40, -1, 0, ip_t, port_t, remote_t, rport_t)) return;
+    send(udp(0, ip_t, port_t, remote_t, rport_t));
+    settle();
+    check(accepted[accepted.size() - 1].verdict.forward && int'(accepted[accepted.size() - 1].verdict.nat_port) == nat,
+          $sformatf("%s: setup, the translated flow did not get port %0d", case_name, nat));
+    record_slot = slot_of_key((ROW << 6) | 32, make_desc_key(udp(0, ip, port, REMOTE | 32'h0000_7777, 16'd630)));
+    alias_slot = slot_of_key((ROW << 6) | 40, alias_key(nat, remote_t, rport_t), ENTRY_ALIAS);
+    primary_slot = slot_of_key(home_of(ip_t, port_t, remote_t, rport_t, PROTO_UDP),
+                               make_desc_key(udp(0, ip_t, port_t, remote_t, rport_t)));
+    empty_slot = (ROW << 6) | 63;
+    check(record_slot >= 0 && alias_slot >= 0 && primary_slot >= 0 && slot_record(empty_slot).entry_type == ENTRY_EMPTY,
+          $sformatf("%s: setup, record in slot %0d, alias in %0d, primary in %0d, slot %0d not empty", case_name,
+                    record_slot, alias_slot, primary_slot, empty_slot));
+    if (record_slot < 0 || alias_slot < 0 || primary_slot < 0) return;
+    record_before = peek_slot(record_slot, corrected, uncorrectable);
+    alias_before = peek_slot(alias_slot, corrected, uncorrectable);
+
+    flip(record_slot, 2, 5);
+    flip(empty_slot, 3, 3);
+    flip(empty_slot, 3, 9);
+    flip(alias_slot, 1, 7);
+    for (int k = 0; k < 8; k++) begin
+      beats.delete(primary_slot * 8 + k);
+      hs_ref_set_raw_beat(0, primary_slot, k, stored_beat(primary_slot, k));
+    end
+    table_slots[primary_slot] = 1;
+    table_slots[alias_slot] = 1;
+    table_slots[empty_slot] = 1;
+    reset_engine(0, 0);
+    void'(peek_slot(record_slot, record_bad, uncorrectable));
+    void'(peek_slot(empty_slot, corrected, empty_bad));
+    void'(peek_slot(alias_slot, alias_bad, uncorrectable));
+    check(record_bad && empty_bad && alias_bad, $sformatf("%s: setup, an upset was gone before the rebuild pass",
+                                                          case_name));
+
+    start = cycle;
+    while (rebuild_running === 1'b1 && int'(dut.walk.control_q.row) <= ROW && cycle - start < 200000) @(posedge clk);
+    wait_cycles(400);
+    $display("  rebuild pass left row %0d after %0d cycles", ROW, cycle - start);
+    check(rebuild_running === 1'b1 && int'(dut.walk.control_q.row) > ROW,
+          $sformatf("%s: setup, the rebuild pass did not leave row %0d while running", case_name, ROW));
+    record_after = peek_slot(record_slot, corrected, uncorrectable);
+    expect_that("rebuild_scrubbed", !corrected && !uncorrectable && record_after == record_before,
+                $sformatf("%s: record in slot %0d not written back after its single error (corrected %0d)", case_name,
+                          record_slot, corrected));
+    empty_after = peek_slot(empty_slot, corrected, uncorrectable);
+    expect_that("rebuild_invalidated", !uncorrectable && empty_after == 256'd15,
+                $sformatf("%s: slot %0d not written empty with bound 15 after its double error (uncorrectable %0d)",
+                          case_name, empty_slot, uncorrectable));
+    alias_after = peek_slot(alias_slot, corrected, uncorrectable);
+    expect_that("rebuild_no_pair_check", !corrected && alias_after == alias_before,
+                $sformatf("%s: alias in slot %0d without its primary not kept as written (corrected %0d)", case_name,
+                          alias_slot, corrected));
+
+    // the flow goes on from its scrubbed record
+    first = accepted.size();
+    send(udp(1, REMOTE | 32'h0000_7777, 16'd630, ip, port));
+    settle();
+    check(accepted.size() > first && accepted[first].verdict.forward,
+          $sformatf("%s: reply of the scrubbed flow not forwarded", case_name));
+    finish_case();
+  endtask
+
   // translated first packets refused a port while the rebuild holds the pool closed count as NAT
   // pool empty; the case leaves the rebuild running, so it runs last
   task automatic case_rebuild_nat_empty_counted();
@@ -1858,5 +1943,6 @@
     if (case_wanted(only, "rebuild_under_load")) case_rebuild_under_load(only != "");
     if (case_wanted(only, "walk_reserved_entries")) case_walk_reserved_entries();
     if (case_wanted(only, "guard_refusal")) case_guard_refusal();
+    if (case_wanted(only, "rebuild_scrub")) case_rebuild_scrub();
     if (case_wanted(only, "rebuild_nat_empty_counted")) case_rebuild_nat_empty_counted();
   endtask

@@ -213,7 +213,8 @@ module hs_flow_engine_tb;
   int outstanding = 0;
 
   // model events in the engine's order
-  localparam int EV_PACKET = 0, EV_SLICE = 1, EV_RESET_FLOW = 2, EV_RESET_SYS = 3, EV_REBUILD_DONE = 4;
+  localparam int EV_PACKET = 0, EV_SLICE = 1, EV_RESET_FLOW = 2, EV_RESET_SYS = 3, EV_REBUILD_DONE = 4,
+                 EV_REBUILD_SLICE = 5;
   typedef struct {
     int  kind;
     int  index;
@@ -518,6 +519,8 @@ module hs_flow_engine_tb;
           foreach (engine_read_open[t]) beside |= engine_read_open[t];
           rebuild_reads++;
           if (beside) rebuild_reads_beside++;
+          // the slice before it, if one was taken under the lock, has been released
+          end_rebuild_slice();
         end
         tags_busy[job.request.tag] = 1'b1;
         if (gate_armed && job.request.count == 5'd8 && row == gate_row && int'(job.request.first) == gate_slice * 8) begin
@@ -529,7 +532,8 @@ module hs_flow_engine_tb;
         reads.push_back('{cycle: cycle, row: row, first: int'(job.request.first), count: int'(job.request.count),
                           walk_shape: job.request.count == 5'd8 && job.request.first[2:0] == 3'd0, done: -1});
         read_of_tag[job.request.tag] = reads.size() - 1;
-        walk_read_seen(row, int'(job.request.first) / 8, job.request.count == 5'd8 && job.request.first[2:0] == 3'd0);
+        walk_read_seen(row, int'(job.request.first) / 8, job.request.count == 5'd8 && job.request.first[2:0] == 3'd0 &&
+                       (!rebuild_running || job.request.tag[4:1] == 4'b1111));
         latency = $urandom_range(read_latency_min, read_latency_max);
         // the rebuild pass reads the whole table one read at a time, so it gets a fast channel
         if (rebuild_running && rebuild_fast) latency = 1;
@@ -595,25 +599,34 @@ module hs_flow_engine_tb;
   bit walk_event_open = 0;
   bit walk_model = 1;
 
+  function automatic bit slice_event(int kind);
+    return kind == EV_SLICE || kind == EV_REBUILD_SLICE;
+  endfunction
+
+  // During the rebuild pass a slice read by the walk is one taken under the lock after an error.
   function automatic void walk_read_seen(int row, int slice, bit shape);
-    if (!shape || rebuild_running) return;
-    if (!slice_reads.exists(row * 8 + slice)) slice_reads[row * 8 + slice] = 0;
-    slice_reads[row * 8 + slice]++;
+    if (!shape) return;
+    if (!rebuild_running) begin
+      if (!slice_reads.exists(row * 8 + slice)) slice_reads[row * 8 + slice] = 0;
+      slice_reads[row * 8 + slice]++;
+    end
     if (row == walk_row && slice == walk_slice) begin
       // a retried slice moves to its latest read, unless the model already has it
       if (!walk_event_open) return;
       for (int i = model_queue.size() - 1; i >= 0; i--)
-        if (model_queue[i].kind == EV_SLICE && !model_queue[i].closed) begin
+        if (slice_event(model_queue[i].kind) && !model_queue[i].closed) begin
           model_queue.delete(i);
           break;
         end
     end else begin
-      foreach (model_queue[i]) if (model_queue[i].kind == EV_SLICE) model_queue[i].closed = 1;
+      foreach (model_queue[i]) if (slice_event(model_queue[i].kind)) model_queue[i].closed = 1;
     end
     walk_row = row;
     walk_slice = slice;
     walk_event_open = walk_model;
-    if (walk_model) model_queue.push_back('{kind: EV_SLICE, index: 0, row: row, slice: slice, closed: 0});
+    if (walk_model)
+      model_queue.push_back('{kind: rebuild_running ? EV_REBUILD_SLICE : EV_SLICE, index: 0, row: row, slice: slice,
+                              closed: 0});
   endfunction
 
   // ------------------------------------------------------------------ policy and guard
@@ -804,6 +817,10 @@ module hs_flow_engine_tb;
           if (!e.closed) return;
           hs_ref_age_slice(0, e.row, e.slice, 0);
         end
+        EV_REBUILD_SLICE: begin
+          if (!e.closed) return;
+          hs_ref_rebuild_slice(0, e.row, e.slice);
+        end
         EV_RESET_FLOW: hs_ref_reset_flow();
         EV_RESET_SYS: begin
           hs_ref_reset_sys();
@@ -819,8 +836,14 @@ module hs_flow_engine_tb;
   always @(posedge clk) model_pump();
 
   function automatic void close_walk_events();
-    foreach (model_queue[i]) if (model_queue[i].kind == EV_SLICE) model_queue[i].closed = 1;
+    foreach (model_queue[i]) if (slice_event(model_queue[i].kind)) model_queue[i].closed = 1;
     walk_event_open = 0;
+  endfunction
+
+  // a slice of the rebuild pass is never retried once released, and the walk may read it next
+  function automatic void end_rebuild_slice();
+    close_walk_events();
+    walk_row = -1;
   endfunction
 
   // every slot the case touched, raw beats against the model
@@ -978,6 +1001,7 @@ module hs_flow_engine_tb;
     if (rebuild_running !== 1'b0) check(0, $sformatf("%s: rebuild still running after %0d cycles", case_name, limit));
     rebuild_cycles = cycle - start;
     $display("  rebuild pass took %0d cycles", rebuild_cycles);
+    end_rebuild_slice();
     model_queue.push_back('{kind: EV_REBUILD_DONE, index: 0, row: 0, slice: 0, closed: 1});
   endtask
 
