@@ -552,7 +552,8 @@ Offset  Name                  Counts
 7       RECENT_HITS           records taken from the recent records
 8       NAT_POOL_EMPTY        translated first packets refused a NAT port
 9       TABLE_FULL            inserts that found no empty slot
-10      WALK_SLICES           aging slices completed
+10      WALK_SLICES           aging slices completed, the rebuild pass's
+                              slices under the lock included
 11      WALK_EXPIRIES         flows deleted for age (a translated flow once)
 12      WALK_GIVE_UPS         slices given up to a packet
 13      PAIR_DELETES          halves of broken pairs deleted

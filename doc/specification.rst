@@ -478,7 +478,15 @@ After a clk_flow reset alone the first pass is a rebuild pass. It reads
 every row without locks, a quarter of a row (16 slots) at a time, and marks
 the NAT port of every translated primary and every alias as taken. It
 scrubs single errors and invalidates slots with an uncorrectable error like
-the walk, but it expires nothing and makes no pair checks. Until it ends,
+the walk, but it expires nothing, deletes no entry of the reserved type and
+makes no pair checks. A read without a lock can race a packet's write, so
+nothing is written back from it. Each half of the quarter in which that
+read met an error is then taken as a slice of the walk, with the row's lock
+and the walk's give-ups, read again and written back as the walk decides
+from the new read. For example, a record with a single error in row 1 is
+written back corrected once the pass has read that row, and an empty slot
+of the row with a double error is written empty with bound 15. Such a slice
+leaves bounds and notes to the walk's next pass. Until the pass ends,
 translated first packets are dropped with ``NAT_EMPTY``, and STATUS shows
 the rebuild running. The rebuild pass marks aliases too, so an alias whose
 primary was lost keeps its port until the walk deletes it.
@@ -486,7 +494,8 @@ primary was lost keeps its port until the walk deletes it.
 A rebuild read holds the channel's data bus for about 1 us, so the pass
 yields to packets and takes only the bus time they leave. Each read waits
 for the marks of the one before, and then for 32 clk_flow cycles in which
-the engine has no packet in sight. A packet is in sight while its descriptor is offered,
+the engine has no packet in sight. A slice taken under the lock waits for
+its turn in the same way. A packet is in sight while its descriptor is offered,
 while it waits for the lock port or a row, and from its lock to the return
 of its last table read. The 32 cycles are more than the packet spacing of
 one channel at line rate (30 cycles), so a busy engine rarely leaves such a
@@ -966,7 +975,8 @@ longer preempted holds the row through its read as well, up to 1.3 us for
 8 slots (the scheduler model's worst slice, 1,256 ns, and the crossings),
 and then through its writes, up to 1 us.
 
-During a rebuild pass the walk holds no row. A frame's reads can instead
+During a rebuild pass the walk holds a row only for a slice with an error,
+as in the line above. A frame's reads can instead
 wait behind the rebuild read sent before the frame came in sight, and
 behind one read on the slice credit for every 15 us that the frame stays in
 sight. Each takes about 1.1 us of bus, so two stay within the walk's line

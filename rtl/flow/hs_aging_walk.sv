@@ -121,7 +121,7 @@ module hs_aging_walk
     W_LOAD_MARK     = 5'd28,  // words 0 and 2 of a slot the rebuild read
     W_MARK          = 5'd29,
     W_LOAD_REST     = 5'd30,  // words 1 and 3, for a slot written back whole
-    W_REBUILD_WAIT  = 5'd31   // the next rebuild read waits for its turn
+    W_REBUILD_WAIT  = 5'd31   // the next rebuild read or locked half waits for its turn
   } walk_state_t;
 
   // a fix deletes the alias after an expiry, or a surviving half after a failed check
