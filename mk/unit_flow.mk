@@ -73,7 +73,7 @@ unit-flow-selftest: ref
 # within the entry's bound; one that passes there is reported too, so the list is kept current.
 UNIT_FLOW_CI_CASES := read_issue_change undo_behind_packet_chain undo_behind_reply_first_packet \
   alias_behind_reply_first_packet two_flows_one_row config_behind_packets walk_reserved_entries \
-  walk_reserved_slots rebuild_under_load guard_refusal rebuild_scrub rebuild_nat_empty_counted
+  walk_reserved_slots rebuild_under_load guard_refusal rebuild_scrub_under_lock rebuild_nat_empty_counted
 UNIT_FLOW_CASE_JOBS ?= $(words $(UNIT_FLOW_CI_CASES))
 UNIT_FLOW_CASE_TIMEOUT ?= 600
 UNIT_FLOW_KNOWN := tests/cases/flow_known_misses.list

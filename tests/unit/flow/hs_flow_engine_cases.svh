@@ -1813,7 +1813,7 @@
   // with a single error and the empty slot with a double error, empty with bound 15, and must keep
   // the alias whose primary is gone, because it makes no pair checks. The case leaves the rebuild
   // running.
-  task automatic case_rebuild_scrub();
+  task automatic case_rebuild_scrub_under_lock();
     localparam int ROW = 40;
     logic [31:0] ip, ip_t, remote_t;
     logic [15:0] port, port_t, rport_t;
@@ -1821,7 +1821,7 @@
     bit corrected, uncorrectable, record_bad, empty_bad, alias_bad;
     int nat, record_slot, alias_slot, primary_slot, empty_slot, first;
     longint start;
-    start_case("rebuild_scrub");
+    start_case("rebuild_scrub_under_lock");
     if (!find_flow(INSIDE_PLAIN, REMOTE | 32'h0000_7777, 16'd630, PROTO_UDP, 'hFFFFF, (ROW << 6) | 32, 0, ip, port))
       return;
     send(udp(0, ip, port, REMOTE | 32'h0000_7777, 16'd630));
@@ -1943,6 +1943,6 @@
     if (case_wanted(only, "rebuild_under_load")) case_rebuild_under_load(only != "");
     if (case_wanted(only, "walk_reserved_entries")) case_walk_reserved_entries();
     if (case_wanted(only, "guard_refusal")) case_guard_refusal();
-    if (case_wanted(only, "rebuild_scrub")) case_rebuild_scrub();
+    if (case_wanted(only, "rebuild_scrub_under_lock")) case_rebuild_scrub_under_lock();
     if (case_wanted(only, "rebuild_nat_empty_counted")) case_rebuild_nat_empty_counted();
   endtask
