@@ -1324,12 +1324,14 @@ Descriptor
 ~~~~~~~~~~
 
 A port sends one descriptor for each IPv4 TCP, UDP or ICMP echo frame
-that passed its checks. nat_addr and inside_port hold ``NAT_ADDR`` and
-``PAIR_INSIDE`` as the frame saw them at the end of its reception. The
-engine translates with these and not with its own copy of the registers.
-The one exception is an outbound packet of a translated flow that arrives
-on a port of the other pair, which is rewritten with the engine's copy of
-the flow's NAT address.
+that passed its checks. nat_addr holds ``NAT_ADDR0`` and ``NAT_ADDR1``,
+and inside_port the port's own ``PAIR_INSIDE`` bit, as the frame saw them
+at the end of its reception. The engine translates with these and not with
+its own copy of the registers. It takes the NAT address of the flow's
+pair, which for a packet of an existing flow is the pair of the port its
+first packet came from. An outbound packet that arrives on a port of the
+other pair is therefore rewritten with the address that pair had when the
+packet was received.
 
 ============ ====== ======================================================
 Field        Bits   Contents
@@ -1337,7 +1339,6 @@ Field        Bits   Contents
 epoch        2      the port's reset epoch
 ingress      2      ingress port
 seq          8      per-port arrival number, rising by one a released frame
-handle       12     ring word of the frame's first header word
 key          104    canonical key
 dir          1      0 when the source is endpoint a
 channel      1      table channel
@@ -1349,7 +1350,7 @@ tcp_window   16     window field
 tcp_wscale   4      window scale option of a SYN, 14 when above 14, valid
                     with wscale_ok
 l4_length    16     payload bytes after the TCP, UDP or ICMP header
-nat_addr     32     NAT address of the ingress port's pair
+nat_addr     64     NAT address of each pair, pair 1 in bits 63:32
 inside_port  1      the ingress port is the inside port of its pair
 nat_key      1      an endpoint is a NAT address
 nat_side     1      that endpoint is b
@@ -1361,8 +1362,8 @@ Receive ring
 ~~~~~~~~~~~~
 
 A port's ring holds 4096 words of 64 data bits with (72,64) check bits. A
-frame starts at its handle (the descriptor's handle for an IPv4 frame)
-with two header words, and its bytes follow from word ``handle + 2``.
+frame starts at its handle, the ring word of its first header word, with
+two header words, and its bytes follow from word ``handle + 2``.
 Byte k of the frame, counted from the first byte after the SFD, is in word
 ``handle + 2 + k / 8``, bits ``8 (k mod 8) + 7`` down to ``8 (k mod 8)``.
 Word addresses wrap from 4095 to 0.

@@ -92,22 +92,22 @@ void check_rule(const svBitVecVal* vector, int src_prefix, int dst_prefix, int p
 
 void check_descriptor(const svBitVecVal* desc, int ingress, int seq, int ip_a, int port_b, int proto, int dir,
                       int channel, int home, int flags, int window, int wscale, int length, int tcp_flags, int epoch,
-                      int handle, int nat_addr) {
-  require(bits(desc, 291, 2) == static_cast<uint32_t>(ingress) && bits(desc, 283, 8) == static_cast<uint32_t>(seq),
+                      int nat_addr0, int nat_addr1) {
+  require(bits(desc, 311, 2) == static_cast<uint32_t>(ingress) && bits(desc, 303, 8) == static_cast<uint32_t>(seq),
           "descriptor ingress and seq");
-  require(bits(desc, 239, 32) == static_cast<uint32_t>(ip_a) && bits(desc, 175, 16) == static_cast<uint32_t>(port_b) &&
-              bits(desc, 167, 8) == static_cast<uint32_t>(proto),
+  require(bits(desc, 271, 32) == static_cast<uint32_t>(ip_a) && bits(desc, 207, 16) == static_cast<uint32_t>(port_b) &&
+              bits(desc, 199, 8) == static_cast<uint32_t>(proto),
           "descriptor key");
-  require(bits(desc, 166, 1) == static_cast<uint32_t>(dir) && bits(desc, 165, 1) == static_cast<uint32_t>(channel) &&
-              bits(desc, 145, 20) == static_cast<uint32_t>(home),
+  require(bits(desc, 198, 1) == static_cast<uint32_t>(dir) && bits(desc, 197, 1) == static_cast<uint32_t>(channel) &&
+              bits(desc, 177, 20) == static_cast<uint32_t>(home),
           "descriptor placement");
-  require(bits(desc, 0, 5) == static_cast<uint32_t>(flags) && bits(desc, 57, 16) == static_cast<uint32_t>(window) &&
-              bits(desc, 53, 4) == static_cast<uint32_t>(wscale) && bits(desc, 37, 16) == static_cast<uint32_t>(length),
+  require(bits(desc, 0, 5) == static_cast<uint32_t>(flags) && bits(desc, 89, 16) == static_cast<uint32_t>(window) &&
+              bits(desc, 85, 4) == static_cast<uint32_t>(wscale) && bits(desc, 69, 16) == static_cast<uint32_t>(length),
           "descriptor low fields");
-  require(bits(desc, 5, 32) == static_cast<uint32_t>(nat_addr), "descriptor NAT address");
-  require(bits(desc, 137, 8) == static_cast<uint32_t>(tcp_flags) && bits(desc, 293, 2) == static_cast<uint32_t>(epoch) &&
-              bits(desc, 271, 12) == static_cast<uint32_t>(handle),
-          "descriptor flags, epoch and handle");
+  require(bits(desc, 5, 32) == static_cast<uint32_t>(nat_addr0) && bits(desc, 37, 32) == static_cast<uint32_t>(nat_addr1),
+          "descriptor NAT addresses");
+  require(bits(desc, 169, 8) == static_cast<uint32_t>(tcp_flags) && bits(desc, 313, 2) == static_cast<uint32_t>(epoch),
+          "descriptor flags and epoch");
 }
 
 void check_verdict(const svBitVecVal* verdict, int epoch, int ingress, int seq, int forward, int reason, int nat_op,

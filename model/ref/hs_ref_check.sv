@@ -18,12 +18,12 @@ module hs_ref_check;
                                           input int dst_prefix, input int proto, input int proto_any,
                                           input int ingress_mask, input int valid, input int permit,
                                           input int nat, input int dst_port_hi);
-  import "DPI-C" function void check_descriptor(input bit [294:0] desc, input int ingress, input int seq,
+  import "DPI-C" function void check_descriptor(input bit [314:0] desc, input int ingress, input int seq,
                                                 input int ip_a, input int port_b, input int proto,
                                                 input int dir, input int channel, input int home,
                                                 input int flags, input int window, input int wscale,
                                                 input int length, input int tcp_flags, input int epoch,
-                                                input int handle, input int nat_addr);
+                                                input int nat_addr0, input int nat_addr1);
   import "DPI-C" function void check_verdict(input bit [66:0] verdict, input int epoch, input int ingress,
                                              input int seq, input int forward, input int reason,
                                              input int nat_op, input int nat_ip, input int nat_port);
@@ -60,7 +60,7 @@ module hs_ref_check;
     desc.flags.nat_key = place[21];
     desc.flags.nat_side = place[22];
     desc.flags.inside_port = ingress[0] == 1'b0;
-    desc.nat_addr = ingress[1] ? NAT_ADDR1 : NAT_ADDR0;
+    desc.nat_addr = {NAT_ADDR1, NAT_ADDR0};
     return desc;
   endfunction
 
@@ -139,12 +139,12 @@ module hs_ref_check;
       rule.nat = 1'($urandom);
       check_rule(rule, 32'(rule.src_prefix), 32'(rule.dst_prefix), 32'(rule.proto), 32'(rule.proto_any),
                  32'(rule.ingress_mask), 32'(rule.valid), 32'(rule.permit), 32'(rule.nat), 32'(rule.dst_port_hi));
-      desc = descriptor_t'(295'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
+      desc = descriptor_t'(315'({$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
                                  $urandom, $urandom}));
       check_descriptor(desc, 32'(desc.ingress), 32'(desc.seq), desc.key.ip_a, 32'(desc.key.port_b),
                        32'(desc.key.proto), 32'(desc.dir), 32'(desc.channel), 32'(desc.home), 32'(desc.flags),
                        32'(desc.tcp_window), 32'(desc.tcp_wscale), 32'(desc.l4_length), 32'(desc.tcp_flags),
-                       32'(desc.epoch), 32'(desc.handle), desc.nat_addr);
+                       32'(desc.epoch), desc.nat_addr[0], desc.nat_addr[1]);
       verdict = verdict_t'(67'({$urandom, $urandom, $urandom}));
       check_verdict(verdict, 32'(verdict.epoch), 32'(verdict.ingress), 32'(verdict.seq), 32'(verdict.forward),
                     32'(verdict.reason), 32'(verdict.nat_op), verdict.nat_ip, 32'(verdict.nat_port));
@@ -209,10 +209,14 @@ module hs_ref_check;
     hs_ref_process(desc, 7, 0, 0, 0, verdict_bits);
     check_that(32'(hs_ref_last_descriptor_mismatch() == 1), "wrong inside flag reported");
     desc.flags.inside_port = 1'b0;
-    desc.nat_addr = NAT_ADDR1;
+    desc.nat_addr[0] = NAT_ADDR1;
     hs_ref_process(desc, 7, 0, 0, 0, verdict_bits);
-    check_that(32'(hs_ref_last_descriptor_mismatch() == 1), "wrong NAT address reported");
-    desc.nat_addr = NAT_ADDR0;
+    check_that(32'(hs_ref_last_descriptor_mismatch() == 1), "wrong NAT address of the own pair reported");
+    desc.nat_addr[0] = NAT_ADDR0;
+    desc.nat_addr[1] = NAT_ADDR0;
+    hs_ref_process(desc, 7, 0, 0, 0, verdict_bits);
+    check_that(32'(hs_ref_last_descriptor_mismatch() == 1), "wrong NAT address of the other pair reported");
+    desc.nat_addr[1] = NAT_ADDR1;
     desc.home = desc.home ^ 20'd1;
     hs_ref_process(desc, 7, 0, 0, 0, verdict_bits);
     check_that(32'(hs_ref_last_descriptor_mismatch() == 1), "wrong home reported");

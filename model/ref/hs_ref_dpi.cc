@@ -50,24 +50,25 @@ constexpr DescriptorField desc_wscale_ok{1, 1};
 constexpr DescriptorField desc_nat_side{2, 1};
 constexpr DescriptorField desc_nat_key{3, 1};
 constexpr DescriptorField desc_inside_port{4, 1};
-constexpr DescriptorField desc_nat_addr{5, 32};
-constexpr DescriptorField desc_l4_length{37, 16};
-constexpr DescriptorField desc_tcp_wscale{53, 4};
-constexpr DescriptorField desc_tcp_window{57, 16};
-constexpr DescriptorField desc_tcp_ack{73, 32};
-constexpr DescriptorField desc_tcp_seq{105, 32};
-constexpr DescriptorField desc_tcp_flags{137, 8};
-constexpr DescriptorField desc_home{145, 20};
-constexpr DescriptorField desc_channel{165, 1};
-constexpr DescriptorField desc_dir{166, 1};
-constexpr DescriptorField desc_proto{167, 8};
-constexpr DescriptorField desc_port_b{175, 16};
-constexpr DescriptorField desc_port_a{191, 16};
-constexpr DescriptorField desc_ip_b{207, 32};
-constexpr DescriptorField desc_ip_a{239, 32};
-constexpr DescriptorField desc_seq{283, 8};
-constexpr DescriptorField desc_ingress{291, 2};
-constexpr DescriptorField desc_epoch{293, 2};
+constexpr DescriptorField desc_nat_addr0{5, 32};
+constexpr DescriptorField desc_nat_addr1{37, 32};
+constexpr DescriptorField desc_l4_length{69, 16};
+constexpr DescriptorField desc_tcp_wscale{85, 4};
+constexpr DescriptorField desc_tcp_window{89, 16};
+constexpr DescriptorField desc_tcp_ack{105, 32};
+constexpr DescriptorField desc_tcp_seq{137, 32};
+constexpr DescriptorField desc_tcp_flags{169, 8};
+constexpr DescriptorField desc_home{177, 20};
+constexpr DescriptorField desc_channel{197, 1};
+constexpr DescriptorField desc_dir{198, 1};
+constexpr DescriptorField desc_proto{199, 8};
+constexpr DescriptorField desc_port_b{207, 16};
+constexpr DescriptorField desc_port_a{223, 16};
+constexpr DescriptorField desc_ip_b{239, 32};
+constexpr DescriptorField desc_ip_a{271, 32};
+constexpr DescriptorField desc_seq{303, 8};
+constexpr DescriptorField desc_ingress{311, 2};
+constexpr DescriptorField desc_epoch{313, 2};
 
 uint32_t field(const svBitVecVal* vector, DescriptorField where) { return get_bits(vector, where.low, where.width); }
 
@@ -186,7 +187,7 @@ void hs_ref_process_fields(int ingress, int src_ip, int dst_ip, int src_port, in
 }
 
 // Takes a descriptor_t as the port sent it and returns the verdict_t the
-// engine must send. The port's own key, hash, flags and NAT address are
+// engine must send. The port's own key, hash, flags and NAT addresses are
 // compared with the model's, see hs_ref_last_descriptor_mismatch. nat_port_taken is the
 // engine's port for a new translated flow, or 0 to let the model's pool
 // choose.
@@ -229,7 +230,7 @@ void hs_ref_process(const svBitVecVal* desc, int now_tick, long long guard_inter
                     diag.home != field(desc, desc_home) || diag.nat_key != static_cast<bool>(field(desc, desc_nat_key)) ||
                     diag.nat_side != static_cast<bool>(field(desc, desc_nat_side)) ||
                     inside != static_cast<bool>(field(desc, desc_inside_port)) ||
-                    config.nat_addr[static_cast<size_t>(pair)] != field(desc, desc_nat_addr);
+                    config.nat_addr[0] != field(desc, desc_nat_addr0) || config.nat_addr[1] != field(desc, desc_nat_addr1);
   }
 
   // verdict_t from bit 0 up: nat_port, nat_ip, nat_op, reason, forward, seq, ingress, epoch

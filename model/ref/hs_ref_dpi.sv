@@ -24,7 +24,7 @@ package hs_ref_dpi;
 
   // packets, in the order the engines took them
   // nat_port_taken: the engine's port for a new translated flow, 0 to let the model choose
-  import "DPI-C" function void hs_ref_process(input bit [294:0] desc, input int now_tick,
+  import "DPI-C" function void hs_ref_process(input bit [314:0] desc, input int now_tick,
                                               input longint guard_interval, input int policy_full,
                                               input int nat_port_taken, output bit [66:0] verdict);
   import "DPI-C" function void hs_ref_process_fields(

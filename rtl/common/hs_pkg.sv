@@ -130,7 +130,6 @@ package hs_pkg;
     epoch_t      epoch;      // ingress port's reset epoch
     port_t       ingress;
     logic [7:0]  seq;        // per-port arrival number
-    logic [11:0] handle;     // ring word of the frame header
     flow_key_t   key;
     logic        dir;        // 0 when the source is endpoint a
     logic        channel;
@@ -141,7 +140,7 @@ package hs_pkg;
     logic [15:0] tcp_window;
     logic [3:0]  tcp_wscale;
     logic [15:0] l4_length;  // payload bytes after the L4 header
-    logic [31:0] nat_addr;   // NAT address of the ingress pair
+    logic [1:0][31:0] nat_addr;  // NAT address of each pair
     desc_flags_t flags;
   } descriptor_t;
 

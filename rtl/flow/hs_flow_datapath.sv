@@ -39,9 +39,6 @@ module hs_flow_datapath
   input  logic                 nat_port_empty,
   input  logic [15:0]          nat_port_new,
 
-  // configuration
-  input  logic [1:0][31:0]     nat_addr,
-
   // result out
   output logic                 out_valid,
   output logic [TAG_WIDTH-1:0] out_tag,
@@ -68,7 +65,7 @@ module hs_flow_datapath
 
   logic                 s1_valid, s2_valid, s3_valid, s4_valid;
   logic [TAG_WIDTH-1:0] s1_tag;
-  // epoch, seq, handle and home stay with the arbiter
+  // epoch, seq, home and the NAT addresses are not read from here
   /* verilator lint_off UNUSEDSIGNAL */
   descriptor_t          s1_desc;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -82,6 +79,7 @@ module hs_flow_datapath
   flow_key_t            s1_alias_primary_key;
   flow_key_t            s1_key;
   logic [15:0]          s1_alias_nat_port;
+  logic [31:0]          s1_outside_ip;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) {s1_valid, s2_valid, s3_valid, s4_valid} <= '0;
@@ -110,6 +108,8 @@ module hs_flow_datapath
       // the flow's key: the entry's own on a hit, the packet's for a new one
       s1_key            <= hit ? flow_key_t'({record.ip_a, record.ip_b, record.port_a, record.port_b, record.proto})
                                : desc.key;
+      // the NAT address of the flow's pair as the packet saw it, whichever port it came in on
+      s1_outside_ip     <= desc.nat_addr[hit ? record.ingress[1] : desc.ingress[1]];
     end
 
 `ifdef VERILATOR
@@ -166,26 +166,19 @@ module hs_flow_datapath
   // Translation seen from the primary: the inside endpoint sent the first
   // packet, the NAT address comes from the pair of the first packet's port.
   // A new flow takes the same fields from the packet and its new NAT port.
-  //
-  // The NAT address is the one the packet saw when it was received, which
-  // its descriptor carries for its own pair. Only a hit from a port of the
-  // other pair takes the address from the configuration copy.
   logic        translated_source_b;
-  logic        translated_pair;
   logic [15:0] translated_port;
-  logic [31:0] inside_ip, remote_ip, outside_ip;
+  logic [31:0] inside_ip, remote_ip;
   logic [15:0] inside_port, remote_port;
   flow_key_t   primary_key;
   always_comb begin
     primary_key         = s1_key;
     translated_source_b = s1_hit ? s1_record.orig_dir : s1_desc.dir;
-    translated_pair     = s1_hit ? s1_record.ingress[1] : s1_desc.ingress[1];
     translated_port     = s1_hit ? s1_record.nat_port : s1_nat_port_new;
     inside_ip   = translated_source_b ? primary_key.ip_b   : primary_key.ip_a;
     inside_port = translated_source_b ? primary_key.port_b : primary_key.port_a;
     remote_ip   = translated_source_b ? primary_key.ip_a   : primary_key.ip_b;
     remote_port = translated_source_b ? primary_key.port_a : primary_key.port_b;
-    outside_ip  = (translated_pair == s1_desc.ingress[1]) ? s1_desc.nat_addr : nat_addr[translated_pair];
   end
 
   // An echo reply carries the rewritten identifier, and the parser puts the
@@ -211,7 +204,7 @@ module hs_flow_datapath
     if (s1_valid) begin
       s2_segment_end <= segment_end;
       s2_peer_window <= peer_window;
-      s2_remote_is_a <= {remote_ip, alias_remote_port} <= {outside_ip, translated_port};
+      s2_remote_is_a <= {remote_ip, alias_remote_port} <= {s1_outside_ip, translated_port};
       s2_pair_match  <= pair_key_match && pair_port_match;
     end
 
@@ -273,10 +266,10 @@ module hs_flow_datapath
     if (s2_remote_is_a) begin
       reply_key.ip_a   = remote_ip;
       reply_key.port_a = alias_remote_port;
-      reply_key.ip_b   = outside_ip;
+      reply_key.ip_b   = s1_outside_ip;
       reply_key.port_b = translated_port;
     end else begin
-      reply_key.ip_a   = outside_ip;
+      reply_key.ip_a   = s1_outside_ip;
       reply_key.port_a = translated_port;
       reply_key.ip_b   = remote_ip;
       reply_key.port_b = alias_remote_port;
@@ -503,7 +496,7 @@ module hs_flow_datapath
         next_nat_port = inside_port;
       end else if (s1_desc.dir == next_record.orig_dir) begin
         next_nat_op   = NAT_REWRITE_SRC;
-        next_nat_ip   = outside_ip;
+        next_nat_ip   = s1_outside_ip;
         next_nat_port = next_record.nat_port;
       end
     end

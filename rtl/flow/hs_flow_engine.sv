@@ -113,7 +113,6 @@ module hs_flow_engine
     .first_done(dp_first_done), .guard_admit(dp_guard_admit), .policy_full(dp_policy_full),
     .policy_matched(dp_policy_matched), .policy_permit(dp_policy_permit), .policy_nat(dp_policy_nat),
     .nat_port_valid(dp_nat_port_valid), .nat_port_empty(dp_nat_port_empty), .nat_port_new(dp_nat_port_new),
-    .nat_addr(config_flow.nat_addr),
     .out_valid(dp_out_valid), .out_tag(dp_out_tag), .new_record(dp_new_record), .write_record(dp_write_record),
     .insert(dp_insert), .need_policy(dp_need_policy), .guard_kind(dp_guard_kind),
     .need_nat_port(dp_need_nat_port), .alias_key(dp_alias_key), .forward(dp_forward), .reason(dp_reason),

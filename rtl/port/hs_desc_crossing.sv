@@ -92,6 +92,6 @@ module hs_desc_crossing
   assign desc       = desc_from_chunks(assembled);
 
   logic unused_bits;
-  assign unused_bits = ^{assembled[4][62:43], unused_word};
+  assign unused_bits = ^unused_word;
 
 endmodule

@@ -298,7 +298,7 @@ module hs_port
     .end_valid, .end_good, .end_length,
     .parse_done, .parse, .tuple, .dir, .nat_key, .nat_side, .nat_channel,
     .hash_start(key_valid), .hash_done, .hash,
-    .open(config_rx.open), .inside_port(!config_rx.answer_enable), .nat_addr(config_rx.nat_addr[PORT_INDEX[1]]),
+    .open(config_rx.open), .inside_port(!config_rx.answer_enable), .nat_addr(config_rx.nat_addr),
     .epoch(epoch_rx), .stamp(stamp_rx),
     .read_pointer(released_rx), .released_seq(released_seq_rx),
     .write_enable, .write_address, .write_data, .committed,

@@ -102,9 +102,9 @@ package hs_port_pkg;
       3'd0:    return {d.tcp_flags[6:0], d.key.proto, endpoint_port, endpoint_ip};
       3'd1:    return {d.l4_length[14:0], endpoint_port, endpoint_ip};
       3'd2:    return {d.tcp_ack[30:0], d.tcp_seq};
-      3'd3:    return {d.l4_length[15], d.tcp_flags[7], d.tcp_ack[31], d.channel, d.dir, d.epoch, d.seq, d.handle,
-                       d.home, d.tcp_window};
-      default: return {20'd0, d.nat_addr, d.ingress, d.flags, d.tcp_wscale};
+      3'd3:    return {d.l4_length[15], d.tcp_flags[7], d.tcp_ack[31], d.channel, d.dir, d.epoch, d.seq,
+                       d.nat_addr[1][11:0], d.home, d.tcp_window};
+      default: return {d.nat_addr[1][31:12], d.nat_addr[0], d.ingress, d.flags, d.tcp_wscale};
     endcase
   endfunction
 
@@ -121,7 +121,6 @@ package hs_port_pkg;
     d.tcp_ack      = {c[3][60], c[2][62:32]};
     d.tcp_window   = c[3][15:0];
     d.home         = c[3][35:16];
-    d.handle       = c[3][47:36];
     d.seq          = c[3][55:48];
     d.epoch        = c[3][57:56];
     d.dir          = c[3][58];
@@ -129,7 +128,8 @@ package hs_port_pkg;
     d.tcp_wscale   = c[4][3:0];
     d.flags        = c[4][8:4];
     d.ingress      = c[4][10:9];
-    d.nat_addr     = c[4][42:11];
+    d.nat_addr[0]  = c[4][42:11];
+    d.nat_addr[1]  = {c[4][62:43], c[3][47:36]};
     return d;
   endfunction
 

@@ -43,7 +43,7 @@ module hs_rx_writer
   // state seen from clk_sys
   input  logic           open,
   input  logic           inside_port,   // this is the inside port of its pair
-  input  logic [31:0]    nat_addr,      // NAT address of this port's pair
+  input  logic [1:0][31:0] nat_addr,     // NAT address of each pair
   input  epoch_t         epoch,
   input  port_time_t     stamp,         // a count behind the time
   input  ring_pointer_t  read_pointer,
@@ -291,27 +291,23 @@ module hs_rx_writer
       write_data    <= write_word;
     end
 
-  // The committed pointer and seq move on at the commit, before the push,
-  // so the frame's handle and seq are kept for its descriptor.
-  logic [11:0] desc_handle;
-  logic [7:0]  desc_seq;
+  // seq moves on at the commit, before the push, so the frame's own is kept
+  // for its descriptor
+  logic [7:0] desc_seq;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      desc_handle <= '0;
-      desc_seq    <= '0;
-    end else if (commit) begin
-      desc_handle <= committed[11:0];
-      desc_seq    <= seq;
-    end
+    if (!rst_n)      desc_seq <= '0;
+    else if (commit) desc_seq <= seq;
 
-  // The frame keeps the inside flag and NAT address it saw when open was
-  // checked at its end, because the engine translates with these and not
-  // with its own copy, which a write may have changed by then. Only a frame
-  // that passed its checks loads them. A runt can end while the descriptor
-  // before it is still going out, a frame of legal length cannot.
-  logic        frame_inside_port;
-  logic [31:0] frame_nat_addr;
+  // The frame keeps the inside flag and both pairs' NAT addresses as it saw
+  // them when open was checked at its end, because the engine translates
+  // with these and not with its own copy, which a write may have changed by
+  // then. A packet of a flow opened on the other pair needs that pair's
+  // address. Only a frame that passed its checks loads them. A runt can end
+  // while the descriptor before it is still going out, a frame of legal
+  // length cannot.
+  logic             frame_inside_port;
+  logic [1:0][31:0] frame_nat_addr;
 
   always_ff @(posedge clk)
     if (result_last) begin
@@ -327,7 +323,6 @@ module hs_rx_writer
     desc.epoch      = epoch;
     desc.ingress    = PORT;
     desc.seq        = desc_seq;
-    desc.handle     = desc_handle;
     desc.key.proto  = tuple.proto;
     desc.dir        = dir;
     desc.channel    = nat_key ? nat_channel : hash[31];

@@ -27,7 +27,7 @@ enum Field : int {
 // what the item exercises, for the coverage summary
 enum Case : int {
   case_hit, case_alias, case_first_probe, case_no_flow, case_flood, case_policy_full, case_policy_deny,
-  case_insert, case_nat_request, case_nat_insert, case_nat_empty, case_nat_stale, case_count
+  case_insert, case_nat_request, case_nat_insert, case_nat_empty, case_nat_stale, case_other_pair, case_count
 };
 
 struct Item {
@@ -241,6 +241,11 @@ void existing_flow_packet() {
   Packet packet = flow_packet(flow, from_client, &before);
   bool through_alias = flow.translated && !from_client;
 
+  // now and then on the same side of the other pair, which must still be translated with the
+  // NAT address of the flow's own pair
+  bool other_pair = chance(15);
+  if (other_pair) packet.ingress ^= 2;
+
   Item item;
   fill_descriptor(item, packet);
   item.record = model->peek_slot(flow.channel, flow.slot).data;
@@ -258,7 +263,7 @@ void existing_flow_packet() {
   item.value[e_write_optional] = !result.diag.record_written;
   item.value[e_check_record] = 1;
   item.expected = result.diag.record_written ? pack_flow(result.diag.record_after) : item.record;
-  item.value[e_case] = through_alias ? case_alias : case_hit;
+  item.value[e_case] = other_pair ? case_other_pair : through_alias ? case_alias : case_hit;
   items.push_back(item);
 
   // the same reply with an alias that no longer matches its primary

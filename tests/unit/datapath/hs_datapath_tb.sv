@@ -31,12 +31,13 @@ module hs_datapath_tb;
   localparam int TAG_WIDTH = 16;
   localparam logic [31:0] NAT_ADDR0 = 32'hC000_0201;
   localparam logic [31:0] NAT_ADDR1 = 32'hC633_6401;
-  localparam int CASES = 12;
+  localparam int CASES = 13;
+  localparam int CASE_OTHER_PAIR = 12;
   localparam int CASE_DIRECTED = CASES;
   localparam string CASE_NAMES [CASES + 1] = '{"hit", "reply through alias", "first packet, guard and policy asked",
                                                "TCP without a flow", "guard refused", "policy full", "policy deny",
                                                "insert", "NAT port asked", "translated insert", "NAT pool empty",
-                                               "stale alias", "directed"};
+                                               "stale alias", "hit or reply on the other pair", "directed"};
 
   logic clk = 0;
   logic rst_n = 0;
@@ -50,12 +51,11 @@ module hs_datapath_tb;
   logic first_done, guard_admit, policy_full, policy_matched, policy_permit, policy_nat;
   logic nat_port_valid, nat_port_empty;
   logic [15:0] nat_port_new;
-  logic [1:0][31:0] nat_addr;
   logic [1:0] pair_inside;
 
   // NAT_ADDR0/1 and PAIR_INSIDE as the ports saw them, into each descriptor
   function automatic void seen_by_port(ref descriptor_t d);
-    d.nat_addr = d.ingress[1] ? NAT_ADDR1 : NAT_ADDR0;
+    d.nat_addr = {NAT_ADDR1, NAT_ADDR0};
     d.flags.inside_port = d.ingress[0] == pair_inside[d.ingress[1]];
   endfunction
 
@@ -103,7 +103,7 @@ module hs_datapath_tb;
                      CASE_NAMES[item.field[E_CASE]], item.field[F_TCP_FLAGS], item.field[F_TCP_SEQ],
                      item.field[F_TCP_ACK], item.field[F_TCP_WINDOW], item.field[F_L4_LENGTH], item.field[F_DIR]);
     compared++;
-    if (item.field[E_CASE] <= 1) hit_reasons[item.field[E_REASON]]++;
+    if (item.field[E_CASE] <= 1 || item.field[E_CASE] == CASE_OTHER_PAIR) hit_reasons[item.field[E_REASON]]++;
 
     if (item.field[E_CHECK_VERDICT]) begin
       check_value(forward, item.field[E_FORWARD], {what, ": forward"});
@@ -407,12 +407,6 @@ module hs_datapath_tb;
     if (!$value$plusargs("items=%d", items)) items = 60000;
     void'($urandom(seed));
     idle = 0;
-    // The configuration copy holds other addresses, as if NAT_ADDR0 and
-    // NAT_ADDR1 had been rewritten after every packet here was received. A
-    // packet translated with the copy instead of its descriptor's address
-    // then fails.
-    nat_addr[0] = ~NAT_ADDR0;
-    nat_addr[1] = ~NAT_ADDR1;
     pair_inside = 2'($urandom_range(0, 3));
     dp_ref_init(seed, pair_inside, NAT_ADDR0, NAT_ADDR1);
     desc = '0;

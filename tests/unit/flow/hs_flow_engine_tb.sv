@@ -140,7 +140,6 @@ module hs_flow_engine_tb;
     d.ingress = port_t'(p.ingress);
     d.seq = port_seq[p.ingress];
     port_seq[p.ingress] = port_seq[p.ingress] + 8'd1;
-    d.handle = 12'($urandom);
     d.key.ip_a = swap ? p.dst_ip : p.src_ip;
     d.key.port_a = swap ? p.dst_port : p.src_port;
     d.key.ip_b = swap ? p.src_ip : p.dst_ip;
@@ -161,7 +160,7 @@ module hs_flow_engine_tb;
     d.flags.wscale_ok = 1'b0;
     d.flags.icmp_reply = p.icmp_reply;
     d.flags.inside_port = d.ingress[0] == config_flow.pair_inside[d.ingress[1]];
-    d.nat_addr = config_flow.nat_addr[d.ingress[1]];
+    d.nat_addr = config_flow.nat_addr;
     return d;
   endfunction
 

@@ -19,7 +19,7 @@ simulator, since Verilator has none), or when it checked nothing. Builds use ran
 | | `common/hs_async_fifo_tb.sv` | two widths on drifting unrelated clocks with random stalls: order, no loss or duplication, full and empty, a bit flipped in every stored word, double errors, pointer upsets, resets of both sides and of one side in mid-traffic, a write in the first cycle after reset |
 | | `common/hs_cfg_sync_tb.sv` | only whole source values reach the destination, delivery within 1 us, repair after two copies are upset, resets of either side |
 | `unit-guard` | `guard/hs_guard_tb.sv` | admissions six cycles after the query and all three rates of all four ports against the model, under random traffic and registers; Q9.8 updates, saturation at 511, the strict limit compare, throttle budgets and the ICMP limit by hand; every interval GUARD_CYCLES long and the configuration hold window in place; upsets of one copy |
-| `unit-datapath` | `datapath/hs_datapath_tb.sv` | hits, replies through aliases, stale aliases and every pass of a first packet against the model, translated with the descriptor's NAT address and inside flag while the configuration copy holds other addresses; TCP window, acknowledgement, scale, wrap, handshake, FIN, RST and restart edges by hand; packets at least 4 cycles apart |
+| `unit-datapath` | `datapath/hs_datapath_tb.sv` | hits, replies through aliases, stale aliases and every pass of a first packet against the model, translated with the descriptor's NAT address of the flow's pair and its inside flag, also for hits and replies that arrive on a port of the other pair; TCP window, acknowledgement, scale, wrap, handshake, FIN, RST and restart edges by hand; packets at least 4 cycles apart |
 | `unit-policy` | `policy/hs_policy_tb.sv` | prefix lengths 0 to 32, port range ends, ingress mask, protocol, lowest index across and within lanes; random rules and traffic from light to overload; full answers only with both batches full, engine 0 first; answers within three scans; rule writes between scans; read-back; single and double errors in the rule memories, single errors at one bit of two words of a rule |
 | | `policy/match_equiv.ys` (`unit-policy-proof`) | SAT proof that the carry-chain compare, with yosys's own CCU2C model, equals the plain match rule for every input |
 | `unit-regbus` | `bus/hs_counters_tb.sv` | events added to their counters; a level replacing its counter as it rises and falls, up to 32,256; a counter clear that empties event counters and leaves the level; a reset of the event domain alone that keeps it |
