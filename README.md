@@ -187,10 +187,6 @@ row. The main work left is area, then timing.
   cycle the MAC becomes ready can be passed over once. Neither changes the share over many frames.
 - No case aims a receive-side reset at the window in which a committed frame's descriptor is still
   being pushed. Out-of-context timing of the port and the crossbar was not run after their changes.
-- The descriptor carries the NAT address of its own pair only, so an outbound packet of a
-  translated flow that arrives on a port of the other pair is rewritten with the engine's current
-  copy of that flow's NAT address. The specification states this exception, and no case sends such
-  a packet.
 - The aging walk builds the reply key of an expiring translated flow from the engine's current
   NAT_ADDR. After a NAT_ADDR change it looks for older aliases under the new address, so their pair
   checks fail and both halves are deleted as a broken pair. Not covered by a case.
@@ -199,9 +195,14 @@ row. The main work left is area, then timing.
   NAT_ADDR rewritten and ports enabled again within one frame time could match a mix of the two
   addresses. Not tested.
 - The flow domain's triplicated copy of CONTROL bit 0 and PAIR_INSIDE drives nothing since the
-  engine takes both from the descriptor, but its flip-flops are kept.
-- The rebuild pass writes nothing back, while the specification says it scrubs single errors and
-  invalidates uncorrectable slots as the walk does.
+  engine takes both from the descriptor, but its flip-flops are kept. Its copy of NAT_ADDR now
+  feeds only the aging walk's reply key.
+- During the rebuild pass a slot with an error is read twice, without and then with the row lock,
+  so the channel's corrected and uncorrectable counters and the walk's RAM events count it twice.
+  Each such slot costs one more paced read, up to about 15 us under load, whose effect on the
+  pass's length was not measured. The reference model's end-of-pass rebuild scrubs any slot that
+  still holds an error, including an upset made behind the pass that the design leaves to the
+  walk. `rebuild_scrub` covers one channel with no traffic.
 - The rebuild pass reads only after 32 clk_flow cycles with no packet read in sight, or on the
   walk's slice credit. Its idle signal is a single flip-flop, so an upset can move one rebuild read.
   With WALK_CYCLES at its maximum there is no credit, and under unbroken load the pass waits for
@@ -240,7 +241,6 @@ row. The main work left is area, then timing.
   never seen to fail, since that register was already read whole.
 - A known-miss entry that passes is reported but does not fail the run. `flow/spec_clocks.py`
   pairs the specification's `rx_clk[p]` with the constraint file's `rgmii_rxc[p]` by a fixed map.
-- The Murphi models were not run again after the guard was put before the policy.
 
 ## Layout
 
