@@ -1,7 +1,9 @@
 # horseshoe-fw top-level make
 
 BUILD ?= build
-JOBS ?= 6
+# Simulation steps and testbench cases run at once. Twelve leaves the rest of a 15-core machine to
+# synthesis and to the steps still running when the cases start.
+JOBS ?= 12
 export BUILD
 
 PACKAGES := rtl/common/hs_pkg.sv rtl/common/hs_ecc_pkg.sv \
@@ -45,10 +47,15 @@ test-short-ci: tb
 
 # Synthesis and packing run beside the simulations, since neither needs the other. Their output is
 # kept in its own log and shown after the simulations end, and either part failing fails the run.
+# The simulation steps also run side by side. Each step's output is printed in one piece when it
+# ends, and -k lets every step finish, so one failure fails the run without hiding the others. The
+# reference model is built first because several steps link it from sub-makes of their own, and the
+# top-level testbench is named first because its build and cases take longest.
 test:
 	@mkdir -p $(BUILD)
 	@$(MAKE) --no-print-directory test-fpga > $(BUILD)/test-fpga.log 2>&1 & fpga=$$!; \
-	  $(MAKE) --no-print-directory test-sim; sim=$$?; \
+	  $(MAKE) --no-print-directory -j$(JOBS) ref \
+	    && $(MAKE) --no-print-directory -k -j$(JOBS) --output-sync=recurse test-short-ci test-sim; sim=$$?; \
 	  wait $$fpga; fpga=$$?; \
 	  echo "== synthesis, packing and flow checks"; cat $(BUILD)/test-fpga.log; \
 	  [ $$sim -eq 0 ] || echo "simulation checks failed"; [ $$fpga -eq 0 ] || echo "synthesis and flow checks failed"; \

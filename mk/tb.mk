@@ -1,7 +1,7 @@
 # Top-level testbench: Verilator build and case runs, Icarus four-state reset check
 
 TB_BUILD := $(BUILD)/tb
-TB_JOBS ?= 2
+TB_JOBS ?= 6
 TB_CASE_TIMEOUT ?= 900
 
 TB_MODELS := tests/tb/hs_tb_pkg.sv tests/tb/hs_tb_board.sv tests/tb/hs_tb_rgmii_phy.sv \
@@ -10,7 +10,10 @@ TB_CELLS := $(sort $(wildcard tests/tb/ecp5/*.sv))
 TB_SOURCES := $(RTL) $(TB_EXTRA) model/ref/hs_ref_dpi.sv $(TB_MODELS) $(TB_CELLS) tests/tb/hs_tb_top.sv
 TB_INCLUDES := tests/tb/hs_tb_env.svh tests/tb/hs_tb_probes.svh $(sort $(wildcard tests/cases/*.svh))
 TB_MODEL_CC := model/ref/hs_ref_dpi.cc model/ref/hs_ref_model.cc model/ref/hs_ref_format.cc
-TB_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(TB_JOBS) -Wno-fatal -Wno-lint \
+# The testbench's initial block, with every case inlined, is one C++ file that alone takes about
+# three minutes to compile. Sixteen groups keep it in a group of its own, so the rest of the model
+# compiles beside it rather than after it.
+TB_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(TB_JOBS) --output-groups 16 -Wno-fatal -Wno-lint \
   -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1"
 
 TB_SELFTEST := $(TB_MODELS) tests/tb/selftest/hs_tb_spi_responder.sv tests/tb/selftest/hs_tb_selftest.sv

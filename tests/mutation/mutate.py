@@ -175,7 +175,7 @@ def run(args):
         work = tempfile.mkdtemp(prefix="mutant%s_" % row["id"], dir=args.scratch)
         shutil.rmtree(work)
         shutil.copytree(repository, work, symlinks=True,
-                        ignore=shutil.ignore_patterns(".git", "build"))
+                        ignore=shutil.ignore_patterns(".git", "build", "__pycache__"))
         try:
             state = apply_row(work, row)
             if state == "gone":
