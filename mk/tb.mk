@@ -12,9 +12,11 @@ TB_INCLUDES := tests/tb/hs_tb_env.svh tests/tb/hs_tb_probes.svh $(sort $(wildcar
 TB_MODEL_CC := model/ref/hs_ref_dpi.cc model/ref/hs_ref_model.cc model/ref/hs_ref_format.cc
 # The testbench's initial block, with every case inlined, is one C++ file that alone takes about
 # three minutes to compile. Sixteen groups keep it in a group of its own, so the rest of the model
-# compiles beside it rather than after it.
+# compiles beside it rather than after it. Under a make with a jobserver Verilator drops its own -j
+# and waits for free job slots, so -j is passed to its make as well to give this build, the longest
+# step of make test, its own TB_JOBS.
 TB_VERILATOR := verilator --binary --timing --timescale 1ns/1fs -j $(TB_JOBS) --output-groups 16 -Wno-fatal -Wno-lint \
-  -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1"
+  -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -MAKEFLAGS "-j $(TB_JOBS) OPT_FAST=-O1 OPT_SLOW=-O1"
 
 TB_SELFTEST := $(TB_MODELS) tests/tb/selftest/hs_tb_spi_responder.sv tests/tb/selftest/hs_tb_selftest.sv
 
