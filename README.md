@@ -18,9 +18,12 @@ make test
 
 `.ci/run` installs the Debian packages it uses and runs this command with an empty HOME. It
 needs the tools of the `chip` machine image on PATH (yosys 0.69 with read_slang, nextpnr-ecp5
-0.11, ecppack, Verilator 5.046, Icarus Verilog 13). `make test` runs the simulation steps below in
-order, and synthesis with packing and the flow checks beside them in a second make whose output is
-printed at the end:
+0.11, ecppack, Verilator 5.046, Icarus Verilog 13). `make test` builds the reference model, then
+runs the simulation steps below side by side (`JOBS`, default 12, sets how many steps and how many
+top-level cases run at once, and each step's output is printed in one piece when it ends), and
+synthesis with packing and the flow checks beside them in a second make whose output is printed at
+the end. Every step runs to its end, and any failing step fails the run. On a machine shared with
+other work, `JOBS=3 TB_JOBS=3` keeps the load down:
 
 | Step | Target | What it checks |
 |---|---|---|
@@ -41,12 +44,12 @@ Longer runs are make targets outside CI: `make model` (Murphi protocol models), 
 
 ## Status
 
-Figures below come from commit 50953b3 (the run of `make test` after the mends of the
-configuration snapshots, counters, guard order, rebuild pace, SDRAM and receive-side resets, the
-RGMII receive delays and the hardened checks, 38 minutes on a machine shared with other runs)
-unless a row names another record or commit. Unit timing figures come from the out-of-context runs
+Figures below come from commit 29fbf5e (the run of `make test` after the descriptor took both
+pairs' NAT addresses, the rebuild pass took its scrub and the simulation steps were run side by
+side, 19.5 minutes on a machine shared with other runs) unless a row names another record or
+commit. Unit timing figures come from the out-of-context runs
 recorded in `runs/`. The design is complete as RTL and runs end to end under the self-checking
-testbench, but after three rounds of area work it still needs 129.9% of the device's LUT sites, so
+testbench, but after three rounds of area work it still needs 130.2% of the device's LUT sites, so
 the whole design has not been placed and no clock has a routed figure. Fitting the device is the
 target that three rounds have now missed; its best figure and what limits it are in the first open
 row. The main work left is area, then timing.
@@ -56,14 +59,14 @@ row. The main work left is area, then timing.
 | Item | Result | Where |
 |---|---|---|
 | Specification, interface, review table | committed, 51 review rows | `doc/` |
-| Murphi models of the flow engine's ordering protocol | both pass at 9b36247 (message model 879,565 states in 38 s, pipeline model 3,373,506 states in 161 s, the one-row cut 945,118 in 52 s), seven planted faults caught | `runs/murphi.md` |
+| Murphi models of the flow engine's ordering protocol | both pass at 732b6f3, after the guard was put before the policy, with the state counts of 9b36247 (message model 879,565 states in 37 s, pipeline model 3,373,506 states in 180 s, the one-row cut 945,118 in 58 s), seven planted faults caught | `runs/murphi.md` |
 | Bank scheduler cycle model, three mixes at 64-byte frames | bus use 58.3%, 63.2% and 47.7% against 70% usable | `runs/scheduler.md` |
-| Reference model and its tests | 5,598 checks pass, 339,023 format and stress checks pass | `make reftest`, `make ref-check` |
+| Reference model and its tests | 5,607 checks pass, 339,024 format and stress checks pass | `make reftest`, `make ref-check` |
 | Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy and its compare proof, register bus, counter block, port verdict path, descriptor crossing and transmit side, SDRAM channel with the intake reset alignment check). 49 planted faults were caught by `make unit-selftest` at 9b36247; the two added since (transmit side, counter block) were each run alone and caught, and `make unit-selftest` was not run as a whole | `make unit unit-sdram unit-selftest` |
-| Top-level testbench, CI set | all 33 cases pass, among them frames at the 12-byte gap after short frames, runts and other dropped frames, two ports sharing one overloaded egress, rule operations across flow and bus domain resets, MAC, NAT address and inside-port changes in traffic, a flow reset at full load with rows shared by busy flows, the counter events, a sys reset just after a walk ACTIVATE, RXC starting after the board reset, and answered ARP requests beside reorder scrubs | `make test-short-ci`, `runs/config_change_cases.md`, `runs/engine_fault_cases.md`, `runs/integration_config_and_resets.md` |
-| Flow engine cases in CI | all 11 pass, the two undo cases among them now that the model deletes as the engine does, and cases for NAT settings behind waiting packets, reserved entries, the rebuild pass beside packets, the guard before the policy and NAT_EMPTY counted during the rebuild | `make unit-flow-cases`, `runs/flow_defect_cases.md`, `runs/walk_rebuild_pace.md`, `runs/counter_events.md` |
-| Whole-design synthesis | 105,820 LUT sites over the units, 971 triplicated registers (7,111 bits), each copy in flip-flops of its own | `make synth`, `runs/pnr.md` |
-| Flip-flops and block RAMs | 62,746 of 83,640 flip-flops (75.0%) and 204 of 208 block RAMs after packing | `make pack` |
+| Top-level testbench, CI set | all 35 cases pass, among them frames at the 12-byte gap after short frames, runts and other dropped frames, two ports sharing one overloaded egress, rule operations across flow and bus domain resets, MAC, NAT address and inside-port changes in traffic, a flow reset at full load with rows shared by busy flows, the counter events, a sys reset just after a walk ACTIVATE, RXC starting after the board reset, answered ARP requests beside reorder scrubs, a packet of a translated flow arriving on the other pair while NAT_ADDR changes, and the rebuild pass scrubbing a record and invalidating a slot | `make test-short-ci`, `runs/config_change_cases.md`, `runs/engine_fault_cases.md`, `runs/integration_config_and_resets.md`, `runs/cross_pair_nat.md`, `runs/rebuild_scrub.md` |
+| Flow engine cases in CI | all 12 pass, the two undo cases among them now that the model deletes as the engine does, and cases for NAT settings behind waiting packets, reserved entries, the rebuild pass beside packets and its scrub under the row lock, the guard before the policy and NAT_EMPTY counted during the rebuild | `make unit-flow-cases`, `runs/flow_defect_cases.md`, `runs/walk_rebuild_pace.md`, `runs/counter_events.md` |
+| Whole-design synthesis | 106,129 LUT sites over the units, 971 triplicated registers (7,115 bits), each copy in flip-flops of its own | `make synth`, `runs/pnr.md` |
+| Flip-flops and block RAMs | 63,062 of 83,640 flip-flops (75.4%) and 204 of 208 block RAMs after packing | `make pack` |
 | Pin plan | 191 ports on their planned balls, banks and I/O standards checked, 10 clocks at the specification's frequencies, every RGMII receive pin through a DELAYG into its IDDRX1F | `make pins`, `doc/interface.rst` |
 | Planted bugs | 5 of 5 caught (pin standard, SECDED loop bound, ACK edge, pin location, clock frequency) | `make mutation` |
 | Four-state reset check | passes at commit e4d0282, after three RAMs that are read before they are written (the NAT pool bitmap, the arbiter's lock key RAM and the receive rings) were given the zero start the device gives them. The check covers idle pins only: no SPI traffic, no frames, and it ends before the SDRAM power-up wait | `make test-four-state` (42 minutes, most of it the Icarus compile), `runs/four_state.md` |
@@ -72,7 +75,7 @@ row. The main work left is area, then timing.
 
 | Item | State | Limited by |
 |---|---|---|
-| Fit on the LFE5U-85F | packed 108,614 TRELLIS_COMB (129.9%; 129.0% at 9b36247, 128.8% at e4d0282, 165.4% before the third area round, 221% before the first), missed by three area rounds | each flow arbiter is 21,413 to 21,516 LUT sites at 50953b3 (plan 5,000), mostly its 32 context state machines, lock table and in-progress list with their voters, SECDED codecs and staging registers; the policy is 15,002 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle at half a carry cell a bit; a port is 5,056 to 5,075 (plan 4,000); the register bus 5,874 (plan 4,500), of which the triplicated configuration copies were 3,738 flip-flops and 1,246 voters at 9b36247. A stand-in probe shows that a design at 75% of the LUT sites routes without the floorplan but not in a working day with it, so the target for routing is well under 75%. Per-unit figures are in `runs/pnr.md` |
+| Fit on the LFE5U-85F | packed 108,924 TRELLIS_COMB (130.2%; 129.9% at 50953b3, 129.0% at 9b36247, 128.8% at e4d0282, 165.4% before the third area round, 221% before the first), missed by three area rounds | each flow arbiter is 21,584 to 21,697 LUT sites at 29fbf5e (plan 5,000), mostly its 32 context state machines, lock table and in-progress list with their voters, SECDED codecs and staging registers; the policy is 14,995 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle at half a carry cell a bit; a port is 5,057 to 5,072 (plan 4,000); the register bus 5,879 (plan 4,500), of which the triplicated configuration copies were 3,738 flip-flops and 1,246 voters at 9b36247. A stand-in probe shows that a design at 75% of the LUT sites routes without the floorplan but not in a working day with it, so the target for routing is well under 75%. Per-unit figures are in `runs/pnr.md` |
 | Place and route, every clock, seeds | not run on the whole design, which does not fit. A probe at 66f9e5a with stand-in arbiters and policy (75%) went through `make pnr` with the floorplan in 4 hours: clk_sys 64.1 MHz, clk_flow 50.1 MHz, the receive clocks 81.3 to 94.5 MHz, clk_bus 51.1 MHz (meets 50), every copy in its region. Without the floorplan it routed in 43 minutes at 68.2, 53.0, 95.7 to 99.7 and 51.1 MHz. Routing is about three quarters of each worst path | `runs/pnr.md` |
 | Floorplan of the triplicated copies | the script places every copy itself in bands two tiles wide, fixed. On the 75% probe the static placer finished in 10 minutes and `flow/check_regions.py` passed on the routed result, but the floorplan added 45% of wire and made routing eight times longer; router2 diverged. The flow arbiter's triplicated RAM copies are not placed in regions at all | `runs/pnr.md`, `runs/floorplan.md` |
 | Unit timing alone (target a third over the clock) | datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 143.1 and 143.5 MHz against 165, clk_flow 135.9 and 134.6 against 120 (seeds 1 and 2, after the reset mends); policy placement estimates 52.6 to 54.0 MHz; aging walk 59.3 to 60.7 MHz (seeds 1 to 3, after the rebuild pace) and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before the third area round, not timed since; ports not timed after the transmit snapshot, descriptor and receive delay changes | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
@@ -81,7 +84,7 @@ row. The main work left is area, then timing.
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
 | RGMII timing budget | transmit closes with 0.4 ns setup and 0.2 ns hold at the PHY; receive setup closes with at least 0.62 ns, receive hold only for an RXC insertion delay up to 1.68 ns against an assumed 1.0 to 3.0 ns, after the DELAYG in SCLK_CENTERED. Every figure but the IDDRX1F's and the 39 taps is assumed | the PHY's and the grade 8 data sheet's figures for a centred receive interface, which were not found; nextpnr gives no I/O timing. Interface, "RGMII timing", `runs/check_hardening.md` |
-| CI time | 31 minutes for `.ci/run` on a clean checkout of 0405066 on an otherwise idle machine, 38 minutes for `make test` at 50953b3 on a machine shared with other runs (16 minutes at 9b36247 with 22 CI cases), against the 20 aimed at. The 33 top-level cases take 42 to 122 s each, six at a time | each case brings the design up through 1 ms of RXC hold and the table's power-up |
+| CI time | 19.5 minutes for `make test` at 29fbf5e on a machine shared with other runs (load up to 23), with the simulation steps side by side and 12 top-level cases at once; 31 minutes for `.ci/run` on a clean checkout of 0405066 before that change. The 35 top-level cases take 40 to 240 s each under that load | the top-level testbench build (about 5 minutes), whose cases are inlined into one initial block, and each case's bring-up through 1 ms of RXC hold and the table's power-up. `runs/ci_time.md` |
 | Four-state reset check after the reset mends | not run to its end on 50953b3 or its branches: the Icarus compile was stopped after 80 and 29 minutes on the loaded machine | machine time |
 | Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report of the real design; none exists yet | fit |
 | Fallback image and flash layout | specified, not built | |

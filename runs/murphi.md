@@ -72,7 +72,7 @@ The seven planted faults are caught as before.
 A first packet now waits for its flood guard's answer before the policy request. The wait happens
 while the packet holds its row lock, which the models already treat as a policy step of any length
 (the message model's policy state and the pipeline model's stall), so neither model changed. They
-were run again at commit a76faf4 with `make model` (rumur v2025.02.02, 4 threads, the machine
+were run again at commit 732b6f3 with `make model` (rumur v2025.02.02, 4 threads, the machine
 loaded by other runs) to show that nothing else had drifted:
 
 | Model | States | Rules fired | Time | Verdict |
