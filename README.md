@@ -62,7 +62,7 @@ row. The main work left is area, then timing.
 | Murphi models of the flow engine's ordering protocol | both pass at 732b6f3, after the guard was put before the policy, with the state counts of 9b36247 (message model 879,565 states in 37 s, pipeline model 3,373,506 states in 180 s, the one-row cut 945,118 in 58 s), seven planted faults caught | `runs/murphi.md` |
 | Bank scheduler cycle model, three mixes at 64-byte frames | bus use 58.3%, 63.2% and 47.7% against 70% usable | `runs/scheduler.md` |
 | Reference model and its tests | 5,607 checks pass, 339,024 format and stress checks pass | `make reftest`, `make ref-check` |
-| Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy and its compare proof, register bus, counter block, port verdict path, descriptor crossing and transmit side, SDRAM channel with the intake reset alignment check). 49 planted faults were caught by `make unit-selftest` at 9b36247; the two added since (transmit side, counter block) were each run alone and caught, and `make unit-selftest` was not run as a whole | `make unit unit-sdram unit-selftest` |
+| Unit testbenches | all pass (SECDED, TMR, synchronizers, FIFO, configuration, pointer link, guards, datapath, policy and its compare proof, register bus, counter block, port verdict path, descriptor crossing and transmit side, SDRAM channel with the intake reset alignment check). All 54 planted faults were caught by `make unit-selftest` run as a whole at 732b6f3 and again at 3aa72e7 (the RTL and testbenches of 29fbf5e), 30 and 39 minutes on the shared machine | `make unit unit-sdram unit-selftest` |
 | Top-level testbench, CI set | all 35 cases pass, among them frames at the 12-byte gap after short frames, runts and other dropped frames, two ports sharing one overloaded egress, rule operations across flow and bus domain resets, MAC, NAT address and inside-port changes in traffic, a flow reset at full load with rows shared by busy flows, the counter events, a sys reset just after a walk ACTIVATE, RXC starting after the board reset, answered ARP requests beside reorder scrubs, a packet of a translated flow arriving on the other pair while NAT_ADDR changes, and the rebuild pass scrubbing a record and invalidating a slot | `make test-short-ci`, `runs/config_change_cases.md`, `runs/engine_fault_cases.md`, `runs/integration_config_and_resets.md`, `runs/cross_pair_nat.md`, `runs/rebuild_scrub.md` |
 | Flow engine cases in CI | all 12 pass, the two undo cases among them now that the model deletes as the engine does, and cases for NAT settings behind waiting packets, reserved entries, the rebuild pass beside packets and its scrub under the row lock, the guard before the policy and NAT_EMPTY counted during the rebuild | `make unit-flow-cases`, `runs/flow_defect_cases.md`, `runs/walk_rebuild_pace.md`, `runs/counter_events.md` |
 | Whole-design synthesis | 106,129 LUT sites over the units, 971 triplicated registers (7,115 bits), each copy in flip-flops of its own | `make synth`, `runs/pnr.md` |
