@@ -84,3 +84,27 @@ cfg, link, guard, datapath, policy, regbus, verdict, descriptor) with no failure
   arbiter's `lock_key_entry` does go unknown at 6.7 us, when the key port is addressed by the
   lock entry's holder, which is still unknown. It is only compared in the second lock stage and
   did not spread in that run, but it was not followed further.
+
+## After the SDRAM reset mends
+
+`make test-four-state` failed at 732b6f3 (70 minutes, most of it the Icarus compile on a loaded
+machine): SDRAM channels A and B and the alarm were unknown in all 10,000 samples, and eight
+scheduler assertions fired on unknown conditions at 148 and 156 ns. The SDRAM reset mends had
+made the channel's clk_sys side take its resets through a synchronizer with no reset of its own
+(`reset_edges`). In simulation that synchronizer is unknown until its second clock edge, and so
+is the scheduler's reset. The unknown reached the init group, which only configuration clears, so
+it never left, and the pins stayed unknown. In the device the synchronizer starts at zero after
+configuration, which asserts the reset, so the design was sound and the model of its start was
+not.
+
+`hs_sync` takes a `CONFIG_START` parameter that gives its flip-flops an initial zero, and only
+`reset_edges` sets it. yosys turns it into the flip-flops' init value, which is zero anyway, so
+the netlist does not change. Every other synchronizer has a reset and no initial value, so the
+check still sees an unknown in any of them.
+
+| Run | Result |
+|---|---|
+| 732b6f3 | FAIL four_state: 10,000 samples with unknown outputs, the last at 26.000 us (SDRAM A, SDRAM B, alarm) |
+| c35266c (732b6f3 with the synchronizer start) | PASS four_state, no assertion fired, 109 minutes |
+
+The check still covers idle pins only, as above.
