@@ -1,7 +1,8 @@
 # Unit testbench of the flow engine, judged by the reference model
 
 UNIT_FLOW_DIR := $(BUILD)/unit_flow
-UNIT_FLOW_TIMEOUT ?= 1800
+# a whole run of every case takes about an hour on a shared machine
+UNIT_FLOW_TIMEOUT ?= 7200
 UNIT_FLOW_SEED ?= 1
 UNIT_FLOW_ARGS = +verilator+rand+reset+2 +verilator+seed+$(UNIT_FLOW_SEED)
 UNIT_FLOW_RTL := rtl/common/hs_pkg.sv rtl/common/hs_ecc_pkg.sv rtl/bus/hs_bus_pkg.sv \
