@@ -99,3 +99,16 @@ the lookup row was not run here. The context-table cases touch two of the seven 
 double error is injected only in check bits, so data used as read after a double data error is
 not checked. Nothing here covers a chained packet behind an undo step beyond
 `alias_full_chained_packet`, which already fails.
+
+## A whole run
+
+With its time-out raised, `make unit-flow` with seed 1 ran to its end at 732b6f3 in 56 minutes on
+the shared machine, where the 1,800 s limit had always stopped it before:
+
+    FAIL line_rate_both_directions: 160 packets offered every 12 cycles took 3265 cycles to accept
+    FAIL row_fairness_chain: 32 writes of A between B's acceptance and B's write, 29 packets of A were ahead
+    FAIL walk_give_up_limit: no slice of row 30 was given up although packets for the row arrived during its reads (give-up events 32)
+    unit flow: 5656 passed, 3 failed (exit 1)
+
+The three failures are the ones seen at da6a29b. The undo step's delete, which also failed there,
+now agrees with the model. `make unit-flow-selftest` was not run.
