@@ -80,8 +80,8 @@ row. The main work left is area, then timing.
 | Place and route, every clock, seeds | not run on the whole design, which does not fit. A probe at 66f9e5a with stand-in arbiters and policy (75%) went through `make pnr` with the floorplan in 4 hours: clk_sys 64.1 MHz, clk_flow 50.1 MHz, the receive clocks 81.3 to 94.5 MHz, clk_bus 51.1 MHz (meets 50), every copy in its region. Without the floorplan it routed in 43 minutes at 68.2, 53.0, 95.7 to 99.7 and 51.1 MHz. Routing is about three quarters of each worst path | `runs/pnr.md` |
 | Floorplan of the triplicated copies | the script places every copy itself in bands two tiles wide, fixed. On the 75% probe the static placer finished in 10 minutes and `flow/check_regions.py` passed on the routed result, but the floorplan added 45% of wire and made routing eight times longer; router2 diverged. The flow arbiter's triplicated RAM copies are not placed in regions at all | `runs/pnr.md`, `runs/floorplan.md` |
 | Unit timing alone (target a third over the clock) | datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 143.1 and 143.5 MHz against 165, clk_flow 135.9 and 134.6 against 120 (seeds 1 and 2, after the reset mends); policy placement estimates 52.6 to 54.0 MHz; aging walk 59.3 to 60.7 MHz (seeds 1 to 3, after the rebuild pace) and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before the third area round, not timed since; ports not timed after the transmit snapshot, descriptor and receive delay changes | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
-| Flow engine unit testbench | run to its end with seed 1 at 732b6f3 in 56 minutes: 5,656 checks passed and 3 failed. One flow offered every 12 cycles is accepted every 20.4 cycles (160 packets in 3,265 cycles), the walk gives no slice of row 30 up although packets for the row arrive during its reads, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
-| Flow engine run on the latest design | a run at 3aa72e7 (the RTL and testbenches of 29fbf5e) is under way, and `make unit-flow-selftest` was not run after the new expectations were added | machine time |
+| Flow engine unit testbench | run to its end with seed 1 at 3aa72e7 (the RTL and testbenches of 29fbf5e) in 67 minutes: 5,689 checks passed and 3 failed, the same three as at 732b6f3 (5,656 passed). One flow offered every 12 cycles is accepted every 20.4 cycles (160 packets in 3,265 cycles), the walk gives no slice of row 30 up although packets for the row arrive during its reads, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
+| Flow engine testbench's planted faults | `make unit-flow-selftest` was not run after the new expectations were added; each planted fault reruns the whole testbench, about an hour | machine time |
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
 | RGMII timing budget | transmit closes with 0.4 ns setup and 0.2 ns hold at the PHY; receive setup closes with at least 0.62 ns, receive hold only for an RXC insertion delay up to 1.68 ns against an assumed 1.0 to 3.0 ns, after the DELAYG in SCLK_CENTERED. Every figure but the IDDRX1F's and the 39 taps is assumed | the PHY's and the grade 8 data sheet's figures for a centred receive interface, which were not found; nextpnr gives no I/O timing. Interface, "RGMII timing", `runs/check_hardening.md` |
