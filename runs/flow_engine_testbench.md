@@ -111,6 +111,5 @@ the shared machine, where the 1,800 s limit had always stopped it before:
     unit flow: 5656 passed, 3 failed (exit 1)
 
 At 3aa72e7, with the rebuild pass's locked slices and the descriptor's second NAT address, the
-same run took 67 minutes and gave 5,689 passed and the same 3 failed, the new checks being those
-of `rebuild_scrub_under_lock`. The three failures are the ones seen at da6a29b. The undo step's delete, which also failed there,
+same run took 67 minutes and gave 5,689 passed and the same 3 failed. The three failures are the ones seen at da6a29b. The undo step's delete, which also failed there,
 now agrees with the model. `make unit-flow-selftest` was not run.
