@@ -13,7 +13,7 @@ FPGA_FLOORPLAN ?= flow/floorplan.py
 FPGA_CLOCKS  := clk_sys clk_flow clk_bus $(foreach p,0 1 2 3,'rgmii_rxc[$(p)]|event_clk[$(p)]')
 export FPGA_BUILD
 
-.PHONY: synth synth-units pack pnr bit fpga-checks FORCE
+.PHONY: synth synth-units unit-timing pack pnr bit fpga-checks FORCE
 
 # A stamp holds the hash of a step's inputs and tool version, and is
 # rewritten only when that hash changes, so a step reruns on new content
@@ -51,11 +51,30 @@ synth-units:
 	@mkdir -p $(FPGA_BUILD)/units
 	yosys -q -l $(FPGA_BUILD)/elab.log -c flow/synth_elab.tcl
 	awk '/^module /{name=substr($$2,2)} /^end$$/{if (name ~ /\$$hs_top\./) print name}' $(FPGA_BUILD)/elab.il \
-	  | grep -E '$(UNITS)' > $(FPGA_BUILD)/units/selected.txt
+	  | grep -E '$(UNITS)' > $(FPGA_BUILD)/units/selected.txt || { echo "synth-units: no unit matches $(UNITS)"; exit 1; }
 	rm -f $(FPGA_BUILD)/units/*.stat
 	xargs -a $(FPGA_BUILD)/units/selected.txt -d '\n' -P $(FPGA_JOBS) -I{} \
 	  env FPGA_UNIT={} yosys -q -l $(FPGA_BUILD)/units/{}.log -c flow/synth_unit.tcl
 	python3 flow/unit_table.py $(FPGA_BUILD)/units
+
+# The same units placed and routed alone, once for each seed, for example
+#   make unit-timing UNITS='ports\[0\]|engines\[0\]\.engine\.walk' SEEDS="1 2"
+# Each clock is asked a third above its system frequency. A missed target is shown in the table and
+# does not fail the target, while a failed run, a missing report or a clock absent from it does.
+# Three runs go at a time by default, to leave the shared machine to other jobs.
+SEEDS ?= 1
+UNIT_TIMING_JOBS ?= 3
+UNIT_TIMING_TIMEOUT ?= 3600
+UNIT_TIMING_CLOCKS := clk_sys=165 rgmii_rxc=165 clk_flow=120 clk_bus=66.7
+
+unit-timing: synth-units
+	rm -rf $(FPGA_BUILD)/unit_timing && mkdir -p $(FPGA_BUILD)/unit_timing
+	xargs -a $(FPGA_BUILD)/units/selected.txt -d '\n' -P $(FPGA_JOBS) -I{} \
+	  env FPGA_UNIT={} yosys -q -l $(FPGA_BUILD)/unit_timing/{}.log -c flow/unit_timing.tcl
+	python3 flow/unit_timing.py $(FPGA_BUILD)/unit_timing --units $(FPGA_BUILD)/units/selected.txt \
+	  --elaboration $(FPGA_BUILD)/elab.il \
+	  --seeds $(SEEDS) --clocks $(UNIT_TIMING_CLOCKS) --jobs $(UNIT_TIMING_JOBS) --timeout $(UNIT_TIMING_TIMEOUT) \
+	  > $(FPGA_BUILD)/unit_timing/table.txt; status=$$?; cat $(FPGA_BUILD)/unit_timing/table.txt; exit $$status
 
 synth: $(FPGA_BUILD)/hs_top.json
 	@python3 flow/unit_table.py $(FPGA_BUILD)/units --glue $(FPGA_BUILD)/glue.stat
