@@ -40,15 +40,16 @@ other work, `JOBS=3 TB_JOBS=3` keeps the load down:
 
 Longer runs are make targets outside CI: `make model` (Murphi protocol models), `make sched`
 (bank scheduler cycle model), `make test-long`, `make test-four-state`, `make unit-flow`,
-`make synth`, `make pack`, `make pnr` (whole-design place and route), `make bit`.
+`make synth`, `make pack`, `make unit-timing` (chosen units placed and routed out of context, see
+`mk/fpga.mk`), `make pnr` (whole-design place and route), `make bit`.
 
 ## Status
 
 Figures below come from commit 29fbf5e (the run of `make test` after the descriptor took both
 pairs' NAT addresses, the rebuild pass took its scrub and the simulation steps were run side by
 side, 19.5 minutes on a machine shared with other runs) unless a row names another record or
-commit. Unit timing figures come from the out-of-context runs
-recorded in `runs/`. The design is complete as RTL and runs end to end under the self-checking
+commit. Unit timing figures come from the out-of-context runs recorded in `runs/`, the latest
+from `make unit-timing`. The design is complete as RTL and runs end to end under the self-checking
 testbench, but after three rounds of area work it still needs 130.2% of the device's LUT sites, so
 the whole design has not been placed and no clock has a routed figure. Fitting the device is the
 target that three rounds have now missed; its best figure and what limits it are in the first open
@@ -79,7 +80,7 @@ row. The main work left is area, then timing.
 | Fit on the LFE5U-85F | packed 108,924 TRELLIS_COMB (130.2%; 129.9% at 50953b3, 129.0% at 9b36247, 128.8% at e4d0282, 165.4% before the third area round, 221% before the first), missed by three area rounds | each flow arbiter is 21,584 to 21,697 LUT sites at 29fbf5e (plan 5,000), mostly its 32 context state machines, lock table and in-progress list with their voters, SECDED codecs and staging registers; the policy is 14,995 (plan 5,200) because eight lanes compare every rule with eight packets, 64 compares a cycle at half a carry cell a bit; a port is 5,057 to 5,072 (plan 4,000); the register bus 5,879 (plan 4,500), of which the triplicated configuration copies were 3,738 flip-flops and 1,246 voters at 9b36247. A stand-in probe shows that a design at 75% of the LUT sites routes without the floorplan but not in a working day with it, so the target for routing is well under 75%. Per-unit figures are in `runs/pnr.md` |
 | Place and route, every clock, seeds | not run on the whole design, which does not fit. A probe at 66f9e5a with stand-in arbiters and policy (75%) went through `make pnr` with the floorplan in 4 hours: clk_sys 64.1 MHz, clk_flow 50.1 MHz, the receive clocks 81.3 to 94.5 MHz, clk_bus 51.1 MHz (meets 50), every copy in its region. Without the floorplan it routed in 43 minutes at 68.2, 53.0, 95.7 to 99.7 and 51.1 MHz. Routing is about three quarters of each worst path | `runs/pnr.md` |
 | Floorplan of the triplicated copies | the script places every copy itself in bands two tiles wide, fixed. On the 75% probe the static placer finished in 10 minutes and `flow/check_regions.py` passed on the routed result, but the floorplan added 45% of wire and made routing eight times longer; router2 diverged. The flow arbiter's triplicated RAM copies are not placed in regions at all | `runs/pnr.md`, `runs/floorplan.md` |
-| Unit timing alone (target a third over the clock) | datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 143.1 and 143.5 MHz against 165, clk_flow 135.9 and 134.6 against 120 (seeds 1 and 2, after the reset mends); policy placement estimates 52.6 to 54.0 MHz; aging walk 59.3 to 60.7 MHz (seeds 1 to 3, after the rebuild pace) and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before the third area round, not timed since; ports not timed after the transmit snapshot, descriptor and receive delay changes | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
+| Unit timing alone (target a third over the clock) | at 29fbf5e from `make unit-timing` (seeds 1 and 2, the port also 3): port rgmii_rxc 117.0 to 129.4, clk_sys 120.4 to 123.0 and clk_flow 120.7 to 125.9 MHz against 165, 165 and 120, one port seed not converging in the placer; aging walk 52.1 to 52.3 MHz and SDRAM channel clk_sys 122.1 to 125.0 against 165, clk_flow 135.9 to 139.3 against 120; flow datapath 122.5 to 125.3, which meets 120 (`runs/unit_timing.md`). Earlier scratch-script runs: datapath 122 MHz and guards 127 to 128 MHz meet 120 MHz; port clk_sys 125 to 136, rgmii_rxc 119 to 129 and clk_flow 128 to 131 MHz (seeds 1 and 3) against 165, 165 and 120; SDRAM channel clk_sys 143.1 and 143.5 MHz against 165, clk_flow 135.9 and 134.6 against 120 (seeds 1 and 2, after the reset mends); policy placement estimates 52.6 to 54.0 MHz; aging walk 59.3 to 60.7 MHz (seeds 1 to 3, after the rebuild pace) and NAT pool 74.9 MHz alone against 120; the arbiter 27.6 MHz alone before the third area round, not timed since | voted state fanning out to wide logic, routing 60% to 80% of each path; records in `runs/` |
 | Flow engine unit testbench | run to its end with seed 1 at 3aa72e7 (the RTL and testbenches of 29fbf5e) in 67 minutes: 5,689 checks passed and 3 failed, the same three as at 732b6f3 (5,656 passed). One flow offered every 12 cycles is accepted every 20.4 cycles (160 packets in 3,265 cycles), the walk gives no slice of row 30 up although packets for the row arrive during its reads, and in row_fairness_chain 29 packets of one flow overtake a waiting second flow. A run is repeatable for its seed (`UNIT_FLOW_SEED`, default 1) | `make unit-flow`, `runs/flow_engine_testbench.md` |
 | Flow engine testbench's planted faults | `make unit-flow-selftest` was not run after the new expectations were added; each planted fault reruns the whole testbench, about an hour | machine time |
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
@@ -189,7 +190,7 @@ row. The main work left is area, then timing.
   port go first once, and the crossbar's pick is one cycle old, so a port that starts asking in the
   cycle the MAC becomes ready can be passed over once. Neither changes the share over many frames.
 - No case aims a receive-side reset at the window in which a committed frame's descriptor is still
-  being pushed. Out-of-context timing of the port and the crossbar was not run after their changes.
+  being pushed. Out-of-context timing of the crossbar was not run after its changes.
 - The aging walk builds the reply key of an expiring translated flow from the engine's current
   NAT_ADDR. After a NAT_ADDR change it looks for older aliases under the new address, so their pair
   checks fail and both halves are deleted as a broken pair. Not covered by a case.
