@@ -71,7 +71,7 @@ row. The main work left is area, then timing.
 | Pin plan | 191 ports on their planned balls, banks and I/O standards checked, 10 clocks at the specification's frequencies, every RGMII receive pin through a DELAYG into its IDDRX1F | `make pins`, `doc/interface.rst` |
 | Planted bugs | 5 of 5 caught (pin standard, SECDED loop bound, ACK edge, pin location, clock frequency) | `make mutation` |
 | Four-state reset check | passes at c35266c (732b6f3 with the SDRAM channel's reset synchronizer given the zero start the device gives it; it failed at 732b6f3 with the SDRAM pins unknown), and at e4d0282 after three RAMs read before they are written were given their zero start. The check covers idle pins only: no SPI traffic, no frames, and it ends before the SDRAM power-up wait | `make test-four-state` (109 minutes on the shared machine, most of it the Icarus compile), `runs/four_state.md` |
-| CI time | `.ci/run` on a clean checkout of abb3c0f passed in 10.5 minutes against the 20 aimed at, with the simulation steps side by side and 12 top-level cases at once (31 minutes at 0405066 with the steps in order), on the shared machine at a load of 2 to 13 | `.ci/run`, `runs/ci_time.md` |
+| CI time | `.ci/run` on clean checkouts of abb3c0f and 32a204e passed in 10.5 and 11.9 minutes against the 20 aimed at, with the simulation steps side by side and 12 top-level cases at once (31 minutes at 0405066 with the steps in order), on the shared machine at a load of 2 to 13 | `.ci/run`, `runs/ci_time.md` |
 
 ### Open
 
