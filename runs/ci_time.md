@@ -50,7 +50,7 @@ top-level cases) ran every step to its end, printed "lint warnings", "unit tests
 | 7bf0d86, steps side by side | `JOBS=3 TB_JOBS=3` | 3.5 to 9 | 24 min 59 s | all pass |
 | 29fbf5e, with the two new top-level cases and the flow case | defaults (12, 6) | up to 23 | 19 min 29 s | all pass, 35 top-level cases |
 | `.ci/run` on a clean clone of abb3c0f | defaults (12, 6), empty HOME and build folder | 2 to 13 | 10 min 32 s | all pass, 35 top-level cases |
-| `.ci/run` on a clean clone of 32a204e | as above | 4 to 6 | 11 min 56 s | all pass, 35 top-level cases |
+| `.ci/run` on a clean clone of 32a204e | as above | not recorded, with a four-state compile beside it | 11 min 56 s | all pass, 35 top-level cases |
 
 The last run shared the machine with a four-state compile, a flow engine run, a unit self-test
 and several other builds. The testbench's cases are still inlined into one initial block, whose
