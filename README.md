@@ -70,7 +70,7 @@ row. The main work left is area, then timing.
 | Flip-flops and block RAMs | 63,062 of 83,640 flip-flops (75.4%) and 204 of 208 block RAMs after packing | `make pack` |
 | Pin plan | 191 ports on their planned balls, banks and I/O standards checked, 10 clocks at the specification's frequencies, every RGMII receive pin through a DELAYG into its IDDRX1F | `make pins`, `doc/interface.rst` |
 | Planted bugs | 5 of 5 caught (pin standard, SECDED loop bound, ACK edge, pin location, clock frequency) | `make mutation` |
-| Four-state reset check | passes at c35266c (732b6f3 with the SDRAM channel's reset synchronizer given the zero start the device gives it; it failed at 732b6f3 with the SDRAM pins unknown), and at e4d0282 after three RAMs read before they are written were given their zero start. The check covers idle pins only: no SPI traffic, no frames, and it ends before the SDRAM power-up wait | `make test-four-state` (109 minutes on the shared machine, most of it the Icarus compile), `runs/four_state.md` |
+| Four-state reset check | passes at 3aa72e7 (the RTL of 29fbf5e) and at c35266c (732b6f3 with the SDRAM channel's reset synchronizer given the zero start the device gives it; it failed at 732b6f3 with the SDRAM pins unknown), and at e4d0282 after three RAMs read before they are written were given their zero start. The check covers idle pins only: no SPI traffic, no frames, and it ends before the SDRAM power-up wait | `make test-four-state` (107 to 109 minutes on the shared machine, most of it the Icarus compile), `runs/four_state.md` |
 | CI time | `.ci/run` on clean checkouts of abb3c0f and 32a204e passed in 10.5 and 11.9 minutes against the 20 aimed at, with the simulation steps side by side and 12 top-level cases at once (31 minutes at 0405066 with the steps in order), on the shared machine at a load of 2 to 13 | `.ci/run`, `runs/ci_time.md` |
 
 ### Open
@@ -86,7 +86,6 @@ row. The main work left is area, then timing.
 | Release runs | not done: long Verilator runs at the stated rates, line coverage, the upset campaign on the netlist, smoke test on the netlist, four seeds, bitstream | fit first |
 | Hold timing | unchecked: nextpnr-ecp5 has no hold analysis | |
 | RGMII timing budget | transmit closes with 0.4 ns setup and 0.2 ns hold at the PHY; receive setup closes with at least 0.62 ns, receive hold only for an RXC insertion delay up to 1.68 ns against an assumed 1.0 to 3.0 ns, after the DELAYG in SCLK_CENTERED. Every figure but the IDDRX1F's and the 39 taps is assumed | the PHY's and the grade 8 data sheet's figures for a centred receive interface, which were not found; nextpnr gives no I/O timing. Interface, "RGMII timing", `runs/check_hardening.md` |
-| Four-state reset check on the latest design | run at c35266c, before the descriptor and rebuild scrub changes; a run on 29fbf5e's design is under way and not yet seen to its end | machine time (about 110 minutes) |
 | Clock crossings in routed delays | `flow/check_timing.py` lists them from a routed report of the real design; none exists yet | fit |
 | Fallback image and flash layout | specified, not built | |
 | RST-rate statistic of the flood guard | not started: due after the first release | |

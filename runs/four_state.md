@@ -106,5 +106,6 @@ check still sees an unknown in any of them.
 |---|---|
 | 732b6f3 | FAIL four_state: 10,000 samples with unknown outputs, the last at 26.000 us (SDRAM A, SDRAM B, alarm) |
 | c35266c (732b6f3 with the synchronizer start) | PASS four_state, no assertion fired, 109 minutes |
+| 3aa72e7 (the RTL of 29fbf5e, with the descriptor's second NAT address and the rebuild scrub) | PASS four_state, no assertion fired, 107 minutes |
 
 The check still covers idle pins only, as above.
